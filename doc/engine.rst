@@ -241,6 +241,9 @@ store, and a distant column gets weight 0 for the rest of the group.
    * - interpolation
      - ``a = (8 s[n] + d fc + 8) >>> 4``
      - equals ``(y + 1) >>> 1``; only +65,536 exceeds 17 bits, and it becomes 65,535
+   * - weight 0
+     - rotation table address ``{!weight, index}``
+     - the upper half of the table holds zeros, so every product and the lane output are exactly 0
 
 The weight test ``S >= 0`` always holds, because both distances are
 non-negative. A disabled channel is not known to the engine. The front end
@@ -293,8 +296,9 @@ and per-lane setup registers are timed as ordinary single-cycle paths.
 Resources
 ---------
 
-The figures are from Yosys ``synth_ecp5 -nowidelut``. One CCU2C holds two
-LUT4 sites. The budgets are those of the requirements.
+The figures are from Yosys ``synth_ecp5 -nowidelut`` with synchronous resets
+in the flops. One CCU2C holds two LUT4 sites. The budgets are those of the
+requirements.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +321,7 @@ LUT4 sites. The budgets are those of the requirements.
      - 83
      - 156
      - 395
-     - 603
+     - 605
      - 1 DP16KD, 3 MULT18X18D
      - 350 LUTs, 3 multipliers
    * - adder tree
@@ -335,10 +339,10 @@ LUT4 sites. The budgets are those of the requirements.
      - 14 DPR16X4
      -
    * - whole engine
-     - 11,588
-     - 12,766
-     - 37,120
-     - 45,501
+     - 11,601
+     - 12,763
+     - 37,127
+     - 45,565
      - 142 DPR16X4, 33 DP16KD, 96 MULT18X18D
      - 29,700 LUTs, 96 multipliers
 
@@ -356,5 +360,10 @@ Known issues
   lanes 12,600 against 11,200. The ring alone is about 490 sites per lane, of
   which the six remainder subtractions and their restoring multiplexers are
   about 250, the width updates 100 and the phase additions 80.
-* The engine uses 45,501 flip-flops, 54% of the device. The ring holds 8
+* The engine uses 45,565 flip-flops, 54% of the device. The ring holds 8
   columns of 50 bits or more in every lane, plus the remainders in flight.
+* The project synthesis maps synchronous resets to logic, because the gated
+  registers gave the placers too many control sets. The engine then takes
+  19,472 LUT4 and 12,782 CCU2C (45,036 LUT4 sites). Most of the 7,900 extra
+  LUT4 gate the phase addends of the rings (81 per lane), the partial products
+  of the interpolation (114 per lane) and the 17-bit clip (34 per lane).

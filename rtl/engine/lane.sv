@@ -83,16 +83,14 @@ module lane (
     end
 
     // wait for the line store
-    logic [1:0] weight_wait;
     logic [1:0] odd_wait;
     logic [1:0][2:0] fraction_wait;
-    logic [3:0][7:0] index_wait;
+    logic [3:0][8:0] index_wait;
 
     always_ff @(posedge clk) begin
-        weight_wait <= {weight_wait[0], weight};
         odd_wait <= {odd_wait[0], odd};
         fraction_wait <= {fraction_wait[0], fraction};
-        index_wait <= {index_wait[2:0], index};
+        index_wait <= {index_wait[2:0], {weight, index}};
     end
 
     // s[n] and s[n+1] straight from the line store words
@@ -103,17 +101,15 @@ module lane (
     assign second_i = odd_wait[1] ? ls_data_even[35:18] : ls_data_odd[35:18];
     assign second_q = odd_wait[1] ? ls_data_even[17:0] : ls_data_odd[17:0];
 
-    // interpolate and round to 17 bits, zero when the weight is 0
+    // interpolate and round to 17 bits
     logic signed [16:0] a, b;
 
     lane_interpolate interpolate_i (
-        .clk, .weight(weight_wait[1]), .first(first_i), .second(second_i),
-        .fraction(fraction_wait[1]), .rounded(a)
+        .clk, .first(first_i), .second(second_i), .fraction(fraction_wait[1]), .rounded(a)
     );
 
     lane_interpolate interpolate_q (
-        .clk, .weight(weight_wait[1]), .first(first_q), .second(second_q),
-        .fraction(fraction_wait[1]), .rounded(b)
+        .clk, .first(first_q), .second(second_q), .fraction(fraction_wait[1]), .rounded(b)
     );
 
     // multiplier operands
@@ -127,7 +123,8 @@ module lane (
     end
 
     rotation_table rotation (
-        .clk, .index(index_wait[3]), .c(table_c), .dm(table_dm), .dp(table_dp)
+        .clk, .weight(index_wait[3][8]), .index(index_wait[3][7:0]),
+        .c(table_c), .dm(table_dm), .dp(table_dp)
     );
 
     // three products, registered on both sides of the multipliers

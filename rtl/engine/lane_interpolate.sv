@@ -2,15 +2,13 @@
 
 module lane_interpolate (
     input  logic               clk,
-    input  logic               weight,
     input  logic signed [17:0] first,
     input  logic signed [17:0] second,
     input  logic [2:0]         fraction,
     output logic signed [16:0] rounded
 );
 
-    // The weight and the fraction bits clear the flops through their reset,
-    // which keeps the gating out of the adders.
+    // partial products of d fc
     logic signed [18:0] difference;
     logic signed [18:0] times_four, times_two, times_one;
     logic signed [17:0] base;
@@ -18,10 +16,10 @@ module lane_interpolate (
     assign difference = 19'(second) - 19'(first);
 
     always_ff @(posedge clk) begin
-        times_four <= weight && fraction[2] ? difference : '0;
-        times_two <= weight && fraction[1] ? difference : '0;
-        times_one <= weight && fraction[0] ? difference : '0;
-        base <= weight ? first : '0;
+        times_four <= fraction[2] ? difference : '0;
+        times_two <= fraction[1] ? difference : '0;
+        times_one <= fraction[0] ? difference : '0;
+        base <= first;
     end
 
     // 8 s[n] + 8 + d fc in two sums, the 8 entering as a carry at bit 3

@@ -39,7 +39,7 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 90 --see
 | Unit | LUT4 | CCU2C | FF | Other | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
 | delay_generator | 233 | 209 | 626 | 4 DPR16X4 | 213.08 | 209.03 | 211.19 | 215.89 |
-| lane | 83 | 156 | 603 | 1 DP16KD, 3 MULT18X18D | 155.28 | 154.99 | 155.79 | 153.59 |
+| lane | 83 | 156 | 605 | 1 DP16KD, 3 MULT18X18D | 154.89 | 159.74 | 155.88 | 155.04 |
 | adder_tree | 232 | 694 | 1,362 | | 214.45 | 221.48 | 219.93 | 224.01 |
 | transmit_distance | 350 | 270 | 793 | 14 DPR16X4 | 189.00 | 184.84 | 197.47 | 178.76 |
 
@@ -51,10 +51,10 @@ delay_generator seed 2: offset -> |x_c - XE| -> start_distant
   clk-to-q  0.40  0.40 Source offset_TRELLIS_FF_Q.Q
   setup     0.00  4.78 Source start_distant_TRELLIS_FF_Q.DI
   2.03 ns logic, 2.75 ns routing
-lane seed 4: rotation table block RAM -> Dp = Dm + 2 C
-  clk-to-q  4.26  4.26 Source rotation.contents.0.0.DOB0
-  setup     0.00  6.51 Source rotation.dp_TRELLIS_FF_Q_16.DI
-  5.34 ns logic, 1.17 ns routing
+lane seed 1: rotation table block RAM -> Dp = Dm + 2 C
+  clk-to-q  4.26  4.26 Source rotation.contents.0.0.DOB2
+  setup     0.00  6.46 Source rotation.dp_TRELLIS_FF_Q_17.DI
+  5.28 ns logic, 1.17 ns routing
 adder_tree seed 1: shifted sum -> clip compare -> flop reset
   clk-to-q  0.40  0.40 Source shifted_i_TRELLIS_FF_Q_19.Q
   setup     0.29  4.66 Source partial_i_TRELLIS_FF_Q_1.LSR
@@ -80,7 +80,8 @@ Replicated issue word. The first whole-engine synthesis gave 48,250 flops,
 fewer than the units add up to. Yosys had merged the four group copies and
 the 32 lane copies of the issue word, because they have the same inputs, which
 would have put one copy in front of all 32 lanes. A `keep` attribute on the
-copy processes holds them apart (52,311 flops).
+copy processes held the lane copies apart (52,311 flops). The group copies
+stayed merged until a later run found them (Merged flops, below).
 
 Flip-flops. The ring carried `|x_c - XE|` through all eight stages for the
 aperture test, and the lane registered `s[n]` and `s[n+1]` before the
@@ -148,10 +149,50 @@ After the change no flop reaches lanes of two groups or both kinds of ring.
 | --- | --- | --- |
 | first netlist | 90.44 MHz | not run |
 | registered square, merged flops | 106.69 MHz | 100.37 MHz |
-| final netlist | FINAL1 | FINAL2 |
+| merged flops fixed | 112.37 MHz | 110.35 MHz |
 
-The final netlist has 11,588 LUT4, 12,766 CCU2C, 142 DPR16X4, 45,501 flops,
-33 DP16KD and 96 MULT18X18D.
+That netlist had 11,588 LUT4, 12,766 CCU2C, 142 DPR16X4, 45,501 flops,
+33 DP16KD and 96 MULT18X18D. Its worst path on seed 1 is the row decision of
+the control, whose result fans out to the row registers:
+
+```
+Info:   clk-to-q  0.40  0.40 Source control.row_TRELLIS_FF_Q_4.Q
+Info:      setup  0.00  8.90 Source control.schedule_row_LUT4_Z_D_CCU2C_COUT_B1_CCU2C_S0_B1_TRELLIS_FF_Q.DI
+Info: 2.38 ns logic, 6.52 ns routing
+```
+
+On seed 2 it is a lane's coefficient register far from its multiplier
+(9.06 ns, 5.60 ns of it routing). A second register on each side of the
+multipliers would remove that path at 108 flops per lane.
+
+Weight gating. The project synthesis now maps synchronous resets to logic,
+so the flop resets that zeroed a lane's data for weight 0 became LUT4s. The
+lane now reads zero coefficients from the unused upper half of its rotation
+DP16KD instead, at address `{!weight, index}`.
+
+| Change | Unit | Before | After |
+| --- | --- | --- | --- |
+| zero coefficients for weight 0 | lane, resets mapped to logic | 259 LUT4 | 224 LUT4 |
+| zero coefficients for weight 0 | lane, resets in flops | 83 LUT4, 603 FF | 83 LUT4, 605 FF, 154.9 to 159.7 MHz |
+| zero coefficients for weight 0 | engine, resets mapped to logic | not measured | 19,472 LUT4, 12,782 CCU2C |
+
+The whole-engine runs above used the netlist before this change. The runs on
+the final netlist (11,601 LUT4, 12,763 CCU2C, 45,565 flops) are listed here:
+
+| Whole engine, final netlist, static placer, 90 MHz | Seed 1 | Seed 2 |
+| --- | --- | --- |
+| after the weight gating change | 112.70 MHz | 114.01 MHz |
+
+```
+Info:           TRELLIS_FF:   45565/  83640    54%
+Info:         TRELLIS_COMB:   43581/  83640    52%
+Info:   clk-to-q  4.26  4.26 Source channel[6].datapath.rotation.contents.0.0.DOB2
+Info:      setup  0.00  8.87 Source channel[6].datapath.rotation.dp_TRELLIS_FF_Q_17.DI
+Info: 5.28 ns logic, 3.59 ns routing
+```
+
+These runs used flops with synchronous resets. The netlist of the project
+synthesis, with the resets in logic, was not placed and routed here.
 
 ## Not covered
 
