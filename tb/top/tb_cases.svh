@@ -140,8 +140,10 @@
         time_limit_us = 40000.0;
       end
       default: begin
-        check("case", 0, $sformatf("unknown case %s", case_name));
-        finish_run();
+        if (!configure_cine_case() && !configure_system_case() && !configure_capture_case()) begin
+          check("case", 0, $sformatf("unknown case %s", case_name));
+          finish_run();
+        end
       end
     endcase
 
@@ -518,7 +520,16 @@
                         events_held_back));
       end
 
-      default: check("case", 0, $sformatf("case %s has no sequence", case_name));
+      default: begin
+        bit handled;
+        run_cine_case(handled);
+        if (!handled)
+          run_system_case(handled);
+        if (!handled)
+          run_capture_case(handled);
+        if (!handled)
+          check("case", 0, $sformatf("case %s has no sequence", case_name));
+      end
     endcase
 `endif
   endtask

@@ -179,5 +179,8 @@ module tb_top;
   `include "tb_checks.svh"
   `include "tb_host.svh"
   `include "tb_cases.svh"
+  `include "tb_cases_cine.svh"
+  `include "tb_cases_system.svh"
+  `include "tb_cases_capture.svh"
 
 endmodule

@@ -1,0 +1,10 @@
+// Capture slot cases
+
+  // settings of these cases, 1 if the case is one of them
+  function automatic bit configure_capture_case();
+    return 1'b0;
+  endfunction
+
+  task automatic run_capture_case(output bit handled);
+    handled = 1'b0;
+  endtask
