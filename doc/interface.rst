@@ -159,7 +159,7 @@ the response to a request carries the same tag.
    * - 0x04
      - cine read
      - record
-     - send cine record ``record`` (bits 15:0, ``frame slot x 16 + event``)
+     - send cine record ``record`` (bits 15:0, ``16 x frame slot + event``) of the frozen loop
 
 .. list-table:: Device to host
    :header-rows: 1
@@ -183,13 +183,14 @@ the response to a request carries the same tag.
    * - 0x84
      - cine data
      - 8 + 32,768
-     - the record header and the record, as stored
+     - field: record number; then the 8 header words and the 32,768 data words of the record (see :doc:`specification`, Cine loop)
    * - 0x85
      - status
      - 2
-     - field: reason; then the ``STATUS`` register and the ``FE_STATUS`` register
+     - field: reason (1 cine read refused, 2 change of ``STATUS``, 3 cine read cut by a memory reset); then the ``STATUS`` register and the ``FE_STATUS`` register
 
-Register reads and writes are answered in the order they were sent. A
+Register reads, register writes and cine reads are answered in the order
+they were sent. A
 request to a clock domain whose clock has stopped, or that is held in reset
 for that long, ends after 1,024 bridge cycles (10.24 us) with status 1. A
 write that timed out may or may not have taken place. Heartbeats and writes
@@ -392,6 +393,16 @@ writes, with status 0 inside a domain and status 2 for an unknown domain.
      - RW
      - memory
      - log-compression offset (default 16)
+   * - 0x4003
+     - ``CINE_FRAMES``
+     - RW
+     - memory
+     - ring length ``L`` in frames, bits 5:0, 1 to 60 (default 60); 0 and values above 60 are taken as 60 when recording starts
+   * - 0x4004
+     - ``CINE_STATUS``
+     - R
+     - memory
+     - bit 0 recording a frame, bit 1 frozen, bit 2 cine read in progress, bits 13:8 newest slot, bits 21:16 frames held, bits 29:24 ring length in use
    * - 0x6000
      - ``SAFETY_STATUS``
      - R
@@ -418,9 +429,9 @@ burst length 8, CAS latency 3. A word address ``A`` maps to column
    * - 0x000000 + 0x10000 b
      - image buffer ``b`` (0 to 2), pixel ``p`` (issue order) in half ``p & 1`` of word ``p >> 1``, ``{I[15:0], Q[15:0]}``
    * - 0x040000 + 0x4000 r
-     - cine record ``r = 16 s + k`` of frame slot ``s`` (0 to 59) and event ``k``; sample ``m`` of channel ``ch`` in half ``m & 1`` of word ``512 ch + (m >> 1)``, ``{I[15:0], Q[15:0]}``
-   * - 0xF40000 + 4 r
-     - cine record header: frame number, ``{event, 0}``, channel flag mask, 0
+     - cine record ``r = 16 s + k`` of frame slot ``s`` (0 to 59) and event ``k``; sample ``m`` of channel ``ch`` in half ``m & 1`` of word ``32 (m >> 1) + ch``, ``{I[15:0], Q[15:0]}``
+   * - 0xF40000 + 8 r
+     - header of record ``r``: 32-bit header words ``2i`` and ``2i + 1`` in the low and high halves of word ``i`` (``i`` = 0 to 3), words 4 to 7 are 0
 
 Where requests meet
 -------------------
@@ -450,7 +461,15 @@ pixel, buffer or bus, or states that their order is free.
    * - An output read and the accumulation of one image buffer
      - They never share a buffer, because a buffer is owned by the accumulator or by the output read. A buffer becomes ready only after its last write has been issued and free only after its last read has been issued, so the controller's order keeps the two apart. When a descriptor of event 0 drops the oldest ready frame in the cycle in which the idle output read would take it, the accumulator wins and the output takes the next ready frame one cycle later.
    * - A host cine read and a cine write
-     - They cannot meet in this release. The cine write client never requests, and a cine read is answered in queue order with a status packet of reason 1 that carries the request's tag.
+     - They never touch one record. A read is accepted only while the loop is frozen, and recording resumes only at an event 0 that arrives while no read is in progress. A write of 1 to ``CINE_CONTROL`` during a read therefore takes effect at the first event 0 after the read has issued its last burst.
+   * - A write of 0 to ``CINE_CONTROL`` and a frame being recorded
+     - The frame is completed. A cine read before its last header has been written is refused with reason 1, because the loop is not yet frozen (``CINE_STATUS`` bit 1).
+   * - A write to ``CINE_FRAMES`` and recording
+     - The value is taken only when recording starts, at the first frame after a freeze or a reset.
+   * - A cine read and the register queue
+     - The bridge serves a cine read as the oldest request and starts the next request only after the cine data packet or the status packet has been sent. A cine read therefore holds the register responses behind it for at least 0.33 ms, and heartbeats and soft resets are still decoded ahead of the queue.
+   * - A cine read to a memory domain in reset, or one that times out
+     - Answered with a status packet of reason 1 after the time-out of 10.24 us.
    * - Clients in one SDRAM bank
      - A refresh that is due goes first. Otherwise the granted client keeps the grant for up to 4 bursts while it requests and its next burst lies in the open row of its bank. At the end of a batch the grant goes to the first requesting client in this order: the accumulation client that did not hold the last accumulation batch, the other accumulation client, the output read, the cine write and the host cine read. Commands execute in the order the arbiter captured them, and a burst is never interrupted (see :doc:`memory`, Arbiter).
    * - Alignment-check SPI traffic and multiplexer programming
@@ -474,8 +493,9 @@ Frame packets carry tag 0. Frame numbers start again at 0 after a reset of
 the transmit domain.
 
 A status packet gives its reason in the header field. Reason 1 answers a
-cine read, because cine recording is not built in this release, and carries
-the request's tag. Reason 2 reports a change of ``STATUS`` while
+cine read that was not accepted (see :doc:`specification`, Cine loop), and
+reason 3 follows a cine data packet that a memory reset cut short and that
+was completed with zero words. Both carry the request's tag. Reason 2 reports a change of ``STATUS`` while
 ``OUTPUT_ENABLE`` bit 1 is set and carries tag 0. Several changes before the
 packet is made give one packet. In both, the ``FE_STATUS`` word is
 0xFFFF_FFFF when its read timed out, a value that a real ``FE_STATUS`` never
@@ -518,5 +538,13 @@ A reset of the conditioning, transmit, engine or memory domain forces the
 pulsers off, whether it comes from ``SOFT_RESET`` or a lost PLL lock, so you
 must arm them again after it.
 
-``CINE_CONTROL`` keeps the value written to bit 0, but nothing is recorded in
-this release.
+``CINE_CONTROL`` resets to 0, so nothing is recorded until you set bit 0.
+To read the loop, write 0, wait until ``CINE_STATUS`` bit 1 is set, then
+read the records of the slots that ``CINE_STATUS`` names. The held frames are
+the ``n`` slots ending at the newest slot and counting down modulo the ring
+length, where ``n`` is the number of frames held. The header of each record
+gives its frame number.
+
+Address 0x4005 of the memory domain is used by the bridge to start a cine
+read. A host register access to it is answered with status 2, as for an
+unknown register.

@@ -243,6 +243,81 @@ For the accumulated ``(AI, AQ)`` of each pixel::
 ``LOG_OFFSET`` is a register (default 16). The output frame is column-major:
 byte ``c NR + r`` is pixel ``(c, r)``.
 
+Cine loop
+---------
+
+The cine loop keeps the conditioned channel data of the last frames, as
+the line store held them, so that you can read any event of a frozen loop
+over the bridge while imaging goes on.
+
+Copy. After the engine has issued the last pixel of an event, and while the
+memory wants records (``cine_wanted``, below), it copies the event's buffer
+into the cine FIFO before it releases the buffer. Each 18-bit component
+``x`` of a line-store word becomes::
+
+    c = sat16((x + 2) >>> 2)
+
+The copy is sample-major. Word ``w = 32 p + ch`` (``p`` = 0 to 511,
+``ch`` = 0 to 31) of a record is 64 bits and holds samples ``2p`` and
+``2p + 1`` of channel ``ch``, sample ``m`` in half ``m & 1``, each half
+``{I[15:0], Q[15:0]}``. The samples of a channel whose front end is flagged
+for the event (``filled_flags`` bit ``ch >> 3``) are 0. A channel that
+``CHANNEL_ENABLE`` turns off is copied as the line store holds it, which is
+0. A record is 16,384 words, 131,072 bytes.
+
+Record header. The memory adds eight 32-bit words ahead of each record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - frame number in bits 15:0 (the ``event_frame`` of the event), bits 31:16 are 0
+   * - 1
+     - record number ``r`` in bits 15:0, event index ``k`` in bits 19:16, bit 20 set for the last event of the frame
+   * - 2
+     - channel flag mask, bit ``ch`` set when channel ``ch`` was zeroed for a flagged front end
+   * - 3 to 7
+     - 0
+
+Ring. The loop is a ring of ``L`` frame slots, where ``L`` is ``CINE_FRAMES``
+(1 to 60, default 60) taken when recording starts. Record ``r = 16 s + k``
+holds event ``k`` of the frame in slot ``s``. Slots of frames with fewer than
+16 events keep their upper records unused.
+
+Recording. A frame is recorded when its event 0 reaches the memory while
+``CINE_CONTROL`` bit 0 is set and no cine read is in progress. The first
+frame recorded after a reset or after a freeze empties the loop, takes ``L``
+and goes into slot 0. Each later frame goes into the slot after the previous
+one, modulo ``L``. When a frame starts in a slot that holds the oldest frame
+of a full ring, that frame is no longer held. The records of a frame must
+arrive as events 0, 1, 2 and so on up to the last event of the frame. A
+record out of that order abandons the frame, whose slot is then not held,
+and recording starts again at the next event 0 in the same slot. A frame is
+held, and becomes the newest, when the header of its last record has been
+written.
+
+Freeze. Writing 0 to ``CINE_CONTROL`` bit 0 freezes the loop at the next
+frame boundary. A frame being recorded is completed, and no further frame is
+started. The loop is frozen when bit 0 is 0 and no frame is being recorded
+(``CINE_STATUS`` bit 1). Writing 1 again resumes recording at the next event
+0, which empties the loop.
+
+Reading. A host cine read of record ``r`` is accepted only while the loop is
+frozen, no other cine read is in progress, the slot ``r >> 4`` holds a frame
+and ``r & 15`` is not above the index of that frame's last event. An
+accepted read returns the eight header words and the 32,768 data words of
+the record, low half of each 64-bit word first, as a cine data packet. A read
+that is not accepted is answered with a status packet of reason 1.
+
+``cine_wanted``. The memory asks the engine for records with a level that is
+high while ``CINE_CONTROL`` bit 0 is set or a frame is being recorded. The
+engine samples it once per event, when the event's last pixel has been
+issued, and copies that event only if it is high. Events that are not
+copied are not seen by the memory, so a frame whose event 0 was copied but a
+later event was not is abandoned by the order rule above.
+
 Blocks and their boundaries
 ---------------------------
 
@@ -321,6 +396,12 @@ shared reset.
    * - ``px_valid``, ``px_data[47:0]``, ``px_free[9:0]``
      - engine to memory, engine clock
      - pixel FIFO write; ``px_free`` is a lower bound on the free entries, and the engine never has more pixels in flight than it shows
+   * - ``cine_valid``, ``cine_data[64:0]``, ``cine_ready``
+     - engine to memory, engine clock
+     - cine FIFO write; the engine writes a word only in a cycle in which ``cine_ready`` is high, and ``cine_ready`` is registered and never overstates the room
+   * - ``cine_wanted``
+     - memory to engine, not synchronized
+     - level, high while the memory wants records (see Cine loop); the engine synchronizes it
    * - ``out_valid``, ``out_ready``, ``out_data[31:0]``, ``out_first``, ``out_last``, ``out_frame[15:0]``, ``out_flags[3:0]``, ``out_groups[4:0]``, ``out_last_row[9:0]``
      - memory to output, memory clock
      - finished frame in issue order, ``{I[15:0], Q[15:0]}``, with valid and ready handshake; ``out_groups[4:0]`` and ``out_last_row[9:0]`` give ``NC / 8`` and ``NR - 1`` from the event descriptor
@@ -340,6 +421,13 @@ the frame, bits 41:26 frame number, bits 25:22 flagged front ends, bits 20:16
 the number of column groups ``NC / 8`` and bits 9:0 the last row ``NR - 1``. A word
 with bit 47 clear is a pixel: bit 46 marks the event's last pixel, bits 45:29
 the issue index ``p``, bits 23:12 ``PI`` and bits 11:0 ``PQ``.
+
+Cine FIFO words. A word with bit 64 set is a record header that comes before
+the record's 16,384 data words: bits 15:0 frame number, bits 19:16 event
+index, bit 20 last event of the frame, bits 27:24 flagged front ends, and the
+other bits 0. A word with bit 64 clear is a data word in the record order
+above. Every header is followed by exactly 16,384 data words unless the
+engine domain is reset.
 
 Event timing
 ------------
@@ -455,9 +543,10 @@ full 192 x 512 image moves the following.
      - 452.2 MB/s
 
 The total is 65% of 700 MB/s, or 1.35 ms of each 2.083 ms event at 70%
-efficiency. Cine recording is not built in this release, so its writes are
-budgeted but never made. The loop would take 60 x 16 x 131,072 B = 120 MiB of
-the 128 MiB.
+efficiency. The loop takes 60 x 16 x 131,072 B = 120 MiB of the 128 MiB,
+and its headers 960 x 64 B. A record is written as 2,048 data bursts and one
+header burst, 131,136 B. A host cine read moves the same amount at the
+lowest priority, in the gaps that the other clients leave.
 
 Event 0 of a frame writes without reading, so the accumulation actually
 moves 15.5 / 16 of its figure, 365.7 MB/s. The budget keeps the 377 MB/s of
@@ -501,6 +590,14 @@ The engine issues one pixel per 90 MHz cycle, so 98,304 pixels take
 1.092 ms. With the event setup of about 820 cycles an event takes about
 99,200 cycles (1.10 ms), 53% of the 2.083 ms event (see :doc:`engine`).
 
+Cine copy
+~~~~~~~~~
+
+The copy of a record takes 16,384 engine cycles (182 us) at one word per
+cycle, after the event's image, so an event that is copied keeps the engine
+busy for about 1.28 ms of the 2.083 ms event. The buffer is released only
+after the copy, 0.18 ms later than without it.
+
 Line store
 ~~~~~~~~~~
 
@@ -521,12 +618,12 @@ is handed over.
      - about 132.4 us
    * - Handed to the engine without the check (``CHECK_WAIT``)
      - 239.1 us
-   * - Released by the engine, 1.10 ms later
-     - 1.23 to 1.34 ms
+   * - Released by the engine, 1.10 ms later, or 1.28 ms with the cine copy
+     - 1.23 to 1.52 ms
    * - Filled again by event ``k + 2``
      - 4.167 ms
    * - Margin
-     - at least 2.83 ms
+     - at least 2.65 ms
 
 Pins
 ~~~~
@@ -742,19 +839,19 @@ they are in reset.
      - Reads the defaults (``RUN`` = 0), and the ``TX_DELAY`` and ``MUX_PATTERN`` tables keep their contents.
      - No event fires until you set ``RUN``. The first event fires after its multiplexer pattern is latched and the pattern phase has locked. ``fe_reset_n`` stays low for 1 us after the reset, so the front ends are retrained at the next check.
    * - Engine (``SOFT_RESET`` bit 2, PLL B lock)
-     - The event being beamformed is abandoned. The pixel FIFO is emptied from both sides. The frontend frees every buffer it handed over, and frees and counts in ``EVENTS_LOST`` a buffer that reaches its handover during the reset.
+     - The event being beamformed is abandoned, and so is a cine copy in progress. The pixel FIFO and the cine FIFO are emptied from both sides, and the memory abandons the frame it was recording. The frontend frees every buffer it handed over, and frees and counts in ``EVENTS_LOST`` a buffer that reaches its handover during the reset.
      - Abandoned at the next word unless the reset fell between two events (see :doc:`protocol`). Finished frames are kept and the output goes on.
      - Forced off.
      - Reads the reset values (``IMG_COLS`` = 192), and the event table keeps its contents.
      - The first handover after the reset is taken, and that event latches the image size whatever its index. Its pixels enter the FIFO once ``px_free`` is non-zero.
    * - Memory (``SOFT_RESET`` bit 3, PLL C lock), also the output block
-     - The pixel FIFO is emptied, and ``px_free`` reads 0 so the engine holds its pixels. The SDRAM pins show COMMAND INHIBIT within two cycles, which can cut a burst. A frame packet that has started on the bridge is completed with zero words (see :doc:`output`).
-     - Lost, together with every finished frame and the frame being read out. Every image buffer is ``FREE``.
+     - The pixel FIFO is emptied, and ``px_free`` reads 0 so the engine holds its pixels. The cine FIFO is emptied and ``cine_ready`` and ``cine_wanted`` are low, so a cine copy in progress waits. The SDRAM pins show COMMAND INHIBIT within two cycles, which can cut a burst. A frame packet that has started on the bridge is completed with zero words (see :doc:`output`). A cine data packet that has started is completed with zero words and followed by a status packet of reason 3 with the request's tag.
+     - Lost, together with every finished frame and the frame being read out. Every image buffer is ``FREE``. The cine loop holds no frame, and a read in progress ends.
      - Forced off.
-     - Answered normally, with ``FRAME_COUNT`` = 0, ``LOG_OFFSET`` = 16 and ``CINE_CONTROL`` = 0.
-     - A pixel write is accepted once ``px_free`` is non-zero. The accumulator discards words until a descriptor of event 0, and its SDRAM accesses wait for the initialization (about 0.8 us).
+     - Answered normally, with ``FRAME_COUNT`` = 0, ``LOG_OFFSET`` = 16, ``CINE_CONTROL`` = 0, ``CINE_FRAMES`` = 60 and ``CINE_STATUS`` = 0x3C00_0002 (frozen, empty). A cine read is refused with a status packet of reason 1.
+     - A pixel write is accepted once ``px_free`` is non-zero, and a cine write once ``cine_ready`` is high. The accumulator discards words until a descriptor of event 0, the cine writer discards records until recording is set and an event 0 arrives, and their SDRAM accesses wait for the initialization (about 0.8 us).
    * - Bridge (configuration only)
-     - The strobes rise and the data pins are released at once. Queued requests and responses are lost, a packet being sent is cut off, and the rest of the frame being read out is dropped.
+     - The strobes rise and the data pins are released at once. Queued requests and responses are lost, a packet being sent is cut off, and the rest of the frame being read out is dropped. A cine read in progress ends in the memory, which empties the cine data FIFO and issues no further read burst.
      - Not affected in the memory. ``OUTPUT_ENABLE`` returns to 0, so no frame is sent until you set bit 0.
      - Not forced off by this reset. The heartbeat and arming toggles take no reset, so the reset neither arms nor counts as a heartbeat.
      - The counters and ``OUTPUT_ENABLE`` read 0.
