@@ -274,9 +274,11 @@ A reset of the transmit domain alone has these effects:
   sequence starts again at event 0 of frame 0 when you set it. The memory
   domain abandons the frame being built when that event arrives.
 
-While the domain is in reset its ``regbus_cdc`` accepts no access, and the
-bridge ends a request with a time-out. The first access after the reset sees
-the reset values above and the unchanged tables. The first event after the
+While the domain is in reset its ``regbus_cdc`` accepts no access. A soft
+reset lasts about 0.2 us, so a register request that meets it is served
+after the reset with status 0. Only a reset that lasts 10.24 us, such as a
+lost PLL A lock, ends a request with a time-out (status 1). The first access
+after the reset sees the reset values above and the unchanged tables. The first event after the
 reset fires only after its multiplexer pattern has been programmed and a
 pattern edge has locked ``pattern_phase``.
 
