@@ -6,7 +6,8 @@ each one, and hands the 32 channels to the conditioning domain as one set of
 words per 33.3 ns sample period, all of the same ADC sample. It is
 instantiated by the ``frontend`` wrapper. The sources are in
 ``rtl/capture/``: ``capture_array.sv`` (top), ``capture_unit.sv`` (one
-front end in its capture domain), ``capture_clock_watch.sv`` (bit clock
+front end in its capture domain), ``capture_gearing.sv`` (bitslip and
+word registers in the capture clock), ``capture_clock_watch.sv`` (bit clock
 watch and start-up), ``capture_retime.sv`` (retiming and ramp check of one
 front end) and ``capture_control.sv`` (training, checks, slot choice and
 registers).
@@ -156,12 +157,48 @@ conditioning cycle (8.33 ns) to settle after the marker was seen, and they
 are held for the next four cycles.
 
 The common slot is chosen from the masks of all aligned front ends. The
-array keeps the largest set of front ends whose combined mask leaves one
-unbroken run of free slots. The latest used slot before that run is ``L``,
-and the strobe is at ``L + 1``. Ties between sets go to the set with more
-front ends of the previous set, then to the set with the smaller bit mask.
-Front ends outside the chosen set are flagged. With the transitions inside
-16.7 ns at least one slot is always free, so every front end is kept.
+array keeps the largest set of front ends whose combined mask leaves at
+least one slot free and gives a known order. The latest used slot ``L`` is
+the one just before the longest run of free slots, and the strobe is at
+``L + 1``. Ties between sets go to the set with more front ends of the
+previous set, then to the set with the smaller bit mask. Front ends outside
+the chosen set are flagged.
+
+Two runs of free slots of equal length occur only when the used slots are
+two apart (slots 0 and 2, or 1 and 3). Either group can then be the later
+one, and the masks alone cannot tell. The array takes the order from two
+sources, in this order.
+
+1. Front ends of the previous common set that were not retrained. Each of
+   them moves by less than one slot between two choices (see Range of the
+   slot delay below), so its new slot, unwrapped next to its previous own
+   delay, shows which of the two slots is later. Every pair of such front
+   ends, one in each of the two slots, votes, and the order is taken when
+   all votes agree.
+2. The gearing. A front end with bitslip ``s`` holds its word in the
+   gearing for ``3 - (s mod 4)`` bit times before the marker toggles, which
+   is 0 or 2 bit times, because an aligned word ends on a falling edge. For
+   each group, the longest and the shortest of these waits are added, and
+   the group with the larger sum is taken as the later one, because more of
+   its delay is gearing.
+
+A set whose order neither source gives (no votes or votes that disagree, and
+equal sums) is refused. For example, after a conditioning reset with
+front-end phases 1.5, 4.0, 7.0 and 9.5 ns, front ends 0 and 1 (bitslip 3,
+no wait) used slot 2 and front ends 2 and 3 (bitslip 1, two bit times) used
+slot 0. There are no votes after a reset, the gearing takes slot 0 as
+latest, and all four are kept.
+
+The gearing alone keeps every front end with the right sample when the
+transitions at the sampling flops lie within 16.7 ns and, less the gearing
+wait, within 13.9 ns, the slot spacing plus two bit times. The budget below
+gives 14.56 and 9.0 ns. Groups two slots apart with equal waits need more
+than 8.33 ns between them apart from the gearing, which within the budget
+happens only in its last 0.67 ns, and the smaller group is then flagged.
+A front end beyond 13.9 ns but with its transitions within 16.7 ns is
+ordered right only through the votes, so only when it drifts into the two
+slots after a choice that ordered it right. Just after a reset or its own
+retrain it can be taken as two slots early (see Late front ends).
 
 The slot is kept as an unwrapped delay ``u``, the number of conditioning
 cycles from the start of a sample period to the strobe. Every front end also
@@ -176,6 +213,60 @@ below 0, and the same ADC sample stays in the same labelled sample period.
 The first choice after a conditioning reset is in 0 to 3, so across that
 reset the labelling can move by whole samples. A delay that would leave -8
 to 7 is moved by 4 to stay in the port.
+
+Range of the slot delay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The front ends and every clock of the FPGA are derived from the 30 MHz
+reference, so a bit clock never drifts in frequency against the conditioning
+clock, and a transition at the sampling flops moves only by the terms of the
+transition spread in the timing budget below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+     - Moves with
+   * - Divider phase
+     - 0 or 5.56
+     - every retrain, restart and capture reset, between the same two values
+   * - Jitter and drift (assumed)
+     - 1.00
+     - temperature and time, bounded
+   * - Front-end output timing, board skew, insertion and routing (assumed and 4.0 ns rule)
+     - 8.00
+     - nothing, fixed per front end
+
+Every transition of every front end therefore stays in one window of 14.56
+ns, below the 16.7 ns limit, however many retrains happen between two
+conditioning resets. A retrain picks one of the two divider phases again and
+does not add to the previous one. The drift in the testbench (up to plus or
+minus 1.2 ns in ``front_end_skew``) widens the window to 15.96 ns, still
+below the limit.
+
+The delay ``u`` follows the latest transition of the common set, which sits
+in the slot ``u - 1``. The first choice after a conditioning reset is 0 to 3.
+Every later latest transition lies less than 16.7 ns from that first one,
+which is at most two slots, so ``u`` stays in -2 to 5. The unwrapping
+follows it, because a front end that stays in the set moves by at most 6.56
+ns between two choices (divider phase 5.56 ns, drift between two checks 0.5
+ns and jitter 0.5 ns, assumed), less than one slot, so its slot changes by
+one at most. The four-bit port keeps the derived range with 6 slots below and
+2 above, so ``slot_delay``, ``FE_SLOT`` and ``WINDOW_STATUS`` keep their
+widths, and the move by 4 at the port limits happens only when a transition
+leaves the budget. The top-level case ``slot_limit`` moves all four front
+ends later in steps of 5 ns from a first choice of 3 until ``u`` is 5, and
+every window must keep its fire-to-sample offset.
+
+Note that a step of exactly two slots goes upward only when no front end
+stays in the set. If the latest transition really moved two slots earlier in
+such a choice, ``u`` is one sample too high from then on. This needs the
+whole set to change in one choice, with its latest transitions more than
+8.33 ns apart.
+
+Slot changes
+~~~~~~~~~~~~
 
 A new ``u`` takes effect in the cycle of the later of the old and new
 slots. The gap between two strobes is then 4 plus the change (2 to 6
@@ -202,13 +293,13 @@ All training and checking runs while ``pattern_on`` is high. Every rise of
      - 32 sample periods
      - check the ramp of every aligned front end at its own slot and measure its mask
    * - Choice
-     - 22 to 25 cycles
+     - 23 to 26 cycles
      - fail front ends with an error or a bad mask, choose the common slot, pulse ``check_done``
    * - Training step
      - 42 sample periods
      - for every front end to train, 8 periods with the new bitslip, 16 periods measuring its mask, 2 periods to refill, 16 periods checking the ramp at its own slot
    * - Choice
-     - 22 to 25 cycles
+     - 23 to 26 cycles
      - after the last step, choose the common slot with the new front ends
 
 The ramp check passes when every lane of a word equals the previous word of
@@ -427,12 +518,38 @@ is known.
    * - Limit
      - 16.67
 
-A spread between 16.7 and 25 ns can fill all four slots, depending on the
-phases, and the front end that does not fit is then flagged. A test of the
-flag needs transitions that fill all four slots, for example four front
-ends about 9 ns apart. A front end more than 25 ns later than the others
-cannot be told from one that is a whole sample early, so the budget must
-keep the spread below the limit.
+Late front ends
+~~~~~~~~~~~~~~~
+
+A front end that is late against the others, as seen at the sampling flops,
+is handled as follows. The bound of 25 ns is three slots, because a
+transition three slots late falls in the slot before the others' transitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lateness
+     - Result
+   * - up to 16.7 ns
+     - kept with the right sample, except in the gearing cases of the slot rule above
+   * - 16.7 to 25 ns, all four slots used
+     - one front end is flagged, the others are kept with one sample
+   * - 16.7 to 25 ns, two slots after the others
+     - ordered by the votes when it drifted there from a right choice, else by the gearing. With the longer wait it is kept with the right sample, with the shorter wait it is taken as two slots early and carries the previous sample, with equal waits it is flagged
+   * - more than 25 ns
+     - taken as one slot early and not flagged. Its channels carry the previous sample in every event
+
+A transition more than 25 ns late gives the same masks, the same gearing and
+the same ramp check as one that is 8.33 ns early. The ramp of each front end
+is checked only against its own previous word, and the front ends are not
+required to start their ramps together, so no check in the array can catch
+it. The budget must keep the spread below 16.7 ns. In simulation the
+testbench catches it, because the slot-margin check requires every marker
+to follow the last bit of its word by less than 25 ns and the line-store
+check compares every word with the model.
+
+A test of the flag needs transitions that fill all four slots, for example
+four front ends about 9 ns apart.
 
 Simulation models
 -----------------
@@ -472,11 +589,11 @@ sources and ``synth_ecp5 -nowidelut``, uses the following.
    * - Cell
      - Count
    * - LUT4
-     - 1,550
+     - 1,756
    * - CCU2C
      - 278
    * - TRELLIS_FF
-     - 2,417
+     - 2,449
    * - IDDRX2F
      - 32
    * - ECLKSYNCB
@@ -488,5 +605,26 @@ sources and ``synth_ecp5 -nowidelut``, uses the following.
 
 It is lint-clean with ``verilator --lint-only -Wall --timing --timescale
 1ps/1ps`` together with the models of ``IDDRX2F``, ``ECLKSYNCB`` and
-``CLKDIVF``. The routed-delay rule has not been checked on the whole
-design, and the assumed figures of the budget have not been measured.
+``CLKDIVF``.
+
+Out of context, at a third above their clocks on seeds 1 to 4, the modules
+reach the following (``flow/ooc_unit.sh``, recorded in
+``runs/capture-slot-rule.md``). ``capture_unit`` itself cannot be placed out
+of context, because its IDDRX2F inputs must come from pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Target (MHz)
+     - Fmax (MHz)
+   * - ``capture_gearing``
+     - 120
+     - 375.8 to 383.0
+   * - ``capture_control``
+     - 160
+     - 167.0 to 173.7
+
+The routed-delay rule has not been checked on the whole design, the assumed
+figures of the budget have not been measured, and hold was not checked out of
+context.

@@ -80,7 +80,7 @@ module capture_control #(
 
     typedef enum logic [4:0] {
         IDLE, SETTLE, CHECK, CHECK_END,
-        SELECT_RUN, SELECT_ANCHOR, SELECT_NEAR, SELECT_BASE, SELECT_FOLD, SELECT_OWN, SELECT_COMMIT,
+        SELECT_RUN, SELECT_LAST, SELECT_ANCHOR, SELECT_NEAR, SELECT_BASE, SELECT_FOLD, SELECT_OWN, SELECT_COMMIT,
         TRAIN_START, TRAIN_SETTLE, TRAIN_MEASURE, TRAIN_SLOT, TRAIN_ALIGN, TRAIN_CHECK, TRAIN_STEP_END,
         DONE
     } state_t;
@@ -158,20 +158,118 @@ module capture_control #(
     logic [3:0] subset_union;
     logic subset_ok;
     logic [5:0] subset_score;
+    logic [1:0] subset_latest;
     logic [3:0] best;
-    logic [3:0] best_union;
     logic [5:0] best_score;
+    logic [1:0] best_latest;
+
+    // An aligned word ends on a falling-edge bit, so its bitslip s has s mod
+    // 4 of 1 or 3 and the word waits 2 or 0 bit times in the gearing.
+    logic [3:0] long_wait;
+    logic [3:0] lower_slot;
+
+    always_comb
+        for (int f = 0; f < 4; f++) begin
+            long_wait[f] = !slip[f][1];
+            lower_slot[f] = mask[f][1:0] != '0;
+        end
+
+    // Order slots two apart by the front ends that keep their alignment. Each
+    // moves by one slot at most between two choices, so its delay unwrapped
+    // next to its previous own delay shows which of the two slots is later.
+    // Index 0 orders slots 0 and 2, index 1 slots 1 and 3. The own delays of
+    // one set lie within 3 of each other, so four bits of them suffice.
+    // Two register stages keep this off the candidate path, and the third
+    // candidate is the first that can need the votes.
+    logic [3:0][3:0] moved_delay;
+    logic [1:0] upper_vote;
+    logic [1:0] lower_vote;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            moved_delay <= '0;
+            upper_vote <= '0;
+            lower_vote <= '0;
+        end else begin
+            for (int f = 0; f < 4; f++)
+                moved_delay[f] <= 4'(nearest(own_delay[f], latest(mask[f]) + 2'd1));
+
+            upper_vote <= '0;
+            lower_vote <= '0;
+            for (int x = 0; x < 4; x++)
+                for (int y = 0; y < 4; y++)
+                    if (member[x] && member[y] && ones(mask[y]) == 3'd1 && mask[x] == {mask[y][1:0], 2'b00}) begin
+                        if ($signed(moved_delay[x] - moved_delay[y]) > 4'sd0)
+                            upper_vote[mask[y][1]] <= 1'b1;
+                        if ($signed(moved_delay[x] - moved_delay[y]) < 4'sd0)
+                            lower_vote[mask[y][1]] <= 1'b1;
+                    end
+        end
+    end
+
+    // Used slots two apart leave two free slots, and either group can be the
+    // later one. Without the votes, take as later the group whose words wait
+    // longer in the gearing, compared by the sum of the longest and shortest
+    // wait of each group, and refuse the set when the sums are equal.
+    logic split;
+    logic split_type;
+    logic voted;
+    logic upper_later;
+    logic [3:0] lower_group;
+    logic [3:0] upper_group;
+    logic [1:0] lower_sum;
+    logic [1:0] upper_sum;
 
     always_comb begin
         subset_union = '0;
         for (int f = 0; f < 4; f++)
             if (subset[f])
                 subset_union = subset_union | mask[f];
+        split = subset_union == 4'b0101 || subset_union == 4'b1010;
 
-        // the free slots must form one run, which names the latest slot
+        // count the longest and the shortest wait of each group, in units of two bit times
+        lower_group = subset & lower_slot;
+        upper_group = subset & ~lower_slot;
+        lower_sum = 2'((lower_group & long_wait) != '0) + 2'((lower_group & ~long_wait) == '0);
+        upper_sum = 2'((upper_group & long_wait) != '0) + 2'((upper_group & ~long_wait) == '0);
+
+        split_type = subset_union[1];
+        voted = upper_vote[split_type] != lower_vote[split_type];
+        upper_later = voted ? upper_vote[split_type] : upper_sum > lower_sum;
+
+        // one free slot at least, and a known order
         subset_ok = (subset & ~(aligned & running)) == '0 &&
-                    subset_union != '0 && runs(~subset_union) == 3'd1;
+                    subset_union != '0 && subset_union != '1 &&
+                    (!split || voted || lower_sum != upper_sum);
         subset_score = {ones(subset), ones(subset & member)};
+
+        // the latest used slot is the one before the longest free run
+        if (!split)
+            subset_latest = latest(subset_union);
+        else if (upper_later)
+            subset_latest = subset_union[0] ? 2'd2 : 2'd3;
+        else
+            subset_latest = subset_union[0] ? 2'd0 : 2'd1;
+    end
+
+    // register each candidate set and compare it with the best a cycle later
+    logic [3:0] candidate;
+    logic candidate_ok;
+    logic [5:0] candidate_score;
+    logic [1:0] candidate_latest;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            candidate <= '0;
+            candidate_ok <= 1'b0;
+            candidate_score <= '0;
+            candidate_latest <= '0;
+        end else begin
+            candidate <= subset;
+            candidate_ok <= state == SELECT_RUN && subset_ok;
+            candidate_score <= subset_score;
+            candidate_latest <= subset_latest;
+        end
     end
 
     // Unwrap the chosen slot next to the delay of a front end that stays in
@@ -205,9 +303,9 @@ module capture_control #(
         end else begin
             case (state)
                 SELECT_ANCHOR: begin
-                    chosen_latest <= latest(best_union);
+                    chosen_latest <= best_latest;
                     for (int f = 0; f < 4; f++)
-                        distance[f] <= latest(best_union) - latest(mask[f]);
+                        distance[f] <= best_latest - latest(mask[f]);
 
                     // lowest front end that is in both the old and the new set
                     anchor_found <= (best & member) != '0;
@@ -300,8 +398,8 @@ module capture_control #(
             delay_valid <= 1'b0;
             subset <= '0;
             best <= '0;
-            best_union <= '0;
             best_score <= '0;
+            best_latest <= '0;
             check_done <= 1'b0;
         end else begin
             check_done <= 1'b0;
@@ -361,21 +459,22 @@ module capture_control #(
                     after_check <= 1'b1;
                     subset <= 4'd1;
                     best <= '0;
-                    best_union <= '0;
                     best_score <= '0;
                     state <= SELECT_RUN;
                 end
 
                 // keep the largest set whose transitions leave a free slot
-                SELECT_RUN: begin
-                    if (subset_ok && subset_score > best_score) begin
-                        best <= subset;
-                        best_union <= subset_union;
-                        best_score <= subset_score;
+                SELECT_RUN, SELECT_LAST: begin
+                    if (candidate_ok && candidate_score > best_score) begin
+                        best <= candidate;
+                        best_score <= candidate_score;
+                        best_latest <= candidate_latest;
                     end
                     subset <= subset + 1'b1;
-                    if (subset == 4'd15)
+                    if (state == SELECT_LAST)
                         state <= SELECT_ANCHOR;
+                    else if (subset == 4'd15)
+                        state <= SELECT_LAST;
                 end
 
                 SELECT_ANCHOR: state <= SELECT_NEAR;
@@ -496,7 +595,6 @@ module capture_control #(
                         after_check <= 1'b0;
                         subset <= 4'd1;
                         best <= '0;
-                        best_union <= '0;
                         best_score <= '0;
                         state <= SELECT_RUN;
                     end else begin
@@ -522,7 +620,6 @@ module capture_control #(
                     after_check <= 1'b0;
                     subset <= 4'd1;
                     best <= '0;
-                    best_union <= '0;
                     best_score <= '0;
                     state <= SELECT_RUN;
                 end else begin
