@@ -29,6 +29,12 @@ exactly when its next row is issued. A row that is not issued carries a step
 of 0, which leaves every column unchanged. Row 0 of a group loads the column
 start values instead of the ring state.
 
+A row raises ``R`` by the six digits ``d``, so its phase rises by
+``d KAPPA``. Each ring keeps the multiples 0 to 7 of ``KAPPA`` in distributed
+RAM and rewrites them in a loop of 8 cycles. Stage 4 adds ``8 d[5:3] KAPPA``
+and stage 7 adds ``d[2:0] KAPPA``. The table is correct 16 cycles after
+``KAPPA`` changes, which happens only at the start of an event setup.
+
 Every cycle the control sends one issue word (row step, aperture limit and
 the load of the next column start). The transmit generator adds its distance
 and phase, and the word reaches the lanes through one root copy, four group
@@ -37,9 +43,12 @@ pixel pipeline never stalls once a row is issued.
 
 A lane adds the transmit and receive distances, forms the weight and the bank
 addresses, reads the line store, interpolates, rounds to 17 bits and rotates
-with three multipliers. The adder tree sums the 32 lanes and scales the sum
-to the per-event partial. The event's buffer is released when its last pixel
-has reached the pixel FIFO.
+with three multipliers. The interpolation weights the odd bank word by
+``fc``, or by ``8 - fc`` when ``n`` is odd, so the two bank words are never
+swapped. The rotation table is read one cycle before the line store data
+arrive and uses the output register of its block RAM. The adder tree sums the
+32 lanes and scales the sum to the per-event partial. The event's buffer is
+released when its last pixel has reached the pixel FIFO.
 
 .. list-table:: Pipeline
    :header-rows: 1
@@ -235,12 +244,18 @@ store, and a distant column gets weight 0 for the rest of the group.
    * - phase
      - 16 bits, ``R KAPPA`` per lane, ``(V - ZV) KAPPA + 128`` broadcast
      - the 128 of the index rounding rides on the transmit phase, so the lane takes bits 15:8 of the sum
+   * - phase step of a row
+     - ``8 d[5:3] KAPPA + d[2:0] KAPPA``, 16 bits
+     - equals ``d KAPPA`` modulo 2^16
    * - rotation table
      - ``C`` and ``Dm`` in one block RAM, ``Dp = Dm + 2 C``
      - ``Dp - Dm = 2 C`` exactly
    * - interpolation
      - ``a = (8 s[n] + d fc + 8) >>> 4``
      - equals ``(y + 1) >>> 1``; only +65,536 exceeds 17 bits, and it becomes 65,535
+   * - ``8 s[n] + d fc + 8``
+     - ``8 s_even + 8 + G + H`` modulo 2^23, ``G`` in {0, 4e, 8e}, ``H`` in {0, e, 2e, -e}, ``e = s_odd - s_even``
+     - The weight of ``e`` is ``fc``, or ``8 - fc`` when ``n`` is odd, and 3 and 7 are taken as 4 - 1 and 8 - 1. The true value lies within ±(2^20 + 8), so the sum modulo 2^23 is exact.
    * - weight 0
      - rotation table address ``{!weight, index}``
      - the upper half of the table holds zeros, so every product and the lane output are exactly 0
@@ -270,6 +285,31 @@ contents. The first event after the reset latches the image size whatever its
 index. An access in the first cycle after the reset sees the reset values (a
 read of ``IMG_COLS`` returns 192).
 
+Flop resets
+~~~~~~~~~~~
+
+Only control state takes the domain reset: the control and its credits, the
+registers, the states and column counters of the transmit generator, and the
+line store addresses. The rings, the interpolation, the rotation, the adder
+tree and the transmit distances have no reset. Their flops start from their
+power-up values, and every ring column is loaded before it is used.
+
+Yosys also turns a constant load in front of a flop (``q <= c ? 0 : d``)
+into a flop reset. Each such load gets a reset net of its own, and with one
+net per digit and per partial product in every lane the placers could not
+legalise the engine. The datapath therefore gates with logic
+(``d & {N{c}}``) where a load would put several reset nets on the flops fed
+by one adder. A load stays in the flops where one net serves a whole
+register of 16 or 17 flops, which costs no logic and packs well: the
+remainder cleared when a ring column starts, the restart of the multiples of
+``KAPPA``, and the 17-bit clip of each interpolation.
+
+You can count the control sets of a netlist with ``scripts/control_sets.py``,
+which reads a Yosys JSON netlist after ``synth_ecp5`` and lists the distinct
+(clock, clock enable, set/reset) triples of its ``TRELLIS_FF`` cells, in all
+and per instance. It fails on a file that it cannot read and on a netlist
+without ``TRELLIS_FF``.
+
 Clock crossings
 ---------------
 
@@ -296,8 +336,11 @@ and per-lane setup registers are timed as ordinary single-cycle paths.
 Resources
 ---------
 
-The figures are from Yosys ``synth_ecp5 -nowidelut`` with synchronous resets
-in the flops. One CCU2C holds two LUT4 sites. The budgets are those of the
+The figures are from Yosys ``synth_ecp5 -nowidelut`` with the flop resets
+left in the flops, and ``TRELLIS_COMB`` is from ``nextpnr-ecp5
+--out-of-context --pack-only`` on the same netlist. One CCU2C holds two LUT4
+sites. The control sets are counted by ``scripts/control_sets.py``. The runs
+are recorded in ``runs/ooc-engine.md``. The budgets are those of the
 requirements.
 
 .. list-table::
@@ -307,63 +350,82 @@ requirements.
      - LUT4
      - CCU2C
      - LUT4 sites
+     - TRELLIS_COMB
      - FF
+     - Control sets
      - Other
      - Budget
    * - delay generator, one
-     - 233
-     - 209
-     - 651
-     - 626
-     - 4 DPR16X4
+     - 246
+     - 188
+     - 622
+     - 784
+     - 576
+     - 8
+     - 12 DPR16X4
      - 500 LUTs
    * - lane, one
-     - 83
-     - 156
-     - 395
-     - 605
+     - 94
+     - 136
+     - 366
+     - 420
+     - 523
+     - 6
      - 1 DP16KD, 3 MULT18X18D
      - 350 LUTs, 3 multipliers
    * - adder tree
-     - 232
-     - 694
-     - 1,620
-     - 1,362
+     - 240
+     - 707
+     - 1,654
+     - 1,928
+     - 1,361
+     - 4
      -
      - 2,500 LUTs with the accumulator
    * - transmit generator
-     - 350
-     - 270
-     - 890
-     - 793
-     - 14 DPR16X4
+     - 360
+     - 251
+     - 862
+     - 1,100
+     - 743
+     - 15
+     - 22 DPR16X4
      -
    * - whole engine
-     - 11,601
-     - 12,763
-     - 37,127
-     - 45,565
-     - 142 DPR16X4, 33 DP16KD, 96 MULT18X18D
+     - 12,398
+     - 11,580
+     - 35,558
+     - 43,090
+     - 41,458
+     - 397
+     - 423 DPR16X4, 33 DP16KD, 96 MULT18X18D
      - 29,700 LUTs, 96 multipliers
 
-The generators exceed their LUT budget by 30% and the lanes by 13% (see
-Known issues). The rotation table uses a DP16KD per lane because a
-quarter-wave LUT table costs 387 LUT4 and 47 CCU2C per lane, about 15,400
-LUT4 sites for the 32 lanes, against 32 of the 54 block RAMs that the plan
-leaves free. With the event table, the engine uses 33 block RAMs, and the
-device total becomes 187 of 208.
+The generators exceed their LUT budget by 24% and the lanes by 5% (see
+Known issues). The distributed RAM of a generator holds the column offsets
+(4 DPR16X4) and two copies of the multiples of ``KAPPA`` (8 DPR16X4), one for
+each read address.
+
+The rotation table uses a DP16KD per lane because a quarter-wave LUT table
+costs 387 LUT4 and 47 CCU2C per lane, about 15,400 LUT4 sites for the 32
+lanes, against 32 of the 54 block RAMs that the plan leaves free. Two lanes
+cannot share one DP16KD through its two ports. A port of the true dual-port
+DP16KD is at most 18 bits wide, and each lane reads a 33-bit word (``C`` and
+``Dm``) for every pixel, so two lanes need 66 bits a cycle against the 36 of
+the block. With the event table, the engine uses 33 block RAMs.
 
 Known issues
 ------------
 
-* The delay generators take 20,800 LUT4 sites for 32 against 16,000, and the
-  lanes 12,600 against 11,200. The ring alone is about 490 sites per lane, of
-  which the six remainder subtractions and their restoring multiplexers are
-  about 250, the width updates 100 and the phase additions 80.
-* The engine uses 45,565 flip-flops, 54% of the device. The ring holds 8
-  columns of 50 bits or more in every lane, plus the remainders in flight.
-* The project synthesis maps synchronous resets to logic, because the gated
-  registers gave the placers too many control sets. The engine then takes
-  19,472 LUT4 and 12,782 CCU2C (45,036 LUT4 sites). Most of the 7,900 extra
-  LUT4 gate the phase addends of the rings (81 per lane), the partial products
-  of the interpolation (114 per lane) and the 17-bit clip (34 per lane).
+* The delay generators take 19,900 LUT4 sites for 32 against 16,000, and the
+  lanes 11,700 against 11,200. In a generator the six remainder subtractions
+  take 55 CCU2C and their restoring multiplexers 97 LUT4, and the width
+  updates 38 CCU2C. The multiplexers could go into the carry chain of the next
+  subtraction with hand-instantiated CCU2C cells, at about 90 more flops per
+  ring. That is not done.
+* The engine uses 41,458 flip-flops, half of the device. The ring holds 8
+  columns of about 50 bits in every generator, plus the remainders in flight.
+* The project synthesis still maps every synchronous reset to logic
+  (``NO_SYNC_RESET_FLOPS`` in the ``Makefile``). The engine then takes
+  14,635 LUT4 and 11,577 CCU2C (37,789 LUT4 sites), 2,231 sites more than in
+  the table above. The whole design has not been placed without that step.

@@ -43,7 +43,7 @@ module adder_tree (
     logic signed [22:0] shifted_i, shifted_q;
 
     always_ff @(posedge clk) begin
-        half <= shift == '0 ? '0 : 23'(1) << (shift - 4'd1);
+        half <= (23'(1) << shift) >> 1;
         rounded_i <= total_i + half;
         rounded_q <= total_q + half;
         shifted_i <= rounded_i >>> shift;
@@ -52,12 +52,13 @@ module adder_tree (
         partial_q <= clip(shifted_q);
     end
 
+    // Clip with gates rather than constant loads, which synthesis would map
+    // to flop set and reset nets of their own.
     function automatic logic [11:0] clip(input logic signed [22:0] value);
-        if (value > 23'sd2047)
-            return 12'd2047;
-        if (value < -23'sd2047)
-            return 12'h801;
-        return value[11:0];
+        logic high, low;
+        high = value > 23'sd2047;
+        low = value < -23'sd2047;
+        return (value[11:0] & ~{12{high || low}}) | (12'h7ff & {12{high}}) | (12'h801 & {12{low}});
     endfunction
 
 endmodule

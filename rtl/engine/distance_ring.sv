@@ -48,13 +48,13 @@ module distance_ring #(
     logic [5:0][FIRST_BITS-1:0] stage_remainder;
     logic [5:0][WIDTH_BITS-1:0] stage_width;
     logic [5:0][15:0]           stage_phase;
-    logic [5:0][15:0]           stage_addend;
+    logic [5:0][5:0]            stage_digits;
     logic [5:0]                 stage_distant;
 
     logic [REST_BITS-1:0]   final_remainder;
     logic [RADIUS_BITS-1:0] final_radius;
     logic [15:0]            final_phase;
-    logic [15:0]            final_addend;
+    logic [2:0]             final_digits;
     logic                   final_distant;
 
     // Start from the configuration values so that an idle ring never
@@ -71,13 +71,34 @@ module distance_ring #(
         for (int i = 0; i < 6; i++)
             stage_width[i] = WIDTH_BITS'(1 << (5 - i));
         stage_phase = '0;
-        stage_addend = '0;
+        stage_digits = '0;
         stage_distant = '1;
         final_remainder = '0;
         final_radius = '0;
         final_phase = '0;
-        final_addend = '0;
+        final_digits = '0;
         final_distant = 1'b1;
+    end
+
+    // Multiples 0 to 7 of kappa, rewritten in a loop of eight cycles. The
+    // phase then takes d kappa in two additions instead of one per digit.
+    // The loop needs 16 cycles after kappa changes, far less than the setup
+    // of an event, and it takes no domain reset because every pass rebuilds
+    // it. The sum restarts from 0 through its flop reset, which is cheaper
+    // than 16 gates and adds one control set of 16 flops.
+    logic [15:0] multiples [8];
+    logic [2:0]  fill_index;
+    logic [15:0] fill_value;
+
+    initial begin
+        fill_index = '0;
+        fill_value = '0;
+    end
+
+    always_ff @(posedge clk) begin
+        fill_index <= fill_index + 3'd1;
+        fill_value <= fill_index == 3'd7 ? '0 : fill_value + kappa;
+        multiples[fill_index] <= fill_value;
     end
 
     // s0: add the row step, start the width at 2R + 32
@@ -85,7 +106,7 @@ module distance_ring #(
         stage_remainder[0] <= FIRST_BITS'(rest_remainder) + FIRST_BITS'(step);
         stage_width[0] <= {rest_radius, 1'b0} + WIDTH_BITS'(32);
         stage_phase[0] <= rest_phase;
-        stage_addend[0] <= '0;
+        stage_digits[0] <= '0;
         stage_distant[0] <= rest_distant;
     end
 
@@ -97,41 +118,54 @@ module distance_ring #(
         localparam int S = 5 - k;
 
         logic [IN_BITS-1:0]  remainder_in;
-        logic [IN_BITS:0]    difference;
+        logic [IN_BITS-k:0]  difference;
         logic                accept;
-        logic [WIDTH_BITS-1:0] width_step;
         logic [OUT_BITS-1:0] remainder_out;
         // The last digit leaves W = 2 R, so its bit 0 is dropped.
         /* verilator lint_off UNUSEDSIGNAL */
         logic [WIDTH_BITS-1:0] width_out;
         /* verilator lint_on UNUSEDSIGNAL */
         logic [15:0]         phase_out;
-        logic [15:0]         addend_out;
 
         assign remainder_in = stage_remainder[S][IN_BITS-1:0];
 
-        // try T = W << k against the running remainder
-        assign difference = {1'b0, remainder_in} - ((IN_BITS + 1)'(stage_width[S]) << k);
-        assign accept = !difference[IN_BITS];
+        // try T = W << k against the running remainder, whose low k bits pass
+        assign difference = {1'b0, remainder_in[IN_BITS-1:k]} - (IN_BITS - k + 1)'(stage_width[S]);
+        assign accept = !difference[IN_BITS-k];
 
-        // keep W at 2 (R + d) + 2^k for the next digit
-        if (k > 0) begin : step_width
-            assign width_step = accept ? WIDTH_BITS'(3 << (k - 1)) : -WIDTH_BITS'(1 << (k - 1));
-        end else begin : last_width
-            assign width_step = accept ? WIDTH_BITS'(1) : '1;
+        if (k > 0) begin : split
+            assign remainder_out = {accept ? difference[OUT_BITS-k-1:0] : remainder_in[OUT_BITS-1:k],
+                                    remainder_in[k-1:0]};
+        end else begin : whole
+            assign remainder_out = accept ? difference[OUT_BITS-1:0] : remainder_in[OUT_BITS-1:0];
         end
 
-        assign remainder_out = accept ? OUT_BITS'(difference) : OUT_BITS'(remainder_in);
-        assign width_out = stage_width[S] + width_step;
-        assign phase_out = stage_phase[S] + stage_addend[S];
-        assign addend_out = accept ? (kappa << k) : 16'd0;
+        // keep W at 2 (R + d) + 2^k for the next digit, adding 3 or -1 at bit k - 1
+        if (k > 1) begin : step_width
+            logic [WIDTH_BITS-k:0] width_high;
+
+            assign width_high = stage_width[S][WIDTH_BITS-1:k-1] + (accept ? (WIDTH_BITS - k + 1)'(3) : '1);
+            assign width_out = {width_high, stage_width[S][k-2:0]};
+        end else if (k == 1) begin : step_width_low
+            assign width_out = stage_width[S] + (accept ? WIDTH_BITS'(3) : '1);
+        end else begin : last_width
+            assign width_out = stage_width[S] + (accept ? WIDTH_BITS'(1) : '1);
+        end
+
+        // add 8 d[5:3] kappa once digits 5 to 3 are known
+        if (k == 2) begin : add_high
+            assign phase_out = {stage_phase[S][15:3] + multiples[stage_digits[S][2:0]][12:0],
+                                stage_phase[S][2:0]};
+        end else begin : pass_phase
+            assign phase_out = stage_phase[S];
+        end
 
         if (k > 0) begin : to_next
             always_ff @(posedge clk) begin
                 stage_remainder[S+1] <= FIRST_BITS'(remainder_out);
                 stage_width[S+1] <= width_out;
                 stage_phase[S+1] <= phase_out;
-                stage_addend[S+1] <= addend_out;
+                stage_digits[S+1] <= {stage_digits[S][4:0], accept};
                 stage_distant[S+1] <= stage_distant[S];
             end
         end else begin : to_final
@@ -139,7 +173,7 @@ module distance_ring #(
                 final_remainder <= remainder_out;
                 final_radius <= width_out[WIDTH_BITS-1:1];
                 final_phase <= phase_out;
-                final_addend <= addend_out;
+                final_digits <= {stage_digits[S][1:0], accept};
                 final_distant <= stage_distant[S];
             end
         end
@@ -155,7 +189,7 @@ module distance_ring #(
         end else begin
             rest_radius <= final_radius;
             rest_remainder <= final_remainder;
-            rest_phase <= final_phase + final_addend;
+            rest_phase <= final_phase + multiples[final_digits];
             rest_distant <= final_distant || final_radius[RADIUS_BITS-1];
         end
     end

@@ -82,34 +82,26 @@ module lane (
         index <= phase;
     end
 
-    // wait for the line store
-    logic [1:0] odd_wait;
-    logic [1:0][2:0] fraction_wait;
-    logic [3:0][8:0] index_wait;
+    // Weight the odd bank word by fc, or by 8 - fc when n is odd, so that
+    // the banks need no swap: 8 s[n] + fc (s[n+1] - s[n]) is then the same
+    // integer as 8 s_even + share (s_odd - s_even).
+    logic [1:0][3:0] share_wait;
+    logic [2:0][8:0] index_wait;
 
     always_ff @(posedge clk) begin
-        odd_wait <= {odd_wait[0], odd};
-        fraction_wait <= {fraction_wait[0], fraction};
-        index_wait <= {index_wait[2:0], {weight, index}};
+        share_wait <= {share_wait[0], odd && fraction == '0, odd ? -fraction : fraction};
+        index_wait <= {index_wait[1:0], {weight, index}};
     end
-
-    // s[n] and s[n+1] straight from the line store words
-    logic signed [17:0] first_i, first_q, second_i, second_q;
-
-    assign first_i = odd_wait[1] ? ls_data_odd[35:18] : ls_data_even[35:18];
-    assign first_q = odd_wait[1] ? ls_data_odd[17:0] : ls_data_even[17:0];
-    assign second_i = odd_wait[1] ? ls_data_even[35:18] : ls_data_odd[35:18];
-    assign second_q = odd_wait[1] ? ls_data_even[17:0] : ls_data_odd[17:0];
 
     // interpolate and round to 17 bits
     logic signed [16:0] a, b;
 
     lane_interpolate interpolate_i (
-        .clk, .first(first_i), .second(second_i), .fraction(fraction_wait[1]), .rounded(a)
+        .clk, .even(ls_data_even[35:18]), .odd(ls_data_odd[35:18]), .share(share_wait[1]), .rounded(a)
     );
 
     lane_interpolate interpolate_q (
-        .clk, .first(first_q), .second(second_q), .fraction(fraction_wait[1]), .rounded(b)
+        .clk, .even(ls_data_even[17:0]), .odd(ls_data_odd[17:0]), .share(share_wait[1]), .rounded(b)
     );
 
     // multiplier operands
@@ -122,8 +114,9 @@ module lane (
         b_operand <= 18'(b);
     end
 
+    // read one cycle earlier, for the output register of the table RAM
     rotation_table rotation (
-        .clk, .weight(index_wait[3][8]), .index(index_wait[3][7:0]),
+        .clk, .weight(index_wait[2][8]), .index(index_wait[2][7:0]),
         .c(table_c), .dm(table_dm), .dp(table_dp)
     );
 

@@ -2,42 +2,59 @@
 
 module lane_interpolate (
     input  logic               clk,
-    input  logic signed [17:0] first,
-    input  logic signed [17:0] second,
-    input  logic [2:0]         fraction,
+    input  logic signed [17:0] even,
+    input  logic signed [17:0] odd,
+    input  logic [3:0]         share,
     output logic signed [16:0] rounded
 );
 
-    // partial products of d fc
+    // register d and the recoded share
     logic signed [18:0] difference;
-    logic signed [18:0] times_four, times_two, times_one;
     logic signed [17:0] base;
-
-    assign difference = 19'(second) - 19'(first);
+    logic               times_four, times_eight;
+    logic [1:0]         low_select;
 
     always_ff @(posedge clk) begin
-        times_four <= fraction[2] ? difference : '0;
-        times_two <= fraction[1] ? difference : '0;
-        times_one <= fraction[0] ? difference : '0;
-        base <= first;
+        difference <= 19'(odd) - 19'(even);
+        base <= even;
+        times_four <= share >= 4'd3 && share <= 4'd6;
+        times_eight <= share[3] || share[2:0] == 3'd7;
+        low_select <= share[1:0];
     end
 
-    // 8 s[n] + 8 + d fc in two sums, the 8 entering as a carry at bit 3
-    logic signed [19:0] high_part;
-    logic signed [22:0] high_sum, low_sum;
+    // Recode d share as G + H with G in {0, 4d, 8d} and H in {0, d, 2d, -d},
+    // so 3 is 4d - d and 7 is 8d - d. The sums wrap at 23 bits, which is
+    // exact because 8 s[n] + d fc + 8 always fits.
+    logic [22:0] wide;
+    // bit 0 of G is always 0 and is not read
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [22:0] coarse;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        negate;
+    logic [22:0] upper_sum;
+    logic [22:0] fine_sum;
 
-    assign high_part = 20'(base) + 20'(times_one >>> 3) + 20'sd1;
+    assign wide = 23'(difference);
+    assign coarse = ((wide << 2) & {23{times_four}}) | ((wide << 3) & {23{times_eight}});
+    assign negate = &low_select;
 
+    // Take -d as ~d + 1 and put the 1 in bit 0 of G, which is always 0.
+    // H is gated rather than loaded with 0 to keep it off the flop resets.
     always_ff @(posedge clk) begin
-        high_sum <= {high_part, times_one[2:0]};
-        low_sum <= (23'(times_four) <<< 2) + (23'(times_two) <<< 1);
+        upper_sum <= {20'(base) + coarse[22:3] + 20'd1, coarse[2:1], negate};
+        fine_sum <= (wide & {23{low_select == 2'd1}}) | ((wide << 1) & {23{low_select == 2'd2}})
+                  | (~wide & {23{negate}});
     end
 
     // (y + 1) >>> 1 = (8 s[n] + d fc + 8) >>> 4, and only +65536 needs the clip
+    logic signed [22:0] total;
     logic signed [17:0] halved;
 
-    assign halved = 18'((high_sum + low_sum) >>> 4);
+    assign total = signed'(upper_sum + fine_sum);
+    assign halved = 18'(total >>> 4);
 
+    // The clip becomes a flop set and reset on one net for all 17 flops,
+    // which costs no logic and packs with the adder that feeds them.
     always_ff @(posedge clk)
         rounded <= (!halved[17] && halved[16]) ? 17'sd65535 : halved[16:0];
 

@@ -3,9 +3,9 @@
 The engine units were placed and routed alone with nextpnr-ecp5 in
 out-of-context mode at 120 MHz, a third above the 90 MHz engine clock, on
 seeds 1 to 4 side by side. The whole engine was also placed and routed alone
-at 90 MHz. Out-of-context runs time register-to-register paths only, so the
-line store outputs into the lanes and the pixel FIFO write are not covered
-here.
+at 90 MHz with the static placer. Out-of-context runs time
+register-to-register paths only, so the line store outputs into the lanes and
+the pixel FIFO write are not covered here.
 
 ## Commands
 
@@ -13,62 +13,194 @@ here.
 flow/ooc_engine.sh
 ```
 
-The script synthesizes each unit with
+The script synthesizes each unit and the whole engine with the flop resets
+left in the flops,
 
 ```
-yosys -p "read_slang rtl/generated/bf_tables.sv rtl/common/sync_bits.sv rtl/engine/*.sv --top <unit>; synth_ecp5 -top <unit> -nowidelut -json build/engine/ooc/<unit>.json"
+yosys -p "read_verilog -lib -specify +/ecp5/cells_sim.v; read_slang --empty-blackboxes <cells_bb.v> rtl/generated/bf_tables.sv rtl/common/sync_bits.sv rtl/engine/*.sv --top <unit>; synth_ecp5 -top <unit> -nowidelut -json build/engine/ooc/<unit>.json"
+scripts/control_sets.py build/engine/ooc/<unit>.json
 ```
 
-and runs, for seeds 1 to 4 in parallel,
+and runs, side by side,
 
 ```
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120 --seed <seed> --json build/engine/ooc/<unit>.json
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 120 --seed <1 to 4> --json build/engine/ooc/<unit>.json
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 90 --seed <1, 2> --placer static --json build/engine/ooc/engine.json
 ```
 
-It fails when a run gives no Fmax or any unit misses the frequency. It was
-seen to fail with `FREQ=400` and with an unknown unit. The whole engine was run
-with
+The black boxes are needed because the rotation table instantiates its
+PDPW16KD. The script fails when a run gives no Fmax or misses its frequency
+(`UNITS`, `SEEDS`, `FREQ`, `ENGINE_SEEDS` and `ENGINE_FREQ` select the
+runs). It was seen to fail with `FREQ=400 SEEDS=1 UNITS=adder_tree
+ENGINE_SEEDS=""`:
 
 ```
-yosys -p "read_slang ... --top engine; synth_ecp5 -top engine -nowidelut -json build/engine/engine.json"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 90 --seed <seed> --placer static --json build/engine/engine.json
+ooc: adder_tree seed 1 Fmax 235.96 MHz (target 400 MHz)
+ooc: adder_tree seed 1 misses 400 MHz
+ooc: FAILED (a run failed or missed its frequency)
 ```
+
+An earlier version left through `set -e` without a message when a log had
+no Fmax line, which happened when two engine runs were stopped by hand. The
+Fmax lookup now tolerates a missing line, so the script says which run gave
+no Fmax and then fails.
 
 ## Results
 
-| Unit | LUT4 | CCU2C | FF | Other | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+The figures are from the working tree on `099ac16` with the engine changes
+below and the uncommitted cine copy in the engine control. They were made by
+`BUILD=build/h3 flow/ooc_engine.sh`, and the lane and the engine again by
+`BUILD=build/h3/run6 UNITS=lane flow/ooc_engine.sh` after the last lane
+change. Fmax is in MHz.
+
+| Unit | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Before (seeds 1 to 4) |
+| --- | --- | --- | --- | --- | --- | --- |
+| delay_generator | 120 | 201.37 | 223.66 | 219.54 | 208.99 | 213.08, 209.03, 211.19, 215.89 |
+| lane | 120 | 178.73 | 176.40 | 180.60 | 174.76 | 154.89, 159.74, 155.88, 155.04 |
+| adder_tree | 120 | 235.96 | 228.15 | 230.31 | 217.06 | 214.45, 221.48, 219.93, 224.01 |
+| transmit_distance | 120 | 194.17 | 195.01 | 196.66 | 187.76 | 189.00, 184.84, 197.47, 178.76 |
+| engine | 90 | 116.74 | 128.63 | not run | not run | 112.70, 114.01 |
+
+Every unit passes on every seed, and the whole engine on seeds 1 and 2
+(`TRELLIS_COMB` 43,090, `TRELLIS_FF` 41,458). The script closed with
+`ooc: every unit met 120 MHz on seeds 1 2 3 4, the engine 90 MHz on seeds 1 2`. The worst path of the lane no
+longer starts at the rotation block RAM. The worst paths of the
+slowest seeds are:
+
+```
+delay_generator seed 1: offset -> |x_c - XE| -> start_distant
+  clk-to-q  0.40  0.40 Source offset_TRELLIS_FF_Q_1.Q
+  setup     0.00  4.97 Source start_distant_TRELLIS_FF_Q.DI
+  1.99 ns logic, 2.98 ns routing
+lane seed 4: coefficient register -> multiplier -> product register
+  clk-to-q  0.40  0.40 Source rotation.dm_TRELLIS_FF_Q_9.Q
+  setup     0.00  5.59 Source k2_TRELLIS_FF_Q.M
+  3.46 ns logic, 2.13 ns routing
+adder_tree seed 4: shifted sum -> clip -> partial
+  clk-to-q  0.40  0.40 Source shifted_i_TRELLIS_FF_Q_8.Q
+  setup     0.00  4.61 Source partial_i_TRELLIS_FF_Q.DI
+  1.94 ns logic, 2.66 ns routing
+transmit_distance seed 4: square-root radicand -> phase
+  clk-to-q  0.40  0.40 Source radicand_TRELLIS_FF_Q_33.Q
+  setup     0.00  5.33 Source root_phase_TRELLIS_FF_Q_12.DI
+  2.78 ns logic, 2.55 ns routing
+engine seed 1: row decision of the control -> row registers
+  clk-to-q  0.40  0.40 Source control.schedule_row_..._TRELLIS_FF_Q.Q
+  setup     0.00  8.57 Source control.schedule_row_..._TRELLIS_FF_Q.DI
+  3.14 ns logic, 5.43 ns routing
+```
+
+## Flop resets, logic and the rotation register
+
+Cause. The project synthesis maps every synchronous reset to logic
+(`dfflegalize` with `NO_SYNC_RESET_FLOPS`) because the placers could not
+legalise the engine with them in the flops. The RTL of the engine had almost
+no synchronous reset of its own. Yosys made them from constant loads: the
+gated phase addends of the rings (`accept ? KAPPA << k : 0`, six reset nets
+per ring), the gated partial products of the interpolation (three nets per
+lane, one per bit of `fc`, on flops fed by the same adder bits) and the
+clips. `scripts/control_sets.py` counted 652 control sets in the netlist of
+the last whole-engine run below (45,565 flops), 435 of them with a set/reset
+net:
+
+```
+group                                              flops   sets  with LSR  with CE
+channel[*].datapath                                18848    225       160       64
+channel[*].generator                               20064    385       224      160
+whole design                                       45565    652       435      254
+```
+
+Fix. The rings no longer carry phase addends. Each ring keeps the multiples
+0 to 7 of `KAPPA` in distributed RAM, rewritten every 8 cycles, and adds
+`8 d[5:3] KAPPA` in stage 4 and `d[2:0] KAPPA` in stage 7. The trial
+subtractions, restoring multiplexers and width updates cover only the bits
+above the digit. The interpolation weights the odd bank word by `fc` or
+`8 - fc`, which removes the swap of the two bank words, and forms `d fc` as
+`G + H` (`G` in {0, 4d, 8d}, `H` in {0, d, 2d, -d}) in two additions instead
+of three, with gates instead of loads. Loads stay in flops only where one
+net covers a whole register: the ring remainder cleared at a column start,
+the restart of the multiples loop and the 17-bit clip. The rotation table is
+a PDPW16KD instance with its output register (`REGMODE` `OUTREG`), read one
+cycle earlier, so the lane latency and `LANE_DELAY` are unchanged. Its
+`INITVAL` rows equal, bit for bit, those that Yosys had produced for the
+inferred table.
+
+`make unit-engine` passes on the changed RTL (228 passed, 0 failed), and the
+planted bug of `tb/unit/plant_bugs.py` for the engine (the clip removed)
+still fails it with 6 failed checks. The other unit benches were not run.
+
+The unit figures below are single units. `LUT4 sites` is LUT4 plus twice
+CCU2C, `COMB` the `TRELLIS_COMB` count of `nextpnr-ecp5 --out-of-context
+--pack-only`, and "workaround" the project's `dfflegalize` step.
+
+| Unit | Netlist | LUT4 | CCU2C | LUT4 sites | COMB | FF | Control sets | Other |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| delay_generator | 233 | 209 | 626 | 4 DPR16X4 | 213.08 | 209.03 | 211.19 | 215.89 |
-| lane | 83 | 156 | 605 | 1 DP16KD, 3 MULT18X18D | 154.89 | 159.74 | 155.88 | 155.04 |
-| adder_tree | 232 | 694 | 1,362 | | 214.45 | 221.48 | 219.93 | 224.01 |
-| transmit_distance | 350 | 270 | 793 | 14 DPR16X4 | 189.00 | 184.84 | 197.47 | 178.76 |
+| delay_generator | before, workaround | 334 | 207 | 748 | 874 | 626 | 6 | 4 DPR16X4 |
+| delay_generator | before, resets in flops | 233 | 209 | 651 | 777 | 626 | 13 | 4 DPR16X4 |
+| delay_generator | after, workaround | 275 | 190 | 655 | 817 | 576 | 6 | 12 DPR16X4 |
+| delay_generator | after, resets in flops | 246 | 188 | 622 | 784 | 576 | 8 | 12 DPR16X4 |
+| lane | before, workaround | 224 | 156 | 536 | 598 | 605 | 4 | 1 DP16KD |
+| lane | before, resets in flops | 83 | 156 | 395 | 457 | 605 | 9 | 1 DP16KD |
+| lane | after, workaround | 123 | 136 | 395 | 449 | 523 | 4 | 1 PDPW16KD |
+| lane | after, resets in flops | 94 | 136 | 366 | 420 | 523 | 6 | 1 PDPW16KD |
+| adder_tree | before, workaround | 242 | 707 | 1,656 | 1,930 | 1,362 | 1 | |
+| adder_tree | before, resets in flops | 232 | 694 | 1,620 | 1,890 | 1,362 | 7 | |
+| adder_tree | after, resets in flops | 240 | 707 | 1,654 | 1,928 | 1,361 | 4 | |
+| transmit_distance | before, workaround | 499 | 273 | 1,045 | 1,247 | 793 | 8 | 14 DPR16X4 |
+| transmit_distance | before, resets in flops | 350 | 270 | 890 | 1,092 | 793 | 20 | 14 DPR16X4 |
+| transmit_distance | after, resets in flops | 360 | 251 | 862 | 1,100 | 743 | 15 | 22 DPR16X4 |
 
-Fmax is in MHz at a 120 MHz target. Every unit passes on every seed. The
-worst paths of the slowest seeds are:
+These were made by synthesizing the four units from the tree with the engine
+files of `HEAD` (before) and of the working tree (after), each plainly and
+with the `dfflegalize` step of the `synth` target, then packing each netlist.
+A channel (one generator and one lane) took 1,472 `TRELLIS_COMB` and 1,231
+flops in the project flow. It now takes 1,266 with the workaround and 1,204
+without it, with 1,099 flops.
+
+The whole engine, synthesized the same way from one copy of the tree (the
+cine copy of the other engine files included in both):
+
+| Engine | LUT4 | CCU2C | LUT4 sites | COMB | FF | DPR16X4 | Control sets |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| before, workaround | 19,627 | 12,831 | 45,289 | 51,885 | 45,767 | 159 | 250 |
+| before, resets in flops | 11,726 | 12,807 | 37,340 | 43,932 | 45,767 | 159 | 661 |
+| after, workaround | 14,635 | 11,577 | 37,789 | 45,321 | 41,458 | 423 | 248 |
+| after, resets in flops | 12,398 | 11,580 | 35,558 | 43,090 | 41,458 | 423 | 397 |
+
+With the resets in flops, 181 of the 397 sets have a set/reset net: two per
+generator (the column load and the restart of the multiples loop), two per
+lane (the clips) and those of the control. Most of the rest are clock
+enables, five per generator:
 
 ```
-delay_generator seed 2: offset -> |x_c - XE| -> start_distant
-  clk-to-q  0.40  0.40 Source offset_TRELLIS_FF_Q.Q
-  setup     0.00  4.78 Source start_distant_TRELLIS_FF_Q.DI
-  2.03 ns logic, 2.75 ns routing
-lane seed 1: rotation table block RAM -> Dp = Dm + 2 C
-  clk-to-q  4.26  4.26 Source rotation.contents.0.0.DOB2
-  setup     0.00  6.46 Source rotation.dp_TRELLIS_FF_Q_17.DI
-  5.28 ns logic, 1.17 ns routing
-adder_tree seed 1: shifted sum -> clip compare -> flop reset
-  clk-to-q  0.40  0.40 Source shifted_i_TRELLIS_FF_Q_19.Q
-  setup     0.29  4.66 Source partial_i_TRELLIS_FF_Q_1.LSR
-  2.29 ns logic, 2.38 ns routing
-transmit_distance seed 4: square-root remainder -> phase
-  clk-to-q  0.40  0.40 Source remainder_TRELLIS_FF_Q_16.Q
-  setup     0.00  5.59 Source root_phase_TRELLIS_FF_Q_13.DI
-  2.72 ns logic, 2.87 ns routing
+group                                              flops   sets  with LSR  with CE
+channel[*].datapath                                16188    129        64       64
+channel[*].generator                               18464    225        64      160
+whole design                                       41458    397       181      263
 ```
 
-The lane is the slowest unit because the DP16KD is read without its output
-register (4.26 ns clock to output). It still leaves 1.8 ns at 120 MHz.
+The whole design was synthesized from the same copy of the tree as the
+`synth` target does, with and without the `dfflegalize` step, and packed with
+`nextpnr-ecp5 --lpf constraints/beamformer.lpf --pack-only`:
 
-## Runs that changed the design
+| Whole design, after | LUT4 | CCU2C | LUT4 sites | COMB | FF | Control sets (with set/reset) |
+| --- | --- | --- | --- | --- | --- | --- |
+| workaround | 29,097 | 14,015 | 57,127 | 66,417 (79%) | 61,154 | 688 (382) |
+| resets in flops | 26,212 | 14,015 | 54,242 | 63,532 (75%) | 61,154 | 855 (551) |
+
+Both packed without error. The runs of the same tree with the engine files
+of `HEAD` were stopped unfinished to free the machine, so the whole-design
+before figures are not from this tree. The first place and route
+(`runs/pnr-01`) had 71,665 `TRELLIS_COMB` (85%) from an older tree, and the
+engine alone accounts for 6,564 fewer `TRELLIS_COMB` in the project flow
+(table above). Without the workaround the other blocks keep their own sets
+with a set/reset net (152 in `receive_frontend`, 85 in `image_memory`, 41 in
+`host_bridge`), which this change does not touch.
+
+Two lanes cannot share one rotation DP16KD. A true dual-port DP16KD port is
+at most 18 bits wide, and every lane reads 33 bits a pixel.
+
+## Earlier runs that changed the design
 
 Rotation table. The first lane run used a table in logic, which Yosys moved to
 two DP16KD on its own. Forced into logic, a quarter-wave table with its sign
@@ -199,5 +331,10 @@ synthesis, with the resets in logic, was not placed and routed here.
 The line store, the pixel FIFO and the other blocks were not in these runs, so
 the paths from the line store output registers into the lanes are untimed
 here, and the placement of the engine next to its 128 line store block RAMs is
-unknown. The heap placer fails on the whole engine. The budgets of the
-requirements are missed, as the engine document records under Known issues.
+unknown. The whole design has not been placed or routed
+without the `dfflegalize` step, so it is not shown that the placers now
+legalise it. The out-of-context runs use the static placer for the engine
+and the default placer for the units, and the heap placer was not tried on
+the new engine netlist. The budgets of the requirements are still missed by the
+delay generators and the lanes, as the engine document records under Known
+issues.
