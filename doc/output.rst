@@ -249,18 +249,21 @@ Resources and timing
      - TRELLIS_FF
      - DP16KD
      - MULT18X18D
-   * - 596
-     - 93
-     - 18
-     - 740
+   * - 553
+     - 90
+     - 26
+     - 663
      - 4
      - 0
 
-The block was placed and routed together with the bridge block in a
-throwaway wrapper that drives the memory side from a pseudo-random frame
-generator on a 125 MHz clock and puts the bridge pins on their sites of
-``constraints/pins.csv`` (nextpnr-ecp5 0.11.1, seeds 1 to 4). The memory clock
-reached 134.5 to 141.0 MHz. Every critical path of the memory clock ran from
-the synchronized read pointer of the FIFO through its full flag to the
-distributed RAM write enable, inside ``async_fifo``. The aim of a third above
-the unit clock (167 MHz) is not met for that reason.
+The group buffer is four 8192 x 2 block RAMs, one per pair of bits of the
+byte, so its read needs no select behind the RAM outputs. The two-entry half
+records are mapped to 8 of the distributed RAMs.
+
+``flow/ooc_unit.sh frame_output 167`` placed and routed the block out of
+context on seeds 1 to 4 (``runs/ooc-units.md``). The memory clock reached
+167.4 to 180.2 MHz, a third above its 125 MHz, and the bridge clock 146.0 to
+167.0 MHz, a third above its 100 MHz. The script applies 167 MHz to both
+clocks, so it reports the bridge clock as failed. The longest bridge path
+runs from the synchronized write pointer of ``async_fifo`` through the empty
+flag and the pop to the distributed RAM read.

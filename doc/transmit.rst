@@ -347,21 +347,26 @@ at 213 MHz, a third above the 160 MHz clock. The out-of-context runs remove
    * - Figure
      - Value
    * - LUT4 (logic and carry)
-     - 1,390 (682 and 708)
+     - 1,412 (704 and 708)
    * - Flip-flops
-     - 992
-   * - Block RAMs (DP16KD)
-     - 3
-   * - Fmax of the block, seeds 1, 2 and 3
-     - 191.3, 185.8 and 186.2 MHz
-   * - Fmax with ``regbus_cdc`` in front, seeds 1, 2 and 3
-     - 168.8, 175.4 and 169.9 MHz
+     - 955
+   * - Block RAMs (PDPW16KD)
+     - 2
+   * - Fmax of the block, seeds 1 to 4
+     - 220.2, 219.3, 221.3 and 219.4 MHz
+   * - Fmax with ``regbus_cdc`` (``READ_CYCLES`` = 2) in front, seeds 1 to 4
+     - 204.3, 189.5, 199.1 and 207.9 MHz
 
-The 160 MHz clock is met, but the aim of 213 MHz is not. The limit is the
-block RAM output, which is valid 4.10 ns after the clock when its output
-register is off. Every sequencer read passes a stage flop next to the RAM,
-which leaves 1.1 to 1.3 ns of routing. A register read must answer on the edge
-after ``rb_valid``, so a table word goes from the RAM through one LUT to the
-read-data flop of ``regbus_cdc`` in one cycle, and this path sets the 169 to
-175 MHz. More speed would need a register bus that allows one more cycle for
-reads.
+The figures come from ``flow/ooc_unit.sh transmit 213`` and a wrapper with
+the crossing in front, both recorded in ``runs/ooc-units.md``. The block
+alone meets 213 MHz on every seed. With the crossing in front the worst
+paths are the event decision and the register write decode, which leave
+more than 1 ns at 160 MHz.
+
+Both tables instantiate PDPW16KD with its output register on, because Yosys
+never sets that register on an inferred block RAM. A word leaves the RAM
+0.74 ns after the clock, two cycles after its address, and goes straight to
+the delay shadows, the multiplexer shifter or the read data. A register read
+of a table therefore returns its word two cycles after ``rb_valid``, and the
+``regbus_cdc`` of this domain takes read data one cycle later than the other
+domains (parameter ``READ_CYCLES`` = 2).

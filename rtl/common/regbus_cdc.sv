@@ -1,7 +1,8 @@
 // Register bus crossing
 
 module regbus_cdc #(
-    parameter logic [3:0] DOMAIN = 4'd0
+    parameter logic [3:0] DOMAIN = 4'd0,
+    parameter int READ_CYCLES = 1
 ) (
     // bridge side
     input  logic        m_clk,
@@ -31,6 +32,7 @@ module regbus_cdc #(
     logic ack;
     logic access_pending;
     logic [31:0] rdata_hold;
+    logic [1:0]  read_wait;
 
     sync_bits #(.WIDTH(1)) sync_req (
         .clk(s_clk), .rst(s_rst), .d(m_req), .q(req_at_s)
@@ -45,6 +47,7 @@ module regbus_cdc #(
             access_pending <= 1'b0;
             ack <= 1'b0;
             rdata_hold <= '0;
+            read_wait <= '0;
         end else begin
             rb_valid <= 1'b0;
 
@@ -58,13 +61,18 @@ module regbus_cdc #(
                 rb_addr <= m_addr;
                 rb_wdata <= m_wdata;
                 access_pending <= 1'b1;
+                read_wait <= 2'(READ_CYCLES - 1);
             end
 
-            // take read data the cycle after the access
+            // take read data READ_CYCLES cycles after the access
             if (access_pending && !rb_valid) begin
-                rdata_hold <= (rb_addr[15:12] == DOMAIN) ? rb_rdata : '0;
-                ack <= 1'b1;
-                access_pending <= 1'b0;
+                if (read_wait != '0) begin
+                    read_wait <= read_wait - 1'b1;
+                end else begin
+                    rdata_hold <= (rb_addr[15:12] == DOMAIN) ? rb_rdata : '0;
+                    ack <= 1'b1;
+                    access_pending <= 1'b0;
+                end
             end
 
             if (!req_at_s && ack)

@@ -42,8 +42,7 @@ module accumulator (
     typedef enum logic [1:0] {IDLE, EVENT, BETWEEN, DRAIN} state_t;
     state_t state;
 
-    // decode the head word
-    logic        is_descriptor;
+    // fields of the head word
     logic [3:0]  descriptor_event;
     logic        descriptor_last;
     logic [15:0] descriptor_frame;
@@ -51,7 +50,6 @@ module accumulator (
     logic        pixel_last;
     logic [11:0] pixel_i, pixel_q;
 
-    assign is_descriptor = word[47];
     assign descriptor_event = word[46:43];
     assign descriptor_last = word[42];
     assign descriptor_frame = word[41:26];
@@ -63,6 +61,7 @@ module accumulator (
     // frame and event
     logic [1:0]  buffer;
     logic [3:0]  event_index;
+    logic        event_zero;
     logic        last_event;
     logic        completing;
     logic        reading;
@@ -118,20 +117,26 @@ module accumulator (
     logic        writes_clear;
 
     // judge the head word
-    logic take_pixel, take_descriptor, discard, abandon, pixel_room, pixel_bad;
-    logic index_match, writeback_room;
+    logic take_pixel, take_descriptor, discard, abandon, pixel_room;
+    logic writeback_room;
     logic [17:0] count_plus;
 
-    // Check the staged word against every count and event it can meet at
-    // the head, so the decision starts from registers and only selects.
-    logic        starts_frame, continues_frame, staged_moves;
-    logic        staged_plus, staged_zero, staged_same;
+    // Decode the staged word in the cycle before it reaches the head,
+    // against every count, event and final flag it can meet there. The
+    // take decision then starts from registers and only selects.
+    logic        starts_frame, continues_frame, pixel_fits, staged_moves;
+    logic        staged_pixel, staged_plus, staged_zero, staged_same;
+    logic        staged_final_plus, staged_final_first, staged_final_same;
     logic        staged_starts, staged_follows_head, staged_follows_event;
 
     assign staged_moves = staged_valid && (word_pop || !word_valid);
+    assign staged_pixel = !staged[47];
     assign staged_plus = (staged[45:29] == count_plus[16:0]) && !count_plus[17];
     assign staged_zero = (staged[45:29] == 17'd0);
     assign staged_same = (staged[45:29] == pixel_count[16:0]) && !pixel_count[17];
+    assign staged_final_plus = staged[46] == (remaining == 18'd2);
+    assign staged_final_first = staged[46] == (pixels == 18'd1);
+    assign staged_final_same = staged[46] == at_final;
     assign staged_starts = staged[47] && (staged[46:43] == 4'd0);
     assign staged_follows_head = staged[47] && (staged[46:43] == descriptor_event + 1'b1)
                                  && (descriptor_event != 4'hF)
@@ -141,7 +146,7 @@ module accumulator (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            index_match <= 1'b0;
+            pixel_fits <= 1'b0;
             starts_frame <= 1'b0;
             continues_frame <= 1'b0;
             count_plus <= 18'd1;
@@ -150,16 +155,20 @@ module accumulator (
             writeback_room <= (writeback_count <= 7'(BUFFER_WORDS - 6));
             count_plus <= take_descriptor ? 18'd1 : (take_pixel ? count_plus + 1'b1 : count_plus);
             if (staged_moves) begin
-                index_match <= take_pixel ? staged_plus : (take_descriptor ? staged_zero : staged_same);
+                if (take_pixel)
+                    pixel_fits <= staged_pixel && staged_plus && (event_zero || staged_final_plus);
+                else if (take_descriptor)
+                    pixel_fits <= staged_pixel && staged_zero
+                                  && (descriptor_event == '0 || staged_final_first);
+                else
+                    pixel_fits <= staged_pixel && staged_same && (event_zero || staged_final_same);
                 starts_frame <= staged_starts;
                 continues_frame <= take_descriptor ? staged_follows_head : staged_follows_event;
             end
         end
     end
 
-    assign pixel_room = writeback_room && (event_index == '0 || prefetch_valid);
-    assign pixel_bad = is_descriptor || !index_match
-                       || (event_index != '0 && (pixel_last != at_final));
+    assign pixel_room = writeback_room && (event_zero || prefetch_valid);
 
     always_comb begin
         take_pixel = 1'b0;
@@ -174,7 +183,7 @@ module accumulator (
                     else
                         discard = 1'b1;
                 EVENT:
-                    if (pixel_bad)
+                    if (!pixel_fits)
                         abandon = 1'b1;
                     else
                         take_pixel = pixel_room;
@@ -256,6 +265,7 @@ module accumulator (
             state <= IDLE;
             buffer <= '0;
             event_index <= '0;
+            event_zero <= 1'b1;
             last_event <= 1'b0;
             completing <= 1'b0;
             reading <= 1'b0;
@@ -274,6 +284,7 @@ module accumulator (
                 remaining <= pixels;
                 at_final <= (pixels == 18'd1);
                 event_index <= descriptor_event;
+                event_zero <= (descriptor_event == '0);
                 last_event <= descriptor_last;
                 pixel_count <= '0;
                 reading <= (descriptor_event != '0);
@@ -291,7 +302,7 @@ module accumulator (
                 pixel_count <= count_plus;
                 remaining <= remaining - 1'b1;
                 at_final <= (remaining == 18'd2);
-                if (event_index == '0 && pixel_last) begin
+                if (event_zero && pixel_last) begin
                     pixels <= count_plus;
                     bursts <= 14'((pixel_count + 18'd16) >> 4);
                 end
@@ -332,10 +343,9 @@ module accumulator (
     logic        pad_step;
     logic [15:0] sum_i, sum_q;
 
-    assign pad_step = padding && (state != DRAIN)
-                      && (event_index == '0 || prefetch_valid);
-    assign prefetch_pop = (take_pixel && event_index != '0 && (pixel_count[0] || pixel_last))
-                          || (pad_step && event_index != '0);
+    assign pad_step = padding && (state != DRAIN) && (event_zero || prefetch_valid);
+    assign prefetch_pop = (take_pixel && !event_zero && (pixel_count[0] || pixel_last))
+                          || (pad_step && !event_zero);
 
     assign sum_i = stage_stored[31:16] + {{4{stage_i[11]}}, stage_i};
     assign sum_q = stage_stored[15:0] + {{4{stage_q[11]}}, stage_q};
@@ -351,30 +361,27 @@ module accumulator (
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (take_pixel) begin
+            stage_half <= pixel_count[0];
+            stage_last <= pixel_last;
+            stage_i <= pixel_i;
+            stage_q <= pixel_q;
+            stage_stored <= event_zero ? 32'd0
+                          : (pixel_count[0] ? prefetch_head[63:32] : prefetch_head[31:0]);
+        end
+
+        if (stage_valid && !stage_half)
+            assembly <= {sum_i, sum_q};
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             stage_valid <= 1'b0;
-            stage_half <= 1'b0;
-            stage_last <= 1'b0;
-            stage_i <= '0;
-            stage_q <= '0;
-            stage_stored <= '0;
-            assembly <= '0;
             burst_words <= '0;
             padding <= 1'b0;
         end else begin
             stage_valid <= take_pixel;
-            if (take_pixel) begin
-                stage_half <= pixel_count[0];
-                stage_last <= pixel_last;
-                stage_i <= pixel_i;
-                stage_q <= pixel_q;
-                stage_stored <= (event_index == '0) ? 32'd0
-                              : (pixel_count[0] ? prefetch_head[63:32] : prefetch_head[31:0]);
-            end
-
-            if (stage_valid && !stage_half)
-                assembly <= {sum_i, sum_q};
 
             if (writeback_push)
                 burst_words <= burst_words + 1'b1;
@@ -441,7 +448,7 @@ module accumulator (
     // status outputs of the shared FIFO and word fields that this unit ignores
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = &{1'b0, staged[25:0], prefetch_count, writeback_valid, prefetch_staged,
+    assign unused = &{1'b0, word[47], staged[25:0], prefetch_count, writeback_valid, prefetch_staged,
                       prefetch_staged_valid, writeback_staged, writeback_staged_valid};
     /* verilator lint_on UNUSEDSIGNAL */
 

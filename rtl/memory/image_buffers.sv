@@ -85,12 +85,6 @@ module image_buffers (
         if (rst) begin
             for (int b = 0; b < 3; b++) begin
                 state[b] <= FREE;
-                stored_frame[b] <= '0;
-                stored_flags[b] <= '0;
-                stored_groups[b] <= '0;
-                stored_last_row[b] <= '0;
-                stored_pixels[b] <= '0;
-                stored_bursts[b] <= '0;
                 queue[b] <= '0;
             end
             queue_length <= '0;
@@ -108,12 +102,6 @@ module image_buffers (
 
             if (frame_done) begin
                 state[accum_buffer] <= READY;
-                stored_frame[accum_buffer] <= frame_number;
-                stored_flags[accum_buffer] <= frame_flags;
-                stored_groups[accum_buffer] <= frame_groups;
-                stored_last_row[accum_buffer] <= frame_last_row;
-                stored_pixels[accum_buffer] <= frame_pixels;
-                stored_bursts[accum_buffer] <= frame_bursts;
                 frame_count <= frame_count + 1'b1;
             end
 
@@ -138,6 +126,18 @@ module image_buffers (
                 queue[queue_length] <= accum_buffer;
                 queue_length <= queue_length + 1'b1;
             end
+        end
+    end
+
+    // keep the fields of every finished frame
+    always_ff @(posedge clk) begin
+        if (frame_done) begin
+            stored_frame[accum_buffer] <= frame_number;
+            stored_flags[accum_buffer] <= frame_flags;
+            stored_groups[accum_buffer] <= frame_groups;
+            stored_last_row[accum_buffer] <= frame_last_row;
+            stored_pixels[accum_buffer] <= frame_pixels;
+            stored_bursts[accum_buffer] <= frame_bursts;
         end
     end
 

@@ -21,14 +21,17 @@ module memory_fifo #(
 
     localparam int DEPTH = 1 << DEPTH_LOG2;
 
-    logic [WIDTH-1:0]    storage [DEPTH];
+    // A word is never fetched in the cycle of its write, so the collision
+    // behaviour of the RAM is left open. Yosys would otherwise build a
+    // bypass register and a select behind the RAM output.
+    (* no_rw_check *) logic [WIDTH-1:0] storage [DEPTH];
     logic [WIDTH-1:0]    fetched;
     logic [DEPTH_LOG2:0] write_pointer, read_pointer, read_pointer_plus;
     logic                stored, fetched_valid, move, fetch;
 
     // The head is a register of its own, so a pop only enables the RAM read
-    // and never reaches its address. A word is fetched one cycle after its
-    // write at the earliest, which keeps the read clear of the write edge.
+    // and never reaches its address. A word is fetched two cycles after its
+    // write at the earliest, and the users never fill more than DEPTH words.
     assign move = fetched_valid && (!head_valid || pop);
     assign fetch = stored && (!fetched_valid || move);
 

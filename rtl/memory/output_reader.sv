@@ -77,9 +77,6 @@ module output_reader (
         if (rst) begin
             active <= 1'b0;
             read_request <= 1'b0;
-            buffer <= '0;
-            pixels <= '0;
-            bursts <= '0;
             read_next <= '0;
             committed <= '0;
             pixel_next <= '0;
@@ -87,28 +84,16 @@ module output_reader (
             sending <= 1'b0;
             words_left <= '0;
             out_valid <= 1'b0;
-            out_data <= '0;
             out_first <= 1'b0;
             out_last <= 1'b0;
-            out_frame <= '0;
-            out_flags <= '0;
-            out_groups <= '0;
-            out_last_row <= '0;
         end else begin
             if (start) begin
                 active <= 1'b1;
-                buffer <= start_buffer;
-                pixels <= start_pixels;
-                bursts <= start_bursts;
                 read_next <= '0;
                 pixel_next <= '0;
                 at_last <= (start_pixels == 18'd1);
                 sending <= 1'b1;
                 words_left <= {start_bursts, 3'b000};
-                out_frame <= start_frame;
-                out_flags <= start_flags;
-                out_groups <= start_groups;
-                out_last_row <= start_last_row;
             end
 
             if (read_taken)
@@ -125,7 +110,6 @@ module output_reader (
 
             if (load && sending) begin
                 out_valid <= 1'b1;
-                out_data <= pixel_next[0] ? fifo_head[63:32] : fifo_head[31:0];
                 out_first <= (pixel_next == '0);
                 out_last <= at_last;
                 if (at_last)
@@ -140,6 +124,21 @@ module output_reader (
                     active <= 1'b0;
             end
         end
+    end
+
+    // take the frame fields at the start and the data with each pixel
+    always_ff @(posedge clk) begin
+        if (start) begin
+            buffer <= start_buffer;
+            pixels <= start_pixels;
+            bursts <= start_bursts;
+            out_frame <= start_frame;
+            out_flags <= start_flags;
+            out_groups <= start_groups;
+            out_last_row <= start_last_row;
+        end
+        if (load && sending)
+            out_data <= pixel_next[0] ? fifo_head[63:32] : fifo_head[31:0];
     end
 
     // status outputs of the shared FIFO that this unit ignores

@@ -395,15 +395,18 @@ module sdram_controller #(
     logic [2:0] write_beat;
     logic       write_active;
 
+    always_ff @(posedge clk) begin
+        if (issue_write)
+            wdata_tag <= req_tag;
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             write_active <= 1'b0;
             write_beat <= '0;
-            wdata_tag <= '0;
         end else if (issue_write) begin
             write_active <= 1'b1;
             write_beat <= '0;
-            wdata_tag <= req_tag;
         end else if (write_active) begin
             write_beat <= write_beat + 1'b1;
             if (write_beat == 3'(BURST - 1))
@@ -415,14 +418,14 @@ module sdram_controller #(
     assign wdata_last = write_active && (write_beat == 3'(BURST - 1));
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            pad_dq_out <= '0;
+        if (rst)
             pad_dq_oe <= 1'b0;
-        end else begin
-            pad_dq_out <= wdata;
+        else
             pad_dq_oe <= write_active;
-        end
     end
+
+    always_ff @(posedge clk)
+        pad_dq_out <= wdata;
 
     // time the read data
     logic [READ_DELAY:1]  read_marks;
@@ -431,27 +434,27 @@ module sdram_controller #(
     logic                 read_active;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             read_marks <= '0;
-            for (int k = 1; k <= READ_DELAY; k++)
-                read_tags[k] <= '0;
-        end else begin
+        else
             read_marks <= {read_marks[READ_DELAY-1:1], issue_read};
-            for (int k = 2; k <= READ_DELAY; k++)
-                read_tags[k] <= read_tags[k-1];
-            read_tags[1] <= req_tag;
-        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 2; k <= READ_DELAY; k++)
+            read_tags[k] <= read_tags[k-1];
+        read_tags[1] <= req_tag;
+        if (read_marks[READ_DELAY])
+            rdata_tag <= read_tags[READ_DELAY];
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             read_active <= 1'b0;
             read_beat <= '0;
-            rdata_tag <= '0;
         end else if (read_marks[READ_DELAY]) begin
             read_active <= 1'b1;
             read_beat <= '0;
-            rdata_tag <= read_tags[READ_DELAY];
         end else if (read_active) begin
             read_beat <= read_beat + 1'b1;
             if (read_beat == 3'(BURST - 1))

@@ -108,6 +108,18 @@ module frame_guard (
     assign frame_start = buffer_word[0][32];
     assign frame_data = buffer_word[0][31:0];
 
+    // keep the frame number and size from the header
+    always_ff @(posedge clk) begin
+        if (produce && !last_word && !in_pixels) begin
+            if (index == 2'd0)
+                frame_number <= word[15:0];
+            if (index == 2'd2) begin
+                size_groups <= word[23:19];
+                size_rows <= word[9:0];
+            end
+        end
+    end
+
     // step through header and pixels
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -116,9 +128,6 @@ module frame_guard (
             in_pixels <= 1'b0;
             groups_left <= '0;
             words_left <= '0;
-            frame_number <= '0;
-            size_groups <= '0;
-            size_rows <= '0;
         end else begin
             state <= state_next;
             if (produce) begin
@@ -127,12 +136,6 @@ module frame_guard (
                     in_pixels <= 1'b0;
                 end else if (!in_pixels) begin
                     index <= index + 1'b1;
-                    if (index == 2'd0)
-                        frame_number <= word[15:0];
-                    if (index == 2'd2) begin
-                        size_groups <= word[23:19];
-                        size_rows <= word[9:0];
-                    end
                     if (index == 2'd3) begin
                         in_pixels <= 1'b1;
                         groups_left <= size_groups;

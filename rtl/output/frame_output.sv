@@ -71,24 +71,9 @@ module frame_output #(
             in_column <= '0;
             in_row <= '0;
             in_group <= '0;
-            groups <= '0;
-            last_group <= '0;
-            last_row <= '0;
-            frame_number <= '0;
-            frame_flags <= '0;
-            frame_offset <= '0;
         end else if (keep_pixel) begin
-
-            // latch the frame size at its first pixel
-            if (starting) begin
+            if (starting)
                 in_frame <= 1'b1;
-                groups <= out_groups;
-                last_group <= out_groups - 1'b1;
-                last_row <= out_last_row[8:0];
-                frame_number <= out_frame;
-                frame_flags <= out_flags;
-                frame_offset <= log_offset;
-            end
 
             // step column, row and group in issue order
             if (in_column != 3'd7) begin
@@ -113,6 +98,18 @@ module frame_output #(
         end
     end
 
+    // latch the frame size at its first pixel
+    always_ff @(posedge clk) begin
+        if (keep_pixel && starting) begin
+            groups <= out_groups;
+            last_group <= out_groups - 1'b1;
+            last_row <= out_last_row[8:0];
+            frame_number <= out_frame;
+            frame_flags <= out_flags;
+            frame_offset <= log_offset;
+        end
+    end
+
     // The size registers are loaded by the first pixel, so the group of
     // that pixel takes the size from the stream.
     logic [8:0] start_last_row;
@@ -122,16 +119,14 @@ module frame_output #(
 
     // record the frame fields with the half
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             first_group <= '0;
-            for (int h = 0; h < 2; h++) begin
-                half_frame[h] <= '0;
-                half_flags[h] <= '0;
-                half_groups[h] <= '0;
-                half_last_row[h] <= '0;
-            end
-        end else if (keep_pixel && !group_open) begin
+        else if (keep_pixel && !group_open)
             first_group[write_half] <= starting;
+    end
+
+    always_ff @(posedge clk) begin
+        if (keep_pixel && !group_open) begin
             half_frame[write_half] <= starting ? out_frame : frame_number;
             half_flags[write_half] <= starting ? out_flags : frame_flags;
             half_groups[write_half] <= start_groups;
@@ -156,19 +151,25 @@ module frame_output #(
     );
 
     // group buffer, two halves of 8 columns by 512 rows
-    logic [7:0] group_buffer [8192];
     logic [12:0] read_address;
     logic [7:0] read_byte;
     logic read_issue;
 
-    always_ff @(posedge clk) begin
-        if (log_valid)
-            group_buffer[log_tag[13:1]] <= log_byte;
-    end
+    // Keep each 2-bit slice of the bytes in a block RAM of its own
+    // (8192 x 2), so the read needs no select behind the RAM outputs. The
+    // reader and the writer never share a half, so a collision is left open.
+    for (genvar s = 0; s < 4; s++) begin : group_buffer
+        (* no_rw_check *) logic [1:0] storage [8192];
 
-    always_ff @(posedge clk) begin
-        if (read_issue)
-            read_byte <= group_buffer[read_address];
+        always_ff @(posedge clk) begin
+            if (log_valid)
+                storage[log_tag[13:1]] <= log_byte[2 * s +: 2];
+        end
+
+        always_ff @(posedge clk) begin
+            if (read_issue)
+                read_byte[2 * s +: 2] <= storage[read_address];
+        end
     end
 
     // reader
@@ -232,14 +233,14 @@ module frame_output #(
     logic [31:0] pixel_word;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+        if (rst)
             pixel_ready <= 1'b0;
-            pixel_word <= '0;
-        end else begin
+        else
             pixel_ready <= byte_valid && (byte_count == 2'd3);
-            pixel_word <= {read_byte, word_low};
-        end
     end
+
+    always_ff @(posedge clk)
+        pixel_word <= {read_byte, word_low};
 
     // write a header word or a finished pixel word
     always_comb begin
@@ -261,15 +262,10 @@ module frame_output #(
             read_row <= '0;
             byte_valid <= 1'b0;
             byte_count <= '0;
-            word_low <= '0;
         end else begin
             byte_valid <= read_issue;
-
-            // collect bytes, first byte lowest
-            if (byte_valid) begin
-                word_low <= {read_byte, word_low[23:8]};
+            if (byte_valid)
                 byte_count <= byte_count + 1'b1;
-            end
 
             case (read_state)
                 READ_IDLE: begin
@@ -306,6 +302,12 @@ module frame_output #(
                 end
             endcase
         end
+    end
+
+    // collect bytes, first byte lowest
+    always_ff @(posedge clk) begin
+        if (byte_valid)
+            word_low <= {read_byte, word_low[23:8]};
     end
 
     // track half ownership

@@ -121,25 +121,9 @@ module transmit #(
         end
     end
 
-    // Both tables have one port. A register access takes the port in the
+    // Each table has one read address. A register access takes it in the
     // cycle of rb_valid, and the sequencer reads in every other cycle, so
-    // a host write never meets a sequencer read of the same word. The
-    // multiplexer table is kept as two 16-bit halves, because a 32-bit
-    // single-port table is mapped across both RAM ports with a LUT after
-    // the output.
-    logic [11:0] delay_table [512];
-    (* ram_style = "block" *) logic [15:0] mux_table_high [64];
-    (* ram_style = "block" *) logic [15:0] mux_table_low [64];
-
-    initial begin
-        for (int i = 0; i < 512; i++)
-            delay_table[i] = '0;
-        for (int i = 0; i < 64; i++) begin
-            mux_table_high[i] = '0;
-            mux_table_low[i] = '0;
-        end
-    end
-
+    // a host write never meets a sequencer read of the same word.
     logic        delay_access;
     logic        mux_access;
     logic [3:0]  next_index;
@@ -155,23 +139,71 @@ module transmit #(
     assign delay_address = rb_valid ? rb_addr[8:0] : {next_index, prepare_next[4:0]};
     assign mux_address = rb_valid ? rb_addr[5:0] : {next_index, mux_word_index};
 
-    always_ff @(posedge clk) begin
-        if (delay_access && rb_write)
-            delay_table[delay_address] <= rb_wdata[11:0];
-        delay_read <= delay_table[delay_address];
+    // Both tables read through the output register of their block RAM, so
+    // every word arrives two cycles after its address. Yosys never sets that
+    // register on an inferred RAM, so the primitive is instantiated (table 0
+    // delays, table 1 multiplexer words). The contents start at zero after
+    // configuration.
+    logic [1:0]       table_write;
+    logic [1:0][8:0]  table_address;
+    logic [1:0][35:0] table_data;
+    logic [1:0][35:0] table_word;
+
+    assign table_write = {mux_access && rb_write, delay_access && rb_write};
+    assign table_address = {{3'd0, mux_address}, delay_address};
+    assign table_data = {{4'd0, rb_wdata}, {24'd0, rb_wdata[11:0]}};
+
+    for (genvar t = 0; t < 2; t++) begin : table_ram
+        logic [8:0]  address;
+        logic [35:0] data;
+        logic [35:0] word;
+
+        assign address = table_address[t];
+        assign data = table_data[t];
+        assign table_word[t] = word;
+
+        PDPW16KD #(
+            .DATA_WIDTH_W(36),
+            .DATA_WIDTH_R(36),
+            .GSR("DISABLED"),
+            .REGMODE("OUTREG"),
+            .RESETMODE("SYNC")
+        ) ram (
+            .CLKW(clk), .CEW(table_write[t]),
+            .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
+            .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
+            .ADW8(address[8]), .ADW7(address[7]), .ADW6(address[6]), .ADW5(address[5]),
+            .ADW4(address[4]), .ADW3(address[3]), .ADW2(address[2]), .ADW1(address[1]),
+            .ADW0(address[0]),
+            .DI35(data[35]), .DI34(data[34]), .DI33(data[33]), .DI32(data[32]),
+            .DI31(data[31]), .DI30(data[30]), .DI29(data[29]), .DI28(data[28]),
+            .DI27(data[27]), .DI26(data[26]), .DI25(data[25]), .DI24(data[24]),
+            .DI23(data[23]), .DI22(data[22]), .DI21(data[21]), .DI20(data[20]),
+            .DI19(data[19]), .DI18(data[18]), .DI17(data[17]), .DI16(data[16]),
+            .DI15(data[15]), .DI14(data[14]), .DI13(data[13]), .DI12(data[12]),
+            .DI11(data[11]), .DI10(data[10]), .DI9(data[9]), .DI8(data[8]),
+            .DI7(data[7]), .DI6(data[6]), .DI5(data[5]), .DI4(data[4]),
+            .DI3(data[3]), .DI2(data[2]), .DI1(data[1]), .DI0(data[0]),
+            .CLKR(clk), .CER(1'b1), .OCER(1'b1), .RST(1'b0),
+            .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0),
+            .ADR13(address[8]), .ADR12(address[7]), .ADR11(address[6]), .ADR10(address[5]),
+            .ADR9(address[4]), .ADR8(address[3]), .ADR7(address[2]), .ADR6(address[1]),
+            .ADR5(address[0]),
+            .ADR4(1'b0), .ADR3(1'b0), .ADR2(1'b0), .ADR1(1'b0), .ADR0(1'b0),
+            .DO35(word[35]), .DO34(word[34]), .DO33(word[33]), .DO32(word[32]),
+            .DO31(word[31]), .DO30(word[30]), .DO29(word[29]), .DO28(word[28]),
+            .DO27(word[27]), .DO26(word[26]), .DO25(word[25]), .DO24(word[24]),
+            .DO23(word[23]), .DO22(word[22]), .DO21(word[21]), .DO20(word[20]),
+            .DO19(word[19]), .DO18(word[18]), .DO17(word[17]), .DO16(word[16]),
+            .DO15(word[15]), .DO14(word[14]), .DO13(word[13]), .DO12(word[12]),
+            .DO11(word[11]), .DO10(word[10]), .DO9(word[9]), .DO8(word[8]),
+            .DO7(word[7]), .DO6(word[6]), .DO5(word[5]), .DO4(word[4]),
+            .DO3(word[3]), .DO2(word[2]), .DO1(word[1]), .DO0(word[0])
+        );
     end
 
-    always_ff @(posedge clk) begin
-        if (mux_access && rb_write)
-            mux_table_high[mux_address] <= rb_wdata[31:16];
-        mux_read[31:16] <= mux_table_high[mux_address];
-    end
-
-    always_ff @(posedge clk) begin
-        if (mux_access && rb_write)
-            mux_table_low[mux_address] <= rb_wdata[15:0];
-        mux_read[15:0] <= mux_table_low[mux_address];
-    end
+    assign delay_read = table_word[0][11:0];
+    assign mux_read = table_word[1][31:0];
 
     // select all four front ends together
     logic fe_start;
@@ -257,11 +289,9 @@ module transmit #(
     logic [4:0]  prepare_slot;
     logic        prepare_staged;
     logic [4:0]  prepare_staged_slot;
-    logic [11:0] delay_stage;
     logic        mux_fetch_request;
     logic        mux_fetch_issued;
     logic        mux_fetch_staged;
-    logic [31:0] mux_stage;
     logic [15:0] frame_number;
     logic        claim_wait;
     logic        claim_buffer;
@@ -275,6 +305,13 @@ module transmit #(
     logic buffer_ready;
     logic chosen_buffer;
     logic last_of_frame;
+
+    // Compare the event index one cycle ahead. It changes only at a fire,
+    // thousands of cycles before the next decision, and EVENTS_PER_FRAME
+    // changes only while the sequencer is stopped.
+    always_ff @(posedge clk)
+        last_of_frame <= 5'(next_index) + 5'd1 >= events_per_frame;
+
     logic decide_fire;
     logic decide_dry;
     logic hold_back;
@@ -283,7 +320,6 @@ module transmit #(
     assign decision_point = state == READY && pattern_locked && pattern_count == 4'd15;
     assign buffer_ready = !claim_wait && buffer_free_seen != 2'b00;
     assign chosen_buffer = buffer_free_seen[!event_buffer] ? !event_buffer : event_buffer;
-    assign last_of_frame = 5'(next_index) + 5'd1 >= events_per_frame;
     assign decide_fire = decision_point && period_done && run[0] && buffer_ready;
     assign decide_dry = decision_point && period_done && !run[0] && run[1];
     assign hold_back = decision_point && period_done && run[0] && !buffer_ready;
@@ -306,17 +342,11 @@ module transmit #(
             spi_started <= 1'b0;
             prepare_next <= '0;
             prepare_valid <= 1'b0;
-            prepare_slot <= '0;
             prepare_staged <= 1'b0;
-            prepare_staged_slot <= '0;
-            delay_stage <= '0;
-            delay_shadow <= '0;
             mux_word_index <= '0;
             mux_fetch_request <= 1'b0;
             mux_fetch_issued <= 1'b0;
             mux_fetch_staged <= 1'b0;
-            mux_stage <= '0;
-            mux_word <= '0;
             next_index <= '0;
             frame_number <= '0;
             claim_wait <= 1'b0;
@@ -345,21 +375,13 @@ module transmit #(
                     claim_timer <= claim_timer - 1'b1;
             end
 
-            // Read the delays of the next event, one word per free cycle.
-            // Every RAM word passes a stage flop placed next to the RAM,
-            // because the RAM output is too slow to cross the die in one
-            // cycle.
+            // read the delays of the next event, one word per free cycle
             prepare_valid <= 1'b0;
             if (state == PREPARE && prepare_next != 6'd32 && !rb_valid) begin
                 prepare_next <= prepare_next + 1'b1;
                 prepare_valid <= 1'b1;
-                prepare_slot <= prepare_next[4:0];
             end
             prepare_staged <= prepare_valid;
-            prepare_staged_slot <= prepare_slot;
-            delay_stage <= delay_read;
-            if (prepare_staged)
-                delay_shadow[prepare_staged_slot] <= delay_stage;
 
             // fetch multiplexer words ahead of the shifter
             mux_fetch_issued <= 1'b0;
@@ -368,9 +390,6 @@ module transmit #(
                 mux_fetch_issued <= 1'b1;
             end
             mux_fetch_staged <= mux_fetch_issued;
-            mux_stage <= mux_read;
-            if (mux_fetch_staged)
-                mux_word <= mux_stage;
 
             case (state)
                 STOPPED: begin
@@ -506,6 +525,18 @@ module transmit #(
         end
     end
 
+    // Store each word two cycles after its read, from the RAM output
+    // register. An event only fires after all 32 delays and the four
+    // multiplexer words have been stored, so these registers need no reset.
+    always_ff @(posedge clk) begin
+        prepare_slot <= prepare_next[4:0];
+        prepare_staged_slot <= prepare_slot;
+        if (prepare_staged)
+            delay_shadow[prepare_staged_slot] <= delay_read;
+        if (mux_fetch_staged)
+            mux_word <= mux_read;
+    end
+
     // launch the event fields
     logic        start_toggle = 1'b0;
     logic [3:0]  field_index = '0;
@@ -558,8 +589,9 @@ module transmit #(
         endcase
     end
 
-    // The RAM output is slow (about 4.3 ns after the clock), so each read
-    // data bit gets exactly one LUT after it. A code registered on the
+    // A table word reaches rb_rdata two cycles after rb_valid, from the RAM
+    // output register, so the crossing of this domain must take its read
+    // data one cycle later than the others. A code registered on the
     // access edge picks 0, 1, the delay table bit or the multiplexer bit.
     logic [31:0] read_pick_table;
     logic [31:0] read_pick_value;

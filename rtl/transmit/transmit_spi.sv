@@ -35,6 +35,22 @@ module transmit_spi #(
     assign mosi = shift[31];
     assign busy = state != IDLE;
 
+    // Decode the end of a bit one cycle ahead. The counts it compares change
+    // only at the end of a bit, at least 16 cycles before the next end.
+    logic bit_end, last_bit, last_of_word;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            bit_end <= 1'b0;
+            last_bit <= 1'b0;
+            last_of_word <= 1'b0;
+        end else begin
+            bit_end <= (state == SHIFT) && (phase == PHASE_BITS'(2 * HALF_BIT - 2));
+            last_bit <= (remaining == 8'd1);
+            last_of_word <= (bit_in_word == 5'd31);
+        end
+    end
+
     // The clock idles low and rises in the middle of each bit, so data
     // changes only on falling edges. Words are taken MSB first, and the
     // next word must be on `word` before the last bit of the current one.
@@ -70,14 +86,14 @@ module transmit_spi #(
                         sclk <= 1'b1;
 
                     // end the bit
-                    if (phase == PHASE_BITS'(2 * HALF_BIT - 1)) begin
+                    if (bit_end) begin
                         sclk <= 1'b0;
                         remaining <= remaining - 1'b1;
                         bit_in_word <= bit_in_word + 1'b1;
-                        if (remaining == 8'd1) begin
+                        if (last_bit) begin
                             state <= HOLD;
                             shift <= '0;
-                        end else if (bit_in_word == 5'd31) begin
+                        end else if (last_of_word) begin
                             shift <= word;
                             word_taken <= 1'b1;
                         end else begin
