@@ -6,8 +6,8 @@ application processor through the 32-bit synchronous FIFO bridge. It runs
 on the 100 MHz clock that the bridge device supplies. It reads host packets,
 acts on heartbeats and soft resets as they arrive, queues register requests
 and serves them one at a time through the register bus crossings of the top
-level, and sends responses, status packets and frame packets back without
-ever interleaving two packets. The packet formats and the register map are
+level, and sends responses, status packets, cine data packets and frame
+packets back without ever interleaving two packets. The packet formats and the register map are
 those of :doc:`interface` (Bridge bus, Packets, Register map).
 
 .. list-table:: Files
@@ -24,7 +24,9 @@ those of :doc:`interface` (Bridge bus, Packets, Register map).
    * - ``register_master.sv``
      - request execution, time-outs, bridge registers, responses
    * - ``packet_transmitter.sv``
-     - choice between response and frame packets, frame length count
+     - choice between response and frame packets, frame length count, cine data words after their header
+   * - ``cine_stream.sv``
+     - cine data FIFO read, two-word buffer, halves in order, zero words after a memory reset
 
 Ports
 -----
@@ -88,6 +90,10 @@ Ports
      - in
      - 1
      - memory domain, one change per dropped frame
+   * - ``cine_out_pop``, ``cine_out_data``, ``cine_out_empty``
+     - out, in, in
+     - 1, 64, 1
+     - read side of the cine data FIFO in the memory block
    * - ``armed``, ``forced_off``
      - in
      - 1, 1
@@ -300,9 +306,27 @@ A write of 0x0000_A55A to ``ARM`` (0x6001) toggles ``arm_toggle`` when the
 master starts it, which is after every request queued before it has been
 answered. The write also goes to the safety domain on port 4.
 
-A cine read is answered with a status packet of reason 1, because cine
-recording is not built in this release. To fill in the packet, the master
-reads ``FE_STATUS`` (0x1004) on port 0 under the same time-out rule.
+A cine read starts as a write of the record to 0x4005 on port 3. Bit 0 of
+the read data of that access tells whether the memory block accepted the
+read. If it did, the master hands the transmitter the header
+``{8'h84, tag, record}``, and the transmitter follows it with the 32,776 words
+of the record from the cine data FIFO, the low half of each 64-bit word
+first. The master starts the next request only when the last of these words
+has been loaded into the bus output register. If the read was refused or
+the write timed out, the master reads ``FE_STATUS`` (0x1004) on port 0 under
+the same time-out rule and answers a status packet of reason 1. A time-out
+of the start write counts in ``TIMEOUTS``.
+
+If the memory domain is reset while a cine read is being served, from the
+accepted start write to the last word, the transmitter sends zero words in
+place of the rest of the record. The master then reads ``FE_STATUS`` and
+sends a status packet of reason 3 with the request's tag. The reset is seen
+through the ``STATUS`` synchronizer of the memory reset bit. No frame packet
+starts while the master serves a cine read, so the status packet follows the
+cine data packet directly.
+
+Address 0x4005 belongs to the bridge. A host read or write of it is
+answered with status 2 at once and never reaches the memory domain.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -313,8 +337,12 @@ reads ``FE_STATUS`` (0x1004) on port 0 under the same time-out rule.
      - ``{8'h82, tag, status}``
    * - read
      - ``{8'h81, tag, status}``, then the data (0 unless the status is 0)
-   * - cine read
+   * - cine read, accepted
+     - ``{8'h84, tag, record}``, then 8 header words and 32,768 data words
+   * - cine read, refused or timed out
      - ``{8'h85, tag, 16'd1}``, then ``STATUS``, then ``FE_STATUS``
+   * - cine read, cut by a memory reset
+     - the cine data packet completed with zero words, then ``{8'h85, tag, 16'd3}``, ``STATUS`` and ``FE_STATUS``
    * - change of ``STATUS``
      - ``{8'h85, 8'h00, 16'd2}``, then ``STATUS``, then ``FE_STATUS``
 
@@ -394,7 +422,7 @@ Order of events
    * - a request that times out and a later read of ``TIMEOUTS``
      - The count is raised in the cycle the response is made, so the later read includes it.
    * - a write to ``SOFT_RESET`` and requests queued before it
-     - The reset acts on arrival and can overtake them. A queued request to the domain in reset times out, and a write that timed out may or may not have taken place. Wait for every response before a soft reset if the order matters.
+     - The reset acts on arrival and can overtake them. It holds the domain for 16 bridge cycles plus the domain's own reset synchronizer, about 0.2 us, well inside the 10.24 us time-out. A request to that domain is served after the reset with status 0 and takes place either before the reset, whose defaults then replace a written value, or after it, on the reset values. Wait for every response before a soft reset if the order matters.
    * - a read of ``STATUS`` right after a soft reset
      - The reset bits pass the top-level stretcher, the domain's reset synchronizer and the synchronizers of ``STATUS``, so the read may or may not show the reset.
    * - a heartbeat and queued requests
@@ -409,6 +437,10 @@ Order of events
      - They are served alternately.
    * - two requests to one domain after a time-out
      - The second starts only after ``m_ack`` of that domain is low.
+   * - a cine read and the requests behind it
+     - The requests wait until the cine data packet or the status packet has been sent, at least 0.33 ms for an accepted read. Heartbeats and soft resets still act on arrival.
+   * - a cine data packet and a frame packet
+     - The cine data packet is a response, so it goes first at a packet boundary, and a frame packet that has started is sent to its end before it. No frame packet starts from the start write of a cine read until its last packet has been made.
 
 Resets
 ------
@@ -424,9 +456,9 @@ is no soft reset bit for it, so the host cannot cut its own link.
    * - bridge domain
      - The strobes rise and the data pins are released at once. The parser, the queue, the master, the response and the transmitter are cleared, ``m_req`` falls, and the counters and ``OUTPUT_ENABLE`` return to 0, which stops frame output. A packet being sent is cut off, and the host must expect its next packet to start with a header. ``heartbeat_toggle`` and ``arm_toggle`` are not reset, so a reset cannot look like a heartbeat or an arm. The crossing FIFO of the output block is emptied from both sides.
    * - memory domain
-     - A frame packet that has started is completed with zero words by the output block (see :doc:`output`). ``STATUS`` bit 7 is set while the reset lasts. The memory block clears ``frames_dropped_toggle`` in its reset, which would look like a dropped frame. The toggle therefore passes two more flops than the reset level of ``STATUS``, and a change is not counted while that level is high or for 4 cycles after it falls.
+     - A frame packet that has started is completed with zero words by the output block (see :doc:`output`). A cine data packet is completed with zero words and followed by a status packet of reason 3. ``STATUS`` bit 7 is set while the reset lasts. The memory block clears ``frames_dropped_toggle`` in its reset, which would look like a dropped frame. The toggle therefore passes two more flops than the reset level of ``STATUS``, and a change is not counted while that level is high or for 4 cycles after it falls.
    * - any other domain
-     - Requests to it time out with status 1 while it is in reset, and its ``STATUS`` bit is set.
+     - Its ``STATUS`` bit is set while the reset lasts. A request to it waits in the domain's ``regbus_cdc`` and is served after a soft reset of about 0.2 us with status 0. Only a reset that lasts 10.24 us, such as a lost PLL lock, ends the request with status 1.
 
 Counting the first cycle after the bridge reset ends as cycle 1, the bus
 drives the data pins from cycle 2, the first write strobe can come in cycle
@@ -461,6 +493,10 @@ Clock crossings
      - under 8 ns
    * - Memory
      - Bridge
+     - cine data FIFO (``async_fifo`` in the memory block), read on the bridge clock
+     - as the pointers of that FIFO, see :doc:`memory`
+   * - Memory
+     - Bridge
      - ``frames_dropped_toggle``, two-stage synchronizer and two more flops, edge detect
      - under 10 ns
    * - Safety, top level, each domain
@@ -477,7 +513,7 @@ clock.
 Known hazards
 -------------
 
-Both cases arise only when a domain's clock stops in the middle of an access
+These cases arise only when a domain's clock stops in the middle of an access
 and later runs again, which the register bus cannot tell from a slow domain.
 
 - The domain can answer a later request with the result of the access that
@@ -486,6 +522,11 @@ and later runs again, which the register bus cannot tell from a slow domain.
   payload that the master shows at that moment, which may belong to a request
   to another domain. Every domain must therefore compare all 16 address bits,
   so that an access with another domain's address reads 0 and writes nothing.
+- A cine start write that timed out can still start a read in the memory
+  block when its clock runs again. The words of such a read are popped and
+  dropped while no cine read is being served, so the read ends and the loop
+  can record again. A cine read served while such words arrive can receive
+  them as its own.
 
 Resources and timing
 --------------------
@@ -493,18 +534,61 @@ Resources and timing
 .. list-table:: Yosys ``synth_ecp5 -nowidelut`` of ``bridge`` alone
    :header-rows: 1
 
-   * - LUT4
+   * - Bridge
+     - LUT4
      - CCU2C
      - TRELLIS_DPR16X4
      - TRELLIS_FF
      - DP16KD
      - MULT18X18D
-   * - 752
+   * - without the cine read (commit 099ac16)
+     - 752
      - 74
      - 15
      - 464
      - 0
      - 0
+   * - with the cine read
+     - 1,084
+     - 82
+     - 16
+     - 647
+     - 0
+     - 0
+
+The cine read and the timing changes below cost about 330 LUT4 and 180
+flip-flops in the bridge.
+``cine_stream`` alone synthesizes to 133 LUT4, 8 CCU2C and 149 flip-flops,
+most of them its two-word buffer, and the rest lies in the master and the
+transmitter. The cine
+data FIFO itself is counted in :doc:`memory`. The second row and the timing
+below come from ``flow/ooc_unit.sh bridge 133 "1 2 3 4"``, the first from the
+same synthesis of the bridge files of commit 099ac16.
+
+.. list-table:: Out-of-context maximum frequency of ``bridge`` after routing, 133 MHz target
+   :header-rows: 1
+
+   * - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - 148.5 MHz
+     - 153.3 MHz
+     - 147.2 MHz
+     - 143.1 MHz
+
+Three changes keep the queue and the acknowledge off the response path. The
+receiver classifies each address as it queues it (``request_local``,
+``request_refused`` and the bridge register index ``request_register``), the
+queue's head flag is a register made from the next pointers, and the
+response words load in every cycle without a waiting response, so the finish
+decision drives only ``response_valid``. Before them, seed 1 reached
+123.2 MHz on a path from the queue's read pointer through the domain decode
+to the response registers, and later seed 4 reached 132.2 MHz through the
+bridge register decode and 132.6 MHz from the selected acknowledge to the
+load enable of the response words.
+The out-of-context run has no pins, so the I/O registers of the bus are
+plain flops there.
 
 Placed together with the output block and a small test generator, the two
 blocks take 1,895 LUT4 positions (``TRELLIS_COMB``), 1,218 flops and 4 block
@@ -519,3 +603,25 @@ ran from the synchronized write pointer of the output FIFO through its empty
 flag and read pointer to the distributed RAM read, inside ``async_fifo``, so
 the aim of 133 MHz is not met for that reason. nextpnr does not time the
 pins, and no timing budget of the bridge bus has been checked.
+
+What was checked
+----------------
+
+The cine read was simulated with Verilator in a scratch testbench that is
+not part of the repository. It joined the bridge, the ``regbus_cdc``
+crossings of the conditioning and memory domains, the memory block with both
+SDRAM models and the testbench host model of the project, with 10% write
+stalls of the bridge device. It read two records of a recorded frame word by
+word, with a register read queued behind a cine read, and checked status 2
+for host accesses to 0x4005 and to an unknown domain, status packets of
+reason 1 for an empty loop, an event above the last and a read after a
+memory reset, and a memory reset in the middle of a cine data packet, which
+ended with 32,776 words, zeros at the end and a status packet of reason 3.
+A cine read to a memory domain held in reset ended with reason 1 after the
+time-out and raised ``TIMEOUTS`` by one. All 27 checks passed. A bridge reset
+during a cine data packet and the stopped-clock hazard above were not
+simulated in this bench. In the top-level testbench the cases ``reduced``,
+``host_stall``, ``cine_freeze_read``, ``cine_reset_read`` (a memory reset in
+a cine data packet) and ``cine_reset_engine`` passed. An earlier version of
+the transmitter started a waiting frame packet between a cut cine data
+packet and its status packet of reason 3, which ``cine_reset_read`` caught.

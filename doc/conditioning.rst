@@ -12,8 +12,8 @@ the oscillator, eight conditioning slices, the line store and the buffer
 states.
 
 The sources are ``rtl/conditioning/frontend.sv`` (wrapper, registers, event
-capture, window and buffer control, oscillator), ``conditioning_slice.sv``,
-``line_store.sv`` and ``line_store_ram.sv``.
+capture, window and buffer control, oscillator), ``conditioning_slice.sv`` and
+``line_store.sv``.
 
 Operation
 ---------
@@ -118,7 +118,8 @@ are captured at the end of cycle ``F + 2`` and the start is accepted in cycle
 with pattern count 0.
 
 With ``D`` the value of ``WINDOW_DELAY`` and ``u`` the slot delay
-(``slot_delay`` of the capture array, read as a signed value from -8 to 7)
+(``slot_delay`` of the capture array, read as a signed value from -8 to 7,
+of which -2 to 5 occur within the capture budget)
 at the acceptance, window sample ``n`` (0 to 3,071) of every channel is the
 word that ``sample_words`` shows in cycle::
 
@@ -193,10 +194,12 @@ Line store
 Each channel has four 512 x 36 block RAMs: even and odd bank of buffer 0 and
 buffer 1. Writes come from the slice on ``cond_clk``, reads from the engine
 on ``engine_clk``. A read presents the address in cycle ``t``, the block RAM
-takes it at the end of ``t``, the buffer bit selects one of the two RAMs in
-cycle ``t + 1``, and the word is registered at the end of ``t + 1``, so
-``ls_data`` holds it during cycle ``t + 2``. The RAMs are never reset. Their
-contents start at zero after configuration.
+takes it at the end of ``t``, the RAM of the other buffer reads 0 through
+its output reset and the two outputs are ORed in cycle ``t + 1``, and the
+word is registered at the end of ``t + 1``, so ``ls_data`` holds it during
+cycle ``t + 2``. The RAM contents are never reset and start at zero after
+configuration. During a cine copy the output registers load all 32 channels
+at once and then pass the words down to channel 0 (see :doc:`cine`).
 
 Buffer states
 -------------
@@ -394,9 +397,10 @@ Resources
 
 The figures come from ``synth_ecp5 -nowidelut`` of ``frontend`` with the
 capture array and the generated tables, and of the capture array and the line
-store on their own. The conditioning row is the difference. A CCU2C holds two
-LUT4s, so the conditioning uses 7,155 LUT4 equivalents of its budget of
-10,400, and the line store 2,448 of 2,560.
+store on their own, run on the tree of ``runs/ooc-units.md`` (after). The
+conditioning row is the difference. A CCU2C holds two LUT4s, so the
+conditioning uses 7,098 LUT4 equivalents of its budget of 10,400. The line
+store figure includes the cine copy path and exceeds its budget of 2,560.
 
 .. list-table::
    :header-rows: 1
@@ -408,27 +412,27 @@ LUT4s, so the conditioning uses 7,155 LUT4 equivalents of its budget of
      - Block RAM
      - MULT18X18D
    * - ``frontend``
-     - 8,509
+     - 11,417
      - 1,575
-     - 14,103
+     - 14,671
      - 128
      - 16
    * - capture array
-     - 1,500
+     - 1,510
      - 278
-     - 2,388
+     - 2,417
      - 0
      - 0
    * - line store
-     - 2,448
+     - 5,403
      - 0
-     - 2,368
+     - 2,835
      - 128
      - 0
    * - conditioning (8 slices, oscillator, window and buffer control)
-     - 4,561
+     - 4,504
      - 1,297
-     - 9,347
+     - 9,419
      - 0
      - 16
 
@@ -441,6 +445,18 @@ design that instantiates that primitive.
 
 Timing
 ------
+
+Every slice keeps its own copies of ``DC_SHIFT`` and of its four
+``CHANNEL_ENABLE`` bits, which the keep attribute holds apart. Registers in
+the slice follow the register values every cycle and load the copies on
+``window_accepted``, one cycle after the acceptance, so a write in the cycle
+of the acceptance still reaches only the following event. The copies are
+first used in the fourth cycle after the acceptance. Every path from the
+registers to a slice is therefore one register-to-register hop, where the
+first whole-design run had ``DC_SHIFT`` fan out from one register into the
+logic of all eight slices. ``flow/ooc_unit.sh conditioning_slice 160``
+reached 171.6 to 183.4 MHz on seeds 1 to 4 (``runs/ooc-units.md``), limited by
+the multiplier as before.
 
 ``frontend`` was placed and routed out of context with nextpnr-ecp5 at
 160 MHz for ``cond_clk`` and 120 MHz for ``engine_clk``, a third above the
@@ -456,23 +472,19 @@ the event capture was not measured.
      - ``engine_clk``
      - Critical path
    * - 1
-     - 143.0 MHz
-     - 118.4 MHz
-     - high-pass register to MULT18X18D to product register (6.99 ns), block RAM output to buffer select to ``ls_data`` register (8.44 ns)
+     - 135.7 MHz
+     - 103.4 MHz
+     - ``window_buffer`` to the write enable of a line-store RAM (7.37 ns, 6.59 ns of it routing), block RAM output to ``ls_data`` register (9.68 ns)
    * - 2
-     - 143.7 MHz
-     - 107.2 MHz
-     - decimator sum (6.96 ns), block RAM output to ``ls_data`` register (9.33 ns)
-   * - 3
-     - not routed
-     - not routed
-     - stopped after 60 minutes of routing with 38,000 wires still overused
+     - 135.2 MHz
+     - 102.3 MHz
+     - ``window_buffer`` to a line-store RAM (7.40 ns), block RAM output to ``ls_data`` register (9.78 ns)
 
-Both routed seeds meet the clocks' own frequencies (120 MHz and 90 MHz),
-after 50 and 80 minutes of routing. Neither reaches the third of margin that
-was aimed for. Yosys leaves every MULT18X18D
-without its internal registers, so the multiplier path keeps 3.1 ns of
-multiplier delay between fabric registers. The read path starts with the
+The run is recorded in ``runs/ooc-units.md`` and includes the cine copy path
+of the line store. Both seeds meet the clocks' own frequencies (120 MHz and
+90 MHz) after 22 and 18 minutes of routing, and neither reaches the third of
+margin that was aimed for. The window buffer bit goes from one register to
+the write enables of all 128 line-store RAMs. The read path starts with the
 4.3 ns clock-to-output of a block RAM without output register, and its
 margin depends on where the engine places the ``ls_data`` registers.
 

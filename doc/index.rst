@@ -15,6 +15,7 @@ Receive Beamformer
    protocol
    output
    bridge
+   cine
    transmit
    safety
    model

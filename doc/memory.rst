@@ -17,7 +17,11 @@ how the block implements them.
    * - File
      - Contents
    * - ``memory.sv``
-     - pixel FIFO, ``px_free``, registers, cine stubs and the instances below
+     - pixel FIFO, ``px_free``, cine FIFO, ``cine_ready``, cine data FIFO, registers and the instances below
+   * - ``cine_writer.sv``
+     - cine write client, recording rules, ring state and the read check
+   * - ``cine_reader.sv``
+     - host cine read client
    * - ``accumulator.sv``
      - stream checks, adder, prefetch and write-back FIFOs, read and write clients, drain
    * - ``image_buffers.sv``
@@ -70,6 +74,51 @@ all events, ``NC / 8`` and ``NR - 1`` of event 0's descriptor are held on
 whole frame. The buffer is ``FREE`` again as soon as the read of its last
 burst has been issued.
 
+Cine loop
+---------
+
+The engine writes the records it copies into the cine FIFO on its own clock.
+``cine_ready`` is made like ``px_free`` from the level seen on the write side,
+less the writes of this cycle and the last, and is high only while one more
+word fits. The engine may therefore write in every cycle in which it sees
+``cine_ready`` high, and the FIFO never refuses a word.
+
+The cine writer reads the FIFO on the memory clock. A header word decides
+what happens to its record, as the table shows. A record that is not written
+is read and dropped with its 16,384 data words, without any SDRAM access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header word
+     - Record
+   * - next event index of the frame being recorded
+     - written into the frame's slot
+   * - event 0, ``CINE_CONTROL`` bit 0 set, no cine read in progress
+     - starts a frame, in slot 0 after a reset or a freeze (the loop is emptied and ``CINE_FRAMES`` is taken), in the same slot after an abandoned frame, otherwise in the slot after the last one modulo ``L``
+   * - any other
+     - dropped, and a frame being recorded is abandoned
+
+Data words pass through a 16-word staging FIFO and leave as 2,048 write
+bursts, followed by the header burst, whose eight words are made from the
+header word. The writer takes the next header word only after the header
+burst of the last record has been issued. A frame is held, and becomes the
+newest, when the header burst of its last record is issued, and the index of
+its last event is kept per slot in a 64 x 4 distributed RAM. Starting a frame
+in the slot of the oldest frame of a full ring drops that frame from the
+count of held frames.
+
+You start a cine read with a cine read packet, and the bridge then writes
+the record to 0x4005 (see :doc:`bridge`). The write is accepted when the loop
+is frozen, the reader is idle, the slot is below ``L``, lies within the held
+frames counted back from the newest, and the event index is not above the
+slot's last event. The reader then requests the
+header burst and the 2,048 data bursts of the record at the lowest priority.
+It keeps the first four words of the header burst, which hold the eight
+header words, and every data word, and puts them into the cine data FIFO
+(512 x 64 bits), whose read side is on the bridge clock. ``CINE_STATUS`` bit
+2 is high from the accepted write until the last burst has been issued.
+
 Ports
 -----
 
@@ -106,6 +155,31 @@ Ports
      - 10
      - engine
      - registered lower bound of the free FIFO entries, 0 while either side is in reset
+   * - ``cine_valid``, ``cine_data``
+     - in
+     - 1, 65
+     - engine
+     - cine FIFO write, word format of :doc:`specification`
+   * - ``cine_ready``
+     - out
+     - 1
+     - engine
+     - registered, high only when a word written in this cycle fits, low while either side is in reset
+   * - ``cine_wanted``
+     - out
+     - 1
+     - memory
+     - level from a register, high while ``CINE_CONTROL`` bit 0 is set or a frame is being recorded
+   * - ``bridge_clk``, ``bridge_rst``
+     - in
+     - 1, 1
+     - bridge
+     - read side of the cine data FIFO
+   * - ``cine_out_pop``, ``cine_out_data``, ``cine_out_empty``
+     - in, out, out
+     - 1, 64, 1
+     - bridge
+     - cine data FIFO read, ``cine_out_data`` is the head word while ``cine_out_empty`` is low
    * - ``out_valid``, ``out_ready``
      - out, in
      - 1, 1
@@ -177,12 +251,27 @@ Registers
      - ``CINE_CONTROL``
      - RW
      - 0
-     - bit 0 is stored and read back. Recording is not built in this release.
+     - bit 0 records, writing 0 freezes the loop at the next frame boundary
    * - 0x4002
      - ``LOG_OFFSET``
      - RW
      - 16
      - bits 7:0, exported as ``log_offset``
+   * - 0x4003
+     - ``CINE_FRAMES``
+     - RW
+     - 60
+     - bits 5:0, ring length taken when recording starts
+   * - 0x4004
+     - ``CINE_STATUS``
+     - R
+     - 0x3C00_0002
+     - bit 0 recording a frame, bit 1 frozen, bit 2 read in progress, bits 13:8 newest slot, bits 21:16 frames held, bits 29:24 ring length in use
+   * - 0x4005
+     - cine read start
+     - W
+     -
+     - a write with the record in bits 15:0 starts a cine read, and bit 0 of ``rb_rdata`` of the same access is 1 when the read was accepted
 
 Every other address of the domain reads as 0 and ignores writes. ``rb_rdata``
 is registered on the edge that sees ``rb_valid`` and held until the next
@@ -287,7 +376,9 @@ A 24-bit word address ``A`` maps to column ``A[8:0]``, bank ``A[10:9]`` and
 row ``A[23:11]``. The arbiter and the controller work with burst addresses
 ``A >> 3`` (21 bits). Burst ``j`` of image buffer ``b`` is burst address
 ``0x2000 b + j``, so one row holds 64 bursts and consecutive rows of an image
-fall into consecutive banks. The cine area is not accessed in this release.
+fall into consecutive banks. Burst ``i`` of cine record ``r`` is burst address
+``0x8000 + 0x800 r + i`` and the header of record ``r`` is ``0x1E8000 + r``,
+so a record fills 32 rows of one bank after the other.
 
 Arbiter
 -------
@@ -314,11 +405,11 @@ Arbiter
    * - cine write
      - 3
      - write
-     - 4, never requests
+     - 4
    * - host cine read
      - 4
      - read
-     - 5, never requests
+     - 5
 
 The arbiter holds one request at a time for the controller. When it captures
 a request the client is told (``taken``) and counts the burst as issued.
@@ -338,9 +429,11 @@ beside the command through a shift register as long as the fixed read
 latency, which delivers each returning burst to its client in issue order, as
 the read tag FIFO of :doc:`protocol` does.
 
-Cine recording is not built in this release. The cine write and host cine
-read clients keep their arbiter inputs, which are tied to zero, and their
-write data and returned data are unused.
+The cine clients follow the same rules as the others. The cine writer
+requests while a whole burst waits in its staging FIFO and feeds the write
+data straight from its head. The cine reader requests only while the cine
+data FIFO has room for the burst on top of the words its reads in flight
+will bring.
 
 Sizes and bandwidth
 -------------------
@@ -366,13 +459,27 @@ Sizes and bandwidth
    * - Read-out FIFO
      - 64 x 64 bits (8 bursts)
      - 2 block RAMs
+   * - Cine FIFO
+     - 512 x 65 bits
+     - ``async_fifo``, 2 block RAMs
+   * - Cine staging FIFO
+     - 16 x 64 bits (2 bursts)
+     - distributed RAM
+   * - Cine data FIFO
+     - 512 x 64 bits
+     - ``async_fifo``, 2 block RAMs
+   * - Last event per slot
+     - 64 x 4 bits
+     - distributed RAM
 
 The pixel FIFO must cover the longest pause of the accumulator while the
 engine keeps writing at 90 MHz, plus the few cycles by which ``px_free``
 lags. The longest pause in normal operation is a refresh (about 20 cycles)
 followed by a batch of 4 output reads and its two turn-arounds (about 60
 cycles) and an event boundary (about 40 cycles), so about 120 memory cycles or
-90 pixels. The 1,024 entries fixed by :doc:`protocol` hold 11 us of engine
+90 pixels. A batch of cine bursts takes the place of the output batch in
+that sum, because the accumulation clients come first at the end of every
+batch. The 1,024 entries fixed by :doc:`protocol` hold 11 us of engine
 output, more than ten times that. Only the first 200 us after configuration
 fill the FIFO, and the engine then waits on ``px_free``.
 
@@ -422,6 +529,12 @@ A reset of the memory domain alone has these effects.
   frame and the frame being read out are lost. ``out_valid`` is low from the
   reset on. ``FRAME_COUNT`` is 0, ``LOG_OFFSET`` is 16 and ``CINE_CONTROL`` is
   0.
+* The cine FIFO and the cine data FIFO are emptied from both sides.
+  ``cine_ready`` and ``cine_wanted`` are low, so a copy in progress waits. The
+  loop holds no frame, a cine read in progress ends and ``CINE_STATUS`` reads
+  0x3C00_0002. The cine writer drops FIFO words until a header word that
+  starts a frame, so the rest of a record that the engine sends after the
+  reset is dropped.
 * The command pins show COMMAND INHIBIT and the data pins are released
   within two cycles of the reset, which can cut a burst. After the reset the
   controller initializes the SDRAM again as described above. Refresh pauses
@@ -442,6 +555,13 @@ the frame being built is abandoned and its buffer is ``FREE``. ``READY`` and
 ``OUTPUT`` buffers are kept, and the output goes on. A reset of the transmit
 domain shows up as a descriptor of event 0 in the middle of a frame, which
 abandons that frame and starts the next.
+
+A reset of the engine domain also empties the cine FIFO. The writer sees the
+engine reset through a synchronizer of its own, abandons the frame being
+recorded, whose slot is used again by the next frame, and drains as the
+accumulator does below. A reset of the bridge domain empties the cine data
+FIFO. The reader sees it through the same synchronizer, issues no further
+burst and drops the data of its reads in flight.
 
 When a frame is abandoned the accumulator lowers its requests, waits two
 cycles so that a capture of its last registered request is counted, waits
@@ -471,6 +591,22 @@ Clock crossings
      - memory to bridge
      - toggle, synchronized by the bridge
      - toggles at least one event (2 ms) apart
+   * - cine FIFO pointers
+     - engine to memory and back
+     - ``async_fifo``, as the pixel FIFO
+     - as the pixel FIFO (8 ns, 11.1 ns)
+   * - cine data FIFO pointers
+     - memory to bridge and back
+     - ``async_fifo``, as the pixel FIFO
+     - routed skew between pointer bits under 10 ns and 8 ns
+   * - ``engine_rst``, ``bridge_rst``
+     - engine and bridge to memory
+     - ``sync_bits``, two levels
+     - none, a reset lasts several cycles of the memory clock
+   * - ``cine_wanted``
+     - memory to engine
+     - level from a register, synchronized by the engine
+     - none, the engine samples it once per event
    * - ``mem_clk_shifted``
      - PLL C to the SDRAM clock pins
      - ODDRX1F only, no data path
@@ -501,6 +637,16 @@ open or do not list.
 * The block sends exactly the ``n`` pixels counted in event 0. It does not
   check that ``n`` equals ``NC x NR`` from the descriptor, which the output
   block relies on.
+* The cine writer checks only the event index of a header word against the
+  frame being recorded, not its frame number.
+* A write to 0x4005 is accepted only when the reader is idle, that is, its
+  last burst has also returned, which is about 20 cycles after
+  ``CINE_STATUS`` bit 2 falls. The bridge starts the next cine read only after
+  the whole packet, so only a direct access of the register bus can see the
+  difference.
+* The engine and bridge resets reach the cine clients through a
+  synchronizer of their own rather than from the FIFOs, whose reset state is
+  not a port.
 
 Resources and timing
 --------------------
@@ -530,35 +676,106 @@ the pads instantiate ``OFS1P3DX``, ``OFS1P3BX``, ``IFS1P3DX``, ``BB`` and
      - 64 bidirectional, 2
      -
 
-Out-of-context timing was run with nextpnr-ecp5 at a 165 MHz target on three
-seeds. The I/O registers need pins, so for this run the pads were replaced by
-plain flip-flops with the same fabric copies in front of them.
+The synthesis figures above predate the changes to ``memory_fifo`` and the
+accumulator described below, which remove about 70 LUT4 and 136 flip-flops
+from every 64-bit FIFO.
 
-.. list-table:: Out-of-context maximum frequency
+Out-of-context timing was run per unit with ``flow/ooc_unit.sh UNIT 167``, a
+third above the 125 MHz clock, on seeds 1 to 4 (``runs/ooc-units.md``). The
+pads hold I/O registers and were not run alone.
+
+.. list-table:: Out-of-context maximum frequency after routing, seeds 1 to 4
    :header-rows: 1
 
-   * - Clock
+   * - Unit
+     - Lowest
+     - Highest
+   * - ``accumulator``
+     - 183.1 MHz
+     - 191.6 MHz
+   * - ``sdram_controller``
+     - 190.7 MHz
+     - 207.2 MHz
+   * - ``output_reader``
+     - 190.1 MHz
+     - 197.2 MHz
+   * - ``image_buffers``
+     - 276.2 MHz
+     - 291.9 MHz
+
+Every unit meets 167 MHz on every seed. The accumulator decodes the staged
+word of the pixel stream in the cycle before it reaches the head
+(``pixel_fits``, ``starts_frame``, ``continues_frame``), so the take decision
+selects among registers, and the FIFO arrays carry ``no_rw_check``, so Yosys
+puts no bypass select behind their block RAMs. The longest accumulator path
+is now the block RAM output into the prefetch head register (5.46 ns). The
+whole block was not placed and routed again, and the I/O timing of the SDRAM
+interface is budgeted in :doc:`clocks` and was not checked here.
+
+.. list-table:: Cost of the cine loop, Yosys ``synth_ecp5 -nowidelut``
+   :header-rows: 1
+
+   * - Synthesis
+     - LUT4
+     - CCU2C
+     - TRELLIS_FF
+     - TRELLIS_DPR16X4
+     - DP16KD
+   * - ``memory`` without the cine loop
+     - 1,371
+     - 192
+     - 1,746
+     - 31
+     - 9
+   * - ``memory`` with the cine loop
+     - 2,182
+     - 314
+     - 2,337
+     - 51
+     - 13
+   * - of which ``cine_writer``
+     - 337
+     - 52
+     - 257
+     - 20
+     - 0
+   * - of which ``cine_reader``
+     - 65
+     - 34
+     - 43
+     - 0
+     - 0
+
+The two ``memory`` rows come from the synthesis step of
+``flow/ooc_unit.sh memory 167 "1 2"``, once on the tree with the cine loop and
+once with ``memory.sv`` of commit 099ac16 and without the two clients.
+The cine loop therefore costs about 810 LUT4, 120 CCU2C, 590 flip-flops, 20
+distributed RAMs and the 4 block RAMs of its two FIFOs. The rest of the
+difference to the two clients lies in the FIFO pointers, ``cine_ready``, the
+registers and the write data and burst selects of the arbiter, which now see
+five live clients. The place-and-route step of that script stops for
+``memory``, because nextpnr-ecp5 packs the SDRAM I/O registers only into
+pin-constrained I/O cells, so the clients were placed and routed alone.
+
+.. list-table:: Out-of-context maximum frequency of the cine clients after routing
+   :header-rows: 1
+
+   * - Unit, command
      - Seed 1
      - Seed 2
-     - Seed 3
      - Required
-   * - memory
-     - 158.3 MHz
-     - 148.9 MHz
-     - 151.4 MHz
-     - 125 MHz
-   * - engine (pixel FIFO write side)
-     - 174.0 MHz
-     - 180.8 MHz
-     - 164.8 MHz
-     - 90 MHz
+   * - ``cine_writer``, ``flow/ooc_unit.sh cine_writer 167 "1 2"``
+     - 203.6 MHz
+     - 209.3 MHz
+     - 167 MHz
+   * - ``cine_reader``, ``flow/ooc_unit.sh cine_reader 167 "1 2"``
+     - 178.9 MHz
+     - 182.6 MHz
+     - 167 MHz
 
-The figures are those after routing. Every seed meets both clocks with at
-least 19% to spare, but the memory clock misses the aim of about 165 MHz. The
-longest path (6.3 to 6.7 ns) runs from the head word of the pixel stream through the
-accumulator's decision and the pop of the prefetch FIFO to its read pointer. The I/O
-timing of the SDRAM interface is budgeted in :doc:`clocks` and was not
-checked here.
+The paths of ``memory.sv`` itself, such as the read check from ``rb_wdata``
+through the last-event RAM to ``rb_rdata``, and the cine FIFOs were not
+timed out of context.
 
 What was checked
 ----------------
@@ -574,3 +791,22 @@ run with ``READ_CAPTURE`` set to 5 failed as it should. A four-state Icarus
 run showed no unknown control output in the 300 cycles after a reset. The
 committed unit testbench, gate-level simulation and the I/O timing on the
 board were not run.
+
+The cine loop was simulated with Verilator in a scratch testbench of the
+memory block with both SDRAM models, which is not part of the repository. It
+recorded frames of two and three events into a ring of two slots, with a
+record dropped before event 0, an out-of-order record, a freeze during a
+frame, a resume that emptied the loop and an engine reset inside a record,
+and compared ``CINE_STATUS``, the SDRAM contents at the record addresses and
+four read-backs word by word through the cine data FIFO, with the bridge side
+popping at 30% and 100% of its cycles. It also checked the refusals (empty
+loop, recording, event above the last, slot outside the ring, second read),
+a bridge reset during a read followed by a whole read, and a memory reset
+during a read. All 70 checks passed, neither cine FIFO was written while
+full outside a reset, and the SDRAM models reported no error. With
+the reader keeping five header words instead of four, the read-back checks
+failed as they should. ``make unit`` passed, and so did the top-level cases
+``reduced`` and ``host_stall``, which leave recording off, and the cine cases
+``cine_freeze_read``, ``cine_reset_read`` and ``cine_reset_engine`` of the
+top-level testbench. The other cine cases, the full-size run and a synthesis
+of the whole design were not run.

@@ -198,9 +198,36 @@ returning burst goes to the client at its head.
 
 The output read and the cine clients are served only in the gaps of the
 accumulation traffic. This is enough, because the engine needs 1.09 ms of each
-2.08 ms event and the output needs about 0.11 ms of memory time per frame.
-Cine recording is not built in this release, so the cine write client never
-requests. Its port is kept on the arbiter.
+2.08 ms event, the output needs about 0.11 ms of memory time per frame and a
+record takes about 0.14 ms.
+
+Cine traffic
+------------
+
+The cine clients need no model of their own, for the reasons below.
+
+* Their addresses never meet the image buffers. Records lie at word
+  addresses 0x040000 to 0xF3FFFF and headers from 0xF40000, while the image
+  buffers end below 0x030000. A cine command can delay an accumulation or
+  output command but never change the data it reads or writes, and the rules
+  above depend only on the order of commands to one buffer, which the
+  arbiter keeps because it captures one request at a time.
+* A host cine read touches only a held frame of a frozen loop. The loop is
+  frozen only after the header burst of the last record of the frame
+  recorded last has been issued, and no frame starts while a read is in progress. Every
+  write of the record is therefore issued before the first read of it, every
+  later write to its slot after the last read, and the controller executes
+  commands in the order it accepts them. Writes of an abandoned frame that
+  are still draining go to a slot that is not held, and a read of that slot
+  is refused.
+* Returned read data reach their client through the tag shift register in
+  issue order, as for the output read, and the cine reader reserves room for
+  a burst in its FIFO before it requests it, so returns never stall.
+* Neither cine client holds anything that another client waits for. The
+  writer waits only for grants, and the reader for grants and for the bridge
+  to empty the cine data FIFO, which it does at the bus rate. The
+  accumulation clients come first at the end of every batch, so a cine batch
+  delays them by at most 4 bursts.
 
 Image buffers
 -------------
@@ -389,10 +416,8 @@ sum. The frame number is reduced to its lowest bit.
 
 The models leave out the following:
 
-* The cine write and host cine read clients. Cine is not built in this
-  release, and the host cine read was taken out of the message model to keep
-  it under the time limit. Read data routing is still checked with two read
-  clients.
+* The cine write and host cine read clients, for the reasons given under
+  Cine traffic. Read data routing is checked with two read clients.
 * Refresh, row changes, bank timing and bus turnarounds, which only delay
   commands. The batch condition on the open row is not modelled, so every
   burst counts as being in the open row.

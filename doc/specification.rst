@@ -357,7 +357,10 @@ Register bus. Every domain receives register accesses from its own
 ``regbus_cdc`` as a one-cycle ``rb_valid`` with ``rb_write``, ``rb_addr``
 (16 bits) and ``rb_wdata`` (32 bits). The domain must present ``rb_rdata``
 registered on the clock edge that sees ``rb_valid``, and hold it for the next
-cycle. Every access is answered, and a domain never stalls the bus.
+cycle. The transmit domain is the exception: it answers ``TX_DELAY`` and
+``MUX_PATTERN`` reads from the block RAM output registers on the second edge
+after ``rb_valid``, and its crossing takes the read data one cycle later.
+Every access is answered, and a domain never stalls the bus.
 
 100 ns pattern. PLL A also makes a 10 MHz clock, whose edges are common edges
 of the 120 MHz and 160 MHz clocks. A flop on it toggles every 100 ns
@@ -393,6 +396,9 @@ shared reset.
    * - ``ls_data_even[c][35:0]``, ``ls_data_odd[c][35:0]``
      - frontend to engine, engine clock
      - the words at those addresses, two engine cycles later
+   * - ``ls_copy``, ``ls_copy_address[9:0]``, ``ls_load``, ``ls_shift``
+     - engine to frontend, engine clock
+     - copy controls of the line-store output registers during a cine copy (see :doc:`cine`)
    * - ``px_valid``, ``px_data[47:0]``, ``px_free[9:0]``
      - engine to memory, engine clock
      - pixel FIFO write; ``px_free`` is a lower bound on the free entries, and the engine never has more pixels in flight than it shows

@@ -39,6 +39,9 @@ module bridge #(
     // memory domain
     output logic             output_enable,
     input  logic             frames_dropped_toggle,
+    output logic             cine_out_pop,
+    input  logic [63:0]      cine_out_data,
+    input  logic             cine_out_empty,
 
     // status from other domains
     input  logic             armed,
@@ -93,13 +96,19 @@ module bridge #(
     logic rx_valid, rx_room;
     logic [31:0] rx_data;
 
+    logic cine_busy, cine_accepted, cine_start, cine_done, cine_cut;
+    logic cine_valid, cine_last, cine_take;
+    logic [31:0] cine_data;
+
     logic request_valid, request_pop;
     logic [1:0] request_kind;
     logic [7:0] request_tag;
     logic [15:0] request_address;
     logic [31:0] request_data;
+    logic request_local, request_refused;
+    logic [2:0] request_register;
 
-    logic response_valid, response_taken;
+    logic response_valid, response_cine, response_taken;
     logic [1:0] response_length;
     logic [2:0][31:0] response_word;
     logic [1:0] enable_bits;
@@ -117,24 +126,35 @@ module bridge #(
         .rx_valid, .rx_data, .rx_room,
         .heartbeat_toggle, .soft_reset_pulse,
         .request_valid, .request_kind, .request_tag, .request_address, .request_data,
-        .request_pop
+        .request_local, .request_refused, .request_register, .request_pop
     );
 
     register_master #(.TIMEOUT(TIMEOUT)) master (
         .clk, .rst,
         .request_valid, .request_kind, .request_tag, .request_address, .request_data,
-        .request_pop,
+        .request_local, .request_refused, .request_register, .request_pop,
         .m_req, .m_write, .m_addr, .m_wdata, .m_ack, .m_rdata,
         .status, .frame_sent(tx_mark_sent), .frame_dropped,
         .output_enable(enable_bits), .arm_toggle,
-        .response_valid, .response_length, .response_word, .response_taken
+        .response_valid, .response_length, .response_word, .response_cine, .response_taken,
+        .cine_busy, .cine_accepted, .cine_done, .cine_cut
     );
 
     packet_transmitter transmitter (
         .clk, .rst,
-        .response_valid, .response_length, .response_word, .response_taken,
+        .response_valid, .response_length, .response_word, .response_cine, .response_taken,
+        .cine_start, .cine_valid, .cine_data, .cine_last, .cine_take, .cine_done, .cine_busy,
         .frame_valid, .frame_ready, .frame_data, .frame_start,
         .tx_valid, .tx_data, .tx_mark, .tx_take
+    );
+
+    // cine data from the memory block, zeros after a memory reset
+    cine_stream stream (
+        .clk, .rst,
+        .busy(cine_busy), .accepted(cine_accepted), .start(cine_start),
+        .memory_reset(status_levels[6]), .cut(cine_cut),
+        .fifo_empty(cine_out_empty), .fifo_head(cine_out_data), .fifo_pop(cine_out_pop),
+        .word_valid(cine_valid), .word_data(cine_data), .word_last(cine_last), .word_take(cine_take)
     );
 
     // bit 1 only enables status packets inside the master

@@ -19,6 +19,9 @@ module packet_receiver #(
     output logic [7:0]  request_tag,
     output logic [15:0] request_address,
     output logic [31:0] request_data,
+    output logic        request_local,
+    output logic        request_refused,
+    output logic [2:0]  request_register,
     input  logic        request_pop
 );
 
@@ -35,7 +38,10 @@ module packet_receiver #(
     logic [7:0] tag;
     logic [15:0] address;
     logic push;
-    logic [57:0] push_entry;
+    logic [62:0] push_entry;
+    logic [15:0] push_address;
+    logic push_local, push_refused;
+    logic [2:0] push_register;
 
     // The heartbeat toggle is never reset, so a reset of the bridge alone
     // cannot look like a heartbeat to the safety domain.
@@ -94,16 +100,32 @@ module packet_receiver #(
 
     // queue reads and cine requests on their second word, writes on their third
     assign push = rx_valid && ((parse == ADDRESS && kind != KIND_WRITE) || parse == DATA);
-    assign push_entry = (parse == DATA) ? {kind, tag, address, rx_data}
-                                        : {kind, tag, rx_data[15:0], 32'd0};
+    assign push_address = (parse == DATA) ? address : rx_data[15:0];
+    assign push_entry = (parse == DATA) ? {push_register, push_local, push_refused, kind, tag, address, rx_data}
+                                        : {push_register, push_local, push_refused, kind, tag, rx_data[15:0], 32'd0};
+
+    // Classify the address on the way in, which keeps the domain decode off
+    // the path from the queue to the response. Address 0x4005 starts cine
+    // reads and is refused to the host like an unknown domain.
+    assign push_local = (push_address[15:12] == 4'h0);
+    assign push_refused = (push_address == 16'h4005) || (push_address[15:12] == 4'h5)
+                          || (push_address[15:12] > 4'h6);
+
+    // bridge register index, 7 for an address that reads 0
+    assign push_register = (push_address[15:3] == '0) ? push_address[2:0] : 3'd7;
 
     // request queue
-    logic [57:0] queue [QUEUE_DEPTH];
+    logic [62:0] queue [QUEUE_DEPTH];
     logic [QUEUE_DEPTH_LOG2:0] write_pointer, read_pointer, count;
 
+    logic [QUEUE_DEPTH_LOG2:0] write_pointer_next, read_pointer_next;
+
     assign count = write_pointer - read_pointer;
-    assign request_valid = (count != '0);
-    assign {request_kind, request_tag, request_address, request_data}
+    assign write_pointer_next = write_pointer
+                                + (QUEUE_DEPTH_LOG2 + 1)'(push && count != (QUEUE_DEPTH_LOG2 + 1)'(QUEUE_DEPTH));
+    assign read_pointer_next = read_pointer + (QUEUE_DEPTH_LOG2 + 1)'(request_pop && request_valid);
+    assign {request_register, request_local, request_refused, request_kind, request_tag, request_address,
+            request_data}
         = queue[read_pointer[QUEUE_DEPTH_LOG2-1:0]];
 
     // Stop reading while fewer than five entries are free. Up to three words
@@ -121,15 +143,17 @@ module packet_receiver #(
             queue[write_pointer[QUEUE_DEPTH_LOG2-1:0]] <= push_entry;
     end
 
+    // The head flag is registered from the next pointers, so it is exact and
+    // the queue count stays off the path into the register master.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             write_pointer <= '0;
             read_pointer <= '0;
+            request_valid <= 1'b0;
         end else begin
-            if (push && count != (QUEUE_DEPTH_LOG2 + 1)'(QUEUE_DEPTH))
-                write_pointer <= write_pointer + 1'b1;
-            if (request_pop && request_valid)
-                read_pointer <= read_pointer + 1'b1;
+            write_pointer <= write_pointer_next;
+            read_pointer <= read_pointer_next;
+            request_valid <= (write_pointer_next != read_pointer_next);
         end
     end
 

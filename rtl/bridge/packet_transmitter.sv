@@ -8,7 +8,17 @@ module packet_transmitter (
     input  logic             response_valid,
     input  logic [1:0]       response_length,
     input  logic [2:0][31:0] response_word,
+    input  logic             response_cine,
     output logic             response_taken,
+
+    // cine data words after a cine data header
+    output logic             cine_start,
+    input  logic             cine_valid,
+    input  logic [31:0]      cine_data,
+    input  logic             cine_last,
+    output logic             cine_take,
+    output logic             cine_done,
+    input  logic             cine_busy,
 
     // frame packets from the output block
     input  logic             frame_valid,
@@ -23,7 +33,7 @@ module packet_transmitter (
     input  logic             tx_take
 );
 
-    typedef enum logic [1:0] {IDLE, RESPONSE, FRAME} state_t;
+    typedef enum logic [1:0] {IDLE, RESPONSE, FRAME, CINE} state_t;
     state_t state;
 
     logic [1:0] word_index;
@@ -40,6 +50,7 @@ module packet_transmitter (
         tx_mark = 1'b0;
         frame_ready = 1'b0;
         response_taken = 1'b0;
+        cine_take = 1'b0;
         case (state)
             IDLE: begin
                 // drop a word that does not start a packet
@@ -50,6 +61,11 @@ module packet_transmitter (
                 tx_data = response_word[word_index];
                 response_taken = tx_take && (word_index == response_length - 1'b1);
             end
+            CINE: begin
+                tx_valid = cine_valid;
+                tx_data = cine_data;
+                cine_take = tx_take;
+            end
             default: begin
                 tx_valid = frame_valid;
                 tx_mark = last_word;
@@ -57,6 +73,9 @@ module packet_transmitter (
             end
         endcase
     end
+
+    assign cine_start = response_taken && response_cine;
+    assign cine_done = cine_take && cine_last;
 
     // find the end of the frame from its size word
     assign last_word = in_pixels ? (words_left == 11'd1 && groups_left == 5'd1)
@@ -79,9 +98,11 @@ module packet_transmitter (
                     word_index <= '0;
                     header_index <= '0;
                     in_pixels <= 1'b0;
+                    // A cine read holds frames back until its last packet is
+                    // made, so a status packet of reason 3 follows its cine data.
                     if (response_valid)
                         state <= RESPONSE;
-                    else if (frame_valid && frame_start)
+                    else if (frame_valid && frame_start && !cine_busy)
                         state <= FRAME;
                 end
 
@@ -89,8 +110,13 @@ module packet_transmitter (
                     if (tx_take) begin
                         word_index <= word_index + 1'b1;
                         if (response_taken)
-                            state <= IDLE;
+                            state <= response_cine ? CINE : IDLE;
                     end
+                end
+
+                CINE: begin
+                    if (cine_take && cine_last)
+                        state <= IDLE;
                 end
 
                 default: begin

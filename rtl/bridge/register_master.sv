@@ -12,6 +12,9 @@ module register_master #(
     input  logic [7:0]       request_tag,
     input  logic [15:0]      request_address,
     input  logic [31:0]      request_data,
+    input  logic             request_local,
+    input  logic             request_refused,
+    input  logic [2:0]       request_register,
     output logic             request_pop,
 
     // domain ports: 0 conditioning, 1 transmit, 2 engine, 3 memory, 4 safety, 5 spare
@@ -33,7 +36,14 @@ module register_master #(
     output logic             response_valid,
     output logic [1:0]       response_length,
     output logic [2:0][31:0] response_word,
-    input  logic             response_taken
+    output logic             response_cine,
+    input  logic             response_taken,
+
+    // cine read being served
+    output logic             cine_busy,
+    output logic             cine_accepted,
+    input  logic             cine_done,
+    input  logic             cine_cut
 );
 
     localparam logic [1:0] KIND_WRITE = 2'd0;
@@ -41,53 +51,53 @@ module register_master #(
     localparam logic [1:0] KIND_CINE = 2'd2;
     localparam logic [1:0] KIND_STATUS = 2'd3;
 
-    localparam logic [3:0] PORT_LOCAL = 4'd6;
-    localparam logic [3:0] PORT_NONE = 4'd7;
+    localparam logic [2:0] PORT_MEMORY = 3'd3;
 
     localparam logic [15:0] FE_STATUS = 16'h1004;
+    localparam logic [15:0] CINE_START = 16'h4005;
     localparam logic [15:0] ARM = 16'h6001;
     localparam logic [31:0] ARM_VALUE = 32'h0000_A55A;
     localparam logic [31:0] ID_VALUE = 32'h4246_0001;
 
-    typedef enum logic [1:0] {IDLE, WAIT_IDLE, WAIT_ACK} state_t;
+    typedef enum logic [1:0] {IDLE, WAIT_IDLE, WAIT_ACK, CINE_SEND} state_t;
     state_t state;
 
     logic [1:0] kind;
     logic [7:0] tag;
+    logic [15:0] record;
+    logic cine_start_phase, cine_reason_cut;
     logic [2:0] port;
     logic [$clog2(TIMEOUT)-1:0] timer;
     logic timed_out;
 
     logic [31:0] timeouts, frames_sent, frames_dropped;
 
-    // map the domain field to a port, or to none
-    function automatic logic [3:0] domain_port(input logic [3:0] domain);
+    // map the domain field to a port, local and unknown domains are sorted out on arrival
+    function automatic logic [2:0] domain_port(input logic [3:0] domain);
         case (domain)
-            4'h1: return 4'd0;
-            4'h2: return 4'd1;
-            4'h3: return 4'd2;
-            4'h4: return 4'd3;
-            4'h6: return 4'd4;
-            4'h0: return PORT_LOCAL;
-            default: return PORT_NONE;
+            4'h2: return 3'd1;
+            4'h3: return 3'd2;
+            4'h4: return 3'd3;
+            4'h6: return 3'd4;
+            default: return 3'd0;
         endcase
     endfunction
 
     // read a bridge register
-    function automatic logic [31:0] local_read(input logic [15:0] address,
+    function automatic logic [31:0] local_read(input logic [2:0] index,
                                                input logic [7:0] status_now,
                                                input logic [31:0] timeout_count,
                                                input logic [31:0] sent_count,
                                                input logic [31:0] dropped_count,
                                                input logic [1:0] enable);
-        case (address)
-            16'h0000: return ID_VALUE;
-            16'h0001: return {24'd0, status_now};
-            16'h0003: return timeout_count;
-            16'h0004: return sent_count;
-            16'h0005: return dropped_count;
-            16'h0006: return {30'd0, enable};
-            default:  return '0;
+        case (index)
+            3'd0:    return ID_VALUE;
+            3'd1:    return {24'd0, status_now};
+            3'd3:    return timeout_count;
+            3'd4:    return sent_count;
+            3'd5:    return dropped_count;
+            3'd6:    return {30'd0, enable};
+            default: return '0;
         endcase
     endfunction
 
@@ -121,12 +131,20 @@ module register_master #(
     logic [31:0] finish_data;
     logic [1:0] finish_kind;
     logic [7:0] finish_tag;
-    logic [3:0] request_port;
+    logic [2:0] request_port;
+    logic finish_cine, cine_refused;
 
     assign request_port = domain_port(request_address[15:12]);
 
+    // The first access of a cine read is the start write to the memory,
+    // and a refusal or time-out goes on to the FE_STATUS read.
+    assign cine_refused = (kind == KIND_CINE) && cine_start_phase
+                          && ((state == WAIT_IDLE && timed_out)
+                              || (state == WAIT_ACK && (m_ack[port] ? !m_rdata[port][0] : timed_out)));
+
     always_comb begin
         finish = 1'b0;
+        finish_cine = 1'b0;
         finish_code = 16'd0;
         finish_data = m_rdata[port];
         finish_kind = kind;
@@ -135,27 +153,29 @@ module register_master #(
             IDLE: begin
                 finish_kind = request_kind;
                 finish_tag = request_tag;
-                finish_data = local_read(request_address, status, timeouts,
+                finish_data = local_read(request_register, status, timeouts,
                                          frames_sent, frames_dropped, output_enable);
-                if (take_request && request_kind != KIND_CINE && request_port == PORT_LOCAL) begin
+                if (take_request && request_kind != KIND_CINE && request_local) begin
                     finish = 1'b1;
-                end else if (take_request && request_kind != KIND_CINE && request_port == PORT_NONE) begin
+                end else if (take_request && request_kind != KIND_CINE && request_refused) begin
                     finish = 1'b1;
                     finish_code = 16'd2;
                     finish_data = '0;
                 end
             end
             WAIT_IDLE: begin
-                if (timed_out) begin
+                if (timed_out && !cine_refused) begin
                     finish = 1'b1;
                     finish_code = 16'd1;
                     finish_data = '0;
                 end
             end
+            CINE_SEND: ;
             default: begin
-                if (m_ack[port]) begin
+                if (m_ack[port] && !cine_refused) begin
                     finish = 1'b1;
-                end else if (timed_out) begin
+                    finish_cine = (kind == KIND_CINE) && cine_start_phase;
+                end else if (timed_out && !cine_refused) begin
                     finish = 1'b1;
                     finish_code = 16'd1;
                     finish_data = '0;
@@ -179,6 +199,9 @@ module register_master #(
             output_enable <= '0;
             timeouts <= '0;
             status_served_last <= 1'b0;
+            record <= '0;
+            cine_start_phase <= 1'b0;
+            cine_reason_cut <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -200,13 +223,16 @@ module register_master #(
                         status_served_last <= 1'b0;
                         kind <= request_kind;
                         tag <= request_tag;
-                        m_write <= (request_kind == KIND_WRITE);
-                        m_addr <= (request_kind == KIND_CINE) ? FE_STATUS : request_address;
-                        m_wdata <= request_data;
-                        port <= (request_kind == KIND_CINE) ? 3'd0 : request_port[2:0];
-                        if (request_kind == KIND_CINE || request_port < PORT_LOCAL)
+                        record <= request_address;
+                        cine_start_phase <= (request_kind == KIND_CINE);
+                        cine_reason_cut <= 1'b0;
+                        m_write <= (request_kind != KIND_READ);
+                        m_addr <= (request_kind == KIND_CINE) ? CINE_START : request_address;
+                        m_wdata <= (request_kind == KIND_CINE) ? {16'd0, request_address} : request_data;
+                        port <= (request_kind == KIND_CINE) ? PORT_MEMORY : request_port;
+                        if (request_kind == KIND_CINE || (!request_local && !request_refused))
                             state <= WAIT_IDLE;
-                        if (request_kind == KIND_WRITE && request_address == 16'h0006)
+                        if (request_kind == KIND_WRITE && request_local && request_register == 3'd6)
                             output_enable <= request_data[1:0];
                     end
                 end
@@ -224,6 +250,12 @@ module register_master #(
                     end
                 end
 
+                // the cine data packet is sent before the next request starts
+                CINE_SEND: begin
+                    if (cine_done && !cine_cut)
+                        state <= IDLE;
+                end
+
                 default: begin
                     timer <= timer + 1'b1;
                     if (m_ack[port] || timed_out) begin
@@ -232,8 +264,21 @@ module register_master #(
                     end
                     if (!m_ack[port] && timed_out)
                         timeouts <= timeouts + 1'b1;
+                    if (m_ack[port] && kind == KIND_CINE && cine_start_phase && m_rdata[port][0])
+                        state <= CINE_SEND;
                 end
             endcase
+
+            // read FE_STATUS for the status packet of a refused or cut cine read
+            if (cine_refused || (state == CINE_SEND && cine_done && cine_cut)) begin
+                cine_start_phase <= 1'b0;
+                cine_reason_cut <= (state == CINE_SEND);
+                timer <= '0;
+                port <= '0;
+                m_write <= 1'b0;
+                m_addr <= FE_STATUS;
+                state <= WAIT_IDLE;
+            end
         end
     end
 
@@ -243,11 +288,17 @@ module register_master #(
             response_valid <= 1'b0;
             response_length <= '0;
             response_word <= '0;
+            response_cine <= 1'b0;
         end else begin
             if (response_taken)
                 response_valid <= 1'b0;
-            if (finish) begin
+            if (finish)
                 response_valid <= 1'b1;
+
+            // Load the words in every cycle without a waiting response, so
+            // the finish decision drives only the valid flag.
+            if (!response_valid) begin
+                response_cine <= finish_cine;
                 case (finish_kind)
                     KIND_WRITE: begin
                         response_length <= 2'd1;
@@ -258,10 +309,20 @@ module register_master #(
                         response_word[0] <= {8'h81, finish_tag, finish_code};
                         response_word[1] <= finish_data;
                     end
+                    KIND_CINE: begin
+                        if (finish_cine) begin
+                            response_length <= 2'd1;
+                            response_word[0] <= {8'h84, finish_tag, record};
+                        end else begin
+                            response_length <= 2'd3;
+                            response_word[0] <= {8'h85, finish_tag, cine_reason_cut ? 16'd3 : 16'd1};
+                            response_word[1] <= {24'd0, status};
+                            response_word[2] <= (finish_code == 16'd0) ? finish_data : 32'hFFFF_FFFF;
+                        end
+                    end
                     default: begin
                         response_length <= 2'd3;
-                        response_word[0] <= {8'h85, finish_tag,
-                                             finish_kind == KIND_CINE ? 16'd1 : 16'd2};
+                        response_word[0] <= {8'h85, finish_tag, 16'd2};
                         response_word[1] <= {24'd0, status};
                         response_word[2] <= (finish_code == 16'd0) ? finish_data : 32'hFFFF_FFFF;
                     end
@@ -269,6 +330,9 @@ module register_master #(
             end
         end
     end
+
+    assign cine_busy = (kind == KIND_CINE) && (state != IDLE);
+    assign cine_accepted = (state == CINE_SEND);
 
     // count frames and note changes of STATUS
     always_ff @(posedge clk or posedge rst) begin

@@ -12,14 +12,17 @@ module conditioning_slice (
     input  logic [9:0]  sample_output,
     input  logic [1:0]  channel,
 
-    // window settings
-    input  logic [3:0]  channel_enable,
-    input  logic [3:0]  dc_shift,
+    // window settings, taken from the cycle before config_load
+    input  logic        config_load,
+    input  logic [3:0]  config_enable,
+    input  logic [3:0]  config_dc_shift,
+    input  logic        config_buffer,
     input  logic signed [15:0] nco_minus_cos,
     input  logic signed [15:0] nco_minus_sin,
 
     // line store write
     output logic        write_valid,
+    output logic        write_buffer,
     output logic [1:0]  write_channel,
     output logic [9:0]  write_index,
     output logic [35:0] write_data
@@ -76,6 +79,29 @@ module conditioning_slice (
         output_3 <= output_2;
         output_4 <= output_3;
         output_5 <= output_4;
+    end
+
+    // Copy the window settings next to the slice. The registers follow the
+    // settings every cycle and load the copies on config_load, one cycle
+    // after the acceptance, so the copies hold what the acceptance took.
+    // Their first use is in the fourth cycle after the acceptance.
+    (* keep *) logic [3:0] enable_1, dc_shift_1;
+    (* keep *) logic [3:0] channel_enable, dc_shift;
+
+    (* keep *) always_ff @(posedge clk) begin
+        enable_1 <= config_enable;
+        dc_shift_1 <= config_dc_shift;
+        if (config_load) begin
+            channel_enable <= enable_1;
+            dc_shift <= dc_shift_1;
+        end
+    end
+
+    // The window buffer is itself loaded at the acceptance, so its copy
+    // is taken straight on config_load.
+    (* keep *) always_ff @(posedge clk) begin
+        if (config_load)
+            write_buffer <= config_buffer;
     end
 
     // pick the channel word

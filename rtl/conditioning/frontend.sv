@@ -53,7 +53,13 @@ module frontend
     input  logic [31:0][9:0]  ls_addr_even,
     input  logic [31:0][9:0]  ls_addr_odd,
     output logic [31:0][35:0] ls_data_even,
-    output logic [31:0][35:0] ls_data_odd
+    output logic [31:0][35:0] ls_data_odd,
+
+    // cine copy of a buffer through the line store outputs, engine clock
+    input  logic              ls_copy,
+    input  logic [9:0]        ls_copy_address,
+    input  logic              ls_load,
+    input  logic              ls_shift
 );
 
     localparam logic [15:0] NCO_INC_ADDRESS        = 16'h1000;
@@ -265,8 +271,6 @@ module frontend
     logic [15:0] window_frame;
     logic        window_last;
     logic [31:0] window_nco_inc;
-    logic [3:0]  window_dc_shift;
-    logic [31:0] window_enable;
     logic [1:0]  take_count;
     logic [3:0]  drain_count;
     logic [15:0] strobe_misses;
@@ -313,12 +317,6 @@ module frontend
             window_wait <= '0;
             window_slot <= '0;
             window_buffer <= 1'b0;
-            window_index <= '0;
-            window_frame <= '0;
-            window_last <= 1'b0;
-            window_nco_inc <= '0;
-            window_dc_shift <= '0;
-            window_enable <= '0;
             take_count <= '0;
             drain_count <= '0;
             strobe_misses <= '0;
@@ -336,12 +334,6 @@ module frontend
                         window_wait <= {1'b0, window_delay, 2'b00} + 19'($signed(slot_delay)) + 19'd8;
                         window_slot <= slot_delay;
                         window_buffer <= tx_capture_buffer;
-                        window_index <= tx_capture_index;
-                        window_frame <= tx_capture_frame;
-                        window_last <= tx_capture_last;
-                        window_nco_inc <= nco_inc;
-                        window_dc_shift <= dc_shift;
-                        window_enable <= channel_enable;
                         strobe_misses <= '0;
                     end
                 end
@@ -370,26 +362,41 @@ module frontend
         end
     end
 
+    // Take the event fields and the oscillator step at the acceptance. The
+    // slices copy their settings one cycle later on window_accepted.
+    logic window_accepted;
+
+    always_ff @(posedge cond_clk or posedge cond_rst) begin
+        if (cond_rst)
+            window_accepted <= 1'b0;
+        else
+            window_accepted <= accept;
+    end
+
+    always_ff @(posedge cond_clk) begin
+        if (accept) begin
+            window_index <= tx_capture_index;
+            window_frame <= tx_capture_frame;
+            window_last <= tx_capture_last;
+            window_nco_inc <= nco_inc;
+        end
+    end
+
     // wait for the alignment check, or hand over without it
     always_ff @(posedge cond_clk or posedge cond_rst) begin
         if (cond_rst) begin
             check_active <= 1'b0;
             check_buffer <= 1'b0;
-            check_index <= '0;
-            check_frame <= '0;
-            check_last <= 1'b0;
             handover_due <= 1'b0;
             check_timer <= '0;
-            check_flags <= '0;
             flags_seen <= '0;
         end else begin
             handover_due <= handover_start;
 
             // A front end flagged at any time from the window start to the
-            // check result had zeroed samples, so the event carries the union.
-            // The retrain that follows a check sets its flags a cycle later.
-            if (handover_start)
-                check_flags <= flags_seen | fe_flagged;
+            // check result had zeroed samples, so the event carries the union
+            // (check_flags below). The retrain that follows a check sets its
+            // flags a cycle later.
             if (accept)
                 flags_seen <= fe_flagged;
             else if (window_state != WINDOW_IDLE || check_active)
@@ -406,11 +413,19 @@ module frontend
             if (window_state == WINDOW_DRAIN && drain_count == 4'(DRAIN_CYCLES - 1)) begin
                 check_active <= 1'b1;
                 check_buffer <= window_buffer;
-                check_index <= window_index;
-                check_frame <= window_frame;
-                check_last <= window_last;
                 check_timer <= '0;
             end
+        end
+    end
+
+    // carry the event fields into the check
+    always_ff @(posedge cond_clk) begin
+        if (handover_start)
+            check_flags <= flags_seen | fe_flagged;
+        if (window_state == WINDOW_DRAIN && drain_count == 4'(DRAIN_CYCLES - 1)) begin
+            check_index <= window_index;
+            check_frame <= window_frame;
+            check_last <= window_last;
         end
     end
 
@@ -532,6 +547,7 @@ module frontend
 
     // condition four channels per slice
     logic [7:0]       write_valid;
+    logic [7:0]       write_buffer;
     logic [7:0][1:0]  write_channel;
     logic [7:0][9:0]  write_index;
     logic [7:0][35:0] write_data;
@@ -546,11 +562,14 @@ module frontend
             .sample_phase(hold_phase),
             .sample_output(hold_output),
             .channel(hold_channel),
-            .channel_enable(window_enable[4 * s +: 4]),
-            .dc_shift(window_dc_shift),
+            .config_load(window_accepted),
+            .config_enable(channel_enable[4 * s +: 4]),
+            .config_dc_shift(dc_shift),
+            .config_buffer(window_buffer),
             .nco_minus_cos(nco_minus_cos),
             .nco_minus_sin(nco_minus_sin),
             .write_valid(write_valid[s]),
+            .write_buffer(write_buffer[s]),
             .write_channel(write_channel[s]),
             .write_index(write_index[s]),
             .write_data(write_data[s])
@@ -560,7 +579,7 @@ module frontend
     // store both buffers of every channel
     line_store store (
         .cond_clk(cond_clk),
-        .write_buffer(window_buffer),
+        .write_buffer(write_buffer),
         .write_valid(write_valid),
         .write_channel(write_channel),
         .write_index(write_index),
@@ -570,7 +589,11 @@ module frontend
         .read_address_even(ls_addr_even),
         .read_address_odd(ls_addr_odd),
         .read_data_even(ls_data_even),
-        .read_data_odd(ls_data_odd)
+        .read_data_odd(ls_data_odd),
+        .copy(ls_copy),
+        .copy_address(ls_copy_address),
+        .load(ls_load),
+        .shift(ls_shift)
     );
 
 endmodule

@@ -3,7 +3,7 @@
 module line_store (
     // writes from the slices, conditioning clock
     input  logic             cond_clk,
-    input  logic             write_buffer,
+    input  logic [7:0]       write_buffer,
     input  logic [7:0]       write_valid,
     input  logic [7:0][1:0]  write_channel,
     input  logic [7:0][9:0]  write_index,
@@ -15,56 +15,125 @@ module line_store (
     input  logic [31:0][9:0]  read_address_even,
     input  logic [31:0][9:0]  read_address_odd,
     output logic [31:0][35:0] read_data_even,
-    output logic [31:0][35:0] read_data_odd
+    output logic [31:0][35:0] read_data_odd,
+
+    // cine copy, engine clock
+    input  logic              copy,
+    input  logic [9:0]        copy_address,
+    input  logic              load,
+    input  logic              shift
 );
+
+    typedef struct packed {
+        logic       copy;
+        logic [9:0] address;
+        logic       take;
+        logic       shift;
+    } control_t;
+
+    localparam control_t NORMAL = '{copy: 1'b0, address: '0, take: 1'b1, shift: 1'b0};
+
+    // Copy the controls once per group of eight channels and again per
+    // channel, so no net spans the die. Keep every copy, or the identical
+    // flops are merged back into one.
+    for (genvar g = 0; g < 4; g++) begin : group
+        logic       copy_held;
+        logic [9:0] address_held;
+        logic       load_held;
+        logic       shift_held;
+
+        (* keep *)
+        always_ff @(posedge engine_clk or posedge engine_rst) begin
+            if (engine_rst) begin
+                copy_held <= 1'b0;
+                address_held <= '0;
+                load_held <= 1'b0;
+                shift_held <= 1'b0;
+            end else begin
+                copy_held <= copy;
+                address_held <= copy_address;
+                load_held <= load;
+                shift_held <= shift;
+            end
+        end
+    end
 
     for (genvar lane = 0; lane < 32; lane++) begin : channel
         localparam int SLICE = lane / 4;
+        localparam int GROUP = lane / 8;
+
+        control_t control;
+
+        (* keep *)
+        always_ff @(posedge engine_clk or posedge engine_rst) begin
+            if (engine_rst)
+                control <= NORMAL;
+            else
+                control <= '{copy: group[GROUP].copy_held,
+                             address: group[GROUP].address_held,
+                             take: !group[GROUP].copy_held || group[GROUP].load_held,
+                             shift: group[GROUP].shift_held};
+        end
 
         logic [1:0][9:0]  read_address;
-        logic [1:0]       read_buffer;
         logic [1:0][1:0][35:0] bank_data;
         logic [1:0][35:0] selected;
 
-        assign read_address[0] = read_address_even[lane];
-        assign read_address[1] = read_address_odd[lane];
+        // read both banks at the copy address during a copy
+        assign read_address[0] = control.copy ? control.address : read_address_even[lane];
+        assign read_address[1] = control.copy ? control.address : read_address_odd[lane];
 
         for (genvar bank = 0; bank < 2; bank++) begin : parity
             for (genvar buffer = 0; buffer < 2; buffer++) begin : half
-                logic write_enable;
+                logic [35:0] storage [512];
+                logic        write_enable;
+
+                // start from the zeros that configuration loads
+                initial begin
+                    for (int i = 0; i < 512; i++)
+                        storage[i] = '0;
+                end
 
                 // decode the write to this bank of this buffer
                 assign write_enable = write_valid[SLICE]
                     && write_channel[SLICE] == 2'(lane % 4)
                     && write_index[SLICE][0] == 1'(bank)
-                    && write_buffer == 1'(buffer);
+                    && write_buffer[SLICE] == 1'(buffer);
 
-                line_store_ram ram (
-                    .write_clk(cond_clk),
-                    .write_enable(write_enable),
-                    .write_address(write_index[SLICE][9:1]),
-                    .write_data(write_data[SLICE]),
-                    .read_clk(engine_clk),
-                    .read_address(read_address[bank][8:0]),
-                    .read_data(bank_data[bank][buffer])
-                );
+                always_ff @(posedge cond_clk) begin
+                    if (write_enable)
+                        storage[write_index[SLICE][9:1]] <= write_data[SLICE];
+                end
+
+                // The block RAM of the buffer not addressed reads 0 through its
+                // output reset, so the buffer choice is an OR and the choice
+                // between bank and chain fits the same LUT. nextpnr times the
+                // reset of a 36-bit block RAM against the write clock and shows
+                // this path as a crossing to cond_clk. Its source changes only
+                // between events, or a spare cycle ahead of a copy's first load.
+                always_ff @(posedge engine_clk) begin
+                    if (read_address[bank][9] != 1'(buffer))
+                        bank_data[bank][buffer] <= '0;
+                    else
+                        bank_data[bank][buffer] <= storage[read_address[bank][8:0]];
+                end
             end
 
-            // select the buffer one cycle after the address
-            always_ff @(posedge engine_clk)
-                read_buffer[bank] <= read_address[bank][9];
-
-            assign selected[bank] = bank_data[bank][read_buffer[bank]];
+            assign selected[bank] = bank_data[bank][0] | bank_data[bank][1];
         end
 
-        // register the word two cycles after the address
+        // Register the word two cycles after the address. During a copy the
+        // registers hold, or pass the next channel's word down to channel 0.
         always_ff @(posedge engine_clk or posedge engine_rst) begin
             if (engine_rst) begin
                 read_data_even[lane] <= '0;
                 read_data_odd[lane] <= '0;
-            end else begin
+            end else if (control.take) begin
                 read_data_even[lane] <= selected[0];
                 read_data_odd[lane] <= selected[1];
+            end else if (control.shift && lane < 31) begin
+                read_data_even[lane] <= read_data_even[(lane + 1) % 32];
+                read_data_odd[lane] <= read_data_odd[(lane + 1) % 32];
             end
         end
     end

@@ -26,7 +26,17 @@ module engine (
 
     output logic              px_valid,
     output logic [47:0]       px_data,
-    input  logic [9:0]        px_free
+    input  logic [9:0]        px_free,
+
+    output logic              ls_copy,
+    output logic [9:0]        ls_copy_address,
+    output logic              ls_load,
+    output logic              ls_shift,
+
+    output logic              cine_valid,
+    output logic [64:0]       cine_data,
+    input  logic              cine_ready,
+    input  logic              cine_wanted
 );
 
     // cycles from the issue word to the lane s0, through the lane, and through the tree
@@ -80,11 +90,16 @@ module engine (
     logic [4:0]  setup_lane;
     logic [3:0]  event_shift;
     logic [11:0] partial_i, partial_q;
+    logic        copy_start, copy_buffer, copy_last, copy_done;
+    logic [3:0]  copy_index, copy_flags;
+    logic [15:0] copy_frame;
 
     engine_control #(.TOKEN_DELAY(TOKEN_DELAY)) control (
         .clk, .rst,
         .filled_toggle, .filled_buffer, .filled_index, .filled_frame, .filled_last, .filled_flags,
         .release_toggle, .release_buffer,
+        .cine_wanted, .copy_start, .copy_buffer, .copy_index, .copy_frame, .copy_last, .copy_flags,
+        .copy_done,
         .image_groups, .image_rows, .image_x0, .image_dx, .image_dz,
         .aperture_fnum, .phase_kappa, .sum_shift,
         .table_read, .table_address, .table_data, .table_busy,
@@ -196,6 +211,18 @@ module engine (
 
     adder_tree tree (
         .clk, .shift(event_shift), .lane_i, .lane_q, .partial_i, .partial_q
+    );
+
+    // The copy shifts the line store output registers towards channel 0,
+    // whose word arrives three cycles after a command (group and lane copies
+    // in the line store, then its output register).
+    cine_copy #(.HEAD_DELAY(3)) copy (
+        .clk, .rst,
+        .start(copy_start), .buffer(copy_buffer), .index(copy_index), .frame(copy_frame),
+        .last(copy_last), .flags(copy_flags), .done(copy_done),
+        .ls_copy, .ls_copy_address, .ls_load, .ls_shift,
+        .head_even(ls_data_even[0]), .head_odd(ls_data_odd[0]),
+        .cine_valid, .cine_data, .cine_ready
     );
 
 endmodule

@@ -19,6 +19,16 @@ module engine_control #(
     output logic        release_toggle,
     output logic        release_buffer,
 
+    // cine copy of the event's buffer before its release
+    input  logic        cine_wanted,
+    output logic        copy_start,
+    output logic        copy_buffer,
+    output logic [3:0]  copy_index,
+    output logic [15:0] copy_frame,
+    output logic        copy_last,
+    output logic [3:0]  copy_flags,
+    input  logic        copy_done,
+
     // registers and event table
     input  logic [4:0]  image_groups,
     input  logic [9:0]  image_rows,
@@ -103,6 +113,7 @@ module engine_control #(
     logic             release_armed;
     logic             event_begin;
     logic             event_end;
+    logic             release_now;
     logic             pick;
 
     assign pick = waiting == 2'b11 ? oldest : waiting[1];
@@ -128,13 +139,13 @@ module engine_control #(
                 waiting[pick] <= 1'b0;
                 active_buffer <= pick;
             end
-            release_armed <= event_end;
+            release_armed <= release_now;
         end
     end
 
-    // hand the buffer back after its last pixel, the number one cycle ahead
+    // hand the buffer back after its last pixel or its copy, the number one cycle ahead
     always_ff @(posedge clk) begin
-        if (event_end)
+        if (release_now)
             release_buffer <= active_buffer;
         if (release_armed)
             release_toggle <= !release_toggle;
@@ -173,7 +184,7 @@ module engine_control #(
     // setup and issue sequence
     typedef enum logic [3:0] {
         IDLE, SOURCE, MULTIPLY_LOAD, MULTIPLY, MULTIPLY_STORE, DIVIDE_LOAD, DIVIDE,
-        EVENT_WORDS, LANE_READ, LANE_WAIT, LANE_WORDS, PRIME, DESCRIPTOR, RUN, DRAIN
+        EVENT_WORDS, LANE_READ, LANE_WAIT, LANE_WORDS, PRIME, DESCRIPTOR, RUN, DRAIN, COPY
     } state_t;
 
     localparam logic [2:0] LANE_JOB = 3'd5;
@@ -226,6 +237,21 @@ module engine_control #(
     logic [16:0] pixel_index;
 
     assign event_end = token_valid[TOKEN_DELAY-1] && token_last[TOKEN_DELAY-1];
+
+    // decide on the copy once per event, when the lanes are done with the buffer
+    logic wanted;
+
+    sync_bits #(.WIDTH(1)) sync_wanted (
+        .clk, .rst, .d(cine_wanted), .q(wanted)
+    );
+
+    assign copy_start = state == DRAIN && event_end && wanted;
+    assign release_now = (event_end && !copy_start) || (state == COPY && copy_done);
+    assign copy_buffer = event_buffer;
+    assign copy_index = event_index;
+    assign copy_frame = event_frame;
+    assign copy_last = event_last;
+    assign copy_flags = event_flags;
 
     // setup word of this cycle
     logic        send;
@@ -393,7 +419,14 @@ module engine_control #(
                 end
 
                 DRAIN: begin
-                    if (event_end)
+                    if (copy_start)
+                        state <= COPY;
+                    else if (event_end)
+                        state <= IDLE;
+                end
+
+                COPY: begin
+                    if (copy_done)
                         state <= IDLE;
                 end
 

@@ -14,6 +14,17 @@ module memory #(
     input  logic [47:0] px_data,
     output logic [9:0]  px_free,
 
+    input  logic        cine_valid,
+    input  logic [64:0] cine_data,
+    output logic        cine_ready,
+    output logic        cine_wanted,
+
+    input  logic        bridge_clk,
+    input  logic        bridge_rst,
+    input  logic        cine_out_pop,
+    output logic [63:0] cine_out_data,
+    output logic        cine_out_empty,
+
     output logic        out_valid,
     input  logic        out_ready,
     output logic [31:0] out_data,
@@ -191,16 +202,93 @@ module memory #(
         .out_groups, .out_last_row
     );
 
-    // Cine recording is not built in this release. Its clients keep their
-    // arbiter ports and never request.
-    assign request[3] = 1'b0;
-    assign burst[3] = '0;
-    assign write_data[3] = '0;
-    assign request[4] = 1'b0;
-    assign burst[4] = '0;
     assign write_data[1] = '0;
     assign write_data[2] = '0;
     assign write_data[4] = '0;
+
+    // cine FIFO from the engine clock
+    localparam int CINE_DEPTH_LOG2 = 9;
+    localparam int CINE_DEPTH = 1 << CINE_DEPTH_LOG2;
+
+    logic                     cine_full, cine_empty, cine_pop;
+    logic [CINE_DEPTH_LOG2:0] cine_level_at_engine, cine_level;
+    logic [64:0]              cine_word;
+
+    async_fifo #(.WIDTH(65), .DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_fifo (
+        .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_en(cine_valid), .wr_data(cine_data),
+        .wr_full(cine_full), .wr_level(cine_level_at_engine),
+        .rd_clk(clk), .rd_rst(rst), .rd_en(cine_pop), .rd_data(cine_word),
+        .rd_empty(cine_empty), .rd_level(cine_level)
+    );
+
+    // Ready is registered, so it must cover the writes of this cycle and
+    // the last, which the level does not show yet.
+    logic [CINE_DEPTH_LOG2:0]   cine_level_seen;
+    logic [CINE_DEPTH_LOG2+1:0] cine_free;
+    logic                       cine_wrote_last;
+
+    always_ff @(posedge engine_clk or posedge engine_rst) begin
+        if (engine_rst) begin
+            cine_level_seen <= (CINE_DEPTH_LOG2 + 1)'(CINE_DEPTH);
+            cine_wrote_last <= 1'b0;
+            cine_ready <= 1'b0;
+        end else begin
+            cine_level_seen <= cine_full ? (CINE_DEPTH_LOG2 + 1)'(CINE_DEPTH) : cine_level_at_engine;
+            cine_wrote_last <= cine_valid;
+            cine_ready <= !cine_full && !cine_free[CINE_DEPTH_LOG2+1] && (cine_free != '0);
+        end
+    end
+
+    assign cine_free = (CINE_DEPTH_LOG2 + 2)'(CINE_DEPTH) - (CINE_DEPTH_LOG2 + 2)'(cine_level_seen)
+                       - (CINE_DEPTH_LOG2 + 2)'(cine_wrote_last) - (CINE_DEPTH_LOG2 + 2)'(cine_valid);
+
+    // see resets of the engine and bridge sides of the cine FIFOs
+    logic engine_reset_seen, bridge_reset_seen;
+
+    sync_bits #(.WIDTH(2)) sync_cine_resets (
+        .clk, .rst, .d({bridge_rst, engine_rst}), .q({bridge_reset_seen, engine_reset_seen})
+    );
+
+    // cine writer and loop state
+    logic       cine_control;
+    logic [5:0] cine_frames;
+    logic       cine_recording, cine_frozen, cine_check_held;
+    logic [5:0] cine_newest, cine_held, cine_length;
+    logic       reader_active, reader_idle, reader_start;
+
+    cine_writer cine_write (
+        .clk, .rst,
+        .word_valid(!cine_empty), .word(cine_word), .word_pop(cine_pop),
+        .engine_reset(engine_reset_seen),
+        .control(cine_control), .frames_setting(cine_frames), .read_active(reader_active),
+        .recording(cine_recording), .frozen(cine_frozen), .newest(cine_newest),
+        .held(cine_held), .ring_length(cine_length), .cine_wanted,
+        .check_record(rb_wdata[15:0]), .check_held(cine_check_held),
+        .write_request(request[3]), .write_burst(burst[3]), .write_taken(taken[3]),
+        .write_pull(pull[3]), .write_pull_last(pull_last && pull[3]), .write_data(write_data[3])
+    );
+
+    // cine reader and the cine data FIFO to the bridge clock
+    logic                     out_write;
+    logic [63:0]              out_word;
+    logic [CINE_DEPTH_LOG2:0] out_level, out_level_at_bridge;
+    logic                     out_full;
+
+    cine_reader #(.FIFO_DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_read (
+        .clk, .rst,
+        .start(reader_start), .start_record(rb_wdata[9:0]), .abort(bridge_reset_seen),
+        .active(reader_active), .idle(reader_idle),
+        .read_request(request[4]), .read_burst(burst[4]), .read_taken(taken[4]),
+        .read_returned(returned[4]), .read_returned_last(returned_last && returned[4]), .read_data,
+        .fifo_write(out_write), .fifo_data(out_word), .fifo_level(out_level)
+    );
+
+    async_fifo #(.WIDTH(64), .DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_out_fifo (
+        .wr_clk(clk), .wr_rst(rst), .wr_en(out_write), .wr_data(out_word),
+        .wr_full(out_full), .wr_level(out_level),
+        .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(cine_out_pop), .rd_data(cine_out_data),
+        .rd_empty(cine_out_empty), .rd_level(out_level_at_bridge)
+    );
 
     // arbiter and controller
     logic               ctrl_valid, ctrl_write, ctrl_ready;
@@ -249,36 +337,51 @@ module memory #(
     );
 
     // registers of the memory domain
-    logic cine_record;
+    logic [31:0] cine_status;
+
+    assign cine_status = {2'd0, cine_length, 2'd0, cine_held, 2'd0, cine_newest,
+                          5'd0, reader_active, cine_frozen, cine_recording};
+
+    // A cine read starts on a write to 0x4005, which only the bridge makes.
+    // Bit 0 of the same access tells it whether the read was accepted.
+    assign reader_start = rb_valid && rb_write && (rb_addr == 16'h4005) && cine_check_held && reader_idle;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             rb_rdata <= '0;
-            cine_record <= 1'b0;
+            cine_control <= 1'b0;
+            cine_frames <= 6'd60;
             log_offset <= 8'd16;
         end else if (rb_valid) begin
             case (rb_addr)
                 16'h4000: rb_rdata <= frame_count;
                 16'h4001: begin
-                    rb_rdata <= {31'd0, cine_record};
+                    rb_rdata <= {31'd0, cine_control};
                     if (rb_write)
-                        cine_record <= rb_wdata[0];
+                        cine_control <= rb_wdata[0];
                 end
                 16'h4002: begin
                     rb_rdata <= {24'd0, log_offset};
                     if (rb_write)
                         log_offset <= rb_wdata[7:0];
                 end
+                16'h4003: begin
+                    rb_rdata <= {26'd0, cine_frames};
+                    if (rb_write)
+                        cine_frames <= rb_wdata[5:0];
+                end
+                16'h4004: rb_rdata <= cine_status;
+                16'h4005: rb_rdata <= {31'd0, reader_start};
                 default: rb_rdata <= '0;
             endcase
         end
     end
 
-    // ports kept for the cine clients, and status this block does not need
+    // status this block does not need
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = &{1'b0, rb_wdata[31:8], taken[4:3], pull[4:1], returned[4:3], returned[0],
-                      init_done, pixel_level};
+    assign unused = &{1'b0, rb_wdata[31:16], pull[4], pull[2:1], returned[3], returned[0],
+                      init_done, pixel_level, cine_level, out_full, out_level_at_bridge};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

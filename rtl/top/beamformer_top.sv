@@ -111,7 +111,8 @@ module beamformer_top (
     localparam logic [19:0] DOMAIN_CODE = {4'd6, 4'd4, 4'd3, 4'd2, 4'd1};
 
     for (genvar d = 0; d < 5; d++) begin : register_crossing
-        regbus_cdc #(.DOMAIN(DOMAIN_CODE[4*d +: 4])) crossing (
+        // the transmit tables answer from their RAM output registers, one cycle later
+        regbus_cdc #(.DOMAIN(DOMAIN_CODE[4*d +: 4]), .READ_CYCLES(d == 1 ? 2 : 1)) crossing (
             .m_clk(bridge_clk),
             .m_rst(bridge_rst),
             .m_req(m_req[d]),
@@ -160,6 +161,10 @@ module beamformer_top (
     logic [31:0][9:0]  ls_addr_odd;
     logic [31:0][35:0] ls_data_even;
     logic [31:0][35:0] ls_data_odd;
+    logic        ls_copy;
+    logic [9:0]  ls_copy_address;
+    logic        ls_load;
+    logic        ls_shift;
 
     frontend receive_frontend (
         .fe_dclk_p(fe_dclk_p),
@@ -193,13 +198,21 @@ module beamformer_top (
         .ls_addr_even(ls_addr_even),
         .ls_addr_odd(ls_addr_odd),
         .ls_data_even(ls_data_even),
-        .ls_data_odd(ls_data_odd)
+        .ls_data_odd(ls_data_odd),
+        .ls_copy(ls_copy),
+        .ls_copy_address(ls_copy_address),
+        .ls_load(ls_load),
+        .ls_shift(ls_shift)
     );
 
     // engine to memory
     logic        px_valid;
     logic [47:0] px_data;
     logic [9:0]  px_free;
+    logic        cine_valid;
+    logic [64:0] cine_data;
+    logic        cine_ready;
+    logic        cine_wanted;
 
     engine beamformer_engine (
         .clk(engine_clk),
@@ -221,9 +234,17 @@ module beamformer_top (
         .ls_addr_odd(ls_addr_odd),
         .ls_data_even(ls_data_even),
         .ls_data_odd(ls_data_odd),
+        .ls_copy(ls_copy),
+        .ls_copy_address(ls_copy_address),
+        .ls_load(ls_load),
+        .ls_shift(ls_shift),
         .px_valid(px_valid),
         .px_data(px_data),
-        .px_free(px_free)
+        .px_free(px_free),
+        .cine_valid(cine_valid),
+        .cine_data(cine_data),
+        .cine_ready(cine_ready),
+        .cine_wanted(cine_wanted)
     );
 
     // memory to output
@@ -239,6 +260,9 @@ module beamformer_top (
     logic        output_enable;
     logic [7:0]  log_offset;
     logic        frames_dropped_toggle;
+    logic        cine_out_pop;
+    logic [63:0] cine_out_data;
+    logic        cine_out_empty;
 
     memory image_memory (
         .clk(mem_clk),
@@ -249,6 +273,15 @@ module beamformer_top (
         .px_valid(px_valid),
         .px_data(px_data),
         .px_free(px_free),
+        .cine_valid(cine_valid),
+        .cine_data(cine_data),
+        .cine_ready(cine_ready),
+        .cine_wanted(cine_wanted),
+        .bridge_clk(bridge_clk),
+        .bridge_rst(bridge_rst),
+        .cine_out_pop(cine_out_pop),
+        .cine_out_data(cine_out_data),
+        .cine_out_empty(cine_out_empty),
         .out_valid(out_valid),
         .out_ready(out_ready),
         .out_data(out_data),
@@ -352,6 +385,9 @@ module beamformer_top (
         .soft_reset_pulse(soft_reset_pulse),
         .output_enable(output_enable),
         .frames_dropped_toggle(frames_dropped_toggle),
+        .cine_out_pop(cine_out_pop),
+        .cine_out_data(cine_out_data),
+        .cine_out_empty(cine_out_empty),
         .armed(armed),
         .forced_off(forced_off),
         .imaging(imaging),
