@@ -4,6 +4,7 @@ PYTHON  ?= python3
 BUILD   ?= build
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
+ROUTER  ?= router1
 
 RTL_FILES := $(wildcard rtl/generated/*.sv) $(sort $(filter-out rtl/generated/%,$(wildcard rtl/*/*.sv)))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
@@ -46,20 +47,12 @@ pytest:
 # synthesis of the whole design, redone only when the sources change
 SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 
-# Synchronous resets are turned back into logic before the flops are mapped.
-# With them as flop set/reset inputs, every gated register of the engine got
-# a control set of its own and neither placer could legalise the design.
-NO_SYNC_RESET_FLOPS := -cell \$$_DFF_?_ 01 -cell \$$_DFF_?P?_ r -cell \$$_DFFE_??_ 01 \
-    -cell \$$_DFFE_?P??_ r -cell \$$_DLATCH_?_ x
-
 synth:
 	@mkdir -p $(BUILD)/synth
-	scripts/if_changed.sh $(BUILD)/synth/inputs.sha256 $(SYNTH_JSON) "$(RTL_FILES)" \
+	scripts/if_changed.sh $(BUILD)/synth/inputs.sha256 $(SYNTH_JSON) "$(RTL_FILES) Makefile" \
 	    yosys -q -l $(BUILD)/synth/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
 	    read_slang --empty-blackboxes $(ECP5_BLACKBOXES) $(RTL_FILES) --top $(TOP); \
-	    synth_ecp5 -top $(TOP) -nowidelut -run :map_ffs; opt_clean; \
-	    dfflegalize $(NO_SYNC_RESET_FLOPS); \
-	    synth_ecp5 -top $(TOP) -nowidelut -run map_ffs: -json $(SYNTH_JSON); \
+	    synth_ecp5 -top $(TOP) -nowidelut -json $(SYNTH_JSON); \
 	    tee -o $(BUILD)/synth/stat.txt stat"
 	$(PYTHON) scripts/check_utilization.py $(BUILD)/synth/stat.txt
 
@@ -70,17 +63,27 @@ pack: synth
 	@echo "pack: done"
 
 # place and route, one seed
+PNR_DIR = $(BUILD)/pnr/seed$(SEED)
+
 pnr: synth
-	@mkdir -p $(BUILD)/pnr/seed$(SEED)
-	CROSSING_DELAYS=$(BUILD)/pnr/seed$(SEED)/crossing_delays.json \
+	@mkdir -p $(PNR_DIR)
+	ROUTED_DESIGN=$(PNR_DIR)/routed_design.json \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) --placer static \
-	    --textcfg $(BUILD)/pnr/seed$(SEED)/$(TOP).config \
-	    --report $(BUILD)/pnr/seed$(SEED)/report.json \
-	    --placed-svg $(BUILD)/pnr/seed$(SEED)/placement.svg \
-	    --pre-place scripts/floorplan.py \
-	    --post-route scripts/nextpnr_net_delays.py \
-	    -l $(BUILD)/pnr/seed$(SEED)/nextpnr.log
-	$(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/crossing_delays.json
+	    --router $(ROUTER) --textcfg $(PNR_DIR)/$(TOP).config \
+	    --report $(PNR_DIR)/report.json --sdf $(PNR_DIR)/routed.sdf \
+	    --placed-svg $(PNR_DIR)/placement.svg --pre-place scripts/floorplan.py \
+	    --post-route scripts/nextpnr_net_delays.py -l $(PNR_DIR)/nextpnr.log; echo $$? > $(PNR_DIR)/nextpnr.status
+	@failed=0; \
+	    $(PYTHON) scripts/check_timing.py $(PNR_DIR)/nextpnr.log --report $(PNR_DIR)/report.json \
+	        --design $(PNR_DIR)/routed_design.json || failed=$$((failed + 1)); \
+	    $(PYTHON) scripts/check_crossings.py $(PNR_DIR)/routed_design.json --sdf $(PNR_DIR)/routed.sdf \
+	        --list $(PNR_DIR)/crossings.json || failed=$$((failed + 1)); \
+	    $(PYTHON) scripts/skew_report.py $(PNR_DIR)/routed_design.json --sdf $(PNR_DIR)/routed.sdf || failed=$$((failed + 1)); \
+	    status=$$(cat $(PNR_DIR)/nextpnr.status 2>/dev/null); \
+	    test "$$status" = 0 || { echo "pnr: nextpnr exited with status $${status:-unknown}"; failed=$$((failed + 1)); }; \
+	    echo "pnr: seed $(SEED), $$failed of 4 post-route steps failed"; test $$failed -eq 0
+	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
+	@echo "pnr: seed $(SEED) packed into $(PNR_DIR)/$(TOP).bit"
 
 pnr-seeds: synth
 	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS))

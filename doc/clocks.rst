@@ -119,8 +119,13 @@ and CLKDIVF. The second ECLKSYNCB was placed and routed in the throwaway
 design. Note that the divided clock of these two front ends then comes from
 a second edge-clock tree whose skew to the first is not timed by nextpnr.
 Both trees start at the same pin through identical buffers, so the skew is
-expected to be small against the 5.56 ns bit period, but it has not been
-measured. On the left side an ECLKBRIDGECS between the pin and the ECLKSYNCB
+expected to be small against the 5.56 ns bit period. ``scripts/skew_report.py``
+compares, for every CLKDIVF, the edge clock at its IDDRX2F with the edge clock
+at the CLKDIVF input and fails above 1.0 ns, the figure assumed for edge
+clock and divider insertion in the capture timing budget. nextpnr has no
+delay for the ECLKSYNCB or the CLKDIVF, so that figure covers only the routing
+of the two trees, and the buffers themselves are bounded only by their being
+identical cells on one pin. On the left side an ECLKBRIDGECS between the pin and the ECLKSYNCB
 of front end 1 (both bridge inputs on the pin) also routes, with one edge
 clock (bank 6 ECLK1) for both the IDDRX2F and the CLKDIVF. It does not help
 on the right side, where nextpnr gives a bridged clock ECLK0.
@@ -204,7 +209,8 @@ Clock crossings
 ---------------
 
 Every crossing is listed here with its method and the bound on its routed
-delay that the place-and-route checks must report.
+delay that the place-and-route checks must report. The bounds are kept in
+``constraints/crossings.csv``, one rule per row below or per part of a row.
 
 .. list-table::
    :header-rows: 1
@@ -216,10 +222,18 @@ delay that the place-and-route checks must report.
    * - Capture f
      - Conditioning
      - captured words and their marker toggles, mesochronous retiming at one common slot chosen during training
-     - under 8 ns (one conditioning cycle)
+     - under 4.0 ns (capture timing budget)
+   * - Capture f
+     - Conditioning
+     - ``beat`` (bit clock divided by 4), ``sync_bits`` and an edge count
+     - under 8.3 ns
    * - Conditioning
      - Capture f
      - bitslip and retrain requests as toggles, two-stage synchronizers
+     - under 11.1 ns
+   * - Conditioning
+     - Capture f
+     - ``hold`` into the capture reset synchronizer, and ``divider_rst`` into the IDDRX2F resets, changed only while the unit is held
      - under 11.1 ns
    * - Pattern
      - Conditioning, transmit
@@ -243,7 +257,11 @@ delay that the place-and-route checks must report.
      - toggle under 11.1 ns, fields under 22 ns
    * - Engine
      - Conditioning
-     - ``release_toggle``, two-stage synchronizer
+     - ``release_toggle``, two-stage synchronizer, and ``release_buffer``, set one cycle before the toggle and held until the next release
+     - under 8.3 ns
+   * - Engine
+     - Conditioning
+     - engine reset level, two-stage synchronizer (``engine_reset_sync``)
      - under 8.3 ns
    * - Engine
      - Memory
@@ -253,6 +271,10 @@ delay that the place-and-route checks must report.
      - Engine
      - read pointers of the same FIFOs (``px_free``)
      - pointer skew under 11.1 ns
+   * - Engine, memory
+     - Memory, engine
+     - reset handshake of the pixel FIFO (``wr_pending``, ``rd_pending`` and their echoes), two-stage synchronizers
+     - under 8 ns
    * - Memory
      - Bridge
      - output FIFO (``frame_*``) and cine data FIFO, Gray pointers
@@ -261,10 +283,38 @@ delay that the place-and-route checks must report.
      - Memory
      - read pointers of the same FIFOs
      - pointer skew under 8 ns
+   * - Memory
+     - Bridge
+     - output FIFO storage (distributed RAM) read by the bridge, written before the pointer that shows it
+     - under 10 ns
+   * - Memory, bridge
+     - Bridge, memory
+     - reset handshake of the output FIFO, two-stage synchronizers, and the memory reset level into the output reader
+     - under 8 ns into memory, under 10 ns into the bridge
+   * - Memory
+     - Bridge
+     - ``frames_dropped_toggle``, two-stage synchronizer
+     - under 10 ns
+   * - Bridge
+     - Memory
+     - ``output_enable`` level, two-stage synchronizer
+     - under 8 ns
    * - Bridge
      - every domain
      - ``regbus_cdc`` request and acknowledge handshake, two-stage synchronizers, address and data held until the acknowledge
-     - address and data under one destination period
+     - address, data and request under 6.25 ns
+   * - every domain
+     - Bridge
+     - acknowledge of the same handshake, and the read data held until it
+     - under 10 ns
+   * - every domain
+     - Bridge
+     - ``STATUS`` levels (domain resets, ``forced_off``), ``sync_bits``
+     - under 10 ns
+   * - Bridge
+     - Conditioning, transmit, engine, memory
+     - ``SOFT_RESET`` bits, asynchronous assertion of the domain reset synchronizer
+     - under 6.25 ns
    * - Bridge
      - Safety
      - ``heartbeat_toggle`` and ``arm_toggle``, two-stage synchronizers
@@ -298,8 +348,63 @@ transmit clock they stay cleared.
 
 The 64 pulser controls leave from I/O registers on the 160 MHz global clock,
 so their skew is the clock-tree skew across banks 0 and 1 plus the output
-buffers. nextpnr does not report pin-to-pin skew, and it is assumed to stay
-well inside one 6.25 ns step.
+buffers. nextpnr does not report pin-to-pin skew, so ``scripts/skew_report.py``
+adds the clock arrival at each output register to its route to the pad and
+fails on a spread above 6.25 ns, or when any of the 64 is not in an I/O
+register. Note that nextpnr-ecp5 0.11.1 gives a global clock net no delay from
+its DCCA to any load, and has no clock-to-out for the I/O register and no
+output buffer delay, so the spread it can show is close to zero by
+construction. The real spread is bounded by the device's primary clock skew
+and the output delay spread of one I/O type in the family datasheet, which
+are not in this repository and remain a known issue.
+
+Place-and-route checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every seed of ``make pnr`` runs three checks on the routed design. The
+post-route hook ``scripts/nextpnr_net_delays.py`` writes every cell, net and
+routed sink delay to ``routed_design.json``, and nextpnr writes the SDF
+with the delays of its logic cells.
+
+=============================  ================================================================
+Script                         Fails when
+=============================  ================================================================
+``check_timing.py``            the log is unreadable or has no complete routed timing section,
+                               a line about a clock or hold is not parsed, a constrained clock
+                               that clocks registers is missing from the final table, a clock
+                               misses its target or has no constraint, or any
+                               ``Hold/min time violations`` line appears
+``check_crossings.py``         a crossing matches no rule of ``constraints/crossings.csv``, a
+                               rule matches no crossing, or a bound is missed or unknown
+``skew_report.py``             the pulser spread or the edge-clock skew of a front end is over
+                               its bound, or a figure is missing
+=============================  ================================================================
+
+The crossing check does not rely on names. It traces the clock pin of every
+register (flop, I/O register, block RAM port, distributed RAM write port)
+back through DCCA and edge-clock buffers to its source, a PLL output, a
+CLKDIVF, the OSCG or an input pin, and a clock made in logic counts as a
+source of its own. It then carries the launching clocks of every register
+output through the logic to each register input, so a path through LUTs and
+carry chains is found as well as a direct net. A block RAM written on one
+clock and read on another is a crossing of its own. A rule matches a crossing
+by the source clocks, the launching net or register and, where given, the
+capturing register. The route measure is the routed delay from the launching
+register to the capturing pin, with the SDF delay of every LUT on the way,
+and the skewed measure adds the launch clock arrival and subtracts the
+capture clock arrival.
+
+nextpnr-ecp5 0.11.1 prints the hold line only when it finds violations, and
+it prints no hold slack, so a clean hold result is shown only by the absence
+of that line in a complete log. It times hold only within a clock and
+between clocks that it traces through logic to one driver, so the clocks of
+different PLL outputs, dividers and pins are never checked against each
+other, which is what the crossing rules are for. In a small case
+(``tests/cases/pnr/hold_launch.v``, run by ``tests/test_pnr_checks.py``) it
+reported hold violations when the
+launch clock passes through eight LUTs and none when the capture clock
+does, which is the case that breaks hold in hardware. The crossing check
+finds that path, because a clock made in logic is a clock of its own.
 
 Resets
 ------

@@ -111,13 +111,17 @@ $(NETLIST_DIR)/netlist.v: $(BUILD)/synth/$(TOP).json
 	@mkdir -p $(NETLIST_DIR)
 	yosys -q -p "read_json $<; write_verilog -noattr $@"
 
-# The two-state I/O cell comes first, so it replaces the one in cells_sim.
-$(NETLIST_DIR)/obj/tb_top: $(NETLIST_DIR)/netlist.v $(SIM_MODELS) $(TB_MODELS) $(TB_TOP) $(wildcard tb/top/*.svh) tb/top/trellis_io.v tb/top/tb_dpi.cpp
+# Verilator keeps the first definition of a module. The two-state I/O cell and
+# the block RAM model come first, because cells_sim has its own I/O cell and
+# only an empty blackbox for DP16KD, whose outputs would then read as zero.
+NETLIST_FIRST := tb/top/trellis_io.v sim/ecp5/DP16KD.sv
+
+$(NETLIST_DIR)/obj/tb_top: $(NETLIST_DIR)/netlist.v $(SIM_MODELS) $(TB_MODELS) $(TB_TOP) $(wildcard tb/top/*.svh) $(NETLIST_FIRST) tb/top/tb_dpi.cpp
 	@test -n "$(YOSYS_SHARE)" || { echo "sim: yosys-config not found"; exit 1; }
 	@echo "sim: building the netlist testbench with Verilator"
 	$(VERILATOR_SIM) -DTB_NETLIST -Wno-MULTIDRIVEN -Wno-MODDUP -I$(YOSYS_SHARE)/ecp5 --Mdir $(NETLIST_DIR)/obj -o tb_top \
-	    tb/top/trellis_io.v $(YOSYS_SHARE)/simcells.v $(YOSYS_SHARE)/ecp5/cells_sim.v $(SIM_MODELS) \
-	    $(NETLIST_DIR)/netlist.v $(TB_MODELS) $(TB_TOP) tb/top/tb_dpi.cpp
+	    $(NETLIST_FIRST) $(YOSYS_SHARE)/simcells.v $(YOSYS_SHARE)/ecp5/cells_sim.v \
+	    $(filter-out $(NETLIST_FIRST),$(SIM_MODELS)) $(NETLIST_DIR)/netlist.v $(TB_MODELS) $(TB_TOP) tb/top/tb_dpi.cpp
 
 sim-netlist: $(NETLIST_DIR)/obj/tb_top $(call sim_inputs,reduced)
 	@( $(NETLIST_DIR)/obj/tb_top $(call sim_plusargs,reduced); echo $$? > $(NETLIST_DIR)/status ) \

@@ -1,46 +1,178 @@
-"""Crossing check on a small routed sample."""
+"""Crossing search and rule check on a hand-made routed dump."""
 
+import json
 import os
 import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "check_crossings.py")
-SAMPLE = os.path.join(ROOT, "tests", "cases", "crossing_delays_sample.json")
+HEADER = "name,from_clock,to_clock,net,sink,synchronizer,min_ns,max_ns,measure\n"
 
 
-def run_check(tmp_path, rules):
-    path = tmp_path / "rules.csv"
-    path.write_text("name,net,min_ns,max_ns,measure\n" + rules)
-    return subprocess.run([sys.executable, SCRIPT, SAMPLE, "--rules", str(path)],
-                          capture_output=True, text=True)
+def cell(kind, ports, params=None):
+    return {"type": kind, "bel": "X1/Y1/SLICEA", "ports": ports, "params": params or {}}
 
 
-def test_bound_met(tmp_path):
-    assert run_check(tmp_path, "toggle,^toggle_net$,0,20,route\n").returncode == 0
+def routed_dump():
+    # Two PLL outputs on global buffers, a direct crossing, one through a LUT and one inside a block RAM
+    cells = {
+        "pll": cell("EHXPLLL", {"CLKOP": ["out", "fast"], "CLKOS": ["out", "slow"]}),
+        "gbuf_fast": cell("DCCA", {"CLKI": ["in", "fast"], "CLKO": ["out", "fast_global"]}),
+        "gbuf_slow": cell("DCCA", {"CLKI": ["in", "slow"], "CLKO": ["out", "slow_global"]}),
+        "toggle_ff": cell("TRELLIS_FF", {"CLK": ["in", "fast_global"], "M": ["in", "toggle_next"],
+                                         "Q": ["out", "toggle"]}),
+        "invert": cell("TRELLIS_COMB", {"A": ["in", "toggle"], "F": ["out", "toggle_next"]}, {"MODE": "LOGIC"}),
+        "sync_ff": cell("TRELLIS_FF", {"CLK": ["in", "slow_global"], "M": ["in", "toggle"], "Q": ["out", "synced"]}),
+        "level_ff": cell("TRELLIS_FF", {"CLK": ["in", "fast_global"], "M": ["in", "synced"], "Q": ["out", "level"]}),
+        "gate": cell("TRELLIS_COMB", {"A": ["in", "level"], "B": ["in", "synced"], "F": ["out", "gated"]},
+                     {"MODE": "LOGIC"}),
+        "sample_ff": cell("TRELLIS_FF", {"CLK": ["in", "slow_global"], "DI": ["in", "gated"], "Q": ["out", "sample"]}),
+        "ram": cell("DP16KD", {"CLKA": ["in", "fast_global"], "CLKB": ["in", "slow_global"],
+                               "DIA0": ["in", "level"], "DOB0": ["out", "ram_out"]},
+                    {"DATA_WIDTH_A": "00000000000000000000000000010010", "WEBMUX": "INV"}),
+    }
+    nets = {
+        "fast": {"driver": ["pll", "CLKOP"], "users": [["gbuf_fast", "CLKI", 150.0]]},
+        "slow": {"driver": ["pll", "CLKOS"], "users": [["gbuf_slow", "CLKI", 150.0]]},
+        "fast_global": {"driver": ["gbuf_fast", "CLKO"], "users": [["toggle_ff", "CLK", 100.0],
+                                                                   ["level_ff", "CLK", 100.0],
+                                                                   ["ram", "CLKA", 100.0]]},
+        "slow_global": {"driver": ["gbuf_slow", "CLKO"], "users": [["sync_ff", "CLK", 300.0],
+                                                                   ["sample_ff", "CLK", 300.0],
+                                                                   ["ram", "CLKB", 300.0]]},
+        "toggle": {"driver": ["toggle_ff", "Q"], "users": [["invert", "A", 200.0], ["sync_ff", "M", 1500.0]]},
+        "toggle_next": {"driver": ["invert", "F"], "users": [["toggle_ff", "M", 100.0]]},
+        "synced": {"driver": ["sync_ff", "Q"], "users": [["level_ff", "M", 2500.0], ["gate", "B", 100.0]]},
+        "level": {"driver": ["level_ff", "Q"], "users": [["gate", "A", 700.0], ["ram", "DIA0", 400.0]]},
+        "gated": {"driver": ["gate", "F"], "users": [["sample_ff", "DI", 300.0]]},
+        "ram_out": {"driver": ["ram", "DOB0"], "users": []},
+    }
+    return {"format": "routed-design-1", "delay_unit": "ps", "cells": cells, "nets": nets, "aliases": {}}
+
+
+SDF = """(DELAYFILE
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE gate)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (200:220:250) (200:220:250))
+        (IOPATH B F (200:220:250) (200:220:250))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE invert)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (200:220:250) (200:220:250))
+      )
+    )
+  )
+)
+"""
+
+RULES = (
+    "toggle,CLKOP$,CLKOS$,^toggle$,sync_ff,two-stage synchronizer,1.0,2.0,route\n"
+    "synced level,CLKOS$,CLKOP$,^synced$,level_ff,two-stage synchronizer,2.0,3.0,route\n"
+    "level through logic,CLKOP$,CLKOS$,^level$,sample_ff,held level,0,2.0,route\n"
+    "block RAM,CLKOP$,CLKOS$,^ram$,,toggle handshake,0,0,array\n"
+)
+
+
+def run_check(tmp_path, rules, dump=None, sdf=True):
+    design_path = tmp_path / "routed_design.json"
+    design_path.write_text(json.dumps(dump if dump is not None else routed_dump()))
+    rules_path = tmp_path / "rules.csv"
+    rules_path.write_text(HEADER + rules)
+    command = [sys.executable, SCRIPT, str(design_path), "--rules", str(rules_path)]
+    if sdf:
+        sdf_path = tmp_path / "routed.sdf"
+        sdf_path.write_text(SDF)
+        command += ["--sdf", str(sdf_path)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_every_crossing_listed(tmp_path):
+    result = run_check(tmp_path, RULES)
+    print(result.stdout)
+    assert result.returncode == 0
+    assert "4 register-to-register paths" in result.stdout
+
+
+def test_path_through_logic_adds_cell_delay(tmp_path):
+    # level: 700 ps route, 250 ps LUT, 300 ps route = 1.25 ns
+    result = run_check(tmp_path, RULES.replace("held level,0,2.0", "held level,1.3,2.0"))
+    assert result.returncode == 1
+    assert "1.25" in result.stdout
+
+
+def test_unlisted_crossing_fails(tmp_path):
+    rules = "".join(line for line in RULES.splitlines(keepends=True) if not line.startswith("level"))
+    result = run_check(tmp_path, rules)
+    assert result.returncode == 1
+    assert "covered by no rule" in result.stdout
+    assert "level (register, 1 sinks through logic" in result.stdout
+
+
+def test_unlisted_block_ram_fails(tmp_path):
+    rules = "".join(line for line in RULES.splitlines(keepends=True) if not line.startswith("block"))
+    result = run_check(tmp_path, rules)
+    assert result.returncode == 1
+    assert "ram (array" in result.stdout
 
 
 def test_bound_missed(tmp_path):
-    result = run_check(tmp_path, "toggle,^toggle_net$,0,0.3,route\n")
+    result = run_check(tmp_path, RULES.replace("1.0,2.0,route", "0,1.0,route"))
     assert result.returncode == 1
     assert "FAIL" in result.stdout
 
 
 def test_skewed_measure(tmp_path):
-    # 4.739 + 0.491 - 4.334 = 0.896 ns to the flop
-    assert run_check(tmp_path, "toggle,^toggle_net$,0.8,1.0,skewed\n").returncode == 0
-    assert run_check(tmp_path, "toggle,^toggle_net$,0.0,0.8,skewed\n").returncode == 1
+    # 250 ps launch clock + 1500 ps route - 450 ps capture clock = 1.30 ns
+    rules = RULES.replace("1.0,2.0,route", "1.29,1.31,skewed")
+    assert run_check(tmp_path, rules).returncode == 0
+    assert run_check(tmp_path, RULES.replace("1.0,2.0,route", "1.31,2.0,skewed")).returncode == 1
 
 
-def test_rule_without_net_fails(tmp_path):
-    result = run_check(tmp_path, "missing,^no_such_net$,0,1,route\n")
+def test_logic_delay_unknown_without_sdf(tmp_path):
+    result = run_check(tmp_path, RULES, sdf=False)
     assert result.returncode == 1
-    assert "no net matched" in result.stdout
+    assert "delay unknown" in result.stdout
 
 
-def test_missing_report_fails(tmp_path):
-    path = tmp_path / "rules.csv"
-    path.write_text("name,net,min_ns,max_ns,measure\ntoggle,^t$,0,1,route\n")
-    result = subprocess.run([sys.executable, SCRIPT, str(tmp_path / "absent.json"),
-                             "--rules", str(path)], capture_output=True, text=True)
+def test_rule_without_crossing_fails(tmp_path):
+    result = run_check(tmp_path, RULES + "missing,CLKOP$,CLKOS$,^no_such_net$,,none,0,1,route\n")
+    assert result.returncode == 1
+    assert "no crossing matched" in result.stdout
+
+
+def test_rule_without_synchronizer_is_refused(tmp_path):
+    result = run_check(tmp_path, RULES + "bare,CLKOP$,CLKOS$,^toggle$,,,0,1,route\n")
     assert result.returncode == 2
+
+
+def test_failed_dump_fails(tmp_path):
+    dump = {"format": "routed-design-1", "error": "Traceback: something broke"}
+    result = run_check(tmp_path, RULES, dump=dump)
+    assert result.returncode == 2
+    assert "something broke" in result.stdout
+
+
+def test_missing_dump_fails(tmp_path):
+    rules_path = tmp_path / "rules.csv"
+    rules_path.write_text(HEADER + RULES)
+    result = subprocess.run([sys.executable, SCRIPT, str(tmp_path / "absent.json"), "--rules", str(rules_path)],
+                            capture_output=True, text=True)
+    assert result.returncode == 2
+
+
+def test_project_rules_read():
+    result = subprocess.run([sys.executable, "-c", f"import sys; sys.path.insert(0, {os.path.join(ROOT, 'scripts')!r}); "
+                             "import check_crossings; print(len(check_crossings.load_rules("
+                             f"{os.path.join(ROOT, 'constraints', 'crossings.csv')!r})))"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert int(result.stdout) >= 30
