@@ -49,7 +49,7 @@ SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 
 synth:
 	@mkdir -p $(BUILD)/synth
-	scripts/if_changed.sh $(BUILD)/synth/inputs.sha256 $(SYNTH_JSON) "$(RTL_FILES) Makefile" \
+	scripts/if_changed.sh $(BUILD)/synth/inputs.sha256 $(SYNTH_JSON) "$(RTL_FILES)" \
 	    yosys -q -l $(BUILD)/synth/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
 	    read_slang --empty-blackboxes $(ECP5_BLACKBOXES) $(RTL_FILES) --top $(TOP); \
 	    synth_ecp5 -top $(TOP) -nowidelut -json $(SYNTH_JSON); \

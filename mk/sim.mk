@@ -34,7 +34,7 @@ SIM_VARIANT_stopped_bit_clock      := reduced_off4
 SIM_CI_CASES := reduced event_offset front_end_skew front_end_skew_outside fullscale16 deep_offaxis \
                 front_end_skew_late stopped_bit_clock lock_glitch slot_wrap separate_resets slot_margin \
                 resets_conditioning resets_transmit resets_engine resets_memory resets_capture \
-                small_boundary small_padding abandon_reads host_stall
+                small_boundary small_padding abandon_reads host_stall slot_rule slot_limit
 
 sim_inputs = $(VECTOR_ROOT)/$(call sim_vectors,$(1))/regs.txt \
              $(if $(call sim_variant,$(1)),$(VECTOR_ROOT)/$(call sim_variant,$(1))/regs.txt)
