@@ -151,6 +151,12 @@ def draw(args):
             if name.endswith(".sv"):
                 rtl_files.append(os.path.relpath(os.path.join(directory, name), ROOT))
     rtl_files.sort()
+    if args.files:
+        rtl_files = [path for path in rtl_files if path in args.files]
+        missing = sorted(set(args.files) - set(rtl_files))
+        if missing:
+            print(f"draw: not design files: {', '.join(missing)}", file=sys.stderr)
+            sys.exit(2)
     next_id = len(rows) + 1
 
     # design faults
@@ -315,6 +321,7 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--rtl", type=int, default=2)
     draw_parser.add_argument("--constraints", type=int, default=1)
+    draw_parser.add_argument("--files", nargs="*", help="draw design faults only from these files")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1800)
