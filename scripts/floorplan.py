@@ -12,7 +12,7 @@ RAM_ROWS = [22, 46, 70, 82]
 LANES_PER_HALF_ROW = 4
 RAMS_PER_LANE = 5
 
-line_store = re.compile(r"^receive_frontend\.store\.channel\[(\d+)\]\.parity\[(\d)\]\.half\[(\d)\]\.ram\.")
+line_store = re.compile(r"^receive_frontend\.store\.channel\[(\d+)\]\.parity\[(\d)\]\.half\[(\d)\]\.(?:ram|storage)\.")
 rotation = re.compile(r"^beamformer_engine\.channel\[(\d+)\]\.datapath\.rotation\.")
 
 # block RAM sites by row, left to right
@@ -31,7 +31,7 @@ if missing_rows:
 # the RAMs of each lane in a fixed order
 lane_cells = {}
 for name, cell in ctx.cells:
-    if cell.type != "DP16KD":
+    if cell.type not in ("DP16KD", "PDPW16KD"):
         continue
     match = line_store.match(name)
     if match:
