@@ -59,7 +59,10 @@ synth:
 # packing for the device
 pack: synth
 	@mkdir -p $(BUILD)/pack
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --pack-only -l $(BUILD)/pack/nextpnr.log
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --run flow/pack_floorplan.py \
+	    -l $(BUILD)/pack/nextpnr.log > $(BUILD)/pack/floorplan.txt
+	cat $(BUILD)/pack/floorplan.txt
+	grep -q "^floorplan: placed 160 block RAMs" $(BUILD)/pack/floorplan.txt
 	@echo "pack: done"
 
 # place and route, one seed
