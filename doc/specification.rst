@@ -646,9 +646,13 @@ Logic, block RAM and multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A LUT4 position below is one LUT4 or half a CCU2C. The plan figures are those
-of the requirements. Each block figure comes from the synthesis run named in
-its document (Yosys ``synth_ecp5 -nowidelut`` of the block alone), so the
-rows are separate runs and their sum is approximate.
+of the requirements. Every figure comes from one whole-design synthesis
+(``make synth`` at commit ``0eab76d``, Yosys ``synth_ecp5 -nowidelut``),
+with each cell counted in the block that Yosys's flattened cell name
+names. Logic that Yosys merged across a boundary is counted where its name
+puts it, so the split between the delay generators and the lanes is
+approximate, and their sum (33,311) is the firmer figure. Block RAMs count
+DP16KD and PDPW16KD.
 
 .. list-table::
    :header-rows: 1
@@ -657,109 +661,101 @@ rows are separate runs and their sum is approximate.
      - Plan LUTs
      - LUT4 positions
      - Plan RAMs
-     - DP16KD
+     - Block RAMs
      - Plan mults
      - MULT18X18D
-     - Reported in
    * - LVDS capture, gearing, alignment (4)
      - 2,400
-     - 2,106
+     - 2,319
      - 0
      - 0
      - 0
      - 0
-     - :doc:`capture`, Results
    * - Conditioning slices (8), with oscillator, window and buffer control
      - 10,400
-     - 7,159
+     - 7,010
      - 0
      - 0
      - 16
      - 16
-     - :doc:`conditioning`, Resources
-   * - Line store (32)
+   * - Line store (32), with the cine copy path
      - 2,560
-     - 2,448
+     - 2,311
      - 128
      - 128
      - 0
      - 0
-     - :doc:`conditioning`, Resources
-   * - Delay and apodization generators (32 x 652)
+   * - Delay and apodization generators (32 x 508)
      - 16,000
-     - 20,864
+     - 16,247
      - 0
      - 0
      - 0
      - 0
-     - :doc:`engine`, Resources
-   * - Crossbar lanes with rotation (32 x 395)
+   * - Crossbar lanes with rotation (32 x 533)
      - 11,200
-     - 12,640
+     - 17,064
      - 0
      - 32
      - 96
      - 96
-     - :doc:`engine`, Resources
    * - Adder tree
      - 2,500 with the accumulator
-     - 1,620
+     - 980
      - 8
      - 0
      - 0
      - 0
-     - :doc:`engine`, Resources
-   * - Transmit-distance generator, engine control and event table
+   * - Transmit-distance generator, engine control, event table, cine copy
      - not planned
-     - 2,058
+     - 2,185
      - 0
      - 1
      - 0
      - 0
-     - :doc:`engine`, Resources (whole engine less the rows above)
    * - SDRAM controller and arbiter, with accumulator and output read
      - 2,000
-     - about 2,220
+     - 1,561
      - 6
      - 9
      - 0
      - 0
-     - :doc:`memory`, Resources and timing
-   * - Log compression, bridge, registers, cine DMA (output 782, bridge 900)
+   * - Log compression, bridge, registers, cine DMA (output 915, bridge 1,088, cine 1,099)
      - 3,500
-     - 1,682
+     - 3,102
      - 8
-     - 4
+     - 8
      - 0
      - 0
-     - :doc:`output` and :doc:`bridge`, Resources and timing
-   * - Transmit sequencer, SPI, safety watchdog (transmit 1,390, safety 101)
+   * - Transmit sequencer, SPI, safety watchdog (transmit 1,305, safety 91)
      - 2,000
-     - 1,491
+     - 1,396
      - 4
-     - 3
+     - 2
      - 0
      - 0
-     - :doc:`transmit`, Synthesis and timing, and :doc:`safety`, Synthesis
+   * - Top level: PLLs, resets, register crossings, I/O registers
+     - not planned
+     - 249
+     - 0
+     - 0
+     - 0
+     - 0
    * - Sum of the rows
      - 52,560
-     - 54,288
+     - 54,424
      - 154
-     - 177
+     - 180
      - 112
      - 112
-     -
 
-The memory block holds the accumulator and the engine-to-memory FIFOs, so
-its 9 block RAMs compare with 14 in the plan. The rotation table takes one
-DP16KD per lane, because a table in LUTs would cost about 15,400 LUT4
-positions (see :doc:`engine`). Cine DMA is not built. The delay generators
-and the lanes exceed their budgets, which :doc:`engine` lists as known
-issues.
+The line store keeps its 128 block RAMs. The rotation tables take one
+PDPW16KD per lane, because a table in LUTs would cost about 15,400 LUT4
+positions (see :doc:`engine`), and the cine FIFOs take four. The
+delay generators and the lanes together exceed their budgets by 6,111
+positions, which :doc:`engine` lists as a known issue.
 
-The whole design was synthesized by ``make synth`` (Yosys ``read_slang``,
-``synth_ecp5 -nowidelut``) from the RTL of this release, and
-``scripts/check_utilization.py`` passed on its statistics.
+``scripts/check_utilization.py`` passed on the statistics of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -769,21 +765,21 @@ The whole design was synthesized by ``make synth`` (Yosys ``read_slang``,
      - Whole design
      - Device
      - Use
-   * - LUT4 positions (23,935 LUT4 + 2 x 15,114 CCU2C)
+   * - LUT4 positions (26,386 LUT4 + 2 x 14,019 CCU2C)
      - 52,560
-     - 54,163
+     - 54,424
      - 83,640
      - 65%
    * - Flip-flops
      -
-     - 64,274
+     - 61,192
      - 83,640
-     - 77%
-   * - Block RAM (DP16KD)
+     - 73%
+   * - Block RAM (146 DP16KD, 34 PDPW16KD)
      - 154
-     - 177
+     - 180
      - 208
-     - 85%
+     - 87%
    * - 18 x 18 multipliers (MULT18X18D)
      - 112
      - 112
@@ -795,14 +791,13 @@ The whole design was synthesized by ``make synth`` (Yosys ``read_slang``,
      - 4
      - 75%
 
-The LUT4 figure leaves out the 187 distributed RAMs (``TRELLIS_DPR16X4``),
-which take slices of their own. The whole design is 1,603 LUT4 positions
-(3.0%) above the plan, while the requirements ask for about 52,600 LUTs. That
-figure stays the target. The block RAMs are 23 above the plan, because the
-rotation tables and the event table add 33 while the memory, output and
-transmit blocks use 10 fewer than planned. The block RAMs (85%) and the
-flip-flops (77%, of which 45,259 are in the engine) are the fullest
-resources.
+The LUT4 figure leaves out the 516 distributed RAMs (``TRELLIS_DPR16X4``),
+which take slices of their own. The whole design is 1,864 LUT4 positions
+(3.5%) above the plan, while the requirements ask for about 52,600 LUTs.
+That figure stays the target. The block RAMs are 26 above the plan, because
+the rotation tables, the event table and the cine FIFOs add 37 while the
+other blocks use 11 fewer than planned. The block RAMs (87%) and the
+flip-flops (73%) are the fullest resources.
 
 Resets of one domain
 --------------------
