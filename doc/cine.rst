@@ -138,7 +138,8 @@ held to the engine period. Its source changes only between events, when the
 lane buffer changes, or when ``ls_copy`` changes a spare cycle ahead of the
 first load of a copy and after its last shift, so the value is settled at
 least one cycle before any read that uses it. The crossing script assigns the
-reset to the read clock and does not list it.
+reset to the read clock and does not list it. The ``buffer_select_settled``
+assertion of the line store checks the settled bit at every copy load.
 
 Resources and runs
 ------------------
@@ -204,6 +205,9 @@ Checks
 
 The engine and conditioning unit benches never raise ``cine_wanted``, so they
 check that the copy logic leaves the image and the line store reads unchanged.
+The ``cine_copy`` unit bench runs the copy unit with the line store and
+checks every word of five records against the specification, with random
+``cine_ready`` stalls, flagged front ends and an engine reset in a copy.
 The records themselves, with stalls and resets, are checked against the model
 by the top-level cine cases (see :doc:`testbench`).
 

@@ -201,6 +201,19 @@ cycle ``t + 2``. The RAM contents are never reset and start at zero after
 configuration. During a cine copy the output registers load all 32 channels
 at once and then pass the words down to channel 0 (see :doc:`cine`).
 
+The path from the engine-clock buffer bit to the output reset of each block
+RAM is a timing exception. nextpnr times that reset against ``cond_clk``, so
+the path is not held to the engine period. It is safe because the bit is held
+for at least one cycle before every read whose word is used. The simulation
+assertion ``buffer_select_settled`` in ``line_store.sv`` reports every copy
+load whose buffer bit changed in the cycle before its block RAM read. Lane
+reads have no assertion, because the line store cannot tell which lane words
+the engine uses. The engine changes the lane buffer only in the event setup,
+after the last pixel of the previous event. In ``make sim CASE=reduced`` on
+the RTL of commit ``cf3bc52``, with display probes added to a copy of the
+tree, it changed 707 to 713 engine cycles before the first row of its event
+was issued.
+
 Buffer states
 -------------
 
@@ -342,7 +355,8 @@ Clock crossings
      - dual-clock block RAM. The buffer states keep the engine's reads and the slices' writes on different RAMs.
      - none
 
-The event capture is the only timing exception of the block. It is a path
+Besides the buffer choice of the line store (see Line store), the event
+capture is the only timing exception of the block. It is a path
 between related clocks with 25 ns available, which nextpnr cannot be told,
 so the flow must bound its routed delay separately. Its launch and capture
 phases are checked in RTL simulation by the assertion

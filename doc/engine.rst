@@ -48,7 +48,8 @@ with three multipliers. The interpolation weights the odd bank word by
 swapped. The rotation table is read one cycle before the line store data
 arrive and uses the output register of its block RAM. The adder tree sums the
 32 lanes and scales the sum to the per-event partial. The event's buffer is
-released when its last pixel has reached the pixel FIFO.
+released when its last pixel has reached the pixel FIFO, or after its cine
+copy (see :doc:`cine`).
 
 .. list-table:: Pipeline
    :header-rows: 1
@@ -81,6 +82,27 @@ words in flight, and a descriptor when it is at least 1 above. A word counts
 as in flight from its decision until three cycles after its ``px_valid``. The
 memory side must therefore count a write in ``px_free`` no later than two
 cycles after it. ``px_free`` may otherwise lag the reads by any amount.
+
+Cine copy
+~~~~~~~~~
+
+When the last pixel of an event reaches the pixel FIFO word register, the
+control samples ``cine_wanted`` through two synchronizer flops. If it is high,
+the copy unit (``cine_copy``) moves the event's buffer out through the line
+store output registers and writes the record to the cine FIFO. The buffer is
+released when the unit reports its last word, and only then is the next
+waiting buffer taken, so a copied event holds the engine for the length of
+the copy. The copy sequence, its line store controls and its flow control
+are described in :doc:`cine`.
+
+The unit testbench ``tb/unit/tb_cine_copy.sv`` (``make unit-cine_copy``) runs
+``cine_copy`` with the line store. It fills both buffers through the write
+port with values that include the 18-bit extremes, then checks every word of
+five copies against the record of the specification. The copies run at full
+rate, with ``cine_ready`` low in random stretches of up to 3,000 cycles, with
+flagged front ends, with the buffer overwritten as soon as ``done`` is seen,
+and across an engine reset after 6,000 words, followed by a copy that starts
+in the first cycle after the reset. Lane reads are checked after a copy.
 
 Ports
 -----
@@ -128,9 +150,26 @@ Ports
      - in
      - 10
      - lower bound on the free pixel FIFO entries
+   * - ``ls_copy``, ``ls_copy_address``, ``ls_load``, ``ls_shift``
+     - out
+     - 1, 10, 1, 1
+     - copy controls of the line store output registers, registered, 0 after a reset
+   * - ``cine_valid``, ``cine_data``
+     - out
+     - 1, 65
+     - cine FIFO write, high only in a cycle in which ``cine_ready`` is high
+   * - ``cine_ready``
+     - in
+     - 1
+     - room in the cine FIFO, registered on the engine clock
+   * - ``cine_wanted``
+     - in
+     - 1
+     - level from the memory, not synchronized, high while the memory wants records
 
-The words on ``px_data`` have the formats of :doc:`specification` (Blocks and
-their boundaries, Pixel FIFO words).
+The words on ``px_data`` and ``cine_data`` have the formats of
+:doc:`specification` (Blocks and their boundaries, Pixel FIFO words and Cine
+FIFO words).
 
 Registers
 ---------
@@ -271,7 +310,9 @@ A reset of the engine domain clears the control, the credits, the issue
 sequence and ``px_valid`` at once, so the event being beamformed is
 abandoned. The memory side has by then received its descriptor and a prefix
 of its pixels, and never receives its last pixel. The accumulator detects
-this from the next word, as :doc:`protocol` (Resets) describes.
+this from the next word, as :doc:`protocol` (Resets) describes. A cine copy
+in progress stops at once, with ``cine_valid`` and the line store controls
+low from the reset on (see :doc:`cine`, Resets).
 
 The engine does not toggle ``release_toggle`` for the buffers that it held.
 The front end frees every buffer that it handed over when it sees the engine
@@ -328,8 +369,11 @@ Clock crossings
    * - ``release_toggle``, ``release_buffer``
      - engine to front end
      - ``release_buffer`` is set one cycle before the toggle and held until the next release, at least one event later
+   * - ``cine_wanted``
+     - memory to engine
+     - two ``sync_bits`` flops, sampled once per event when the last pixel reaches the pixel FIFO word register
 
-Everything else, including ``ls_*`` and ``px_*``, is in the engine clock.
+Everything else, including ``ls_*``, ``px_*`` and ``cine_*``, is in the engine clock.
 There is no multicycle or false path inside the block. The event constants
 and per-lane setup registers are timed as ordinary single-cycle paths.
 
@@ -391,6 +435,15 @@ requirements.
      - 15
      - 22 DPR16X4
      -
+   * - cine copy
+     - 136
+     - 53
+     - 242
+     - 382
+     - 199
+     - 11
+     - 17 DPR16X4
+     -
    * - whole engine
      - 12,398
      - 11,580
@@ -405,6 +458,14 @@ The generators exceed their LUT budget by 24% and the lanes by 5% (see
 Known issues). The distributed RAM of a generator holds the column offsets
 (4 DPR16X4) and two copies of the multiples of ``KAPPA`` (8 DPR16X4), one for
 each read address.
+
+The cine copy row is from ``BUILD=build/h9 flow/ooc_unit.sh cine_copy 120
+"1"`` on ``cine_copy.sv`` of commit ``cf3bc52``, and its ``TRELLIS_COMB`` from
+``--pack-only`` on the same netlist. Its 17 DPR16X4 hold the 16-word queue of
+65-bit words. Placed and routed alone, the unit reached 225.94 MHz on seed 1
+against the 120 MHz target. The worst path runs from the captured head
+register through a rounder's carry chain into the queue RAM (1.83 ns logic,
+2.60 ns routing). Other seeds were not run.
 
 The rotation table uses a DP16KD per lane because a quarter-wave LUT table
 costs 387 LUT4 and 47 CCU2C per lane, about 15,400 LUT4 sites for the 32

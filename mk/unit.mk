@@ -2,7 +2,7 @@
 
 UNIT_DIR      := $(BUILD)/unit
 UNIT_VECTORS  := $(UNIT_DIR)/vectors
-UNIT_BENCHES  := output safety engine conditioning memory capture
+UNIT_BENCHES  := output safety engine conditioning memory capture cine_copy
 UNIT_JOBS     ?= 15
 UNIT_TIMEOUT  ?= 600
 
@@ -25,6 +25,7 @@ UNIT_SOURCES_memory       := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) 
                              $(sort $(wildcard sim/ecp5/*.sv)) $(UNIT_MODELS) tb/models/sdram_model.sv
 UNIT_SOURCES_capture      := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/capture/*.sv)) \
                              $(sort $(wildcard sim/ecp5/*.sv)) $(UNIT_MODELS) tb/models/fe_model.sv
+UNIT_SOURCES_cine_copy    := rtl/conditioning/line_store.sv rtl/engine/cine_copy.sv
 
 # vector configurations of each bench
 UNIT_CONFIGS_output       := reduced fullscale16 deep_offaxis
@@ -33,6 +34,7 @@ UNIT_CONFIGS_conditioning := reduced rot45
 UNIT_CONFIGS_memory       := reduced fullscale16
 UNIT_CONFIGS_safety       :=
 UNIT_CONFIGS_capture      :=
+UNIT_CONFIGS_cine_copy    :=
 
 comma := ,
 empty :=

@@ -136,6 +136,30 @@ module line_store (
                 read_data_odd[lane] <= read_data_odd[(lane + 1) % 32];
             end
         end
+
+`ifndef SYNTHESIS
+        // A copy load registers the bank word that the RAM read one edge
+        // earlier, under the reset that the buffer bit gave at that edge.
+        // That reset is not timed on engine_clk, so fail any load whose
+        // buffer bit changed in the cycle before the RAM read. Lane reads
+        // are left out, because the engine moves the lane buffer only in
+        // the event setup, when no lane word is used.
+        logic [1:0] bit_at_read;
+        logic [1:0] bit_before_read;
+        logic [1:0] bit_history;
+
+        always @(posedge engine_clk) begin : buffer_check
+            if (control.copy && control.take && bit_history == 2'b11)
+                for (int b = 0; b < 2; b++)
+                    if (bit_at_read[b] != bit_before_read[b])
+                        $error("%m: buffer_select_settled failed, copy load of bank %0d read with buffer bit %0d one cycle after it was %0d",
+                               b, bit_at_read[b], bit_before_read[b]);
+
+            bit_before_read <= bit_at_read;
+            bit_at_read <= {read_address[1][9], read_address[0][9]};
+            bit_history <= {bit_history[0], 1'b1};
+        end
+`endif
     end
 
 endmodule

@@ -149,6 +149,14 @@ module tb_conditioning;
     task automatic read_buffer(bit buffer, line_t expected[$], logic [31:0] enable, string what);
         int wrong = 0;
         detail_start();
+
+        // settle the buffer bit a cycle before the first checked read
+        @(negedge engine_clk);
+        for (int c = 0; c < 32; c++) begin
+            ls_addr_even[c] = {buffer, 9'd0};
+            ls_addr_odd[c] = {buffer, 9'd0};
+        end
+
         for (int t = 0; t < 514; t++) begin
             @(negedge engine_clk);
             if (t >= 2)
