@@ -1,6 +1,8 @@
 // Receive beamformer top level
 
-module beamformer_top (
+module beamformer_top #(
+    parameter int HEARTBEAT_LIMIT = 205856
+) (
     input  logic        ref_clk,
 
     input  logic [3:0]  fe_dclk_p,
@@ -428,7 +430,7 @@ module beamformer_top (
     );
 
     // safety
-    safety pulser_safety (
+    safety #(.HEARTBEAT_LIMIT(HEARTBEAT_LIMIT)) pulser_safety (
         .clk(safety_clk),
         .rst(safety_rst),
         .pll_lock_a(pll_lock_a),

@@ -152,7 +152,12 @@ module tb_top;
   // ------------------------------------------------------------------
   // design
 
+  // the heartbeat limit is shortened so a time-out fits a top-level case
+`ifdef TB_NETLIST
   beamformer_top dut (
+`else
+  beamformer_top #(.HEARTBEAT_LIMIT(2000)) dut (
+`endif
     .ref_clk(ref_clk),
     .fe_dclk_p(fe_dclk),
     .fe_data_p(fe_data),
