@@ -27,7 +27,7 @@ test:
 	@BUILD=$(BUILD) scripts/run_stages.sh $(TEST_LANES)
 
 # every full-size run, from a clean checkout
-release: test model sim-full sim-icarus sim-netlist pnr-seeds
+release: test model sim-full sim-icarus sim-netlist coverage pnr-seeds
 
 # pin table against the device database, and its planted bad tables
 pins:
@@ -98,8 +98,10 @@ pnr-seed-%:
 mutants:
 	$(PYTHON) scripts/mutation.py run
 
+# a planted fault needs only one failing check, so the cases stop at the first
 mutation-check-rtl:
-	$(MAKE) --no-print-directory unit sim-ci BUILD=$(BUILD)
+	$(MAKE) --no-print-directory unit BUILD=$(BUILD)
+	$(MAKE) --no-print-directory sim-ci-first-failure BUILD=$(BUILD)
 
 mutation-check-pins:
 	$(PYTHON) scripts/check_pins.py

@@ -34,7 +34,8 @@ SIM_VARIANT_stopped_bit_clock      := reduced_off4
 SIM_CI_CASES := reduced event_offset front_end_skew front_end_skew_outside fullscale16 deep_offaxis \
                 front_end_skew_late stopped_bit_clock lock_glitch slot_wrap separate_resets slot_margin \
                 resets_conditioning resets_transmit resets_engine resets_memory resets_capture \
-                small_boundary small_padding abandon_reads host_stall slot_rule slot_limit
+                small_boundary small_padding abandon_reads host_stall slot_rule slot_limit \
+                safety_reset safety_clock safety_lock safety_heartbeat resets_safety registers
 
 sim_inputs = $(VECTOR_ROOT)/$(call sim_vectors,$(1))/regs.txt \
              $(if $(call sim_variant,$(1)),$(VECTOR_ROOT)/$(call sim_variant,$(1))/regs.txt)
@@ -43,7 +44,7 @@ sim_plusargs = +case=$(1) +vectors=$(VECTOR_ROOT)/$(call sim_vectors,$(1)) \
                $(if $(call sim_variant,$(1)),+variant=$(VECTOR_ROOT)/$(call sim_variant,$(1))) \
                +verilator+error+limit+1000000 $(SIM_ARGS)
 
-.PHONY: sim-build sim sim-ci sim-ci-vectors sim-full sim-icarus sim-netlist
+.PHONY: sim-build sim sim-ci sim-ci-vectors sim-ci-first-failure sim-full sim-icarus sim-netlist
 
 # one binary for every case
 sim-build: $(SIM_BINARY)
@@ -87,6 +88,17 @@ sim-ci: $(SIM_BINARY) sim-ci-vectors
 	    echo "sim: $(words $(SIM_CI_CASES)) cases in $$(( $$(date +%s) - start )) s"; \
 	    echo "$$passed passed, $$failed failed"; \
 	    test $$failed -eq 0
+
+# the same cases, but no case starts after the first one fails
+sim-ci-first-failure: $(SIM_BINARY) sim-ci-vectors
+	@$(MAKE) --no-print-directory -j$(SIM_JOBS) $(addprefix sim-check-,$(SIM_CI_CASES))
+	@echo "sim: every case passed"
+
+sim-check-%: $(SIM_BINARY)
+	@mkdir -p $(SIM_LOGS)
+	@$(SIM_BINARY) $(call sim_plusargs,$*) > $(SIM_LOGS)/$*.log 2>&1 \
+	    || { echo "sim: case $* failed, $$(tail -n 1 $(SIM_LOGS)/$*.log)"; exit 1; }
+	@echo "sim: case $* passed"
 
 # one full-size frame, outside CI
 sim-full:
