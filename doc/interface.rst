@@ -387,7 +387,7 @@ writes, with status 0 inside a domain and status 2 for an unknown domain.
      - ``CINE_CONTROL``
      - RW
      - memory
-     - bit 0 records, writing 0 freezes at the next frame boundary
+     - bit 0 records, writing 0 freezes at the next frame boundary; writing 1 to bit 1 abandons the frame being recorded at once (reads as 0)
    * - 0x4002
      - ``LOG_OFFSET``
      - RW
@@ -463,7 +463,11 @@ pixel, buffer or bus, or states that their order is free.
    * - A host cine read and a cine write
      - They never touch one record. A read is accepted only while the loop is frozen, and recording resumes only at an event 0 that arrives while no read is in progress. A write of 1 to ``CINE_CONTROL`` during a read therefore takes effect at the first event 0 after the read has issued its last burst.
    * - A write of 0 to ``CINE_CONTROL`` and a frame being recorded
-     - The frame is completed. A cine read before its last header has been written is refused with reason 1, because the loop is not yet frozen (``CINE_STATUS`` bit 1).
+     - The frame is completed. A cine read before its last header has been written is refused with reason 1, because the loop is not yet frozen (``CINE_STATUS`` bit 1). If the events stop before the frame ends (``RUN`` cleared, a transmit reset or a lost PLL A lock), the frame is never completed, so write 0x2 to abandon it and freeze at once. Freezing before you clear ``RUN`` keeps the frame.
+   * - An event 0 and a frame being recorded
+     - The frame being recorded is abandoned and the new frame starts in its slot, so a held slot never mixes the records of two frames.
+   * - Back-to-back cine reads and frame packets
+     - No frame packet starts while a cine read is served, and the next queued cine read starts right after a packet. A host that keeps cine reads queued therefore holds frames back, and each frame not sent before its buffer is needed is dropped and counted in ``FRAMES_DROPPED``. Reading the whole loop takes at least 315 ms, about nine frames.
    * - A write to ``CINE_FRAMES`` and recording
      - The value is taken only when recording starts, at the first frame after a freeze or a reset.
    * - A cine read and the register queue
@@ -477,7 +481,7 @@ pixel, buffer or bus, or states that their order is free.
    * - Two register requests to one domain
      - The bridge serves one request at a time, in the order they arrived, and answers in that order. It starts a request to a domain only when that domain's acknowledge is low, so a request after a time-out waits for the domain to finish the old one. A domain never stalls an access it has received.
    * - A heartbeat or a write to ``SOFT_RESET``, and queued register requests
-     - Both act as they arrive, ahead of the queue, so a soft reset can overtake earlier requests. The ``SOFT_RESET`` write itself is queued and answered in order. Reading from the bridge stops while 12 or more requests wait, and a heartbeat behind them waits at most 10.24 us for each request that must leave the queue first. A write of the arming value to ``ARM`` acts only when the bridge starts it, after every earlier request has been answered.
+     - Both act as they arrive, ahead of the queue, so a soft reset can overtake earlier requests. The ``SOFT_RESET`` write itself is queued and answered in order. Reading from the bridge stops while 12 or more requests wait, and a heartbeat behind them waits at most 10.24 us for each register request, and for each cine read at least the 0.33 ms of its packet, that must leave the queue first. You should therefore keep fewer than 12 requests open and keep taking device data while you send heartbeats. A write of the arming value to ``ARM`` acts only when the bridge starts it, after every earlier request has been answered.
    * - A frame packet and responses on the bridge
      - Packets are never interleaved. At a packet boundary a waiting response goes first, and a frame packet that has started is sent to its end. A full-size frame packet of 24,580 words therefore holds a response back for at least 0.49 ms. A pending status packet and a queued request are served alternately.
    * - A soft reset during a register access to the same domain

@@ -95,7 +95,7 @@ is read and dropped with its 16,384 data words, without any SDRAM access.
    * - next event index of the frame being recorded
      - written into the frame's slot
    * - event 0, ``CINE_CONTROL`` bit 0 set, no cine read in progress
-     - starts a frame, in slot 0 after a reset or a freeze (the loop is emptied and ``CINE_FRAMES`` is taken), in the same slot after an abandoned frame, otherwise in the slot after the last one modulo ``L``
+     - starts a frame, in slot 0 after a reset or a freeze (the loop is emptied and ``CINE_FRAMES`` is taken), in the same slot when a frame is being recorded or was abandoned (the frame being recorded is abandoned), otherwise in the slot after the last one modulo ``L``
    * - any other
      - dropped, and a frame being recorded is abandoned
 
@@ -251,7 +251,7 @@ Registers
      - ``CINE_CONTROL``
      - RW
      - 0
-     - bit 0 records, writing 0 freezes the loop at the next frame boundary
+     - bit 0 records, writing 0 freezes the loop at the next frame boundary; writing 1 to bit 1 abandons the frame being recorded, and reads as 0
    * - 0x4002
      - ``LOG_OFFSET``
      - RW

@@ -294,15 +294,18 @@ one, modulo ``L``. When a frame starts in a slot that holds the oldest frame
 of a full ring, that frame is no longer held. The records of a frame must
 arrive as events 0, 1, 2 and so on up to the last event of the frame. A
 record out of that order abandons the frame, whose slot is then not held,
-and recording starts again at the next event 0 in the same slot. A frame is
-held, and becomes the newest, when the header of its last record has been
+and recording starts again at the next event 0 in the same slot. An event 0
+that arrives while a frame is being recorded is such a record and starts the
+new frame in that slot at once. A frame is held, and becomes the newest, when the header of its last record has been
 written.
 
 Freeze. Writing 0 to ``CINE_CONTROL`` bit 0 freezes the loop at the next
 frame boundary. A frame being recorded is completed, and no further frame is
 started. The loop is frozen when bit 0 is 0 and no frame is being recorded
 (``CINE_STATUS`` bit 1). Writing 1 again resumes recording at the next event
-0, which empties the loop.
+0, which empties the loop. A frame whose events stop before its last event
+would keep the loop from freezing, so writing 1 to ``CINE_CONTROL`` bit 1
+abandons the frame being recorded at once. Its slot is then not held.
 
 Reading. A host cine read of record ``r`` is accepted only while the loop is
 frozen, no other cine read is in progress, the slot ``r >> 4`` holds a frame
@@ -861,7 +864,7 @@ they are in reset.
      - None.
      - Not affected. Events keep firing without pulses.
      - Forced off before any clock edge, until you arm them.
-     - ``SAFETY_STATUS`` reads 0x52 (reset and lock causes) until the first accepted arm.
+     - ``SAFETY_STATUS`` reads 0x52 (reset and lock causes) after configuration, because the lock latch starts set, and 0x12 after a safety reset alone, until the first accepted arm.
      - ``pulser_enable`` rises two oscillator edges after the first accepted arm.
 
 A loss of PLL A lock resets the conditioning, capture and transmit domains

@@ -12,6 +12,7 @@ module cine_writer (
 
     // registers
     input  logic        control,
+    input  logic        abandon,
     input  logic [5:0]  frames_setting,
     input  logic        read_active,
 
@@ -150,7 +151,8 @@ module cine_writer (
 
     // A header burst captured after an engine reset is still written, but its
     // frame was abandoned and is not held.
-    assign frame_held = (state == FINISH) && write_taken && (burst_index == 12'(RECORD_BURSTS)) && event_last;
+    assign frame_held = (state == FINISH) && write_taken && (burst_index == 12'(RECORD_BURSTS)) && event_last
+                        && recording;
 
     always_ff @(posedge clk) begin
         if (frame_held)
@@ -274,6 +276,13 @@ module cine_writer (
                         state <= HUNT;
                 end
             endcase
+
+            // An abandon command drops the frame being recorded. The record in
+            // progress is still written, into a slot that is not held.
+            if (abandon && recording && !frame_held) begin
+                recording <= 1'b0;
+                retry_slot <= 1'b1;
+            end
 
             // An engine reset empties the cine FIFO, so the record in
             // progress is lost and its frame is abandoned.

@@ -251,6 +251,7 @@ module memory #(
 
     // cine writer and loop state
     logic       cine_control;
+    logic       cine_abandon;
     logic [5:0] cine_frames;
     logic       cine_recording, cine_frozen, cine_check_held;
     logic [5:0] cine_newest, cine_held, cine_length;
@@ -260,7 +261,7 @@ module memory #(
         .clk, .rst,
         .word_valid(!cine_empty), .word(cine_word), .word_pop(cine_pop),
         .engine_reset(engine_reset_seen),
-        .control(cine_control), .frames_setting(cine_frames), .read_active(reader_active),
+        .control(cine_control), .abandon(cine_abandon), .frames_setting(cine_frames), .read_active(reader_active),
         .recording(cine_recording), .frozen(cine_frozen), .newest(cine_newest),
         .held(cine_held), .ring_length(cine_length), .cine_wanted,
         .check_record(rb_wdata[15:0]), .check_held(cine_check_held),
@@ -345,6 +346,14 @@ module memory #(
     // A cine read starts on a write to 0x4005, which only the bridge makes.
     // Bit 0 of the same access tells it whether the read was accepted.
     assign reader_start = rb_valid && rb_write && (rb_addr == 16'h4005) && cine_check_held && reader_idle;
+
+    // bit 1 of CINE_CONTROL abandons the frame being recorded
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            cine_abandon <= 1'b0;
+        else
+            cine_abandon <= rb_valid && rb_write && (rb_addr == 16'h4001) && rb_wdata[1];
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
