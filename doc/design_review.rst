@@ -12,6 +12,13 @@ named here ran and passed at commit ``a6e2123`` (``make test``), except the
 routed-delay bound of finding 3, whose first place-and-route run is
 recorded in ``runs/pnr-01``.
 
+The cine loop changed the architecture after the first release of the
+plan, so its specification was reviewed in the same way by a reviewer who
+had only the requirements and the cine sections of the documents. Findings
+20 to 24 are that review. Finding 17 is superseded: the flow no longer maps
+synchronous resets to logic, because the datapath registers lost their
+resets (``runs/pnr-02``).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -116,3 +123,28 @@ recorded in ``runs/pnr-01``.
      - moderate
      - The event carries the union of the flags seen from its window start to its check result.
      - top-level case ``front_end_skew``
+   * - 20
+     - The host clears ``RUN`` (or a transmit reset or a lost PLL A lock stops the events) while frame F is being recorded, after event 6. Record 7 never arrives, so the frame is never completed, the loop never freezes and every cine read is refused.
+     - serious
+     - Writing 1 to ``CINE_CONTROL`` bit 1 abandons the frame being recorded at once, and the documents tell you to freeze before you clear ``RUN``.
+     - not yet covered by a case (README, known issues)
+   * - 21
+     - The memory document's table started a new frame in the next slot when an event 0 arrived during a recording, which would leave a slot of 15 records of one frame counted as held.
+     - moderate
+     - The writer restarts the slot of the frame being recorded, which the RTL already did. The documents now agree.
+     - top-level case ``cine_reset_engine`` (frame abandoned and recorded again)
+   * - 22
+     - A host that keeps cine reads queued holds frame packets back for the 315 ms of a whole loop, so about nine frames are dropped.
+     - minor
+     - Stated in :doc:`interface` (Where requests meet). Frames are not interleaved with cine packets.
+     - none, by design
+   * - 23
+     - Fifteen queued cine reads hold a heartbeat back for at least 1.3 ms, not the 41 us that the interface stated.
+     - minor
+     - The interface states the delay and asks you to keep fewer than 12 requests open.
+     - none, documentation
+   * - 24
+     - The line store's buffer bit reaches a block RAM output reset that nextpnr times against the write clock, so its engine-clock path is not held to the engine period by the tool.
+     - minor
+     - The bit changes only between events and ahead of a copy. Simulation assertions check that it is settled before it is used.
+     - ``buffer_select_settled`` assertion in every case with a cine copy
