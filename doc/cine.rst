@@ -139,7 +139,9 @@ lane buffer changes, or when ``ls_copy`` changes a spare cycle ahead of the
 first load of a copy and after its last shift, so the value is settled at
 least one cycle before any read that uses it. The crossing script assigns the
 reset to the read clock and does not list it. The ``buffer_select_settled``
-assertion of the line store checks the settled bit at every copy load.
+assertion of the line store checks the settled bit at every copy load, and
+``lane_buffer_settled`` in ``engine.sv`` checks it at the lane read of every
+issued pixel.
 
 Resources and runs
 ------------------

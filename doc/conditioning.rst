@@ -203,16 +203,40 @@ at once and then pass the words down to channel 0 (see :doc:`cine`).
 
 The path from the engine-clock buffer bit to the output reset of each block
 RAM is a timing exception. nextpnr times that reset against ``cond_clk``, so
-the path is not held to the engine period. It is safe because the bit is held
-for at least one cycle before every read whose word is used. The simulation
-assertion ``buffer_select_settled`` in ``line_store.sv`` reports every copy
-load whose buffer bit changed in the cycle before its block RAM read. Lane
-reads have no assertion, because the line store cannot tell which lane words
-the engine uses. The engine changes the lane buffer only in the event setup,
-after the last pixel of the previous event. In ``make sim CASE=reduced`` on
-the RTL of commit ``cf3bc52``, with display probes added to a copy of the
-tree, it changed 707 to 713 engine cycles before the first row of its event
-was issued.
+the path is not held to the engine period. It is safe because the bit has
+settled before every read whose word is used. Two simulation assertions check
+this in every testbench that contains their module, and each failure is
+reported with ``$error``, which fails the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Reads checked
+     - Fails when the buffer bit changed
+   * - ``buffer_select_settled`` (``line_store.sv``)
+     - every copy load
+     - in the cycle before the block RAM read
+   * - ``lane_buffer_settled`` (``engine.sv``)
+     - the lane read of every issued pixel, on ``ls_addr_even`` and ``ls_addr_odd``
+     - in either of the two cycles before the block RAM read
+
+The lane check is placed in the engine, because the line store cannot tell
+which lane words the engine uses. Reads for setup words and idle cycles are
+not checked. Note that the lane check sees ``ls_addr`` and not the copy select
+of the line store, which returns to the lane address when a copy ends, before
+the next event setup starts. The engine changes the lane buffer only with the
+``SET_PHASE_STEP`` word, the second word of an event setup. The 32 lane
+setups of 22 cycles each and the prime word follow it, and the first row is
+issued 11 cycles after the control decides the descriptor. The setup word and
+the pixel words take the same 4 cycles to the lanes, so the first lane read of
+an event comes at least 716 cycles after its buffer bit changed. A display
+probe at lane 0, in a copy of the tree at commit ``16f33cc``, measured 718 to
+723 cycles in ``make unit-engine`` and 716 to 722 cycles in ``make sim`` with
+``CASE=reduced`` and ``CASE=small_boundary``. In the same kind of copy, a
+buffer change delayed by 717 cycles made the assertion fire 128 times in
+``make unit-engine`` while every data check of the bench passed, and a delay
+of 716 cycles passed.
 
 Buffer states
 -------------

@@ -374,8 +374,13 @@ Clock crossings
      - two ``sync_bits`` flops, sampled once per event when the last pixel reaches the pixel FIFO word register
 
 Everything else, including ``ls_*``, ``px_*`` and ``cine_*``, is in the engine clock.
-There is no multicycle or false path inside the block. The event constants
-and per-lane setup registers are timed as ordinary single-cycle paths.
+Every path inside the block is an ordinary single-cycle path, the event
+constants and per-lane setup registers included. The buffer bit of
+``ls_addr_even`` and ``ls_addr_odd`` does leave on a timing exception, into
+the block RAM output resets of the line store (see :doc:`conditioning`, Line
+store). The lane buffer changes only with the ``SET_PHASE_STEP`` word of an event
+setup, and the simulation assertion ``lane_buffer_settled`` in ``engine.sv``
+checks the bit at the lane read of every issued pixel.
 
 Resources
 ---------

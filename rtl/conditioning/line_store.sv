@@ -31,7 +31,7 @@ module line_store (
         logic       shift;
     } control_t;
 
-    localparam control_t NORMAL = '{copy: 1'b0, address: '0, take: 1'b1, shift: 1'b0};
+    localparam control_t NORMAL = {1'b0, 10'd0, 1'b1, 1'b0};
 
     // Copy the controls once per group of eight channels and again per
     // channel, so no net spans the die. Keep every copy, or the identical
@@ -69,10 +69,10 @@ module line_store (
             if (engine_rst)
                 control <= NORMAL;
             else
-                control <= '{copy: group[GROUP].copy_held,
-                             address: group[GROUP].address_held,
-                             take: !group[GROUP].copy_held || group[GROUP].load_held,
-                             shift: group[GROUP].shift_held};
+                control <= {group[GROUP].copy_held,
+                            group[GROUP].address_held,
+                            !group[GROUP].copy_held || group[GROUP].load_held,
+                            group[GROUP].shift_held};
         end
 
         logic [1:0][9:0]  read_address;

@@ -209,6 +209,35 @@ module engine (
         );
     end
 
+`ifndef SYNTHESIS
+    // The buffer bit of ls_addr drives the block RAM output reset in the line
+    // store, which nextpnr times against cond_clk. Fail any issued pixel whose
+    // lane read sees a bit that changed in the two cycles before the RAM read.
+    localparam int READ_STAGE = BROADCAST_DELAY + 2;
+
+    logic [31:0]      even_bit, odd_bit;
+    logic [1:0][31:0] even_earlier;
+    logic [1:0][31:0] odd_earlier;
+
+    for (genvar c = 0; c < 32; c++) begin : buffer_bit
+        assign even_bit[c] = ls_addr_even[c][9];
+        assign odd_bit[c] = ls_addr_odd[c][9];
+    end
+
+    always @(posedge clk) begin : lane_buffer_check
+        if (control.token_valid[READ_STAGE] === 1'b1)
+            for (int c = 0; c < 32; c++)
+                if ({even_bit[c], odd_bit[c]} !== {even_earlier[0][c], odd_earlier[0][c]}
+                    || {even_bit[c], odd_bit[c]} !== {even_earlier[1][c], odd_earlier[1][c]})
+                    $error("%m: lane_buffer_settled failed, lane %0d read a pixel with buffer bits %b%b (even, odd), %b%b two cycles and %b%b one cycle earlier",
+                           c, even_bit[c], odd_bit[c], even_earlier[1][c], odd_earlier[1][c],
+                           even_earlier[0][c], odd_earlier[0][c]);
+
+        even_earlier <= {even_earlier[0], even_bit};
+        odd_earlier <= {odd_earlier[0], odd_bit};
+    end
+`endif
+
     adder_tree tree (
         .clk, .shift(event_shift), .lane_i, .lane_q, .partial_i, .partial_q
     );
