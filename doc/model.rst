@@ -41,6 +41,9 @@ of the engine is in the path unit ``u`` = 4.8125 um of the specification.
    * - ``frame``
      - column-major order, four pixels to a word
      - frame packet pixel words
+   * - ``cine``
+     - cine copy, record and header layout, ring of the memory domain
+     - 64-bit record words, header words, ``CINE_STATUS``
 
 The other modules hold the tables (``tables``), the probe geometry
 (``geometry``), the configurations and register writes (``config``), the
@@ -253,11 +256,22 @@ numbered ``k = 0`` upwards in firing order.
    * - ``frame.hex``
      - ``NC x NR / 4``
      - 8 digits, one pixel word of the frame packet
+   * - ``cine_e{k}.hex``
+     - 32,776
+     - 8 digits, the words of a cine data packet after its packet header: 8 record header words, then 32,768 data words
 
 Pixel files are in issue order, ``p = (g NR + r) 8 + (c mod 8)``. The delay
 and lane files are written only for the small cases, not for ``full``. In the
 delay file ``n[9:0]`` is the low 10 bits of ``S >> 5`` for every lane,
 including lanes of weight 0, whose ``S >> 5`` can pass 1,023.
+
+Cine records. ``cine_e{k}.hex`` holds the record of event ``k`` in the order
+the host receives it, the low half of each 64-bit word first. The data words
+assume no flagged front end and zero the channels that ``CHANNEL_ENABLE``
+turns off. Header word 1 carries the event index and the last-event bit, and
+the frame number (word 0), the record number (bits 15:0 of word 1) and the
+channel flag mask (word 2) are 0, because they depend on the run. Your
+testbench fills them in and zeroes the channels of flagged front ends.
 
 Serial stream. Line ``t`` holds bit slots ``2t`` and ``2t+1`` of every
 channel. Channel ``ch`` occupies bits ``2ch+1`` (slot ``2t``, rising edge)
@@ -386,5 +400,13 @@ choice, the model makes the one below, and the RTL must make the same.
   limit. The lane test therefore also drives the 18-bit extremes of the line
   store through a whole lane.
 
-The model does not cover capture errors, channel flags, timing inside a unit,
-the cine loop or the packet headers.
+* A cine record that breaks the event order abandons the frame. When that
+  record is itself of event 0, the model starts the next frame with it in
+  the same slot, as the accumulator does with a descriptor of event 0.
+* The model of the ring (``cine.CineLoop``) takes a frame as held when its
+  last record reaches the memory. The memory holds it only once that
+  record's header is written, so compare ``CINE_STATUS`` with the model away
+  from the last record of a frame, or once the loop is frozen.
+
+The model does not cover capture errors, channel flags, timing inside a unit
+or the frame packet headers.

@@ -329,10 +329,13 @@ stall runs or you have paused the host. Stalls and gaps start at random, with
 
 The host chooses tags from a counter. Register responses must come in request
 order, so a response is matched against the oldest open request. A cine read
-is answered either by cine data or, while recording is not built, by a status
-packet of reason 1 with its tag (see the Bridge block document, Register
-master). A status packet of reason 2 reports a change of ``STATUS`` and is
-only counted. Frame packets are stored whole, with their number, size and
+is answered either by a cine data packet, whose header field must name the
+record that was read, or by a status packet of reason 1 with its tag. A
+memory reset can cut a cine data packet, which the image then completes with
+zero words and follows at once with a status packet of reason 3 with the same
+tag. The host waits for the next packet after the cine data, up to 64 cycles
+in which it could take a word, to tell the two apart. A status packet of
+reason 2 reports a change of ``STATUS`` and is only counted. Frame packets are stored whole, with their number, size and
 flags, for your testbench to compare.
 
 .. list-table:: Tasks of ``bridge_host_model``
@@ -353,7 +356,7 @@ flags, for your testbench to compare.
    * - ``send_raw(word)``, ``expect_response(type, tag, posted)``
      - sends any word, back to back with the next call in the same time step, and registers the response it must cause
    * - ``cine_read(record, status)``
-     - status 0 with the record in ``cine_word(i)`` and ``cine_count()``, 0x8501 for a status packet of reason 1, 0xFFFF after a time-out
+     - status 0 with the record in ``cine_word(i)`` and ``cine_count()``, 0x8501 for a status packet of reason 1, 0x8503 for a packet cut by a memory reset (its words up to the cut, then zeros), 0xFFFF after a time-out
    * - ``pause_host()``, ``resume_host()``
      - holds ``bridge_txe_n`` high, as a host that stops reading
    * - ``frame_count()``, ``frame_number[i]``, ``frame_columns[i]``, ``frame_rows[i]``, ``frame_flags[i]``, ``frame_word(i, j)``
@@ -379,7 +382,9 @@ flags, for your testbench to compare.
    * - ``packet type``, ``frame size``, ``frame header``, ``frame order``
      - a header of another type than 0x81 to 0x85, a frame size outside 8 to 192 columns (multiple of 8) and 1 to 512 rows, a header field that differs from the frame number, or a frame number that does not increase (modulo 2^16)
    * - ``unexpected response``, ``response order``
-     - a response with no open request of its type and tag, or one that overtakes older requests
+     - a response with no open request of its type and tag, a status packet of reason 3 that does not directly follow the cine data of its tag, or a response that overtakes older requests
+   * - ``cine header``, ``status reason``, ``cut order``
+     - a cine data packet whose header field differs from the record read, a status packet of a reason other than 1 to 3, or a frame packet between a cut cine data packet and its status packet of reason 3
    * - ``write status``, ``response timeout``
      - a posted or ``write_reg`` write answered with a status other than 0, or no response within ``RESPONSE_TIMEOUT_US`` (2 ms)
    * - ``frame data``, ``frame missing``, ``file``
@@ -472,7 +477,7 @@ failed, a tool is missing, a build failed or a case ran past
    * - ``fe_vector_selftest``
      - four front ends from ``adc_e0.hex`` against the model's ``serial_e0.hex``, all 18,432 lines
    * - ``bridge_selftest``
-     - host against a small device stub with stalls and gaps: register writes and reads, ``load_regs``, heartbeats, two frames around a host pause, a cine record and a cine read answered by a status packet, and one planted device fault per bus and packet check
+     - host against a small device stub with stalls and gaps: register writes and reads, ``load_regs``, heartbeats, two frames around a host pause, a cine record, a cine record cut and followed by reason 3, a cine read answered by a status packet, and one planted device fault per bus and packet check (``cine_record``, ``cut_tag`` and ``cut_frame`` for the cine packets)
    * - ``transmit_selftest``
      - multiplexer patterns, clear and two events of 32 fire delays, and one planted fault per check
 
@@ -822,7 +827,8 @@ runs every case, chosen with ``+case=NAME``. The sources are in
 ``tb/top/``: ``tb_top.sv`` (board and design), ``tb_events.svh`` (events,
 window placement, line-store check), ``tb_checks.svh`` (pixel, image, frame,
 pulser and multiplexer checks), ``tb_host.svh`` (register access and
-start-up), ``tb_cases.svh`` (cases and summary), ``tb_top_pkg.sv`` (check
+start-up), ``tb_cases.svh`` (cases and summary),
+``tb_cases_cine.svh`` (cine cases, cine FIFO check, ring model and memory traffic), ``tb_top_pkg.sv`` (check
 counts and file readers), ``tb_dpi.cpp``, ``case_vectors.py``, and the
 smoke benches ``tb_smoke.sv`` and ``trellis_io.v``.
 
@@ -841,11 +847,13 @@ Running
    * - ``make sim-ci``
      - runs the CI list below in parallel, 15 at a time, and ends with ``N passed, M failed`` over the cases
    * - ``make sim-full``
-     - one 192 x 512 frame of 16 events at the default period, with the frame period (outside CI)
+     - three 192 x 512 frames of 16 events at the default period, recorded into the cine loop under host stalls, with the frame period and the memory traffic of each frame, then two records read (outside CI)
    * - ``make sim-icarus``
      - the four-state smoke run (outside CI)
    * - ``make sim-netlist``
      - the reduced case on the netlist of ``make synth`` (outside CI)
+   * - ``make coverage``
+     - line coverage of the unit benches and the CI list, built and run in ``$(BUILD)/coverage``, merged with ``verilator_coverage`` and reported per RTL file by ``scripts/coverage_report.py`` (outside CI)
 
 Every case prints its steps as it runs: the start-up, every decision, fire,
 window, handover and frame with its time, and one line per check. It ends
@@ -981,6 +989,12 @@ Probes inside the design only tell the testbench when to compare and give it
    * - ``multiplexer``
      - the closed switches at each fire against the four ``MUX_PATTERN`` words of the event
      - Transmit block, register map
+   * - ``cine copy``
+     - every cine FIFO write: header fields against the handover, all 16,384 data words of a record against ``cine_e{k}.hex``, zero for a flagged front end or a disabled channel, and no write while ``cine_ready`` is low
+     - model vectors
+   * - ``cine read``, ``cine memory``
+     - a record read at the host, header and all 32,768 data words, and the same record and header in the SDRAM models at the addresses of the SDRAM map
+     - model vectors and the ring model below
    * - ``register``, ``reset``, ``safety``, ``case``
      - register values and statuses, reset behaviour and the steps of each case
      - interface and block documents
@@ -991,6 +1005,23 @@ nothing. An event is compared against the vectors of all front ends when
 neither set of flags is set, against the variant vectors when the flags equal
 the case's variant mask, and against zero when all four are flagged. A frame
 is compared when all its events fall into one of these sets.
+
+Cine loop. The testbench keeps a model of the ring (the rules of
+``model/cine.py`` in SystemVerilog). It feeds the model every record header
+that enters the cine FIFO, every write to ``CINE_CONTROL`` and
+``CINE_FRAMES`` once answered, and the resets of the engine and memory
+domains. The model gives the expected ``CINE_STATUS``, the frame that each
+slot holds and whether a read must be refused. Because the memory takes a
+record some time after the engine writes it, the cases change
+``CINE_CONTROL`` and read ``CINE_STATUS`` only 20 us or more after a header
+and never during the last record of a frame, except when the loop is frozen.
+
+Memory traffic. ``full_cine`` counts the bursts that the arbiter grants to
+each client (``dut.image_memory.arbiter.taken``), 64 bytes each, and the
+read and write bursts at the pins of ``sdram_a``. It reports the rate of each
+client and the busy fraction, eight data cycles per burst over the memory
+cycles, for each frame and for the reads. This probe only counts and takes
+no part in a check.
 
 Cases
 ~~~~~
@@ -1040,6 +1071,27 @@ Cases
    * - ``resets``
      - reduced
      - the five above in one run, transmit first
+   * - ``resets_bridge``
+     - reduced
+     - a bridge reset while a frame packet is sent and 8 writes wait in the queue. The strobes and the data pins are released at once, the data pins are driven in cycle 2 and the first read strobe comes in cycle 5, the first reads return 0 for ``OUTPUT_ENABLE`` and the three counters, the toggles and the pulsers are untouched, no frame goes out until ``OUTPUT_ENABLE`` is set, and the frame kept meanwhile comes first and compares
+   * - ``resets_safety``
+     - reduced
+     - a safety reset while frames flow and 8 reads of ``SAFETY_STATUS`` are queued. The pulsers are off before any oscillator edge, every read is answered with status 0, the first access reaches the domain in cycle 4 and reads 0x52, events fire without pulses and a frame compares until you arm
+   * - ``registers``
+     - reduced
+     - the values of every register after configuration (``SAFETY_STATUS`` 0x52), status 2 and 0 from unknown domains, 0 from unlisted addresses after writes, read-only registers that ignore writes, the limits of ``EVENTS_PER_FRAME`` and the stored bits of ``EVENT_PERIOD``. After start-up, status packets with ``OUTPUT_ENABLE`` = 3 around an engine reset and the arm that follows, then ``RUN`` = 0 for 400 us without a fire and ``RUN`` = 1 going on with the next event, and a compared frame
+   * - ``safety_reset``
+     - reduced
+     - a transmit soft reset 40 us after a fire. The pulsers must be off within 20 ns of the rise of the transmit reset level, and events must fire without pulses, with ``SAFETY_STATUS`` 0x12, until ``ARM``
+   * - ``safety_clock``
+     - reduced
+     - the transmit clock stops 2 us after a fire, in the cycle in which the transmit crossing acknowledges a read. The pulsers must be off within 20 oscillator edges and 9.7 us, ``SAFETY_STATUS`` must read 0x22, and an arm while the clock is stopped is refused. A read of the stopped domain, whose acknowledge is still high, ends with status 1 after 10.24 us, ``TIMEOUTS`` counts it and a read queued behind it is answered. The pulsers stay off after the clock returns until ``ARM``
+   * - ``safety_lock``
+     - reduced
+     - PLL B loses lock 2 us after a fire and locks again after the next fire, so the handover of the event meets the engine in reset. The pulsers must be off within 20 ns, ``SAFETY_STATUS`` must read 0x52, an arm while unlocked is refused, ``EVENTS_LOST`` must read 0x0001_0000, and the pulsers stay off after the relock until ``ARM``
+   * - ``safety_heartbeat``
+     - reduced
+     - the heartbeats stop. The force-off must come ``HEARTBEAT_LIMIT`` to ``HEARTBEAT_LIMIT`` + 3 oscillator cycles after the last heartbeat toggle, ``SAFETY_STATUS`` must read 0x82, an arm without heartbeats is refused, and heartbeats sent again do not arm
    * - ``small_boundary``, ``small_padding``
      - small16 (8 x 2), small24 (8 x 3)
      - two frames of 3 events on images of one burst and of one and a half bursts
@@ -1052,12 +1104,200 @@ Cases
    * - ``full``
      - full
      - one 192 x 512 frame of 16 events at the default period. The frame period must be 16 x 333,328 cycles with no event held back
+   * - ``cine_wrap``
+     - reduced
+     - ``CINE_FRAMES`` = 2, recording from frame 0. ``CINE_STATUS`` while frames 0 to 2 are recorded, a freeze in frame 4, then slot 0 must hold frame 4 and slot 1 frame 3. Reads of a slot beyond the ring and of an event beyond the last are refused
+   * - ``cine_freeze_read``
+     - reduced
+     - a read while recording, and one after ``CINE_CONTROL`` = 0 but before the frame being recorded is complete, are refused with reason 1. Once frozen, every record of the newest frame and one of the oldest are read and compared, a slot not held and an event beyond the last are refused, frames keep arriving, and no record is copied
+   * - ``cine_host_stall``
+     - reduced
+     - a record read while the host stops for 20 us in every 80 us and stalls in 10 % of its cycles. The record must compare and no event may be held back
+   * - ``cine_reset_write``
+     - reduced
+     - a memory reset 30 us into a cine write, a cine read as the first access after it (refused), the register defaults, then recording again into slot 0 and a compared record
+   * - ``cine_reset_read``
+     - reduced
+     - a memory reset after 4,000 words of a cine data packet. The packet must be completed with zeros and followed by reason 3, the first access must read ``CINE_STATUS`` = 0x3C00_0002, and a read must then be refused
+   * - ``cine_reset_engine``
+     - reduced
+     - an engine reset 30 us into a cine copy. The copy is cut, the frame abandoned, the next frame recorded into the same slot and compared
+   * - ``cine_resume``
+     - reduced
+     - a write of 1 sent during a read is answered after the cine data, no event is copied during the read, and the next event 0 empties the loop and takes the new ``CINE_FRAMES``
+   * - ``full_cine``
+     - full
+     - frames 0 to 2 recorded under host stalls in 20 % of the cycles, a freeze in the last record of frame 2, and two records read while frame 3 is imaged. Each frame period must be 16 x 333,328 cycles with no event held back, and the memory traffic of each client is reported for each frame and for the reads
 
 The CI list is every case except ``resets`` (its parts run on their own) and
 ``full``. The register read after a soft reset reaches the domain in its
 fourth cycle after the reset, because ``regbus_cdc`` passes the request
 through two flops that are themselves held in reset. The testbench cannot
 present an access earlier from the pins.
+
+Safety cases
+~~~~~~~~~~~~
+
+Each of the four ``safety_`` cases removes one force-off cause while the
+pulsers are armed and imaging runs, and times the fall of ``pulser_enable``
+from the start of the cause. The limits are those of :doc:`safety`: 20 ns for
+a reset or a lost lock (the asynchronous latch and the routed delay to the
+pulser registers), 20 oscillator cycles and 9.7 us for a stopped transmit
+clock, and ``HEARTBEAT_LIMIT`` to ``HEARTBEAT_LIMIT`` + 3 cycles after the
+last heartbeat. The pulser monitor then holds the pulsers to off, so a single
+pulse or a high enable before the arm fails the case. Once the cause has gone,
+every case waits for an event that fires without pulses and reads the latched
+cause in ``SAFETY_STATUS``. It then writes ``ARM``, checks that
+``pulser_enable`` rises two oscillator edges after the force-off is released,
+and checks the next event with ``check_fire_delays`` of the pulser monitor
+against the ``TX_DELAY`` row of the event, in addition to the ``pulser`` check
+that every armed event gets.
+
+Every cause starts between the pulses of two events, because the ``pulser``
+check of an event whose pulses are cut by a force-off would fail. A force-off
+in the middle of the pulses is covered only by the safety unit bench. A lost
+lock also resets the domains of its PLL, which sets the reset latch at the
+same instant, so at the top level the force-off by the lock latch cannot be
+told from the one by the reset latch. The lock latch alone is timed by the
+safety unit bench.
+
+``safety_heartbeat`` reads ``HEARTBEAT_LIMIT`` of the safety block in the
+design and fails at once if it is above 20,000 cycles, because the full limit
+of 205,856 cycles lasts 85 ms of simulated time. The top level therefore
+needs a shorter limit, and the safety unit bench keeps the full one.
+
+Bridge and safety resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge and safety domains are reset only at configuration, so no pin or
+register can reset one of them alone. ``resets_bridge`` and
+``resets_safety`` force the register chain of the domain's ``reset_sync`` in
+``clock_reset`` to all ones for 6 bridge cycles or 4 oscillator cycles and
+then release it. The reset level therefore rises at once and falls on the
+third edge of the domain's own clock after the release, as after
+configuration. For the safety domain the lock latch is also set, because it
+starts set after configuration.
+
+This models the reset level of the domain, the reset values of its flops and
+the crossings that see one side in reset. It does not model the configuration
+values of the flops without a reset, which keep their state (the toggle
+synchronizers and edge detectors of the safety block, and ``heartbeat_toggle``
+and ``arm_toggle`` of the bridge), nor a configuration of the other domains,
+which keep running.
+
+At the bridge reset the host model drops its open requests and the packet it
+is receiving, as a host driver must when its link is reset, and the bridge
+device keeps ``bridge_rxf_n`` low without gaps, so that the first read strobe
+comes as early as the bus allows. The case waits until no host word is left
+in the device before the reset, so no request is cut in half.
+
+Results of the safety and reset cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases were run one at a time from the binary of ``make sim-build`` in
+Verilator 5.046, on the working tree of commit ``880d601`` while other
+blocks were being changed, with about 14 jobs running on the 15 cores.
+``safety_heartbeat`` ran on a copy of ``beamformer_top`` and ``tb_top`` that
+passes ``HEARTBEAT_LIMIT`` = 2,000 to the safety block, with about 45 jobs
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks passed
+     - Failed
+     - Wall time
+   * - ``safety_reset``
+     - 58
+     - 0
+     - 115 s
+   * - ``safety_clock``
+     - 79
+     - 0
+     - 129 s
+   * - ``safety_lock``
+     - 70
+     - 0
+     - 122 s
+   * - ``safety_heartbeat``
+     - 109
+     - 0 (off 2,003 cycles, 826.8 us after the last heartbeat)
+     - 280 s
+   * - ``resets_safety``
+     - 73
+     - 0
+     - 130 s
+   * - ``resets_bridge``
+     - 73
+     - 1
+     - 130 s
+   * - ``registers``
+     - 102
+     - 0
+     - 158 s
+
+``resets_bridge`` fails because the first read of ``SAFETY_STATUS`` after the
+bridge reset returns 0 with status 0 while the pulsers are armed. The
+safety crossing was serving one of the queued writes when the reset came.
+Its domain side still sees the request high, takes the payload that the
+reset has set to address 0, answers 0 and holds its acknowledge. The
+acknowledge synchronizer on the bridge side is reset to 0, so the master
+starts the next request at once and takes that 0 as its answer. An earlier
+build of the same case passed, so the outcome depends on where in the
+handshake the reset falls. With the current RTL, ``safety_heartbeat`` fails
+at once, because ``beamformer_top`` has no ``HEARTBEAT_LIMIT`` parameter.
+
+Every check of these cases was run against faults planted in copies of the
+RTL, each copy holding several faults. A check failed for each fault below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in a copy
+     - Failed check
+   * - transmit clock limit 40 instead of 16 (``safety``)
+     - ``safety_clock``, pulsers off within 9.7 us and 20 oscillator edges
+   * - heartbeat cause 4 cycles late (``safety``)
+     - ``safety_heartbeat``, force-off 2,007 cycles after the last heartbeat
+   * - safety reset does not set the reset latch (``safety``)
+     - ``resets_safety``, first access reads 0x42
+   * - a heartbeat arms (``safety``)
+     - events without pulses until ``ARM``, in four cases
+   * - enable register loaded straight from the release (``safety``)
+     - ``safety_clock``, ``resets_safety``, enable one edge after the arm
+   * - transmit reset not passed to the safety block (``beamformer_top``)
+     - ``safety_reset``, pulsers off within 20 ns and ``SAFETY_STATUS`` 0x12
+   * - channel 5 one step late (``pulser_outputs``)
+     - ``check_fire_delays`` and ``pulser`` in every case
+   * - a third request flop (``regbus_cdc``)
+     - ``resets_safety``, first access in cycle 5
+   * - a time-out while waiting for a low acknowledge not counted (``register_master``)
+     - ``safety_clock``, ``TIMEOUTS``
+   * - ``OUTPUT_ENABLE`` not reset (``register_master``)
+     - ``resets_bridge``, first reads and no frame while ``OUTPUT_ENABLE`` is 0
+   * - status packets never pending (``register_master``)
+     - ``registers``, status packets
+   * - domain 5 not refused (``packet_receiver``)
+     - ``registers``, status 2 from unknown domains
+   * - a bridge reset toggles ``heartbeat_toggle`` (``packet_receiver``)
+     - ``resets_bridge``, toggles unchanged
+   * - address bits 11:8 ignored (``engine_registers``)
+     - ``registers``, values after the ignored writes
+   * - a write of 0 to ``EVENTS_PER_FRAME`` stored as 0, ``RUN`` = 0 does not stop (``transmit``)
+     - ``registers``, the limit, no fire for 400 us and ``EVENT_COUNT``
+   * - handovers dropped in an engine reset not counted (``frontend``)
+     - ``safety_lock``, ``EVENTS_LOST``
+
+Some checks were not seen to fail. A lock latch set only on a clock edge
+passed ``safety_lock``, because the domain reset of the same PLL forces the
+pulsers off at once. An arm accepted while the transmit clock was stopped
+passed the refused-arm check, because the clock cause is set again on the
+next edge and the pins never change. Two faults of the bridge bus (leaving
+reset in the drive state, and the sampled ``bridge_rxf_n`` reset low) gave
+the same pins in cycles 1 to 8, so the restart check, the release of the
+strobes at the reset and the time-out of the stuck acknowledge itself have no
+failing run.
 
 Protocol counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1151,6 +1391,10 @@ minutes and the CI list about 3 minutes more.
      - passes with the copy of ``fe_model``
    * - ``full``
      - passes with the copy of ``fe_model`` (142 checks). The frame period is 33.3328 ms (30.0005 frames/s) with no event held back, the frame reaches the host 2.19 ms after the last fire of its frame, and the 36 ms of simulated time take about 20 minutes.
+   * - ``cine_wrap``, ``cine_freeze_read``, ``cine_host_stall``, ``cine_reset_write``, ``cine_reset_read``, ``cine_reset_engine``, ``cine_resume``
+     - all seven pass, with 104 to 223 checks each and 118 to 216 s of CPU time each. A record read takes about 1.05 ms at the host with the board's stalls (about 125 MB/s) and 2.2 ms under the stalls of ``cine_host_stall``, so that case sets the host time-out to 6 ms.
+   * - ``full_cine``
+     - three recorded frames of 33.3328 ms each with no event held back, every cine copy and both full-size reads bit-exact, and 433 to 441 MB/s of memory traffic per frame, 44 % busy (see the record of the full-size runs). Its three period checks failed in that run because the case read the fire times in the time step of the fire, which the case now avoids.
    * - ``sim-icarus``
      - does not build. Icarus 13 rejects the packed-array ``localparam`` ``DOMAIN_CODE`` of ``beamformer_top``. With that one parameter written as a 20-bit vector in a copy, the run passed (11 passed, 0 failed) in 50 s, and a copy with ``status_led`` tied to an unknown bit failed it.
    * - ``sim-netlist``
@@ -1187,6 +1431,11 @@ with one word changed in each of ``cond_e0.hex``, ``partial_e1.hex``,
 event 0, the pixel check of every event 1 and every image and frame check, each
 with one mismatch, and the binary exited with 1. A missing vector directory,
 an unknown case and a run past its time limit also ended with exit 1.
+A copy with one data word changed in ``cine_e0.hex`` and the last-event bit
+cleared in ``cine_e1.hex`` failed, in ``cine_freeze_read``, exactly the
+``cine copy`` checks of both copies of event 0, the ``cine read`` checks of
+both records read and the ``cine memory`` checks of the two records of
+event 0, and the binary exited with 1.
 Without board delays in the SDRAM models every image check failed, and with
 drifts of 10 to 25 ps/us and no drift allowance the slot-margin check failed
 by up to 0.13 ns.

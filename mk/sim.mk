@@ -23,6 +23,7 @@ SIM_VECTORS_event_offset           := offset
 SIM_VECTORS_fullscale16            := fullscale16
 SIM_VECTORS_deep_offaxis           := deep_offaxis
 SIM_VECTORS_full                   := full
+SIM_VECTORS_full_cine              := full
 SIM_VECTORS_small_boundary         := small16
 SIM_VECTORS_small_padding          := small24
 SIM_VARIANT_front_end_skew_outside := reduced_off8
@@ -35,7 +36,9 @@ SIM_CI_CASES := reduced event_offset front_end_skew front_end_skew_outside fulls
                 front_end_skew_late stopped_bit_clock lock_glitch slot_wrap separate_resets slot_margin \
                 resets_conditioning resets_transmit resets_engine resets_memory resets_capture \
                 small_boundary small_padding abandon_reads host_stall slot_rule slot_limit \
-                safety_reset safety_clock safety_lock safety_heartbeat resets_safety registers
+                safety_reset safety_clock safety_lock safety_heartbeat resets_safety registers \
+                cine_wrap cine_freeze_read cine_host_stall cine_reset_write cine_reset_read cine_reset_engine \
+                cine_resume
 
 sim_inputs = $(VECTOR_ROOT)/$(call sim_vectors,$(1))/regs.txt \
              $(if $(call sim_variant,$(1)),$(VECTOR_ROOT)/$(call sim_variant,$(1))/regs.txt)
@@ -100,9 +103,9 @@ sim-check-%: $(SIM_BINARY)
 	    || { echo "sim: case $* failed, $$(tail -n 1 $(SIM_LOGS)/$*.log)"; exit 1; }
 	@echo "sim: case $* passed"
 
-# one full-size frame, outside CI
+# three full-size frames recorded into the cine loop, then two cine reads, outside CI
 sim-full:
-	$(MAKE) sim CASE=full
+	$(MAKE) sim CASE=full_cine
 
 # four-state smoke run in Icarus, outside CI
 ICARUS_DIR := $(SIM_DIR)/icarus

@@ -9,7 +9,7 @@ import time
 import numpy as np
 
 from model import config as configs
-from model import frontend, image, linestore
+from model import cine, frontend, image, linestore
 
 HEX = np.frombuffer(b"0123456789abcdef", dtype=np.uint8)
 
@@ -87,6 +87,13 @@ def write_vectors(config, out, log=print):
                   hex_text(lanes_high_first(delay_word(result["delay"][k])), 6))
             lane_words = linestore.pack(result["lane_i"][k], result["lane_q"][k])
             write(os.path.join(out, f"lane_e{k}.hex"), hex_text(lanes_high_first(lane_words), 9))
+
+        # Leave the frame number, record number and flag mask to the testbench
+        record = cine.record_words(result["cond_i"][k], result["cond_q"][k],
+                                   channel_enable=config["conditioning"]["channel_enable"])
+        header = cine.header_words(0, 0, k, k == len(config["events"]) - 1)
+        cine_words = np.concatenate([np.array(header, dtype=np.uint64), cine.host_words(record)])
+        write(os.path.join(out, f"cine_e{k}.hex"), hex_text(cine_words, 8))
 
         partial = (mask(result["partial_i"][k], 12) << 12) | mask(result["partial_q"][k], 12)
         write(os.path.join(out, f"partial_e{k}.hex"), hex_text(partial, 6))

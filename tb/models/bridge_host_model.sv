@@ -227,7 +227,19 @@ module bridge_host_model #(
 
   int          cine_pending_sequence [$];
   logic [7:0]  cine_pending_tag [$];
+  logic [15:0] cine_pending_record [$];
   logic [31:0] cine_words [$];
+
+  // A memory reset may cut a cine data packet, which is then followed at
+  // once by a status packet of reason 3 with the same tag. A frame packet
+  // in between is an error of its own, and the cut is still taken.
+  bit          cine_cut_open;
+  logic [7:0]  cine_cut_tag;
+  int          cine_cut_sequence;
+  int          cine_cut_frames;
+  int          cine_cut_done [$];
+  int          cine_cuts;
+  int          responses_done;
 
   function automatic logic [31:0] header(logic [7:0] kind, logic [7:0] tag, logic [15:0] field);
     return {kind, tag, field};
@@ -352,10 +364,13 @@ module bridge_host_model #(
     next_sequence++;
     cine_pending_sequence.push_back(ticket);
     cine_pending_tag.push_back(tag);
+    cine_pending_record.push_back(record);
     to_device.push_back(header(HOST_CINE, tag, 16'h0));
     to_device.push_back({16'h0, record});
     note(NAME, 1, $sformatf("cine read of record %0d, tag %0d", record, tag));
     wait_done(ticket, status, unused);
+    if (status == 16'h0)
+      wait_cut(ticket, status);
   endtask
 
   function automatic logic [31:0] cine_word(int index);
@@ -472,14 +487,42 @@ module bridge_host_model #(
     end
   endtask
 
+  // Wait for the next response after the cine data, or for 64 cycles
+  // outside a packet in which the device could send, and return 0x8503 if
+  // a status packet reports a cut.
+  task automatic wait_cut(input int ticket, inout logic [15:0] status);
+    int idle, responses;
+    responses = responses_done;
+    idle = 0;
+    while (responses_done == responses && cine_cut_open && idle < 64) begin
+      @(posedge bridge_clk);
+      if (in_packet)
+        idle = 0;
+      else if (bridge_txe_n === 1'b0)
+        idle++;
+    end
+    foreach (cine_cut_done[i])
+      if (cine_cut_done[i] == ticket) begin
+        status = {8'h85, 8'd3};
+        cine_cut_done.delete(i);
+        break;
+      end
+  endtask
+
   task automatic complete();
     logic [7:0] kind, tag;
     logic [15:0] field;
     {kind, tag, field} = packet[0];
+    if (kind == FRAME)
+      cine_cut_frames++;
+    else
+      responses_done++;
+    if (kind != FRAME && !(kind == STATUS && field == 16'd3))
+      cine_cut_open = 0;
     case (kind)
       READ_RESPONSE, WRITE_RESPONSE: response(kind, tag, field, packet.size() > 1 ? packet[1] : 32'h0);
       FRAME: take_frame();
-      CINE_DATA: cine(tag);
+      CINE_DATA: cine(tag, field);
       STATUS: take_status(tag, field);
       default: ;
     endcase
@@ -547,7 +590,8 @@ module bridge_host_model #(
     note(NAME, 1, $sformatf("frame %0d received, %0d x %0d, flags %h", number, columns, rows, packet[3]));
   endtask
 
-  // Reason 1 answers a cine read while recording is not built, reason 2 reports a change of STATUS.
+  // Reason 1 refuses a cine read, reason 2 reports a change of STATUS and
+  // reason 3 follows a cine data packet cut by a memory reset.
   task automatic take_status(logic [7:0] tag, logic [15:0] reason);
     last_status[0] = packet[1];
     last_status[1] = packet[2];
@@ -563,14 +607,35 @@ module bridge_host_model #(
       done_data.push_back(32'h0);
       void'(cine_pending_sequence.pop_front());
       void'(cine_pending_tag.pop_front());
+      void'(cine_pending_record.pop_front());
+    end else if (reason == 16'd3) begin
+      if (!cine_cut_open || cine_cut_tag != tag) begin
+        fail(NAME, "unexpected response", $sformatf("status packet of reason 3 with tag %0d not right after its cine data", tag));
+        return;
+      end
+      if (cine_cut_frames > 0)
+        fail(NAME, "cut order", $sformatf("%0d frame packets between the cut cine data and its status packet, tag %0d",
+                                          cine_cut_frames, tag));
+      cine_cut_open = 0;
+      cine_cuts++;
+      cine_cut_done.push_back(cine_cut_sequence);
+    end else if (reason != 16'd2) begin
+      fail(NAME, "status reason", $sformatf("status packet of reason %0d, tag %0d", reason, tag));
     end
   endtask
 
-  task automatic cine(logic [7:0] tag);
+  task automatic cine(logic [7:0] tag, logic [15:0] field);
     if (cine_pending_tag.size() == 0 || cine_pending_tag[0] != tag) begin
       fail(NAME, "unexpected response", $sformatf("cine data tag %0d with no such request", tag));
       return;
     end
+    if (field != cine_pending_record[0])
+      fail(NAME, "cine header", $sformatf("cine data tag %0d names record %0d, record %0d was read", tag, field,
+                                          cine_pending_record[0]));
+    cine_cut_open = 1;
+    cine_cut_frames = 0;
+    cine_cut_tag = tag;
+    cine_cut_sequence = cine_pending_sequence[0];
     cine_words.delete();
     for (int i = 1; i < packet.size(); i++)
       cine_words.push_back(packet[i]);
@@ -579,7 +644,8 @@ module bridge_host_model #(
     done_data.push_back(32'h0);
     void'(cine_pending_sequence.pop_front());
     void'(cine_pending_tag.pop_front());
-    note(NAME, 1, $sformatf("cine data received, tag %0d", tag));
+    void'(cine_pending_record.pop_front());
+    note(NAME, 1, $sformatf("cine data of record %0d received, tag %0d", field, tag));
   endtask
 
   // Compare a received frame with the model's frame.hex.
@@ -623,8 +689,9 @@ module bridge_host_model #(
   endtask
 
   task automatic report();
-    note(NAME, 0, $sformatf("%0d words to the device, %0d from it, %0d frames, %0d status packets, %0d requests open",
-                            words_out, words_in, frame_count(), status_count, pending_sequence.size()));
+    note(NAME, 0, $sformatf("%0d words to the device, %0d from it, %0d frames, %0d status packets, %0d cut cine reads, %0d requests open",
+                            words_out, words_in, frame_count(), status_count, cine_cuts,
+                            pending_sequence.size() + cine_pending_sequence.size()));
   endtask
 
 endmodule

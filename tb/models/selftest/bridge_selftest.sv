@@ -27,6 +27,7 @@ module bridge_device_stub (
   int          read_words;
   int          heartbeats;
   bit          cine_as_status;
+  bit          cine_cut;
 
   assign data = drive_enable ? drive : 32'bz;
 
@@ -87,9 +88,18 @@ module bridge_device_stub (
               send(32'h0000_0004);
               send(32'h0000_0f0f);
             end else begin
-              send({8'h84, head[23:16], 16'h0});
+              send({8'h84, head[23:16], fault == "cine_record" ? address[15:0] + 16'd1 : address[15:0]});
               for (int i = 0; i < 8 + 32768; i++)
-                send(32'hc000_0000 + i);
+                send(cine_cut && i >= 100 ? 32'h0 : 32'hc000_0000 + i);
+
+              // a cut packet, completed with zeros and followed by reason 3
+              if (fault == "cut_frame")
+                send_frame(16'd3, 16'd8, 16'd8);
+              if (cine_cut || fault == "cut_tag" || fault == "cut_frame") begin
+                send({8'h85, fault == "cut_tag" ? head[23:16] + 8'd1 : head[23:16], 16'd3});
+                send(32'h0000_0004);
+                send(32'h0000_0f0f);
+              end
             end
             repeat (2) void'(incoming.pop_front());
           end
@@ -189,6 +199,9 @@ module bridge_selftest;
     if (name == "oe") return "bus contention";
     if (name == "hold") return "held word";
     if (name == "frame_order") return "frame order";
+    if (name == "cine_record") return "cine header";
+    if (name == "cut_tag") return "unexpected response";
+    if (name == "cut_frame") return "cut order";
     return "";
   endfunction
 
@@ -240,6 +253,15 @@ module bridge_selftest;
     host.cine_read(16'd17, status);
     check(status == 0 && host.cine_word(8) == 32'hc000_0008 && host.cine_count() == 8 + 32768, "cine record");
 
+    // cine read cut by a memory reset, then a register read behind it
+    device.cine_cut = 1;
+    host.cine_read(16'd33, status);
+    check(status == 16'h8503 && host.cine_word(99) == 32'hc000_0063 && host.cine_word(100) == 32'h0
+          && host.cine_cuts == 1, $sformatf("cut cine read gives status %h", status));
+    device.cine_cut = 0;
+    host.read_reg(16'd40, value, status);
+    check(status == 0 && value == 32'h1000 + 40, "register read after a cut cine read");
+
     // cine read answered by a status packet, then a status change
     device.cine_as_status = 1;
     host.cine_read(16'd18, status);
@@ -248,7 +270,7 @@ module bridge_selftest;
     device.send(32'h0000_0005);
     device.send(32'h0000_0f0f);
     #2us;
-    check(host.status_count == 2, $sformatf("%0d status packets", host.status_count));
+    check(host.status_count == 3, $sformatf("%0d status packets", host.status_count));
   endtask
 
   task automatic planted();
@@ -257,6 +279,11 @@ module bridge_selftest;
     if (fault == "frame_order") begin
       device.send_frame(16'd7, 16'd8, 16'd8);
       device.send_frame(16'd6, 16'd8, 16'd8);
+      #5us;
+    end else if (fault == "cine_record" || fault == "cut_tag" || fault == "cut_frame") begin
+      host.cine_read(16'd18, status);
+      for (int i = 0; i < 300 && host.responses_done == 0; i++)
+        #10us;
       #5us;
     end else begin
       host.write_reg(16'd1, 32'h5);

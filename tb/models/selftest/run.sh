@@ -50,7 +50,7 @@ run_case() {
 sdram_cases="init_wait init_order mode trcd trp tras trc trrd twr trfc tmrd no_row act_open interrupt
              contention refresh_rate refresh_open dqm hold"
 four_state_cases="write_unknown unknown_command"
-bridge_faults="tag rd oe frame_order"
+bridge_faults="tag rd oe frame_order cine_record cut_tag cut_frame"
 transmit_faults="mux_length mux_channel skew overlap enable off"
 
 # serial vectors of the reduced case from the Python model
