@@ -47,12 +47,21 @@ pytest:
 # synthesis of the whole design, redone only when the sources change
 SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 
+# Synchronous resets are turned back into logic before the flops are mapped.
+# With them as flop set/reset inputs, the datapath still has 855 control sets;
+# the design then legalises, but router1 stalls with far more arcs left than
+# with the resets in logic (runs/pnr-03).
+NO_SYNC_RESET_FLOPS := -cell \$$_DFF_?_ 01 -cell \$$_DFF_?P?_ r -cell \$$_DFFE_??_ 01 \
+    -cell \$$_DFFE_?P??_ r -cell \$$_DLATCH_?_ x
+
 synth:
 	@mkdir -p $(BUILD)/synth
 	scripts/if_changed.sh $(BUILD)/synth/inputs.sha256 $(SYNTH_JSON) "$(RTL_FILES)" \
 	    yosys -q -l $(BUILD)/synth/yosys.log -p "read_verilog -lib -specify +/ecp5/cells_sim.v; \
 	    read_slang --empty-blackboxes $(ECP5_BLACKBOXES) $(RTL_FILES) --top $(TOP); \
-	    synth_ecp5 -top $(TOP) -nowidelut -json $(SYNTH_JSON); \
+	    synth_ecp5 -top $(TOP) -nowidelut -run :map_ffs; opt_clean; \
+	    dfflegalize $(NO_SYNC_RESET_FLOPS); \
+	    synth_ecp5 -top $(TOP) -nowidelut -run map_ffs: -json $(SYNTH_JSON); \
 	    tee -o $(BUILD)/synth/stat.txt stat"
 	$(PYTHON) scripts/check_utilization.py $(BUILD)/synth/stat.txt
 

@@ -649,13 +649,14 @@ Logic, block RAM and multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A LUT4 position below is one LUT4 or half a CCU2C. The plan figures are those
-of the requirements. Every figure comes from one whole-design synthesis
-(``make synth`` at commit ``0eab76d``, Yosys ``synth_ecp5 -nowidelut``),
-with each cell counted in the block that Yosys's flattened cell name
-names. Logic that Yosys merged across a boundary is counted where its name
-puts it, so the split between the delay generators and the lanes is
-approximate, and their sum (33,311) is the firmer figure. Block RAMs count
-DP16KD and PDPW16KD.
+of the requirements. Every figure comes from one whole-design synthesis of
+the RTL of commit ``0eab76d`` with the flow of ``make synth``, which maps
+synchronous resets to logic before the flops are mapped (Yosys
+``synth_ecp5 -nowidelut``). Each cell is counted in the block that Yosys's
+flattened cell name names. Logic that Yosys merged across a boundary is
+counted where its name puts it, so the split between the delay generators
+and the lanes is approximate, and their sum (35,391) is the firmer figure.
+Block RAMs count DP16KD and PDPW16KD.
 
 .. list-table::
    :header-rows: 1
@@ -669,84 +670,84 @@ DP16KD and PDPW16KD.
      - MULT18X18D
    * - LVDS capture, gearing, alignment (4)
      - 2,400
-     - 2,319
+     - 2,106
      - 0
      - 0
      - 0
      - 0
    * - Conditioning slices (8), with oscillator, window and buffer control
      - 10,400
-     - 7,010
+     - 7,893
      - 0
      - 0
      - 16
      - 16
    * - Line store (32), with the cine copy path
      - 2,560
-     - 2,311
+     - 2,271
      - 128
      - 128
      - 0
      - 0
-   * - Delay and apodization generators (32 x 508)
+   * - Delay and apodization generators (32 x 539)
      - 16,000
-     - 16,247
+     - 17,263
      - 0
      - 0
      - 0
      - 0
-   * - Crossbar lanes with rotation (32 x 533)
+   * - Crossbar lanes with rotation (32 x 567)
      - 11,200
-     - 17,064
+     - 18,128
      - 0
      - 32
      - 96
      - 96
    * - Adder tree
      - 2,500 with the accumulator
-     - 980
+     - 991
      - 8
      - 0
      - 0
      - 0
    * - Transmit-distance generator, engine control, event table, cine copy
      - not planned
-     - 2,185
+     - 2,341
      - 0
      - 1
      - 0
      - 0
    * - SDRAM controller and arbiter, with accumulator and output read
      - 2,000
-     - 1,561
+     - 1,569
      - 6
      - 9
      - 0
      - 0
-   * - Log compression, bridge, registers, cine DMA (output 915, bridge 1,088, cine 1,099)
+   * - Log compression, bridge, registers, cine DMA (output 1,016, bridge 855, cine 1,200)
      - 3,500
-     - 3,102
+     - 3,071
      - 8
      - 8
      - 0
      - 0
-   * - Transmit sequencer, SPI, safety watchdog (transmit 1,305, safety 91)
+   * - Transmit sequencer, SPI, safety watchdog (transmit 1,274, safety 92)
      - 2,000
-     - 1,396
+     - 1,366
      - 4
      - 2
      - 0
      - 0
    * - Top level: PLLs, resets, register crossings, I/O registers
      - not planned
-     - 249
+     - 259
      - 0
      - 0
      - 0
      - 0
    * - Sum of the rows
      - 52,560
-     - 54,424
+     - 57,258
      - 154
      - 180
      - 112
@@ -754,9 +755,11 @@ DP16KD and PDPW16KD.
 
 The line store keeps its 128 block RAMs. The rotation tables take one
 PDPW16KD per lane, because a table in LUTs would cost about 15,400 LUT4
-positions (see :doc:`engine`), and the cine FIFOs take four. The
-delay generators and the lanes together exceed their budgets by 6,111
-positions, which :doc:`engine` lists as a known issue.
+positions (see :doc:`engine`), and the cine FIFOs take four. The delay
+generators and the lanes together exceed their budgets by 8,191 positions,
+which :doc:`engine` lists as a known issue. Without the mapping of
+synchronous resets to logic the same RTL takes 54,424 positions, but it did
+not route (``runs/pnr-03``).
 
 ``scripts/check_utilization.py`` passed on the statistics of the same run.
 
@@ -768,11 +771,11 @@ positions, which :doc:`engine` lists as a known issue.
      - Whole design
      - Device
      - Use
-   * - LUT4 positions (26,386 LUT4 + 2 x 14,019 CCU2C)
+   * - LUT4 positions (29,224 LUT4 + 2 x 14,017 CCU2C)
      - 52,560
-     - 54,424
+     - 57,258
      - 83,640
-     - 65%
+     - 68%
    * - Flip-flops
      -
      - 61,192
@@ -795,8 +798,8 @@ positions, which :doc:`engine` lists as a known issue.
      - 75%
 
 The LUT4 figure leaves out the 516 distributed RAMs (``TRELLIS_DPR16X4``),
-which take slices of their own. The whole design is 1,864 LUT4 positions
-(3.5%) above the plan, while the requirements ask for about 52,600 LUTs.
+which take slices of their own. The whole design is 4,698 LUT4 positions
+(8.9%) above the plan, while the requirements ask for about 52,600 LUTs.
 That figure stays the target. The block RAMs are 26 above the plan, because
 the rotation tables, the event table and the cine FIFOs add 37 while the
 other blocks use 11 fewer than planned. The block RAMs (87%) and the
