@@ -15,9 +15,10 @@ recorded in ``runs/pnr-01``.
 The cine loop changed the architecture after the first release of the
 plan, so its specification was reviewed in the same way by a reviewer who
 had only the requirements and the cine sections of the documents. Findings
-20 to 24 are that review. Finding 17 is superseded: the flow no longer maps
-synchronous resets to logic, because the datapath registers lost their
-resets (``runs/pnr-02``).
+20 to 24 are that review. For finding 17 the datapath registers lost their
+resets, which brought the design to 855 control sets; it then placed
+without the reset mapping but did not route, so the flow keeps the mapping
+(``runs/pnr-03``).
 
 .. list-table::
    :header-rows: 1

@@ -494,4 +494,5 @@ Known issues
 * The project synthesis still maps every synchronous reset to logic
   (``NO_SYNC_RESET_FLOPS`` in the ``Makefile``). The engine then takes
   14,635 LUT4 and 11,577 CCU2C (37,789 LUT4 sites), 2,231 sites more than in
-  the table above. The whole design has not been placed without that step.
+  the table above. Without that step the whole design placed on four seeds
+  but router1 stalled far from a legal routing (``runs/pnr-03``).
