@@ -109,8 +109,12 @@ module packet_transmitter (
                 RESPONSE: begin
                     if (tx_take) begin
                         word_index <= word_index + 1'b1;
-                        if (response_taken)
-                            state <= response_cine ? CINE : IDLE;
+                        if (response_taken) begin
+                            if (response_cine)
+                                state <= CINE;
+                            else
+                                state <= IDLE;
+                        end
                     end
                 end
 

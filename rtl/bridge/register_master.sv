@@ -136,17 +136,23 @@ module register_master #(
 
     assign request_port = domain_port(request_address[15:12]);
 
+    // Select the read data of the port once, because Icarus cannot select a
+    // bit within a variable element of a packed array.
+    logic [31:0] port_rdata;
+
+    assign port_rdata = m_rdata[port];
+
     // The first access of a cine read is the start write to the memory,
     // and a refusal or time-out goes on to the FE_STATUS read.
     assign cine_refused = (kind == KIND_CINE) && cine_start_phase
                           && ((state == WAIT_IDLE && timed_out)
-                              || (state == WAIT_ACK && (m_ack[port] ? !m_rdata[port][0] : timed_out)));
+                              || (state == WAIT_ACK && (m_ack[port] ? !port_rdata[0] : timed_out)));
 
     always_comb begin
         finish = 1'b0;
         finish_cine = 1'b0;
         finish_code = 16'd0;
-        finish_data = m_rdata[port];
+        finish_data = port_rdata;
         finish_kind = kind;
         finish_tag = tag;
         case (state)
@@ -264,7 +270,7 @@ module register_master #(
                     end
                     if (!m_ack[port] && timed_out)
                         timeouts <= timeouts + 1'b1;
-                    if (m_ack[port] && kind == KIND_CINE && cine_start_phase && m_rdata[port][0])
+                    if (m_ack[port] && kind == KIND_CINE && cine_start_phase && port_rdata[0])
                         state <= CINE_SEND;
                 end
             endcase

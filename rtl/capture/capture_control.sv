@@ -168,11 +168,10 @@ module capture_control #(
     logic [3:0] long_wait;
     logic [3:0] lower_slot;
 
-    always_comb
-        for (int f = 0; f < 4; f++) begin
-            long_wait[f] = !slip[f][1];
-            lower_slot[f] = mask[f][1:0] != '0;
-        end
+    for (genvar f = 0; f < 4; f++) begin : gen_wait
+        assign long_wait[f] = !slip[f][1];
+        assign lower_slot[f] = mask[f][1:0] != '0;
+    end
 
     // Order slots two apart by the front ends that keep their alignment. Each
     // moves by one slot at most between two choices, so its delay unwrapped
@@ -197,13 +196,18 @@ module capture_control #(
             upper_vote <= '0;
             lower_vote <= '0;
             for (int x = 0; x < 4; x++)
-                for (int y = 0; y < 4; y++)
-                    if (member[x] && member[y] && ones(mask[y]) == 3'd1 && mask[x] == {mask[y][1:0], 2'b00}) begin
+                for (int y = 0; y < 4; y++) begin
+                    // Copy the mask out before selecting its bits, because Icarus
+                    // cannot select within a variable element of a packed array.
+                    logic [3:0] lower_mask;
+                    lower_mask = mask[y];
+                    if (member[x] && member[y] && ones(lower_mask) == 3'd1 && mask[x] == {lower_mask[1:0], 2'b00}) begin
                         if ($signed(moved_delay[x] - moved_delay[y]) > 4'sd0)
-                            upper_vote[mask[y][1]] <= 1'b1;
+                            upper_vote[lower_mask[1]] <= 1'b1;
                         if ($signed(moved_delay[x] - moved_delay[y]) < 4'sd0)
-                            lower_vote[mask[y][1]] <= 1'b1;
+                            lower_vote[lower_mask[1]] <= 1'b1;
                     end
+                end
         end
     end
 

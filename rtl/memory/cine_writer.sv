@@ -249,7 +249,10 @@ module cine_writer (
                         words_left <= words_left - 1'b1;
                         if (words_left == 14'd1) begin
                             header_index <= '0;
-                            state <= (state == RECORD) ? HEADER : HUNT;
+                            if (state == RECORD)
+                                state <= HEADER;
+                            else
+                                state <= HUNT;
                         end
                     end
                 end
