@@ -1125,6 +1125,12 @@ Cases
    * - ``cine_resume``
      - reduced
      - a write of 1 sent during a read is answered after the cine data, no event is copied during the read, and the next event 0 empties the loop and takes the new ``CINE_FRAMES``
+   * - ``cine_abandon``
+     - reduced
+     - ``RUN`` = 0 after the fire of event 0 of frame 1, so frame 1 never completes. After ``CINE_CONTROL`` = 0 the loop must not freeze for 400 us and a read is refused. After a write of 0x2, ``CINE_STATUS`` must show the loop frozen within 5 us, both records of slot 1 are refused, and frame 0 must still compare. ``CINE_CONTROL`` = 1 and ``RUN`` then record a new frame into slot 0 of an emptied loop
+   * - ``cine_restart``
+     - reduced
+     - ``CINE_FRAMES`` = 2 and a transmit reset 40 us after the fire of event 0 of frame 2. Frame 2 starts in slot 0, the restarted event 0 of frame 0 must take that slot over, and after a freeze every record of both held slots must carry the frame of its slot and compare
    * - ``full_cine``
      - full
      - frames 0 to 2 recorded under host stalls in 20 % of the cycles, a freeze in the last record of frame 2, and two records read while frame 3 is imaged. Each frame period must be 16 x 333,328 cycles with no event held back, and the memory traffic of each client is reported for each frame and for the reads
@@ -1393,6 +1399,8 @@ minutes and the CI list about 3 minutes more.
      - passes with the copy of ``fe_model`` (142 checks). The frame period is 33.3328 ms (30.0005 frames/s) with no event held back, the frame reaches the host 2.19 ms after the last fire of its frame, and the 36 ms of simulated time take about 20 minutes.
    * - ``cine_wrap``, ``cine_freeze_read``, ``cine_host_stall``, ``cine_reset_write``, ``cine_reset_read``, ``cine_reset_engine``, ``cine_resume``
      - all seven pass, with 104 to 223 checks each and 118 to 216 s of CPU time each. A record read takes about 1.05 ms at the host with the board's stalls (about 125 MB/s) and 2.2 ms under the stalls of ``cine_host_stall``, so that case sets the host time-out to 6 ms.
+   * - ``cine_abandon``, ``cine_restart``
+     - ``make sim CASE=<name> BUILD=build/h13 SIM_JOBS=4``, built on 238f25e with the cine writer changes that followed it. ``cine_abandon`` passes (194 checks). ``CINE_STATUS`` read 0x3C01_0002 0.42 us after the write of 0x2, and the loop did not freeze in the 400 us before it. ``cine_restart`` passes all of its 338 checks, with both slots read back bit-exact, but fails on one host error (``frame order: frame 0 after frame 1``). The host model treats the frame number that a transmit reset starts again at 0 as out of order, so the case stays failing until that model accepts the restart. Each case takes about 6 minutes when the two are run together.
    * - ``full_cine``
      - three recorded frames of 33.3328 ms each with no event held back, every cine copy and both full-size reads bit-exact, and 433 to 441 MB/s of memory traffic per frame, 44 % busy (see the record of the full-size runs). Its three period checks failed in that run because the case read the fire times in the time step of the fire, which the case now avoids.
    * - ``sim-icarus``

@@ -38,7 +38,7 @@ SIM_CI_CASES := reduced event_offset front_end_skew front_end_skew_outside fulls
                 small_boundary small_padding abandon_reads host_stall slot_rule slot_limit \
                 safety_reset safety_clock safety_lock safety_heartbeat resets_safety registers \
                 cine_wrap cine_freeze_read cine_host_stall cine_reset_write cine_reset_read cine_reset_engine \
-                cine_resume
+                cine_resume cine_abandon cine_restart
 
 sim_inputs = $(VECTOR_ROOT)/$(call sim_vectors,$(1))/regs.txt \
              $(if $(call sim_variant,$(1)),$(VECTOR_ROOT)/$(call sim_variant,$(1))/regs.txt)

@@ -82,6 +82,9 @@ module bridge_host_model #(
   int rxf_gap_left;
   bit host_paused;
 
+  // set by a case before a transmit reset, whose frame numbers start again at 0
+  bit frame_restart;
+
   real response_timeout_us = RESPONSE_TIMEOUT_US;
 
   initial begin
@@ -574,7 +577,10 @@ module bridge_host_model #(
       logic [15:0] step;
       previous = frame_number[frame_number.size() - 1];
       step = 16'(number - previous);
-      if (step == 0 || step > 16'h7fff)
+      if (frame_restart && number == 0) begin
+        frame_restart = 0;
+        note(NAME, 1, "frame numbers start again at 0");
+      end else if (step == 0 || step > 16'h7fff)
         fail(NAME, "frame order", $sformatf("frame %0d after frame %0d", number, previous));
       else if (step > 1)
         note(NAME, 1, $sformatf("%0d frames missing before frame %0d", step - 1, number));

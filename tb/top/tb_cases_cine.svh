@@ -1,5 +1,7 @@
 // Cine loop cases
 
+`ifndef TB_NETLIST
+
   localparam logic [15:0] CINE_CONTROL_ADDRESS = 16'h4001;
   localparam logic [15:0] CINE_FRAMES_ADDRESS  = 16'h4003;
   localparam logic [15:0] CINE_STATUS_ADDRESS  = 16'h4004;
@@ -527,10 +529,15 @@
                             what, 100.0 * busy, rate[0] + rate[1], rate[0], rate[1], rate[3], rate[2], rate[4], total));
   endfunction
 
+`endif
+
   // ------------------------------------------------------------------
   // settings of the cine cases, 1 if the case is one of them
 
   function automatic bit configure_cine_case();
+`ifdef TB_NETLIST
+    return 1'b0;
+`else
     case (case_name)
       "cine_wrap", "cine_freeze_read", "cine_resume": time_limit_us = 6000.0;
       "cine_host_stall": begin
@@ -547,9 +554,16 @@
         frame_limit_us = 38000.0;
         time_limit_us = 115000.0;
       end
+      "cine_abandon": time_limit_us = 8000.0;
+      "cine_restart": begin
+        run_bits = 2'b11;
+        disruptive = 1;
+        time_limit_us = 8000.0;
+      end
       default: return 1'b0;
     endcase
     return 1'b1;
+`endif
   endfunction
 
   // ------------------------------------------------------------------
@@ -557,6 +571,7 @@
 
   task automatic run_cine_case(output bit handled);
     handled = 1'b1;
+`ifndef TB_NETLIST
     case (case_name)
       "cine_wrap": cine_wrap();
       "cine_freeze_read": cine_freeze_read();
@@ -566,9 +581,16 @@
       "cine_reset_engine": cine_reset_engine();
       "cine_resume": cine_resume();
       "full_cine": full_cine();
+      "cine_abandon": cine_abandon();
+      "cine_restart": cine_restart();
       default: handled = 1'b0;
     endcase
+`else
+    handled = 1'b0;
+`endif
   endtask
+
+`ifndef TB_NETLIST
 
   // A ring of 2 slots records 5 frames, so frames 0 to 2 are overwritten.
   task automatic cine_wrap();
@@ -833,3 +855,141 @@
     check("case", events_held_back == held_before,
           $sformatf("%0d events held back during the reads", events_held_back - held_before));
   endtask
+
+  // ------------------------------------------------------------------
+  // abandon and restart of a frame being recorded
+
+  task automatic cine_abandon_frame();
+    write_register(CINE_CONTROL_ADDRESS, 32'h2);
+    ring_write_control(0);
+    ring_abandon();
+    note("cine", 0, "CINE_CONTROL = 0x2");
+  endtask
+
+  // RUN is cleared after the fire of event 0 of frame 1, so that frame never completes.
+  task automatic cine_abandon();
+    logic [31:0] value;
+    logic [15:0] status;
+    real written;
+    int fires;
+    cine_bring_up(60, 1);
+
+    // stop the events inside frame 1
+    wait_next_fire(1.0, 0);
+    wait_next_fire(1.0, 0);
+    write_register(RUN_ADDRESS, 32'd0);
+    note("tb", 0, $sformatf("RUN = 0 after the fire of event 0 of frame %0d", fired[fired.size() - 1].frame));
+    fires = event_total();
+    wait_copy(0, 1);
+    check("case", ring_recording && ring_record_frame == 1 && ring_slot == 1 && ring_count == 1,
+          $sformatf("frame %0d recorded in slot %0d with %0d frames held after RUN = 0", ring_record_frame, ring_slot,
+                    ring_count));
+
+    // a freeze waits for a frame boundary that never comes
+    cine_control(0);
+    for (int poll = 0; poll < 4; poll++) begin
+      #100us;
+      read_register(CINE_STATUS_ADDRESS, value, status);
+      check("case", status == 0 && value[1:0] == 2'b01,
+            $sformatf("CINE_STATUS 0x%h %0d us after CINE_CONTROL = 0, still recording and not frozen", value,
+                      100 * (poll + 1)));
+    end
+    expect_cine_status("with the events stopped");
+    read_record(0, "read before the abandon");
+    check("case", event_total() == fires, $sformatf("%0d events fired after RUN = 0", event_total() - fires));
+
+    // abandon, then frozen at once
+    written = $realtime;
+    cine_abandon_frame();
+    read_register(CINE_STATUS_ADDRESS, value, status);
+    check("case", status == 0 && value[1:0] == 2'b10 && $realtime - written < 5.0e6,
+          $sformatf("CINE_STATUS 0x%h read %0.2f us after the write of 0x2, frozen expected within 5 us", value,
+                    ($realtime - written) / 1.0e6));
+    expect_register("CINE_CONTROL after the abandon", CINE_CONTROL_ADDRESS, 32'hffff_ffff, 32'h0);
+    expect_cine_status("after the abandon");
+
+    // the abandoned slot is free, the complete frame is kept
+    read_record(16, "event 0 of the abandoned frame");
+    read_record(17, "event 1 of the abandoned frame");
+    for (int k = 0; k <= ring_last[0]; k++)
+      read_record(k, "complete frame kept by the abandon");
+    check("case", ring_count == 1 && ring_frame[0] == 0 && ring_held[0] && !ring_held[1],
+          $sformatf("%0d frames held after the abandon, slot 0 holds frame %0d", ring_count, ring_frame[0]));
+
+    // record again into an emptied loop
+    cine_control(1);
+    start_imaging();
+    wait_copy(0, 1);
+    check("case", ring_recording && ring_slot == 0 && ring_count == 0 && cine_headers[cine_headers.size() - 1].number == 0,
+          $sformatf("frame %0d recorded into slot %0d of a loop holding %0d frames", ring_record_frame, ring_slot,
+                    ring_count));
+    expect_cine_status("recording again after the abandon");
+    freeze_in_last_record();
+    wait_frozen();
+    expect_cine_status("frozen after recording again");
+    check("case", ring_count == 1 && ring_frame[0] >= 2,
+          $sformatf("slot 0 holds frame %0d, %0d frames held", ring_frame[0], ring_count));
+    read_record(0, "first frame after the abandon");
+    read_record(16, "slot emptied by the resume");
+    wait_frames(1);
+  endtask
+
+  // A transmit reset after event 0 of frame 2 restarts the sequence at event 0
+  // of frame 0, which arrives while frame 2 is recorded in slot 0.
+  task automatic cine_restart();
+    int seen, before_reset, restart_header, copies;
+    cine_bring_up(2, 1);
+
+    // reset inside the window of event 0 of frame 2
+    do
+      wait_next_fire(40.0, 0);
+    while (fired[fired.size() - 1].frame != 2);
+    before_reset = cine_headers.size();
+    host.frame_restart = 1;
+    soft_reset(5'b00010, "the transmit domain after event 0 of frame 2");
+    expect_forced_off("the transmit reset", 2000.0);
+    check_reset_access(1, "transmit reset", RUN_ADDRESS, 32'd0);
+    recover_transmit();
+
+    // wait for the copy of the restarted event 0
+    restart_header = -1;
+    seen = before_reset;
+    while (restart_header < 0) begin
+      while (cine_headers.size() == seen)
+        #1us;
+      if (cine_headers[seen].index == 0 && cine_headers[seen].frame == 0)
+        restart_header = seen;
+      seen++;
+    end
+    #20us;
+
+    // frame 2 started in slot 0, then the new event 0 took that slot over
+    copies = 0;
+    for (int h = before_reset; h < restart_header; h++)
+      if (cine_headers[h].frame == 2) begin
+        copies++;
+        check("case", cine_headers[h].index == 0 && cine_headers[h].number == 0,
+              $sformatf("copy of event %0d frame 2 as record %0d before the restarted event 0", cine_headers[h].index,
+                        cine_headers[h].number));
+      end
+    check("case", copies == 1 && cine_headers[restart_header].number == 0 && ring_recording
+          && ring_record_frame == 0 && ring_slot == 0 && ring_count == 1,
+          $sformatf("restarted event 0 as record %0d after %0d copies of frame 2, frame %0d in slot %0d, %0d frames held",
+                    cine_headers[restart_header].number, copies, ring_record_frame, ring_slot,
+                    ring_count));
+    expect_cine_status("after the restarted event 0");
+
+    // every record of every held slot carries the frame of its slot
+    freeze_in_last_record(0);
+    wait_frozen();
+    expect_cine_status("frozen after the restart");
+    check("case", ring_count == 2 && ring_frame[0] == 0 && ring_frame[1] == 1,
+          $sformatf("slot 0 holds frame %0d and slot 1 frame %0d, %0d frames held", ring_frame[0], ring_frame[1],
+                    ring_count));
+    for (int slot = 0; slot < 2; slot++)
+      for (int k = 0; k <= ring_last[slot]; k++)
+        read_record(16 * slot + k, $sformatf("held slot %0d after the restart", slot));
+    wait_frames(1);
+  endtask
+
+`endif
