@@ -105,12 +105,15 @@ pnr-seed-%:
 
 # planted faults, each must be caught by the checks named in its row
 mutants:
-	$(PYTHON) scripts/mutation.py run
+	$(PYTHON) scripts/mutation.py run --timeout 5400
 
-# a planted fault needs only one failing check, so the cases stop at the first
+# A planted fault needs only one failing check, so the cases stop at the first.
+# They are the CI cases that exercise the register, frame and cine paths.
+MUTATION_CASES := reduced host_stall registers abandon_reads cine_wrap cine_freeze_read cine_reset_read
+
 mutation-check-rtl:
 	$(MAKE) --no-print-directory unit BUILD=$(BUILD)
-	$(MAKE) --no-print-directory sim-ci-first-failure BUILD=$(BUILD)
+	$(MAKE) --no-print-directory sim-ci-first-failure BUILD=$(BUILD) SIM_CI_CASES="$(MUTATION_CASES)"
 
 mutation-check-pins:
 	$(PYTHON) scripts/check_pins.py
