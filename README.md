@@ -36,13 +36,17 @@ Icarus Verilog 13, GNU make and Python 3 with NumPy and pytest.
 | `make pins` | pin table against the Trellis database, and the planted bad tables |
 | `make unit` | unit testbenches against the model's vectors |
 | `make sim-ci` | top-level testbench cases of the reduced configuration |
+| `make sim CASE=name` | one top-level case, its log in `build/sim/logs` |
 | `make synth` | whole-design synthesis and the full-width check |
-| `make pack` | nextpnr-ecp5 packing for LFE5U-85F CABGA756 |
+| `make pack` | nextpnr-ecp5 packing for LFE5U-85F CABGA756, with the floorplan applied |
 | `make mutants` | planted faults of `tests/mutations.csv`, each must be caught |
-| `make pnr SEED=n` | place and route of one seed, with the crossing check |
+| `make pnr SEED=n` | place and route of one seed, then the timing and hold check, the crossing check, the skew report and `ecppack` |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make model` | Murphi models of the accumulation protocol (needs the rumur package) |
-| `make sim-full` | one full-size frame in Verilator |
+| `make sim-full` | full-size frames in Verilator with the cine loop recording |
+| `make sim-icarus` | four-state smoke run in Icarus |
+| `make sim-netlist` | reduced case on the synthesized netlist |
+| `make coverage` | line coverage of the RTL over the unit benches and the CI cases |
 | `make release` | every full-size run from a clean checkout |
 
 `.ci/run` installs the Python packages it needs and calls `make test`.
@@ -50,98 +54,136 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Figures below come from the commit named with them.
-
-Figures in this section come from commit `a6e2123` (whole-design
-synthesis and packing in a clean clone by `.ci/run`, and `make sim-ci`),
-except where a run record in `runs/` is named.
+Figures below name the commit or run record they come from. The RTL of
+the place-and-route runs is commit `0eab76d`; later commits changed only
+assertions, the Icarus compatibility of a few lines and the cine abandon
+command of `CINE_CONTROL` bit 1 (`e1ee923`), which the routed netlist does
+not have.
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
-| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis: 112 MULT18X18D, 32 IDDRX2F, 177 DP16KD, 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded | 33,620 LUT4 + 15,100 CCU2C = 63,820 LUT4 sites (76%), 64,540 flip-flops; packed 71,642 TRELLIS_COMB (85%) |
-| Block RAM 154 (plan) | exceeded | 177 of 208, the rotation tables take one DP16KD per lane (`doc/engine.rst`) |
+| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis of `0eab76d`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs, 3 EHXPLLL (`scripts/check_utilization.py`) |
+| Logic about 52,600 LUTs (plan) | exceeded by 3.5% | 26,386 LUT4 + 14,019 CCU2C = 54,424 LUT4 positions (65%), 61,192 flip-flops, synthesis of `0eab76d` (`doc/specification.rst`, Budgets) |
+| Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
-| Bit-exact against the model at every unit boundary | met in simulation | unit benches (`make unit`, 6 of 6) and 21 top-level cases (`make sim-ci`, 21 of 21) |
-| 30 frames a second | met in simulation | full-size frame period 33.3328 ms (30.0005 frames/s), `runs/sim-full.md` |
-| Engine units a third faster than 90 MHz out of context | met | delay generator 201 to 219 MHz, lane 154 to 156 MHz, adder tree 214 to 224 MHz at 120 MHz, `runs/ooc-engine.md` |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | see `runs/pnr-01/README.md` |
-| Accumulation protocol model-checked | met | `make model`, 6 passed, 0 failed, `runs/murphi.md` |
-| Planted faults caught | met | 3 of 3 rows of `tests/mutations.csv` (`make mutants`) |
-| CI under 20 minutes | met | `.ci/run` in a clean clone with an empty HOME at `50eccea`: 1,092 s, 8 of 8 stages |
-| Testbench line coverage 90% | not measured | |
-| Netlist smoke test | fails | `make sim-netlist`, see known issues |
-| Four-state run shows no unknown control output after reset | met | `make sim-icarus` |
+| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 38 of 38 top-level cases (`make unit`, `make sim-ci`) at `9ef91e7` (`.ci/run` in a clean clone) |
+| 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `runs/sim-full.md` |
+| Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.4 MB/s, 44.0% busy, `runs/sim-full.md` |
+| Cine loop: record, freeze, read while imaging, resume | met in simulation | seven cine cases in `make sim-ci`; two full-size reads in `runs/sim-full.md` |
+| Units a third faster than their clocks out of context | met except the frontend | `runs/ooc-engine.md`, `runs/ooc-units.md`, `runs/capture-slot-rule.md`; see known issues |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | no run of the current design routed (`runs/pnr-03`); the last routed run missed three clocks (`runs/pnr-01`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | not shown on a routed design | `scripts/check_crossings.py`, `runs/pnr-03` |
+| Bitstream packs | not shown | `ecppack` in `make pnr`, `runs/pnr-03` |
+| Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
+| Planted faults caught | @@MUTSTATE@@ | 5 rows of `tests/mutations.csv` (`make mutants`) |
+| CI near 20 minutes | not met | `.ci/run` in a clean clone with an empty HOME at `9ef91e7`: lint 9 s, pytest 90 s, pins 6 s, unit 237 s, sim-ci 2,103 s (38 cases), synth 957 s and pack 38 s in the other lane, all passed; the planted faults follow the simulation lane (see known issues) |
+| Testbench line coverage 90% | met before the cine loop, not measured since | 97.6% of 3,169 lines at `880d601` (`runs/coverage.md`); the cine RTL came later |
+| Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
+| Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `1a155e3`, 11 checks |
 
 ## Known issues
 
 Each entry gives what is open and why. Targets are kept as the
 specification states them.
 
-1. **Routed timing is not met.** The first full place and route (seed 1,
-   `runs/pnr-01`) misses three clocks: conditioning 102.6 of 120 MHz,
-   transmit 133.0 of 160 MHz, memory 119.5 of 125 MHz. The engine (109.2 of
-   90 MHz), bridge, capture and safety clocks pass. Routing makes up most of
-   every failing path at 85% logic use. Seeds 2 to 4 were not run, and hold
-   was not reported. That run used an earlier netlist; the current RTL has
-   not been placed and routed.
-2. **Crossing bound of the pattern toggle failed** in that run (8.1 ns
-   against 1 to 5 ns). The pattern clock now drives a DCCA, not yet routed.
-3. **Logic above the plan.** 63,820 LUT4 sites (76%) against the plan's
-   52,560. The delay generators take about 20,800 against 16,000 and the
-   lanes 12,600 against 11,200 (`doc/engine.rst`), and mapping synchronous
-   resets to logic, which the placers needed, adds about 9,600.
-4. **Block RAM above the plan.** 177 of 208 against the plan's 154, because
-   the rotation tables take one DP16KD per lane (review finding 16).
-5. **Out-of-context margins short of a third.** Transmit 169 to 191 MHz
-   against 213 MHz, memory 149 to 158 against 167, bridge 110 to 121 against
-   133, conditioning 143 to 160 against 160, as reported in `doc/transmit.rst`,
-   `doc/memory.rst`, `doc/bridge.rst`, `doc/capture.rst` and
-   `doc/conditioning.rst`. The engine units meet theirs.
-6. **Cine recording is not built.** The engine sends no cine data, the
-   arbiter's cine clients never request, and a cine read request is answered
-   with a status packet (reason 1). The 60-frame cine loop of the
-   requirements is open.
-7. **Netlist smoke test fails.** `make sim-netlist` runs the synthesized
-   netlist through start-up, training and arming, but the multiplexer
-   patterns read as zero and no frame arrives. The cause (netlist or block
-   RAM models) is not found. It is not in CI.
-8. **Line coverage is not measured.** The 90% line-coverage figure of the
-   release is open.
-9. **Slot choice too strict.** After a conditioning reset with front-end
-   phases 1.5, 4.0, 7.0 and 9.5 ns and no drift, the used slots were {0, 2}
-   and front ends 2 and 3 stayed flagged, because the capture control asks
-   the free slots to form one run. Seen in a top-level exploration run, not
-   in a committed case.
-10. **Slot delay range.** The capture array hands the unwrapped slot delay to
-    the window control as a signed 4-bit value (-8 to 7). After a drift of
-    more than about 66 ns (eight slots) in one direction it saturates and the first ADC
-    sample moves by one period (`doc/conditioning.rst`).
-11. **A front end more than 25 ns late** looks like one a whole sample early
-    and cannot be flagged (`doc/capture.rst`).
-12. **Absolute depth offset.** The window's first sample comes
-    (WINDOW_DELAY + 3) samples after the fire plus the front-end latency. No
-    document fixes the front-end latency, so the absolute depth of row 0
+1. **Routed timing is not met.** Three attempts have missed it. The first
+   place and route (`runs/pnr-01`, an older netlist at 85% of the logic
+   cells) routed and missed three clocks: conditioning 102.6 of 120 MHz,
+   transmit 133.0 of 160 MHz, memory 119.5 of 125 MHz. The unreduced
+   netlist at 84% did not route with router1 or router2 (`runs/pnr-02`).
+   The current design with the cine loop placed on four seeds but did not
+   route within the session: with resets as flop inputs router1 stalled
+   with 145,000 to 193,000 of 278,000 arcs left, and with resets in logic,
+   the committed flow, it was at 71,500 arcs after 3,555 s (`runs/pnr-03`).
+   The placer estimates put conditioning, transmit, memory and engine well
+   below target. Routing congestion in the dense engine region is the cause
+   seen so far. No routed timing, hold, crossing or skew figure and no
+   bitstream exist for the current design, and the four seeds of the
+   release rule are not reported.
+2. **Logic above the plan.** 54,424 LUT4 positions against the plan's
+   52,560 (3.5% above). The delay generators and lanes together take 33,311
+   against 27,200. Their restoring multiplexers would have to move into
+   hand-placed carry chains to come nearer (`doc/engine.rst`).
+3. **Block RAM above the plan.** 180 of 208 against 154: the rotation tables
+   take one PDPW16KD per lane (two lanes cannot share one, since a lane
+   reads 33 bits per pixel), and the cine FIFOs four.
+4. **Frontend out of context.** With a stand-in capture array (the real one
+   needs pins), the frontend reached 135.7 and 135.2 MHz on `cond_clk`
+   against 160 MHz, and 103.4 and 102.3 MHz on the line-store read path of
+   `engine_clk` against 120 MHz (`runs/ooc-units.md`). A per-slice copy of
+   the window buffer gave 153.1 MHz on one seed. The memory block as a
+   whole, `safety`, `pulser_outputs` and `sdram_pads` hold I/O registers and
+   were not run alone; their units were.
+5. **Bridge reset alone.** The top-level case `resets_bridge` fails: after a
+   bridge reset cut off a register access, the first read of
+   `SAFETY_STATUS` can return the answer of the cut access (0 with status
+   0), because the register crossing's four-phase handshake does not tell
+   an old acknowledge from a new one when the bridge side is reset alone.
+   The RTL resets the bridge domain only at configuration, together with
+   every other domain, so the failing sequence needs a testbench-forced
+   reset. The case stays in the repository and out of the CI list.
+6. **Cine abandon command not in the routed netlist.** Writing 1 to
+   `CINE_CONTROL` bit 1 abandons a frame whose events stopped (design review
+   finding 20, case `cine_abandon`). It came after the netlist of the
+   place-and-route runs.
+7. **Skews that nextpnr does not time.** nextpnr gives a global net no delay
+   from its DCCA to each load and has no delay for I/O registers, output
+   buffers, ECLKSYNCB or CLKDIVF. The pulser-control skew therefore comes
+   out near 0 by construction and the edge-clock figure is routing only
+   (`scripts/skew_report.py`). The bounds are the device data sheet's
+   primary-clock skew and output-delay spread, which are not in the
+   repository.
+8. **Hold across clocks.** nextpnr 0.11.1 times hold only within a clock.
+   The crossing check bounds every routed crossing instead, and a clock made
+   in logic is flagged by it.
+9. **Line-store buffer select.** The buffer bit reaches a block RAM output
+   reset that nextpnr times against the write clock. It is covered by the
+   `buffer_select_settled` and `lane_buffer_settled` simulation assertions,
+   not by the timing analysis, and the switch from the copy address back to
+   the lane address has no assertion.
+10. **Capture slot choice.** With no front end staying in the set, a step of
+    exactly two slots is taken upward, which can leave the labelling one
+    sample off; just after a reset, a front end more than 13.9 ns late with
+    the shorter gearing wait is taken as two slots early; a front end more
+    than 25 ns late looks one sample early and cannot be flagged
+    (`doc/capture.rst`). The slot delay stays within -2 to 5 by derivation.
+11. **Absolute depth offset.** The window's first sample comes
+    (WINDOW_DELAY + 3) samples after the fire plus the front-end latency.
+    No document fixes the front-end latency, so the absolute depth of row 0
     needs a calibration the image does not yet have.
-13. **Assumed interface figures.** The SDRAM timing budget (margins 0.43 to
+12. **Assumed interface figures.** The SDRAM timing budget (margins 0.43 to
     1.47 ns), the front-end SPI register map, the multiplexer shift order,
     the oscillator tolerance (plus or minus 15%, so the host must send a
     heartbeat at least every 73.9 ms) and the board pull-downs are assumed
-    and marked so in the documents. No bridge-bus pin timing budget exists.
-14. **Untimed skews.** nextpnr reports neither the pulser-control skew
-    across banks 0 and 1 nor the skew between the two edge-clock trees of
-    front ends 1 and 3.
-15. **Scaling rule conflict.** With `SUM_SHIFT` 7 a full-scale point target
+    and marked so. No bridge-bus pin timing budget exists.
+13. **Scaling rule conflict.** With `SUM_SHIFT` 7 a full-scale point target
     clips and speckle at -21 dBFS reaches a partial RMS of only 28 to 82
     (review finding 13).
-16. **First access after a reset.** A register access arrives in a domain
-    at the earliest in its fourth cycle after the reset ends, through the
+14. **First access after a reset.** A register access arrives in a domain at
+    the earliest in its fourth cycle after the reset ends, through the
     register crossing, so "the first cycle" is tested as the first access
     the crossing can deliver.
-17. **Murphi models leave out** the cine clients, refresh, row and bank
-    timing, a memory reset in the pipeline model and two upsets in one run
-    (`doc/protocol.rst`).
-18. **Documents disagree on soft-reset time-outs.** A soft reset lasts about
-    0.2 us, so a register request to that domain is served after it with
-    status 0; `doc/bridge.rst` and `doc/transmit.rst` still say it times
-    out. `doc/specification.rst` states the RTL behaviour.
+15. **Murphi models leave out** refresh, row and bank timing, a memory reset
+    in the pipeline model and two upsets in one run. The cine clients are
+    argued in `doc/protocol.rst`, not modelled.
+16. **Cine read hazards.** A cine start write that times out while the
+    memory clock is stopped can start a read late, whose words are dropped
+    unless a later cine read is being served (`doc/bridge.rst`). A reason-3
+    status packet needs an `FE_STATUS` read, so it comes 10.24 us late when
+    the conditioning domain is in reset too. Back-to-back cine reads hold
+    frame packets back (`doc/interface.rst`).
+17. **Safety cases start each cause between pulse bursts,** because the
+    pulse check fails on an event whose pulses are cut, and a lost lock also
+    resets its domains, so the lock latch's own timing is covered only by
+    the safety unit bench.
+18. **Netlist simulation time.** The netlist testbench build takes 25 to 87
+    minutes, so `make sim-netlist` is part of `make release`, not CI.
+19. **Line coverage not measured since the cine loop.** The 97.6% of
+    `runs/coverage.md` is of commit `880d601`; `make coverage` takes about
+    50 minutes and was not rerun on the current RTL.
+20. **CI takes well over 20 minutes.** The 38 top-level cases took 2,103 s
+    in a clean clone at `9ef91e7` on a shared machine, and the planted
+    faults each build the unit benches and the testbench again before they
+    run seven cases (`MUTATION_CASES`), so `.ci/run` takes about an hour.
+    The cases were added for the cine loop, the safety causes and the
+    capture rule, and none was cut to meet the aim.
