@@ -56,20 +56,21 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 Figures below name the commit or run record they come from. The RTL of
 the place-and-route runs is commit `0eab76d`; later commits changed only
-assertions, the Icarus compatibility of a few lines and the cine abandon
-command of `CINE_CONTROL` bit 1 (`e1ee923`), which the routed netlist does
-not have.
+assertions, the Icarus compatibility of a few lines (proved equal by Yosys)
+and the cine abandon command of `CINE_CONTROL` bit 1 (`e1ee923`), which the
+routed netlists do not have. The flow maps synchronous resets to logic again
+since `a52b237`.
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
 | Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis of `0eab76d`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs, 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 3.5% | 26,386 LUT4 + 14,019 CCU2C = 54,424 LUT4 positions (65%), 61,192 flip-flops, synthesis of `0eab76d` (`doc/specification.rst`, Budgets) |
+| Logic about 52,600 LUTs (plan) | exceeded by 8.9% | 29,224 LUT4 + 14,017 CCU2C = 57,258 LUT4 positions (68%), 61,192 flip-flops, RTL of `0eab76d` with the flow of `a52b237`; 54,424 (3.5% above) without the reset mapping (`doc/specification.rst`, Budgets) |
 | Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
 | Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 38 of 38 top-level cases (`make unit`, `make sim-ci`) at `9ef91e7` (`.ci/run` in a clean clone) |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `runs/sim-full.md` |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.4 MB/s, 44.0% busy, `runs/sim-full.md` |
-| Cine loop: record, freeze, read while imaging, resume | met in simulation | seven cine cases in `make sim-ci`; two full-size reads in `runs/sim-full.md` |
+| Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `runs/sim-full.md` |
 | Units a third faster than their clocks out of context | met except the frontend | `runs/ooc-engine.md`, `runs/ooc-units.md`, `runs/capture-slot-rule.md`; see known issues |
 | Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | no run of the current design routed (`runs/pnr-03`); the last routed run missed three clocks (`runs/pnr-01`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | not shown on a routed design | `scripts/check_crossings.py`, `runs/pnr-03` |
@@ -100,9 +101,10 @@ specification states them.
    seen so far. No routed timing, hold, crossing or skew figure and no
    bitstream exist for the current design, and the four seeds of the
    release rule are not reported.
-2. **Logic above the plan.** 54,424 LUT4 positions against the plan's
-   52,560 (3.5% above). The delay generators and lanes together take 33,311
-   against 27,200. Their restoring multiplexers would have to move into
+2. **Logic above the plan.** 57,258 LUT4 positions against the plan's
+   52,560 (8.9% above), of which 2,834 are the synchronous resets mapped to
+   logic for routability. The delay generators and lanes together take
+   35,391 against 27,200. Their restoring multiplexers would have to move into
    hand-placed carry chains to come nearer (`doc/engine.rst`).
 3. **Block RAM above the plan.** 180 of 208 against 154: the rotation tables
    take one PDPW16KD per lane (two lanes cannot share one, since a lane
