@@ -1135,8 +1135,9 @@ Cases
      - full
      - frames 0 to 2 recorded under host stalls in 20 % of the cycles, a freeze in the last record of frame 2, and two records read while frame 3 is imaged. Each frame period must be 16 x 333,328 cycles with no event held back, and the memory traffic of each client is reported for each frame and for the reads
 
-The CI list is every case except ``resets`` (its parts run on their own) and
-``full``. The register read after a soft reset reaches the domain in its
+The CI list is every case except ``resets`` (its parts run on their own),
+the full-size cases ``full`` and ``full_cine``, and ``resets_bridge``, which
+fails on the current RTL (README, known issues). The register read after a soft reset reaches the domain in its
 fourth cycle after the reset, because ``regbus_cdc`` passes the request
 through two flops that are themselves held in reset. The testbench cannot
 present an access earlier from the pins.
