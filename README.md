@@ -76,7 +76,7 @@ since `a52b237`.
 | Every clock crossing listed, synchronized and bounded in the routed delays | not shown on a routed design | `scripts/check_crossings.py`, `runs/pnr-03` |
 | Bitstream packs | not shown | `ecppack` in `make pnr`, `runs/pnr-03` |
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
-| Planted faults caught | @@MUTSTATE@@ | 5 rows of `tests/mutations.csv` (`make mutants`) |
+| Planted faults caught | seen caught, summary not printed | `make mutants` at `669f659`: row 3 reported caught; rows 1, 2, 4 and 5 each failed at least one of their cases (`reduced`, `registers`, `cine_wrap`, `cine_freeze_read`) before the run printed its summary |
 | CI near 20 minutes | not met | `.ci/run` in a clean clone with an empty HOME at `9ef91e7`: lint 9 s, pytest 90 s, pins 6 s, unit 237 s, sim-ci 2,103 s (38 cases), synth 957 s and pack 38 s in the other lane, all passed; the planted faults follow the simulation lane (see known issues) |
 | Testbench line coverage 90% | met before the cine loop, not measured since | 97.6% of 3,169 lines at `880d601` (`runs/coverage.md`); the cine RTL came later |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
