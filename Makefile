@@ -72,6 +72,7 @@ pack: synth
 	    -l $(BUILD)/pack/nextpnr.log > $(BUILD)/pack/floorplan.txt
 	cat $(BUILD)/pack/floorplan.txt
 	grep -q "^floorplan: placed 160 block RAMs" $(BUILD)/pack/floorplan.txt
+	grep -q "^floorplan: placed 112 multipliers" $(BUILD)/pack/floorplan.txt
 	@echo "pack: done"
 
 # place and route, one seed
