@@ -292,10 +292,27 @@ Bits 15:12 of the address select the domain.
      - response with status 2 at once
 
 A request to a port follows the four-phase handshake of
-``rtl/common/regbus_cdc.sv``. The master waits until ``m_ack`` of the port is
-low, raises ``m_req`` with the payload, waits for ``m_ack``, takes
+``rtl/common/regbus_cdc.sv``. The master loads the payload, waits until
+``m_ack`` of the port is low, raises ``m_req``, waits for ``m_ack``, takes
 ``m_rdata``, drops ``m_req`` and makes the response with status 0. It does not
 wait for ``m_ack`` to fall, so a request to another port can start at once.
+
+While ``m_req`` of a port is low, its ``m_ack`` is the domain's busy flag
+rather than its acknowledge. Busy is set from the first synchronizer stage
+that sees the request until the acknowledge has fallen, and it reaches the
+bridge through its own two-stage synchronizer, which resets to 1. The master
+ignores ``m_ack`` in the first cycle of the wait, because that value was
+sampled before a request dropped in the previous cycle had fallen. The
+domain starts an access only after it has seen the request on two edges in
+a row, so at least one of those samples is newer than the busy flag that the
+master saw low. After a domain reset the first sample needs no older one,
+because the first synchronizer stage resets to 1, which also holds busy high
+from the first edge. An access is therefore never started, and never
+answered, for a request that the master dropped without an acknowledge.
+This adds one bridge cycle to every access, one domain cycle to every access
+except the first after a domain reset, and one more domain cycle to the wait
+between two requests to the same domain.
+
 If 1,024 bridge cycles pass from the start of the request without an
 acknowledge, the master drops ``m_req``, makes a response with status 1 and
 adds one to ``TIMEOUTS``. The wait for a low ``m_ack`` at the start counts
@@ -454,11 +471,11 @@ is no soft reset bit for it, so the host cannot cut its own link.
    * - Reset
      - Effect on the bridge
    * - bridge domain
-     - The strobes rise and the data pins are released at once. The parser, the queue, the master, the response and the transmitter are cleared, ``m_req`` falls, and the counters and ``OUTPUT_ENABLE`` return to 0, which stops frame output. A packet being sent is cut off, and the host must expect its next packet to start with a header. ``heartbeat_toggle`` and ``arm_toggle`` are not reset, so a reset cannot look like a heartbeat or an arm. The crossing FIFO of the output block is emptied from both sides.
+     - The strobes rise and the data pins are released at once. The parser, the queue, the master, the response and the transmitter are cleared, ``m_req`` falls, and the counters and ``OUTPUT_ENABLE`` return to 0, which stops frame output. The payload registers keep their value. A register request that was cut off is not answered, and it takes place in its domain with its own payload or not at all. The master takes no request until every port shows ``m_ack`` low, or for at most 1,024 cycles, so no answer of the cut request can be taken for a later one. A packet being sent is cut off, and the host must expect its next packet to start with a header. ``heartbeat_toggle`` and ``arm_toggle`` are not reset, so a reset cannot look like a heartbeat or an arm. The crossing FIFO of the output block is emptied from both sides.
    * - memory domain
      - A frame packet that has started is completed with zero words by the output block (see :doc:`output`). A cine data packet is completed with zero words and followed by a status packet of reason 3. ``STATUS`` bit 7 is set while the reset lasts. The memory block clears ``frames_dropped_toggle`` in its reset, which would look like a dropped frame. The toggle therefore passes two more flops than the reset level of ``STATUS``, and a change is not counted while that level is high or for 4 cycles after it falls.
    * - any other domain
-     - Its ``STATUS`` bit is set while the reset lasts. A request to it waits in the domain's ``regbus_cdc`` and is served after a soft reset of about 0.2 us with status 0. Only a reset that lasts 10.24 us, such as a lost PLL lock, ends the request with status 1.
+     - Its ``STATUS`` bit is set while the reset lasts. A request to it waits in the domain's ``regbus_cdc`` and is served after a soft reset of about 0.2 us with status 0. The read data of the crossing takes no reset, so an acknowledge that reaches the bridge after the reset began still carries its data. Only a reset that lasts 10.24 us, such as a lost PLL lock, ends the request with status 1.
 
 Counting the first cycle after the bridge reset ends as cycle 1, the bus
 drives the data pins from cycle 2, the first write strobe can come in cycle
@@ -477,7 +494,7 @@ Clock crossings
      - Routed delay bound
    * - Bridge
      - every domain
-     - ``m_req``, payload, ``m_ack`` and ``m_rdata`` through the ``regbus_cdc`` instances of the top level
+     - ``m_req``, payload, acknowledge, busy flag and ``m_rdata`` through the ``regbus_cdc`` instances of the top level
      - payload under one destination period
    * - Bridge
      - Safety
@@ -514,14 +531,17 @@ Known hazards
 -------------
 
 These cases arise only when a domain's clock stops in the middle of an access
-and later runs again, which the register bus cannot tell from a slow domain.
+and later runs again, which the register bus cannot tell from a slow domain,
+or when a domain leaves a reset of 10.24 us or more within two of its cycles
+before the time-out.
 
-- The domain can answer a later request with the result of the access that
-  was cut off.
 - Its ``regbus_cdc`` can start an access, when the clock runs again, with the
   payload that the master shows at that moment, which may belong to a request
   to another domain. Every domain must therefore compare all 16 address bits,
   so that an access with another domain's address reads 0 and writes nothing.
+  The answer of such an access is never taken for a later request, because
+  the busy flag holds the next request to that domain back until it ends.
+  While the clock is stopped, every request to that domain ends with status 1.
 - A cine start write that timed out can still start a read in the memory
   block when its clock runs again. The words of such a read are popped and
   dropped while no cine read is being served, so the read ends and the loop
@@ -625,3 +645,17 @@ simulated in this bench. In the top-level testbench the cases ``reduced``,
 a cine data packet) and ``cine_reset_engine`` passed. An earlier version of
 the transmitter started a waiting frame packet between a cut cine data
 packet and its status packet of reason 3, which ``cine_reset_read`` caught.
+
+The busy flag of the register crossing was checked in the top-level case
+``resets_bridge``, in which a reset of the bridge alone cuts off a write to
+the safety domain. Before the flag, the first read of ``SAFETY_STATUS``
+returned the answer of that write (0 with status 0). With it, the seven
+reads queued behind the reset are answered 4.1 us after it ends, and
+``SAFETY_STATUS`` reads 0x01. The cases ``registers``, ``reduced``,
+``host_stall``, ``abandon_reads``, ``separate_resets``, ``resets_safety``,
+``resets_memory``, ``resets_transmit`` and ``resets_engine`` pass as well.
+The time-out and stopped-clock cases were exercised only in a scratch
+testbench of ``regbus_cdc`` with random clock ratios, resets and stalls,
+which is not part of the repository. It found no stale answer. It did find
+accesses with the payload of another port after a domain left a long reset
+just before a time-out, which is the hazard listed above.

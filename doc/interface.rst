@@ -479,7 +479,9 @@ pixel, buffer or bus, or states that their order is free.
    * - Alignment-check SPI traffic and multiplexer programming
      - They use separate buses (``fe_spi_*`` and ``mux_spi_*``) and are never active together. After every window the front-end ramp frame, the check and the front-end normal frame come first, then the multiplexer words of the next event are shifted and latched, and only then can the next event fire (see :doc:`transmit`, Alignment check and multiplexer). Without ``RUN`` bit 1 only the multiplexer is programmed.
    * - Two register requests to one domain
-     - The bridge serves one request at a time, in the order they arrived, and answers in that order. It starts a request to a domain only when that domain's acknowledge is low, so a request after a time-out waits for the domain to finish the old one. A domain never stalls an access it has received.
+     - The bridge serves one request at a time, in the order they arrived, and answers in that order. It starts a request to a domain only when that domain has finished every earlier request it saw, so a request after a time-out waits for the domain to finish the old one and never receives its answer. A domain never stalls an access it has received.
+   * - A reset of the bridge domain and a register request in flight
+     - The request is not answered. It takes place in its domain with its own address and data, or not at all. The bridge takes its first request after the reset only when no domain is still working on an old one, at most 10.24 us after the reset, so the answer to that request is its own.
    * - A heartbeat or a write to ``SOFT_RESET``, and queued register requests
      - Both act as they arrive, ahead of the queue, so a soft reset can overtake earlier requests. The ``SOFT_RESET`` write itself is queued and answered in order. Reading from the bridge stops while 12 or more requests wait, and a heartbeat behind them waits at most 10.24 us for each register request, and for each cine read at least the 0.33 ms of its packet, that must leave the queue first. You should therefore keep fewer than 12 requests open and keep taking device data while you send heartbeats. A write of the arming value to ``ARM`` acts only when the bridge starts it, after every earlier request has been answered.
    * - A frame packet and responses on the bridge

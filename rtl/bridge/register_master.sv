@@ -104,10 +104,11 @@ module register_master #(
     // status packets on a change of STATUS, served alternately with requests
     logic [7:0] status_last;
     logic status_pending, status_served_last, take_status, take_request;
+    logic settled;
 
-    assign take_status = (state == IDLE) && !response_valid && status_pending
+    assign take_status = (state == IDLE) && settled && !response_valid && status_pending
                          && (!request_valid || !status_served_last);
-    assign take_request = (state == IDLE) && !response_valid && request_valid && !take_status;
+    assign take_request = (state == IDLE) && settled && !response_valid && request_valid && !take_status;
     assign request_pop = take_request;
 
     // The arming toggle is never reset, so a reset of the bridge alone
@@ -199,9 +200,7 @@ module register_master #(
             port <= '0;
             timer <= '0;
             m_req <= '0;
-            m_write <= 1'b0;
-            m_addr <= '0;
-            m_wdata <= '0;
+            settled <= 1'b0;
             output_enable <= '0;
             timeouts <= '0;
             status_served_last <= 1'b0;
@@ -211,7 +210,11 @@ module register_master #(
         end else begin
             case (state)
                 IDLE: begin
-                    timer <= '0;
+                    // After a reset, wait until no domain can still answer a
+                    // cut request, or for one time-out if a clock has stopped.
+                    timer <= settled ? '0 : timer + 1'b1;
+                    if (m_ack == '0 || timed_out)
+                        settled <= 1'b1;
 
                     // read FE_STATUS for a status packet
                     if (take_status) begin
@@ -219,8 +222,6 @@ module register_master #(
                         kind <= KIND_STATUS;
                         tag <= '0;
                         port <= '0;
-                        m_write <= 1'b0;
-                        m_addr <= FE_STATUS;
                         state <= WAIT_IDLE;
                     end
 
@@ -232,9 +233,6 @@ module register_master #(
                         record <= request_address;
                         cine_start_phase <= (request_kind == KIND_CINE);
                         cine_reason_cut <= 1'b0;
-                        m_write <= (request_kind != KIND_READ);
-                        m_addr <= (request_kind == KIND_CINE) ? CINE_START : request_address;
-                        m_wdata <= (request_kind == KIND_CINE) ? {16'd0, request_address} : request_data;
                         port <= (request_kind == KIND_CINE) ? PORT_MEMORY : request_port;
                         if (request_kind == KIND_CINE || (!request_local && !request_refused))
                             state <= WAIT_IDLE;
@@ -243,14 +241,17 @@ module register_master #(
                     end
                 end
 
-                // A domain that timed out may still hold its acknowledge, so
-                // the next request to it waits until the acknowledge is low.
+                // A domain that timed out may still be answering, so the next
+                // request to it waits until m_ack, which is the busy flag of
+                // the domain while m_req is low, has fallen. Skip the first
+                // cycle, whose m_ack was sampled before the previous request
+                // had fallen.
                 WAIT_IDLE: begin
                     timer <= timer + 1'b1;
                     if (timed_out) begin
                         timeouts <= timeouts + 1'b1;
                         state <= IDLE;
-                    end else if (!m_ack[port]) begin
+                    end else if (!m_ack[port] && timer != '0) begin
                         m_req[port] <= 1'b1;
                         state <= WAIT_ACK;
                     end
@@ -281,10 +282,29 @@ module register_master #(
                 cine_reason_cut <= (state == CINE_SEND);
                 timer <= '0;
                 port <= '0;
-                m_write <= 1'b0;
-                m_addr <= FE_STATUS;
                 state <= WAIT_IDLE;
             end
+        end
+    end
+
+    // load the payload
+    // The payload takes no reset, so a domain that still samples a request
+    // cut off by a reset of the bridge alone sees it whole.
+    always_ff @(posedge clk) begin
+        if (take_status) begin
+            m_write <= 1'b0;
+            m_addr <= FE_STATUS;
+        end
+
+        if (take_request) begin
+            m_write <= (request_kind != KIND_READ);
+            m_addr <= (request_kind == KIND_CINE) ? CINE_START : request_address;
+            m_wdata <= (request_kind == KIND_CINE) ? {16'd0, request_address} : request_data;
+        end
+
+        if (cine_refused || (state == CINE_SEND && cine_done && cine_cut)) begin
+            m_write <= 1'b0;
+            m_addr <= FE_STATUS;
         end
     end
 

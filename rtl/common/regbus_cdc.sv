@@ -28,15 +28,42 @@ module regbus_cdc #(
     // sees m_ack, then drops m_req and waits for m_ack to fall. The payload
     // is sampled only after the request has passed two flops, so its routed
     // skew must stay under one destination period.
-    logic req_at_s;
+    //
+    // A time-out or a reset of the bridge alone drops m_req without an
+    // acknowledge, and the domain can still be on its way to answering it.
+    // The domain therefore also returns busy, which covers every flop that
+    // has seen the request, and while m_req is low m_ack shows busy instead
+    // of the acknowledge. The master then raises a new request only when no
+    // old answer can follow.
+    (* async_reg = "true" *) logic req_stage1;
+    (* async_reg = "true" *) logic req_at_s;
+    logic req_held;
+    logic busy;
     logic ack;
     logic access_pending;
     logic [31:0] rdata_hold;
     logic [1:0]  read_wait;
 
-    sync_bits #(.WIDTH(1)) sync_req (
-        .clk(s_clk), .rst(s_rst), .d(m_req), .q(req_at_s)
-    );
+    // The first stage resets to 1. That passes as the older sample for the
+    // first real one after a reset, so the first access after a reset is not
+    // delayed, and it keeps busy high from the first edge, which covers that
+    // sample. It never starts an access on its own, because req_held is 0.
+    always_ff @(posedge s_clk or posedge s_rst) begin
+        if (s_rst) begin
+            req_stage1 <= 1'b1;
+            req_at_s <= 1'b0;
+        end else begin
+            req_stage1 <= m_req;
+            req_at_s <= req_stage1;
+        end
+    end
+
+    // The read data takes no reset, so an answer that the bridge still sees
+    // after a reset of the domain alone keeps its data.
+    always_ff @(posedge s_clk) begin
+        if (access_pending && !rb_valid && read_wait == '0)
+            rdata_hold <= (rb_addr[15:12] == DOMAIN) ? rb_rdata : '0;
+    end
 
     always_ff @(posedge s_clk or posedge s_rst) begin
         if (s_rst) begin
@@ -44,18 +71,27 @@ module regbus_cdc #(
             rb_write <= 1'b0;
             rb_addr <= '0;
             rb_wdata <= '0;
+            req_held <= 1'b0;
+            busy <= 1'b0;
             access_pending <= 1'b0;
             ack <= 1'b0;
-            rdata_hold <= '0;
             read_wait <= '0;
         end else begin
             rb_valid <= 1'b0;
+            req_held <= req_at_s;
+
+            // Busy reads the first synchronizer stage too. That is safe
+            // because busy goes back to the bridge through its own two flops.
+            busy <= req_stage1 || req_at_s || req_held || access_pending || ack;
 
             // start one access per request
-            // A request seen late, after the bridge timed it out, can carry
-            // the payload of a later request to another domain, so an
-            // address outside this domain is acknowledged without access.
-            if (req_at_s && !ack && !access_pending && !rb_valid) begin
+            // Require the request on two edges in a row, so one sample is
+            // newer than the last busy the master saw low. An older sample
+            // can belong to a request that the master has dropped.
+            // A request seen late, after its clock stopped, can carry the
+            // payload of a later request to another domain, so an address
+            // outside this domain is acknowledged without access.
+            if (req_at_s && req_held && !ack && !access_pending && !rb_valid) begin
                 rb_valid <= (m_addr[15:12] == DOMAIN);
                 rb_write <= m_write;
                 rb_addr <= m_addr;
@@ -69,7 +105,6 @@ module regbus_cdc #(
                 if (read_wait != '0) begin
                     read_wait <= read_wait - 1'b1;
                 end else begin
-                    rdata_hold <= (rb_addr[15:12] == DOMAIN) ? rb_rdata : '0;
                     ack <= 1'b1;
                     access_pending <= 1'b0;
                 end
@@ -80,10 +115,19 @@ module regbus_cdc #(
         end
     end
 
+    logic ack_at_m;
+    logic busy_at_m;
+
     sync_bits #(.WIDTH(1)) sync_ack (
-        .clk(m_clk), .rst(m_rst), .d(ack), .q(m_ack)
+        .clk(m_clk), .rst(m_rst), .d(ack), .q(ack_at_m)
     );
 
+    // Reset to busy, so a reset of the bridge alone waits for the domain.
+    sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_busy (
+        .clk(m_clk), .rst(m_rst), .d(busy), .q(busy_at_m)
+    );
+
+    assign m_ack = m_req ? ack_at_m : busy_at_m;
     assign m_rdata = rdata_hold;
 
 endmodule

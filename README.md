@@ -116,14 +116,6 @@ specification states them.
    the window buffer gave 153.1 MHz on one seed. The memory block as a
    whole, `safety`, `pulser_outputs` and `sdram_pads` hold I/O registers and
    were not run alone; their units were.
-5. **Bridge reset alone.** The top-level case `resets_bridge` fails: after a
-   bridge reset cut off a register access, the first read of
-   `SAFETY_STATUS` can return the answer of the cut access (0 with status
-   0), because the register crossing's four-phase handshake does not tell
-   an old acknowledge from a new one when the bridge side is reset alone.
-   The RTL resets the bridge domain only at configuration, together with
-   every other domain, so the failing sequence needs a testbench-forced
-   reset. The case stays in the repository and out of the CI list.
 6. **Cine abandon command not in the routed netlist.** Writing 1 to
    `CINE_CONTROL` bit 1 abandons a frame whose events stopped (design review
    finding 20, case `cine_abandon`). It came after the netlist of the
