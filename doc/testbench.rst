@@ -1136,8 +1136,7 @@ Cases
      - frames 0 to 2 recorded under host stalls in 20 % of the cycles, a freeze in the last record of frame 2, and two records read while frame 3 is imaged. Each frame period must be 16 x 333,328 cycles with no event held back, and the memory traffic of each client is reported for each frame and for the reads
 
 The CI list is every case except ``resets`` (its parts run on their own),
-the full-size cases ``full`` and ``full_cine``, and ``resets_bridge``, which
-fails on the current RTL (README, known issues). The register read after a soft reset reaches the domain in its
+and the full-size cases ``full`` and ``full_cine``. The register read after a soft reset reaches the domain in its
 fourth cycle after the reset, because ``regbus_cdc`` passes the request
 through two flops that are themselves held in reset. The testbench cannot
 present an access earlier from the pins.
@@ -1236,24 +1235,20 @@ running.
      - 0
      - 130 s
    * - ``resets_bridge``
-     - 73
-     - 1
-     - 130 s
+     - 74
+     - 0
+     - 75 s
    * - ``registers``
      - 102
      - 0
      - 158 s
 
-``resets_bridge`` fails because the first read of ``SAFETY_STATUS`` after the
-bridge reset returns 0 with status 0 while the pulsers are armed. The
-safety crossing was serving one of the queued writes when the reset came.
-Its domain side still sees the request high, takes the payload that the
-reset has set to address 0, answers 0 and holds its acknowledge. The
-acknowledge synchronizer on the bridge side is reset to 0, so the master
-starts the next request at once and takes that 0 as its answer. An earlier
-build of the same case passed, so the outcome depends on where in the
-handshake the reset falls. With the current RTL, ``safety_heartbeat`` fails
-at once, because ``beamformer_top`` has no ``HEARTBEAT_LIMIT`` parameter.
+``resets_bridge`` failed on the register crossing before its busy flag was
+added: the safety crossing was still serving a queued write when the bridge
+reset came, and the master took that write's answer (0 with status 0) for
+its first ``SAFETY_STATUS`` read. With the busy flag the reads wait for the
+cut write to finish and are answered about 4.1 us after the reset ends (see
+:doc:`bridge`).
 
 Every check of these cases was run against faults planted in copies of the
 RTL, each copy holding several faults. A check failed for each fault below.
