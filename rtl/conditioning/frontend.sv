@@ -303,6 +303,23 @@ module frontend
 
     assign take = (window_state == WINDOW_WAIT && window_wait == '0)
         || (window_state == WINDOW_FILL && take_count == 2'd3);
+
+    // The hold registers sit beside the four capture arrays, at both edges
+    // of the die, so each front end gets its own registered take, decided
+    // one cycle ahead from the same state.
+    logic [18:0] wait_load;
+    logic        take_next;
+
+    assign wait_load = {1'b0, window_delay, 2'b00} + 19'($signed(slot_delay)) + 19'd8;
+
+    always_comb begin
+        case (window_state)
+            WINDOW_IDLE: take_next = accept && wait_load == '0;
+            WINDOW_WAIT: take_next = window_wait == 19'd1;
+            WINDOW_FILL: take_next = take_count == 2'd2;
+            default:     take_next = 1'b0;
+        endcase
+    end
     assign last_take = take && hold_output == 10'(WINDOW_SAMPLES / 3 - 1) && hold_phase == 2'd1;
 
     assign handover_start = check_active && !handover_due && (check_done || accept
@@ -331,7 +348,7 @@ module frontend
                 WINDOW_IDLE: begin
                     if (accept) begin
                         window_state <= WINDOW_WAIT;
-                        window_wait <= {1'b0, window_delay, 2'b00} + 19'($signed(slot_delay)) + 19'd8;
+                        window_wait <= wait_load;
                         window_slot <= slot_delay;
                         window_buffer <= tx_capture_buffer;
                         strobe_misses <= '0;
@@ -481,9 +498,31 @@ module frontend
     logic         hold_first;
     logic [1:0]   hold_channel;
 
+    for (genvar f = 0; f < 4; f++) begin : hold
+        logic take_copy;
+
+        (* keep *)
+        always_ff @(posedge cond_clk or posedge cond_rst) begin
+            if (cond_rst)
+                take_copy <= 1'b0;
+            else
+                take_copy <= take_next;
+        end
+
+        always_ff @(posedge cond_clk) begin
+            if (take_copy)
+                hold_words[96 * f +: 96] <= sample_words[96 * f +: 96];
+        end
+
+`ifndef SYNTHESIS
+        always @(posedge cond_clk)
+            if (take_copy != take)
+                $error("%m: take_copy_matches failed, registered take %0d against take %0d", take_copy, take);
+`endif
+    end
+
     always_ff @(posedge cond_clk) begin
         if (take) begin
-            hold_words <= sample_words;
             hold_first <= window_state == WINDOW_WAIT;
             if (window_state == WINDOW_WAIT || hold_phase == 2'd2)
                 hold_phase <= 2'd0;

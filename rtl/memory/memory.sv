@@ -257,9 +257,33 @@ module memory #(
     logic [5:0] cine_newest, cine_held, cine_length;
     logic       reader_active, reader_idle, reader_start;
 
+    // Hold the FIFO head in a register of its own. The block RAM output
+    // through the header decode was the slowest path of the memory clock.
+    // The register empties while the engine reset is seen, as the FIFO does.
+    logic        cine_head_valid, cine_head_pop;
+    logic [64:0] cine_head;
+
+    assign cine_pop = !cine_empty && !engine_reset_seen && (!cine_head_valid || cine_head_pop);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            cine_head_valid <= 1'b0;
+        else if (engine_reset_seen)
+            cine_head_valid <= 1'b0;
+        else if (cine_pop)
+            cine_head_valid <= 1'b1;
+        else if (cine_head_pop)
+            cine_head_valid <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (cine_pop)
+            cine_head <= cine_word;
+    end
+
     cine_writer cine_write (
         .clk, .rst,
-        .word_valid(!cine_empty), .word(cine_word), .word_pop(cine_pop),
+        .word_valid(cine_head_valid), .word(cine_head), .word_pop(cine_head_pop),
         .engine_reset(engine_reset_seen),
         .control(cine_control), .abandon(cine_abandon), .frames_setting(cine_frames), .read_active(reader_active),
         .recording(cine_recording), .frozen(cine_frozen), .newest(cine_newest),

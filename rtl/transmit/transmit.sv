@@ -210,6 +210,7 @@ module transmit #(
     logic fe_busy;
     logic fe_select;
     logic fe_ramp;
+    logic fe_sclk, fe_mosi;
 
     // a front-end frame is a single word, so its word request is not used
     /* verilator lint_off PINCONNECTEMPTY */
@@ -221,19 +222,20 @@ module transmit #(
         .word({FE_PATTERN_REGISTER, fe_ramp ? FE_PATTERN_RAMP : FE_PATTERN_NORMAL, 8'h00}),
         .word_taken(),
         .busy(fe_busy),
-        .sclk(fe_spi_sclk),
-        .mosi(fe_spi_mosi),
+        .sclk(fe_sclk),
+        .mosi(fe_mosi),
         .select(fe_select)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign fe_spi_cs_n = {4{!fe_select}};
 
     // shift the multiplexer pattern
     logic        mux_start;
     logic        mux_busy;
     logic        mux_word_taken;
     logic [31:0] mux_word;
+    logic        mux_sclk, mux_mosi;
+    logic        mux_le, mux_clear;
 
     // the multiplexer has no select line
     /* verilator lint_off PINCONNECTEMPTY */
@@ -245,11 +247,32 @@ module transmit #(
         .word(mux_word),
         .word_taken(mux_word_taken),
         .busy(mux_busy),
-        .sclk(mux_spi_sclk),
-        .mosi(mux_spi_mosi),
+        .sclk(mux_sclk),
+        .mosi(mux_mosi),
         .select()
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Two flops carry every SPI and multiplexer control line to its pad in
+    // bank 4, the second in the I/O cell. Without them the shifters sat at
+    // the pads, far from the sequencer that reads their busy flags. Every
+    // line moves by the same two cycles.
+    localparam logic [9:0] PINS_AT_RESET = 10'b0_1_00_1111_00;
+
+    logic [9:0] pin_stage;
+    (* syn_useioff = 1 *) logic [9:0] pin_register;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pin_stage <= PINS_AT_RESET;
+            pin_register <= PINS_AT_RESET;
+        end else begin
+            pin_stage <= {mux_le, mux_clear, mux_sclk, mux_mosi, {4{!fe_select}}, fe_sclk, fe_mosi};
+            pin_register <= pin_stage;
+        end
+    end
+
+    assign {mux_spi_le, mux_clr, mux_spi_sclk, mux_spi_mosi, fe_spi_cs_n, fe_spi_sclk, fe_spi_mosi} = pin_register;
 
     // time the pulsers
     logic [31:0][11:0] delay_shadow;
@@ -357,8 +380,8 @@ module transmit #(
             event_count <= '0;
             fe_ramp <= 1'b0;
             pattern_on <= 1'b0;
-            mux_spi_le <= 1'b0;
-            mux_clr <= 1'b1;
+            mux_le <= 1'b0;
+            mux_clear <= 1'b1;
         end else begin
             // The fire needs 17 cycles left at the decision. The flag is
             // compared one cycle ahead, which holds because the count is
@@ -426,7 +449,7 @@ module transmit #(
                     if (spi_started && !mux_busy) begin
                         state <= MUX_LATCH;
                         step_count <= 16'd15;
-                        mux_spi_le <= 1'b1;
+                        mux_le <= 1'b1;
                     end
                 end
 
@@ -434,8 +457,8 @@ module transmit #(
                     step_count <= step_count - 1'b1;
                     if (step_count == '0) begin
                         state <= READY;
-                        mux_spi_le <= 1'b0;
-                        mux_clr <= 1'b0;
+                        mux_le <= 1'b0;
+                        mux_clear <= 1'b0;
                     end
                 end
 
