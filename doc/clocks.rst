@@ -273,7 +273,15 @@ delay that the place-and-route checks must report. The bounds are kept in
      - pointer skew under 11.1 ns
    * - Engine, memory
      - Memory, engine
-     - reset handshake of the pixel FIFO (``wr_pending``, ``rd_pending`` and their echoes), two-stage synchronizers
+     - reset handshake of the pixel FIFO and the cine copy FIFO (``wr_pending``, ``rd_pending`` and their echoes), two-stage synchronizers
+     - under 8 ns
+   * - Memory
+     - Engine
+     - ``cine_wanted`` level, two-stage synchronizer
+     - under 11.1 ns
+   * - Engine, bridge
+     - Memory
+     - engine and bridge reset levels into the cine writer and reader (``sync_cine_resets``), two-stage synchronizer
      - under 8 ns
    * - Memory
      - Bridge
@@ -289,7 +297,7 @@ delay that the place-and-route checks must report. The bounds are kept in
      - under 10 ns
    * - Memory, bridge
      - Bridge, memory
-     - reset handshake of the output FIFO, two-stage synchronizers, and the memory reset level into the output reader
+     - reset handshake of the output FIFO and the cine data FIFO, two-stage synchronizers, and the memory reset level into the output reader
      - under 8 ns into memory, under 10 ns into the bridge
    * - Memory
      - Bridge
