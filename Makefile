@@ -94,9 +94,13 @@ pnr: synth
 	    $(PYTHON) scripts/skew_report.py $(PNR_DIR)/routed_design.json --sdf $(PNR_DIR)/routed.sdf || failed=$$((failed + 1)); \
 	    status=$$(cat $(PNR_DIR)/nextpnr.status 2>/dev/null); \
 	    test "$$status" = 0 || { echo "pnr: nextpnr exited with status $${status:-unknown}"; failed=$$((failed + 1)); }; \
-	    echo "pnr: seed $(SEED), $$failed of 4 post-route steps failed"; test $$failed -eq 0
-	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit
-	@echo "pnr: seed $(SEED) packed into $(PNR_DIR)/$(TOP).bit"
+	    rm -f $(PNR_DIR)/$(TOP).bit; \
+	    if ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit; then \
+	        echo "pnr: seed $(SEED) packed into $(PNR_DIR)/$(TOP).bit"; \
+	    else \
+	        echo "pnr: seed $(SEED) did not pack"; failed=$$((failed + 1)); \
+	    fi; \
+	    echo "pnr: seed $(SEED), $$failed of 5 post-route steps failed"; test $$failed -eq 0
 
 pnr-seeds: synth
 	$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS))
