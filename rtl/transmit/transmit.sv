@@ -256,23 +256,34 @@ module transmit #(
     // Two flops carry every SPI and multiplexer control line to its pad in
     // bank 4, the second in the I/O cell. Without them the shifters sat at
     // the pads, far from the sequencer that reads their busy flags. Every
-    // line moves by the same two cycles.
+    // line moves by the same two cycles. The four selects are kept apart,
+    // because one merged flop cannot sit in four I/O cells.
     localparam logic [9:0] PINS_AT_RESET = 10'b0_1_00_1111_00;
 
-    logic [9:0] pin_stage;
-    (* syn_useioff = 1 *) logic [9:0] pin_register;
+    logic [9:0] pin_source;
+    logic [9:0] pin_value;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            pin_stage <= PINS_AT_RESET;
-            pin_register <= PINS_AT_RESET;
-        end else begin
-            pin_stage <= {mux_le, mux_clear, mux_sclk, mux_mosi, {4{!fe_select}}, fe_sclk, fe_mosi};
-            pin_register <= pin_stage;
+    assign pin_source = {mux_le, mux_clear, mux_sclk, mux_mosi, {4{!fe_select}}, fe_sclk, fe_mosi};
+
+    for (genvar i = 0; i < 10; i++) begin : pin
+        logic stage;
+        (* syn_useioff = 1 *) logic register;
+
+        (* keep *)
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                stage <= PINS_AT_RESET[i];
+                register <= PINS_AT_RESET[i];
+            end else begin
+                stage <= pin_source[i];
+                register <= stage;
+            end
         end
+
+        assign pin_value[i] = register;
     end
 
-    assign {mux_spi_le, mux_clr, mux_spi_sclk, mux_spi_mosi, fe_spi_cs_n, fe_spi_sclk, fe_spi_mosi} = pin_register;
+    assign {mux_spi_le, mux_clr, mux_spi_sclk, mux_spi_mosi, fe_spi_cs_n, fe_spi_sclk, fe_spi_mosi} = pin_value;
 
     // time the pulsers
     logic [31:0][11:0] delay_shadow;
