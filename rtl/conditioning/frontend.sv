@@ -521,8 +521,25 @@ module frontend
 `endif
     end
 
+    // one more copy for the hold state that follows the slices
+    logic take_held;
+
+    (* keep *)
+    always_ff @(posedge cond_clk or posedge cond_rst) begin
+        if (cond_rst)
+            take_held <= 1'b0;
+        else
+            take_held <= take_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge cond_clk)
+        if (take_held != take)
+            $error("%m: take_held_matches failed, registered take %0d against take %0d", take_held, take);
+`endif
+
     always_ff @(posedge cond_clk) begin
-        if (take) begin
+        if (take_held) begin
             hold_first <= window_state == WINDOW_WAIT;
             if (window_state == WINDOW_WAIT || hold_phase == 2'd2)
                 hold_phase <= 2'd0;
@@ -540,8 +557,8 @@ module frontend
             hold_valid <= 1'b0;
             hold_channel <= '0;
         end else begin
-            hold_channel <= take ? 2'd0 : hold_channel + 1'b1;
-            if (take)
+            hold_channel <= take_held ? 2'd0 : hold_channel + 1'b1;
+            if (take_held)
                 hold_valid <= 1'b1;
             else if (hold_channel == 2'd3)
                 hold_valid <= 1'b0;
