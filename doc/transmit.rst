@@ -68,7 +68,10 @@ Ports
 
 ``pulser_ctrl`` and ``pulser_enable`` (from the safety block) must connect to
 their pins with nothing in between, because their registers are placed in the
-I/O cells. ``fe_spi_miso`` is not used, since the block only writes to the
+I/O cells. The SPI and multiplexer outputs other than ``fe_reset_n`` leave
+through two flops, the second in the I/O cell, so they follow the shifters
+and the sequencer by two cycles (12.5 ns), all by the same amount. Without
+them the shifters were placed at the bank 4 pads, far from the sequencer. ``fe_spi_miso`` is not used, since the block only writes to the
 front ends.
 
 Event timing
