@@ -12,8 +12,17 @@ TB_TOP       := tb/top/tb_top_pkg.sv tb/top/tb_top.sv
 SIM_SOURCES  := $(RTL_FILES) $(SIM_MODELS) $(TB_MODELS) $(TB_TOP)
 MODEL_FILES  := $(wildcard model/*.py) tb/top/case_vectors.py
 
-VERILATOR_SIM := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-                 -j $(SIM_JOBS) -Itb/top --top-module tb_top
+# Signal deduplication is turned off because on this testbench it takes five of
+# the six minutes of Verilation and merges three signals.
+VERILATOR_FLAGS := --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -fno-dedup \
+                   -j $(SIM_JOBS) -Itb/top --top-module tb_top
+
+# The fast-path C++ is compiled at -O2, which runs the cases a tenth faster
+# than -Os for a tenth more compile time. The slow-path C++ holds the one
+# coroutine of all cases. It is compiled without exception tables, which takes
+# a fifth off its compile, and no code in it throws.
+SIM_MAKEFLAGS := OPT_FAST=-O2 OPT_SLOW=-fno-exceptions
+VERILATOR_SIM := verilator --binary $(VERILATOR_FLAGS) $(foreach flag,$(SIM_MAKEFLAGS),-MAKEFLAGS $(flag))
 
 # vectors of each case, and of its variant with front ends disabled
 sim_vectors = $(or $(SIM_VECTORS_$(1)),reduced)
