@@ -40,14 +40,14 @@ SIM_VARIANT_front_end_skew_late    := reduced_off8
 SIM_VARIANT_slot_wrap              := reduced_off8
 SIM_VARIANT_stopped_bit_clock      := reduced_off4
 
-# cases run by sim-ci, in parallel
-SIM_CI_CASES := reduced event_offset front_end_skew front_end_skew_outside fullscale16 deep_offaxis \
-                front_end_skew_late stopped_bit_clock lock_glitch slot_wrap separate_resets slot_margin \
-                resets_conditioning resets_transmit resets_engine resets_memory resets_capture \
-                small_boundary small_padding abandon_reads host_stall slot_rule slot_limit \
-                safety_reset safety_clock safety_lock safety_heartbeat resets_safety registers \
-                cine_wrap cine_freeze_read cine_host_stall cine_reset_write cine_reset_read cine_reset_engine \
-                cine_resume cine_abandon cine_restart
+# cases run by sim-ci, in parallel and longest first
+SIM_CI_CASES := cine_abandon cine_restart cine_wrap cine_resume cine_freeze_read cine_host_stall \
+                cine_reset_write cine_reset_engine fullscale16 host_stall cine_reset_read registers \
+                safety_heartbeat slot_limit slot_rule front_end_skew resets_capture slot_wrap resets_engine \
+                safety_clock resets_memory event_offset safety_reset abandon_reads resets_safety \
+                resets_conditioning safety_lock stopped_bit_clock small_padding small_boundary lock_glitch \
+                deep_offaxis separate_resets reduced front_end_skew_outside resets_transmit slot_margin \
+                front_end_skew_late
 
 sim_inputs = $(VECTOR_ROOT)/$(call sim_vectors,$(1))/regs.txt \
              $(if $(call sim_variant,$(1)),$(VECTOR_ROOT)/$(call sim_variant,$(1))/regs.txt)
@@ -101,15 +101,30 @@ sim-ci: $(SIM_BINARY) sim-ci-vectors
 	    echo "$$passed passed, $$failed failed"; \
 	    test $$failed -eq 0
 
-# the same cases, but no case starts after the first one fails
+# The same cases, but the first failure ends the run. No case starts after it,
+# and the cases still running see the stop file and end within a second.
+SIM_STOP ?=
+
 sim-ci-first-failure: $(SIM_BINARY) sim-ci-vectors
-	@$(MAKE) --no-print-directory -j$(SIM_JOBS) $(addprefix sim-check-,$(SIM_CI_CASES))
+	@mkdir -p $(SIM_LOGS)
+	@rm -f $(SIM_LOGS)/first-failure.stop
+	@$(MAKE) --no-print-directory -j$(SIM_JOBS) $(addprefix sim-check-,$(SIM_CI_CASES)) \
+	    SIM_STOP=$(SIM_LOGS)/first-failure.stop
 	@echo "sim: every case passed"
 
+sim-check-%: SHELL := /bin/bash
 sim-check-%: $(SIM_BINARY)
 	@mkdir -p $(SIM_LOGS)
-	@$(SIM_BINARY) $(call sim_plusargs,$*) > $(SIM_LOGS)/$*.log 2>&1 \
-	    || { echo "sim: case $* failed, $$(tail -n 1 $(SIM_LOGS)/$*.log)"; exit 1; }
+	@$(SIM_BINARY) $(call sim_plusargs,$*) > $(SIM_LOGS)/$*.log 2>&1 & simulation=$$!; \
+	    while kill -0 $$simulation 2>/dev/null; do \
+	        if [ -n "$(SIM_STOP)" ] && [ -e "$(SIM_STOP)" ]; then \
+	            kill $$simulation; wait $$simulation; echo "sim: case $* stopped, another case failed"; exit 1; \
+	        fi; \
+	        sleep 1; \
+	    done; \
+	    wait $$simulation || { \
+	        if [ -n "$(SIM_STOP)" ]; then touch "$(SIM_STOP)"; fi; \
+	        echo "sim: case $* failed, $$(tail -n 1 $(SIM_LOGS)/$*.log)"; exit 1; }
 	@echo "sim: case $* passed"
 
 # three full-size frames recorded into the cine loop, then two cine reads, outside CI
