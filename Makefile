@@ -20,8 +20,8 @@ all: test
 
 include $(sort $(wildcard mk/*.mk))
 
-# everything CI runs; the synthesis lane runs beside the simulation lane
-TEST_LANES := lint,pytest,pins,unit,sim-ci,mutants synth,pack
+# everything CI runs, four lanes side by side
+TEST_LANES := sim-build,sim-ci lint,pytest,pins,unit-build,unit sim-build,unit-build,mutants synth,pack
 
 test:
 	@BUILD=$(BUILD) scripts/run_stages.sh $(TEST_LANES)

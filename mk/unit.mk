@@ -59,7 +59,8 @@ $(UNIT_DIR)/%/obj/tb: tb/unit/tb_%.sv $(UNIT_SUPPORT) $(UNIT_DPI) $$(UNIT_SOURCE
 	    > $(UNIT_DIR)/$*/build.log 2>&1 || { tail -n 30 $(UNIT_DIR)/$*/build.log; echo "unit: build of $* failed"; exit 1; }
 	@echo "unit: built $@"
 
-unit-build: $(foreach b,$(UNIT_BENCHES),$(UNIT_DIR)/$(b)/obj/tb)
+unit-build:
+	@$(MAKE) --no-print-directory -j$(UNIT_JOBS) $(foreach b,$(UNIT_BENCHES),$(UNIT_DIR)/$(b)/obj/tb)
 
 # One bench, log in $(UNIT_DIR)/NAME.log. The closing line of the bench
 # is its verdict, and a crash or time-out without it fails.
