@@ -61,10 +61,20 @@ sim_plusargs = +case=$(1) +vectors=$(VECTOR_ROOT)/$(call sim_vectors,$(1)) \
 # one binary for every case
 sim-build: $(SIM_BINARY)
 
+# Verilator writes into a folder of its own, and only the files whose text
+# changed are copied into the build folder. Verilator rewrites every file of a
+# copied folder, so without this a copy of the build, as the planted faults
+# use, would compile all of it again.
 $(SIM_BINARY): $(SIM_SOURCES) $(wildcard tb/top/*.svh) tb/top/tb_dpi.cpp
-	@mkdir -p $(SIM_DIR)/obj
+	@mkdir -p $(SIM_DIR)/obj $(SIM_DIR)/verilated
 	@echo "sim: building the testbench with Verilator"
-	$(VERILATOR_SIM) --Mdir $(SIM_DIR)/obj -o tb_top $(SIM_SOURCES) tb/top/tb_dpi.cpp
+	verilator --cc --exe --main $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/verilated -o tb_top \
+	    $(SIM_SOURCES) tb/top/tb_dpi.cpp
+	@changed=0; for file in $(SIM_DIR)/verilated/*; do \
+	    cmp -s $$file $(SIM_DIR)/obj/$${file##*/} || { cp -p $$file $(SIM_DIR)/obj/; changed=$$((changed + 1)); }; \
+	done; echo "sim: $$changed generated files changed"
+	$(MAKE) --no-print-directory -C $(SIM_DIR)/obj -f Vtb_top.mk -j$(SIM_JOBS) $(SIM_MAKEFLAGS)
+	@touch $@
 	@echo "sim: built $@"
 
 $(VECTOR_ROOT)/%/regs.txt: $(MODEL_FILES)

@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import csv
+import glob
 import os
 import random
 import re
@@ -19,6 +20,16 @@ FIELDS = ["id", "file", "occurrence", "line", "operator", "check"]
 
 RTL_CHECK = "make mutation-check-rtl"
 PIN_CHECK = "make mutation-check-pins"
+
+# A copy of the tree starts from the outputs of the main build. Verilator
+# leaves a generated file untouched when its text is unchanged, and make goes
+# by the file times that the copy keeps, so a copy rebuilds only what its
+# fault changes.
+SEED_PARTS = ["sim/obj", "vectors", "unit/vectors", "unit/*/obj"]
+SEED_TARGETS = ["unit-build", "sim-build"]
+
+# make's own error lines, left out of the lines that show why a check failed
+MAKE_NOISE = re.compile(r"make(\[\d+\])?: (\*\*\*|Leaving|Entering)")
 
 
 def swap_first(text, old, new):
@@ -223,15 +234,99 @@ def copy_tree(destination):
         shutil.copy2(os.path.join(ROOT, name), target)
 
 
-def run_baseline(check, timeout):
+def seed_directory():
+    build = os.environ.get("BUILD", "build")
+    return build if os.path.isabs(build) else os.path.join(ROOT, build)
+
+
+def make_side_by_side(tree, build, timeout):
+    """Run one make for each seed target at once; return the failed targets."""
+    started = time.time()
+    runs = [(target, subprocess.Popen(["make", "--no-print-directory", target, f"BUILD={build}"],
+                                      cwd=tree, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                      text=True))
+            for target in SEED_TARGETS]
+    failed = []
+    for target, process in runs:
+        try:
+            output, _ = process.communicate(timeout=max(timeout - (time.time() - started), 1))
+        except subprocess.TimeoutExpired:
+            process.kill()
+            output, _ = process.communicate()
+            output += "\ntime-out"
+        if process.returncode != 0:
+            failed.append((target, output.strip().split("\n")[-5:]))
+    return failed
+
+
+def build_seed(seed, timeout):
+    print(f"seed: building {' and '.join(SEED_TARGETS)} in {seed}", flush=True)
+    started = time.time()
+    failed = make_side_by_side(ROOT, seed, timeout)
+    for target, tail in failed:
+        print(f"seed: {target} FAILED, every copy builds from scratch", flush=True)
+        for line in tail:
+            print(f"    {line}")
+    if failed:
+        return False
+    print(f"seed: ready in {time.time() - started:.0f} s", flush=True)
+    return True
+
+
+def copy_seed(seed, tree):
+    for part in SEED_PARTS:
+        for source in sorted(glob.glob(os.path.join(seed, part))):
+            target = os.path.join(tree, "build", os.path.relpath(source, seed))
+            shutil.copytree(source, target, symlinks=True)
+
+    # The DPI objects name their source by a path relative to the build, which
+    # points elsewhere when the seed lies outside the tree, so such an object
+    # is dropped and compiled again.
+    for depend in glob.glob(os.path.join(tree, "build", "**", "*.d"), recursive=True):
+        directory = os.path.dirname(depend)
+        with open(depend) as handle:
+            target, _, sources = handle.read().replace("\\\n", " ").partition(":")
+        target = target.strip()
+        if "/" in target or not target:
+            continue
+        if all(os.path.exists(os.path.join(directory, name)) for name in sources.split()):
+            continue
+        for name in (os.path.join(directory, target), depend):
+            if os.path.exists(name):
+                os.remove(name)
+
+
+def prebuild(name, tree, timeout):
+    """Build a copy before its check; return the time taken, or None if it failed."""
+    started = time.time()
+    failed = make_side_by_side(tree, os.path.join(tree, "build"), timeout)
+    elapsed = time.time() - started
+    for target, tail in failed:
+        print(f"{name}: {target} FAILED after {elapsed:.0f} s", flush=True)
+        for line in tail:
+            print(f"    {line}")
+    if failed:
+        return None
+    print(f"{name}: built in {elapsed:.0f} s", flush=True)
+    return elapsed
+
+
+def run_baseline(check, timeout, seed):
     """Run a check on an unchanged copy; a mutant counts only if this passes."""
     tree = tempfile.mkdtemp(prefix="baseline-", dir=os.environ.get("TMPDIR", "/tmp"))
     try:
         copy_tree(tree)
+        if check == RTL_CHECK:
+            if seed:
+                copy_seed(seed, tree)
+            elapsed = prebuild("baseline", tree, timeout)
+            if elapsed is None:
+                return False
+            timeout -= elapsed
         print(f"baseline: running '{check}' on the unchanged tree", flush=True)
         try:
             result = subprocess.run(check.split() + [f"BUILD={tree}/build"], cwd=tree,
-                                    capture_output=True, text=True, timeout=timeout)
+                                    capture_output=True, text=True, timeout=max(timeout, 1))
         except subprocess.TimeoutExpired:
             print(f"baseline: '{check}' timed out", flush=True)
             return False
@@ -247,21 +342,34 @@ def run_baseline(check, timeout):
         shutil.rmtree(tree, ignore_errors=True)
 
 
-def run_one(row, timeout, keep):
+def run_one(row, timeout, keep, seed):
     tree = tempfile.mkdtemp(prefix=f"mutant{row['id']}-", dir=os.environ.get("TMPDIR", "/tmp"))
     try:
         copy_tree(tree)
+        if row["check"] == RTL_CHECK and seed:
+            copy_seed(seed, tree)
+
+        # the fault goes in after the seed, so its file is newer than every output
         before, after = apply_row(tree, row)
         print(f"mutant {row['id']}: {row['file']}: {row['operator']}", flush=True)
         print(f"  - {before.strip()}", flush=True)
         print(f"  + {after.strip()}", flush=True)
+        # A copy that does not build has no fault to catch, so it counts as missed.
+        if row["check"] == RTL_CHECK:
+            elapsed = prebuild(f"mutant {row['id']}", tree, timeout)
+            if elapsed is None:
+                print(f"mutant {row['id']}: does not build, not caught", flush=True)
+                return False
+            timeout -= elapsed
         env = dict(os.environ, BUILD=os.path.join(tree, "build"))
         started = time.time()
         try:
             result = subprocess.run(row["check"].split() + [f"BUILD={tree}/build"], cwd=tree,
-                                    env=env, capture_output=True, text=True, timeout=timeout)
+                                    env=env, capture_output=True, text=True,
+                                    timeout=max(timeout, 1))
             code = result.returncode
-            tail = (result.stdout + result.stderr).strip().split("\n")[-3:]
+            lines = (result.stdout + result.stderr).strip().split("\n")
+            tail = [line for line in lines if not MAKE_NOISE.match(line)][-3:] or lines[-3:]
         except subprocess.TimeoutExpired:
             code = None
             tail = ["time-out"]
@@ -288,17 +396,26 @@ def run(args):
     if not rows:
         print("run: no rows in the fault table", file=sys.stderr)
         return 1
+    # The copies yield to the other CI lanes, synthesis above all, which runs
+    # on one core and is as long as the rest of CI together.
+    os.nice(10)
+
+    checks = sorted(set(row["check"] for row in rows))
+    seed = None
+    if RTL_CHECK in checks and build_seed(seed_directory(), args.timeout):
+        seed = seed_directory()
+
     def attempt(row):
         try:
-            return run_one(row, args.timeout, args.keep)
+            return run_one(row, args.timeout, args.keep, seed)
         except RuntimeError as error:
             print(f"mutant {row['id']}: cannot run: {error}", flush=True)
             return False
 
     # mutants and the baselines of their checks run side by side
-    checks = sorted(set(row["check"] for row in rows))
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs + len(checks)) as pool:
-        baselines = {check: pool.submit(run_baseline, check, args.timeout) for check in checks}
+    jobs = args.jobs or len(rows)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs + len(checks)) as pool:
+        baselines = {check: pool.submit(run_baseline, check, args.timeout, seed) for check in checks}
         results = list(pool.map(attempt, rows))
         baseline_ok = {check: future.result() for check, future in baselines.items()}
     caught = 0
@@ -326,7 +443,7 @@ def main():
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=1800)
     run_parser.add_argument("--keep", action="store_true")
-    run_parser.add_argument("--jobs", type=int, default=3)
+    run_parser.add_argument("--jobs", type=int, default=0, help="mutants at a time, 0 for all")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
