@@ -7,6 +7,11 @@ VECTOR_ROOT  := $(BUILD)/vectors
 CASE         ?= reduced
 SIM_JOBS     ?= 15
 
+# The CI cases run at a lower priority than the builds beside them. Synthesis
+# runs on one core and is the longest single step of CI, so it must keep that
+# core while the cases run.
+SIM_NICE     ?= 10
+
 TB_MODELS    := tb/models/tb_pkg.sv $(filter-out tb/models/tb_pkg.sv,$(sort $(wildcard tb/models/*.sv)))
 TB_TOP       := tb/top/tb_top_pkg.sv tb/top/tb_top.sv
 SIM_SOURCES  := $(RTL_FILES) $(SIM_MODELS) $(TB_MODELS) $(TB_TOP)
@@ -92,7 +97,7 @@ sim: $(SIM_BINARY) $(call sim_inputs,$(CASE))
 sim-case-%: $(SIM_BINARY)
 	@mkdir -p $(SIM_LOGS)
 	@echo "sim: case $* started"
-	@$(SIM_BINARY) $(call sim_plusargs,$*) > $(SIM_LOGS)/$*.log 2>&1; \
+	@nice -n $(SIM_NICE) $(SIM_BINARY) $(call sim_plusargs,$*) > $(SIM_LOGS)/$*.log 2>&1; \
 	    status=$$?; echo $$status > $(SIM_LOGS)/$*.status; \
 	    echo "sim: case $* $$(tail -n 1 $(SIM_LOGS)/$*.log), exit $$status"
 
@@ -125,7 +130,7 @@ sim-ci-first-failure: $(SIM_BINARY) sim-ci-vectors
 sim-check-%: SHELL := /bin/bash
 sim-check-%: $(SIM_BINARY)
 	@mkdir -p $(SIM_LOGS)
-	@$(SIM_BINARY) $(call sim_plusargs,$*) > $(SIM_LOGS)/$*.log 2>&1 & simulation=$$!; \
+	@nice -n $(SIM_NICE) $(SIM_BINARY) $(call sim_plusargs,$*) > $(SIM_LOGS)/$*.log 2>&1 & simulation=$$!; \
 	    while kill -0 $$simulation 2>/dev/null; do \
 	        if [ -n "$(SIM_STOP)" ] && [ -e "$(SIM_STOP)" ]; then \
 	            kill $$simulation; wait $$simulation; echo "sim: case $* stopped, another case failed"; exit 1; \

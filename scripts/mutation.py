@@ -396,10 +396,6 @@ def run(args):
     if not rows:
         print("run: no rows in the fault table", file=sys.stderr)
         return 1
-    # The copies yield to the other CI lanes, synthesis above all, which runs
-    # on one core and is as long as the rest of CI together.
-    os.nice(10)
-
     checks = sorted(set(row["check"] for row in rows))
     seed = None
     if RTL_CHECK in checks and build_seed(seed_directory(), args.timeout):
