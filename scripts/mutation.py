@@ -24,8 +24,9 @@ PIN_CHECK = "make mutation-check-pins"
 # A copy of the tree starts from the outputs of the main build. Verilator
 # leaves a generated file untouched when its text is unchanged, and make goes
 # by the file times that the copy keeps, so a copy rebuilds only what its
-# fault changes.
-SEED_PARTS = ["sim/obj", "vectors", "unit/vectors", "unit/*/obj"]
+# fault changes. The vectors are not taken, because in CI the cases beside
+# the copies may still be writing them, and a copy makes its own in seconds.
+SEED_PARTS = ["sim/obj", "unit/*/obj"]
 SEED_TARGETS = ["unit-build", "sim-build"]
 
 # make's own error lines, left out of the lines that show why a check failed
