@@ -54,58 +54,70 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Figures below name the commit or run record they come from. The RTL of
-the place-and-route runs is commit `0eab76d`; later commits changed only
-assertions, the Icarus compatibility of a few lines (proved equal by Yosys)
-and the cine abandon command of `CINE_CONTROL` bit 1 (`e1ee923`), which the
-routed netlists do not have. The flow maps synchronous resets to logic again
-since `a52b237`.
+Figures below name the commit or run record they come from. The latest
+routed record, `runs/pnr-04`, is of commit `917e0c9`. The register crossing
+rework (`5057900`) and the fixes of that run's failing paths (`4456654`,
+`d829e05`, `374b315`) came after it. They were simulated at `374b315` (7
+unit benches, the 38 CI cases, `resets_bridge` and the four-state run, all
+passed), but their place and route stalled on every seed within the
+session (`runs/pnr-06`), so no routed figure exists for them. The flow maps
+synchronous resets to logic.
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
-| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis of `0eab76d`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs, 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 8.9% | 29,224 LUT4 + 14,017 CCU2C = 57,258 LUT4 positions (68%), 61,192 flip-flops, RTL of `0eab76d` with the flow of `a52b237`; 54,424 (3.5% above) without the reset mapping (`doc/specification.rst`, Budgets) |
+| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis of `374b315`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs, 3 EHXPLLL (`scripts/check_utilization.py`) |
+| Logic about 52,600 LUTs (plan) | exceeded by 9.1% | 29,297 LUT4 + 14,022 CCU2C = 57,341 LUT4 positions (69%), 61,305 flip-flops, synthesis of `374b315` (`doc/specification.rst`, Budgets) |
 | Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
-| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 38 of 38 top-level cases (`make unit`, `make sim-ci`) at `9ef91e7` (`.ci/run` in a clean clone) |
+| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 38 of 38 top-level cases (`make unit`, `make sim-ci`) at `374b315`, and `resets_bridge` |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `runs/sim-full.md` |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.4 MB/s, 44.0% busy, `runs/sim-full.md` |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `runs/sim-full.md` |
 | Units a third faster than their clocks out of context | met except the frontend | `runs/ooc-engine.md`, `runs/ooc-units.md`, `runs/capture-slot-rule.md`; see known issues |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | no run of the current design routed (`runs/pnr-03`); the last routed run missed three clocks (`runs/pnr-01`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | not shown on a routed design | `scripts/check_crossings.py`, `runs/pnr-03` |
-| Bitstream packs | not shown | `ecppack` in `make pnr`, `runs/pnr-03` |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | `runs/pnr-04` (`917e0c9`): seeds 1, 2 and 4 routed with no hold violation and missed conditioning (best 116.4 of 120 MHz), transmit (143.0 of 160) and memory (104.8 of 125); seed 3 did not route; see known issue 1 and `runs/pnr-06` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | not met | `runs/pnr-04`: 2,722 routed crossing paths; the pattern toggle is under its 1.0 ns lower bound and register read data captured in the register master matches no rule (known issue 5) |
+| Bitstream packs | met | `ecppack` on the routed seed 2 of `runs/pnr-04` (1,776,238 bytes, compressed); `make pnr` now packs every routed seed |
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | seen caught, summary not printed | `make mutants` at `669f659`: row 3 reported caught; rows 1, 2, 4 and 5 each failed at least one of their cases (`reduced`, `registers`, `cine_wrap`, `cine_freeze_read`) before the run printed its summary |
 | CI near 20 minutes | not met | `.ci/run` in a clean clone with an empty HOME at `9ef91e7`: lint 9 s, pytest 90 s, pins 6 s, unit 237 s, sim-ci 2,103 s (38 cases), synth 957 s and pack 38 s in the other lane, all passed; the planted faults follow the simulation lane (see known issues) |
 | Testbench line coverage 90% | met before the cine loop, not measured since | 97.6% of 3,169 lines at `880d601` (`runs/coverage.md`); the cine RTL came later |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
-| Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `1a155e3`, 11 checks |
+| Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `374b315`, 11 checks |
 
 ## Known issues
 
 Each entry gives what is open and why. Targets are kept as the
 specification states them.
 
-1. **Routed timing is not met.** Three attempts have missed it. The first
-   place and route (`runs/pnr-01`, an older netlist at 85% of the logic
-   cells) routed and missed three clocks: conditioning 102.6 of 120 MHz,
-   transmit 133.0 of 160 MHz, memory 119.5 of 125 MHz. The unreduced
-   netlist at 84% did not route with router1 or router2 (`runs/pnr-02`).
-   The current design with the cine loop placed on four seeds but did not
-   route within the session: with resets as flop inputs router1 stalled
-   with 145,000 to 193,000 of 278,000 arcs left, and with resets in logic,
-   the committed flow, it was at 71,500 arcs after 3,555 s (`runs/pnr-03`).
-   The placer estimates put conditioning, transmit, memory and engine well
-   below target. Routing congestion in the dense engine region is the cause
-   seen so far. No routed timing, hold, crossing or skew figure and no
-   bitstream exist for the current design, and the four seeds of the
-   release rule are not reported.
-2. **Logic above the plan.** 57,258 LUT4 positions against the plan's
-   52,560 (8.9% above), of which 2,834 are the synchronous resets mapped to
-   logic for routability. The delay generators and lanes together take
-   35,391 against 27,200. Their restoring multiplexers would have to move into
-   hand-placed carry chains to come nearer (`doc/engine.rst`).
+1. **Routed timing is not met.** Every routed run has missed it. The
+   first place and route (`runs/pnr-01`, an older netlist at 85% of the
+   logic cells) missed conditioning, transmit and memory. The netlist with
+   the cine loop did not route at all (`runs/pnr-02`, `runs/pnr-03`), until
+   the multipliers were floorplanned beside their lanes (`runs/pnr-04`,
+   `917e0c9`). Seeds 1, 2 and 4 then routed in 32 to 46 minutes and missed
+   conditioning (115.5, 116.4 and 106.8 of 120 MHz), transmit (132.8, 143.0
+   and 131.4 of 160) and memory (104.8, 103.2 and 101.5 of 125); the bridge
+   missed on seed 1 (95.1 of 100) and the engine met on all three. Seed 3
+   did not route. The worst paths were a shifter placed at its pads far from
+   the sequencer, the take enable crossing the die to the hold registers,
+   and the cine FIFO block RAM output through the cine header decode, all
+   fixed in `4456654` and `374b315`, and on other seeds the cine record
+   check into the cine reader start (12 LUT levels), the cine data FIFO
+   into the bridge stream and the event table write (8 LUT levels), which
+   are not yet changed. The fixed RTL, `374b315`, did not route within the
+   session: router1 stalled on seeds 1 to 3 with 97,000, 52,000 and 12,800
+   arcs left after about 3,800 s, and seed 4 made no progress
+   (`runs/pnr-06`). At 79% of the logic cells router1 routes some seeds and
+   stalls on others, and small netlist changes move which; the region it
+   keeps ripping up was not found.
+2. **Logic above the plan.** 57,341 LUT4 positions at `374b315` against
+   the plan's 52,560 (9.1% above), of which about 2,834 are the synchronous
+   resets mapped to logic for routability. The delay generators and lanes
+   together take 35,376 LUT4 positions against 27,200 (synthesis of
+   `c486937`, whose engine is unchanged since). Their restoring
+   multiplexers would have to move into hand-placed carry chains to come
+   nearer (`doc/engine.rst`). Packed, the design fills 79% of the logic
+   cells (66,628 `TRELLIS_COMB` at `917e0c9`).
 3. **Block RAM above the plan.** 180 of 208 against 154: the rotation tables
    take one PDPW16KD per lane (two lanes cannot share one, since a lane
    reads 33 bits per pixel), and the cine FIFOs four.
@@ -116,66 +128,73 @@ specification states them.
    the window buffer gave 153.1 MHz on one seed. The memory block as a
    whole, `safety`, `pulser_outputs` and `sdram_pads` hold I/O registers and
    were not run alone; their units were.
-6. **Cine abandon command not in the routed netlist.** Writing 1 to
-   `CINE_CONTROL` bit 1 abandons a frame whose events stopped (design review
-   finding 20, case `cine_abandon`). It came after the netlist of the
-   place-and-route runs.
-7. **Skews that nextpnr does not time.** nextpnr gives a global net no delay
+5. **Crossing check findings.** On the routed seed 2 of `runs/pnr-04` the
+   pattern toggle reached its two sampling flops in 0.52 and 0.79 ns, under
+   the 1.0 ns lower bound that covers the skew of two global trees of PLL A
+   (`doc/clocks.rst`). Three kept LUTs in front of the first flop of
+   `pattern_phase` were tried, but read_slang does not see the `INIT`
+   parameter of the Yosys `LUT4` cell, so the path is not yet lengthened.
+   Register read data that the register master captures from a domain
+   matched no rule, because Yosys names both the launching flops of the
+   register crossing and the capturing flop after other nets; a rule that
+   does not depend on those names is still to be written. The check
+   therefore failed on every routed seed of that run.
+6. **Skews that nextpnr does not time.** nextpnr gives a global net no delay
    from its DCCA to each load and has no delay for I/O registers, output
    buffers, ECLKSYNCB or CLKDIVF. The pulser-control skew therefore comes
    out near 0 by construction and the edge-clock figure is routing only
    (`scripts/skew_report.py`). The bounds are the device data sheet's
    primary-clock skew and output-delay spread, which are not in the
    repository.
-8. **Hold across clocks.** nextpnr 0.11.1 times hold only within a clock.
+7. **Hold across clocks.** nextpnr 0.11.1 times hold only within a clock.
    The crossing check bounds every routed crossing instead, and a clock made
    in logic is flagged by it.
-9. **Line-store buffer select.** The buffer bit reaches a block RAM output
+8. **Line-store buffer select.** The buffer bit reaches a block RAM output
    reset that nextpnr times against the write clock. It is covered by the
    `buffer_select_settled` and `lane_buffer_settled` simulation assertions,
    not by the timing analysis, and the switch from the copy address back to
    the lane address has no assertion.
-10. **Capture slot choice.** With no front end staying in the set, a step of
+9. **Capture slot choice.** With no front end staying in the set, a step of
     exactly two slots is taken upward, which can leave the labelling one
     sample off; just after a reset, a front end more than 13.9 ns late with
     the shorter gearing wait is taken as two slots early; a front end more
     than 25 ns late looks one sample early and cannot be flagged
     (`doc/capture.rst`). The slot delay stays within -2 to 5 by derivation.
-11. **Absolute depth offset.** The window's first sample comes
+10. **Absolute depth offset.** The window's first sample comes
     (WINDOW_DELAY + 3) samples after the fire plus the front-end latency.
     No document fixes the front-end latency, so the absolute depth of row 0
     needs a calibration the image does not yet have.
-12. **Assumed interface figures.** The SDRAM timing budget (margins 0.43 to
+11. **Assumed interface figures.** The SDRAM timing budget (margins 0.43 to
     1.47 ns), the front-end SPI register map, the multiplexer shift order,
     the oscillator tolerance (plus or minus 15%, so the host must send a
     heartbeat at least every 73.9 ms) and the board pull-downs are assumed
     and marked so. No bridge-bus pin timing budget exists.
-13. **Scaling rule conflict.** With `SUM_SHIFT` 7 a full-scale point target
+12. **Scaling rule conflict.** With `SUM_SHIFT` 7 a full-scale point target
     clips and speckle at -21 dBFS reaches a partial RMS of only 28 to 82
     (review finding 13).
-14. **First access after a reset.** A register access arrives in a domain at
+13. **First access after a reset.** A register access arrives in a domain at
     the earliest in its fourth cycle after the reset ends, through the
     register crossing, so "the first cycle" is tested as the first access
     the crossing can deliver.
-15. **Murphi models leave out** refresh, row and bank timing, a memory reset
+14. **Murphi models leave out** refresh, row and bank timing, a memory reset
     in the pipeline model and two upsets in one run. The cine clients are
     argued in `doc/protocol.rst`, not modelled.
-16. **Cine read hazards.** A cine start write that times out while the
+15. **Cine read hazards.** A cine start write that times out while the
     memory clock is stopped can start a read late, whose words are dropped
     unless a later cine read is being served (`doc/bridge.rst`). A reason-3
     status packet needs an `FE_STATUS` read, so it comes 10.24 us late when
     the conditioning domain is in reset too. Back-to-back cine reads hold
     frame packets back (`doc/interface.rst`).
-17. **Safety cases start each cause between pulse bursts,** because the
+16. **Safety cases start each cause between pulse bursts,** because the
     pulse check fails on an event whose pulses are cut, and a lost lock also
     resets its domains, so the lock latch's own timing is covered only by
     the safety unit bench.
-18. **Netlist simulation time.** The netlist testbench build takes 25 to 87
+17. **Netlist simulation time.** The netlist testbench build takes 25 to 87
     minutes, so `make sim-netlist` is part of `make release`, not CI.
-19. **Line coverage not measured since the cine loop.** The 97.6% of
+18. **Line coverage not measured since the cine loop.** The 97.6% of
     `runs/coverage.md` is of commit `880d601`; `make coverage` takes about
     50 minutes and was not rerun on the current RTL.
-20. **CI takes well over 20 minutes.** The 38 top-level cases took 2,103 s
+19. **CI takes well over 20 minutes.** The 38 top-level cases took 2,103 s
     in a clean clone at `9ef91e7` on a shared machine, and the planted
     faults each build the unit benches and the testbench again before they
     run seven cases (`MUTATION_CASES`), so `.ci/run` takes about an hour.
