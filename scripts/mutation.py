@@ -29,8 +29,9 @@ PIN_CHECK = "make mutation-check-pins"
 SEED_PARTS = ["sim/obj", "unit/*/obj"]
 SEED_TARGETS = ["unit-build", "sim-build"]
 
-# make's own error lines, left out of the lines that show why a check failed
-MAKE_NOISE = re.compile(r"make(\[\d+\])?: (\*\*\*|Leaving|Entering)")
+# make's own error lines and the cases stopped by another's failure, left out
+# of the lines that show why a check failed
+MAKE_NOISE = re.compile(r"make(\[\d+\])?: (\*\*\*|Leaving|Entering)|sim: case \w+ stopped")
 
 
 def swap_first(text, old, new):
