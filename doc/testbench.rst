@@ -841,11 +841,11 @@ Running
    * - Command
      - Result
    * - ``make sim-build``
-     - builds ``$(BUILD)/sim/obj/tb_top`` (about 2.5 minutes with 15 jobs)
+     - builds ``$(BUILD)/sim/obj/tb_top`` (about 7 minutes with 15 jobs in the CI run of ``18c90ef``, most of it in compiling the one C++ file that holds the case coroutine)
    * - ``make sim CASE=reduced``
      - builds the vectors the case needs in ``$(BUILD)/vectors/<config>``, runs the case and keeps its log in ``$(BUILD)/sim/logs/``
    * - ``make sim-ci``
-     - runs the CI list below in parallel, 15 at a time, and ends with ``N passed, M failed`` over the cases
+     - runs the CI list below in parallel, 15 at a time and longest first, and ends with ``N passed, M failed`` over the cases
    * - ``make sim-full``
      - three 192 x 512 frames of 16 events at the default period, recorded into the cine loop under host stalls, with the frame period and the memory traffic of each frame, then two records read (outside CI)
    * - ``make sim-icarus``

@@ -79,7 +79,7 @@ synchronous resets to logic.
 | Bitstream packs | met | `ecppack` on the routed seed 2 of `runs/pnr-04` (1,776,238 bytes, compressed); `make pnr` now packs every routed seed |
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | seen caught, summary not printed | `make mutants` at `669f659`: row 3 reported caught; rows 1, 2, 4 and 5 each failed at least one of their cases (`reduced`, `registers`, `cine_wrap`, `cine_freeze_read`) before the run printed its summary |
-| CI near 20 minutes | not met | `.ci/run` in a clean clone with an empty HOME at `9ef91e7`: lint 9 s, pytest 90 s, pins 6 s, unit 237 s, sim-ci 2,103 s (38 cases), synth 957 s and pack 38 s in the other lane, all passed; the planted faults follow the simulation lane (see known issues) |
+| CI near 20 minutes | near: 1,229 s | `.ci/run` in a clean clone with an empty HOME at `18c90ef`, all 10 stages passed and 5 of 5 planted faults caught. Testbench build 465 s, then the 38 cases in 762 s. Lint 9 s, pytest 98 s, pins 7 s, unit-bench build 86 s and run 7 s. Planted faults 731 s after both builds. Synthesis 786 s and pack 64 s. Other jobs shared the machine (see known issues). At `9ef91e7` it took 3,579 s |
 | Testbench line coverage 90% | met before the cine loop, not measured since | 97.6% of 3,169 lines at `880d601` (`runs/coverage.md`); the cine RTL came later |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `374b315`, 11 checks |
@@ -194,9 +194,12 @@ specification states them.
 18. **Line coverage not measured since the cine loop.** The 97.6% of
     `runs/coverage.md` is of commit `880d601`; `make coverage` takes about
     50 minutes and was not rerun on the current RTL.
-19. **CI takes well over 20 minutes.** The 38 top-level cases took 2,103 s
-    in a clean clone at `9ef91e7` on a shared machine, and the planted
-    faults each build the unit benches and the testbench again before they
-    run seven cases (`MUTATION_CASES`), so `.ci/run` takes about an hour.
-    The cases were added for the cine loop, the safety causes and the
-    capture rule, and none was cut to meet the aim.
+19. **CI is close to its 20-minute aim.** `.ci/run` took 1,229 s at
+    `18c90ef` in a clean clone on a machine that other jobs shared, with a
+    load average near 40 for its second half. No run was made on an idle
+    machine. In the clean-clone runs from `206d56b` to `18c90ef`, synthesis
+    ran on one core for 700 to 820 s and the testbench build took 390 to
+    470 s, most of it in compiling the one C++ file that holds the coroutine
+    of every case. The 38 cases and the planted faults share the rest of the
+    machine after that build. No case was cut and no planted fault dropped
+    to meet the aim.
