@@ -79,7 +79,7 @@ synchronous resets to logic.
 | Bitstream packs | met | `ecppack` on the routed seed 2 of `runs/pnr-04` (1,776,238 bytes, compressed); `make pnr` now packs every routed seed |
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | seen caught, summary not printed | `make mutants` at `669f659`: row 3 reported caught; rows 1, 2, 4 and 5 each failed at least one of their cases (`reduced`, `registers`, `cine_wrap`, `cine_freeze_read`) before the run printed its summary |
-| CI near 20 minutes | near: 1,229 s | `.ci/run` in a clean clone with an empty HOME at `18c90ef`, all 10 stages passed and 5 of 5 planted faults caught. Testbench build 465 s, then the 38 cases in 762 s. Lint 9 s, pytest 98 s, pins 7 s, unit-bench build 86 s and run 7 s. Planted faults 731 s after both builds. Synthesis 786 s and pack 64 s. Other jobs shared the machine (see known issues). At `9ef91e7` it took 3,579 s |
+| CI near 20 minutes | met at `6f8711c` (1,106 s), 2.5% over at `18c90ef` (1,229 s) | `.ci/run` in a clean clone with an empty HOME at `6f8711c`, all 10 stages passed and 5 of 5 planted faults caught. Testbench build 399 s, then the 38 cases in 703 s. Lint 9 s, pytest 85 s, pins 7 s, unit-bench build 74 s and run 8 s. Planted faults 661 s after both builds. Synthesis 663 s and pack 33 s. Other jobs shared the machine (see known issues). At `9ef91e7` it took 3,579 s |
 | Testbench line coverage 90% | met before the cine loop, not measured since | 97.6% of 3,169 lines at `880d601` (`runs/coverage.md`); the cine RTL came later |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `374b315`, 11 checks |
@@ -194,12 +194,12 @@ specification states them.
 18. **Line coverage not measured since the cine loop.** The 97.6% of
     `runs/coverage.md` is of commit `880d601`; `make coverage` takes about
     50 minutes and was not rerun on the current RTL.
-19. **CI is close to its 20-minute aim.** `.ci/run` took 1,229 s at
-    `18c90ef` in a clean clone on a machine that other jobs shared, with a
-    load average near 40 for its second half. No run was made on an idle
-    machine. In the clean-clone runs from `206d56b` to `18c90ef`, synthesis
-    ran on one core for 700 to 820 s and the testbench build took 390 to
-    470 s, most of it in compiling the one C++ file that holds the coroutine
-    of every case. The 38 cases and the planted faults share the rest of the
-    machine after that build. No case was cut and no planted fault dropped
-    to meet the aim.
+19. **CI time depends on the load of the machine.** `.ci/run` took 1,106 s
+    at `6f8711c` and 1,229 s at `18c90ef` in clean clones on a machine that
+    other jobs shared, with load averages near 40 at times. No run was made
+    on an idle machine. In the clean-clone runs of `206d56b`, `6596640`,
+    `18c90ef` and `6f8711c`, synthesis ran on one core for 660 to 820 s and
+    the testbench build took 400 to 470 s, most of it in compiling the one
+    C++ file that holds the coroutine of every case. The 38 cases and the planted faults share the
+    rest of the machine after that build. No case was cut and no planted
+    fault dropped to meet the aim.
