@@ -78,7 +78,7 @@ synchronous resets to logic.
 | Every clock crossing listed, synchronized and bounded in the routed delays | not met | `runs/pnr-04`: 2,722 routed crossing paths; the pattern toggle is under its 1.0 ns lower bound and register read data captured in the register master matches no rule (known issue 5) |
 | Bitstream packs | met | `ecppack` on the routed seed 2 of `runs/pnr-04` (1,776,238 bytes, compressed); `make pnr` now packs every routed seed |
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
-| Planted faults caught | seen caught, summary not printed | `make mutants` at `669f659`: row 3 reported caught; rows 1, 2, 4 and 5 each failed at least one of their cases (`reduced`, `registers`, `cine_wrap`, `cine_freeze_read`) before the run printed its summary |
+| Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `6f8711c`: 5 of 5 caught, by `reduced`, `registers`, the pin check, `cine_wrap` and `cine_reset_read` |
 | CI near 20 minutes | met at `6f8711c` (1,106 s), 2.5% over at `18c90ef` (1,229 s) | `.ci/run` in a clean clone with an empty HOME at `6f8711c`, all 10 stages passed and 5 of 5 planted faults caught. Testbench build 399 s, then the 38 cases in 703 s. Lint 9 s, pytest 85 s, pins 7 s, unit-bench build 74 s and run 8 s. Planted faults 661 s after both builds. Synthesis 663 s and pack 33 s. Other jobs shared the machine (see known issues). At `9ef91e7` it took 3,579 s |
 | Testbench line coverage 90% | met before the cine loop, not measured since | 97.6% of 3,169 lines at `880d601` (`runs/coverage.md`); the cine RTL came later |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
