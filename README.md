@@ -80,7 +80,7 @@ synchronous resets to logic.
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `6f8711c`: 5 of 5 caught, by `reduced`, `registers`, the pin check, `cine_wrap` and `cine_reset_read` |
 | CI near 20 minutes | met at `6f8711c` (1,106 s), 2.5% over at `18c90ef` (1,229 s) | `.ci/run` in a clean clone with an empty HOME at `6f8711c`, all 10 stages passed and 5 of 5 planted faults caught. Testbench build 399 s, then the 38 cases in 703 s. Lint 9 s, pytest 85 s, pins 7 s, unit-bench build 74 s and run 8 s. Planted faults 661 s after both builds. Synthesis 663 s and pack 33 s. Other jobs shared the machine (see known issues). At `9ef91e7` it took 3,579 s |
-| Testbench line coverage 90% | met before the cine loop, not measured since | 97.6% of 3,169 lines at `880d601` (`runs/coverage.md`); the cine RTL came later |
+| Testbench line coverage 90% | met | 97.6% of 3,659 lines at `374b315`, unit benches and the 38 CI cases of that commit (`runs/coverage.md`) |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `374b315`, 11 checks |
 
@@ -191,9 +191,10 @@ specification states them.
     the safety unit bench.
 17. **Netlist simulation time.** The netlist testbench build takes 25 to 87
     minutes, so `make sim-netlist` is part of `make release`, not CI.
-18. **Line coverage not measured since the cine loop.** The 97.6% of
-    `runs/coverage.md` is of commit `880d601`; `make coverage` takes about
-    50 minutes and was not rerun on the current RTL.
+18. **Line coverage.** 97.6% of 3,659 lines at `374b315` (`runs/coverage.md`).
+    The lowest files are `distance_ring.sv` (89.8%) and
+    `rotation_table.sv` (25.0%, function bodies that get no count), and
+    `make coverage` is not part of CI.
 19. **CI time depends on the load of the machine.** `.ci/run` took 1,106 s
     at `6f8711c` and 1,229 s at `18c90ef` in clean clones on a machine that
     other jobs shared, with load averages near 40 at times. No run was made

@@ -8,6 +8,52 @@ the data files with `verilator_coverage` and reports each file of
 counts as covered when `verilator_coverage --write-info` gives it a count
 above 0, which is the case when any line or branch point on it was reached.
 
+## Commit `374b315`
+
+The run of the current RTL was made in a clean checkout of `374b315` with
+the committed flow, on a machine shared with other jobs:
+
+```
+make coverage BUILD=<dir> SIM_JOBS=6 COVERAGE_RUNS=8
+```
+
+It ran the seven unit benches and the 38 cases of the CI list of that
+commit (45 runs, every one passed) and took about 36 minutes.
+
+| Run | Runs | Lines | Covered | Percent |
+| --- | ---: | ---: | ---: | ---: |
+| unit benches and the CI list, `374b315` | 45 | 3,659 | 3,571 | 97.6 % |
+
+Files below 100 %:
+
+| File | Lines | Covered | Percent | Uncovered lines |
+| --- | ---: | ---: | ---: | --- |
+| `rtl/bridge/cine_stream.sv` | 41 | 37 | 90.2 % | 67-70 |
+| `rtl/bridge/register_master.sv` | 180 | 168 | 93.3 % | 78-82, 94-100 |
+| `rtl/capture/capture_clock_watch.sv` | 49 | 46 | 93.9 % | 91-92, 104 |
+| `rtl/capture/capture_control.sv` | 360 | 327 | 90.8 % | 74-77, 344, 424-427, 444-447, 455-458, 511-512, 604-605, 614, 620-630 |
+| `rtl/conditioning/frontend.sv` | 222 | 221 | 99.5 % | 345 |
+| `rtl/engine/cine_copy.sv` | 89 | 88 | 98.9 % | 40 |
+| `rtl/engine/distance_ring.sv` | 59 | 53 | 89.8 % | 29-34 |
+| `rtl/engine/engine_control.sv` | 332 | 331 | 99.7 % | 433 |
+| `rtl/engine/rotation_table.sv` | 16 | 4 | 25.0 % | 15-18, 23-29, 31 |
+| `rtl/engine/transmit_distance.sv` | 79 | 77 | 97.5 % | 110, 147 |
+| `rtl/memory/cine_reader.sv` | 33 | 31 | 93.9 % | 83-84 |
+| `rtl/memory/cine_writer.sv` | 139 | 136 | 97.8 % | 239-240, 301 |
+| `rtl/memory/image_buffers.sv` | 56 | 52 | 92.9 % | 117-120 |
+| `rtl/memory/sdram_controller.sv` | 235 | 234 | 99.6 % | 361 |
+| `rtl/output/log_compress.sv` | 42 | 41 | 97.6 % | 123 |
+| `rtl/transmit/transmit.sv` | 236 | 235 | 99.6 % | 557 |
+| `rtl/transmit/transmit_spi.sv` | 59 | 58 | 98.3 % | 124 |
+
+The uncovered lines of `rotation_table.sv` and `register_master.sv` are
+function bodies: the block RAM's initial values, evaluated at elaboration,
+and `domain_port` and `local_read`, whose results every register access
+uses. The coverage data gives these lines no count. `resets_bridge` joined
+the CI list after this run and was not part of it.
+
+## Commit `880d601`
+
 Both runs below were made in an export of commit `880d601` (`git archive`),
 with the new `mk/coverage.mk`, `scripts/coverage_report.py` and
 `tb/top/tb_cases_system.svh` copied in, because other blocks were being
