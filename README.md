@@ -79,7 +79,7 @@ synchronous resets to logic.
 | Bitstream packs | met | `ecppack` on the routed seed 2 of `runs/pnr-04` (1,776,238 bytes, compressed); `make pnr` now packs every routed seed |
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `6f8711c`: 5 of 5 caught, by `reduced`, `registers`, the pin check, `cine_wrap` and `cine_reset_read` |
-| CI near 20 minutes | met at `6f8711c` (1,106 s), 2.5% over at `18c90ef` (1,229 s) | `.ci/run` in a clean clone with an empty HOME at `6f8711c`, all 10 stages passed and 5 of 5 planted faults caught. Testbench build 399 s, then the 38 cases in 703 s. Lint 9 s, pytest 85 s, pins 7 s, unit-bench build 74 s and run 8 s. Planted faults 661 s after both builds. Synthesis 663 s and pack 33 s. Other jobs shared the machine (see known issues). At `9ef91e7` it took 3,579 s |
+| CI near 20 minutes | met at `9ee155b` (939 s) | `.ci/run` in a clean clone with an empty HOME at `9ee155b`: all 10 stages passed, 39 of 39 cases, 5 of 5 planted faults caught. Testbench build 417 s, then the 39 cases in 518 s. Lint 9 s, pytest 88 s, pins 5 s, unit-bench build 84 s and run 8 s. Planted faults 492 s after both builds. Synthesis 681 s and pack 40 s. Earlier clean clones on a busier machine: 1,106 s at `6f8711c`, 1,229 s at `18c90ef`, 3,579 s at `9ef91e7` |
 | Testbench line coverage 90% | met | 97.6% of 3,659 lines at `374b315`, unit benches and the 38 CI cases of that commit (`runs/coverage.md`) |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `374b315`, 11 checks |
@@ -195,12 +195,12 @@ specification states them.
     The lowest files are `distance_ring.sv` (89.8%) and
     `rotation_table.sv` (25.0%, function bodies that get no count), and
     `make coverage` is not part of CI.
-19. **CI time depends on the load of the machine.** `.ci/run` took 1,106 s
-    at `6f8711c` and 1,229 s at `18c90ef` in clean clones on a machine that
-    other jobs shared, with load averages near 40 at times. No run was made
-    on an idle machine. In the clean-clone runs of `206d56b`, `6596640`,
-    `18c90ef` and `6f8711c`, synthesis ran on one core for 660 to 820 s and
-    the testbench build took 400 to 470 s, most of it in compiling the one
-    C++ file that holds the coroutine of every case. The 38 cases and the planted faults share the
-    rest of the machine after that build. No case was cut and no planted
-    fault dropped to meet the aim.
+19. **CI time depends on the load of the machine.** `.ci/run` took 939 s
+    at `9ee155b`, but 1,106 s at `6f8711c` and 1,229 s at `18c90ef` in clean
+    clones while other jobs shared the machine, with load averages near 40
+    at times. No run was made on an idle machine. Synthesis runs on one core
+    for 660 to 820 s, and the testbench build takes 400 to 470 s, most of it
+    in compiling the one C++ file that holds the coroutine of every case.
+    The cases and the planted faults share the rest of the machine after
+    that build. No case was cut and no planted fault dropped to meet the
+    aim.
