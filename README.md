@@ -69,7 +69,7 @@ synchronous resets to logic.
 | Logic about 52,600 LUTs (plan) | exceeded by 9.1% | 29,297 LUT4 + 14,022 CCU2C = 57,341 LUT4 positions (69%), 61,305 flip-flops, synthesis of `374b315` (`doc/specification.rst`, Budgets) |
 | Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
-| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 38 of 38 top-level cases (`make unit`, `make sim-ci`) at `374b315`, and `resets_bridge` |
+| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 39 of 39 top-level cases (`make unit`, `make sim-ci`) in the clean-clone `.ci/run` at `9ee155b` |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `runs/sim-full.md` |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.4 MB/s, 44.0% busy, `runs/sim-full.md` |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `runs/sim-full.md` |
@@ -78,7 +78,7 @@ synchronous resets to logic.
 | Every clock crossing listed, synchronized and bounded in the routed delays | not met | `runs/pnr-04`: 2,722 routed crossing paths; the pattern toggle is under its 1.0 ns lower bound and register read data captured in the register master matches no rule (known issue 5) |
 | Bitstream packs | met | `ecppack` on the routed seed 2 of `runs/pnr-04` (1,776,238 bytes, compressed); `make pnr` now packs every routed seed |
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
-| Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `6f8711c`: 5 of 5 caught, by `reduced`, `registers`, the pin check, `cine_wrap` and `cine_reset_read` |
+| Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `9ee155b`: 5 of 5 caught; at `6f8711c` they were caught by `reduced`, `registers`, the pin check, `cine_wrap` and `cine_reset_read` |
 | CI near 20 minutes | met at `9ee155b` (939 s) | `.ci/run` in a clean clone with an empty HOME at `9ee155b`: all 10 stages passed, 39 of 39 cases, 5 of 5 planted faults caught. Testbench build 417 s, then the 39 cases in 518 s. Lint 9 s, pytest 88 s, pins 5 s, unit-bench build 84 s and run 8 s. Planted faults 492 s after both builds. Synthesis 681 s and pack 40 s. Earlier clean clones on a busier machine: 1,106 s at `6f8711c`, 1,229 s at `18c90ef`, 3,579 s at `9ef91e7` |
 | Testbench line coverage 90% | met | 97.6% of 3,659 lines at `374b315`, unit benches and the 38 CI cases of that commit (`runs/coverage.md`) |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
