@@ -73,6 +73,7 @@ pack: synth
 	cat $(BUILD)/pack/floorplan.txt
 	grep -q "^floorplan: placed 160 block RAMs" $(BUILD)/pack/floorplan.txt
 	grep -q "^floorplan: placed 112 multipliers" $(BUILD)/pack/floorplan.txt
+	grep -q "^carry outputs: disconnected [1-9]" $(BUILD)/pack/floorplan.txt
 	@echo "pack: done"
 
 # place and route, one seed
@@ -84,7 +85,7 @@ pnr: synth
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) --placer static \
 	    --router $(ROUTER) --textcfg $(PNR_DIR)/$(TOP).config \
 	    --report $(PNR_DIR)/report.json --sdf $(PNR_DIR)/routed.sdf \
-	    --placed-svg $(PNR_DIR)/placement.svg --pre-place scripts/floorplan.py \
+	    --placed-svg $(PNR_DIR)/placement.svg --pre-pack scripts/carry_outputs.py --pre-place scripts/floorplan.py \
 	    --post-route scripts/nextpnr_net_delays.py -l $(PNR_DIR)/nextpnr.log; echo $$? > $(PNR_DIR)/nextpnr.status
 	@failed=0; \
 	    $(PYTHON) scripts/check_timing.py $(PNR_DIR)/nextpnr.log --report $(PNR_DIR)/report.json \
