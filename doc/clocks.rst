@@ -85,7 +85,10 @@ All three outputs of PLL A are at zero phase, so the 120 MHz and 160 MHz
 rising edges coincide every 25 ns, and every rising edge of the 10 MHz clock
 is one of them. Elsewhere their nearest edges are 2.08 ns apart. The
 ``pattern_toggle`` register on the 10 MHz clock changes every 100 ns, and the
-conditioning and transmit domains both sample it. When a domain sees it
+conditioning and transmit domains both sample it on the falling edge of their
+own clock, half a period after the common rising edge that launched it. The
+skew between the global trees then only has to stay under half a period on
+either side, and the routed delay needs no lower bound. When a domain sees it
 change, its previous edge was the start of the 100 ns pattern, and its
 pattern counter (modulo 12 at 120 MHz, modulo 16 at 160 MHz) is set there.
 Every third conditioning edge and every fourth transmit edge from that point
@@ -237,8 +240,8 @@ delay that the place-and-route checks must report. The bounds are kept in
      - under 11.1 ns
    * - Pattern
      - Conditioning, transmit
-     - ``pattern_toggle``, sampled on the edge after each pattern start
-     - 1 to 5 ns
+     - ``pattern_toggle``, sampled on the falling edge after each pattern start
+     - under 2.0 ns, half the 160 MHz period less 1.0 ns for tree skew and setup
    * - Transmit
      - Conditioning
      - ``event_start_toggle``, launched at pattern count 0 and captured only on a coinciding edge 25 ns later, its fields stable from 100 ns before

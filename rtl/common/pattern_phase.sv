@@ -10,13 +10,22 @@ module pattern_phase #(
     output logic locked
 );
 
-    // The toggle changes on an edge common to every PLL A output, so it is
-    // taken by the first flop one cycle later without metastability as long
-    // as the routed delay stays under one period. The count then equals the
-    // number of cycles since the latest toggle edge, modulo PERIOD.
+    // The toggle changes on a rising edge common to every PLL A output. It
+    // is taken on the falling edge half a period later, so the skew of the
+    // two global trees is covered by half a period on either side instead
+    // of by a minimum routed delay. The count then equals the number of
+    // cycles since the latest toggle edge, modulo PERIOD.
+    (* async_reg = "true" *) logic toggle_half;
     (* async_reg = "true" *) logic [2:0] stage;
     logic [1:0] settle;
     logic toggle_seen;
+
+    always_ff @(negedge clk or posedge rst) begin
+        if (rst)
+            toggle_half <= 1'b0;
+        else
+            toggle_half <= pattern_toggle;
+    end
 
     // ignore the flops' contents until they have refilled after reset
     always_ff @(posedge clk or posedge rst) begin
@@ -24,7 +33,7 @@ module pattern_phase #(
             stage <= '0;
             settle <= '0;
         end else begin
-            stage <= {stage[1:0], pattern_toggle};
+            stage <= {stage[1:0], toggle_half};
             if (settle != 2'd3)
                 settle <= settle + 1'b1;
         end
