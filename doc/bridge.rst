@@ -26,7 +26,7 @@ those of :doc:`interface` (Bridge bus, Packets, Register map).
    * - ``packet_transmitter.sv``
      - choice between response and frame packets, frame length count, cine data words after their header
    * - ``cine_stream.sv``
-     - cine data FIFO read, two-word buffer, halves in order, zero words after a memory reset
+     - cine data FIFO read through landing registers, two-word buffer, halves in order, zero words after a memory reset
 
 Ports
 -----
@@ -373,6 +373,24 @@ packet is made give one packet. The master serves a pending status packet
 and the queue alternately, so neither can hold up the other. Clearing bit 1
 forgets a pending packet. A cine read is always answered, whatever bit 1 is.
 
+Cine stream
+-----------
+
+The cine data FIFO is placed in the memory block, across the die from the
+bridge, so the stream keeps every FIFO signal between flops.
+``cine_out_pop`` is driven by a flop, and the FIFO ignores a pop while it is
+empty. The head word and the empty flag are registered in every cycle, so a
+word popped in one cycle is known to have landed in the next, and only then
+enters the two-word buffer. The pop for the next cycle is raised only while
+the buffered words, the landed word and the pop in flight leave room for one
+more, which needs no FIFO signal. The simulation assertion
+``cine_buffer_room`` fails if a word ever lands on a full buffer.
+
+A drained word is replaced in the buffer four cycles later, while the
+remaining word still has two halves to send, so the stream keeps up with the
+bus. Words are kept only if a cine read was being served in the cycle of
+their pop, as before.
+
 Bridge registers
 ----------------
 
@@ -568,34 +586,63 @@ Resources and timing
      - 464
      - 0
      - 0
-   * - with the cine read
-     - 1,084
+   * - with the cine read (commit ea898e5)
+     - 1,042
      - 82
      - 16
-     - 647
+     - 648
+     - 0
+     - 0
+   * - with the landing registers of the cine stream
+     - 1,005
+     - 82
+     - 16
+     - 714
      - 0
      - 0
 
-The cine read and the timing changes below cost about 330 LUT4 and 180
+The cine read and the timing changes below cost about 250 LUT4 and 250
 flip-flops in the bridge.
-``cine_stream`` alone synthesizes to 133 LUT4, 8 CCU2C and 149 flip-flops,
-most of them its two-word buffer, and the rest lies in the master and the
-transmitter. The cine
-data FIFO itself is counted in :doc:`memory`. The second row and the timing
+``cine_stream`` alone synthesizes to 133 LUT4, 8 CCU2C and 215 flip-flops,
+most of them its landing register and two-word buffer, and the rest lies in
+the master and the transmitter. The cine
+data FIFO itself is counted in :doc:`memory`. The last two rows and the timing
 below come from ``flow/ooc_unit.sh bridge 133 "1 2 3 4"``, the first from the
 same synthesis of the bridge files of commit 099ac16.
 
 .. list-table:: Out-of-context maximum frequency of ``bridge`` after routing, 133 MHz target
    :header-rows: 1
 
-   * - Seed 1
+   * - Bridge
+     - Seed 1
      - Seed 2
      - Seed 3
      - Seed 4
-   * - 148.5 MHz
-     - 153.3 MHz
-     - 147.2 MHz
-     - 143.1 MHz
+   * - commit ea898e5
+     - 150.7 MHz
+     - 141.1 MHz
+     - 154.1 MHz
+     - 151.3 MHz
+   * - with the landing registers of the cine stream
+     - 155.0 MHz
+     - 154.9 MHz
+     - 143.4 MHz
+     - 143.9 MHz
+
+In the routed whole design of ``runs/pnr-04`` (seed 1) the bridge clock
+reached 95.1 MHz. Its worst path ran from the read pointer of the cine data
+FIFO, whose block RAM has a clock-to-output of about 4.3 ns, across the die
+(3.24 ns of routing) into the pop and buffer decisions of the stream and on
+to a buffer register, 10.52 ns in all. The empty flag passed three LUT levels
+in the stream after the four of the FIFO, and the pop took it back into the
+FIFO. With the landing registers the head word and the empty flag reach a
+flop with no LUT on the bridge side, and the pop leaves a flop and passes the
+two LUT levels of the FIFO's read pointer. An out-of-context run of one unit
+does not time these paths. They were counted in a synthesis of the FIFO
+(64 x 512) and the stream with their hierarchy kept, which is not part of the
+repository. The worst out-of-context paths of the bridge now run from the
+request queue through the master to the response words (seeds 3 and 4,
+seven LUT levels).
 
 Three changes keep the queue and the acknowledge off the response path. The
 receiver classifies each address as it queues it (``request_local``,
