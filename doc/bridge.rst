@@ -24,7 +24,7 @@ those of :doc:`interface` (Bridge bus, Packets, Register map).
    * - ``register_master.sv``
      - request execution, time-outs, bridge registers, responses
    * - ``packet_transmitter.sv``
-     - choice between response and frame packets, frame length count, cine data words after their header
+     - choice between response and frame packets, frame length count, cine data words after their header, transmit register
    * - ``cine_stream.sv``
      - cine data FIFO read through landing registers, two-word buffer, halves in order, zero words after a memory reset
 
@@ -130,6 +130,13 @@ always idles for a whole cycle between the two directions.
 The flags reach the logic one cycle after the edge at which the bridge
 sampled the strobes. The image therefore knows whether a word was taken
 only in the cycle after it was offered.
+
+The bus loads its output register from the transmit register of
+``packet_transmitter.sv`` (``tx_valid``, ``tx_data``, ``tx_mark``), so the
+choice of the next word starts and ends on flops and never waits for the
+flags. The transmitter fills that register only while it is empty. Because
+the bus takes at most one word every two cycles, the register is always
+refilled before the bus can take again, and the bus rate is unchanged.
 
 .. list-table:: Bus states
    :header-rows: 1
@@ -259,8 +266,8 @@ Register master
 ---------------
 
 The master serves one request at a time, in queue order. It starts a request
-when the last word of the previous response has been loaded into the bus
-output register.
+when the last word of the previous response has been loaded into the
+transmit register.
 Bits 15:12 of the address select the domain.
 
 .. list-table::
@@ -329,7 +336,7 @@ read. If it did, the master hands the transmitter the header
 ``{8'h84, tag, record}``, and the transmitter follows it with the 32,776 words
 of the record from the cine data FIFO, the low half of each 64-bit word
 first. The master starts the next request only when the last of these words
-has been loaded into the bus output register. If the read was refused or
+has been loaded into the transmit register. If the read was refused or
 the write timed out, the master reads ``FE_STATUS`` (0x1004) on port 0 under
 the same time-out rule and answers a status packet of reason 1. A time-out
 of the start write counts in ``TIMEOUTS``.
@@ -497,7 +504,7 @@ is no soft reset bit for it, so the host cannot cut its own link.
 
 Counting the first cycle after the bridge reset ends as cycle 1, the bus
 drives the data pins from cycle 2, the first write strobe can come in cycle
-3 and the first read strobe in cycle 5 (release, handover and the registered
+4 (a word passes the transmit register first) and the first read strobe in cycle 5 (release, handover and the registered
 flags before it).
 
 Clock crossings
@@ -600,13 +607,20 @@ Resources and timing
      - 714
      - 0
      - 0
+   * - with the transmit register as well
+     - 959
+     - 82
+     - 16
+     - 748
+     - 0
+     - 0
 
-The cine read and the timing changes below cost about 250 LUT4 and 250
+The cine read and the timing changes below cost about 210 LUT4 and 280
 flip-flops in the bridge.
 ``cine_stream`` alone synthesizes to 133 LUT4, 8 CCU2C and 215 flip-flops,
 most of them its landing register and two-word buffer, and the rest lies in
 the master and the transmitter. The cine
-data FIFO itself is counted in :doc:`memory`. The last two rows and the timing
+data FIFO itself is counted in :doc:`memory`. The last three rows and the timing
 below come from ``flow/ooc_unit.sh bridge 133 "1 2 3 4"``, the first from the
 same synthesis of the bridge files of commit 099ac16.
 
@@ -628,6 +642,11 @@ same synthesis of the bridge files of commit 099ac16.
      - 154.9 MHz
      - 143.4 MHz
      - 143.9 MHz
+   * - with the transmit register as well
+     - 144.4 MHz
+     - 146.2 MHz
+     - 155.0 MHz
+     - 152.9 MHz
 
 In the routed whole design of ``runs/pnr-04`` (seed 1) the bridge clock
 reached 95.1 MHz. Its worst path ran from the read pointer of the cine data
@@ -640,9 +659,16 @@ flop with no LUT on the bridge side, and the pop leaves a flop and passes the
 two LUT levels of the FIFO's read pointer. An out-of-context run of one unit
 does not time these paths. They were counted in a synthesis of the FIFO
 (64 x 512) and the stream with their hierarchy kept, which is not part of the
-repository. The worst out-of-context paths of the bridge now run from the
-request queue through the master to the response words (seeds 3 and 4,
-seven LUT levels).
+repository. The four levels of the empty flag inside the FIFO remain ahead
+of the route across the die.
+
+Before the transmit register, the data of the bus output register passed
+three LUT levels of word choice after the response words, the cine buffer
+and the frame buffer, and its load enable passed the bus flags and the
+transmitter state. Now both start on flops next to the bus, and the word
+choice ends on the transmit register. The worst out-of-context paths of the
+bridge run from the request queue through the master to the response words
+(six or seven LUT levels) on every seed.
 
 Three changes keep the queue and the acknowledge off the response path. The
 receiver classifies each address as it queues it (``request_local``,

@@ -862,7 +862,7 @@ they are in reset.
      - Not affected in the memory. ``OUTPUT_ENABLE`` returns to 0, so no frame is sent until you set bit 0.
      - Not forced off by this reset. The heartbeat and arming toggles take no reset, so the reset neither arms nor counts as a heartbeat.
      - The counters and ``OUTPUT_ENABLE`` read 0.
-     - The bus drives the data pins from the second cycle after the reset, a write strobe can come in cycle 3 and a read strobe in cycle 5. The next frame packet starts with its header.
+     - The bus drives the data pins from the second cycle after the reset, a write strobe can come in cycle 4 and a read strobe in cycle 5. The next frame packet starts with its header.
    * - Safety (configuration only)
      - None.
      - Not affected. Events keep firing without pulses.

@@ -43,11 +43,34 @@ module packet_transmitter (
     logic [9:0] size_rows;
     logic [10:0] words_left;
 
+    // The bus loads its output register from a register of its own, so the
+    // choice of the word runs a cycle ahead and never meets the bus flags.
+    // A word moves into it only while it is empty, which still keeps up with
+    // the bus, because the bus takes at most one word every two cycles.
+    logic        offer_valid, offer_mark, load;
+    logic [31:0] offer_data;
+
+    assign load = offer_valid && !tx_valid;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            tx_valid <= 1'b0;
+            tx_data <= '0;
+            tx_mark <= 1'b0;
+        end else if (load) begin
+            tx_valid <= 1'b1;
+            tx_data <= offer_data;
+            tx_mark <= offer_mark;
+        end else if (tx_take) begin
+            tx_valid <= 1'b0;
+        end
+    end
+
     // pass response words or frame words, never both in one packet
     always_comb begin
-        tx_valid = 1'b0;
-        tx_data = frame_data;
-        tx_mark = 1'b0;
+        offer_valid = 1'b0;
+        offer_data = frame_data;
+        offer_mark = 1'b0;
         frame_ready = 1'b0;
         response_taken = 1'b0;
         cine_take = 1'b0;
@@ -57,19 +80,19 @@ module packet_transmitter (
                 frame_ready = frame_valid && !frame_start;
             end
             RESPONSE: begin
-                tx_valid = 1'b1;
-                tx_data = response_word[word_index];
-                response_taken = tx_take && (word_index == response_length - 1'b1);
+                offer_valid = 1'b1;
+                offer_data = response_word[word_index];
+                response_taken = load && (word_index == response_length - 1'b1);
             end
             CINE: begin
-                tx_valid = cine_valid;
-                tx_data = cine_data;
-                cine_take = tx_take;
+                offer_valid = cine_valid;
+                offer_data = cine_data;
+                cine_take = load;
             end
             default: begin
-                tx_valid = frame_valid;
-                tx_mark = last_word;
-                frame_ready = tx_take;
+                offer_valid = frame_valid;
+                offer_mark = last_word;
+                frame_ready = load;
             end
         endcase
     end
@@ -107,7 +130,7 @@ module packet_transmitter (
                 end
 
                 RESPONSE: begin
-                    if (tx_take) begin
+                    if (load) begin
                         word_index <= word_index + 1'b1;
                         if (response_taken) begin
                             if (response_cine)
@@ -124,7 +147,7 @@ module packet_transmitter (
                 end
 
                 default: begin
-                    if (tx_take) begin
+                    if (load) begin
                         if (!in_pixels) begin
                             header_index <= header_index + 1'b1;
                             if (header_index == 2'd2) begin
