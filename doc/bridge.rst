@@ -503,9 +503,9 @@ is no soft reset bit for it, so the host cannot cut its own link.
      - Its ``STATUS`` bit is set while the reset lasts. A request to it waits in the domain's ``regbus_cdc`` and is served after a soft reset of about 0.2 us with status 0. The read data of the crossing takes no reset, so an acknowledge that reaches the bridge after the reset began still carries its data. Only a reset that lasts 10.24 us, such as a lost PLL lock, ends the request with status 1.
 
 Counting the first cycle after the bridge reset ends as cycle 1, the bus
-drives the data pins from cycle 2, the first write strobe can come in cycle
-4 (a word passes the transmit register first) and the first read strobe in cycle 5 (release, handover and the registered
-flags before it).
+drives the data pins from cycle 2. The first write strobe can come in cycle
+4, because a word passes the transmit register first, and the first read
+strobe in cycle 5 (release, handover and the registered flags before it).
 
 Clock crossings
 ---------------
@@ -732,3 +732,15 @@ testbench of ``regbus_cdc`` with random clock ratios, resets and stalls,
 which is not part of the repository. It found no stale answer. It did find
 accesses with the payload of another port after a domain left a long reset
 just before a time-out, which is the hazard listed above.
+
+The landing registers of the cine stream and the transmit register were
+simulated in the top-level cases ``reduced``, ``cine_freeze_read``,
+``cine_host_stall``, ``cine_reset_read`` and ``resets_bridge`` after each of
+the two changes, and with the transmit register in all 39 cases of
+``make sim-ci`` and in the four-state run (``make sim-icarus``), all of which
+passed. The assertion ``cine_buffer_room`` never failed. The record read
+under host stalls ended 0.5 us earlier than before. In ``cine_freeze_read``
+the second record was reported 26 us later, because the host model waits for
+an idle bus after a cine data packet, and four frame packets that had waited
+during the read now followed it without a pause. The planted faults of the
+stream and the transmitter were not run again.
