@@ -24,9 +24,9 @@ those of :doc:`interface` (Bridge bus, Packets, Register map).
    * - ``register_master.sv``
      - request execution, time-outs, bridge registers, responses
    * - ``packet_transmitter.sv``
-     - choice between response and frame packets, frame length count, cine data words after their header
+     - choice between response and frame packets, frame length count, cine data words after their header, transmit register
    * - ``cine_stream.sv``
-     - cine data FIFO read, two-word buffer, halves in order, zero words after a memory reset
+     - cine data FIFO read through landing registers, two-word buffer, halves in order, zero words after a memory reset
 
 Ports
 -----
@@ -130,6 +130,13 @@ always idles for a whole cycle between the two directions.
 The flags reach the logic one cycle after the edge at which the bridge
 sampled the strobes. The image therefore knows whether a word was taken
 only in the cycle after it was offered.
+
+The bus loads its output register from the transmit register of
+``packet_transmitter.sv`` (``tx_valid``, ``tx_data``, ``tx_mark``), so the
+choice of the next word starts and ends on flops and never waits for the
+flags. The transmitter fills that register only while it is empty. Because
+the bus takes at most one word every two cycles, the register is always
+refilled before the bus can take again, and the bus rate is unchanged.
 
 .. list-table:: Bus states
    :header-rows: 1
@@ -259,8 +266,8 @@ Register master
 ---------------
 
 The master serves one request at a time, in queue order. It starts a request
-when the last word of the previous response has been loaded into the bus
-output register.
+when the last word of the previous response has been loaded into the
+transmit register.
 Bits 15:12 of the address select the domain.
 
 .. list-table::
@@ -329,7 +336,7 @@ read. If it did, the master hands the transmitter the header
 ``{8'h84, tag, record}``, and the transmitter follows it with the 32,776 words
 of the record from the cine data FIFO, the low half of each 64-bit word
 first. The master starts the next request only when the last of these words
-has been loaded into the bus output register. If the read was refused or
+has been loaded into the transmit register. If the read was refused or
 the write timed out, the master reads ``FE_STATUS`` (0x1004) on port 0 under
 the same time-out rule and answers a status packet of reason 1. A time-out
 of the start write counts in ``TIMEOUTS``.
@@ -372,6 +379,24 @@ Status packets. While ``OUTPUT_ENABLE`` bit 1 is set, a change of any
 packet is made give one packet. The master serves a pending status packet
 and the queue alternately, so neither can hold up the other. Clearing bit 1
 forgets a pending packet. A cine read is always answered, whatever bit 1 is.
+
+Cine stream
+-----------
+
+The cine data FIFO is placed in the memory block, across the die from the
+bridge, so the stream keeps every FIFO signal between flops.
+``cine_out_pop`` is driven by a flop, and the FIFO ignores a pop while it is
+empty. The head word and the empty flag are registered in every cycle, so a
+word popped in one cycle is known to have landed in the next, and only then
+enters the two-word buffer. The pop for the next cycle is raised only while
+the buffered words, the landed word and the pop in flight leave room for one
+more, which needs no FIFO signal. The simulation assertion
+``cine_buffer_room`` fails if a word ever lands on a full buffer.
+
+A drained word is replaced in the buffer four cycles later, while the
+remaining word still has two halves to send, so the stream keeps up with the
+bus. Words are kept only if a cine read was being served in the cycle of
+their pop, as before.
 
 Bridge registers
 ----------------
@@ -478,9 +503,9 @@ is no soft reset bit for it, so the host cannot cut its own link.
      - Its ``STATUS`` bit is set while the reset lasts. A request to it waits in the domain's ``regbus_cdc`` and is served after a soft reset of about 0.2 us with status 0. The read data of the crossing takes no reset, so an acknowledge that reaches the bridge after the reset began still carries its data. Only a reset that lasts 10.24 us, such as a lost PLL lock, ends the request with status 1.
 
 Counting the first cycle after the bridge reset ends as cycle 1, the bus
-drives the data pins from cycle 2, the first write strobe can come in cycle
-3 and the first read strobe in cycle 5 (release, handover and the registered
-flags before it).
+drives the data pins from cycle 2. The first write strobe can come in cycle
+4, because a word passes the transmit register first, and the first read
+strobe in cycle 5 (release, handover and the registered flags before it).
 
 Clock crossings
 ---------------
@@ -568,34 +593,82 @@ Resources and timing
      - 464
      - 0
      - 0
-   * - with the cine read
-     - 1,084
+   * - with the cine read (commit ea898e5)
+     - 1,042
      - 82
      - 16
-     - 647
+     - 648
+     - 0
+     - 0
+   * - with the landing registers of the cine stream
+     - 1,005
+     - 82
+     - 16
+     - 714
+     - 0
+     - 0
+   * - with the transmit register as well
+     - 959
+     - 82
+     - 16
+     - 748
      - 0
      - 0
 
-The cine read and the timing changes below cost about 330 LUT4 and 180
+The cine read and the timing changes below cost about 210 LUT4 and 280
 flip-flops in the bridge.
-``cine_stream`` alone synthesizes to 133 LUT4, 8 CCU2C and 149 flip-flops,
-most of them its two-word buffer, and the rest lies in the master and the
-transmitter. The cine
-data FIFO itself is counted in :doc:`memory`. The second row and the timing
+``cine_stream`` alone synthesizes to 133 LUT4, 8 CCU2C and 215 flip-flops,
+most of them its landing register and two-word buffer, and the rest lies in
+the master and the transmitter. The cine
+data FIFO itself is counted in :doc:`memory`. The last three rows and the timing
 below come from ``flow/ooc_unit.sh bridge 133 "1 2 3 4"``, the first from the
 same synthesis of the bridge files of commit 099ac16.
 
 .. list-table:: Out-of-context maximum frequency of ``bridge`` after routing, 133 MHz target
    :header-rows: 1
 
-   * - Seed 1
+   * - Bridge
+     - Seed 1
      - Seed 2
      - Seed 3
      - Seed 4
-   * - 148.5 MHz
-     - 153.3 MHz
-     - 147.2 MHz
-     - 143.1 MHz
+   * - commit ea898e5
+     - 150.7 MHz
+     - 141.1 MHz
+     - 154.1 MHz
+     - 151.3 MHz
+   * - with the landing registers of the cine stream
+     - 155.0 MHz
+     - 154.9 MHz
+     - 143.4 MHz
+     - 143.9 MHz
+   * - with the transmit register as well
+     - 144.4 MHz
+     - 146.2 MHz
+     - 155.0 MHz
+     - 152.9 MHz
+
+In the routed whole design of ``runs/pnr-04`` (seed 1) the bridge clock
+reached 95.1 MHz. Its worst path ran from the read pointer of the cine data
+FIFO, whose block RAM has a clock-to-output of about 4.3 ns, across the die
+(3.24 ns of routing) into the pop and buffer decisions of the stream and on
+to a buffer register, 10.52 ns in all. The empty flag passed three LUT levels
+in the stream after the four of the FIFO, and the pop took it back into the
+FIFO. With the landing registers the head word and the empty flag reach a
+flop with no LUT on the bridge side, and the pop leaves a flop and passes the
+two LUT levels of the FIFO's read pointer. An out-of-context run of one unit
+does not time these paths. They were counted in a synthesis of the FIFO
+(64 x 512) and the stream with their hierarchy kept, which is not part of the
+repository. The four levels of the empty flag inside the FIFO remain ahead
+of the route across the die.
+
+Before the transmit register, the data of the bus output register passed
+three LUT levels of word choice after the response words, the cine buffer
+and the frame buffer, and its load enable passed the bus flags and the
+transmitter state. Now both start on flops next to the bus, and the word
+choice ends on the transmit register. The worst out-of-context paths of the
+bridge run from the request queue through the master to the response words
+(six or seven LUT levels) on every seed.
 
 Three changes keep the queue and the acknowledge off the response path. The
 receiver classifies each address as it queues it (``request_local``,
@@ -659,3 +732,15 @@ testbench of ``regbus_cdc`` with random clock ratios, resets and stalls,
 which is not part of the repository. It found no stale answer. It did find
 accesses with the payload of another port after a domain left a long reset
 just before a time-out, which is the hazard listed above.
+
+The landing registers of the cine stream and the transmit register were
+simulated in the top-level cases ``reduced``, ``cine_freeze_read``,
+``cine_host_stall``, ``cine_reset_read`` and ``resets_bridge`` after each of
+the two changes, and with the transmit register in all 39 cases of
+``make sim-ci`` and in the four-state run (``make sim-icarus``), all of which
+passed. The assertion ``cine_buffer_room`` never failed. The record read
+under host stalls ended 0.5 us earlier than before. In ``cine_freeze_read``
+the second record was reported 26 us later, because the host model waits for
+an idle bus after a cine data packet, and four frame packets that had waited
+during the read now followed it without a pause. The planted faults of the
+stream and the transmitter were not run again.
