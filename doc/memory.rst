@@ -116,8 +116,9 @@ slot's last event. The reader then requests the
 header burst and the 2,048 data bursts of the record at the lowest priority.
 It keeps the first four words of the header burst, which hold the eight
 header words, and every data word, and puts them into the cine data FIFO
-(512 x 64 bits), whose read side is on the bridge clock. ``CINE_STATUS`` bit
-2 is high from the accepted write until the last burst has been issued.
+(512 x 64 bits), whose read side is on the bridge clock. The reader starts
+two cycles after the accepted write, and ``CINE_STATUS`` bit 2 is high from
+then until the last burst has been issued.
 
 Ports
 -----
@@ -275,7 +276,12 @@ Registers
 
 Every other address of the domain reads as 0 and ignores writes. ``rb_rdata``
 is registered on the edge that sees ``rb_valid`` and held until the next
-access. A write answers with the value before the write. The bridge counts
+access. A write answers with the value before the write. The one exception
+is bit 0 of the answer to a 0x4005 write. The record check is registered on
+the edge that sees ``rb_valid``, so the bit is formed one gate after that
+edge and is held from the next edge on. The register crossing takes the
+read data in that cycle, so the bridge sees the same answer at the same
+time as from a registered bit. The bridge counts
 ``FRAMES_DROPPED`` from the toggles of ``frames_dropped_toggle``. Frames are
 dropped at most once per descriptor of event 0, far apart in time, so no
 toggle can be missed by the two-flop synchronizer on the bridge side.

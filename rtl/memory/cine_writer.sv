@@ -312,15 +312,72 @@ module cine_writer (
     assign staging_flush = (state == DRAIN) && (drain_wait == '0) && (writes_in_flight == '0) && !write_taken;
     assign frozen = !control && !recording;
 
-    // A slot holds a frame when it lies within the held frames counted back from the newest.
-    logic [11:0] check_slot;
-    logic [5:0]  check_distance;
+    // A slot holds a frame when it lies within the held frames counted back
+    // from the newest. With the first held slot at newest + 1 - held, a slot
+    // up to the newest is held from that bound on, and a slot above it from
+    // the bound plus the ring length on.
+    logic [7:0] window_start, window_start_held;
+    logic [7:0] window_wrap, window_wrap_held;
+    logic [6:0] window_first;
+    logic [7:0] window_second;
 
-    assign check_slot = check_record[15:4];
-    assign check_distance = (check_slot[5:0] <= newest) ? newest - check_slot[5:0]
-                                                        : newest + ring_length - check_slot[5:0];
-    assign check_held = frozen && (check_slot < 12'(ring_length)) && (check_distance < held)
-                        && (check_record[3:0] <= last_event[check_slot[5:0]]);
+    assign window_start = 8'(newest) + 8'd1 - 8'(held);
+    assign window_wrap = 8'(newest) + 8'd1 + 8'(ring_length) - 8'(held);
+    assign window_start_held = 8'(slot) - 8'(held);
+    assign window_wrap_held = 8'(slot) + 8'(ring_length) - 8'(held);
+
+    // Take the bounds from the state of the next cycle. A held frame moves
+    // the newest slot and counts one more held frame on the same edge that
+    // freezes the loop, and a read check can follow in the next cycle.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            window_first <= 7'd1;
+            window_second <= 8'd61;
+        end else if (frame_held) begin
+            window_first <= window_start_held[7] ? 7'd0 : window_start_held[6:0];
+            window_second <= window_wrap_held;
+        end else begin
+            window_first <= window_start[7] ? 7'd0 : window_start[6:0];
+            window_second <= window_wrap;
+        end
+    end
+
+    // register the check of the record in the write data
+    logic [5:0] check_slot;
+    logic       check_in_ring, check_in_window;
+
+    assign check_slot = check_record[9:4];
+    assign check_in_ring = (check_record[15:10] == '0) && (check_slot < ring_length);
+    assign check_in_window = (check_slot <= newest) ? (7'(check_slot) >= window_first)
+                                                    : (8'(check_slot) >= window_second);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            check_held <= 1'b0;
+        else
+            check_held <= frozen && check_in_ring && check_in_window
+                          && (check_record[3:0] <= last_event[check_slot]);
+    end
+
+`ifndef SYNTHESIS
+    logic [5:0] reference_distance;
+    logic       reference_held;
+
+    assign reference_distance = (check_slot <= newest) ? newest - check_slot : newest + ring_length - check_slot;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            reference_held <= 1'b0;
+        else
+            reference_held <= frozen && (check_record[15:4] < 12'(ring_length)) && (reference_distance < held)
+                              && (check_record[3:0] <= last_event[check_slot]);
+    end
+
+    always @(posedge clk)
+        if (!rst && check_held != reference_held)
+            $error("%m: check_held_matches failed, record %0d gave %0d against %0d (newest %0d, held %0d, length %0d)",
+                   check_record, check_held, reference_held, newest, held, ring_length);
+`endif
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;

@@ -256,6 +256,7 @@ module memory #(
     logic       cine_recording, cine_frozen, cine_check_held;
     logic [5:0] cine_newest, cine_held, cine_length;
     logic       reader_active, reader_idle, reader_start;
+    logic [9:0] reader_record;
 
     // Hold the FIFO head in a register of its own. The block RAM output
     // through the header decode was the slowest path of the memory clock.
@@ -301,7 +302,7 @@ module memory #(
 
     cine_reader #(.FIFO_DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_read (
         .clk, .rst,
-        .start(reader_start), .start_record(rb_wdata[9:0]), .abort(bridge_reset_seen),
+        .start(reader_start), .start_record(reader_record), .abort(bridge_reset_seen),
         .active(reader_active), .idle(reader_idle),
         .read_request(request[4]), .read_burst(burst[4]), .read_taken(taken[4]),
         .read_returned(returned[4]), .read_returned_last(returned_last && returned[4]), .read_data,
@@ -369,7 +370,37 @@ module memory #(
 
     // A cine read starts on a write to 0x4005, which only the bridge makes.
     // Bit 0 of the same access tells it whether the read was accepted.
-    assign reader_start = rb_valid && rb_write && (rb_addr == 16'h4005) && cine_check_held && reader_idle;
+    // The write and the record check are registered first, and the answer
+    // is decided in the next cycle, the one in which the register crossing
+    // takes the read data. It goes to the read data through one gate, and
+    // the reader starts a cycle later from a flop.
+    logic start_asked, start_accepted;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            start_asked <= 1'b0;
+            reader_start <= 1'b0;
+        end else begin
+            start_asked <= rb_valid && rb_write && (rb_addr == 16'h4005) && reader_idle;
+            reader_start <= start_accepted;
+        end
+    end
+
+    assign start_accepted = start_asked && cine_check_held;
+
+    always_ff @(posedge clk) begin
+        if (rb_valid)
+            reader_record <= rb_wdata[9:0];
+    end
+
+`ifndef SYNTHESIS
+    // Nothing but the start leaves the reader idle, and no register write
+    // can thaw the loop between the check and the start.
+    always @(posedge clk)
+        if (!rst && reader_start && !(reader_idle && cine_frozen))
+            $error("%m: cine_start_settled failed, idle %0d, frozen %0d at the reader start",
+                   reader_idle, cine_frozen);
+`endif
 
     // bit 1 of CINE_CONTROL abandons the frame being recorded
     always_ff @(posedge clk or posedge rst) begin
@@ -379,36 +410,41 @@ module memory #(
             cine_abandon <= rb_valid && rb_write && (rb_addr == 16'h4001) && rb_wdata[1];
     end
 
+    logic [31:0] register_word;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            rb_rdata <= '0;
+            register_word <= '0;
             cine_control <= 1'b0;
             cine_frames <= 6'd60;
             log_offset <= 8'd16;
         end else if (rb_valid) begin
             case (rb_addr)
-                16'h4000: rb_rdata <= frame_count;
+                16'h4000: register_word <= frame_count;
                 16'h4001: begin
-                    rb_rdata <= {31'd0, cine_control};
+                    register_word <= {31'd0, cine_control};
                     if (rb_write)
                         cine_control <= rb_wdata[0];
                 end
                 16'h4002: begin
-                    rb_rdata <= {24'd0, log_offset};
+                    register_word <= {24'd0, log_offset};
                     if (rb_write)
                         log_offset <= rb_wdata[7:0];
                 end
                 16'h4003: begin
-                    rb_rdata <= {26'd0, cine_frames};
+                    register_word <= {26'd0, cine_frames};
                     if (rb_write)
                         cine_frames <= rb_wdata[5:0];
                 end
-                16'h4004: rb_rdata <= cine_status;
-                16'h4005: rb_rdata <= {31'd0, reader_start};
-                default: rb_rdata <= '0;
+                16'h4004: register_word <= cine_status;
+                default: register_word <= '0;
             endcase
+        end else if (start_accepted) begin
+            register_word[0] <= 1'b1;
         end
     end
+
+    assign rb_rdata = {register_word[31:1], register_word[0] || start_accepted};
 
     // status this block does not need
     /* verilator lint_off UNUSEDSIGNAL */
