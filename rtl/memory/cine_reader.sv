@@ -36,16 +36,25 @@ module cine_reader #(
     logic [3:0]  reads_in_flight;
     logic [3:0]  returned_words;
     logic        discard;
-    logic [FIFO_DEPTH_LOG2:0] reserved, reserved_grown;
-    logic [FIFO_DEPTH_LOG2+1:0] room_needed;
+    logic signed [FIFO_DEPTH_LOG2+2:0] room_left;
 
-    // burst 0 is the header, bursts 1 to 2,048 the data
-    assign read_burst = (read_next == '0) ? HEADER_BASE + 21'(record)
-                                          : DATA_BASE + {record, 11'(read_next - 1'b1)};
+    // Burst 0 is the header, bursts 1 to 2,048 the data. The address is
+    // set when the counter moves, so the arbiter sees a flop.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            read_burst <= HEADER_BASE;
+        else if (read_taken)
+            read_burst <= DATA_BASE + {record, read_next[10:0]};
+        else if (start)
+            read_burst <= HEADER_BASE + 21'(start_record);
+    end
 
-    // words reserved in the FIFO for reads in flight
-    assign reserved_grown = reserved + (read_taken ? (FIFO_DEPTH_LOG2 + 1)'(8) : '0);
-    assign room_needed = (FIFO_DEPTH_LOG2 + 2)'(fifo_level) + (FIFO_DEPTH_LOG2 + 2)'(reserved_grown);
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && read_burst != ((read_next == '0) ? HEADER_BASE + 21'(record)
+                                                     : DATA_BASE + {record, 11'(read_next - 1'b1)}))
+            $error("%m: read_burst_matches failed, burst %0d of record %0d at %h", read_next, record, read_burst);
+`endif
 
     // keep the first four words of the header burst and every data word
     assign fifo_write = read_returned && !discard && (returned_words < 4'd4 || returned_words == 4'd8);
@@ -61,7 +70,7 @@ module cine_reader #(
             reads_in_flight <= '0;
             returned_words <= '0;
             discard <= 1'b0;
-            reserved <= '0;
+            room_left <= (FIFO_DEPTH_LOG2 + 3)'(FIFO_DEPTH - 8);
         end else begin
             if (start) begin
                 active <= 1'b1;
@@ -86,11 +95,15 @@ module cine_reader #(
 
             // registered request, dropped for the cycle after a capture
             read_request <= active && !abort && !read_taken && (read_next <= 12'(RECORD_BURSTS))
-                            && (room_needed <= (FIFO_DEPTH_LOG2 + 2)'(FIFO_DEPTH - 8));
+                            && ($signed({2'b00, fifo_level}) <= room_left);
 
             reads_in_flight <= reads_in_flight + (read_taken ? 4'd1 : 4'd0)
                                - (read_returned_last ? 4'd1 : 4'd0);
-            reserved <= reserved_grown - (read_returned ? (FIFO_DEPTH_LOG2 + 1)'(1) : '0);
+            // Keep the room beside the words of reads in flight. A capture
+            // drops the request for a cycle anyway, so the compare need not
+            // see the capture of this cycle.
+            room_left <= room_left - (read_taken ? (FIFO_DEPTH_LOG2 + 3)'(8) : '0)
+                         + (read_returned ? (FIFO_DEPTH_LOG2 + 3)'(1) : '0);
             if (read_returned && returned_words != 4'd8)
                 returned_words <= returned_words + 1'b1;
         end

@@ -133,8 +133,19 @@ module cine_writer (
         end
     end
 
-    assign write_burst = (burst_index == 12'(RECORD_BURSTS)) ? HEADER_BASE + 21'(record)
-                                                            : DATA_BASE + {record, burst_index[10:0]};
+    // Register the burst address with the capture counted in. It lags a new
+    // header by one cycle, long before the first burst of the record fills.
+    logic [11:0] burst_counted;
+
+    assign burst_counted = write_taken ? burst_index + 1'b1 : burst_index;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            write_burst <= DATA_BASE;
+        else
+            write_burst <= (burst_counted == 12'(RECORD_BURSTS)) ? HEADER_BASE + 21'(record)
+                                                                : DATA_BASE + {record, burst_counted[10:0]};
+    end
 
     // The request is registered and drops for the cycle after a capture,
     // as the arbiter expects of every client.
@@ -377,6 +388,11 @@ module cine_writer (
         if (!rst && check_held != reference_held)
             $error("%m: check_held_matches failed, record %0d gave %0d against %0d (newest %0d, held %0d, length %0d)",
                    check_record, check_held, reference_held, newest, held, ring_length);
+
+    always @(posedge clk)
+        if (!rst && bursts_ready != '0 && write_burst != ((burst_index == 12'(RECORD_BURSTS)) ? HEADER_BASE + 21'(record)
+                                                                                              : DATA_BASE + {record, burst_index[10:0]}))
+            $error("%m: write_burst_settled failed, burst %0d of record %0d at %h", burst_index, record, write_burst);
 `endif
 
     /* verilator lint_off UNUSEDSIGNAL */
