@@ -44,6 +44,7 @@ module output_reader (
     logic [6:0]  committed;
     logic [17:0] pixel_next;
     logic        at_last;
+    logic        last_burst;
     logic [16:0] words_left;
     logic [6:0]  committed_grown;
 
@@ -63,7 +64,24 @@ module output_reader (
     );
 
     assign read_burst = {6'd0, buffer, read_next[12:0]};
-    assign release_buffer = read_taken && (read_next == bursts - 1'b1);
+    assign release_buffer = read_taken && last_burst;
+
+    // Compare for the last burst when the read counter moves, so the
+    // release takes one gate after the capture.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            last_burst <= 1'b0;
+        else if (read_taken)
+            last_burst <= (read_next + 14'd2 == bursts);
+        else if (start)
+            last_burst <= (start_bursts == 14'd1);
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && active && last_burst != (read_next == bursts - 1'b1))
+            $error("%m: last_burst_matches failed, read %0d of %0d bursts", read_next, bursts);
+`endif
     assign idle = enable && !active && !out_valid;
 
     // send pixels, then drop the padding words of the last burst
