@@ -121,11 +121,13 @@ module memory #(
     logic        stream_staged_valid;
     logic [3:0]  stream_count;
 
-    assign pixel_read = !pixel_empty && (stream_count < 4'd7);
+    // The FIFO ignores a read enable while it is empty, so the enable leaves
+    // out the empty flag, which is one compare away from the RAM address.
+    assign pixel_read = (stream_count < 4'd7);
 
     memory_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) stream (
         .clk, .rst, .flush(1'b0),
-        .push(pixel_read), .push_data(pixel_word),
+        .push(pixel_read && !pixel_empty), .push_data(pixel_word),
         .pop(stream_pop), .head(stream_word), .head_valid(stream_valid),
         .staged(stream_staged), .staged_valid(stream_staged_valid),
         .count(stream_count)
@@ -210,14 +212,14 @@ module memory #(
     localparam int CINE_DEPTH_LOG2 = 9;
     localparam int CINE_DEPTH = 1 << CINE_DEPTH_LOG2;
 
-    logic                     cine_full, cine_empty, cine_pop;
+    logic                     cine_full, cine_empty, cine_take, cine_pop;
     logic [CINE_DEPTH_LOG2:0] cine_level_at_engine, cine_level;
     logic [64:0]              cine_word;
 
     async_fifo #(.WIDTH(65), .DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_fifo (
         .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_en(cine_valid), .wr_data(cine_data),
         .wr_full(cine_full), .wr_level(cine_level_at_engine),
-        .rd_clk(clk), .rd_rst(rst), .rd_en(cine_pop), .rd_data(cine_word),
+        .rd_clk(clk), .rd_rst(rst), .rd_en(cine_take), .rd_data(cine_word),
         .rd_empty(cine_empty), .rd_level(cine_level)
     );
 
@@ -264,7 +266,9 @@ module memory #(
     logic        cine_head_valid, cine_head_pop;
     logic [64:0] cine_head;
 
-    assign cine_pop = !cine_empty && !engine_reset_seen && (!cine_head_valid || cine_head_pop);
+    // read enable without the empty flag, as for the pixel FIFO
+    assign cine_take = !engine_reset_seen && (!cine_head_valid || cine_head_pop);
+    assign cine_pop = cine_take && !cine_empty;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
