@@ -102,7 +102,8 @@ is read and dropped with its 16,384 data words, without any SDRAM access.
 Data words pass through a 16-word staging FIFO and leave as 2,048 write
 bursts, followed by the header burst, whose eight words are made from the
 header word. The writer takes the next header word only after the header
-burst of the last record has been issued. A frame is held, and becomes the
+burst of the last record has been issued. A header word is decoded in one
+cycle and acted on in the next, while it waits at the head of the FIFO. A frame is held, and becomes the
 newest, when the header burst of its last record is issued, and the index of
 its last event is kept per slot in a 64 x 4 distributed RAM. Starting a frame
 in the slot of the oldest frame of a full ring drops that frame from the

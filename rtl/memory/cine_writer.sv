@@ -82,18 +82,43 @@ module cine_writer (
 
     assign record = {slot, event_index};
 
-    // decide on a header word
+    // Decide on a header word in one cycle and act on it in the next, while
+    // it waits at the head. The decision is registered to keep the compares
+    // off the enables of the loop state, at one cycle per record.
     logic        header_seen, in_order, may_start, start_frame;
+    logic        header_decided, header_act, decided_in_order, decided_start;
     logic [3:0]  header_index_field;
     logic [5:0]  start_slot, next_slot;
 
-    assign header_seen = (state == HUNT) && word_valid && !engine_reset && word[64];
+    assign header_seen = (state == HUNT) && word_valid && !engine_reset && word[64] && !header_decided;
     assign header_index_field = word[19:16];
     assign in_order = recording && (5'(header_index_field) == next_event);
     assign may_start = (header_index_field == 4'd0) && control && !read_active;
-    assign start_frame = header_seen && !in_order && may_start;
-    assign next_slot = (slot + 6'd1 == ring_length) ? 6'd0 : slot + 6'd1;
+    assign start_frame = !in_order && may_start;
+    assign header_act = header_decided && word_valid && !engine_reset;
     assign start_slot = restart ? 6'd0 : (retry_slot || recording) ? slot : next_slot;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            header_decided <= 1'b0;
+            decided_in_order <= 1'b0;
+            decided_start <= 1'b0;
+        end else begin
+            header_decided <= header_seen;
+            decided_in_order <= in_order;
+            decided_start <= start_frame;
+        end
+    end
+
+    // Work out the slot after this one ahead of the header. Slot and ring
+    // length change only when a frame starts, and a record of 16,384 words
+    // follows before the next header is decoded.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            next_slot <= 6'd1;
+        else
+            next_slot <= (slot + 6'd1 == ring_length) ? 6'd0 : slot + 6'd1;
+    end
 
     // take the ring length when recording starts, 0 and values above 60 mean 60
     logic [5:0] length_setting;
@@ -103,7 +128,7 @@ module cine_writer (
     always_comb begin
         word_pop = 1'b0;
         case (state)
-            HUNT:   word_pop = word_valid && !engine_reset;
+            HUNT:   word_pop = word_valid && !engine_reset && (!word[64] || header_decided);
             RECORD: word_pop = word_valid && !engine_reset && staging_room;
             SKIP:   word_pop = word_valid && !engine_reset;
             default: ;
@@ -219,7 +244,7 @@ module cine_writer (
 
             case (state)
                 HUNT: begin
-                    if (header_seen) begin
+                    if (header_act) begin
                         event_index <= header_index_field;
                         event_last <= word[20];
                         frame_number <= word[15:0];
@@ -227,10 +252,10 @@ module cine_writer (
                         // 0 stands for the 16,384 words of a record
                         words_left <= '0;
                         burst_index <= '0;
-                        if (in_order) begin
+                        if (decided_in_order) begin
                             next_event <= next_event + 1'b1;
                             state <= RECORD;
-                        end else if (start_frame) begin
+                        end else if (decided_start) begin
                             // an event 0 out of order restarts the frame in its own slot
                             recording <= 1'b1;
                             restart <= 1'b0;
@@ -393,6 +418,10 @@ module cine_writer (
         if (!rst && bursts_ready != '0 && write_burst != ((burst_index == 12'(RECORD_BURSTS)) ? HEADER_BASE + 21'(record)
                                                                                               : DATA_BASE + {record, burst_index[10:0]}))
             $error("%m: write_burst_settled failed, burst %0d of record %0d at %h", burst_index, record, write_burst);
+
+    always @(posedge clk)
+        if (!rst && state == HUNT && next_slot != ((slot + 6'd1 == ring_length) ? 6'd0 : slot + 6'd1))
+            $error("%m: next_slot_settled failed, slot %0d, next slot %0d, ring length %0d", slot, next_slot, ring_length);
 `endif
 
     /* verilator lint_off UNUSEDSIGNAL */
