@@ -689,7 +689,9 @@ from every 64-bit FIFO.
 
 Out-of-context timing was run per unit with ``flow/ooc_unit.sh UNIT 167``, a
 third above the 125 MHz clock, on seeds 1 to 4 (``runs/ooc-units.md``). The
-pads hold I/O registers and were not run alone.
+figures of ``cine_writer``, ``cine_reader``, ``output_reader``,
+``memory_arbiter`` and ``memory_fifo`` are of the current tree. The pads
+hold I/O registers and were not run alone.
 
 .. list-table:: Out-of-context maximum frequency after routing, seeds 1 to 4
    :header-rows: 1
@@ -704,11 +706,23 @@ pads hold I/O registers and were not run alone.
      - 190.7 MHz
      - 207.2 MHz
    * - ``output_reader``
-     - 190.1 MHz
-     - 197.2 MHz
+     - 189.8 MHz
+     - 197.1 MHz
    * - ``image_buffers``
      - 276.2 MHz
      - 291.9 MHz
+   * - ``cine_writer``
+     - 188.8 MHz
+     - 201.1 MHz
+   * - ``cine_reader``
+     - 268.0 MHz
+     - 295.1 MHz
+   * - ``memory_arbiter``
+     - 204.9 MHz
+     - 212.2 MHz
+   * - ``memory_fifo``
+     - 194.2 MHz
+     - 197.8 MHz
 
 Every unit meets 167 MHz on every seed. The accumulator decodes the staged
 word of the pixel stream in the cycle before it reaches the head
@@ -764,25 +778,83 @@ five live clients. The place-and-route step of that script stops for
 ``memory``, because nextpnr-ecp5 packs the SDRAM I/O registers only into
 pin-constrained I/O cells, so the clients were placed and routed alone.
 
-.. list-table:: Out-of-context maximum frequency of the cine clients after routing
+After the path changes described in `Paths between the units`_, the unit
+runs give ``cine_writer`` 403 LUT4, 70 CCU2C, 303 flip-flops and 20
+distributed RAMs, and ``cine_reader`` 85 LUT4, 20 CCU2C and 66 flip-flops.
+
+Paths between the units
+-----------------------
+
+A unit run does not time the paths through the unit ports, and the paths
+between the units of ``memory.sv`` were the slowest of the memory clock on
+the routed whole design (101.5 to 104.8 MHz). You cannot run ``memory``
+itself with ``flow/ooc_unit.sh``, because nextpnr-ecp5 places the I/O
+registers and buffers of ``sdram_pads`` only in pin-constrained I/O cells.
+For the figures below, ``sdram_pads`` was replaced by a model of the same
+stages in fabric flops, outside the repository, and the block was
+synthesized and run with the same commands as the script, at 167 MHz.
+
+.. list-table:: ``memory`` with fabric pads, memory clock after routing
    :header-rows: 1
 
-   * - Unit, command
+   * - Tree
      - Seed 1
      - Seed 2
-     - Required
-   * - ``cine_writer``, ``flow/ooc_unit.sh cine_writer 167 "1 2"``
-     - 203.6 MHz
-     - 209.3 MHz
-     - 167 MHz
-   * - ``cine_reader``, ``flow/ooc_unit.sh cine_reader 167 "1 2"``
-     - 178.9 MHz
-     - 182.6 MHz
-     - 167 MHz
+     - Seed 3
+     - Seed 4
+   * - before the path changes
+     - 136.8 MHz
+     - 147.2 MHz
+     - 138.3 MHz
+     - 144.5 MHz
+   * - after
+     - 155.5 MHz
+     - 143.8 MHz
+     - 156.0 MHz
+     - 156.4 MHz
 
-The paths of ``memory.sv`` itself, such as the read check from ``rb_wdata``
-through the last-event RAM to ``rb_rdata``, and the cine FIFOs were not
-timed out of context.
+These paths were changed so that each starts and ends on a flop of the
+memory clock, with at most four LUT levels between in these units. nextpnr
+reports only the worst path of each clock, so the levels of the others
+were counted in the RTL, not read from the reports.
+
+* The 0x4005 write and the record check are registered, the accepted bit
+  is formed in the next cycle and the reader starts a cycle later from a
+  flop. The held window is compared with two bounds kept in flops.
+* A cine header word is decoded in one cycle and acted on in the next.
+* The cine burst addresses are flops, set when the burst counters move,
+  and the cine read compares the FIFO level with a flop that counts the
+  room left beside its reads in flight.
+* The output read compares for its last burst when the counter moves, so
+  the buffer release is one gate after the capture.
+* The pixel and cine FIFO read enables leave out the empty flag, which the
+  FIFO applies itself.
+
+Each change that relies on a value settling ahead of its use carries a
+simulation assertion (``check_held_matches``, ``next_slot_settled``,
+``write_burst_settled``, ``read_burst_matches``, ``last_burst_matches`` and
+``cine_start_settled``).
+
+On seeds 5 to 8 the tree after the changes gave 150.3, 156.7, 145.5 and
+147.7 MHz. The worst paths left are these:
+
+* the read enable of the cine FIFO, from the cine head valid flag through
+  the writer's pop and the pointer select of ``async_fifo`` into the block
+  RAM read address (6 LUT levels, seeds 5 and 8)
+* the write side of the cine data FIFO, from its level through the full
+  flag into the block RAM enables, inside ``async_fifo`` (seeds 2 and 7)
+* the registered burst address of the cine writer, from the burst counter
+  through its increment and the header compare (a carry chain and 5 LUT
+  levels, seed 6)
+* the take decision of the accumulator into its prefetch head enables and
+  staged decode (6 to 7 LUT levels, seed 1)
+* on runs of the trees between, the request decision of
+  ``sdram_controller`` from the registered arbiter request (7 LUT levels)
+  and the block RAM output of the cine FIFO into the cine head register
+  (6.04 ns with no logic)
+
+On seed 2 the block came out lower than before, set by the cine data FIFO
+write side, which moved with the placement.
 
 What was checked
 ----------------
@@ -817,3 +889,39 @@ failed as they should. ``make unit`` passed, and so did the top-level cases
 ``cine_freeze_read``, ``cine_reset_read`` and ``cine_reset_engine`` of the
 top-level testbench. The other cine cases, the full-size run and a synthesis
 of the whole design were not run.
+
+The path changes of `Paths between the units`_ were checked on the tree
+that holds all of them. ``make lint`` was clean, the seven benches of
+``make unit`` passed (the memory bench with 50 checks), and the four-state
+``make sim-icarus`` passed its 11 checks. The top-level cases below were
+run with ``make sim CASE=<name>``, and each ended with no failed check and
+no error, so none of the assertions of the changes fired.
+
+.. list-table:: Top-level cases after the path changes
+   :header-rows: 1
+
+   * - Case
+     - Checks passed
+   * - ``reduced``
+     - 56
+   * - ``cine_wrap``
+     - 223
+   * - ``cine_freeze_read``
+     - 214
+   * - ``cine_host_stall``
+     - 198
+   * - ``cine_reset_write``
+     - 162
+   * - ``cine_reset_read``
+     - 104
+   * - ``cine_resume``
+     - 211
+   * - ``cine_abandon``
+     - 194
+   * - ``cine_restart``
+     - 338
+   * - ``resets_bridge``
+     - 74
+
+The whole design was not synthesized or placed and routed with the
+changes, so their effect on the routed memory clock is not measured.
