@@ -923,5 +923,6 @@ no error, so none of the assertions of the changes fired.
    * - ``resets_bridge``
      - 74
 
-The whole design was not synthesized or placed and routed with the
-changes, so their effect on the routed memory clock is not measured.
+``make sim-ci SIM_JOBS=3`` then passed all 39 CI cases in 1,563 s. The
+whole design was not synthesized or placed and routed with the changes, so
+their effect on the routed memory clock is not measured.
