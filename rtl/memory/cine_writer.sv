@@ -82,18 +82,43 @@ module cine_writer (
 
     assign record = {slot, event_index};
 
-    // decide on a header word
+    // Decide on a header word in one cycle and act on it in the next, while
+    // it waits at the head. The decision is registered to keep the compares
+    // off the enables of the loop state, at one cycle per record.
     logic        header_seen, in_order, may_start, start_frame;
+    logic        header_decided, header_act, decided_in_order, decided_start;
     logic [3:0]  header_index_field;
     logic [5:0]  start_slot, next_slot;
 
-    assign header_seen = (state == HUNT) && word_valid && !engine_reset && word[64];
+    assign header_seen = (state == HUNT) && word_valid && !engine_reset && word[64] && !header_decided;
     assign header_index_field = word[19:16];
     assign in_order = recording && (5'(header_index_field) == next_event);
     assign may_start = (header_index_field == 4'd0) && control && !read_active;
-    assign start_frame = header_seen && !in_order && may_start;
-    assign next_slot = (slot + 6'd1 == ring_length) ? 6'd0 : slot + 6'd1;
+    assign start_frame = !in_order && may_start;
+    assign header_act = header_decided && word_valid && !engine_reset;
     assign start_slot = restart ? 6'd0 : (retry_slot || recording) ? slot : next_slot;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            header_decided <= 1'b0;
+            decided_in_order <= 1'b0;
+            decided_start <= 1'b0;
+        end else begin
+            header_decided <= header_seen;
+            decided_in_order <= in_order;
+            decided_start <= start_frame;
+        end
+    end
+
+    // Work out the slot after this one ahead of the header. Slot and ring
+    // length change only when a frame starts, and a record of 16,384 words
+    // follows before the next header is decoded.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            next_slot <= 6'd1;
+        else
+            next_slot <= (slot + 6'd1 == ring_length) ? 6'd0 : slot + 6'd1;
+    end
 
     // take the ring length when recording starts, 0 and values above 60 mean 60
     logic [5:0] length_setting;
@@ -103,7 +128,7 @@ module cine_writer (
     always_comb begin
         word_pop = 1'b0;
         case (state)
-            HUNT:   word_pop = word_valid && !engine_reset;
+            HUNT:   word_pop = word_valid && !engine_reset && (!word[64] || header_decided);
             RECORD: word_pop = word_valid && !engine_reset && staging_room;
             SKIP:   word_pop = word_valid && !engine_reset;
             default: ;
@@ -133,8 +158,19 @@ module cine_writer (
         end
     end
 
-    assign write_burst = (burst_index == 12'(RECORD_BURSTS)) ? HEADER_BASE + 21'(record)
-                                                            : DATA_BASE + {record, burst_index[10:0]};
+    // Register the burst address with the capture counted in. It lags a new
+    // header by one cycle, long before the first burst of the record fills.
+    logic [11:0] burst_counted;
+
+    assign burst_counted = write_taken ? burst_index + 1'b1 : burst_index;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            write_burst <= DATA_BASE;
+        else
+            write_burst <= (burst_counted == 12'(RECORD_BURSTS)) ? HEADER_BASE + 21'(record)
+                                                                : DATA_BASE + {record, burst_counted[10:0]};
+    end
 
     // The request is registered and drops for the cycle after a capture,
     // as the arbiter expects of every client.
@@ -208,7 +244,7 @@ module cine_writer (
 
             case (state)
                 HUNT: begin
-                    if (header_seen) begin
+                    if (header_act) begin
                         event_index <= header_index_field;
                         event_last <= word[20];
                         frame_number <= word[15:0];
@@ -216,10 +252,10 @@ module cine_writer (
                         // 0 stands for the 16,384 words of a record
                         words_left <= '0;
                         burst_index <= '0;
-                        if (in_order) begin
+                        if (decided_in_order) begin
                             next_event <= next_event + 1'b1;
                             state <= RECORD;
-                        end else if (start_frame) begin
+                        end else if (decided_start) begin
                             // an event 0 out of order restarts the frame in its own slot
                             recording <= 1'b1;
                             restart <= 1'b0;
@@ -312,15 +348,81 @@ module cine_writer (
     assign staging_flush = (state == DRAIN) && (drain_wait == '0) && (writes_in_flight == '0) && !write_taken;
     assign frozen = !control && !recording;
 
-    // A slot holds a frame when it lies within the held frames counted back from the newest.
-    logic [11:0] check_slot;
-    logic [5:0]  check_distance;
+    // A slot holds a frame when it lies within the held frames counted back
+    // from the newest. With the first held slot at newest + 1 - held, a slot
+    // up to the newest is held from that bound on, and a slot above it from
+    // the bound plus the ring length on.
+    logic [7:0] window_start, window_start_held;
+    logic [7:0] window_wrap, window_wrap_held;
+    logic [6:0] window_first;
+    logic [7:0] window_second;
 
-    assign check_slot = check_record[15:4];
-    assign check_distance = (check_slot[5:0] <= newest) ? newest - check_slot[5:0]
-                                                        : newest + ring_length - check_slot[5:0];
-    assign check_held = frozen && (check_slot < 12'(ring_length)) && (check_distance < held)
-                        && (check_record[3:0] <= last_event[check_slot[5:0]]);
+    assign window_start = 8'(newest) + 8'd1 - 8'(held);
+    assign window_wrap = 8'(newest) + 8'd1 + 8'(ring_length) - 8'(held);
+    assign window_start_held = 8'(slot) - 8'(held);
+    assign window_wrap_held = 8'(slot) + 8'(ring_length) - 8'(held);
+
+    // Take the bounds from the state of the next cycle. A held frame moves
+    // the newest slot and counts one more held frame on the same edge that
+    // freezes the loop, and a read check can follow in the next cycle.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            window_first <= 7'd1;
+            window_second <= 8'd61;
+        end else if (frame_held) begin
+            window_first <= window_start_held[7] ? 7'd0 : window_start_held[6:0];
+            window_second <= window_wrap_held;
+        end else begin
+            window_first <= window_start[7] ? 7'd0 : window_start[6:0];
+            window_second <= window_wrap;
+        end
+    end
+
+    // register the check of the record in the write data
+    logic [5:0] check_slot;
+    logic       check_in_ring, check_in_window;
+
+    assign check_slot = check_record[9:4];
+    assign check_in_ring = (check_record[15:10] == '0) && (check_slot < ring_length);
+    assign check_in_window = (check_slot <= newest) ? (7'(check_slot) >= window_first)
+                                                    : (8'(check_slot) >= window_second);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            check_held <= 1'b0;
+        else
+            check_held <= frozen && check_in_ring && check_in_window
+                          && (check_record[3:0] <= last_event[check_slot]);
+    end
+
+`ifndef SYNTHESIS
+    logic [5:0] reference_distance;
+    logic       reference_held;
+
+    assign reference_distance = (check_slot <= newest) ? newest - check_slot : newest + ring_length - check_slot;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            reference_held <= 1'b0;
+        else
+            reference_held <= frozen && (check_record[15:4] < 12'(ring_length)) && (reference_distance < held)
+                              && (check_record[3:0] <= last_event[check_slot]);
+    end
+
+    always @(posedge clk)
+        if (!rst && check_held != reference_held)
+            $error("%m: check_held_matches failed, record %0d gave %0d against %0d (newest %0d, held %0d, length %0d)",
+                   check_record, check_held, reference_held, newest, held, ring_length);
+
+    always @(posedge clk)
+        if (!rst && bursts_ready != '0 && write_burst != ((burst_index == 12'(RECORD_BURSTS)) ? HEADER_BASE + 21'(record)
+                                                                                              : DATA_BASE + {record, burst_index[10:0]}))
+            $error("%m: write_burst_settled failed, burst %0d of record %0d at %h", burst_index, record, write_burst);
+
+    always @(posedge clk)
+        if (!rst && state == HUNT && next_slot != ((slot + 6'd1 == ring_length) ? 6'd0 : slot + 6'd1))
+            $error("%m: next_slot_settled failed, slot %0d, next slot %0d, ring length %0d", slot, next_slot, ring_length);
+`endif
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;

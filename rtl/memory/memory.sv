@@ -121,11 +121,13 @@ module memory #(
     logic        stream_staged_valid;
     logic [3:0]  stream_count;
 
-    assign pixel_read = !pixel_empty && (stream_count < 4'd7);
+    // The FIFO ignores a read enable while it is empty, so the enable leaves
+    // out the empty flag, which is one compare away from the RAM address.
+    assign pixel_read = (stream_count < 4'd7);
 
     memory_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) stream (
         .clk, .rst, .flush(1'b0),
-        .push(pixel_read), .push_data(pixel_word),
+        .push(pixel_read && !pixel_empty), .push_data(pixel_word),
         .pop(stream_pop), .head(stream_word), .head_valid(stream_valid),
         .staged(stream_staged), .staged_valid(stream_staged_valid),
         .count(stream_count)
@@ -210,14 +212,14 @@ module memory #(
     localparam int CINE_DEPTH_LOG2 = 9;
     localparam int CINE_DEPTH = 1 << CINE_DEPTH_LOG2;
 
-    logic                     cine_full, cine_empty, cine_pop;
+    logic                     cine_full, cine_empty, cine_take, cine_pop;
     logic [CINE_DEPTH_LOG2:0] cine_level_at_engine, cine_level;
     logic [64:0]              cine_word;
 
     async_fifo #(.WIDTH(65), .DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_fifo (
         .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_en(cine_valid), .wr_data(cine_data),
         .wr_full(cine_full), .wr_level(cine_level_at_engine),
-        .rd_clk(clk), .rd_rst(rst), .rd_en(cine_pop), .rd_data(cine_word),
+        .rd_clk(clk), .rd_rst(rst), .rd_en(cine_take), .rd_data(cine_word),
         .rd_empty(cine_empty), .rd_level(cine_level)
     );
 
@@ -256,6 +258,7 @@ module memory #(
     logic       cine_recording, cine_frozen, cine_check_held;
     logic [5:0] cine_newest, cine_held, cine_length;
     logic       reader_active, reader_idle, reader_start;
+    logic [9:0] reader_record;
 
     // Hold the FIFO head in a register of its own. The block RAM output
     // through the header decode was the slowest path of the memory clock.
@@ -263,7 +266,9 @@ module memory #(
     logic        cine_head_valid, cine_head_pop;
     logic [64:0] cine_head;
 
-    assign cine_pop = !cine_empty && !engine_reset_seen && (!cine_head_valid || cine_head_pop);
+    // read enable without the empty flag, as for the pixel FIFO
+    assign cine_take = !engine_reset_seen && (!cine_head_valid || cine_head_pop);
+    assign cine_pop = cine_take && !cine_empty;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
@@ -301,7 +306,7 @@ module memory #(
 
     cine_reader #(.FIFO_DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_read (
         .clk, .rst,
-        .start(reader_start), .start_record(rb_wdata[9:0]), .abort(bridge_reset_seen),
+        .start(reader_start), .start_record(reader_record), .abort(bridge_reset_seen),
         .active(reader_active), .idle(reader_idle),
         .read_request(request[4]), .read_burst(burst[4]), .read_taken(taken[4]),
         .read_returned(returned[4]), .read_returned_last(returned_last && returned[4]), .read_data,
@@ -369,7 +374,37 @@ module memory #(
 
     // A cine read starts on a write to 0x4005, which only the bridge makes.
     // Bit 0 of the same access tells it whether the read was accepted.
-    assign reader_start = rb_valid && rb_write && (rb_addr == 16'h4005) && cine_check_held && reader_idle;
+    // The write and the record check are registered first, and the answer
+    // is decided in the next cycle, the one in which the register crossing
+    // takes the read data. It goes to the read data through one gate, and
+    // the reader starts a cycle later from a flop.
+    logic start_asked, start_accepted;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            start_asked <= 1'b0;
+            reader_start <= 1'b0;
+        end else begin
+            start_asked <= rb_valid && rb_write && (rb_addr == 16'h4005) && reader_idle;
+            reader_start <= start_accepted;
+        end
+    end
+
+    assign start_accepted = start_asked && cine_check_held;
+
+    always_ff @(posedge clk) begin
+        if (rb_valid)
+            reader_record <= rb_wdata[9:0];
+    end
+
+`ifndef SYNTHESIS
+    // Nothing but the start leaves the reader idle, and no register write
+    // can thaw the loop between the check and the start.
+    always @(posedge clk)
+        if (!rst && reader_start && !(reader_idle && cine_frozen))
+            $error("%m: cine_start_settled failed, idle %0d, frozen %0d at the reader start",
+                   reader_idle, cine_frozen);
+`endif
 
     // bit 1 of CINE_CONTROL abandons the frame being recorded
     always_ff @(posedge clk or posedge rst) begin
@@ -379,36 +414,41 @@ module memory #(
             cine_abandon <= rb_valid && rb_write && (rb_addr == 16'h4001) && rb_wdata[1];
     end
 
+    logic [31:0] register_word;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            rb_rdata <= '0;
+            register_word <= '0;
             cine_control <= 1'b0;
             cine_frames <= 6'd60;
             log_offset <= 8'd16;
         end else if (rb_valid) begin
             case (rb_addr)
-                16'h4000: rb_rdata <= frame_count;
+                16'h4000: register_word <= frame_count;
                 16'h4001: begin
-                    rb_rdata <= {31'd0, cine_control};
+                    register_word <= {31'd0, cine_control};
                     if (rb_write)
                         cine_control <= rb_wdata[0];
                 end
                 16'h4002: begin
-                    rb_rdata <= {24'd0, log_offset};
+                    register_word <= {24'd0, log_offset};
                     if (rb_write)
                         log_offset <= rb_wdata[7:0];
                 end
                 16'h4003: begin
-                    rb_rdata <= {26'd0, cine_frames};
+                    register_word <= {26'd0, cine_frames};
                     if (rb_write)
                         cine_frames <= rb_wdata[5:0];
                 end
-                16'h4004: rb_rdata <= cine_status;
-                16'h4005: rb_rdata <= {31'd0, reader_start};
-                default: rb_rdata <= '0;
+                16'h4004: register_word <= cine_status;
+                default: register_word <= '0;
             endcase
+        end else if (start_accepted) begin
+            register_word[0] <= 1'b1;
         end
     end
+
+    assign rb_rdata = {register_word[31:1], register_word[0] || start_accepted};
 
     // status this block does not need
     /* verilator lint_off UNUSEDSIGNAL */
