@@ -4,7 +4,8 @@ PYTHON  ?= python3
 BUILD   ?= build
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
-ROUTER  ?= router1
+ROUTER  ?= router2
+ROUTER_FLAGS ?= --tmg-ripup --threads 2
 
 RTL_FILES := $(wildcard rtl/generated/*.sv) $(sort $(filter-out rtl/generated/%,$(wildcard rtl/*/*.sv)))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
@@ -83,7 +84,7 @@ pnr: synth
 	@mkdir -p $(PNR_DIR)
 	ROUTED_DESIGN=$(PNR_DIR)/routed_design.json \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) --placer static \
-	    --router $(ROUTER) --textcfg $(PNR_DIR)/$(TOP).config \
+	    --router $(ROUTER) $(ROUTER_FLAGS) --textcfg $(PNR_DIR)/$(TOP).config \
 	    --report $(PNR_DIR)/report.json --sdf $(PNR_DIR)/routed.sdf \
 	    --placed-svg $(PNR_DIR)/placement.svg --pre-pack scripts/carry_outputs.py --pre-place scripts/floorplan.py \
 	    --post-route scripts/nextpnr_net_delays.py -l $(PNR_DIR)/nextpnr.log; echo $$? > $(PNR_DIR)/nextpnr.status
