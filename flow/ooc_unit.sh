@@ -48,7 +48,7 @@ for seed in $seeds; do
         failed=1
         continue
     fi
-    clocks=$(grep "Max frequency for clock" "$log" | awk '{ print $5 }' | sort -u | wc -l)
+    clocks=$(grep "Max frequency for clock" "$log" | awk '{ print $6 }' | sort -u | wc -l)
     grep "Max frequency for clock" "$log" | tail -n "$clocks" | while read -r line; do
         echo "ooc: $unit seed $seed $line"
     done
