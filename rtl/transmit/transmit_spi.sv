@@ -33,18 +33,21 @@ module transmit_spi #(
     logic [4:0]  bit_in_word;
 
     assign mosi = shift[31];
-    assign busy = state != IDLE;
 
-    // Decode the end of a bit one cycle ahead. The counts it compares change
-    // only at the end of a bit, at least 16 cycles before the next end.
-    logic bit_end, last_bit, last_of_word;
+    // Decode the middle and the end of a bit one cycle ahead. The phase
+    // restarts only where it has reached the middle or in IDLE, and the
+    // counts change only at the end of a bit, at least 16 cycles before the
+    // next end.
+    logic bit_middle, bit_end, last_bit, last_of_word;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            bit_middle <= 1'b0;
             bit_end <= 1'b0;
             last_bit <= 1'b0;
             last_of_word <= 1'b0;
         end else begin
+            bit_middle <= (state != IDLE) && (phase == PHASE_BITS'(HALF_BIT - 2));
             bit_end <= (state == SHIFT) && (phase == PHASE_BITS'(2 * HALF_BIT - 2));
             last_bit <= (remaining == 8'd1);
             last_of_word <= (bit_in_word == 5'd31);
@@ -62,6 +65,7 @@ module transmit_spi #(
             remaining <= '0;
             bit_in_word <= '0;
             word_taken <= 1'b0;
+            busy <= 1'b0;
             sclk <= 1'b0;
             select <= 1'b0;
         end else begin
@@ -71,6 +75,7 @@ module transmit_spi #(
                 IDLE: begin
                     if (start) begin
                         state <= SHIFT;
+                        busy <= 1'b1;
                         phase <= '0;
                         shift <= word;
                         word_taken <= 1'b1;
@@ -82,7 +87,7 @@ module transmit_spi #(
 
                 SHIFT: begin
                     phase <= phase + 1'b1;
-                    if (phase == PHASE_BITS'(HALF_BIT - 1))
+                    if (bit_middle)
                         sclk <= 1'b1;
 
                     // end the bit
@@ -105,7 +110,7 @@ module transmit_spi #(
                 // hold the select half a bit
                 HOLD: begin
                     phase <= phase + 1'b1;
-                    if (phase == PHASE_BITS'(HALF_BIT - 1)) begin
+                    if (bit_middle) begin
                         state <= GAP;
                         phase <= '0;
                         select <= 1'b0;
@@ -115,8 +120,9 @@ module transmit_spi #(
                 // keep the select off
                 GAP: begin
                     phase <= phase + 1'b1;
-                    if (phase == PHASE_BITS'(HALF_BIT - 1)) begin
+                    if (bit_middle) begin
                         state <= IDLE;
+                        busy <= 1'b0;
                         phase <= '0;
                     end
                 end
