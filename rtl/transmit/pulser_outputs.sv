@@ -22,22 +22,30 @@ module pulser_outputs (
         .rst(pulser_clear)
     );
 
-    // count from the launch
+    // count from the launch and park at 8,191
     logic [12:0] timer;
+    logic [12:0] timer_next;
+    logic        timer_parked;
+
+    assign {timer_parked, timer_next} = {1'b0, timer} + 14'd1;
 
     always_ff @(posedge clk or posedge pulser_clear) begin
         if (pulser_clear)
             timer <= '1;
         else if (launch)
             timer <= '0;
-        else if (timer != '1)
-            timer <= timer + 1'b1;
+        else if (!timer_parked)
+            timer <= timer_next;
     end
 
     // Each channel is positive while the timer is 0 to 15 cycles past its
     // delay and negative while it is 16 to 31 past. A timer below the delay
     // wraps to 4,097 or more, and the parked timer (8,191) is 4,096 or more
-    // past any delay, so both are out of range.
+    // past any delay, so both are out of range. The range check is split
+    // over two edges to keep the subtraction apart from the wide compare.
+    logic [31:0] offset_high_zero;
+    logic [31:0] offset_middle_zero;
+    logic [31:0] offset_second_half;
     logic [31:0] drive_positive;
     logic [31:0] drive_negative;
 
@@ -51,11 +59,17 @@ module pulser_outputs (
 
         always_ff @(posedge clk or posedge pulser_clear) begin
             if (pulser_clear) begin
+                offset_high_zero[ch] <= 1'b0;
+                offset_middle_zero[ch] <= 1'b0;
+                offset_second_half[ch] <= 1'b0;
                 drive_positive[ch] <= 1'b0;
                 drive_negative[ch] <= 1'b0;
             end else begin
-                drive_positive[ch] <= offset[12:4] == '0;
-                drive_negative[ch] <= offset[12:5] == '0 && offset[4];
+                offset_high_zero[ch] <= offset[12:9] == '0;
+                offset_middle_zero[ch] <= offset[8:5] == '0;
+                offset_second_half[ch] <= offset[4];
+                drive_positive[ch] <= offset_high_zero[ch] && offset_middle_zero[ch] && !offset_second_half[ch];
+                drive_negative[ch] <= offset_high_zero[ch] && offset_middle_zero[ch] && offset_second_half[ch];
             end
         end
     end

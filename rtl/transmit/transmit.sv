@@ -50,8 +50,11 @@ module transmit #(
     if (CHECK_START < 8192 + 16) begin : check_start_too_short
         $error("CHECK_START must leave room for the pulser timer to park");
     end
-    if (CHECK_START >= 65536 || CHECK_CYCLES >= 65536 || CHECK_CYCLES < 1) begin : step_count_too_narrow
-        $error("CHECK_START and CHECK_CYCLES must fit the 16-bit step counter");
+    if (CHECK_START >= 65536 || CHECK_CYCLES >= 65536 || CHECK_CYCLES < 1) begin : wait_too_long
+        $error("CHECK_START and CHECK_CYCLES must fit the 16-bit wait counters");
+    end
+    if (CLAIM_TIMEOUT < 3 || CLAIM_TIMEOUT > 4099) begin : claim_timeout_out_of_range
+        $error("CLAIM_TIMEOUT must fit the 12-bit claim timer");
     end
 
     localparam logic [15:0] ADDR_EVENT_PERIOD = 16'h2000;
@@ -94,6 +97,48 @@ module transmit #(
 
     assign tx_alive_toggle = alive_count[8];
 
+    // decode the register address
+    // The bus holds rb_addr and rb_wdata until its next access, so the
+    // address and the data are decoded on the access edge, and a write takes
+    // effect one edge later.
+    localparam logic [4:0][15:0] REGISTER_ADDRESS = {ADDR_EVENT_COUNT, ADDR_EVENTS_DELAYED, ADDR_RUN,
+                                                     ADDR_EVENTS_PER_FRAME, ADDR_EVENT_PERIOD};
+
+    for (genvar r = 0; r < 5; r++) begin : register_block
+        if (REGISTER_ADDRESS[r][15:3] != ADDR_EVENT_PERIOD[15:3]) begin : outside_block
+            $error("the control registers must share one block of eight addresses");
+        end
+    end
+
+    logic       address_block;
+    logic [4:0] address_select;
+    logic       address_mux_table;
+    logic       address_delay_table;
+    logic       data_high_zero;
+    logic       write_step;
+    logic       read_step;
+
+    assign address_block = rb_addr[15:3] == ADDR_EVENT_PERIOD[15:3];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            address_select <= '0;
+            address_mux_table <= 1'b0;
+            address_delay_table <= 1'b0;
+            data_high_zero <= 1'b0;
+            write_step <= 1'b0;
+            read_step <= 1'b0;
+        end else begin
+            for (int r = 0; r < 5; r++)
+                address_select[r] <= address_block && rb_addr[2:0] == REGISTER_ADDRESS[r][2:0];
+            address_mux_table <= rb_addr[15:6] == 10'h090;
+            address_delay_table <= rb_addr[15:9] == 7'h11;
+            data_high_zero <= rb_wdata[31:5] == '0;
+            write_step <= rb_valid && rb_write;
+            read_step <= rb_valid;
+        end
+    end
+
     // write the control registers
     logic [23:4] event_period;
     logic [4:0]  events_per_frame;
@@ -104,28 +149,26 @@ module transmit #(
             event_period <= 20'(333328 / 16);
             events_per_frame <= 5'd16;
             run <= 2'b00;
-        end else if (rb_valid && rb_write) begin
-            case (rb_addr)
-                ADDR_EVENT_PERIOD: event_period <= rb_wdata[23:4];
-                ADDR_EVENTS_PER_FRAME: begin
-                    if (rb_wdata == '0)
-                        events_per_frame <= 5'd1;
-                    else if (rb_wdata > 32'd16)
-                        events_per_frame <= 5'd16;
-                    else
-                        events_per_frame <= rb_wdata[4:0];
-                end
-                ADDR_RUN: run <= rb_wdata[1:0];
-                default: ;
-            endcase
+        end else if (write_step) begin
+            if (address_select[0])
+                event_period <= rb_wdata[23:4];
+            if (address_select[1]) begin
+                if (!data_high_zero || rb_wdata[4:0] > 5'd16)
+                    events_per_frame <= 5'd16;
+                else if (rb_wdata[4:0] == 5'd0)
+                    events_per_frame <= 5'd1;
+                else
+                    events_per_frame <= rb_wdata[4:0];
+            end
+            if (address_select[2])
+                run <= rb_wdata[1:0];
         end
     end
 
-    // Each table has one read address. A register access takes it in the
-    // cycle of rb_valid, and the sequencer reads in every other cycle, so
-    // a host write never meets a sequencer read of the same word.
-    logic        delay_access;
-    logic        mux_access;
+    // A register read takes the read address of a table in the cycle of
+    // rb_valid, and a register write writes the table one cycle later, from
+    // the decoded access. The sequencer reads in neither cycle, so a host
+    // write never meets a sequencer read of the same word.
     logic [3:0]  next_index;
     logic [5:0]  prepare_next;
     logic [1:0]  mux_word_index;
@@ -134,8 +177,6 @@ module transmit #(
     logic [11:0] delay_read;
     logic [31:0] mux_read;
 
-    assign delay_access = rb_valid && rb_addr[15:9] == 7'h11;
-    assign mux_access = rb_valid && rb_addr[15:6] == 10'h090;
     assign delay_address = rb_valid ? rb_addr[8:0] : {next_index, prepare_next[4:0]};
     assign mux_address = rb_valid ? rb_addr[5:0] : {next_index, mux_word_index};
 
@@ -146,19 +187,23 @@ module transmit #(
     // configuration.
     logic [1:0]       table_write;
     logic [1:0][8:0]  table_address;
+    logic [1:0][8:0]  table_write_address;
     logic [1:0][35:0] table_data;
     logic [1:0][35:0] table_word;
 
-    assign table_write = {mux_access && rb_write, delay_access && rb_write};
+    assign table_write = {write_step && address_mux_table, write_step && address_delay_table};
     assign table_address = {{3'd0, mux_address}, delay_address};
+    assign table_write_address = {{3'd0, rb_addr[5:0]}, rb_addr[8:0]};
     assign table_data = {{4'd0, rb_wdata}, {24'd0, rb_wdata[11:0]}};
 
     for (genvar t = 0; t < 2; t++) begin : table_ram
         logic [8:0]  address;
+        logic [8:0]  write_address;
         logic [35:0] data;
         logic [35:0] word;
 
         assign address = table_address[t];
+        assign write_address = table_write_address[t];
         assign data = table_data[t];
         assign table_word[t] = word;
 
@@ -172,9 +217,9 @@ module transmit #(
             .CLKW(clk), .CEW(table_write[t]),
             .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
             .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
-            .ADW8(address[8]), .ADW7(address[7]), .ADW6(address[6]), .ADW5(address[5]),
-            .ADW4(address[4]), .ADW3(address[3]), .ADW2(address[2]), .ADW1(address[1]),
-            .ADW0(address[0]),
+            .ADW8(write_address[8]), .ADW7(write_address[7]), .ADW6(write_address[6]),
+            .ADW5(write_address[5]), .ADW4(write_address[4]), .ADW3(write_address[3]),
+            .ADW2(write_address[2]), .ADW1(write_address[1]), .ADW0(write_address[0]),
             .DI35(data[35]), .DI34(data[34]), .DI33(data[33]), .DI32(data[32]),
             .DI31(data[31]), .DI30(data[30]), .DI29(data[29]), .DI28(data[28]),
             .DI27(data[27]), .DI26(data[26]), .DI25(data[25]), .DI24(data[24]),
@@ -314,15 +359,18 @@ module transmit #(
     } state_t;
 
     state_t      state;
-    logic [15:0] step_count;
-    logic [23:0] period_left;
-    logic        period_done;
+    logic [16:0] listen_count;
+    logic [16:0] check_count;
+    logic [5:0]  latch_count;
+    logic [24:0] period_left;
+    logic [2:0]  period_part_done;
     logic        fire_real;
     logic        spi_started;
+    logic        preparing;
     logic        prepare_valid;
-    logic [4:0]  prepare_slot;
     logic        prepare_staged;
-    logic [4:0]  prepare_staged_slot;
+    logic [4:0]  prepare_slot;
+    logic [31:0] shadow_write;
     logic        mux_fetch_request;
     logic        mux_fetch_issued;
     logic        mux_fetch_staged;
@@ -331,49 +379,94 @@ module transmit #(
     logic        claim_buffer;
     logic [12:0] claim_timer;
     logic        delay_counted;
+    logic        event_fired;
+    logic        event_held;
     logic [31:0] events_delayed;
     logic [31:0] event_count;
 
-    // decide one period ahead
-    logic decision_point;
-    logic buffer_ready;
+    // predict the pattern count
+    // at_12 and at_15 are set one cycle before the count reaches 12 and 15.
+    // A toggle that moves the count also clears pattern_locked, so with the
+    // lock they equal the count exactly.
+    logic at_12;
+    logic at_15;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            at_12 <= 1'b0;
+            at_15 <= 1'b0;
+        end else begin
+            at_12 <= pattern_count == 4'd11;
+            at_15 <= pattern_count == 4'd14;
+        end
+    end
+
+    // prepare the decision a cycle ahead
+    // Every term of the decision is sampled one edge before the decision
+    // point, so the period is compared with 19 instead of 18 to fire on the
+    // same edge. The compare is split in three parts of the count.
+    logic fire_allowed;
+    logic event_allowed;
+    logic hold_allowed;
+    logic run_idle;
     logic chosen_buffer;
+    logic [4:0] last_index;
     logic last_of_frame;
 
-    // Compare the event index one cycle ahead. It changes only at a fire,
-    // thousands of cycles before the next decision, and EVENTS_PER_FRAME
-    // changes only while the sequencer is stopped.
-    always_ff @(posedge clk)
-        last_of_frame <= 5'(next_index) + 5'd1 >= events_per_frame;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            period_part_done <= '1;
+            fire_allowed <= 1'b0;
+            event_allowed <= 1'b0;
+            hold_allowed <= 1'b0;
+            run_idle <= 1'b1;
+        end else begin
+            period_part_done <= {period_left[24] || period_left[23:14] == '0,
+                                 period_left[24] || period_left[13:5] == '0,
+                                 period_left[24] || period_left[4:0] <= 5'd19};
+            fire_allowed <= &period_part_done && run[0] && !claim_wait && buffer_free_seen != 2'b00;
+            event_allowed <= &period_part_done && (run[0] ? !claim_wait && buffer_free_seen != 2'b00 : run[1]);
+            hold_allowed <= &period_part_done && run[0] && (claim_wait || buffer_free_seen == 2'b00);
+            run_idle <= run == 2'b00;
+        end
+    end
 
+    // The event index changes only at a fire, thousands of cycles before the
+    // next decision, and EVENTS_PER_FRAME changes only while the sequencer
+    // is stopped, so both compares may lag by two cycles.
+    always_ff @(posedge clk) begin
+        chosen_buffer <= buffer_free_seen[!event_buffer] ? !event_buffer : event_buffer;
+        last_index <= events_per_frame - 5'd1;
+        last_of_frame <= {1'b0, next_index} >= last_index;
+    end
+
+    // decide and fire at the locked count
     logic decide_fire;
-    logic decide_dry;
+    logic decide_event;
     logic hold_back;
     logic fire_now;
 
-    assign decision_point = state == READY && pattern_locked && pattern_count == 4'd15;
-    assign buffer_ready = !claim_wait && buffer_free_seen != 2'b00;
-    assign chosen_buffer = buffer_free_seen[!event_buffer] ? !event_buffer : event_buffer;
-    assign decide_fire = decision_point && period_done && run[0] && buffer_ready;
-    assign decide_dry = decision_point && period_done && !run[0] && run[1];
-    assign hold_back = decision_point && period_done && run[0] && !buffer_ready;
-    assign fire_now = state == ARMED && pattern_count == 4'd15;
+    assign decide_fire = state == READY && at_15 && pattern_locked && fire_allowed;
+    assign decide_event = state == READY && at_15 && pattern_locked && event_allowed;
+    assign hold_back = state == READY && at_15 && pattern_locked && hold_allowed;
+    assign fire_now = state == ARMED && at_15 && pattern_locked;
 
-    // The pulser pipeline is two cycles long, so the timer starts two
+    // The pulser pipeline is three cycles long, so the timer starts three
     // cycles ahead and a delay of 0 fires on the edge of the toggle.
-    assign launch = state == ARMED && fire_real && pattern_count == 4'd13;
-
-    assign fe_start = (state == PATTERN_START || state == PATTERN_END) && !spi_started;
-    assign mux_start = state == MUX_SHIFT && !spi_started;
+    assign launch = state == ARMED && fire_real && at_12 && pattern_locked;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= STOPPED;
-            step_count <= '0;
-            period_left <= '0;
-            period_done <= 1'b1;
+            listen_count <= '0;
+            check_count <= '0;
+            latch_count <= '0;
+            period_left <= '1;
             fire_real <= 1'b0;
             spi_started <= 1'b0;
+            fe_start <= 1'b0;
+            mux_start <= 1'b0;
+            preparing <= 1'b0;
             prepare_next <= '0;
             prepare_valid <= 1'b0;
             prepare_staged <= 1'b0;
@@ -387,6 +480,8 @@ module transmit #(
             claim_buffer <= 1'b0;
             claim_timer <= '0;
             delay_counted <= 1'b0;
+            event_fired <= 1'b0;
+            event_held <= 1'b0;
             events_delayed <= '0;
             event_count <= '0;
             fe_ramp <= 1'b0;
@@ -394,24 +489,58 @@ module transmit #(
             mux_le <= 1'b0;
             mux_clear <= 1'b1;
         end else begin
-            // The fire needs 17 cycles left at the decision. The flag is
-            // compared one cycle ahead, which holds because the count is
-            // reloaded only at the fire, far from any decision.
-            if (period_left != '0)
+            // Each wait counts down to -1 from its length less 2, so it ends
+            // on the sign bit instead of a wide compare with zero.
+            listen_count <= listen_count - 1'b1;
+            check_count <= check_count - 1'b1;
+            latch_count <= latch_count - 1'b1;
+            fe_start <= 1'b0;
+            mux_start <= 1'b0;
+
+            // count the period down to -1 and reload it at the fire
+            if (fire_now)
+                period_left <= {1'b0, event_period, 4'b0000};
+            else if (!period_left[24])
                 period_left <= period_left - 1'b1;
-            period_done <= (period_left <= 24'd18);
+
+            // count the fire and the hold-back one edge later
+            event_fired <= fire_now && fire_real;
+            event_held <= hold_back && !delay_counted && !run_idle;
+            if (event_fired)
+                event_count <= event_count + 1'b1;
+            if (event_held)
+                events_delayed <= events_delayed + 1'b1;
+
+            // advance the event index after a fire
+            if (event_fired) begin
+                if (event_last) begin
+                    next_index <= '0;
+                    frame_number <= frame_number + 1'b1;
+                end else begin
+                    next_index <= next_index + 1'b1;
+                end
+            end
 
             // wait for the buffer claim
-            if (claim_wait) begin
-                if (!buffer_free_seen[claim_buffer] || claim_timer == '0)
+            // The claim starts one edge after the fire and its timer ends one
+            // count later, so the time-out still falls 4,096 cycles after it.
+            if (event_fired) begin
+                claim_wait <= 1'b1;
+                claim_buffer <= event_buffer;
+                claim_timer <= 13'(CLAIM_TIMEOUT - 3);
+            end else if (claim_wait) begin
+                if (!buffer_free_seen[claim_buffer] || claim_timer[12])
                     claim_wait <= 1'b0;
-                else
-                    claim_timer <= claim_timer - 1'b1;
+                claim_timer <= claim_timer - 1'b1;
             end
 
             // read the delays of the next event, one word per free cycle
+            // A flop of its own marks the PREPARE state, which keeps the
+            // state decode out of the read address.
             prepare_valid <= 1'b0;
-            if (state == PREPARE && prepare_next != 6'd32 && !rb_valid) begin
+            if (!preparing) begin
+                prepare_next <= '0;
+            end else if (!prepare_next[5] && !rb_valid && !write_step) begin
                 prepare_next <= prepare_next + 1'b1;
                 prepare_valid <= 1'b1;
             end
@@ -419,7 +548,7 @@ module transmit #(
 
             // fetch multiplexer words ahead of the shifter
             mux_fetch_issued <= 1'b0;
-            if (mux_fetch_request && !rb_valid) begin
+            if (mux_fetch_request && !rb_valid && !write_step) begin
                 mux_fetch_request <= 1'b0;
                 mux_fetch_issued <= 1'b1;
             end
@@ -427,16 +556,16 @@ module transmit #(
 
             case (state)
                 STOPPED: begin
-                    delay_counted <= 1'b0;
                     if (run != 2'b00) begin
                         state <= PREPARE;
-                        prepare_next <= '0;
+                        preparing <= 1'b1;
                     end
                 end
 
                 PREPARE: begin
-                    if (prepare_next == 6'd32 && !prepare_valid && !prepare_staged) begin
+                    if (prepare_next[5] && !prepare_valid && !prepare_staged) begin
                         state <= MUX_FETCH;
+                        preparing <= 1'b0;
                         mux_word_index <= 2'd3;
                         mux_fetch_request <= 1'b1;
                     end
@@ -446,6 +575,7 @@ module transmit #(
                     if (mux_fetch_staged) begin
                         state <= MUX_SHIFT;
                         spi_started <= 1'b0;
+                        mux_start <= 1'b1;
                     end
                 end
 
@@ -459,14 +589,13 @@ module transmit #(
                     end
                     if (spi_started && !mux_busy) begin
                         state <= MUX_LATCH;
-                        step_count <= 16'd15;
+                        latch_count <= 6'd14;
                         mux_le <= 1'b1;
                     end
                 end
 
                 MUX_LATCH: begin
-                    step_count <= step_count - 1'b1;
-                    if (step_count == '0) begin
+                    if (latch_count[5]) begin
                         state <= READY;
                         mux_le <= 1'b0;
                         mux_clear <= 1'b0;
@@ -474,17 +603,11 @@ module transmit #(
                 end
 
                 READY: begin
-                    if (run == 2'b00) begin
+                    if (run_idle) begin
                         state <= STOPPED;
-                    end else if (decide_fire) begin
+                    end else if (decide_event) begin
                         state <= ARMED;
-                        fire_real <= 1'b1;
-                    end else if (decide_dry) begin
-                        state <= ARMED;
-                        fire_real <= 1'b0;
-                    end else if (hold_back && !delay_counted) begin
-                        events_delayed <= events_delayed + 1'b1;
-                        delay_counted <= 1'b1;
+                        fire_real <= fire_allowed;
                     end
                 end
 
@@ -492,35 +615,21 @@ module transmit #(
                 ARMED: begin
                     if (fire_now) begin
                         state <= LISTEN;
-                        step_count <= 16'(CHECK_START - 1);
-                        period_left <= {event_period, 4'b0000};
-                        if (fire_real) begin
-                            event_count <= event_count + 1'b1;
-                            delay_counted <= 1'b0;
-                            claim_wait <= 1'b1;
-                            claim_buffer <= event_buffer;
-                            claim_timer <= 13'(CLAIM_TIMEOUT - 1);
-                            if (event_last) begin
-                                next_index <= '0;
-                                frame_number <= frame_number + 1'b1;
-                            end else begin
-                                next_index <= next_index + 1'b1;
-                            end
-                        end
+                        listen_count <= 17'(CHECK_START - 2);
                     end
                 end
 
                 // wait out the receive window
                 LISTEN: begin
-                    step_count <= step_count - 1'b1;
-                    if (step_count == '0) begin
+                    if (listen_count[16]) begin
                         if (run[1]) begin
                             state <= PATTERN_START;
                             spi_started <= 1'b0;
+                            fe_start <= 1'b1;
                             fe_ramp <= 1'b1;
                         end else begin
                             state <= PREPARE;
-                            prepare_next <= '0;
+                            preparing <= 1'b1;
                         end
                     end
                 end
@@ -530,17 +639,17 @@ module transmit #(
                         spi_started <= 1'b1;
                     end else if (!fe_busy) begin
                         state <= PATTERN_CHECK;
-                        step_count <= 16'(CHECK_CYCLES - 1);
+                        check_count <= 17'(CHECK_CYCLES - 2);
                         pattern_on <= 1'b1;
                     end
                 end
 
                 PATTERN_CHECK: begin
-                    step_count <= step_count - 1'b1;
-                    if (step_count == '0) begin
+                    if (check_count[16]) begin
                         state <= PATTERN_END;
                         pattern_on <= 1'b0;
                         spi_started <= 1'b0;
+                        fe_start <= 1'b1;
                         fe_ramp <= 1'b0;
                     end
                 end
@@ -550,23 +659,34 @@ module transmit #(
                         spi_started <= 1'b1;
                     end else if (!fe_busy) begin
                         state <= PREPARE;
-                        prepare_next <= '0;
+                        preparing <= 1'b1;
                     end
                 end
 
-                default: state <= STOPPED;
+                default: begin
+                    state <= STOPPED;
+                    preparing <= 1'b0;
+                end
             endcase
+
+            // count a held event once
+            if (state == STOPPED || event_fired)
+                delay_counted <= 1'b0;
+            else if (hold_back && !run_idle)
+                delay_counted <= 1'b1;
         end
     end
 
     // Store each word two cycles after its read, from the RAM output
-    // register. An event only fires after all 32 delays and the four
-    // multiplexer words have been stored, so these registers need no reset.
+    // register, through a registered one-hot select of its shadow. An event
+    // only fires after all 32 delays and the four multiplexer words have
+    // been stored, so these registers need no reset.
     always_ff @(posedge clk) begin
         prepare_slot <= prepare_next[4:0];
-        prepare_staged_slot <= prepare_slot;
-        if (prepare_staged)
-            delay_shadow[prepare_staged_slot] <= delay_read;
+        shadow_write <= prepare_valid ? 32'd1 << prepare_slot : '0;
+        for (int ch = 0; ch < 32; ch++)
+            if (shadow_write[ch])
+                delay_shadow[ch] <= delay_read;
         if (mux_fetch_staged)
             mux_word <= mux_read;
     end
@@ -609,24 +729,11 @@ module transmit #(
         end
     end
 
-    // decode the register reads
-    logic [31:0] register_value;
-
-    always_comb begin
-        case (rb_addr)
-            ADDR_EVENT_PERIOD: register_value = {8'h00, event_period, 4'h0};
-            ADDR_EVENTS_PER_FRAME: register_value = {27'd0, events_per_frame};
-            ADDR_RUN: register_value = {30'd0, run};
-            ADDR_EVENTS_DELAYED: register_value = events_delayed;
-            ADDR_EVENT_COUNT: register_value = event_count;
-            default: register_value = '0;
-        endcase
-    end
-
+    // pick the register read data
     // A table word reaches rb_rdata two cycles after rb_valid, from the RAM
-    // output register, so the crossing of this domain must take its read
-    // data one cycle later than the others. A code registered on the
-    // access edge picks 0, 1, the delay table bit or the multiplexer bit.
+    // output register, so the crossing of this domain takes its read data
+    // one cycle later than the others. The edge after the access picks 0, 1,
+    // the delay table bit, the multiplexer bit or a register value.
     logic [31:0] read_pick_table;
     logic [31:0] read_pick_value;
 
@@ -634,17 +741,14 @@ module transmit #(
         if (rst) begin
             read_pick_table <= '0;
             read_pick_value <= '0;
-        end else if (rb_valid) begin
-            if (delay_access) begin
-                read_pick_table <= 32'h0000_0FFF;
-                read_pick_value <= '0;
-            end else if (mux_access) begin
-                read_pick_table <= '1;
-                read_pick_value <= '1;
-            end else begin
-                read_pick_table <= '0;
-                read_pick_value <= register_value;
-            end
+        end else if (read_step) begin
+            read_pick_table <= address_delay_table ? 32'h0000_0FFF : address_mux_table ? '1 : '0;
+            read_pick_value <= ({32{address_select[0]}} & {8'h00, event_period, 4'h0})
+                             | ({32{address_select[1]}} & {27'd0, events_per_frame})
+                             | ({32{address_select[2]}} & {30'd0, run})
+                             | ({32{address_select[3]}} & events_delayed)
+                             | ({32{address_select[4]}} & event_count)
+                             | {32{address_mux_table}};
         end
     end
 
@@ -689,6 +793,39 @@ module transmit #(
         for (int ch = 0; ch < 32; ch++)
             if (pulser_ctrl[2 * ch] && pulser_ctrl[2 * ch + 1])
                 $error("%m: pulser_pair_exclusive failed, both controls of channel %0d are high", ch);
+    end
+
+    // check the timing shortcuts in simulation
+    logic        access_before = 1'b0;
+    logic [47:0] access_fields = '0;
+    logic        fired_before = 1'b0;
+    logic [24:0] fire_interval = '0;
+    logic [24:0] fire_period = '0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            access_before <= 1'b0;
+            fired_before <= 1'b0;
+        end else begin
+            access_before <= rb_valid;
+            access_fields <= {rb_addr, rb_wdata};
+            if (access_before && {rb_addr, rb_wdata} !== access_fields)
+                $error("%m: bus_held failed, rb_addr or rb_wdata changed in the cycle after rb_valid");
+
+            if (pattern_locked === 1'b1 && (at_12 !== (pattern_count == 4'd12) || at_15 !== (pattern_count == 4'd15)))
+                $error("%m: pattern_prediction failed, at_12 %b and at_15 %b at pattern count %0d",
+                       at_12, at_15, pattern_count);
+
+            fire_interval <= fire_interval + 1'b1;
+            if (fire_now === 1'b1) begin
+                if (fired_before && fire_interval + 1'b1 < fire_period)
+                    $error("%m: event_period_kept failed, %0d cycles between fires, EVENT_PERIOD %0d",
+                           fire_interval + 1'b1, fire_period);
+                fired_before <= 1'b1;
+                fire_interval <= '0;
+                fire_period <= {1'b0, event_period, 4'b0000};
+            end
+        end
     end
 `endif
 
