@@ -98,6 +98,11 @@ is decided when all of these hold:
   a frontend reset that lost the event),
 - ``pattern_phase`` is locked.
 
+The conditions other than the pattern count are registered one cycle before
+the decision point, so the buffer flags take effect one cycle after their
+synchronizer. The fire and the pulser launch also wait for the locked count,
+so an event is never started at a count that the pattern edge has moved.
+
 Because ``EVENT_PERIOD`` is a multiple of 16 and every fire is at count 0, an
 event that finds no free buffer is held back in whole 100 ns steps. It is
 counted once in ``EVENTS_DELAYED``. The period of the next event counts from
@@ -128,11 +133,13 @@ two controls of a channel are never high together (assertion
 delay of 4,095 rises 25.6 us later, so the last pulse ends 4,127 cycles after
 the fire.
 
-A 13-bit timer starts 2 cycles before the fire and parks at 8,191. Each
-channel compares it with its delay by subtraction and sets a fabric register,
-which feeds the output register directly. The delays of the next event are
-copied from the table into 32 shadow registers after the alignment check, when
-the timer has long been parked.
+A 13-bit timer starts 3 cycles before the fire and parks at 8,191. Each
+channel subtracts its delay from the timer and registers two zero checks of
+the upper bits of the difference and its bit 4. A second fabric register
+combines them into the drive of each control, which feeds the output register
+directly. The delays of the next event are copied from the table into 32
+shadow registers after the alignment check, when the timer has long been
+parked. Each shadow is written through a registered one-hot select.
 
 Every control leaves from an I/O output register on the 160 MHz global clock
 with an asynchronous clear. The register is written as a plain flop with the
@@ -253,9 +260,10 @@ Every other address of the domain reads as 0 and ignores writes. The tables
 are block RAMs and keep their contents over a transmit reset. An event reads
 its table entries when it is prepared, right after the alignment check of the
 previous event (or at the start). A write reaches an event only if it comes
-before that point. The RAM port serves a register access in the cycle of
-``rb_valid`` and the sequencer in every other cycle, so a host write never
-collides with a sequencer read.
+before that point. A register read takes the read port in the cycle of
+``rb_valid``, and a register write writes the table in the cycle after it.
+The sequencer reads in neither cycle, so a host write never collides with a
+sequencer read.
 
 Resets
 ------
@@ -339,32 +347,93 @@ delays must be bounded by the place-and-route checks of the full design.
 Synthesis and timing
 --------------------
 
+On the routed full design the block is spread over a die that is 76 to 79%
+full, and routing adds 0.5 to 1 ns to every LUT between two flops. The block
+therefore keeps at most about three LUT levels, or one carry chain and one
+LUT, between any two flops. The table below lists the structure that keeps
+each group of paths short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Structure
+   * - Event decision
+     - The period compare (in three parts), the run, claim and buffer terms,
+       the buffer choice and the last-of-frame compare are registered one
+       cycle before the decision point. Counts 12 and 15 come from flops set
+       on counts 11 and 14.
+   * - Fire
+     - The event count, event index, frame number and buffer claim are
+       updated from a flop set on the fire edge, one cycle later.
+   * - Waits
+     - The receive window, alignment check, latch pulse, period and claim
+       time-out count down to -1 and end on the sign bit.
+   * - Register bus
+     - Address and data are decoded on the access edge and a write takes
+       effect one edge later. A read picks its value on the edge after the
+       access.
+   * - Tables
+     - A table write is decoded on the access edge and written from flops one
+       cycle later. Each delay shadow is written through a registered one-hot
+       select, and the PREPARE state has a flop of its own.
+   * - SPI shifters
+     - ``busy`` and the middle of a bit are flops.
+   * - Pulser channels
+     - The range check is split over two edges (see Pulser timing).
+
+The structure relies on three properties that are checked in simulation by
+these assertions in ``transmit.sv``:
+
+- ``bus_held``: ``rb_addr`` and ``rb_wdata`` do not change in the cycle
+  after ``rb_valid``,
+- ``pattern_prediction``: with ``pattern_locked``, ``at_12`` and ``at_15``
+  are high exactly at counts 12 and 15,
+- ``event_period_kept``: two fires are at least ``EVENT_PERIOD`` cycles
+  apart.
+
 The block alone was synthesized with Yosys (``read_slang``, ``synth_ecp5
 -nowidelut``) and placed and routed out of context with nextpnr-ecp5 0.11.1
-at 213 MHz, a third above the 160 MHz clock. The out-of-context runs remove
-``syn_useioff``, because there are no pins to pack into.
+by ``flow/ooc_unit.sh transmit`` at 213 MHz, a third above the 160 MHz clock,
+and at 240 MHz. The out-of-context runs remove ``syn_useioff``, because there
+are no pins to pack into. They do not time paths from the ports, so a wrapper
+outside the repository also placed the ``regbus_cdc`` of this domain
+(``READ_CYCLES`` = 2) in front of the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Before
+     - After
    * - LUT4 (logic and carry)
-     - 1,412 (704 and 708)
+     - 1,405 (697 and 708)
+     - 1,350 (664 and 686)
    * - Flip-flops
-     - 955
+     - 975
+     - 1,156
    * - Block RAMs (PDPW16KD)
      - 2
-   * - Fmax of the block, seeds 1 to 4
-     - 220.2, 219.3, 221.3 and 219.4 MHz
-   * - Fmax with ``regbus_cdc`` (``READ_CYCLES`` = 2) in front, seeds 1 to 4
-     - 204.3, 189.5, 199.1 and 207.9 MHz
+     - 2
+   * - Fmax of the block, seeds 1 to 4 (MHz)
+     - 214.4, 205.5, 222.9, 217.1
+     - 252.3, 264.1, 249.3, 234.2
+   * - Fmax with ``regbus_cdc`` in front, seeds 1 to 4 (MHz)
+     - 205.0, 206.5, 198.2, 196.7
+     - 252.0, 260.8, 260.1, 246.5
+   * - Worst path of the block
+     - 4.87 ns, pattern count through five LUTs into a sequencer enable
+     - 4.27 ns, pulser timer increment chain and one LUT into its enable
+   * - Endpoints after four or five LUT levels
+     - 196
+     - 5, the register address decode
 
-The figures come from ``flow/ooc_unit.sh transmit 213`` and a wrapper with
-the crossing in front, both recorded in ``runs/ooc-units.md``. The block
-alone meets 213 MHz on every seed. With the crossing in front the worst
-paths are the event decision and the register write decode, which leave
-more than 1 ns at 160 MHz.
+nextpnr placed and routed every seed identically at 213 and 240 MHz, so one
+Fmax is given for both. The block meets 213 MHz on every seed and 240 MHz on
+seeds 1 to 3. Its worst paths are now a carry chain and one LUT, either the
+pulser timer or the subtraction of a channel delay. Only the decode of
+``rb_addr`` into the register selects keeps four LUT levels, from the flops
+of the crossing.
 
 Both tables instantiate PDPW16KD with its output register on, because Yosys
 never sets that register on an inferred block RAM. A word leaves the RAM
