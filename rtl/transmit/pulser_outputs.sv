@@ -23,19 +23,22 @@ module pulser_outputs (
     );
 
     // count from the launch and park at 8,191
+    // The park is flagged one count ahead, which keeps the increment chain
+    // out of the timer's clock enable.
     logic [12:0] timer;
-    logic [12:0] timer_next;
     logic        timer_parked;
 
-    assign {timer_parked, timer_next} = {1'b0, timer} + 14'd1;
-
     always_ff @(posedge clk or posedge pulser_clear) begin
-        if (pulser_clear)
+        if (pulser_clear) begin
             timer <= '1;
-        else if (launch)
+            timer_parked <= 1'b1;
+        end else if (launch) begin
             timer <= '0;
-        else if (!timer_parked)
-            timer <= timer_next;
+            timer_parked <= 1'b0;
+        end else if (!timer_parked) begin
+            timer <= timer + 1'b1;
+            timer_parked <= timer == 13'h1FFE;
+        end
     end
 
     // Each channel is positive while the timer is 0 to 15 cycles past its

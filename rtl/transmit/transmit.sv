@@ -385,9 +385,9 @@ module transmit #(
     logic [31:0] event_count;
 
     // predict the pattern count
-    // at_12 and at_15 are set one cycle before the count reaches 12 and 15.
-    // A toggle that moves the count also clears pattern_locked, so with the
-    // lock they equal the count exactly.
+    // at_12 and at_15 are registered from counts 11 and 14. A toggle that
+    // moves the count also clears pattern_locked, so together with the lock
+    // they equal counts 12 and 15 exactly.
     logic at_12;
     logic at_15;
 
