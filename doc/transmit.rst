@@ -408,32 +408,33 @@ outside the repository also placed the ``regbus_cdc`` of this domain
      - After
    * - LUT4 (logic and carry)
      - 1,405 (697 and 708)
-     - 1,350 (664 and 686)
+     - 1,353 (667 and 686)
    * - Flip-flops
      - 975
-     - 1,156
+     - 1,157
    * - Block RAMs (PDPW16KD)
      - 2
      - 2
    * - Fmax of the block, seeds 1 to 4 (MHz)
      - 214.4, 205.5, 222.9, 217.1
-     - 252.3, 264.1, 249.3, 234.2
+     - 259.0, 259.7, 258.6, 263.9
    * - Fmax with ``regbus_cdc`` in front, seeds 1 to 4 (MHz)
      - 205.0, 206.5, 198.2, 196.7
-     - 252.0, 260.8, 260.1, 246.5
+     - 251.6, 252.7, 262.7, 248.2
    * - Worst path of the block
      - 4.87 ns, pattern count through five LUTs into a sequencer enable
-     - 4.27 ns, pulser timer increment chain and one LUT into its enable
+     - 3.87 ns, subtraction of a channel delay and one LUT
    * - Endpoints after four or five LUT levels
      - 196
-     - 5, the register address decode
+     - 7
 
 nextpnr placed and routed every seed identically at 213 and 240 MHz, so one
-Fmax is given for both. The block meets 213 MHz on every seed and 240 MHz on
-seeds 1 to 3. Its worst paths are now a carry chain and one LUT, either the
-pulser timer or the subtraction of a channel delay. Only the decode of
-``rb_addr`` into the register selects keeps four LUT levels, from the flops
-of the crossing.
+Fmax is given for both. The block meets 213 and 240 MHz on every seed. Its
+worst paths are the subtraction of a channel delay and one LUT, and on seed 1
+the sequencer state through ``launch`` into the pulser timer, four LUTs. Four
+LUT levels are left on seven endpoints: the decode of ``rb_addr`` into the
+register selects (five, from the flops of the crossing), the pulser timer and
+one sequencer enable fed by a control register.
 
 Both tables instantiate PDPW16KD with its output register on, because Yosys
 never sets that register on an inferred block RAM. A word leaves the RAM
