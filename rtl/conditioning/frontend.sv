@@ -99,6 +99,7 @@ module frontend
     logic [31:0] nco_inc;
     logic [3:0]  dc_shift;
     logic [15:0] window_delay;
+    logic        window_delay_zero;
     logic [31:0] channel_enable;
     logic [31:0] register_data;
     logic [31:0] events_lost;
@@ -115,6 +116,7 @@ module frontend
             nco_inc <= 32'd715827883;
             dc_shift <= 4'd8;
             window_delay <= '0;
+            window_delay_zero <= 1'b1;
             channel_enable <= '1;
             register_data <= '0;
             capture_selected <= 1'b0;
@@ -125,7 +127,10 @@ module frontend
                 case (rb_addr)
                     NCO_INC_ADDRESS:        nco_inc <= rb_wdata;
                     DC_SHIFT_ADDRESS:       dc_shift <= rb_wdata[3:0];
-                    WINDOW_DELAY_ADDRESS:   window_delay <= rb_wdata[15:0];
+                    WINDOW_DELAY_ADDRESS: begin
+                        window_delay <= rb_wdata[15:0];
+                        window_delay_zero <= rb_wdata[15:0] == '0;
+                    end
                     CHANNEL_ENABLE_ADDRESS: channel_enable <= rb_wdata;
                     default: ;
                 endcase
@@ -291,8 +296,8 @@ module frontend
     logic [3:0]  check_flags;
     logic [3:0]  flags_seen;
 
-    logic [1:0]  hold_phase;
-    logic [9:0]  hold_output;
+    logic [1:0]  window_phase;
+    logic [9:0]  window_output;
 
     // find the buffers that are neither checked nor held by the engine
     for (genvar b = 0; b < 2; b++) begin : idle
@@ -301,29 +306,54 @@ module frontend
 
     assign accept = start_pending && window_state == WINDOW_IDLE && buffer_idle[tx_capture_buffer];
 
-    assign take = (window_state == WINDOW_WAIT && window_wait == '0)
-        || (window_state == WINDOW_FILL && take_count == 2'd3);
-
-    // The hold registers sit beside the four capture arrays, at both edges
-    // of the die, so each front end gets its own registered take, decided
-    // one cycle ahead from the same state.
+    // The wait load 4 D + u + 8 is 0 only for D = 0 and u = -8, and 1 only
+    // for D = 0 and u = -7, so both are decoded from the settings without
+    // the adder. The last wait cycle is a register, set a cycle ahead.
     logic [18:0] wait_load;
-    logic        take_next;
+    logic        wait_load_zero;
+    logic        wait_load_one;
+    logic        wait_last;
 
     assign wait_load = {1'b0, window_delay, 2'b00} + 19'($signed(slot_delay)) + 19'd8;
+    assign wait_load_zero = window_delay_zero && slot_delay == 4'b1000;
+    assign wait_load_one = window_delay_zero && slot_delay == 4'b1001;
+
+    // Decide take one cycle ahead from the same state. Every user of take,
+    // the window control, the oscillator, the four front ends' hold
+    // registers and the eight slices, has its own copy of the register.
+    logic take_next;
 
     always_comb begin
         case (window_state)
-            WINDOW_IDLE: take_next = accept && wait_load == '0;
-            WINDOW_WAIT: take_next = window_wait == 19'd1;
+            WINDOW_IDLE: take_next = accept && wait_load_zero;
+            WINDOW_WAIT: take_next = wait_last;
             WINDOW_FILL: take_next = take_count == 2'd2;
             default:     take_next = 1'b0;
         endcase
     end
-    assign last_take = take && hold_output == 10'(WINDOW_SAMPLES / 3 - 1) && hold_phase == 2'd1;
 
-    assign handover_start = check_active && !handover_due && (check_done || accept
-        || check_timer == TIMER_BITS'(CHECK_WAIT - 1));
+    (* keep *)
+    always_ff @(posedge cond_clk or posedge cond_rst) begin
+        if (cond_rst)
+            take <= 1'b0;
+        else
+            take <= take_next;
+    end
+
+    assign last_take = take && window_output == 10'(WINDOW_SAMPLES / 3 - 1) && window_phase == 2'd1;
+
+`ifndef SYNTHESIS
+    // check the registered take against its definition
+    logic take_expected;
+
+    assign take_expected = (window_state == WINDOW_WAIT && window_wait == '0)
+        || (window_state == WINDOW_FILL && take_count == 2'd3);
+
+    always @(posedge cond_clk)
+        if (take !== take_expected)
+            $error("%m: take_matches failed, registered take %0d against %0d from the window state",
+                   take, take_expected);
+`endif
 
     // Reference cycle R is the next cycle with count 0, 12 cycles after the
     // fire edge. Sample n is taken in cycle R + 4 (WINDOW_DELAY + n) + u, where
@@ -332,6 +362,7 @@ module frontend
         if (cond_rst) begin
             window_state <= WINDOW_IDLE;
             window_wait <= '0;
+            wait_last <= 1'b0;
             window_slot <= '0;
             window_buffer <= 1'b0;
             take_count <= '0;
@@ -346,9 +377,10 @@ module frontend
 
             case (window_state)
                 WINDOW_IDLE: begin
+                    window_wait <= wait_load;
+                    wait_last <= wait_load_one;
                     if (accept) begin
                         window_state <= WINDOW_WAIT;
-                        window_wait <= wait_load;
                         window_slot <= slot_delay;
                         window_buffer <= tx_capture_buffer;
                         strobe_misses <= '0;
@@ -357,6 +389,7 @@ module frontend
 
                 WINDOW_WAIT: begin
                     window_wait <= window_wait - 1'b1;
+                    wait_last <= window_wait == 19'd2;
                     if (take) begin
                         window_state <= WINDOW_FILL;
                         take_count <= '0;
@@ -379,8 +412,23 @@ module frontend
         end
     end
 
-    // Take the event fields and the oscillator step at the acceptance. The
-    // slices copy their settings one cycle later on window_accepted.
+    // count the samples of the window
+    always_ff @(posedge cond_clk) begin
+        if (take) begin
+            if (window_state == WINDOW_WAIT || window_phase == 2'd2)
+                window_phase <= 2'd0;
+            else
+                window_phase <= window_phase + 1'b1;
+            if (window_state == WINDOW_WAIT)
+                window_output <= '0;
+            else if (window_phase == 2'd2)
+                window_output <= window_output + 1'b1;
+        end
+    end
+
+    // The event fields stay in tx_capture_* until the next capture, 12
+    // cycles later, so they are taken one cycle after the acceptance. The
+    // slices copy their settings on window_accepted too.
     logic window_accepted;
 
     always_ff @(posedge cond_clk or posedge cond_rst) begin
@@ -391,13 +439,20 @@ module frontend
     end
 
     always_ff @(posedge cond_clk) begin
-        if (accept) begin
+        if (window_accepted) begin
             window_index <= tx_capture_index;
             window_frame <= tx_capture_frame;
             window_last <= tx_capture_last;
-            window_nco_inc <= nco_inc;
         end
     end
+
+    // time the check wait, its end decided a cycle ahead
+    logic check_expired;
+    logic drain_end;
+
+    assign drain_end = window_state == WINDOW_DRAIN && drain_count == 4'(DRAIN_CYCLES - 1);
+
+    assign handover_start = check_active && !handover_due && (check_done || accept || check_expired);
 
     // wait for the alignment check, or hand over without it
     always_ff @(posedge cond_clk or posedge cond_rst) begin
@@ -406,6 +461,7 @@ module frontend
             check_buffer <= 1'b0;
             handover_due <= 1'b0;
             check_timer <= '0;
+            check_expired <= CHECK_WAIT == 1;
             flags_seen <= '0;
         end else begin
             handover_due <= handover_start;
@@ -419,36 +475,65 @@ module frontend
             else if (window_state != WINDOW_IDLE || check_active)
                 flags_seen <= flags_seen | fe_flagged;
 
-            if (pattern_on_seen)
+            if (pattern_on_seen) begin
                 check_timer <= '0;
-            else if (check_active)
+                check_expired <= CHECK_WAIT == 1;
+            end else if (check_active) begin
                 check_timer <= check_timer + 1'b1;
+                check_expired <= check_timer == TIMER_BITS'(CHECK_WAIT - 2);
+            end
 
             if (handover_due)
                 check_active <= 1'b0;
 
-            if (window_state == WINDOW_DRAIN && drain_count == 4'(DRAIN_CYCLES - 1)) begin
+            if (drain_end) begin
                 check_active <= 1'b1;
                 check_buffer <= window_buffer;
                 check_timer <= '0;
+                check_expired <= CHECK_WAIT == 1;
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge cond_clk)
+        if (check_expired !== (check_timer == TIMER_BITS'(CHECK_WAIT - 1)))
+            $error("%m: check_expired_matches failed, %0d at check timer %0d", check_expired, check_timer);
+`endif
 
     // carry the event fields into the check
     always_ff @(posedge cond_clk) begin
         if (handover_start)
             check_flags <= flags_seen | fe_flagged;
-        if (window_state == WINDOW_DRAIN && drain_count == 4'(DRAIN_CYCLES - 1)) begin
+        if (drain_end) begin
             check_index <= window_index;
             check_frame <= window_frame;
             check_last <= window_last;
         end
     end
 
+    // Decide the handover to a running engine a cycle ahead, from the
+    // synchronizer stage that becomes engine_in_reset, to keep the engine
+    // reset off the enables of the filled fields.
+    logic handover_send;
+
+    always_ff @(posedge cond_clk or posedge cond_rst) begin
+        if (cond_rst)
+            handover_send <= 1'b0;
+        else
+            handover_send <= handover_start && !engine_reset_sync[0];
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge cond_clk)
+        if (handover_send !== (handover_due && !engine_in_reset))
+            $error("%m: handover_send_matches failed, %0d against handover %0d in engine reset %0d",
+                   handover_send, handover_due, engine_in_reset);
+`endif
+
     // hand the buffer to the engine, or free it while the engine is in reset
     always_ff @(posedge cond_clk) begin
-        if (handover_due && !engine_in_reset) begin
+        if (handover_send) begin
             filled_toggle <= !filled_toggle;
             filled_buffer <= check_buffer;
             filled_index <= check_index;
@@ -493,10 +578,9 @@ module frontend
                             engine_owns, buffer_free};
 
     // take one sample of every channel per period
+    // The hold registers sit beside the four capture arrays, at both edges
+    // of the die, so each front end gets its own registered take.
     logic [383:0] hold_words;
-    logic         hold_valid;
-    logic         hold_first;
-    logic [1:0]   hold_channel;
 
     for (genvar f = 0; f < 4; f++) begin : hold
         logic take_copy;
@@ -521,80 +605,51 @@ module frontend
 `endif
     end
 
-    // one more copy for the hold state that follows the slices
-    logic take_held;
+    // step the oscillator one sample ahead
+    logic [31:0] nco_phase;
+    logic        take_oscillator;
+    logic        take_last;
 
     (* keep *)
     always_ff @(posedge cond_clk or posedge cond_rst) begin
         if (cond_rst)
-            take_held <= 1'b0;
+            take_oscillator <= 1'b0;
         else
-            take_held <= take_next;
+            take_oscillator <= take_next;
     end
 
-`ifndef SYNTHESIS
-    always @(posedge cond_clk)
-        if (take_held != take)
-            $error("%m: take_held_matches failed, registered take %0d against take %0d", take_held, take);
-`endif
-
+    // The step is loaded in every idle cycle, which gives the value of the
+    // acceptance cycle, and the phase restarts in every idle cycle.
     always_ff @(posedge cond_clk) begin
-        if (take_held) begin
-            hold_first <= window_state == WINDOW_WAIT;
-            if (window_state == WINDOW_WAIT || hold_phase == 2'd2)
-                hold_phase <= 2'd0;
-            else
-                hold_phase <= hold_phase + 1'b1;
-            if (window_state == WINDOW_WAIT)
-                hold_output <= '0;
-            else if (hold_phase == 2'd2)
-                hold_output <= hold_output + 1'b1;
-        end
+        if (window_state == WINDOW_IDLE)
+            window_nco_inc <= nco_inc;
     end
-
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst) begin
-            hold_valid <= 1'b0;
-            hold_channel <= '0;
-        end else begin
-            hold_channel <= take_held ? 2'd0 : hold_channel + 1'b1;
-            if (take_held)
-                hold_valid <= 1'b1;
-            else if (hold_channel == 2'd3)
-                hold_valid <= 1'b0;
-        end
-    end
-
-    // step the oscillator one sample ahead
-    logic [31:0] nco_phase;
-    logic        take_last;
 
     always_ff @(posedge cond_clk or posedge cond_rst) begin
         if (cond_rst) begin
             nco_phase <= '0;
             take_last <= 1'b0;
         end else begin
-            take_last <= take;
-            if (accept)
+            take_last <= take_oscillator;
+            if (window_state == WINDOW_IDLE)
                 nco_phase <= '0;
-            else if (take)
+            else if (take_oscillator)
                 nco_phase <= nco_phase + window_nco_inc;
         end
     end
 
-    // Look up the tables in two steps, inverting and then adding one. The
-    // phase keeps its reset and the inversion sits behind the lookup, so
-    // Yosys cannot absorb either register and builds the tables in LUTs.
+    // Look up the tables in every cycle and add one in the cycle after a
+    // take, when the lookup holds the phase of the take. The phase keeps
+    // its reset and the inversion sits behind the lookup, so Yosys cannot
+    // absorb either register and builds the tables in LUTs.
     logic signed [15:0] nco_cos_inverted;
     logic signed [15:0] nco_sin_inverted;
     logic signed [15:0] nco_minus_cos;
     logic signed [15:0] nco_minus_sin;
 
     always_ff @(posedge cond_clk) begin
-        if (take) begin
-            nco_cos_inverted <= ~nco_cos(nco_phase[31:24]);
-            nco_sin_inverted <= ~nco_sin(nco_phase[31:24]);
-        end
+        nco_cos_inverted <= ~nco_cos(nco_phase[31:24]);
+        nco_sin_inverted <= ~nco_sin(nco_phase[31:24]);
         if (take_last) begin
             nco_minus_cos <= nco_cos_inverted + 16'sd1;
             nco_minus_sin <= nco_sin_inverted + 16'sd1;
@@ -609,6 +664,63 @@ module frontend
     logic [7:0][35:0] write_data;
 
     for (genvar s = 0; s < 8; s++) begin : slice
+        logic       take_copy;
+        logic       first_copy;
+        logic       hold_valid;
+        logic       hold_first;
+        logic [1:0] hold_channel;
+        logic [1:0] hold_phase;
+        logic [9:0] hold_output;
+
+        // Give every slice its own take and hold state, so no control
+        // register fans out across the die to all eight.
+        (* keep *)
+        always_ff @(posedge cond_clk or posedge cond_rst) begin
+            if (cond_rst) begin
+                take_copy <= 1'b0;
+                first_copy <= 1'b0;
+            end else begin
+                take_copy <= take_next;
+                first_copy <= take_next && (window_state == WINDOW_IDLE || window_state == WINDOW_WAIT);
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge cond_clk) begin
+            if (take_copy) begin
+                hold_first <= first_copy;
+                if (first_copy || hold_phase == 2'd2)
+                    hold_phase <= 2'd0;
+                else
+                    hold_phase <= hold_phase + 1'b1;
+                if (first_copy)
+                    hold_output <= '0;
+                else if (hold_phase == 2'd2)
+                    hold_output <= hold_output + 1'b1;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge cond_clk or posedge cond_rst) begin
+            if (cond_rst) begin
+                hold_valid <= 1'b0;
+                hold_channel <= '0;
+            end else begin
+                hold_channel <= take_copy ? 2'd0 : hold_channel + 1'b1;
+                if (take_copy)
+                    hold_valid <= 1'b1;
+                else if (hold_channel == 2'd3)
+                    hold_valid <= 1'b0;
+            end
+        end
+
+`ifndef SYNTHESIS
+        always @(posedge cond_clk)
+            if (take_copy != take || first_copy != (take && window_state == WINDOW_WAIT))
+                $error("%m: take_copy_matches failed, take %0d first %0d against take %0d in state %0d",
+                       take_copy, first_copy, take, window_state);
+`endif
+
         conditioning_slice conditioning (
             .clk(cond_clk),
             .rst(cond_rst),
