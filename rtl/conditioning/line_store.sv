@@ -28,10 +28,10 @@ module line_store (
         logic       copy;
         logic [9:0] address;
         logic       take;
-        logic       shift;
+        logic       enable;
     } control_t;
 
-    localparam control_t NORMAL = {1'b0, 10'd0, 1'b1, 1'b0};
+    localparam control_t NORMAL = {1'b0, 10'd0, 1'b1, 1'b1};
 
     // Copy the controls once per group of eight channels and again per
     // channel, so no net spans the die. Keep every copy, or the identical
@@ -63,16 +63,19 @@ module line_store (
         localparam int GROUP = lane / 8;
 
         control_t control;
+        logic     take_next;
+
+        // Decode the register enable with the controls, so the path from
+        // the RAM output meets one LUT, the choice between word and chain.
+        assign take_next = !group[GROUP].copy_held || group[GROUP].load_held;
 
         (* keep *)
         always_ff @(posedge engine_clk or posedge engine_rst) begin
             if (engine_rst)
                 control <= NORMAL;
             else
-                control <= {group[GROUP].copy_held,
-                            group[GROUP].address_held,
-                            !group[GROUP].copy_held || group[GROUP].load_held,
-                            group[GROUP].shift_held};
+                control <= {group[GROUP].copy_held, group[GROUP].address_held,
+                            take_next, take_next || (group[GROUP].shift_held && lane < 31)};
         end
 
         logic [1:0][9:0]  read_address;
@@ -128,12 +131,9 @@ module line_store (
             if (engine_rst) begin
                 read_data_even[lane] <= '0;
                 read_data_odd[lane] <= '0;
-            end else if (control.take) begin
-                read_data_even[lane] <= selected[0];
-                read_data_odd[lane] <= selected[1];
-            end else if (control.shift && lane < 31) begin
-                read_data_even[lane] <= read_data_even[(lane + 1) % 32];
-                read_data_odd[lane] <= read_data_odd[(lane + 1) % 32];
+            end else if (control.enable) begin
+                read_data_even[lane] <= control.take ? selected[0] : read_data_even[(lane + 1) % 32];
+                read_data_odd[lane] <= control.take ? selected[1] : read_data_odd[(lane + 1) % 32];
             end
         end
 
