@@ -579,29 +579,39 @@ module frontend
 
     // take one sample of every channel per period
     // The hold registers sit beside the four capture arrays, at both edges
-    // of the die, so each front end gets its own registered take.
+    // of the die, so each front end gets its own registered load enable.
+    // They load in every cycle up to the first take of a window and at each
+    // later take. The slices ignore the words outside a window, and this
+    // enable, unlike take, needs no acceptance decode.
     logic [383:0] hold_words;
+    logic         hold_load_next;
+
+    assign hold_load_next = window_state == WINDOW_IDLE
+        || (window_state == WINDOW_WAIT && !take)
+        || (window_state == WINDOW_FILL && take_count == 2'd2)
+        || (window_state == WINDOW_DRAIN && drain_count == 4'(DRAIN_CYCLES - 1));
 
     for (genvar f = 0; f < 4; f++) begin : hold
-        logic take_copy;
+        logic load = 1'b1;
 
         (* keep *)
         always_ff @(posedge cond_clk or posedge cond_rst) begin
             if (cond_rst)
-                take_copy <= 1'b0;
+                load <= 1'b1;
             else
-                take_copy <= take_next;
+                load <= hold_load_next;
         end
 
         always_ff @(posedge cond_clk) begin
-            if (take_copy)
+            if (load)
                 hold_words[96 * f +: 96] <= sample_words[96 * f +: 96];
         end
 
 `ifndef SYNTHESIS
         always @(posedge cond_clk)
-            if (take_copy != take)
-                $error("%m: take_copy_matches failed, registered take %0d against take %0d", take_copy, take);
+            if (load != (take || window_state == WINDOW_IDLE || window_state == WINDOW_WAIT))
+                $error("%m: hold_load_matches failed, load %0d with take %0d in state %0d",
+                       load, take, window_state);
 `endif
     end
 
