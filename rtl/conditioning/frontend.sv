@@ -318,9 +318,9 @@ module frontend
     assign wait_load_zero = window_delay_zero && slot_delay == 4'b1000;
     assign wait_load_one = window_delay_zero && slot_delay == 4'b1001;
 
-    // Decide take one cycle ahead from the same state. Every user of take,
-    // the window control, the oscillator, the four front ends' hold
-    // registers and the eight slices, has its own copy of the register.
+    // Decide take one cycle ahead from the same state. The window control,
+    // the oscillator and each of the eight slices have their own copy of
+    // the register.
     logic take_next;
 
     always_comb begin
