@@ -177,16 +177,21 @@ apart within a window, which the window control guarantees.
 
 The oscillator is shared by all slices. Its phase runs one sample ahead and
 steps by ``NCO_INC`` at every sample, and ``nco_cos`` and ``nco_sin`` of the
-package ``bf_tables`` give the table values. The lookup inverts the table
-values, and the next cycle adds one, which gives ``-COS`` and ``-SIN``. The
-inversion and the asynchronous reset of the phase register keep Yosys from
-absorbing either register into the lookup and placing it in a block RAM,
-which the budget does not give the conditioning. Each slice keeps its own
-copy of both values, one cycle later. The product ``(-y)(-COS)`` is ``vi``, and
-``(-y)(-SIN)`` is ``-vq``, so the Q output is rounded as
+package ``bf_tables`` give the table values. The lookup runs in every cycle
+and inverts the table values. In the cycle after a take it holds the values
+of the phase that the take saw, and adding one then gives ``-COS`` and
+``-SIN``. The inversion and the asynchronous reset of the phase register keep
+Yosys from absorbing either register into the lookup and placing it in a
+block RAM, which the budget does not give the conditioning. Each slice keeps
+its own copy of both values, one cycle later. The product ``(-y)(-COS)`` is
+``vi``, and ``(-y)(-SIN)`` is ``-vq``, so the Q output is rounded as
 ``(2^13 - z') >>> 14`` from the sum ``z'`` of those products, which equals
-the specification's ``(zq + 2^13) >>> 14`` exactly. Each slice uses two
-MULT18X18D, one per component.
+the specification's ``(zq + 2^13) >>> 14`` exactly.
+
+Each slice instantiates two MULT18X18D, one per component, and uses their
+output registers as the stage 3 products. The multiply then ends inside the
+block, and nextpnr times the operands against the 2.6 ns setup of that
+register.
 
 Line store
 ----------
@@ -484,45 +489,64 @@ design that instantiates that primitive.
 Timing
 ------
 
-Every slice keeps its own copies of ``DC_SHIFT`` and of its four
-``CHANNEL_ENABLE`` bits, which the keep attribute holds apart. Registers in
-the slice follow the register values every cycle and load the copies on
-``window_accepted``, one cycle after the acceptance, so a write in the cycle
-of the acceptance still reaches only the following event. The copies are
-first used in the fourth cycle after the acceptance. Every path from the
-registers to a slice is therefore one register-to-register hop, where the
-first whole-design run had ``DC_SHIFT`` fan out from one register into the
-logic of all eight slices. ``flow/ooc_unit.sh conditioning_slice 160``
-reached 171.6 to 183.4 MHz on seeds 1 to 4 (``runs/ooc-units.md``), limited by
-the multiplier as before.
+The conditioning clock has a third of margin to reach out of context
+(160 MHz), because routing across the whole die adds 0.5 to 1 ns to every
+hop. The control of the block is therefore built so that no register drives
+logic in all eight slices and no decision of more than about four LUT levels
+is routed far.
 
-``frontend`` was placed and routed out of context with nextpnr-ecp5 at
-160 MHz for ``cond_clk`` and 120 MHz for ``engine_clk``, a third above the
-clocks. A stand-in replaced the capture array, whose I/O primitives need real
-pins, so the capture array is not part of these figures. The routed delay of
-the event capture was not measured.
+Every slice keeps its own copies of ``DC_SHIFT``, of its four
+``CHANNEL_ENABLE`` bits and of the window buffer bit, which the keep
+attribute holds apart. Registers in the slice follow the register values
+every cycle and load the copies on ``window_accepted``, one cycle after the
+acceptance, so a write in the cycle of the acceptance still reaches only the
+following event. The copies are first used in the fourth cycle after the
+acceptance.
+
+The window control decides ``take`` one cycle ahead (``take_next``) and
+registers it. The window control, the oscillator and each of the eight
+slices have their own copy, and each slice copy drives its own hold state
+(valid, first sample, phase, output index and channel). ``take_next`` does
+not pass the 19-bit wait adder: the wait load ``4 D + u + 8`` is 0 only for
+``D = 0`` and ``u = -8`` and 1 only for ``D = 0`` and ``u = -7``, a flag
+written with ``WINDOW_DELAY`` records ``D = 0``, and the last wait cycle is
+a register of its own. The hold registers of each front end sit beside its
+capture unit at an edge of the die. They load in every cycle up to the
+first take of a window and at each later take, from an enable registered
+per front end from the window state, so the acceptance decode is not in
+their path. The slices ignore the words outside a window.
+
+Two more decisions are registered a cycle ahead: the end of the check wait
+(``check_expired``) and the handover to a running engine
+(``handover_send``), which enables the filled fields. The event fields are
+copied on ``window_accepted``, and the oscillator step and phase are loaded
+and cleared in every idle cycle, which leaves the acceptance with a small
+fan-out. The multipliers end in their own output registers (see
+Conditioning), and the line-store output register gets its enable, take or
+shift, decoded with the copy controls, so a block RAM output meets one LUT
+before it.
+
+Each registered decision is compared in simulation, in every cycle, with the
+value that its definition gives. A mismatch is reported with ``$error``,
+which fails the testbench. None of them is a timing exception.
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed
-     - ``cond_clk``
-     - ``engine_clk``
-     - Critical path
-   * - 1
-     - 135.7 MHz
-     - 103.4 MHz
-     - ``window_buffer`` to the write enable of a line-store RAM (7.37 ns, 6.59 ns of it routing), block RAM output to ``ls_data`` register (9.68 ns)
-   * - 2
-     - 135.2 MHz
-     - 102.3 MHz
-     - ``window_buffer`` to a line-store RAM (7.40 ns), block RAM output to ``ls_data`` register (9.78 ns)
+   * - Assertion (``frontend.sv``)
+     - Compares
+   * - ``take_matches``
+     - ``take`` with the wait state at a wait count of 0, or the fill state at a take count of 3
+   * - ``take_copy_matches``
+     - each slice copy of ``take``, and its first-sample flag, with ``take`` in the wait state
+   * - ``hold_load_matches``
+     - each front end's hold enable with ``take``, or the idle or wait state
+   * - ``check_expired_matches``
+     - ``check_expired`` with ``check_timer`` at ``CHECK_WAIT - 1``
+   * - ``handover_send_matches``
+     - ``handover_send`` with ``handover_due`` while the engine is out of reset
 
-The run is recorded in ``runs/ooc-units.md`` and includes the cine copy path
-of the line store. Both seeds meet the clocks' own frequencies (120 MHz and
-90 MHz) after 22 and 18 minutes of routing, and neither reaches the third of
-margin that was aimed for. The window buffer bit goes from one register to
-the write enables of all 128 line-store RAMs. The read path starts with the
-4.3 ns clock-to-output of a block RAM without output register, and its
-margin depends on where the engine places the ``ls_data`` registers.
 
+The slice alone (``flow/ooc_unit.sh conditioning_slice 160``) reached 171.6
+to 183.4 MHz on seeds 1 to 4 before its multipliers used their output
+registers, limited by the multiplier.
