@@ -547,6 +547,63 @@ which fails the testbench. None of them is a timing exception.
      - ``handover_send`` with ``handover_due`` while the engine is out of reset
 
 
+Out-of-context runs
+~~~~~~~~~~~~~~~~~~~
+
 The slice alone (``flow/ooc_unit.sh conditioning_slice 160``) reached 171.6
 to 183.4 MHz on seeds 1 to 4 before its multipliers used their output
 registers, limited by the multiplier.
+
+``flow/ooc_unit.sh`` cannot run ``frontend``, because the IDDRX2F of the
+capture units need real pins. You therefore run ``frontend`` with a stand-in
+capture unit, which shifts each data pin into the 96-bit word in fabric flops
+on its bit clock and toggles the marker every 12 bits, while the rest of the
+capture array is the real one. A pre-pack script constrains ``cond_clk`` to
+160 MHz, ``engine_clk`` to 120 MHz and the bit clocks to 180 MHz. Two
+arrangements were used:
+
+* ``--out-of-context``, as in ``flow/ooc_unit.sh``. nextpnr then routes the
+  clocks in the fabric instead of the global network.
+* A placed wrapper without ``--out-of-context``. It drives ``ls_addr_even``
+  and ``ls_addr_odd`` from a 640-bit register chain and the copy controls
+  from registers, folds ``ls_data`` into eight registered outputs, and puts
+  every other port on a pin (192 I/O), so the clocks use global buffers.
+
+An earlier tree, with one window buffer register for all 128 RAMs, reached
+135.7 and 135.2 MHz on ``cond_clk`` and 103.4 and 102.3 MHz on
+``engine_clk`` (seeds 1 and 2, ``--out-of-context``, router1). Its critical
+paths were the window buffer bit into the write enables of the line-store
+RAMs (7.37 ns, of which 6.59 ns routing) and a block RAM output through two
+LUTs into an ``ls_data`` register (9.68 ns).
+
+The tree before the changes above (commit ``ea898e5``) and the tree after
+them were run on seeds 1 and 2, on a machine shared with other place and
+route runs. No run finished routing in the time available, so the changes
+have no routed figure yet, and the third of margin on either clock is not
+shown. The post-placement estimates of nextpnr varied by more than the
+changes between seeds and were not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement, router
+     - Tree
+     - Result
+   * - ``--out-of-context``, router1
+     - before
+     - stopped after 1,412 s (seed 1, 59,813 arcs left) and 1,832 s (seed 2, 48,144 arcs left)
+   * - ``--out-of-context``, router2
+     - before and after
+     - stopped in iteration 8 to 13 (before) and 5 (after) with 3,400 to 13,000 wires overused
+   * - placed wrapper, router1
+     - before
+     - seed 1 stopped after about 1,250 s with 3,700 arcs left, seed 2 stopped after 575 s (66,447 left)
+   * - placed wrapper, router1
+     - after
+     - seed 1 stopped after about 1,250 s with 55,000 arcs left, seed 2 stopped after 732 s (69,170 left)
+
+Synthesis of ``frontend`` with the stand-in gives 9,157 LUT4, 1,575 CCU2C
+and 14,628 flip-flops before the changes, and 9,174 LUT4, 1,615 CCU2C and
+14,310 flip-flops after them, with 128 DP16KD and 16 MULT18X18D in both. The
+products now sit in the multiplier output registers, which removes 464
+fabric flip-flops, and the per-slice take and hold copies add about 150.
