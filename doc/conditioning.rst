@@ -597,10 +597,10 @@ changes between seeds and were not used.
      - stopped in iteration 8 to 13 (before) and 5 (after) with 3,400 to 13,000 wires overused
    * - placed wrapper, router1
      - before
-     - seed 1 stopped after about 1,250 s with 3,700 arcs left, seed 2 stopped after 575 s (66,447 left)
+     - seed 1 stopped after 1,493 s with 2,340 arcs left, seed 2 stopped after 575 s (66,447 left)
    * - placed wrapper, router1
      - after
-     - seed 1 stopped after about 1,250 s with 55,000 arcs left, seed 2 stopped after 732 s (69,170 left)
+     - seed 1 stopped after 1,505 s with 48,190 arcs left, seed 2 stopped after 732 s (69,170 left)
 
 Synthesis of ``frontend`` with the stand-in gives 9,157 LUT4, 1,575 CCU2C
 and 14,628 flip-flops before the changes, and 9,174 LUT4, 1,615 CCU2C and
