@@ -11,19 +11,20 @@ module async_fifo #(
     input  logic             wr_rst,
     input  logic             wr_en,
     input  logic [WIDTH-1:0] wr_data,
-    output logic             wr_full,
+    output logic             wr_full = 1'b1,
     output logic [DEPTH_LOG2:0] wr_level,
 
     input  logic             rd_clk,
     input  logic             rd_rst,
     input  logic             rd_en,
     output logic [WIDTH-1:0] rd_data,
-    output logic             rd_empty,
+    output logic             rd_empty = 1'b1,
     output logic [DEPTH_LOG2:0] rd_level
 );
 
     localparam int DEPTH = 1 << DEPTH_LOG2;
     localparam int PW = DEPTH_LOG2 + 1;
+    localparam logic [PW-1:0] FULL_GRAY = PW'(3) << (PW - 2);
 
     function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] b);
         return b ^ (b >> 1);
@@ -76,15 +77,26 @@ module async_fifo #(
     assign wr_in_reset = wr_pending || rd_pending_at_wr[1];
     assign rd_in_reset = rd_pending || wr_pending_at_rd[1];
 
+    // Reset state of the next cycle, for the registered flags. An asserted
+    // wr_rst or rd_rst still sets the flags at once.
+    logic wr_in_reset_next, rd_in_reset_next;
+
+    assign wr_in_reset_next = (wr_pending && !wr_pending_echo[1]) || rd_pending_at_wr[0];
+    assign rd_in_reset_next = (rd_pending && !rd_pending_echo[1]) || wr_pending_at_rd[0];
+
     // write side
-    logic [PW-1:0] wr_ptr, wr_ptr_gray, rd_ptr_gray_at_wr, rd_ptr_at_wr;
-    logic [PW-1:0] rd_ptr, rd_ptr_gray, wr_ptr_gray_at_rd, wr_ptr_at_rd;
+    logic [PW-1:0] wr_ptr, wr_ptr_plus, wr_ptr_gray, wr_ptr_gray_plus;
+    logic [PW-1:0] wr_ptr_gray_next, rd_ptr_gray_at_wr, rd_ptr_at_wr;
+    logic [PW-1:0] rd_ptr, rd_ptr_plus, rd_ptr_gray, rd_ptr_gray_plus;
+    logic [PW-1:0] rd_ptr_gray_next, wr_ptr_gray_at_rd, wr_ptr_at_rd;
+    logic [DEPTH_LOG2-1:0] rd_address;
+    logic          push, pop;
 
     sync_bits #(.WIDTH(PW)) sync_rd_ptr (
         .clk(wr_clk), .rst(wr_in_reset), .d(rd_ptr_gray), .q(rd_ptr_gray_at_wr)
     );
 
-    // decode the Gray pointer in a cycle of its own to keep it off the flag path
+    // decode the Gray pointer in a cycle of its own to keep it off the level path
     always_ff @(posedge wr_clk or posedge wr_in_reset) begin
         if (wr_in_reset)
             rd_ptr_at_wr <= '0;
@@ -92,21 +104,40 @@ module async_fifo #(
             rd_ptr_at_wr <= from_gray(rd_ptr_gray_at_wr);
     end
     assign wr_level = wr_ptr - rd_ptr_at_wr;
-    assign wr_full = wr_in_reset || (wr_level == PW'(DEPTH));
+
+    assign push = wr_en && !wr_full;
 
     always_ff @(posedge wr_clk) begin
-        if (wr_en && !wr_full)
+        if (push)
             storage[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
     end
 
+    // The pointer and its successor are both held, in binary and in Gray
+    // code, so a push only selects between flops.
     always_ff @(posedge wr_clk or posedge wr_in_reset) begin
         if (wr_in_reset) begin
             wr_ptr <= '0;
+            wr_ptr_plus <= PW'(1);
             wr_ptr_gray <= '0;
-        end else if (wr_en && !wr_full) begin
-            wr_ptr <= wr_ptr + 1'b1;
-            wr_ptr_gray <= to_gray(wr_ptr + 1'b1);
+            wr_ptr_gray_plus <= to_gray(PW'(1));
+        end else if (push) begin
+            wr_ptr <= wr_ptr_plus;
+            wr_ptr_plus <= wr_ptr_plus + 1'b1;
+            wr_ptr_gray <= wr_ptr_gray_plus;
+            wr_ptr_gray_plus <= to_gray(wr_ptr_plus + 1'b1);
         end
+    end
+
+    assign wr_ptr_gray_next = push ? wr_ptr_gray_plus : wr_ptr_gray;
+
+    // Compute the full flag from the pointers of the next cycle. In Gray
+    // code the FIFO is full when the two top bits differ and the rest match.
+    // The flag equals the level compare that it replaces in every cycle.
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
+        if (wr_rst)
+            wr_full <= 1'b1;
+        else
+            wr_full <= wr_in_reset_next || (wr_ptr_gray_next == (rd_ptr_gray_at_wr ^ FULL_GRAY));
     end
 
     // read side
@@ -121,24 +152,35 @@ module async_fifo #(
             wr_ptr_at_rd <= from_gray(wr_ptr_gray_at_rd);
     end
     assign rd_level = wr_ptr_at_rd - rd_ptr;
-    assign rd_empty = rd_in_reset || (wr_ptr_at_rd == rd_ptr);
 
-    // show-ahead output, rd_data is the head word while not empty
-    logic [PW-1:0] rd_ptr_next;
-    assign rd_ptr_next = (rd_en && !rd_empty) ? rd_ptr + 1'b1 : rd_ptr;
+    assign pop = rd_en && !rd_empty;
+    assign rd_address = pop ? rd_ptr_plus[DEPTH_LOG2-1:0] : rd_ptr[DEPTH_LOG2-1:0];
+    assign rd_ptr_gray_next = pop ? rd_ptr_gray_plus : rd_ptr_gray;
 
     always_ff @(posedge rd_clk or posedge rd_in_reset) begin
         if (rd_in_reset) begin
             rd_ptr <= '0;
+            rd_ptr_plus <= PW'(1);
             rd_ptr_gray <= '0;
-        end else begin
-            rd_ptr <= rd_ptr_next;
-            rd_ptr_gray <= to_gray(rd_ptr_next);
+            rd_ptr_gray_plus <= to_gray(PW'(1));
+        end else if (pop) begin
+            rd_ptr <= rd_ptr_plus;
+            rd_ptr_plus <= rd_ptr_plus + 1'b1;
+            rd_ptr_gray <= rd_ptr_gray_plus;
+            rd_ptr_gray_plus <= to_gray(rd_ptr_plus + 1'b1);
         end
     end
 
-    // registered read of the next head keeps the array in block RAM
+    // compute the empty flag from the pointers of the next cycle
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+        if (rd_rst)
+            rd_empty <= 1'b1;
+        else
+            rd_empty <= rd_in_reset_next || (rd_ptr_gray_next == wr_ptr_gray_at_rd);
+    end
+
+    // show-ahead output, rd_data is the head word while not empty
     always_ff @(posedge rd_clk)
-        rd_data <= storage[rd_ptr_next[DEPTH_LOG2-1:0]];
+        rd_data <= storage[rd_address];
 
 endmodule
