@@ -110,34 +110,61 @@ module sdram_controller #(
     logic             issue_refresh, issue_mode;
 
     logic             head_known, head_open, head_hit;
-    logic             all_precharge_ok, all_act_ok, any_open;
+    logic             head_access_ready, head_pre_ready, head_act_ready;
+    logic             cmd_ready, all_precharge_ok, all_act_ok, any_open;
+    logic [3:0]       act_ready, pre_ready;
 
     // The row check of the waiting request is registered. It is trusted only
     // when neither the request nor the bank state changed in the cycle before,
     // which costs nothing because ACTIVE and PRECHARGE are followed by waits.
+    // The timer checks of the request are registered on the same terms.
+    // Every timer that they read counts down freely in that case, except that
+    // a refresh reloads the ACTIVE waits, so a timer of 1 or 0 reads as done.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             head_known <= 1'b0;
             head_open <= 1'b0;
             head_hit <= 1'b0;
+            head_access_ready <= 1'b0;
+            head_pre_ready <= 1'b0;
+            head_act_ready <= 1'b0;
         end else begin
             head_known <= req_valid && !req_ready && !issue_act && !issue_pre && !issue_pre_all;
             head_open <= bank_open[req_bank];
             head_hit <= bank_open[req_bank] && (bank_row[req_bank] == req_row);
+            head_access_ready <= (rw_wait[req_bank] <= 2'd1)
+                                 && (req_write ? (write_wait <= 4'd1) : (read_wait <= 3'd1));
+            head_pre_ready <= (pre_wait[req_bank] <= 4'd1);
+            head_act_ready <= (act_wait[req_bank] <= 4'd1) && !issue_refresh;
+        end
+    end
+
+    // Keep a done flag beside every other timer, loaded a cycle ahead from
+    // the next timer value. Every load of these timers is at least 1.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cmd_ready <= 1'b1;
+            act_ready <= '1;
+            pre_ready <= '1;
+        end else begin
+            cmd_ready <= (cmd_wait <= 4'd1) && !issue_refresh && !issue_mode;
+            for (int b = 0; b < 4; b++) begin
+                act_ready[b] <= (act_wait[b] <= 4'd1) && !issue_refresh && !issue_pre_all
+                                && !((issue_act || issue_pre) && req_bank == 2'(b));
+                pre_ready[b] <= (pre_wait[b] <= 4'd1)
+                                && !((issue_act || issue_read || issue_write) && req_bank == 2'(b));
+            end
         end
     end
 
     always_comb begin
         all_precharge_ok = 1'b1;
-        all_act_ok = 1'b1;
-        for (int b = 0; b < 4; b++) begin
-            if (bank_open[b] && pre_wait[b] != '0)
+        for (int b = 0; b < 4; b++)
+            if (bank_open[b] && !pre_ready[b])
                 all_precharge_ok = 1'b0;
-            if (act_wait[b] != '0)
-                all_act_ok = 1'b0;
-        end
     end
 
+    assign all_act_ok = &act_ready;
     assign any_open = |bank_open;
 
     // pick one command
@@ -150,7 +177,7 @@ module sdram_controller #(
         issue_refresh = 1'b0;
         issue_mode = 1'b0;
 
-        if (cmd_wait == '0) begin
+        if (cmd_ready) begin
             if (!init_done) begin
                 case (init_state)
                     INIT_PRECHARGE: issue_pre_all = 1'b1;
@@ -165,20 +192,41 @@ module sdram_controller #(
                     issue_refresh = all_act_ok;
             end else if (req_valid && head_known) begin
                 if (head_hit) begin
-                    if (rw_wait[req_bank] == '0) begin
-                        if (req_write)
-                            issue_write = (write_wait == '0);
-                        else
-                            issue_read = (read_wait == '0);
-                    end
+                    if (req_write)
+                        issue_write = head_access_ready;
+                    else
+                        issue_read = head_access_ready;
                 end else if (head_open) begin
-                    issue_pre = (pre_wait[req_bank] == '0);
+                    issue_pre = head_pre_ready;
                 end else begin
-                    issue_act = (act_wait[req_bank] == '0) && !rrd_wait;
+                    issue_act = head_act_ready && !rrd_wait;
                 end
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // check the registered timer flags against the timers
+    always @(posedge clk) begin
+        if (!rst && cmd_ready != (cmd_wait == '0))
+            $error("%m: timer_flags_match failed, cmd_ready %0d against cmd_wait %0d", cmd_ready, cmd_wait);
+        for (int b = 0; b < 4; b++) begin
+            if (!rst && act_ready[b] != (act_wait[b] == '0))
+                $error("%m: timer_flags_match failed, act_ready[%0d] %0d against act_wait %0d", b, act_ready[b], act_wait[b]);
+            if (!rst && pre_ready[b] != (pre_wait[b] == '0))
+                $error("%m: timer_flags_match failed, pre_ready[%0d] %0d against pre_wait %0d", b, pre_ready[b], pre_wait[b]);
+        end
+        if (!rst && init_done && req_valid && head_known) begin
+            if (head_access_ready != ((rw_wait[req_bank] == '0)
+                                      && (req_write ? (write_wait == '0) : (read_wait == '0))))
+                $error("%m: head_flags_match failed, head_access_ready %0d in bank %0d", head_access_ready, req_bank);
+            if (head_pre_ready != (pre_wait[req_bank] == '0))
+                $error("%m: head_flags_match failed, head_pre_ready %0d against pre_wait %0d", head_pre_ready, pre_wait[req_bank]);
+            if (head_act_ready != (act_wait[req_bank] == '0))
+                $error("%m: head_flags_match failed, head_act_ready %0d against act_wait %0d", head_act_ready, act_wait[req_bank]);
+        end
+    end
+`endif
 
     assign req_ready = issue_read || issue_write;
 
@@ -267,19 +315,33 @@ module sdram_controller #(
             read_wait <= (read_wait != '0) ? read_wait - 1'b1 : read_wait;
             write_wait <= tick4(write_wait);
 
-            if (issue_act) begin
-                bank_open[req_bank] <= 1'b1;
-                bank_row[req_bank] <= req_row;
-                act_wait[req_bank] <= 4'(T_RC - 1);
-                rw_wait[req_bank] <= 2'(T_RCD - 1);
-                pre_wait[req_bank] <= 4'(T_RAS - 1);
-                rrd_wait <= (T_RRD > 1);
+            // Each bank updates from its own timers, so the bank of the
+            // request only enables and never selects a timer value.
+            for (int b = 0; b < 4; b++) begin
+                if (req_bank == 2'(b)) begin
+                    if (issue_act) begin
+                        bank_open[b] <= 1'b1;
+                        bank_row[b] <= req_row;
+                        act_wait[b] <= 4'(T_RC - 1);
+                        rw_wait[b] <= 2'(T_RCD - 1);
+                        pre_wait[b] <= 4'(T_RAS - 1);
+                    end
+
+                    if (issue_pre) begin
+                        bank_open[b] <= 1'b0;
+                        act_wait[b] <= later4(act_wait[b], T_RP);
+                    end
+
+                    // a read ends its burst before precharge, a write waits for recovery
+                    if (issue_read)
+                        pre_wait[b] <= later4(pre_wait[b], BURST);
+                    if (issue_write)
+                        pre_wait[b] <= later4(pre_wait[b], BURST - 1 + T_WR);
+                end
             end
 
-            if (issue_pre) begin
-                bank_open[req_bank] <= 1'b0;
-                act_wait[req_bank] <= later4(act_wait[req_bank], T_RP);
-            end
+            if (issue_act)
+                rrd_wait <= (T_RRD > 1);
 
             if (issue_pre_all) begin
                 bank_open <= '0;
@@ -296,15 +358,12 @@ module sdram_controller #(
             if (issue_mode)
                 cmd_wait <= 4'(T_MRD - 1);
 
-            // a read ends its burst before precharge, a write waits for recovery
             if (issue_read) begin
-                pre_wait[req_bank] <= later4(pre_wait[req_bank], BURST);
                 read_wait <= 3'(BURST - 1);
                 write_wait <= 4'(BURST + CAS_LATENCY + TURNAROUND - 1);
             end
 
             if (issue_write) begin
-                pre_wait[req_bank] <= later4(pre_wait[req_bank], BURST - 1 + T_WR);
                 read_wait <= 3'(BURST - 1);
                 write_wait <= 4'(BURST - 1);
             end
