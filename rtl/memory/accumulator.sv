@@ -344,8 +344,75 @@ module accumulator (
     logic [15:0] sum_i, sum_q;
 
     assign pad_step = padding && (state != DRAIN) && (event_zero || prefetch_valid);
-    assign prefetch_pop = (take_pixel && !event_zero && (pixel_count[0] || pixel_last))
-                          || (pad_step && !event_zero);
+
+    // fill the last burst of the event with zero words
+    logic padding_next;
+
+    always_comb begin
+        padding_next = padding;
+        if (stage_valid && stage_last)
+            padding_next = (burst_words != 3'(BURST_WORDS - 1));
+        else if (pad_step && burst_words == 3'(BURST_WORDS - 1))
+            padding_next = 1'b0;
+        if (drain_done)
+            padding_next = 1'b0;
+    end
+
+    // Decide a cycle ahead whether a taken pixel or a padding step pops the
+    // prefetch head, so the pop only adds the valid and take terms. A pop
+    // needs a later event, which implies a valid prefetch head.
+    logic in_event, pixel_pops, pad_pops;
+    logic next_pixel_last, pixel_pops_next;
+
+    // The head of the next cycle is the staged word unless the head stays.
+    assign next_pixel_last = (word_valid && !word_pop) ? pixel_last : staged[46];
+
+    // Only the EVENT state takes pixels, so pixel_pops is formed for it
+    // alone. A descriptor starts the count at 0, a pixel steps it by one,
+    // and the other cases keep it.
+    always_comb begin
+        if (state != EVENT)
+            pixel_pops_next = (descriptor_event != '0) && staged[46];
+        else if (take_pixel)
+            pixel_pops_next = !event_zero && (count_plus[0] || staged[46]);
+        else
+            pixel_pops_next = !event_zero && (pixel_count[0] || next_pixel_last);
+    end
+
+    // Padding never meets a descriptor, because writes_clear is low while
+    // padding, so the event stays the same. A drain clears padding.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            in_event <= 1'b0;
+            pixel_pops <= 1'b0;
+            pad_pops <= 1'b0;
+        end else begin
+            in_event <= (state == EVENT) ? !abandon && !(take_pixel && pixel_last) : take_descriptor;
+            pixel_pops <= pixel_pops_next;
+            pad_pops <= padding_next && (state != DRAIN) && !abandon && !event_zero;
+        end
+    end
+
+    assign prefetch_pop = prefetch_valid
+                          && ((word_valid && in_event && pixel_fits && writeback_room && pixel_pops) || pad_pops);
+
+`ifndef SYNTHESIS
+    // check the registered pop terms against the terms they replace
+    always @(posedge clk) begin
+        if (!rst && in_event != (state == EVENT))
+            $error("%m: prefetch_pop_matches failed, in_event %0d in state %0d", in_event, state);
+        if (!rst && state == EVENT && word_valid
+            && pixel_pops != (!event_zero && (pixel_count[0] || pixel_last)))
+            $error("%m: prefetch_pop_matches failed, pixel_pops %0d against event_zero %0d, count %0d, last %0d",
+                   pixel_pops, event_zero, pixel_count[0], pixel_last);
+        if (!rst && pad_pops != (padding && (state != DRAIN) && !event_zero))
+            $error("%m: prefetch_pop_matches failed, pad_pops %0d against padding %0d, state %0d, event_zero %0d",
+                   pad_pops, padding, state, event_zero);
+        if (!rst && prefetch_pop != ((take_pixel && !event_zero && (pixel_count[0] || pixel_last))
+                                     || (pad_step && !event_zero)))
+            $error("%m: prefetch_pop_matches failed, prefetch_pop %0d", prefetch_pop);
+    end
+`endif
 
     assign sum_i = stage_stored[31:16] + {{4{stage_i[11]}}, stage_i};
     assign sum_q = stage_stored[15:0] + {{4{stage_q[11]}}, stage_q};
@@ -386,18 +453,13 @@ module accumulator (
             if (writeback_push)
                 burst_words <= burst_words + 1'b1;
 
-            // fill the last burst of the event with zero words
-            if (stage_valid && stage_last)
-                padding <= (burst_words != 3'(BURST_WORDS - 1));
-            else if (pad_step && burst_words == 3'(BURST_WORDS - 1))
-                padding <= 1'b0;
+            padding <= padding_next;
 
             if (take_descriptor)
                 burst_words <= '0;
 
             if (drain_done) begin
                 stage_valid <= 1'b0;
-                padding <= 1'b0;
                 burst_words <= '0;
             end
         end
