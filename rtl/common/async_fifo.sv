@@ -11,7 +11,7 @@ module async_fifo #(
     input  logic             wr_rst,
     input  logic             wr_en,
     input  logic [WIDTH-1:0] wr_data,
-    output logic             wr_full = 1'b1,
+    output logic             wr_full,
     output logic [DEPTH_LOG2:0] wr_level,
 
     input  logic             rd_clk,
@@ -77,20 +77,13 @@ module async_fifo #(
     assign wr_in_reset = wr_pending || rd_pending_at_wr[1];
     assign rd_in_reset = rd_pending || wr_pending_at_rd[1];
 
-    // Reset state of the next cycle, for the registered flags. An asserted
-    // wr_rst or rd_rst still sets the flags at once.
-    logic wr_in_reset_next, rd_in_reset_next;
-
-    assign wr_in_reset_next = (wr_pending && !wr_pending_echo[1]) || rd_pending_at_wr[0];
-    assign rd_in_reset_next = (rd_pending && !rd_pending_echo[1]) || wr_pending_at_rd[0];
-
     // write side
     logic [PW-1:0] wr_ptr, wr_ptr_plus, wr_ptr_gray, wr_ptr_gray_plus;
     logic [PW-1:0] wr_ptr_gray_next, rd_ptr_gray_at_wr, rd_ptr_at_wr;
     logic [PW-1:0] rd_ptr, rd_ptr_plus, rd_ptr_gray, rd_ptr_gray_plus;
     logic [PW-1:0] rd_ptr_gray_next, wr_ptr_gray_at_rd, wr_ptr_at_rd;
     logic [DEPTH_LOG2-1:0] rd_address;
-    logic          push, pop;
+    logic          full_compare, push, pop;
 
     sync_bits #(.WIDTH(PW)) sync_rd_ptr (
         .clk(wr_clk), .rst(wr_in_reset), .d(rd_ptr_gray), .q(rd_ptr_gray_at_wr)
@@ -130,15 +123,17 @@ module async_fifo #(
 
     assign wr_ptr_gray_next = push ? wr_ptr_gray_plus : wr_ptr_gray;
 
-    // Compute the full flag from the pointers of the next cycle. In Gray
-    // code the FIFO is full when the two top bits differ and the rest match.
-    // The flag equals the level compare that it replaces in every cycle.
-    always_ff @(posedge wr_clk or posedge wr_rst) begin
-        if (wr_rst)
-            wr_full <= 1'b1;
+    // Compare the pointers of the next cycle for the full flag. In Gray code
+    // the FIFO is full when the two top bits differ and the rest match. The
+    // reset state is added after the flop, because wr_full must fall in the
+    // first cycle after a reset, as the level does.
+    always_ff @(posedge wr_clk or posedge wr_in_reset) begin
+        if (wr_in_reset)
+            full_compare <= 1'b0;
         else
-            wr_full <= wr_in_reset_next || (wr_ptr_gray_next == (rd_ptr_gray_at_wr ^ FULL_GRAY));
+            full_compare <= (wr_ptr_gray_next == (rd_ptr_gray_at_wr ^ FULL_GRAY));
     end
+    assign wr_full = wr_in_reset || full_compare;
 
     // read side
     sync_bits #(.WIDTH(PW)) sync_wr_ptr (
@@ -171,12 +166,14 @@ module async_fifo #(
         end
     end
 
-    // compute the empty flag from the pointers of the next cycle
-    always_ff @(posedge rd_clk or posedge rd_rst) begin
-        if (rd_rst)
+    // Compare the pointers of the next cycle for the empty flag. The flop is
+    // set through the reset, which leaves it high in the first cycle after,
+    // when the pointers are still equal.
+    always_ff @(posedge rd_clk or posedge rd_in_reset) begin
+        if (rd_in_reset)
             rd_empty <= 1'b1;
         else
-            rd_empty <= rd_in_reset_next || (rd_ptr_gray_next == wr_ptr_gray_at_rd);
+            rd_empty <= (rd_ptr_gray_next == wr_ptr_gray_at_rd);
     end
 
     // show-ahead output, rd_data is the head word while not empty
