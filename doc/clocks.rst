@@ -369,6 +369,47 @@ construction. The real spread is bounded by the device's primary clock skew
 and the output delay spread of one I/O type in the family datasheet, which
 are not in this repository and remain a known issue.
 
+Dual-clock FIFO
+~~~~~~~~~~~~~~~
+
+Every FIFO between two clocks is an ``async_fifo``. Each side keeps its
+pointer and the successor of its pointer, in binary and in Gray code, so a
+push or a pop only selects between flops. The Gray pointer crosses through
+a two-stage ``sync_bits`` and is decoded to binary in a register of its own
+for the level. The block RAM is written at the write pointer and read at
+the next read pointer, which is the read pointer or its successor chosen by
+the pop.
+
+.. list-table:: ``async_fifo`` flags and levels
+   :header-rows: 1
+
+   * - Port
+     - Formed by
+     - Timing
+   * - ``rd_empty``
+     - flop, loaded with a Gray compare of the next read pointer and the synchronized write pointer, set while either side is in reset
+     - one LUT level from flops to the read address
+   * - ``wr_full``
+     - flop, loaded with a Gray compare of the next write pointer and the synchronized read pointer with its two top bits inverted, ORed with the reset state
+     - one LUT from flops
+   * - ``rd_level``, ``wr_level``
+     - subtraction of the decoded pointer of the other side from the own pointer
+     - carry chain from flops, unchanged
+
+The flags are exactly the pointer compares that they replace, cycle for
+cycle, so a user sees the same empty and full cycles as from a level
+compare. ``rd_empty`` stays high through the first cycle after a reset,
+when the pointers are equal anyway. ``wr_full`` gets the reset state after
+its flop, because it must fall in the first cycle after a reset, as
+``wr_level`` does, and a user that pushes on a level credit in that cycle
+would otherwise lose the word. A user may pop only while ``rd_empty`` is
+low. The FIFO ignores a pop while empty and a push while full.
+
+Either side's reset is held as a request until the other side has seen it
+through two flops and echoed it back, so a reset of one side empties both
+ends. The pointers, the synchronizers and the flags of a side are reset while
+its own request or the request of the other side is seen.
+
 Place-and-route checks
 ~~~~~~~~~~~~~~~~~~~~~~
 

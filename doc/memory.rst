@@ -368,6 +368,18 @@ a fabric register. ``READ_CAPTURE`` is 4 (CAS latency plus one), which is what
 the SDRAM interface budget in :doc:`clocks` requires for the phase it sets.
 The command, chip select and output-enable I/O registers power up inactive.
 
+Decision timing. Each timer of the controller has a done flag beside it,
+loaded a cycle ahead from the value the timer will have, so the command
+decision reads flags and compares no timer. The checks of the waiting
+request (row hit, open bank, the waits of its bank and of the data bus) are
+registered like its row check, and they are trusted only when neither the
+request nor the bank state changed in the cycle before. The timers they
+read then count down freely, except that a refresh reloads the ACTIVE waits,
+so a timer at 1 or 0 is taken as done. A bank loads its own timers when the
+request is for it, so the request bank never selects a timer value.
+Simulation compares every flag with its timer (``timer_flags_match``,
+``head_flags_match``).
+
 Initialization. After configuration the controller waits 16 cycles and then
 200 us with COMMAND INHIBIT on the pins, precharges all banks, issues 8 AUTO
 REFRESH and loads the mode register. A flag that no reset clears records that
@@ -690,8 +702,9 @@ from every 64-bit FIFO.
 Out-of-context timing was run per unit with ``flow/ooc_unit.sh UNIT 167``, a
 third above the 125 MHz clock, on seeds 1 to 4 (``runs/ooc-units.md``). The
 figures of ``cine_writer``, ``cine_reader``, ``output_reader``,
-``memory_arbiter`` and ``memory_fifo`` are of the current tree. The pads
-hold I/O registers and were not run alone.
+``memory_arbiter``, ``memory_fifo``, ``accumulator`` and
+``sdram_controller`` are of the current tree. The pads hold I/O registers and
+were not run alone.
 
 .. list-table:: Out-of-context maximum frequency after routing, seeds 1 to 4
    :header-rows: 1
@@ -700,11 +713,11 @@ hold I/O registers and were not run alone.
      - Lowest
      - Highest
    * - ``accumulator``
-     - 183.1 MHz
-     - 191.6 MHz
+     - 183.2 MHz
+     - 190.0 MHz
    * - ``sdram_controller``
-     - 190.7 MHz
-     - 207.2 MHz
+     - 188.4 MHz
+     - 209.4 MHz
    * - ``output_reader``
      - 189.8 MHz
      - 197.1 MHz
@@ -855,6 +868,82 @@ On seeds 5 to 8 the tree after the changes gave 150.3, 156.7, 145.5 and
 
 On seed 2 the block came out lower than before, set by the cine data FIFO
 write side, which moved with the placement.
+
+The routed whole design then gave 80 to 105 MHz on the memory clock, with
+routing 75 to 90% of the delay of the failing paths, so three more decisions
+were moved onto flops:
+
+* ``async_fifo`` forms ``rd_empty`` and ``wr_full`` in flops from the next
+  pointers, as described in :doc:`clocks`, so every FIFO user decides on
+  flops and the block RAM read address is one LUT after them.
+* ``sdram_controller`` decides from done flags and registered checks of the
+  waiting request, as described under decision timing in
+  `SDRAM controller`_.
+* The accumulator keeps the EVENT state, the pixel pop term and the padding
+  pop term of the prefetch FIFO in flops formed from the next count, head
+  word and padding, so the prefetch pop only adds the head valid, room and
+  fit flags.
+
+The pixel pop term is formed for the EVENT state only, because no other
+state takes a pixel. The padding pop term relies on padding never meeting a
+descriptor, which holds because ``writes_clear`` is low while padding. The
+assertion ``prefetch_pop_matches`` checks both terms and the pop against
+their direct form.
+
+A unit run leaves these paths untimed, because they start or end at unit
+ports. For the figures below each unit was wrapped in registers on every
+port, outside the repository, and synthesized and run with the commands of
+``flow/ooc_unit.sh`` at 167 MHz. The FIFO was run at 48 bits and 1,024
+words, as the pixel FIFO, with both clocks constrained to 167 MHz. LUT levels
+were counted on the Yosys netlist of the same runs.
+
+.. list-table:: Units with registered ports, maximum frequency after routing, seeds 1 to 4
+   :header-rows: 1
+
+   * - Unit and clock
+     - Before
+     - After
+   * - ``async_fifo`` write clock
+     - 156.3, 148.5, 159.6, 149.1 MHz
+     - 252.0, 261.0, 254.5, 252.4 MHz
+   * - ``async_fifo`` read clock
+     - 153.9, 153.2, 152.0, 156.2 MHz
+     - 195.1, 195.3, 195.7, 197.0 MHz
+   * - ``sdram_controller``
+     - 192.9, 192.2, 193.7, 190.4 MHz
+     - 225.6, 207.2, 201.0, 209.6 MHz
+   * - ``accumulator``
+     - 183.7, 166.9, 183.6, 174.0 MHz
+     - 177.2, 171.2, 194.9, 172.9 MHz
+
+.. list-table:: LUT levels with registered ports
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - After
+   * - ``sdram_controller``, any flop to ``req_ready``
+     - 4
+     - 2
+   * - ``sdram_controller``, deepest flop input
+     - 6
+     - 5
+   * - accumulator, prefetch head enable
+     - 5
+     - 4
+   * - accumulator, prefetch move
+     - 5
+     - 4
+
+The accumulator is still limited by the block RAM output of the write-back
+and prefetch FIFOs into their head registers (5.8 ns, of which 4.1 ns is the
+RAM clock-to-output), so its figures move with the placement of those RAMs
+and not with these changes. The pop of the pixel stream (``word_pop``) is
+still 4 LUT levels, and the prefetch read pointer enable inside
+``memory_fifo`` is 5. In the unit run of ``sdram_controller`` the deepest
+path left goes from ``init_done`` through the read decision into the
+PRECHARGE wait of a bank (6 LUT levels in that mapping). The whole design
+was not placed and routed with these changes.
 
 What was checked
 ----------------
