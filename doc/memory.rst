@@ -1015,3 +1015,41 @@ no error, so none of the assertions of the changes fired.
 ``make sim-ci SIM_JOBS=3`` then passed all 39 CI cases in 1,563 s. The
 whole design was not synthesized or placed and routed with the changes, so
 their effect on the routed memory clock is not measured.
+
+The registered FIFO flags, the controller decision and the accumulator pop
+terms were checked on the tree that holds all three. A random two-clock
+testbench outside the repository ran ``async_fifo`` beside its previous
+version at 16 words, with random pushes and pops and with synchronous and
+asynchronous resets of both sides, once with the faster clock on each side.
+The flags, levels and head word were equal in every cycle over about
+102,000 read cycles, of which 4,732 write cycles were full. ``make lint`` was
+clean and the seven benches of ``make unit`` passed (the memory bench with 50
+checks). With ``head_pre_ready`` loaded one count early and the pixel count
+of ``pixel_pops`` not stepped, the memory bench failed on
+``head_flags_match`` and ``prefetch_pop_matches``, as it should. The cases
+below were run with ``make sim CASE=<name>`` and ended with no failed check
+and no error, so none of the new assertions fired.
+
+.. list-table:: Top-level cases after the registered flags and decisions
+   :header-rows: 1
+
+   * - Case
+     - Checks passed
+   * - ``reduced``
+     - 56
+   * - ``cine_wrap``
+     - 223
+   * - ``cine_freeze_read``
+     - 234
+   * - ``cine_host_stall``
+     - 198
+   * - ``cine_reset_write``
+     - 162
+   * - ``cine_reset_read``
+     - 104
+   * - ``resets_bridge``
+     - 74
+   * - ``separate_resets``
+     - 31
+   * - ``host_stall``
+     - 133
