@@ -1053,3 +1053,7 @@ and no error, so none of the new assertions fired.
      - 31
    * - ``host_stall``
      - 133
+
+``make sim-ci SIM_JOBS=3`` then passed all 39 CI cases in 1,213 s. The whole
+design was not synthesized or placed and routed with these changes, so their
+effect on the routed memory clock is not measured.
