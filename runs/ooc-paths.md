@@ -100,6 +100,32 @@ path, are of an older tree.
 | before | 9,157 | 1,575 | 14,628 |
 | after | 9,174 | 1,615 | 14,310 |
 
+## Dual-clock FIFO, SDRAM controller and accumulator (125 MHz)
+
+The dual-clock FIFO keeps each pointer and its next value in binary and
+Gray code, loads `rd_empty` and `wr_full` from a compare of the next
+pointers (the full flag is ORed after its flop with the reset state), and
+starts the block RAM read address one LUT after flops. Both flags match
+the old compares cycle for cycle. The SDRAM controller loads a done flag
+for every timer a cycle ahead, and the accumulator decides its prefetch
+pop terms a cycle ahead (`4a73b42` to `b72acf6`). The registered-port and
+FIFO wrappers are kept outside the repository.
+
+| Run | Target | Before, seeds 1 to 4 | After, seeds 1 to 4 |
+| --- | --- | --- | --- |
+| `sdram_controller` | 167 | 191.31, 207.21, 190.66, 194.51 | 188.43, 200.44, 209.38, 205.30 |
+| `sdram_controller`, registered ports | 167 | 192.86, 192.23, 193.69, 190.44 | 225.63, 207.21, 200.96, 209.60 |
+| `accumulator` | 167 | 183.05, 183.45, 186.12, 191.57 | 185.70, 183.18, 190.01, 186.64 |
+| `accumulator`, registered ports | 167 | 183.65, 166.89, 183.62, 174.00 | 177.15, 171.17, 194.86, 172.92 |
+| `async_fifo` 48 x 1,024, write clock | 167 | 156.25, 148.50, 159.57, 149.10 | 252.02, 260.96, 254.45, 252.40 |
+| `async_fifo` 48 x 1,024, read clock | 167 | 153.94, 153.21, 151.98, 156.20 | 195.05, 195.31, 195.69, 197.01 |
+
+The accumulator is limited before and after by the block RAM output into
+the FIFO head register (5.8 ns, 4.1 ns of it the RAM's clock-to-out), so
+its figures follow the RAM placement. A random comparison of the new FIFO
+against the old one, with resets on both sides, found no difference over
+about 102,000 read cycles.
+
 ## Not checked
 
 Every figure here is out of context. The full design with these changes
