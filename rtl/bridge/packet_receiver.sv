@@ -116,17 +116,13 @@ module packet_receiver #(
 
     // request queue
     logic [62:0] queue [QUEUE_DEPTH];
-    logic [QUEUE_DEPTH_LOG2:0] write_pointer, read_pointer, count;
-
-    logic [QUEUE_DEPTH_LOG2:0] write_pointer_next, read_pointer_next;
+    logic [QUEUE_DEPTH_LOG2:0] write_pointer, read_pointer, read_pointer_step, count;
+    logic accept, full, stored, load, stored_if_load, stored_if_hold;
 
     assign count = write_pointer - read_pointer;
-    assign write_pointer_next = write_pointer
-                                + (QUEUE_DEPTH_LOG2 + 1)'(push && count != (QUEUE_DEPTH_LOG2 + 1)'(QUEUE_DEPTH));
-    assign read_pointer_next = read_pointer + (QUEUE_DEPTH_LOG2 + 1)'(request_pop && request_valid);
-    assign {request_register, request_local, request_refused, request_kind, request_tag, request_address,
-            request_data}
-        = queue[read_pointer[QUEUE_DEPTH_LOG2-1:0]];
+    assign full = (write_pointer[QUEUE_DEPTH_LOG2] != read_pointer[QUEUE_DEPTH_LOG2])
+                  && (write_pointer[QUEUE_DEPTH_LOG2-1:0] == read_pointer[QUEUE_DEPTH_LOG2-1:0]);
+    assign accept = push && !full;
 
     // Stop reading while fewer than five entries are free. Up to three words
     // are on their way when the read strobe rises, and the registered check
@@ -139,22 +135,48 @@ module packet_receiver #(
     end
 
     always_ff @(posedge clk) begin
-        if (push)
+        if (accept)
             queue[write_pointer[QUEUE_DEPTH_LOG2-1:0]] <= push_entry;
     end
 
-    // The head flag is registered from the next pointers, so it is exact and
-    // the queue count stays off the path into the register master.
+    // The head of the queue is a register of its own, loaded from the
+    // distributed RAM, so the master decodes flops only. Whether the RAM
+    // still holds an entry is worked out for both outcomes of the load from
+    // pointer compares, and the pop picks one of them late.
+    assign load = stored && (!request_valid || request_pop);
+    assign stored_if_load = accept ? (write_pointer != read_pointer) : (write_pointer != read_pointer_step);
+    assign stored_if_hold = accept || (write_pointer != read_pointer);
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             write_pointer <= '0;
             read_pointer <= '0;
+            read_pointer_step <= (QUEUE_DEPTH_LOG2 + 1)'(1);
+            stored <= 1'b0;
             request_valid <= 1'b0;
         end else begin
-            write_pointer <= write_pointer_next;
-            read_pointer <= read_pointer_next;
-            request_valid <= (write_pointer_next != read_pointer_next);
+            if (accept)
+                write_pointer <= write_pointer + 1'b1;
+            if (load) begin
+                read_pointer <= read_pointer_step;
+                read_pointer_step <= read_pointer_step + 1'b1;
+            end
+            stored <= load ? stored_if_load : stored_if_hold;
+            if (load)
+                request_valid <= 1'b1;
+            else if (request_pop)
+                request_valid <= 1'b0;
         end
+    end
+
+    // load the head register
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            {request_register, request_local, request_refused, request_kind, request_tag, request_address,
+             request_data} <= '0;
+        else if (load)
+            {request_register, request_local, request_refused, request_kind, request_tag, request_address,
+             request_data} <= queue[read_pointer[QUEUE_DEPTH_LOG2-1:0]];
     end
 
 endmodule
