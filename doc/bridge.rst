@@ -256,9 +256,11 @@ arrives. A write to ``SOFT_RESET`` (0x0002) sets ``soft_reset_pulse`` to bits
 The write is then queued like any other and gets its write response in order.
 Both act before any request that waits in the queue.
 
-Reads, writes and cine reads enter a queue of 16 requests. Reading from the
-bridge stops while 12 or more requests wait, because up to three words are
-already on their way and the check is one cycle old. A heartbeat that the
+Reads, writes and cine reads enter a queue of 16 requests in distributed
+RAM. The oldest request is moved from the RAM into a head register, which
+the master decodes, so 17 requests can wait in all. Reading from the bridge
+stops while 12 or more requests wait in the RAM, because up to three words
+are already on their way and the check is one cycle old. A heartbeat that the
 host sends behind them then waits until the master has taken some requests,
 which with every request timing out is at most 10.24 us per request.
 
@@ -267,7 +269,12 @@ Register master
 
 The master serves one request at a time, in queue order. It starts a request
 when the last word of the previous response has been loaded into the
-transmit register.
+transmit register, and only from a head that was already in place in the
+previous cycle. The domain port, the ``ARM`` match and the bridge register
+that a local read returns are decoded from the head in that previous cycle.
+A request therefore waits three cycles from its last word to its start when
+the queue is empty. The simulation assertion ``head_steady`` fails if a
+request is ever taken from a head that changed after its decode.
 Bits 15:12 of the address select the domain.
 
 .. list-table::
@@ -308,15 +315,18 @@ While ``m_req`` of a port is low, its ``m_ack`` is the domain's busy flag
 rather than its acknowledge. Busy is set from the first synchronizer stage
 that sees the request until the acknowledge has fallen, and it reaches the
 bridge through its own two-stage synchronizer, which resets to 1. The master
-ignores ``m_ack`` in the first cycle of the wait, because that value was
-sampled before a request dropped in the previous cycle had fallen. The
+registers ``m_ack`` and ``m_rdata`` of the port before it acts on them, and
+it counts an acknowledge only if ``m_req`` was high in the sampled cycle. It
+ignores the busy flag in the first two cycles of the wait, because those
+samples were taken before a request dropped in the previous cycle had
+fallen. The
 domain starts an access only after it has seen the request on two edges in
 a row, so at least one of those samples is newer than the busy flag that the
 master saw low. After a domain reset the first sample needs no older one,
 because the first synchronizer stage resets to 1, which also holds busy high
 from the first edge. An access is therefore never started, and never
 answered, for a request that the master dropped without an acknowledge.
-This adds one bridge cycle to every access, one domain cycle to every access
+This adds two bridge cycles to every access and one to its response, one domain cycle to every access
 except the first after a domain reset, and one more domain cycle to the wait
 between two requests to the same domain.
 
@@ -324,7 +334,9 @@ If 1,024 bridge cycles pass from the start of the request without an
 acknowledge, the master drops ``m_req``, makes a response with status 1 and
 adds one to ``TIMEOUTS``. The wait for a low ``m_ack`` at the start counts
 toward the same limit, so a port whose acknowledge is stuck high costs one
-time-out and never blocks the queue.
+time-out and never blocks the queue. The time-out flag passes a register
+like ``m_ack``, so an acknowledge seen in the 1,024th cycle still wins, and
+the time-out response is made in the cycle after it.
 
 A write of 0x0000_A55A to ``ARM`` (0x6001) toggles ``arm_toggle`` when the
 master starts it, which is after every request queued before it has been

@@ -51,8 +51,6 @@ module register_master #(
     localparam logic [1:0] KIND_CINE = 2'd2;
     localparam logic [1:0] KIND_STATUS = 2'd3;
 
-    localparam logic [2:0] PORT_MEMORY = 3'd3;
-
     localparam logic [15:0] FE_STATUS = 16'h1004;
     localparam logic [15:0] CINE_START = 16'h4005;
     localparam logic [15:0] ARM = 16'h6001;
@@ -66,20 +64,20 @@ module register_master #(
     logic [7:0] tag;
     logic [15:0] record;
     logic cine_start_phase, cine_reason_cut;
-    logic [2:0] port;
+    logic [5:0] port;
     logic [$clog2(TIMEOUT)-1:0] timer;
-    logic timed_out;
+    logic expired, waited;
 
     logic [31:0] timeouts, frames_sent, frames_dropped;
 
     // map the domain field to a port, local and unknown domains are sorted out on arrival
-    function automatic logic [2:0] domain_port(input logic [3:0] domain);
+    function automatic logic [5:0] domain_port(input logic [3:0] domain);
         case (domain)
-            4'h2: return 3'd1;
-            4'h3: return 3'd2;
-            4'h4: return 3'd3;
-            4'h6: return 3'd4;
-            default: return 3'd0;
+            4'h2: return 6'b000010;
+            4'h3: return 6'b000100;
+            4'h4: return 6'b001000;
+            4'h6: return 6'b010000;
+            default: return 6'b000001;
         endcase
     endfunction
 
@@ -101,6 +99,31 @@ module register_master #(
         endcase
     endfunction
 
+    // Decode the queue head a cycle before it can be taken. A request is
+    // taken only from a head that was already there in the previous cycle,
+    // which costs one cycle per request and leaves the head flops to drive
+    // the decoded fields through one register stage.
+    logic head_steady, arm_address, arm_value;
+    logic [5:0] head_port;
+    logic [31:0] local_data;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            head_steady <= 1'b0;
+            head_port <= 6'b000001;
+            arm_address <= 1'b0;
+            arm_value <= 1'b0;
+            local_data <= '0;
+        end else begin
+            head_steady <= request_valid && !request_pop;
+            head_port <= (request_kind == KIND_CINE) ? 6'b001000 : domain_port(request_address[15:12]);
+            arm_address <= (request_address == ARM);
+            arm_value <= (request_data == ARM_VALUE);
+            local_data <= local_read(request_register, status, timeouts,
+                                     frames_sent, frames_dropped, output_enable);
+        end
+    end
+
     // status packets on a change of STATUS, served alternately with requests
     logic [7:0] status_last;
     logic status_pending, status_served_last, take_status, take_request;
@@ -108,8 +131,20 @@ module register_master #(
 
     assign take_status = (state == IDLE) && settled && !response_valid && status_pending
                          && (!request_valid || !status_served_last);
-    assign take_request = (state == IDLE) && settled && !response_valid && request_valid && !take_status;
+    assign take_request = (state == IDLE) && settled && !response_valid && request_valid && head_steady
+                          && !take_status;
     assign request_pop = take_request;
+
+    // check that the head did not change since its decode
+`ifndef SYNTHESIS
+    logic [52:0] head_before;
+
+    always @(posedge clk) begin
+        head_before <= {request_register, request_kind, request_address, request_data};
+        if (take_request && head_before != {request_register, request_kind, request_address, request_data})
+            $error("%m: head_steady failed, a request was taken from a head that changed since its decode");
+    end
+`endif
 
     // The arming toggle is never reset, so a reset of the bridge alone
     // cannot arm the pulsers.
@@ -118,77 +153,89 @@ module register_master #(
     /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk) begin
-        if (take_request && request_kind == KIND_WRITE
-            && request_address == ARM && request_data == ARM_VALUE)
+        if (take_request && request_kind == KIND_WRITE && arm_address && arm_value)
             arm <= !arm;
     end
 
     assign arm_toggle = arm;
-    assign timed_out = (timer == ($clog2(TIMEOUT))'(TIMEOUT - 1));
+
+    // Sample the port one cycle before acting on it. The acknowledge counts
+    // only while m_req was high in the sampled cycle, because m_ack shows
+    // busy while m_req is low. The time-out flag is delayed by the same
+    // cycle, so an acknowledge and a time-out in one cycle still resolve
+    // in favour of the acknowledge.
+    logic busy_seen, ack_seen;
+    logic [31:0] rdata_seen;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            busy_seen <= 1'b1;
+            ack_seen <= 1'b0;
+            rdata_seen <= '0;
+        end else begin
+            busy_seen <= |(m_ack & port);
+            ack_seen <= |(m_ack & m_req);
+            for (int i = 0; i < 6; i++)
+                if (m_req[i])
+                    rdata_seen <= m_rdata[i];
+        end
+    end
 
     // decide the next step and whether a response is ready
-    logic finish;
+    logic finish, finish_cine, cine_refused, cine_cut_restart, restart;
     logic [15:0] finish_code;
     logic [31:0] finish_data;
     logic [1:0] finish_kind;
     logic [7:0] finish_tag;
-    logic [2:0] request_port;
-    logic finish_cine, cine_refused;
-
-    assign request_port = domain_port(request_address[15:12]);
-
-    // Select the read data of the port once, because Icarus cannot select a
-    // bit within a variable element of a packed array.
-    logic [31:0] port_rdata;
-
-    assign port_rdata = m_rdata[port];
 
     // The first access of a cine read is the start write to the memory,
     // and a refusal or time-out goes on to the FE_STATUS read.
     assign cine_refused = (kind == KIND_CINE) && cine_start_phase
-                          && ((state == WAIT_IDLE && timed_out)
-                              || (state == WAIT_ACK && (m_ack[port] ? !port_rdata[0] : timed_out)));
+                          && ((state == WAIT_IDLE && expired)
+                              || (state == WAIT_ACK && (ack_seen ? !rdata_seen[0] : expired)));
+    assign cine_cut_restart = (state == CINE_SEND) && cine_done && cine_cut;
+    assign restart = cine_refused || cine_cut_restart;
 
     always_comb begin
         finish = 1'b0;
-        finish_cine = 1'b0;
-        finish_code = 16'd0;
-        finish_data = port_rdata;
-        finish_kind = kind;
-        finish_tag = tag;
         case (state)
-            IDLE: begin
-                finish_kind = request_kind;
-                finish_tag = request_tag;
-                finish_data = local_read(request_register, status, timeouts,
-                                         frames_sent, frames_dropped, output_enable);
-                if (take_request && request_kind != KIND_CINE && request_local) begin
-                    finish = 1'b1;
-                end else if (take_request && request_kind != KIND_CINE && request_refused) begin
-                    finish = 1'b1;
-                    finish_code = 16'd2;
-                    finish_data = '0;
-                end
-            end
-            WAIT_IDLE: begin
-                if (timed_out && !cine_refused) begin
-                    finish = 1'b1;
-                    finish_code = 16'd1;
-                    finish_data = '0;
-                end
-            end
-            CINE_SEND: ;
-            default: begin
-                if (m_ack[port] && !cine_refused) begin
-                    finish = 1'b1;
-                    finish_cine = (kind == KIND_CINE) && cine_start_phase;
-                end else if (timed_out && !cine_refused) begin
-                    finish = 1'b1;
-                    finish_code = 16'd1;
-                    finish_data = '0;
-                end
-            end
+            IDLE:      finish = take_request && request_kind != KIND_CINE && (request_local || request_refused);
+            WAIT_IDLE: finish = expired && !cine_refused;
+            WAIT_ACK:  finish = (ack_seen || expired) && !cine_refused;
+            default:   ;
         endcase
+    end
+
+    // Select the response fields from flops only. In a waiting state the
+    // sampled acknowledge alone tells an answer (status 0) from a time-out
+    // (status 1), because a finish without it is always a time-out. A
+    // refused address carries register index 7, which reads 0.
+    always_comb begin
+        if (state == IDLE) begin
+            finish_kind = request_kind;
+            finish_tag = request_tag;
+            finish_code = request_refused ? 16'd2 : 16'd0;
+            finish_data = local_data;
+        end else begin
+            finish_kind = kind;
+            finish_tag = tag;
+            finish_code = ack_seen ? 16'd0 : 16'd1;
+            finish_data = ack_seen ? rdata_seen : '0;
+        end
+    end
+
+    assign finish_cine = (state == WAIT_ACK) && (kind == KIND_CINE) && cine_start_phase
+                         && ack_seen && rdata_seen[0];
+
+    // Keep the time-out flag in a flop. It is set in the cycle after the
+    // timer shows TIMEOUT - 1 while it counts, which matches the sampled
+    // acknowledge.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            expired <= 1'b0;
+        else
+            expired <= (timer == ($clog2(TIMEOUT))'(TIMEOUT - 1)) && (state != CINE_SEND)
+                       && !(state == IDLE && settled) && !restart;
     end
 
     // run the request
@@ -197,8 +244,9 @@ module register_master #(
             state <= IDLE;
             kind <= KIND_WRITE;
             tag <= '0;
-            port <= '0;
+            port <= 6'b000001;
             timer <= '0;
+            waited <= 1'b0;
             m_req <= '0;
             settled <= 1'b0;
             output_enable <= '0;
@@ -213,7 +261,8 @@ module register_master #(
                     // After a reset, wait until no domain can still answer a
                     // cut request, or for one time-out if a clock has stopped.
                     timer <= settled ? '0 : timer + 1'b1;
-                    if (m_ack == '0 || timed_out)
+                    waited <= 1'b0;
+                    if (m_ack == '0 || expired)
                         settled <= 1'b1;
 
                     // read FE_STATUS for a status packet
@@ -221,7 +270,7 @@ module register_master #(
                         status_served_last <= 1'b1;
                         kind <= KIND_STATUS;
                         tag <= '0;
-                        port <= '0;
+                        port <= 6'b000001;
                         state <= WAIT_IDLE;
                     end
 
@@ -233,7 +282,7 @@ module register_master #(
                         record <= request_address;
                         cine_start_phase <= (request_kind == KIND_CINE);
                         cine_reason_cut <= 1'b0;
-                        port <= (request_kind == KIND_CINE) ? PORT_MEMORY : request_port;
+                        port <= head_port;
                         if (request_kind == KIND_CINE || (!request_local && !request_refused))
                             state <= WAIT_IDLE;
                         if (request_kind == KIND_WRITE && request_local && request_register == 3'd6)
@@ -243,16 +292,18 @@ module register_master #(
 
                 // A domain that timed out may still be answering, so the next
                 // request to it waits until m_ack, which is the busy flag of
-                // the domain while m_req is low, has fallen. Skip the first
-                // cycle, whose m_ack was sampled before the previous request
-                // had fallen.
+                // the domain while m_req is low, has fallen. The busy sample
+                // is one cycle old, so skip the first two cycles, whose
+                // samples were taken before the previous request had fallen.
                 WAIT_IDLE: begin
                     timer <= timer + 1'b1;
-                    if (timed_out) begin
+                    if (timer != '0)
+                        waited <= 1'b1;
+                    if (expired) begin
                         timeouts <= timeouts + 1'b1;
                         state <= IDLE;
-                    end else if (!m_ack[port] && timer != '0) begin
-                        m_req[port] <= 1'b1;
+                    end else if (!busy_seen && waited) begin
+                        m_req <= port;
                         state <= WAIT_ACK;
                     end
                 end
@@ -265,23 +316,24 @@ module register_master #(
 
                 default: begin
                     timer <= timer + 1'b1;
-                    if (m_ack[port] || timed_out) begin
+                    if (ack_seen || expired) begin
                         m_req <= '0;
                         state <= IDLE;
                     end
-                    if (!m_ack[port] && timed_out)
+                    if (!ack_seen && expired)
                         timeouts <= timeouts + 1'b1;
-                    if (m_ack[port] && kind == KIND_CINE && cine_start_phase && port_rdata[0])
+                    if (ack_seen && kind == KIND_CINE && cine_start_phase && rdata_seen[0])
                         state <= CINE_SEND;
                 end
             endcase
 
             // read FE_STATUS for the status packet of a refused or cut cine read
-            if (cine_refused || (state == CINE_SEND && cine_done && cine_cut)) begin
+            if (restart) begin
                 cine_start_phase <= 1'b0;
-                cine_reason_cut <= (state == CINE_SEND);
+                cine_reason_cut <= cine_cut_restart;
                 timer <= '0;
-                port <= '0;
+                waited <= 1'b0;
+                port <= 6'b000001;
                 state <= WAIT_IDLE;
             end
         end
@@ -302,7 +354,7 @@ module register_master #(
             m_wdata <= (request_kind == KIND_CINE) ? {16'd0, request_address} : request_data;
         end
 
-        if (cine_refused || (state == CINE_SEND && cine_done && cine_cut)) begin
+        if (restart) begin
             m_write <= 1'b0;
             m_addr <= FE_STATUS;
         end
@@ -343,14 +395,14 @@ module register_master #(
                             response_length <= 2'd3;
                             response_word[0] <= {8'h85, finish_tag, cine_reason_cut ? 16'd3 : 16'd1};
                             response_word[1] <= {24'd0, status};
-                            response_word[2] <= (finish_code == 16'd0) ? finish_data : 32'hFFFF_FFFF;
+                            response_word[2] <= ack_seen ? rdata_seen : 32'hFFFF_FFFF;
                         end
                     end
                     default: begin
                         response_length <= 2'd3;
                         response_word[0] <= {8'h85, finish_tag, 16'd2};
                         response_word[1] <= {24'd0, status};
-                        response_word[2] <= (finish_code == 16'd0) ? finish_data : 32'hFFFF_FFFF;
+                        response_word[2] <= ack_seen ? rdata_seen : 32'hFFFF_FFFF;
                     end
                 endcase
             end
