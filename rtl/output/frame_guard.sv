@@ -26,33 +26,59 @@ module frame_guard (
     logic [15:0] frame_number;
     logic [2:0] quiet, quiet_next;
     logic pop_enable, produce, take, last_word;
+    logic words_one, groups_one, size_empty;
     logic [31:0] word;
 
-    // Words pass a two-word buffer, and the FIFO is popped only on a
-    // registered enable, so the ready of the bridge never reaches the FIFO.
+    // The pop comes straight from a flop, which the FIFO ignores while it is
+    // empty, and the head word and empty flag are registered before any
+    // choice is made, so a word popped in one cycle has landed in the next.
+    logic [32:0] landed_word;
+    logic landed, popped, empty_seen, room;
+
+    assign fifo_pop = pop_enable;
+
+    always_ff @(posedge clk)
+        landed_word <= fifo_head;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            popped <= 1'b0;
+            empty_seen <= 1'b1;
+        end else begin
+            popped <= pop_enable;
+            empty_seen <= fifo_empty;
+        end
+    end
+
+    assign landed = popped && !empty_seen;
+
+    // Landed words pass a two-word buffer, so the ready of the bridge never
+    // reaches the FIFO.
     logic [1:0] buffer_valid, buffer_valid_next;
     logic [32:0] buffer_word [2];
 
-    assign fifo_pop = !fifo_empty && pop_enable;
     assign take = frame_valid && frame_ready;
 
-    // take FIFO words, or make zero words while padding
+    // take landed words, or make zero words while padding
+    // A word popped in the cycle in which the memory reset is first seen
+    // lands after the change to padding and is still sent as data, as it was
+    // taken before the padding began.
     always_comb begin
-        word = fifo_head[31:0];
+        word = landed_word[31:0];
         produce = 1'b0;
         case (state)
-            IDLE:    produce = fifo_pop && fifo_head[32];
-            PASS:    produce = fifo_pop;
+            IDLE:    produce = landed && landed_word[32];
+            PASS:    produce = landed;
             default: begin
-                produce = !buffer_valid[1];
-                word = (index == 2'd1 && !in_pixels) ? {16'd0, frame_number} : '0;
+                produce = landed || !buffer_valid[1];
+                if (!landed)
+                    word = (index == 2'd1 && !in_pixels) ? {16'd0, frame_number} : '0;
             end
         endcase
     end
 
     // count the packet from its size word, NC / 8 groups of 2 NR words
-    assign last_word = in_pixels ? (words_left == 11'd1 && groups_left == 5'd1)
-                                 : (index == 2'd3 && (size_groups == '0 || size_rows == '0));
+    assign last_word = in_pixels ? (words_one && groups_one) : (index == 2'd3 && size_empty);
 
     always_comb begin
         state_next = state;
@@ -73,7 +99,11 @@ module frame_guard (
     // Hold off reading while the memory side is in reset and for a few
     // cycles after, until the FIFO has certainly been emptied from both
     // sides, so no word of a truncated frame is taken after its padding.
+    // Pop only while the buffered words, the landed word and the pop in
+    // flight leave room for one more, which needs no FIFO signal.
     assign quiet_next = source_reset ? 3'd4 : (quiet != '0) ? quiet - 1'b1 : '0;
+    assign room = !buffer_valid[1] && !(buffer_valid[0] && (landed || pop_enable))
+                  && !(landed && pop_enable);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -81,9 +111,15 @@ module frame_guard (
             pop_enable <= 1'b0;
         end else begin
             quiet <= quiet_next;
-            pop_enable <= (quiet_next == '0) && (state_next != PAD) && !buffer_valid_next[1];
+            pop_enable <= (quiet_next == '0) && (state_next != PAD) && room;
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (landed && buffer_valid[1])
+            $error("%m: frame_buffer_room failed, a word landed on a full buffer");
+`endif
 
     // move the buffer
     always_ff @(posedge clk or posedge rst) begin
@@ -116,11 +152,14 @@ module frame_guard (
             if (index == 2'd2) begin
                 size_groups <= word[23:19];
                 size_rows <= word[9:0];
+                size_empty <= (word[23:19] == '0) || (word[9:0] == '0);
             end
         end
     end
 
     // step through header and pixels
+    // The ends of a row and of the groups are kept as flags beside their
+    // counters, so the last-word decision needs no wide compare.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= IDLE;
@@ -128,6 +167,8 @@ module frame_guard (
             in_pixels <= 1'b0;
             groups_left <= '0;
             words_left <= '0;
+            groups_one <= 1'b0;
+            words_one <= 1'b0;
         end else begin
             state <= state_next;
             if (produce) begin
@@ -139,13 +180,18 @@ module frame_guard (
                     if (index == 2'd3) begin
                         in_pixels <= 1'b1;
                         groups_left <= size_groups;
+                        groups_one <= (size_groups == 5'd1);
                         words_left <= {size_rows, 1'b0};
+                        words_one <= 1'b0;
                     end
-                end else if (words_left != 11'd1) begin
+                end else if (!words_one) begin
                     words_left <= words_left - 1'b1;
+                    words_one <= (words_left == 11'd2);
                 end else begin
                     words_left <= {size_rows, 1'b0};
+                    words_one <= 1'b0;
                     groups_left <= groups_left - 1'b1;
+                    groups_one <= (groups_left == 5'd2);
                 end
             end
         end
