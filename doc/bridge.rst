@@ -270,11 +270,12 @@ Register master
 The master serves one request at a time, in queue order. It starts a request
 when the last word of the previous response has been loaded into the
 transmit register, and only from a head that was already in place in the
-previous cycle. The domain port, the ``ARM`` match and the bridge register
-that a local read returns are decoded from the head in that previous cycle.
-A request therefore waits three cycles from its last word to its start when
-the queue is empty. The simulation assertion ``head_steady`` fails if a
-request is ever taken from a head that changed after its decode.
+previous cycle. A request therefore waits three cycles from its last word to
+its start when the queue is empty. The domain port, the ``ARM`` match and
+the bridge register that a local read returns are decoded from the head in
+that previous cycle, so a read of a bridge register returns its value of the
+cycle before the request starts. The simulation assertion ``head_steady``
+fails if a request is ever taken from a head that changed after its decode.
 Bits 15:12 of the address select the domain.
 
 .. list-table::
@@ -626,6 +627,13 @@ Resources and timing
      - 748
      - 0
      - 0
+   * - with the queue head register and the decode ahead in the master
+     - 990
+     - 84
+     - 16
+     - 894
+     - 0
+     - 0
 
 The cine read and the timing changes below cost about 210 LUT4 and 280
 flip-flops in the bridge.
@@ -659,6 +667,11 @@ same synthesis of the bridge files of commit 099ac16.
      - 146.2 MHz
      - 155.0 MHz
      - 152.9 MHz
+   * - with the queue head register and the decode ahead in the master
+     - 202.1 MHz
+     - 201.6 MHz
+     - 192.6 MHz
+     - 183.2 MHz
 
 In the routed whole design of ``runs/pnr-04`` (seed 1) the bridge clock
 reached 95.1 MHz. Its worst path ran from the read pointer of the cine data
@@ -679,8 +692,19 @@ three LUT levels of word choice after the response words, the cine buffer
 and the frame buffer, and its load enable passed the bus flags and the
 transmitter state. Now both start on flops next to the bus, and the word
 choice ends on the transmit register. The worst out-of-context paths of the
-bridge run from the request queue through the master to the response words
-(six or seven LUT levels) on every seed.
+bridge then ran from the read pointer of the request queue through its
+distributed RAM and the master to the transmit register, one RAM level and
+five or six LUT levels, 144.4 to 155.0 MHz.
+
+The queue head is now a register, and the master decodes it a cycle before
+it can take it, samples ``m_ack`` and ``m_rdata`` of the port into flops and
+keeps its time-out flag in a flop. The response fields are picked from flops
+only. No path from the queue RAM or the register ports passes the master any
+more. The worst paths run from the master state through the take decision
+to the enable of the queue read pointer (seed 4, five LUT levels, 1.29 ns of
+logic and 4.16 ns of routing) and through the transmitter and the bus (seeds
+1 to 3, four to six LUT levels). The latter lie outside the master and were
+not changed.
 
 Three changes keep the queue and the acknowledge off the response path. The
 receiver classifies each address as it queues it (``request_local``,
