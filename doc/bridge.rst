@@ -780,3 +780,15 @@ the second record was reported 26 us later, because the host model waits for
 an idle bus after a cine data packet, and four frame packets that had waited
 during the read now followed it without a pause. The planted faults of the
 stream and the transmitter were not run again.
+
+The queue head register, the decode ahead in the master and the landing
+registers of the frame guard were checked with ``make lint`` (clean),
+``make unit`` (7 of 7 benches passed) and the top-level cases ``reduced``,
+``registers``, ``host_stall``, ``abandon_reads``, ``safety_heartbeat``,
+``resets_bridge``, ``cine_freeze_read``, ``cine_host_stall``,
+``cine_abandon``, ``cine_restart``, ``cine_wrap``, ``cine_resume``,
+``cine_reset_read`` and ``separate_resets``, each run alone, and then in all
+39 cases of ``make sim-ci``, which passed in 1,110 s. The assertions
+``head_steady`` and ``frame_buffer_room`` never failed. The four-state run
+(``make sim-icarus``) passed 11 of 11 checks. The netlist smoke test and the
+planted faults were not run again.
