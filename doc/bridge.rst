@@ -256,9 +256,11 @@ arrives. A write to ``SOFT_RESET`` (0x0002) sets ``soft_reset_pulse`` to bits
 The write is then queued like any other and gets its write response in order.
 Both act before any request that waits in the queue.
 
-Reads, writes and cine reads enter a queue of 16 requests. Reading from the
-bridge stops while 12 or more requests wait, because up to three words are
-already on their way and the check is one cycle old. A heartbeat that the
+Reads, writes and cine reads enter a queue of 16 requests in distributed
+RAM. The oldest request is moved from the RAM into a head register, which
+the master decodes, so 17 requests can wait in all. Reading from the bridge
+stops while 12 or more requests wait in the RAM, because up to three words
+are already on their way and the check is one cycle old. A heartbeat that the
 host sends behind them then waits until the master has taken some requests,
 which with every request timing out is at most 10.24 us per request.
 
@@ -267,7 +269,13 @@ Register master
 
 The master serves one request at a time, in queue order. It starts a request
 when the last word of the previous response has been loaded into the
-transmit register.
+transmit register, and only from a head that was already in place in the
+previous cycle. A request therefore waits three cycles from its last word to
+its start when the queue is empty. The domain port, the ``ARM`` match and
+the bridge register that a local read returns are decoded from the head in
+that previous cycle, so a read of a bridge register returns its value of the
+cycle before the request starts. The simulation assertion ``head_steady``
+fails if a request is ever taken from a head that changed after its decode.
 Bits 15:12 of the address select the domain.
 
 .. list-table::
@@ -308,15 +316,18 @@ While ``m_req`` of a port is low, its ``m_ack`` is the domain's busy flag
 rather than its acknowledge. Busy is set from the first synchronizer stage
 that sees the request until the acknowledge has fallen, and it reaches the
 bridge through its own two-stage synchronizer, which resets to 1. The master
-ignores ``m_ack`` in the first cycle of the wait, because that value was
-sampled before a request dropped in the previous cycle had fallen. The
+registers ``m_ack`` and ``m_rdata`` of the port before it acts on them, and
+it counts an acknowledge only if ``m_req`` was high in the sampled cycle. It
+ignores the busy flag in the first two cycles of the wait, because those
+samples were taken before a request dropped in the previous cycle had
+fallen. The
 domain starts an access only after it has seen the request on two edges in
 a row, so at least one of those samples is newer than the busy flag that the
 master saw low. After a domain reset the first sample needs no older one,
 because the first synchronizer stage resets to 1, which also holds busy high
 from the first edge. An access is therefore never started, and never
 answered, for a request that the master dropped without an acknowledge.
-This adds one bridge cycle to every access, one domain cycle to every access
+This adds two bridge cycles to every access and one to its response, one domain cycle to every access
 except the first after a domain reset, and one more domain cycle to the wait
 between two requests to the same domain.
 
@@ -324,7 +335,9 @@ If 1,024 bridge cycles pass from the start of the request without an
 acknowledge, the master drops ``m_req``, makes a response with status 1 and
 adds one to ``TIMEOUTS``. The wait for a low ``m_ack`` at the start counts
 toward the same limit, so a port whose acknowledge is stuck high costs one
-time-out and never blocks the queue.
+time-out and never blocks the queue. The time-out flag passes a register
+like ``m_ack``, so an acknowledge seen in the 1,024th cycle still wins, and
+the time-out response is made in the cycle after it.
 
 A write of 0x0000_A55A to ``ARM`` (0x6001) toggles ``arm_toggle`` when the
 master starts it, which is after every request queued before it has been
@@ -614,6 +627,13 @@ Resources and timing
      - 748
      - 0
      - 0
+   * - with the queue head register and the decode ahead in the master
+     - 990
+     - 84
+     - 16
+     - 894
+     - 0
+     - 0
 
 The cine read and the timing changes below cost about 210 LUT4 and 280
 flip-flops in the bridge.
@@ -647,6 +667,11 @@ same synthesis of the bridge files of commit 099ac16.
      - 146.2 MHz
      - 155.0 MHz
      - 152.9 MHz
+   * - with the queue head register and the decode ahead in the master
+     - 202.1 MHz
+     - 201.6 MHz
+     - 192.6 MHz
+     - 183.2 MHz
 
 In the routed whole design of ``runs/pnr-04`` (seed 1) the bridge clock
 reached 95.1 MHz. Its worst path ran from the read pointer of the cine data
@@ -667,8 +692,19 @@ three LUT levels of word choice after the response words, the cine buffer
 and the frame buffer, and its load enable passed the bus flags and the
 transmitter state. Now both start on flops next to the bus, and the word
 choice ends on the transmit register. The worst out-of-context paths of the
-bridge run from the request queue through the master to the response words
-(six or seven LUT levels) on every seed.
+bridge then ran from the read pointer of the request queue through its
+distributed RAM and the master to the transmit register, one RAM level and
+five or six LUT levels, 144.4 to 155.0 MHz.
+
+The queue head is now a register, and the master decodes it a cycle before
+it can take it, samples ``m_ack`` and ``m_rdata`` of the port into flops and
+keeps its time-out flag in a flop. The response fields are picked from flops
+only. No path from the queue RAM or the register ports passes the master any
+more. The worst paths run from the master state through the take decision
+to the enable of the queue read pointer (seed 4, five LUT levels, 1.29 ns of
+logic and 4.16 ns of routing) and through the transmitter and the bus (seeds
+1 to 3, four to six LUT levels). The latter lie outside the master and were
+not changed.
 
 Three changes keep the queue and the acknowledge off the response path. The
 receiver classifies each address as it queues it (``request_local``,
@@ -744,3 +780,15 @@ the second record was reported 26 us later, because the host model waits for
 an idle bus after a cine data packet, and four frame packets that had waited
 during the read now followed it without a pause. The planted faults of the
 stream and the transmitter were not run again.
+
+The queue head register, the decode ahead in the master and the landing
+registers of the frame guard were checked with ``make lint`` (clean),
+``make unit`` (7 of 7 benches passed) and the top-level cases ``reduced``,
+``registers``, ``host_stall``, ``abandon_reads``, ``safety_heartbeat``,
+``resets_bridge``, ``cine_freeze_read``, ``cine_host_stall``,
+``cine_abandon``, ``cine_restart``, ``cine_wrap``, ``cine_resume``,
+``cine_reset_read`` and ``separate_resets``, each run alone, and then in all
+39 cases of ``make sim-ci``, which passed in 1,110 s. The assertions
+``head_steady`` and ``frame_buffer_room`` never failed. The four-state run
+(``make sim-icarus``) passed 11 of 11 checks. The netlist smoke test and the
+planted faults were not run again.
