@@ -5,7 +5,7 @@ BUILD   ?= build
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 ROUTER  ?= router2
-ROUTER_FLAGS ?= --tmg-ripup --threads 2
+ROUTER_FLAGS ?= --threads 2
 
 RTL_FILES := $(wildcard rtl/generated/*.sv) $(sort $(filter-out rtl/generated/%,$(wildcard rtl/*/*.sv)))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
