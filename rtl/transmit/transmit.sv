@@ -101,11 +101,11 @@ module transmit #(
     // The bus holds rb_addr and rb_wdata until its next access, so the
     // address and the data are decoded on the access edge, and a write takes
     // effect one edge later.
-    localparam logic [4:0][15:0] REGISTER_ADDRESS = {ADDR_EVENT_COUNT, ADDR_EVENTS_DELAYED, ADDR_RUN,
+    localparam logic [79:0] REGISTER_ADDRESS = {ADDR_EVENT_COUNT, ADDR_EVENTS_DELAYED, ADDR_RUN,
                                                      ADDR_EVENTS_PER_FRAME, ADDR_EVENT_PERIOD};
 
     for (genvar r = 0; r < 5; r++) begin : register_block
-        if (REGISTER_ADDRESS[r][15:3] != ADDR_EVENT_PERIOD[15:3]) begin : outside_block
+        if (REGISTER_ADDRESS[16*r+3 +: 13] != ADDR_EVENT_PERIOD[15:3]) begin : outside_block
             $error("the control registers must share one block of eight addresses");
         end
     end
@@ -130,7 +130,7 @@ module transmit #(
             read_step <= 1'b0;
         end else begin
             for (int r = 0; r < 5; r++)
-                address_select[r] <= address_block && rb_addr[2:0] == REGISTER_ADDRESS[r][2:0];
+                address_select[r] <= address_block && rb_addr[2:0] == REGISTER_ADDRESS[16*r +: 3];
             address_mux_table <= rb_addr[15:6] == 10'h090;
             address_delay_table <= rb_addr[15:9] == 7'h11;
             data_high_zero <= rb_wdata[31:5] == '0;
