@@ -54,91 +54,94 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Figures below name the commit or run record they come from. The latest
-routed record, `runs/pnr-04`, is of commit `917e0c9`. The register crossing
-rework (`5057900`) and the fixes of that run's failing paths (`4456654`,
-`d829e05`, `374b315`) came after it. They were simulated at `374b315` (7
-unit benches, the 38 CI cases, `resets_bridge` and the four-state run, all
-passed), but their place and route stalled on every seed within the
-session (`runs/pnr-06`), so no routed figure exists for them. The flow maps
-synchronous resets to logic.
+Figures below name the commit or run record they come from. The routed
+record of the current design is `runs/pnr-09`: the RTL of `ec71b3d`, run at
+`80e8003` on four seeds with router2, all four routed and packed. Later
+commits change only how the transmit register addresses are written (for
+Icarus, same cell counts in synthesis), the crossing rules, documents and
+run records. The flow maps synchronous resets to logic and disconnects
+unused carry outputs before packing. The full-size runs (`make sim-full`)
+and the netlist smoke test were not repeated after the path fixes, so their
+rows name older commits.
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
 | Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis of `374b315`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs, 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 9.1% | 29,297 LUT4 + 14,022 CCU2C = 57,341 LUT4 positions (69%), 61,305 flip-flops, synthesis of `374b315` (`doc/specification.rst`, Budgets) |
+| Logic about 52,600 LUTs (plan) | exceeded by 9.7% | 29,536 LUT4 + 14,057 CCU2C = 57,650 LUT4 positions (69%), 61,668 flip-flops, synthesis of `80e8003`; packed 63,994 `TRELLIS_COMB` (77%), `runs/pnr-09` |
 | Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
-| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 39 of 39 top-level cases (`make unit`, `make sim-ci`) in the clean-clone `.ci/run` at `9ee155b` |
+| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 39 of 39 top-level cases (`make unit`, `make sim-ci`) in the clean-clone `.ci/run` at `80e8003` |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `runs/sim-full.md` |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.4 MB/s, 44.0% busy, `runs/sim-full.md` |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `runs/sim-full.md` |
-| Units a third faster than their clocks out of context | met except the frontend | `runs/ooc-engine.md`, `runs/ooc-units.md`, `runs/capture-slot-rule.md`; see known issues |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | `runs/pnr-04` (`917e0c9`): seeds 1, 2 and 4 routed with no hold violation and missed conditioning (best 116.4 of 120 MHz), transmit (143.0 of 160) and memory (104.8 of 125); seed 3 did not route; see known issue 1 and `runs/pnr-06` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | not met | `runs/pnr-04`: 2,722 routed crossing paths; the pattern toggle is under its 1.0 ns lower bound and register read data captured in the register master matches no rule (known issue 5) |
-| Bitstream packs | met | `ecppack` on the routed seed 2 of `runs/pnr-04` (1,776,238 bytes, compressed); `make pnr` now packs every routed seed |
+| Units a third faster than their clocks out of context | met except the frontend | `runs/ooc-engine.md`, `runs/ooc-units.md`, `runs/ooc-paths.md`; the frontend has no figure for its latest changes (known issue 4) |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | `runs/pnr-09` (`80e8003`): all four seeds routed, no hold violation; engine (96.96 to 103.69 of 90 MHz) and bridge (108.5 to 119.3 of 100) met on every seed; conditioning (best 102.8 of 120), transmit (115.6 of 160) and memory (108.3 of 125) missed on every seed, seed 2 best; known issue 1 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on the routed seeds | `runs/pnr-09`: 1,618 routed crossing paths between 11 clocks, 49 of 49 rules passed on every seed with the rules of the commit after the run (the check flagged 120 unlisted nets with the older rules); pattern toggle 0.52 to 1.42 ns against 0 to 2.0 ns |
+| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-09` (1,786,596 to 1,793,443 bytes) |
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
-| Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `9ee155b`: 5 of 5 caught; at `6f8711c` they were caught by `reduced`, `registers`, the pin check, `cine_wrap` and `cine_reset_read` |
-| CI near 20 minutes | met at `9ee155b` (939 s) | `.ci/run` in a clean clone with an empty HOME at `9ee155b`: all 10 stages passed, 39 of 39 cases, 5 of 5 planted faults caught. Testbench build 417 s, then the 39 cases in 518 s. Lint 9 s, pytest 88 s, pins 5 s, unit-bench build 84 s and run 8 s. Planted faults 492 s after both builds. Synthesis 681 s and pack 40 s. Earlier clean clones on a busier machine: 1,106 s at `6f8711c`, 1,229 s at `18c90ef`, 3,579 s at `9ef91e7` |
+| Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `80e8003`: 5 of 5 caught (four by the RTL check of cases, one by the pin check) |
+| CI near 20 minutes | met at `80e8003` (1,085 s, 18 minutes) | `.ci/run` in a clean clone with an empty HOME at `80e8003`, with place and route and simulations of other work sharing the machine: all 10 stages passed, 39 of 39 cases, 5 of 5 planted faults caught. Testbench build 371 s, then the 39 cases in 712 s. Lint 9 s, pytest 90 s, pins 5 s, unit-bench build 72 s and run 8 s. Planted faults 661 s. Synthesis 607 s and pack 41 s. Earlier clean clones: 939 s at `9ee155b`, 1,106 s at `6f8711c`, 3,579 s at `9ef91e7` |
 | Testbench line coverage 90% | met | 97.6% of 3,659 lines at `374b315`, unit benches and the 38 CI cases of that commit (`runs/coverage.md`) |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
-| Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `374b315`, 11 checks |
+| Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `68bb8cf`, 11 checks |
 
 ## Known issues
 
 Each entry gives what is open and why. Targets are kept as the
 specification states them.
 
-1. **Routed timing is not met.** Every routed run has missed it. The
-   first place and route (`runs/pnr-01`, an older netlist at 85% of the
-   logic cells) missed conditioning, transmit and memory. The netlist with
-   the cine loop did not route at all (`runs/pnr-02`, `runs/pnr-03`), until
-   the multipliers were floorplanned beside their lanes (`runs/pnr-04`,
-   `917e0c9`). Seeds 1, 2 and 4 then routed in 32 to 46 minutes and missed
-   conditioning (115.5, 116.4 and 106.8 of 120 MHz), transmit (132.8, 143.0
-   and 131.4 of 160) and memory (104.8, 103.2 and 101.5 of 125); the bridge
-   missed on seed 1 (95.1 of 100) and the engine met on all three. Seed 3
-   did not route. The worst paths were a shifter placed at its pads far from
-   the sequencer, the take enable crossing the die to the hold registers,
-   and the cine FIFO block RAM output through the cine header decode, all
-   fixed in `4456654` and `374b315`, and on other seeds the cine record
-   check into the cine reader start (12 LUT levels), the cine data FIFO
-   into the bridge stream and the event table write (8 LUT levels), which
-   are not yet changed. The fixed RTL, `374b315`, did not route within the
-   session: router1 stalled on seeds 1 to 3 with 97,000, 52,000 and 12,800
-   arcs left after about 3,800 s, and seed 4 made no progress
-   (`runs/pnr-06`). At 79% of the logic cells router1 routes some seeds and
-   stalls on others, and small netlist changes move which; the region it
-   keeps ripping up was not found.
-2. **Logic above the plan.** 57,341 LUT4 positions at `374b315` against
-   the plan's 52,560 (9.1% above), of which about 2,834 are the synchronous
+1. **Routed timing is not met.** In `runs/pnr-09` (`80e8003`) all four
+   seeds routed and packed, and the engine and the bridge met their clocks,
+   but conditioning (89.0, 102.8, 79.1 and 101.0 of 120 MHz on seeds 1 to
+   4), transmit (109.0, 115.6, 90.9 and 109.4 of 160) and memory (88.6,
+   108.3, 90.9 and 101.6 of 125) missed on every seed. Three attempts were
+   made at these clocks: the multiplier floorplan (`runs/pnr-04`, best
+   116.4, 143.0 and 104.8 MHz with router1 on `917e0c9`), the fixes of the
+   routed worst paths (`4456654`, `374b315`), and the register-to-register
+   path fixes of `runs/ooc-paths.md` with router2. Router1 gave faster
+   paths but stalled on every seed of the current netlist (`runs/pnr-06`,
+   `runs/pnr-07`), router2 routes in under ten minutes but detours around
+   congestion, and its timing-driven rip-up never ends on a design that
+   misses timing (`runs/pnr-08`). The worst paths left are 85 to 94%
+   routing: the event table output to shadow registers spread along the
+   pulser pins, the domain resets to every flop of their domain, and the
+   accumulator write-back. A register stage at the table output and a
+   registered reset tree per unit are the next fixes, not yet made.
+2. **Logic above the plan.** 57,650 LUT4 positions at `80e8003` against
+   the plan's 52,560 (9.7% above), of which about 2,834 are the synchronous
    resets mapped to logic for routability. The delay generators and lanes
-   together take 35,376 LUT4 positions against 27,200 (synthesis of
-   `c486937`, whose engine is unchanged since). Their restoring
+   take 37,703 LUT4 positions against 27,200 (synthesis of `374b315`, the
+   engine is unchanged since). Their restoring
    multiplexers would have to move into hand-placed carry chains to come
-   nearer (`doc/engine.rst`). Packed, the design fills 79% of the logic
-   cells (66,628 `TRELLIS_COMB` at `917e0c9`).
+   nearer (`doc/engine.rst`). Packed, the design fills 77% of the logic
+   cells (63,994 `TRELLIS_COMB`). Disconnecting unused carry outputs saved
+   2,976 of them (`runs/pnr-07`). The packer still adds a CCU2C to feed the
+   carry into each of about 1,590 chains. A carry mapping that starts each
+   chain with a spare half of its own cell would save one cell on the 667
+   chains of odd width, and was not written.
 3. **Block RAM above the plan.** 180 of 208 against 154: the rotation tables
    take one PDPW16KD per lane (two lanes cannot share one, since a lane
    reads 33 bits per pixel), and the cine FIFOs four.
-4. **Frontend out of context.** With a stand-in capture array (the real one
-   needs pins), the frontend reached 135.7 and 135.2 MHz on `cond_clk`
-   against 160 MHz, and 103.4 and 102.3 MHz on the line-store read path of
-   `engine_clk` against 120 MHz (`runs/ooc-units.md`). A per-slice copy of
-   the window buffer gave 153.1 MHz on one seed. The memory block as a
-   whole, `safety`, `pulser_outputs` and `sdram_pads` hold I/O registers and
-   were not run alone; their units were.
-5. **Crossing check findings.** On the routed seed 2 of `runs/pnr-04` the
-   pattern toggle reached its two sampling flops in 0.52 and 0.79 ns, under
-   the 1.0 ns lower bound that covers the skew of two global trees of PLL A
-   (`doc/clocks.rst`). Three kept LUTs in front of the first flop of
-   `pattern_phase` were tried, but read_slang does not see the `INIT`
-   parameter of the Yosys `LUT4` cell, so the path is not yet lengthened.
-   Register read data that the register master captures from a domain
-   matched no rule, because Yosys names both the launching flops of the
-   register crossing and the capturing flop after other nets; a rule that
-   does not depend on those names is still to be written. The check
-   therefore failed on every routed seed of that run.
+4. **Frontend out of context.** The frontend has no out-of-context figure
+   for its latest changes (`runs/ooc-paths.md`): with a stand-in capture
+   unit, `--out-of-context` routes the clocks in the fabric and no run
+   finished routing. The last figures, 135.7 and 135.2 MHz on `cond_clk`
+   against 160 MHz and 103.4 and 102.3 MHz on the line-store read path
+   against 120 MHz, are of an older tree (`runs/ooc-units.md`). The
+   acceptance decision is still about three LUT levels, and the line-store
+   read still starts at a block RAM without its output register (4.26 ns
+   clock-to-out). The memory block as a whole, `safety`,
+   `pulser_outputs` and `sdram_pads` hold I/O registers and cannot be run
+   alone by `flow/ooc_unit.sh`; memory was timed only with its pads replaced
+   by flops in a copy outside the repository.
+5. **Crossing rules depend on Yosys names.** The crossing check finds every
+   routed crossing by its clocks, but a rule still names the launching net
+   or register and the capturing register. On the seeds of `runs/pnr-09`
+   the register read data and one cine FIFO pointer bit got Yosys names that
+   the rules of `80e8003` did not match (120 nets), and the rules were
+   widened to the launching flops' cell names. A later netlist can rename
+   them again, which the check reports as an unlisted crossing. A path into
+   a synchronizer through logic is reported but not failed.
 6. **Skews that nextpnr does not time.** nextpnr gives a global net no delay
    from its DCCA to each load and has no delay for I/O registers, output
    buffers, ECLKSYNCB or CLKDIVF. The pulser-control skew therefore comes
@@ -195,12 +198,38 @@ specification states them.
     The lowest files are `distance_ring.sv` (89.8%) and
     `rotation_table.sv` (25.0%, function bodies that get no count), and
     `make coverage` is not part of CI.
-19. **CI time depends on the load of the machine.** `.ci/run` took 939 s
-    at `9ee155b`, but 1,106 s at `6f8711c` and 1,229 s at `18c90ef` in clean
-    clones while other jobs shared the machine, with load averages near 40
+19. **CI time depends on the load of the machine.** `.ci/run` took 1,085 s
+    at `80e8003` beside four place-and-route runs and 939 s at `9ee155b`,
+    but 1,106 s at `6f8711c` and 1,229 s at `18c90ef` in clean clones while
+    other jobs shared the machine, with load averages near 40
     at times. No run was made on an idle machine. Synthesis runs on one core
     for 660 to 820 s, and the testbench build takes 400 to 470 s, most of it
     in compiling the one C++ file that holds the coroutine of every case.
     The cases and the planted faults share the rest of the machine after
     that build. No case was cut and no planted fault dropped to meet the
     aim.
+20. **Register access timing.** A bridge register read returns its value
+    from the cycle before the request starts, and a request now waits three
+    bridge cycles from its last word. The domain has one cycle less inside
+    the 1,024-cycle time-out, and busy falling in exactly the last cycle
+    (a request raised for one cycle, then dropped as a time-out) is allowed
+    by the handshake but hit by no case (`doc/bridge.rst`).
+21. **Transmit write and fire timing.** Register and table writes take
+    effect one cycle after the access, the sequencer skips one table read
+    after any write, and an event fires only while the pattern is locked
+    (`doc/transmit.rst`). The register address decode is four LUT levels
+    from the crossing flops; three would need `READ_CYCLES` of 3.
+22. **Memory paths still deep.** After the fixes of `runs/ooc-paths.md` the
+    registered cine write burst is a carry chain and five LUTs, the
+    accumulator's word pop is four LUT levels and about six across
+    `memory_fifo`, and the SDRAM controller's path from `init_done` to a
+    bank's precharge timer is six. A cine read starts two cycles after its
+    write (`CINE_STATUS` bit 2 rises two cycles later), and a cine header
+    costs one cycle per record (`doc/memory.rst`).
+23. **Assertions of the path fixes.** Every registered decision of the path
+    fixes has a simulation assertion against its definition, and none fired
+    in the CI cases. Only `head_flags_match` and `prefetch_pop_matches` were
+    seen to fail, on faults planted in a scratch copy; the others were not.
+24. **Testbench rebuild.** `mk/sim.mk` stamps the testbench binary after its
+    build, so a source edited while Verilator runs is not rebuilt by the
+    next `make sim`.
