@@ -674,7 +674,8 @@ same synthesis of the bridge files of commit 099ac16.
      - 183.2 MHz
 
 In the routed whole design of ``runs/pnr-04`` (seed 1) the bridge clock
-reached 95.1 MHz. Its worst path ran from the read pointer of the cine data
+reached 95.1 MHz. With the changes below it met 100 MHz on all four seeds
+of ``runs/pnr-09`` (108.5 to 119.3 MHz). Its worst path ran from the read pointer of the cine data
 FIFO, whose block RAM has a clock-to-output of about 4.3 ns, across the die
 (3.24 ns of routing) into the pop and buffer decisions of the stream and on
 to a buffer register, 10.52 ns in all. The empty flag passed three LUT levels

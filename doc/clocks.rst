@@ -441,7 +441,11 @@ output through the logic to each register input, so a path through LUTs and
 carry chains is found as well as a direct net. A block RAM written on one
 clock and read on another is a crossing of its own. A rule matches a crossing
 by the source clocks, the launching net or register and, where given, the
-capturing register. The route measure is the routed delay from the launching
+capturing register. Yosys can name a register's output net after a later
+LUT, so a rule also matches the launching flop's cell name, which Yosys
+forms from the net with ``_TRELLIS_FF_Q``. These names are the weak point
+of the check, since a renamed register shows up as an unlisted crossing. A
+path that reaches a synchronizer through logic is listed, not failed. The route measure is the routed delay from the launching
 register to the capturing pin, with the SDF delay of every LUT on the way,
 and the skewed measure adds the launch clock arrival and subtracts the
 capture clock arrival.
