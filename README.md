@@ -81,7 +81,7 @@ rows name older commits.
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `80e8003`: 5 of 5 caught (four by the RTL check of cases, one by the pin check) |
 | CI near 20 minutes | met at `80e8003` (1,085 s, 18 minutes) | `.ci/run` in a clean clone with an empty HOME at `80e8003`, with place and route and simulations of other work sharing the machine: all 10 stages passed, 39 of 39 cases, 5 of 5 planted faults caught. Testbench build 371 s, then the 39 cases in 712 s. Lint 9 s, pytest 90 s, pins 5 s, unit-bench build 72 s and run 8 s. Planted faults 661 s. Synthesis 607 s and pack 41 s. Earlier clean clones: 939 s at `9ee155b`, 1,106 s at `6f8711c`, 3,579 s at `9ef91e7` |
-| Testbench line coverage 90% | met | 97.6% of 3,659 lines at `374b315`, unit benches and the 38 CI cases of that commit (`runs/coverage.md`) |
+| Testbench line coverage 90% | met | 97.8% of 4,003 lines on the RTL of `ec71b3d`, unit benches and the 39 CI cases (`runs/coverage.md`) |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `68bb8cf`, 11 checks |
 
@@ -194,9 +194,9 @@ specification states them.
     the safety unit bench.
 17. **Netlist simulation time.** The netlist testbench build takes 25 to 87
     minutes, so `make sim-netlist` is part of `make release`, not CI.
-18. **Line coverage.** 97.6% of 3,659 lines at `374b315` (`runs/coverage.md`).
-    The lowest files are `distance_ring.sv` (89.8%) and
-    `rotation_table.sv` (25.0%, function bodies that get no count), and
+18. **Line coverage.** 97.8% of 4,003 lines on the RTL of `ec71b3d`
+    (`runs/coverage.md`). The lowest files are `distance_ring.sv` (89.8%)
+    and `rotation_table.sv` (25.0%, function bodies that get no count), and
     `make coverage` is not part of CI.
 19. **CI time depends on the load of the machine.** `.ci/run` took 1,085 s
     at `80e8003` beside four place-and-route runs and 939 s at `9ee155b`,

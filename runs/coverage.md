@@ -8,6 +8,40 @@ the data files with `verilator_coverage` and reports each file of
 counts as covered when `verilator_coverage --write-info` gives it a count
 above 0, which is the case when any line or branch point on it was reached.
 
+## Commit `ec71b3d`
+
+`make coverage` was run again in the working tree on the RTL with the path
+fixes (the RTL of `ec71b3d`, with the transmit register addresses written
+either way of `68bb8cf`), on a machine shared with four place-and-route
+runs. It ran the seven unit benches and the 39 cases of the CI list, 46
+runs, and every one passed.
+
+| Run | Runs | Lines | Covered | Percent |
+| --- | ---: | ---: | ---: | ---: |
+| unit benches and the CI list, `ec71b3d` | 46 | 4,003 | 3,913 | 97.8 % |
+
+Files below 100 %:
+
+| File | Lines | Covered | Percent | Uncovered lines |
+| --- | ---: | ---: | ---: | --- |
+| `rtl/bridge/cine_stream.sv` | 52 | 48 | 92.3 % | 92-95 |
+| `rtl/bridge/register_master.sv` | 203 | 191 | 94.1 % | 76-80, 92-98 |
+| `rtl/capture/capture_clock_watch.sv` | 49 | 46 | 93.9 % | 91-92, 104 |
+| `rtl/capture/capture_control.sv` | 360 | 327 | 90.8 % | 74-77, 344, 424-427, 444-447, 455-458, 511-512, 604-605, 614, 620-630 |
+| `rtl/conditioning/frontend.sv` | 264 | 263 | 99.6 % | 376 |
+| `rtl/engine/cine_copy.sv` | 89 | 88 | 98.9 % | 40 |
+| `rtl/engine/distance_ring.sv` | 59 | 53 | 89.8 % | 29-34 |
+| `rtl/engine/engine_control.sv` | 332 | 331 | 99.7 % | 433 |
+| `rtl/engine/rotation_table.sv` | 16 | 4 | 25.0 % | 15-18, 23-29, 31 |
+| `rtl/engine/transmit_distance.sv` | 79 | 77 | 97.5 % | 110, 147 |
+| `rtl/memory/cine_reader.sv` | 41 | 39 | 95.1 % | 92-93 |
+| `rtl/memory/cine_writer.sv` | 182 | 179 | 98.4 % | 275-276, 337 |
+| `rtl/memory/image_buffers.sv` | 56 | 52 | 92.9 % | 117-120 |
+| `rtl/memory/sdram_controller.sv` | 264 | 263 | 99.6 % | 420 |
+| `rtl/output/log_compress.sv` | 42 | 41 | 97.6 % | 123 |
+| `rtl/transmit/transmit.sv` | 300 | 297 | 99.0 % | 666-668 |
+| `rtl/transmit/transmit_spi.sv` | 64 | 63 | 98.4 % | 130 |
+
 ## Commit `374b315`
 
 The run of the current RTL was made in a clean checkout of `374b315` with
