@@ -70,7 +70,7 @@ rows name older commits.
 | Logic about 52,600 LUTs (plan) | exceeded by 9.7% | 29,536 LUT4 + 14,057 CCU2C = 57,650 LUT4 positions (69%), 61,668 flip-flops, synthesis of `80e8003`; packed 63,994 `TRELLIS_COMB` (77%), `runs/pnr-09` |
 | Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
-| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 39 of 39 top-level cases (`make unit`, `make sim-ci`) in the clean-clone `.ci/run` at `80e8003` |
+| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 39 of 39 top-level cases (`make unit`, `make sim-ci`) in the clean-clone `.ci/run` at `a82c14d` |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `runs/sim-full.md` |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.4 MB/s, 44.0% busy, `runs/sim-full.md` |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `runs/sim-full.md` |
@@ -79,8 +79,8 @@ rows name older commits.
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on the routed seeds | `runs/pnr-09`: 1,618 routed crossing paths between 11 clocks, 49 of 49 rules passed on every seed with the rules of the commit after the run (the check flagged 120 unlisted nets with the older rules); pattern toggle 0.52 to 1.42 ns against 0 to 2.0 ns |
 | Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-09` (1,786,596 to 1,793,443 bytes) |
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
-| Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `80e8003`: 5 of 5 caught (four by the RTL check of cases, one by the pin check) |
-| CI near 20 minutes | met at `80e8003` (1,085 s, 18 minutes) | `.ci/run` in a clean clone with an empty HOME at `80e8003`, with place and route and simulations of other work sharing the machine: all 10 stages passed, 39 of 39 cases, 5 of 5 planted faults caught. Testbench build 371 s, then the 39 cases in 712 s. Lint 9 s, pytest 90 s, pins 5 s, unit-bench build 72 s and run 8 s. Planted faults 661 s. Synthesis 607 s and pack 41 s. Earlier clean clones: 939 s at `9ee155b`, 1,106 s at `6f8711c`, 3,579 s at `9ef91e7` |
+| Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `a82c14d`: 5 of 5 caught (four by the RTL check of cases, one by the pin check) |
+| CI near 20 minutes | met at `a82c14d` (983 s) | `.ci/run` in a clean clone with an empty HOME at `a82c14d` (later commits change only documents and run records): all 10 stages passed, 39 of 39 cases, 5 of 5 planted faults caught. Testbench build 360 s, then the 39 cases in 621 s. Lint 8 s, pytest 81 s, pins 5 s, unit-bench build 74 s and run 7 s. Planted faults 586 s. Synthesis 621 s and pack 47 s. Earlier clean clones: 1,085 s at `80e8003` beside four place-and-route runs, 939 s at `9ee155b`, 3,579 s at `9ef91e7` |
 | Testbench line coverage 90% | met | 97.8% of 4,003 lines on the RTL of `ec71b3d`, unit benches and the 39 CI cases (`runs/coverage.md`) |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `68bb8cf`, 11 checks |
@@ -198,8 +198,9 @@ specification states them.
     (`runs/coverage.md`). The lowest files are `distance_ring.sv` (89.8%)
     and `rotation_table.sv` (25.0%, function bodies that get no count), and
     `make coverage` is not part of CI.
-19. **CI time depends on the load of the machine.** `.ci/run` took 1,085 s
-    at `80e8003` beside four place-and-route runs and 939 s at `9ee155b`,
+19. **CI time depends on the load of the machine.** `.ci/run` took 983 s
+    at `a82c14d`, 1,085 s at `80e8003` beside four place-and-route runs and
+    939 s at `9ee155b`,
     but 1,106 s at `6f8711c` and 1,229 s at `18c90ef` in clean clones while
     other jobs shared the machine, with load averages near 40
     at times. No run was made on an idle machine. Synthesis runs on one core
