@@ -13,6 +13,10 @@ FULL_PARAMS = {"EHXPLLL", "CLKDIVF", "ECLKSYNCB", "ECLKBRIDGECS", "DCCA", "DCSC"
                "DP16KD", "MULT18X18D", "ALU54B", "IOLOGIC", "SIOLOGIC", "TRELLIS_IO"}
 SHORT_PARAMS = ("MODE", "REGSET", "CLKMUX", "LSRMUX", "SRMODE")
 
+# Keep the RTL source of every cell and the synchronizer mark, which Yosys
+# carries from the always_ff block to each flop.
+ATTRIBUTES = ("src", "synchronizer")
+
 
 # Step through a pybind map whose iterator has no __iter__ in nextpnr 0.11.1.
 def entries(mapping):
@@ -41,7 +45,12 @@ def dump_cells():
         for key, value in entries(cell.params):
             if cell.type in FULL_PARAMS or key in SHORT_PARAMS:
                 params[key] = text(value)
-        cells[name] = {"type": cell.type, "bel": text(cell.bel) if cell.bel else "", "ports": ports, "params": params}
+        attrs = {}
+        for key, value in entries(cell.attrs):
+            if key in ATTRIBUTES:
+                attrs[key] = text(value).split("|")[0]
+        cells[name] = {"type": cell.type, "bel": text(cell.bel) if cell.bel else "", "ports": ports, "params": params,
+                       "attrs": attrs}
     return cells
 
 

@@ -25,6 +25,7 @@ module capture_retime (
     logic marker_last;
     logic [1:0] seen_slot;
 
+    (* synchronizer = "true" *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             marker_meta <= 1'b0;

@@ -50,11 +50,13 @@ module async_fifo #(
     (* async_reg = "true" *) logic [1:0] rd_pending_echo = 2'b11;
     logic wr_in_reset, rd_in_reset;
 
+    (* synchronizer = "true" *)
     always_ff @(posedge wr_clk) begin
         rd_pending_at_wr <= {rd_pending_at_wr[0], rd_pending};
         wr_pending_echo  <= {wr_pending_echo[0], wr_pending_at_rd[1]};
     end
 
+    (* synchronizer = "true" *)
     always_ff @(posedge rd_clk) begin
         wr_pending_at_rd <= {wr_pending_at_rd[0], wr_pending};
         rd_pending_echo  <= {rd_pending_echo[0], rd_pending_at_wr[1]};

@@ -20,6 +20,7 @@ module pattern_phase #(
     logic [1:0] settle;
     logic toggle_seen;
 
+    (* synchronizer = "true" *)
     always_ff @(negedge clk or posedge rst) begin
         if (rst)
             toggle_half <= 1'b0;

@@ -48,6 +48,7 @@ module regbus_cdc #(
     // first real one after a reset, so the first access after a reset is not
     // delayed, and it keeps busy high from the first edge, which covers that
     // sample. It never starts an access on its own, because req_held is 0.
+    (* synchronizer = "true" *)
     always_ff @(posedge s_clk or posedge s_rst) begin
         if (s_rst) begin
             req_stage1 <= 1'b1;

@@ -14,6 +14,7 @@ module reset_sync #(
     logic [STAGES-1:0] chain = '1;
 
     // assert at once, release on the clock
+    (* synchronizer = "true" *)
     always_ff @(posedge clk or posedge async_rst) begin
         if (async_rst)
             chain <= '1;

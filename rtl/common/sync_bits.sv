@@ -13,6 +13,7 @@ module sync_bits #(
     (* async_reg = "true" *) logic [WIDTH-1:0] stage1;
     (* async_reg = "true" *) logic [WIDTH-1:0] stage2;
 
+    (* synchronizer = "true" *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             stage1 <= RESET_VALUE;

@@ -251,6 +251,7 @@ module frontend
     logic release_seen;
     logic [1:0] engine_owns = 2'b00;
 
+    (* synchronizer = "true" *)
     always_ff @(posedge cond_clk) begin
         engine_reset_sync <= {engine_reset_sync[0], engine_rst};
         release_sync <= {release_sync[0], release_toggle};

@@ -65,6 +65,7 @@ module safety #(
     logic heartbeat_last = 1'b0;
     logic arm_last = 1'b0;
 
+    (* synchronizer = "true" *)
     always_ff @(posedge clk) begin
         alive_stage <= {alive_stage[0], tx_alive_toggle};
         heartbeat_stage <= {heartbeat_stage[0], heartbeat_toggle};
