@@ -427,28 +427,73 @@ Script                         Fails when
                                misses its target or has no constraint, or any
                                ``Hold/min time violations`` line appears
 ``check_crossings.py``         a crossing matches no rule of ``constraints/crossings.csv``, a
-                               rule matches no crossing, or a bound is missed or unknown
+                               rule matches no crossing, a bound is missed or unknown, or a
+                               synchronizer samples anything but a flop of the launching clock
 ``skew_report.py``             the pulser spread or the edge-clock skew of a front end is over
                                its bound, or a figure is missing
 =============================  ================================================================
 
-The crossing check does not rely on names. It traces the clock pin of every
-register (flop, I/O register, block RAM port, distributed RAM write port)
-back through DCCA and edge-clock buffers to its source, a PLL output, a
-CLKDIVF, the OSCG or an input pin, and a clock made in logic counts as a
-source of its own. It then carries the launching clocks of every register
-output through the logic to each register input, so a path through LUTs and
-carry chains is found as well as a direct net. A block RAM written on one
-clock and read on another is a crossing of its own. A rule matches a crossing
-by the source clocks, the launching net or register and, where given, the
-capturing register. Yosys can name a register's output net after a later
-LUT, so a rule also matches the launching flop's cell name, which Yosys
-forms from the net with ``_TRELLIS_FF_Q``. These names are the weak point
-of the check, since a renamed register shows up as an unlisted crossing. A
-path that reaches a synchronizer through logic is listed, not failed. The route measure is the routed delay from the launching
-register to the capturing pin, with the SDF delay of every LUT on the way,
-and the skewed measure adds the launch clock arrival and subtracts the
-capture clock arrival.
+The crossing check finds crossings by their clocks, not by names. It traces
+the clock pin of every register (flop, I/O register, block RAM port,
+distributed RAM write port) back through DCCA and edge-clock buffers to its
+source, a PLL output, a CLKDIVF, the OSCG or an input pin, and a clock made
+in logic counts as a source of its own. It then carries the launching clocks
+of every register output through the logic to each register input, so a path
+through LUTs and carry chains is found as well as a direct net. A block RAM
+written on one clock and read on another is a crossing of its own. The route
+measure is the routed delay from the launching register to the capturing
+pin, with the SDF delay of every LUT on the way, and the skewed measure adds
+the launch clock arrival and subtracts the capture clock arrival.
+
+Synchronizers are marked in the RTL. Every ``always_ff`` block that holds
+the first flop of a synchronizer carries ``(* synchronizer = "true" *)``,
+which Yosys copies to each flop of the block and nextpnr keeps on the cell.
+The post-route dump writes this mark and the ``src`` attribute of every
+cell. You must mark any new synchronizer the same way, because an unmarked
+one is checked as a plain register.
+
+.. list-table:: Marked synchronizer blocks
+   :header-rows: 1
+
+   * - Module
+     - Flops of the marked block
+   * - ``sync_bits``
+     - ``stage1``, ``stage2``
+   * - ``reset_sync``
+     - ``chain``
+   * - ``pattern_phase``
+     - ``toggle_half`` (falling edge)
+   * - ``regbus_cdc``
+     - ``req_stage1``, ``req_at_s``
+   * - ``async_fifo``
+     - ``rd_pending_at_wr``, ``wr_pending_echo`` and ``wr_pending_at_rd``, ``rd_pending_echo``
+   * - ``frontend``
+     - ``engine_reset_sync``, ``release_sync``, ``release_last``
+   * - ``safety``
+     - ``alive_stage``, ``heartbeat_stage``, ``arm_stage`` and their ``_last`` flops
+   * - ``capture_retime``
+     - ``marker_meta``, ``marker_sync``, ``marker_last``
+
+A rule that names a synchronizer matches only marked flops, by any RTL name
+of the flop output (``register_crossing[0].crossing.sync_busy.stage1``). The
+first flop of a synchronizer drives nets inside its own module, so Yosys has
+no other name to give that output, and where the output is also a port, the
+RTL name stays among the aliases that the dump writes. These rules leave the
+launching register open, since the clocks and the synchronizer identify the
+crossing. A rule without a synchronizer covers held data, such as FIFO
+storage, register payloads and event fields. It names the launching register
+by any name of its output, its cell or its source line, and the capturing
+register by its cell and port or its source line. These are the only rules
+that a new netlist can still break, and a break shows up as an unlisted
+crossing.
+
+Every crossing into a sampled pin of a marked flop must come straight from a
+flop of the launching clock, with no LUT, carry or distributed RAM between,
+because logic ahead of a synchronizer can glitch and the synchronizer then
+passes the glitch on as a valid level. The asynchronous reset of a marked
+flop is exempt, since a reset synchronizer takes its sources ORed on
+``async_rst`` and synchronizes only the release. A reset pin in
+``LSR_OVER_CE`` mode is sampled and is not exempt.
 
 nextpnr-ecp5 0.11.1 prints the hold line only when it finds violations, and
 it prints no hold slack, so a clean hold result is shown only by the absence

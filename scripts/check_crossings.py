@@ -44,7 +44,16 @@ def load_design(path):
     for key in ("cells", "nets"):
         if key not in design:
             fail(f"{path} has no {key}")
+
+    # Synchronizers are found by their attribute, so a dump without attributes cannot be checked.
+    # A netlist that lost the attribute leaves the synchronizer rules unmatched.
+    if design["cells"] and not any("attrs" in cell for cell in design["cells"].values()):
+        fail(f"{path} has no cell attributes, it was written by an older scripts/nextpnr_net_delays.py")
     return design
+
+
+def is_synchronizer(cell):
+    return cell.get("attrs", {}).get("synchronizer", "") not in ("", "0", "false")
 
 
 def read_sdf(path):
@@ -85,9 +94,32 @@ class Design:
                 self.sink_delay[(name, cell, port)] = delay
         self.clock_cache = {}
 
+        # Every RTL name of a net, since Yosys keeps only one as the net name
+        self.net_names = defaultdict(list)
+        for name in self.nets:
+            self.net_names[name].append(name)
+        for alias, name in data.get("aliases", {}).items():
+            if alias != name:
+                self.net_names[name].append(alias)
+
     def port_net(self, cell, port):
         entry = self.cells[cell]["ports"].get(port)
         return entry[1] if entry else None
+
+    def source(self, cell):
+        return self.cells[cell].get("attrs", {}).get("src", "")
+
+    def synchronizer_names(self, cell):
+        """RTL names of a synchronizer flop's output, or None for any other cell."""
+        if not is_synchronizer(self.cells[cell]):
+            return None
+        net = self.port_net(cell, "Q")
+        return self.net_names.get(net, [net]) if net else [cell]
+
+    def sampled(self, cell, port):
+        """False for the asynchronous set or reset of a flop, True for a pin sampled on the clock."""
+        info = self.cells[cell]
+        return not (port == "LSR" and info["params"].get("SRMODE") == "ASYNC")
 
     def cell_delay(self, cell, from_port, to_port):
         if self.sdf is None:
@@ -305,6 +337,8 @@ def find_crossings(design):
                 if clock == capture_clock:
                     continue
                 route = design.sink_delay.get((net, cell, port))
+                synchronizer = design.synchronizer_names(cell)
+                driver = design.nets.get(net, {}).get("driver")
                 for launch, delay in cone(net, clock).items():
                     launch_cell, launch_port, launch_clock_port, _, kind = startpoints[launch]
                     _, launch_arrival = design.arrival(launch_cell, launch_clock_port)
@@ -312,6 +346,11 @@ def find_crossings(design):
                         "from": clock, "to": capture_clock, "net": launch, "kind": kind,
                         "launch": f"{launch_cell}.{launch_port}", "sink": f"{cell}.{port}",
                         "route": add(delay, route), "through_logic": launch != net,
+                        "launch_names": design.net_names.get(launch, [launch]),
+                        "launch_source": design.source(launch_cell),
+                        "sink_source": design.source(cell),
+                        "synchronizer": synchronizer, "sampled": design.sampled(cell, port),
+                        "last_cell": driver[0] if driver and launch != net else None,
                         "launch_clock": launch_arrival, "capture_clock": capture_arrival})
 
     # Block RAM arrays written on one clock and read on another
@@ -333,7 +372,9 @@ def find_crossings(design):
                     crossings.append({
                         "from": write_clock, "to": read_clock, "net": cell, "kind": "array",
                         "launch": f"{cell}.CLK{write}", "sink": f"{cell}.CLK{read}", "route": None,
-                        "through_logic": False, "launch_clock": None, "capture_clock": None})
+                        "through_logic": False, "launch_names": [cell], "launch_source": design.source(cell),
+                        "sink_source": design.source(cell), "synchronizer": None, "sampled": True, "last_cell": None,
+                        "launch_clock": None, "capture_clock": None})
     return crossings
 
 
@@ -357,7 +398,8 @@ def load_rules(path):
                 "to": re.compile(row["to_clock"]),
                 "net": re.compile(row["net"]),
                 "sink": re.compile(row.get("sink") or ""),
-                "synchronizer": row["synchronizer"].strip(),
+                "synchronizer": re.compile(row["synchronizer"]) if row["synchronizer"].strip() else None,
+                "method": row["method"].strip(),
                 "min": float(row["min_ns"]),
                 "max": float(row["max_ns"]),
                 "measure": row["measure"],
@@ -366,8 +408,10 @@ def load_rules(path):
             fail(f"rule {number} of {path} cannot be read: {error}")
         if rule["measure"] not in MEASURES:
             fail(f"rule {number} of {path} has unknown measure {row['measure']}")
-        if not rule["synchronizer"]:
-            fail(f"rule {number} of {path} names no synchronizer")
+        if not rule["method"]:
+            fail(f"rule {number} of {path} names no method")
+        if rule["synchronizer"] is not None and (row.get("sink") or rule["measure"] == "array"):
+            fail(f"rule {number} of {path} names a synchronizer and also a sink or a block RAM")
         rules.append(rule)
     return rules
 
@@ -377,10 +421,21 @@ def rule_matches(rule, crossing):
         return False
     if rule["measure"] != "array" and crossing["kind"] == "array":
         return False
+    if not (rule["from"].search(crossing["from"]) and rule["to"].search(crossing["to"])):
+        return False
+
+    # launching register by any name of its output, its cell or its RTL source
     launch_cell = crossing["launch"].rsplit(".", 1)[0]
-    return (rule["from"].search(crossing["from"]) and rule["to"].search(crossing["to"])
-            and (rule["net"].search(crossing["net"]) or rule["net"].search(launch_cell))
-            and rule["sink"].search(crossing["sink"]))
+    launch = crossing["launch_names"] + [launch_cell, crossing["launch_source"]]
+    if not any(rule["net"].search(name) for name in launch):
+        return False
+
+    # A rule with a synchronizer matches only flops marked as one, by the RTL names of the flop output.
+    if rule["synchronizer"] is None:
+        return crossing["synchronizer"] is None and bool(rule["sink"].search(crossing["sink"])
+                                                         or rule["sink"].search(crossing["sink_source"]))
+    return crossing["synchronizer"] is not None and any(rule["synchronizer"].search(name)
+                                                        for name in crossing["synchronizer"])
 
 
 def measured(rule, crossing):
@@ -425,6 +480,20 @@ def check(crossings, rules, show):
                     value = measured(rule, crossing)
                     shown = "unknown" if value is None else f"{value / 1000.0:.2f} ns"
                     print(f"    {crossing['launch']} -> {crossing['sink']}: {shown}")
+
+    # Every synchronizer samples a flop of the launching clock directly
+    indirect = [crossing for crossing in crossings if crossing["synchronizer"] is not None
+                and crossing["sampled"] and (crossing["through_logic"] or crossing["kind"] != "register")]
+    if indirect:
+        print(f"crossings: FAIL, {len(indirect)} paths into synchronizers do not start at a flop of their clock:")
+        for crossing in sorted(indirect, key=lambda c: (c["sink"], c["launch"])):
+            via = f" through {crossing['last_cell']}" if crossing["last_cell"] else f" from {crossing['kind']}"
+            print(f"    {crossing['from']} -> {crossing['to']}: {crossing['launch']} -> {crossing['sink']}{via}")
+        failed += 1
+    else:
+        passed += 1
+    synchronized = sum(1 for crossing in crossings if crossing["synchronizer"] is not None)
+    print(f"crossings: {synchronized} paths into synchronizers, {len(indirect)} of them through logic")
 
     # Every crossing needs a rule
     unlisted = defaultdict(list)

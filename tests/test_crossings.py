@@ -1,5 +1,6 @@
 """Crossing search and rule check on a hand-made routed dump."""
 
+import copy
 import json
 import os
 import subprocess
@@ -7,11 +8,14 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "check_crossings.py")
-HEADER = "name,from_clock,to_clock,net,sink,synchronizer,min_ns,max_ns,measure\n"
+HEADER = "name,from_clock,to_clock,net,sink,synchronizer,method,min_ns,max_ns,measure\n"
 
 
-def cell(kind, ports, params=None):
-    return {"type": kind, "bel": "X1/Y1/SLICEA", "ports": ports, "params": params or {}}
+def cell(kind, ports, params=None, source="", synchronizer=False):
+    attrs = {"src": source} if source else {}
+    if synchronizer:
+        attrs["synchronizer"] = "true"
+    return {"type": kind, "bel": "X1/Y1/SLICEA", "ports": ports, "params": params or {}, "attrs": attrs}
 
 
 def routed_dump():
@@ -21,13 +25,16 @@ def routed_dump():
         "gbuf_fast": cell("DCCA", {"CLKI": ["in", "fast"], "CLKO": ["out", "fast_global"]}),
         "gbuf_slow": cell("DCCA", {"CLKI": ["in", "slow"], "CLKO": ["out", "slow_global"]}),
         "toggle_ff": cell("TRELLIS_FF", {"CLK": ["in", "fast_global"], "M": ["in", "toggle_next"],
-                                         "Q": ["out", "toggle"]}),
+                                         "Q": ["out", "toggle"]}, source="toggle.sv:7.5"),
         "invert": cell("TRELLIS_COMB", {"A": ["in", "toggle"], "F": ["out", "toggle_next"]}, {"MODE": "LOGIC"}),
-        "sync_ff": cell("TRELLIS_FF", {"CLK": ["in", "slow_global"], "M": ["in", "toggle"], "Q": ["out", "synced"]}),
-        "level_ff": cell("TRELLIS_FF", {"CLK": ["in", "fast_global"], "M": ["in", "synced"], "Q": ["out", "level"]}),
+        "sync_ff": cell("TRELLIS_FF", {"CLK": ["in", "slow_global"], "M": ["in", "toggle"], "Q": ["out", "synced"]},
+                        source="sync_bits.sv:17.5", synchronizer=True),
+        "level_ff": cell("TRELLIS_FF", {"CLK": ["in", "fast_global"], "M": ["in", "synced"], "Q": ["out", "level"]},
+                         source="sync_bits.sv:17.5", synchronizer=True),
         "gate": cell("TRELLIS_COMB", {"A": ["in", "level"], "B": ["in", "synced"], "F": ["out", "gated"]},
                      {"MODE": "LOGIC"}),
-        "sample_ff": cell("TRELLIS_FF", {"CLK": ["in", "slow_global"], "DI": ["in", "gated"], "Q": ["out", "sample"]}),
+        "sample_ff": cell("TRELLIS_FF", {"CLK": ["in", "slow_global"], "DI": ["in", "gated"], "Q": ["out", "sample"]},
+                          source="held.sv:9.5"),
         "ram": cell("DP16KD", {"CLKA": ["in", "fast_global"], "CLKB": ["in", "slow_global"],
                                "DIA0": ["in", "level"], "DOB0": ["out", "ram_out"]},
                     {"DATA_WIDTH_A": "00000000000000000000000000010010", "WEBMUX": "INV"}),
@@ -75,14 +82,39 @@ SDF = """(DELAYFILE
 """
 
 RULES = (
-    "toggle,CLKOP$,CLKOS$,^toggle$,sync_ff,two-stage synchronizer,1.0,2.0,route\n"
-    "synced level,CLKOS$,CLKOP$,^synced$,level_ff,two-stage synchronizer,2.0,3.0,route\n"
-    "level through logic,CLKOP$,CLKOS$,^level$,sample_ff,held level,0,2.0,route\n"
-    "block RAM,CLKOP$,CLKOS$,^ram$,,toggle handshake,0,0,array\n"
+    "toggle,CLKOP$,CLKOS$,.,,^synced$,two-stage synchronizer,1.0,2.0,route\n"
+    "synced level,CLKOS$,CLKOP$,.,,^level$,two-stage synchronizer,2.0,3.0,route\n"
+    "level through logic,CLKOP$,CLKOS$,^level$,held\\.sv,,held level,0,2.0,route\n"
+    "block RAM,CLKOP$,CLKOS$,^ram$,,,toggle handshake,0,0,array\n"
 )
 
 
-def run_check(tmp_path, rules, dump=None, sdf=True):
+def renamed(dump):
+    """The same netlist with every cell and net renamed, as a new synthesis can do.
+
+    Only the outputs of the synchronizer flops keep their RTL names, as aliases,
+    and the block RAM keeps the name of its memory.
+    """
+    cell_names = {name: name if name == "ram" else f"cell_{index}" for index, name in enumerate(dump["cells"])}
+    net_names = {name: f"net_{index}" for index, name in enumerate(dump["nets"])}
+    for info in dump["cells"].values():
+        for _, net in info["ports"].values():
+            net_names.setdefault(net, f"net_{len(net_names)}")
+    cells = {}
+    for name, info in dump["cells"].items():
+        info = copy.deepcopy(info)
+        info["ports"] = {port: [direction, net_names[net]] for port, (direction, net) in info["ports"].items()}
+        cells[cell_names[name]] = info
+    nets = {}
+    for name, net in dump["nets"].items():
+        driver = [cell_names[net["driver"][0]], net["driver"][1]] if net["driver"] else None
+        users = [[cell_names[user], port, delay] for user, port, delay in net["users"]]
+        nets[net_names[name]] = {"driver": driver, "users": users}
+    aliases = {name: net_names[name] for name in ("synced", "level")}
+    return {**dump, "cells": cells, "nets": nets, "aliases": aliases}, cell_names
+
+
+def run_check(tmp_path, rules, dump=None, sdf=True, cell_names=None):
     design_path = tmp_path / "routed_design.json"
     design_path.write_text(json.dumps(dump if dump is not None else routed_dump()))
     rules_path = tmp_path / "rules.csv"
@@ -90,7 +122,10 @@ def run_check(tmp_path, rules, dump=None, sdf=True):
     command = [sys.executable, SCRIPT, str(design_path), "--rules", str(rules_path)]
     if sdf:
         sdf_path = tmp_path / "routed.sdf"
-        sdf_path.write_text(SDF)
+        text = SDF
+        for old, new in (cell_names or {}).items():
+            text = text.replace(f"(INSTANCE {old})", f"(INSTANCE {new})")
+        sdf_path.write_text(text)
         command += ["--sdf", str(sdf_path)]
     return subprocess.run(command, capture_output=True, text=True)
 
@@ -144,14 +179,80 @@ def test_logic_delay_unknown_without_sdf(tmp_path):
 
 
 def test_rule_without_crossing_fails(tmp_path):
-    result = run_check(tmp_path, RULES + "missing,CLKOP$,CLKOS$,^no_such_net$,,none,0,1,route\n")
+    result = run_check(tmp_path, RULES + "missing,CLKOP$,CLKOS$,^no_such_net$,,,none,0,1,route\n")
     assert result.returncode == 1
     assert "no crossing matched" in result.stdout
 
 
-def test_rule_without_synchronizer_is_refused(tmp_path):
-    result = run_check(tmp_path, RULES + "bare,CLKOP$,CLKOS$,^toggle$,,,0,1,route\n")
+def test_rule_without_method_is_refused(tmp_path):
+    result = run_check(tmp_path, RULES + "bare,CLKOP$,CLKOS$,^toggle$,,,,0,1,route\n")
     assert result.returncode == 2
+
+
+def test_synchronizer_through_logic_fails(tmp_path):
+    # The held level goes into a flop marked as a synchronizer, through the LUT gate
+    dump = routed_dump()
+    dump["cells"]["sample_ff"]["attrs"]["synchronizer"] = "true"
+    rules = RULES.replace("^level$,held\\.sv,,held level", ".,,^sample$,two-stage synchronizer")
+    result = run_check(tmp_path, rules, dump=dump)
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "1 paths into synchronizers do not start at a flop of their clock" in result.stdout
+    assert "level_ff.Q -> sample_ff.DI through gate" in result.stdout
+    assert "level through logic                     1" in result.stdout
+
+
+def test_asynchronous_reset_of_synchronizer_may_pass_logic(tmp_path):
+    # A reset synchronizer takes its sources through logic on its asynchronous reset, never on a sampled pin
+    dump = routed_dump()
+    sample = dump["cells"]["sample_ff"]
+    sample["attrs"]["synchronizer"] = "true"
+    sample["ports"]["LSR"] = sample["ports"].pop("DI")
+    sample["params"]["SRMODE"] = "ASYNC"
+    dump["nets"]["gated"]["users"] = [["sample_ff", "LSR", 300.0]]
+    rules = RULES.replace("^level$,held\\.sv,,held level", ".,,^sample$,reset_sync asynchronous assertion")
+    assert run_check(tmp_path, rules, dump=dump).returncode == 0
+    sample["params"]["SRMODE"] = "LSR_OVER_CE"
+    result = run_check(tmp_path, rules, dump=dump)
+    assert result.returncode == 1
+    assert "level_ff.Q -> sample_ff.LSR through gate" in result.stdout
+
+
+def test_renamed_netlist_passes(tmp_path):
+    dump, cell_names = renamed(routed_dump())
+    result = run_check(tmp_path, RULES, dump=dump, cell_names=cell_names)
+    print(result.stdout)
+    assert result.returncode == 0
+    assert "4 register-to-register paths" in result.stdout
+
+
+def test_renamed_netlist_breaks_rules_on_cell_names(tmp_path):
+    # The held level named by its capturing cell instead of its source is lost when the cells are renamed
+    rules = RULES.replace("^level$,held\\.sv,", "^level$,sample_ff,")
+    assert run_check(tmp_path, rules).returncode == 0
+    dump, cell_names = renamed(routed_dump())
+    result = run_check(tmp_path, rules, dump=dump, cell_names=cell_names)
+    assert result.returncode == 1
+    assert "no crossing matched" in result.stdout
+
+
+def test_lost_synchronizer_attribute_fails(tmp_path):
+    dump = routed_dump()
+    for info in dump["cells"].values():
+        info["attrs"].pop("synchronizer", None)
+    result = run_check(tmp_path, RULES, dump=dump)
+    assert result.returncode == 1
+    assert "no crossing matched" in result.stdout
+    assert "covered by no rule" in result.stdout
+
+
+def test_dump_without_attributes_fails(tmp_path):
+    dump = routed_dump()
+    for info in dump["cells"].values():
+        del info["attrs"]
+    result = run_check(tmp_path, RULES, dump=dump)
+    assert result.returncode == 2
+    assert "no cell attributes" in result.stdout
 
 
 def test_failed_dump_fails(tmp_path):

@@ -17,6 +17,7 @@ RUNS = {
     "hold_launch": ("hold_launch.v", "hold_launch.lpf"),
     "hold_capture": ("hold_launch.v", "hold_launch.lpf", "LATE_CAPTURE"),
     "crossing_small": ("crossing_small.v", "crossing_small.lpf"),
+    "crossing_through_logic": ("crossing_small.v", "crossing_small.lpf", "LEVEL_THROUGH_LOGIC"),
 }
 
 
@@ -95,7 +96,7 @@ def test_late_capture_clock_is_an_unlisted_crossing(routed, tmp_path):
     # nextpnr 0.11.1 prints no hold violation here, so the crossing check must catch the fabric clock
     assert timing(routed["hold_capture"]).returncode == 0
     rules = tmp_path / "rules.csv"
-    rules.write_text("name,from_clock,to_clock,net,sink,synchronizer,min_ns,max_ns,measure\n")
+    rules.write_text("name,from_clock,to_clock,net,sink,synchronizer,method,min_ns,max_ns,measure\n")
     folder = routed["hold_capture"]
     result = script("check_crossings.py", folder / "routed_design.json", "--sdf", folder / "routed.sdf",
                     "--rules", rules)
@@ -120,6 +121,16 @@ def test_crossing_rule_removed(routed, tmp_path):
                     "--rules", rules)
     assert result.returncode == 1
     assert "count_fast[3] (register, 1 sinks through logic" in result.stdout
+
+
+def test_synchronizer_through_logic(routed):
+    # A LUT ahead of the first synchronizer flop fails, though every rule is met
+    folder = routed["crossing_through_logic"]
+    result = script("check_crossings.py", folder / "routed_design.json", "--sdf", folder / "routed.sdf",
+                    "--rules", os.path.join(CASES, "crossing_small.csv"))
+    assert result.returncode == 1
+    assert "paths into synchronizers do not start at a flop of their clock" in result.stdout
+    assert "level_sync" in result.stdout
 
 
 def test_skews(routed):

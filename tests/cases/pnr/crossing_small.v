@@ -28,19 +28,28 @@ module crossing_small (
     reg pattern_toggle = 1'b0;
     always @(posedge pattern_global_clk) pattern_toggle <= ~pattern_toggle;
     reg [1:0] pattern_sync;
+    (* synchronizer = "true" *)
     always @(posedge fast_clk) pattern_sync <= {pattern_sync[0], pattern_toggle};
 
     // Unlisted crossings: a bare level and a path through logic
     reg [7:0] count_fast;
     always @(posedge fast_clk) count_fast <= count_fast + {7'd0, d};
-    reg [1:0] level_sync;
     reg gated;
     reg [7:0] count_slow;
     always @(posedge slow_clk) begin
         count_slow <= count_slow + 8'd1;
-        level_sync <= {level_sync[0], count_fast[7]};
         gated <= count_fast[3] & count_fast[2] & d;
     end
+
+    // Level into a synchronizer, through a LUT when planted
+`ifdef LEVEL_THROUGH_LOGIC
+    wire level = count_fast[7] & count_fast[6];
+`else
+    wire level = count_fast[7];
+`endif
+    reg [1:0] level_sync;
+    (* synchronizer = "true" *)
+    always @(posedge slow_clk) level_sync <= {level_sync[0], level};
 
     // Block RAM written on one clock and read on the other
     reg [7:0] memory [0:511];
