@@ -880,6 +880,19 @@ make targets do, so that Verilator does not stop at the first ``$error``.
    * - ``+tb_verbose=N``, ``SIM_ARGS=...``
      - model verbosity, and further plusargs for the make targets
 
+Each testbench binary (the top level, the netlist bench and the unit
+benches) is rebuilt when the content of its sources differs from a SHA-256
+digest stored beside it in its ``obj`` folder. The digest is taken before
+Verilator starts and written only after the build succeeds, so a source that
+you edit while Verilator runs is built again by the next ``make``, and an
+unchanged copy of the tree with its ``obj`` folders, as the planted faults
+use, builds nothing. File times play no part, so restoring an older file
+also triggers a rebuild.
+
+Note that the testbench is built with ``-Wno-fatal``, so an elaboration
+``$error``, such as the parameter checks of ``transmit.sv``, only warns
+there. ``make lint`` and synthesis stop on it.
+
 ``case_vectors.py`` writes the vectors. It passes the model's configurations
 through, adds the testbench configurations ``offset``, ``small16`` and
 ``small24``, and a suffix ``_offM`` writes a configuration with the channels

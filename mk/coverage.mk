@@ -13,7 +13,7 @@ COVERAGE_VERILATOR = verilator --binary --timing --timescale 1ps/1ps -Wno-fatal 
 COVERAGE_RUN_NAMES = $(addprefix unit_,$(UNIT_BENCHES)) $(addprefix sim_,$(SIM_CI_CASES))
 COVERAGE_RUN_FILES = $(addprefix $(COVERAGE_DIR)/data/,$(addsuffix .dat,$(COVERAGE_RUN_NAMES)))
 
-.PHONY: coverage coverage-build coverage-report
+.PHONY: coverage coverage-build coverage-report coverage-verilate-sim
 .SECONDEXPANSION:
 
 # The testbenches leave through std::exit, which skips the coverage write of
@@ -24,17 +24,29 @@ $(COVERAGE_DIR)/dpi/%.cpp: $$(wildcard tb/*/$$*.cpp)
 	    -e 's|^\( *\)std::exit(code);|\1Verilated::threadContextp()->coveragep()->write();\n&|' $< > $@
 	@grep -q "coveragep()->write" $@ || { echo "coverage: no std::exit(code) to patch in $<"; rm -f $@; exit 1; }
 
-$(COVERAGE_DIR)/unit/%/obj/tb: tb/unit/tb_%.sv $$(UNIT_SUPPORT) $(COVERAGE_DIR)/dpi/unit_dpi.cpp $$(UNIT_SOURCES_$$*)
+# The binaries are rebuilt by content, as the testbench of make sim-build is
+$(COVERAGE_DIR)/unit/%/obj/tb: $(COVERAGE_DIR)/dpi/unit_dpi.cpp FORCE
 	@mkdir -p $(@D)
+	@scripts/if_changed.sh $(@D)/inputs.sha256 $@ \
+	    "tb/unit/tb_$*.sv $(UNIT_SUPPORT) $(COVERAGE_DIR)/dpi/unit_dpi.cpp $(UNIT_SOURCES_$*)" \
+	    $(MAKE) --no-print-directory coverage-verilate-unit-$*
+
+coverage-verilate-unit-%:
 	@echo "coverage: building unit bench $*"
-	@$(COVERAGE_VERILATOR) --Mdir $(@D) -o tb --top-module tb_$* $(UNIT_SOURCES_$*) $(UNIT_SUPPORT) \
+	@$(COVERAGE_VERILATOR) --Mdir $(COVERAGE_DIR)/unit/$*/obj -o tb --top-module tb_$* $(UNIT_SOURCES_$*) $(UNIT_SUPPORT) \
 	    tb/unit/tb_$*.sv $(COVERAGE_DIR)/dpi/unit_dpi.cpp > $(COVERAGE_DIR)/unit/$*/build.log 2>&1 \
 	    || { tail -n 30 $(COVERAGE_DIR)/unit/$*/build.log; echo "coverage: build of $* failed"; exit 1; }
 
-$(COVERAGE_DIR)/sim/obj/tb_top: $$(SIM_SOURCES) $$(wildcard tb/top/*.svh) $(COVERAGE_DIR)/dpi/tb_dpi.cpp
+$(COVERAGE_DIR)/sim/obj/tb_top: $(COVERAGE_DIR)/dpi/tb_dpi.cpp FORCE
 	@mkdir -p $(@D)
+	@scripts/if_changed.sh $(@D)/inputs.sha256 $@ \
+	    "$(SIM_SOURCES) $(wildcard tb/top/*.svh) $(COVERAGE_DIR)/dpi/tb_dpi.cpp" \
+	    $(MAKE) --no-print-directory coverage-verilate-sim
+
+coverage-verilate-sim:
+	@mkdir -p $(COVERAGE_DIR)/sim/obj
 	@echo "coverage: building the top-level testbench"
-	@$(COVERAGE_VERILATOR) -Itb/top --top-module tb_top --Mdir $(@D) -o tb_top $(SIM_SOURCES) \
+	@$(COVERAGE_VERILATOR) -Itb/top --top-module tb_top --Mdir $(COVERAGE_DIR)/sim/obj -o tb_top $(SIM_SOURCES) \
 	    $(COVERAGE_DIR)/dpi/tb_dpi.cpp > $(COVERAGE_DIR)/sim/build.log 2>&1 \
 	    || { tail -n 30 $(COVERAGE_DIR)/sim/build.log; echo "coverage: build of tb_top failed"; exit 1; }
 

@@ -61,16 +61,27 @@ sim_plusargs = +case=$(1) +vectors=$(VECTOR_ROOT)/$(call sim_vectors,$(1)) \
                $(if $(call sim_variant,$(1)),+variant=$(VECTOR_ROOT)/$(call sim_variant,$(1))) \
                +verilator+error+limit+1000000 $(SIM_ARGS)
 
-.PHONY: sim-build sim sim-ci sim-ci-vectors sim-ci-first-failure sim-full sim-icarus sim-netlist
+.PHONY: sim-build sim-verilate sim sim-ci sim-ci-vectors sim-ci-first-failure sim-full sim-icarus sim-netlist \
+        sim-netlist-verilate
 
 # one binary for every case
 sim-build: $(SIM_BINARY)
+
+# The binary is remade when its inputs differ from the digest taken just
+# before its last build. The binary's own time would hide a source that was
+# edited while Verilator ran, so make never compares file times here.
+SIM_INPUTS := $(SIM_SOURCES) $(wildcard tb/top/*.svh) tb/top/tb_dpi.cpp
+
+$(SIM_BINARY): FORCE
+	@mkdir -p $(SIM_DIR)/obj
+	@scripts/if_changed.sh $(SIM_DIR)/obj/inputs.sha256 $@ "$(SIM_INPUTS)" \
+	    $(MAKE) --no-print-directory sim-verilate
 
 # Verilator writes into a folder of its own, and only the files whose text
 # changed are copied into the build folder. Verilator rewrites every file of a
 # copied folder, so without this a copy of the build, as the planted faults
 # use, would compile all of it again.
-$(SIM_BINARY): $(SIM_SOURCES) $(wildcard tb/top/*.svh) tb/top/tb_dpi.cpp
+sim-verilate:
 	@mkdir -p $(SIM_DIR)/obj $(SIM_DIR)/verilated
 	@echo "sim: building the testbench with Verilator"
 	verilator --cc --exe --main $(VERILATOR_FLAGS) --Mdir $(SIM_DIR)/verilated -o tb_top \
@@ -79,8 +90,9 @@ $(SIM_BINARY): $(SIM_SOURCES) $(wildcard tb/top/*.svh) tb/top/tb_dpi.cpp
 	    cmp -s $$file $(SIM_DIR)/obj/$${file##*/} || { cp -p $$file $(SIM_DIR)/obj/; changed=$$((changed + 1)); }; \
 	done; echo "sim: $$changed generated files changed"
 	$(MAKE) --no-print-directory -C $(SIM_DIR)/obj -f Vtb_top.mk -j$(SIM_JOBS) $(SIM_MAKEFLAGS)
-	@touch $@
-	@echo "sim: built $@"
+	@echo "sim: built $(SIM_BINARY)"
+
+FORCE:
 
 $(VECTOR_ROOT)/%/regs.txt: $(MODEL_FILES)
 	@mkdir -p $(VECTOR_ROOT)
@@ -170,7 +182,15 @@ $(NETLIST_DIR)/netlist.v: $(BUILD)/synth/$(TOP).json
 # only an empty blackbox for DP16KD, whose outputs would then read as zero.
 NETLIST_FIRST := tb/top/trellis_io.v sim/ecp5/DP16KD.sv
 
-$(NETLIST_DIR)/obj/tb_top: $(NETLIST_DIR)/netlist.v $(SIM_MODELS) $(TB_MODELS) $(TB_TOP) $(wildcard tb/top/*.svh) $(NETLIST_FIRST) tb/top/tb_dpi.cpp
+NETLIST_INPUTS := $(NETLIST_DIR)/netlist.v $(SIM_MODELS) $(TB_MODELS) $(TB_TOP) $(wildcard tb/top/*.svh) \
+                  $(NETLIST_FIRST) tb/top/tb_dpi.cpp
+
+$(NETLIST_DIR)/obj/tb_top: $(NETLIST_DIR)/netlist.v FORCE
+	@mkdir -p $(NETLIST_DIR)/obj
+	@scripts/if_changed.sh $(NETLIST_DIR)/obj/inputs.sha256 $@ "$(NETLIST_INPUTS)" \
+	    $(MAKE) --no-print-directory sim-netlist-verilate
+
+sim-netlist-verilate:
 	@test -n "$(YOSYS_SHARE)" || { echo "sim: yosys-config not found"; exit 1; }
 	@echo "sim: building the netlist testbench with Verilator"
 	$(VERILATOR_SIM) -DTB_NETLIST -Wno-MULTIDRIVEN -Wno-MODDUP -I$(YOSYS_SHARE)/ecp5 --Mdir $(NETLIST_DIR)/obj -o tb_top \

@@ -50,14 +50,21 @@ $(UNIT_VECTORS)/%/regs.txt: $(wildcard model/*.py)
 	@mkdir -p $(UNIT_VECTORS)
 	$(PYTHON) -m model.vectors --config $* --out $(UNIT_VECTORS)/$*
 
-# one binary per bench
-$(UNIT_DIR)/%/obj/tb: tb/unit/tb_%.sv $(UNIT_SUPPORT) $(UNIT_DPI) $$(UNIT_SOURCES_$$*)
+# One binary per bench, rebuilt when its inputs differ from the digest taken
+# before its last build, as the top-level testbench is
+$(UNIT_DIR)/%/obj/tb: FORCE
+	@mkdir -p $(UNIT_DIR)/$*/obj
+	@scripts/if_changed.sh $(UNIT_DIR)/$*/obj/inputs.sha256 $@ \
+	    "tb/unit/tb_$*.sv $(UNIT_SUPPORT) $(UNIT_DPI) $(UNIT_SOURCES_$*)" \
+	    $(MAKE) --no-print-directory unit-verilate-$*
+
+unit-verilate-%:
 	@mkdir -p $(UNIT_DIR)/$*
 	@echo "unit: building $* with Verilator"
 	@$(UNIT_VERILATOR) --Mdir $(UNIT_DIR)/$*/obj -o tb --top-module tb_$* \
 	    $(UNIT_SOURCES_$*) $(UNIT_SUPPORT) tb/unit/tb_$*.sv $(UNIT_DPI) \
 	    > $(UNIT_DIR)/$*/build.log 2>&1 || { tail -n 30 $(UNIT_DIR)/$*/build.log; echo "unit: build of $* failed"; exit 1; }
-	@echo "unit: built $@"
+	@echo "unit: built $(UNIT_DIR)/$*/obj/tb"
 
 unit-build:
 	@$(MAKE) --no-print-directory -j$(UNIT_JOBS) $(foreach b,$(UNIT_BENCHES),$(UNIT_DIR)/$(b)/obj/tb)
