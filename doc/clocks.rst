@@ -495,6 +495,17 @@ flop is exempt, since a reset synchronizer takes its sources ORed on
 ``async_rst`` and synchronizes only the release. A reset pin in
 ``LSR_OVER_CE`` mode is sampled and is not exempt.
 
+On the four routed seeds of ``runs/pnr-09``, with the marks of a netlist
+that has the same cell names, every crossing matched a rule and every rule
+met its bound: 1,618 paths, of which 195 end at a synchronizer. Three of
+those fail the direct rule on every seed, all into
+``host_bridge.sync_status.stage1``. ``imaging`` is formed from ``tx_rst``
+and ``forced_off`` of two domains in one LUT, and ``armed`` is the inverse
+of ``status_forced_off`` in a LUT of its own. The transmit reset
+(``domain_reset[1]``) and ``forced_off`` already cross as bits of their own
+in that ``sync_bits``, so ``imaging`` and ``armed`` can be formed after it,
+in the bridge domain.
+
 nextpnr-ecp5 0.11.1 prints the hold line only when it finds violations, and
 it prints no hold slack, so a clean hold result is shown only by the absence
 of that line in a complete log. It times hold only within a clock and
