@@ -1,0 +1,99 @@
+# Assertions of the path fixes
+
+The path fixes merged in `4dfbf6f` (bridge stream and transmit register),
+`621098b` (memory clock), `9d5406e` (transmit), `38afc3c` (frontend),
+`f407393` (FIFO flags and memory decisions) and `ec71b3d` (register master
+and frame guard) register decisions a cycle ahead and check each one in
+simulation against the term it replaces. They add 21 run-time assertions,
+each an `$error` whose message starts with its label, and three
+elaboration checks on the parameters of `transmit.sv`. Before this run only
+`head_flags_match` and `prefetch_pop_matches` had been seen to fail, in the
+memory unit bench.
+
+## Method
+
+Every fault was planted in one scratch copy of the tree with the RTL of
+`555f7cc`, outside the repository, each behind a plusarg of its own
+(`+fault_<label>`, or a name of its own for a second fault of one label),
+so two testbench builds served all 22 faults. Without a plusarg the planted
+tree passed `reduced` with 56 checks and no error, as the clean tree does.
+Each fault was run with
+`make sim CASE=<case> SIM_ARGS=+fault_<label> SIM_JOBS=2`, and the run was
+stopped once the label appeared in the log. A fault is a change of the
+registered term or of its inputs, never of the assertion. The elaboration
+checks were run with `verilator --lint-only -Wall` on `transmit.sv` with
+one parameter changed, since a build of the testbench cannot take a
+parameter from the command line.
+
+## Results
+
+| File | Label | Planted fault | Case | Fired |
+| --- | --- | --- | --- | --- |
+| `rtl/bridge/cine_stream.sv` | `cine_buffer_room` | `room` ignores `buffer_valid[1]` | `cine_host_stall` | yes, 967.0 us |
+| `rtl/memory/cine_reader.sv` | `read_burst_matches` | data burst address one higher | `cine_freeze_read` | yes, 1,377.6 us |
+| `rtl/memory/cine_writer.sv` | `check_held_matches` | `check_held` loaded without `frozen` | `cine_freeze_read` | yes, 962.0 us |
+| `rtl/memory/cine_writer.sv` | `write_burst_settled` | data burst address one higher | `cine_wrap` | yes, 576.7 us |
+| `rtl/memory/cine_writer.sv` | `next_slot_settled` | `next_slot` two slots ahead | `cine_wrap` | yes, 2.2 us |
+| `rtl/memory/memory.sv` | `cine_start_settled` | reader start without the record check | `cine_freeze_read` | yes, 1,003.6 us |
+| `rtl/memory/output_reader.sv` | `last_burst_matches` | last burst flagged one read early | `reduced` | yes, 724.0 us |
+| `rtl/transmit/transmit.sv` | `bus_held` | `regbus_cdc` inverts `rb_wdata` in the cycle after `rb_valid` | `registers` | yes, 206.8 us |
+| `rtl/transmit/transmit.sv` | `pattern_prediction` | `at_12` loaded at pattern count 10 | `reduced` | yes, 2.4 us |
+| `rtl/transmit/transmit.sv` | `event_period_kept` | period reloaded with half its value | `reduced`, then `full` | no in `reduced`, yes in `full` at 1,435.3 us |
+| `rtl/conditioning/frontend.sv` | `take_matches` | fill `take` at count 1 | `reduced` | yes, 413.2 us |
+| `rtl/conditioning/frontend.sv` | `check_expired_matches` | expiry one count early | `reduced`, `stopped_bit_clock`, `front_end_skew_outside` | no |
+| `rtl/conditioning/frontend.sv` | `check_expired_matches` | `check_expired` loaded with 1 at the window end | `reduced` | yes, 515.7 us |
+| `rtl/conditioning/frontend.sv` | `handover_send_matches` | later synchronizer stage of the engine reset | `resets_engine`, `separate_resets`, `cine_reset_engine`, `safety_lock` | no |
+| `rtl/conditioning/frontend.sv` | `handover_send_matches` | engine reset left out of the send | `resets_engine`, `separate_resets`, `cine_reset_engine`, then `safety_lock` | yes in `safety_lock` at 978.7 us |
+| `rtl/conditioning/frontend.sv` | `hold_load_matches` | fill load at count 1 | `reduced` | yes, 413.2 us |
+| `rtl/conditioning/frontend.sv` | `take_copy_matches` | `take_copy` dropped in the fill state | `reduced` | yes, 413.2 us |
+| `rtl/memory/accumulator.sv` | `prefetch_pop_matches` | `in_event` kept after the last pixel | `reduced` | yes, 575.4 us |
+| `rtl/memory/sdram_controller.sv` | `timer_flags_match` | `cmd_ready` one count early | `reduced` | yes, 202.4 us |
+| `rtl/memory/sdram_controller.sv` | `head_flags_match` | `head_pre_ready` one count early | `reduced` | yes, 571.2 us |
+| `rtl/bridge/register_master.sv` | `head_steady` | request taken without `head_steady` | `registers` | yes, 203.4 us |
+| `rtl/output/frame_guard.sv` | `frame_buffer_room` | `room` ignores `buffer_valid[1]` | `host_stall` | yes, 721.8 us |
+| `rtl/transmit/transmit.sv` | `wait_too_long` | `CHECK_CYCLES` of 65,536 | lint | yes |
+| `rtl/transmit/transmit.sv` | `claim_timeout_out_of_range` | `CLAIM_TIMEOUT` of 4,100 | lint | yes |
+| `rtl/transmit/transmit.sv` | `register_block[4].outside_block` | `ADDR_EVENT_COUNT` moved to `16'h2008` | lint | yes |
+
+A few of the lines the runs ended on:
+
+```
+%Error: sdram_controller.sv:218: ... timer_flags_match failed, cmd_ready 1 against cmd_wait 1
+%Error: frontend.sv:370: ... take_matches failed, registered take 1 against 0 from the window state
+%Error: register_master.sv:148: ... head_steady failed, a request was taken from a head that changed since its decode
+%Warning-USERERROR: transmit.sv:109:13: the control registers must share one block of eight addresses
+```
+
+## Faults the cases did not reach
+
+Every one of the 21 assertions and the three elaboration checks failed on
+at least one planted fault. Three faults needed a second fault or a case
+outside the first choice, and two were reached by no case tried.
+
+`event_period_kept` cannot fire in the CI cases. They all set
+`EVENT_PERIOD` to 16, so events are paced by the engine and the buffers,
+and a period fault leaves the spacing of the fires unchanged. Only `full`
+and `full_cine` keep the 333,328-cycle period, and `full` caught the fault
+at its first fire (`166672 cycles between fires, EVENT_PERIOD 333328`)
+after 3 minutes of wall time. It was stopped there and not run to its end.
+
+The check expiry that `check_expired_matches` guards is reached by no case
+tried. The check expires 16,384 conditioning cycles after a window, and in
+every case the check result or the next window arrives first, so an
+expiry one count early goes unseen. A wrong load at the window end was
+caught.
+
+`handover_send_matches` compares the registered send with the synchronized
+engine reset one cycle later. Reading the later synchronizer stage differs
+only when a handover meets an edge of the engine reset, which none of four
+reset cases produced. Leaving the reset out was caught only by
+`safety_lock`, the one case whose handover meets the engine in reset.
+
+The three elaboration checks stop `make lint` and synthesis. The testbench
+is built with `-Wno-fatal`, under which the same `$error` is only a
+warning, so `make sim` does not stop on them.
+
+The full CI list was not run on the planted tree, and no fault was run
+in the unit benches. Faults were stopped at the first message of their
+assertion, so the checks of the case that would have failed later were
+not recorded.
