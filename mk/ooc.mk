@@ -6,13 +6,20 @@ OOC_SEEDS   ?= 1 2 3 4
 OOC_JOBS    ?= 4
 OOC_UNITS   ?= $(shell $(PYTHON) flow/ooc/table.py --list $(OOC_LIST) --names)
 OOC_SOURCES := $(RTL_FILES) $(wildcard flow/ooc/*.sv)
+OOC_SYNTH    = $(foreach unit,$(OOC_UNITS),$(OOC_DIR)/$(unit)/$(unit).json)
 OOC_RUNS     = $(foreach unit,$(OOC_UNITS),$(foreach seed,$(OOC_SEEDS),$(OOC_DIR)/$(unit)/seed$(seed).status))
 
-.PHONY: ooc ooc-runs
+.PHONY: ooc ooc-runs ooc-list
+
+# A unit's line is copied only when it changes, so that editing one line of
+# the list reruns that unit alone.
+define ooc_unit_rules
+$(OOC_DIR)/$(1)/unit.txt: ooc-list
+	@mkdir -p $$(@D)
+	@grep -E '^$(1)[[:space:]]' $(OOC_LIST) > $$@.new; cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 # one synthesis per unit, then one nextpnr run per seed
-define ooc_unit_rules
-$(OOC_DIR)/$(1)/$(1).json: $(OOC_SOURCES) $(OOC_LIST) flow/ooc_unit.sh
+$(OOC_DIR)/$(1)/$(1).json: $(OOC_SOURCES) $(OOC_DIR)/$(1)/unit.txt flow/ooc_unit.sh
 	@OOC_LIST=$(OOC_LIST) BUILD=$(BUILD) flow/ooc_unit.sh --synth $(1)
 
 $(OOC_DIR)/$(1)/seed%.status: $(OOC_DIR)/$(1)/$(1).json flow/ooc/clocks.py
@@ -20,9 +27,13 @@ $(OOC_DIR)/$(1)/seed%.status: $(OOC_DIR)/$(1)/$(1).json flow/ooc/clocks.py
 endef
 $(foreach unit,$(OOC_UNITS),$(eval $(call ooc_unit_rules,$(unit))))
 
-# A unit that does not synthesize leaves no status files, and the table
-# fails on them, so the runs may stop early without failing here.
+ooc-list: ;
+
+# Every unit is synthesized before any seed starts, so that the seeds start
+# in the order of the list. A unit that does not synthesize leaves no status
+# files, and the table fails on them, so the runs may stop early here.
 ooc-runs:
+	@$(MAKE) --no-print-directory -k -j$(OOC_JOBS) $(OOC_SYNTH) || echo "ooc: some units did not synthesize"
 	@$(MAKE) --no-print-directory -k -j$(OOC_JOBS) $(OOC_RUNS) || echo "ooc: some runs did not finish"
 
 ooc: ooc-runs

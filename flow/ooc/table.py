@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-FMAX_LINE = re.compile(r"Max frequency for clock '(.+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+FMAX_LINE = re.compile(r"Max frequency for clock +'(.+?)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 
 
 def read_list(path):
@@ -91,7 +91,7 @@ def main():
             for seed in seeds:
                 problem, clocks = runs[seed]
                 if problem:
-                    cells.append("failed")
+                    cells.append("not run" if problem == "not run" else "failed")
                     passed = False
                 elif clock not in clocks:
                     cells.append("missing")
