@@ -31,11 +31,13 @@ read -r _ top fields <<< "$line"
 
 clocks=""
 replaced=""
+added=""
 overrides=""
 placer=""
 for field in $fields; do
     case $field in
         replace=*) replaced="$replaced ${field#replace=}" ;;
+        add=*)     added="$added flow/ooc/${field#add=}.sv" ;;
         set=*)     overrides="$overrides -G ${field#set=}" ;;
         placer=*)  placer="--placer ${field#placer=}" ;;
         *=*)       clocks="$clocks $field" ;;
@@ -58,6 +60,7 @@ synthesize() {
         sources=$(echo "$sources" | tr ' ' '\n' | grep -v "/$module\.sv$" | tr '\n' ' ')
         sources="$sources flow/ooc/$module.sv"
     done
+    sources="$sources$added"
 
     # I/O registers become fabric flops, since there are no pads to pack them into
     echo "ooc: synthesizing $unit (top $top${replaced:+, stand-in$replaced})"

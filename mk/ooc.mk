@@ -5,21 +5,22 @@ OOC_DIR     := $(BUILD)/ooc
 OOC_SEEDS   ?= 1 2 3 4
 OOC_JOBS    ?= 4
 OOC_UNITS   ?= $(shell $(PYTHON) flow/ooc/table.py --list $(OOC_LIST) --names)
-OOC_SOURCES := $(RTL_FILES) $(wildcard flow/ooc/*.sv)
 OOC_SYNTH    = $(foreach unit,$(OOC_UNITS),$(OOC_DIR)/$(unit)/$(unit).json)
 OOC_RUNS     = $(foreach unit,$(OOC_UNITS),$(foreach seed,$(OOC_SEEDS),$(OOC_DIR)/$(unit)/seed$(seed).status))
 
 .PHONY: ooc ooc-runs ooc-list
 
 # A unit's line is copied only when it changes, so that editing one line of
-# the list reruns that unit alone.
+# the list reruns that unit alone. A change to flow/ooc_unit.sh reruns
+# nothing, so clean build/ooc after one.
 define ooc_unit_rules
 $(OOC_DIR)/$(1)/unit.txt: ooc-list
 	@mkdir -p $$(@D)
 	@grep -E '^$(1)[[:space:]]' $(OOC_LIST) > $$@.new; cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 # one synthesis per unit, then one nextpnr run per seed
-$(OOC_DIR)/$(1)/$(1).json: $(OOC_SOURCES) $(OOC_DIR)/$(1)/unit.txt flow/ooc_unit.sh
+$(OOC_DIR)/$(1)/$(1).json: $(RTL_FILES) $(shell $(PYTHON) flow/ooc/table.py --list $(OOC_LIST) --sources $(1)) \
+    $(OOC_DIR)/$(1)/unit.txt
 	@OOC_LIST=$(OOC_LIST) BUILD=$(BUILD) flow/ooc_unit.sh --synth $(1)
 
 $(OOC_DIR)/$(1)/seed%.status: $(OOC_DIR)/$(1)/$(1).json flow/ooc/clocks.py

@@ -90,8 +90,10 @@ module sdram_pads (
     assign data_both = {data_b, data_a};
     assign release_both = {release_b, release_a};
 
+    /* verilator lint_off UNUSEDSIGNAL */
     (* keep *) logic [63:0] dq_drive;
     (* keep *) logic [63:0] dq_release;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 64; k++) begin

@@ -12,17 +12,22 @@ FMAX_LINE = re.compile(r"Max frequency for clock +'(.+?)': ([0-9.]+) MHz \((PASS
 
 def read_list(path):
     units = {}
+    sources = {}
     for line in Path(path).read_text().splitlines():
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
         clocks = {}
+        sources[fields[0]] = []
         for field in fields[2:]:
-            key, _, value = field.rpartition("=")
-            if "=" in field and not field.startswith(("replace=", "set=", "placer=")):
-                clocks[key] = float(value)
+            option, _, module = field.partition("=")
+            clock, _, mhz = field.rpartition("=")
+            if option in ("replace", "add"):
+                sources[fields[0]].append(f"flow/ooc/{module}.sv")
+            elif option not in ("set", "placer"):
+                clocks[clock] = float(mhz)
         units[fields[0]] = clocks
-    return units
+    return units, sources
 
 
 def read_seed(folder, seed):
@@ -59,12 +64,16 @@ def main():
     parser.add_argument("--seeds", default="1 2 3 4")
     parser.add_argument("--markdown", help="also write the table here")
     parser.add_argument("--names", action="store_true", help="print the unit names and stop")
+    parser.add_argument("--sources", action="store_true", help="print the stand-ins of the units and stop")
     parser.add_argument("units", nargs="*")
     args = parser.parse_args()
 
-    units = read_list(args.list)
+    units, sources = read_list(args.list)
     if args.names:
         print(" ".join(units))
+        return 0
+    if args.sources:
+        print(" ".join(path for name in args.units for path in sources.get(name, [])))
         return 0
     names = args.units or list(units)
     seeds = args.seeds.split()
