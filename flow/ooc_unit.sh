@@ -34,12 +34,14 @@ replaced=""
 added=""
 overrides=""
 placer=""
+router=""
 for field in $fields; do
     case $field in
         replace=*) replaced="$replaced ${field#replace=}" ;;
         add=*)     added="$added flow/ooc/${field#add=}.sv" ;;
         set=*)     overrides="$overrides -G ${field#set=}" ;;
         placer=*)  placer="--placer ${field#placer=}" ;;
+        router=*)  router="--router ${field#router=}" ;;
         *=*)       clocks="$clocks $field" ;;
         *)         echo "ooc: $unit has an unknown field $field" >&2; exit 2 ;;
     esac
@@ -80,7 +82,7 @@ place_and_route() {
     rm -f "$out/seed$seed.status" "$out/seed$seed.report.json"
     status=0
     OOC_CLOCKS="$clocks" timeout "${OOC_TIMEOUT:-7200}" nice -n "${OOC_NICE:-10}" \
-        nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context $placer \
+        nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context $placer $router \
         --freq "$first" --seed "$seed" --json "$out/$unit.json" --pre-pack flow/ooc/clocks.py \
         --report "$out/seed$seed.report.json" -l "$out/seed$seed.log" \
         > "$out/seed$seed.out" 2>&1 || status=$?
