@@ -35,7 +35,12 @@ def read_seed(folder, seed):
     status_file = folder / f"seed{seed}.status"
     report_file = folder / f"seed{seed}.report.json"
     log_file = folder / f"seed{seed}.log"
+    netlist = folder / f"{folder.name}.json"
     if not status_file.exists():
+        return "not run", {}
+
+    # a run older than the netlist is of an earlier synthesis
+    if not netlist.exists() or status_file.stat().st_mtime < netlist.stat().st_mtime:
         return "not run", {}
     status = status_file.read_text().strip()
     if not report_file.exists() or not log_file.exists():
