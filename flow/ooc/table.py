@@ -135,7 +135,7 @@ def main():
     if faults:
         print(f"ooc: {len(faults)} faults in {len(names)} units", file=sys.stderr)
         return 1
-    print(f"ooc: every clock of {len(names)} units met its target on seeds {args.seeds}")
+    print(f"ooc: every clock met its target on seeds {args.seeds}")
     return 0
 
 

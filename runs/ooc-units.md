@@ -1,4 +1,277 @@
-# Out-of-context timing of the conditioning, transmit, memory and output units
+# Out-of-context timing of the units
+
+Every unit of the image is timed alone by `make ooc`, at a third above its
+own clock, on seeds 1 to 4. The list `flow/ooc/units.txt` names each unit,
+its top module, every clock net with its target and any stand-in. The
+frontend, the capture array and the memory block hold primitives that
+nextpnr places only next to a constrained pin, so they run with the
+stand-ins of `flow/ooc/` in place of the modules that hold them.
+
+## Running the units
+
+```
+make ooc                          every unit, seeds 1 to 4, four runs at once
+make ooc OOC_UNITS="memory"       one unit
+flow/ooc_unit.sh frontend         one unit, its four seeds side by side
+```
+
+Each unit is synthesized with `synth_ecp5 -nowidelut` after the
+`syn_useioff` attributes are removed, then placed and routed with
+`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context`. The
+pre-pack script `flow/ooc/clocks.py` constrains every clock of the list on
+its own (`ctx.addClock`), because `--freq` alone gives every clock the same
+target. The whole engine is placed with the static placer. Results go to
+`build/ooc/UNIT`, and the table to `build/ooc/table.md`.
+
+A clock passes when it meets its target on every seed. The table fails when
+a clock misses its target on any seed, a run fails (a nextpnr error other
+than the missed clock, no report, or more than `OOC_TIMEOUT` seconds,
+7,200 by default), a clock of the list has no Fmax in the log, or the log
+has a clock that the list does not name. A unit reruns only when its own
+line of the list, its stand-ins or the RTL change. A change to
+`flow/ooc_unit.sh` needs a clean `build/ooc`.
+
+| Clock | Frequency | Target |
+| --- | --- | --- |
+| Capture (`fe_dclk_p[f]` in the runs) | 90 MHz | 120 MHz |
+| Conditioning | 120 MHz | 160 MHz |
+| Engine | 90 MHz | 120 MHz |
+| Memory | 125 MHz | 167 MHz |
+| Bridge | 100 MHz | 133.4 MHz |
+| Transmit | 160 MHz | 213.4 MHz |
+| Safety | 2.06 to 2.79 MHz | 3.72 MHz |
+
+Targets are rounded up. The safety target is taken from the fastest
+oscillator of `doc/clocks.rst`.
+
+## Stand-ins
+
+| File | Takes the place of | In the run |
+| --- | --- | --- |
+| `flow/ooc/capture_unit.sv` | `capture_unit` (ECLKSYNCB, CLKDIVF, IDDRX2F) | the bit-clock port carries the divided capture clock, each data pin shifts four bits a cycle into fabric flops, gearing and the rest are the RTL |
+| `flow/ooc/sdram_pads.sv` | `sdram_pads` (OFS1P3BX, OFS1P3DX, IFS1P3DX, BB, ODDRX1F) | fabric flops in place of the I/O registers, data drive and release flops kept without loads, clock pins wired to `mem_clk_shifted` |
+| `flow/ooc/line_store_registered.sv` | nothing, wraps `line_store` | flops on every port, since the write side has no flop of its own |
+
+The stand-ins keep the module names and ports, so the RTL above them is
+unchanged.
+
+## Results on the RTL of `47125b8`
+
+The runs below are of the RTL of `47125b8` with the flow of `a746214` and
+later commits, which differ in how the table is read and in the options of
+the list, not in the synthesis or the nextpnr command of a unit. Fmax is
+after routing, in MHz.
+
+| Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| engine | `clk` | 120 | not run | not run | not run | not run | fail |
+| frontend | `fe_dclk_p[0]` | 120 | not run | not run | not run | not run | fail |
+| frontend | `fe_dclk_p[1]` | 120 | not run | not run | not run | not run | fail |
+| frontend | `fe_dclk_p[2]` | 120 | not run | not run | not run | not run | fail |
+| frontend | `fe_dclk_p[3]` | 120 | not run | not run | not run | not run | fail |
+| frontend | `cond_clk` | 160 | not run | not run | not run | not run | fail |
+| frontend | `engine_clk` | 120 | not run | not run | not run | not run | fail |
+| memory | `clk` | 167 | 159.90 | 161.29 | 168.04 | 162.34 | fail |
+| memory | `engine_clk` | 120 | 183.22 | 178.16 | 180.02 | 160.64 | pass |
+| memory | `bridge_clk` | 133.4 | 238.66 | 262.61 | 234.36 | 244.26 | pass |
+| capture | `fe_dclk_p[0]` | 120 | 341.76 | 297.27 | 320.72 | 302.66 | pass |
+| capture | `fe_dclk_p[1]` | 120 | 302.94 | 342.94 | 360.88 | 337.72 | pass |
+| capture | `fe_dclk_p[2]` | 120 | 342.35 | 361.53 | 341.30 | 364.56 | pass |
+| capture | `fe_dclk_p[3]` | 120 | 336.25 | 346.02 | 324.15 | 334.22 | pass |
+| capture | `cond_clk` | 160 | 165.26 | 169.89 | 169.95 | 162.97 | pass |
+| conditioning_slice | `clk` | 160 | 204.46 | 208.99 | 211.51 | 220.07 | pass |
+| line_store | `cond_clk` | 160 | 137.49 | 137.23 | not run | 135.24 | fail |
+| line_store | `engine_clk` | 120 | 125.06 | 120.74 | not run | 121.85 | fail |
+| delay_generator | `clk` | 120 | 201.37 | 223.66 | 219.54 | 208.99 | pass |
+| lane | `clk` | 120 | 178.73 | 176.40 | 180.60 | 174.76 | pass |
+| adder_tree | `clk` | 120 | 235.96 | 228.15 | 230.31 | 217.06 | pass |
+| transmit_distance | `clk` | 120 | 194.17 | 195.01 | 196.66 | 187.76 | pass |
+| engine_control | `clk` | 120 | 132.26 | 138.72 | 138.87 | 147.28 | pass |
+| cine_copy | `clk` | 120 | 225.94 | 221.63 | 218.77 | 205.13 | pass |
+| accumulator | `clk` | 167 | 185.70 | 183.18 | 190.01 | 186.64 | pass |
+| sdram_controller | `clk` | 167 | 188.43 | 200.44 | 209.38 | 205.30 | pass |
+| memory_arbiter | `clk` | 167 | 212.18 | 208.64 | 204.92 | 205.30 | pass |
+| output_reader | `clk` | 167 | 192.53 | 197.08 | 196.35 | 189.79 | pass |
+| image_buffers | `clk` | 167 | 279.25 | 291.89 | 278.09 | 276.24 | pass |
+| cine_writer | `clk` | 167 | 198.06 | 188.79 | 201.13 | 200.52 | pass |
+| cine_reader | `clk` | 167 | 272.48 | 268.02 | 295.07 | 294.38 | pass |
+| frame_output | `clk` | 167 | 178.57 | 187.55 | 178.76 | 187.55 | pass |
+| frame_output | `bridge_clk` | 133.4 | 208.16 | 207.77 | 212.63 | 219.54 | pass |
+| bridge | `clk` | 133.4 | 202.10 | 201.57 | 192.60 | 183.15 | pass |
+| transmit | `clk` | 213.4 | 255.43 | 267.59 | 260.15 | 263.02 | pass |
+| safety | `clk` | 3.72 | 254.84 | 242.19 | 225.99 | 245.34 | pass |
+| regbus_cdc | `m_clk` | 133.4 | 1406.47 | 1230.01 | 1406.47 | 1282.05 | pass |
+| regbus_cdc | `s_clk` | 213.4 | 359.84 | 327.76 | 351.12 | 368.73 | pass |
+
+`make ooc` fails on this table. The memory block misses its memory clock
+on seeds 1, 2 and 4, and the line store misses the conditioning clock on
+every seed that finished. The frontend and the whole engine have no routed
+figure, and seed 3 of the line store did not finish routing (below). Every
+other unit meets every clock on all four seeds.
+
+| Unit | LUT4 | CCU2C | FF | Other |
+| --- | --- | --- | --- | --- |
+| frontend with the capture stand-in | 9,531 | 1,615 | 14,455 | 128 DP16KD, 16 MULT18X18D |
+| memory with the pad stand-in | 2,293 | 318 | 2,505 | 13 DP16KD, 51 DPR16X4 |
+| capture array with the stand-in | 1,729 | 278 | 2,569 | |
+| line store with registered ports | 3,160 | | 6,129 | 128 DP16KD |
+| engine | 12,398 | 11,580 | 41,458 | 32 PDPW16KD, 1 DP16KD, 96 MULT18X18D, 423 DPR16X4 |
+
+## Memory block
+
+The memory clock misses 167 MHz on three seeds of four. None of the worst
+paths of those seeds lies inside one unit, and the first two are mostly
+routing:
+
+```
+seed 1, accumulator into the stream FIFO pop
+clk-to-q  0.40  0.40 Source accumulate.staged_starts_TRELLIS_FF_DI.Q
+setup     0.00  6.25 Source stream.fetch_LUT4_Z_B_TRELLIS_FF_Q.DI
+1.65 ns logic, 4.60 ns routing
+
+seed 2, arbiter pick into the cine writer
+clk-to-q  0.40  0.40 Source arbiter.pick_..._TRELLIS_FF_Q_2.Q
+setup     0.00  6.20 Source cine_write.length_setting_..._TRELLIS_FF_Q.DI
+1.65 ns logic, 4.55 ns routing
+
+seed 4, pixel FIFO block RAM into the stream FIFO
+clk-to-q  4.26  4.26 Source pixel_fifo.storage.0.1.DOB1
+setup     0.00  6.16 Source stream.storage.0.4$DPRAM_COMB3.WD
+4.26 ns logic, 1.90 ns routing
+```
+
+The first is the accumulator's word pop across `memory_fifo`, which the
+path fixes left at about six LUT levels. The last starts at a block RAM
+read without its output register (4.26 ns clock to output) and ends in the
+distributed RAM of the stream FIFO. A register stage on the pop decision,
+and the output register of the pixel FIFO RAM with the FIFO read a cycle
+ahead, are the fixes to try. They change `memory.sv` and `memory_fifo.sv`,
+which are being reworked, and were not made here.
+
+## Line store
+
+With flops on its ports the line store misses the conditioning clock. Its
+worst path runs from the write valid of a slice to the address of a block
+RAM across the die:
+
+```
+seed 1, cond_clk (seeds 2 and 4 alike, 6.3 to 6.4 ns of routing)
+clk-to-q  0.40  0.40 Source valid_held_TRELLIS_FF_Q_2.Q
+setup     0.20  7.27 Source store.channel[11].parity[0].half[1].storage.0.0.ADA2
+0.96 ns logic, 6.32 ns routing
+
+seed 1, engine_clk
+clk-to-q  4.10  4.10 Source store.channel[16].parity[0].half[1].storage.0.0.DOA2
+setup     0.00  8.00 Source store.read_data_even_TRELLIS_FF_Q_576.DI
+4.28 ns logic, 3.72 ns routing
+```
+
+Out of context the 128 block RAMs are placed anywhere in the RAM rows,
+while the whole design places them with `scripts/floorplan.py`, so these
+figures are worse than the line store can do in place. They still show
+that one write-side flop per slice cannot reach every RAM of its channels
+at 160 MHz once the RAMs spread, and the read path keeps the RAM without
+its output register (4.10 ns clock to output).
+
+## Frontend
+
+The frontend now synthesizes and places out of context with the capture
+stand-in, and every clock is constrained on its own, but no run finished
+routing. Router1 stalled on seed 1 with 66,246 of 66,669 arcs left after
+18,000 iterations (about 70% of the arcs it routed were ripped up again),
+and was stopped after about 27 minutes. Router2 then reached its second
+pass on seeds 1 and 2, with the overused wires falling from 32,243 to
+21,589 on seed 1 and from 31,930 to 20,515 on seed 2. Both were stopped
+after about 30 minutes, to give the machine to the smaller units, so the
+frontend has no routed figure in this record.
+
+The placement estimates of nextpnr already miss the targets on both
+seeds. They are estimates before routing, not results:
+
+| Seed | `cond_clk` | `engine_clk` | `fe_dclk_p[0]` to `[3]` |
+| --- | --- | --- | --- |
+| 1 | 107.22 | 85.49 | 201.17 to 273.37 |
+| 2 | 100.53 | 82.43 | 254.91 to 297.18 |
+
+The clocks of the stand-in runs are ideal (the clock ports have no driver
+out of context, so nothing is routed on them), which rules out the fabric
+clock routing of the earlier stand-in as the cause of the congestion. The
+line store alone, with 128 DP16KD and 6,129 flops, also routes slowly with
+router1, so the block RAM pins are the likely crowd. Placing the line store
+RAMs as `scripts/floorplan.py` does for the whole design is the next step,
+not yet taken.
+
+## Earlier figures
+
+| Unit and clock | Before | After, seeds 1 to 4 |
+| --- | --- | --- |
+| memory `clk` | 155.5, 143.8, 156.0, 156.4 (pads as flops in a copy outside the repository, `runs/ooc-paths.md`) | 159.90, 161.29, 168.04, 162.34 |
+| frontend `cond_clk` | 135.72, 135.15 on seeds 1 and 2 (older tree and stand-in, router1, below) | no routed figure |
+| frontend `engine_clk` | 103.36, 102.25 (same runs) | no routed figure |
+| line store `cond_clk` | no figure on seeds 1, 2 and 4 (ports not registered, this branch) | 137.49, 137.23, not run, 135.24 |
+| line store `engine_clk` | 126.15, 134.50, 128.60 (same runs) | 125.06, 120.74, not run, 121.85 |
+
+The line store alone has no `cond_clk` path, because its write side starts
+at the ports, so the table failed on it. That led to
+`flow/ooc/line_store_registered.sv`.
+
+## Check of the table
+
+The table was seen to fail on a throw-away list with four planted faults,
+run by `make ooc` in a separate build folder at `a746214` and again with
+the flow of this record: a safety target of 400 MHz, the reset net of
+`transmit_spi` listed as a clock, `regbus_cdc` without its `s_clk` and a
+clock net that is not in `sync_bits`. Both times it reported 16 faults and
+`make` stopped with an error:
+
+```
+ooc: FAILED safety seed 1: clk 254.84 misses 400 MHz
+ooc: FAILED transmit_spi seed 1: clock rst missing from the log
+ooc: FAILED regbus_cdc seed 1: clock s_clk is not in the list
+ooc: FAILED sync_bits seed 1: no report (exit 125)
+ooc: 16 faults in 4 units
+make: *** [mk/ooc.mk:41: ooc] Error 1
+```
+
+The final `flow/ooc/table.py` was run again on copies of the lane, capture
+and adder tree results with a list that sets the lane to 400 MHz, leaves
+out `fe_dclk_p[3]` and adds `cond_rst` as a clock, with one report
+removed. It reported all 17 faults and exited with 1.
+
+## Not run or not checked
+
+- The whole engine was started on four seeds with the static placer and
+  stopped during placement after about 25 minutes, to give the machine to
+  the frontend. Its last figures, 112.70 and 114.01 MHz at a 90 MHz
+  constraint on an older netlist (`runs/ooc-engine.md`), are below its
+  120 MHz target.
+- The frontend has no routed figure (above).
+- Seed 3 of the line store was stopped in router1 with 24,824 of 25,792
+  arcs left after 18,000 iterations and about 25 minutes in all.
+- `clock_reset` is not in the list. It holds the PLLs, the oscillator and
+  the pattern buffer, and its logic (reset synchronizers and the soft reset
+  stretch) is timed only in the routed design.
+- `sdram_pads` is timed only as its stand-in, and `pulser_outputs`,
+  `transmit_spi` and the other submodules only inside the units that hold
+  them.
+- Out of context, paths to and from the unit ports are not timed, and
+  nextpnr reports the paths between clocks without constraining them.
+- The units are synthesized with their synchronous resets in the flops,
+  while `make synth` maps them to logic, so the full design can have a LUT
+  level more on some paths.
+- The capture stand-in does not time the edge clock or the IDDRX2F, and the
+  pad stand-in places its pad flops anywhere on the die.
+- The frontend is routed with router2 and every other unit with router1,
+  the default, so the frontend figures compare with the earlier stand-in
+  runs only roughly.
+- The machine had a load average of 40 to 120 from other jobs during these
+  runs, which set how many units were reached. Run times are therefore not
+  given.
+
+## Earlier runs with one frequency per unit
+
+These runs used the earlier form of `flow/ooc_unit.sh`, which took one
+frequency for every clock of a unit.
 
 Each unit was synthesized alone and placed and routed out of context on
 seeds 1 to 4 at about a third above its clock: transmit at 213 MHz (160 MHz
@@ -8,7 +281,7 @@ after runs of the working tree on commit `099ac16` with the changes below.
 Out-of-context runs time register-to-register paths only, so paths to and
 from the unit ports, such as the register read data, are not covered.
 
-## Commands
+### Commands
 
 ```
 BUILD=build/h4/before flow/ooc_unit.sh transmit 213 "1 2 3 4"
@@ -22,7 +295,7 @@ The after figures of `transmit`, `output_reader`, `sdram_controller` and
 The script synthesizes with `synth_ecp5 -nowidelut` and runs
 `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context`.
 
-## Results
+### Results
 
 Fmax after routing, in MHz.
 
@@ -73,7 +346,7 @@ every seed.
 | conditioning_slice | before | 467 | 151 | 1,053 | 2 MULT18X18D |
 | | after | 467 | 151 | 1,069 | 2 MULT18X18D |
 
-## Worst paths
+### Worst paths
 
 Transmit, before (seed 2) and after (seed 2):
 
@@ -133,7 +406,7 @@ setup     0.00  5.83 Source product_3[0]_TRELLIS_FF_Q_44.M
 3.46 ns logic, 2.37 ns routing
 ```
 
-## Cause and fix
+### Cause and fix
 
 Transmit. Both tables were block RAMs read without their output register,
 which leaves the data 4.10 ns after the clock, and the stage flop behind them
@@ -186,7 +459,7 @@ acceptance took and every path is a register to register hop. The slice
 alone does not show the fan-out, and its worst path is the multiplier, as
 before.
 
-## Frontend with a stand-in capture array
+### Frontend with a stand-in capture array
 
 `frontend` was also run out of context (after only) with a stand-in for the
 capture array that shifts the data pins into the sample words, with
@@ -239,7 +512,7 @@ The conditioning clock then ends in the slice multiplier again, 7 MHz short
 of 160 MHz. The change is not in this tree because `line_store.sv` is being
 changed for the cine copy.
 
-## Resets
+### Resets
 
 Registers that only carry data behind a valid or a state lost their
 reset: the event fields, oscillator step and check fields of the window
@@ -251,7 +524,7 @@ sequencer. Valid bits, state machines, counters, every register the host
 reads, the SDRAM command and address and the whole safety block keep their
 resets.
 
-## Not run or not met
+### Not run or not met
 
 - `frontend` cannot run through `flow/ooc_unit.sh`. Packing stops with
   `IDDRX2F 'capture.g_front_end[3].unit.g_lane[7].deserializer' D input must
