@@ -242,9 +242,10 @@ removed. It reported all 17 faults and exited with 1.
 
 - The whole engine was started on four seeds with the static placer and
   stopped during placement after about 25 minutes, to give the machine to
-  the frontend. Its last figures, 112.70 and 114.01 MHz at a 90 MHz
-  constraint on an older netlist (`runs/ooc-engine.md`), are below its
-  120 MHz target.
+  the frontend. A second start reached the annealing refinement on all
+  four seeds after about 14 minutes and was stopped as well. Its last
+  figures, 112.70 and 114.01 MHz at a 90 MHz constraint on an older
+  netlist (`runs/ooc-engine.md`), are below its 120 MHz target.
 - The frontend has no routed figure (above).
 - Seed 3 of the line store was stopped in router1 with 24,824 of 25,792
   arcs left after 18,000 iterations and about 25 minutes in all.
