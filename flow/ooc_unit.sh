@@ -20,6 +20,12 @@ esac
 unit=$1
 seeds=${2:-"1 2 3 4"}
 
+# The earlier form took a frequency here, which would now run as a seed.
+if [ "$step" = all ] && [ $# -gt 2 -o "${seeds%% *}" -ge 50 ]; then
+    echo "ooc: targets come from flow/ooc/units.txt, give only UNIT [SEEDS]" >&2
+    exit 2
+fi
+
 # look up the unit
 list=${OOC_LIST:-flow/ooc/units.txt}
 line=$(awk -v unit="$unit" '$1 == unit' "$list")
