@@ -103,6 +103,7 @@ module capture_control #(
     logic [3:0][3:0] measured;
     logic [3:0][3:0] tries;
     logic [3:0][7:0] own_delay;
+    logic [3:0] own_known;
     logic [7:0] delay;
     logic delay_valid;
 
@@ -276,9 +277,11 @@ module capture_control #(
         end
     end
 
-    // Unwrap the chosen slot next to the delay of a front end that stays in
-    // the set, or else next to the previous common delay. The steps are
-    // registered one per state to keep each path short.
+    // Unwrap the chosen slot next to the own delay of a front end of the new
+    // set that has had one since the reset, retrained or not, because a
+    // retrain moves its transition by less than one slot. Only a set made of
+    // front ends new since the reset falls back to the previous common delay.
+    // The steps are registered one per state to keep each path short.
     logic [1:0] chosen_latest;
     logic [3:0][1:0] distance;
     logic anchor_found;
@@ -288,6 +291,7 @@ module capture_control #(
     logic [7:0] near_offset;
     logic [7:0] base_delay;
     logic [7:0] next_delay;
+    logic folded;
     logic [3:0][7:0] next_own_delay;
     logic [1:0] commit_slot;
 
@@ -302,6 +306,7 @@ module capture_control #(
             near_offset <= '0;
             base_delay <= '0;
             next_delay <= '0;
+            folded <= 1'b0;
             next_own_delay <= '0;
             commit_slot <= '0;
         end else begin
@@ -311,12 +316,12 @@ module capture_control #(
                     for (int f = 0; f < 4; f++)
                         distance[f] <= best_latest - latest(mask[f]);
 
-                    // lowest front end that is in both the old and the new set
-                    anchor_found <= (best & member) != '0;
+                    // lowest front end of the new set with a known own delay
+                    anchor_found <= (best & own_known) != '0;
                     anchor <= '0;
                     anchor_target <= latest(mask[0]) + 2'd1;
                     for (int f = 3; f >= 0; f--) begin
-                        if (best[f] && member[f]) begin
+                        if (best[f] && own_known[f]) begin
                             anchor <= 2'(f);
                             anchor_target <= latest(mask[f]) + 2'd1;
                         end
@@ -338,6 +343,7 @@ module capture_control #(
 
                 // keep the delay inside the four-bit output
                 SELECT_FOLD: begin
+                    folded <= $signed(base_delay) > 8'sd7 || $signed(base_delay) < -8'sd8;
                     if ($signed(base_delay) > 8'sd7)
                         next_delay <= base_delay - 8'd4;
                     else if ($signed(base_delay) < -8'sd8)
@@ -398,6 +404,7 @@ module capture_control #(
             measured <= '0;
             tries <= '0;
             own_delay <= '0;
+            own_known <= '0;
             delay <= '0;
             delay_valid <= 1'b0;
             subset <= '0;
@@ -502,6 +509,11 @@ module capture_control #(
                                 own_slot[f] <= 2'(next_own_delay[f]);
                             end
                         end
+
+                        // A fold moves the new set by a whole sample, so the
+                        // own delays kept outside it no longer match.
+                        if (best != '0)
+                            own_known <= folded ? best : (own_known | best);
                         member <= best;
                         flagged <= ~best;
                         check_done <= after_check;
@@ -654,6 +666,7 @@ module capture_control #(
             if (count_jump) begin
                 aligned <= '0;
                 member <= '0;
+                own_known <= '0;
                 flagged <= '1;
                 pending <= '1;
                 training <= '0;
