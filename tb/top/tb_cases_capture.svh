@@ -18,6 +18,17 @@
         time_limit_us = 2500.0;
         return 1'b1;
       end
+      "slot_anchor": begin
+        // This phase puts the first delay at 3 or below, so that a wrong step
+        // of two is not folded back by the four-bit port.
+        phase_start = '{24222.0, 24222.0, 24222.0, 24222.0};
+        drift_rate = '{0.0, 0.0, 0.0, 0.0};
+        variant_mask = 4'b1110;
+        run_bits = 2'b11;
+        disruptive = 1;
+        time_limit_us = 6000.0;
+        return 1'b1;
+      end
       default: return 1'b0;
     endcase
   endfunction
@@ -113,6 +124,81 @@
     expect_all_imaging("at the largest slot delay");
   endtask
 
+  // own delay of one front end from FE_SLOT
+  task automatic own_delay(input int f, output int delay);
+    logic [31:0] value;
+    logic [15:0] status;
+    read_register(FE_SLOT_ADDRESS + 16'(f), value, status);
+    delay = int'($signed(value[15:8]));
+  endtask
+
+  // Spread the front ends over three slots with front end 0 earliest and 3
+  // latest, then stop 1 to 3 and reset the capture units. Front end 0 comes
+  // back alone and retrained, two slots below the previous common delay, so
+  // no front end stays in the set and the step of exactly two must go down.
+  task automatic run_slot_anchor();
+    int delays [4], target [4], steps, base, first_common, last_common, own_after;
+    real shift [4];
+    logic [3:0] retrain;
+    logic [31:0] value;
+    logic [15:0] status;
+    bring_up();
+    wait_frames(1);
+    show_slots();
+
+    // move front ends 1 to 3 in steps of 2.5 ns, retraining only them, until
+    // their own delays are 1, 0 and 2 above that of front end 0
+    shift = '{0.0, 0.0, 0.0, 0.0};
+    for (steps = 0; steps < 16; steps++) begin
+      for (int f = 0; f < 4; f++)
+        own_delay(f, delays[f]);
+      base = delays[0];
+      target = '{base, base + 1, base, delays[1] == base + 1 ? base + 2 : base + 1};
+      retrain = '0;
+      for (int f = 1; f < 4; f++)
+        if (delays[f] != target[f]) begin
+          shift[f] += delays[f] < target[f] ? 2500.0 : -2500.0;
+          retrain[f] = 1'b1;
+        end
+      if (retrain == '0)
+        break;
+      wait_next_fire(110.0);
+      fe1.set_phase(phase_start[1] + shift[1]);
+      fe2.set_phase(phase_start[2] + shift[2]);
+      fe3.set_phase(phase_start[3] + shift[3]);
+      disturbed |= retrain;
+      write_register(FE_TRAIN_ADDRESS, 32'(retrain));
+      wait_next_fire(0.0);
+      show_slots();
+    end
+    first_common = common_delay();
+    check("case", retrain == '0 && first_common == base + 2,
+          $sformatf("front ends spread over three slots after %0d steps, own delays %0d %0d %0d %0d, common delay %0d",
+                    steps, delays[0], delays[1], delays[2], delays[3], first_common));
+
+    // leave front end 0 alone, retrained after a capture reset
+    wait_next_fire(110.0);
+    fe1.stop_clock();
+    fe2.stop_clock();
+    fe3.stop_clock();
+    budget_mask = 4'b0001;
+    disturbed = 4'hf;
+    soft_reset(5'b10000, "the capture units with three bit clocks stopped");
+    wait_next_fire(0.0);
+    show_slots();
+
+    // front end 0 moves by one slot at most across its retrain
+    last_common = common_delay();
+    own_delay(0, own_after);
+    read_register(FE_STATUS_ADDRESS, value, status);
+    check("case", status == 0 && value[0] && !value[4] && last_common == own_after && own_after >= base - 1 && own_after <= base + 1,
+          $sformatf("common delay %0d to %0d with front end 0 alone, its own delay %0d to %0d, FE_STATUS 0x%h",
+                    first_common, last_common, base, own_after, value));
+
+    // the offset check of every window keeps the labelling
+    wait_frames(1);
+  endtask
+
 `endif
 
   task automatic run_capture_case(output bit handled);
@@ -121,6 +207,7 @@
     case (case_name)
       "slot_rule": run_slot_rule();
       "slot_limit": run_slot_limit();
+      "slot_anchor": run_slot_anchor();
       default: handled = 1'b0;
     endcase
 `else
