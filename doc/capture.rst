@@ -191,23 +191,29 @@ latest, and all four are kept.
 
 The gearing alone keeps every front end with the right sample when the
 transitions at the sampling flops lie within 16.7 ns and, less the gearing
-wait, within 13.9 ns, the slot spacing plus two bit times. The budget below
-gives 14.56 and 9.0 ns. Groups two slots apart with equal waits need more
-than 8.33 ns between them apart from the gearing, which within the budget
-happens only in its last 0.67 ns, and the smaller group is then flagged.
-A front end beyond 13.9 ns but with its transitions within 16.7 ns is
-ordered right only through the votes, so only when it drifts into the two
-slots after a choice that ordered it right. Just after a reset or its own
-retrain it can be taken as two slots early (see Late front ends).
+wait, within 13.9 ns, the slot spacing plus two bit times. The gearing takes
+the wrong group as later only when the later group has the smaller sum. That
+group then holds a front end with the short wait and the other group one with
+the long wait, and the first is more than 8.33 ns later than the second at
+the sampling flops, so more than 13.9 ns later apart from the gearing. The
+budget below bounds that difference by 9.0 ns (5.74 ns with the routed
+markers of the four seeds), so within the budget the gearing never orders
+two groups wrongly, just after a reset or a retrain as at any other time.
+Groups two slots apart with equal sums need more than 8.33 ns between them
+apart from the gearing, which within the budget happens only in its last
+0.67 ns, and the smaller group is then flagged.
 
 The slot is kept as an unwrapped delay ``u``, the number of conditioning
 cycles from the start of a sample period to the strobe. Every front end also
 has its own delay ``u_f``, the value of ``p + 1`` unwrapped next to ``u``.
 The word shown in the strobe cycle belongs to the sample period that began
 ``u`` cycles earlier. When the slot is chosen again, the new ``u`` is the
-value with the new ``L + 1`` mod 4 that is nearest to the previous delay of
-a front end that stays in the set, or nearest to the previous ``u`` when
-none stays. A difference of exactly two goes upward. A transition that
+value with the new ``L + 1`` mod 4 that puts the lowest front end of the new
+set that already has an own delay next to that delay. A front end keeps its
+own delay while it is out of the set or retrained, and loses it only with a
+conditioning reset, a jump of ``pattern_count`` or a fold (below). When no
+front end of the new set has one, the new ``u`` is the value nearest to the
+previous ``u``, and a difference of exactly two goes upward. A transition that
 drifts across the end of a sample period therefore takes ``u`` past 3 or
 below 0, and the same ADC sample stays in the same labelled sample period.
 The first choice after a conditioning reset is in 0 to 3, so across that
@@ -252,18 +258,35 @@ which is at most two slots, so ``u`` stays in -2 to 5. The unwrapping
 follows it, because a front end that stays in the set moves by at most 6.56
 ns between two choices (divider phase 5.56 ns, drift between two checks 0.5
 ns and jitter 0.5 ns, assumed), less than one slot, so its slot changes by
-one at most. The four-bit port keeps the derived range with 6 slots below and
+one at most. A retrain, a capture reset or a restart of its bit clock moves
+it by no more, because the divider starts again in one of the same two
+phases and the other terms are bounded in total. The own delay of any front
+end that was in a set since the conditioning reset therefore places the new
+slot exactly, whether that front end stayed in the set or not. The four-bit port keeps the derived range with 6 slots below and
 2 above, so ``slot_delay``, ``FE_SLOT`` and ``WINDOW_STATUS`` keep their
 widths, and the move by 4 at the port limits happens only when a transition
-leaves the budget. The top-level case ``slot_limit`` moves all four front
+leaves the budget. After such a fold only the front ends of the new set keep
+their own delays. The top-level case ``slot_limit`` moves all four front
 ends later in steps of 5 ns from a first choice of 3 until ``u`` is 5, and
 every window must keep its fire-to-sample offset.
 
-Note that a step of exactly two slots goes upward only when no front end
-stays in the set. If the latest transition really moved two slots earlier in
-such a choice, ``u`` is one sample too high from then on. This needs the
-whole set to change in one choice, with its latest transitions more than
-8.33 ns apart.
+The previous ``u`` is used only for a set in which no front end has had an
+own delay since the conditioning reset or a jump of ``pattern_count``. The
+first choice after either is in 0 to 3 and needs no unwrapping. A later
+choice meets such a set only when every front end that was in an earlier set
+has failed its check or lost its bit clock, and a front end that never
+passed since the reset passes now. Every interval keeps ``pattern_on`` high
+for 25.6 us, more than the 19 us of a full sweep and a check, so four
+healthy front ends are all in the first set after a reset and keep their own
+delays from then on. The upward step of exactly two is therefore reached
+only with a front end that fails, and then at most one sample off.
+
+The top-level case ``slot_anchor`` spreads the front ends over three slots
+(own delays ``d``, ``d`` + 1, ``d`` and ``d`` + 2), stops the bit clocks of
+front ends 1 to 3 and resets the capture units. Front end 0 comes back alone
+and retrained, two slots below the previous ``u``, so no front end stays in
+the set. The new ``u`` must equal its own delay within one slot of ``d``,
+and every later window must keep its fire-to-sample offset.
 
 Slot changes
 ~~~~~~~~~~~~
@@ -392,8 +415,8 @@ A reaches the array as a conditioning reset.
 Within three cycles of a rise of ``capture_rst`` all four capture units are
 held in reset, and two cycles later the front ends are flagged, lose
 alignment and become pending. Their channels are zero one cycle after that.
-The bitslips and ``u`` are kept, so training starts from the old bitslips
-and the new slot is unwrapped next to the old ``u``. After ``capture_rst``
+The bitslips, the own delays and ``u`` are kept, so training starts from the
+old bitslips and the new slot is unwrapped next to the own delays. After ``capture_rst``
 falls, each unit restarts as for a bit clock that returns.
 
 When a bit clock stops, the front end is flagged about 21 cycles (175 ns)
@@ -518,6 +541,14 @@ is known.
    * - Limit
      - 16.67
 
+The routed seeds of ``runs/pnr-09`` put the crossing well inside the 4.0 ns
+rule. A word bit arrived at most 2.82 ns after the marker of its own front
+end, a marker at most 0.87 ns after a word bit, and the markers of the four
+front ends of one seed lay within 0.74 ns of each other. With these figures
+the margins above become 4.22 ns for setup and 14.49 ns for hold, and the
+transition spread 11.30 ns. The bit-level budget of the deserializers is in
+:doc:`timing_budgets`.
+
 Late front ends
 ~~~~~~~~~~~~~~~
 
@@ -538,6 +569,10 @@ transition three slots late falls in the slot before the others' transitions.
      - ordered by the votes when it drifted there from a right choice, else by the gearing. With the longer wait it is kept with the right sample, with the shorter wait it is taken as two slots early and carries the previous sample, with equal waits it is flagged
    * - more than 25 ns
      - taken as one slot early and not flagged. Its channels carry the previous sample in every event
+
+Within the budget a front end is at most 14.56 ns late, and at most 9.0 ns
+apart from the gearing, so only the first row applies, without its
+exception. The other rows describe a board outside the budget.
 
 A transition more than 25 ns late gives the same masks, the same gearing and
 the same ramp check as one that is 8.33 ns early. The ramp of each front end
@@ -625,6 +660,6 @@ of context, because its IDDRX2F inputs must come from pads.
      - 160
      - 167.0 to 173.7
 
-The routed-delay rule has not been checked on the whole design, the assumed
-figures of the budget have not been measured, and hold was not checked out of
-context.
+The routed-delay rule is checked by the crossing check of every seed and
+held on the four seeds of ``runs/pnr-09``. The assumed figures of the budget
+have not been measured, and hold was not checked out of context.
