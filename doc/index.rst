@@ -8,6 +8,7 @@ Receive Beamformer
    interface
    pinout
    clocks
+   timing_budgets
    capture
    conditioning
    engine

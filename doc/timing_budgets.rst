@@ -1,0 +1,603 @@
+Interface timing budgets
+========================
+
+Every external interface of the image is launched and captured at the pins by
+I/O registers, except for a few static levels. The budgets below add up, for
+every edge, where the data leaves, how long it travels on the board, where the
+capturing clock samples it and what the capturing register needs. A budget
+whose margin comes out negative is a design fault, and its required fix is
+given with it.
+
+Sources of the figures
+----------------------
+
+Three kinds of figures are used, and each table says which is which.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Source
+     - Used for
+   * - routed
+     - the four seeds of ``runs/pnr-09`` (netlist of ``80e8003``), read from
+       ``routed_design.json`` and ``routed.sdf`` of each seed
+     - fabric routes to and from the pads, clock routes from the pins,
+       crossing delays, which signals sit in I/O registers
+   * - device
+     - the speed-grade 8 cell timing of the Project Trellis database, cells
+       ``IOLOGIC`` and ``PIO``
+     - I/O register clock-to-out, setup and hold, and the pad buffers, which
+       nextpnr does not take from the database
+   * - assumed
+     - stated here with the reason, because no reference document of the
+       project holds them
+     - the external devices, the board, and the clock network delays that
+       neither nextpnr nor the database models
+
+``scripts/io_report.py`` reads the routed dump of one seed and lists, for
+every port and pad pin, the I/O register that serves it, its clock and the
+routed wire to the pad, followed by the pads driven from the fabric. It fails
+when a pin that the budgets below take as registered in the I/O logic is
+served by anything else or by another clock, or has no routed delay::
+
+    python3 scripts/io_report.py build/pnr/seed1/routed_design.json
+
+All four seeds of ``runs/pnr-09`` pass its 13 rules. It failed, as it must,
+on a copy of the seed 1 dump in which one pulser register had been turned
+into a fabric flop.
+
+nextpnr-ecp5 0.11.1 gives every global clock load the same arrival (0.150 ns
+on every seed), gives the I/O registers a fixed 0.500 ns clock-to-out, 0.100
+ns setup and no hold, and gives the pad-to-register wires fixed delays (0.050
+ns into the input register, 0.100 ns from the output register). The budgets
+keep those routed wire delays and replace the register and buffer figures
+with the device figures below.
+
+.. list-table:: Device figures, speed grade 8
+   :header-rows: 1
+
+   * - Cell and mode
+     - Arc
+     - ns
+   * - ``IOLOGIC`` OREG
+     - clock to ``IOLDO``
+     - 1.018
+   * - ``IOLOGIC`` TSREG
+     - clock to ``IOLTO``
+     - 0.763
+   * - ``IOLOGIC`` IREG
+     - ``DI`` setup / hold
+     - 0.317 / 0.258
+   * - ``IOLOGIC`` ODDRX1F
+     - clock to ``IOLDO``
+     - 0.739 to 0.743
+   * - ``IOLOGIC`` IDDRX2F
+     - ``DI`` setup / hold at ``ECLK``
+     - 0.284 / 0.098
+   * - ``PIO`` LVCMOS25
+     - output, enable to output, input
+     - 1.736 to 1.766, 1.747 to 1.940, 0.826 to 0.876
+   * - ``PIO`` LVCMOS33
+     - output, enable to output, input
+     - 1.819 to 2.193, 2.113 to 2.542, 0.921 to 0.970
+   * - ``PIO`` LVDS
+     - input
+     - 0.437
+
+The following figures are assumed for every interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (assumed)
+     - Value
+     - Reason
+   * - Skew between two loads of the primary clock network, PLL output phase
+       error included
+     - 0.40 ns
+     - nextpnr gives no delay from a DCCA to its loads, and the family data
+       sheet figure is not in the repository
+   * - Insertion of the bridge clock from the DCCA to an I/O register
+     - 0.50 to 2.00 ns
+     - the bridge clock is not compensated by a PLL, and nextpnr models only
+       the 0.574 ns from its pad to the DCCA
+   * - ECLKSYNCB and edge-clock buffer delay
+     - 0 to 0.50 ns
+     - nextpnr has no delay for these cells
+   * - Board flight of one trace, each way
+     - 0.4 to 0.8 ns
+     - 6 to 12 cm of trace at about 6.7 ps/mm, taken at opposite ends for
+       clock and data, since no board layout exists yet
+
+Front-end LVDS at 360 Mb/s
+--------------------------
+
+The bit clock is centred in every bit (see :doc:`specification`, Serial word
+format), so at the pins each sampling edge lies half a bit (1.389 ns) from
+both ends of its bit. The data pin feeds its IDDRX2F through the LVDS buffer
+and the 0.050 ns pad wire. The clock passes the same buffer, the routed 0.250
+ns to the ECLKSYNCB, the ECLKSYNCB and the edge clock tree, and reaches the
+IDDRX2F 0.350 ns after its buffer on every seed. The sampling edge therefore
+lies 0.300 to 0.800 ns later than at the pins, the spread being the assumed
+ECLKSYNCB delay. There is no input delay on the data (``DELAYG`` is not used).
+
+.. list-table:: Front-end figures (assumed, no front end is chosen)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Reason
+   * - Data valid window of the front end around the bit centre
+     - plus or minus 1.089 ns (0.30 ns lost at each end)
+     - typical of a 12-bit serial LVDS converter output at this rate
+   * - Bit clock jitter at the receiver
+     - 0.10 ns at each end
+     - the front ends run from the 30 MHz reference, which also feeds the PLLs
+   * - Length mismatch between a data pair and its bit clock pair
+     - 0.05 ns
+     - pairs of one front end are routed as a group
+
+All times are from the bit-clock edge at the pins.
+
+.. list-table:: Bit capture in the IDDRX2F
+   :header-rows: 1
+
+   * - Edge
+     - Launch (ns)
+     - Flight (ns)
+     - Capture edge (ns)
+     - Setup or hold (ns)
+     - Margin (ns)
+   * - Setup, start of valid data (latest)
+     - -0.989
+     - 0.050
+     - 0.300
+     - 0.284
+     - 0.955
+   * - Hold, end of valid data (earliest)
+     - 0.989
+     - -0.050
+     - 0.800
+     - 0.098
+     - 0.041
+
+Both margins are positive, but the hold margin rests on the assumed ECLKSYNCB
+delay. A fixed input delay of 0.46 ns on every data pin (``DELAYG``,
+``USER_DEFINED``) would centre the window at 0.50 ns on both sides. It is
+recommended, not required, and its tap count depends on the tap delay of the
+family data sheet, which is not in the repository.
+
+Gearing and the slot rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IDDRX2F hands four bits per capture cycle to the gearing on the divided
+clock. The CLKDIVF input sees the edge clock 0.000 ns (front ends 0 and 2) or
+0.150 ns (front ends 1 and 3, second ECLKSYNCB) from the IDDRX2F edge clock on
+every seed, against the 1.0 ns assumed in the capture budget
+(``scripts/skew_report.py``). From the gearing on, the words are timed by
+nextpnr in the capture clock, and the crossing into the conditioning clock is
+budgeted per word in :doc:`capture` (Timing budget). The routed crossing
+delays of the four seeds, clock-to-out included, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Routed (ns)
+     - Bound (ns)
+   * - Word bit to ``held_word`` and ``check_word``
+     - 0.369 to 3.363
+     - 4.0
+   * - Marker to ``marker_meta``
+     - 0.513 to 1.248
+     - 4.0
+   * - Largest word bit after its own marker, one front end
+     - 2.815 (seed 1, front end 3)
+     - 4.0
+   * - Largest marker after a word bit of its own front end
+     - 0.872 (seed 3, front end 1)
+     - 4.0
+   * - Spread of the markers of the four front ends, one seed
+     - 0.207 to 0.735
+     - 4.0
+
+With the routed figures in place of the 4.0 ns rule the slot margins of
+:doc:`capture` become 4.22 ns for setup (3.03 ns with the rule) and 14.49 ns
+for hold (11.37 ns). The slot rule needs the transitions of all front ends at
+the sampling flops within 16.67 ns, and within 13.89 ns when the gearing wait
+is taken off. With the rule these spreads are 14.56 and 9.00 ns, and with the
+routed marker spread they are 11.30 and 5.74 ns.
+
+SDRAM at 125 MHz
+----------------
+
+Both devices are driven alike from their own pins, so one budget covers both.
+On every seed all command, address, mask and data pins of both devices sit in
+I/O registers on PLL C CLKOP (OREG, TSREG and IREG), and both clock pins come
+from ODDRX1F on CLKOS. The clock and the data pass the same kind of global
+tree from the same PLL, so their insertion cancels and only the assumed 0.40
+ns skew is counted. CLKOS lags CLKOP by the phase ``p``, set to 3.833 ns
+(172.5 degrees, CLKOS_CPHASE 7, CLKOS_FPHASE 7) in :doc:`clocks`.
+
+.. list-table:: SDRAM figures (assumed, a 143 MHz class 2.5 V SDR SDRAM, since the parts are not chosen)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Access time from the clock at CAS latency 3 (tAC)
+     - 5.4 ns max
+   * - Output hold from the clock (tOH)
+     - 2.7 ns min
+   * - Input setup (tIS) and hold (tIH)
+     - 1.5 and 0.8 ns
+
+All times are from the memory-clock edge at the PLL output. A command, an
+address and a write word leave the output register on edge ``n`` and are
+taken by the SDRAM on its clock edge ``n``, which leaves the ODDRX1F ``p``
+later. The controller registers read data on the fourth memory-clock edge
+after the edge that launches the READ command on the pins (``READ_CAPTURE``
+4). That is two periods (16 ns) after the memory-clock edge whose SDRAM clock
+edge starts the word at CAS latency 3. For the reads, the capture edge is given at the pin,
+that is less the input buffer and the 0.050 ns pad wire.
+
+.. list-table:: SDRAM edges at ``p`` = 3.833 ns
+   :header-rows: 1
+
+   * - Edge
+     - Launch (ns)
+     - Flight (ns)
+     - Capture edge (ns)
+     - Setup or hold (ns)
+     - Margin (ns)
+   * - Command and write data setup
+     - 2.784
+     - 0.800
+     - 6.708
+     - 1.900
+     - 1.224
+   * - Command and write data hold
+     - 10.754
+     - 0.400
+     - 7.142
+     - 1.200
+     - 2.812
+   * - Read data setup
+     - 12.542
+     - 0.800
+     - 15.074
+     - 0.717
+     - 1.015
+   * - Read data hold
+     - 17.408
+     - 0.400
+     - 15.124
+     - 0.658
+     - 2.026
+
+The launch of a command is the OREG and the LVCMOS25 output, and the capture
+edge is the SDRAM clock at the device, earliest for setup and latest for
+hold. The launch of read data is the SDRAM clock at the device plus tAC, or
+one period later plus tOH. The setup and hold column adds the 0.40 ns skew to
+the device figures. As functions of ``p``, the margins are ``p`` - 2.609
+(write setup), 6.645 - ``p`` (write hold), 4.848 - ``p`` (read setup) and
+``p`` - 1.807 (read hold), so every ``p`` from 2.61 to 4.85 ns meets all four.
+The phase of 3.833 ns sits 0.1 ns above the centre of that window and needs
+no change. A phase of 3.667 ns (CLKOS_FPHASE 6) would raise the smallest
+margin from 1.015 to 1.058 ns, which is not worth a new place-and-route run.
+
+The SDRAM interface table of :doc:`clocks` takes both I/O paths at opposite
+ends of one 3.0 to 4.5 ns range and counts the board flight of read data only
+once. Counted twice, its read setup margin at 3.833 ns is -0.33 ns. The device
+figures above replace that range, because the clock and the data leave
+through the same buffer type in the same bank.
+
+The data bus changes direction only with the controller's turn-around cycles
+(``TURNAROUND`` in ``sdram_controller``), and the output enable leaves from a
+TSREG on the same clock as the data, so it needs no budget of its own.
+
+Bridge bus at 100 MHz
+---------------------
+
+The bridge drives ``bridge_clk`` and samples and drives its bus on the rising
+edge. In the image, ``bridge_clk`` enters on E17, reaches its DCCA after
+0.574 ns (routed, every seed) and drives the global network without a PLL.
+Every data bit, ``bridge_txe_n``, ``bridge_rxf_n`` and the three strobes sit
+in I/O registers on that clock. The bus enable is the exception. It comes from
+the flop ``bridge_data_oe`` through an inverting LUT, and its routed delay
+from the clock pad to the enable of each data pad, global tree excluded, is
+2.46 to 5.78 ns on the four seeds.
+
+.. list-table:: Bridge figures (assumed, no bridge data sheet is in the repository)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Reason
+   * - Bridge clock to output (data, ``bridge_txe_n``, ``bridge_rxf_n``)
+     - 1.0 to 7.0 ns
+     - typical of a 100 MHz 245-mode USB FIFO bridge
+   * - Bridge input setup and hold
+     - 1.0 and 0.5 ns
+     - as above
+   * - Bridge output enable after ``bridge_oe_n`` falls, disable after it rises
+     - 1.0 ns min, 3.0 ns max
+     - as above
+
+All times are from the clock edge at the bridge pin. The clock reaches an I/O
+register of the image 2.395 to 4.344 ns later: flight, LVCMOS33 input, the
+routed 0.574 ns and the assumed insertion.
+
+.. list-table:: Bridge edges without an input delay
+   :header-rows: 1
+
+   * - Edge
+     - Launch (ns)
+     - Flight (ns)
+     - Capture edge (ns)
+     - Setup or hold (ns)
+     - Margin (ns)
+   * - Image output setup at the bridge
+     - 7.555
+     - 0.800
+     - 10.000
+     - 1.000
+     - 0.645
+   * - Image output hold at the bridge
+     - 5.232
+     - 0.400
+     - 0.000
+     - 0.500
+     - 5.132
+   * - Bridge output setup at the image
+     - 7.000
+     - 0.800
+     - 11.375
+     - 0.317
+     - 3.258
+   * - Bridge output hold at the image
+     - 1.000
+     - 0.400
+     - 3.373
+     - 0.258
+     - **-2.231**
+
+The input hold margin is negative. The clock pays its input buffer, the
+routing to the DCCA and the global tree before it reaches the input
+registers, while the data pays only its buffer, so a word that the bridge
+changes 1.0 ns after its clock edge is already gone when the image samples
+it. This is a design fault.
+
+Required fix. Delay each of the 34 bridge inputs (``bridge_data[31:0]``,
+``bridge_rxf_n``, ``bridge_txe_n``) by 2.75 ns between its pad and its input
+register, with a ``DELAYG`` per pin in the top level (``rtl/top/beamformer_top.sv``,
+between the pad and ``bridge_data_in``, ``bridge_txe_n`` and
+``bridge_rxf_n``). The window for the delay is 2.23 to 3.26 ns, and 2.75 ns
+sits in its centre. ``DEL_MODE`` "SCLK_ZEROHOLD" is meant for this case
+(zero hold at the pin on the primary clock) and can replace the number if its
+delay falls inside the window. nextpnr-ecp5 0.11.1 accepts both modes, but
+this change has not been made, placed or routed.
+
+.. list-table:: Bridge inputs with the required 2.75 ns delay
+   :header-rows: 1
+
+   * - Edge
+     - Launch (ns)
+     - Flight (ns)
+     - Capture edge (ns)
+     - Setup or hold (ns)
+     - Margin (ns)
+   * - Bridge output setup at the image
+     - 7.000
+     - 0.800
+     - 8.625
+     - 0.317
+     - 0.508
+   * - Bridge output hold at the image
+     - 1.000
+     - 0.400
+     - 0.623
+     - 0.258
+     - 0.519
+
+The delay element's own spread is not in these figures and comes out of the
+0.5 ns. A PLL that compensates the clock insertion would give more margin,
+but ``bridge_clk`` sits on a PCLK pin, not a PLL input.
+
+The bus changes direction with a free cycle on both sides (modes ``RELEASE``
+and ``RETURN`` of ``bridge_bus``), so the slow bus enable does not fight the
+bridge.
+
+.. list-table:: Bus turn-around
+   :header-rows: 1
+
+   * - Change
+     - One side stops driving, latest (ns)
+     - Other side starts driving, earliest (ns)
+     - Margin (ns)
+   * - Image to bridge, at the bridge pins
+     - 12.887
+     - 16.632
+     - 3.745
+   * - Bridge to image, at the image pins
+     - 12.155
+     - 16.394
+     - 4.239
+
+SPI to the front ends and the multiplexer
+-----------------------------------------
+
+``fe_spi_sclk``, ``fe_spi_mosi``, the four ``fe_spi_cs_n``,
+``mux_spi_sclk``, ``mux_spi_mosi``, ``mux_spi_le`` and ``mux_clr`` leave from
+I/O registers on the 160 MHz transmit clock in bank 4. Each SCLK edge is 8
+transmit cycles (50 ns) from the nearest data or select change (see
+:doc:`transmit`), and every line leaves through the same register and buffer
+type. Two lines can therefore differ by the clock skew (0.40 ns), the spread
+of the LVCMOS33 output (0.374 ns) and an assumed 0.50 ns of trace and load
+difference, 1.274 ns in all.
+
+.. list-table:: SPI edges (device setup and hold 10 ns, assumed, no part is chosen)
+   :header-rows: 1
+
+   * - Edge
+     - Launch (ns)
+     - Flight (ns)
+     - Capture edge (ns)
+     - Setup or hold (ns)
+     - Margin (ns)
+   * - MOSI or select to SCLK rising, setup
+     - 0.000
+     - 1.274
+     - 50.000
+     - 10.000
+     - 38.726
+   * - SCLK rising to MOSI change, hold
+     - 50.000
+     - -1.274
+     - 0.000
+     - 10.000
+     - 38.726
+
+``fe_spi_miso`` is not used. ``fe_reset_n`` leaves from a fabric flop
+(routed 1.20 to 2.12 ns to its pad) and is a 1 us level, so it needs no
+budget.
+
+Pulser controls
+---------------
+
+The 64 controls leave from SIOLOGIC output registers on the transmit clock in
+banks 0 and 1 (every seed), so no fabric routing lies between the registers
+and the pins. nextpnr reports the same clock arrival at all 64 registers and
+the same 0.100 ns pad wire, a spread of 0.000 ns on every seed
+(``scripts/skew_report.py``), because it does not time the global tree or the
+output buffers. The spread against one 6.25 ns focusing step is therefore
+built from the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contribution to the spread
+     - ns
+     - Kind
+   * - Routed clock arrival and pad wire
+     - 0.000
+     - routed
+   * - OREG clock to output, same on every pin
+     - 0.000
+     - device
+   * - LVCMOS33 output, slowest against fastest corner
+     - 0.374
+     - device
+   * - Primary clock skew across banks 0 and 1
+     - 0.400
+     - assumed
+   * - Trace mismatch to the pulsers
+     - 0.200
+     - assumed
+   * - Load and slew differences between pulser inputs
+     - 0.500
+     - assumed
+   * - Total
+     - 1.474
+     -
+   * - Margin against 6.25 ns
+     - 4.776
+     -
+
+The corner spread of the output buffer is far more than two buffers of one
+die differ by, so the total is pessimistic.
+
+Reference clock
+---------------
+
+The 30 MHz reference enters on AD1 (LLC_GPLL0T_IN) and reaches PLL A through
+the dedicated 0.250 ns input (routed, every seed). PLLs B and C take it over
+fabric routing, 5.21 to 5.29 ns and 4.16 to 4.47 ns on the four seeds. That
+delay only moves the phase of the engine and memory clocks against the
+others, which meet them only through FIFOs and handshakes, so it needs no
+bound. The front ends sample on the same reference, and the fixed phase of
+their bit clocks against the conditioning clock is measured by training. Only
+its variation enters the capture budget (1.0 ns jitter and drift, assumed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Phase detector of PLL A and B, and of PLL C
+     - 30 MHz and 5 MHz
+     - 3.125 to 400 MHz
+   * - VCO of PLL A, B and C
+     - 480, 720 and 750 MHz
+     - 400 to 800 MHz
+   * - Reference tolerance (assumed)
+     - plus or minus 50 ppm
+     - moves the frame rate by the same fraction and every internal clock
+       with it, so no crossing changes
+
+Safety oscillator and the heartbeat
+-----------------------------------
+
+The watchdog runs on OSCG with DIV 128, 2.42 MHz nominal and, with the
+tolerance of plus or minus 15 % assumed in :doc:`safety`, 2.0586 to 2.7852
+MHz. The pulsers are forced off at most 205,859 oscillator cycles after the
+last heartbeat (synchronizer and edge detector included).
+
+.. list-table:: Heartbeat bound
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Heartbeat header word to ``heartbeat_toggle``, input register and one bridge cycle
+     - 0.020 us
+   * - ``heartbeat_toggle`` crossing to the safety synchronizer, rule bound
+     - 0.100 us
+   * - 205,859 cycles at 2.0586 MHz
+     - 99,999.818 us
+   * - ``pulser_force_off`` to the output register clear, rule bound
+     - 0.020 us
+   * - Clear to pad, OREG and LVCMOS33 output (device)
+     - 0.003 us
+   * - Total, against 100 ms
+     - 99,999.961 us, margin 0.039 us
+
+The count is the largest that meets 100 ms at the slowest oscillator, so the
+margin is below one oscillator period. At the fastest oscillator the same
+count lasts 73.91 ms, and the host must send a heartbeat more often than
+that. Both figures rest on the assumed tolerance.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Smallest margin (ns)
+     - State
+   * - Front-end LVDS, bit capture
+     - 0.041 (hold)
+     - met, input delay recommended
+   * - Front-end words into the conditioning clock
+     - 3.03 (rule), 4.22 (routed)
+     - met
+   * - SDRAM A and B
+     - 1.015 (read setup)
+     - met at the present phase
+   * - Bridge bus
+     - -2.231 (input hold)
+     - not met, 2.75 ns input delay required (0.508 with it)
+   * - SPI and multiplexer
+     - 38.726
+     - met
+   * - Pulser controls
+     - 4.776 of 6.25
+     - met
+   * - Heartbeat
+     - 39 ns of 100 ms
+     - met at the assumed tolerance
+
+These budgets were computed from the routed files of the four seeds and the
+Project Trellis cell timing. No figure here was measured on a board, no
+external part is chosen, and the required bridge delay has not been built.
