@@ -35,7 +35,8 @@ Three kinds of figures are used, and each table says which is which.
      - the external devices, the board, and the clock network delays that
        neither nextpnr nor the database models
 
-``scripts/io_report.py`` reads the routed dump of one seed and lists, for
+You can list the routed I/O figures of a seed with ``scripts/io_report.py``.
+It reads the routed dump and lists, for
 every port and pad pin, the I/O register that serves it, its clock and the
 routed wire to the pad, followed by the pads driven from the fabric. It fails
 when a pin that the budgets below take as registered in the I/O logic is
@@ -48,11 +49,12 @@ on a copy of the seed 1 dump in which one pulser register had been turned
 into a fabric flop.
 
 nextpnr-ecp5 0.11.1 gives every global clock load the same arrival (0.150 ns
-on every seed), gives the I/O registers a fixed 0.500 ns clock-to-out, 0.100
-ns setup and no hold, and gives the pad-to-register wires fixed delays (0.050
+on every seed). It gives the input register a fixed 0.500 ns clock-to-out,
+0.100 ns setup and no hold, the output register no clock-to-out, the pad
+buffers no delay, and the wires between register and pad fixed delays (0.050
 ns into the input register, 0.100 ns from the output register). The budgets
-keep those routed wire delays and replace the register and buffer figures
-with the device figures below.
+keep those wire delays and take the register and buffer figures from the
+device table below.
 
 .. list-table:: Device figures, speed grade 8
    :header-rows: 1
@@ -118,9 +120,9 @@ format), so at the pins each sampling edge lies half a bit (1.389 ns) from
 both ends of its bit. The data pin feeds its IDDRX2F through the LVDS buffer
 and the 0.050 ns pad wire. The clock passes the same buffer, the routed 0.250
 ns to the ECLKSYNCB, the ECLKSYNCB and the edge clock tree, and reaches the
-IDDRX2F 0.350 ns after its buffer on every seed. The sampling edge therefore
-lies 0.300 to 0.800 ns later than at the pins, the spread being the assumed
-ECLKSYNCB delay. There is no input delay on the data (``DELAYG`` is not used).
+IDDRX2F 0.350 ns after its buffer on every seed. Measured against the data,
+the sampling edge therefore lies 0.300 to 0.800 ns later than at the pins,
+and the spread is the assumed ECLKSYNCB delay. There is no input delay on the data (``DELAYG`` is not used).
 
 .. list-table:: Front-end figures (assumed, no front end is chosen)
    :header-rows: 1
@@ -251,40 +253,43 @@ that is less the input buffer and the 0.050 ns pad wire.
      - Setup or hold (ns)
      - Margin (ns)
    * - Command and write data setup
-     - 2.784
+     - 2.884
      - 0.800
-     - 6.708
+     - 6.808
      - 1.900
      - 1.224
    * - Command and write data hold
-     - 10.754
+     - 10.854
      - 0.400
-     - 7.142
+     - 7.242
      - 1.200
      - 2.812
    * - Read data setup
-     - 12.542
+     - 12.642
      - 0.800
      - 15.074
      - 0.717
-     - 1.015
+     - 0.915
    * - Read data hold
-     - 17.408
+     - 17.508
      - 0.400
      - 15.124
      - 0.658
-     - 2.026
+     - 2.126
 
-The launch of a command is the OREG and the LVCMOS25 output, and the capture
-edge is the SDRAM clock at the device, earliest for setup and latest for
-hold. The launch of read data is the SDRAM clock at the device plus tAC, or
+The launch of a command is the OREG, the 0.100 ns wire and the LVCMOS25
+output, and the capture edge is the SDRAM clock at the device (ODDRX1F, the
+same wire and buffer, flight), earliest for setup and latest for hold. The launch of read data is the SDRAM clock at the device plus tAC, or
 one period later plus tOH. The setup and hold column adds the 0.40 ns skew to
 the device figures. As functions of ``p``, the margins are ``p`` - 2.609
-(write setup), 6.645 - ``p`` (write hold), 4.848 - ``p`` (read setup) and
-``p`` - 1.807 (read hold), so every ``p`` from 2.61 to 4.85 ns meets all four.
-The phase of 3.833 ns sits 0.1 ns above the centre of that window and needs
-no change. A phase of 3.667 ns (CLKOS_FPHASE 6) would raise the smallest
-margin from 1.015 to 1.058 ns, which is not worth a new place-and-route run.
+(write setup), 6.645 - ``p`` (write hold), 4.748 - ``p`` (read setup) and
+``p`` - 1.707 (read hold), so every ``p`` from 2.61 to 4.75 ns meets all four.
+The phase of 3.833 ns sits 0.15 ns above the centre of that window and needs
+no change. One FPHASE step less, 3.667 ns (CLKOS_FPHASE 6 in
+``clock_reset.sv``), would raise the smallest margin from 0.915 ns (read
+setup) to 1.058 ns (write setup). That change is optional and has not been
+made. If you move the phase, keep it inside the window and change only
+CLKOS_CPHASE and CLKOS_FPHASE.
 
 The SDRAM interface table of :doc:`clocks` takes both I/O paths at opposite
 ends of one 3.0 to 4.5 ns range and counts the board flight of read data only
@@ -338,17 +343,17 @@ routed 0.574 ns and the assumed insertion.
      - Setup or hold (ns)
      - Margin (ns)
    * - Image output setup at the bridge
-     - 7.555
+     - 7.655
      - 0.800
      - 10.000
      - 1.000
-     - 0.645
+     - 0.545
    * - Image output hold at the bridge
-     - 5.232
+     - 5.332
      - 0.400
      - 0.000
      - 0.500
-     - 5.132
+     - 5.232
    * - Bridge output setup at the image
      - 7.000
      - 0.800
@@ -417,12 +422,12 @@ bridge.
      - Margin (ns)
    * - Image to bridge, at the bridge pins
      - 12.887
-     - 16.632
-     - 3.745
+     - 16.732
+     - 3.845
    * - Bridge to image, at the image pins
-     - 12.155
+     - 12.255
      - 16.394
-     - 4.239
+     - 4.139
 
 SPI to the front ends and the multiplexer
 -----------------------------------------
@@ -583,7 +588,7 @@ Summary
      - 3.03 (rule), 4.22 (routed)
      - met
    * - SDRAM A and B
-     - 1.015 (read setup)
+     - 0.915 (read setup)
      - met at the present phase
    * - Bridge bus
      - -2.231 (input hold)
