@@ -276,10 +276,12 @@ first choice after either is in 0 to 3 and needs no unwrapping. A later
 choice meets such a set only when every front end that was in an earlier set
 has failed its check or lost its bit clock, and a front end that never
 passed since the reset passes now. Every interval keeps ``pattern_on`` high
-for 25.6 us, more than the 19 us of a full sweep and a check, so four
-healthy front ends are all in the first set after a reset and keep their own
-delays from then on. The upward step of exactly two is therefore reached
-only with a front end that fails, and then at most one sample off.
+for 25.6 us, more than the 19 us of a full sweep and a check, so healthy
+front ends all pass in the first complete interval after a reset. Those that
+miss the first set, after a reset late in an interval, join a later one
+beside the front ends that made it, which keep their own delays from then
+on. The upward step of exactly two is therefore reached only when front ends
+fail, and then leaves the labelling at most one sample off.
 
 The top-level case ``slot_anchor`` spreads the front ends over three slots
 (own delays ``d``, ``d`` + 1, ``d`` and ``d`` + 2), stops the bit clocks of

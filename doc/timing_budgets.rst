@@ -439,7 +439,7 @@ transmit cycles (50 ns) from the nearest data or select change (see
 :doc:`transmit`), and every line leaves through the same register and buffer
 type. Two lines can therefore differ by the clock skew (0.40 ns), the spread
 of the LVCMOS33 output (0.374 ns) and an assumed 0.50 ns of trace and load
-difference, 1.274 ns in all.
+difference, 1.274 ns in all, which the table carries in the flight column.
 
 .. list-table:: SPI edges (device setup and hold 10 ns, assumed, no part is chosen)
    :header-rows: 1
