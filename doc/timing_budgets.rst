@@ -562,15 +562,14 @@ last heartbeat (synchronizer and edge detector included).
      - 99,999.818 us
    * - ``pulser_force_off`` to the output register clear, rule bound
      - 0.020 us
-   * - Clear to pad, OREG and LVCMOS33 output (device)
+   * - Clear to pad, taken as the OREG clock-to-out and the LVCMOS33 output (device)
      - 0.003 us
    * - Total, against 100 ms
      - 99,999.961 us, margin 0.039 us
 
 The count is the largest that meets 100 ms at the slowest oscillator, so the
 margin is below one oscillator period. At the fastest oscillator the same
-count lasts 73.91 ms, and the host must send a heartbeat more often than
-that. Both figures rest on the assumed tolerance.
+count lasts 73.91 ms, and you must send a heartbeat more often than that. Both figures rest on the assumed tolerance.
 
 Summary
 -------
@@ -579,28 +578,28 @@ Summary
    :header-rows: 1
 
    * - Interface
-     - Smallest margin (ns)
+     - Smallest margin
      - State
    * - Front-end LVDS, bit capture
-     - 0.041 (hold)
+     - 0.041 ns (hold)
      - met, input delay recommended
    * - Front-end words into the conditioning clock
-     - 3.03 (rule), 4.22 (routed)
+     - 3.03 ns with the rule, 4.22 ns routed
      - met
    * - SDRAM A and B
-     - 0.915 (read setup)
+     - 0.915 ns (read setup)
      - met at the present phase
    * - Bridge bus
-     - -2.231 (input hold)
-     - not met, 2.75 ns input delay required (0.508 with it)
+     - -2.231 ns (input hold)
+     - not met, 2.75 ns input delay required (0.508 ns with it)
    * - SPI and multiplexer
-     - 38.726
+     - 38.726 ns
      - met
    * - Pulser controls
-     - 4.776 of 6.25
+     - 4.776 ns of 6.25 ns
      - met
    * - Heartbeat
-     - 39 ns of 100 ms
+     - 0.039 us of 100 ms
      - met at the assumed tolerance
 
 These budgets were computed from the routed files of the four seeds and the
