@@ -262,8 +262,9 @@ one at most. A retrain, a capture reset or a restart of its bit clock moves
 it by no more, because the divider starts again in one of the same two
 phases and the other terms are bounded in total. The own delay of any front
 end that was in a set since the conditioning reset therefore places the new
-slot exactly, whether that front end stayed in the set or not. The four-bit port keeps the derived range with 6 slots below and
-2 above, so ``slot_delay``, ``FE_SLOT`` and ``WINDOW_STATUS`` keep their
+slot exactly, whether that front end stayed in the set or not.
+
+The four-bit port keeps the derived range with 6 slots below and 2 above, so ``slot_delay``, ``FE_SLOT`` and ``WINDOW_STATUS`` keep their
 widths, and the move by 4 at the port limits happens only when a transition
 leaves the budget. After such a fold only the front ends of the new set keep
 their own delays. The top-level case ``slot_limit`` moves all four front
@@ -272,8 +273,10 @@ every window must keep its fire-to-sample offset.
 
 The previous ``u`` is used only for a set in which no front end has had an
 own delay since the conditioning reset or a jump of ``pattern_count``. The
-first choice after either is in 0 to 3 and needs no unwrapping. A later
-choice meets such a set only when every front end that was in an earlier set
+first choice after a conditioning reset is in 0 to 3 and needs no
+unwrapping. A jump moves every slot by the jump, so the own delays are
+dropped and the first choice after it is unwrapped next to the previous
+``u``. A later choice meets such a set only when every front end that was in an earlier set
 has failed its check or lost its bit clock, and a front end that never
 passed since the reset passes now. Every interval keeps ``pattern_on`` high
 for 25.6 us, more than the 19 us of a full sweep and a check, so healthy
@@ -418,8 +421,8 @@ Within three cycles of a rise of ``capture_rst`` all four capture units are
 held in reset, and two cycles later the front ends are flagged, lose
 alignment and become pending. Their channels are zero one cycle after that.
 The bitslips, the own delays and ``u`` are kept, so training starts from the
-old bitslips and the new slot is unwrapped next to the own delays. After ``capture_rst``
-falls, each unit restarts as for a bit clock that returns.
+old bitslips and the new slot is unwrapped next to the own delays. After
+``capture_rst`` falls, each unit restarts as for a bit clock that returns.
 
 When a bit clock stops, the front end is flagged about 21 cycles (175 ns)
 after the last bit clock edge and its unit is held in reset. Until then the
@@ -430,7 +433,7 @@ which takes 32 cycles. The front end is trained in the next interval.
 
 A jump of ``pattern_count`` that is not the next count moves every slot.
 The array then treats every front end as after a capture reset, except that
-the units are not held.
+the units are not held and the own delays are dropped.
 
 Clock crossings
 ---------------
