@@ -138,19 +138,27 @@ The following are assumed by the plan and marked "assumed" in the table.
      - ``bridge_data``
    * - assumed: board pull-downs hold every pulser control and the pulser enable low while the device is unconfigured
      - ``pulser_ctrl``, ``pulser_enable``
-   * - assumed: every SDRAM and bridge trace is 6 to 12 cm long (0.4 to 0.8 ns), and clock and data may lie at opposite ends of that range
-     - every ``sdram_*`` and ``bridge_*`` pin
-   * - assumed: the data pairs of a front end match its bit clock pair within 0.05 ns
-     - ``fe_data_p``, ``fe_dclk_p``
-   * - assumed: the pulser control traces match within 0.2 ns
-     - ``pulser_ctrl``
 
 The pulser pins also carry ``PULLMODE=DOWN``, which only takes effect after
 configuration, so the board pull-downs are still required.
 
-The trace figures enter the budgets of :doc:`timing_budgets`. That document
-also requires an input delay of 2.75 ns on the 34 bridge inputs, which is set
-in the top level and not in the pin table.
+The interface budgets of :doc:`timing_budgets` also assume the following of
+the board. These figures are not in the pin table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Board figure (assumed)
+     - Pins
+   * - every trace is 6 to 12 cm long (0.4 to 0.8 ns), and a clock and its data may lie at opposite ends of that range
+     - every ``sdram_*`` and ``bridge_*`` pin
+   * - the data pairs of a front end match its bit clock pair within 0.05 ns
+     - ``fe_data_p``, ``fe_dclk_p``
+   * - the pulser control traces match within 0.2 ns
+     - ``pulser_ctrl``
+
+The same document requires an input delay of 2.75 ns on the 34 bridge
+inputs, which belongs in the top level and not in the pin table.
 
 Checking the table
 ------------------
@@ -190,6 +198,6 @@ The LPF was first read by nextpnr-ecp5 0.11.1 with a throwaway design that
 has every top-level port, the three PLLs and the four capture clock trees.
 The full design has since been placed and routed on these pins on four seeds
 (``runs/pnr-09``), with all 268 ports in their pads. Every SDRAM, bridge,
-SPI, multiplexer and pulser pin except ``fe_reset_n`` and the two status LEDs
-has its register in the I/O logic, and the bridge bus enable comes from the
-fabric.
+SPI, multiplexer and pulser pin and ``pulser_enable`` has its register in the
+I/O logic. ``fe_reset_n``, the two status LEDs and the bridge bus enable come
+from the fabric (``scripts/io_report.py``).
