@@ -142,6 +142,24 @@ The following are assumed by the plan and marked "assumed" in the table.
 The pulser pins also carry ``PULLMODE=DOWN``, which only takes effect after
 configuration, so the board pull-downs are still required.
 
+The interface budgets of :doc:`timing_budgets` also assume the following of
+the board. These figures are not in the pin table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Board figure (assumed)
+     - Pins
+   * - every trace is 6 to 12 cm long (0.4 to 0.8 ns), and a clock and its data may lie at opposite ends of that range
+     - every ``sdram_*`` and ``bridge_*`` pin
+   * - the data pairs of a front end match its bit clock pair within 0.05 ns
+     - ``fe_data_p``, ``fe_dclk_p``
+   * - the pulser control traces match within 0.2 ns
+     - ``pulser_ctrl``
+
+The same document requires an input delay of 2.75 ns on the 34 bridge
+inputs, which belongs in the top level and not in the pin table.
+
 Checking the table
 ------------------
 
@@ -176,8 +194,10 @@ It reports a fault when any of these rules is broken:
 pass, and on the planted tables ``tests/cases/pins_bad_*.csv``, on a stale
 LPF and on a missing database, each of which must fail with its own message.
 
-The LPF was also read by nextpnr-ecp5 0.11.1 with a throwaway design that has
-every top-level port, the three PLLs and the four capture clock trees. It
-placed all 268 ports with their I/O types and 100 ohm terminations, routed,
-and ecppack packed the result. That design is not part of the repository,
-and the real top level has not yet been placed on these pins.
+The LPF was first read by nextpnr-ecp5 0.11.1 with a throwaway design that
+has every top-level port, the three PLLs and the four capture clock trees.
+The full design has since been placed and routed on these pins on four seeds
+(``runs/pnr-09``), with all 268 ports in their pads. Every SDRAM, bridge,
+SPI, multiplexer and pulser pin and ``pulser_enable`` has its register in the
+I/O logic. ``fe_reset_n``, the two status LEDs and the bridge bus enable come
+from the fabric (``scripts/io_report.py``).
