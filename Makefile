@@ -74,6 +74,7 @@ pack: synth
 	cat $(BUILD)/pack/floorplan.txt
 	grep -q "^floorplan: placed 160 block RAMs" $(BUILD)/pack/floorplan.txt
 	grep -q "^floorplan: placed 112 multipliers" $(BUILD)/pack/floorplan.txt
+	grep -Eq "^floorplan: constrained [1-9][0-9]{4,} logic cells to 13 regions" $(BUILD)/pack/floorplan.txt
 	grep -q "^carry outputs: disconnected [1-9]" $(BUILD)/pack/floorplan.txt
 	@echo "pack: done"
 
@@ -87,7 +88,9 @@ pnr: synth
 	    --router $(ROUTER) $(ROUTER_FLAGS) --textcfg $(PNR_DIR)/$(TOP).config \
 	    --report $(PNR_DIR)/report.json --sdf $(PNR_DIR)/routed.sdf \
 	    --placed-svg $(PNR_DIR)/placement.svg --pre-pack scripts/carry_outputs.py --pre-place scripts/floorplan.py \
-	    --post-route scripts/nextpnr_net_delays.py -l $(PNR_DIR)/nextpnr.log; echo $$? > $(PNR_DIR)/nextpnr.status
+	    --post-route scripts/nextpnr_net_delays.py -l $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/floorplan.txt; \
+	    echo $$? > $(PNR_DIR)/nextpnr.status
+	cat $(PNR_DIR)/floorplan.txt
 	@failed=0; \
 	    $(PYTHON) scripts/check_timing.py $(PNR_DIR)/nextpnr.log --report $(PNR_DIR)/report.json \
 	        --design $(PNR_DIR)/routed_design.json || failed=$$((failed + 1)); \

@@ -1,15 +1,53 @@
-# Block RAM and multiplier floorplan of the lanes and conditioning slices
-#
-# Run inside nextpnr-ecp5 with --pre-place. Each lane's four line-store
-# RAMs and its rotation table are placed side by side in one block RAM row,
-# channels 0 to 15 (left front ends) in the left half of the die and 16 to
-# 31 in the right half, four lanes to a half row. Each lane's three
-# multipliers and each conditioning slice's two go to the nearest free
-# sites of the multiplier row beside them. The other block RAMs are left to
-# the placer.
+# Unit floorplan
 
 import re
+import sys
 
+sys.path.insert(0, "scripts")
+from floorplan_units import (LOGIC_TYPES, OPTIONAL_UNITS, PULSER_GROUPS, UNITS, FloorplanError, check_regions, grown,
+                             rectangle, unit_of)
+
+
+def entries(mapping):
+    iterator = iter(mapping)
+    while True:
+        try:
+            yield next(iterator)
+        except StopIteration:
+            return
+
+
+def fail(message):
+    print(f"floorplan: error: {message}")
+    raise RuntimeError(f"floorplan: {message}")
+
+
+# sites of the die
+logic_bels = {}
+sites = {}
+multiplier_sites = []
+for bel in ctx.getBels():
+    bel_type = ctx.getBelType(bel)
+    location = ctx.getBelLocation(bel)
+    if bel_type in LOGIC_TYPES:
+        logic_bels.setdefault((location.x, location.y), []).append((bel_type, bel))
+    elif bel_type == "DP16KD":
+        sites.setdefault(location.y, []).append((location.x, location.z, bel))
+    elif bel_type == "MULT18X18D":
+        multiplier_sites.append((location.x, location.y, location.z, bel))
+for row in sites:
+    sites[row].sort()
+
+columns = sorted({x for x, _ in logic_bels})
+logic_rows = sorted({y for _, y in logic_bels})
+LEFT, RIGHT = columns[0], columns[-1]
+TOP, BOTTOM = logic_rows[0], logic_rows[-1]
+
+# Block RAM and multiplier binding
+#
+# Each lane's four line-store RAMs and its rotation table are placed side by
+# side in one block RAM row, channels 0 to 15 (left front ends) in the left
+# half of the die and 16 to 31 in the right half, four lanes to a half row.
 RAM_ROWS = [22, 46, 70, 82]
 LANES_PER_HALF_ROW = 4
 RAMS_PER_LANE = 5
@@ -17,20 +55,11 @@ RAMS_PER_LANE = 5
 line_store = re.compile(r"^receive_frontend\.store\.channel\[(\d+)\]\.parity\[(\d)\]\.half\[(\d)\]\.(?:ram|storage)\.")
 rotation = re.compile(r"^beamformer_engine\.channel\[(\d+)\]\.datapath\.rotation\.")
 
-# block RAM sites by row, left to right
-sites = {}
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) != "DP16KD":
-        continue
-    location = ctx.getBelLocation(bel)
-    sites.setdefault(location.y, []).append((location.x, location.z, bel))
-for row in sites:
-    sites[row].sort()
 missing_rows = [row for row in RAM_ROWS if row not in sites]
 if missing_rows:
-    raise RuntimeError(f"floorplan: no block RAM row at y = {missing_rows}")
+    fail(f"no block RAM row at y = {missing_rows}")
 
-# the RAMs of each lane in a fixed order
+# collect the RAMs of each lane in a fixed order
 lane_cells = {}
 for name, cell in ctx.cells:
     if cell.type not in ("DP16KD", "PDPW16KD"):
@@ -48,13 +77,13 @@ placed = 0
 for channel in range(32):
     cells = lane_cells.get(channel, {})
     if len(cells) != RAMS_PER_LANE:
-        raise RuntimeError(f"floorplan: lane {channel} has {len(cells)} block RAMs, expected {RAMS_PER_LANE}")
+        fail(f"lane {channel} has {len(cells)} block RAMs, expected {RAMS_PER_LANE}")
     side = channel // 16
     row = RAM_ROWS[(channel % 16) // LANES_PER_HALF_ROW]
     slot = channel % LANES_PER_HALF_ROW
     row_sites = sites[row]
     half = len(row_sites) // 2
-    # the left half fills from its inner edge outward so both halves meet the centre
+    # fill the left half from its inner edge outward, so both halves meet the centre
     half_sites = row_sites[:half][::-1] if side == 0 else row_sites[half:]
     spacing = half // LANES_PER_HALF_ROW
     chosen = half_sites[slot * spacing:slot * spacing + RAMS_PER_LANE]
@@ -64,21 +93,19 @@ for channel in range(32):
 
 print(f"floorplan: placed {placed} block RAMs of 32 lanes")
 
-# Left to the placer, the multipliers were spread over all three multiplier
-# rows and pulled each lane apart (runs/pnr-04).
+# Each lane's three multipliers go to the nearest free sites of the
+# multiplier row beside its RAMs. Each conditioning slice's two go to the
+# die edge of its front end, in the multiplier row nearest its pins, and are
+# bound first so the outer lanes do not take the edge sites.
 MULTIPLIER_ROW = {22: 10, 46: 34, 70: 58, 82: 58}
+SLICE_MULTIPLIER_ROW = {0: 34, 1: 58, 2: 34, 3: 58}
 
 lane_multiplier = re.compile(r"^beamformer_engine\.channel\[(\d+)\]\.")
 slice_multiplier = re.compile(r"^receive_frontend\.slice\[(\d+)\]\.")
 
-# free multiplier sites
-multiplier_sites = []
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "MULT18X18D" and ctx.checkBelAvail(bel):
-        location = ctx.getBelLocation(bel)
-        multiplier_sites.append((location.x, location.y, location.z, bel))
+multiplier_sites = [site for site in multiplier_sites if ctx.checkBelAvail(site[3])]
 
-# multipliers of each lane and slice
+# group the multipliers of each lane and slice
 groups = {}
 for name, cell in ctx.cells:
     if cell.type != "MULT18X18D":
@@ -91,23 +118,24 @@ for name, cell in ctx.cells:
     if match:
         groups.setdefault(("slice", int(match.group(1))), []).append(name)
 
-# target of each group beside its block RAMs
+# set the target of each group
 targets = {}
 for channel in range(32):
     x = sum(ctx.getBelLocation(ctx.cells[name].bel).x for name in lane_cells[channel].values()) / RAMS_PER_LANE
     row = RAM_ROWS[(channel % 16) // LANES_PER_HALF_ROW]
     targets[("lane", channel)] = (x, MULTIPLIER_ROW[row], 3)
 for index in range(8):
-    lanes = [targets[("lane", 4 * index + k)] for k in range(4)]
-    targets[("slice", index)] = (sum(lane[0] for lane in lanes) / 4, lanes[0][1], 2)
+    front_end = index // 2
+    x = LEFT if front_end < 2 else RIGHT
+    targets[("slice", index)] = (x, SLICE_MULTIPLIER_ROW[front_end], 2)
 
 missing = [key for key in targets if len(groups.get(key, [])) != targets[key][2]]
 if missing or len(groups) != len(targets):
-    raise RuntimeError(f"floorplan: multiplier groups do not match the netlist: {missing or sorted(set(groups) - set(targets))}")
+    fail(f"multiplier groups do not match the netlist: {missing or sorted(set(groups) - set(targets))}")
 
-# bind the nearest free sites of one row, lanes first
+# bind the nearest free sites of one row, slices first
 multipliers = 0
-for key in sorted(targets):
+for key in sorted(targets, key=lambda key: (key[0] != "slice", key)):
     x, y, count = targets[key]
     choices = []
     for row in sorted({site[1] for site in multiplier_sites}):
@@ -117,13 +145,174 @@ for key in sorted(targets):
             cost = sum(abs(site[0] - x) + abs(row - y) for site in nearest)
             choices.append((cost, row, nearest))
     if not choices:
-        raise RuntimeError(f"floorplan: no multiplier row has {count} free sites for {key}")
+        fail(f"no multiplier row has {count} free sites for {key}")
     _, _, chosen = min(choices)
     for name, site in zip(sorted(groups[key]), chosen):
         multiplier_sites.remove(site)
         ctx.bindBel(site[3], ctx.cells[name], STRENGTH_USER)
         if not ctx.isBelLocationValid(site[3], False):
-            raise RuntimeError(f"floorplan: {name} is not legal at site {site[:3]}")
+            fail(f"{name} is not legal at site {site[:3]}")
         multipliers += 1
 
 print(f"floorplan: placed {multipliers} multipliers of 32 lanes and 8 slices")
+
+# match every logic cell
+unit_cells = {}
+logic_cells = []
+for name, cell in ctx.cells:
+    if cell.type in LOGIC_TYPES:
+        logic_cells.append((name, cell))
+        unit_cells[name] = unit_of(name)
+
+# Carry chains must stay in one region, and the packer names the CCU2C it
+# adds at the start of a chain without a hierarchy. Give every chain the one
+# unit of its named cells, or leave it free when its cells disagree.
+previous = {}
+for name, cell in logic_cells:
+    if cell.type != "TRELLIS_COMB" or "FCI" not in [port for port, _ in entries(cell.ports)]:
+        continue
+    net = cell.ports["FCI"].net
+    if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_COMB":
+        previous[name] = net.driver.cell.name
+chains = {}
+for name in previous:
+    head = name
+    while head in previous:
+        head = previous[head]
+    chains.setdefault(head, [head]).append(name)
+split_chains = 0
+for members in chains.values():
+    units = {unit_cells[name] for name in members} - {None}
+    if len(units) > 1:
+        split_chains += 1
+    unit = units.pop() if len(units) == 1 else None
+    for name in members:
+        unit_cells[name] = unit
+
+need = {}
+for name, cell in logic_cells:
+    unit = unit_cells[name]
+    if unit is not None:
+        need.setdefault(unit, {}).setdefault(cell.type, 0)
+        need[unit][cell.type] += 1
+
+# A unit that matches nothing means its hierarchy was renamed.
+empty = [unit for unit in UNITS if unit not in need and unit not in OPTIONAL_UNITS]
+if empty:
+    fail(f"no logic cell matches the units {empty}")
+
+
+# count the logic sites of every tile
+site_counts = {}
+for tile, bels in logic_bels.items():
+    counts = site_counts.setdefault(tile, {})
+    for bel_type, _ in bels:
+        counts[bel_type] = counts.get(bel_type, 0) + 1
+
+
+def sized(unit, extents, make):
+    try:
+        return grown(unit, need.get(unit, {}), site_counts, extents, make)
+    except FloorplanError as error:
+        fail(str(error))
+
+
+regions = {}
+
+# Pulser groups sit in the band under the top edge, each over the pads of
+# its own channels. Pulser channel c drives pads 2c and 2c + 1.
+BAND_BOTTOM = 9
+pulser_pads = {}
+for name, cell in ctx.cells:
+    match = re.match(r"^pulser_ctrl\[(\d+)\]", name)
+    if match and cell.type == "TRELLIS_IO":
+        attributes = dict((key, str(value)) for key, value in entries(cell.attrs))
+        site = re.match(r"^X(\d+)/Y\d+/", attributes.get("BEL", ""))
+        if site:
+            pulser_pads[int(match.group(1)) // 2] = int(site.group(1))
+if len(pulser_pads) != 32:
+    fail(f"found the pads of {len(pulser_pads)} of 32 pulser channels")
+group_bounds = []
+for group in PULSER_GROUPS:
+    xs = [pulser_pads[channel] for channel in group]
+    group_bounds.append([min(xs), max(xs)])
+# split the gap between neighbouring groups
+for left_group, right_group in zip(group_bounds, group_bounds[1:]):
+    if right_group[0] - left_group[1] <= 4:
+        middle = (left_group[1] + right_group[0]) // 2
+        left_group[1], right_group[0] = middle, middle + 1
+    else:
+        left_group[1] += 2
+        right_group[0] -= 2
+group_bounds[0][0] = LEFT
+group_bounds[-1][1] = RIGHT
+for index, (x0, x1) in enumerate(group_bounds):
+    regions[f"pulsers {index}"] = (x0, TOP, x1, BAND_BOTTOM)
+
+# The sequencer and its delay shadows share the band over pulser channels 0
+# to 27, where most of their loads are.
+regions["transmit"] = (LEFT, TOP, group_bounds[3][1], BAND_BOTTOM)
+
+# Bridge, register master and log compression sit under the bridge pads,
+# between the two pulser blocks, and grow down from the top edge.
+bridge_x0, bridge_x1 = group_bounds[3][1] + 1, group_bounds[4][0] - 1
+regions["bridge"] = sized("bridge", logic_rows, lambda bottom: (bridge_x0, TOP, bridge_x1, bottom))
+
+# Front ends take a strip at their die edge beside their LVDS pads, rows 11
+# to 69, and grow inward. Memory sides take the edge below them, beside the
+# SDRAM command pads, and grow inward the same way.
+STRIP_TOP, STRIP_BOTTOM = 11, 69
+MEMORY_TOP = 71
+regions["front ends 0 and 1"] = sized("front ends 0 and 1", columns,
+                                      lambda x: (LEFT, STRIP_TOP, x, STRIP_BOTTOM))
+regions["front ends 2 and 3"] = sized("front ends 2 and 3", columns[::-1],
+                                      lambda x: (x, STRIP_TOP, RIGHT, STRIP_BOTTOM))
+MINIMUM_WIDTH = 3
+regions["memory A"] = sized("memory A", columns[MINIMUM_WIDTH - 1:],
+                            lambda x: (LEFT, MEMORY_TOP, x, BOTTOM))
+regions["memory B"] = sized("memory B", columns[::-1][MINIMUM_WIDTH - 1:],
+                            lambda x: (x, MEMORY_TOP, RIGHT, BOTTOM))
+
+# The shared memory control sits at the bottom centre between both sides.
+centre = (LEFT + RIGHT) // 2
+regions["memory control"] = sized("memory control", range(1, centre),
+                                  lambda half: (centre - half, MEMORY_TOP, centre + half, BOTTOM))
+
+# The engine takes every logic tile that no other region holds.
+region_tiles = {name: rectangle(site_counts, bounds) for name, bounds in regions.items()}
+taken = set().union(*region_tiles.values())
+region_tiles["engine"] = set(logic_bels) - taken
+
+# check every region against the units inside it
+try:
+    report = check_regions(region_tiles, need, site_counts)
+except FloorplanError as error:
+    fail(str(error))
+
+# create the regions and constrain the cells
+for name, tiles in region_tiles.items():
+    if name in regions:
+        ctx.createRectangularRegion(name, *regions[name])
+    else:
+        ctx.createRectangularRegion(name, 1, 1, 0, 0)
+        for tile in sorted(tiles):
+            for _, bel in logic_bels[tile]:
+                ctx.addBelToRegion(name, bel)
+
+constrained = 0
+for name, cell in logic_cells:
+    unit = unit_cells[name]
+    if unit is not None:
+        ctx.constrainCellToRegion(name, unit)
+        constrained += 1
+
+for name, total, available in report:
+    tiles = region_tiles[name]
+    xs = [x for x, _ in tiles]
+    ys = [y for _, y in tiles]
+    bounds = f"x {min(xs)}-{max(xs)} y {min(ys)}-{max(ys)}" if name in regions else f"rest, {len(tiles)} tiles"
+    usage = ", ".join(f"{bel_type} {total.get(bel_type, 0)}/{available.get(bel_type, 0)}" for bel_type in LOGIC_TYPES)
+    print(f"floorplan: region {name}: {bounds}: {usage}")
+free = len(logic_cells) - constrained
+print(f"floorplan: constrained {constrained} logic cells to {len(region_tiles)} regions, "
+      f"{free} left free, {split_chains} carry chains split between units")

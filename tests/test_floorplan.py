@@ -1,0 +1,87 @@
+# Floorplan rules, region sizing and placement picture
+
+import os
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+from floorplan_units import FloorplanError, check_regions, grown, rectangle, unit_of  # noqa: E402
+
+
+@pytest.mark.parametrize("name, unit", [
+    ("event_sequencer.pulsers.channel[0].offset_high_zero_TRELLIS_FF_Q", "pulsers 0"),
+    ("event_sequencer.pulsers.channel[15].drive_positive$CCU2_COMB1", "pulsers 1"),
+    ("event_sequencer.pulsers.channel[27].x", "pulsers 3"),
+    ("event_sequencer.pulsers.channel[28].x", "pulsers 4"),
+    ("event_sequencer.pulsers.clear_sync.rst_TRELLIS_FF_Q", "transmit"),
+    ("event_sequencer.delay_shadow_TRELLIS_FF_Q_12", "transmit"),
+    ("event_sequencer.fe_spi.shift_TRELLIS_FF_Q", None),
+    ("event_sequencer.pin[3].register_TRELLIS_FF_Q", None),
+    ("receive_frontend.capture.g_front_end[1].retime.word_TRELLIS_FF_Q", "front ends 0 and 1"),
+    ("receive_frontend.capture.g_front_end[2].watch.count_LUT4_Z", "front ends 2 and 3"),
+    ("receive_frontend.capture.control.state_TRELLIS_FF_Q", None),
+    ("receive_frontend.slice[3].conditioning.mix_TRELLIS_FF_Q", "front ends 0 and 1"),
+    ("receive_frontend.slice[4].conditioning.mix_TRELLIS_FF_Q", "front ends 2 and 3"),
+    ("receive_frontend.hold[3].load_TRELLIS_FF_Q", "front ends 2 and 3"),
+    ("receive_frontend.store.channel[5].control_TRELLIS_FF_Q", "engine"),
+    ("image_memory.pads.g_dq[31].out_TRELLIS_FF_Q", "memory A"),
+    ("image_memory.pads.g_dq[32].out_TRELLIS_FF_Q", "memory B"),
+    ("image_memory.side[0].capture.word_TRELLIS_FF_Q", "memory A"),
+    ("image_memory.datapath.side[1].word_TRELLIS_FF_Q", "memory B"),
+    ("image_memory.path_a.word_TRELLIS_FF_Q", "memory A"),
+    ("image_memory.path_b.word_TRELLIS_FF_Q", "memory B"),
+    ("image_memory.accumulate.writeback.stage_q_TRELLIS_FF_Q", "memory control"),
+    ("image_memory.controller.init_done_TRELLIS_FF_Q", "memory control"),
+    ("host_bridge.master.address_TRELLIS_FF_Q", "bridge"),
+    ("log_output.compress.level_TRELLIS_FF_Q", "bridge"),
+    ("beamformer_engine.channel[7].generator.delay_TRELLIS_FF_Q", "engine"),
+    ("register_crossing[3].crossing.data_TRELLIS_FF_Q", None),
+    ("clocks.cond_reset.rst_TRELLIS_FF_Q", None),
+    ("bridge_rxf_n_TRELLIS_FF_DI", None),
+    ("$nextpnr_CCU2C_14$CCU2_COMB0", None),
+])
+def test_unit_rules(name, unit):
+    print(f"rule check: {name}")
+    assert unit_of(name) == unit
+
+
+def grid(columns, rows):
+    return {(x, y): {"TRELLIS_COMB": 8, "TRELLIS_FF": 8} for x in range(columns) for y in range(rows)}
+
+
+def test_region_grows_to_target_fill():
+    sites = grid(20, 10)
+    need = {"TRELLIS_COMB": 300, "TRELLIS_FF": 100}
+    bounds = grown("unit", need, sites, range(20), lambda x: (0, 0, x, 9))
+    print(f"grown to {bounds}")
+    # 300 cells at 75% need 400 sites, five columns of ten tiles
+    assert bounds == (0, 0, 4, 9)
+
+
+def test_region_that_cannot_fit_fails():
+    sites = grid(4, 4)
+    with pytest.raises(FloorplanError, match="does not fit"):
+        grown("unit", {"TRELLIS_COMB": 200}, sites, range(4), lambda x: (0, 0, x, 3))
+
+
+def test_region_without_a_site_type_fails():
+    sites = grid(4, 4)
+    with pytest.raises(FloorplanError, match="does not fit"):
+        grown("unit", {"TRELLIS_RAMW": 1}, sites, range(4), lambda x: (0, 0, x, 3))
+
+
+def test_nested_regions_are_checked_together():
+    sites = grid(10, 10)
+    band = rectangle(sites, (0, 0, 9, 3))
+    group = rectangle(sites, (0, 0, 4, 3))
+    needs = {"band": {"TRELLIS_COMB": 100}, "group": {"TRELLIS_COMB": 60}}
+    report = dict((name, total) for name, total, _ in check_regions({"band": band, "group": group}, needs, sites))
+    assert report["band"]["TRELLIS_COMB"] == 160
+    needs["group"]["TRELLIS_COMB"] = 130
+    # 170 + 130 cells exceed 90% of the 320 sites of the band
+    needs["band"]["TRELLIS_COMB"] = 170
+    with pytest.raises(FloorplanError, match="band needs 300"):
+        check_regions({"band": band, "group": group}, needs, sites)
