@@ -1,6 +1,8 @@
 # Floorplan rules, region sizing and placement picture
 
+import json
 import os
+import subprocess
 import sys
 
 import pytest
@@ -8,7 +10,10 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
+import floorplan_units  # noqa: E402
 from floorplan_units import FloorplanError, check_regions, grown, rectangle, unit_of  # noqa: E402
+
+PICTURE = os.path.join(ROOT, "scripts", "placement_picture.py")
 
 
 @pytest.mark.parametrize("name, unit", [
@@ -85,3 +90,50 @@ def test_nested_regions_are_checked_together():
     needs["band"]["TRELLIS_COMB"] = 170
     with pytest.raises(FloorplanError, match="band needs 300"):
         check_regions({"band": band, "group": group}, needs, sites)
+
+
+def test_every_unit_has_a_colour():
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    import placement_picture
+    assert set(floorplan_units.UNITS) <= set(placement_picture.COLOURS)
+
+
+def run_picture(tmp_path, cells, *extra):
+    design = tmp_path / "routed_design.json"
+    design.write_text(json.dumps({"cells": cells, "nets": {}}))
+    output = tmp_path / "picture.svg"
+    result = subprocess.run([sys.executable, PICTURE, str(design), str(output), *extra],
+                            capture_output=True, text=True, timeout=60)
+    print(result.stdout + result.stderr)
+    return result, output
+
+
+def test_picture_colours_by_unit(tmp_path):
+    cells = {
+        "beamformer_engine.channel[0].x": {"type": "TRELLIS_FF", "bel": "X30/Y40/SLICEA.FF0"},
+        "host_bridge.master.y": {"type": "TRELLIS_COMB", "bel": "X80/Y3/SLICEB.LUT0"},
+        "clocks.z": {"type": "TRELLIS_FF", "bel": "X50/Y50/SLICEC.FF1"},
+        "unplaced.w": {"type": "TRELLIS_FF", "bel": ""},
+    }
+    regions = tmp_path / "floorplan.txt"
+    regions.write_text("floorplan: region bridge: x 68-111 y 2-9: TRELLIS_COMB 1/2\n")
+    result, output = run_picture(tmp_path, cells, "--regions", str(regions))
+    assert result.returncode == 0
+    text = output.read_text()
+    assert "engine (1)" in text and "bridge (1)" in text and "free (1)" in text
+    assert 'width="220"' in text
+
+
+def test_picture_without_placed_cells_fails(tmp_path):
+    result, _ = run_picture(tmp_path, {"a": {"type": "TRELLIS_FF", "bel": ""}})
+    assert result.returncode == 2
+    assert "no placed cells" in result.stderr
+
+
+def test_picture_without_region_lines_fails(tmp_path):
+    regions = tmp_path / "floorplan.txt"
+    regions.write_text("floorplan: placed 160 block RAMs of 32 lanes\n")
+    cells = {"host_bridge.a": {"type": "TRELLIS_FF", "bel": "X80/Y3/SLICEA.FF0"}}
+    result, _ = run_picture(tmp_path, cells, "--regions", str(regions))
+    assert result.returncode == 2
+    assert "no region lines" in result.stderr
