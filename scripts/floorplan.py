@@ -164,28 +164,49 @@ for name, cell in ctx.cells:
         logic_cells.append((name, cell))
         unit_cells[name] = unit_of(name)
 
-# Carry chains must stay in one region, and the packer names the CCU2C it
-# adds at the start of a chain without a hierarchy. Give every chain the one
-# unit of its named cells, or leave it free when its cells disagree.
-previous = {}
+# The packer clusters carry chains, each flop with the LUT that drives its
+# data input, and each distributed RAM with its write port. nextpnr cannot
+# legalise a cluster whose cells lie in two regions, and Yosys names a LUT
+# after its output net, which can belong to another unit. Give every cluster
+# the unit of most of its named cells, or leave it free on a tie.
+LINKS = {"TRELLIS_COMB": ("FCI", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3", "WCK", "WRE"),
+         "TRELLIS_FF": ("DI", "M"),
+         "TRELLIS_RAMW": ()}
+parent = {}
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        parent[name] = parent.get(parent[name], parent[name])
+        name = parent[name]
+    return name
+
+
 for name, cell in logic_cells:
-    if cell.type != "TRELLIS_COMB" or "FCI" not in [port for port, _ in entries(cell.ports)]:
+    ports = [port for port, _ in entries(cell.ports)]
+    for port in LINKS[cell.type]:
+        if port not in ports:
+            continue
+        net = cell.ports[port].net
+        if net is None or net.driver.cell is None or net.driver.cell.type not in LINKS:
+            continue
+        parent[root(name)] = root(net.driver.cell.name)
+
+clusters = {}
+for name, _ in logic_cells:
+    clusters.setdefault(root(name), []).append(name)
+split_clusters = 0
+for members in clusters.values():
+    if len(members) == 1:
         continue
-    net = cell.ports["FCI"].net
-    if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_COMB":
-        previous[name] = net.driver.cell.name
-chains = {}
-for name in previous:
-    head = name
-    while head in previous:
-        head = previous[head]
-    chains.setdefault(head, [head]).append(name)
-split_chains = 0
-for members in chains.values():
-    units = {unit_cells[name] for name in members} - {None}
-    if len(units) > 1:
-        split_chains += 1
-    unit = units.pop() if len(units) == 1 else None
+    votes = {}
+    for name in members:
+        if unit_cells[name] is not None:
+            votes[unit_cells[name]] = votes.get(unit_cells[name], 0) + 1
+    ranked = sorted(votes.items(), key=lambda item: -item[1])
+    if len(ranked) > 1:
+        split_clusters += 1
+    unit = ranked[0][0] if ranked and (len(ranked) == 1 or ranked[0][1] > ranked[1][1]) else None
     for name in members:
         unit_cells[name] = unit
 
@@ -315,4 +336,4 @@ for name, total, available in report:
     print(f"floorplan: region {name}: {bounds}: {usage}")
 free = len(logic_cells) - constrained
 print(f"floorplan: constrained {constrained} logic cells to {len(region_tiles)} regions, "
-      f"{free} left free, {split_chains} carry chains split between units")
+      f"{free} left free, {split_clusters} clusters split between units")
