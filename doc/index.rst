@@ -8,6 +8,7 @@ Receive Beamformer
    interface
    pinout
    clocks
+   floorplan
    capture
    conditioning
    engine

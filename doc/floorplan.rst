@@ -1,0 +1,290 @@
+Floorplan
+=========
+
+The floorplan places every unit of the image in a region of the die chosen
+from its pins. The pulser channels and the transmit sequencer sit in a band
+under the top edge, over the pulser pads of banks 0 and 1. The bridge, the
+register master and the log compression sit under the bridge pads of bank 1.
+Front ends 0 and 1 take a strip at the left edge beside their LVDS pads in
+banks 7 and 6, and front ends 2 and 3 the same strip at the right edge. The
+memory sides sit below the strips beside the SDRAM command pads, and the
+shared memory control at the bottom centre between them. The engine, with
+its lane RAMs and multipliers, takes the rest of the die between these
+regions.
+
+``scripts/floorplan.py`` applies the floorplan inside nextpnr-ecp5 before
+placement. It binds the lane block RAMs and every multiplier to a site,
+sizes each region from the cells of its unit in the packed netlist, and
+constrains the unit's logic cells (``TRELLIS_COMB``, ``TRELLIS_FF`` and
+``TRELLIS_RAMW``) to it. ``make pnr`` runs it with ``--pre-place``, and
+``make pack`` runs it after packing through ``flow/pack_floorplan.py``, so a
+floorplan that no longer matches the netlist fails in CI and not at the start
+of a long run.
+
+Coordinates
+-----------
+
+Regions are given in nextpnr tile coordinates. The logic tiles of the
+LFE5U-85F are columns 2 to 124 and rows 2 to 93, except rows 10, 34 and 58,
+which hold the multipliers, and rows 22, 46, 70 and 82, which hold the block
+RAMs. A logic tile has 8 ``TRELLIS_COMB`` sites, 8 ``TRELLIS_FF`` sites and
+one ``TRELLIS_RAMW`` site. Row 0 is the top edge (banks 0 and 1), column 0
+the left edge (banks 7 and 6).
+
+Regions
+-------
+
+The figures below are the floorplan output for the synthesized netlist of
+``47125b8``, the netlist used in ``runs/pnr-10``. A region that contains another
+is checked with the cells of both, so the transmit band is given with and
+without the pulser groups inside it.
+
+.. list-table:: Units, regions and logic sites
+   :header-rows: 1
+
+   * - Unit
+     - Region (columns, rows)
+     - ``TRELLIS_COMB`` used / available
+     - ``TRELLIS_FF`` used / available
+   * - Pulser channels 0 to 7
+     - 2 to 21, 2 to 9
+     - 144 / 1,280
+     - 24 / 1,280
+   * - Pulser channels 8 to 15
+     - 22 to 39, 2 to 9
+     - 144 / 1,152
+     - 24 / 1,152
+   * - Pulser channels 16 to 23
+     - 40 to 57, 2 to 9
+     - 144 / 1,152
+     - 24 / 1,152
+   * - Pulser channels 24 to 27
+     - 58 to 67, 2 to 9
+     - 72 / 640
+     - 12 / 640
+   * - Pulser channels 28 to 31
+     - 112 to 124, 2 to 9
+     - 72 / 832
+     - 12 / 832
+   * - Transmit sequencer
+     - 2 to 67, 2 to 9
+     - 694 (1,270 with pulsers 0 to 27) / 4,224
+     - 1,000 (1,096 with pulsers 0 to 27) / 4,224
+   * - Bridge, register master, log compression
+     - 68 to 111, 2 to 9
+     - 2,023 / 2,816
+     - 1,359 / 2,816
+   * - Front ends 0 and 1
+     - 2 to 18, 11 to 69
+     - 4,756 / 7,480
+     - 5,375 / 7,480
+   * - Front ends 2 and 3
+     - 109 to 124, 11 to 69
+     - 4,410 / 7,040
+     - 5,152 / 7,040
+   * - Memory side A
+     - 2 to 4, 71 to 93
+     - 0 / 528
+     - 0 / 528
+   * - Memory side B
+     - 122 to 124, 71 to 93
+     - 0 / 528
+     - 0 / 528
+   * - Memory control
+     - 52 to 74, 71 to 93
+     - 3,024 / 4,048
+     - 2,306 / 4,048
+   * - Engine
+     - the other 7,018 logic tiles
+     - 46,101 / 56,144
+     - 44,510 / 56,144
+
+The bridge region also holds 42 of its 352 ``TRELLIS_RAMW`` sites, memory
+control 51 of 506 and the engine 423 of 7,018. In all, 121,982 of the 125,794
+logic cells are constrained, and 3,812 are left free.
+
+Block RAMs and multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's four line-store RAMs and its rotation table are placed side by
+side in one block RAM row (rows 22, 46, 70 and 82), lanes 0 to 15 in the left
+half and 16 to 31 in the right half, four lanes to a half row from the centre
+outward. Each lane's three multipliers take the nearest free sites of the
+multiplier row beside its RAMs. The two multipliers of each conditioning
+slice go to the die edge of its front end, in row 34 for front ends 0 and 2
+and row 58 for front ends 1 and 3, the rows nearest their pads. They are
+bound before the lanes, so the outer lanes do not take the edge sites. The
+other 20 block RAMs (memory, log output, event table, engine registers) are
+placed by nextpnr.
+
+Sizing
+------
+
+Each region is anchored at its pads and grown one column or row at a time
+until its unit fills at most 75% of each logic site type. The script stops
+with an error when a unit does not fit at 75% anywhere along its growth, and
+when any region, with the units inside it, is above 90% of a site type.
+Above 90% the static placer keeps spreading instead of reporting that it
+cannot legalise. It also stops when a unit other than the two memory sides
+matches no cell, which means that its hierarchy was renamed.
+
+.. list-table:: Anchors
+   :header-rows: 1
+
+   * - Region
+     - Fixed edges
+     - Grows
+     - Reason
+   * - Pulser groups
+     - rows 2 to 9, columns of the group's pads
+     - no
+     - channel ``c`` drives ``pulser_ctrl`` bits ``2c`` and ``2c + 1``. The pads of channels 0 to 7 are in columns 4 to 20, 8 to 15 in 22 to 38, 16 to 23 in 40 to 56, 24 to 27 in 58 to 65 and 28 to 31 in 114 to 121
+   * - Transmit sequencer
+     - rows 2 to 9, columns 2 to 67
+     - no
+     - over pulser channels 0 to 27, which hold most of the delay shadow loads
+   * - Bridge
+     - columns 68 to 111, from row 2
+     - downward
+     - the bridge pads are in columns 69 to 110
+   * - Front ends
+     - rows 11 to 69, from the die edge
+     - inward
+     - the LVDS pads are in rows 20 to 71 on both sides
+   * - Memory sides
+     - rows 71 to 93, from the die edge, at least 3 columns
+     - inward
+     - the SDRAM command and address pads are in rows 74 to 89
+   * - Memory control
+     - rows 71 to 93, centred on column 63
+     - both ways
+     - between both memory sides
+   * - Engine
+     - every logic tile not in another region
+     - no
+     - the lane RAMs and multipliers span the die
+
+Units
+-----
+
+The first rule that matches a cell name gives its unit. Rules match
+hierarchy prefixes, never generated flop names, so register copies made
+inside a unit (per group, per side or per reset) follow it. The rules are in
+``scripts/floorplan_units.py``, which the floorplan and the placement picture
+share.
+
+.. list-table:: Hierarchy rules, in order
+   :header-rows: 1
+
+   * - Hierarchy prefix
+     - Unit
+   * - ``event_sequencer.pulsers.channel[c]``
+     - pulser group of channel ``c``
+   * - ``event_sequencer.fe_spi``, ``event_sequencer.mux_spi``, ``event_sequencer.pin[i]``
+     - free
+   * - ``event_sequencer``
+     - transmit sequencer
+   * - ``receive_frontend.capture.g_front_end[f]``, ``receive_frontend.hold[f]``
+     - front ends of side ``f / 2``
+   * - ``receive_frontend.slice[s]``
+     - front ends of side ``s / 4``
+   * - ``receive_frontend.store``
+     - engine
+   * - ``image_memory.pads.g_dq[b]``
+     - memory side A for bits 0 to 31, B for 32 to 63
+   * - ``image_memory`` with a level ``side[0]``, ``sdram[0]``, ``device[0]`` or a name ending in ``_a``
+     - memory side A
+   * - the same with ``[1]`` or ``_b``
+     - memory side B
+   * - ``image_memory``
+     - memory control
+   * - ``host_bridge``, ``log_output``
+     - bridge
+   * - ``beamformer_engine``
+     - engine
+
+Cells that match no rule stay free. These are the register crossings, the
+clock and reset unit, the safety watchdog, the capture control, the SPI
+shifters and their pin flops, which belong at the bottom bank, and the few
+cells that Yosys names after a top-level port.
+
+The packer clusters every carry chain, every flop with the LUT that drives
+its data input, and every distributed RAM with its write port, and nextpnr
+cannot legalise a cluster whose cells lie in two regions. Yosys names a LUT
+after its output net, which can belong to another unit, so 362 flops of this
+netlist are driven by a LUT whose name gives another unit or none. The floorplan
+therefore gives every cluster the unit of most of its named cells, and
+leaves it free on a tie (282 clusters of this netlist). This also places the
+CCU2C that the packer adds at the start of a chain, which has no hierarchy in
+its name, with its chain.
+
+Note that the line store's fabric logic stays with the engine. Its write
+ports are fed from the output registers of the conditioning slices, which sit
+in the front-end strips, and the rest of it is the engine-clock read side of
+the lane RAMs. The memory sides hold no fabric logic yet, because every
+``g_dq`` flop of ``sdram_pads`` is packed into its I/O cell. They are sized
+from their cells, so they grow when the memory datapath is split per side.
+
+Placement
+---------
+
+The static placer (``--placer static``) spreads the cells without regard to
+the regions and applies them only in its strict legalisation, where a cell
+is placed on a free site of its region near the place that the spreading
+gave it. The annealing refinement that follows keeps every cell in its
+region. A small design of 1,338 logic cells constrained to one region of 16
+by 12 tiles was placed with all of them inside by the static and the heap
+placer, and the annealing placer (``--placer sa``) left 96 outside.
+
+Note that a cluster split between two regions can never be legalised. With
+the first rules, a front-end LUT clustered with a flop of the other side
+stopped the heap placer with "Unable to find legal placement", and the
+static placer stayed in its strict legalisation for 52 minutes without
+ending (``runs/pnr-10``). No seed with the unit regions has been routed yet,
+so the clocks of ``runs/pnr-09`` are still the figures of record.
+
+Routed placement
+----------------
+
+The picture shows seed 1 of the netlist of ``47125b8`` routed without the
+unit regions, the placement behind the clocks of ``runs/pnr-09`` seed 1
+(conditioning 89.0, transmit 109.0, memory 88.6 MHz), with the outlines of
+the regions drawn over it. Each tile has the colour of the unit with most
+cells in it, by the hierarchy rules alone. Front ends 2 and 3 sit in the
+middle of the right half, far from their pads, the memory control is spread
+over the upper half of the die, and part of front ends 0 and 1 lies in the
+pulser band.
+
+.. image:: floorplan-seed1.png
+   :alt: Placement of seed 1 by unit, with the unit regions outlined
+
+Checks
+------
+
+``make pack`` fails unless the floorplan output contains these lines:
+
+- ``floorplan: placed 160 block RAMs``,
+- ``floorplan: placed 112 multipliers``,
+- ``floorplan: constrained N logic cells to 13 regions`` with N of at least
+  10,000.
+
+The third line fails for a floorplan that constrains no cell. A floorplan
+whose rules match no cell of some unit other than the memory sides stops
+earlier with "no logic cell matches the units". ``tests/test_floorplan.py``
+checks the unit rules on names of every unit,
+the growth of a region to 75%, a unit that cannot fit, a region without the
+site type that a unit needs, two nested regions that fit alone but not
+together, and the placement picture.
+
+Placement picture
+-----------------
+
+You can draw any routed seed of ``make pnr`` with
+``scripts/placement_picture.py``. It reads the routed dump, colours each tile
+by the unit that has the most cells in it and outlines the regions of the
+floorplan output, which ``make pnr`` keeps in ``floorplan.txt``. A PNG of
+the full design is about 70 kB::
+
+    python3 scripts/placement_picture.py build/pnr/seed1/routed_design.json \
+        build/pnr/seed1/units.svg --regions build/pnr/seed1/floorplan.txt --title "seed 1"
+    rsvg-convert build/pnr/seed1/units.svg -o build/pnr/seed1/units.png
