@@ -228,10 +228,9 @@ from their cells, so they grow when the memory datapath is split per side.
 Placement
 ---------
 
-The static placer (``--placer static``) spreads the cells without regard to
-the regions and applies them only in its strict legalisation, where a cell
-is placed on a free site of its region near the place that the spreading
-gave it. The annealing refinement that follows keeps every cell in its
+The static placer (``--placer static``) tests the regions when it legalises
+a cell, which it places on a free site of its region near the place that the
+spreading gave it. The annealing refinement that follows keeps every cell in its
 region. A small design of 1,338 logic cells constrained to one region of 16
 by 12 tiles was placed with all of them inside by the static and the heap
 placer, and the annealing placer (``--placer sa``) left 96 outside.
@@ -240,8 +239,10 @@ Note that a cluster split between two regions can never be legalised. With
 the first rules, a front-end LUT clustered with a flop of the other side
 stopped the heap placer with "Unable to find legal placement", and the
 static placer stayed in its strict legalisation for 52 minutes without
-ending (``runs/pnr-10``). No seed with the unit regions has been routed yet,
-so the clocks of ``runs/pnr-09`` are still the figures of record.
+ending (``runs/pnr-10``). With every cluster in one region the static
+placer legalises within 15 minutes, but at 1,139,246 HPWL on seed 1 against
+665,434 without regions, and no seed with the unit regions has been routed
+yet. The clocks of ``runs/pnr-09`` are still the figures of record.
 
 Routed placement
 ----------------
