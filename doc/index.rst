@@ -9,6 +9,7 @@ Receive Beamformer
    pinout
    clocks
    timing_budgets
+   floorplan
    capture
    conditioning
    engine
