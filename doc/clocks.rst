@@ -492,3 +492,65 @@ from both sides together, with each side released on its own clock. No
 release order between domains is needed, because every crossing sees the
 reset state of both sides and no port accepts a transfer while the logic
 behind it is in reset.
+
+Reset tree
+~~~~~~~~~~
+
+A synchronizer output never drives the flops of its domain directly. It
+drives registered copies of itself, which are placed near the logic that
+they reset, so no reset net spans the die within one cycle. Every copy is a
+``reset_copy`` flop, set asynchronously by its input and loaded with its input
+on the domain clock. A copy therefore asserts together with its input,
+without a clock, and releases exactly one edge after it.
+
+The tree has two copy stages. The top level gives every unit instance its own
+stage-1 copy of each domain reset that the unit uses. Inside the unit, every
+region, group or sub-unit takes a stage-2 copy of that, and every flop of the
+unit is reset from a stage-2 copy. A flop therefore leaves reset on the second
+edge after its synchronizer releases, and that edge is where the reset of a
+domain ends. Every cycle count after a reset in the documents (for example
+the first register access, or the bridge pins after a bridge reset) counts
+from there.
+
+==================  ==================================  ==========================================
+Stage               Placed in                           Drives
+==================  ==================================  ==========================================
+Synchronizer        ``clock_reset``, one per domain     stage-1 copies, and the status levels of
+                                                        the bridge (``STATUS``) and the safety block
+Stage 1             ``beamformer_top``, one per unit    stage-2 copies of that unit
+                    instance and domain
+Stage 2             each region of a unit               at most about 256 flops
+==================  ==================================  ==========================================
+
+.. list-table:: Stage-2 copies
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+   * - ``engine``
+     - registers, control, transmit generator, cine copy, and one per group of eight lanes (see :doc:`engine`, Flop resets)
+   * - ``line_store``
+     - one per group of eight channels, for the copy controls and the channel controls
+   * - ``bridge``
+     - status synchronizers, bus, packet receiver, register master, packet transmitter and cine stream
+   * - ``frame_output``
+     - pixel side, log compression, and the bridge side (``frame_guard`` and the memory reset level)
+   * - ``safety``
+     - one for the watchdog
+   * - ``regbus_cdc``, ``async_fifo``
+     - one per side, taken from the stage-1 copies that the user passes in
+   * - ``clock_reset``
+     - the soft reset stretcher takes a chain of two copies of the bridge reset
+   * - ``transmit``, ``frontend``, ``memory``
+     - none yet, so their flops leave reset on the first edge after the synchronizer
+
+A crossing or a FIFO is passed the stage-1 copy, never a stage-2 copy, because
+it makes its own stage 2. The reset levels that cross into another domain
+(into the frontend, the memory and the output block) are taken from the
+copies of the unit that reads them, and the status levels from the
+synchronizers.
+
+Every copy flop carries a ``keep`` attribute. Yosys otherwise merges the copies
+of one reset, which have the same clock, set and data, back into one flop.
+You can count the copies that survive in the netlist of ``make synth`` by the
+names of their ``TRELLIS_FF`` cells, which end in ``_reset.held_TRELLIS_FF_Q``.

@@ -335,6 +335,26 @@ line store addresses. The rings, the interpolation, the rotation, the adder
 tree and the transmit distances have no reset. Their flops start from their
 power-up values, and every ring column is loaded before it is used.
 
+The engine receives its reset as a copy from the top level and copies it
+once more for each region, as :doc:`clocks` (Resets) describes. Every flop
+of the engine leaves reset on the second engine edge after the synchronizer.
+
+.. list-table:: Reset copies in the engine
+   :header-rows: 1
+
+   * - Copy
+     - Resets
+   * - ``registers_reset``
+     - ``engine_registers``
+   * - ``control_reset``
+     - ``engine_control``, the credits and the issue sequence
+   * - ``generator_reset``
+     - the transmit generator
+   * - ``copy_reset``
+     - ``cine_copy``
+   * - ``fanout[g].group_reset``
+     - the line store addresses of lanes ``8g`` to ``8g + 7``, next to the broadcast copy of the group
+
 Yosys also turns a constant load in front of a flop (``q <= c ? 0 : d``)
 into a flop reset. Each such load gets a reset net of its own, and with one
 net per digit and per partial product in every lane the placers could not

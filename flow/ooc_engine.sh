@@ -11,7 +11,7 @@ engine_seeds=${ENGINE_SEEDS-"1 2"}
 engine_freq=${ENGINE_FREQ:-90}
 mkdir -p "$out"
 
-sources="rtl/generated/bf_tables.sv rtl/common/sync_bits.sv $(echo rtl/engine/*.sv)"
+sources="rtl/generated/bf_tables.sv rtl/common/reset_copy.sv rtl/common/sync_bits.sv $(echo rtl/engine/*.sv)"
 blackboxes=$(yosys-config --datdir)/ecp5/cells_bb.v
 device="--85k --package CABGA756 --speed 8 --out-of-context"
 

@@ -14,9 +14,9 @@ UNIT_MODELS   := tb/models/tb_pkg.sv
 UNIT_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
 
 # sources of each bench, tables first
-UNIT_SOURCES_output       := $(UNIT_TABLES) rtl/common/async_fifo.sv rtl/common/sync_bits.sv \
+UNIT_SOURCES_output       := $(UNIT_TABLES) rtl/common/async_fifo.sv rtl/common/reset_copy.sv rtl/common/sync_bits.sv \
                              $(sort $(wildcard rtl/output/*.sv))
-UNIT_SOURCES_safety       := $(UNIT_TABLES) rtl/common/sync_bits.sv rtl/safety/safety.sv
+UNIT_SOURCES_safety       := $(UNIT_TABLES) rtl/common/reset_copy.sv rtl/common/sync_bits.sv rtl/safety/safety.sv
 UNIT_SOURCES_engine       := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) \
                              $(sort $(wildcard sim/ecp5/*.sv))
 UNIT_SOURCES_conditioning := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/capture/*.sv)) \
@@ -25,7 +25,7 @@ UNIT_SOURCES_memory       := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) 
                              $(sort $(wildcard sim/ecp5/*.sv)) $(UNIT_MODELS) tb/models/sdram_model.sv
 UNIT_SOURCES_capture      := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/capture/*.sv)) \
                              $(sort $(wildcard sim/ecp5/*.sv)) $(UNIT_MODELS) tb/models/fe_model.sv
-UNIT_SOURCES_cine_copy    := rtl/conditioning/line_store.sv rtl/engine/cine_copy.sv
+UNIT_SOURCES_cine_copy    := rtl/common/reset_copy.sv rtl/conditioning/line_store.sv rtl/engine/cine_copy.sv
 
 # vector configurations of each bench
 UNIT_CONFIGS_output       := reduced fullscale16 deep_offaxis

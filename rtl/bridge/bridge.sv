@@ -50,12 +50,22 @@ module bridge #(
     input  logic [3:0]       domain_reset
 );
 
+    // copy the reset per sub-unit
+    logic status_rst, bus_rst, receiver_rst, master_rst, transmitter_rst, stream_rst;
+
+    reset_copy status_reset (.clk, .rst_in(rst), .rst(status_rst));
+    reset_copy bus_reset (.clk, .rst_in(rst), .rst(bus_rst));
+    reset_copy receiver_reset (.clk, .rst_in(rst), .rst(receiver_rst));
+    reset_copy master_reset (.clk, .rst_in(rst), .rst(master_rst));
+    reset_copy transmitter_reset (.clk, .rst_in(rst), .rst(transmitter_rst));
+    reset_copy stream_reset (.clk, .rst_in(rst), .rst(stream_rst));
+
     // bring status levels into the bridge clock
     logic [6:0] status_levels;
     logic [7:0] status;
 
     sync_bits #(.WIDTH(7)) sync_status (
-        .clk, .rst,
+        .clk, .rst(status_rst),
         .d({domain_reset, imaging, forced_off, armed}),
         .q(status_levels)
     );
@@ -71,11 +81,11 @@ module bridge #(
     logic frame_dropped;
 
     sync_bits #(.WIDTH(1)) sync_dropped (
-        .clk, .rst, .d(frames_dropped_toggle), .q(dropped_stages[0])
+        .clk, .rst(status_rst), .d(frames_dropped_toggle), .q(dropped_stages[0])
     );
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge status_rst) begin
+        if (status_rst) begin
             dropped_stages[3:1] <= '0;
             memory_quiet <= '0;
         end else begin
@@ -114,7 +124,7 @@ module bridge #(
     logic [1:0] enable_bits;
 
     bridge_bus bus (
-        .clk, .rst,
+        .clk, .rst(bus_rst),
         .bridge_data_out, .bridge_data_oe, .bridge_data_in,
         .bridge_txe_n, .bridge_rxf_n, .bridge_wr_n, .bridge_rd_n, .bridge_oe_n,
         .tx_valid, .tx_data, .tx_mark, .tx_take, .tx_mark_sent,
@@ -122,7 +132,7 @@ module bridge #(
     );
 
     packet_receiver #(.QUEUE_DEPTH_LOG2(QUEUE_DEPTH_LOG2)) receiver (
-        .clk, .rst,
+        .clk, .rst(receiver_rst),
         .rx_valid, .rx_data, .rx_room,
         .heartbeat_toggle, .soft_reset_pulse,
         .request_valid, .request_kind, .request_tag, .request_address, .request_data,
@@ -130,7 +140,7 @@ module bridge #(
     );
 
     register_master #(.TIMEOUT(TIMEOUT)) master (
-        .clk, .rst,
+        .clk, .rst(master_rst),
         .request_valid, .request_kind, .request_tag, .request_address, .request_data,
         .request_local, .request_refused, .request_register, .request_pop,
         .m_req, .m_write, .m_addr, .m_wdata, .m_ack, .m_rdata,
@@ -141,7 +151,7 @@ module bridge #(
     );
 
     packet_transmitter transmitter (
-        .clk, .rst,
+        .clk, .rst(transmitter_rst),
         .response_valid, .response_length, .response_word, .response_cine, .response_taken,
         .cine_start, .cine_valid, .cine_data, .cine_last, .cine_take, .cine_done, .cine_busy,
         .frame_valid, .frame_ready, .frame_data, .frame_start,
@@ -150,7 +160,7 @@ module bridge #(
 
     // cine data from the memory block, zeros after a memory reset
     cine_stream stream (
-        .clk, .rst,
+        .clk, .rst(stream_rst),
         .busy(cine_busy), .accepted(cine_accepted), .start(cine_start),
         .memory_reset(status_levels[6]), .cut(cine_cut),
         .fifo_empty(cine_out_empty), .fifo_head(cine_out_data), .fifo_pop(cine_out_pop),

@@ -40,6 +40,12 @@ module async_fifo #(
 
     logic [WIDTH-1:0] storage [DEPTH];
 
+    // own copies of both resets
+    logic wr_rst_local, rd_rst_local;
+
+    reset_copy wr_reset (.clk(wr_clk), .rst_in(wr_rst), .rst(wr_rst_local));
+    reset_copy rd_reset (.clk(rd_clk), .rst_in(rd_rst), .rst(rd_rst_local));
+
     // Each side's reset is held as a request until the other side has
     // seen it, so a short reset on either side empties both ends together.
     logic wr_pending = 1'b1;
@@ -60,15 +66,15 @@ module async_fifo #(
         rd_pending_echo  <= {rd_pending_echo[0], rd_pending_at_wr[1]};
     end
 
-    always_ff @(posedge wr_clk or posedge wr_rst) begin
-        if (wr_rst)
+    always_ff @(posedge wr_clk or posedge wr_rst_local) begin
+        if (wr_rst_local)
             wr_pending <= 1'b1;
         else if (wr_pending_echo[1])
             wr_pending <= 1'b0;
     end
 
-    always_ff @(posedge rd_clk or posedge rd_rst) begin
-        if (rd_rst)
+    always_ff @(posedge rd_clk or posedge rd_rst_local) begin
+        if (rd_rst_local)
             rd_pending <= 1'b1;
         else if (rd_pending_echo[1])
             rd_pending <= 1'b0;

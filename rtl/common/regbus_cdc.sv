@@ -35,6 +35,12 @@ module regbus_cdc #(
     // has seen the request, and while m_req is low m_ack shows busy instead
     // of the acknowledge. The master then raises a new request only when no
     // old answer can follow.
+    // own copies of both resets
+    logic s_rst_local, m_rst_local;
+
+    reset_copy s_reset (.clk(s_clk), .rst_in(s_rst), .rst(s_rst_local));
+    reset_copy m_reset (.clk(m_clk), .rst_in(m_rst), .rst(m_rst_local));
+
     (* async_reg = "true" *) logic req_stage1;
     (* async_reg = "true" *) logic req_at_s;
     logic req_held;
@@ -48,8 +54,8 @@ module regbus_cdc #(
     // first real one after a reset, so the first access after a reset is not
     // delayed, and it keeps busy high from the first edge, which covers that
     // sample. It never starts an access on its own, because req_held is 0.
-    always_ff @(posedge s_clk or posedge s_rst) begin
-        if (s_rst) begin
+    always_ff @(posedge s_clk or posedge s_rst_local) begin
+        if (s_rst_local) begin
             req_stage1 <= 1'b1;
             req_at_s <= 1'b0;
         end else begin
@@ -65,8 +71,8 @@ module regbus_cdc #(
             rdata_hold <= (rb_addr[15:12] == DOMAIN) ? rb_rdata : '0;
     end
 
-    always_ff @(posedge s_clk or posedge s_rst) begin
-        if (s_rst) begin
+    always_ff @(posedge s_clk or posedge s_rst_local) begin
+        if (s_rst_local) begin
             rb_valid <= 1'b0;
             rb_write <= 1'b0;
             rb_addr <= '0;
@@ -119,12 +125,12 @@ module regbus_cdc #(
     logic busy_at_m;
 
     sync_bits #(.WIDTH(1)) sync_ack (
-        .clk(m_clk), .rst(m_rst), .d(ack), .q(ack_at_m)
+        .clk(m_clk), .rst(m_rst_local), .d(ack), .q(ack_at_m)
     );
 
     // Reset to busy, so a reset of the bridge alone waits for the domain.
     sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) sync_busy (
-        .clk(m_clk), .rst(m_rst), .d(busy), .q(busy_at_m)
+        .clk(m_clk), .rst(m_rst_local), .d(busy), .q(busy_at_m)
     );
 
     assign m_ack = m_req ? ack_at_m : busy_at_m;

@@ -51,6 +51,15 @@ module engine (
     localparam logic [2:0] SET_PHASE_STEP = 3'd3;
     localparam logic [2:0] SET_PRIME = 3'd4;
 
+    // Copy the reset once per region. The lane groups take theirs with the
+    // broadcast copies below.
+    logic registers_rst, control_rst, generator_rst, copy_rst;
+
+    reset_copy registers_reset (.clk, .rst_in(rst), .rst(registers_rst));
+    reset_copy control_reset (.clk, .rst_in(rst), .rst(control_rst));
+    reset_copy generator_reset (.clk, .rst_in(rst), .rst(generator_rst));
+    reset_copy copy_reset (.clk, .rst_in(rst), .rst(copy_rst));
+
     // registers
     logic [4:0]  image_groups;
     logic [9:0]  image_rows;
@@ -66,7 +75,7 @@ module engine (
     logic        table_busy;
 
     engine_registers registers (
-        .clk, .rst,
+        .clk, .rst(registers_rst),
         .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_rdata,
         .image_groups, .image_rows, .image_x0, .image_dx, .image_dz,
         .aperture_fnum, .phase_kappa, .sum_shift,
@@ -95,7 +104,7 @@ module engine (
     logic [15:0] copy_frame;
 
     engine_control #(.TOKEN_DELAY(TOKEN_DELAY)) control (
-        .clk, .rst,
+        .clk, .rst(control_rst),
         .filled_toggle, .filled_buffer, .filled_index, .filled_frame, .filled_last, .filled_flags,
         .release_toggle, .release_buffer,
         .cine_wanted, .copy_start, .copy_buffer, .copy_index, .copy_frame, .copy_last, .copy_flags,
@@ -117,7 +126,7 @@ module engine (
     logic [15:0] transmit_phase;
 
     transmit_distance transmit_generator (
-        .clk, .rst,
+        .clk, .rst(generator_rst),
         .source_offset, .column_step, .source_depth, .source_depth_squared, .kappa, .source_phase,
         .start(transmit_start), .next(transmit_next), .take(transmit_take), .ready(transmit_ready),
         .step(issue_source_step), .load_next(issue_load_next),
@@ -152,8 +161,11 @@ module engine (
     // Keep every copy, or the identical flops are merged back into one.
     for (genvar g = 0; g < 4; g++) begin : fanout
         broadcast_t copy;
+        logic       group_rst;
 
         initial copy = '0;
+
+        reset_copy group_reset (.clk, .rst_in(rst), .rst(group_rst));
 
         (* keep *)
         always_ff @(posedge clk)
@@ -195,7 +207,7 @@ module engine (
         );
 
         lane datapath (
-            .clk, .rst,
+            .clk, .rst(fanout[c / 8].group_rst),
             .set_buffer(word.setup && word.kind == SET_PHASE_STEP),
             .set_flagged(mine && word.kind == SET_OFFSET),
             .setup_buffer(payload[16]),
@@ -246,7 +258,7 @@ module engine (
     // whose word arrives three cycles after a command (group and lane copies
     // in the line store, then its output register).
     cine_copy #(.HEAD_DELAY(3)) copy (
-        .clk, .rst,
+        .clk, .rst(copy_rst),
         .start(copy_start), .buffer(copy_buffer), .index(copy_index), .frame(copy_frame),
         .last(copy_last), .flags(copy_flags), .done(copy_done),
         .ls_copy, .ls_copy_address, .ls_load, .ls_shift,

@@ -31,6 +31,13 @@ module frame_output #(
 
     localparam int FIFO_DEPTH = 1 << FIFO_DEPTH_LOG2;
 
+    // copy the resets per side
+    logic pixel_rst, compress_rst, guard_rst;
+
+    reset_copy pixel_reset (.clk, .rst_in(rst), .rst(pixel_rst));
+    reset_copy compress_reset (.clk, .rst_in(rst), .rst(compress_rst));
+    reset_copy guard_reset (.clk(bridge_clk), .rst_in(bridge_rst), .rst(guard_rst));
+
     // The frame length comes from out_groups and out_last_row at out_first,
     // so the last-pixel flag is not needed.
     logic [1:0] unused_stream;
@@ -57,14 +64,14 @@ module frame_output #(
     logic [7:0] frame_offset;
     logic accept, starting, keep_pixel, group_end;
 
-    assign out_ready = !rst && (group_open || !claimed[write_half]);
+    assign out_ready = !pixel_rst && (group_open || !claimed[write_half]);
     assign accept = out_valid && out_ready;
     assign starting = !in_frame && out_first;
     assign keep_pixel = accept && (in_frame || out_first);
     assign group_end = (in_column == 3'd7) && (in_row == last_row);
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge pixel_rst) begin
+        if (pixel_rst) begin
             in_frame <= 1'b0;
             group_open <= 1'b0;
             write_half <= 1'b0;
@@ -118,8 +125,8 @@ module frame_output #(
     assign start_groups = starting ? out_groups : groups;
 
     // record the frame fields with the half
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+    always_ff @(posedge clk or posedge pixel_rst) begin
+        if (pixel_rst)
             first_group <= '0;
         else if (keep_pixel && !group_open)
             first_group[write_half] <= starting;
@@ -140,7 +147,7 @@ module frame_output #(
     logic [13:0] log_tag;
 
     log_compress #(.TAG_WIDTH(14)) compress (
-        .clk, .rst,
+        .clk, .rst(compress_rst),
         .in_valid(keep_pixel),
         .in_data(out_data),
         .in_offset(starting ? log_offset : frame_offset),
@@ -194,8 +201,8 @@ module frame_output #(
     // since the check.
     logic fifo_room;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+    always_ff @(posedge clk or posedge pixel_rst) begin
+        if (pixel_rst)
             fifo_room <= 1'b0;
         else
             fifo_room <= !fifo_full && (fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 8));
@@ -232,8 +239,8 @@ module frame_output #(
     logic pixel_ready;
     logic [31:0] pixel_word;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+    always_ff @(posedge clk or posedge pixel_rst) begin
+        if (pixel_rst)
             pixel_ready <= 1'b0;
         else
             pixel_ready <= byte_valid && (byte_count == 2'd3);
@@ -253,8 +260,8 @@ module frame_output #(
         end
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge pixel_rst) begin
+        if (pixel_rst) begin
             read_state <= READ_IDLE;
             read_half <= 1'b0;
             header_index <= '0;
@@ -312,8 +319,8 @@ module frame_output #(
 
     // track half ownership
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge pixel_rst) begin
+        if (pixel_rst) begin
             claimed <= '0;
             full <= '0;
         end else begin
@@ -347,11 +354,11 @@ module frame_output #(
     logic source_reset;
 
     sync_bits #(.WIDTH(1)) sync_source_reset (
-        .clk(bridge_clk), .rst(bridge_rst), .d(rst), .q(source_reset)
+        .clk(bridge_clk), .rst(guard_rst), .d(pixel_rst), .q(source_reset)
     );
 
     frame_guard guard (
-        .clk(bridge_clk), .rst(bridge_rst),
+        .clk(bridge_clk), .rst(guard_rst),
         .source_reset,
         .fifo_head, .fifo_empty, .fifo_pop,
         .frame_valid, .frame_ready, .frame_data, .frame_start

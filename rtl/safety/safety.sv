@@ -39,20 +39,25 @@ module safety #(
     localparam int HEARTBEAT_BITS = $clog2(HEARTBEAT_LIMIT + 1);
     localparam int CLOCK_BITS = $clog2(CLOCK_LIMIT + 1);
 
+    // copy the reset for the watchdog
+    logic watchdog_rst;
+
+    reset_copy watchdog_reset (.clk, .rst_in(rst), .rst(watchdog_rst));
+
     // synchronize the levels
     logic [2:0] lock_seen;
     logic [3:0] reset_seen;
 
     sync_bits #(.WIDTH(3)) lock_sync (
         .clk(clk),
-        .rst(rst),
+        .rst(watchdog_rst),
         .d({pll_lock_c, pll_lock_b, pll_lock_a}),
         .q(lock_seen)
     );
 
     sync_bits #(.WIDTH(4), .RESET_VALUE(4'hF)) reset_level_sync (
         .clk(clk),
-        .rst(rst),
+        .rst(watchdog_rst),
         .d(domain_reset),
         .q(reset_seen)
     );
@@ -86,8 +91,8 @@ module safety #(
     logic clock_missing;
     logic heartbeat_missing;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge watchdog_rst) begin
+        if (watchdog_rst) begin
             clock_count <= '0;
             heartbeat_count <= '0;
         end else begin
@@ -115,7 +120,7 @@ module safety #(
 
     assign arm_request = (arm_stage[1] != arm_last)
         || (rb_valid && rb_write && rb_addr == ADDR_ARM && rb_wdata == ARM_VALUE);
-    assign cause_present = rst || reset_seen != 4'h0 || lock_seen != 3'b111
+    assign cause_present = watchdog_rst || reset_seen != 4'h0 || lock_seen != 3'b111
         || clock_missing || heartbeat_missing;
     assign arm_accept = arm_request && !cause_present;
 
@@ -128,7 +133,7 @@ module safety #(
     logic reset_now;
 
     assign lock_lost_now = !(pll_lock_a && pll_lock_b && pll_lock_c);
-    assign reset_now = rst || domain_reset != 4'h0;
+    assign reset_now = watchdog_rst || domain_reset != 4'h0;
 
     logic lock_cause = 1'b1;
     logic reset_cause = 1'b1;
@@ -200,7 +205,7 @@ module safety #(
 
     sync_bits #(.WIDTH(2), .RESET_VALUE(2'b11)) latch_sync (
         .clk(clk),
-        .rst(rst),
+        .rst(watchdog_rst),
         .d({lock_cause, reset_cause}),
         .q(latch_seen)
     );
@@ -215,8 +220,8 @@ module safety #(
     assign forced_off = status_forced_off;
     assign armed = !status_forced_off;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+    always_ff @(posedge clk or posedge watchdog_rst) begin
+        if (watchdog_rst)
             rb_rdata <= '0;
         else if (rb_valid)
             rb_rdata <= (rb_addr == ADDR_STATUS) ? {24'd0, causes, 2'b00, forced_off, armed} : '0;

@@ -87,6 +87,9 @@ module beamformer_top #(
         .safety_rst(safety_rst)
     );
 
+    // Every unit takes its own registered copy of each domain reset that it
+    // uses, and copies it again per region inside, so no reset net spans the
+    // die. The status levels below come straight from the synchronizers.
     logic [3:0] domain_reset;
     assign domain_reset = {mem_rst, engine_rst, tx_rst, cond_rst};
 
@@ -113,10 +116,15 @@ module beamformer_top #(
     localparam logic [19:0] DOMAIN_CODE = {4'd6, 4'd4, 4'd3, 4'd2, 4'd1};
 
     for (genvar d = 0; d < 5; d++) begin : register_crossing
+        logic bridge_side_rst, domain_side_rst;
+
+        reset_copy bridge_side_reset (.clk(bridge_clk), .rst_in(bridge_rst), .rst(bridge_side_rst));
+        reset_copy domain_side_reset (.clk(domain_clk[d]), .rst_in(domain_rst[d]), .rst(domain_side_rst));
+
         // the transmit tables answer from their RAM output registers, one cycle later
         regbus_cdc #(.DOMAIN(DOMAIN_CODE[4*d +: 4]), .READ_CYCLES(d == 1 ? 2 : 1)) crossing (
             .m_clk(bridge_clk),
-            .m_rst(bridge_rst),
+            .m_rst(bridge_side_rst),
             .m_req(m_req[d]),
             .m_write(m_write),
             .m_addr(m_addr),
@@ -124,7 +132,7 @@ module beamformer_top #(
             .m_ack(m_ack[d]),
             .m_rdata(m_rdata[d]),
             .s_clk(domain_clk[d]),
-            .s_rst(domain_rst[d]),
+            .s_rst(domain_side_rst),
             .rb_valid(rb_valid[d]),
             .rb_write(rb_write[d]),
             .rb_addr(rb_addr[d]),
@@ -168,14 +176,20 @@ module beamformer_top #(
     logic        ls_load;
     logic        ls_shift;
 
+    logic frontend_cond_rst, frontend_capture_rst, frontend_engine_rst;
+
+    reset_copy frontend_cond_reset (.clk(cond_clk), .rst_in(cond_rst), .rst(frontend_cond_rst));
+    reset_copy frontend_capture_reset (.clk(cond_clk), .rst_in(capture_rst), .rst(frontend_capture_rst));
+    reset_copy frontend_engine_reset (.clk(engine_clk), .rst_in(engine_rst), .rst(frontend_engine_rst));
+
     frontend receive_frontend (
         .fe_dclk_p(fe_dclk_p),
         .fe_data_p(fe_data_p),
         .cond_clk(cond_clk),
         .engine_clk(engine_clk),
-        .cond_rst(cond_rst),
-        .capture_rst(capture_rst),
-        .engine_rst(engine_rst),
+        .cond_rst(frontend_cond_rst),
+        .capture_rst(frontend_capture_rst),
+        .engine_rst(frontend_engine_rst),
         .pattern_toggle(pattern_toggle),
         .rb_valid(rb_valid[0]),
         .rb_write(rb_write[0]),
@@ -216,9 +230,13 @@ module beamformer_top #(
     logic        cine_ready;
     logic        cine_wanted;
 
+    logic engine_unit_rst;
+
+    reset_copy engine_unit_reset (.clk(engine_clk), .rst_in(engine_rst), .rst(engine_unit_rst));
+
     engine beamformer_engine (
         .clk(engine_clk),
-        .rst(engine_rst),
+        .rst(engine_unit_rst),
         .rb_valid(rb_valid[2]),
         .rb_write(rb_write[2]),
         .rb_addr(rb_addr[2]),
@@ -266,12 +284,18 @@ module beamformer_top #(
     logic [63:0] cine_out_data;
     logic        cine_out_empty;
 
+    logic memory_unit_rst, memory_engine_rst, memory_bridge_rst;
+
+    reset_copy memory_unit_reset (.clk(mem_clk), .rst_in(mem_rst), .rst(memory_unit_rst));
+    reset_copy memory_engine_reset (.clk(engine_clk), .rst_in(engine_rst), .rst(memory_engine_rst));
+    reset_copy memory_bridge_reset (.clk(bridge_clk), .rst_in(bridge_rst), .rst(memory_bridge_rst));
+
     memory image_memory (
         .clk(mem_clk),
-        .rst(mem_rst),
+        .rst(memory_unit_rst),
         .mem_clk_shifted(mem_clk_shifted),
         .engine_clk(engine_clk),
-        .engine_rst(engine_rst),
+        .engine_rst(memory_engine_rst),
         .px_valid(px_valid),
         .px_data(px_data),
         .px_free(px_free),
@@ -280,7 +304,7 @@ module beamformer_top #(
         .cine_ready(cine_ready),
         .cine_wanted(cine_wanted),
         .bridge_clk(bridge_clk),
-        .bridge_rst(bridge_rst),
+        .bridge_rst(memory_bridge_rst),
         .cine_out_pop(cine_out_pop),
         .cine_out_data(cine_out_data),
         .cine_out_empty(cine_out_empty),
@@ -329,9 +353,14 @@ module beamformer_top #(
     logic [31:0] frame_data;
     logic        frame_start;
 
+    logic output_unit_rst, output_bridge_rst;
+
+    reset_copy output_unit_reset (.clk(mem_clk), .rst_in(mem_rst), .rst(output_unit_rst));
+    reset_copy output_bridge_reset (.clk(bridge_clk), .rst_in(bridge_rst), .rst(output_bridge_rst));
+
     frame_output log_output (
         .clk(mem_clk),
-        .rst(mem_rst),
+        .rst(output_unit_rst),
         .out_valid(out_valid),
         .out_ready(out_ready),
         .out_data(out_data),
@@ -343,7 +372,7 @@ module beamformer_top #(
         .out_last_row(out_last_row),
         .log_offset(log_offset),
         .bridge_clk(bridge_clk),
-        .bridge_rst(bridge_rst),
+        .bridge_rst(output_bridge_rst),
         .frame_valid(frame_valid),
         .frame_ready(frame_ready),
         .frame_data(frame_data),
@@ -361,9 +390,13 @@ module beamformer_top #(
 
     assign bridge_data = bridge_data_oe ? bridge_data_out : 'z;
 
+    logic bridge_unit_rst;
+
+    reset_copy bridge_unit_reset (.clk(bridge_clk), .rst_in(bridge_rst), .rst(bridge_unit_rst));
+
     bridge host_bridge (
         .clk(bridge_clk),
-        .rst(bridge_rst),
+        .rst(bridge_unit_rst),
         .bridge_data_out(bridge_data_out),
         .bridge_data_oe(bridge_data_oe),
         .bridge_data_in(bridge_data),
@@ -400,9 +433,13 @@ module beamformer_top #(
     logic pulser_force_off;
     logic tx_alive_toggle;
 
+    logic transmit_unit_rst;
+
+    reset_copy transmit_unit_reset (.clk(tx_clk), .rst_in(tx_rst), .rst(transmit_unit_rst));
+
     transmit event_sequencer (
         .clk(tx_clk),
-        .rst(tx_rst),
+        .rst(transmit_unit_rst),
         .pattern_toggle(pattern_toggle),
         .rb_valid(rb_valid[1]),
         .rb_write(rb_write[1]),
@@ -430,9 +467,13 @@ module beamformer_top #(
     );
 
     // safety
+    logic safety_unit_rst;
+
+    reset_copy safety_unit_reset (.clk(safety_clk), .rst_in(safety_rst), .rst(safety_unit_rst));
+
     safety #(.HEARTBEAT_LIMIT(HEARTBEAT_LIMIT)) pulser_safety (
         .clk(safety_clk),
-        .rst(safety_rst),
+        .rst(safety_unit_rst),
         .pll_lock_a(pll_lock_a),
         .pll_lock_b(pll_lock_b),
         .pll_lock_c(pll_lock_c),

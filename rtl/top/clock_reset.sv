@@ -194,11 +194,15 @@ module clock_reset (
     assign pattern_toggle = pattern_flop;
 
     // stretch soft resets to 16 bridge cycles so every domain sees them
+    logic       stretch_copy_rst, stretch_rst;
     logic [4:0] soft_reset_level;
     logic [3:0] soft_reset_count [5];
 
-    always_ff @(posedge bridge_clk or posedge bridge_rst) begin
-        if (bridge_rst) begin
+    reset_copy stretch_copy_reset (.clk(bridge_clk), .rst_in(bridge_rst), .rst(stretch_copy_rst));
+    reset_copy stretch_reset (.clk(bridge_clk), .rst_in(stretch_copy_rst), .rst(stretch_rst));
+
+    always_ff @(posedge bridge_clk or posedge stretch_rst) begin
+        if (stretch_rst) begin
             soft_reset_level <= '0;
             for (int i = 0; i < 5; i++)
                 soft_reset_count[i] <= '0;

@@ -312,7 +312,7 @@
   int  safety_cycles;
 
   always @(posedge dut.safety_clk) begin
-    if (dut.safety_rst === 1'b1) begin
+    if (dut.pulser_safety.watchdog_rst === 1'b1) begin
       safety_counting = 1;
       safety_cycles = 0;
       safety_access_cycles = -1;
@@ -417,7 +417,7 @@
   logic       heartbeat_at_reset, arm_at_reset, toggles_kept;
 
   task automatic watch_bridge_restart();
-    @(negedge dut.bridge_rst);
+    @(negedge dut.host_bridge.bus_rst);
     for (int c = 1; c <= 8; c++) begin
       @(negedge bridge_clk);
       restart_data_oe[c] = dut.bridge_data_oe;

@@ -300,13 +300,15 @@ module tb_engine;
         data = rb_rdata;
     endtask
 
-    // reset, with a read of IMG_COLS in the first cycle after it
+    // Reset, with a read of IMG_COLS in the first cycle after it. The
+    // engine copies rst once more, so its flops leave reset one edge later.
     task automatic reset_engine(string name);
         logic [31:0] value;
         @(negedge clk);
         rst = 1'b1;
         repeat (4) @(negedge clk);
         rst = 1'b0;
+        @(negedge clk);
         rb_valid = 1'b1;
         rb_write = 1'b0;
         rb_addr = 16'h3000;

@@ -248,13 +248,17 @@ module tb_output;
         repeat (cycles - 1) @(posedge clk);
     endtask
 
+    // The unit copies its reset once more, so its flops leave reset one
+    // edge after rst falls, and the pixel is offered at that edge.
     task automatic release_memory_reset();
+        @(posedge clk);
+        #100;
+        rst = 1'b0;
         @(negedge clk);
         releasing = 1'b1;
         taken_after_reset = 1'b0;
         @(posedge clk);
         #100;
-        rst = 1'b0;
         @(negedge clk);
         releasing = 1'b0;
     endtask
