@@ -92,12 +92,14 @@ without the copy. All four are 0 after an engine reset.
 
 The line store registers the controls again once per group of eight channels
 and once per channel, and keeps every copy, so no net fans out across the die.
-A command in the engine's register in cycle ``c`` acts on the output registers
-at the end of cycle ``c + 2``, and the engine sees the new head in cycle
-``c + 3``. This is ``HEAD_DELAY`` of ``cine_copy`` (3), which must change with
+The load and shift controls are registered once more, because the bank word
+passes a register next to its block RAMs before the output register. A
+command in the engine's register in cycle ``c`` acts on the output registers
+at the end of cycle ``c + 3``, and the engine sees the new head in cycle
+``c + 4``. This is ``HEAD_DELAY`` of ``cine_copy`` (4), which must change with
 any register added on this path. The address must reach the engine's register
-at least one cycle before the load command, because the block RAM output
-follows the address by one cycle. ``ls_copy`` rises with the start of the copy,
+at least one cycle before the load command, because the bank word register
+follows the address by two cycles and the load control by one. ``ls_copy`` rises with the start of the copy,
 one cycle ahead of the header, which leaves a spare cycle before the first
 load (see Timing).
 

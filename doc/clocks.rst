@@ -530,7 +530,7 @@ Stage 2             each region of a unit               at most about 256 flops
    * - ``engine``
      - registers, control, transmit generator, cine copy, and one per group of eight lanes (see :doc:`engine`, Flop resets)
    * - ``line_store``
-     - one per group of eight channels, for the copy controls and the channel controls
+     - one per group of eight channels for the copy and channel controls, and one per channel for its output registers
    * - ``bridge``
      - status synchronizers, bus, packet receiver, register master, packet transmitter and cine stream
    * - ``frame_output``

@@ -200,9 +200,9 @@ Each channel has four 512 x 36 block RAMs: even and odd bank of buffer 0 and
 buffer 1. Writes come from the slice on ``cond_clk``, reads from the engine
 on ``engine_clk``. A read presents the address in cycle ``t``, the block RAM
 takes it at the end of ``t``, the RAM of the other buffer reads 0 through
-its output reset and the two outputs are ORed in cycle ``t + 1``, and the
-word is registered at the end of ``t + 1``, so ``ls_data`` holds it during
-cycle ``t + 2``. The RAM contents are never reset and start at zero after
+its output reset and the two outputs are ORed in cycle ``t + 1`` into a
+register placed next to the RAMs. The output register takes the word at the
+end of ``t + 2``, so ``ls_data`` holds it during cycle ``t + 3``. The RAM contents are never reset and start at zero after
 configuration. During a cine copy the output registers load all 32 channels
 at once and then pass the words down to channel 0 (see :doc:`cine`).
 
@@ -423,7 +423,7 @@ store and its handshake:
 
 * ``ls_data_even`` and ``ls_data_odd`` are held at zero while ``engine_rst``
   is high. The RAMs keep their contents. An address presented in the first
-  cycle after the reset returns its word two cycles later, as in normal
+  cycle after the reset returns its word three cycles later, as in normal
   operation.
 * Every buffer owned by the engine is freed once the frontend sees the
   reset, two to three conditioning cycles after it is asserted. A buffer that

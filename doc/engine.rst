@@ -45,8 +45,12 @@ A lane adds the transmit and receive distances, forms the weight and the bank
 addresses, reads the line store, interpolates, rounds to 17 bits and rotates
 with three multipliers. The interpolation weights the odd bank word by
 ``fc``, or by ``8 - fc`` when ``n`` is odd, so the two bank words are never
-swapped. The rotation table is read one cycle before the line store data
-arrive and uses the output register of its block RAM. The adder tree sums the
+swapped. The line store word arrives three cycles after the address. Its
+block RAMs end in a fabric register placed next to them, and the output
+register that follows drives the lane, so no path from a RAM array crosses
+the die. The rotation table is read one cycle before the line store data
+arrive and uses the output register of its block RAM, followed by a fabric
+register in the lane. The adder tree sums the
 32 lanes and scales the sum to the per-event partial. The event's buffer is
 released when its last pixel has reached the pixel FIFO, or after its cine
 copy (see :doc:`cine`).
@@ -59,13 +63,13 @@ copy (see :doc:`cine`).
    * - issue word to lane stage 0 (transmit generator and copies)
      - 4
    * - lane stage 0 to lane output (line store read included)
-     - 10
+     - 11
    * - adder tree and scaling
      - 8
    * - pixel FIFO word register
      - 1
    * - issue word to ``px_valid``
-     - 23
+     - 24
 
 At full rate an event of ``NC x NR`` pixels takes the setup, one 8-cycle slot
 for the descriptor and ``NC x NR`` cycles. A full 192 x 512 image takes about
@@ -141,7 +145,7 @@ Ports
    * - ``ls_data_even``, ``ls_data_odd``
      - in
      - 32 x 36
-     - line store words, two cycles after the address
+     - line store words, three cycles after the address
    * - ``px_valid``, ``px_data``
      - out
      - 1, 48

@@ -33,18 +33,21 @@ module line_store (
 
     localparam control_t NORMAL = {1'b0, 10'd0, 1'b1, 1'b1};
 
-    // Copy the controls once per group of eight channels and again per
-    // channel, so no net spans the die. Keep every copy, or the identical
-    // flops are merged back into one.
+    // Copy the controls and the engine reset once per group of eight
+    // channels, and the controls again per channel, so no net spans the die.
+    // Keep every copy, or the identical flops are merged back into one.
     for (genvar g = 0; g < 4; g++) begin : group
+        logic       group_rst;
         logic       copy_held;
         logic [9:0] address_held;
         logic       load_held;
         logic       shift_held;
 
+        reset_copy group_reset (.clk(engine_clk), .rst_in(engine_rst), .rst(group_rst));
+
         (* keep *)
-        always_ff @(posedge engine_clk or posedge engine_rst) begin
-            if (engine_rst) begin
+        always_ff @(posedge engine_clk or posedge group_rst) begin
+            if (group_rst) begin
                 copy_held <= 1'b0;
                 address_held <= '0;
                 load_held <= 1'b0;
@@ -63,24 +66,33 @@ module line_store (
         localparam int GROUP = lane / 8;
 
         control_t control;
+        logic     data_copy, data_take, data_enable;
         logic     take_next;
+        logic     channel_rst;
+
+        // The output registers of a channel take a copy of their own, because
+        // a group of them is too many flops for one copy.
+        reset_copy channel_reset (.clk(engine_clk), .rst_in(engine_rst), .rst(channel_rst));
 
         // Decode the register enable with the controls, so the path from
-        // the RAM output meets one LUT, the choice between word and chain.
+        // the word register meets one LUT, the choice between word and chain.
         assign take_next = !group[GROUP].copy_held || group[GROUP].load_held;
 
         (* keep *)
-        always_ff @(posedge engine_clk or posedge engine_rst) begin
-            if (engine_rst)
+        always_ff @(posedge engine_clk or posedge group[GROUP].group_rst) begin
+            if (group[GROUP].group_rst) begin
                 control <= NORMAL;
-            else
+                {data_copy, data_take, data_enable} <= 3'b011;
+            end else begin
                 control <= {group[GROUP].copy_held, group[GROUP].address_held,
                             take_next, take_next || (group[GROUP].shift_held && lane < 31)};
+                {data_copy, data_take, data_enable} <= {control.copy, control.take, control.enable};
+            end
         end
 
         logic [1:0][9:0]  read_address;
         logic [1:0][1:0][35:0] bank_data;
-        logic [1:0][35:0] selected;
+        logic [1:0][35:0] bank_word;
 
         // read both banks at the copy address during a copy
         assign read_address[0] = control.copy ? control.address : read_address_even[lane];
@@ -109,8 +121,8 @@ module line_store (
                 end
 
                 // The block RAM of the buffer not addressed reads 0 through its
-                // output reset, so the buffer choice is an OR and the choice
-                // between bank and chain fits the same LUT. nextpnr times the
+                // output reset, so the buffer choice is an OR in front of the
+                // word register. nextpnr times the
                 // reset of a 36-bit block RAM against the write clock and shows
                 // this path as a crossing to cond_clk. Its source changes only
                 // between events, or a spare cycle ahead of a copy's first load.
@@ -122,42 +134,48 @@ module line_store (
                 end
             end
 
-            assign selected[bank] = bank_data[bank][0] | bank_data[bank][1];
+            // Register the bank word next to its RAMs. The array's
+            // clock-to-output then ends in this flop, not in a lane.
+            always_ff @(posedge engine_clk)
+                bank_word[bank] <= bank_data[bank][0] | bank_data[bank][1];
         end
 
-        // Register the word two cycles after the address. During a copy the
+        // Register the word three cycles after the address. During a copy the
         // registers hold, or pass the next channel's word down to channel 0.
-        always_ff @(posedge engine_clk or posedge engine_rst) begin
-            if (engine_rst) begin
-                read_data_even[lane] <= '0;
-                read_data_odd[lane] <= '0;
-            end else if (control.enable) begin
-                read_data_even[lane] <= control.take ? selected[0] : read_data_even[(lane + 1) % 32];
-                read_data_odd[lane] <= control.take ? selected[1] : read_data_odd[(lane + 1) % 32];
+        logic [35:0] output_even, output_odd;
+
+        always_ff @(posedge engine_clk or posedge channel_rst) begin
+            if (channel_rst) begin
+                output_even <= '0;
+                output_odd <= '0;
+            end else if (data_enable) begin
+                output_even <= data_take ? bank_word[0] : read_data_even[(lane + 1) % 32];
+                output_odd <= data_take ? bank_word[1] : read_data_odd[(lane + 1) % 32];
             end
         end
 
+        assign read_data_even[lane] = output_even;
+        assign read_data_odd[lane] = output_odd;
+
 `ifndef SYNTHESIS
-        // A copy load registers the bank word that the RAM read one edge
+        // A copy load registers the bank word that the RAM read two edges
         // earlier, under the reset that the buffer bit gave at that edge.
         // That reset is not timed on engine_clk, so fail any load whose
         // buffer bit changed in the cycle before the RAM read. Lane reads
         // are left out, because the engine moves the lane buffer only in
         // the event setup, when no lane word is used.
-        logic [1:0] bit_at_read;
-        logic [1:0] bit_before_read;
-        logic [1:0] bit_history;
+        logic [2:0][1:0] bits_seen;
+        logic [2:0]      bit_history;
 
         always @(posedge engine_clk) begin : buffer_check
-            if (control.copy && control.take && bit_history == 2'b11)
+            if (data_copy && data_take && bit_history == 3'b111)
                 for (int b = 0; b < 2; b++)
-                    if (bit_at_read[b] != bit_before_read[b])
+                    if (bits_seen[1][b] != bits_seen[2][b])
                         $error("%m: buffer_select_settled failed, copy load of bank %0d read with buffer bit %0d one cycle after it was %0d",
-                               b, bit_at_read[b], bit_before_read[b]);
+                               b, bits_seen[1][b], bits_seen[2][b]);
 
-            bit_before_read <= bit_at_read;
-            bit_at_read <= {read_address[1][9], read_address[0][9]};
-            bit_history <= {bit_history[0], 1'b1};
+            bits_seen <= {bits_seen[1:0], {read_address[1][9], read_address[0][9]}};
+            bit_history <= {bit_history[1:0], 1'b1};
         end
 `endif
     end

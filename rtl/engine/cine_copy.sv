@@ -1,7 +1,7 @@
 // Cine copy
 
 module cine_copy #(
-    parameter int HEAD_DELAY = 3
+    parameter int HEAD_DELAY = 4
 ) (
     input  logic        clk,
     input  logic        rst,

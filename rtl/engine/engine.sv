@@ -41,7 +41,7 @@ module engine (
 
     // cycles from the issue word to the lane s0, through the lane, and through the tree
     localparam int BROADCAST_DELAY = 4;
-    localparam int LANE_DELAY = 10;
+    localparam int LANE_DELAY = 11;
     localparam int TREE_DELAY = 8;
     localparam int TOKEN_DELAY = BROADCAST_DELAY + LANE_DELAY + TREE_DELAY + 1;
 
@@ -255,9 +255,9 @@ module engine (
     );
 
     // The copy shifts the line store output registers towards channel 0,
-    // whose word arrives three cycles after a command (group and lane copies
-    // in the line store, then its output register).
-    cine_copy #(.HEAD_DELAY(3)) copy (
+    // whose word arrives four cycles after a command (group and lane copies
+    // in the line store, the data-side control copy, then its output register).
+    cine_copy #(.HEAD_DELAY(4)) copy (
         .clk, .rst(copy_rst),
         .start(copy_start), .buffer(copy_buffer), .index(copy_index), .frame(copy_frame),
         .last(copy_last), .flags(copy_flags), .done(copy_done),

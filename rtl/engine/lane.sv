@@ -22,7 +22,7 @@ module lane (
     input  logic [15:0] transmit_phase,
     input  logic        transmit_distant,
 
-    // line store, two cycles from address to data
+    // line store, three cycles from address to data
     output logic [9:0]  ls_addr_even,
     output logic [9:0]  ls_addr_odd,
     input  logic [35:0] ls_data_even,
@@ -85,23 +85,23 @@ module lane (
     // Weight the odd bank word by fc, or by 8 - fc when n is odd, so that
     // the banks need no swap: 8 s[n] + fc (s[n+1] - s[n]) is then the same
     // integer as 8 s_even + share (s_odd - s_even).
-    logic [1:0][3:0] share_wait;
-    logic [2:0][8:0] index_wait;
+    logic [2:0][3:0] share_wait;
+    logic [3:0][8:0] index_wait;
 
     always_ff @(posedge clk) begin
-        share_wait <= {share_wait[0], odd && fraction == '0, odd ? -fraction : fraction};
-        index_wait <= {index_wait[1:0], {weight, index}};
+        share_wait <= {share_wait[1:0], odd && fraction == '0, odd ? -fraction : fraction};
+        index_wait <= {index_wait[2:0], {weight, index}};
     end
 
     // interpolate and round to 17 bits
     logic signed [16:0] a, b;
 
     lane_interpolate interpolate_i (
-        .clk, .even(ls_data_even[35:18]), .odd(ls_data_odd[35:18]), .share(share_wait[1]), .rounded(a)
+        .clk, .even(ls_data_even[35:18]), .odd(ls_data_odd[35:18]), .share(share_wait[2]), .rounded(a)
     );
 
     lane_interpolate interpolate_q (
-        .clk, .even(ls_data_even[17:0]), .odd(ls_data_odd[17:0]), .share(share_wait[1]), .rounded(b)
+        .clk, .even(ls_data_even[17:0]), .odd(ls_data_odd[17:0]), .share(share_wait[2]), .rounded(b)
     );
 
     // multiplier operands
@@ -116,7 +116,7 @@ module lane (
 
     // read one cycle earlier, for the output register of the table RAM
     rotation_table rotation (
-        .clk, .weight(index_wait[2][8]), .index(index_wait[2][7:0]),
+        .clk, .weight(index_wait[3][8]), .index(index_wait[3][7:0]),
         .c(table_c), .dm(table_dm), .dp(table_dp)
     );
 

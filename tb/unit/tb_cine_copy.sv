@@ -44,7 +44,7 @@ module tb_cine_copy;
         .copy(ls_copy), .copy_address(ls_copy_address), .load(ls_load), .shift(ls_shift)
     );
 
-    cine_copy #(.HEAD_DELAY(3)) dut (
+    cine_copy #(.HEAD_DELAY(4)) dut (
         .clk(engine_clk), .rst(engine_rst),
         .start, .buffer, .index, .frame, .last, .flags, .done,
         .ls_copy, .ls_copy_address, .ls_load, .ls_shift,
@@ -255,10 +255,10 @@ module tb_cine_copy;
         check(ls_copy == 1'b0, $sformatf("%s: ls_copy low after the copy", what));
     endtask
 
-    // read the lanes after a copy, two cycles from address to data
+    // read the lanes after a copy, three cycles from address to data
     task automatic read_lanes(bit which, string what);
-        logic [31:0][9:0] even_wait [2];
-        logic [31:0][9:0] odd_wait [2];
+        logic [31:0][9:0] even_wait [3];
+        logic [31:0][9:0] odd_wait [3];
         int misses = 0;
         detail_start();
         for (int c = 0; c < 32; c++) begin
@@ -266,17 +266,19 @@ module tb_cine_copy;
             read_address_odd[c] = {which, read_address_odd[c][8:0]};
         end
         repeat (3) @(negedge engine_clk);
-        for (int t = 0; t < 200; t++) begin
-            if (t >= 2)
+        for (int t = 0; t < 201; t++) begin
+            if (t >= 3)
                 for (int c = 0; c < 32; c++) begin
-                    logic [35:0] even = contents[which][c][{even_wait[1][c][8:0], 1'b0}];
-                    logic [35:0] odd = contents[which][c][{odd_wait[1][c][8:0], 1'b1}];
+                    logic [35:0] even = contents[which][c][{even_wait[2][c][8:0], 1'b0}];
+                    logic [35:0] odd = contents[which][c][{odd_wait[2][c][8:0], 1'b1}];
                     if (read_data_even[c] !== even || read_data_odd[c] !== odd) begin
                         misses++;
                         detail($sformatf("%s: lane %0d reads %h %h, expected %h %h", what, c,
                                          read_data_even[c], read_data_odd[c], even, odd));
                     end
                 end
+            even_wait[2] = even_wait[1];
+            odd_wait[2] = odd_wait[1];
             even_wait[1] = even_wait[0];
             odd_wait[1] = odd_wait[0];
             scatter_lanes(which);

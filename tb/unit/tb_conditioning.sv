@@ -157,16 +157,16 @@ module tb_conditioning;
             ls_addr_odd[c] = {buffer, 9'd0};
         end
 
-        for (int t = 0; t < 514; t++) begin
+        for (int t = 0; t < 515; t++) begin
             @(negedge engine_clk);
-            if (t >= 2)
+            if (t >= 3)
                 for (int c = 0; c < 32; c++) begin
-                    logic [35:0] even = enable[c] ? expected[2 * (t - 2)][36 * c +: 36] : '0;
-                    logic [35:0] odd = enable[c] ? expected[2 * (t - 2) + 1][36 * c +: 36] : '0;
+                    logic [35:0] even = enable[c] ? expected[2 * (t - 3)][36 * c +: 36] : '0;
+                    logic [35:0] odd = enable[c] ? expected[2 * (t - 3) + 1][36 * c +: 36] : '0;
                     if (ls_data_even[c] != even || ls_data_odd[c] != odd) begin
                         wrong++;
                         detail($sformatf("%s: channel %0d samples %0d and %0d are %h %h, expected %h %h", what, c,
-                                         2 * (t - 2), 2 * (t - 2) + 1, ls_data_even[c], ls_data_odd[c], even, odd));
+                                         2 * (t - 3), 2 * (t - 3) + 1, ls_data_even[c], ls_data_odd[c], even, odd));
                     end
                 end
             for (int c = 0; c < 32; c++) begin

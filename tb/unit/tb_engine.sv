@@ -9,7 +9,7 @@ module tb_engine;
     // and scaling, pixel word register), and from the lane's weight
     // register to its output.
     int LANE_TO_PIXEL = 9;
-    int WEIGHT_TO_LANE = 8;
+    int WEIGHT_TO_LANE = 9;
     localparam int HISTORY = 64;
 
     logic clk = 1'b0;
@@ -59,18 +59,20 @@ module tb_engine;
         assign probe_address[c] = {ls_addr_even[c], ls_addr_odd[c]};
     end
 
-    // model the line store, read data two cycles after the address
+    // model the line store, read data three cycles after the address
 
     logic [35:0] store [2][1024][32];
-    logic [31:0][35:0] read_even, read_odd;
+    logic [31:0][35:0] read_even, read_odd, word_even, word_odd;
 
     always @(posedge clk) begin
         for (int c = 0; c < 32; c++) begin
             read_even[c] <= store[ls_addr_even[c][9]][{ls_addr_even[c][8:0], 1'b0}][c];
             read_odd[c] <= store[ls_addr_odd[c][9]][{ls_addr_odd[c][8:0], 1'b1}][c];
         end
-        ls_data_even <= read_even;
-        ls_data_odd <= read_odd;
+        word_even <= read_even;
+        word_odd <= read_odd;
+        ls_data_even <= word_even;
+        ls_data_odd <= word_odd;
     end
 
     // model the pixel FIFO with random reads and a chosen size
