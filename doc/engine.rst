@@ -45,8 +45,8 @@ A lane adds the transmit and receive distances, forms the weight and the bank
 addresses, reads the line store, interpolates, rounds to 17 bits and rotates
 with three multipliers. The interpolation weights the odd bank word by
 ``fc``, or by ``8 - fc`` when ``n`` is odd, so the two bank words are never
-swapped. The line store word arrives three cycles after the address. Its
-block RAMs end in a fabric register placed next to them, and the output
+swapped. The line store word arrives three cycles after the address. Each
+of its block RAMs ends in a fabric register placed next to it, and the output
 register that follows drives the lane, so no path from a RAM array crosses
 the die. The rotation table is read one cycle before the line store data
 arrive and uses the output register of its block RAM, followed by a fabric

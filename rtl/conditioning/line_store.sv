@@ -92,7 +92,8 @@ module line_store (
 
         logic [1:0][9:0]  read_address;
         logic [1:0][1:0][35:0] bank_data;
-        logic [1:0][35:0] bank_word;
+        logic [1:0][1:0][35:0] bank_word;
+        logic [1:0][35:0] selected;
 
         // read both banks at the copy address during a copy
         assign read_address[0] = control.copy ? control.address : read_address_even[lane];
@@ -121,8 +122,8 @@ module line_store (
                 end
 
                 // The block RAM of the buffer not addressed reads 0 through its
-                // output reset, so the buffer choice is an OR in front of the
-                // word register. nextpnr times the
+                // output reset, so the buffer choice is an OR and the choice
+                // between bank and chain fits the same LUT. nextpnr times the
                 // reset of a 36-bit block RAM against the write clock and shows
                 // this path as a crossing to cond_clk. Its source changes only
                 // between events, or a spare cycle ahead of a copy's first load.
@@ -132,12 +133,15 @@ module line_store (
                     else
                         bank_data[bank][buffer] <= storage[read_address[bank][8:0]];
                 end
+
+                // Register the RAM output next to the RAM. The array's
+                // clock-to-output then ends in this flop, not in a lane, and
+                // the OR stays in the LUT of the output register.
+                always_ff @(posedge engine_clk)
+                    bank_word[bank][buffer] <= bank_data[bank][buffer];
             end
 
-            // Register the bank word next to its RAMs. The array's
-            // clock-to-output then ends in this flop, not in a lane.
-            always_ff @(posedge engine_clk)
-                bank_word[bank] <= bank_data[bank][0] | bank_data[bank][1];
+            assign selected[bank] = bank_word[bank][0] | bank_word[bank][1];
         end
 
         // Register the word three cycles after the address. During a copy the
@@ -149,8 +153,8 @@ module line_store (
                 output_even <= '0;
                 output_odd <= '0;
             end else if (data_enable) begin
-                output_even <= data_take ? bank_word[0] : read_data_even[(lane + 1) % 32];
-                output_odd <= data_take ? bank_word[1] : read_data_odd[(lane + 1) % 32];
+                output_even <= data_take ? selected[0] : read_data_even[(lane + 1) % 32];
+                output_odd <= data_take ? selected[1] : read_data_odd[(lane + 1) % 32];
             end
         end
 
