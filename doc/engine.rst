@@ -484,7 +484,9 @@ requirements.
      - 29,700 LUTs, 96 multipliers
 
 The generators exceed their LUT budget by 24% and the lanes by 5% (see
-Known issues). The distributed RAM of a generator holds the column offsets
+Known issues). The table was not measured again for the third line store
+cycle, which adds 13 flops to each lane (the longer share and rotation index
+delays) and 4 reset copies plus one per lane group to the engine. The distributed RAM of a generator holds the column offsets
 (4 DPR16X4) and two copies of the multiples of ``KAPPA`` (8 DPR16X4), one for
 each read address.
 
