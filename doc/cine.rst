@@ -93,7 +93,7 @@ without the copy. All four are 0 after an engine reset.
 The line store registers the controls again once per group of eight channels
 and once per channel, and keeps every copy, so no net fans out across the die.
 The load and shift controls are registered once more, because the bank word
-passes a register next to its block RAMs before the output register. A
+passes a fabric register after its block RAMs before the output register. A
 command in the engine's register in cycle ``c`` acts on the output registers
 at the end of cycle ``c + 3``, and the engine sees the new head in cycle
 ``c + 4``. This is ``HEAD_DELAY`` of ``cine_copy`` (4), which must change with

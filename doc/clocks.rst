@@ -550,7 +550,7 @@ it makes its own stage 2. The reset levels that cross into another domain
 copies of the unit that reads them, and the status levels from the
 synchronizers.
 
-In the netlist of ``make synth`` at ``3ba99d7`` all 96 copies are present. The
+In the netlist of ``make synth`` at ``5fbbbce`` all 96 copies are present. The
 largest stage-2 loads are the bridge register master (333 flops) and the
 engine control (287 flops). The stage-1 copies of the memory (990 flops), the
 conditioning side of the frontend (831) and the transmit unit (426) still

@@ -200,7 +200,7 @@ Each channel has four 512 x 36 block RAMs: even and odd bank of buffer 0 and
 buffer 1. Writes come from the slice on ``cond_clk``, reads from the engine
 on ``engine_clk``. A read presents the address in cycle ``t``, the block RAM
 takes it at the end of ``t``, the RAM of the other buffer reads 0 through
-its output reset, and each RAM output is registered next to its RAM at the
+its output reset, and each RAM output is registered in the fabric at the
 end of ``t + 1``. The two registered outputs are ORed in cycle ``t + 2`` and
 the output register takes the word at the end of ``t + 2``, so ``ls_data``
 holds it during cycle ``t + 3``. The RAM contents are never reset and start at zero after

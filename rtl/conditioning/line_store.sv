@@ -134,9 +134,10 @@ module line_store (
                         bank_data[bank][buffer] <= storage[read_address[bank][8:0]];
                 end
 
-                // Register the RAM output next to the RAM. The array's
-                // clock-to-output then ends in this flop, not in a lane, and
-                // the OR stays in the LUT of the output register.
+                // Register each RAM output, so the array's clock-to-output
+                // ends in a flop of its own and the OR stays in the LUT of the
+                // output register. The flop gains only where it is placed
+                // beside its RAM, which nothing constrains yet.
                 always_ff @(posedge engine_clk)
                     bank_word[bank][buffer] <= bank_data[bank][buffer];
             end
