@@ -12,7 +12,11 @@ module reset_copy (
     output logic rst
 );
 
-    logic held = 1'b1;
+    logic held;
+
+    // Set the power-up value in an initial block. Verilator gives the loads
+    // no reset edge at time zero from a declaration initializer.
+    initial held = 1'b1;
 
     // Assert with the input at once and release one edge after it. Keep
     // the flop, or synthesis merges the copies of one reset back into one.
