@@ -45,8 +45,13 @@ A lane adds the transmit and receive distances, forms the weight and the bank
 addresses, reads the line store, interpolates, rounds to 17 bits and rotates
 with three multipliers. The interpolation weights the odd bank word by
 ``fc``, or by ``8 - fc`` when ``n`` is odd, so the two bank words are never
-swapped. The rotation table is read one cycle before the line store data
-arrive and uses the output register of its block RAM. The adder tree sums the
+swapped. The line store word arrives three cycles after the address. Each
+of its block RAMs ends in a fabric register of its own, and the output
+register that follows drives the lane. The register gains only where the
+placer puts it beside its RAM, which nothing constrains yet (see
+``runs/ooc-resets.md``). The rotation table is read one cycle before the line store data
+arrive and uses the output register of its block RAM, followed by a fabric
+register in the lane. The adder tree sums the
 32 lanes and scales the sum to the per-event partial. The event's buffer is
 released when its last pixel has reached the pixel FIFO, or after its cine
 copy (see :doc:`cine`).
@@ -59,13 +64,13 @@ copy (see :doc:`cine`).
    * - issue word to lane stage 0 (transmit generator and copies)
      - 4
    * - lane stage 0 to lane output (line store read included)
-     - 10
+     - 11
    * - adder tree and scaling
      - 8
    * - pixel FIFO word register
      - 1
    * - issue word to ``px_valid``
-     - 23
+     - 24
 
 At full rate an event of ``NC x NR`` pixels takes the setup, one 8-cycle slot
 for the descriptor and ``NC x NR`` cycles. A full 192 x 512 image takes about
@@ -141,7 +146,7 @@ Ports
    * - ``ls_data_even``, ``ls_data_odd``
      - in
      - 32 x 36
-     - line store words, two cycles after the address
+     - line store words, three cycles after the address
    * - ``px_valid``, ``px_data``
      - out
      - 1, 48
@@ -335,6 +340,26 @@ line store addresses. The rings, the interpolation, the rotation, the adder
 tree and the transmit distances have no reset. Their flops start from their
 power-up values, and every ring column is loaded before it is used.
 
+The engine receives its reset as a copy from the top level and copies it
+once more for each region, as :doc:`clocks` (Resets) describes. Every flop
+of the engine leaves reset on the second engine edge after the synchronizer.
+
+.. list-table:: Reset copies in the engine
+   :header-rows: 1
+
+   * - Copy
+     - Resets
+   * - ``registers_reset``
+     - ``engine_registers``
+   * - ``control_reset``
+     - ``engine_control``, the credits and the issue sequence
+   * - ``generator_reset``
+     - the transmit generator
+   * - ``copy_reset``
+     - ``cine_copy``
+   * - ``fanout[g].group_reset``
+     - the line store addresses of lanes ``8g`` to ``8g + 7``, next to the broadcast copy of the group
+
 Yosys also turns a constant load in front of a flop (``q <= c ? 0 : d``)
 into a flop reset. Each such load gets a reset net of its own, and with one
 net per digit and per partial product in every lane the placers could not
@@ -460,7 +485,9 @@ requirements.
      - 29,700 LUTs, 96 multipliers
 
 The generators exceed their LUT budget by 24% and the lanes by 5% (see
-Known issues). The distributed RAM of a generator holds the column offsets
+Known issues). The table was not measured again for the third line store
+cycle, which adds 13 flops to each lane (the longer share and rotation index
+delays) and 4 reset copies plus one per lane group to the engine. The distributed RAM of a generator holds the column offsets
 (4 DPR16X4) and two copies of the multiples of ``KAPPA`` (8 DPR16X4), one for
 each read address.
 
