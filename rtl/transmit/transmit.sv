@@ -331,14 +331,17 @@ module transmit #(
     assign {mux_spi_le, mux_clr, mux_spi_sclk, mux_spi_mosi, fe_spi_cs_n, fe_spi_sclk, fe_spi_mosi} = pin_value;
 
     // time the pulsers
-    logic [31:0][11:0] delay_shadow;
-    logic              launch;
+    logic [4:0] prepare_slot;
+    logic       prepare_valid;
+    logic       launch;
 
     pulser_outputs pulsers (
         .clk(clk),
         .rst(rst),
         .pulser_force_off(pulser_force_off),
-        .delay(delay_shadow),
+        .delay_word(delay_read),
+        .delay_slot(prepare_slot),
+        .delay_valid(prepare_valid),
         .launch(launch),
         .pulser_ctrl(pulser_ctrl)
     );
@@ -367,10 +370,7 @@ module transmit #(
     logic        fire_real;
     logic        spi_started;
     logic        preparing;
-    logic        prepare_valid;
     logic        prepare_staged;
-    logic [4:0]  prepare_slot;
-    logic [31:0] shadow_write;
     logic        mux_fetch_request;
     logic        mux_fetch_issued;
     logic        mux_fetch_staged;
@@ -385,18 +385,18 @@ module transmit #(
     logic [31:0] event_count;
 
     // predict the pattern count
-    // at_12 and at_15 are registered from counts 11 and 14. A toggle that
+    // at_11 and at_15 are registered from counts 10 and 14. A toggle that
     // moves the count also clears pattern_locked, so together with the lock
-    // they equal counts 12 and 15 exactly.
-    logic at_12;
+    // they equal counts 11 and 15 exactly.
+    logic at_11;
     logic at_15;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            at_12 <= 1'b0;
+            at_11 <= 1'b0;
             at_15 <= 1'b0;
         end else begin
-            at_12 <= pattern_count == 4'd11;
+            at_11 <= pattern_count == 4'd10;
             at_15 <= pattern_count == 4'd14;
         end
     end
@@ -451,9 +451,10 @@ module transmit #(
     assign hold_back = state == READY && at_15 && pattern_locked && hold_allowed;
     assign fire_now = state == ARMED && at_15 && pattern_locked;
 
-    // The pulser pipeline is three cycles long, so the timer starts three
-    // cycles ahead and a delay of 0 fires on the edge of the toggle.
-    assign launch = state == ARMED && fire_real && at_12 && pattern_locked;
+    // The pulser pipeline is four cycles long with the group copies of the
+    // timer, so the timer starts four cycles ahead and a delay of 0 fires on
+    // the edge of the toggle.
+    assign launch = state == ARMED && fire_real && at_11 && pattern_locked;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -677,16 +678,13 @@ module transmit #(
         end
     end
 
-    // Store each word two cycles after its read, from the RAM output
-    // register, through a registered one-hot select of its shadow. An event
-    // only fires after all 32 delays and the four multiplexer words have
-    // been stored, so these registers need no reset.
+    // The pulser groups store each delay word three cycles after its read,
+    // and the multiplexer word is taken two cycles after its read, from the
+    // RAM output register. An event only fires after all 32 delays and the
+    // four multiplexer words have been stored, so these registers need no
+    // reset.
     always_ff @(posedge clk) begin
         prepare_slot <= prepare_next[4:0];
-        shadow_write <= prepare_valid ? 32'd1 << prepare_slot : '0;
-        for (int ch = 0; ch < 32; ch++)
-            if (shadow_write[ch])
-                delay_shadow[ch] <= delay_read;
         if (mux_fetch_staged)
             mux_word <= mux_read;
     end
@@ -812,9 +810,9 @@ module transmit #(
             if (access_before && {rb_addr, rb_wdata} !== access_fields)
                 $error("%m: bus_held failed, rb_addr or rb_wdata changed in the cycle after rb_valid");
 
-            if (pattern_locked === 1'b1 && (at_12 !== (pattern_count == 4'd12) || at_15 !== (pattern_count == 4'd15)))
-                $error("%m: pattern_prediction failed, at_12 %b and at_15 %b at pattern count %0d",
-                       at_12, at_15, pattern_count);
+            if (pattern_locked === 1'b1 && (at_11 !== (pattern_count == 4'd11) || at_15 !== (pattern_count == 4'd15)))
+                $error("%m: pattern_prediction failed, at_11 %b and at_15 %b at pattern count %0d",
+                       at_11, at_15, pattern_count);
 
             fire_interval <= fire_interval + 1'b1;
             if (fire_now === 1'b1) begin
