@@ -15,8 +15,8 @@ module pulser_outputs (
 
     // Channels are grouped by the pin columns of the top edge (pins.csv):
     // 0 to 9, 10 to 18 and 19 to 27 in bank 0, 28 to 31 in bank 1. Each
-    // group has its own copies of the table word, the write slot and the
-    // timer, placed near its pins.
+    // group has its own copies of the table word, the write slot, the timer
+    // and the clear, placed near its pins.
     localparam int GROUPS = 4;
 
     function automatic int group_of(int ch);
@@ -29,12 +29,13 @@ module pulser_outputs (
         return 3;
     endfunction
 
-    // Force-off and reset clear everything below at once, and the clear is
-    // released only on the second transmit edge, so the output registers
-    // leave it on a clock edge and stay cleared while the clock is stopped.
-    logic clear;
+    // Force-off and reset clear everything below at once. The clear is
+    // released on the third transmit edge, so the output registers leave it
+    // on a clock edge and stay cleared while the clock is stopped. Copy
+    // GROUPS clears the timer, the others their group.
+    logic [GROUPS:0] clear;
 
-    reset_sync #(.STAGES(2)) clear_sync (
+    transmit_reset_tree #(.STAGES(2), .COPIES(GROUPS + 1)) clear_sync (
         .clk(clk),
         .async_rst(pulser_force_off || rst),
         .rst(clear)
@@ -46,8 +47,8 @@ module pulser_outputs (
     logic [12:0] timer;
     logic        timer_parked;
 
-    always_ff @(posedge clk or posedge clear) begin
-        if (clear) begin
+    always_ff @(posedge clk or posedge clear[GROUPS]) begin
+        if (clear[GROUPS]) begin
             timer <= '1;
             timer_parked <= 1'b1;
         end else if (launch) begin
@@ -75,8 +76,8 @@ module pulser_outputs (
         (* keep *) logic        valid_copy;
 
         (* keep *)
-        always_ff @(posedge clk or posedge clear) begin
-            if (clear)
+        always_ff @(posedge clk or posedge clear[g]) begin
+            if (clear[g])
                 timer_copy <= '1;
             else
                 timer_copy <= timer;
@@ -128,8 +129,8 @@ module pulser_outputs (
         logic drive_positive;
         logic drive_negative;
 
-        always_ff @(posedge clk or posedge clear) begin
-            if (clear) begin
+        always_ff @(posedge clk or posedge clear[G]) begin
+            if (clear[G]) begin
                 offset_high_zero <= 1'b0;
                 offset_middle_zero <= 1'b0;
                 offset_second_half <= 1'b0;
@@ -149,8 +150,8 @@ module pulser_outputs (
         // attribute it stops with an error instead).
         (* syn_useioff = 1 *) logic [1:0] output_register;
 
-        always_ff @(posedge clk or posedge clear) begin
-            if (clear)
+        always_ff @(posedge clk or posedge clear[G]) begin
+            if (clear[G])
                 output_register <= '0;
             else
                 output_register <= {drive_negative, drive_positive};

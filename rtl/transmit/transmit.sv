@@ -67,13 +67,27 @@ module transmit #(
     localparam logic [15:0] FE_PATTERN_RAMP = 16'h0040;
     localparam logic [15:0] FE_PATTERN_NORMAL = 16'h0000;
 
+    // copy the reset per sub-unit
+    // Every flop of the block leaves reset one edge after rst, from a copy
+    // near its own logic, instead of from one net across the block.
+    logic sequencer_rst;
+    logic register_rst;
+    logic shifter_rst;
+    logic pin_rst;
+
+    transmit_reset_tree #(.COPIES(4)) reset_tree (
+        .clk(clk),
+        .async_rst(rst),
+        .rst({pin_rst, shifter_rst, register_rst, sequencer_rst})
+    );
+
     // follow the 100 ns pattern
     logic [3:0] pattern_count;
     logic pattern_locked;
 
     pattern_phase #(.PERIOD(16)) phase (
         .clk(clk),
-        .rst(rst),
+        .rst(sequencer_rst),
         .pattern_toggle(pattern_toggle),
         .count(pattern_count),
         .locked(pattern_locked)
@@ -84,7 +98,7 @@ module transmit #(
 
     sync_bits #(.WIDTH(2)) buffer_sync (
         .clk(clk),
-        .rst(rst),
+        .rst(sequencer_rst),
         .d(buffer_free),
         .q(buffer_free_seen)
     );
@@ -120,8 +134,8 @@ module transmit #(
 
     assign address_block = rb_addr[15:3] == ADDR_EVENT_PERIOD[15:3];
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge register_rst) begin
+        if (register_rst) begin
             address_select <= '0;
             address_mux_table <= 1'b0;
             address_delay_table <= 1'b0;
@@ -144,8 +158,8 @@ module transmit #(
     logic [4:0]  events_per_frame;
     logic [1:0]  run;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge register_rst) begin
+        if (register_rst) begin
             event_period <= 20'(333328 / 16);
             events_per_frame <= 5'd16;
             run <= 2'b00;
@@ -261,7 +275,7 @@ module transmit #(
     /* verilator lint_off PINCONNECTEMPTY */
     transmit_spi fe_spi (
         .clk(clk),
-        .rst(rst),
+        .rst(shifter_rst),
         .start(fe_start),
         .length(8'd24),
         .word({FE_PATTERN_REGISTER, fe_ramp ? FE_PATTERN_RAMP : FE_PATTERN_NORMAL, 8'h00}),
@@ -286,7 +300,7 @@ module transmit #(
     /* verilator lint_off PINCONNECTEMPTY */
     transmit_spi mux_spi (
         .clk(clk),
-        .rst(rst),
+        .rst(shifter_rst),
         .start(mux_start),
         .length(8'd128),
         .word(mux_word),
@@ -315,8 +329,8 @@ module transmit #(
         (* syn_useioff = 1 *) logic register;
 
         (* keep *)
-        always_ff @(posedge clk or posedge rst) begin
-            if (rst) begin
+        always_ff @(posedge clk or posedge pin_rst) begin
+            if (pin_rst) begin
                 stage <= PINS_AT_RESET[i];
                 register <= PINS_AT_RESET[i];
             end else begin
@@ -391,8 +405,8 @@ module transmit #(
     logic at_11;
     logic at_15;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge sequencer_rst) begin
+        if (sequencer_rst) begin
             at_11 <= 1'b0;
             at_15 <= 1'b0;
         end else begin
@@ -413,8 +427,8 @@ module transmit #(
     logic [4:0] last_index;
     logic last_of_frame;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge sequencer_rst) begin
+        if (sequencer_rst) begin
             period_part_done <= '1;
             fire_allowed <= 1'b0;
             event_allowed <= 1'b0;
@@ -456,8 +470,8 @@ module transmit #(
     // the edge of the toggle.
     assign launch = state == ARMED && fire_real && at_11 && pattern_locked;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge sequencer_rst) begin
+        if (sequencer_rst) begin
             state <= STOPPED;
             listen_count <= '0;
             check_count <= '0;
@@ -716,8 +730,8 @@ module transmit #(
     // pulse the front-end reset
     logic [7:0] fe_reset_count;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge pin_rst) begin
+        if (pin_rst) begin
             fe_reset_count <= 8'(FE_RESET_CYCLES - 1);
             fe_reset_n <= 1'b0;
         end else if (fe_reset_count != '0) begin
@@ -735,8 +749,8 @@ module transmit #(
     logic [31:0] read_pick_table;
     logic [31:0] read_pick_value;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge register_rst) begin
+        if (register_rst) begin
             read_pick_table <= '0;
             read_pick_value <= '0;
         end else if (read_step) begin
