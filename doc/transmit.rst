@@ -8,8 +8,9 @@ line-store buffer the event fills, and in the idle time after each receive
 window runs the front-end alignment check and programs the high-voltage
 multiplexer for the next event. The files are ``rtl/transmit/transmit.sv``
 (sequencer, registers and tables), ``rtl/transmit/pulser_outputs.sv``
-(fire timing and the 64 output registers) and ``rtl/transmit/transmit_spi.sv``
-(the shifter used for both SPI buses).
+(fire timing and the 64 output registers), ``rtl/transmit/transmit_spi.sv``
+(the shifter used for both SPI buses) and ``rtl/transmit/transmit_reset_tree.sv``
+(the reset copies).
 
 Ports
 -----
@@ -101,7 +102,11 @@ is decided when all of these hold:
 The conditions other than the pattern count are registered one cycle before
 the decision point, so the buffer flags take effect one cycle after their
 synchronizer. The fire and the pulser launch also wait for the locked count,
-so an event is never started at a count that the pattern edge has moved.
+so an event is never started at a count that the pattern edge has moved. The
+launch is taken at count 11 and the fire at count 15, so a pattern edge that
+moved between them would start the pulses of an event whose fire then waits
+for the next lock. PLL A makes both clocks, so the edge does not move while
+the PLL stays locked.
 
 Because ``EVENT_PERIOD`` is a multiple of 16 and every fire is at count 0, an
 event that finds no free buffer is held back in whole 100 ns steps. It is
@@ -133,9 +138,10 @@ two controls of a channel are never high together (assertion
 delay of 4,095 rises 25.6 us later, so the last pulse ends 4,127 cycles after
 the fire.
 
-A 13-bit timer starts 3 cycles before the fire and parks at 8,191. Each
-channel subtracts its delay from the timer and registers two zero checks of
-the upper bits of the difference and its bit 4. A second fabric register
+A 13-bit timer starts 4 cycles before the fire and parks at 8,191. Every
+channel group (see below) takes a registered copy of it one cycle later. Each
+channel subtracts its delay from its group's copy and registers two zero checks
+of the upper bits of the difference and its bit 4. A second fabric register
 combines them into the drive of each control, which feeds the output register
 directly. The delays of the next event are copied from the table into 32
 shadow registers after the alignment check, when the timer has long been
@@ -158,6 +164,73 @@ The skew between controls is the skew of the global clock across banks 0 and 1
 plus the differences of the output buffers. nextpnr does not report
 pin-to-pin skew. It is assumed to stay well inside one 6.25 ns step, because
 no fabric routing lies between the registers and the pins.
+
+Channel groups
+~~~~~~~~~~~~~~
+
+The output registers sit at their pins, so the channel logic is placed along
+the top edge, and a single source that reached all 32 channels would span the
+width of the die. The channels are therefore split into four groups of
+adjacent pins, and every group has its own copy of each shared signal. A copy
+is a flop marked ``keep``, so Yosys does not merge the copies back into one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Channels
+     - Controls
+     - Bank
+     - Die columns of the pins
+   * - 0
+     - 0 to 9
+     - ``pulser_ctrl[19:0]``
+     - 0
+     - 4 to 24
+   * - 1
+     - 10 to 18
+     - ``pulser_ctrl[37:20]``
+     - 0
+     - 27 to 45
+   * - 2
+     - 19 to 27
+     - ``pulser_ctrl[55:38]``
+     - 0
+     - 47 to 65
+   * - 3
+     - 28 to 31
+     - ``pulser_ctrl[63:56]``
+     - 1
+     - 114 to 121
+
+The groups follow ``constraints/pins.csv``. If you move a pulser pin, check
+that its channel stays in the group whose pins are nearest (``group_of`` in
+``pulser_outputs.sv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy in each group
+     - Source
+     - Latency
+   * - ``timer_copy``, 13 bits
+     - pulser timer
+     - 1 cycle, made up by launching the timer at count 11 instead of 12
+   * - ``word_copy``, 12 bits
+     - output register of the delay table
+     - 3 cycles from the read address to the copy
+   * - ``slot_copy``, ``valid_copy``
+     - ``prepare_slot``, ``prepare_valid``
+     - 1 cycle, so the shadow write meets ``word_copy``
+   * - ``clear_sync.copy[g]``
+     - pulser clear synchronizer
+     - 1 cycle (see Resets)
+
+Every group sees each copy with the same latency, so the channels fire
+exactly as with a single timer. A shadow is written 4 cycles after its table
+read, one cycle later than without the copies, which is thousands of cycles
+before the launch. The multiplexer table feeds only the multiplexer word and
+the read data beside the sequencer and is not copied.
 
 Alignment check and multiplexer
 -------------------------------
@@ -296,9 +369,54 @@ pattern edge has locked ``pattern_phase``.
 A reset of the safety domain, or any other force-off, clears the pulser
 outputs in the same way but leaves the sequence running. Events keep firing
 for the receive chain while the pulsers are forced off. The output registers
-leave the clear through a two-stage synchronizer on the transmit clock, so
-they leave it on a clock edge, and only at the next event's launch do they
-drive a pulse again.
+leave the clear on the third transmit edge after the force-off ends, and only
+at the next event's launch do they drive a pulse again.
+
+Reset tree
+~~~~~~~~~~
+
+Apart from the copies below, no flop of the block takes ``rst``.
+``transmit_reset_tree`` makes the copies, each a flop that ``rst`` sets
+asynchronously and that follows ``rst`` one edge later. Every flop of the
+block therefore enters reset at once and leaves it one edge after ``rst``
+falls. The pulser clear is built the same way behind its two-stage
+synchronizer (``clear_sync``), whose asynchronous input is
+``pulser_force_off`` or ``rst``. Every copy is a flop of its own with
+``keep``. The table gives the flops that each copy resets in the synthesized
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Resets
+     - Flops
+   * - ``reset_tree.copy[0]`` (``sequencer_rst``)
+     - sequencer, pattern phase, buffer flag synchronizer
+     - 224
+   * - ``reset_tree.copy[1]`` (``register_rst``)
+     - address decode, control registers, read data
+     - 71
+   * - ``reset_tree.copy[2]`` (``shifter_rst``)
+     - both SPI shifters
+     - 102
+   * - ``reset_tree.copy[3]`` (``pin_rst``)
+     - SPI and multiplexer pin stages, ``fe_reset_n``
+     - 29
+   * - ``pulsers.clear_sync.copy[0]`` to ``[3]``
+     - channel flags, drives and output registers of group 0 to 3, and the group's ``timer_copy``
+     - 83, 76, 76, 41
+   * - ``pulsers.clear_sync.copy[4]``
+     - pulser timer
+     - 14
+
+The copies of ``clear_sync`` are set straight from the force-off, so the
+output registers still clear at once without a clock, through the set of one
+flop as before. They leave the clear one edge after the synchronizer, on the
+third transmit edge instead of the second. The copies are named inside
+``clear_sync``, so the force-off crossing rule still covers the routed delay
+from the safety latches to them. The delay from a copy to its output
+registers is a path of the transmit clock.
 
 Clock crossings
 ---------------
@@ -326,7 +444,7 @@ Clock crossings
      - ``pattern_phase``, sampled one edge after each common edge
    * - ``pulser_force_off``
      - from safety
-     - asynchronous clear of the output registers and the pulser state, released by a two-stage synchronizer (``reset_sync`` with 2 stages)
+     - asynchronous clear of the output registers and the pulser state, released by a two-stage synchronizer and a copy per group (``clear_sync``, see Reset tree)
    * - ``tx_alive_toggle``
      - to safety
      - toggle every 1.6 us, two-stage synchronizer in the safety block
@@ -361,8 +479,8 @@ each group of paths short.
    * - Event decision
      - The period compare (in three parts), the run, claim and buffer terms,
        the buffer choice and the last-of-frame compare are registered one
-       cycle before the decision point. Counts 12 and 15 come from flops set
-       on counts 11 and 14.
+       cycle before the decision point. Counts 11 and 15 come from flops set
+       on counts 10 and 14.
    * - Fire
      - The event count, event index, frame number and buffer claim are
        updated from a flop set on the fire edge, one cycle later.
@@ -381,24 +499,30 @@ each group of paths short.
      - ``busy`` and the middle of a bit are flops.
    * - Pulser channels
      - The range check is split over two edges (see Pulser timing).
+   * - Delay table and timer to the channels
+     - Every pin group has its own copy of the table word, write slot and
+       timer (see Channel groups).
+   * - Resets
+     - Every flop takes its reset or clear from a copy that serves at most
+       224 flops (see Reset tree).
 
 The structure relies on three properties that are checked in simulation by
 these assertions in ``transmit.sv``:
 
 - ``bus_held``: ``rb_addr`` and ``rb_wdata`` do not change in the cycle
   after ``rb_valid``,
-- ``pattern_prediction``: with ``pattern_locked``, ``at_12`` and ``at_15``
-  are high exactly at counts 12 and 15,
+- ``pattern_prediction``: with ``pattern_locked``, ``at_11`` and ``at_15``
+  are high exactly at counts 11 and 15,
 - ``event_period_kept``: two fires are at least ``EVENT_PERIOD`` cycles
   apart.
 
 The block alone was synthesized with Yosys (``read_slang``, ``synth_ecp5
 -nowidelut``) and placed and routed out of context with nextpnr-ecp5 0.11.1
-by ``flow/ooc_unit.sh transmit`` at 213 MHz, a third above the 160 MHz clock,
-and at 240 MHz. The out-of-context runs remove ``syn_useioff``, because there
-are no pins to pack into. They do not time paths from the ports, so a wrapper
-outside the repository also placed the ``regbus_cdc`` of this domain
-(``READ_CYCLES`` = 2) in front of the block.
+by ``flow/ooc_unit.sh transmit 213``, a third above the 160 MHz clock. The
+out-of-context runs remove ``syn_useioff``, because there are no pins to pack
+into, and they do not time paths from the ports. The table compares the block
+before the channel groups and the reset tree (``47125b8``) with the block
+after them (``aa972c9``). Earlier figures are in ``runs/ooc-paths.md``.
 
 .. list-table::
    :header-rows: 1
@@ -407,39 +531,33 @@ outside the repository also placed the ``regbus_cdc`` of this domain
      - Before
      - After
    * - LUT4 (logic and carry)
-     - 1,405 (697 and 708)
      - 1,353 (667 and 686)
+     - 1,383 (697 and 686)
    * - Flip-flops
-     - 975
-     - 1,157
+     - 1,158
+     - 1,291
    * - Block RAMs (PDPW16KD)
      - 2
      - 2
    * - Fmax of the block, seeds 1 to 4 (MHz)
-     - 214.4, 205.5, 222.9, 217.1
-     - 259.0, 259.7, 258.6, 263.9
-   * - Fmax with ``regbus_cdc`` in front, seeds 1 to 4 (MHz)
-     - 205.0, 206.5, 198.2, 196.7
-     - 251.6, 252.7, 262.7, 248.2
+     - 255.4, 267.6, 260.2, 263.0
+     - 253.9, 273.9, 277.0, 274.4
    * - Worst path of the block
-     - 4.87 ns, pattern count through five LUTs into a sequencer enable
-     - 3.87 ns, subtraction of a channel delay and one LUT
-   * - Endpoints after four or five LUT levels
-     - 196
-     - 7
+     - 3.91 ns, pulser timer less a channel delay into a range flag
+     - 3.94 ns, the group copy of the timer less a channel delay into a range flag
 
-nextpnr placed and routed every seed identically at 213 and 240 MHz, so one
-Fmax is given for both. The block meets 213 and 240 MHz on every seed. Its
-worst paths are the subtraction of a channel delay and one LUT, and on seed 1
-the sequencer state through ``launch`` into the pulser timer, four LUTs. Four
-LUT levels are left on seven endpoints: the decode of ``rb_addr`` into the
-register selects (five, from the flops of the crossing), the pulser timer and
-one sequencer enable fed by a control register.
+Out of context the block is packed into a small area, so the copies change
+little there. They are made for the full die, where the output registers sit
+at their pins over die columns 4 to 121. There the table's output register
+drove 384 shadow flops along the whole top edge, and the transmit reset and
+the pulser clear reached every flop of the block from one flop each. Each
+table bit now drives four copies, and each copy drives at most ten channels
+whose pins lie within 21 columns of each other.
 
 Both tables instantiate PDPW16KD with its output register on, because Yosys
 never sets that register on an inferred block RAM. A word leaves the RAM
-0.74 ns after the clock, two cycles after its address, and goes straight to
-the delay shadows, the multiplexer shifter or the read data. A register read
+0.74 ns after the clock, two cycles after its address, and goes to the group
+copies of the delay word, the multiplexer shifter or the read data. A register read
 of a table therefore returns its word two cycles after ``rb_valid``, and the
 ``regbus_cdc`` of this domain takes read data one cycle later than the other
 domains (parameter ``READ_CYCLES`` = 2).
