@@ -67,13 +67,27 @@ module transmit #(
     localparam logic [15:0] FE_PATTERN_RAMP = 16'h0040;
     localparam logic [15:0] FE_PATTERN_NORMAL = 16'h0000;
 
+    // copy the reset per sub-unit
+    // Every flop of the block leaves reset one edge after rst, from a copy
+    // near its own logic, instead of from one net across the block.
+    logic sequencer_rst;
+    logic register_rst;
+    logic shifter_rst;
+    logic pin_rst;
+
+    transmit_reset_tree #(.COPIES(4)) reset_tree (
+        .clk(clk),
+        .async_rst(rst),
+        .rst({pin_rst, shifter_rst, register_rst, sequencer_rst})
+    );
+
     // follow the 100 ns pattern
     logic [3:0] pattern_count;
     logic pattern_locked;
 
     pattern_phase #(.PERIOD(16)) phase (
         .clk(clk),
-        .rst(rst),
+        .rst(sequencer_rst),
         .pattern_toggle(pattern_toggle),
         .count(pattern_count),
         .locked(pattern_locked)
@@ -84,7 +98,7 @@ module transmit #(
 
     sync_bits #(.WIDTH(2)) buffer_sync (
         .clk(clk),
-        .rst(rst),
+        .rst(sequencer_rst),
         .d(buffer_free),
         .q(buffer_free_seen)
     );
@@ -120,8 +134,8 @@ module transmit #(
 
     assign address_block = rb_addr[15:3] == ADDR_EVENT_PERIOD[15:3];
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge register_rst) begin
+        if (register_rst) begin
             address_select <= '0;
             address_mux_table <= 1'b0;
             address_delay_table <= 1'b0;
@@ -144,8 +158,8 @@ module transmit #(
     logic [4:0]  events_per_frame;
     logic [1:0]  run;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge register_rst) begin
+        if (register_rst) begin
             event_period <= 20'(333328 / 16);
             events_per_frame <= 5'd16;
             run <= 2'b00;
@@ -261,7 +275,7 @@ module transmit #(
     /* verilator lint_off PINCONNECTEMPTY */
     transmit_spi fe_spi (
         .clk(clk),
-        .rst(rst),
+        .rst(shifter_rst),
         .start(fe_start),
         .length(8'd24),
         .word({FE_PATTERN_REGISTER, fe_ramp ? FE_PATTERN_RAMP : FE_PATTERN_NORMAL, 8'h00}),
@@ -286,7 +300,7 @@ module transmit #(
     /* verilator lint_off PINCONNECTEMPTY */
     transmit_spi mux_spi (
         .clk(clk),
-        .rst(rst),
+        .rst(shifter_rst),
         .start(mux_start),
         .length(8'd128),
         .word(mux_word),
@@ -315,8 +329,8 @@ module transmit #(
         (* syn_useioff = 1 *) logic register;
 
         (* keep *)
-        always_ff @(posedge clk or posedge rst) begin
-            if (rst) begin
+        always_ff @(posedge clk or posedge pin_rst) begin
+            if (pin_rst) begin
                 stage <= PINS_AT_RESET[i];
                 register <= PINS_AT_RESET[i];
             end else begin
@@ -331,14 +345,17 @@ module transmit #(
     assign {mux_spi_le, mux_clr, mux_spi_sclk, mux_spi_mosi, fe_spi_cs_n, fe_spi_sclk, fe_spi_mosi} = pin_value;
 
     // time the pulsers
-    logic [31:0][11:0] delay_shadow;
-    logic              launch;
+    logic [4:0] prepare_slot;
+    logic       prepare_valid;
+    logic       launch;
 
     pulser_outputs pulsers (
         .clk(clk),
         .rst(rst),
         .pulser_force_off(pulser_force_off),
-        .delay(delay_shadow),
+        .delay_word(delay_read),
+        .delay_slot(prepare_slot),
+        .delay_valid(prepare_valid),
         .launch(launch),
         .pulser_ctrl(pulser_ctrl)
     );
@@ -367,10 +384,7 @@ module transmit #(
     logic        fire_real;
     logic        spi_started;
     logic        preparing;
-    logic        prepare_valid;
     logic        prepare_staged;
-    logic [4:0]  prepare_slot;
-    logic [31:0] shadow_write;
     logic        mux_fetch_request;
     logic        mux_fetch_issued;
     logic        mux_fetch_staged;
@@ -385,18 +399,18 @@ module transmit #(
     logic [31:0] event_count;
 
     // predict the pattern count
-    // at_12 and at_15 are registered from counts 11 and 14. A toggle that
+    // at_11 and at_15 are registered from counts 10 and 14. A toggle that
     // moves the count also clears pattern_locked, so together with the lock
-    // they equal counts 12 and 15 exactly.
-    logic at_12;
+    // they equal counts 11 and 15 exactly.
+    logic at_11;
     logic at_15;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            at_12 <= 1'b0;
+    always_ff @(posedge clk or posedge sequencer_rst) begin
+        if (sequencer_rst) begin
+            at_11 <= 1'b0;
             at_15 <= 1'b0;
         end else begin
-            at_12 <= pattern_count == 4'd11;
+            at_11 <= pattern_count == 4'd10;
             at_15 <= pattern_count == 4'd14;
         end
     end
@@ -413,8 +427,8 @@ module transmit #(
     logic [4:0] last_index;
     logic last_of_frame;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge sequencer_rst) begin
+        if (sequencer_rst) begin
             period_part_done <= '1;
             fire_allowed <= 1'b0;
             event_allowed <= 1'b0;
@@ -451,12 +465,13 @@ module transmit #(
     assign hold_back = state == READY && at_15 && pattern_locked && hold_allowed;
     assign fire_now = state == ARMED && at_15 && pattern_locked;
 
-    // The pulser pipeline is three cycles long, so the timer starts three
-    // cycles ahead and a delay of 0 fires on the edge of the toggle.
-    assign launch = state == ARMED && fire_real && at_12 && pattern_locked;
+    // The pulser pipeline is four cycles long with the group copies of the
+    // timer, so the timer starts four cycles ahead and a delay of 0 fires on
+    // the edge of the toggle.
+    assign launch = state == ARMED && fire_real && at_11 && pattern_locked;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge sequencer_rst) begin
+        if (sequencer_rst) begin
             state <= STOPPED;
             listen_count <= '0;
             check_count <= '0;
@@ -677,16 +692,13 @@ module transmit #(
         end
     end
 
-    // Store each word two cycles after its read, from the RAM output
-    // register, through a registered one-hot select of its shadow. An event
-    // only fires after all 32 delays and the four multiplexer words have
-    // been stored, so these registers need no reset.
+    // The pulser groups store each delay word three cycles after its read,
+    // and the multiplexer word is taken two cycles after its read, from the
+    // RAM output register. An event only fires after all 32 delays and the
+    // four multiplexer words have been stored, so these registers need no
+    // reset.
     always_ff @(posedge clk) begin
         prepare_slot <= prepare_next[4:0];
-        shadow_write <= prepare_valid ? 32'd1 << prepare_slot : '0;
-        for (int ch = 0; ch < 32; ch++)
-            if (shadow_write[ch])
-                delay_shadow[ch] <= delay_read;
         if (mux_fetch_staged)
             mux_word <= mux_read;
     end
@@ -718,8 +730,8 @@ module transmit #(
     // pulse the front-end reset
     logic [7:0] fe_reset_count;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge pin_rst) begin
+        if (pin_rst) begin
             fe_reset_count <= 8'(FE_RESET_CYCLES - 1);
             fe_reset_n <= 1'b0;
         end else if (fe_reset_count != '0) begin
@@ -737,8 +749,8 @@ module transmit #(
     logic [31:0] read_pick_table;
     logic [31:0] read_pick_value;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge register_rst) begin
+        if (register_rst) begin
             read_pick_table <= '0;
             read_pick_value <= '0;
         end else if (read_step) begin
@@ -812,9 +824,9 @@ module transmit #(
             if (access_before && {rb_addr, rb_wdata} !== access_fields)
                 $error("%m: bus_held failed, rb_addr or rb_wdata changed in the cycle after rb_valid");
 
-            if (pattern_locked === 1'b1 && (at_12 !== (pattern_count == 4'd12) || at_15 !== (pattern_count == 4'd15)))
-                $error("%m: pattern_prediction failed, at_12 %b and at_15 %b at pattern count %0d",
-                       at_12, at_15, pattern_count);
+            if (pattern_locked === 1'b1 && (at_11 !== (pattern_count == 4'd11) || at_15 !== (pattern_count == 4'd15)))
+                $error("%m: pattern_prediction failed, at_11 %b and at_15 %b at pattern count %0d",
+                       at_11, at_15, pattern_count);
 
             fire_interval <= fire_interval + 1'b1;
             if (fire_now === 1'b1) begin
