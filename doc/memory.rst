@@ -536,6 +536,218 @@ pixel per cycle.
 With the engine at 90 MHz the accumulator keeps up with every pixel, and the
 pixel FIFO stays nearly empty.
 
+Datapath per side
+-----------------
+
+SDRAM A is on the left edge of the die (banks 7 and 6) and SDRAM B on the
+right edge (banks 2 and 3). The two devices stay in lockstep on their own
+pins and take the same commands, but the datapath of each device is placed
+at its own side, so that no data net has to cross the die within one cycle.
+The block is divided into a centre and two sides. Side A holds bits 31:0 of
+every 64-bit word and side B bits 63:32. The adder puts pixel ``p`` into half
+``p & 1``, so side A holds the even pixels and side B the odd ones, and each
+side adds its pixels without the other. The RTL described in the rest of
+this document does not yet follow this section.
+
+.. list-table:: What each part holds
+   :header-rows: 1
+
+   * - Function
+     - Centre
+     - Each side
+   * - Command and address
+     - controller decision and its first register
+     - own copy of the command in two fabric registers, and the I/O output registers of its device
+   * - Write data
+     - pull decision, cine staging FIFO and the cine word register
+     - select between its write-back half and its half of the cine word, data register, output-enable copy, I/O registers
+   * - Read capture
+     - read-out FIFO, cine reader and cine data FIFO, fed from one register per side
+     - I/O input registers, fabric capture register and two alignment registers
+   * - Read-modify-write add
+     - stream checks, take decision, counts, requests, drain and event boundary
+     - adder stage, I and Q sums of its own pixels, zero padding words
+   * - FIFOs feeding the datapath
+     - pixel FIFO, stream queue, cine FIFO, cine staging FIFO
+     - prefetch half and write-back half, 64 x 32 bits, one block RAM each
+   * - Other
+     - arbiter, image buffers, output reader, cine writer and reader, registers
+     - its own reset copy
+
+The sides never exchange anything directly. Every stream between the centre
+and a side leaves a register in the centre and is taken by a register at the
+side, or the other way round, with no logic between them except the select
+that feeds the side's write data register. No side reports any status to the
+centre. The centre keeps its own count of every side FIFO, formed from its
+own decisions, and the sides only carry out what they are told at a fixed
+delay.
+
+.. list-table:: Streams between the centre and the sides
+   :header-rows: 1
+
+   * - Stream
+     - Direction
+     - Content
+     - Form
+   * - Command
+     - centre to both sides
+     - ``cke``, ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``, ``ba``, ``addr``
+     - controller register, launch copy per side, two side registers
+   * - Pixel operation
+     - centre to both sides
+     - valid, half, I and Q (12 bits each), stored sum wanted, prefetch pop, padding step, flush
+     - launch register per side, capture register at the side
+   * - Write pull
+     - centre to both sides
+     - pull and its client (accumulator or cine writer)
+     - launch register per side, capture register at the side
+   * - Cine write word
+     - centre to both sides
+     - 64 bits, each side takes its half
+     - register behind the cine staging head
+   * - Read return
+     - centre to both sides
+     - prefetch push
+     - launch register per side, capture register at the side
+   * - Read data
+     - each side to the centre
+     - 32 bits per side
+     - first alignment register at the side, read data register in the centre
+   * - Reset
+     - unit input to every part
+     - memory-domain reset
+     - one copy per part, see `Resets`_
+
+Latency
+~~~~~~~
+
+One arbiter decision becomes one request to the controller, and the
+controller turns it into one command and one run of pull or return marks.
+Each of these leaves a single controller register and reaches each side
+through a launch register of its own in the centre and the same number of
+registers at the side. The launch copies carry keep attributes so that
+synthesis cannot merge them. Both devices therefore see every command, pull
+and return in the same cycle, and the data of a write reach both sets of
+pins together with the WRITE. The table gives the cycle of each step after
+the controller decides a command in cycle ``d``, after the first word of a
+read reaches the capture register in cycle ``r``, and after the accumulator
+takes a pixel in cycle ``t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - Command decided
+     - ``d``
+   * - Controller register, launch copy
+     - ``d + 1``, ``d + 2``
+   * - Side command registers
+     - ``d + 3``, ``d + 4``
+   * - Command on the pins of both devices
+     - ``d + 5``
+   * - Write pull at the controller
+     - ``d + 1`` to ``d + 8``
+   * - Pull launch registers, cine staging pop
+     - ``d + 2`` to ``d + 9``
+   * - Pull at the side (write-back half pop), cine word register
+     - ``d + 3`` to ``d + 10``
+   * - Side write data register
+     - ``d + 4`` to ``d + 11``
+   * - Write data on the pins
+     - ``d + 5`` to ``d + 12``
+   * - First read word in the capture register, read valid at the controller
+     - ``r``
+   * - Return launch register, first alignment register
+     - ``r + 1``
+   * - Prefetch half push at the side, read data register in the centre
+     - ``r + 2``
+   * - Take decision
+     - ``t``
+   * - Operation launch register
+     - ``t + 1``
+   * - Operation at the side, prefetch half pop
+     - ``t + 2``
+   * - Adder stage
+     - ``t + 3``
+   * - Sum register, write-back half push
+     - ``t + 4``
+
+The command reaches the pins one cycle later than with one datapath, so the
+controller's read delay grows by one. ``READ_CAPTURE`` keeps its meaning,
+because it counts from the pins. The output read and the cine reader get
+their words two cycles later than before, which changes no rule because they
+count their reads in flight until the last word has arrived.
+
+Depths and rates
+~~~~~~~~~~~~~~~~
+
+The pixel operation stream carries at most one pixel or padding step per
+cycle, and each side's data path moves 32 bits per cycle in each direction,
+500 MB/s at 125 MHz. No rate changes with the split. Each side adds at most
+one pixel per cycle, and on average every other cycle, because the pixels
+alternate between the sides. The side FIFOs keep the depths of the 64-bit
+FIFOs they replace, and each half fits one block RAM, so the block RAM count
+stays at four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side FIFO
+     - Size
+     - Bound
+   * - Prefetch half
+     - 64 x 32 bits
+     - The centre reserves 8 words per issued read and requests only while the reservation is at most 56 words. A side pushes a word 2 cycles after the centre sees it return and pops 2 cycles after the centre decides the pop (side A pops at the even pixel, which is earlier still). A side therefore never holds more than the centre reserved 2 cycles before, at most 64 words.
+   * - Write-back half
+     - 64 x 32 bits
+     - The centre counts a word when it decides it (side A's half at the even pixel, a padding word at its step) and takes no pixel while its registered count is above 56. It can decide 2 more words before the check sees them and a padding run adds at most 4, so the count stays at or below 62. A side pushes 4 cycles after the decision and pops 2 cycles after the centre's pull, so it holds at most 2 words more than the centre counts, 64 at most.
+
+Two margins follow from the latencies. The centre counts a returned word as
+available 4 cycles after it sees it return, so an operation that uses the
+word reaches the side at ``r + 6``, the first cycle in which the word can be
+at the head of the side's FIFO (push at ``r + 2``, head 4 cycles later). This
+is the same delay from return to use as with one datapath. The centre counts
+a write burst as ready when it decides the burst's eighth word. A request,
+its capture, the controller decision and the pull registers take at least 6
+cycles, so the pull of word ``j`` reaches the side no earlier than
+``t + 6 + j``, and the word is at the head of the side's FIFO from
+``t + 1 + j`` at the latest.
+
+Simulation assertions check the bounds in the RTL. ``sides_in_step``
+compares the command and output-enable copies of the two sides in every
+cycle. ``side_prefetch_ready`` fails when an operation needs a prefetch word
+that is not at the side's head, ``side_writeback_ready`` when a pull finds
+no word, and ``side_fifo_bounds`` when a side FIFO is pushed while full.
+
+Resets and the event boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The centre and both sides take their resets from copies of the one unit
+reset input. Every copy asserts at once and releases on the same clock edge,
+one cycle after the input, so the sides leave reset in the same cycle as the
+centre. A memory-domain reset alone in mid-traffic empties the side FIFOs,
+clears the operation, pull and return registers and sets the command copies
+to COMMAND INHIBIT and the data pins to input, on both sides. Nothing in a
+side survives the reset, so the sides restart in step with the centre. The
+assertions of the copies can reach the two sides on either side of a clock
+edge, and one device can then see one more command than the other. That
+command is harmless, because the stored data are lost anyway and the
+controller precharges every bank of both devices before it refreshes them
+again. The rest of the reset is as described in `Resets`_.
+
+The order of commands is still decided in the centre by the arbiter and the
+controller, and the event boundary is still taken there. The centre counts a
+write-back word from the cycle in which it decides it, so the count covers
+every register between the take decision and the side FIFOs, as
+:doc:`protocol` requires. The next descriptor is taken only when that count
+is zero, no burst waits and no write is in flight, which is the condition of
+one datapath. Every read of event ``k + 1`` is therefore issued after every
+write of event ``k``, and the order of reads and writes at the event boundary
+does not change. A side pops its write data two cycles after the centre
+counts the pull, and the flush of a drain travels down the operation stream
+with the same two cycles, so it reaches a side after the side's last pull.
+
 Resets
 ------
 

@@ -156,6 +156,17 @@ finds a read overtaking a write (see the testbench cases). Waiting longer,
 until the writes have executed and every read has returned, is also
 correct.
 
+The memory block splits its datapath between the two devices (Datapath per
+side in :doc:`memory`). The split puts fixed delays between a decision and
+the data moves that carry it out, but it moves no decision. The arbiter
+still captures one request at a time, the controller still executes commands
+in the order it accepts them, and the accumulator still takes the event
+boundary. Its count of write-back words starts at the take decision, so it
+covers every register added between the adder and the write-back buffer. The
+order of reads and writes at an event boundary is therefore unchanged, and
+the models, which check the order of decisions and commands, need no change.
+Simulation assertions check the added delays instead.
+
 Arbiter
 -------
 
