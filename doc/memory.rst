@@ -46,8 +46,9 @@ room, because the FIFO level seen on the write side lags the reads and the
 writes of the current and the previous cycle are taken off. It saturates at
 1,023 because the port has 10 bits.
 
-On the memory side the words pass through an 8-word queue into the
-accumulator, which takes at most one word per cycle. A descriptor of event 0
+On the memory side the words pass through a register behind the FIFO's block
+RAM and an 8-word queue into the accumulator, which takes at most one word per
+cycle. A descriptor of event 0
 starts a frame in the lowest ``FREE`` buffer, or in the buffer of the oldest
 finished frame when none is free, and that frame is dropped. Event 0 writes
 each partial as the stored sum. In every later event the read client requests
@@ -57,7 +58,9 @@ limited to plus or minus 2,047 per component, 16 events stay within plus or
 minus 32,752, so the sum never wraps and nothing is saturated.
 
 The adder packs two pixels into one 64-bit word, pixel ``p`` in half
-``p & 1``. After the event's last pixel the rest of the last burst is filled
+``p & 1``. Each finished word is registered once more before it enters the
+write-back FIFO, whose block RAM can be placed far from the adder, and the
+event boundary and the room check count that register. After the event's last pixel the rest of the last burst is filled
 with zero words, and in later events the matching prefetched words are
 dropped. Every complete burst joins the write queue, and the write client
 requests while the queue holds a burst. The next descriptor is taken only
@@ -357,12 +360,15 @@ at most 900 cycles plus the longest wait for precharge, about 915 cycles, well
 inside 7.8 us. The scratch SDRAM model measured at most 908 cycles.
 
 Pipeline to the pins. The controller decides a command in cycle ``d``. The
-command passes two controller registers, a fabric copy for each device and the
-I/O output register, so it is on the pins from cycle ``d + 4``. Write data
-are pulled from the client in cycles ``d + 1`` to ``d + 8`` and take one
-register less, so they reach the pins together with the WRITE. Each device has
-its own fabric copy of the command, address, data and output enables, so that
-each copy can be placed near its own side of the die. Read data are taken by the I/O input register
+command passes two controller registers, two fabric copies for each device and
+the I/O output register, so it is on the pins from cycle ``d + 5``. The
+controller pulls write data in cycles ``d + 1`` to ``d + 8``. The arbiter
+registers each pull before it reaches its client, so the client's FIFO pops
+in cycles ``d + 2`` to ``d + 9``, and the word passes the controller's data
+register, a fabric copy per device and the I/O output register. It therefore
+reaches the pins together with the WRITE. Each device has its own fabric
+copies of the command, address, data and output enables, so that each copy
+can be placed near its own side of the die. Read data are taken by the I/O input register
 ``READ_CAPTURE`` cycles after the READ reaches the pins and one cycle later by
 a fabric register. ``READ_CAPTURE`` is 4 (CAS latency plus one), which is what
 the SDRAM interface budget in :doc:`clocks` requires for the phase it sets.
@@ -673,9 +679,8 @@ takes a pixel in cycle ``t``.
    * - Sum register, write-back half push
      - ``t + 4``
 
-The command reaches the pins one cycle later than with one datapath, so the
-controller's read delay grows by one. ``READ_CAPTURE`` keeps its meaning,
-because it counts from the pins. The output read and the cine reader get
+The command, the write data and the read capture keep the cycles of the
+registered pulls described under `SDRAM controller`_. The output read and the cine reader get
 their words two cycles later than before, which changes no rule because they
 count their reads in flight until the last word has arrived.
 
@@ -750,6 +755,55 @@ with the same two cycles, so it reaches a side after the side's last pull.
 
 Resets
 ------
+
+Every flop of the block takes its reset from one of ten copies of the
+unit's reset input, one per part. A copy is a flop set asynchronously by the
+input with the input as its data, so it asserts at once and releases exactly
+one cycle after the input. Each copy is kept apart in synthesis, so that no
+reset net reaches across the block. The table gives the flops with a reset
+on each copy in a synthesis of ``memory`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Part
+     - Flops
+   * - ``reset_accumulate``
+     - accumulator with its prefetch and write-back FIFOs
+     - 259
+   * - ``reset_controller``
+     - SDRAM controller
+     - 217
+   * - ``reset_cine_write``
+     - cine writer, read side of the cine FIFO and its head, reset synchronizer
+     - 181, and the FIFO pointers through its reset handshake
+   * - ``reset_read_out``
+     - output read, ``output_enable`` synchronizer
+     - 90
+   * - ``reset_pads``
+     - fabric copies in the pads
+     - 78
+   * - ``reset_cine_read``
+     - cine reader, write side of the cine data FIFO
+     - 67, and the FIFO pointers through its reset handshake
+   * - ``reset_buffers``
+     - image buffers
+     - 50
+   * - ``reset_arbiter``
+     - arbiter
+     - 45
+   * - ``reset_stream``
+     - read side of the pixel FIFO, its output register and the queue
+     - 21, and the FIFO pointers through its reset handshake
+   * - ``reset_registers``
+     - register block
+     - about 50, reset on the clock
+
+The register copy releases a cycle after the unit's input, when an access
+can already arrive. The registers therefore take that copy on the clock, and
+an access in the same cycle wins, so the first access after a reset is
+answered and written as any other.
 
 A reset of the memory domain alone has these effects.
 

@@ -75,8 +75,8 @@ module accumulator (
     logic        prefetch_push, prefetch_pop, prefetch_valid, flush;
     logic [63:0] prefetch_head;
     logic [6:0]  prefetch_count;
-    logic        writeback_push;
-    logic [63:0] writeback_word;
+    logic        writeback_push, writeback_push_held;
+    logic [63:0] writeback_word, writeback_word_held;
     logic        writeback_valid;
     logic [6:0]  writeback_count;
     logic [63:0] writeback_head;
@@ -92,7 +92,7 @@ module accumulator (
 
     memory_fifo #(.WIDTH(64), .DEPTH_LOG2(6)) writeback (
         .clk, .rst, .flush,
-        .push(writeback_push), .push_data(writeback_word),
+        .push(writeback_push_held), .push_data(writeback_word_held),
         .pop(write_pull), .head(writeback_head), .head_valid(writeback_valid),
         .staged(writeback_staged), .staged_valid(writeback_staged_valid), .count(writeback_count)
     );
@@ -219,7 +219,7 @@ module accumulator (
             writes_clear <= 1'b0;
         else
             writes_clear <= !stage_valid && !padding && !take_pixel
-                            && (writeback_count == '0) && (bursts_ready == '0)
+                            && !writeback_push_held && (writeback_count == '0) && (bursts_ready == '0)
                             && (writes_in_flight == '0) && (reads_in_flight == '0)
                             && !read_taken && !write_taken;
     end
@@ -246,7 +246,7 @@ module accumulator (
     logic       drain_done;
     logic [1:0] drain_age;
 
-    assign drain_done = (state == DRAIN) && (drain_age == 2'd2) && !stage_valid
+    assign drain_done = (state == DRAIN) && (drain_age == 2'd2) && !stage_valid && !writeback_push_held
                         && (reads_in_flight == '0) && (writes_in_flight == '0);
     assign flush = drain_done;
 
@@ -441,6 +441,26 @@ module accumulator (
         if (stage_valid && !stage_half)
             assembly <= {sum_i, sum_q};
     end
+
+    // Register the sums ahead of the write-back RAM, which can be placed far
+    // from the adder. The room check and the counts above allow for the word
+    // held here.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            writeback_push_held <= 1'b0;
+        else
+            writeback_push_held <= writeback_push;
+    end
+
+    always_ff @(posedge clk)
+        writeback_word_held <= writeback_word;
+
+`ifndef SYNTHESIS
+    // check that the held word always finds room
+    always @(posedge clk)
+        if (!rst && writeback_push_held && writeback_count == 7'(BUFFER_WORDS) && !write_pull)
+            $error("%m: writeback_bounds failed, push into a full write-back FIFO");
+`endif
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin

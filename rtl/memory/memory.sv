@@ -71,6 +71,24 @@ module memory #(
     localparam int PIXEL_DEPTH_LOG2 = 10;
     localparam int PIXEL_DEPTH = 1 << PIXEL_DEPTH_LOG2;
 
+    // Reset copies, one per part. The simulation checks of the parts read
+    // their reset as a level, which Verilator would report.
+    /* verilator lint_off SYNCASYNCNET */
+    logic stream_rst, accumulate_rst, buffers_rst, read_out_rst, cine_write_rst, cine_read_rst;
+    logic arbiter_rst, controller_rst, pads_rst, registers_rst;
+    /* verilator lint_on SYNCASYNCNET */
+
+    memory_reset reset_stream (.clk, .rst_in(rst), .rst(stream_rst));
+    memory_reset reset_accumulate (.clk, .rst_in(rst), .rst(accumulate_rst));
+    memory_reset reset_buffers (.clk, .rst_in(rst), .rst(buffers_rst));
+    memory_reset reset_read_out (.clk, .rst_in(rst), .rst(read_out_rst));
+    memory_reset reset_cine_write (.clk, .rst_in(rst), .rst(cine_write_rst));
+    memory_reset reset_cine_read (.clk, .rst_in(rst), .rst(cine_read_rst));
+    memory_reset reset_arbiter (.clk, .rst_in(rst), .rst(arbiter_rst));
+    memory_reset reset_controller (.clk, .rst_in(rst), .rst(controller_rst));
+    memory_reset reset_pads (.clk, .rst_in(rst), .rst(pads_rst));
+    memory_reset reset_registers (.clk, .rst_in(rst), .rst(registers_rst));
+
     // pixel FIFO from the engine clock
     logic                      pixel_full, pixel_empty, pixel_read;
     logic [PIXEL_DEPTH_LOG2:0] pixel_level_at_engine, pixel_level;
@@ -79,7 +97,7 @@ module memory #(
     async_fifo #(.WIDTH(48), .DEPTH_LOG2(PIXEL_DEPTH_LOG2)) pixel_fifo (
         .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_en(px_valid), .wr_data(px_data),
         .wr_full(pixel_full), .wr_level(pixel_level_at_engine),
-        .rd_clk(clk), .rd_rst(rst), .rd_en(pixel_read), .rd_data(pixel_word),
+        .rd_clk(clk), .rd_rst(stream_rst), .rd_en(pixel_read), .rd_data(pixel_word),
         .rd_empty(pixel_empty), .rd_level(pixel_level)
     );
 
@@ -123,11 +141,26 @@ module memory #(
 
     // The FIFO ignores a read enable while it is empty, so the enable leaves
     // out the empty flag, which is one compare away from the RAM address.
-    assign pixel_read = (stream_count < 4'd7);
+    // One word can wait in the register below, so the queue stops a word early.
+    logic        pixel_moved;
+    logic [47:0] pixel_held;
+
+    assign pixel_read = (stream_count < 4'd6);
+
+    // register the block RAM output ahead of the queue
+    always_ff @(posedge clk or posedge stream_rst) begin
+        if (stream_rst)
+            pixel_moved <= 1'b0;
+        else
+            pixel_moved <= pixel_read && !pixel_empty;
+    end
+
+    always_ff @(posedge clk)
+        pixel_held <= pixel_word;
 
     memory_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) stream (
-        .clk, .rst, .flush(1'b0),
-        .push(pixel_read && !pixel_empty), .push_data(pixel_word),
+        .clk, .rst(stream_rst), .flush(1'b0),
+        .push(pixel_moved), .push_data(pixel_held),
         .pop(stream_pop), .head(stream_word), .head_valid(stream_valid),
         .staged(stream_staged), .staged_valid(stream_staged_valid),
         .count(stream_count)
@@ -162,7 +195,7 @@ module memory #(
     logic [63:0]        read_data;
 
     accumulator accumulate (
-        .clk, .rst,
+        .clk, .rst(accumulate_rst),
         .word_valid(stream_valid), .word(stream_word), .word_pop(stream_pop),
         .staged(stream_staged), .staged_valid(stream_staged_valid),
         .frame_start, .start_buffer, .frame_done, .frame_abandon,
@@ -175,7 +208,7 @@ module memory #(
     );
 
     image_buffers buffers (
-        .clk, .rst,
+        .clk, .rst(buffers_rst),
         .frame_start, .start_buffer, .frame_done, .frame_abandon,
         .frame_number, .frame_flags, .frame_groups, .frame_last_row,
         .frame_pixels, .frame_bursts,
@@ -188,11 +221,11 @@ module memory #(
     logic output_enabled;
 
     sync_bits #(.WIDTH(1)) sync_enable (
-        .clk, .rst, .d(output_enable), .q(output_enabled)
+        .clk, .rst(read_out_rst), .d(output_enable), .q(output_enabled)
     );
 
     output_reader read_out (
-        .clk, .rst, .enable(output_enabled),
+        .clk, .rst(read_out_rst), .enable(output_enabled),
         .idle(output_idle), .start(output_start), .start_buffer(output_buffer),
         .start_frame(output_frame), .start_flags(output_flags),
         .start_groups(output_groups), .start_last_row(output_last_row),
@@ -219,7 +252,7 @@ module memory #(
     async_fifo #(.WIDTH(65), .DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_fifo (
         .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_en(cine_valid), .wr_data(cine_data),
         .wr_full(cine_full), .wr_level(cine_level_at_engine),
-        .rd_clk(clk), .rd_rst(rst), .rd_en(cine_take), .rd_data(cine_word),
+        .rd_clk(clk), .rd_rst(cine_write_rst), .rd_en(cine_take), .rd_data(cine_word),
         .rd_empty(cine_empty), .rd_level(cine_level)
     );
 
@@ -248,7 +281,7 @@ module memory #(
     logic engine_reset_seen, bridge_reset_seen;
 
     sync_bits #(.WIDTH(2)) sync_cine_resets (
-        .clk, .rst, .d({bridge_rst, engine_rst}), .q({bridge_reset_seen, engine_reset_seen})
+        .clk, .rst(cine_write_rst), .d({bridge_rst, engine_rst}), .q({bridge_reset_seen, engine_reset_seen})
     );
 
     // cine writer and loop state
@@ -270,8 +303,8 @@ module memory #(
     assign cine_take = !engine_reset_seen && (!cine_head_valid || cine_head_pop);
     assign cine_pop = cine_take && !cine_empty;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+    always_ff @(posedge clk or posedge cine_write_rst) begin
+        if (cine_write_rst)
             cine_head_valid <= 1'b0;
         else if (engine_reset_seen)
             cine_head_valid <= 1'b0;
@@ -287,7 +320,7 @@ module memory #(
     end
 
     cine_writer cine_write (
-        .clk, .rst,
+        .clk, .rst(cine_write_rst),
         .word_valid(cine_head_valid), .word(cine_head), .word_pop(cine_head_pop),
         .engine_reset(engine_reset_seen),
         .control(cine_control), .abandon(cine_abandon), .frames_setting(cine_frames), .read_active(reader_active),
@@ -305,7 +338,7 @@ module memory #(
     logic                     out_full;
 
     cine_reader #(.FIFO_DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_read (
-        .clk, .rst,
+        .clk, .rst(cine_read_rst),
         .start(reader_start), .start_record(reader_record), .abort(bridge_reset_seen),
         .active(reader_active), .idle(reader_idle),
         .read_request(request[4]), .read_burst(burst[4]), .read_taken(taken[4]),
@@ -314,7 +347,7 @@ module memory #(
     );
 
     async_fifo #(.WIDTH(64), .DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_out_fifo (
-        .wr_clk(clk), .wr_rst(rst), .wr_en(out_write), .wr_data(out_word),
+        .wr_clk(clk), .wr_rst(cine_read_rst), .wr_en(out_write), .wr_data(out_word),
         .wr_full(out_full), .wr_level(out_level),
         .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(cine_out_pop), .rd_data(cine_out_data),
         .rd_empty(cine_out_empty), .rd_level(out_level_at_bridge)
@@ -330,7 +363,7 @@ module memory #(
     logic               init_done;
 
     memory_arbiter arbiter (
-        .clk, .rst,
+        .clk, .rst(arbiter_rst),
         .request, .burst, .taken, .pull, .pull_last, .write_data,
         .returned, .returned_last, .read_data,
         .refresh_due, .rows_closed,
@@ -345,7 +378,7 @@ module memory #(
     logic [63:0] pad_dq_out, pad_dq_in;
 
     sdram_controller #(.INIT_WAIT(INIT_WAIT), .READ_CAPTURE(READ_CAPTURE), .TAG_WIDTH(3)) controller (
-        .clk, .rst, .init_done, .refresh_due, .rows_closed,
+        .clk, .rst(controller_rst), .init_done, .refresh_due, .rows_closed,
         .req_valid(ctrl_valid), .req_write(ctrl_write), .req_burst(ctrl_burst),
         .req_tag(ctrl_tag), .req_ready(ctrl_ready),
         .wdata_pull(ctrl_pull), .wdata_last(ctrl_pull_last), .wdata_tag(ctrl_pull_tag),
@@ -357,7 +390,7 @@ module memory #(
     );
 
     sdram_pads pads (
-        .clk, .rst, .mem_clk_shifted,
+        .clk, .rst(pads_rst), .mem_clk_shifted,
         .cs_n(pad_cs_n), .ras_n(pad_ras_n), .cas_n(pad_cas_n), .we_n(pad_we_n),
         .ba(pad_ba), .addr(pad_addr), .dq_out(pad_dq_out), .dq_oe(pad_dq_oe), .dq_in(pad_dq_in),
         .sdram_a_clk, .sdram_a_cke, .sdram_a_cs_n, .sdram_a_ras_n, .sdram_a_cas_n,
@@ -380,8 +413,8 @@ module memory #(
     // the reader starts a cycle later from a flop.
     logic start_asked, start_accepted;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge registers_rst) begin
+        if (registers_rst) begin
             start_asked <= 1'b0;
             reader_start <= 1'b0;
         end else begin
@@ -401,14 +434,14 @@ module memory #(
     // Nothing but the start leaves the reader idle, and no register write
     // can thaw the loop between the check and the start.
     always @(posedge clk)
-        if (!rst && reader_start && !(reader_idle && cine_frozen))
+        if (!registers_rst && reader_start && !(reader_idle && cine_frozen))
             $error("%m: cine_start_settled failed, idle %0d, frozen %0d at the reader start",
                    reader_idle, cine_frozen);
 `endif
 
     // bit 1 of CINE_CONTROL abandons the frame being recorded
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+    always_ff @(posedge clk or posedge registers_rst) begin
+        if (registers_rst)
             cine_abandon <= 1'b0;
         else
             cine_abandon <= rb_valid && rb_write && (rb_addr == 16'h4001) && rb_wdata[1];
@@ -416,13 +449,12 @@ module memory #(
 
     logic [31:0] register_word;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            register_word <= '0;
-            cine_control <= 1'b0;
-            cine_frames <= 6'd60;
-            log_offset <= 8'd16;
-        end else if (rb_valid) begin
+    // The reset copy releases a cycle after the unit's reset input, when an
+    // access may already arrive. The registers are therefore reset on the
+    // clock, and an access in that cycle takes priority, so it is answered
+    // and written as in any later cycle.
+    always_ff @(posedge clk) begin
+        if (rb_valid) begin
             case (rb_addr)
                 16'h4000: register_word <= frame_count;
                 16'h4001: begin
@@ -443,6 +475,11 @@ module memory #(
                 16'h4004: register_word <= cine_status;
                 default: register_word <= '0;
             endcase
+        end else if (registers_rst) begin
+            register_word <= '0;
+            cine_control <= 1'b0;
+            cine_frames <= 6'd60;
+            log_offset <= 8'd16;
         end else if (start_accepted) begin
             register_word[0] <= 1'b1;
         end

@@ -143,21 +143,36 @@ module memory_arbiter #(
         end
     end
 
+    // Register the pulls at their clients, so no pull net crosses the die
+    // into a FIFO enable in one cycle. The write data then come a cycle
+    // later, which the controller allows for.
+    logic [2:0] pull_tag;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pull <= '0;
+            pull_last <= 1'b0;
+        end else begin
+            for (int c = 0; c < CLIENTS; c++)
+                pull[c] <= ctrl_pull && ctrl_pull_tag == 3'(c);
+            pull_last <= ctrl_pull_last;
+        end
+    end
+
+    always_ff @(posedge clk)
+        if (ctrl_pull)
+            pull_tag <= ctrl_pull_tag;
+
     // route write data and read data by tag
-    assign ctrl_write_data = write_data[ctrl_pull_tag];
-    assign pull_last = ctrl_pull_last;
+    assign ctrl_write_data = write_data[pull_tag];
     assign returned_last = ctrl_read_last;
     assign read_data = ctrl_read_data;
 
     always_comb begin
-        pull = '0;
         returned = '0;
-        for (int c = 0; c < CLIENTS; c++) begin
-            if (ctrl_pull && ctrl_pull_tag == 3'(c))
-                pull[c] = 1'b1;
+        for (int c = 0; c < CLIENTS; c++)
             if (ctrl_read_valid && ctrl_read_tag == 3'(c))
                 returned[c] = 1'b1;
-        end
     end
 
 endmodule

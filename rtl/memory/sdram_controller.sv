@@ -67,11 +67,12 @@ module sdram_controller #(
     localparam logic [3:0] CMD_REFRESH   = 4'b0001;
     localparam logic [3:0] CMD_MODE      = 4'b0000;
 
-    // The command passes an extra register so that it reaches the pads
-    // together with the write data, which is pulled a cycle after the decision.
+    // The command passes an extra register here and two in the pads, so that
+    // it reaches the pins together with the write data, which is pulled a
+    // cycle after the decision and registered once more at its client.
     // READ_CAPTURE counts cycles from the command on the pins to the first
     // word in the input register.
-    localparam int READ_DELAY = 4 + READ_CAPTURE;
+    localparam int READ_DELAY = 5 + READ_CAPTURE;
 
     // split the burst address
     logic [1:0]  req_bank;
@@ -476,11 +477,17 @@ module sdram_controller #(
     assign wdata_pull = write_active;
     assign wdata_last = write_active && (write_beat == 3'(BURST - 1));
 
+    // drive the data pins while the pulled words pass
+    logic write_passing;
+
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
+            write_passing <= 1'b0;
             pad_dq_oe <= 1'b0;
-        else
-            pad_dq_oe <= write_active;
+        end else begin
+            write_passing <= write_active;
+            pad_dq_oe <= write_passing;
+        end
     end
 
     always_ff @(posedge clk)

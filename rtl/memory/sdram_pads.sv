@@ -40,33 +40,53 @@ module sdram_pads (
 
     localparam int CONTROL_BITS = 24;
 
-    // Each device gets its own fabric copy of the command and data so that the
-    // two sides of the die are reached from nearby flops. The keep attribute
-    // stops the copies being merged.
-    (* keep *) logic [CONTROL_BITS-1:0] control_a, control_b;
-    (* keep *) logic [31:0]             data_a, data_b;
-    (* keep *) logic [3:0]              release_a, release_b;
-    logic [63:0]                        captured;
+    // Each device gets its own fabric copies of the command and data so that
+    // the two sides of the die are reached from nearby flops. The command
+    // passes two copies, to match the registered write data. The keep
+    // attributes stop the copies being merged.
+    localparam logic [CONTROL_BITS-1:0] CONTROL_IDLE = {1'b1, 4'b1111, 2'b00, 13'd0, 4'b0000};
 
+    logic [CONTROL_BITS-1:0] early_a, early_b, control_a, control_b;
+    logic [31:0]             data_a, data_b;
+    logic [3:0]              release_a, release_b;
+    logic [63:0]             captured;
+
+    (* keep *)
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            control_a <= {1'b1, 4'b1111, 2'b00, 13'd0, 4'b0000};
-            control_b <= {1'b1, 4'b1111, 2'b00, 13'd0, 4'b0000};
+            early_a <= CONTROL_IDLE;
+            control_a <= CONTROL_IDLE;
             release_a <= '1;
+        end else begin
+            early_a <= {1'b1, cs_n, ras_n, cas_n, we_n, ba, addr, 4'b0000};
+            control_a <= early_a;
+            release_a <= {4{!dq_oe}};
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            early_b <= CONTROL_IDLE;
+            control_b <= CONTROL_IDLE;
             release_b <= '1;
         end else begin
-            control_a <= {1'b1, cs_n, ras_n, cas_n, we_n, ba, addr, 4'b0000};
-            control_b <= {1'b1, cs_n, ras_n, cas_n, we_n, ba, addr, 4'b0000};
-            release_a <= {4{!dq_oe}};
+            early_b <= {1'b1, cs_n, ras_n, cas_n, we_n, ba, addr, 4'b0000};
+            control_b <= early_b;
             release_b <= {4{!dq_oe}};
         end
     end
 
-    always_ff @(posedge clk) begin
+    (* keep *)
+    always_ff @(posedge clk)
         data_a <= dq_out[31:0];
+
+    (* keep *)
+    always_ff @(posedge clk)
         data_b <= dq_out[63:32];
+
+    always_ff @(posedge clk)
         dq_in <= captured;
-    end
 
     // control pins from output registers, the command bits power up inactive
     localparam int HIGH_FIRST = 19;
