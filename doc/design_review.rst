@@ -15,7 +15,12 @@ recorded in ``runs/pnr-01``.
 The cine loop changed the architecture after the first release of the
 plan, so its specification was reviewed in the same way by a reviewer who
 had only the requirements and the cine sections of the documents. Findings
-20 to 24 are that review. For finding 17 the datapath registers lost their
+20 to 24 are that review. The datapath per side of the memory block changed the
+architecture again, and its section of :doc:`memory` was reviewed in the same
+way against the requirements (rates, buffer depths, crossings and a memory
+reset alone in mid-traffic). Findings 25 to 28 are that review. The rates,
+the side FIFO bounds, the block RAM count and the order at the event boundary
+were recomputed and held. For finding 17 the datapath registers lost their
 resets, which brought the design to 855 control sets; it then placed
 without the reset mapping but did not route, so the flow keeps the mapping
 (``runs/pnr-03``).
@@ -149,3 +154,23 @@ without the reset mapping but did not route, so the flow keeps the mapping
      - minor
      - The bit changes only between events and ahead of a copy. Simulation assertions check that it is settled before it is used.
      - ``buffer_select_settled`` assertion in every case with a cine copy
+   * - 25
+     - The cine word register in the centre fed the select in front of each side's write data register, so 32 bits per side crossed half the die and a LUT in one 8 ns cycle. Register-to-register arcs of 101 to 132 tiles took 7.3 to 7.7 ns in ``runs/pnr-09``.
+     - minor
+     - The cine writer pops on the controller's pull, a cycle ahead of the accumulator, and its word passes a register in the centre and a register at each side before the select.
+     - cine cases of ``make sim-ci`` (``cine_wrap``, ``cine_freeze_read``, ``cine_reset_write``, ``cine_reset_read``), bit-exact. Routed timing not run.
+   * - 26
+     - A memory reset asserts while a WRITE or ACTIVE leaves the side command registers. One side's reset copy sets before the clock edge and the other's after it, so one device takes the command and the other does not, leaving a stray write with released data or an open bank on one device.
+     - moderate
+     - The stray command is on the pins at most one cycle after the assertion. The controller waits 16 cycles after the release and its PRECHARGE ALL reaches the pins 5 cycles after its decision, so at least 22 cycles separate the two, against tRAS of 6 and WRITE to PRECHARGE of 9. Nothing stored survives a memory reset (every image buffer is ``FREE`` and the cine loop holds no frame), so the stray write hits no data that is kept.
+     - ``resets_memory``, ``cine_reset_write`` and ``cine_reset_read`` with the timing checks of the SDRAM model. Simulation asserts both copies together, so the skew itself is argued, not simulated, and no case resets inside a write burst on purpose.
+   * - 27
+     - The sides run open loop. A register added later to one side's operation or pull stream only would shift that side's pops, pushes or write data by a cycle, and nothing in the hardware would notice.
+     - moderate
+     - The stream delays are named in the accumulator (``OPERATION_DELAY``, ``PUSH_DELAY``, ``HEAD_DELAY``) and the count of prefetched words is derived from them. ``sides_in_step`` compares every launch and capture register of the two sides in every cycle, and ``side_prefetch_ready``, ``side_writeback_ready`` and ``side_fifo_bounds`` check each side's FIFOs against the centre's counts.
+     - every case of ``make unit`` and ``make sim-ci``, where an RTL ``$error`` fails the case
+   * - 28
+     - The latency table gave the command and the write data but not the output enable. An enable one cycle early drives DQ against the last beat of a read, one cycle late leaves the first write beat undriven.
+     - moderate
+     - The table now gives the enable. It passes two controller registers and one side register before the I/O register, so it drives the pins in cycles ``d + 5`` to ``d + 12``, with the data. The 13-cycle READ to WRITE spacing is counted at the pins and is unchanged.
+     - DQ contention and timing checks of the SDRAM model in ``make unit`` and in ``reduced`` and ``cine_freeze_read`` of ``make sim-ci``

@@ -17,25 +17,29 @@ how the block implements them.
    * - File
      - Contents
    * - ``memory.sv``
-     - pixel FIFO, ``px_free``, cine FIFO, ``cine_ready``, cine data FIFO, registers and the instances below
+     - pixel FIFO, ``px_free``, cine FIFO, ``cine_ready``, cine data FIFO, registers, reset copies, streams to the sides and the instances below
    * - ``cine_writer.sv``
      - cine write client, recording rules, ring state and the read check
    * - ``cine_reader.sv``
      - host cine read client
    * - ``accumulator.sv``
-     - stream checks, adder, prefetch and write-back FIFOs, read and write clients, drain
+     - stream checks, take decision, counts of the side FIFOs, read and write clients, drain
    * - ``image_buffers.sv``
      - buffer states, ready queue, ``FRAME_COUNT`` and the drop toggle
    * - ``output_reader.sv``
      - output read client, read-out FIFO and the ``out_*`` stream
    * - ``memory_arbiter.sv``
-     - client capture, batches and routing of write and read data
+     - client capture, batches, pulls and returns by client
    * - ``sdram_controller.sv``
      - initialization, refresh, bank state and command timing
+   * - ``memory_side.sv``
+     - datapath of one device: command copies, write data, read capture, half adder, prefetch and write-back halves
    * - ``sdram_pads.sv``
-     - fabric copies per device, I/O registers and the SDRAM clock outputs
+     - I/O registers and the clock output of one device
    * - ``memory_fifo.sv``
-     - single-clock FIFO with a registered head, used four times
+     - single-clock FIFO with a registered head, used seven times
+   * - ``memory_reset.sv``
+     - reset copy of one part
 
 Normal operation
 ----------------
@@ -58,9 +62,8 @@ limited to plus or minus 2,047 per component, 16 events stay within plus or
 minus 32,752, so the sum never wraps and nothing is saturated.
 
 The adder packs two pixels into one 64-bit word, pixel ``p`` in half
-``p & 1``. Each finished word is registered once more before it enters the
-write-back FIFO, whose block RAM can be placed far from the adder, and the
-event boundary and the room check count that register. After the event's last pixel the rest of the last burst is filled
+``p & 1``. Each side adds the pixels of its own half and registers the sum
+once more before it enters its write-back FIFO (`Datapath per side`_). After the event's last pixel the rest of the last burst is filled
 with zero words, and in later events the matching prefetched words are
 dropped. Every complete burst joins the write queue, and the write client
 requests while the queue holds a burst. The next descriptor is taken only
@@ -360,15 +363,11 @@ at most 900 cycles plus the longest wait for precharge, about 915 cycles, well
 inside 7.8 us. The scratch SDRAM model measured at most 908 cycles.
 
 Pipeline to the pins. The controller decides a command in cycle ``d``. The
-command passes two controller registers, two fabric copies for each device and
+command passes two controller registers, two fabric copies at each side and
 the I/O output register, so it is on the pins from cycle ``d + 5``. The
-controller pulls write data in cycles ``d + 1`` to ``d + 8``. The arbiter
-registers each pull before it reaches its client, so the client's FIFO pops
-in cycles ``d + 2`` to ``d + 9``, and the word passes the controller's data
-register, a fabric copy per device and the I/O output register. It therefore
-reaches the pins together with the WRITE. Each device has its own fabric
-copies of the command, address, data and output enables, so that each copy
-can be placed near its own side of the die. Read data are taken by the I/O input register
+controller pulls write data in cycles ``d + 1`` to ``d + 8``, and the words
+reach the pins together with the WRITE along the paths given in `Datapath
+per side`_. Read data are taken by the I/O input register
 ``READ_CAPTURE`` cycles after the READ reaches the pins and one cycle later by
 a fabric register. ``READ_CAPTURE`` is 4 (CAS latency plus one), which is what
 the SDRAM interface budget in :doc:`clocks` requires for the phase it sets.
@@ -477,10 +476,10 @@ Sizes and bandwidth
      - distributed RAM
    * - Prefetch FIFO
      - 64 x 64 bits (8 bursts)
-     - 2 block RAMs
+     - a 64 x 32 half at each side, one block RAM each
    * - Write-back FIFO
      - 64 x 64 bits (8 bursts)
-     - 2 block RAMs
+     - a 64 x 32 half at each side, one block RAM each
    * - Read-out FIFO
      - 64 x 64 bits (8 bursts)
      - 2 block RAMs
@@ -552,8 +551,7 @@ at its own side, so that no data net has to cross the die within one cycle.
 The block is divided into a centre and two sides. Side A holds bits 31:0 of
 every 64-bit word and side B bits 63:32. The adder puts pixel ``p`` into half
 ``p & 1``, so side A holds the even pixels and side B the odd ones, and each
-side adds its pixels without the other. The RTL described in the rest of
-this document does not yet follow this section.
+side adds its pixels without the other.
 
 .. list-table:: What each part holds
    :header-rows: 1
@@ -566,7 +564,7 @@ this document does not yet follow this section.
      - own copy of the command in two fabric registers, and the I/O output registers of its device
    * - Write data
      - pull decision, cine staging FIFO and the cine word register
-     - select between its write-back half and its half of the cine word, data register, output-enable copy, I/O registers
+     - cine word register, select between its write-back half and its half of the cine word, data register, output-enable copy, I/O registers
    * - Read capture
      - read-out FIFO, cine reader and cine data FIFO, fed from one register per side
      - I/O input registers, fabric capture register and two alignment registers
@@ -582,8 +580,7 @@ this document does not yet follow this section.
 
 The sides never exchange anything directly. Every stream between the centre
 and a side leaves a register in the centre and is taken by a register at the
-side, or the other way round, with no logic between them except the select
-that feeds the side's write data register. No side reports any status to the
+side, or the other way round, with no logic between them. No side reports any status to the
 centre. The centre keeps its own count of every side FIFO, formed from its
 own decisions, and the sides only carry out what they are told at a fixed
 delay.
@@ -597,8 +594,12 @@ delay.
      - Form
    * - Command
      - centre to both sides
-     - ``cke``, ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``, ``ba``, ``addr``
-     - controller register, launch copy per side, two side registers
+     - ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``, ``ba``, ``addr``
+     - controller output register, two side registers
+   * - Output enable
+     - centre to both sides
+     - drive the data pins
+     - controller output register, one side register
    * - Pixel operation
      - centre to both sides
      - valid, half, I and Q (12 bits each), stored sum wanted, prefetch pop, padding step, flush
@@ -610,7 +611,7 @@ delay.
    * - Cine write word
      - centre to both sides
      - 64 bits, each side takes its half
-     - register behind the cine staging head
+     - register behind the cine staging head, register at the side
    * - Read return
      - centre to both sides
      - prefetch push
@@ -629,10 +630,11 @@ Latency
 
 One arbiter decision becomes one request to the controller, and the
 controller turns it into one command and one run of pull or return marks.
-Each of these leaves a single controller register and reaches each side
-through a launch register of its own in the centre and the same number of
-registers at the side. The launch copies carry keep attributes so that
-synthesis cannot merge them. Both devices therefore see every command, pull
+The command and the output enable leave the controller's output registers
+and pass the same registers at both sides. The pull, return and operation
+marks leave a launch register of their own for each side in the centre and
+pass the same number of registers at the side. The launch copies carry keep
+attributes so that synthesis cannot merge them. Both devices therefore see every command, pull
 and return in the same cycle, and the data of a write reach both sets of
 pins together with the WRITE. The table gives the cycle of each step after
 the controller decides a command in cycle ``d``, after the first word of a
@@ -646,21 +648,23 @@ takes a pixel in cycle ``t``.
      - Cycle
    * - Command decided
      - ``d``
-   * - Controller register, launch copy
+   * - Controller registers
      - ``d + 1``, ``d + 2``
    * - Side command registers
      - ``d + 3``, ``d + 4``
    * - Command on the pins of both devices
      - ``d + 5``
-   * - Write pull at the controller
+   * - Write pull at the controller, cine staging pop
      - ``d + 1`` to ``d + 8``
-   * - Pull launch registers, cine staging pop
+   * - Pull launch registers, cine word register in the centre
      - ``d + 2`` to ``d + 9``
-   * - Pull at the side (write-back half pop), cine word register
+   * - Pull at the side (write-back half pop), cine word register at the side
      - ``d + 3`` to ``d + 10``
-   * - Side write data register
+   * - Output enable at the controller
+     - ``d + 3`` to ``d + 10``
+   * - Side write data register, side output-enable register
      - ``d + 4`` to ``d + 11``
-   * - Write data on the pins
+   * - Write data on the pins, pins driven
      - ``d + 5`` to ``d + 12``
    * - First read word in the capture register, read valid at the controller
      - ``r``
@@ -679,8 +683,13 @@ takes a pixel in cycle ``t``.
    * - Sum register, write-back half push
      - ``t + 4``
 
-The command, the write data and the read capture keep the cycles of the
-registered pulls described under `SDRAM controller`_. The output read and the cine reader get
+The cine writer pops on the controller's pull, a cycle ahead of the
+accumulator, because its word passes a register in the centre and another at
+each side before the side selects it. The controller's read delay counts
+from its decision to the capture register, and ``READ_CAPTURE`` from the
+pins. The 13-cycle spacing from READ to WRITE is counted at the pins and
+holds for both devices, because the output enable and the command take the
+same path to them. The output read and the cine reader get
 their words two cycles later than before, which changes no rule because they
 count their reads in flight until the last word has arrived.
 
@@ -719,11 +728,16 @@ cycles, so the pull of word ``j`` reaches the side no earlier than
 ``t + 6 + j``, and the word is at the head of the side's FIFO from
 ``t + 1 + j`` at the latest.
 
-Simulation assertions check the bounds in the RTL. ``sides_in_step``
-compares the command and output-enable copies of the two sides in every
-cycle. ``side_prefetch_ready`` fails when an operation needs a prefetch word
-that is not at the side's head, ``side_writeback_ready`` when a pull finds
-no word, and ``side_fifo_bounds`` when a side FIFO is pushed while full.
+The sides run open loop, so a register added to one side's stream alone
+would go unnoticed by the hardware. The stream delays are therefore named in
+the accumulator (``OPERATION_DELAY``, ``PUSH_DELAY``, ``HEAD_DELAY``), and the
+delay after which the centre counts a returned word is derived from them.
+Simulation assertions check the rest. ``sides_in_step`` compares every launch
+and capture register of the two sides and their command and output-enable
+copies in every cycle. ``side_prefetch_ready`` fails when an operation needs
+a prefetch word that is not at the side's head, ``side_writeback_ready`` when
+a pull finds no word, and ``side_fifo_bounds`` when a side FIFO is pushed
+while full.
 
 Resets and the event boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -734,12 +748,19 @@ one cycle after the input, so the sides leave reset in the same cycle as the
 centre. A memory-domain reset alone in mid-traffic empties the side FIFOs,
 clears the operation, pull and return registers and sets the command copies
 to COMMAND INHIBIT and the data pins to input, on both sides. Nothing in a
-side survives the reset, so the sides restart in step with the centre. The
-assertions of the copies can reach the two sides on either side of a clock
-edge, and one device can then see one more command than the other. That
-command is harmless, because the stored data are lost anyway and the
-controller precharges every bank of both devices before it refreshes them
-again. The rest of the reset is as described in `Resets`_.
+side survives the reset, so the sides restart in step with the centre.
+
+The assertions of the two side copies can fall on either side of a clock
+edge, and one device can then take one more command than the other, at most
+one cycle after the assertion. A stray ACTIVE leaves a bank open on one
+device, and a stray WRITE writes a burst with the data pins released. The
+controller waits 16 cycles after the release before it decides PRECHARGE
+ALL, which reaches the pins 5 cycles later, so at least 22 cycles separate
+the stray command from the precharge. That is more than tRAS (6 cycles) and
+the spacing from WRITE to PRECHARGE (9 cycles). A memory reset keeps no
+stored data, because every image buffer becomes ``FREE`` and the cine loop
+holds no frame, so the stray write cannot damage anything that is read
+later. The rest of the reset is as described in `Resets`_.
 
 The order of commands is still decided in the centre by the arbiter and the
 controller, and the event boundary is still taken there. The centre counts a
@@ -756,7 +777,7 @@ with the same two cycles, so it reaches a side after the side's last pull.
 Resets
 ------
 
-Every flop of the block takes its reset from one of ten copies of the
+Every flop of the block takes its reset from one of eleven copies of the
 unit's reset input, one per part. A copy is a flop set asynchronously by the
 input with the input as its data, so it asserts at once and releases exactly
 one cycle after the input. Each copy is kept apart in synthesis, so that no
@@ -770,8 +791,8 @@ on each copy in a synthesis of ``memory`` alone.
      - Part
      - Flops
    * - ``reset_accumulate``
-     - accumulator with its prefetch and write-back FIFOs
-     - 259
+     - accumulator
+     - 221
    * - ``reset_controller``
      - SDRAM controller
      - 217
@@ -781,9 +802,9 @@ on each copy in a synthesis of ``memory`` alone.
    * - ``reset_read_out``
      - output read, ``output_enable`` synchronizer
      - 90
-   * - ``reset_pads``
-     - fabric copies in the pads
-     - 78
+   * - ``reset_side_a``, ``reset_side_b``
+     - one side each, and the launch registers of its streams
+     - 126 each
    * - ``reset_cine_read``
      - cine reader, write side of the cine data FIFO
      - 67, and the FIFO pointers through its reset handshake
@@ -791,8 +812,8 @@ on each copy in a synthesis of ``memory`` alone.
      - image buffers
      - 50
    * - ``reset_arbiter``
-     - arbiter
-     - 45
+     - arbiter and the delayed returns
+     - 50
    * - ``reset_stream``
      - read side of the pixel FIFO, its output register and the queue
      - 21, and the FIFO pointers through its reset handshake

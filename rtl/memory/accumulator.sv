@@ -26,14 +26,22 @@ module accumulator (
     input  logic        write_taken,
     input  logic        write_pull,
     input  logic        write_pull_last,
-    output logic [63:0] write_data,
 
     output logic        read_request,
     output logic [20:0] read_burst,
     input  logic        read_taken,
     input  logic        read_returned,
     input  logic        read_returned_last,
-    input  logic [63:0] read_data
+
+    output logic        side_pixel,
+    output logic        side_pad,
+    output logic        side_flush,
+    output logic        side_half,
+    output logic        side_last,
+    output logic        side_add,
+    output logic [11:0] side_i,
+    output logic [11:0] side_q,
+    output logic        side_push
 );
 
     localparam int BUFFER_WORDS = 64;
@@ -71,33 +79,19 @@ module accumulator (
     logic [17:0] remaining;
     logic        at_final;
 
-    // prefetch and write-back storage
+    // The prefetch and write-back FIFOs sit in the two sides. These counts
+    // follow them from the decisions made here, with the stream delays of
+    // the sides in cycles.
+    localparam int OPERATION_DELAY = 2;
+    localparam int PUSH_DELAY = 2;
+    localparam int HEAD_DELAY = 4;
+    localparam int ARRIVAL_DELAY = PUSH_DELAY + HEAD_DELAY - OPERATION_DELAY - 1;
+
     logic        prefetch_push, prefetch_pop, prefetch_valid, flush;
-    logic [63:0] prefetch_head;
-    logic [6:0]  prefetch_count;
+    logic [6:0]  prefetch_words;
+    logic [ARRIVAL_DELAY-1:0] arrivals;
     logic        writeback_push, writeback_push_held;
-    logic [63:0] writeback_word, writeback_word_held;
-    logic        writeback_valid;
     logic [6:0]  writeback_count;
-    logic [63:0] writeback_head;
-    logic [63:0] prefetch_staged, writeback_staged;
-    logic        prefetch_staged_valid, writeback_staged_valid;
-
-    memory_fifo #(.WIDTH(64), .DEPTH_LOG2(6)) prefetch (
-        .clk, .rst, .flush,
-        .push(prefetch_push), .push_data(read_data),
-        .pop(prefetch_pop), .head(prefetch_head), .head_valid(prefetch_valid),
-        .staged(prefetch_staged), .staged_valid(prefetch_staged_valid), .count(prefetch_count)
-    );
-
-    memory_fifo #(.WIDTH(64), .DEPTH_LOG2(6)) writeback (
-        .clk, .rst, .flush,
-        .push(writeback_push_held), .push_data(writeback_word_held),
-        .pop(write_pull), .head(writeback_head), .head_valid(writeback_valid),
-        .staged(writeback_staged), .staged_valid(writeback_staged_valid), .count(writeback_count)
-    );
-
-    assign write_data = writeback_head;
 
     // read and write generators
     logic [13:0] read_next, write_next;
@@ -109,9 +103,6 @@ module accumulator (
 
     // adder pipeline and padding
     logic        stage_valid, stage_half, stage_last;
-    logic [11:0] stage_i, stage_q;
-    logic [31:0] stage_stored;
-    logic [31:0] assembly;
     logic [2:0]  burst_words;
     logic        padding;
     logic        writes_clear;
@@ -152,7 +143,7 @@ module accumulator (
             count_plus <= 18'd1;
             writeback_room <= 1'b0;
         end else begin
-            writeback_room <= (writeback_count <= 7'(BUFFER_WORDS - 6));
+            writeback_room <= (writeback_count <= 7'(BUFFER_WORDS - 8));
             count_plus <= take_descriptor ? 18'd1 : (take_pixel ? count_plus + 1'b1 : count_plus);
             if (staged_moves) begin
                 if (take_pixel)
@@ -340,8 +331,7 @@ module accumulator (
     assign prefetch_push = read_returned && (state != DRAIN);
 
     // add one pixel per cycle
-    logic        pad_step;
-    logic [15:0] sum_i, sum_q;
+    logic pad_step;
 
     assign pad_step = padding && (state != DRAIN) && (event_zero || prefetch_valid);
 
@@ -414,37 +404,17 @@ module accumulator (
     end
 `endif
 
-    assign sum_i = stage_stored[31:16] + {{4{stage_i[11]}}, stage_i};
-    assign sum_q = stage_stored[15:0] + {{4{stage_q[11]}}, stage_q};
-
-    always_comb begin
-        writeback_push = 1'b0;
-        writeback_word = '0;
-        if (stage_valid && (stage_half || stage_last)) begin
-            writeback_push = 1'b1;
-            writeback_word = stage_half ? {sum_i, sum_q, assembly} : {32'd0, sum_i, sum_q};
-        end else if (pad_step) begin
-            writeback_push = 1'b1;
-        end
-    end
+    // Count a word when it would enter the write-back FIFO with one datapath.
+    // The sides push the same word two cycles later.
+    assign writeback_push = (stage_valid && (stage_half || stage_last)) || pad_step;
 
     always_ff @(posedge clk) begin
         if (take_pixel) begin
             stage_half <= pixel_count[0];
             stage_last <= pixel_last;
-            stage_i <= pixel_i;
-            stage_q <= pixel_q;
-            stage_stored <= event_zero ? 32'd0
-                          : (pixel_count[0] ? prefetch_head[63:32] : prefetch_head[31:0]);
         end
-
-        if (stage_valid && !stage_half)
-            assembly <= {sum_i, sum_q};
     end
 
-    // Register the sums ahead of the write-back RAM, which can be placed far
-    // from the adder. The room check and the counts above allow for the word
-    // held here.
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             writeback_push_held <= 1'b0;
@@ -452,15 +422,39 @@ module accumulator (
             writeback_push_held <= writeback_push;
     end
 
-    always_ff @(posedge clk)
-        writeback_word_held <= writeback_word;
+    // operations for the sides
+    assign side_pixel = take_pixel;
+    assign side_pad = pad_step;
+    assign side_flush = flush;
+    assign side_half = pixel_count[0];
+    assign side_last = pixel_last;
+    assign side_add = !event_zero;
+    assign side_i = pixel_i;
+    assign side_q = pixel_q;
+    assign side_push = prefetch_push;
 
-`ifndef SYNTHESIS
-    // check that the held word always finds room
-    always @(posedge clk)
-        if (!rst && writeback_push_held && writeback_count == 7'(BUFFER_WORDS) && !write_pull)
-            $error("%m: writeback_bounds failed, push into a full write-back FIFO");
-`endif
+    // A returned word reaches the head of a side FIFO PUSH_DELAY + HEAD_DELAY
+    // cycles after its return, and an operation decided here reaches the
+    // side OPERATION_DELAY cycles later. The count register takes one more.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            arrivals <= '0;
+            prefetch_words <= '0;
+            writeback_count <= '0;
+        end else if (flush) begin
+            arrivals <= '0;
+            prefetch_words <= '0;
+            writeback_count <= '0;
+        end else begin
+            arrivals <= {arrivals[ARRIVAL_DELAY-2:0], prefetch_push};
+            prefetch_words <= prefetch_words + (arrivals[ARRIVAL_DELAY-1] ? 7'd1 : 7'd0)
+                              - (prefetch_pop ? 7'd1 : 7'd0);
+            writeback_count <= writeback_count + (writeback_push_held ? 7'd1 : 7'd0)
+                               - (write_pull ? 7'd1 : 7'd0);
+        end
+    end
+
+    assign prefetch_valid = (prefetch_words != '0);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -527,11 +521,10 @@ module accumulator (
         end
     end
 
-    // status outputs of the shared FIFO and word fields that this unit ignores
+    // word fields that this unit ignores
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = &{1'b0, word[47], staged[25:0], prefetch_count, writeback_valid, prefetch_staged,
-                      prefetch_staged_valid, writeback_staged, writeback_staged_valid};
+    assign unused = &{1'b0, word[47], staged[25:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -75,7 +75,7 @@ module memory #(
     // their reset as a level, which Verilator would report.
     /* verilator lint_off SYNCASYNCNET */
     logic stream_rst, accumulate_rst, buffers_rst, read_out_rst, cine_write_rst, cine_read_rst;
-    logic arbiter_rst, controller_rst, pads_rst, registers_rst;
+    logic arbiter_rst, controller_rst, side_a_rst, side_b_rst, registers_rst;
     /* verilator lint_on SYNCASYNCNET */
 
     memory_reset reset_stream (.clk, .rst_in(rst), .rst(stream_rst));
@@ -86,7 +86,8 @@ module memory #(
     memory_reset reset_cine_read (.clk, .rst_in(rst), .rst(cine_read_rst));
     memory_reset reset_arbiter (.clk, .rst_in(rst), .rst(arbiter_rst));
     memory_reset reset_controller (.clk, .rst_in(rst), .rst(controller_rst));
-    memory_reset reset_pads (.clk, .rst_in(rst), .rst(pads_rst));
+    memory_reset reset_side_a (.clk, .rst_in(rst), .rst(side_a_rst));
+    memory_reset reset_side_b (.clk, .rst_in(rst), .rst(side_b_rst));
     memory_reset reset_registers (.clk, .rst_in(rst), .rst(registers_rst));
 
     // pixel FIFO from the engine clock
@@ -190,9 +191,16 @@ module memory #(
     localparam int CLIENTS = 5;
     logic [CLIENTS-1:0] request, taken, pull, returned;
     logic [20:0]        burst [CLIENTS];
-    logic [63:0]        write_data [CLIENTS];
     logic               pull_last, returned_last;
+    logic [CLIENTS-1:0] returned_early, returned_late;
+    logic               returned_last_early, returned_last_late;
     logic [63:0]        read_data;
+    logic [63:0]        cine_write_data;
+    logic               cine_pull, cine_pull_last;
+
+    // operations for the sides
+    logic        side_pixel, side_pad, side_flush, side_half, side_last, side_add, side_push;
+    logic [11:0] side_i, side_q;
 
     accumulator accumulate (
         .clk, .rst(accumulate_rst),
@@ -202,9 +210,11 @@ module memory #(
         .frame_number, .frame_flags, .frame_groups, .frame_last_row,
         .frame_pixels, .frame_bursts,
         .write_request(request[0]), .write_burst(burst[0]), .write_taken(taken[0]),
-        .write_pull(pull[0]), .write_pull_last(pull_last && pull[0]), .write_data(write_data[0]),
+        .write_pull(pull[0]), .write_pull_last(pull_last && pull[0]),
         .read_request(request[1]), .read_burst(burst[1]), .read_taken(taken[1]),
-        .read_returned(returned[1]), .read_returned_last(returned_last && returned[1]), .read_data
+        .read_returned(returned[1]), .read_returned_last(returned_last && returned[1]),
+        .side_pixel, .side_pad, .side_flush, .side_half, .side_last, .side_add,
+        .side_i, .side_q, .side_push
     );
 
     image_buffers buffers (
@@ -232,14 +242,11 @@ module memory #(
         .start_pixels(output_pixels), .start_bursts(output_bursts),
         .release_buffer(output_release),
         .read_request(request[2]), .read_burst(burst[2]), .read_taken(taken[2]),
-        .read_returned(returned[2]), .read_data,
+        .read_returned(returned_late[2]), .read_data,
         .out_valid, .out_ready, .out_data, .out_first, .out_last, .out_frame, .out_flags,
         .out_groups, .out_last_row
     );
 
-    assign write_data[1] = '0;
-    assign write_data[2] = '0;
-    assign write_data[4] = '0;
 
     // cine FIFO from the engine clock
     localparam int CINE_DEPTH_LOG2 = 9;
@@ -328,7 +335,7 @@ module memory #(
         .held(cine_held), .ring_length(cine_length), .cine_wanted,
         .check_record(rb_wdata[15:0]), .check_held(cine_check_held),
         .write_request(request[3]), .write_burst(burst[3]), .write_taken(taken[3]),
-        .write_pull(pull[3]), .write_pull_last(pull_last && pull[3]), .write_data(write_data[3])
+        .write_pull(cine_pull), .write_pull_last(cine_pull_last), .write_data(cine_write_data)
     );
 
     // cine reader and the cine data FIFO to the bridge clock
@@ -342,7 +349,7 @@ module memory #(
         .start(reader_start), .start_record(reader_record), .abort(bridge_reset_seen),
         .active(reader_active), .idle(reader_idle),
         .read_request(request[4]), .read_burst(burst[4]), .read_taken(taken[4]),
-        .read_returned(returned[4]), .read_returned_last(returned_last && returned[4]), .read_data,
+        .read_returned(returned_late[4]), .read_returned_last(returned_last_late && returned_late[4]), .read_data,
         .fifo_write(out_write), .fifo_data(out_word), .fifo_level(out_level)
     );
 
@@ -358,46 +365,141 @@ module memory #(
     logic [20:0]        ctrl_burst;
     logic [2:0]         ctrl_tag, ctrl_pull_tag, ctrl_read_tag;
     logic               ctrl_pull, ctrl_pull_last, ctrl_read_valid, ctrl_read_last;
-    logic [63:0]        ctrl_write_data, ctrl_read_data;
     logic               refresh_due, rows_closed;
     logic               init_done;
 
     memory_arbiter arbiter (
         .clk, .rst(arbiter_rst),
-        .request, .burst, .taken, .pull, .pull_last, .write_data,
-        .returned, .returned_last, .read_data,
+        .request, .burst, .taken, .pull, .pull_last,
+        .returned, .returned_last,
         .refresh_due, .rows_closed,
         .ctrl_valid, .ctrl_write, .ctrl_burst, .ctrl_tag, .ctrl_ready,
-        .ctrl_pull, .ctrl_pull_last, .ctrl_pull_tag, .ctrl_write_data,
-        .ctrl_read_valid, .ctrl_read_last, .ctrl_read_tag, .ctrl_read_data
+        .ctrl_pull, .ctrl_pull_last, .ctrl_pull_tag,
+        .ctrl_read_valid, .ctrl_read_last, .ctrl_read_tag
     );
 
     logic        pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n, pad_dq_oe;
     logic [1:0]  pad_ba;
     logic [12:0] pad_addr;
-    logic [63:0] pad_dq_out, pad_dq_in;
 
     sdram_controller #(.INIT_WAIT(INIT_WAIT), .READ_CAPTURE(READ_CAPTURE), .TAG_WIDTH(3)) controller (
         .clk, .rst(controller_rst), .init_done, .refresh_due, .rows_closed,
         .req_valid(ctrl_valid), .req_write(ctrl_write), .req_burst(ctrl_burst),
         .req_tag(ctrl_tag), .req_ready(ctrl_ready),
         .wdata_pull(ctrl_pull), .wdata_last(ctrl_pull_last), .wdata_tag(ctrl_pull_tag),
-        .wdata(ctrl_write_data),
         .rdata_valid(ctrl_read_valid), .rdata_last(ctrl_read_last), .rdata_tag(ctrl_read_tag),
-        .rdata(ctrl_read_data),
-        .pad_cs_n, .pad_ras_n, .pad_cas_n, .pad_we_n, .pad_ba, .pad_addr,
-        .pad_dq_out, .pad_dq_oe, .pad_dq_in
+        .pad_cs_n, .pad_ras_n, .pad_cas_n, .pad_we_n, .pad_ba, .pad_addr, .pad_dq_oe
     );
 
-    sdram_pads pads (
-        .clk, .rst(pads_rst), .mem_clk_shifted,
-        .cs_n(pad_cs_n), .ras_n(pad_ras_n), .cas_n(pad_cas_n), .we_n(pad_we_n),
-        .ba(pad_ba), .addr(pad_addr), .dq_out(pad_dq_out), .dq_oe(pad_dq_oe), .dq_in(pad_dq_in),
-        .sdram_a_clk, .sdram_a_cke, .sdram_a_cs_n, .sdram_a_ras_n, .sdram_a_cas_n,
-        .sdram_a_we_n, .sdram_a_ba, .sdram_a_addr, .sdram_a_dqm, .sdram_a_dq,
-        .sdram_b_clk, .sdram_b_cke, .sdram_b_cs_n, .sdram_b_ras_n, .sdram_b_cas_n,
-        .sdram_b_we_n, .sdram_b_ba, .sdram_b_addr, .sdram_b_dqm, .sdram_b_dq
+    // Launch every stream to the sides from a kept copy per side, loaded in
+    // the same cycle, so both devices see each step in the same cycle.
+    localparam int OPERATION_BITS = 30;
+
+    logic [OPERATION_BITS-1:0] operation, operation_a, operation_b;
+    logic                      accum_pull, push_a, push_b, pull_a, pull_b;
+
+    assign operation = {side_pixel, side_pad, side_flush, side_half, side_last, side_add, side_i, side_q};
+    assign accum_pull = ctrl_pull && (ctrl_pull_tag == 3'd0);
+
+    (* keep *)
+    always_ff @(posedge clk or posedge side_a_rst) begin
+        if (side_a_rst) begin
+            operation_a <= '0;
+            push_a <= 1'b0;
+            pull_a <= 1'b0;
+        end else begin
+            operation_a <= operation;
+            push_a <= side_push;
+            pull_a <= accum_pull;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge side_b_rst) begin
+        if (side_b_rst) begin
+            operation_b <= '0;
+            push_b <= 1'b0;
+            pull_b <= 1'b0;
+        end else begin
+            operation_b <= operation;
+            push_b <= side_push;
+            pull_b <= accum_pull;
+        end
+    end
+
+    // The cine writer pops on the controller's pull a cycle ahead of the
+    // accumulator, because its word passes a register here and another at
+    // each side before the side selects it.
+    logic [63:0] cine_word_out;
+
+    assign cine_pull = ctrl_pull && (ctrl_pull_tag == 3'd3);
+    assign cine_pull_last = ctrl_pull_last && cine_pull;
+
+    always_ff @(posedge clk)
+        cine_word_out <= cine_write_data;
+
+    // The sides return their read words a cycle after the capture register,
+    // and the centre registers them once more, so the output read and the
+    // cine reader see their returns two cycles late.
+    logic [31:0]        read_a, read_b;
+
+    always_ff @(posedge clk or posedge arbiter_rst) begin
+        if (arbiter_rst) begin
+            returned_early <= '0;
+            returned_late <= '0;
+            returned_last_early <= 1'b0;
+            returned_last_late <= 1'b0;
+        end else begin
+            returned_early <= returned;
+            returned_late <= returned_early;
+            returned_last_early <= returned_last;
+            returned_last_late <= returned_last_early;
+        end
+    end
+
+    always_ff @(posedge clk)
+        read_data <= {read_b, read_a};
+
+    // datapath of SDRAM A, bits 31:0
+    logic [18:0] command;
+
+    assign command = {pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n, pad_ba, pad_addr};
+
+    memory_side #(.HALF(1'b0)) side_a (
+        .clk, .rst(side_a_rst), .mem_clk_shifted,
+        .command, .drive(pad_dq_oe), .pull(pull_a), .cine_data(cine_word_out[31:0]),
+        .op_pixel(operation_a[29]), .op_pad(operation_a[28]), .op_flush(operation_a[27]),
+        .op_half(operation_a[26]), .op_last(operation_a[25]), .op_add(operation_a[24]),
+        .op_i(operation_a[23:12]), .op_q(operation_a[11:0]), .push(push_a),
+        .read_word(read_a),
+        .sdram_clk(sdram_a_clk), .sdram_cke(sdram_a_cke), .sdram_cs_n(sdram_a_cs_n),
+        .sdram_ras_n(sdram_a_ras_n), .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n),
+        .sdram_ba(sdram_a_ba), .sdram_addr(sdram_a_addr), .sdram_dqm(sdram_a_dqm), .sdram_dq(sdram_a_dq)
     );
+
+    // datapath of SDRAM B, bits 63:32
+    memory_side #(.HALF(1'b1)) side_b (
+        .clk, .rst(side_b_rst), .mem_clk_shifted,
+        .command, .drive(pad_dq_oe), .pull(pull_b), .cine_data(cine_word_out[63:32]),
+        .op_pixel(operation_b[29]), .op_pad(operation_b[28]), .op_flush(operation_b[27]),
+        .op_half(operation_b[26]), .op_last(operation_b[25]), .op_add(operation_b[24]),
+        .op_i(operation_b[23:12]), .op_q(operation_b[11:0]), .push(push_b),
+        .read_word(read_b),
+        .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n),
+        .sdram_ras_n(sdram_b_ras_n), .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n),
+        .sdram_ba(sdram_b_ba), .sdram_addr(sdram_b_addr), .sdram_dqm(sdram_b_dqm), .sdram_dq(sdram_b_dq)
+    );
+
+`ifndef SYNTHESIS
+    // check that both devices take every step in the same cycle
+    always @(posedge clk)
+        if (!rst && (operation_a != operation_b || push_a != push_b || pull_a != pull_b
+                     || side_a.pixel_now != side_b.pixel_now || side_a.pad_now != side_b.pad_now
+                     || side_a.flush_now != side_b.flush_now || side_a.pull_now != side_b.pull_now
+                     || side_a.push_now != side_b.push_now || side_a.command_late != side_b.command_late
+                     || side_a.release_late != side_b.release_late))
+            $error("%m: sides_in_step failed, the two sides differ");
+`endif
 
     // registers of the memory domain
     logic [31:0] cine_status;
@@ -490,7 +592,7 @@ module memory #(
     // status this block does not need
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = &{1'b0, rb_wdata[31:16], pull[4], pull[2:1], returned[3], returned[0],
+    assign unused = &{1'b0, rb_wdata[31:16], pull[4:1], returned_late[3], returned_late[1:0],
                       init_done, pixel_level, cine_level, out_full, out_level_at_bridge};
     /* verilator lint_on UNUSEDSIGNAL */
 

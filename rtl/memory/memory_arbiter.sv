@@ -14,10 +14,8 @@ module memory_arbiter #(
 
     output logic [CLIENTS-1:0]      pull,
     output logic                    pull_last,
-    input  logic [63:0]             write_data [CLIENTS],
     output logic [CLIENTS-1:0]      returned,
     output logic                    returned_last,
-    output logic [63:0]             read_data,
 
     input  logic                    refresh_due,
     input  logic                    rows_closed,
@@ -29,11 +27,9 @@ module memory_arbiter #(
     input  logic                    ctrl_pull,
     input  logic                    ctrl_pull_last,
     input  logic [2:0]              ctrl_pull_tag,
-    output logic [63:0]             ctrl_write_data,
     input  logic                    ctrl_read_valid,
     input  logic                    ctrl_read_last,
-    input  logic [2:0]              ctrl_read_tag,
-    input  logic [63:0]             ctrl_read_data
+    input  logic [2:0]              ctrl_read_tag
 );
 
     // client numbers, in the order of service after a batch
@@ -146,7 +142,6 @@ module memory_arbiter #(
     // Register the pulls at their clients, so no pull net crosses the die
     // into a FIFO enable in one cycle. The write data then come a cycle
     // later, which the controller allows for.
-    logic [2:0] pull_tag;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -159,14 +154,8 @@ module memory_arbiter #(
         end
     end
 
-    always_ff @(posedge clk)
-        if (ctrl_pull)
-            pull_tag <= ctrl_pull_tag;
-
-    // route write data and read data by tag
-    assign ctrl_write_data = write_data[pull_tag];
+    // route the returns by tag
     assign returned_last = ctrl_read_last;
-    assign read_data = ctrl_read_data;
 
     always_comb begin
         returned = '0;

@@ -24,12 +24,10 @@ module sdram_controller #(
     output logic                 wdata_pull,
     output logic                 wdata_last,
     output logic [TAG_WIDTH-1:0] wdata_tag,
-    input  logic [63:0]          wdata,
 
     output logic                 rdata_valid,
     output logic                 rdata_last,
     output logic [TAG_WIDTH-1:0] rdata_tag,
-    output logic [63:0]          rdata,
 
     output logic                 pad_cs_n,
     output logic                 pad_ras_n,
@@ -37,9 +35,7 @@ module sdram_controller #(
     output logic                 pad_we_n,
     output logic [1:0]           pad_ba,
     output logic [12:0]          pad_addr,
-    output logic [63:0]          pad_dq_out,
-    output logic                 pad_dq_oe,
-    input  logic [63:0]          pad_dq_in
+    output logic                 pad_dq_oe
 );
 
     // device timing in cycles of 8 ns
@@ -67,9 +63,9 @@ module sdram_controller #(
     localparam logic [3:0] CMD_REFRESH   = 4'b0001;
     localparam logic [3:0] CMD_MODE      = 4'b0000;
 
-    // The command passes an extra register here and two in the pads, so that
-    // it reaches the pins together with the write data, which is pulled a
-    // cycle after the decision and registered once more at its client.
+    // The command passes an extra register here and two at each side, so
+    // that it reaches the pins together with the write data, which is pulled
+    // a cycle after the decision and registered twice on its way out.
     // READ_CAPTURE counts cycles from the command on the pins to the first
     // word in the input register.
     localparam int READ_DELAY = 5 + READ_CAPTURE;
@@ -490,8 +486,6 @@ module sdram_controller #(
         end
     end
 
-    always_ff @(posedge clk)
-        pad_dq_out <= wdata;
 
     // time the read data
     logic [READ_DELAY:1]  read_marks;
@@ -530,6 +524,5 @@ module sdram_controller #(
 
     assign rdata_valid = read_active;
     assign rdata_last = read_active && (read_beat == 3'(BURST - 1));
-    assign rdata = pad_dq_in;
 
 endmodule
