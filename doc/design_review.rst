@@ -20,7 +20,9 @@ architecture again, and its section of :doc:`memory` was reviewed in the same
 way against the requirements (rates, buffer depths, crossings and a memory
 reset alone in mid-traffic). Findings 25 to 28 are that review. The rates,
 the side FIFO bounds, the block RAM count and the order at the event boundary
-were recomputed and held. For finding 17 the datapath registers lost their
+were recomputed and held. The tests named in rows 25 to 28 ran and passed at
+``273030a`` (``make unit`` and ``make sim-ci``), and the routed run of row 25
+was not made. For finding 17 the datapath registers lost their
 resets, which brought the design to 855 control sets; it then placed
 without the reset mapping but did not route, so the flow keeps the mapping
 (``runs/pnr-03``).

@@ -560,7 +560,7 @@ side adds its pixels without the other.
      - Centre
      - Each side
    * - Command and address
-     - controller decision and its first register
+     - controller decision and its two registers
      - own copy of the command in two fabric registers, and the I/O output registers of its device
    * - Write data
      - pull decision, cine staging FIFO and the cine word register
@@ -580,8 +580,8 @@ side adds its pixels without the other.
 
 The sides never exchange anything directly. Every stream between the centre
 and a side leaves a register in the centre and is taken by a register at the
-side, or the other way round, with no logic between them. No side reports any status to the
-centre. The centre keeps its own count of every side FIFO, formed from its
+side, or the other way round, with no logic between them. No side reports
+any status to the centre. The centre keeps its own count of every side FIFO, formed from its
 own decisions, and the sides only carry out what they are told at a fixed
 delay.
 
@@ -602,11 +602,11 @@ delay.
      - controller output register, one side register
    * - Pixel operation
      - centre to both sides
-     - valid, half, I and Q (12 bits each), stored sum wanted, prefetch pop, padding step, flush
+     - pixel, padding step, flush, half, last pixel, stored sum wanted, I and Q (12 bits each)
      - launch register per side, capture register at the side
    * - Write pull
      - centre to both sides
-     - pull and its client (accumulator or cine writer)
+     - accumulator pull, which also selects the write-back half over the cine word
      - launch register per side, capture register at the side
    * - Cine write word
      - centre to both sides
@@ -634,8 +634,8 @@ The command and the output enable leave the controller's output registers
 and pass the same registers at both sides. The pull, return and operation
 marks leave a launch register of their own for each side in the centre and
 pass the same number of registers at the side. The launch copies carry keep
-attributes so that synthesis cannot merge them. Both devices therefore see every command, pull
-and return in the same cycle, and the data of a write reach both sets of
+attributes so that synthesis cannot merge them. Both devices therefore see
+every command, pull and return in the same cycle, and the data of a write reach both sets of
 pins together with the WRITE. The table gives the cycle of each step after
 the controller decides a command in cycle ``d``, after the first word of a
 read reaches the capture register in cycle ``r``, and after the accumulator
@@ -689,8 +689,8 @@ each side before the side selects it. The controller's read delay counts
 from its decision to the capture register, and ``READ_CAPTURE`` from the
 pins. The 13-cycle spacing from READ to WRITE is counted at the pins and
 holds for both devices, because the output enable and the command take the
-same path to them. The output read and the cine reader get
-their words two cycles later than before, which changes no rule because they
+same path to them. The output read and the cine reader get their words two
+cycles later than before, which changes no rule because they
 count their reads in flight until the last word has arrived.
 
 Depths and rates
@@ -1232,6 +1232,92 @@ path left goes from ``init_done`` through the read decision into the
 PRECHARGE wait of a bank (6 LUT levels in that mapping). The whole design
 was not placed and routed with these changes.
 
+Timing of the datapath per side
+-------------------------------
+
+The split was timed out of context at 167 MHz with the commands of
+``flow/ooc_unit.sh``. The accumulator has no pins and was run with the script
+itself. For ``memory_side`` and for the whole block the I/O cells of
+``sdram_pads`` were replaced by fabric flops of the same stages, in a copy
+outside the repository, as for the figures of `Paths between the units`_.
+The whole block was run on three trees: before this work (``47125b8``), with
+the registered write-back and the reset copies (``474bd01``), and with the
+split (``273030a``). The units were run on the split.
+
+.. list-table:: Out-of-context maximum frequency of the memory clock after routing
+   :header-rows: 1
+
+   * - Unit and tree
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``memory``, fabric pads, ``47125b8``
+     - 158.6 MHz
+     - 152.8 MHz
+     - 157.0 MHz
+     - 159.0 MHz
+   * - ``memory``, fabric pads, ``474bd01``
+     - 161.6 MHz
+     - 164.7 MHz
+     - 168.4 MHz
+     - 174.3 MHz
+   * - ``memory``, fabric pads, ``273030a``
+     - 164.0 MHz
+     - 167.3 MHz
+     - 170.1 MHz
+     - 168.2 MHz
+   * - ``memory_side``, fabric pads
+     - 171.2 MHz
+     - 180.6 MHz
+     - 178.0 MHz
+     - 197.0 MHz
+   * - ``accumulator``
+     - 193.9 MHz
+     - 210.3 MHz
+     - 213.0 MHz
+     - 182.5 MHz
+
+Before this work the worst paths of the block ran from the image buffers'
+ready queue, the cine reset synchronizer and the controller's read tag, with
+4.7 to 4.9 ns of routing. The registered write-back and the
+reset copies raise the lowest seed from 152.8 to 161.6 MHz, and the split
+to 164.0 MHz. Seed 1 of the split still misses 167 MHz by 3 MHz. On seeds 3 and 4 the worst path is the block
+RAM output of side B's write-back half into its head register (4.26 ns
+clock-to-output and 1.6 to 1.7 ns of routing). On seeds 1 and 2 it lies in
+the centre, in cells that Yosys names after the cine writer, the
+``output_enable`` synchronizer, the arbiter's pick and the output read (a
+carry chain and four to six LUTs, about 4.2 ns of routing), logic that the
+split does not change. With the fabric pads a side took 518 flops, of which
+121 stand in for I/O registers, 148 LUT4, 32 CCU2C and 2 block RAMs.
+
+.. list-table:: Synthesis of ``memory`` with its pads, Yosys ``synth_ecp5 -nowidelut``
+   :header-rows: 1
+
+   * - Tree
+     - LUT4
+     - CCU2C
+     - TRELLIS_FF
+     - TRELLIS_DPR16X4
+     - DP16KD
+   * - ``474bd01``
+     - 2,280
+     - 318
+     - 2,792
+     - 51
+     - 13
+   * - ``273030a``
+     - 2,248
+     - 347
+     - 3,202
+     - 51
+     - 13
+
+The split adds 410 flops, for the launch and capture registers of the streams
+and the alignment of the read data, and keeps the block RAM count. The whole
+design was not placed and routed with these changes, so their effect on the
+routed memory clock of ``runs/pnr-09`` (88.6 to 108.3 MHz) is not measured.
+
 What was checked
 ----------------
 
@@ -1344,3 +1430,37 @@ and no error, so none of the new assertions fired.
 ``make sim-ci SIM_JOBS=3`` then passed all 39 CI cases in 1,213 s. The whole
 design was not synthesized or placed and routed with these changes, so their
 effect on the routed memory clock is not measured.
+
+The registered write-back and the reset copies (``474bd01``) were checked
+with ``make lint`` (clean), ``make unit`` (7 of 7 benches, the memory bench
+with 50 checks) and ``make sim-ci SIM_JOBS=2`` (39 of 39 cases passed in
+4,695 s on a machine shared with other jobs).
+
+The datapath per side (``273030a``) was checked with ``make lint`` (clean)
+and ``make unit`` (7 of 7 benches, the memory bench with 50 checks) in the
+worktree, and with ``make sim-ci SIM_JOBS=2`` in a fresh export of the commit
+(39 of 39 cases passed in 3,187 s, the memory reset cases first). No assertion of the sides fired. The memory reset cases ended as
+shown below, with the same checks as before the split.
+
+.. list-table:: Memory reset cases on the datapath per side
+   :header-rows: 1
+
+   * - Case
+     - Checks passed
+   * - ``resets_memory``
+     - 55
+   * - ``cine_reset_write``
+     - 162
+   * - ``cine_reset_read``
+     - 104
+
+With one register added to the pull stream of side B alone, in a copy outside
+the repository, the memory bench failed as it should (37 checks passed, 14
+failed). ``sides_in_step`` fired and 13 pixel comparisons failed, among them
+``reduced`` with 418 of 1,024 pixels wrong and every odd pixel of the
+``small`` cases.
+
+The Murphi models were not run again, because the split changes no order of
+decisions or commands (:doc:`protocol`). The four-state run, the netlist
+simulation, the full-size runs, line coverage and a synthesis and
+place-and-route run of the whole design were not made for these changes.
