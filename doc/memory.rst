@@ -17,25 +17,29 @@ how the block implements them.
    * - File
      - Contents
    * - ``memory.sv``
-     - pixel FIFO, ``px_free``, cine FIFO, ``cine_ready``, cine data FIFO, registers and the instances below
+     - pixel FIFO, ``px_free``, cine FIFO, ``cine_ready``, cine data FIFO, registers, reset copies, streams to the sides and the instances below
    * - ``cine_writer.sv``
      - cine write client, recording rules, ring state and the read check
    * - ``cine_reader.sv``
      - host cine read client
    * - ``accumulator.sv``
-     - stream checks, adder, prefetch and write-back FIFOs, read and write clients, drain
+     - stream checks, take decision, counts of the side FIFOs, read and write clients, drain
    * - ``image_buffers.sv``
      - buffer states, ready queue, ``FRAME_COUNT`` and the drop toggle
    * - ``output_reader.sv``
      - output read client, read-out FIFO and the ``out_*`` stream
    * - ``memory_arbiter.sv``
-     - client capture, batches and routing of write and read data
+     - client capture, batches, pulls and returns by client
    * - ``sdram_controller.sv``
      - initialization, refresh, bank state and command timing
+   * - ``memory_side.sv``
+     - datapath of one device: command copies, write data, read capture, half adder, prefetch and write-back halves
    * - ``sdram_pads.sv``
-     - fabric copies per device, I/O registers and the SDRAM clock outputs
+     - I/O registers and the clock output of one device
    * - ``memory_fifo.sv``
-     - single-clock FIFO with a registered head, used four times
+     - single-clock FIFO with a registered head, used seven times
+   * - ``memory_reset.sv``
+     - reset copy of one part
 
 Normal operation
 ----------------
@@ -46,8 +50,9 @@ room, because the FIFO level seen on the write side lags the reads and the
 writes of the current and the previous cycle are taken off. It saturates at
 1,023 because the port has 10 bits.
 
-On the memory side the words pass through an 8-word queue into the
-accumulator, which takes at most one word per cycle. A descriptor of event 0
+On the memory side the words pass through a register behind the FIFO's block
+RAM and an 8-word queue into the accumulator, which takes at most one word per
+cycle. A descriptor of event 0
 starts a frame in the lowest ``FREE`` buffer, or in the buffer of the oldest
 finished frame when none is free, and that frame is dropped. Event 0 writes
 each partial as the stored sum. In every later event the read client requests
@@ -57,7 +62,8 @@ limited to plus or minus 2,047 per component, 16 events stay within plus or
 minus 32,752, so the sum never wraps and nothing is saturated.
 
 The adder packs two pixels into one 64-bit word, pixel ``p`` in half
-``p & 1``. After the event's last pixel the rest of the last burst is filled
+``p & 1``. Each side adds the pixels of its own half and registers the sum
+once more before it enters its write-back FIFO (`Datapath per side`_). After the event's last pixel the rest of the last burst is filled
 with zero words, and in later events the matching prefetched words are
 dropped. Every complete burst joins the write queue, and the write client
 requests while the queue holds a burst. The next descriptor is taken only
@@ -357,12 +363,11 @@ at most 900 cycles plus the longest wait for precharge, about 915 cycles, well
 inside 7.8 us. The scratch SDRAM model measured at most 908 cycles.
 
 Pipeline to the pins. The controller decides a command in cycle ``d``. The
-command passes two controller registers, a fabric copy for each device and the
-I/O output register, so it is on the pins from cycle ``d + 4``. Write data
-are pulled from the client in cycles ``d + 1`` to ``d + 8`` and take one
-register less, so they reach the pins together with the WRITE. Each device has
-its own fabric copy of the command, address, data and output enables, so that
-each copy can be placed near its own side of the die. Read data are taken by the I/O input register
+command passes two controller registers, two fabric copies at each side and
+the I/O output register, so it is on the pins from cycle ``d + 5``. The
+controller pulls write data in cycles ``d + 1`` to ``d + 8``, and the words
+reach the pins together with the WRITE along the paths given in `Datapath
+per side`_. Read data are taken by the I/O input register
 ``READ_CAPTURE`` cycles after the READ reaches the pins and one cycle later by
 a fabric register. ``READ_CAPTURE`` is 4 (CAS latency plus one), which is what
 the SDRAM interface budget in :doc:`clocks` requires for the phase it sets.
@@ -471,10 +476,10 @@ Sizes and bandwidth
      - distributed RAM
    * - Prefetch FIFO
      - 64 x 64 bits (8 bursts)
-     - 2 block RAMs
+     - a 64 x 32 half at each side, one block RAM each
    * - Write-back FIFO
      - 64 x 64 bits (8 bursts)
-     - 2 block RAMs
+     - a 64 x 32 half at each side, one block RAM each
    * - Read-out FIFO
      - 64 x 64 bits (8 bursts)
      - 2 block RAMs
@@ -536,8 +541,290 @@ pixel per cycle.
 With the engine at 90 MHz the accumulator keeps up with every pixel, and the
 pixel FIFO stays nearly empty.
 
+Datapath per side
+-----------------
+
+SDRAM A is on the left edge of the die (banks 7 and 6) and SDRAM B on the
+right edge (banks 2 and 3). The two devices stay in lockstep on their own
+pins and take the same commands, but the datapath of each device is placed
+at its own side, so that no data net has to cross the die within one cycle.
+The block is divided into a centre and two sides. Side A holds bits 31:0 of
+every 64-bit word and side B bits 63:32. The adder puts pixel ``p`` into half
+``p & 1``, so side A holds the even pixels and side B the odd ones, and each
+side adds its pixels without the other.
+
+.. list-table:: What each part holds
+   :header-rows: 1
+
+   * - Function
+     - Centre
+     - Each side
+   * - Command and address
+     - controller decision and its two registers
+     - own copy of the command in two fabric registers, and the I/O output registers of its device
+   * - Write data
+     - pull decision, cine staging FIFO and the cine word register
+     - cine word register, select between its write-back half and its half of the cine word, data register, output-enable copy, I/O registers
+   * - Read capture
+     - read-out FIFO, cine reader and cine data FIFO, fed from one register per side
+     - I/O input registers, fabric capture register and two alignment registers
+   * - Read-modify-write add
+     - stream checks, take decision, counts, requests, drain and event boundary
+     - adder stage, I and Q sums of its own pixels, zero padding words
+   * - FIFOs feeding the datapath
+     - pixel FIFO, stream queue, cine FIFO, cine staging FIFO
+     - prefetch half and write-back half, 64 x 32 bits, one block RAM each
+   * - Other
+     - arbiter, image buffers, output reader, cine writer and reader, registers
+     - its own reset copy
+
+The sides never exchange anything directly. Every stream between the centre
+and a side leaves a register in the centre and is taken by a register at the
+side, or the other way round, with no logic between them. No side reports
+any status to the centre. The centre keeps its own count of every side FIFO, formed from its
+own decisions, and the sides only carry out what they are told at a fixed
+delay.
+
+.. list-table:: Streams between the centre and the sides
+   :header-rows: 1
+
+   * - Stream
+     - Direction
+     - Content
+     - Form
+   * - Command
+     - centre to both sides
+     - ``cs_n``, ``ras_n``, ``cas_n``, ``we_n``, ``ba``, ``addr``
+     - controller output register, two side registers
+   * - Output enable
+     - centre to both sides
+     - drive the data pins
+     - controller output register, one side register
+   * - Pixel operation
+     - centre to both sides
+     - pixel, padding step, flush, half, last pixel, stored sum wanted, I and Q (12 bits each)
+     - launch register per side, capture register at the side
+   * - Write pull
+     - centre to both sides
+     - accumulator pull, which also selects the write-back half over the cine word
+     - launch register per side, capture register at the side
+   * - Cine write word
+     - centre to both sides
+     - 64 bits, each side takes its half
+     - register behind the cine staging head, register at the side
+   * - Read return
+     - centre to both sides
+     - prefetch push
+     - launch register per side, capture register at the side
+   * - Read data
+     - each side to the centre
+     - 32 bits per side
+     - first alignment register at the side, read data register in the centre
+   * - Reset
+     - unit input to every part
+     - memory-domain reset
+     - one copy per part, see `Resets`_
+
+Latency
+~~~~~~~
+
+One arbiter decision becomes one request to the controller, and the
+controller turns it into one command and one run of pull or return marks.
+The command and the output enable leave the controller's output registers
+and pass the same registers at both sides. The pull, return and operation
+marks leave a launch register of their own for each side in the centre and
+pass the same number of registers at the side. The launch copies carry keep
+attributes so that synthesis cannot merge them. Both devices therefore see
+every command, pull and return in the same cycle, and the data of a write reach both sets of
+pins together with the WRITE. The table gives the cycle of each step after
+the controller decides a command in cycle ``d``, after the first word of a
+read reaches the capture register in cycle ``r``, and after the accumulator
+takes a pixel in cycle ``t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - Command decided
+     - ``d``
+   * - Controller registers
+     - ``d + 1``, ``d + 2``
+   * - Side command registers
+     - ``d + 3``, ``d + 4``
+   * - Command on the pins of both devices
+     - ``d + 5``
+   * - Write pull at the controller, cine staging pop
+     - ``d + 1`` to ``d + 8``
+   * - Pull launch registers, cine word register in the centre
+     - ``d + 2`` to ``d + 9``
+   * - Pull at the side (write-back half pop), cine word register at the side
+     - ``d + 3`` to ``d + 10``
+   * - Output enable at the controller
+     - ``d + 3`` to ``d + 10``
+   * - Side write data register, side output-enable register
+     - ``d + 4`` to ``d + 11``
+   * - Write data on the pins, pins driven
+     - ``d + 5`` to ``d + 12``
+   * - First read word in the capture register, read valid at the controller
+     - ``r``
+   * - Return launch register, first alignment register
+     - ``r + 1``
+   * - Prefetch half push at the side, read data register in the centre
+     - ``r + 2``
+   * - Take decision
+     - ``t``
+   * - Operation launch register
+     - ``t + 1``
+   * - Operation at the side, prefetch half pop
+     - ``t + 2``
+   * - Adder stage
+     - ``t + 3``
+   * - Sum register, write-back half push
+     - ``t + 4``
+
+The cine writer pops on the controller's pull, a cycle ahead of the
+accumulator, because its word passes a register in the centre and another at
+each side before the side selects it. The controller's read delay counts
+from its decision to the capture register, and ``READ_CAPTURE`` from the
+pins. The 13-cycle spacing from READ to WRITE is counted at the pins and
+holds for both devices, because the output enable and the command take the
+same path to them. The output read and the cine reader get their words two
+cycles later than before, which changes no rule because they
+count their reads in flight until the last word has arrived.
+
+Depths and rates
+~~~~~~~~~~~~~~~~
+
+The pixel operation stream carries at most one pixel or padding step per
+cycle, and each side's data path moves 32 bits per cycle in each direction,
+500 MB/s at 125 MHz. No rate changes with the split. Each side adds at most
+one pixel per cycle, and on average every other cycle, because the pixels
+alternate between the sides. The side FIFOs keep the depths of the 64-bit
+FIFOs they replace, and each half fits one block RAM, so the block RAM count
+stays at four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side FIFO
+     - Size
+     - Bound
+   * - Prefetch half
+     - 64 x 32 bits
+     - The centre reserves 8 words per issued read and requests only while the reservation is at most 56 words. A side pushes a word 2 cycles after the centre sees it return and pops 2 cycles after the centre decides the pop (side A pops at the even pixel, which is earlier still). A side therefore never holds more than the centre reserved 2 cycles before, at most 64 words.
+   * - Write-back half
+     - 64 x 32 bits
+     - The centre counts a word when it decides it (side A's half at the even pixel, a padding word at its step) and takes no pixel while its registered count is above 56. It can decide 2 more words before the check sees them and a padding run adds at most 4, so the count stays at or below 62. A side pushes 4 cycles after the decision and pops 2 cycles after the centre's pull, so it holds at most 2 words more than the centre counts, 64 at most.
+
+Two margins follow from the latencies. The centre counts a returned word as
+available 4 cycles after it sees it return, so an operation that uses the
+word reaches the side at ``r + 6``, the first cycle in which the word can be
+at the head of the side's FIFO (push at ``r + 2``, head 4 cycles later). This
+is the same delay from return to use as with one datapath. The centre counts
+a write burst as ready when it decides the burst's eighth word. A request,
+its capture, the controller decision and the pull registers take at least 6
+cycles, so the pull of word ``j`` reaches the side no earlier than
+``t + 6 + j``, and the word is at the head of the side's FIFO from
+``t + 1 + j`` at the latest.
+
+The sides run open loop, so a register added to one side's stream alone
+would go unnoticed by the hardware. The stream delays are therefore named in
+the accumulator (``OPERATION_DELAY``, ``PUSH_DELAY``, ``HEAD_DELAY``), and the
+delay after which the centre counts a returned word is derived from them.
+Simulation assertions check the rest. ``sides_in_step`` compares every launch
+and capture register of the two sides and their command and output-enable
+copies in every cycle. ``side_prefetch_ready`` fails when an operation needs
+a prefetch word that is not at the side's head, ``side_writeback_ready`` when
+a pull finds no word, and ``side_fifo_bounds`` when a side FIFO is pushed
+while full.
+
+Resets and the event boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The centre and both sides take their resets from copies of the one unit
+reset input. Every copy asserts at once and releases on the same clock edge,
+one cycle after the input, so the sides leave reset in the same cycle as the
+centre. A memory-domain reset alone in mid-traffic empties the side FIFOs,
+clears the operation, pull and return registers and sets the command copies
+to COMMAND INHIBIT and the data pins to input, on both sides. Nothing in a
+side survives the reset, so the sides restart in step with the centre.
+
+The assertions of the two side copies can fall on either side of a clock
+edge, and one device can then take one more command than the other, at most
+one cycle after the assertion. A stray ACTIVE leaves a bank open on one
+device, and a stray WRITE writes a burst with the data pins released. The
+controller waits 16 cycles after the release before it decides PRECHARGE
+ALL, which reaches the pins 5 cycles later, so at least 22 cycles separate
+the stray command from the precharge. That is more than tRAS (6 cycles) and
+the spacing from WRITE to PRECHARGE (9 cycles). A memory reset keeps no
+stored data, because every image buffer becomes ``FREE`` and the cine loop
+holds no frame, so the stray write cannot damage anything that is read
+later. The rest of the reset is as described in `Resets`_.
+
+The order of commands is still decided in the centre by the arbiter and the
+controller, and the event boundary is still taken there. The centre counts a
+write-back word from the cycle in which it decides it, so the count covers
+every register between the take decision and the side FIFOs, as
+:doc:`protocol` requires. The next descriptor is taken only when that count
+is zero, no burst waits and no write is in flight, which is the condition of
+one datapath. Every read of event ``k + 1`` is therefore issued after every
+write of event ``k``, and the order of reads and writes at the event boundary
+does not change. A side pops its write data two cycles after the centre
+counts the pull, and the flush of a drain travels down the operation stream
+with the same two cycles, so it reaches a side after the side's last pull.
+
 Resets
 ------
+
+Every flop of the block takes its reset from one of eleven copies of the
+unit's reset input, one per part. A copy is a flop set asynchronously by the
+input with the input as its data, so it asserts at once and releases exactly
+one cycle after the input. Each copy is kept apart in synthesis, so that no
+reset net reaches across the block. The table gives the flops with a reset
+on each copy in a synthesis of ``memory`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Part
+     - Flops
+   * - ``reset_accumulate``
+     - accumulator
+     - 221
+   * - ``reset_controller``
+     - SDRAM controller
+     - 217
+   * - ``reset_cine_write``
+     - cine writer, read side of the cine FIFO and its head, reset synchronizer
+     - 181, and the FIFO pointers through its reset handshake
+   * - ``reset_read_out``
+     - output read, ``output_enable`` synchronizer
+     - 90
+   * - ``reset_side_a``, ``reset_side_b``
+     - one side each, and the launch registers of its streams
+     - 126 each
+   * - ``reset_cine_read``
+     - cine reader, write side of the cine data FIFO
+     - 67, and the FIFO pointers through its reset handshake
+   * - ``reset_buffers``
+     - image buffers
+     - 50
+   * - ``reset_arbiter``
+     - arbiter and the delayed returns
+     - 50
+   * - ``reset_stream``
+     - read side of the pixel FIFO, its output register and the queue
+     - 21, and the FIFO pointers through its reset handshake
+   * - ``reset_registers``
+     - register block
+     - about 50, reset on the clock
+
+The register copy releases a cycle after the unit's input, when an access
+can already arrive. The registers therefore take that copy on the clock, and
+an access in the same cycle wins, so the first access after a reset is
+answered and written as any other.
 
 A reset of the memory domain alone has these effects.
 
@@ -945,6 +1232,92 @@ path left goes from ``init_done`` through the read decision into the
 PRECHARGE wait of a bank (6 LUT levels in that mapping). The whole design
 was not placed and routed with these changes.
 
+Timing of the datapath per side
+-------------------------------
+
+The split was timed out of context at 167 MHz with the commands of
+``flow/ooc_unit.sh``. The accumulator has no pins and was run with the script
+itself. For ``memory_side`` and for the whole block the I/O cells of
+``sdram_pads`` were replaced by fabric flops of the same stages, in a copy
+outside the repository, as for the figures of `Paths between the units`_.
+The whole block was run on three trees: before this work (``47125b8``), with
+the registered write-back and the reset copies (``474bd01``), and with the
+split (``273030a``). The units were run on the split.
+
+.. list-table:: Out-of-context maximum frequency of the memory clock after routing
+   :header-rows: 1
+
+   * - Unit and tree
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``memory``, fabric pads, ``47125b8``
+     - 158.6 MHz
+     - 152.8 MHz
+     - 157.0 MHz
+     - 159.0 MHz
+   * - ``memory``, fabric pads, ``474bd01``
+     - 161.6 MHz
+     - 164.7 MHz
+     - 168.4 MHz
+     - 174.3 MHz
+   * - ``memory``, fabric pads, ``273030a``
+     - 164.0 MHz
+     - 167.3 MHz
+     - 170.1 MHz
+     - 168.2 MHz
+   * - ``memory_side``, fabric pads
+     - 171.2 MHz
+     - 180.6 MHz
+     - 178.0 MHz
+     - 197.0 MHz
+   * - ``accumulator``
+     - 193.9 MHz
+     - 210.3 MHz
+     - 213.0 MHz
+     - 182.5 MHz
+
+Before this work the worst paths of the block ran from the image buffers'
+ready queue, the cine reset synchronizer and the controller's read tag, with
+4.7 to 4.9 ns of routing. The registered write-back and the
+reset copies raise the lowest seed from 152.8 to 161.6 MHz, and the split
+to 164.0 MHz. Seed 1 of the split still misses 167 MHz by 3 MHz. On seeds 3 and 4 the worst path is the block
+RAM output of side B's write-back half into its head register (4.26 ns
+clock-to-output and 1.6 to 1.7 ns of routing). On seeds 1 and 2 it lies in
+the centre, in cells that Yosys names after the cine writer, the
+``output_enable`` synchronizer, the arbiter's pick and the output read (a
+carry chain and four to six LUTs, about 4.2 ns of routing), logic that the
+split does not change. With the fabric pads a side took 518 flops, of which
+121 stand in for I/O registers, 148 LUT4, 32 CCU2C and 2 block RAMs.
+
+.. list-table:: Synthesis of ``memory`` with its pads, Yosys ``synth_ecp5 -nowidelut``
+   :header-rows: 1
+
+   * - Tree
+     - LUT4
+     - CCU2C
+     - TRELLIS_FF
+     - TRELLIS_DPR16X4
+     - DP16KD
+   * - ``474bd01``
+     - 2,280
+     - 318
+     - 2,792
+     - 51
+     - 13
+   * - ``273030a``
+     - 2,248
+     - 347
+     - 3,202
+     - 51
+     - 13
+
+The split adds 410 flops, for the launch and capture registers of the streams
+and the alignment of the read data, and keeps the block RAM count. The whole
+design was not placed and routed with these changes, so their effect on the
+routed memory clock of ``runs/pnr-09`` (88.6 to 108.3 MHz) is not measured.
+
 What was checked
 ----------------
 
@@ -1057,3 +1430,37 @@ and no error, so none of the new assertions fired.
 ``make sim-ci SIM_JOBS=3`` then passed all 39 CI cases in 1,213 s. The whole
 design was not synthesized or placed and routed with these changes, so their
 effect on the routed memory clock is not measured.
+
+The registered write-back and the reset copies (``474bd01``) were checked
+with ``make lint`` (clean), ``make unit`` (7 of 7 benches, the memory bench
+with 50 checks) and ``make sim-ci SIM_JOBS=2`` (39 of 39 cases passed in
+4,695 s on a machine shared with other jobs).
+
+The datapath per side (``273030a``) was checked with ``make lint`` (clean)
+and ``make unit`` (7 of 7 benches, the memory bench with 50 checks) in the
+worktree, and with ``make sim-ci SIM_JOBS=2`` in a fresh export of the commit
+(39 of 39 cases passed in 3,187 s, the memory reset cases first). No assertion of the sides fired. The memory reset cases ended as
+shown below, with the same checks as before the split.
+
+.. list-table:: Memory reset cases on the datapath per side
+   :header-rows: 1
+
+   * - Case
+     - Checks passed
+   * - ``resets_memory``
+     - 55
+   * - ``cine_reset_write``
+     - 162
+   * - ``cine_reset_read``
+     - 104
+
+With one register added to the pull stream of side B alone, in a copy outside
+the repository, the memory bench failed as it should (37 checks passed, 14
+failed). ``sides_in_step`` fired and 13 pixel comparisons failed, among them
+``reduced`` with 418 of 1,024 pixels wrong and every odd pixel of the
+``small`` cases.
+
+The Murphi models were not run again, because the split changes no order of
+decisions or commands (:doc:`protocol`). The four-state run, the netlist
+simulation, the full-size runs, line coverage and a synthesis and
+place-and-route run of the whole design were not made for these changes.

@@ -71,6 +71,25 @@ module memory #(
     localparam int PIXEL_DEPTH_LOG2 = 10;
     localparam int PIXEL_DEPTH = 1 << PIXEL_DEPTH_LOG2;
 
+    // Reset copies, one per part. The simulation checks of the parts read
+    // their reset as a level, which Verilator would report.
+    /* verilator lint_off SYNCASYNCNET */
+    logic stream_rst, accumulate_rst, buffers_rst, read_out_rst, cine_write_rst, cine_read_rst;
+    logic arbiter_rst, controller_rst, side_a_rst, side_b_rst, registers_rst;
+    /* verilator lint_on SYNCASYNCNET */
+
+    memory_reset reset_stream (.clk, .rst_in(rst), .rst(stream_rst));
+    memory_reset reset_accumulate (.clk, .rst_in(rst), .rst(accumulate_rst));
+    memory_reset reset_buffers (.clk, .rst_in(rst), .rst(buffers_rst));
+    memory_reset reset_read_out (.clk, .rst_in(rst), .rst(read_out_rst));
+    memory_reset reset_cine_write (.clk, .rst_in(rst), .rst(cine_write_rst));
+    memory_reset reset_cine_read (.clk, .rst_in(rst), .rst(cine_read_rst));
+    memory_reset reset_arbiter (.clk, .rst_in(rst), .rst(arbiter_rst));
+    memory_reset reset_controller (.clk, .rst_in(rst), .rst(controller_rst));
+    memory_reset reset_side_a (.clk, .rst_in(rst), .rst(side_a_rst));
+    memory_reset reset_side_b (.clk, .rst_in(rst), .rst(side_b_rst));
+    memory_reset reset_registers (.clk, .rst_in(rst), .rst(registers_rst));
+
     // pixel FIFO from the engine clock
     logic                      pixel_full, pixel_empty, pixel_read;
     logic [PIXEL_DEPTH_LOG2:0] pixel_level_at_engine, pixel_level;
@@ -79,7 +98,7 @@ module memory #(
     async_fifo #(.WIDTH(48), .DEPTH_LOG2(PIXEL_DEPTH_LOG2)) pixel_fifo (
         .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_en(px_valid), .wr_data(px_data),
         .wr_full(pixel_full), .wr_level(pixel_level_at_engine),
-        .rd_clk(clk), .rd_rst(rst), .rd_en(pixel_read), .rd_data(pixel_word),
+        .rd_clk(clk), .rd_rst(stream_rst), .rd_en(pixel_read), .rd_data(pixel_word),
         .rd_empty(pixel_empty), .rd_level(pixel_level)
     );
 
@@ -123,11 +142,26 @@ module memory #(
 
     // The FIFO ignores a read enable while it is empty, so the enable leaves
     // out the empty flag, which is one compare away from the RAM address.
-    assign pixel_read = (stream_count < 4'd7);
+    // One word can wait in the register below, so the queue stops a word early.
+    logic        pixel_moved;
+    logic [47:0] pixel_held;
+
+    assign pixel_read = (stream_count < 4'd6);
+
+    // register the block RAM output ahead of the queue
+    always_ff @(posedge clk or posedge stream_rst) begin
+        if (stream_rst)
+            pixel_moved <= 1'b0;
+        else
+            pixel_moved <= pixel_read && !pixel_empty;
+    end
+
+    always_ff @(posedge clk)
+        pixel_held <= pixel_word;
 
     memory_fifo #(.WIDTH(48), .DEPTH_LOG2(3)) stream (
-        .clk, .rst, .flush(1'b0),
-        .push(pixel_read && !pixel_empty), .push_data(pixel_word),
+        .clk, .rst(stream_rst), .flush(1'b0),
+        .push(pixel_moved), .push_data(pixel_held),
         .pop(stream_pop), .head(stream_word), .head_valid(stream_valid),
         .staged(stream_staged), .staged_valid(stream_staged_valid),
         .count(stream_count)
@@ -157,25 +191,34 @@ module memory #(
     localparam int CLIENTS = 5;
     logic [CLIENTS-1:0] request, taken, pull, returned;
     logic [20:0]        burst [CLIENTS];
-    logic [63:0]        write_data [CLIENTS];
     logic               pull_last, returned_last;
+    logic [CLIENTS-1:0] returned_early, returned_late;
+    logic               returned_last_early, returned_last_late;
     logic [63:0]        read_data;
+    logic [63:0]        cine_write_data;
+    logic               cine_pull, cine_pull_last;
+
+    // operations for the sides
+    logic        side_pixel, side_pad, side_flush, side_half, side_last, side_add, side_push;
+    logic [11:0] side_i, side_q;
 
     accumulator accumulate (
-        .clk, .rst,
+        .clk, .rst(accumulate_rst),
         .word_valid(stream_valid), .word(stream_word), .word_pop(stream_pop),
         .staged(stream_staged), .staged_valid(stream_staged_valid),
         .frame_start, .start_buffer, .frame_done, .frame_abandon,
         .frame_number, .frame_flags, .frame_groups, .frame_last_row,
         .frame_pixels, .frame_bursts,
         .write_request(request[0]), .write_burst(burst[0]), .write_taken(taken[0]),
-        .write_pull(pull[0]), .write_pull_last(pull_last && pull[0]), .write_data(write_data[0]),
+        .write_pull(pull[0]), .write_pull_last(pull_last && pull[0]),
         .read_request(request[1]), .read_burst(burst[1]), .read_taken(taken[1]),
-        .read_returned(returned[1]), .read_returned_last(returned_last && returned[1]), .read_data
+        .read_returned(returned[1]), .read_returned_last(returned_last && returned[1]),
+        .side_pixel, .side_pad, .side_flush, .side_half, .side_last, .side_add,
+        .side_i, .side_q, .side_push
     );
 
     image_buffers buffers (
-        .clk, .rst,
+        .clk, .rst(buffers_rst),
         .frame_start, .start_buffer, .frame_done, .frame_abandon,
         .frame_number, .frame_flags, .frame_groups, .frame_last_row,
         .frame_pixels, .frame_bursts,
@@ -188,25 +231,22 @@ module memory #(
     logic output_enabled;
 
     sync_bits #(.WIDTH(1)) sync_enable (
-        .clk, .rst, .d(output_enable), .q(output_enabled)
+        .clk, .rst(read_out_rst), .d(output_enable), .q(output_enabled)
     );
 
     output_reader read_out (
-        .clk, .rst, .enable(output_enabled),
+        .clk, .rst(read_out_rst), .enable(output_enabled),
         .idle(output_idle), .start(output_start), .start_buffer(output_buffer),
         .start_frame(output_frame), .start_flags(output_flags),
         .start_groups(output_groups), .start_last_row(output_last_row),
         .start_pixels(output_pixels), .start_bursts(output_bursts),
         .release_buffer(output_release),
         .read_request(request[2]), .read_burst(burst[2]), .read_taken(taken[2]),
-        .read_returned(returned[2]), .read_data,
+        .read_returned(returned_late[2]), .read_data,
         .out_valid, .out_ready, .out_data, .out_first, .out_last, .out_frame, .out_flags,
         .out_groups, .out_last_row
     );
 
-    assign write_data[1] = '0;
-    assign write_data[2] = '0;
-    assign write_data[4] = '0;
 
     // cine FIFO from the engine clock
     localparam int CINE_DEPTH_LOG2 = 9;
@@ -219,7 +259,7 @@ module memory #(
     async_fifo #(.WIDTH(65), .DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_fifo (
         .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_en(cine_valid), .wr_data(cine_data),
         .wr_full(cine_full), .wr_level(cine_level_at_engine),
-        .rd_clk(clk), .rd_rst(rst), .rd_en(cine_take), .rd_data(cine_word),
+        .rd_clk(clk), .rd_rst(cine_write_rst), .rd_en(cine_take), .rd_data(cine_word),
         .rd_empty(cine_empty), .rd_level(cine_level)
     );
 
@@ -248,7 +288,7 @@ module memory #(
     logic engine_reset_seen, bridge_reset_seen;
 
     sync_bits #(.WIDTH(2)) sync_cine_resets (
-        .clk, .rst, .d({bridge_rst, engine_rst}), .q({bridge_reset_seen, engine_reset_seen})
+        .clk, .rst(cine_write_rst), .d({bridge_rst, engine_rst}), .q({bridge_reset_seen, engine_reset_seen})
     );
 
     // cine writer and loop state
@@ -270,8 +310,8 @@ module memory #(
     assign cine_take = !engine_reset_seen && (!cine_head_valid || cine_head_pop);
     assign cine_pop = cine_take && !cine_empty;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+    always_ff @(posedge clk or posedge cine_write_rst) begin
+        if (cine_write_rst)
             cine_head_valid <= 1'b0;
         else if (engine_reset_seen)
             cine_head_valid <= 1'b0;
@@ -287,7 +327,7 @@ module memory #(
     end
 
     cine_writer cine_write (
-        .clk, .rst,
+        .clk, .rst(cine_write_rst),
         .word_valid(cine_head_valid), .word(cine_head), .word_pop(cine_head_pop),
         .engine_reset(engine_reset_seen),
         .control(cine_control), .abandon(cine_abandon), .frames_setting(cine_frames), .read_active(reader_active),
@@ -295,7 +335,7 @@ module memory #(
         .held(cine_held), .ring_length(cine_length), .cine_wanted,
         .check_record(rb_wdata[15:0]), .check_held(cine_check_held),
         .write_request(request[3]), .write_burst(burst[3]), .write_taken(taken[3]),
-        .write_pull(pull[3]), .write_pull_last(pull_last && pull[3]), .write_data(write_data[3])
+        .write_pull(cine_pull), .write_pull_last(cine_pull_last), .write_data(cine_write_data)
     );
 
     // cine reader and the cine data FIFO to the bridge clock
@@ -305,16 +345,16 @@ module memory #(
     logic                     out_full;
 
     cine_reader #(.FIFO_DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_read (
-        .clk, .rst,
+        .clk, .rst(cine_read_rst),
         .start(reader_start), .start_record(reader_record), .abort(bridge_reset_seen),
         .active(reader_active), .idle(reader_idle),
         .read_request(request[4]), .read_burst(burst[4]), .read_taken(taken[4]),
-        .read_returned(returned[4]), .read_returned_last(returned_last && returned[4]), .read_data,
+        .read_returned(returned_late[4]), .read_returned_last(returned_last_late && returned_late[4]), .read_data,
         .fifo_write(out_write), .fifo_data(out_word), .fifo_level(out_level)
     );
 
     async_fifo #(.WIDTH(64), .DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_out_fifo (
-        .wr_clk(clk), .wr_rst(rst), .wr_en(out_write), .wr_data(out_word),
+        .wr_clk(clk), .wr_rst(cine_read_rst), .wr_en(out_write), .wr_data(out_word),
         .wr_full(out_full), .wr_level(out_level),
         .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(cine_out_pop), .rd_data(cine_out_data),
         .rd_empty(cine_out_empty), .rd_level(out_level_at_bridge)
@@ -325,46 +365,141 @@ module memory #(
     logic [20:0]        ctrl_burst;
     logic [2:0]         ctrl_tag, ctrl_pull_tag, ctrl_read_tag;
     logic               ctrl_pull, ctrl_pull_last, ctrl_read_valid, ctrl_read_last;
-    logic [63:0]        ctrl_write_data, ctrl_read_data;
     logic               refresh_due, rows_closed;
     logic               init_done;
 
     memory_arbiter arbiter (
-        .clk, .rst,
-        .request, .burst, .taken, .pull, .pull_last, .write_data,
-        .returned, .returned_last, .read_data,
+        .clk, .rst(arbiter_rst),
+        .request, .burst, .taken, .pull, .pull_last,
+        .returned, .returned_last,
         .refresh_due, .rows_closed,
         .ctrl_valid, .ctrl_write, .ctrl_burst, .ctrl_tag, .ctrl_ready,
-        .ctrl_pull, .ctrl_pull_last, .ctrl_pull_tag, .ctrl_write_data,
-        .ctrl_read_valid, .ctrl_read_last, .ctrl_read_tag, .ctrl_read_data
+        .ctrl_pull, .ctrl_pull_last, .ctrl_pull_tag,
+        .ctrl_read_valid, .ctrl_read_last, .ctrl_read_tag
     );
 
     logic        pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n, pad_dq_oe;
     logic [1:0]  pad_ba;
     logic [12:0] pad_addr;
-    logic [63:0] pad_dq_out, pad_dq_in;
 
     sdram_controller #(.INIT_WAIT(INIT_WAIT), .READ_CAPTURE(READ_CAPTURE), .TAG_WIDTH(3)) controller (
-        .clk, .rst, .init_done, .refresh_due, .rows_closed,
+        .clk, .rst(controller_rst), .init_done, .refresh_due, .rows_closed,
         .req_valid(ctrl_valid), .req_write(ctrl_write), .req_burst(ctrl_burst),
         .req_tag(ctrl_tag), .req_ready(ctrl_ready),
         .wdata_pull(ctrl_pull), .wdata_last(ctrl_pull_last), .wdata_tag(ctrl_pull_tag),
-        .wdata(ctrl_write_data),
         .rdata_valid(ctrl_read_valid), .rdata_last(ctrl_read_last), .rdata_tag(ctrl_read_tag),
-        .rdata(ctrl_read_data),
-        .pad_cs_n, .pad_ras_n, .pad_cas_n, .pad_we_n, .pad_ba, .pad_addr,
-        .pad_dq_out, .pad_dq_oe, .pad_dq_in
+        .pad_cs_n, .pad_ras_n, .pad_cas_n, .pad_we_n, .pad_ba, .pad_addr, .pad_dq_oe
     );
 
-    sdram_pads pads (
-        .clk, .rst, .mem_clk_shifted,
-        .cs_n(pad_cs_n), .ras_n(pad_ras_n), .cas_n(pad_cas_n), .we_n(pad_we_n),
-        .ba(pad_ba), .addr(pad_addr), .dq_out(pad_dq_out), .dq_oe(pad_dq_oe), .dq_in(pad_dq_in),
-        .sdram_a_clk, .sdram_a_cke, .sdram_a_cs_n, .sdram_a_ras_n, .sdram_a_cas_n,
-        .sdram_a_we_n, .sdram_a_ba, .sdram_a_addr, .sdram_a_dqm, .sdram_a_dq,
-        .sdram_b_clk, .sdram_b_cke, .sdram_b_cs_n, .sdram_b_ras_n, .sdram_b_cas_n,
-        .sdram_b_we_n, .sdram_b_ba, .sdram_b_addr, .sdram_b_dqm, .sdram_b_dq
+    // Launch every stream to the sides from a kept copy per side, loaded in
+    // the same cycle, so both devices see each step in the same cycle.
+    localparam int OPERATION_BITS = 30;
+
+    logic [OPERATION_BITS-1:0] operation, operation_a, operation_b;
+    logic                      accum_pull, push_a, push_b, pull_a, pull_b;
+
+    assign operation = {side_pixel, side_pad, side_flush, side_half, side_last, side_add, side_i, side_q};
+    assign accum_pull = ctrl_pull && (ctrl_pull_tag == 3'd0);
+
+    (* keep *)
+    always_ff @(posedge clk or posedge side_a_rst) begin
+        if (side_a_rst) begin
+            operation_a <= '0;
+            push_a <= 1'b0;
+            pull_a <= 1'b0;
+        end else begin
+            operation_a <= operation;
+            push_a <= side_push;
+            pull_a <= accum_pull;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge side_b_rst) begin
+        if (side_b_rst) begin
+            operation_b <= '0;
+            push_b <= 1'b0;
+            pull_b <= 1'b0;
+        end else begin
+            operation_b <= operation;
+            push_b <= side_push;
+            pull_b <= accum_pull;
+        end
+    end
+
+    // The cine writer pops on the controller's pull a cycle ahead of the
+    // accumulator, because its word passes a register here and another at
+    // each side before the side selects it.
+    logic [63:0] cine_word_out;
+
+    assign cine_pull = ctrl_pull && (ctrl_pull_tag == 3'd3);
+    assign cine_pull_last = ctrl_pull_last && cine_pull;
+
+    always_ff @(posedge clk)
+        cine_word_out <= cine_write_data;
+
+    // The sides return their read words a cycle after the capture register,
+    // and the centre registers them once more, so the output read and the
+    // cine reader see their returns two cycles late.
+    logic [31:0]        read_a, read_b;
+
+    always_ff @(posedge clk or posedge arbiter_rst) begin
+        if (arbiter_rst) begin
+            returned_early <= '0;
+            returned_late <= '0;
+            returned_last_early <= 1'b0;
+            returned_last_late <= 1'b0;
+        end else begin
+            returned_early <= returned;
+            returned_late <= returned_early;
+            returned_last_early <= returned_last;
+            returned_last_late <= returned_last_early;
+        end
+    end
+
+    always_ff @(posedge clk)
+        read_data <= {read_b, read_a};
+
+    // datapath of SDRAM A, bits 31:0
+    logic [18:0] command;
+
+    assign command = {pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n, pad_ba, pad_addr};
+
+    memory_side #(.HALF(1'b0)) side_a (
+        .clk, .rst(side_a_rst), .mem_clk_shifted,
+        .command, .drive(pad_dq_oe), .pull(pull_a), .cine_data(cine_word_out[31:0]),
+        .op_pixel(operation_a[29]), .op_pad(operation_a[28]), .op_flush(operation_a[27]),
+        .op_half(operation_a[26]), .op_last(operation_a[25]), .op_add(operation_a[24]),
+        .op_i(operation_a[23:12]), .op_q(operation_a[11:0]), .push(push_a),
+        .read_word(read_a),
+        .sdram_clk(sdram_a_clk), .sdram_cke(sdram_a_cke), .sdram_cs_n(sdram_a_cs_n),
+        .sdram_ras_n(sdram_a_ras_n), .sdram_cas_n(sdram_a_cas_n), .sdram_we_n(sdram_a_we_n),
+        .sdram_ba(sdram_a_ba), .sdram_addr(sdram_a_addr), .sdram_dqm(sdram_a_dqm), .sdram_dq(sdram_a_dq)
     );
+
+    // datapath of SDRAM B, bits 63:32
+    memory_side #(.HALF(1'b1)) side_b (
+        .clk, .rst(side_b_rst), .mem_clk_shifted,
+        .command, .drive(pad_dq_oe), .pull(pull_b), .cine_data(cine_word_out[63:32]),
+        .op_pixel(operation_b[29]), .op_pad(operation_b[28]), .op_flush(operation_b[27]),
+        .op_half(operation_b[26]), .op_last(operation_b[25]), .op_add(operation_b[24]),
+        .op_i(operation_b[23:12]), .op_q(operation_b[11:0]), .push(push_b),
+        .read_word(read_b),
+        .sdram_clk(sdram_b_clk), .sdram_cke(sdram_b_cke), .sdram_cs_n(sdram_b_cs_n),
+        .sdram_ras_n(sdram_b_ras_n), .sdram_cas_n(sdram_b_cas_n), .sdram_we_n(sdram_b_we_n),
+        .sdram_ba(sdram_b_ba), .sdram_addr(sdram_b_addr), .sdram_dqm(sdram_b_dqm), .sdram_dq(sdram_b_dq)
+    );
+
+`ifndef SYNTHESIS
+    // check that both devices take every step in the same cycle
+    always @(posedge clk)
+        if (!rst && (operation_a != operation_b || push_a != push_b || pull_a != pull_b
+                     || side_a.pixel_now != side_b.pixel_now || side_a.pad_now != side_b.pad_now
+                     || side_a.flush_now != side_b.flush_now || side_a.pull_now != side_b.pull_now
+                     || side_a.push_now != side_b.push_now || side_a.command_late != side_b.command_late
+                     || side_a.release_late != side_b.release_late))
+            $error("%m: sides_in_step failed, the two sides differ");
+`endif
 
     // registers of the memory domain
     logic [31:0] cine_status;
@@ -380,8 +515,8 @@ module memory #(
     // the reader starts a cycle later from a flop.
     logic start_asked, start_accepted;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge registers_rst) begin
+        if (registers_rst) begin
             start_asked <= 1'b0;
             reader_start <= 1'b0;
         end else begin
@@ -401,14 +536,14 @@ module memory #(
     // Nothing but the start leaves the reader idle, and no register write
     // can thaw the loop between the check and the start.
     always @(posedge clk)
-        if (!rst && reader_start && !(reader_idle && cine_frozen))
+        if (!registers_rst && reader_start && !(reader_idle && cine_frozen))
             $error("%m: cine_start_settled failed, idle %0d, frozen %0d at the reader start",
                    reader_idle, cine_frozen);
 `endif
 
     // bit 1 of CINE_CONTROL abandons the frame being recorded
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
+    always_ff @(posedge clk or posedge registers_rst) begin
+        if (registers_rst)
             cine_abandon <= 1'b0;
         else
             cine_abandon <= rb_valid && rb_write && (rb_addr == 16'h4001) && rb_wdata[1];
@@ -416,13 +551,12 @@ module memory #(
 
     logic [31:0] register_word;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            register_word <= '0;
-            cine_control <= 1'b0;
-            cine_frames <= 6'd60;
-            log_offset <= 8'd16;
-        end else if (rb_valid) begin
+    // The reset copy releases a cycle after the unit's reset input, when an
+    // access may already arrive. The registers are therefore reset on the
+    // clock, and an access in that cycle takes priority, so it is answered
+    // and written as in any later cycle.
+    always_ff @(posedge clk) begin
+        if (rb_valid) begin
             case (rb_addr)
                 16'h4000: register_word <= frame_count;
                 16'h4001: begin
@@ -443,6 +577,11 @@ module memory #(
                 16'h4004: register_word <= cine_status;
                 default: register_word <= '0;
             endcase
+        end else if (registers_rst) begin
+            register_word <= '0;
+            cine_control <= 1'b0;
+            cine_frames <= 6'd60;
+            log_offset <= 8'd16;
         end else if (start_accepted) begin
             register_word[0] <= 1'b1;
         end
@@ -453,7 +592,7 @@ module memory #(
     // status this block does not need
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = &{1'b0, rb_wdata[31:16], pull[4], pull[2:1], returned[3], returned[0],
+    assign unused = &{1'b0, rb_wdata[31:16], pull[4:1], returned_late[3], returned_late[1:0],
                       init_done, pixel_level, cine_level, out_full, out_level_at_bridge};
     /* verilator lint_on UNUSEDSIGNAL */
 

@@ -14,10 +14,8 @@ module memory_arbiter #(
 
     output logic [CLIENTS-1:0]      pull,
     output logic                    pull_last,
-    input  logic [63:0]             write_data [CLIENTS],
     output logic [CLIENTS-1:0]      returned,
     output logic                    returned_last,
-    output logic [63:0]             read_data,
 
     input  logic                    refresh_due,
     input  logic                    rows_closed,
@@ -29,11 +27,9 @@ module memory_arbiter #(
     input  logic                    ctrl_pull,
     input  logic                    ctrl_pull_last,
     input  logic [2:0]              ctrl_pull_tag,
-    output logic [63:0]             ctrl_write_data,
     input  logic                    ctrl_read_valid,
     input  logic                    ctrl_read_last,
-    input  logic [2:0]              ctrl_read_tag,
-    input  logic [63:0]             ctrl_read_data
+    input  logic [2:0]              ctrl_read_tag
 );
 
     // client numbers, in the order of service after a batch
@@ -143,21 +139,29 @@ module memory_arbiter #(
         end
     end
 
-    // route write data and read data by tag
-    assign ctrl_write_data = write_data[ctrl_pull_tag];
-    assign pull_last = ctrl_pull_last;
+    // Register the pulls at their clients, so no pull net crosses the die
+    // into a FIFO enable in one cycle. The write data then come a cycle
+    // later, which the controller allows for.
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pull <= '0;
+            pull_last <= 1'b0;
+        end else begin
+            for (int c = 0; c < CLIENTS; c++)
+                pull[c] <= ctrl_pull && ctrl_pull_tag == 3'(c);
+            pull_last <= ctrl_pull_last;
+        end
+    end
+
+    // route the returns by tag
     assign returned_last = ctrl_read_last;
-    assign read_data = ctrl_read_data;
 
     always_comb begin
-        pull = '0;
         returned = '0;
-        for (int c = 0; c < CLIENTS; c++) begin
-            if (ctrl_pull && ctrl_pull_tag == 3'(c))
-                pull[c] = 1'b1;
+        for (int c = 0; c < CLIENTS; c++)
             if (ctrl_read_valid && ctrl_read_tag == 3'(c))
                 returned[c] = 1'b1;
-        end
     end
 
 endmodule
