@@ -6,6 +6,9 @@ SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 ROUTER  ?= router2
 ROUTER_FLAGS ?= --threads 2
+# unit regions of scripts/floorplan.py in place and route (1) or only the
+# block RAM and multiplier binding (0); see runs/pnr-10
+UNIT_REGIONS ?= 0
 
 RTL_FILES := $(wildcard rtl/generated/*.sv) $(sort $(filter-out rtl/generated/%,$(wildcard rtl/*/*.sv)))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
@@ -83,7 +86,7 @@ PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 
 pnr: synth
 	@mkdir -p $(PNR_DIR)
-	ROUTED_DESIGN=$(PNR_DIR)/routed_design.json \
+	ROUTED_DESIGN=$(PNR_DIR)/routed_design.json UNIT_REGIONS=$(UNIT_REGIONS) \
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) --placer static \
 	    --router $(ROUTER) $(ROUTER_FLAGS) --textcfg $(PNR_DIR)/$(TOP).config \
 	    --report $(PNR_DIR)/report.json --sdf $(PNR_DIR)/routed.sdf \

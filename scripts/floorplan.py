@@ -1,5 +1,6 @@
 # Unit floorplan
 
+import os
 import re
 import sys
 
@@ -310,6 +311,13 @@ try:
 except FloorplanError as error:
     fail(str(error))
 
+# The regions are always sized and checked. UNIT_REGIONS=0 leaves them out
+# of the placement, because no seed with them has finished placement within
+# the run time yet (runs/pnr-10).
+if os.environ.get("UNIT_REGIONS", "1") == "0":
+    print(f"floorplan: unit regions off, {len(logic_cells)} logic cells left to the placer")
+    region_tiles = {}
+
 # create the regions and constrain the cells
 for name, tiles in region_tiles.items():
     if name in regions:
@@ -323,11 +331,11 @@ for name, tiles in region_tiles.items():
 constrained = 0
 for name, cell in logic_cells:
     unit = unit_cells[name]
-    if unit is not None:
+    if unit is not None and unit in region_tiles:
         ctx.constrainCellToRegion(name, unit)
         constrained += 1
 
-for name, total, available in report:
+for name, total, available in (report if region_tiles else []):
     tiles = region_tiles[name]
     xs = [x for x, _ in tiles]
     ys = [y for _, y in tiles]
@@ -335,5 +343,6 @@ for name, total, available in report:
     usage = ", ".join(f"{bel_type} {total.get(bel_type, 0)}/{available.get(bel_type, 0)}" for bel_type in LOGIC_TYPES)
     print(f"floorplan: region {name}: {bounds}: {usage}")
 free = len(logic_cells) - constrained
-print(f"floorplan: constrained {constrained} logic cells to {len(region_tiles)} regions, "
-      f"{free} left free, {split_clusters} clusters split between units")
+if region_tiles:
+    print(f"floorplan: constrained {constrained} logic cells to {len(region_tiles)} regions, "
+          f"{free} left free, {split_clusters} clusters split between units")
