@@ -55,14 +55,20 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 ## Status
 
 Figures below name the commit or run record they come from. The routed
-record of the current design is `runs/pnr-09`: the RTL of `ec71b3d`, run at
-`80e8003` on four seeds with router2, all four routed and packed. Later
-commits change only how the transmit register addresses are written (for
-Icarus, same cell counts in synthesis), the crossing rules, documents and
-run records. The flow maps synchronous resets to logic and disconnects
-unused carry outputs before packing. The full-size runs (`make sim-full`)
-and the netlist smoke test were not repeated after the path fixes, so their
-rows name older commits.
+record with figures is still `runs/pnr-09`: the RTL of `ec71b3d`, run at
+`80e8003` on four seeds with router2, all four routed and packed. The RTL
+on main has changed since then and has no routed figure: every unit takes
+its own registered copy of each domain reset (`rtl/common/reset_copy.sv`,
+`doc/clocks.rst`), the line-store word is registered next to its RAMs, the
+transmit delay word, write slot and timer are copied per pulser pin group
+with a reset tree of their own (`doc/transmit.rst`), and the memory
+datapath is split per SDRAM side (`doc/memory.rst`, Datapath per side).
+The place-and-route attempt on that RTL is `runs/pnr-11` (placed, not
+routed). The unit regions of `doc/floorplan.rst` are computed and checked
+at packing, but are left out of place and route (`UNIT_REGIONS=0`), since
+no seed with them has finished placement (`runs/pnr-10`). The full-size
+runs (`make sim-full`) and the netlist smoke test were not repeated after
+the path fixes, so their rows name older commits.
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
@@ -134,14 +140,14 @@ specification states them.
    `pulser_outputs` and `sdram_pads` hold I/O registers and cannot be run
    alone by `flow/ooc_unit.sh`; memory was timed only with its pads replaced
    by flops in a copy outside the repository.
-5. **Crossing rules depend on Yosys names.** The crossing check finds every
-   routed crossing by its clocks, but a rule still names the launching net
-   or register and the capturing register. On the seeds of `runs/pnr-09`
-   the register read data and one cine FIFO pointer bit got Yosys names that
-   the rules of `80e8003` did not match (120 nets), and the rules were
-   widened to the launching flops' cell names. A later netlist can rename
-   them again, which the check reports as an unlisted crossing. A path into
-   a synchronizer through logic is reported but not failed.
+5. **Crossing rules and the reset copies.** Synchronizer flops now carry a
+   `(* synchronizer *)` attribute that the routed dump keeps, the rules name
+   them by that mark and their RTL name, and a path through logic into a
+   synchronizer fails the check (`tests/test_crossings.py`). The rules were
+   written before the per-unit reset copies and the memory split, and no
+   routed design of the current RTL exists to run them on, so rules that
+   name a domain reset (for example the lock latch rule) may not match the
+   copied nets.
 6. **Skews that nextpnr does not time.** nextpnr gives a global net no delay
    from its DCCA to each load and has no delay for I/O registers, output
    buffers, ECLKSYNCB or CLKDIVF. The pulser-control skew therefore comes
@@ -157,12 +163,12 @@ specification states them.
    `buffer_select_settled` and `lane_buffer_settled` simulation assertions,
    not by the timing analysis, and the switch from the copy address back to
    the lane address has no assertion.
-9. **Capture slot choice.** With no front end staying in the set, a step of
-    exactly two slots is taken upward, which can leave the labelling one
-    sample off; just after a reset, a front end more than 13.9 ns late with
-    the shorter gearing wait is taken as two slots early; a front end more
-    than 25 ns late looks one sample early and cannot be flagged
-    (`doc/capture.rst`). The slot delay stays within -2 to 5 by derivation.
+9. **Capture slot choice.** A new slot choice is now unwrapped next to any
+    front end with a known own delay (case `slot_anchor`), and
+    `doc/capture.rst` derives that the two-slot step and the late front end
+    after a reset cannot occur on this board. A front end more than 25 ns
+    late looks one sample early and cannot be flagged. The slot delay stays
+    within -2 to 5 by derivation.
 10. **Absolute depth offset.** The window's first sample comes
     (WINDOW_DELAY + 3) samples after the fire plus the front-end latency.
     No document fixes the front-end latency, so the absolute depth of row 0
@@ -229,8 +235,33 @@ specification states them.
     costs one cycle per record (`doc/memory.rst`).
 23. **Assertions of the path fixes.** Every registered decision of the path
     fixes has a simulation assertion against its definition, and none fired
-    in the CI cases. Only `head_flags_match` and `prefetch_pop_matches` were
-    seen to fail, on faults planted in a scratch copy; the others were not.
-24. **Testbench rebuild.** `mk/sim.mk` stamps the testbench binary after its
-    build, so a source edited while Verilator runs is not rebuilt by the
-    next `make sim`.
+    in the CI cases. The faults planted for each of them, in a scratch copy
+    outside the repository, and which fired are in `runs/assertions.md`.
+24. **Testbench rebuild.** `mk/sim.mk` now takes a digest of the testbench
+    sources before each build and rebuilds when it differs, so an edit made
+    during a Verilator build is rebuilt by the next `make sim`.
+25. **Frontend side copies not in.** Per-side oscillators, registered
+    window-control copies and conditioning reset copies per front end were
+    written and passed the capture cases alone and with either the reset
+    copies or the capture slot change, but with all of them together
+    `slot_limit`, `front_end_skew_outside` and `front_end_skew_late` failed
+    (slot delay one step off, words taken 10.5 ns after their marker). The
+    cause was not found, so that change is not on main and the conditioning
+    clock keeps its shared oscillator and window controls.
+26. **Unit regions do not place in time.** With the regions of
+    `doc/floorplan.rst` the static placer spreads to about twice the
+    wirelength and was still refining after 33 minutes; the heap placer
+    took 1,299 s to legalise (`runs/pnr-10`). No seed with regions was
+    routed and router1 was not tried on it.
+27. **No routed figure of the current RTL.** On the RTL with the reset
+    copies, pulser groups and the memory split, all four seeds placed but
+    router2 diverged and the runs were stopped (`runs/pnr-11`). The clocks
+    of conditioning, transmit and memory therefore still miss as in known
+    issue 1, and no hold, crossing or skew figure or bitstream exists for
+    this RTL.
+28. **Checks done by hand only.** That the per-group transmit copies survive
+    synthesis as separate flops, and the pulser group map against
+    `constraints/pins.csv`, were checked by reading the netlist and the pin
+    table, not by a committed check. The power-up value of the reset copies
+    is given in an initial block; it was linted and simulated in the CI
+    cases but not checked on a bitstream.
