@@ -30,8 +30,11 @@ TEST_LANES := sim-build,sim-ci lint,pytest,pins,unit-build,unit sim-build,unit-b
 test:
 	@BUILD=$(BUILD) scripts/run_stages.sh $(TEST_LANES)
 
-# every full-size run, from a clean checkout
-release: test model sim-full sim-icarus sim-netlist coverage pnr-seeds
+# every full-size run beside the CI stages, from a clean checkout
+RELEASE_LANES := $(TEST_LANES) sim-ci,coverage sim-ci,sim-full sim-ci,synth,sim-netlist sim-icarus,model pack,pnr-seeds
+
+release:
+	@BUILD=$(BUILD) scripts/run_stages.sh $(RELEASE_LANES)
 
 # pin table against the device database, and its planted bad tables
 pins:

@@ -47,7 +47,7 @@ Icarus Verilog 13, GNU make and Python 3 with NumPy and pytest.
 | `make sim-icarus` | four-state smoke run in Icarus |
 | `make sim-netlist` | reduced case on the synthesized netlist |
 | `make coverage` | line coverage of the RTL over the unit benches and the CI cases |
-| `make release` | every full-size run from a clean checkout |
+| `make release` | the CI stages and every full-size run side by side, from a clean checkout |
 
 `.ci/run` installs the Python packages it needs and calls `make test`.
 Build outputs go to `build/`, which may be a link to a cache folder.
