@@ -258,6 +258,12 @@ group_bounds = []
 for group in PULSER_GROUPS:
     xs = [pulser_pads[channel] for channel in group]
     group_bounds.append([min(xs), max(xs)])
+
+# The widest gap between neighbouring groups lies between banks 0 and 1 and
+# holds the bridge pads.
+gaps = [right[0] - left[1] for left, right in zip(group_bounds, group_bounds[1:])]
+bridge_gap = gaps.index(max(gaps))
+
 # split the gap between neighbouring groups
 for left_group, right_group in zip(group_bounds, group_bounds[1:]):
     if right_group[0] - left_group[1] <= 4:
@@ -271,13 +277,13 @@ group_bounds[-1][1] = RIGHT
 for index, (x0, x1) in enumerate(group_bounds):
     regions[f"pulsers {index}"] = (x0, TOP, x1, BAND_BOTTOM)
 
-# The sequencer and its delay shadows share the band over pulser channels 0
-# to 27, where most of their loads are.
-regions["transmit"] = (LEFT, TOP, group_bounds[3][1], BAND_BOTTOM)
+# The sequencer and its delay shadows share the band over the groups left
+# of the bridge, where most of their loads are.
+regions["transmit"] = (LEFT, TOP, group_bounds[bridge_gap][1], BAND_BOTTOM)
 
 # Bridge, register master and log compression sit under the bridge pads,
 # between the two pulser blocks, and grow down from the top edge.
-bridge_x0, bridge_x1 = group_bounds[3][1] + 1, group_bounds[4][0] - 1
+bridge_x0, bridge_x1 = group_bounds[bridge_gap][1] + 1, group_bounds[bridge_gap + 1][0] - 1
 regions["bridge"] = sized("bridge", logic_rows, lambda bottom: (bridge_x0, TOP, bridge_x1, bottom))
 
 # Front ends take a strip at their die edge beside their LVDS pads, rows 11

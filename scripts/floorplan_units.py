@@ -10,13 +10,17 @@ LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 TARGET_FILL = 0.75
 MAX_FILL = 0.90
 
-PULSER_GROUPS = [range(0, 8), range(8, 16), range(16, 24), range(24, 28), range(28, 32)]
+# The channel groups of pulser_outputs.sv, each with its own copies of the
+# delay word, write slot and timer. Groups 0 to 2 are in bank 0 and group 3
+# in bank 1.
+PULSER_GROUPS = [range(0, 10), range(10, 19), range(19, 28), range(28, 32)]
 
 # The memory sides hold no fabric logic until the datapath is split per side.
 OPTIONAL_UNITS = {"memory A", "memory B"}
 
-UNITS = ["pulsers 0", "pulsers 1", "pulsers 2", "pulsers 3", "pulsers 4", "transmit", "bridge",
-         "front ends 0 and 1", "front ends 2 and 3", "memory A", "memory B", "memory control", "engine"]
+UNITS = [f"pulsers {index}" for index in range(len(PULSER_GROUPS))] + [
+    "transmit", "bridge", "front ends 0 and 1", "front ends 2 and 3", "memory A", "memory B", "memory control",
+    "engine"]
 
 
 class FloorplanError(Exception):
@@ -30,6 +34,12 @@ def pulser_group(channel):
     raise FloorplanError(f"pulser channel {channel} is in no group")
 
 
+# The clear copy after the last group resets the shared timer, which stays
+# with the sequencer.
+def pulser_copy(index):
+    return f"pulsers {index}" if index < len(PULSER_GROUPS) else "transmit"
+
+
 def front_end_side(front_end):
     return "front ends 0 and 1" if front_end < 2 else "front ends 2 and 3"
 
@@ -39,6 +49,8 @@ def front_end_side(front_end):
 # generated flop names, so copies made inside a unit follow it.
 RULES = [
     (r"^event_sequencer\.pulsers\.channel\[(\d+)\]\.", lambda match: pulser_group(int(match.group(1)))),
+    (r"^event_sequencer\.pulsers\.group\[(\d+)\]\.", lambda match: pulser_copy(int(match.group(1)))),
+    (r"^event_sequencer\.pulsers\.clear_sync\.copy\[(\d+)\]\.", lambda match: pulser_copy(int(match.group(1)))),
     # the SPI shifters and their pin flops belong at the bottom bank
     (r"^event_sequencer\.(?:fe_spi|mux_spi|pin\[\d+\])\.", None),
     (r"^event_sequencer\.", "transmit"),
