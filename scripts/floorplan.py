@@ -5,8 +5,8 @@ import re
 import sys
 
 sys.path.insert(0, "scripts")
-from floorplan_units import (LOGIC_TYPES, OPTIONAL_UNITS, PULSER_GROUPS, UNITS, FloorplanError, check_regions, grown,
-                             rectangle, unit_of)
+from floorplan_units import (LOGIC_TYPES, PULSER_GROUPS, UNITS, FloorplanError, check_regions, grown, rectangle,
+                             unit_of)
 
 
 def entries(mapping):
@@ -219,7 +219,7 @@ for name, cell in logic_cells:
         need[unit][cell.type] += 1
 
 # A unit that matches nothing means its hierarchy was renamed.
-empty = [unit for unit in UNITS if unit not in need and unit not in OPTIONAL_UNITS]
+empty = [unit for unit in UNITS if unit not in need]
 if empty:
     fail(f"no logic cell matches the units {empty}")
 

@@ -15,9 +15,6 @@ MAX_FILL = 0.90
 # in bank 1.
 PULSER_GROUPS = [range(0, 10), range(10, 19), range(19, 28), range(28, 32)]
 
-# The memory sides hold no fabric logic until the datapath is split per side.
-OPTIONAL_UNITS = {"memory A", "memory B"}
-
 UNITS = [f"pulsers {index}" for index in range(len(PULSER_GROUPS))] + [
     "transmit", "bridge", "front ends 0 and 1", "front ends 2 and 3", "memory A", "memory B", "memory control",
     "engine"]
@@ -60,11 +57,9 @@ RULES = [
     # The line store's fabric logic is its engine-clock read side, and its
     # write decode is one LUT into the RAM, so both stay with the lane RAMs.
     (r"^receive_frontend\.store\.", "engine"),
-    (r"^image_memory\.pads\.g_dq\[(\d+)\]\.", lambda match: "memory A" if int(match.group(1)) < 32 else "memory B"),
-    (r"^image_memory\.(?:[^.]+\.)*?(?:side|sdram|device)\[0\]\.", "memory A"),
-    (r"^image_memory\.(?:[^.]+\.)*?(?:side|sdram|device)\[1\]\.", "memory B"),
-    (r"^image_memory\.(?:[^.]+\.)*?[a-z]\w*_a\.", "memory A"),
-    (r"^image_memory\.(?:[^.]+\.)*?[a-z]\w*_b\.", "memory B"),
+    # each SDRAM side with its pads and its own reset copy
+    (r"^image_memory\.(?:reset_)?side_a\.", "memory A"),
+    (r"^image_memory\.(?:reset_)?side_b\.", "memory B"),
     (r"^image_memory\.", "memory control"),
     (r"^host_bridge\.", "bridge"),
     (r"^log_output\.", "bridge"),
