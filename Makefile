@@ -72,6 +72,7 @@ synth:
 # packing for the device
 pack: synth
 	@mkdir -p $(BUILD)/pack
+	$(PYTHON) scripts/check_rule_names.py $(SYNTH_JSON)
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --run flow/pack_floorplan.py \
 	    -l $(BUILD)/pack/nextpnr.log > $(BUILD)/pack/floorplan.txt
 	cat $(BUILD)/pack/floorplan.txt

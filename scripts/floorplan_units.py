@@ -68,12 +68,16 @@ RULES = [
 RULES = [(re.compile(pattern), unit) for pattern, unit in RULES]
 
 
-def unit_of(name):
-    for pattern, unit in RULES:
+def first_rule(name):
+    for index, (pattern, unit) in enumerate(RULES):
         match = pattern.match(name)
         if match:
-            return unit(match) if callable(unit) else unit
-    return None
+            return index, (unit(match) if callable(unit) else unit)
+    return None, None
+
+
+def unit_of(name):
+    return first_rule(name)[1]
 
 
 def rectangle(site_counts, bounds):
