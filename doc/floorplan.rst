@@ -34,9 +34,10 @@ the left edge (banks 7 and 6).
 Regions
 -------
 
-The figures below are the floorplan output for the synthesized netlist of
-``47125b8``, the netlist used in ``runs/pnr-10``. A region that contains another
-is checked with the cells of both, so the transmit band is given with and
+The figures below are the floorplan output of ``make pack`` for the
+synthesized netlist of the RTL of ``2351ddb``, with the reset copies, the
+pulser groups and the memory split. A region that contains another is
+checked with the cells of both, so the transmit band is given with and
 without the pulser groups inside it.
 
 .. list-table:: Units, regions and logic sites
@@ -46,62 +47,58 @@ without the pulser groups inside it.
      - Region (columns, rows)
      - ``TRELLIS_COMB`` used / available
      - ``TRELLIS_FF`` used / available
-   * - Pulser channels 0 to 7
-     - 2 to 21, 2 to 9
-     - 144 / 1,280
-     - 24 / 1,280
-   * - Pulser channels 8 to 15
-     - 22 to 39, 2 to 9
-     - 144 / 1,152
-     - 24 / 1,152
-   * - Pulser channels 16 to 23
-     - 40 to 57, 2 to 9
-     - 144 / 1,152
-     - 24 / 1,152
-   * - Pulser channels 24 to 27
-     - 58 to 67, 2 to 9
-     - 72 / 640
-     - 12 / 640
+   * - Pulser channels 0 to 9
+     - 2 to 25, 2 to 9
+     - 214 / 1,536
+     - 192 / 1,536
+   * - Pulser channels 10 to 18
+     - 26 to 46, 2 to 9
+     - 192 / 1,344
+     - 174 / 1,344
+   * - Pulser channels 19 to 27
+     - 47 to 67, 2 to 9
+     - 192 / 1,344
+     - 174 / 1,344
    * - Pulser channels 28 to 31
      - 112 to 124, 2 to 9
-     - 72 / 832
-     - 12 / 832
+     - 86 / 832
+     - 84 / 832
    * - Transmit sequencer
      - 2 to 67, 2 to 9
-     - 694 (1,270 with pulsers 0 to 27) / 4,224
-     - 1,000 (1,096 with pulsers 0 to 27) / 4,224
+     - 676 (1,274 with pulser groups 0 to 2) / 4,224
+     - 618 (1,158 with pulser groups 0 to 2) / 4,224
    * - Bridge, register master, log compression
      - 68 to 111, 2 to 9
-     - 2,023 / 2,816
-     - 1,359 / 2,816
+     - 2,013 / 2,816
+     - 1,356 / 2,816
    * - Front ends 0 and 1
-     - 2 to 18, 11 to 69
-     - 4,756 / 7,480
-     - 5,375 / 7,480
+     - 2 to 17, 11 to 69
+     - 4,391 / 7,040
+     - 5,215 / 7,040
    * - Front ends 2 and 3
-     - 109 to 124, 11 to 69
-     - 4,410 / 7,040
-     - 5,152 / 7,040
+     - 108 to 124, 11 to 69
+     - 4,740 / 7,480
+     - 5,293 / 7,480
    * - Memory side A
      - 2 to 4, 71 to 93
-     - 0 / 528
-     - 0 / 528
+     - 218 / 528
+     - 276 / 528
    * - Memory side B
      - 122 to 124, 71 to 93
-     - 0 / 528
-     - 0 / 528
+     - 219 / 528
+     - 272 / 528
    * - Memory control
      - 52 to 74, 71 to 93
-     - 3,024 / 4,048
-     - 2,306 / 4,048
+     - 2,934 / 4,048
+     - 2,456 / 4,048
    * - Engine
      - the other 7,018 logic tiles
      - 46,101 / 56,144
-     - 44,510 / 56,144
+     - 49,583 / 56,144
 
 The bridge region also holds 42 of its 352 ``TRELLIS_RAMW`` sites, memory
-control 51 of 506 and the engine 423 of 7,018. In all, 121,982 of the 125,794
-logic cells are constrained, and 3,812 are left free.
+control 51 of 506 and the engine 423 of 7,018. In all, 128,185 of the 131,959
+logic cells are constrained, and 3,774 are left free.
 
 Block RAMs and multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,8 +122,8 @@ until its unit fills at most 75% of each logic site type. The script stops
 with an error when a unit does not fit at 75% anywhere along its growth, and
 when any region, with the units inside it, is above 90% of a site type.
 Above 90% the static placer keeps spreading instead of reporting that it
-cannot legalise. It also stops when a unit other than the two memory sides
-matches no cell, which means that its hierarchy was renamed.
+cannot legalise. It also stops when a unit matches no cell, which means that
+its hierarchy was renamed.
 
 .. list-table:: Anchors
    :header-rows: 1
@@ -138,15 +135,15 @@ matches no cell, which means that its hierarchy was renamed.
    * - Pulser groups
      - rows 2 to 9, columns of the group's pads
      - no
-     - channel ``c`` drives ``pulser_ctrl`` bits ``2c`` and ``2c + 1``. The pads of channels 0 to 7 are in columns 4 to 20, 8 to 15 in 22 to 38, 16 to 23 in 40 to 56, 24 to 27 in 58 to 65 and 28 to 31 in 114 to 121
+     - channel ``c`` drives ``pulser_ctrl`` bits ``2c`` and ``2c + 1``. The pads of channels 0 to 9 are in columns 4 to 24, 10 to 18 in 27 to 45, 19 to 27 in 47 to 65 and 28 to 31 in 114 to 121
    * - Transmit sequencer
      - rows 2 to 9, columns 2 to 67
      - no
-     - over pulser channels 0 to 27, which hold most of the delay shadow loads
+     - over the pulser groups left of the bridge (channels 0 to 27), which hold most of the delay shadow loads
    * - Bridge
      - columns 68 to 111, from row 2
      - downward
-     - the bridge pads are in columns 69 to 110
+     - the bridge pads are in columns 69 to 110, the widest gap between two pulser groups
    * - Front ends
      - rows 11 to 69, from the die edge
      - inward
@@ -180,6 +177,8 @@ share.
      - Unit
    * - ``event_sequencer.pulsers.channel[c]``
      - pulser group of channel ``c``
+   * - ``event_sequencer.pulsers.group[g]``, ``event_sequencer.pulsers.clear_sync.copy[g]``
+     - pulser group ``g``, except clear copy 4 (the timer's), which goes to the transmit sequencer
    * - ``event_sequencer.fe_spi``, ``event_sequencer.mux_spi``, ``event_sequencer.pin[i]``
      - free
    * - ``event_sequencer``
@@ -190,11 +189,9 @@ share.
      - front ends of side ``s / 4``
    * - ``receive_frontend.store``
      - engine
-   * - ``image_memory.pads.g_dq[b]``
-     - memory side A for bits 0 to 31, B for 32 to 63
-   * - ``image_memory`` with a level ``side[0]``, ``sdram[0]``, ``device[0]`` or a name ending in ``_a``
+   * - ``image_memory.side_a``, ``image_memory.reset_side_a``
      - memory side A
-   * - the same with ``[1]`` or ``_b``
+   * - ``image_memory.side_b``, ``image_memory.reset_side_b``
      - memory side B
    * - ``image_memory``
      - memory control
@@ -204,9 +201,12 @@ share.
      - engine
 
 Cells that match no rule stay free. These are the register crossings, the
-clock and reset unit, the safety watchdog, the capture control, the SPI
-shifters and their pin flops, which belong at the bottom bank, and the few
-cells that Yosys names after a top-level port.
+clock and reset unit, the per-unit reset copies at the top level, the safety
+watchdog, the capture control, the SPI shifters and their pin flops, which
+belong at the bottom bank, and the few cells that Yosys names after a
+top-level port. Note that the 384 hold-word flops of the frontend are free
+too. They are written inside the ``hold[f]`` blocks, but Yosys names them
+after ``hold_words``, which is declared in the frontend itself.
 
 The packer clusters every carry chain, every flop with the LUT that drives
 its data input, and every distributed RAM with its write port, and nextpnr
@@ -221,9 +221,9 @@ its name, with its chain.
 Note that the line store's fabric logic stays with the engine. Its write
 ports are fed from the output registers of the conditioning slices, which sit
 in the front-end strips, and the rest of it is the engine-clock read side of
-the lane RAMs. The memory sides hold no fabric logic yet, because every
-``g_dq`` flop of ``sdram_pads`` is packed into its I/O cell. They are sized
-from their cells, so they grow when the memory datapath is split per side.
+the lane RAMs. Each memory side holds its command copy, write data, read
+capture, adder and FIFO pointers, about 500 logic cells. The ``g_dq`` flops
+of its pads are packed into the I/O cells and take no logic site.
 
 Placement
 ---------
@@ -262,20 +262,43 @@ pulser band.
 Checks
 ------
 
-``make pack`` fails unless the floorplan output contains these lines:
+Before packing, ``make pack`` runs ``scripts/check_rule_names.py`` on the
+synthesized netlist. It takes about 6 s and fails in any of these cases:
+
+- a pattern of ``constraints/crossings.csv`` (clock, launch, sink or
+  synchronizer) names no cell on the clocks of its own rule,
+- a rule of ``scripts/floorplan_units.py`` is the first match of no logic
+  cell, or a unit gets no cell,
+- the channel groups that the ``group[g]`` copy flops of ``pulser_outputs``
+  feed differ from ``PULSER_GROUPS``, or two groups share a copy flop,
+- the pins of one group span two banks or lie between the pins of another
+  group (``constraints/pins.csv`` and the Trellis pin database).
+
+The check names cells as the routed dump of ``make pnr`` does. The netlist
+and the dump share the names of flops, LUTs and nets. nextpnr splits a carry
+cell or a distributed RAM into cells with a suffix, which prefix rules still
+match, and names an I/O register after its pad (``fe_data_p[0]$tr_io$IOL``),
+which the check derives from the pad that the register drives or samples. A
+rule that names only a cell that nextpnr adds, such as a global buffer, would
+fail the check although the routed check could match it. No rule does so.
+The check cannot tell whether a matched launch and sink form an actual
+crossing path, which only the routed crossing check finds.
+
+``make pack`` then fails unless the floorplan output contains these lines:
 
 - ``floorplan: placed 160 block RAMs``,
 - ``floorplan: placed 112 multipliers``,
-- ``floorplan: constrained N logic cells to 13 regions`` with N of at least
+- ``floorplan: constrained N logic cells to 12 regions`` with N of at least
   10,000.
 
 The third line fails for a floorplan that constrains no cell. A floorplan
-whose rules match no cell of some unit other than the memory sides stops
-earlier with "no logic cell matches the units". ``tests/test_floorplan.py``
-checks the unit rules on names of every unit,
-the growth of a region to 75%, a unit that cannot fit, a region without the
-site type that a unit needs, two nested regions that fit alone but not
-together, and the placement picture.
+whose rules match no cell of some unit stops earlier with "no logic cell
+matches the units". ``tests/test_floorplan.py`` checks the unit rules on
+names of every unit, the growth of a region to 75%, a unit that cannot fit,
+a region without the site type that a unit needs, two nested regions that
+fit alone but not together, and the placement picture.
+``tests/test_rule_names.py`` runs the name check on a small netlist, once
+clean and once with each of the faults above planted.
 
 Placement picture
 -----------------
