@@ -75,12 +75,13 @@ synth:
 # packing for the device
 pack: synth
 	@mkdir -p $(BUILD)/pack
+	$(PYTHON) scripts/check_rule_names.py $(SYNTH_JSON)
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --run flow/pack_floorplan.py \
 	    -l $(BUILD)/pack/nextpnr.log > $(BUILD)/pack/floorplan.txt
 	cat $(BUILD)/pack/floorplan.txt
 	grep -q "^floorplan: placed 160 block RAMs" $(BUILD)/pack/floorplan.txt
 	grep -q "^floorplan: placed 112 multipliers" $(BUILD)/pack/floorplan.txt
-	grep -Eq "^floorplan: constrained [1-9][0-9]{4,} logic cells to 13 regions" $(BUILD)/pack/floorplan.txt
+	grep -Eq "^floorplan: constrained [1-9][0-9]{4,} logic cells to 12 regions" $(BUILD)/pack/floorplan.txt
 	grep -q "^carry outputs: disconnected [1-9]" $(BUILD)/pack/floorplan.txt
 	@echo "pack: done"
 
