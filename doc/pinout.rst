@@ -50,6 +50,94 @@ Pulser controls          64    LVCMOS33     bank 0 (0 to 55), bank 1 (56 to 63)
 Bottom-bank controls     15    LVCMOS33     bank 4
 =======================  ====  ===========  ==========================================
 
+I/O settings
+~~~~~~~~~~~~
+
+The table gives the settings that the LPF applies to each port group. The
+LPF sets no ``DRIVE``, so every output has the ECP5 default of 8 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Standard
+     - Pull
+     - Slew
+     - Termination
+   * - ``ref_clk``
+     - in
+     - LVCMOS25
+     - none
+     -
+     -
+   * - ``bridge_clk``
+     - in
+     - LVCMOS33
+     - none
+     -
+     -
+   * - ``fe_dclk_p``, ``fe_data_p``
+     - in
+     - LVDS
+     -
+     -
+     - 100 ohm
+   * - ``sdram_*`` except the data
+     - out
+     - LVCMOS25
+     - none
+     - fast
+     -
+   * - ``sdram_a_dq``, ``sdram_b_dq``
+     - inout
+     - LVCMOS25
+     - none
+     - fast
+     -
+   * - ``bridge_data``
+     - inout
+     - LVCMOS33
+     - up
+     - fast
+     -
+   * - ``bridge_txe_n``, ``bridge_rxf_n``
+     - in
+     - LVCMOS33
+     - up
+     -
+     -
+   * - ``bridge_wr_n``, ``bridge_rd_n``, ``bridge_oe_n``
+     - out
+     - LVCMOS33
+     - none
+     - fast
+     -
+   * - ``pulser_ctrl``, ``pulser_enable``
+     - out
+     - LVCMOS33
+     - down
+     - slow
+     -
+   * - ``fe_spi_sclk``, ``fe_spi_mosi``, ``fe_spi_cs_n``, ``fe_reset_n``
+     - out
+     - LVCMOS33
+     - none
+     - slow
+     -
+   * - ``mux_spi_sclk``, ``mux_spi_mosi``, ``mux_spi_le``, ``mux_clr``, ``status_led``
+     - out
+     - LVCMOS33
+     - none
+     - slow
+     -
+   * - ``fe_spi_miso``
+     - in
+     - LVCMOS33
+     - up
+     -
+     -
+
 Front ends
 ~~~~~~~~~~
 
@@ -198,6 +286,7 @@ The LPF was first read by nextpnr-ecp5 0.11.1 with a throwaway design that
 has every top-level port, the three PLLs and the four capture clock trees.
 The full design has since been placed and routed on these pins on four seeds
 (``runs/pnr-09``), with all 268 ports in their pads. Every SDRAM, bridge,
-SPI, multiplexer and pulser pin and ``pulser_enable`` has its register in the
-I/O logic. ``fe_reset_n``, the two status LEDs and the bridge bus enable come
-from the fabric (``scripts/io_report.py``).
+SPI output, multiplexer and pulser pin and ``pulser_enable`` has its register
+in the I/O logic. ``fe_reset_n``, the two status LEDs and the bridge bus
+enable come from the fabric (``scripts/io_report.py``). ``fe_spi_miso`` has a
+pin and a pull-up but is not read by the image.
