@@ -133,10 +133,11 @@ of front end 1 (both bridge inputs on the pin) also routes, with one edge
 clock (bank 6 ECLK1) for both the IDDRX2F and the CLKDIVF. It does not help
 on the right side, where nextpnr gives a bridged clock ECLK0.
 
-After every capture reset or retrain, hold the CLKDIVF in reset while the
-ECLKSYNCB (both of them for front ends 1 and 3) is stopped, then release the
-reset and then restart the edge clock, so the capture clock starts in a
-known phase of the bit clock.
+After every capture reset, and when a stopped bit clock returns, the CLKDIVF
+is held in reset while the ECLKSYNCB (both of them for front ends 1 and 3) is
+stopped, and the edge clock is restarted after the reset is released, so the
+capture clock starts in a known phase of the bit clock (see Capture start-up
+below).
 
 Safety clock
 ------------
@@ -232,7 +233,7 @@ delay that the place-and-route checks must report. The bounds are kept in
      - under 8.3 ns
    * - Conditioning
      - Capture f
-     - bitslip and retrain requests as toggles, two-stage synchronizers
+     - ``slip`` value of each front end as a level, two-stage synchronizer, taken after two equal samples
      - under 11.1 ns
    * - Conditioning
      - Capture f
@@ -340,7 +341,7 @@ delay that the place-and-route checks must report. The bounds are kept in
      - latch set under 20 ns
    * - Safety
      - Transmit
-     - ``pulser_force_off``, asynchronous clear of the pulser output registers and ``pulser_enable``, released through a two-stage synchronizer on the transmit clock
+     - ``pulser_force_off``, asynchronous clear of the pulser output registers and ``pulser_enable``, released on the third transmit edge through a two-stage synchronizer and one copy flop per pin group
      - under 20 ns
 
 The 1 ns lower bound of the pattern toggle guards the same-edge hold between
@@ -474,6 +475,13 @@ one is checked as a plain register.
    * - ``capture_retime``
      - ``marker_meta``, ``marker_sync``, ``marker_last``
 
+The release chain of ``transmit_reset_tree`` in ``pulser_outputs``
+(``clear_sync.release_sync.chain``) carries no mark, and the rule of the
+pulser force-off in ``constraints/crossings.csv`` names
+``clear_sync.chain``. That rule therefore matches no flop of the current RTL,
+and the crossing check will fail on a routed design of it (a rule without a
+crossing) until the chain is marked and the rule renamed.
+
 A rule that names a synchronizer matches only marked flops, by any RTL name
 of the flop output (``register_crossing[0].crossing.sync_busy.stage1``). The
 first flop of a synchronizer drives nets inside its own module, so Yosys has
@@ -521,33 +529,58 @@ finds that path, because a clock made in logic is a clock of its own.
 Resets
 ------
 
-Every domain has its own reset synchronizer with asynchronous assertion and
-release on the second edge of its own clock. The synchronizer registers start
+Every domain has its own reset synchronizer (``reset_sync``, three flops)
+with asynchronous assertion. Its output falls on the third edge of the domain
+clock after every source has gone inactive. The synchronizer flops start
 asserted after configuration, so every domain starts in reset and leaves it
 once its other sources are inactive. A soft reset bit comes from a register
-in the bridge domain (``SOFT_RESET``), so it asserts without glitches.
+in the bridge domain (``SOFT_RESET``) and is stretched to 16 bridge cycles in
+``clock_reset``, so it asserts without glitches and every domain sees it.
 
 ==============  ===============  =================================================================
 Domain          Clock            Reset asserted by
 ==============  ===============  =================================================================
 Safety          OSCG             configuration only
 Conditioning    PLL A CLKOP      configuration, PLL A lock low, ``SOFT_RESET`` bit 0
+Capture         PLL A CLKOP      configuration, PLL A lock low, ``SOFT_RESET`` bit 0 or bit 4
 Transmit        PLL A CLKOS      configuration, PLL A lock low, ``SOFT_RESET`` bit 1
-Pattern         PLL A CLKOS2     configuration, PLL A lock low
-Capture f       capture f        conditioning reset, ``SOFT_RESET`` bit 4, retrain of front end f
 Engine          PLL B CLKOP      configuration, PLL B lock low, ``SOFT_RESET`` bit 2
 Memory          PLL C CLKOP      configuration, PLL C lock low, ``SOFT_RESET`` bit 3
 Bridge          ``bridge_clk``   configuration only
 ==============  ===============  =================================================================
 
+The capture reset is synchronized on the conditioning clock and acts on the
+four front ends through their clock watches (``capture_clock_watch``). A
+watch also holds its front end while the bit clock is stopped. Each capture
+unit has a ``reset_sync`` of its own on its capture clock, whose input is the
+``hold`` of the watch. A retrain moves the bitslip and never resets the
+capture unit. The 10 MHz pattern flop has no reset, only a power-up value,
+and runs whenever PLL A runs.
+
 The safety domain must never be reset by a PLL or soft reset, because it is
 the domain that forces the pulsers off. The bridge has no soft reset bit, so
-the host cannot cut its own link. A capture domain whose bit clock has
-stopped stays in reset until the clock returns. A dual-clock FIFO is reset
-from both sides together, with each side released on its own clock. No
-release order between domains is needed, because every crossing sees the
-reset state of both sides and no port accepts a transfer while the logic
-behind it is in reset.
+the host cannot cut its own link. A dual-clock FIFO is reset from both sides
+together, with each side released on its own clock. No release order between
+domains is needed, because every crossing sees the reset state of both sides
+and no port accepts a transfer while the logic behind it is in reset.
+
+Capture start-up
+~~~~~~~~~~~~~~~~
+
+After a capture reset, and when a stopped bit clock returns, the clock watch
+of the front end runs this sequence on the conditioning clock while ``hold``
+stays high:
+
+1. It waits for eight changes of ``beat`` (bit clock divided by 4), about
+   180 ns.
+2. It stops the ECLKSYNCB (both of them for front ends 1 and 3) for 24
+   cycles, and asserts the CLKDIVF and IDDRX2F reset in cycles 8 to 15 of
+   that stop, so the capture clock starts in a known phase of the bit clock.
+3. It releases ``hold`` in cycle 31, and the capture unit leaves reset three
+   capture-clock edges later.
+
+A front end therefore starts capturing about 0.5 us after its capture reset
+ends or its bit clock returns.
 
 Reset tree
 ~~~~~~~~~~
@@ -555,64 +588,108 @@ Reset tree
 A synchronizer output never drives the flops of its domain directly. It
 drives registered copies of itself, which are placed near the logic that
 they reset, so no reset net spans the die within one cycle. Every copy is a
-``reset_copy`` flop, set asynchronously by its input and loaded with its input
-on the domain clock. A copy therefore asserts together with its input,
-without a clock, and releases exactly one edge after it.
+flop (``reset_copy``, ``memory_reset`` or a copy of ``transmit_reset_tree``)
+that is set asynchronously by its input and loaded with its input on the
+domain clock. A copy therefore asserts together with its input, without a
+clock, and releases exactly one edge after it.
 
-The tree has two copy stages. The top level gives every unit instance its own
-stage-1 copy of each domain reset that the unit uses. Inside the unit, every
-region, group or sub-unit takes a stage-2 copy of that, and every flop of the
-unit is reset from a stage-2 copy. A flop therefore leaves reset on the second
-edge after its synchronizer releases, and that edge is where the reset of a
-domain ends. Every cycle count after a reset in the documents (for example
-the first register access, or the bridge pins after a bridge reset) counts
-from there.
+The top level gives every unit instance its own stage-1 copy of each domain
+reset that the unit uses. Inside most units, every region, group or part
+takes a stage-2 copy of that. The table gives, for each group of flops, the
+edge of its own clock on which its reset is released, counted from the edge
+on which the synchronizer output falls. For most flops that is the second
+edge, which is the fifth after the last reset source went inactive, and it
+is where the reset of a domain ends. Every cycle count after a reset in the
+documents (for example the first register access, or the bridge pins after a
+bridge reset) counts from there.
 
-==================  ==================================  ==========================================
-Stage               Placed in                           Drives
-==================  ==================================  ==========================================
-Synchronizer        ``clock_reset``, one per domain     stage-1 copies, and the status levels of
-                                                        the bridge (``STATUS``) and the safety block
-Stage 1             ``beamformer_top``, one per unit    stage-2 copies of that unit
-                    instance and domain
-Stage 2             each region of a unit               at most about 256 flops
-==================  ==================================  ==========================================
-
-.. list-table:: Stage-2 copies
+.. list-table:: Reset release per group of flops
    :header-rows: 1
 
-   * - Unit
-     - Copies
-   * - ``engine``
-     - registers, control, transmit generator, cine copy, and one per group of eight lanes (see :doc:`engine`, Flop resets)
-   * - ``line_store``
-     - one per group of eight channels for the copy and channel controls, and one per channel for its output registers
-   * - ``bridge``
-     - status synchronizers, bus, packet receiver, register master, packet transmitter and cine stream
-   * - ``frame_output``
-     - pixel side, log compression, and the bridge side (``frame_guard`` and the memory reset level)
-   * - ``safety``
-     - one for the watchdog
-   * - ``regbus_cdc``, ``async_fifo``
-     - one per side, taken from the stage-1 copies that the user passes in
-   * - ``clock_reset``
-     - the soft reset stretcher takes a chain of two copies of the bridge reset
-   * - ``transmit``, ``frontend``, ``memory``
-     - none yet, so their flops leave reset on the first edge after the synchronizer
+   * - Flops
+     - Domain reset
+     - Copies on the path
+     - Released on edge
+   * - ``engine``: registers, control, transmit distance, cine copy, each group of eight lanes
+     - engine
+     - ``engine_unit_reset``, then one copy per part
+     - 2
+   * - ``line_store`` (engine side of the frontend): copy and channel controls per group of eight, output registers per channel
+     - engine
+     - ``frontend_engine_reset``, then one copy per group and per channel
+     - 2
+   * - ``frontend`` conditioning side: pattern phase, registers, capture control, clock watches, retiming, conditioning slices
+     - conditioning
+     - ``frontend_cond_reset``
+     - 1
+   * - engine reset level seen by the frontend (``engine_reset_sync``)
+     - engine
+     - ``frontend_engine_reset``, then two flops on the conditioning clock
+     - seen 2 to 3 conditioning edges after the copy
+   * - capture unit f
+     - capture
+     - ``frontend_capture_reset``, a register in the clock watch, the start-up sequence, then ``reset_sync`` on the capture clock
+     - after the start-up sequence
+   * - ``memory``: stream, accumulator, buffers, output read, cine writer, cine reader, arbiter, controller, side A, side B, registers
+     - memory
+     - ``memory_unit_reset``, then one ``memory_reset`` per part (11)
+     - 2
+   * - ``memory`` FIFO sides on the memory clock (pixel and cine FIFO read sides, cine data FIFO write side)
+     - memory
+     - ``memory_unit_reset``, the part's ``memory_reset``, then the FIFO's own copy
+     - 3
+   * - ``memory`` engine side: pixel free count, cine handshake
+     - engine
+     - ``memory_engine_reset``
+     - 1
+   * - ``frame_output``: pixel side and log compression, and on the bridge clock ``frame_guard``
+     - memory, bridge
+     - ``output_unit_reset`` or ``output_bridge_reset``, then one copy per part
+     - 2
+   * - ``bridge``: status synchronizers, bus, packet receiver, register master, packet transmitter, cine stream
+     - bridge
+     - ``bridge_unit_reset``, then one copy per part
+     - 2
+   * - ``transmit``: sequencer, registers, SPI shifters, pin registers
+     - transmit
+     - ``transmit_unit_reset``, then four copies of ``transmit_reset_tree``
+     - 2
+   * - ``pulser_outputs``: timer and the four pin groups
+     - transmit, and ``pulser_force_off``
+     - ``transmit_unit_reset``, then two synchronizer flops and five copies (``clear_sync``)
+     - 4
+   * - ``safety`` watchdog
+     - safety
+     - ``safety_unit_reset``, then ``watchdog_reset``
+     - 2
+   * - ``regbus_cdc`` and ``async_fifo`` sides
+     - each side's own
+     - the stage-1 copy that the user passes in, then one copy per side
+     - 2
+   * - soft reset stretcher in ``clock_reset``
+     - bridge
+     - two copies in a chain
+     - 2
 
-A crossing or a FIFO is passed the stage-1 copy, never a stage-2 copy, because
-it makes its own stage 2. The reset levels that cross into another domain
-(into the frontend, the memory and the output block) are taken from the
-copies of the unit that reads them, and the status levels from the
-synchronizers.
+A crossing or a FIFO is normally passed a stage-1 copy, because it makes its
+own stage 2. The memory block passes the copies of its parts instead, so the
+memory-clock sides of its three FIFOs release one edge after the part that
+uses them, and their flags show empty or full for that edge. The pulser
+clear is released through its own synchronizer, because it is also driven by
+``pulser_force_off`` from the safety domain (see :doc:`safety`). The reset
+levels that cross into another domain (into the frontend, the memory and the
+output block) are taken from the copies of the unit that reads them, and the
+status levels of the bridge (``STATUS``) and the safety block straight from
+the synchronizers.
 
-In the netlist of ``make synth`` at ``5fbbbce`` all 96 copies are present. The
-largest stage-2 loads are the bridge register master (333 flops) and the
-engine control (287 flops). The stage-1 copies of the memory (990 flops), the
-conditioning side of the frontend (831) and the transmit unit (426) still
-reset their whole unit.
+The RTL holds 116 copy flops: 96 ``reset_copy``, 11 ``memory_reset`` and 9
+in the two ``transmit_reset_tree`` instances. The netlist of ``make synth``
+at ``5fbbbce`` held all 96 ``reset_copy`` flops of its RTL. The memory and
+transmit copies came later and have not been counted in a netlist.
 
 Every copy flop carries a ``keep`` attribute. Yosys otherwise merges the copies
 of one reset, which have the same clock, set and data, back into one flop.
-You can count the copies that survive in the netlist of ``make synth`` by the
+You can count the ``reset_copy`` flops in the netlist of ``make synth`` by the
 names of their ``TRELLIS_FF`` cells, which end in ``_reset.held_TRELLIS_FF_Q``.
+The memory and transmit copies are found under the instance names of
+``memory_reset`` and ``transmit_reset_tree``.
