@@ -113,6 +113,43 @@ the last change and the cause is set one cycle after the limit, so after the
 clock stops the pulsers are forced off within 20 slow cycles (9.7 us). The counter of the toggle
 takes no reset, so a transmit reset alone is not seen as a lost clock.
 
+Time to force the pulsers off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The force-off path from a latch to the pins has no clock edge on it. The
+latch drives ``pulser_force_off``, which sets the pulser clear in
+``pulser_outputs`` and clears the ``pulser_enable`` registers asynchronously.
+The clear passes a two-stage synchronizer and then one copy flop per pin
+group and one for the timer (``transmit_reset_tree`` with two stages). Every
+one of these flops is set by ``pulser_force_off`` directly, so the three
+stages delay only the release. The copies clear the output registers asynchronously, and the time
+to force the pulsers off is the cause's own detection time plus the routed
+delay, which the crossing rule bounds at 20 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Detection
+     - Pulsers off at most
+   * - configuration
+     - latch configuration value
+     - from configuration
+   * - PLL lock lost, domain reset
+     - none, asynchronous set of the latch
+     - 20 ns
+   * - transmit clock stopped
+     - 3 + 16 + 1 = 20 oscillator cycles of 486 ns
+     - 9.7 us
+   * - heartbeat missing
+     - 3 + 205,856 = 205,859 oscillator cycles of 486 ns
+     - 100.0 ms
+
+Turning the pulsers on again takes longer. After an accepted arm the clear is
+released on the third transmit edge after ``pulser_force_off`` falls (two
+synchronizer flops and the copy), which is 12.5 to 18.75 ns, and
+``pulser_enable`` rises on the second oscillator edge, 0.72 to 0.97 us.
+
 Arming
 ------
 
@@ -153,11 +190,15 @@ Registers
      - write 0x0000_A55A to arm, reads as 0
 
 The cause bits show every cause latched since the last accepted arm, including
-those still present. All bits come from one snapshot, taken two oscillator
-cycles after the asynchronous latches, so bit 1 is always the OR of bits 7:4
-and bit 0 is its inverse. After power-up ``SAFETY_STATUS`` reads 0x52 (reset
-and lock latched) until the first accepted arm, even after the PLLs have
-locked and the domains have left reset.
+those still present. All bits come from one register loaded on every
+oscillator edge, so bit 1 is always the OR of bits 7:4 and bit 0 is its
+inverse. The reset and lock bits reach that register through a two-stage
+synchronizer and appear 2 to 3 cycles after their latch is set, and the clock
+and heartbeat bits appear one cycle after theirs. After power-up
+``SAFETY_STATUS`` reads 0x52 (reset and lock latched) until the first
+accepted arm, even after the PLLs have locked and the domains have left
+reset. Bit 7 is added if no heartbeat arrives within the heartbeat limit,
+and bit 5 if the transmit clock stops for 16 cycles.
 
 Asynchronous paths
 ------------------
@@ -180,9 +221,9 @@ arm is not seen by that arm, and the arm goes through. The pulsers were off
 for the whole of that loss.
 
 On the transmit side the clear asserts at once and is released through a
-two-stage synchronizer on the transmit clock, so with a stopped transmit clock
-the pulser outputs stay cleared. The routed delay from the latches to the
-pulser registers must stay under 20 ns.
+two-stage synchronizer and a copy flop on the transmit clock, so with a
+stopped transmit clock the pulser outputs stay cleared. The routed delay from
+the latches to the pulser registers must stay under 20 ns.
 
 Resets
 ------
@@ -218,7 +259,7 @@ Clock crossings
      - ``regbus_cdc``
    * - ``pulser_force_off``
      - to transmit
-     - asynchronous clear, released on the transmit clock
+     - asynchronous clear, released on the third transmit edge
    * - ``armed``, ``forced_off``
      - to bridge
      - flops, synchronized in the bridge
