@@ -90,16 +90,21 @@ pin of each pair is given in the pin table.
      - 1
      - LVCMOS33
      - high-voltage pulser enable, high when armed
-   * - ``fe_spi_sclk``, ``fe_spi_mosi``, ``fe_spi_miso``, ``fe_spi_cs_n``
-     - out, out, in, out
-     - 1, 1, 1, 4
+   * - ``fe_spi_sclk``, ``fe_spi_mosi``, ``fe_spi_cs_n``
+     - out
+     - 1, 1, 4
      - LVCMOS33
-     - front-end configuration SPI
+     - front-end configuration SPI, the four selects driven together
+   * - ``fe_spi_miso``
+     - in
+     - 1
+     - LVCMOS33
+     - not read by the image
    * - ``fe_reset_n``
      - out
      - 1
      - LVCMOS33
-     - front-end reset
+     - front-end reset, low for 1 us (160 transmit cycles) after every transmit reset
    * - ``mux_spi_sclk``, ``mux_spi_mosi``, ``mux_spi_le``, ``mux_clr``
      - out
      - 1 each
@@ -111,6 +116,49 @@ pin of each pair is given in the pin table.
      - LVCMOS33
      - 0: imaging, 1: pulsers forced off
 
+Every output has a defined level from configuration and while its domain is
+in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Domain
+     - Level after configuration and in reset
+   * - ``pulser_ctrl``, ``pulser_enable``
+     - transmit, safety
+     - low (``pulser_enable`` until the pulsers are armed, ``pulser_ctrl`` until an event fires)
+   * - ``sdram_{a,b}_cs_n``, ``_ras_n``, ``_cas_n``, ``_we_n``
+     - memory
+     - high (command inhibit)
+   * - ``sdram_{a,b}_cke``
+     - memory
+     - low after configuration, high from the first memory-clock edge of the reset
+   * - ``sdram_{a,b}_ba``, ``_addr``, ``_dqm``
+     - memory
+     - low
+   * - ``sdram_a_dq``, ``sdram_b_dq``
+     - memory
+     - released
+   * - ``bridge_wr_n``, ``bridge_rd_n``, ``bridge_oe_n``
+     - bridge
+     - high
+   * - ``bridge_data``
+     - bridge
+     - released in reset, then driven by the image while ``bridge_oe_n`` is high
+   * - ``fe_spi_cs_n``
+     - transmit
+     - high
+   * - ``fe_spi_sclk``, ``fe_spi_mosi``, ``mux_spi_sclk``, ``mux_spi_mosi``, ``mux_spi_le``
+     - transmit
+     - low
+   * - ``mux_clr``
+     - transmit
+     - high until the first multiplexer pattern is latched
+   * - ``status_led``
+     - transmit, safety
+     - bit 0 low, bit 1 high
+
 Bridge bus
 ----------
 
@@ -118,8 +166,9 @@ The bridge is a 245-mode synchronous FIFO with a 32-bit bus, clocked by
 ``bridge_clk``. Every transfer is a whole 32-bit word, and every signal is
 sampled and driven on the rising edge.
 
-To read, the image sees ``bridge_rxf_n`` low, drives ``bridge_oe_n`` low for
-one cycle to hand the bus to the bridge, and then drives ``bridge_rd_n`` low.
+To read, the image sees ``bridge_rxf_n`` low, stops driving the bus for one
+cycle, drives ``bridge_oe_n`` low for one cycle to hand the bus to the
+bridge, and then drives ``bridge_rd_n`` low.
 A word is transferred on every rising edge at which ``bridge_rd_n`` and
 ``bridge_rxf_n`` are both low. The bridge drives data while
 ``bridge_oe_n`` is low, and the image drives the bus only while
@@ -127,8 +176,11 @@ A word is transferred on every rising edge at which ``bridge_rd_n`` and
 
 To write, the image drives a word and ``bridge_wr_n`` low. A word is
 transferred on every rising edge at which ``bridge_wr_n`` and
-``bridge_txe_n`` are both low. When ``bridge_txe_n`` goes high the image
-holds the word that was not taken.
+``bridge_txe_n`` are both low. The image asserts ``bridge_wr_n`` for one
+cycle at a time and at most every other cycle, so it writes at most 200 MB/s.
+When ``bridge_txe_n`` goes high the image holds the word that was not taken
+and strobes it again. While both directions have words waiting, the bus
+changes direction after 32 cycles.
 
 Packets
 -------
@@ -208,7 +260,11 @@ Register map
 
 Register addresses are 16-bit word addresses. Bits 15:12 select the clock
 domain that holds the register. A register not listed reads as 0 and ignores
-writes, with status 0 inside a domain and status 2 for an unknown domain.
+writes, with status 0 inside a domain and status 2 for an unknown domain
+(5, 7 to 15). Register bits not named read as 0 and ignore writes. The reset
+value is taken at every reset of the register's domain. The event tables of
+the engine and the transmit domain are cleared only by configuration and keep
+their contents through a domain reset.
 
 .. list-table::
    :header-rows: 1
@@ -217,202 +273,254 @@ writes, with status 0 inside a domain and status 2 for an unknown domain.
      - Name
      - Access
      - Domain
+     - Reset
      - Function
    * - 0x0000
      - ``ID``
      - R
      - bridge
      - 0x4246_0001
+     - identifier
    * - 0x0001
      - ``STATUS``
      - R
      - bridge
+     -
      - bit 0 pulsers armed, bit 1 forced off, bit 2 imaging, bits 7:4 domains in reset (conditioning, transmit, engine, memory)
    * - 0x0002
      - ``SOFT_RESET``
      - W
      - bridge
-     - bit 0 conditioning, 1 transmit, 2 engine, 3 memory, 4 capture units; clears itself
+     - 0
+     - bit 0 conditioning and capture, 1 transmit, 2 engine, 3 memory, 4 capture units; acts as the data word arrives and reads as 0
    * - 0x0003
      - ``TIMEOUTS``
      - R
      - bridge
-     - register requests ended by time-out
+     - 0
+     - accesses ended by time-out, including the ``FE_STATUS`` reads of status packets, 32 bits, wraps
    * - 0x0004
      - ``FRAMES_SENT``
      - R
      - bridge
-     - frames sent to the host
+     - 0
+     - frames sent to the host, counted when the last word is taken, 32 bits, wraps
    * - 0x0005
      - ``FRAMES_DROPPED``
      - R
      - bridge
-     - frames not taken by the host in time
+     - 0
+     - frames not taken by the host in time, 32 bits, wraps
    * - 0x0006
      - ``OUTPUT_ENABLE``
      - RW
      - bridge
-     - bit 0 sends frames, bit 1 sends status packets
+     - 0
+     - bit 0 sends frames, bit 1 sends status packets of reason 2
    * - 0x1000
      - ``NCO_INC``
      - RW
      - conditioning
-     - oscillator increment (default 715,827,883)
+     - 715,827,883
+     - oscillator increment, 32 bits
    * - 0x1001
      - ``DC_SHIFT``
      - RW
      - conditioning
-     - DC high-pass shift ``K`` (default 8)
+     - 8
+     - DC high-pass shift ``K``, bits 3:0
    * - 0x1002
      - ``WINDOW_DELAY``
      - RW
      - conditioning
-     - ADC samples from the event start to the first window sample
+     - 0
+     - ADC samples from the event start to the first window sample, bits 15:0
    * - 0x1003
      - ``CHANNEL_ENABLE``
      - RW
      - conditioning
-     - bit ``c`` enables channel ``c`` (default all ones)
+     - 0xFFFF_FFFF
+     - bit ``c`` enables channel ``c``
    * - 0x1004
      - ``FE_STATUS``
      - R
      - conditioning
+     - 0x0000_F0F0
      - bits 3:0 aligned, 7:4 flagged, 11:8 bit clock running, 15:12 retrain pending
    * - 0x1005
      - ``FE_TRAIN``
      - W
      - conditioning
-     - bit ``f`` starts a retrain of front end ``f``
+     - 0
+     - bit ``f`` starts a retrain of front end ``f``, reads as 0
+   * - 0x1006
+     - ``EVENTS_LOST``
+     - R
+     - conditioning
+     - 0
+     - see :doc:`conditioning`, Registers
+   * - 0x1007
+     - ``WINDOW_STATUS``
+     - R
+     - conditioning
+     -
+     - see :doc:`conditioning`, Registers
    * - 0x1008 + f
      - ``FE_SLOT``
      - R
      - conditioning
-     - front end ``f``: bitslip in bits 3:0, unwrapped slot delay in bits 15:8
+     - 0
+     - front end ``f``: bitslip (0 to 11) in bits 3:0, own slot delay in bits 15:8 as an 8-bit two's complement value
    * - 0x2000
      - ``EVENT_PERIOD``
      - RW
      - transmit
-     - transmit cycles per event, a multiple of 16 (default 333,328)
+     - 333,328
+     - transmit cycles per event, bits 23:4 kept and bits 3:0 read as 0, so a multiple of 16
    * - 0x2001
      - ``EVENTS_PER_FRAME``
      - RW
      - transmit
-     - 1 to 16 (default 16)
+     - 16
+     - 1 to 16; a write of 0 stores 1 and a write above 16 stores 16
    * - 0x2002
      - ``RUN``
      - RW
      - transmit
+     - 0
      - bit 0 fires events, bit 1 runs the alignment check after each window
    * - 0x2003
      - ``EVENTS_DELAYED``
      - R
      - transmit
-     - events held back for a free buffer
+     - 0
+     - events held back for a free buffer, 32 bits, wraps
    * - 0x2004
      - ``EVENT_COUNT``
      - R
      - transmit
-     - events fired since reset
+     - 0
+     - events fired since reset, 32 bits, wraps
    * - 0x2200 + 32k + ch
      - ``TX_DELAY``
      - RW
      - transmit
-     - fire delay of pulser channel ``ch`` in event ``k``, in 6.25 ns steps (bits 11:0)
+     - 0, not reset
+     - fire delay of pulser channel ``ch`` in event ``k``, in 6.25 ns steps, bits 11:0
    * - 0x2400 + 4k + w
      - ``MUX_PATTERN``
      - RW
      - transmit
+     - 0, not reset
      - multiplexer word ``w`` (elements ``32w`` to ``32w+31``) of event ``k``
    * - 0x3000
      - ``IMG_COLS``
      - RW
      - engine
-     - columns NC, multiple of 8 (default 192)
+     - 192
+     - columns NC, bits 7:3 kept, so a multiple of 8
    * - 0x3001
      - ``IMG_ROWS``
      - RW
      - engine
-     - rows NR (default 512)
+     - 512
+     - rows NR, bits 9:0
    * - 0x3002
      - ``IMG_X0``
      - RW
      - engine
-     - lateral position of column 0 in ``u``, signed 16 bits (default -3,895)
+     - -3,895
+     - lateral position of column 0 in ``u``, signed 16 bits
    * - 0x3003
      - ``IMG_DX``
      - RW
      - engine
-     - column spacing in ``u``, 1 to 255 (default 41)
+     - 41
+     - column spacing in ``u``, 1 to 255
    * - 0x3004
      - ``IMG_DZ``
      - RW
      - engine
-     - depth step in ``u``, 1 to 63 (default 30)
+     - 30
+     - depth step in ``u``, 1 to 63, bits 5:0
    * - 0x3005
      - ``APOD_FNUM``
      - RW
      - engine
-     - four times the F-number (default 6)
+     - 6
+     - four times the F-number, bits 7:0
    * - 0x3006
      - ``PHASE_KAPPA``
      - RW
      - engine
-     - phase per path unit (default 1,024)
+     - 1,024
+     - phase per path unit, bits 15:0
    * - 0x3007
      - ``SUM_SHIFT``
      - RW
      - engine
-     - adder-tree output shift, 1 to 15 (default 7)
+     - 7
+     - adder-tree output shift, 1 to 15, bits 3:0
    * - 0x3400 + 64k
      - ``EVT_XV``
      - RW
      - engine
+     - 0, not reset
      - virtual source lateral position of event ``k``, signed 16 bits
    * - 0x3401 + 64k
      - ``EVT_ZV``
      - RW
      - engine
+     - 0, not reset
      - virtual source distance behind the face of event ``k``, 0 to 32,767
    * - 0x3420 + 64k + ch
      - ``EVT_XE``
      - RW
      - engine
+     - 0, not reset
      - element position on channel ``ch`` in event ``k``, signed 16 bits
    * - 0x4000
      - ``FRAME_COUNT``
      - R
      - memory
-     - frames completed in SDRAM
+     - 0
+     - frames completed in SDRAM, 32 bits, wraps
    * - 0x4001
      - ``CINE_CONTROL``
      - RW
      - memory
+     - 0
      - bit 0 records, writing 0 freezes at the next frame boundary; writing 1 to bit 1 abandons the frame being recorded at once (reads as 0)
    * - 0x4002
      - ``LOG_OFFSET``
      - RW
      - memory
-     - log-compression offset (default 16)
+     - 16
+     - log-compression offset, bits 7:0
    * - 0x4003
      - ``CINE_FRAMES``
      - RW
      - memory
-     - ring length ``L`` in frames, bits 5:0, 1 to 60 (default 60); 0 and values above 60 are taken as 60 when recording starts
+     - 60
+     - ring length ``L`` in frames, bits 5:0, 1 to 60; 0 and values above 60 are taken as 60 when recording starts
    * - 0x4004
      - ``CINE_STATUS``
      - R
      - memory
+     -
      - bit 0 recording a frame, bit 1 frozen, bit 2 cine read in progress, bits 13:8 newest slot, bits 21:16 frames held, bits 29:24 ring length in use
    * - 0x6000
      - ``SAFETY_STATUS``
      - R
      - safety
-     - bit 0 armed, bit 1 forced off, bits 7:4 cause (reset, clock, lock, heartbeat)
+     - 0x52
+     - bit 0 armed, bit 1 forced off, bits 7:4 cause (reset, clock, lock, heartbeat), see :doc:`safety`
    * - 0x6001
      - ``ARM``
      - W
      - safety
-     - writing 0x0000_A55A arms the pulsers after a force-off
+     - 0
+     - writing 0x0000_A55A arms the pulsers after a force-off, any other value does nothing, reads as 0
 
 SDRAM
 -----
@@ -450,8 +558,10 @@ pixel, buffer or bus, or states that their order is free.
      - The read returns the value before the update.
    * - A write to ``FE_TRAIN`` and the end of a training step of the same front end
      - The write wins. The front end stays pending and is trained again in the next check interval.
+   * - Two writes to one register
+     - They take effect in the order they were sent, and the second value stays. A read sent between them returns the first value.
    * - A write to a register and the event that latches it
-     - The conditioning registers are taken at the acceptance of an event start, the engine registers at the start of an event (``IMG_COLS`` and ``IMG_ROWS`` at event 0) and ``EVENT_PERIOD`` at the next fire. A write in the cycle of the latch reaches the following event.
+     - The conditioning registers are taken at the acceptance of an event start, the engine registers at the start of an event (``IMG_COLS`` and ``IMG_ROWS`` at event 0) and ``EVENT_PERIOD`` at the next fire. A write in the cycle of the latch reaches the following event. ``EVENTS_PER_FRAME`` must be changed only while ``RUN`` is 0, because the sequencer compares it with the event index up to two cycles late, so a write just before a fire can end a frame at the old length.
    * - A write to the engine event table and the setup read of the same entry
      - The write holds the read off for one cycle. The event being set up or the next use of the entry sees the new value, and the order is free.
    * - A write to ``TX_DELAY`` or ``MUX_PATTERN`` and the sequencer read of the same table
@@ -487,13 +597,13 @@ pixel, buffer or bus, or states that their order is free.
    * - A frame packet and responses on the bridge
      - Packets are never interleaved. At a packet boundary a waiting response goes first, and a frame packet that has started is sent to its end. A full-size frame packet of 24,580 words therefore holds a response back for at least 0.49 ms. A pending status packet and a queued request are served alternately.
    * - A soft reset during a register access to the same domain
-     - The soft reset holds the domain for 16 bridge cycles plus its own reset synchronizer, about 0.2 us, well inside the 10.24 us time-out. The access is answered with status 0 and takes place either before the reset, whose defaults then replace a written value, or after it, on the reset values. The order is free. Only a reset that lasts until the time-out, such as a lost PLL lock, ends the access with status 1.
+     - The soft reset holds the domain for 16 bridge cycles plus its own reset synchronizer and copies, about 0.2 us, well inside the 10.24 us time-out. The access is answered with status 0. It takes place before the reset, whose defaults then replace a written value, or after it, on the reset values, or both, when the reset cuts the acknowledge off after the access. The crossing then repeats the access after the reset, and the answer is that of the repeated access. The order is free, and an access with a side effect (``FE_TRAIN``, ``CINE_CONTROL`` bit 1) may act twice. Only a reset that lasts until the time-out, such as a lost PLL lock, ends the access with status 1.
 
 Notes on the maps
 ~~~~~~~~~~~~~~~~~
 
-``OUTPUT_ENABLE`` resets to 0. You must set bit 0 to receive frames and bit 1
-to receive status packets of reason 2.
+You must set ``OUTPUT_ENABLE`` bit 0 to receive frames and bit 1 to receive
+status packets of reason 2.
 
 Frame packets carry tag 0. Frame numbers start again at 0 after a reset of
 the transmit domain.
@@ -514,10 +624,6 @@ packet ends after word 3, so a host must accept a frame of 0 x 0 pixels. A
 reset of the bridge domain cuts a packet off, and the next packet starts with
 a header.
 
-``FE_SLOT`` holds the bitslip (0 to 11) in bits 3:0 and the front end's own
-slot delay in bits 15:8 as an 8-bit two's complement value.
-``FE_STATUS`` resets to 0x0000_F0F0.
-
 ``RUN`` = 2 makes check-only events at the same period. They have no event
 start, no pulses and no count, but the alignment check runs, so the front
 ends can be trained before imaging. After a reset of the conditioning or
@@ -533,9 +639,6 @@ A host word in the header position whose type is not 0x01 to 0x04 is dropped
 without a response, and the next word is taken as a header again. The words
 of a packet with an unknown type are therefore read as headers as well, and
 one whose bits 31:24 are 0x01 to 0x04 starts a request.
-
-The conditioning domain also holds ``EVENTS_LOST`` (0x1006) and
-``WINDOW_STATUS`` (0x1007), which :doc:`conditioning` describes (Registers).
 
 ``STATUS`` bit 2 is high while the transmit domain is out of reset and the
 pulsers are not forced off. It does not show ``RUN``. Bit 3 reads 0.
