@@ -94,14 +94,10 @@ Ports
      - out, in, in
      - 1, 64, 1
      - read side of the cine data FIFO in the memory block
-   * - ``armed``, ``forced_off``
-     - in
-     - 1, 1
-     - safety domain levels
-   * - ``imaging``
+   * - ``forced_off``
      - in
      - 1
-     - level from the top level
+     - safety domain level
    * - ``domain_reset``
      - in
      - 4
@@ -556,7 +552,7 @@ Clock crossings
      - under 10 ns
    * - Safety, top level, each domain
      - Bridge
-     - ``armed``, ``forced_off``, ``imaging``, ``domain_reset``, one seven-bit two-stage synchronizer
+     - ``forced_off`` and ``domain_reset``, one five-bit two-stage synchronizer, then armed and imaging derived from its outputs
      - under 10 ns
 
 A toggle that changes at most once per 100 ns is never missed by a two-stage

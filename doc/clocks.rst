@@ -476,11 +476,10 @@ one is checked as a plain register.
      - ``marker_meta``, ``marker_sync``, ``marker_last``
 
 The release chain of ``transmit_reset_tree`` in ``pulser_outputs``
-(``clear_sync.release_sync.chain``) carries no mark, and the rule of the
-pulser force-off in ``constraints/crossings.csv`` names
-``clear_sync.chain``. That rule therefore matches no flop of the current RTL,
-and the crossing check will fail on a routed design of it (a rule without a
-crossing) until the chain is marked and the rule renamed.
+(``clear_sync.release_sync.chain``) carries no mark, so the pulser force-off
+rule in ``constraints/crossings.csv`` names every flop under ``clear_sync``
+as a sink instead. The check of a path through logic into a synchronizer does
+not cover these flops.
 
 A rule that names a synchronizer matches only marked flops, by any RTL name
 of the flop output (``register_crossing[0].crossing.sync_busy.stage1``). The

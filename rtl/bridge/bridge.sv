@@ -44,9 +44,7 @@ module bridge #(
     input  logic             cine_out_empty,
 
     // status from other domains
-    input  logic             armed,
     input  logic             forced_off,
-    input  logic             imaging,
     input  logic [3:0]       domain_reset
 );
 
@@ -60,17 +58,22 @@ module bridge #(
     reset_copy transmitter_reset (.clk, .rst_in(rst), .rst(transmitter_rst));
     reset_copy stream_reset (.clk, .rst_in(rst), .rst(stream_rst));
 
-    // bring status levels into the bridge clock
-    logic [6:0] status_levels;
+    // Bring each status level in on its own flop and combine them after
+    // the synchronizer, because a LUT in front of it would mix the safety
+    // and transmit domains in one sampled bit.
+    logic [4:0] status_levels;
     logic [7:0] status;
+    logic       status_forced_off, status_imaging;
 
-    sync_bits #(.WIDTH(7)) sync_status (
+    sync_bits #(.WIDTH(5)) sync_status (
         .clk, .rst(status_rst),
-        .d({domain_reset, imaging, forced_off, armed}),
+        .d({domain_reset, forced_off}),
         .q(status_levels)
     );
 
-    assign status = {status_levels[6:3], 1'b0, status_levels[2:0]};
+    assign status_forced_off = status_levels[0];
+    assign status_imaging = !status_levels[2] && !status_forced_off;
+    assign status = {status_levels[4:1], 1'b0, status_imaging, status_forced_off, !status_forced_off};
 
     // Each dropped frame toggles a memory-domain flop. The toggle passes
     // two more flops than the memory reset bit, and edges are ignored while
@@ -90,7 +93,7 @@ module bridge #(
             memory_quiet <= '0;
         end else begin
             dropped_stages[3:1] <= dropped_stages[2:0];
-            if (status_levels[6])
+            if (status_levels[4])
                 memory_quiet <= 3'd4;
             else if (memory_quiet != '0)
                 memory_quiet <= memory_quiet - 1'b1;
@@ -98,7 +101,7 @@ module bridge #(
     end
 
     assign frame_dropped = (dropped_stages[3] != dropped_stages[2])
-                           && !status_levels[6] && (memory_quiet == '0);
+                           && !status_levels[4] && (memory_quiet == '0);
 
     // bus, packets and register master
     logic tx_valid, tx_mark, tx_take, tx_mark_sent;
@@ -162,7 +165,7 @@ module bridge #(
     cine_stream stream (
         .clk, .rst(stream_rst),
         .busy(cine_busy), .accepted(cine_accepted), .start(cine_start),
-        .memory_reset(status_levels[6]), .cut(cine_cut),
+        .memory_reset(status_levels[4]), .cut(cine_cut),
         .fifo_empty(cine_out_empty), .fifo_head(cine_out_data), .fifo_pop(cine_out_pop),
         .word_valid(cine_valid), .word_data(cine_data), .word_last(cine_last), .word_take(cine_take)
     );

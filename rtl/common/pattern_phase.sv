@@ -20,13 +20,14 @@ module pattern_phase #(
     logic [1:0] settle;
     logic toggle_seen;
 
+    // The falling-edge flop takes no reset. A reset on it is timed from the
+    // rising-edge reset copy in half a period, and its contents are ignored
+    // until the stages have refilled anyway.
+    initial toggle_half = 1'b0;
+
     (* synchronizer = "true" *)
-    always_ff @(negedge clk or posedge rst) begin
-        if (rst)
-            toggle_half <= 1'b0;
-        else
-            toggle_half <= pattern_toggle;
-    end
+    always_ff @(negedge clk)
+        toggle_half <= pattern_toggle;
 
     // ignore the flops' contents until they have refilled after reset
     always_ff @(posedge clk or posedge rst) begin

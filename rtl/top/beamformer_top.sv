@@ -384,7 +384,10 @@ module beamformer_top #(
     logic        bridge_data_oe;
     logic        heartbeat_toggle;
     logic        arm_toggle;
+    // armed is the safety bench's view, the bridge derives its own
+    /* verilator lint_off UNUSEDSIGNAL */
     logic        armed;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        forced_off;
     logic        imaging;
 
@@ -423,9 +426,7 @@ module beamformer_top #(
         .cine_out_pop(cine_out_pop),
         .cine_out_data(cine_out_data),
         .cine_out_empty(cine_out_empty),
-        .armed(armed),
         .forced_off(forced_off),
-        .imaging(imaging),
         .domain_reset(domain_reset)
     );
 
