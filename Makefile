@@ -4,8 +4,9 @@ PYTHON  ?= python3
 BUILD   ?= build
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
-ROUTER  ?= router2
-ROUTER_FLAGS ?= --threads 2
+# router2 diverged on every seed of runs/pnr-11 and runs/pnr-12, router1 routed all four
+ROUTER  ?= router1
+ROUTER_FLAGS ?=
 # unit regions of scripts/floorplan.py in place and route (1) or only the
 # block RAM and multiplier binding (0); see runs/pnr-10
 UNIT_REGIONS ?= 0

@@ -20,7 +20,7 @@ Capture f        90 MHz              CLKDIVF, bit clock / 2       word alignment
 Conditioning     120 MHz             PLL A CLKOP                  capture retiming, conditioning, line store
                                                                   writes, capture unit registers
 Transmit         160 MHz             PLL A CLKOS                  event sequencer, pulser output registers, SPI
-Pattern          10 MHz              PLL A CLKOS2                 ``pattern_toggle`` register
+Pattern          10 MHz              PLL A CLKOS2                 ``pattern_toggle`` registers, one per domain
 Engine           90 MHz              PLL B CLKOP                  delay generators, lanes, adder tree, line store
                                                                   reads, cine copy
 Memory           125 MHz             PLL C CLKOP                  SDRAM controller, arbiter, accumulator,
@@ -84,9 +84,10 @@ Coinciding edges
 All three outputs of PLL A are at zero phase, so the 120 MHz and 160 MHz
 rising edges coincide every 25 ns, and every rising edge of the 10 MHz clock
 is one of them. Elsewhere their nearest edges are 2.08 ns apart. The
-``pattern_toggle`` register on the 10 MHz clock changes every 100 ns, and the
-conditioning and transmit domains both sample it on the falling edge of their
-own clock, half a period after the common rising edge that launched it. The
+``pattern_toggle`` registers on the 10 MHz clock change every 100 ns, one
+copy for each of the conditioning and transmit domains so that each sits
+beside its sampler, and each domain samples its copy on the falling edge of
+its own clock, half a period after the common rising edge that launched it. The
 skew between the global trees then only has to stay under half a period on
 either side, and the routed delay needs no lower bound. When a domain sees it
 change, its previous edge was the start of the 100 ns pattern, and its

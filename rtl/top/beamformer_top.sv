@@ -59,7 +59,7 @@ module beamformer_top #(
 
     // clocks and resets
     logic cond_clk, tx_clk, engine_clk, mem_clk, mem_clk_shifted, safety_clk;
-    logic pattern_toggle;
+    logic [1:0] pattern_toggle;
     logic pll_lock_a, pll_lock_b, pll_lock_c;
     logic cond_rst, capture_rst, tx_rst, engine_rst, mem_rst, bridge_rst, safety_rst;
     logic [4:0] soft_reset_pulse;
@@ -190,7 +190,7 @@ module beamformer_top #(
         .cond_rst(frontend_cond_rst),
         .capture_rst(frontend_capture_rst),
         .engine_rst(frontend_engine_rst),
-        .pattern_toggle(pattern_toggle),
+        .pattern_toggle(pattern_toggle[0]),
         .rb_valid(rb_valid[0]),
         .rb_write(rb_write[0]),
         .rb_addr(rb_addr[0]),
@@ -441,7 +441,7 @@ module beamformer_top #(
     transmit event_sequencer (
         .clk(tx_clk),
         .rst(transmit_unit_rst),
-        .pattern_toggle(pattern_toggle),
+        .pattern_toggle(pattern_toggle[1]),
         .rb_valid(rb_valid[1]),
         .rb_write(rb_write[1]),
         .rb_addr(rb_addr[1]),

@@ -17,7 +17,7 @@ module clock_reset (
     output logic       mem_clk,
     output logic       mem_clk_shifted,
     output logic       safety_clk,
-    output logic       pattern_toggle,
+    output logic [1:0] pattern_toggle,
 
     output logic       pll_lock_a,
     output logic       pll_lock_b,
@@ -183,8 +183,12 @@ module clock_reset (
     // The 10 MHz clock drives one flop only, so nextpnr left it on fabric
     // routing 8 ns late against the other PLL A clocks; a global buffer
     // keeps its edge on the common edge.
+    // One toggle flop per sampling domain (0 conditioning, 1 transmit), so
+    // each can be placed beside its falling-edge sampler. A single flop sat
+    // between the two units, over 2 ns of routing from either. Keep both
+    // copies, or synthesis merges them back into one.
     logic pattern_global_clk;
-    logic pattern_flop = 1'b0;
+    (* keep *) logic [1:0] pattern_flop = '0;
 
     DCCA pattern_buffer (.CLKI(pattern_clk), .CE(1'b1), .CLKO(pattern_global_clk));
 
