@@ -140,14 +140,14 @@ specification states them.
    `pulser_outputs` and `sdram_pads` hold I/O registers and cannot be run
    alone by `flow/ooc_unit.sh`; memory was timed only with its pads replaced
    by flops in a copy outside the repository.
-5. **Crossing rules and the reset copies.** Synchronizer flops now carry a
+5. **Crossing rules and the reset copies.** Synchronizer flops carry a
    `(* synchronizer *)` attribute that the routed dump keeps, the rules name
-   them by that mark and their RTL name, and a path through logic into a
-   synchronizer fails the check (`tests/test_crossings.py`). The rules were
-   written before the per-unit reset copies and the memory split, and no
-   routed design of the current RTL exists to run them on, so rules that
-   name a domain reset (for example the lock latch rule) may not match the
-   copied nets.
+   them by that mark and their RTL name, a path through logic into a
+   synchronizer fails the check (`tests/test_crossings.py`), and
+   `scripts/check_rule_names.py` fails `make pack` on a rule that matches no
+   cell of the netlist. The release chain of the pulser clear
+   (`transmit_reset_tree`) carries no synchronizer mark, so its rule names
+   those flops as sinks and the through-logic check does not cover them.
 6. **Skews that nextpnr does not time.** nextpnr gives a global net no delay
    from its DCCA to each load and has no delay for I/O registers, output
    buffers, ECLKSYNCB or CLKDIVF. The pulser-control skew therefore comes
@@ -259,9 +259,33 @@ specification states them.
     of conditioning, transmit and memory therefore still miss as in known
     issue 1, and no hold, crossing or skew figure or bitstream exists for
     this RTL.
-28. **Checks done by hand only.** That the per-group transmit copies survive
-    synthesis as separate flops, and the pulser group map against
-    `constraints/pins.csv`, were checked by reading the netlist and the pin
-    table, not by a committed check. The power-up value of the reset copies
+28. **Reset copy power-up value.** The power-up value of the reset copies
     is given in an initial block; it was linted and simulated in the CI
-    cases but not checked on a bitstream.
+    cases but not checked on a bitstream. The per-group transmit copies and
+    the pulser group map against `constraints/pins.csv` are now checked by
+    `scripts/check_rule_names.py` in `make pack`.
+29. **Register access repeated after a domain reset.** When a domain reset
+    clears the acknowledge of an access that has already taken effect,
+    `regbus_cdc` runs the access again after the reset, so a write with a
+    side effect (`FE_TRAIN`, `CINE_CONTROL` bit 1) can act twice
+    (`doc/interface.rst`). No case covers it.
+30. **Host rules not enforced.** `EVENTS_PER_FRAME` must be written only
+    while `RUN` is 0; the RTL does not check it.
+31. **Status LED from two domains.** `status_led[0]` (imaging) is one gate
+    of the transmit reset and the safety status, so it can glitch for a
+    gate delay. It drives only an LED.
+32. **Assumed output drive.** The LPF sets no drive strength, so the
+    outputs take the device default (8 mA, `doc/pinout.rst`), not checked on
+    a bitstream.
+33. **Memory FIFO reset stage.** The memory block passes second-stage reset
+    copies into the `async_fifo` instances, so those FIFO sides leave reset
+    one edge later than the rule of `doc/clocks.rst` gives. It is
+    documented there, not changed.
+34. **Floorplan gaps.** The 384 `hold_words` flops of the frontend match no
+    unit rule and would be placed freely, and the memory-side regions sit
+    beside the SDRAM command pads, away from the DQ pads. Both matter only
+    with `UNIT_REGIONS=1`.
+35. **Soft reset with a full queue.** `packet_receiver` raises the soft
+    reset pulse even when a full write queue drops the write. The read
+    throttle should keep the queue from filling; no case covers it, so this
+    was found by reading the RTL only.
