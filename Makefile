@@ -7,6 +7,7 @@ SEEDS   ?= 1 2 3 4
 # router2 diverged on every seed of runs/pnr-11 and runs/pnr-12, router1 routed all four
 ROUTER  ?= router1
 ROUTER_FLAGS ?=
+PLACER  ?= static
 # unit regions of scripts/floorplan.py in place and route (1) or only the
 # block RAM and multiplier binding (0); see runs/pnr-10
 UNIT_REGIONS ?= 0
@@ -92,10 +93,10 @@ PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 pnr: synth
 	@mkdir -p $(PNR_DIR)
 	ROUTED_DESIGN=$(PNR_DIR)/routed_design.json UNIT_REGIONS=$(UNIT_REGIONS) \
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) --placer static \
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) --placer $(PLACER) \
 	    --router $(ROUTER) $(ROUTER_FLAGS) --textcfg $(PNR_DIR)/$(TOP).config \
 	    --report $(PNR_DIR)/report.json --sdf $(PNR_DIR)/routed.sdf \
-	    --placed-svg $(PNR_DIR)/placement.svg --pre-pack scripts/carry_outputs.py --pre-place scripts/floorplan.py \
+	    --placed-svg $(PNR_DIR)/placement.svg --pre-pack scripts/carry_outputs.py --pre-place scripts/floorplan.py --pre-route scripts/pattern_toggle.py \
 	    --post-route scripts/nextpnr_net_delays.py -l $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/floorplan.txt; \
 	    echo $$? > $(PNR_DIR)/nextpnr.status
 	cat $(PNR_DIR)/floorplan.txt
