@@ -8,7 +8,7 @@ reads. It runs on the conditioning clock (``cond_clk``, 120 MHz), except for
 the line store read ports, which run on the engine clock (``engine_clk``,
 90 MHz). Besides the capture array, whose units, training and checks are
 described with it, the block contains the event capture, the window control,
-the oscillator, eight conditioning slices, the line store and the buffer
+the two oscillators, eight conditioning slices, the line store and the buffer
 states.
 
 The sources are ``rtl/conditioning/frontend.sv`` (wrapper, registers, event
@@ -141,7 +141,7 @@ The samples are taken on the computed cycles whether or not
 ``sample_strobe`` is high there. A sample taken without the strobe is
 counted in ``WINDOW_STATUS`` and points to a slot change inside the window.
 Output ``m`` (0 to 1,023) is written to address ``m >> 1`` of the even
-(``m`` even) or odd bank of the event's buffer. The last write ends 11
+(``m`` even) or odd bank of the event's buffer. The last write ends 12
 cycles after ``T(3071)``, and the buffer enters the check state 17 cycles
 after ``T(3071)``.
 
@@ -175,7 +175,8 @@ apart within a window, which the window control guarantees.
    * - 6
      - round to 18 bits, write zeros for a disabled channel
 
-The oscillator is shared by all slices. Its phase runs one sample ahead and
+Each side of the die has its own oscillator, which serves its four slices
+(see Timing). Both run the same sequence. The phase runs one sample ahead and
 steps by ``NCO_INC`` at every sample, and ``nco_cos`` and ``nco_sin`` of the
 package ``bf_tables`` give the table values. The lookup runs in every cycle
 and inverts the table values. In the cycle after a take it holds the values
@@ -401,6 +402,37 @@ one clock.
 Resets
 ------
 
+``cond_rst`` reaches no flop of the block directly. It sets a copy of
+itself for each group of flops, and each copy follows ``cond_rst`` one cycle
+later. Assertion is therefore immediate and every flop leaves reset on the
+same edge, one cycle after ``cond_rst`` falls. The capture array copies the
+reset in the same way, once per front end and twice in its control. Every
+copy has the keep attribute, and in the synthesized netlist each is a flop
+of its own that resets at most 203 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Resets
+     - Flops
+   * - ``register_rst``
+     - registers, event counters, ``buffer_free``
+     - 152
+   * - ``window_rst``
+     - window and check control, ``pattern_phase``, ``pattern_on`` synchronizer
+     - 90
+   * - ``side_rst[k]``
+     - side copies, oscillator and hold enables of side ``k``
+     - 39 each
+   * - ``slice_rst[s]``
+     - take and hold state and slice ``s``
+     - 11 each
+
+Note that a register access in the first cycle after ``cond_rst`` falls is
+not taken, because the registers are still held by their copy. An access in
+the cycle after that is the first one taken.
+
 A reset of the conditioning domain alone has these effects:
 
 * A window in progress is abandoned, its buffer returns to free, and its
@@ -417,7 +449,7 @@ A reset of the conditioning domain alone has these effects:
 * ``filled_toggle`` never changes because of a reset, so the engine sees no
   false handover.
 * The registers and both counters return to their defaults. A register read
-  in the first cycle after the reset returns the default value.
+  in the first cycle after the block leaves reset returns the default value.
 
 A reset of the engine domain alone has these effects, as seen by the line
 store and its handshake:
@@ -496,36 +528,78 @@ hop. The control of the block is therefore built so that no register drives
 logic in all eight slices and no decision of more than about four LUT levels
 is routed far.
 
-Every slice keeps its own copies of ``DC_SHIFT``, of its four
-``CHANNEL_ENABLE`` bits and of the window buffer bit, which the keep
-attribute holds apart. Registers in the slice follow the register values
-every cycle and load the copies on ``window_accepted``, one cycle after the
-acceptance, so a write in the cycle of the acceptance still reaches only the
-following event. The copies are first used in the fourth cycle after the
-acceptance.
+The LVDS pins of front ends 0 and 1 are on the left edge of the die
+(banks 7 and 6) and those of front ends 2 and 3 on the right edge (banks 2
+and 3). Their capture and retiming, the hold registers, slices 0 to 3 or 4
+to 7 and the line-store writes of their channels belong at the same edge,
+while the window control, the registers and the capture control sit between
+the two. Every signal that the window control sends to a side therefore
+leaves a register of the window control and is registered again at the side,
+with nothing between the two flops, so that a route across half the die has
+a whole cycle. The side copies all have the same latency of one cycle, so
+each side runs exactly one cycle behind the window control. The words from
+the capture array pass one extra register on their way to the hold
+registers, so every side takes the same words as the window control decides,
+one cycle later. The line-store writes end one cycle later than they would
+without the copies, which is still well before the buffer enters the check
+state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Kept
+     - Loaded from
+   * - take and first-sample flag
+     - per slice
+     - ``take`` and ``take_first``
+   * - hold enable
+     - per front end
+     - ``hold_load``
+   * - captured words
+     - per front end
+     - ``sample_words``, every cycle
+   * - window state, take, ``window_accepted``
+     - per side
+     - the window control registers
+   * - ``NCO_INC``, ``DC_SHIFT``, ``CHANNEL_ENABLE`` (16 bits), window buffer
+     - per side
+     - the register values, every cycle
+   * - oscillator (step, phase, lookup and negated values)
+     - per side
+     - the side copies above
+
+Each side keeps its own oscillator, so the table lookup and its 32-bit phase
+adder are built twice and no oscillator output crosses the die. Every slice
+then keeps its own copies of ``DC_SHIFT``, of its four ``CHANNEL_ENABLE``
+bits and of the window buffer bit. Registers in the slice follow the side
+values every cycle and load the copies on the side copy of
+``window_accepted``, two cycles after the acceptance, so a write in the
+cycle of the acceptance still reaches only the following event. The copies
+are first used in the fifth cycle after the acceptance. Yosys merges flops
+with equal inputs, so every copy carries the keep attribute. In the
+synthesized netlist of ``frontend`` every copy above is a flop of its own.
 
 The window control decides ``take`` one cycle ahead (``take_next``) and
-registers it. The window control, the oscillator and each of the eight
-slices have their own copy, and each slice copy drives its own hold state
-(valid, first sample, phase, output index and channel). ``take_next`` does
-not pass the 19-bit wait adder: the wait load ``4 D + u + 8`` is 0 only for
-``D = 0`` and ``u = -8`` and 1 only for ``D = 0`` and ``u = -7``, a flag
-written with ``WINDOW_DELAY`` records ``D = 0``, and the last wait cycle is
-a register of its own. The hold registers of each front end sit beside its
-capture unit at an edge of the die. They load in every cycle up to the
-first take of a window and at each later take, from an enable registered
-per front end from the window state, so the acceptance decode is not in
-their path. The slices ignore the words outside a window.
+registers it, together with ``take_first`` and ``hold_load``. Each slice
+copy drives its own hold state (valid, first sample, phase, output index
+and channel). ``take_next`` does not pass the 19-bit wait adder: the wait
+load ``4 D + u + 8`` is 0 only for ``D = 0`` and ``u = -8`` and 1 only for
+``D = 0`` and ``u = -7``, a flag written with ``WINDOW_DELAY`` records
+``D = 0``, and the last wait cycle is a register of its own. The hold
+registers load in every cycle up to the first take of a window and at each
+later take, so the acceptance decode is not in their path. The slices
+ignore the words outside a window.
 
 Two more decisions are registered a cycle ahead: the end of the check wait
 (``check_expired``) and the handover to a running engine
 (``handover_send``), which enables the filled fields. The event fields are
-copied on ``window_accepted``, and the oscillator step and phase are loaded
-and cleared in every idle cycle, which leaves the acceptance with a small
-fan-out. The multipliers end in their own output registers (see
-Conditioning), and the line-store output register gets its enable, take or
-shift, decoded with the copy controls, so a block RAM output meets one LUT
-before it.
+copied on ``window_accepted``, and the oscillator steps and phases are
+loaded and cleared in every idle cycle of their side, which leaves the
+acceptance with a small fan-out. The multipliers end in their own output
+registers (see Conditioning), and the line-store output register gets its
+enable, take or shift, decoded with the copy controls, so a block RAM output
+meets one LUT before it.
 
 Each registered decision is compared in simulation, in every cycle, with the
 value that its definition gives. A mismatch is reported with ``$error``,
@@ -539,9 +613,11 @@ which fails the testbench. None of them is a timing exception.
    * - ``take_matches``
      - ``take`` with the wait state at a wait count of 0, or the fill state at a take count of 3
    * - ``take_copy_matches``
-     - each slice copy of ``take``, and its first-sample flag, with ``take`` in the wait state
+     - each slice copy of ``take``, and its first-sample flag, with ``take`` in the wait state one cycle earlier
+   * - ``side_copy_matches``
+     - each side copy of ``take`` and of the window state with their values one cycle earlier
    * - ``hold_load_matches``
-     - each front end's hold enable with ``take``, or the idle or wait state
+     - each front end's hold enable with ``take``, or the idle or wait state, one cycle earlier
    * - ``check_expired_matches``
      - ``check_expired`` with ``check_timer`` at ``CHECK_WAIT - 1``
    * - ``handover_send_matches``
@@ -553,7 +629,46 @@ Out-of-context runs
 
 The slice alone (``flow/ooc_unit.sh conditioning_slice 160``) reached 171.6
 to 183.4 MHz on seeds 1 to 4 before its multipliers used their output
-registers, limited by the multiplier.
+registers, limited by the multiplier. With them it reaches the figures below,
+and the side copies and reset copies leave the slice itself unchanged, so
+its netlist and results are the same before and after them. The capture
+control gets two reset copies and was run before and after as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module, tree
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Worst path (logic and routing)
+   * - ``conditioning_slice``, before and after
+     - 204.5
+     - 209.0
+     - 211.5
+     - 220.1
+     - multiplier output or ``first_4`` into the decimator sum (2.16 to 2.34 ns and 2.41 to 2.77 ns)
+   * - ``capture_control``, before
+     - 173.8
+     - 170.7
+     - 176.2
+     - 170.9
+     - slot choice and own delays (1.48 to 2.04 ns and 3.73 to 4.37 ns)
+   * - ``capture_control``, after
+     - 172.9
+     - 169.7
+     - 173.6
+     - 172.3
+     - slot choice and flags (1.48 to 2.04 ns and 3.72 to 4.34 ns)
+
+Figures are Fmax in MHz against 160 MHz. Out of context the units are
+placed compactly, so these runs show the logic depth and not the distance
+across the die that the copies are for. Synthesis of ``frontend`` alone
+(``synth_ecp5 -nowidelut``, the capture primitives as black boxes) gives
+9,574 LUT4, 1,615 CCU2C and 14,335 flip-flops before the copies, and 9,937
+LUT4, 1,647 CCU2C and 14,992 flip-flops after them. The second oscillator
+and the extra word register account for most of the difference.
 
 ``flow/ooc_unit.sh`` cannot run ``frontend``, because the IDDRX2F of the
 capture units need real pins. You therefore run ``frontend`` with a stand-in

@@ -1,5 +1,8 @@
 // Capture of the four front ends
 
+// the power-up value of the reset copies holds the array in reset
+/* verilator lint_off PROCASSINIT */
+
 module capture_array (
     // pins
     input  logic [3:0]   fe_dclk_p,
@@ -42,6 +45,19 @@ module capture_array (
     logic [3:0]       check_ok;
 
     for (genvar f = 0; f < 4; f++) begin : g_front_end
+        // Copy the reset next to the watch and retiming of this front end. It
+        // releases one cycle after cond_rst, as every other copy in the
+        // block, and is kept apart from the copies of the other front ends.
+        (* keep *) logic front_end_rst = 1'b1;
+
+        (* keep *)
+        always_ff @(posedge cond_clk or posedge cond_rst) begin
+            if (cond_rst)
+                front_end_rst <= 1'b1;
+            else
+                front_end_rst <= cond_rst;
+        end
+
         capture_unit #(.FRONT_END(f)) unit (
             .dclk(fe_dclk_p[f]),
             .data(fe_data_p[8*f +: 8]),
@@ -56,7 +72,7 @@ module capture_array (
 
         capture_clock_watch watch (
             .clk(cond_clk),
-            .rst(cond_rst),
+            .rst(front_end_rst),
             .force_down(capture_rst),
             .beat(beat[f]),
             .running(fe_clock_running[f]),
@@ -67,7 +83,7 @@ module capture_array (
 
         capture_retime retime (
             .clk(cond_clk),
-            .rst(cond_rst),
+            .rst(front_end_rst),
             .word(word[f]),
             .marker(marker[f]),
             .slot(pattern_count[1:0]),

@@ -1,5 +1,8 @@
 // Capture training, checks and slot choice
 
+// the power-up value of the reset copies holds the control in reset
+/* verilator lint_off PROCASSINIT */
+
 module capture_control #(
     parameter int SETTLE_WORDS = 16,
     parameter int CHECK_WORDS = 32,
@@ -110,6 +113,23 @@ module capture_control #(
     assign slot = pattern_count[1:0];
     assign tick = (slot == 2'd3);
 
+    // Copy the reset for the state machine (about 190 flops) and for the
+    // choice pipeline, the input registers and the register reads (about
+    // 160). Both copies release one cycle after rst and are kept apart.
+    (* keep *) logic state_rst = 1'b1;
+    (* keep *) logic choice_rst = 1'b1;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state_rst <= 1'b1;
+            choice_rst <= 1'b1;
+        end else begin
+            state_rst <= rst;
+            choice_rst <= rst;
+        end
+    end
+
     // register the inputs from the front ends here, since their watches and
     // retiming sit next to the banks
     logic [3:0] running;
@@ -117,8 +137,8 @@ module capture_control #(
     logic [3:0] check_valid;
     logic [3:0] check_ok;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             running <= '0;
             seen <= '0;
             check_valid <= '0;
@@ -136,8 +156,8 @@ module capture_control #(
     logic count_started;
     logic count_jump;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             count_last <= '0;
             count_started <= 1'b0;
         end else begin
@@ -185,8 +205,8 @@ module capture_control #(
     logic [1:0] upper_vote;
     logic [1:0] lower_vote;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             moved_delay <= '0;
             upper_vote <= '0;
             lower_vote <= '0;
@@ -263,8 +283,8 @@ module capture_control #(
     logic [5:0] candidate_score;
     logic [1:0] candidate_latest;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             candidate <= '0;
             candidate_ok <= 1'b0;
             candidate_score <= '0;
@@ -295,8 +315,8 @@ module capture_control #(
     logic [3:0][7:0] next_own_delay;
     logic [1:0] commit_slot;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             chosen_latest <= '0;
             distance <= '0;
             anchor_found <= 1'b0;
@@ -383,8 +403,8 @@ module capture_control #(
     end
 
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge state_rst) begin
+        if (state_rst) begin
             state <= IDLE;
             words <= '0;
             slip <= '0;
@@ -679,8 +699,8 @@ module capture_control #(
     assign slot_delay = delay[3:0];
 
     // register reads
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             rb_rdata <= '0;
         end else if (rb_valid) begin
             rb_rdata <= '0;

@@ -22,7 +22,7 @@ module capture_unit #(
     logic eclk;
     logic divider_eclk;
     logic sclk;
-    logic rst;
+    logic domain_rst;
 
     ECLKSYNCB edge_sync (
         .ECLKI(dclk), .STOP(eclk_stop), .ECLKO(eclk)
@@ -50,8 +50,32 @@ module capture_unit #(
     );
 
     reset_sync capture_reset (
-        .clk(sclk), .async_rst(hold), .rst(rst)
+        .clk(sclk), .async_rst(hold), .rst(domain_rst)
     );
+
+    // Pass the reset through a registered copy and a copy for the gearing,
+    // as every other domain does, so the gearing leaves reset two cycles
+    // after the synchronizer.
+    /* verilator lint_off PROCASSINIT */
+    (* keep *) logic unit_rst = 1'b1;
+    (* keep *) logic rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge sclk or posedge domain_rst) begin
+        if (domain_rst)
+            unit_rst <= 1'b1;
+        else
+            unit_rst <= domain_rst;
+    end
+
+    (* keep *)
+    always_ff @(posedge sclk or posedge unit_rst) begin
+        if (unit_rst)
+            rst <= 1'b1;
+        else
+            rst <= unit_rst;
+    end
 
     // deserialize 1:4, earliest bit in bit 3
     logic [7:0][3:0] group;

@@ -73,13 +73,38 @@ module frontend
     localparam int DRAIN_CYCLES = 16;
     localparam int TIMER_BITS = $clog2(CHECK_WAIT + 1);
 
+    // copy the reset per group of flops
+    // Each copy releases one cycle after cond_rst. Every copy is a flop of
+    // its own with the keep attribute, or Yosys merges the copies back into
+    // one net that spans the die.
+    (* keep *) logic register_rst = 1'b1;
+    (* keep *) logic window_rst = 1'b1;
+    (* keep *) logic [1:0] side_rst = 2'b11;
+    (* keep *) logic [7:0] slice_rst = '1;
+
+    (* keep *)
+    always_ff @(posedge cond_clk or posedge cond_rst) begin
+        if (cond_rst)
+            register_rst <= 1'b1;
+        else
+            register_rst <= cond_rst;
+    end
+
+    (* keep *)
+    always_ff @(posedge cond_clk or posedge cond_rst) begin
+        if (cond_rst)
+            window_rst <= 1'b1;
+        else
+            window_rst <= cond_rst;
+    end
+
     // follow the 100 ns pattern
     logic [3:0] pattern_count;
     logic       pattern_locked;
 
     pattern_phase #(.PERIOD(12)) pattern (
         .clk(cond_clk),
-        .rst(cond_rst),
+        .rst(window_rst),
         .pattern_toggle(pattern_toggle),
         .count(pattern_count),
         .locked(pattern_locked)
@@ -90,7 +115,7 @@ module frontend
 
     sync_bits #(.WIDTH(1)) pattern_on_sync (
         .clk(cond_clk),
-        .rst(cond_rst),
+        .rst(window_rst),
         .d(pattern_on),
         .q(pattern_on_seen)
     );
@@ -111,8 +136,8 @@ module frontend
     assign capture_access = rb_addr == 16'h1004 || rb_addr == 16'h1005
         || rb_addr[15:2] == 14'(16'h1008 >> 2);
 
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst) begin
+    always_ff @(posedge cond_clk or posedge register_rst) begin
+        if (register_rst) begin
             nco_inc <= 32'd715827883;
             dc_shift <= 4'd8;
             window_delay <= '0;
@@ -276,7 +301,6 @@ module frontend
     logic [3:0]  window_index;
     logic [15:0] window_frame;
     logic        window_last;
-    logic [31:0] window_nco_inc;
     logic [1:0]  take_count;
     logic [3:0]  drain_count;
     logic [15:0] strobe_misses;
@@ -319,9 +343,8 @@ module frontend
     assign wait_load_zero = window_delay_zero && slot_delay == 4'b1000;
     assign wait_load_one = window_delay_zero && slot_delay == 4'b1001;
 
-    // Decide take one cycle ahead from the same state. The window control,
-    // the oscillator and each of the eight slices have their own copy of
-    // the register.
+    // Decide take one cycle ahead from the same state. The slices and the
+    // oscillators copy the registered take a cycle later.
     logic take_next;
 
     always_comb begin
@@ -334,8 +357,8 @@ module frontend
     end
 
     (* keep *)
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst)
+    always_ff @(posedge cond_clk or posedge window_rst) begin
+        if (window_rst)
             take <= 1'b0;
         else
             take <= take_next;
@@ -359,8 +382,8 @@ module frontend
     // Reference cycle R is the next cycle with count 0, 12 cycles after the
     // fire edge. Sample n is taken in cycle R + 4 (WINDOW_DELAY + n) + u, where
     // the slot delay u is signed from -8 to 7, and the wait starts in cycle 4.
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst) begin
+    always_ff @(posedge cond_clk or posedge window_rst) begin
+        if (window_rst) begin
             window_state <= WINDOW_IDLE;
             window_wait <= '0;
             wait_last <= 1'b0;
@@ -432,8 +455,8 @@ module frontend
     // slices copy their settings on window_accepted too.
     logic window_accepted;
 
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst)
+    always_ff @(posedge cond_clk or posedge window_rst) begin
+        if (window_rst)
             window_accepted <= 1'b0;
         else
             window_accepted <= accept;
@@ -456,8 +479,8 @@ module frontend
     assign handover_start = check_active && !handover_due && (check_done || accept || check_expired);
 
     // wait for the alignment check, or hand over without it
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst) begin
+    always_ff @(posedge cond_clk or posedge window_rst) begin
+        if (window_rst) begin
             check_active <= 1'b0;
             check_buffer <= 1'b0;
             handover_due <= 1'b0;
@@ -518,8 +541,8 @@ module frontend
     // reset off the enables of the filled fields.
     logic handover_send;
 
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst)
+    always_ff @(posedge cond_clk or posedge window_rst) begin
+        if (window_rst)
             handover_send <= 1'b0;
         else
             handover_send <= handover_start && !engine_reset_sync[0];
@@ -557,8 +580,8 @@ module frontend
     logic [15:0] starts_ignored;
     logic [15:0] handovers_dropped;
 
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst) begin
+    always_ff @(posedge cond_clk or posedge register_rst) begin
+        if (register_rst) begin
             starts_ignored <= '0;
             handovers_dropped <= '0;
             buffer_free <= 2'b00;
@@ -578,93 +601,170 @@ module frontend
                             check_buffer, check_active, window_buffer, window_state,
                             engine_owns, buffer_free};
 
-    // take one sample of every channel per period
-    // The hold registers sit beside the four capture arrays, at both edges
-    // of the die, so each front end gets its own registered load enable.
-    // They load in every cycle up to the first take of a window and at each
-    // later take. The slices ignore the words outside a window, and this
-    // enable, unlike take, needs no acceptance decode.
-    logic [383:0] hold_words;
-    logic         hold_load_next;
+    // Register the window decisions once more here, so every copy on a side
+    // is loaded from a flop and not from the decode. The sides run one cycle
+    // behind the window control and take their words one cycle later too.
+    logic hold_load_next;
+    logic take_first;
+    logic hold_load;
 
     assign hold_load_next = window_state == WINDOW_IDLE
         || (window_state == WINDOW_WAIT && !take)
         || (window_state == WINDOW_FILL && take_count == 2'd2)
         || (window_state == WINDOW_DRAIN && drain_count == 4'(DRAIN_CYCLES - 1));
 
-    for (genvar f = 0; f < 4; f++) begin : hold
-        logic load = 1'b1;
+    always_ff @(posedge cond_clk or posedge window_rst) begin
+        if (window_rst) begin
+            take_first <= 1'b0;
+            hold_load <= 1'b1;
+        end else begin
+            take_first <= take_next && (window_state == WINDOW_IDLE || window_state == WINDOW_WAIT);
+            hold_load <= hold_load_next;
+        end
+    end
+
+`ifndef SYNTHESIS
+    // keep the window control of the previous cycle for the side checks
+    logic          take_before;
+    window_state_t state_before;
+
+    always @(posedge cond_clk or posedge window_rst) begin
+        if (window_rst) begin
+            take_before <= 1'b0;
+            state_before <= WINDOW_IDLE;
+        end else begin
+            take_before <= take;
+            state_before <= window_state;
+        end
+    end
+`endif
+
+    // copy the window controls and settings to each side
+    // Front ends 0 and 1 and slices 0 to 3 sit at the left edge of the die,
+    // front ends 2 and 3 and slices 4 to 7 at the right edge.
+    logic [1:0]        side_accepted;
+    logic [1:0][15:0]  side_enable;
+    logic [1:0][3:0]   side_dc_shift;
+    logic [1:0]        side_buffer;
+    logic [1:0][15:0]  side_minus_cos;
+    logic [1:0][15:0]  side_minus_sin;
+
+    for (genvar k = 0; k < 2; k++) begin : side
+        window_state_t state_copy;
+        logic          take_copy;
+        logic [31:0]   increment_copy;
 
         (* keep *)
         always_ff @(posedge cond_clk or posedge cond_rst) begin
             if (cond_rst)
-                load <= 1'b1;
+                side_rst[k] <= 1'b1;
             else
-                load <= hold_load_next;
+                side_rst[k] <= cond_rst;
         end
 
+        (* keep *)
+        always_ff @(posedge cond_clk or posedge side_rst[k]) begin
+            if (side_rst[k]) begin
+                state_copy <= WINDOW_IDLE;
+                take_copy <= 1'b0;
+                side_accepted[k] <= 1'b0;
+            end else begin
+                state_copy <= window_state;
+                take_copy <= take;
+                side_accepted[k] <= window_accepted;
+            end
+        end
+
+        (* keep *)
         always_ff @(posedge cond_clk) begin
-            if (load)
-                hold_words[96 * f +: 96] <= sample_words[96 * f +: 96];
+            increment_copy <= nco_inc;
+            side_enable[k] <= channel_enable[16 * k +: 16];
+            side_dc_shift[k] <= dc_shift;
+            side_buffer[k] <= window_buffer;
+        end
+
+        // step the oscillator one sample ahead
+        logic [31:0] increment;
+        logic [31:0] phase;
+        logic        take_last;
+
+        // The step is loaded in every idle cycle, which gives the value of
+        // the acceptance cycle, and the phase restarts in every idle cycle.
+        always_ff @(posedge cond_clk) begin
+            if (state_copy == WINDOW_IDLE)
+                increment <= increment_copy;
+        end
+
+        always_ff @(posedge cond_clk or posedge side_rst[k]) begin
+            if (side_rst[k]) begin
+                phase <= '0;
+                take_last <= 1'b0;
+            end else begin
+                take_last <= take_copy;
+                if (state_copy == WINDOW_IDLE)
+                    phase <= '0;
+                else if (take_copy)
+                    phase <= phase + increment;
+            end
+        end
+
+        // Look up the tables in every cycle and add one in the cycle after a
+        // take, when the lookup holds the phase of the take. The phase keeps
+        // its reset and the inversion sits behind the lookup, so Yosys cannot
+        // absorb either register and builds the tables in LUTs.
+        logic signed [15:0] cos_inverted;
+        logic signed [15:0] sin_inverted;
+
+        always_ff @(posedge cond_clk) begin
+            cos_inverted <= ~nco_cos(phase[31:24]);
+            sin_inverted <= ~nco_sin(phase[31:24]);
+            if (take_last) begin
+                side_minus_cos[k] <= cos_inverted + 16'sd1;
+                side_minus_sin[k] <= sin_inverted + 16'sd1;
+            end
         end
 
 `ifndef SYNTHESIS
         always @(posedge cond_clk)
-            if (load != (take || window_state == WINDOW_IDLE || window_state == WINDOW_WAIT))
-                $error("%m: hold_load_matches failed, load %0d with take %0d in state %0d",
-                       load, take, window_state);
+            if (take_copy !== take_before || state_copy !== state_before)
+                $error("%m: side_copy_matches failed, take %0d state %0d against %0d and %0d a cycle earlier",
+                       take_copy, state_copy, take_before, state_before);
 `endif
     end
 
-    // step the oscillator one sample ahead
-    logic [31:0] nco_phase;
-    logic        take_oscillator;
-    logic        take_last;
+    // take one sample of every channel per period
+    // The hold registers sit beside the four capture arrays, at both edges
+    // of the die, so each front end gets its own copy of the load enable.
+    // They load in every cycle up to the first take of a window and at each
+    // later take, one cycle behind the window control, so the words are
+    // delayed by one register as well. The slices ignore the words outside
+    // a window.
+    logic [383:0] hold_words;
 
-    (* keep *)
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst)
-            take_oscillator <= 1'b0;
-        else
-            take_oscillator <= take_next;
-    end
+    for (genvar f = 0; f < 4; f++) begin : hold
+        logic        load = 1'b1;
+        logic [95:0] words;
 
-    // The step is loaded in every idle cycle, which gives the value of the
-    // acceptance cycle, and the phase restarts in every idle cycle.
-    always_ff @(posedge cond_clk) begin
-        if (window_state == WINDOW_IDLE)
-            window_nco_inc <= nco_inc;
-    end
-
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst) begin
-            nco_phase <= '0;
-            take_last <= 1'b0;
-        end else begin
-            take_last <= take_oscillator;
-            if (window_state == WINDOW_IDLE)
-                nco_phase <= '0;
-            else if (take_oscillator)
-                nco_phase <= nco_phase + window_nco_inc;
+        (* keep *)
+        always_ff @(posedge cond_clk or posedge side_rst[f / 2]) begin
+            if (side_rst[f / 2])
+                load <= 1'b1;
+            else
+                load <= hold_load;
         end
-    end
 
-    // Look up the tables in every cycle and add one in the cycle after a
-    // take, when the lookup holds the phase of the take. The phase keeps
-    // its reset and the inversion sits behind the lookup, so Yosys cannot
-    // absorb either register and builds the tables in LUTs.
-    logic signed [15:0] nco_cos_inverted;
-    logic signed [15:0] nco_sin_inverted;
-    logic signed [15:0] nco_minus_cos;
-    logic signed [15:0] nco_minus_sin;
-
-    always_ff @(posedge cond_clk) begin
-        nco_cos_inverted <= ~nco_cos(nco_phase[31:24]);
-        nco_sin_inverted <= ~nco_sin(nco_phase[31:24]);
-        if (take_last) begin
-            nco_minus_cos <= nco_cos_inverted + 16'sd1;
-            nco_minus_sin <= nco_sin_inverted + 16'sd1;
+        always_ff @(posedge cond_clk) begin
+            words <= sample_words[96 * f +: 96];
+            if (load)
+                hold_words[96 * f +: 96] <= words;
         end
+
+`ifndef SYNTHESIS
+        always @(posedge cond_clk)
+            if (load != (take_before || state_before == WINDOW_IDLE || state_before == WINDOW_WAIT))
+                $error("%m: hold_load_matches failed, load %0d with take %0d in state %0d a cycle earlier",
+                       load, take_before, state_before);
+`endif
     end
 
     // condition four channels per slice
@@ -675,6 +775,8 @@ module frontend
     logic [7:0][35:0] write_data;
 
     for (genvar s = 0; s < 8; s++) begin : slice
+        localparam int SIDE = s / 4;
+
         logic       take_copy;
         logic       first_copy;
         logic       hold_valid;
@@ -683,16 +785,24 @@ module frontend
         logic [1:0] hold_phase;
         logic [9:0] hold_output;
 
+        (* keep *)
+        always_ff @(posedge cond_clk or posedge cond_rst) begin
+            if (cond_rst)
+                slice_rst[s] <= 1'b1;
+            else
+                slice_rst[s] <= cond_rst;
+        end
+
         // Give every slice its own take and hold state, so no control
         // register fans out across the die to all eight.
         (* keep *)
-        always_ff @(posedge cond_clk or posedge cond_rst) begin
-            if (cond_rst) begin
+        always_ff @(posedge cond_clk or posedge slice_rst[s]) begin
+            if (slice_rst[s]) begin
                 take_copy <= 1'b0;
                 first_copy <= 1'b0;
             end else begin
-                take_copy <= take_next;
-                first_copy <= take_next && (window_state == WINDOW_IDLE || window_state == WINDOW_WAIT);
+                take_copy <= take;
+                first_copy <= take_first;
             end
         end
 
@@ -712,8 +822,8 @@ module frontend
         end
 
         (* keep *)
-        always_ff @(posedge cond_clk or posedge cond_rst) begin
-            if (cond_rst) begin
+        always_ff @(posedge cond_clk or posedge slice_rst[s]) begin
+            if (slice_rst[s]) begin
                 hold_valid <= 1'b0;
                 hold_channel <= '0;
             end else begin
@@ -727,26 +837,26 @@ module frontend
 
 `ifndef SYNTHESIS
         always @(posedge cond_clk)
-            if (take_copy != take || first_copy != (take && window_state == WINDOW_WAIT))
-                $error("%m: take_copy_matches failed, take %0d first %0d against take %0d in state %0d",
-                       take_copy, first_copy, take, window_state);
+            if (take_copy !== take_before || first_copy !== (take_before && state_before == WINDOW_WAIT))
+                $error("%m: take_copy_matches failed, take %0d first %0d against take %0d in state %0d a cycle earlier",
+                       take_copy, first_copy, take_before, state_before);
 `endif
 
         conditioning_slice conditioning (
             .clk(cond_clk),
-            .rst(cond_rst),
+            .rst(slice_rst[s]),
             .words(hold_words[48 * s +: 48]),
             .sample_valid(hold_valid),
             .sample_first(hold_first),
             .sample_phase(hold_phase),
             .sample_output(hold_output),
             .channel(hold_channel),
-            .config_load(window_accepted),
-            .config_enable(channel_enable[4 * s +: 4]),
-            .config_dc_shift(dc_shift),
-            .config_buffer(window_buffer),
-            .nco_minus_cos(nco_minus_cos),
-            .nco_minus_sin(nco_minus_sin),
+            .config_load(side_accepted[SIDE]),
+            .config_enable(side_enable[SIDE][4 * (s % 4) +: 4]),
+            .config_dc_shift(side_dc_shift[SIDE]),
+            .config_buffer(side_buffer[SIDE]),
+            .nco_minus_cos(side_minus_cos[SIDE]),
+            .nco_minus_sin(side_minus_sin[SIDE]),
             .write_valid(write_valid[s]),
             .write_buffer(write_buffer[s]),
             .write_channel(write_channel[s]),

@@ -283,6 +283,10 @@ module tb_capture;
         #1000;
         cond_rst = 1'b0;
         capture_rst = 1'b0;
+
+        // wait for the array's reset copies, which release a cycle later
+        @(posedge cond_clk);
+        #1000;
         rb_valid = 1'b1;
         rb_write = 1'b0;
         rb_addr = 16'h1004;

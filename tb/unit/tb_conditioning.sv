@@ -294,6 +294,10 @@ module tb_conditioning;
         repeat (3) @(posedge cond_clk);
         #1000;
         cond_rst = 1'b0;
+
+        // wait for the frontend's reset copies, which release a cycle later
+        @(posedge cond_clk);
+        #1000;
         rb_valid = 1'b1;
         rb_write = 1'b0;
         rb_addr = 16'h1003;
