@@ -1,8 +1,5 @@
 // Capture of the four front ends
 
-// the power-up value of the reset copies holds the array in reset
-/* verilator lint_off PROCASSINIT */
-
 module capture_array (
     // pins
     input  logic [3:0]   fe_dclk_p,
@@ -45,18 +42,10 @@ module capture_array (
     logic [3:0]       check_ok;
 
     for (genvar f = 0; f < 4; f++) begin : g_front_end
-        // Copy the reset next to the watch and retiming of this front end. It
-        // releases one cycle after cond_rst, as every other copy in the
-        // block, and is kept apart from the copies of the other front ends.
-        (* keep *) logic front_end_rst = 1'b1;
+        // copy the reset next to the watch and retiming
+        logic front_end_rst;
 
-        (* keep *)
-        always_ff @(posedge cond_clk or posedge cond_rst) begin
-            if (cond_rst)
-                front_end_rst <= 1'b1;
-            else
-                front_end_rst <= cond_rst;
-        end
+        reset_copy front_end_reset (.clk(cond_clk), .rst_in(cond_rst), .rst(front_end_rst));
 
         capture_unit #(.FRONT_END(f)) unit (
             .dclk(fe_dclk_p[f]),

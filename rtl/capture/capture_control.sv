@@ -1,8 +1,5 @@
 // Capture training, checks and slot choice
 
-// the power-up value of the reset copies holds the control in reset
-/* verilator lint_off PROCASSINIT */
-
 module capture_control #(
     parameter int SETTLE_WORDS = 16,
     parameter int CHECK_WORDS = 32,
@@ -113,22 +110,12 @@ module capture_control #(
     assign slot = pattern_count[1:0];
     assign tick = (slot == 2'd3);
 
-    // Copy the reset for the state machine (about 190 flops) and for the
-    // choice pipeline, the input registers and the register reads (about
-    // 160). Both copies release one cycle after rst and are kept apart.
-    (* keep *) logic state_rst = 1'b1;
-    (* keep *) logic choice_rst = 1'b1;
+    // copy the reset for the state machine and for the choice pipeline
+    logic state_rst;
+    logic choice_rst;
 
-    (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            state_rst <= 1'b1;
-            choice_rst <= 1'b1;
-        end else begin
-            state_rst <= rst;
-            choice_rst <= rst;
-        end
-    end
+    reset_copy state_reset (.clk(clk), .rst_in(rst), .rst(state_rst));
+    reset_copy choice_reset (.clk(clk), .rst_in(rst), .rst(choice_rst));
 
     // register the inputs from the front ends here, since their watches and
     // retiming sit next to the banks

@@ -53,29 +53,12 @@ module capture_unit #(
         .clk(sclk), .async_rst(hold), .rst(domain_rst)
     );
 
-    // Pass the reset through a registered copy and a copy for the gearing,
-    // as every other domain does, so the gearing leaves reset two cycles
-    // after the synchronizer.
-    /* verilator lint_off PROCASSINIT */
-    (* keep *) logic unit_rst = 1'b1;
-    (* keep *) logic rst = 1'b1;
-    /* verilator lint_on PROCASSINIT */
+    // copy the reset for the unit and again for the gearing
+    logic unit_rst;
+    logic rst;
 
-    (* keep *)
-    always_ff @(posedge sclk or posedge domain_rst) begin
-        if (domain_rst)
-            unit_rst <= 1'b1;
-        else
-            unit_rst <= domain_rst;
-    end
-
-    (* keep *)
-    always_ff @(posedge sclk or posedge unit_rst) begin
-        if (unit_rst)
-            rst <= 1'b1;
-        else
-            rst <= unit_rst;
-    end
+    reset_copy unit_reset (.clk(sclk), .rst_in(domain_rst), .rst(unit_rst));
+    reset_copy gearing_reset (.clk(sclk), .rst_in(unit_rst), .rst(rst));
 
     // deserialize 1:4, earliest bit in bit 3
     logic [7:0][3:0] group;

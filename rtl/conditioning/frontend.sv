@@ -74,29 +74,13 @@ module frontend
     localparam int TIMER_BITS = $clog2(CHECK_WAIT + 1);
 
     // copy the reset per group of flops
-    // Each copy releases one cycle after cond_rst. Every copy is a flop of
-    // its own with the keep attribute, or Yosys merges the copies back into
-    // one net that spans the die.
-    (* keep *) logic register_rst = 1'b1;
-    (* keep *) logic window_rst = 1'b1;
-    (* keep *) logic [1:0] side_rst = 2'b11;
-    (* keep *) logic [7:0] slice_rst = '1;
+    logic       register_rst;
+    logic       window_rst;
+    logic [1:0] side_rst;
+    logic [7:0] slice_rst;
 
-    (* keep *)
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst)
-            register_rst <= 1'b1;
-        else
-            register_rst <= cond_rst;
-    end
-
-    (* keep *)
-    always_ff @(posedge cond_clk or posedge cond_rst) begin
-        if (cond_rst)
-            window_rst <= 1'b1;
-        else
-            window_rst <= cond_rst;
-    end
+    reset_copy register_reset (.clk(cond_clk), .rst_in(cond_rst), .rst(register_rst));
+    reset_copy window_reset (.clk(cond_clk), .rst_in(cond_rst), .rst(window_rst));
 
     // follow the 100 ns pattern
     logic [3:0] pattern_count;
@@ -654,13 +638,7 @@ module frontend
         logic          take_copy;
         logic [31:0]   increment_copy;
 
-        (* keep *)
-        always_ff @(posedge cond_clk or posedge cond_rst) begin
-            if (cond_rst)
-                side_rst[k] <= 1'b1;
-            else
-                side_rst[k] <= cond_rst;
-        end
+        reset_copy side_reset (.clk(cond_clk), .rst_in(cond_rst), .rst(side_rst[k]));
 
         (* keep *)
         always_ff @(posedge cond_clk or posedge side_rst[k]) begin
@@ -785,13 +763,7 @@ module frontend
         logic [1:0] hold_phase;
         logic [9:0] hold_output;
 
-        (* keep *)
-        always_ff @(posedge cond_clk or posedge cond_rst) begin
-            if (cond_rst)
-                slice_rst[s] <= 1'b1;
-            else
-                slice_rst[s] <= cond_rst;
-        end
+        reset_copy slice_reset (.clk(cond_clk), .rst_in(cond_rst), .rst(slice_rst[s]));
 
         // Give every slice its own take and hold state, so no control
         // register fans out across the die to all eight.
