@@ -62,6 +62,7 @@ module capture_array (
         capture_clock_watch watch (
             .clk(cond_clk),
             .rst(front_end_rst),
+            .slot(pattern_count[1:0]),
             .force_down(capture_rst),
             .beat(beat[f]),
             .running(fe_clock_running[f]),

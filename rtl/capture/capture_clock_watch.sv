@@ -2,10 +2,12 @@
 
 module capture_clock_watch #(
     parameter int QUIET_LIMIT = 16,
-    parameter int EDGES_TO_START = 8
+    parameter int EDGES_TO_START = 8,
+    parameter logic [1:0] RESTART_SLOT = 2'd1
 ) (
     input  logic clk,
     input  logic rst,
+    input  logic [1:0] slot,
     input  logic force_down,
     input  logic beat,
 
@@ -78,8 +80,13 @@ module capture_clock_watch #(
                 // Stop the edge clock, reset the divider while it is stopped,
                 // then restart it, so the divider and the IDDRX2F registers
                 // start in step. The unit is held throughout.
+                // The last stopped step waits for the pattern, so the edge
+                // clock restarts on the edge that starts RESTART_SLOT. The
+                // divider phase then follows from the bit clock alone and not
+                // from the cycle in which the reset or a beat edge arrived.
                 START: begin
-                    step <= step + 1'b1;
+                    if (step != 5'd23 || slot == RESTART_SLOT - 2'd2)
+                        step <= step + 1'b1;
                     eclk_stop <= (step < 5'd24);
                     divider_rst <= (step >= 5'd8 && step < 5'd16);
                     if (step == 5'd31) begin
