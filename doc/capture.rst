@@ -140,7 +140,11 @@ the cycle after its last group.
 
 The time from the last bit of a word to its register edge depends on the
 phase in which the divider started, by up to two bit times (5.56 ns). This
-is part of the transition spread in the timing budget below.
+is part of the transition spread in the timing budget below. The edge clock
+always restarts on the edge that starts slot 1 (see Resets), so the phase of
+each front end is set by its bit clock against the conditioning clock, and a
+restart gives the same phase again unless drift has moved the bit clock
+across that edge.
 
 Retiming and the common slot
 ----------------------------
@@ -236,7 +240,7 @@ transition spread in the timing budget below.
      - Moves with
    * - Divider phase
      - 0 or 5.56
-     - every retrain, restart and capture reset, between the same two values
+     - a restart after the bit clock has drifted across the restart edge, between the same two values
    * - Jitter and drift (assumed)
      - 1.00
      - temperature and time, bounded
@@ -245,9 +249,10 @@ transition spread in the timing budget below.
      - nothing, fixed per front end
 
 Every transition of every front end therefore stays in one window of 14.56
-ns, below the 16.7 ns limit, however many retrains happen between two
-conditioning resets. A retrain picks one of the two divider phases again and
-does not add to the previous one. The drift in the testbench (up to plus or
+ns, below the 16.7 ns limit, however many restarts happen between two
+conditioning resets. A restart picks one of the two divider phases again and
+does not add to the previous one. A retrain only changes the bitslip and
+leaves the divider running. The drift in the testbench (up to plus or
 minus 1.2 ns in ``front_end_skew``) widens the window to 15.96 ns, still
 below the limit.
 
@@ -428,8 +433,26 @@ When a bit clock stops, the front end is flagged about 21 cycles (175 ns)
 after the last bit clock edge and its unit is held in reset. Until then the
 strobe repeats the last word of that front end. When the clock returns, the
 watch counts eight edges, stops the edge clock, resets the divider and the
-IDDRX2F while it is stopped, restarts the edge clock and releases the unit,
-which takes 32 cycles. The front end is trained in the next interval.
+IDDRX2F while it is stopped, restarts the edge clock on the edge that starts
+slot 1 and releases the unit, which takes 32 to 35 cycles. The front end is
+trained in the next interval. A capture reset and a conditioning reset
+restart every unit in the same way.
+
+The restart waits for slot 1 because the divider phase is set by the
+restart edge. A restart on the eighth beat edge would depend on the cycle in
+which the reset ended. For example, one more reset copy between ``cond_rst``
+and the watches can make them miss the first beat edge after the reset. In
+the case ``slot_limit`` they then restart five cycles later, every front end
+gets the other divider phase, its markers move by 5.56 ns and the first
+common delay becomes 2 instead of 3. With the fixed slot, a change in the
+reset latency moves the restart by whole sample periods, which keeps the
+phase.
+
+Any restart slot keeps every front end within the budget below. Slot 1 is
+the slot at which most front ends restarted at start-up in the top-level
+cases before the slot was fixed. The cases ``slot_limit``,
+``front_end_skew_outside`` and ``front_end_skew_late`` expect the divider
+phases that it gives, and fail with any other slot.
 
 A jump of ``pattern_count`` that is not the next count moves every slot.
 The array then treats every front end as after a capture reset, except that

@@ -133,10 +133,13 @@ of front end 1 (both bridge inputs on the pin) also routes, with one edge
 clock (bank 6 ECLK1) for both the IDDRX2F and the CLKDIVF. It does not help
 on the right side, where nextpnr gives a bridged clock ECLK0.
 
-After every capture reset or retrain, hold the CLKDIVF in reset while the
-ECLKSYNCB (both of them for front ends 1 and 3) is stopped, then release the
-reset and then restart the edge clock, so the capture clock starts in a
-known phase of the bit clock.
+After every capture reset or restart of a bit clock, hold the CLKDIVF in
+reset while the ECLKSYNCB (both of them for front ends 1 and 3) is stopped,
+then release the reset and then restart the edge clock, so the capture clock
+starts in a known phase of the bit clock. The edge clock restarts on the
+conditioning edge that starts slot 1 of the 100 ns pattern (``pattern_count``
+1, 5 or 9), so that phase depends on the bit clock of the front end and not
+on the cycle in which the reset ended (see :doc:`capture`, Resets).
 
 Safety clock
 ------------
@@ -534,7 +537,7 @@ Safety          OSCG             configuration only
 Conditioning    PLL A CLKOP      configuration, PLL A lock low, ``SOFT_RESET`` bit 0
 Transmit        PLL A CLKOS      configuration, PLL A lock low, ``SOFT_RESET`` bit 1
 Pattern         PLL A CLKOS2     configuration, PLL A lock low
-Capture f       capture f        conditioning reset, ``SOFT_RESET`` bit 4, retrain of front end f
+Capture f       capture f        conditioning reset, ``SOFT_RESET`` bit 4, stopped bit clock of front end f
 Engine          PLL B CLKOP      configuration, PLL B lock low, ``SOFT_RESET`` bit 2
 Memory          PLL C CLKOP      configuration, PLL C lock low, ``SOFT_RESET`` bit 3
 Bridge          ``bridge_clk``   configuration only
@@ -597,7 +600,11 @@ Stage 2             each region of a unit               at most about 256 flops
      - one per side, taken from the stage-1 copies that the user passes in
    * - ``clock_reset``
      - the soft reset stretcher takes a chain of two copies of the bridge reset
-   * - ``transmit``, ``frontend``, ``memory``
+   * - ``frontend``
+     - registers, window control, one per side and one per slice (see :doc:`conditioning`, Resets), and in the capture array one per front end for its watch and retiming and two in the capture control, for the state machine and for the slot choice
+   * - ``capture_unit``
+     - the capture-clock synchronizer of each unit drives a unit copy, and a second copy of that resets the gearing
+   * - ``transmit``, ``memory``
      - none yet, so their flops leave reset on the first edge after the synchronizer
 
 A crossing or a FIFO is passed the stage-1 copy, never a stage-2 copy, because
@@ -608,9 +615,8 @@ synchronizers.
 
 In the netlist of ``make synth`` at ``5fbbbce`` all 96 copies are present. The
 largest stage-2 loads are the bridge register master (333 flops) and the
-engine control (287 flops). The stage-1 copies of the memory (990 flops), the
-conditioning side of the frontend (831) and the transmit unit (426) still
-reset their whole unit.
+engine control (287 flops). The stage-1 copies of the memory (990 flops) and
+the transmit unit (426) still reset their whole unit.
 
 Every copy flop carries a ``keep`` attribute. Yosys otherwise merges the copies
 of one reset, which have the same clock, set and data, back into one flop.

@@ -406,9 +406,13 @@ Resets
 itself for each group of flops, and each copy follows ``cond_rst`` one cycle
 later. Assertion is therefore immediate and every flop leaves reset on the
 same edge, one cycle after ``cond_rst`` falls. The capture array copies the
-reset in the same way, once per front end and twice in its control. Every
-copy has the keep attribute, and in the synthesized netlist each is a flop
-of its own that resets at most 203 flops.
+reset in the same way, once per front end (``front_end_rst``, for its clock
+watch and retiming) and twice in its control (``state_rst`` and
+``choice_rst``). These copies release on the same edge as those below, so
+``pattern_phase``, the retiming and the slot choice leave reset together.
+Every copy is a ``reset_copy`` instance, whose flop has the keep attribute,
+and in the synthesized netlist each is a flop of its own that resets at
+most 203 flops.
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +436,12 @@ of its own that resets at most 203 flops.
 Note that a register access in the first cycle after ``cond_rst`` falls is
 not taken, because the registers are still held by their copy. An access in
 the cycle after that is the first one taken.
+
+The copies delay the end of the reset at the clock watches by one cycle,
+which moves the cycle in which a watch counts its eighth beat edge. The
+watches therefore restart the edge clocks on a fixed slot of the pattern and
+not on that edge, so the capture clocks keep their phase whatever the
+latency of the reset tree (see :doc:`capture`, Resets).
 
 A reset of the conditioning domain alone has these effects:
 
