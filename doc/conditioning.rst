@@ -728,6 +728,37 @@ changes between seeds and were not used.
      - after
      - seed 1 stopped after 1,505 s with 48,190 arcs left, seed 2 stopped after 732 s (69,170 left)
 
+The tree with the side copies, the reset copies of the frontend and the
+capture array and the fixed restart slot of the clock watches was run with
+``flow/ooc_unit.sh --seed N frontend`` (``--out-of-context``, router2), one
+seed at a time on a shared machine. Synthesis gives 9,956 LUT4, 1,647 CCU2C,
+19,817 flip-flops, 128 DP16KD and 16 MULT18X18D.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - ``cond_clk`` (MHz, 160 target)
+     - ``engine_clk`` (MHz, 120 target)
+   * - 1
+     - routed in 294 s, no overuse
+     - 92.4
+     - 97.9
+   * - 2
+     - stopped in iteration 222 with 38 wires overused (about 14 minutes)
+     - 107.2 (placement estimate)
+     - 104.7 (placement estimate)
+
+On seed 1 the worst ``cond_clk`` path runs from a multiplier output of
+slice 5 into its decimator carry chain (1.90 ns logic, 8.92 ns routing, of
+which 6.48 ns is the multiplier output net), and the worst ``engine_clk``
+path from a block RAM output (4.10 ns clock-to-out) to its line-store word
+register 46 columns away (6.11 ns routing). Both are placement distances of
+the unconstrained out-of-context run, which has neither the multiplier
+floorplan nor a region for the line store, and both clocks miss their
+targets by more than a third.
+
 Synthesis of ``frontend`` with the stand-in gives 9,157 LUT4, 1,575 CCU2C
 and 14,628 flip-flops before the changes, and 9,174 LUT4, 1,615 CCU2C and
 14,310 flip-flops after them, with 128 DP16KD and 16 MULT18X18D in both. The

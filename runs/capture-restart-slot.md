@@ -99,3 +99,21 @@ written for. On main it did not reach them either (bitslips 5, 5, 7 and 7
 in one slot after the reset). The restart slot has no assertion, and it was
 checked only in the traces of the scratch copies. Synthesis and the
 out-of-context runs were not repeated for this change.
+
+## Frontend out of context
+
+The same tree was run with `flow/ooc_unit.sh --seed 1 frontend` and
+`--seed 2` (stand-in capture unit, `--out-of-context`, router2, 160 MHz on
+`cond_clk` and 120 MHz on `engine_clk`), one nextpnr at a time.
+
+```
+ERROR: Max frequency for clock   'engine_clk': 97.93 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock     'cond_clk': 92.41 MHz (FAIL at 160.00 MHz)
+```
+
+Seed 1 routed in 294 s with router2 and failed both targets. Its worst
+paths are a multiplier output routed 6.48 ns to its decimator and a block
+RAM output routed 6.11 ns to the line-store word register, both placement
+distances of the unconstrained run. Seed 2 was stopped in router2
+iteration 222 with 38 wires still overused, so it has only the placement
+estimates (107.2 and 104.7 MHz). Seeds 3 and 4 were not run.
