@@ -756,8 +756,8 @@ which 6.48 ns is the multiplier output net), and the worst ``engine_clk``
 path from a block RAM output (4.10 ns clock-to-out) to its line-store word
 register 46 columns away (6.11 ns routing). Both are placement distances of
 the unconstrained out-of-context run, which has neither the multiplier
-floorplan nor a region for the line store, and both clocks miss their
-targets by more than a third.
+floorplan nor a region for the line store. Both clocks miss their
+out-of-context targets, and ``cond_clk`` misses its own 120 MHz as well.
 
 Synthesis of ``frontend`` with the stand-in gives 9,157 LUT4, 1,575 CCU2C
 and 14,628 flip-flops before the changes, and 9,174 LUT4, 1,615 CCU2C and
