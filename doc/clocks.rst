@@ -136,9 +136,11 @@ on the right side, where nextpnr gives a bridged clock ECLK0.
 
 After every capture reset, and when a stopped bit clock returns, the CLKDIVF
 is held in reset while the ECLKSYNCB (both of them for front ends 1 and 3) is
-stopped, and the edge clock is restarted after the reset is released, so the
-capture clock starts in a known phase of the bit clock (see Capture start-up
-below).
+stopped, and the edge clock is restarted after the reset is released, on the
+conditioning edge that starts slot 1 of the 100 ns pattern (``pattern_count``
+1, 5 or 9). The capture clock then starts in a phase of the bit clock that
+depends on the front end and not on the cycle in which the reset ended (see
+Capture start-up below and :doc:`capture`, Resets).
 
 Safety clock
 ------------
@@ -544,6 +546,7 @@ Safety          OSCG             configuration only
 Conditioning    PLL A CLKOP      configuration, PLL A lock low, ``SOFT_RESET`` bit 0
 Capture         PLL A CLKOP      configuration, PLL A lock low, ``SOFT_RESET`` bit 0 or bit 4
 Transmit        PLL A CLKOS      configuration, PLL A lock low, ``SOFT_RESET`` bit 1
+Capture f       capture f        conditioning reset, ``SOFT_RESET`` bit 4, stopped bit clock of front end f
 Engine          PLL B CLKOP      configuration, PLL B lock low, ``SOFT_RESET`` bit 2
 Memory          PLL C CLKOP      configuration, PLL C lock low, ``SOFT_RESET`` bit 3
 Bridge          ``bridge_clk``   configuration only
@@ -618,10 +621,10 @@ bridge reset) counts from there.
      - engine
      - ``frontend_engine_reset``, then one copy per group and per channel
      - 2
-   * - ``frontend`` conditioning side: pattern phase, registers, capture control, clock watches, retiming, conditioning slices
+   * - ``frontend`` conditioning side: registers, window control, each die side, each slice, each front end's clock watch and retiming, and the capture control's state machine and slot choice
      - conditioning
-     - ``frontend_cond_reset``
-     - 1
+     - ``frontend_cond_reset``, then one copy per part
+     - 2
    * - engine reset level seen by the frontend (``engine_reset_sync``)
      - engine
      - ``frontend_engine_reset``, then two flops on the conditioning clock
@@ -682,10 +685,9 @@ output block) are taken from the copies of the unit that reads them, and the
 status levels of the bridge (``STATUS``) and the safety block straight from
 the synchronizers.
 
-The RTL holds 116 copy flops: 96 ``reset_copy``, 11 ``memory_reset`` and 9
-in the two ``transmit_reset_tree`` instances. The netlist of ``make synth``
-at ``5fbbbce`` held all 96 ``reset_copy`` flops of its RTL. The memory and
-transmit copies came later and have not been counted in a netlist.
+The netlist of ``make synth`` at ``5fbbbce`` held all 96 ``reset_copy``
+flops of its RTL. The memory, transmit and frontend side copies came later
+and have not been counted in a netlist.
 
 Every copy flop carries a ``keep`` attribute. Yosys otherwise merges the copies
 of one reset, which have the same clock, set and data, back into one flop.

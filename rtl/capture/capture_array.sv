@@ -42,6 +42,11 @@ module capture_array (
     logic [3:0]       check_ok;
 
     for (genvar f = 0; f < 4; f++) begin : g_front_end
+        // copy the reset next to the watch and retiming
+        logic front_end_rst;
+
+        reset_copy front_end_reset (.clk(cond_clk), .rst_in(cond_rst), .rst(front_end_rst));
+
         capture_unit #(.FRONT_END(f)) unit (
             .dclk(fe_dclk_p[f]),
             .data(fe_data_p[8*f +: 8]),
@@ -56,7 +61,8 @@ module capture_array (
 
         capture_clock_watch watch (
             .clk(cond_clk),
-            .rst(cond_rst),
+            .rst(front_end_rst),
+            .slot(pattern_count[1:0]),
             .force_down(capture_rst),
             .beat(beat[f]),
             .running(fe_clock_running[f]),
@@ -67,7 +73,7 @@ module capture_array (
 
         capture_retime retime (
             .clk(cond_clk),
-            .rst(cond_rst),
+            .rst(front_end_rst),
             .word(word[f]),
             .marker(marker[f]),
             .slot(pattern_count[1:0]),

@@ -110,6 +110,13 @@ module capture_control #(
     assign slot = pattern_count[1:0];
     assign tick = (slot == 2'd3);
 
+    // copy the reset for the state machine and for the choice pipeline
+    logic state_rst;
+    logic choice_rst;
+
+    reset_copy state_reset (.clk(clk), .rst_in(rst), .rst(state_rst));
+    reset_copy choice_reset (.clk(clk), .rst_in(rst), .rst(choice_rst));
+
     // register the inputs from the front ends here, since their watches and
     // retiming sit next to the banks
     logic [3:0] running;
@@ -117,8 +124,8 @@ module capture_control #(
     logic [3:0] check_valid;
     logic [3:0] check_ok;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             running <= '0;
             seen <= '0;
             check_valid <= '0;
@@ -136,8 +143,8 @@ module capture_control #(
     logic count_started;
     logic count_jump;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             count_last <= '0;
             count_started <= 1'b0;
         end else begin
@@ -185,8 +192,8 @@ module capture_control #(
     logic [1:0] upper_vote;
     logic [1:0] lower_vote;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             moved_delay <= '0;
             upper_vote <= '0;
             lower_vote <= '0;
@@ -263,8 +270,8 @@ module capture_control #(
     logic [5:0] candidate_score;
     logic [1:0] candidate_latest;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             candidate <= '0;
             candidate_ok <= 1'b0;
             candidate_score <= '0;
@@ -295,8 +302,8 @@ module capture_control #(
     logic [3:0][7:0] next_own_delay;
     logic [1:0] commit_slot;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             chosen_latest <= '0;
             distance <= '0;
             anchor_found <= 1'b0;
@@ -383,8 +390,8 @@ module capture_control #(
     end
 
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge state_rst) begin
+        if (state_rst) begin
             state <= IDLE;
             words <= '0;
             slip <= '0;
@@ -679,8 +686,8 @@ module capture_control #(
     assign slot_delay = delay[3:0];
 
     // register reads
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
             rb_rdata <= '0;
         end else if (rb_valid) begin
             rb_rdata <= '0;

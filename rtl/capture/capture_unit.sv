@@ -22,7 +22,7 @@ module capture_unit #(
     logic eclk;
     logic divider_eclk;
     logic sclk;
-    logic rst;
+    logic domain_rst;
 
     ECLKSYNCB edge_sync (
         .ECLKI(dclk), .STOP(eclk_stop), .ECLKO(eclk)
@@ -50,8 +50,15 @@ module capture_unit #(
     );
 
     reset_sync capture_reset (
-        .clk(sclk), .async_rst(hold), .rst(rst)
+        .clk(sclk), .async_rst(hold), .rst(domain_rst)
     );
+
+    // copy the reset for the unit and again for the gearing
+    logic unit_rst;
+    logic rst;
+
+    reset_copy unit_reset (.clk(sclk), .rst_in(domain_rst), .rst(unit_rst));
+    reset_copy gearing_reset (.clk(sclk), .rst_in(unit_rst), .rst(rst));
 
     // deserialize 1:4, earliest bit in bit 3
     logic [7:0][3:0] group;
