@@ -54,21 +54,17 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Figures below name the commit or run record they come from. The routed
-record with figures is still `runs/pnr-09`: the RTL of `ec71b3d`, run at
-`80e8003` on four seeds with router2, all four routed and packed. The RTL
-on main has changed since then and has no routed figure: every unit takes
-its own registered copy of each domain reset (`rtl/common/reset_copy.sv`,
-`doc/clocks.rst`), the line-store word is registered next to its RAMs, the
-transmit delay word, write slot and timer are copied per pulser pin group
-with a reset tree of their own (`doc/transmit.rst`), and the memory
-datapath is split per SDRAM side (`doc/memory.rst`, Datapath per side).
-The place-and-route attempt on that RTL is `runs/pnr-11` (placed, not
-routed). The unit regions of `doc/floorplan.rst` are computed and checked
+Figures below name the commit or run record they come from. The latest
+routed record is `runs/pnr-13`: the RTL of `35305f4` on four seeds with
+router1, all four routed and packed, transmit, engine, bridge and capture
+met on every seed, conditioning and memory missed on every seed. The RTL
+since then adds the frontend side copies (`0d84069`) and moves each pattern
+toggle flop beside its sampler before routing; it has no routed figure in
+this list. The unit regions of `doc/floorplan.rst` are computed and checked
 at packing, but are left out of place and route (`UNIT_REGIONS=0`), since
-no seed with them has finished placement (`runs/pnr-10`). The full-size
-runs (`make sim-full`) and the netlist smoke test were not repeated after
-the path fixes, so their rows name older commits.
+no seed with them has finished placement (`runs/pnr-10`, `runs/pnr-13`).
+The full-size runs (`make sim-full`) and the netlist smoke test were not
+repeated after the path fixes, so their rows name older commits.
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
@@ -81,9 +77,9 @@ the path fixes, so their rows name older commits.
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.4 MB/s, 44.0% busy, `runs/sim-full.md` |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `runs/sim-full.md` |
 | Units a third faster than their clocks out of context | met except the frontend | `runs/ooc-engine.md`, `runs/ooc-units.md`, `runs/ooc-paths.md`; the frontend has no figure for its latest changes (known issue 4) |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | `runs/pnr-09` (`80e8003`): all four seeds routed, no hold violation; engine (96.96 to 103.69 of 90 MHz) and bridge (108.5 to 119.3 of 100) met on every seed; conditioning (best 102.8 of 120), transmit (115.6 of 160) and memory (108.3 of 125) missed on every seed, seed 2 best; known issue 1 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on the routed seeds | `runs/pnr-09`: 1,618 routed crossing paths between 11 clocks, 49 of 49 rules passed on every seed with the rules of the commit after the run (the check flagged 120 unlisted nets with the older rules); pattern toggle 0.52 to 1.42 ns against 0 to 2.0 ns |
-| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-09` (1,786,596 to 1,793,443 bytes) |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | `runs/pnr-13` (`35305f4`): all four seeds routed, no hold violation; capture, transmit (160.9 to 194.3 of 160 MHz), engine (98.2 to 111.4 of 90) and bridge (130.5 to 147.5 of 100) met on every seed; conditioning (best 118.8 of 120) and memory (best 119.6 of 125) missed on every seed; known issue 1 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | not met | `runs/pnr-13`: 51 of 52 rules passed on every seed; the pattern toggle (2.03 to 2.73 ns against 2.0 ns) failed, fixed after the run by `scripts/pattern_toggle.py`, not yet routed |
+| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-13` |
 | Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `a82c14d`: 5 of 5 caught (four by the RTL check of cases, one by the pin check) |
 | CI near 20 minutes | met at `a82c14d` (983 s) | `.ci/run` in a clean clone with an empty HOME at `a82c14d` (later commits change only documents and run records): all 10 stages passed, 39 of 39 cases, 5 of 5 planted faults caught. Testbench build 360 s, then the 39 cases in 621 s. Lint 8 s, pytest 81 s, pins 5 s, unit-bench build 74 s and run 7 s. Planted faults 586 s. Synthesis 621 s and pack 47 s. Earlier clean clones: 1,085 s at `80e8003` beside four place-and-route runs, 939 s at `9ee155b`, 3,579 s at `9ef91e7` |
@@ -96,23 +92,23 @@ the path fixes, so their rows name older commits.
 Each entry gives what is open and why. Targets are kept as the
 specification states them.
 
-1. **Routed timing is not met.** In `runs/pnr-09` (`80e8003`) all four
-   seeds routed and packed, and the engine and the bridge met their clocks,
-   but conditioning (89.0, 102.8, 79.1 and 101.0 of 120 MHz on seeds 1 to
-   4), transmit (109.0, 115.6, 90.9 and 109.4 of 160) and memory (88.6,
-   108.3, 90.9 and 101.6 of 125) missed on every seed. Three attempts were
-   made at these clocks: the multiplier floorplan (`runs/pnr-04`, best
-   116.4, 143.0 and 104.8 MHz with router1 on `917e0c9`), the fixes of the
-   routed worst paths (`4456654`, `374b315`), and the register-to-register
-   path fixes of `runs/ooc-paths.md` with router2. Router1 gave faster
-   paths but stalled on every seed of the current netlist (`runs/pnr-06`,
-   `runs/pnr-07`), router2 routes in under ten minutes but detours around
-   congestion, and its timing-driven rip-up never ends on a design that
-   misses timing (`runs/pnr-08`). The worst paths left are 85 to 94%
-   routing: the event table output to shadow registers spread along the
-   pulser pins, the domain resets to every flop of their domain, and the
-   accumulator write-back. A register stage at the table output and a
-   registered reset tree per unit are the next fixes, not yet made.
+1. **Routed timing is not met.** In `runs/pnr-13` (`35305f4`, router1)
+   all four seeds routed and packed, and capture, transmit, engine and
+   bridge met their clocks on every seed, but conditioning (113.1, 115.5,
+   118.8 and 114.4 of 120 MHz on seeds 1 to 4) and memory (112.7, 115.7,
+   111.9 and 119.6 of 125) missed on every seed. Conditioning is limited by
+   the window control `take_next` spanning the die to the far slices; the
+   frontend side copies that answer it were merged after the run (`0d84069`)
+   and have no routed figure. Memory is limited by memory-domain logic and
+   FIFO RAMs that the placer spreads across the die, a different path on
+   each seed (`runs/pnr-13`). Attempts at memory so far: the multiplier
+   floorplan (`runs/pnr-04`), the register-to-register path fixes
+   (`runs/ooc-paths.md`), the datapath split per SDRAM side and router1
+   (`runs/pnr-12`, best 127.9 MHz there on one seed, 125.3 to 127.9 on the
+   three static seeds, lost again in `runs/pnr-13`). Binding the memory
+   FIFO RAMs and the memory-control region in place and route is the next
+   fix, not made. Router2 diverges on this netlist (`runs/pnr-11`,
+   `runs/pnr-12`), so the flow uses router1.
 2. **Logic above the plan.** 57,650 LUT4 positions at `80e8003` against
    the plan's 52,560 (9.7% above), of which about 2,834 are the synchronous
    resets mapped to logic for routability. The delay generators and lanes
@@ -128,15 +124,14 @@ specification states them.
 3. **Block RAM above the plan.** 180 of 208 against 154: the rotation tables
    take one PDPW16KD per lane (two lanes cannot share one, since a lane
    reads 33 bits per pixel), and the cine FIFOs four.
-4. **Frontend out of context.** The frontend has no out-of-context figure
-   for its latest changes (`runs/ooc-paths.md`): with a stand-in capture
-   unit, `--out-of-context` routes the clocks in the fabric and no run
-   finished routing. The last figures, 135.7 and 135.2 MHz on `cond_clk`
-   against 160 MHz and 103.4 and 102.3 MHz on the line-store read path
-   against 120 MHz, are of an older tree (`runs/ooc-units.md`). The
-   acceptance decision is still about three LUT levels, and the line-store
-   read still starts at a block RAM without its output register (4.26 ns
-   clock-to-out). The memory block as a whole, `safety`,
+4. **Frontend out of context.** With the side copies (frontend branch,
+   `9c99c89`), the frontend alone routed on seed 1 at 92.4 MHz on
+   `cond_clk` against its 160 MHz target (120 MHz plus a third) and
+   97.9 MHz on `engine_clk` against 120 MHz; seed 2 was stopped at router
+   iteration 222 with 38 wires overused, and seeds 3 and 4 were not run
+   (`runs/capture-restart-slot.md`). The worst paths are placement distances (a
+   multiplier output 6.48 ns from its decimator, a line-store RAM output
+   6.11 ns from its word register). The memory block as a whole, `safety`,
    `pulser_outputs` and `sdram_pads` hold I/O registers and cannot be run
    alone by `flow/ooc_unit.sh`; memory was timed only with its pads replaced
    by flops in a copy outside the repository.
@@ -240,25 +235,27 @@ specification states them.
 24. **Testbench rebuild.** `mk/sim.mk` now takes a digest of the testbench
     sources before each build and rebuilds when it differs, so an edit made
     during a Verilator build is rebuilt by the next `make sim`.
-25. **Frontend side copies not in.** Per-side oscillators, registered
-    window-control copies and conditioning reset copies per front end were
-    written and passed the capture cases alone and with either the reset
-    copies or the capture slot change, but with all of them together
-    `slot_limit`, `front_end_skew_outside` and `front_end_skew_late` failed
-    (slot delay one step off, words taken 10.5 ns after their marker). The
-    cause was not found, so that change is not on main and the conditioning
-    clock keeps its shared oscillator and window controls.
-26. **Unit regions do not place in time.** With the regions of
+25. **Capture restart slot fitted to the testbench.** The frontend side
+    copies are in (`0d84069`). Their extra reset copy moved the restart of
+    each capture edge clock by one conditioning cycle, which flipped the
+    divider phase and failed `slot_limit`, `front_end_skew_outside` and
+    `front_end_skew_late`. The edge clock now restarts on the conditioning
+    edge that starts slot 1 of the pattern (`runs/capture-restart-slot.md`).
+    Slot 1 is the only restart slot at which all three cases pass, because
+    two of them put a front end outside the timing budget, where the outcome
+    depends on the divider phase, and `slot_limit` expects a first choice of
+    exactly 3. No assertion checks the restart slot, and the restart assumes
+    the pattern counter is locked, which holds by timing only. The case
+    `slot_rule` no longer reaches two slot groups two slots apart.
+26. **Unit regions do not place.** With the regions of
     `doc/floorplan.rst` the static placer spreads to about twice the
-    wirelength and was still refining after 33 minutes; the heap placer
-    took 1,299 s to legalise (`runs/pnr-10`). No seed with regions was
-    routed and router1 was not tried on it.
-27. **No routed figure of the current RTL.** On the RTL with the reset
-    copies, pulser groups and the memory split, all four seeds placed but
-    router2 diverged and the runs were stopped (`runs/pnr-11`). The clocks
-    of conditioning, transmit and memory therefore still miss as in known
-    issue 1, and no hold, crossing or skew figure or bitstream exists for
-    this RTL.
+    wirelength and was still refining after 33 minutes (`runs/pnr-10`), and
+    the heap placer with router1 stopped on both seeds tried, unable to
+    place a free safety flop (`runs/pnr-13`). Router1 was therefore not run
+    on a design with the unit floorplan.
+27. **No routed figure of the latest RTL.** The frontend side copies and
+    the pattern toggle placement came after `runs/pnr-13`, the last routed
+    record.
 28. **Reset copy power-up value.** The power-up value of the reset copies
     is given in an initial block; it was linted and simulated in the CI
     cases but not checked on a bitstream. The per-group transmit copies and
