@@ -33,7 +33,10 @@ test:
 	@BUILD=$(BUILD) scripts/run_stages.sh $(TEST_LANES)
 
 # every full-size run beside the CI stages, from a clean checkout
-RELEASE_LANES := $(TEST_LANES) sim-ci,coverage sim-ci,sim-full sim-ci,synth,sim-netlist sim-icarus,model pack,pnr-seeds
+# Every lane starts with the stages that its later ones build on, so that a
+# shared stage waits for its first run instead of building beside it.
+RELEASE_LANES := $(TEST_LANES) sim-build,sim-ci,coverage sim-build,sim-ci,sim-full synth,sim-ci,sim-netlist \
+    sim-icarus,model synth,pack,pnr-seeds
 
 release:
 	@BUILD=$(BUILD) scripts/run_stages.sh $(RELEASE_LANES)
