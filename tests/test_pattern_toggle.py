@@ -1,5 +1,6 @@
 # Pattern toggle placement script
 
+import re
 import shutil
 import subprocess
 from pathlib import Path
@@ -31,7 +32,8 @@ def test_places_both_toggles_beside_their_samplers(tmp_path):
     assert len(moves) == 2
     for line in moves:
         assert "moved from" in line or "kept at" in line
-        assert int(line.split(", ")[-1].split()[0]) <= 12
+        distance = re.search(r"(\d+) tiles from its sampler", line)
+        assert distance and int(distance.group(1)) <= 12
 
 
 def test_fails_on_a_missing_toggle(tmp_path):

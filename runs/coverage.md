@@ -8,6 +8,42 @@ the data files with `verilator_coverage` and reports each file of
 counts as covered when `verilator_coverage --write-info` gives it a count
 above 0, which is the case when any line or branch point on it was reached.
 
+## Release run at `ad504d6`
+
+`make coverage` ran in the release run (`runs/release-1.0.md`), from a clean
+clone with an empty build folder, beside the other release stages: the
+seven unit benches and the 40 cases of the CI list, 47 runs, every one
+passed, in 1,421 s.
+
+| Run | Runs | Lines | Covered | Percent |
+| --- | ---: | ---: | ---: | ---: |
+| unit benches and the CI list, `ad504d6` | 47 | 4,166 | 4,068 | 97.6 % |
+
+Files below 100 %:
+
+| File | Lines | Covered | Percent |
+| --- | ---: | ---: | ---: |
+| `rtl/bridge/cine_stream.sv` | 52 | 48 | 92.3 % |
+| `rtl/bridge/register_master.sv` | 203 | 191 | 94.1 % |
+| `rtl/capture/capture_clock_watch.sv` | 50 | 47 | 94.0 % |
+| `rtl/capture/capture_control.sv` | 366 | 333 | 91.0 % |
+| `rtl/conditioning/frontend.sv` | 294 | 293 | 99.7 % |
+| `rtl/engine/cine_copy.sv` | 89 | 88 | 98.9 % |
+| `rtl/engine/distance_ring.sv` | 59 | 53 | 89.8 % |
+| `rtl/engine/engine_control.sv` | 332 | 331 | 99.7 % |
+| `rtl/engine/rotation_table.sv` | 16 | 4 | 25.0 % |
+| `rtl/engine/transmit_distance.sv` | 79 | 77 | 97.5 % |
+| `rtl/memory/cine_reader.sv` | 41 | 39 | 95.1 % |
+| `rtl/memory/cine_writer.sv` | 182 | 179 | 98.4 % |
+| `rtl/memory/image_buffers.sv` | 56 | 52 | 92.9 % |
+| `rtl/memory/sdram_controller.sv` | 265 | 264 | 99.6 % |
+| `rtl/output/log_compress.sv` | 42 | 41 | 97.6 % |
+| `rtl/transmit/pulser_outputs.sv` | 48 | 40 | 83.3 % |
+| `rtl/transmit/transmit.sv` | 296 | 293 | 99.0 % |
+| `rtl/transmit/transmit_spi.sv` | 64 | 63 | 98.4 % |
+| `rtl/capture/capture_array.sv` | - | - | no procedural code |
+| `rtl/memory/sdram_pads.sv` | - | - | no procedural code |
+
 ## Commit `ec71b3d`
 
 `make coverage` was run again in the working tree on the RTL with the path
