@@ -20,7 +20,7 @@ Start with `doc/specification.rst` (formats, algorithms, event timing,
 budgets, resets) and `doc/interface.rst` (ports, bridge bus, packets,
 registers, SDRAM map). The pin and bank plan is `doc/pinout.rst` with the pin
 table `constraints/pins.csv`, the clock and reset plan is `doc/clocks.rst`,
-the floorplan is `scripts/floorplan.py` (block RAM placement of the 32 lanes),
+the floorplan is `doc/floorplan.rst` (applied by `scripts/floorplan.py`),
 and `doc/design_review.rst` keeps the review table.
 
 ## Building and testing
@@ -54,64 +54,70 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Figures below name the commit or run record they come from. The latest
-routed record is `runs/pnr-13`: the RTL of `35305f4` on four seeds with
-router1, all four routed and packed, transmit, engine, bridge and capture
-met on every seed, conditioning and memory missed on every seed. The RTL
-since then adds the frontend side copies (`0d84069`) and moves each pattern
-toggle flop beside its sampler before routing; it has no routed figure in
-this list. The unit regions of `doc/floorplan.rst` are computed and checked
-at packing, but are left out of place and route (`UNIT_REGIONS=0`), since
-no seed with them has finished placement (`runs/pnr-10`, `runs/pnr-13`).
-The full-size runs (`make sim-full`) and the netlist smoke test were not
-repeated after the path fixes, so their rows name older commits.
+This is release 1.0. Its RTL is that of `ad504d6`; later commits change
+only the flow script `scripts/pattern_toggle.py`, its test and the
+documents. Figures below name the run and commit they come from. The
+release run (`runs/release-1.0.md`, `make release` in a clean clone at
+`ad504d6`) passed every stage except the four place-and-route seeds, which
+stopped before routing in the pattern toggle script. After that script was
+fixed, the four seeds were run again on the same netlist (`runs/pnr-14`):
+seed 2 met every clock and passed every post-route check, seeds 1, 3 and 4
+missed, so the routed timing target is not met (known issue 1). The unit
+regions of `doc/floorplan.rst` are computed and checked at packing, but are
+left out of place and route (`UNIT_REGIONS=0`), since no seed with them
+has finished placement (`runs/pnr-10`, `runs/pnr-13`).
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
-| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis of `374b315`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs, 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 9.7% | 29,536 LUT4 + 14,057 CCU2C = 57,650 LUT4 positions (69%), 61,668 flip-flops, synthesis of `80e8003`; packed 63,994 `TRELLIS_COMB` (77%), `runs/pnr-09` |
+| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis in the release run at `ad504d6`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs (146 DP16KD, 34 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
+| Logic about 52,600 LUTs (plan) | exceeded by 11.0% | 30,104 LUT4 + 14,115 CCU2C = 58,334 LUT4 positions (70%), 68,259 flip-flops, synthesis in the release run at `ad504d6` |
 | Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
-| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 39 of 39 top-level cases (`make unit`, `make sim-ci`) in the clean-clone `.ci/run` at `a82c14d` |
-| 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `runs/sim-full.md` |
-| Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.4 MB/s, 44.0% busy, `runs/sim-full.md` |
-| Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `runs/sim-full.md` |
-| Units a third faster than their clocks out of context | met except the frontend | `runs/ooc-engine.md`, `runs/ooc-units.md`, `runs/ooc-paths.md`; the frontend has no figure for its latest changes (known issue 4) |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | `runs/pnr-13` (`35305f4`): all four seeds routed, no hold violation; capture, transmit (160.9 to 194.3 of 160 MHz), engine (98.2 to 111.4 of 90) and bridge (130.5 to 147.5 of 100) met on every seed; conditioning (best 118.8 of 120) and memory (best 119.6 of 125) missed on every seed; known issue 1 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | not met | `runs/pnr-13`: 51 of 52 rules passed on every seed; the pattern toggle (2.03 to 2.73 ns against 2.0 ns) failed, fixed after the run by `scripts/pattern_toggle.py`, not yet routed |
-| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-13` |
-| Accumulation protocol model-checked | met | `make model`, 6 passed, `runs/murphi.md`; the cine clients need no model (`doc/protocol.rst`) |
-| Planted faults caught | met | `make mutants` in the clean-clone `.ci/run` at `a82c14d`: 5 of 5 caught (four by the RTL check of cases, one by the pin check) |
+| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 40 of 40 top-level cases in the release run at `ad504d6` (`runs/release-1.0.md`) |
+| 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, release run at `ad504d6` (`runs/sim-full.md`) |
+| Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, release run at `ad504d6` (`runs/sim-full.md`) |
+| Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in the release run (`runs/sim-full.md`) |
+| Units a third faster than their clocks out of context | met except the frontend | `runs/ooc-engine.md`, `runs/ooc-units.md`, `runs/ooc-paths.md` on older RTL; the frontend with its side copies routed at 92.4 MHz against 160 (known issue 4) |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | `runs/pnr-14` (RTL of `ad504d6`, flow of `365237d` and `9c926c8`): seed 2 met every clock (conditioning 120.6, transmit 208.6, engine 116.9, memory 128.7, bridge 147.9 MHz, capture 147.9 or more) with no hold violation; seeds 1, 3 and 4 missed conditioning (116.9, 119.5 on seeds 1 and 4), transmit (139.4, 146.1 on seeds 1 and 3) or memory (122.6, 119.1, 120.6); known issue 1 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 2 and 4 | `runs/pnr-14`: 52 of 52 rules on seeds 2 and 4; on seeds 1 and 3 the pattern toggle (2.46 and 2.27 ns against 2.0 ns) failed, 51 of 52 |
+| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-14` (seed 2: 1,798,066 bytes) |
+| Accumulation protocol model-checked | met | `make model` in the release run at `ad504d6`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
+| Planted faults caught | met | `make mutants` in the release run at `ad504d6`: 5 of 5 caught |
 | CI near 20 minutes | met at `a82c14d` (983 s) | `.ci/run` in a clean clone with an empty HOME at `a82c14d` (later commits change only documents and run records): all 10 stages passed, 39 of 39 cases, 5 of 5 planted faults caught. Testbench build 360 s, then the 39 cases in 621 s. Lint 8 s, pytest 81 s, pins 5 s, unit-bench build 74 s and run 7 s. Planted faults 586 s. Synthesis 621 s and pack 47 s. Earlier clean clones: 1,085 s at `80e8003` beside four place-and-route runs, 939 s at `9ee155b`, 3,579 s at `9ef91e7` |
-| Testbench line coverage 90% | met | 97.8% of 4,003 lines on the RTL of `ec71b3d`, unit benches and the 39 CI cases (`runs/coverage.md`) |
-| Netlist smoke test | passes | `make sim-netlist` on the netlist of `0eab76d` synthesized with resets as flop inputs: reduced case, 6 checks, 0 failed; the netlist of the current flow was not simulated |
-| Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `68bb8cf`, 11 checks |
+| Testbench line coverage 90% | met | 97.6% of 4,166 lines, unit benches and the 40 CI cases, release run at `ad504d6` (`runs/coverage.md`) |
+| Netlist smoke test | passes | `make sim-netlist` in the release run at `ad504d6`, on the netlist of the current flow: reduced case, 6 checks passed, 0 failed |
+| Four-state run shows no unknown control output after reset | met | `make sim-icarus` in the release run at `ad504d6`, 11 checks passed |
 
 ## Known issues
 
 Each entry gives what is open and why. Targets are kept as the
 specification states them.
 
-1. **Routed timing is not met.** In `runs/pnr-13` (`35305f4`, router1)
-   all four seeds routed and packed, and capture, transmit, engine and
-   bridge met their clocks on every seed, but conditioning (113.1, 115.5,
-   118.8 and 114.4 of 120 MHz on seeds 1 to 4) and memory (112.7, 115.7,
-   111.9 and 119.6 of 125) missed on every seed. Conditioning is limited by
-   the window control `take_next` spanning the die to the far slices; the
-   frontend side copies that answer it were merged after the run (`0d84069`)
-   and have no routed figure. Memory is limited by memory-domain logic and
-   FIFO RAMs that the placer spreads across the die, a different path on
-   each seed (`runs/pnr-13`). Attempts at memory so far: the multiplier
-   floorplan (`runs/pnr-04`), the register-to-register path fixes
-   (`runs/ooc-paths.md`), the datapath split per SDRAM side and router1
-   (`runs/pnr-12`, best 127.9 MHz there on one seed, 125.3 to 127.9 on the
-   three static seeds, lost again in `runs/pnr-13`). Binding the memory
-   FIFO RAMs and the memory-control region in place and route is the next
-   fix, not made. Router2 diverges on this netlist (`runs/pnr-11`,
-   `runs/pnr-12`), so the flow uses router1.
-2. **Logic above the plan.** 57,650 LUT4 positions at `80e8003` against
-   the plan's 52,560 (9.7% above), of which about 2,834 are the synchronous
-   resets mapped to logic for routability. The delay generators and lanes
+1. **Routed timing is not met.** In `runs/pnr-14` (release RTL, router1)
+   seed 2 met every clock with every post-route check passed, but the
+   requirement of the committed seed and one other is not met: seed 1
+   missed conditioning (116.9 of 120 MHz), transmit (139.4 of 160) and
+   memory (122.6 of 125), seed 3 transmit (146.1) and memory (119.1), and
+   seed 4 conditioning (119.5) and memory (120.6). The limits differ per
+   seed because the placer spreads shared logic across a die filled to 77%:
+   the side copy of the conditioning oscillator (6.6 to 6.9 ns of routing),
+   the falling-edge pattern sampler to its first stage (a half-period path,
+   seed 1), the transmit domain reset to its unit copy (6.16 ns, seed 3),
+   and the memory-domain FIFO and output-reader logic between the memory
+   control and the bridge. The memory clock has had these attempts: the
+   multiplier floorplan (`runs/pnr-04`), the register-to-register path
+   fixes (`runs/ooc-paths.md`), the datapath split per SDRAM side and
+   router1 (`runs/pnr-12`, `runs/pnr-13`); its best figure off seed 2 is
+   127.9 MHz (`runs/pnr-12`, seed 4). Binding the memory FIFO RAMs and the
+   memory-control region in place and route is the next fix, not made.
+   Router2 diverges on this netlist (`runs/pnr-11`, `runs/pnr-12`), so the
+   flow uses router1.
+2. **Logic above the plan.** 58,334 LUT4 positions and 68,259 flip-flops
+   in the release run at `ad504d6` against the plan's 52,560 LUTs (11.0%
+   above), of which about 2,834 are the synchronous resets mapped to logic
+   for routability (counted at `80e8003`), and the flip-flops grew with the
+   reset copies, the registered line-store word and the frontend and
+   transmit copies. The delay generators and lanes
    take 37,703 LUT4 positions against 27,200 (synthesis of `374b315`, the
    engine is unchanged since). Their restoring
    multiplexers would have to move into hand-placed carry chains to come
@@ -253,9 +259,13 @@ specification states them.
     the heap placer with router1 stopped on both seeds tried, unable to
     place a free safety flop (`runs/pnr-13`). Router1 was therefore not run
     on a design with the unit floorplan.
-27. **No routed figure of the latest RTL.** The frontend side copies and
-    the pattern toggle placement came after `runs/pnr-13`, the last routed
-    record.
+27. **Release run and routed seeds in two runs.** The release run at
+    `ad504d6` stopped on every seed in the pattern toggle script, so the
+    routed figures come from `runs/pnr-14`, run afterwards on the same
+    netlist with the fixed script, not from `make release` itself. The
+    script cannot move a toggle flop when no slice within twelve tiles is
+    free, which left the flop 19 to 36 tiles away on seeds 1, 3 and 4, and
+    its test does not exercise a move on a full design.
 28. **Reset copy power-up value.** The power-up value of the reset copies
     is given in an initial block; it was linted and simulated in the CI
     cases but not checked on a bitstream. The per-group transmit copies and

@@ -1,5 +1,34 @@
 # Full-size runs in Verilator
 
+## Release run at `ad504d6`
+
+`make sim-full` ran the case `full_cine` in the release run
+(`runs/release-1.0.md`), from a clean clone with an empty build folder and
+nothing uncommitted, beside the other release stages. The case is the one
+described below (three full-size frames recorded into the cine loop, the
+host stalling `bridge_txe_n` in 20 % of its cycles, the loop frozen and two
+records read while frame 3 was imaged). It passed 506 checks with no
+failure and no model error, simulated 110.6 ms and took 4,301 s of wall
+time.
+
+| Frame | Period | Held back | Busy | Accumulation | Cine write | Output | Cine read | Total |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| 0 | 33.3328 ms | 0 | 43.3 % | 365.7 MB/s | 62.9 MB/s | 4.1 MB/s | 0 | 432.7 MB/s |
+| 1 | 33.3328 ms | 0 | 44.1 % | 365.7 MB/s | 62.9 MB/s | 11.9 MB/s | 0 | 440.6 MB/s |
+| 2 | 33.3328 ms | 0 | 44.0 % | 365.7 MB/s | 62.9 MB/s | 11.8 MB/s | 0 | 440.5 MB/s |
+| 3, two reads | | 0 | 40.6 % | 365.8 MB/s | 0 | 0 | 40.7 MB/s | 406.4 MB/s |
+| Requirements | 33.33 ms | | | 377 MB/s | 63 MB/s | 12 MB/s | | 452 of 700 MB/s |
+
+```
+[102526444.333 ns] tb: frame 2: memory busy 44.0 %, accumulation 365.7 MB/s (write 188.7, read 177.0), cine write 62.9 MB/s, output 11.8 MB/s, cine read 0.0 MB/s, total 440.5 MB/s
+[102526444.333 ns] check: pass case: frame 2: period 33.3328 ms, 33.3328 ms expected, 0 events held back, 48 records copied
+[104190097.128 ns] check: pass case: loop frozen, CINE_STATUS 0x3c030202
+[110640493.079 ns] summary: case full_cine, 506 checks passed, 0 checks failed, 0 errors reported
+```
+
+The earlier record below was made on a tree with an uncommitted line-store
+edit, so it does not count for a release.
+
 ## Three frames recorded into the cine loop
 
 The case `full_cine` ran the top-level testbench on the `full` vectors
