@@ -107,8 +107,9 @@ specification states them.
    control and the bridge. The memory clock has had these attempts: the
    multiplier floorplan (`runs/pnr-04`), the register-to-register path
    fixes (`runs/ooc-paths.md`), the datapath split per SDRAM side and
-   router1 (`runs/pnr-12`, `runs/pnr-13`); its best figure off seed 2 is
-   127.9 MHz (`runs/pnr-12`, seed 4). Binding the memory FIFO RAMs and the
+   router1 (`runs/pnr-12`, `runs/pnr-13`). Memory met on seed 2 of
+   `runs/pnr-14` (128.7 MHz) and on three seeds of `runs/pnr-12` (best
+   127.9 MHz), but not on any other seed of the release RTL. Binding the memory FIFO RAMs and the
    memory-control region in place and route is the next fix, not made.
    Router2 diverges on this netlist (`runs/pnr-11`, `runs/pnr-12`), so the
    flow uses router1.
