@@ -83,7 +83,7 @@ has finished placement (`runs/pnr-10`, `runs/pnr-13`).
 | Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-14` (seed 2: 1,798,066 bytes) |
 | Accumulation protocol model-checked | met | `make model` in the release run at `ad504d6`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in the release run at `ad504d6`: 5 of 5 caught |
-| CI near 20 minutes | met at `a82c14d` (983 s) | `.ci/run` in a clean clone with an empty HOME at `a82c14d` (later commits change only documents and run records): all 10 stages passed, 39 of 39 cases, 5 of 5 planted faults caught. Testbench build 360 s, then the 39 cases in 621 s. Lint 8 s, pytest 81 s, pins 5 s, unit-bench build 74 s and run 7 s. Planted faults 586 s. Synthesis 621 s and pack 47 s. Earlier clean clones: 1,085 s at `80e8003` beside four place-and-route runs, 939 s at `9ee155b`, 3,579 s at `9ef91e7` |
+| CI near 20 minutes | met at `f8436ed` (641 s) | `.ci/run` in a clean clone with an empty HOME at `f8436ed`: all 10 stages passed, 40 of 40 cases, 5 of 5 planted faults caught. Testbench build 202 s, then the 40 cases in 434 s. Lint 8 s, pytest 54 s, pins 7 s, unit-bench build 41 s and run 14 s. Planted faults 404 s. Synthesis 341 s and pack 45 s |
 | Testbench line coverage 90% | met | 97.6% of 4,166 lines, unit benches and the 40 CI cases, release run at `ad504d6` (`runs/coverage.md`) |
 | Netlist smoke test | passes | `make sim-netlist` in the release run at `ad504d6`, on the netlist of the current flow: reduced case, 6 checks passed, 0 failed |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` in the release run at `ad504d6`, 11 checks passed |
