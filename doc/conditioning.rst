@@ -181,9 +181,13 @@ steps by ``NCO_INC`` at every sample, and ``nco_cos`` and ``nco_sin`` of the
 package ``bf_tables`` give the table values. The lookup runs in every cycle
 and inverts the table values. In the cycle after a take it holds the values
 of the phase that the take saw, and adding one then gives ``-COS`` and
-``-SIN``. The inversion and the asynchronous reset of the phase register keep
-Yosys from absorbing either register into the lookup and placing it in a
-block RAM, which the budget does not give the conditioning. Each slice keeps
+``-SIN``. The phase steps on the window control's own ``take``, a cycle ahead
+of the side copy, and the top eight phase bits are registered as the table
+index, so the lookup starts from a flop on its own side of the die and the
+cycle count from take to table value is unchanged. The inversion and the
+asynchronous reset of the index register keep Yosys from absorbing either
+register into the lookup and placing it in a block RAM, which the budget does
+not give the conditioning. Each slice keeps
 its own copy of both values, one cycle later. The product ``(-y)(-COS)`` is
 ``vi``, and ``(-y)(-SIN)`` is ``-vq``, so the Q output is rounded as
 ``(2^13 - z') >>> 14`` from the sum ``z'`` of those products, which equals
@@ -575,9 +579,9 @@ state.
    * - ``NCO_INC``, ``DC_SHIFT``, ``CHANNEL_ENABLE`` (16 bits), window buffer
      - per side
      - the register values, every cycle
-   * - oscillator (step, phase, lookup and negated values)
+   * - oscillator (step, phase, index, lookup and negated values)
      - per side
-     - the side copies above
+     - ``take`` and the window state, the index a register per side
 
 Each side keeps its own oscillator, so the table lookup and its 32-bit phase
 adder are built twice and no oscillator output crosses the die. Every slice
@@ -625,7 +629,7 @@ which fails the testbench. None of them is a timing exception.
    * - ``take_copy_matches``
      - each slice copy of ``take``, and its first-sample flag, with ``take`` in the wait state one cycle earlier
    * - ``side_copy_matches``
-     - each side copy of ``take`` and of the window state with their values one cycle earlier
+     - each side copy of ``take`` with ``take`` one cycle earlier
    * - ``hold_load_matches``
      - each front end's hold enable with ``take``, or the idle or wait state, one cycle earlier
    * - ``check_expired_matches``

@@ -118,8 +118,8 @@ Sizing
 ------
 
 Each region is anchored at its pads and grown one column or row at a time
-until its unit fills at most 75% of each logic site type. The script stops
-with an error when a unit does not fit at 75% anywhere along its growth, and
+until its unit fills at most 77% of each logic site type. The script stops
+with an error when a unit does not fit at 77% anywhere along its growth, and
 when any region, with the units inside it, is above 90% of a site type.
 Above 90% the static placer keeps spreading instead of reporting that it
 cannot legalise. It also stops when a unit matches no cell, which means that
@@ -294,7 +294,7 @@ crossing path, which only the routed crossing check finds.
 The third line fails for a floorplan that constrains no cell. A floorplan
 whose rules match no cell of some unit stops earlier with "no logic cell
 matches the units". ``tests/test_floorplan.py`` checks the unit rules on
-names of every unit, the growth of a region to 75%, a unit that cannot fit,
+names of every unit, the growth of a region to 77%, a unit that cannot fit,
 a region without the site type that a unit needs, two nested regions that
 fit alone but not together, and the placement picture.
 ``tests/test_rule_names.py`` runs the name check on a small netlist, once

@@ -157,6 +157,62 @@ for key in sorted(targets, key=lambda key: (key[0] != "slice", key)):
 
 print(f"floorplan: placed {multipliers} multipliers of 32 lanes and 8 slices")
 
+# Pattern samplers
+#
+# Each pattern_phase takes the toggle on the falling edge and passes it to
+# a rising-edge stage half a period later. The placer pulled the sampler
+# toward the toggle flop and left up to 3.2 ns of route in that half period
+# (runs/pnr-14), so the toggle flop, its inverter, the sampler and the first
+# stage are bound to three neighbouring tiles, where the placer left the
+# first stages on every seed of that run.
+SAMPLER_TILES = {"event_sequencer.phase": (70, 27), "receive_frontend.pattern": (72, 37)}
+
+
+# A flop takes its data on DI from the logic cell of its slice half, or on M.
+def single_net(cell, port_names):
+    nets = [port.net for name, port in entries(cell.ports) if name in port_names and port.net is not None]
+    return nets[0] if len(nets) == 1 else None
+
+
+def only_flop_load(net):
+    flops = [user.cell for user in entries(net.users)
+             if user.cell.type == "TRELLIS_FF" and user.port in ("DI", "M")]
+    return flops[0] if len(flops) == 1 else None
+
+
+samplers = 0
+for instance, (x, y) in SAMPLER_TILES.items():
+    name = f"{instance}.toggle_half_TRELLIS_FF_Q"
+    try:
+        sampler = ctx.cells[name]
+    except (KeyError, IndexError):
+        fail(f"no falling-edge sampler {name}")
+    toggle_net = single_net(sampler, ("DI", "M"))
+    toggle = toggle_net.driver.cell if toggle_net is not None else None
+    if toggle is None or toggle.type != "TRELLIS_FF":
+        fail(f"{name} is not fed by a toggle flop")
+    inverter_net = single_net(toggle, ("DI",))
+    inverter = inverter_net.driver.cell if inverter_net is not None else None
+    if inverter is None or inverter.type != "TRELLIS_COMB":
+        fail(f"the toggle flop {toggle.name} has no logic cell on its data input")
+    first_stage = only_flop_load(single_net(sampler, ("Q",)))
+    if first_stage is None:
+        fail(f"{name} does not feed exactly one flop")
+    # A tile takes flops of one clock and edge only, so each goes to its own
+    # tile of one row.
+    placement = [(f"X{x - 1}/Y{y}/SLICEA.K0", inverter), (f"X{x - 1}/Y{y}/SLICEA.FF0", toggle),
+                 (f"X{x}/Y{y}/SLICEA.FF0", sampler), (f"X{x + 1}/Y{y}/SLICEA.FF0", first_stage)]
+    for bel, cell in placement:
+        if not ctx.checkBelAvail(bel):
+            fail(f"site {bel} for {cell.name} is not free")
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+    for bel, cell in placement:
+        if not ctx.isBelLocationValid(bel, False):
+            fail(f"{cell.name} is not legal at site {bel}")
+    samplers += 1
+
+print(f"floorplan: placed {samplers} pattern samplers with their toggle flops and first stages")
+
 # match every logic cell
 unit_cells = {}
 logic_cells = []
@@ -337,7 +393,7 @@ for name, tiles in region_tiles.items():
 constrained = 0
 for name, cell in logic_cells:
     unit = unit_cells[name]
-    if unit is not None and unit in region_tiles:
+    if unit is not None and unit in region_tiles and cell.bel is None:
         ctx.constrainCellToRegion(name, unit)
         constrained += 1
 

@@ -6,8 +6,10 @@ LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 # A region grows until its units fill at most TARGET_FILL of each logic site
 # type. A region above MAX_FILL stops the run, because the static placer
-# then keeps spreading instead of reporting that it cannot legalise.
-TARGET_FILL = 0.75
+# then keeps spreading instead of reporting that it cannot legalise. The
+# engine takes the tiles left over, and at 75% the others left it 90.3% of
+# its flip-flop sites once the output skid registers were added.
+TARGET_FILL = 0.77
 MAX_FILL = 0.90
 
 # The channel groups of pulser_outputs.sv, each with its own copies of the

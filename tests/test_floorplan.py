@@ -70,7 +70,7 @@ def test_region_grows_to_target_fill():
     need = {"TRELLIS_COMB": 300, "TRELLIS_FF": 100}
     bounds = grown("unit", need, sites, range(20), lambda x: (0, 0, x, 9))
     print(f"grown to {bounds}")
-    # 300 cells at 75% need 400 sites, five columns of ten tiles
+    # 300 cells at 77% need 390 sites, five columns of ten tiles
     assert bounds == (0, 0, 4, 9)
 
 

@@ -87,11 +87,12 @@ module async_fifo #(
 
     // write side
     logic [PW-1:0] wr_ptr, wr_ptr_plus, wr_ptr_gray, wr_ptr_gray_plus;
-    logic [PW-1:0] wr_ptr_gray_next, rd_ptr_gray_at_wr, rd_ptr_at_wr;
+    logic [PW-1:0] rd_ptr_gray_at_wr, rd_ptr_at_wr;
     logic [PW-1:0] rd_ptr, rd_ptr_plus, rd_ptr_gray, rd_ptr_gray_plus;
-    logic [PW-1:0] rd_ptr_gray_next, wr_ptr_gray_at_rd, wr_ptr_at_rd;
+    logic [PW-1:0] wr_ptr_gray_at_rd, wr_ptr_at_rd;
     logic [DEPTH_LOG2-1:0] rd_address;
-    logic          full_compare, push, pop;
+    logic          full_compare, full_if_push, full_if_hold, push;
+    logic          empty_if_pop, empty_if_hold, pop;
 
     sync_bits #(.WIDTH(PW)) sync_rd_ptr (
         .clk(wr_clk), .rst(wr_in_reset), .d(rd_ptr_gray), .q(rd_ptr_gray_at_wr)
@@ -129,17 +130,20 @@ module async_fifo #(
         end
     end
 
-    assign wr_ptr_gray_next = push ? wr_ptr_gray_plus : wr_ptr_gray;
-
     // Compare the pointers of the next cycle for the full flag. In Gray code
-    // the FIFO is full when the two top bits differ and the rest match. The
-    // reset state is added after the flop, because wr_full must fall in the
-    // first cycle after a reset, as the level does.
+    // the FIFO is full when the two top bits differ and the rest match. Both
+    // outcomes of the push are compared from flops and the push only picks
+    // one, so the reset and full decode stay out of the compare. The reset
+    // state is added after the flop, because wr_full must fall in the first
+    // cycle after a reset, as the level does.
+    assign full_if_push = (wr_ptr_gray_plus == (rd_ptr_gray_at_wr ^ FULL_GRAY));
+    assign full_if_hold = (wr_ptr_gray == (rd_ptr_gray_at_wr ^ FULL_GRAY));
+
     always_ff @(posedge wr_clk or posedge wr_in_reset) begin
         if (wr_in_reset)
             full_compare <= 1'b0;
         else
-            full_compare <= (wr_ptr_gray_next == (rd_ptr_gray_at_wr ^ FULL_GRAY));
+            full_compare <= push ? full_if_push : full_if_hold;
     end
     assign wr_full = wr_in_reset || full_compare;
 
@@ -158,7 +162,6 @@ module async_fifo #(
 
     assign pop = rd_en && !rd_empty;
     assign rd_address = pop ? rd_ptr_plus[DEPTH_LOG2-1:0] : rd_ptr[DEPTH_LOG2-1:0];
-    assign rd_ptr_gray_next = pop ? rd_ptr_gray_plus : rd_ptr_gray;
 
     always_ff @(posedge rd_clk or posedge rd_in_reset) begin
         if (rd_in_reset) begin
@@ -174,14 +177,18 @@ module async_fifo #(
         end
     end
 
-    // Compare the pointers of the next cycle for the empty flag. The flop is
-    // set through the reset, which leaves it high in the first cycle after,
-    // when the pointers are still equal.
+    // Compare the pointers of the next cycle for the empty flag, both
+    // outcomes of the pop as for the full flag. The flop is set through the
+    // reset, which leaves it high in the first cycle after, when the pointers
+    // are still equal.
+    assign empty_if_pop = (rd_ptr_gray_plus == wr_ptr_gray_at_rd);
+    assign empty_if_hold = (rd_ptr_gray == wr_ptr_gray_at_rd);
+
     always_ff @(posedge rd_clk or posedge rd_in_reset) begin
         if (rd_in_reset)
             rd_empty <= 1'b1;
         else
-            rd_empty <= (rd_ptr_gray_next == wr_ptr_gray_at_rd);
+            rd_empty <= pop ? empty_if_pop : empty_if_hold;
     end
 
     // show-ahead output, rd_data is the head word while not empty

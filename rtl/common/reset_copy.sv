@@ -6,7 +6,9 @@
 // a copy may also be read as a level, by logic or a synchronizer
 /* verilator lint_off SYNCASYNCNET */
 
-module reset_copy (
+module reset_copy #(
+    parameter int STAGES = 1
+) (
     input  logic clk,
     input  logic rst_in,
     output logic rst
@@ -28,6 +30,28 @@ module reset_copy (
             held <= rst_in;
     end
 
-    assign rst = held;
+    // A second stage, set by the first, splits a copy whose input and loads
+    // lie far apart into two flop-to-flop routes.
+    if (STAGES == 2) begin : second
+        logic held_again;
+
+        initial held_again = 1'b1;
+
+        (* keep *)
+        always_ff @(posedge clk or posedge held) begin
+            if (held)
+                held_again <= 1'b1;
+            else
+                held_again <= held;
+        end
+
+        assign rst = held_again;
+    end else begin : first
+        assign rst = held;
+    end
+
+    if (STAGES != 1 && STAGES != 2) begin : stages_check
+        $error("reset_copy: STAGES must be 1 or 2");
+    end
 
 endmodule

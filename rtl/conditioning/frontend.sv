@@ -634,20 +634,16 @@ module frontend
     logic [1:0][15:0]  side_minus_sin;
 
     for (genvar k = 0; k < 2; k++) begin : side
-        window_state_t state_copy;
-        logic          take_copy;
-        logic [31:0]   increment_copy;
+        logic take_copy;
 
         reset_copy side_reset (.clk(cond_clk), .rst_in(cond_rst), .rst(side_rst[k]));
 
         (* keep *)
         always_ff @(posedge cond_clk or posedge side_rst[k]) begin
             if (side_rst[k]) begin
-                state_copy <= WINDOW_IDLE;
                 take_copy <= 1'b0;
                 side_accepted[k] <= 1'b0;
             end else begin
-                state_copy <= window_state;
                 take_copy <= take;
                 side_accepted[k] <= window_accepted;
             end
@@ -655,47 +651,53 @@ module frontend
 
         (* keep *)
         always_ff @(posedge cond_clk) begin
-            increment_copy <= nco_inc;
             side_enable[k] <= channel_enable[16 * k +: 16];
             side_dc_shift[k] <= dc_shift;
             side_buffer[k] <= window_buffer;
         end
 
         // step the oscillator one sample ahead
+        // The phase steps with the window control itself, a cycle ahead of
+        // the copied take, and its table index is registered on the way to
+        // this side of the die. The long route then ends in a flop instead
+        // of in the table lookup.
         logic [31:0] increment;
         logic [31:0] phase;
+        logic [7:0]  index;
         logic        take_last;
 
         // The step is loaded in every idle cycle, which gives the value of
         // the acceptance cycle, and the phase restarts in every idle cycle.
         always_ff @(posedge cond_clk) begin
-            if (state_copy == WINDOW_IDLE)
-                increment <= increment_copy;
+            if (window_state == WINDOW_IDLE)
+                increment <= nco_inc;
         end
 
         always_ff @(posedge cond_clk or posedge side_rst[k]) begin
             if (side_rst[k]) begin
                 phase <= '0;
+                index <= '0;
                 take_last <= 1'b0;
             end else begin
                 take_last <= take_copy;
-                if (state_copy == WINDOW_IDLE)
+                index <= phase[31:24];
+                if (window_state == WINDOW_IDLE)
                     phase <= '0;
-                else if (take_copy)
+                else if (take)
                     phase <= phase + increment;
             end
         end
 
         // Look up the tables in every cycle and add one in the cycle after a
-        // take, when the lookup holds the phase of the take. The phase keeps
+        // take, when the lookup holds the phase of the take. The index keeps
         // its reset and the inversion sits behind the lookup, so Yosys cannot
         // absorb either register and builds the tables in LUTs.
         logic signed [15:0] cos_inverted;
         logic signed [15:0] sin_inverted;
 
         always_ff @(posedge cond_clk) begin
-            cos_inverted <= ~nco_cos(phase[31:24]);
-            sin_inverted <= ~nco_sin(phase[31:24]);
+            cos_inverted <= ~nco_cos(index);
+            sin_inverted <= ~nco_sin(index);
             if (take_last) begin
                 side_minus_cos[k] <= cos_inverted + 16'sd1;
                 side_minus_sin[k] <= sin_inverted + 16'sd1;
@@ -704,9 +706,9 @@ module frontend
 
 `ifndef SYNTHESIS
         always @(posedge cond_clk)
-            if (take_copy !== take_before || state_copy !== state_before)
-                $error("%m: side_copy_matches failed, take %0d state %0d against %0d and %0d a cycle earlier",
-                       take_copy, state_copy, take_before, state_before);
+            if (take_copy !== take_before)
+                $error("%m: side_copy_matches failed, take %0d against %0d a cycle earlier",
+                       take_copy, take_before);
 `endif
     end
 

@@ -53,6 +53,44 @@ module frame_output #(
     logic [4:0] half_groups [2];
     logic [8:0] half_last_row [2];
 
+    // take the pixel stream into a skid register pair
+    // The output reader decodes its FIFO read from out_ready, and its FIFO
+    // sits by the memory control, far from this writer. A registered ready
+    // keeps the writer's decode out of that path.
+    logic        entry_valid, spare_valid, entry_ready, stream_take, entry_free, accept;
+    logic [66:0] entry_word, spare_word, stream_word;
+    logic [31:0] entry_data;
+    logic        entry_first;
+    logic [15:0] entry_frame;
+    logic [3:0]  entry_flags;
+    logic [4:0]  entry_groups;
+    logic [8:0]  entry_last_row;
+
+    assign out_ready = !pixel_rst && !spare_valid;
+    assign stream_take = out_valid && out_ready;
+    assign stream_word = {out_data, out_first, out_frame, out_flags, out_groups, out_last_row[8:0]};
+    assign entry_free = !entry_valid || accept;
+    assign {entry_data, entry_first, entry_frame, entry_flags, entry_groups, entry_last_row} = entry_word;
+
+    always_ff @(posedge clk or posedge pixel_rst) begin
+        if (pixel_rst) begin
+            entry_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (entry_free) begin
+            entry_valid <= spare_valid || stream_take;
+            spare_valid <= 1'b0;
+        end else if (stream_take) begin
+            spare_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (entry_free)
+            entry_word <= spare_valid ? spare_word : stream_word;
+        if (stream_take && !entry_free)
+            spare_word <= stream_word;
+    end
+
     // writer
 
     logic in_frame, group_open, write_half;
@@ -62,12 +100,12 @@ module frame_output #(
     logic [15:0] frame_number;
     logic [3:0] frame_flags;
     logic [7:0] frame_offset;
-    logic accept, starting, keep_pixel, group_end;
+    logic starting, keep_pixel, group_end;
 
-    assign out_ready = !pixel_rst && (group_open || !claimed[write_half]);
-    assign accept = out_valid && out_ready;
-    assign starting = !in_frame && out_first;
-    assign keep_pixel = accept && (in_frame || out_first);
+    assign entry_ready = group_open || !claimed[write_half];
+    assign accept = entry_valid && entry_ready;
+    assign starting = !in_frame && entry_first;
+    assign keep_pixel = accept && (in_frame || entry_first);
     assign group_end = (in_column == 3'd7) && (in_row == last_row);
 
     always_ff @(posedge clk or posedge pixel_rst) begin
@@ -108,11 +146,11 @@ module frame_output #(
     // latch the frame size at its first pixel
     always_ff @(posedge clk) begin
         if (keep_pixel && starting) begin
-            groups <= out_groups;
-            last_group <= out_groups - 1'b1;
-            last_row <= out_last_row[8:0];
-            frame_number <= out_frame;
-            frame_flags <= out_flags;
+            groups <= entry_groups;
+            last_group <= entry_groups - 1'b1;
+            last_row <= entry_last_row;
+            frame_number <= entry_frame;
+            frame_flags <= entry_flags;
             frame_offset <= log_offset;
         end
     end
@@ -121,8 +159,8 @@ module frame_output #(
     // that pixel takes the size from the stream.
     logic [8:0] start_last_row;
     logic [4:0] start_groups;
-    assign start_last_row = starting ? out_last_row[8:0] : last_row;
-    assign start_groups = starting ? out_groups : groups;
+    assign start_last_row = starting ? entry_last_row : last_row;
+    assign start_groups = starting ? entry_groups : groups;
 
     // record the frame fields with the half
     always_ff @(posedge clk or posedge pixel_rst) begin
@@ -134,8 +172,8 @@ module frame_output #(
 
     always_ff @(posedge clk) begin
         if (keep_pixel && !group_open) begin
-            half_frame[write_half] <= starting ? out_frame : frame_number;
-            half_flags[write_half] <= starting ? out_flags : frame_flags;
+            half_frame[write_half] <= starting ? entry_frame : frame_number;
+            half_flags[write_half] <= starting ? entry_flags : frame_flags;
             half_groups[write_half] <= start_groups;
             half_last_row[write_half] <= start_last_row;
         end
@@ -149,7 +187,7 @@ module frame_output #(
     log_compress #(.TAG_WIDTH(14)) compress (
         .clk, .rst(compress_rst),
         .in_valid(keep_pixel),
-        .in_data(out_data),
+        .in_data(entry_data),
         .in_offset(starting ? log_offset : frame_offset),
         .in_tag({write_half, in_column, in_row, group_end}),
         .out_valid(log_valid),

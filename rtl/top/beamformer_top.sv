@@ -119,7 +119,11 @@ module beamformer_top #(
         logic bridge_side_rst, domain_side_rst;
 
         reset_copy bridge_side_reset (.clk(bridge_clk), .rst_in(bridge_rst), .rst(bridge_side_rst));
-        reset_copy domain_side_reset (.clk(domain_clk[d]), .rst_in(domain_rst[d]), .rst(domain_side_rst));
+        // The transmit copies take two stages, so the unit and its crossing
+        // release on the same edge.
+        reset_copy #(.STAGES(d == 1 ? 2 : 1)) domain_side_reset (
+            .clk(domain_clk[d]), .rst_in(domain_rst[d]), .rst(domain_side_rst)
+        );
 
         // the transmit tables answer from their RAM output registers, one cycle later
         regbus_cdc #(.DOMAIN(DOMAIN_CODE[4*d +: 4]), .READ_CYCLES(d == 1 ? 2 : 1)) crossing (
@@ -436,7 +440,9 @@ module beamformer_top #(
 
     logic transmit_unit_rst;
 
-    reset_copy transmit_unit_reset (.clk(tx_clk), .rst_in(tx_rst), .rst(transmit_unit_rst));
+    // The transmit reset synchronizer and the sequencer can be placed at
+    // opposite ends of the die, beyond one 6.25 ns route (runs/pnr-14).
+    reset_copy #(.STAGES(2)) transmit_unit_reset (.clk(tx_clk), .rst_in(tx_rst), .rst(transmit_unit_rst));
 
     transmit event_sequencer (
         .clk(tx_clk),
