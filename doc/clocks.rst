@@ -594,7 +594,11 @@ they reset, so no reset net spans the die within one cycle. Every copy is a
 flop (``reset_copy``, ``memory_reset`` or a copy of ``transmit_reset_tree``)
 that is set asynchronously by its input and loaded with its input on the
 domain clock. A copy therefore asserts together with its input, without a
-clock, and releases exactly one edge after it.
+clock, and releases exactly one edge after it. The transmit domain's unit
+copy and its register crossing copy have a second flop, set by the first,
+because the transmit synchronizer and the sequencer can lie farther apart
+than one 6.25 ns route. Both release on the same edge, one later than a
+single copy.
 
 The top level gives every unit instance its own stage-1 copy of each domain
 reset that the unit uses. Inside most units, every region, group or part
@@ -655,12 +659,12 @@ bridge reset) counts from there.
      - 2
    * - ``transmit``: sequencer, registers, SPI shifters, pin registers
      - transmit
-     - ``transmit_unit_reset``, then four copies of ``transmit_reset_tree``
-     - 2
+     - ``transmit_unit_reset`` (two flops), then four copies of ``transmit_reset_tree``
+     - 3
    * - ``pulser_outputs``: timer and the four pin groups
      - transmit, and ``pulser_force_off``
-     - ``transmit_unit_reset``, then two synchronizer flops and five copies (``clear_sync``)
-     - 4
+     - ``transmit_unit_reset`` (two flops), then two synchronizer flops and five copies (``clear_sync``)
+     - 5
    * - ``safety`` watchdog
      - safety
      - ``safety_unit_reset``, then ``watchdog_reset``
@@ -668,7 +672,7 @@ bridge reset) counts from there.
    * - ``regbus_cdc`` and ``async_fifo`` sides
      - each side's own
      - the stage-1 copy that the user passes in, then one copy per side
-     - 2
+     - 2, and 3 on the transmit side of its register crossing
    * - soft reset stretcher in ``clock_reset``
      - bridge
      - two copies in a chain
