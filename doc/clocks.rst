@@ -663,8 +663,8 @@ bridge reset) counts from there.
      - 3
    * - ``pulser_outputs``: timer and the four pin groups
      - transmit, and ``pulser_force_off``
-     - ``transmit_unit_reset`` (two flops), then two synchronizer flops and five copies (``clear_sync``)
-     - 5
+     - ``transmit_unit_reset`` (two flops), the pulser copy of ``transmit_reset_tree``, then two synchronizer flops and five copies (``clear_sync``)
+     - 6
    * - ``safety`` watchdog
      - safety
      - ``safety_unit_reset``, then ``watchdog_reset``

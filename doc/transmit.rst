@@ -403,6 +403,9 @@ block.
    * - ``reset_tree.copy[3]`` (``pin_rst``)
      - SPI and multiplexer pin stages, ``fe_reset_n``
      - 29
+   * - ``reset_tree.copy[4]`` (``pulser_rst``)
+     - the reset input of the pulser clear (``clear_sync``)
+     - 1
    * - ``pulsers.clear_sync.copy[0]`` to ``[3]``
      - channel flags, drives and output registers of group 0 to 3, and the group's ``timer_copy``
      - 83, 76, 76, 41

@@ -94,6 +94,46 @@ for channel in range(32):
 
 print(f"floorplan: placed {placed} block RAMs of 32 lanes")
 
+# The FIFO and buffer RAMs of the memory clock go to fixed sites beside the
+# logic that the placer gathered around them in runs/pnr-15, the RAMs of one
+# FIFO side by side. Left free, each seed put one of them 40 to 90 tiles from
+# its logic, and its unregistered output or its read address missed the
+# memory clock. Each side's RAMs sit at its own die edge, by its data pins.
+# Groups are bound in this order, each RAM to the free site nearest its
+# target.
+RAM_ANCHORS = [
+    (r"^image_memory\.side_a\.", (LEFT, 22)),
+    (r"^image_memory\.side_b\.", (RIGHT, 22)),
+    (r"^log_output\.group_buffer\[", (95, 22)),
+    (r"^image_memory\.read_out\.", (42, 22)),
+    (r"^image_memory\.cine_fifo\.", (15, 22)),
+    (r"^image_memory\.pixel_fifo\.", (35, 46)),
+    (r"^image_memory\.cine_out_fifo\.", (82, 46)),
+]
+
+free_sites = [(x, y, z, bel) for y in sites for x, z, bel in sites[y] if ctx.checkBelAvail(bel)]
+unbound_rams = []
+for name, cell in ctx.cells:
+    if cell.type in ("DP16KD", "PDPW16KD") and cell.bel is None:
+        unbound_rams.append(name)
+anchored = 0
+for pattern, (target_x, target_y) in RAM_ANCHORS:
+    names = sorted(name for name in unbound_rams if re.match(pattern, name))
+    if not names:
+        fail(f"no block RAM matches {pattern}")
+    for name in names:
+        if not free_sites:
+            fail(f"no free block RAM site for {name}")
+        site = min(free_sites, key=lambda site: (abs(site[0] - target_x) + abs(site[1] - target_y), site[0], site[1]))
+        free_sites.remove(site)
+        ctx.bindBel(site[3], ctx.cells[name], STRENGTH_USER)
+        if not ctx.isBelLocationValid(site[3], False):
+            fail(f"{name} is not legal at site {site[:2]}")
+        print(f"floorplan: block RAM {name} at ({site[0]},{site[1]})")
+        anchored += 1
+
+print(f"floorplan: placed {anchored} memory and output block RAMs")
+
 # Each lane's three multipliers go to the nearest free sites of the
 # multiplier row beside its RAMs. Each conditioning slice's two go to the
 # die edge of its front end, in the multiplier row nearest its pins, and are

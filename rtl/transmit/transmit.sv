@@ -74,11 +74,12 @@ module transmit #(
     logic register_rst;
     logic shifter_rst;
     logic pin_rst;
+    logic pulser_rst;
 
-    transmit_reset_tree #(.COPIES(4)) reset_tree (
+    transmit_reset_tree #(.COPIES(5)) reset_tree (
         .clk(clk),
         .async_rst(rst),
-        .rst({pin_rst, shifter_rst, register_rst, sequencer_rst})
+        .rst({pulser_rst, pin_rst, shifter_rst, register_rst, sequencer_rst})
     );
 
     // follow the 100 ns pattern
@@ -349,9 +350,11 @@ module transmit #(
     logic       prepare_valid;
     logic       launch;
 
+    // The pulser clear takes its own copy, because rst also reaches the SPI
+    // pins at the bottom of the die and the clear copies span the top edge.
     pulser_outputs pulsers (
         .clk(clk),
-        .rst(rst),
+        .rst(pulser_rst),
         .pulser_force_off(pulser_force_off),
         .delay_word(delay_read),
         .delay_slot(prepare_slot),
