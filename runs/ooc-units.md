@@ -49,177 +49,254 @@ oscillator of `doc/clocks.rst`.
 | File | Takes the place of | In the run |
 | --- | --- | --- |
 | `flow/ooc/capture_unit.sv` | `capture_unit` (ECLKSYNCB, CLKDIVF, IDDRX2F) | the bit-clock port carries the divided capture clock, each data pin shifts four bits a cycle into fabric flops, gearing and the rest are the RTL |
-| `flow/ooc/sdram_pads.sv` | `sdram_pads` (OFS1P3BX, OFS1P3DX, IFS1P3DX, BB, ODDRX1F) | fabric flops in place of the I/O registers, data drive and release flops kept without loads, clock pins wired to `mem_clk_shifted` |
+| `flow/ooc/sdram_pads.sv` | `sdram_pads` of one SDRAM (OFS1P3BX, OFS1P3DX, IFS1P3DX, BB, ODDRX1F) | fabric flops in place of the I/O registers, data drive and release flops kept without loads, clock pin wired to `mem_clk_shifted` |
 | `flow/ooc/line_store_registered.sv` | nothing, wraps `line_store` | flops on every port, since the write side has no flop of its own |
 
 The stand-ins keep the module names and ports, so the RTL above them is
-unchanged.
+unchanged. When a port list of `capture_unit` or `sdram_pads` changes, the
+stand-in must follow it, or the unit stops in elaboration.
 
-## Results on the RTL of `47125b8`
+## Results on the RTL of `85f27cb`
 
-The runs below are of the RTL of `47125b8` with the flow of `a746214` and
-later commits, which differ in how the table is read and in the options of
-the list, not in the synthesis or the nextpnr command of a unit. Fmax is
-after routing, in MHz.
+The runs below are of the RTL of `85f27cb` with the flow of `98f4d0e`. That
+flow differs from the one of the earlier record (`eb0c9da`) in the SDRAM
+pads stand-in, which now has the ports of one memory side, and in an
+argument check of `flow/ooc_unit.sh` that `make ooc` does not reach.
+
+`make ooc` ran all 24 units on seeds 1 to 4, four nextpnr runs at a time,
+in about 45 minutes. Four place-and-route runs of the whole design shared
+the machine (load average about 9 on 15 cores). All 96 runs finished, and
+none reached `OOC_TIMEOUT`. The whole engine took 216 to 1,114 s in
+router1 and the frontend 132 to 200 s in router2. Fmax is after routing,
+in MHz.
 
 | Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| engine | `clk` | 120 | not run | not run | not run | not run | fail |
-| frontend | `fe_dclk_p[0]` | 120 | not run | not run | not run | not run | fail |
-| frontend | `fe_dclk_p[1]` | 120 | not run | not run | not run | not run | fail |
-| frontend | `fe_dclk_p[2]` | 120 | not run | not run | not run | not run | fail |
-| frontend | `fe_dclk_p[3]` | 120 | not run | not run | not run | not run | fail |
-| frontend | `cond_clk` | 160 | not run | not run | not run | not run | fail |
-| frontend | `engine_clk` | 120 | not run | not run | not run | not run | fail |
-| memory | `clk` | 167 | 159.90 | 161.29 | 168.04 | 162.34 | fail |
-| memory | `engine_clk` | 120 | 183.22 | 178.16 | 180.02 | 160.64 | pass |
-| memory | `bridge_clk` | 133.4 | 238.66 | 262.61 | 234.36 | 244.26 | pass |
-| capture | `fe_dclk_p[0]` | 120 | 341.76 | 297.27 | 320.72 | 302.66 | pass |
-| capture | `fe_dclk_p[1]` | 120 | 302.94 | 342.94 | 360.88 | 337.72 | pass |
-| capture | `fe_dclk_p[2]` | 120 | 342.35 | 361.53 | 341.30 | 364.56 | pass |
-| capture | `fe_dclk_p[3]` | 120 | 336.25 | 346.02 | 324.15 | 334.22 | pass |
-| capture | `cond_clk` | 160 | 165.26 | 169.89 | 169.95 | 162.97 | pass |
+| engine | `clk` | 120 | 122.38 | 117.19 | 125.77 | 120.44 | fail |
+| frontend | `fe_dclk_p[0]` | 120 | 223.31 | 195.54 | 273.45 | 236.69 | pass |
+| frontend | `fe_dclk_p[1]` | 120 | 244.68 | 276.40 | 233.81 | 269.54 | pass |
+| frontend | `fe_dclk_p[2]` | 120 | 208.59 | 255.10 | 267.52 | 201.53 | pass |
+| frontend | `fe_dclk_p[3]` | 120 | 238.95 | 257.14 | 297.27 | 237.42 | pass |
+| frontend | `cond_clk` | 160 | 109.61 | 106.44 | 113.53 | 83.98 | fail |
+| frontend | `engine_clk` | 120 | 114.53 | 106.04 | 99.95 | 95.37 | fail |
+| memory | `clk` | 167 | 168.04 | 162.95 | 165.40 | 165.76 | fail |
+| memory | `engine_clk` | 120 | 189.47 | 202.10 | 220.02 | 190.80 | pass |
+| memory | `bridge_clk` | 133.4 | 258.46 | 241.60 | 236.57 | 240.44 | pass |
+| capture | `fe_dclk_p[0]` | 120 | 331.24 | 360.88 | 317.06 | 344.71 | pass |
+| capture | `fe_dclk_p[1]` | 120 | 308.64 | 312.89 | 333.00 | 305.06 | pass |
+| capture | `fe_dclk_p[2]` | 120 | 355.62 | 359.71 | 328.19 | 362.58 | pass |
+| capture | `fe_dclk_p[3]` | 120 | 356.25 | 361.40 | 313.09 | 344.35 | pass |
+| capture | `cond_clk` | 160 | 168.41 | 174.86 | 169.41 | 164.23 | pass |
 | conditioning_slice | `clk` | 160 | 204.46 | 208.99 | 211.51 | 220.07 | pass |
-| line_store | `cond_clk` | 160 | 137.49 | 137.23 | not run | 135.24 | fail |
-| line_store | `engine_clk` | 120 | 125.06 | 120.74 | not run | 121.85 | fail |
+| line_store | `cond_clk` | 160 | 137.31 | 151.06 | 169.92 | 133.94 | fail |
+| line_store | `engine_clk` | 120 | 125.88 | 145.65 | 131.44 | 129.50 | pass |
 | delay_generator | `clk` | 120 | 201.37 | 223.66 | 219.54 | 208.99 | pass |
-| lane | `clk` | 120 | 178.73 | 176.40 | 180.60 | 174.76 | pass |
+| lane | `clk` | 120 | 179.57 | 177.71 | 180.12 | 177.59 | pass |
 | adder_tree | `clk` | 120 | 235.96 | 228.15 | 230.31 | 217.06 | pass |
 | transmit_distance | `clk` | 120 | 194.17 | 195.01 | 196.66 | 187.76 | pass |
 | engine_control | `clk` | 120 | 132.26 | 138.72 | 138.87 | 147.28 | pass |
-| cine_copy | `clk` | 120 | 225.94 | 221.63 | 218.77 | 205.13 | pass |
-| accumulator | `clk` | 167 | 185.70 | 183.18 | 190.01 | 186.64 | pass |
-| sdram_controller | `clk` | 167 | 188.43 | 200.44 | 209.38 | 205.30 | pass |
-| memory_arbiter | `clk` | 167 | 212.18 | 208.64 | 204.92 | 205.30 | pass |
+| cine_copy | `clk` | 120 | 215.66 | 212.36 | 210.00 | 212.54 | pass |
+| accumulator | `clk` | 167 | 193.91 | 210.30 | 212.99 | 182.45 | pass |
+| sdram_controller | `clk` | 167 | 200.40 | 208.42 | 206.53 | 192.94 | pass |
+| memory_arbiter | `clk` | 167 | 206.74 | 213.95 | 208.12 | 218.63 | pass |
 | output_reader | `clk` | 167 | 192.53 | 197.08 | 196.35 | 189.79 | pass |
 | image_buffers | `clk` | 167 | 279.25 | 291.89 | 278.09 | 276.24 | pass |
 | cine_writer | `clk` | 167 | 198.06 | 188.79 | 201.13 | 200.52 | pass |
 | cine_reader | `clk` | 167 | 272.48 | 268.02 | 295.07 | 294.38 | pass |
-| frame_output | `clk` | 167 | 178.57 | 187.55 | 178.76 | 187.55 | pass |
-| frame_output | `bridge_clk` | 133.4 | 208.16 | 207.77 | 212.63 | 219.54 | pass |
-| bridge | `clk` | 133.4 | 202.10 | 201.57 | 192.60 | 183.15 | pass |
-| transmit | `clk` | 213.4 | 255.43 | 267.59 | 260.15 | 263.02 | pass |
-| safety | `clk` | 3.72 | 254.84 | 242.19 | 225.99 | 245.34 | pass |
-| regbus_cdc | `m_clk` | 133.4 | 1406.47 | 1230.01 | 1406.47 | 1282.05 | pass |
-| regbus_cdc | `s_clk` | 213.4 | 359.84 | 327.76 | 351.12 | 368.73 | pass |
+| frame_output | `clk` | 167 | 180.47 | 178.16 | 178.64 | 179.05 | pass |
+| frame_output | `bridge_clk` | 133.4 | 225.38 | 197.24 | 203.46 | 208.64 | pass |
+| bridge | `clk` | 133.4 | 189.93 | 188.68 | 191.68 | 180.86 | pass |
+| transmit | `clk` | 213.4 | 279.41 | 265.32 | 282.09 | 240.21 | pass |
+| safety | `clk` | 3.72 | 242.01 | 256.94 | 253.81 | 273.30 | pass |
+| regbus_cdc | `m_clk` | 133.4 | 860.59 | 1035.20 | 862.07 | 876.42 | pass |
+| regbus_cdc | `s_clk` | 213.4 | 336.81 | 359.97 | 379.94 | 373.83 | pass |
 
-`make ooc` fails on this table. The memory block misses its memory clock
-on seeds 1, 2 and 4, and the line store misses the conditioning clock on
-every seed that finished. The frontend and the whole engine have no routed
-figure, and seed 3 of the line store did not finish routing (below). Every
-other unit meets every clock on all four seeds.
+`make ooc` fails on this table with 15 faults in four units. Some of its
+lines:
 
-| Unit | LUT4 | CCU2C | FF | Other |
+```
+ooc: FAILED engine seed 2: clk 117.19 misses 120 MHz
+ooc: FAILED frontend seed 4: cond_clk 83.98 misses 160 MHz
+ooc: FAILED frontend seed 4: engine_clk 95.37 misses 120 MHz
+ooc: FAILED memory seed 2: clk 162.95 misses 167 MHz
+ooc: FAILED line_store seed 4: cond_clk 133.94 misses 160 MHz
+ooc: 15 faults in 24 units
+make: *** [mk/ooc.mk:41: ooc] Error 1
+```
+
+The frontend misses its conditioning clock on every seed by 46 to 76 MHz
+and its engine clock by 5 to 25 MHz. The line store misses the conditioning
+clock on seeds 1, 2 and 4, the memory block its memory clock on seeds 2, 3
+and 4 by 1.2 to 4.1 MHz, and the whole engine 120 MHz on seed 2 only.
+Every other unit meets every clock on all four seeds.
+
+The nine units whose RTL did not change after `47125b8` (conditioning slice,
+delay generator, adder tree, transmit distance, engine control, output
+reader, image buffers, cine writer and cine reader) repeat their figures of
+that commit to the hundredth, because nextpnr gives the same result for the
+same netlist and seed.
+
+| Unit | LUT4 | CCU2C | FF | Logic cells | Other |
+| --- | --- | --- | --- | --- | --- |
+| engine | 12,388 | 11,574 | 41,889 | 43,068 | 32 PDPW16KD, 1 DP16KD, 96 MULT18X18D, 423 DPR16X4 |
+| frontend with the capture stand-in | 9,952 | 1,647 | 19,733 | 13,914 | 128 DP16KD, 16 MULT18X18D |
+| memory with the pad stand-in | 2,259 | 347 | 3,133 | 3,521 | 13 DP16KD, 51 DPR16X4 |
+| capture array with the stand-in | 1,754 | 278 | 2,583 | 2,542 | |
+| line store with registered ports | 3,160 | | 10,837 | 3,162 | 128 DP16KD |
+
+LUT4, CCU2C, FF and the other cells are counted by Yosys. Logic cells are
+the `TRELLIS_COMB` of nextpnr on seed 1, of 83,640 in the device.
+
+The clocks that fail, against the runs of the RTL of `47125b8`:
+
+| Unit and clock | `47125b8`, lowest to highest | Seeds met | `85f27cb`, lowest to highest | Seeds met |
 | --- | --- | --- | --- | --- |
-| frontend with the capture stand-in | 9,531 | 1,615 | 14,455 | 128 DP16KD, 16 MULT18X18D |
-| memory with the pad stand-in | 2,293 | 318 | 2,505 | 13 DP16KD, 51 DPR16X4 |
-| capture array with the stand-in | 1,729 | 278 | 2,569 | |
-| line store with registered ports | 3,160 | | 6,129 | 128 DP16KD |
-| engine | 12,398 | 11,580 | 41,458 | 32 PDPW16KD, 1 DP16KD, 96 MULT18X18D, 423 DPR16X4 |
+| engine `clk` | not run | | 117.19 to 125.77 | 3 of 4 |
+| frontend `cond_clk` | no routed figure | | 83.98 to 113.53 | 0 of 4 |
+| frontend `engine_clk` | no routed figure | | 95.37 to 114.53 | 0 of 4 |
+| memory `clk` | 159.90 to 168.04 | 1 of 4 | 162.95 to 168.04 | 1 of 4 |
+| line store `cond_clk` | 135.24 to 137.49 | 0 of 3 | 133.94 to 169.92 | 1 of 4 |
+| line store `engine_clk` | 120.74 to 125.06 | 2 of 3 | 125.88 to 145.65 | 4 of 4 |
 
-## Memory block
+## Worst paths of the failing clocks
 
-The memory clock misses 167 MHz on three seeds of four. None of the worst
-paths of those seeds lies inside one unit, and the first two are mostly
-routing:
+Each path below is the critical path that nextpnr reports for the clock on
+the seed named. The RTL was not changed for this record, so the fixes named
+are proposals.
 
-```
-seed 1, accumulator into the stream FIFO pop
-clk-to-q  0.40  0.40 Source accumulate.staged_starts_TRELLIS_FF_DI.Q
-setup     0.00  6.25 Source stream.fetch_LUT4_Z_B_TRELLIS_FF_Q.DI
-1.65 ns logic, 4.60 ns routing
-
-seed 2, arbiter pick into the cine writer
-clk-to-q  0.40  0.40 Source arbiter.pick_..._TRELLIS_FF_Q_2.Q
-setup     0.00  6.20 Source cine_write.length_setting_..._TRELLIS_FF_Q.DI
-1.65 ns logic, 4.55 ns routing
-
-seed 4, pixel FIFO block RAM into the stream FIFO
-clk-to-q  4.26  4.26 Source pixel_fifo.storage.0.1.DOB1
-setup     0.00  6.16 Source stream.storage.0.4$DPRAM_COMB3.WD
-4.26 ns logic, 1.90 ns routing
-```
-
-The first is the accumulator's word pop across `memory_fifo`, which the
-path fixes left at about six LUT levels. The last starts at a block RAM
-read without its output register (4.26 ns clock to output) and ends in the
-distributed RAM of the stream FIFO. A register stage on the pop decision,
-and the output register of the pixel FIFO RAM with the FIFO read a cycle
-ahead, are the fixes to try. They change `memory.sv` and `memory_fifo.sv`,
-which are being reworked, and were not made here.
-
-## Line store
-
-With flops on its ports the line store misses the conditioning clock. Its
-worst path runs from the write valid of a slice to the address of a block
-RAM across the die:
+### Engine
 
 ```
-seed 1, cond_clk (seeds 2 and 4 alike, 6.3 to 6.4 ns of routing)
-clk-to-q  0.40  0.40 Source valid_held_TRELLIS_FF_Q_2.Q
-setup     0.20  7.27 Source store.channel[11].parity[0].half[1].storage.0.0.ADA2
-0.96 ns logic, 6.32 ns routing
-
-seed 1, engine_clk
-clk-to-q  4.10  4.10 Source store.channel[16].parity[0].half[1].storage.0.0.DOA2
-setup     0.00  8.00 Source store.read_data_even_TRELLIS_FF_Q_576.DI
-4.28 ns logic, 3.72 ns routing
+seed 2, clk, 117.19 MHz
+clk-to-q  0.40  0.40 Source control.schedule_row_..._CCU2C_COUT_B0_TRELLIS_FF_Q.Q
+setup     0.00  8.53 Source control.row_limit_TRELLIS_FF_Q_7.DI
+2.59 ns logic, 5.94 ns routing
 ```
 
-Out of context the 128 block RAMs are placed anywhere in the RAM rows,
-while the whole design places them with `scripts/floorplan.py`, so these
-figures are worse than the line store can do in place. They still show
-that one write-side flop per slice cannot reach every RAM of its channels
-at 160 MHz once the RAMs spread, and the read path keeps the RAM without
-its output register (4.10 ns clock to output).
+The path starts at the credit count `in_flight` of `engine_control`. It
+runs through the add and the compare of `can_row` (two carry chains), then
+`schedule_row` and three more LUT4 into bit 7 of `row_limit`, six levels in
+all. The two longest hops, 1.27 and 1.48 ns, run from the compare at
+(78,29) to `schedule_row` at (63,33) and on to the row registers at (62,49).
+`schedule_row` drives the enables of 83 flops (every row register and
+every next-row copy) and 11 LUT4, so its loads are spread widely. Seed 4
+(120.44 MHz) ends in `in_flight` itself through the same compare. Alone,
+`engine_control` meets 132 MHz or more, so the spread is what the whole
+engine adds.
 
-## Frontend
+A row is only decided in slot 5, and nothing is scheduled between slot 4 and
+slot 5. `can_row` and `can_header` can therefore be registered in slot 4,
+which leaves both carry chains ahead of a flop. A compare one cycle old is
+conservative, because the free space can only grow while nothing is
+scheduled.
 
-The frontend now synthesizes and places out of context with the capture
-stand-in, and every clock is constrained on its own, but no run finished
-routing. Router1 stalled on seed 1 with 66,246 of 66,669 arcs left after
-18,000 iterations (about 70% of the arcs it routed were ripped up again),
-and was stopped after about 27 minutes. Router2 then reached its second
-pass on seeds 1 and 2, with the overused wires falling from 32,243 to
-21,589 on seed 1 and from 31,930 to 20,515 on seed 2. Both were stopped
-after about 30 minutes, to give the machine to the smaller units, so the
-frontend has no routed figure in this record.
+### Frontend
 
-The placement estimates of nextpnr already miss the targets on both
-seeds. They are estimates before routing, not results:
+```
+seed 4, cond_clk, 83.98 MHz
+clk-to-q  0.58  0.58 Source slice[6].conditioning.multiplier[0].multiply.P6
+setup     0.00 11.91 Source slice[6].conditioning.decimator[0].term_4_TRELLIS_FF_Q_26.DI
+2.15 ns logic, 9.76 ns routing
 
-| Seed | `cond_clk` | `engine_clk` | `fe_dclk_p[0]` to `[3]` |
-| --- | --- | --- | --- |
-| 1 | 107.22 | 85.49 | 201.17 to 273.37 |
-| 2 | 100.53 | 82.43 | 254.91 to 297.18 |
+seed 4, engine_clk, 95.37 MHz
+clk-to-q  4.26  4.26 Source store.channel[3].parity[0].half[0].storage.0.0.DOB5
+setup     0.00 10.48 Source store.channel[3].bank_word_TRELLIS_FF_Q_26.M
+4.26 ns logic, 6.22 ns routing
+```
 
-The clocks of the stand-in runs are ideal (the clock ports have no driver
-out of context, so nothing is routed on them), which rules out the fabric
-clock routing of the earlier stand-in as the cause of the congestion. The
-line store alone, with 128 DP16KD and 6,129 flops, also routes slowly with
-router1, so the block RAM pins are the likely crowd. Placing the line store
-RAMs as `scripts/floorplan.py` does for the whole design is the next step,
-not yet taken.
+On every seed the conditioning clock ends in the same place. The output
+register of a slice multiplier (`product_3`) feeds the weighting by 3, 2 or
+1 of `term_4`, a carry chain of 11 CCU2C and two LUT4 for the `phase_3`
+select. The logic takes 1.9 to 2.2 ns. The route from the multiplier to the
+carry chain alone takes 5.44, 6.15, 4.97 and 8.43 ns on seeds 1 to 4 (from
+(49,10) to (42,23) on seed 4). The decimators were placed 4 to 13 rows from
+their multipliers, in rows 14 to 24, where the line-store RAMs that the
+slice writes are the likely pull. The slice alone meets 204 MHz with the
+same path.
 
-## Earlier figures
+The engine clock ends on every seed in the word register behind a line-store
+RAM, which is read without its output register (4.26 ns clock to output).
+The register was placed 14 to 34 columns from its RAM, with 4.47 to 6.22 ns
+of routing. The line store alone meets this clock on every seed with the
+same path (3.68 ns of routing over 48 columns on seed 1), so in the
+frontend the same distances cost more routing.
 
-| Unit and clock | Before | After, seeds 1 to 4 |
-| --- | --- | --- |
-| memory `clk` | 155.5, 143.8, 156.0, 156.4 (pads as flops in a copy outside the repository, `runs/ooc-paths.md`) | 159.90, 161.29, 168.04, 162.34 |
-| frontend `cond_clk` | 135.72, 135.15 on seeds 1 and 2 (older tree and stand-in, router1, below) | no routed figure |
-| frontend `engine_clk` | 103.36, 102.25 (same runs) | no routed figure |
-| line store `cond_clk` | no figure on seeds 1, 2 and 4 (ports not registered, this branch) | 137.49, 137.23, not run, 135.24 |
-| line store `engine_clk` | 126.15, 134.50, 128.60 (same runs) | 125.06, 120.74, not run, 121.85 |
+A fabric register behind the multiplier output, ahead of the weighting,
+gives the long hop a cycle of its own. Registering the line-store writes in
+each channel (below) lets the slice logic move back towards its
+multipliers. The read side needs the output register of the DP16KD, as
+proposed in `runs/ooc-resets.md`.
 
-The line store alone has no `cond_clk` path, because its write side starts
-at the ports, so the table failed on it. That led to
-`flow/ooc/line_store_registered.sv`.
+### Memory block
+
+```
+seed 2, clk, 162.95 MHz
+clk-to-q  0.40  0.40 Source sync_cine_resets.stage1_TRELLIS_FF_DI_1.Q
+setup     0.17  6.14 Source cine_fifo.storage.0.1.ADB5
+1.47 ns logic, 4.67 ns routing
+
+seed 3, clk, 165.40 MHz
+clk-to-q  4.26  4.26 Source side_b.writeback.storage.0.0.DOB13
+setup     0.00  6.05 Source side_b.writeback.head_TRELLIS_FF_Q_31.M
+4.26 ns logic, 1.78 ns routing
+```
+
+Seeds 3 and 4 end in the write-back FIFO of `memory_side`. Its block RAM is
+read without the output register (4.10 and 4.26 ns clock to output) into
+the head register of `memory_fifo`, which was placed 19 and 20 rows away.
+There is no LUT on the path. The side FIFOs do not use the staged word, so
+the head register can become the output register of the DP16KD (output
+enable on `move`). The FIFO keeps its latency, and the 4.1 to 4.3 ns of
+the RAM output then end inside the block.
+
+Seed 2 starts at the synchronized engine reset (`engine_reset_seen`) and
+passes three LUT4 of the header decode in `cine_writer`, its `word_pop`,
+the `cine_take` and `cine_pop` of `memory.sv` and the read address select
+of `async_fifo` into the address of the cine FIFO RAM. That is five LUT4,
+and 1.78 ns of the routing is the last hop to the RAM. A second head
+register for the cine FIFO would let `cine_take` depend on registers only,
+so the writer decode no longer reaches the RAM address.
+
+### Line store
+
+```
+seed 4, cond_clk, 133.94 MHz
+clk-to-q  0.40  0.40 Source valid_held_TRELLIS_FF_Q_5.Q
+setup     0.20  7.47 Source store.channel[21].parity[0].half[1].storage.0.0.ADA2
+0.96 ns logic, 6.51 ns routing
+```
+
+On seeds 1, 2 and 4 the conditioning clock ends in a write-enable pin of a
+line-store RAM. The source is the port flop of one slice (`valid_held` or
+`channel_held`), one or two LUT4 decode the enable, and 5.66 to 6.51 ns of
+routing takes it across the die, up to 5.86 ns in one net. One flop per slice
+drives the enables of 16 RAMs, which are placed anywhere in the RAM rows out
+of context. Seed 3 meets 169.92 MHz. Registering the decoded enable, the
+index and the data once per channel on `cond_clk` would leave four RAMs
+behind each flop. That costs about 1,600 flops and one cycle of write
+latency, which must be checked against the buffer check state of
+`doc/conditioning.rst`.
+
+## Failed runs
+
+The first synthesis of the memory unit stopped in elaboration:
+
+```
+rtl/memory/memory_side.sv:180:10: error: port 'command' does not exist in 'sdram_pads'
+ERROR: Design elaboration failed; see full log for details
+```
+
+The memory datapath is split per SDRAM, and each `memory_side` holds an
+`sdram_pads` of its own, while the stand-in still had the ports of both
+SDRAMs. `98f4d0e` gives the stand-in the ports of one side. The unit was
+then synthesized again in the same `make ooc` before its seeds started, and a
+second `make ooc` reran nothing and gave the same table.
 
 ## Check of the table
 
 The table was seen to fail on a throw-away list with four planted faults,
 run by `make ooc` in a separate build folder at `a746214` and again with
-the flow of this record: a safety target of 400 MHz, the reset net of
+the flow of `eb0c9da`: a safety target of 400 MHz, the reset net of
 `transmit_spi` listed as a clock, `regbus_cdc` without its `s_clk` and a
 clock net that is not in `sync_bits`. Both times it reported 16 faults and
 `make` stopped with an error:
@@ -240,15 +317,6 @@ removed. It reported all 17 faults and exited with 1.
 
 ## Not run or not checked
 
-- The whole engine was started on four seeds with the static placer and
-  stopped during placement after about 25 minutes, to give the machine to
-  the frontend. A second start reached the annealing refinement on all
-  four seeds after about 14 minutes and was stopped as well. Its last
-  figures, 112.70 and 114.01 MHz at a 90 MHz constraint on an older
-  netlist (`runs/ooc-engine.md`), are below its 120 MHz target.
-- The frontend has no routed figure (above).
-- Seed 3 of the line store was stopped in router1 with 24,824 of 25,792
-  arcs left after 18,000 iterations and about 25 minutes in all.
 - `clock_reset` is not in the list. It holds the PLLs, the oscillator and
   the pattern buffer, and its logic (reset synchronizers and the soft reset
   stretch) is timed only in the routed design.
@@ -256,286 +324,44 @@ removed. It reported all 17 faults and exited with 1.
   `transmit_spi` and the other submodules only inside the units that hold
   them.
 - Out of context, paths to and from the unit ports are not timed, and
-  nextpnr reports the paths between clocks without constraining them.
+  nextpnr reports the paths between clocks without constraining them. Hold
+  is not reported.
+- Out of context, nothing binds the block RAMs or the multipliers, while
+  the whole design places the line-store RAMs, the rotation tables and
+  every multiplier with `scripts/floorplan.py`. The frontend, line-store and
+  engine figures can therefore be worse than in place.
 - The units are synthesized with their synchronous resets in the flops,
   while `make synth` maps them to logic, so the full design can have a LUT
   level more on some paths.
 - The capture stand-in does not time the edge clock or the IDDRX2F, and the
   pad stand-in places its pad flops anywhere on the die.
 - The frontend is routed with router2 and every other unit with router1,
-  the default, so the frontend figures compare with the earlier stand-in
-  runs only roughly.
-- The machine had a load average of 40 to 120 from other jobs during these
-  runs, which set how many units were reached. Run times are therefore not
-  given.
+  the default.
+- None of the proposed fixes was made or tried.
 
-## Earlier runs with one frequency per unit
+## Earlier changes
 
-These runs used the earlier form of `flow/ooc_unit.sh`, which took one
-frequency for every clock of a unit.
+Before the list of `flow/ooc/units.txt`, `flow/ooc_unit.sh` took one
+frequency for every clock of a unit, and the runs of `880d601` against
+`099ac16` led to the following changes. Their figures, which
+`doc/output.rst` and `doc/memory.rst` quote, are in this file as of
+`7349f92`.
 
-Each unit was synthesized alone and placed and routed out of context on
-seeds 1 to 4 at about a third above its clock: transmit at 213 MHz (160 MHz
-clock), the memory-domain units at 167 MHz (125 MHz) and the conditioning
-slice at 160 MHz (120 MHz). The before runs are of commit `880d601`, the
-after runs of the working tree on commit `099ac16` with the changes below.
-Out-of-context runs time register-to-register paths only, so paths to and
-from the unit ports, such as the register read data, are not covered.
-
-### Commands
-
-```
-BUILD=build/h4/before flow/ooc_unit.sh transmit 213 "1 2 3 4"
-BUILD=build/h4/after  flow/ooc_unit.sh transmit 213 "1 2 3 4"
-```
-
-and the same for `accumulator`, `sdram_controller`, `output_reader`,
-`image_buffers` and `frame_output` at 167 and `conditioning_slice` at 160.
-The after figures of `transmit`, `output_reader`, `sdram_controller` and
-`image_buffers` are in `build/h4/after2`, the others in `build/h4/after`.
-The script synthesizes with `synth_ecp5 -nowidelut` and runs
-`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context`.
-
-### Results
-
-Fmax after routing, in MHz.
-
-| Unit | Target | Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| transmit | 213 | before | 191.28 | 185.77 | 186.15 | 191.20 | fail |
-| | | after | 220.17 | 219.25 | 221.29 | 219.39 | pass |
-| accumulator | 167 | before | 162.34 | 165.23 | 164.47 | 158.55 | fail |
-| | | after | 183.05 | 183.45 | 186.12 | 191.57 | pass |
-| frame_output, `clk` | 167 | before | 150.78 | 155.33 | 156.91 | 157.75 | fail |
-| | | after | 167.36 | 177.56 | 170.77 | 180.21 | pass |
-| frame_output, `bridge_clk` | 133 | before | 142.17 | 145.16 | 139.10 | 133.30 | pass |
-| | | after | 145.96 | 160.59 | 151.01 | 166.97 | pass |
-| output_reader | 167 | before | 180.21 | 181.65 | 179.02 | 171.79 | pass |
-| | | after | 197.20 | 196.35 | 197.24 | 190.08 | pass |
-| sdram_controller | 167 | before | 195.77 | 183.18 | 192.23 | 194.17 | pass |
-| | | after | 191.31 | 207.21 | 190.66 | 194.51 | pass |
-| image_buffers | 167 | before | 250.19 | 246.18 | 288.35 | 290.87 | pass |
-| | | after | 279.25 | 291.89 | 278.09 | 276.24 | pass |
-| conditioning_slice | 160 | before | 176.58 | 179.92 | 181.42 | 182.75 | pass |
-| | | after | 181.79 | 171.59 | 183.39 | 177.87 | pass |
-
-A wrapper outside the repository put the transmit `regbus_cdc`, with the
-proposed `READ_CYCLES` = 2, in front of `transmit` and was run the same way at
-213 MHz. It reached 204.33, 189.54, 199.12 and 207.94 MHz on seeds 1 to 4,
-limited by the event decision and the register write decode. Before the
-change `doc/transmit.rst` gave 168.8 to 175.4 MHz on seeds 1 to 3 for that
-arrangement, set by the table word going through one LUT into the read data
-flop of the crossing.
-
-`frame_output` also runs on the 100 MHz bridge clock, so its bridge side is
-judged at 133 MHz. The script applies one frequency to every clock, and it
-reports `frame_output` as failed because `bridge_clk` misses 167 MHz on
-every seed.
-
-| Unit | Run | LUT4 | CCU2C | FF | Other |
-| --- | --- | --- | --- | --- | --- |
-| transmit | before | 682 | 354 | 992 | 3 DP16KD |
-| | after | 704 | 354 | 955 | 2 PDPW16KD |
-| accumulator | before | 633 | 86 | 744 | 4 DP16KD |
-| | after | 527 | 86 | 473 | 4 DP16KD |
-| frame_output | before | 599 | 84 | 752 | 4 DP16KD, 18 DPR16X4 |
-| | after | 553 | 90 | 663 | 4 DP16KD, 26 DPR16X4 |
-| output_reader | before | 255 | 53 | 388 | 2 DP16KD |
-| | after | 185 | 53 | 252 | 2 DP16KD |
-| sdram_controller | before | 353 | 13 | 298 | |
-| | after | 367 | 13 | 298 | |
-| conditioning_slice | before | 467 | 151 | 1,053 | 2 MULT18X18D |
-| | after | 467 | 151 | 1,069 | 2 MULT18X18D |
-
-### Worst paths
-
-Transmit, before (seed 2) and after (seed 2):
-
-```
-clk-to-q  4.10  4.10 Source mux_table_low.0.0.DOA4
-setup     0.00  5.38 Source mux_stage_TRELLIS_FF_Q_3.M
-4.10 ns logic, 1.28 ns routing
-
-clk-to-q  0.40  0.40 Source next_index_TRELLIS_FF_Q_1.Q
-setup     0.00  4.56 Source last_of_frame_TRELLIS_FF_Q.DI
-1.96 ns logic, 2.60 ns routing
-```
-
-Accumulator, before (seed 4) and after (seed 1):
-
-```
-clk-to-q  0.40  0.40 Source staged_moves_TRELLIS_FF_CE_Q_..._TRELLIS_FF_Q_2.Q
-setup     0.00  6.31 Source prefetch.read_pointer_..._TRELLIS_FF_Q.CE
-1.48 ns logic, 4.83 ns routing
-
-clk-to-q  4.26  4.26 Source prefetch.storage.0.1.DOB2
-setup     0.00  5.46 Source prefetch.head_TRELLIS_FF_Q_56.M
-4.26 ns logic, 1.20 ns routing
-```
-
-frame_output `clk`, before (seed 1) and after (seed 1):
-
-```
-clk-to-q  4.26  4.26 Source group_buffer.0.3.DOB1
-logic     0.18  6.24 Source read_byte_LUT4_Z_4.F
-setup     0.00  6.63 Source word_low_TRELLIS_FF_Q_18.M
-4.44 ns logic, 2.19 ns routing
-
-clk-to-q  0.40  0.40 Source read_half_TRELLIS_FF_Q.Q
-setup     0.00  5.97 Source read_half_TRELLIS_FF_Q.CE
-1.65 ns logic, 4.32 ns routing
-```
-
-output_reader, before (seed 4) and after (seed 4):
-
-```
-clk-to-q  4.26  4.26 Source words.storage.0.0.DOB14
-setup     0.00  5.82 Source words.head_TRELLIS_FF_Q_32.DI
-4.44 ns logic, 1.38 ns routing
-
-clk-to-q  0.40  0.40 Source at_last_..._TRELLIS_FF_Q.Q
-setup     0.00  5.26 Source at_last_TRELLIS_FF_Q.DI
-1.80 ns logic, 3.46 ns routing
-```
-
-The conditioning slice ends in its multiplier before and after (seed 1
-before, seed 2 after, 3.07 ns in the MULT18X18D):
-
-```
-clk-to-q  0.40  0.40 Source minus_highpass_2_TRELLIS_FF_Q_2.Q
-setup     0.00  5.83 Source product_3[0]_TRELLIS_FF_Q_44.M
-3.46 ns logic, 2.37 ns routing
-```
-
-### Cause and fix
-
-Transmit. Both tables were block RAMs read without their output register,
-which leaves the data 4.10 ns after the clock, and the stage flop behind them
-could not be placed close enough for 213 MHz. The tables now instantiate
-PDPW16KD with `REGMODE` `OUTREG` (0.74 ns clock to output in a separate
-trial), which replaces the stage flops, so the sequencer sees every word
-in the same cycle as before. The multiplexer table fits in one block RAM
-with the delay table in another, so the unit uses two instead of three. The
-compare of the event index with `EVENTS_PER_FRAME` and the end-of-bit decode
-of the SPI shifter are now registered a cycle ahead. A run with the output
-registers alone reached 206.19, 194.17, 221.63 and 200.64 MHz, limited by
-five levels of sequencer and shifter logic, which is why those two decodes
-moved.
-
-A register read of a table now returns its word two cycles after
-`rb_valid`, so the `regbus_cdc` of the transmit domain must take read data
-one cycle later (parameter `READ_CYCLES` = 2). That change is in `rtl/common/regbus_cdc.sv`
-and `rtl/top/beamformer_top.sv` and is not part of this tree yet. A
-testbench outside the repository wrote 176 table words and read them back
-through a `regbus_cdc` with that parameter while dry events ran: 356 reads
-matched with `READ_CYCLES` = 2, and 348 of 356 failed with `READ_CYCLES` = 1.
-
-Accumulator. The decision on the head word of the pixel stream (descriptor
-or pixel, index, final flag, event 0) passed through six levels of logic
-into the pop of the stream and prefetch FIFOs. The staged word is now
-decoded in the cycle before it reaches the head into `pixel_fits`, in the
-same way as the index match was before, and event 0 is a register of its own
-(`event_zero`). Separately, Yosys built a read-during-write bypass (a
-register of the write data and a select behind the RAM) into every
-`memory_fifo`, because it could not know that a word is never read in the
-cycle of its write. The array now carries `no_rw_check`, which removes 70
-LUT4 and 136 flip-flops per 64-bit FIFO and lets the RAM output go straight
-into the head register. A lockstep testbench outside the repository drove
-the previous and the new accumulator with the same random stream (frames of
-1 to 4 events and 1 to 40 pixels, with wrong events, frames, indices, final
-flags and stray words planted) and a random SDRAM side, and compared every
-output in every cycle. Six seeds of about 53,000 cycles each, with about
-390 frames started and 80 to 100 abandoned per seed, gave no difference. A
-planted fault in the final-flag decode was reported in cycle 300.
-
-frame_output. The 8192 x 8 group buffer was split by depth into four block
-RAMs with a 4-to-1 select behind their outputs. It is now four 8192 x 2
-slices, one block RAM each, with no select.
-
-Conditioning. `DC_SHIFT` and `CHANNEL_ENABLE` were taken into one register
-at the acceptance and routed to all eight slices. Each slice now keeps its
-own copy, loaded one cycle after the acceptance (`window_accepted`) from
-registers that follow the settings every cycle, so the copies hold what the
-acceptance took and every path is a register to register hop. The slice
-alone does not show the fan-out, and its worst path is the multiplier, as
-before.
-
-### Frontend with a stand-in capture array
-
-`frontend` was also run out of context (after only) with a stand-in for the
-capture array that shifts the data pins into the sample words, with
-`cond_clk` constrained to 160 MHz and `engine_clk` to 120 MHz through a
-`--pre-pack` script (`ctx.addClock`). The stand-in and the script are
-outside the repository. The tree includes the cine copy path of the line
-store, which is not part of this record.
-
-| Seed | `cond_clk` | `engine_clk` | Routing time |
-| --- | --- | --- | --- |
-| 1 | 135.72 MHz | 103.36 MHz | 1,312 s |
-| 2 | 135.15 MHz | 102.25 MHz | 1,096 s |
-
-Both meet the clocks themselves (120 and 90 MHz) and miss the third above
-them. No path from the conditioning registers is among the worst. They are
-the window buffer bit, which one register sends to the write enables of all
-128 line-store RAMs, and the line-store read into `ls_data`:
-
-```
-cond_clk seed 1
-clk-to-q  0.40  0.40 Source window_buffer_TRELLIS_FF_Q.Q
-setup     0.20  7.37 Source store.channel[6].parity[1].half[0].ram.storage.0.0.ADA2
-0.78 ns logic, 6.59 ns routing
-
-engine_clk seed 1
-clk-to-q  4.26  4.26 Source store.channel[15].parity[1].half[0].ram.storage.0.0.DOB5
-setup     0.00  9.68 Source ls_data_odd_TRELLIS_FF_Q_614.DI
-4.62 ns logic, 5.05 ns routing
-```
-
-The window buffer needs the same treatment as `DC_SHIFT`: a copy in each
-slice, loaded on `window_accepted`, which changes the `write_buffer` port of
-`line_store` to one bit per slice. That change was made in a copy of the
-tree, where it passed the conditioning bench (27 passed, 0 failed) and lint,
-and the same stand-in run gave the following. Seed 1 was stopped with about
-11,000 wires still overused after 2,470 s of routing, so it has no figure.
-
-| Seed | `cond_clk` | `engine_clk` | Routing time |
-| --- | --- | --- | --- |
-| 2 | 153.09 MHz | 124.18 MHz | 1,569 s |
-
-```
-cond_clk seed 2
-clk-to-q  0.40  0.40 Source slice[3].conditioning.minus_sin_2_TRELLIS_FF_Q_15.Q
-setup     0.00  6.53 Source slice[3].conditioning.product_3[0]_TRELLIS_FF_Q_25.M
-3.46 ns logic, 3.07 ns routing
-```
-
-The conditioning clock then ends in the slice multiplier again, 7 MHz short
-of 160 MHz. The change is not in this tree because `line_store.sv` is being
-changed for the cine copy.
-
-### Resets
-
-Registers that only carry data behind a valid or a state lost their
-reset: the event fields, oscillator step and check fields of the window
-control, the accumulator's adder stage, the output reader's frame fields and
-pixel word, the stored frame fields of the image buffers, the SDRAM write
-data and read tags, the frame size and pixel registers of `frame_output` and
-`frame_guard`, and the delay shadows and multiplexer word of the transmit
-sequencer. Valid bits, state machines, counters, every register the host
-reads, the SDRAM command and address and the whole safety block keep their
-resets.
-
-### Not run or not met
-
-- `frontend` cannot run through `flow/ooc_unit.sh`. Packing stops with
-  `IDDRX2F 'capture.g_front_end[3].unit.g_lane[7].deserializer' D input must
-  be connected only to a top level input`, because the capture array needs
-  real pins.
-- `safety`, `pulser_outputs` and `sdram_pads` hold I/O registers
-  (`syn_useioff` or I/O primitives) and were not run alone.
-- The memory block as a whole was not rerun.
-- The conditioning fan-out is only seen in a whole-design run, which has not
-  been made with these changes.
-- The frontend was not run before the changes with the stand-in, so its
-  figures compare only with the earlier stand-in run in `doc/conditioning.rst`
-  (143.0 and 143.7 MHz for `cond_clk`), which had a different line store.
+- Transmit. The two tables are PDPW16KD with `REGMODE` `OUTREG`, one block
+  RAM each, in place of three block RAMs read without it. The compare of the
+  event index with `EVENTS_PER_FRAME` and the end-of-bit decode of the SPI
+  shifter are registered a cycle ahead. A register read of a table returns
+  two cycles after `rb_valid`, so the transmit `regbus_cdc` runs with
+  `READ_CYCLES` = 2.
+- Accumulator. The staged word of the pixel stream is decoded in the cycle
+  before it reaches the head (`pixel_fits`), and event 0 has a register of
+  its own (`event_zero`). The `memory_fifo` array carries `no_rw_check`, so
+  Yosys builds no bypass behind the RAM.
+- `frame_output`. The group buffer is four 8192 x 2 block RAMs with no
+  select behind them.
+- Conditioning. Each slice keeps its own copy of `DC_SHIFT`,
+  `CHANNEL_ENABLE` and the window buffer bit, loaded on `window_accepted`.
+- Resets. Registers that only carry data behind a valid or a state lost
+  their reset. Valid bits, state machines, counters, every register the
+  host reads, the SDRAM command and address and the whole safety block kept
+  theirs.
