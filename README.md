@@ -77,7 +77,7 @@ has finished placement (`runs/pnr-10`, `runs/pnr-13`).
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, release run at `ad504d6` (`runs/sim-full.md`) |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, release run at `ad504d6` (`runs/sim-full.md`) |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in the release run (`runs/sim-full.md`) |
-| Units a third faster than their clocks out of context | met except the frontend | `runs/ooc-engine.md`, `runs/ooc-units.md`, `runs/ooc-paths.md` on older RTL; the frontend with its side copies routed at 92.4 MHz against 160 (known issue 4) |
+| Units a third faster than their clocks out of context | not met | `make ooc` on the RTL of `85f27cb` (`runs/ooc-units.md`): 20 of 24 units meet every clock on seeds 1 to 4. The frontend (`cond_clk` 83.98 to 113.53 MHz against 160, `engine_clk` 95.37 to 114.53 against 120), the line store, the memory block and the whole engine miss (known issue 4) |
 | Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | `runs/pnr-14` (RTL of `ad504d6`, flow of `365237d` and `9c926c8`): seed 2 met every clock (conditioning 120.6, transmit 208.6, engine 116.9, memory 128.7, bridge 147.9 MHz, capture 147.9 or more) with no hold violation; seeds 1, 3 and 4 missed conditioning (116.9, 119.5 on seeds 1 and 4), transmit (139.4, 146.1 on seeds 1 and 3) or memory (122.6, 119.1, 120.6); known issue 1 |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 2 and 4 | `runs/pnr-14`: 52 of 52 rules on seeds 2 and 4; on seeds 1 and 3 the pattern toggle (2.46 and 2.27 ns against 2.0 ns) failed, 51 of 52 |
 | Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-14` (seed 2: 1,798,066 bytes) |
@@ -131,17 +131,19 @@ specification states them.
 3. **Block RAM above the plan.** 180 of 208 against 154: the rotation tables
    take one PDPW16KD per lane (two lanes cannot share one, since a lane
    reads 33 bits per pixel), and the cine FIFOs four.
-4. **Frontend out of context.** With the side copies (frontend branch,
-   `9c99c89`), the frontend alone routed on seed 1 at 92.4 MHz on
-   `cond_clk` against its 160 MHz target (120 MHz plus a third) and
-   97.9 MHz on `engine_clk` against 120 MHz; seed 2 was stopped at router
-   iteration 222 with 38 wires overused, and seeds 3 and 4 were not run
-   (`runs/capture-restart-slot.md`). The worst paths are placement distances (a
-   multiplier output 6.48 ns from its decimator, a line-store RAM output
-   6.11 ns from its word register). The memory block as a whole, `safety`,
-   `pulser_outputs` and `sdram_pads` hold I/O registers and cannot be run
-   alone by `flow/ooc_unit.sh`; memory was timed only with its pads replaced
-   by flops in a copy outside the repository.
+4. **Units out of context.** `make ooc` on the RTL of `85f27cb` met every
+   clock of 20 of the 24 units on seeds 1 to 4 (`runs/ooc-units.md`). The
+   frontend misses `cond_clk` on every seed (83.98 to 113.53 MHz against
+   160 MHz) and `engine_clk` (95.37 to 114.53 MHz against 120 MHz). The line
+   store alone misses `cond_clk` on seeds 1, 2 and 4 (133.94 to 151.06 MHz),
+   the memory block its memory clock on seeds 2, 3 and 4 (162.95 to
+   165.76 MHz against 167 MHz) and the whole engine 120 MHz on seed 2
+   (117.19 MHz). The worst paths are a multiplier output routed 5.0 to
+   8.4 ns to its decimator, line-store RAM outputs and write enables routed
+   across the die, a memory FIFO RAM read without its output register and
+   the engine's credit compare ahead of the row decision. Out of context
+   nothing is floorplanned, and the capture array and the SDRAM pads run as
+   the fabric stand-ins of `flow/ooc/`.
 5. **Crossing rules and the reset copies.** Synchronizer flops carry a
    `(* synchronizer *)` attribute that the routed dump keeps, the rules name
    them by that mark and their RTL name, a path through logic into a
