@@ -54,33 +54,35 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-This is release 1.0. Its RTL is that of `ad504d6`; later commits change
-only the flow script `scripts/pattern_toggle.py`, its test and the
-documents. Figures below name the run and commit they come from. The
-release run (`runs/release-1.0.md`, `make release` in a clean clone at
-`ad504d6`) passed every stage except the four place-and-route seeds, which
-stopped before routing in the pattern toggle script. After that script was
-fixed, the four seeds were run again on the same netlist (`runs/pnr-14`):
-seed 2 met every clock and passed every post-route check, seeds 1, 3 and 4
-missed, so the routed timing target is not met (known issue 1). The unit
-regions of `doc/floorplan.rst` are computed and checked at packing, but are
-left out of place and route (`UNIT_REGIONS=0`), since no seed with them
-has finished placement (`runs/pnr-10`, `runs/pnr-13`).
+The last release is 1.0, whose RTL is that of `ad504d6` and whose release
+run is `runs/release-1.0.md` (`make release` in a clean clone). Main has
+moved on since: the RTL of `4ed506f` registers the long routes that limited
+the routed seeds of the release RTL and binds the memory-clock FIFO RAMs
+beside their logic. On it, seeds 1, 2 and 4 of `runs/pnr-16` meet every
+clock with every post-route check passed, so the routed timing target is
+met on the committed seed (1) and two of three others. The full-size runs
+of the release (`make sim-full`, `make coverage`, `make sim-netlist`,
+`make sim-icarus`, `make model`) were not repeated on this RTL, so their
+rows below still name `ad504d6`. The 40 CI cases pass on it. Figures below
+name the run and commit they come from. The unit regions of
+`doc/floorplan.rst` are computed and checked at packing, but are left out
+of place and route (`UNIT_REGIONS=0`), since no seed with them has finished
+placement (`runs/pnr-10`, `runs/pnr-13`).
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
 | Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis in the release run at `ad504d6`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs (146 DP16KD, 34 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 11.0% | 30,104 LUT4 + 14,115 CCU2C = 58,334 LUT4 positions (70%), 68,259 flip-flops, synthesis in the release run at `ad504d6` |
+| Logic about 52,600 LUTs (plan) | exceeded by 11.1% | 30,147 LUT4 + 14,117 CCU2C = 58,381 LUT4 positions (70%), 68,310 flip-flops, `make synth` at `4ed506f` (58,334 and 68,259 in the release run at `ad504d6`) |
 | Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
-| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 40 of 40 top-level cases in the release run at `ad504d6` (`runs/release-1.0.md`) |
+| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 40 of 40 top-level cases in the release run at `ad504d6` (`runs/release-1.0.md`); 40 of 40 cases of `make sim-ci` at `4ed506f` |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, release run at `ad504d6` (`runs/sim-full.md`) |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, release run at `ad504d6` (`runs/sim-full.md`) |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in the release run (`runs/sim-full.md`) |
 | Units a third faster than their clocks out of context | not met | `make ooc` on the RTL of `85f27cb` (`runs/ooc-units.md`): 20 of 24 units meet every clock on seeds 1 to 4. The frontend (`cond_clk` 83.98 to 113.53 MHz against 160, `engine_clk` 95.37 to 114.53 against 120), the line store, the memory block and the whole engine miss (known issue 4) |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | not met | `runs/pnr-14` (RTL of `ad504d6`, flow of `365237d` and `9c926c8`): seed 2 met every clock (conditioning 120.6, transmit 208.6, engine 116.9, memory 128.7, bridge 147.9 MHz, capture 147.9 or more) with no hold violation; seeds 1, 3 and 4 missed conditioning (116.9, 119.5 on seeds 1 and 4), transmit (139.4, 146.1 on seeds 1 and 3) or memory (122.6, 119.1, 120.6); known issue 1 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on seeds 2 and 4 | `runs/pnr-14`: 52 of 52 rules on seeds 2 and 4; on seeds 1 and 3 the pattern toggle (2.46 and 2.27 ns against 2.0 ns) failed, 51 of 52 |
-| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-14` (seed 2: 1,798,066 bytes) |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-16` (RTL and flow of `4ed506f`, router1): seeds 1, 2 and 4 meet every clock with no hold violation (seed 1: conditioning 147.8, transmit 168.3, engine 113.2, memory 147.6, bridge 136.1 MHz, capture 185.3 or more); seed 3 misses transmit (147.2) and conditioning (114.8), known issue 1 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-16`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
+| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-16` (seed 1: 1,798,954 bytes) |
 | Accumulation protocol model-checked | met | `make model` in the release run at `ad504d6`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in the release run at `ad504d6`: 5 of 5 caught |
 | CI near 20 minutes | met at `f8436ed` (641 s) | `.ci/run` in a clean clone with an empty HOME at `f8436ed`: all 10 stages passed, 40 of 40 cases, 5 of 5 planted faults caught. Testbench build 202 s, then the 40 cases in 434 s. Lint 8 s, pytest 54 s, pins 7 s, unit-bench build 41 s and run 14 s. Planted faults 404 s. Synthesis 341 s and pack 45 s |
@@ -93,24 +95,15 @@ has finished placement (`runs/pnr-10`, `runs/pnr-13`).
 Each entry gives what is open and why. Targets are kept as the
 specification states them.
 
-1. **Routed timing is not met.** In `runs/pnr-14` (release RTL, router1)
-   seed 2 met every clock with every post-route check passed, but the
-   requirement of the committed seed and one other is not met: seed 1
-   missed conditioning (116.9 of 120 MHz), transmit (139.4 of 160) and
-   memory (122.6 of 125), seed 3 transmit (146.1) and memory (119.1), and
-   seed 4 conditioning (119.5) and memory (120.6). The limits differ per
-   seed because the placer spreads shared logic across a die filled to 77%:
-   the side copy of the conditioning oscillator (6.6 to 6.9 ns of routing),
-   the falling-edge pattern sampler to its first stage (a half-period path,
-   seed 1), the transmit domain reset to its unit copy (6.16 ns, seed 3),
-   and the memory-domain FIFO and output-reader logic between the memory
-   control and the bridge. The memory clock has had these attempts: the
-   multiplier floorplan (`runs/pnr-04`), the register-to-register path
-   fixes (`runs/ooc-paths.md`), the datapath split per SDRAM side and
-   router1 (`runs/pnr-12`, `runs/pnr-13`). Memory met on seed 2 of
-   `runs/pnr-14` (128.7 MHz) and on three seeds of `runs/pnr-12` (best
-   127.9 MHz), but not on any other seed of the release RTL. Binding the memory FIFO RAMs and the
-   memory-control region in place and route is the next fix, not made.
+1. **Routed timing on one seed of four.** In `runs/pnr-16` (RTL of
+   `4ed506f`) seed 3 misses transmit (147.2 of 160 MHz) and conditioning
+   (114.8 of 120 MHz), while seeds 1, 2 and 4 meet every clock. On seed 3
+   the pulser clear's copy of the transmit reset was placed at the bottom
+   of the die, 4.18 ns of route from the clear's reset LUT, and the
+   registered oscillator table index was placed beside the phase adder in
+   the middle of the die instead of beside the lookup at its edge, so the
+   long route still ends in the lookup (8.71 ns). Both are placement
+   choices that the other seeds did not make, and neither was fixed.
    Router2 diverges on this netlist (`runs/pnr-11`, `runs/pnr-12`), so the
    flow uses router1.
 2. **Logic above the plan.** 58,334 LUT4 positions and 68,259 flip-flops
