@@ -14,17 +14,18 @@ seeds 1 to 4 side by side, 809 to 926 s of routing per seed. Against
   reset tree (`reset_tree.copy[4]`) instead of the unit reset, which was
   also pulled to the SPI pins at the bottom of the die.
 
-All 40 CI cases passed on this RTL before the run.
+All 40 CI cases passed on this RTL before the run. The columns of
+`runs/pnr-09` and `runs/pnr-14` give the range over their four seeds.
 
-| Clock | Target | pnr-14 | pnr-15 best | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| capture (4 dividers) | 90 | met | met | 185.3 to 221.0 | 167.6 to 225.3 | 126.0 to 256.9 | 180.0 to 206.1 |
-| conditioning | 120 | 116.9 to 120.6 | 142.9 | 147.8 | 131.0 | **114.8** | 140.1 |
-| transmit | 160 | 139.4 to 208.6 | 204.3 | 168.3 | 172.2 | **147.2** | 177.1 |
-| engine | 90 | 110.6 to 116.9 | 114.7 | 113.2 | 108.1 | 113.5 | 116.2 |
-| memory | 125 | 119.1 to 128.7 | 123.6 | 147.6 | 130.1 | 134.7 | 138.6 |
-| bridge | 100 | 128.8 to 147.9 | 145.2 | 136.1 | 142.9 | 147.1 | 129.1 |
-| pattern toggle, ns (bound 2.0) | | 0.85 to 2.46 | 0.46 | 0.46 | 0.46 | 0.46 | 0.46 |
+| Clock | Target | pnr-09 | pnr-14 | pnr-15 best | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| capture (4 dividers) | 90 | met | met | met | 185.3 to 221.0 | 167.6 to 225.3 | 126.0 to 256.9 | 180.0 to 206.1 |
+| conditioning | 120 | 79.1 to 102.8 | 116.9 to 120.6 | 142.9 | 147.8 | 131.0 | **114.8** | 140.1 |
+| transmit | 160 | 90.9 to 115.6 | 139.4 to 208.6 | 204.3 | 168.3 | 172.2 | **147.2** | 177.1 |
+| engine | 90 | 97.0 to 103.7 | 110.6 to 116.9 | 114.7 | 113.2 | 108.1 | 113.5 | 116.2 |
+| memory | 125 | 88.6 to 108.3 | 119.1 to 128.7 | 123.6 | 147.6 | 130.1 | 134.7 | 138.6 |
+| bridge | 100 | 108.5 to 119.3 | 128.8 to 147.9 | 145.2 | 136.1 | 142.9 | 147.1 | 129.1 |
+| pattern toggle, ns (bound 2.0) | | | 0.85 to 2.46 | 0.46 | 0.46 | 0.46 | 0.46 | 0.46 |
 
 Seeds 1, 2 and 4 meet every clock, with no `Hold/min` line in their logs,
 all 52 crossing rules and the skew report passing, and a packed bitstream:
