@@ -253,6 +253,58 @@ for instance, (x, y) in SAMPLER_TILES.items():
 
 print(f"floorplan: placed {samplers} pattern samplers with their toggle flops and first stages")
 
+# Oscillator index and pulser clear reset
+#
+# The long route of each frontend side's oscillator must end in its
+# registered table index, not in the lookup behind it. The placer put the
+# index beside the phase adder in the middle of the die on every seed of
+# runs/pnr-16, and on seed 3 the route into the lookup missed the
+# conditioning clock. The index of each side is therefore bound to one tile
+# at its die edge, between the multiplier rows of its slices. The pulser
+# clear's copy of the transmit reset drives one LUT under the top edge,
+# but seed 3 placed it at the bottom of the die, so it is bound under the
+# pulser groups.
+INDEX_TILES = {0: (LEFT + 6, 44), 1: (RIGHT - 6, 44)}
+INDEX_BITS = range(24, 32)
+PULSER_RESET_TILE = (64, 12)
+
+index_flops = {side: [] for side in INDEX_TILES}
+pulser_reset = []
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_FF":
+        continue
+    if name.startswith("event_sequencer.reset_tree.copy[4]."):
+        pulser_reset.append(cell)
+        continue
+    data = single_net(cell, ("DI", "M"))
+    output = single_net(cell, ("Q",))
+    for side in INDEX_TILES:
+        phase_bits = [f"receive_frontend.side[{side}].phase[{bit}]" for bit in INDEX_BITS]
+        if data is not None and data.name in phase_bits and (output is None or output.name not in phase_bits):
+            index_flops[side].append(cell)
+
+pinned = 0
+for side, (x, y) in INDEX_TILES.items():
+    if len(index_flops[side]) != len(INDEX_BITS):
+        fail(f"found {len(index_flops[side])} index flops of frontend side {side}, expected {len(INDEX_BITS)}")
+    slots = [f"X{x}/Y{y}/SLICE{slice_name}.FF{flop}" for slice_name in "ABCD" for flop in (0, 1)]
+    for bel, cell in zip(slots, sorted(index_flops[side], key=lambda cell: cell.name)):
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+        pinned += 1
+    for bel in slots:
+        if not ctx.isBelLocationValid(bel, False):
+            fail(f"index flop of frontend side {side} is not legal at site {bel}")
+
+if len(pulser_reset) != 1:
+    fail(f"found {len(pulser_reset)} flops of the pulser reset copy, expected 1")
+bel = f"X{PULSER_RESET_TILE[0]}/Y{PULSER_RESET_TILE[1]}/SLICEA.FF0"
+ctx.bindBel(bel, pulser_reset[0], STRENGTH_USER)
+if not ctx.isBelLocationValid(bel, False):
+    fail(f"the pulser reset copy is not legal at site {bel}")
+pinned += 1
+
+print(f"floorplan: placed {pinned} oscillator index and pulser reset flops")
+
 # match every logic cell
 unit_cells = {}
 logic_cells = []
