@@ -57,10 +57,11 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 The last release is 1.0, whose RTL is that of `ad504d6` and whose release
 run is `runs/release-1.0.md` (`make release` in a clean clone). Main has
 moved on since: the RTL of `4ed506f` registers the long routes that limited
-the routed seeds of the release RTL and binds the memory-clock FIFO RAMs
-beside their logic. On it, seeds 1, 2 and 4 of `runs/pnr-16` meet every
-clock with every post-route check passed, so the routed timing target is
-met on the committed seed (1) and two of three others. The full-size runs
+the routed seeds of the release RTL, and the floorplan of `b838b0b` also
+binds the memory-clock FIFO RAMs, the oscillator table index and the
+pulser clear's reset copy. With them, all four seeds of `runs/pnr-17` meet
+every clock with every post-route check passed, so the routed timing
+target is met on the committed seed (1) and on all three others. The full-size runs
 of the release (`make sim-full`, `make coverage`, `make sim-netlist`,
 `make sim-icarus`, `make model`) were not repeated on this RTL, so their
 rows below still name `ad504d6`. The 40 CI cases pass on it. Figures below
@@ -80,9 +81,9 @@ placement (`runs/pnr-10`, `runs/pnr-13`).
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, release run at `ad504d6` (`runs/sim-full.md`) |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in the release run (`runs/sim-full.md`) |
 | Units a third faster than their clocks out of context | not met | `make ooc` on the RTL of `85f27cb` (`runs/ooc-units.md`): 20 of 24 units meet every clock on seeds 1 to 4. The frontend (`cond_clk` 83.98 to 113.53 MHz against 160, `engine_clk` 95.37 to 114.53 against 120), the line store, the memory block and the whole engine miss (known issue 4) |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-16` (RTL and flow of `4ed506f`, router1): seeds 1, 2 and 4 meet every clock with no hold violation (seed 1: conditioning 147.8, transmit 168.3, engine 113.2, memory 147.6, bridge 136.1 MHz, capture 185.3 or more); seed 3 misses transmit (147.2) and conditioning (114.8), known issue 1 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-16`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
-| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-16` (seed 1: 1,798,954 bytes) |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-17` (RTL of `4ed506f`, flow of `b838b0b`, router1): all four seeds meet every clock with no hold violation (seed 1: conditioning 126.6, transmit 178.5, engine 122.5, memory 131.7, bridge 142.4 MHz, capture 133.3 or more; lowest over the seeds: conditioning 126.6, transmit 160.5, engine 117.8, memory 131.5, bridge 134.8) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-17`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
+| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-17` (seed 1: 1,792,203 bytes) |
 | Accumulation protocol model-checked | met | `make model` in the release run at `ad504d6`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in the release run at `ad504d6`: 5 of 5 caught |
 | CI near 20 minutes | met at `f8436ed` (641 s) | `.ci/run` in a clean clone with an empty HOME at `f8436ed`: all 10 stages passed, 40 of 40 cases, 5 of 5 planted faults caught. Testbench build 202 s, then the 40 cases in 434 s. Lint 8 s, pytest 54 s, pins 7 s, unit-bench build 41 s and run 14 s. Planted faults 404 s. Synthesis 341 s and pack 45 s |
@@ -95,17 +96,18 @@ placement (`runs/pnr-10`, `runs/pnr-13`).
 Each entry gives what is open and why. Targets are kept as the
 specification states them.
 
-1. **Routed timing on one seed of four.** In `runs/pnr-16` (RTL of
-   `4ed506f`) seed 3 misses transmit (147.2 of 160 MHz) and conditioning
-   (114.8 of 120 MHz), while seeds 1, 2 and 4 meet every clock. On seed 3
-   the pulser clear's copy of the transmit reset was placed at the bottom
-   of the die, 4.18 ns of route from the clear's reset LUT, and the
-   registered oscillator table index was placed beside the phase adder in
-   the middle of the die instead of beside the lookup at its edge, so the
-   long route still ends in the lookup (8.71 ns). Both are placement
-   choices that the other seeds did not make, and neither was fixed.
-   Router2 diverges on this netlist (`runs/pnr-11`, `runs/pnr-12`), so the
-   flow uses router1.
+1. **Routed timing margins.** Every seed of `runs/pnr-17` meets every
+   clock, but transmit meets by 0.02 ns on seed 2 (160.5 MHz, the
+   sequencer's `fire_allowed` to the pulser timer under the top edge) and
+   the margins elsewhere are 5 to 17%. The floorplan binds the pattern
+   samplers, the oscillator table index, the pulser reset copy and 17
+   memory-clock RAMs to tiles chosen from where the placer put their logic
+   in `runs/pnr-14` to `runs/pnr-16`, so a netlist change can need new
+   tiles. The region check of the floorplan now grows the other regions to
+   77% of their sites instead of 75%, because the engine region, which
+   takes the rest of the die, reached 90.3% of its flip-flop sites. Router2
+   diverges on this netlist (`runs/pnr-11`, `runs/pnr-12`), so the flow
+   uses router1.
 2. **Logic above the plan.** 58,334 LUT4 positions and 68,259 flip-flops
    in the release run at `ad504d6` against the plan's 52,560 LUTs (11.0%
    above), of which about 2,834 are the synchronous resets mapped to logic
@@ -255,13 +257,13 @@ specification states them.
     the heap placer with router1 stopped on both seeds tried, unable to
     place a free safety flop (`runs/pnr-13`). Router1 was therefore not run
     on a design with the unit floorplan.
-27. **Release run and routed seeds in two runs.** The release run at
+27. **Release run and routed seeds in separate runs.** The release run at
     `ad504d6` stopped on every seed in the pattern toggle script, so the
-    routed figures come from `runs/pnr-14`, run afterwards on the same
-    netlist with the fixed script, not from `make release` itself. The
-    script cannot move a toggle flop when no slice within twelve tiles is
-    free, which left the flop 19 to 36 tiles away on seeds 1, 3 and 4, and
-    its test does not exercise a move on a full design.
+    routed figures of that RTL come from `runs/pnr-14`, run afterwards on
+    the same netlist. The routed figures of main (`runs/pnr-17`) come from
+    `make pnr-seeds`, not from a `make release` run. The toggle flops are
+    now bound beside their samplers before placement, so the pre-route
+    script keeps them in place.
 28. **Reset copy power-up value.** The power-up value of the reset copies
     is given in an initial block; it was linted and simulated in the CI
     cases but not checked on a bitstream. The per-group transmit copies and
@@ -284,11 +286,17 @@ specification states them.
     copies into the `async_fifo` instances, so those FIFO sides leave reset
     one edge later than the rule of `doc/clocks.rst` gives. It is
     documented there, not changed.
-34. **Floorplan gaps.** The 384 `hold_words` flops of the frontend match no
-    unit rule and would be placed freely, and the memory-side regions sit
+34. **Floorplan gaps.** The 384 `hold_words` flops and the side copies
+    (`receive_frontend.side[k]`) of the frontend match no unit rule and
+    would be placed freely, and the memory-side regions sit
     beside the SDRAM command pads, away from the DQ pads. Both matter only
     with `UNIT_REGIONS=1`.
 35. **Soft reset with a full queue.** `packet_receiver` raises the soft
     reset pulse even when a full write queue drops the write. The read
     throttle should keep the queue from filling; no case covers it, so this
     was found by reading the RTL only.
+36. **Output skid buffer.** `frame_output` holds up to two pixels in its
+    skid registers after the output reader has gone idle, and each pixel
+    carries its frame fields through them. The 40 CI cases pass with it.
+    Whether any case starts a frame while the skid still holds pixels of
+    the previous one was not checked.
