@@ -56,21 +56,23 @@ module frame_output #(
     // take the pixel stream into a skid register pair
     // The output reader decodes its FIFO read from out_ready, and its FIFO
     // sits by the memory control, far from this writer. A registered ready
-    // keeps the writer's decode out of that path.
+    // keeps the writer's decode out of that path. The fields and the log
+    // offset, which count only at the first pixel, travel with each pixel.
     logic        entry_valid, spare_valid, entry_ready, stream_take, entry_free, accept;
-    logic [66:0] entry_word, spare_word, stream_word;
+    logic [74:0] entry_word, spare_word, stream_word;
     logic [31:0] entry_data;
     logic        entry_first;
     logic [15:0] entry_frame;
     logic [3:0]  entry_flags;
     logic [4:0]  entry_groups;
     logic [8:0]  entry_last_row;
+    logic [7:0]  entry_offset;
 
     assign out_ready = !pixel_rst && !spare_valid;
     assign stream_take = out_valid && out_ready;
-    assign stream_word = {out_data, out_first, out_frame, out_flags, out_groups, out_last_row[8:0]};
+    assign stream_word = {out_data, out_first, out_frame, out_flags, out_groups, out_last_row[8:0], log_offset};
     assign entry_free = !entry_valid || accept;
-    assign {entry_data, entry_first, entry_frame, entry_flags, entry_groups, entry_last_row} = entry_word;
+    assign {entry_data, entry_first, entry_frame, entry_flags, entry_groups, entry_last_row, entry_offset} = entry_word;
 
     always_ff @(posedge clk or posedge pixel_rst) begin
         if (pixel_rst) begin
@@ -151,7 +153,7 @@ module frame_output #(
             last_row <= entry_last_row;
             frame_number <= entry_frame;
             frame_flags <= entry_flags;
-            frame_offset <= log_offset;
+            frame_offset <= entry_offset;
         end
     end
 
@@ -188,7 +190,7 @@ module frame_output #(
         .clk, .rst(compress_rst),
         .in_valid(keep_pixel),
         .in_data(entry_data),
-        .in_offset(starting ? log_offset : frame_offset),
+        .in_offset(starting ? entry_offset : frame_offset),
         .in_tag({write_half, in_column, in_row, group_end}),
         .out_valid(log_valid),
         .out_byte(log_byte),
