@@ -56,11 +56,11 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 The last release is 1.0, whose RTL is that of `ad504d6` and whose release
 run is `runs/release-1.0.md` (`make release` in a clean clone). Main has
-moved on since: the RTL of `4ed506f` registers the long routes that limited
-the routed seeds of the release RTL, and the floorplan of `b838b0b` also
-binds the memory-clock FIFO RAMs, the oscillator table index and the
-pulser clear's reset copy. With them, all four seeds of `runs/pnr-17` meet
-every clock with every post-route check passed, so the routed timing
+moved on since: the RTL of `3ddd4e2` registers the long routes that limited
+the routed seeds of the release RTL, and the floorplan binds the
+memory-clock FIFO RAMs, the pattern samplers, the oscillator table index
+and the pulser clear's reset copy. On it, all four seeds of `runs/pnr-18`
+meet every clock with every post-route check passed, so the routed timing
 target is met on the committed seed (1) and on all three others. The full-size runs
 of the release (`make sim-full`, `make coverage`, `make sim-netlist`,
 `make sim-icarus`, `make model`) were not repeated on this RTL, so their
@@ -73,20 +73,20 @@ placement (`runs/pnr-10`, `runs/pnr-13`).
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
 | Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis in the release run at `ad504d6`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs (146 DP16KD, 34 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 11.1% | 30,147 LUT4 + 14,117 CCU2C = 58,381 LUT4 positions (70%), 68,310 flip-flops, `make synth` at `4ed506f` (58,334 and 68,259 in the release run at `ad504d6`) |
+| Logic about 52,600 LUTs (plan) | exceeded by 11.1% | 30,181 LUT4 + 14,115 CCU2C = 58,411 LUT4 positions (70%), 68,326 flip-flops, `make synth` at `3ddd4e2` (58,334 and 68,259 in the release run at `ad504d6`) |
 | Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
-| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 40 of 40 top-level cases in the release run at `ad504d6` (`runs/release-1.0.md`); 40 of 40 cases of `make sim-ci` at `4ed506f` |
+| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 40 of 40 top-level cases in the release run at `ad504d6` (`runs/release-1.0.md`); 7 of 7 unit benches and 40 of 40 cases in `.ci/run` at `3ddd4e2` |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, release run at `ad504d6` (`runs/sim-full.md`) |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, release run at `ad504d6` (`runs/sim-full.md`) |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in the release run (`runs/sim-full.md`) |
 | Units a third faster than their clocks out of context | not met | `make ooc` on the RTL of `85f27cb` (`runs/ooc-units.md`): 20 of 24 units meet every clock on seeds 1 to 4. The frontend (`cond_clk` 83.98 to 113.53 MHz against 160, `engine_clk` 95.37 to 114.53 against 120), the line store, the memory block and the whole engine miss (known issue 4) |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-17` (RTL of `4ed506f`, flow of `b838b0b`, router1): all four seeds meet every clock with no hold violation (seed 1: conditioning 126.6, transmit 178.5, engine 122.5, memory 131.7, bridge 142.4 MHz, capture 133.3 or more; lowest over the seeds: conditioning 126.6, transmit 160.5, engine 117.8, memory 131.5, bridge 134.8) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-17`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
-| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-17` (seed 1: 1,792,203 bytes) |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-18` (`3ddd4e2`, router1): all four seeds meet every clock with no hold violation (seed 1: conditioning 146.0, transmit 165.4, engine 112.3, memory 142.1, bridge 146.1 MHz, capture 171.0 or more; lowest over the seeds: conditioning 134.9, transmit 161.2, engine 112.3, memory 142.1, bridge 131.2) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-18`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
+| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-18` (seed 1: 1,796,682 bytes) |
 | Accumulation protocol model-checked | met | `make model` in the release run at `ad504d6`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in the release run at `ad504d6`: 5 of 5 caught |
-| CI near 20 minutes | met at `f8436ed` (641 s) | `.ci/run` in a clean clone with an empty HOME at `f8436ed`: all 10 stages passed, 40 of 40 cases, 5 of 5 planted faults caught. Testbench build 202 s, then the 40 cases in 434 s. Lint 8 s, pytest 54 s, pins 7 s, unit-bench build 41 s and run 14 s. Planted faults 404 s. Synthesis 341 s and pack 45 s |
+| CI near 20 minutes | met at `3ddd4e2` (1,078 s) | `.ci/run` in a clean clone with an empty HOME at `3ddd4e2`, beside four place-and-route seeds: all 10 stages passed, 40 of 40 cases, 5 of 5 planted faults caught. Testbench build 200 s, then the 40 cases in 872 s. Lint 7 s, pytest 48 s, pins 7 s, unit-bench build 46 s and run 16 s. Planted faults 816 s. Synthesis 356 s and pack 61 s. Alone at `f8436ed` it took 641 s |
 | Testbench line coverage 90% | met | 97.6% of 4,166 lines, unit benches and the 40 CI cases, release run at `ad504d6` (`runs/coverage.md`) |
 | Netlist smoke test | passes | `make sim-netlist` in the release run at `ad504d6`, on the netlist of the current flow: reduced case, 6 checks passed, 0 failed |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` in the release run at `ad504d6`, 11 checks passed |
@@ -96,18 +96,18 @@ placement (`runs/pnr-10`, `runs/pnr-13`).
 Each entry gives what is open and why. Targets are kept as the
 specification states them.
 
-1. **Routed timing margins.** Every seed of `runs/pnr-17` meets every
-   clock, but transmit meets by 0.02 ns on seed 2 (160.5 MHz, the
-   sequencer's `fire_allowed` to the pulser timer under the top edge) and
-   the margins elsewhere are 5 to 17%. The floorplan binds the pattern
-   samplers, the oscillator table index, the pulser reset copy and 17
-   memory-clock RAMs to tiles chosen from where the placer put their logic
-   in `runs/pnr-14` to `runs/pnr-16`, so a netlist change can need new
-   tiles. The region check of the floorplan now grows the other regions to
-   77% of their sites instead of 75%, because the engine region, which
-   takes the rest of the die, reached 90.3% of its flip-flop sites. Router2
-   diverges on this netlist (`runs/pnr-11`, `runs/pnr-12`), so the flow
-   uses router1.
+1. **Routed timing margins.** Every seed of `runs/pnr-18` meets every
+   clock, but transmit keeps only 0.04 to 0.57 ns of its 6.25 ns period
+   (seed 4: 161.2 MHz, the sequencer's `fire_allowed` to the pulser timer
+   under the top edge). The other clocks keep 12% or more.
+   The floorplan binds the pattern samplers, the oscillator table index,
+   the pulser reset copy and 17 memory-clock RAMs to tiles chosen from where
+   the placer put their logic in `runs/pnr-14` to `runs/pnr-16`, so a
+   netlist change can need new tiles. The region check of the floorplan now
+   grows the other regions to 77% of their sites instead of 75%, because
+   the engine region, which takes the rest of the die, reached 90.3% of its
+   flip-flop sites. Router2 diverges on this netlist (`runs/pnr-11`,
+   `runs/pnr-12`), so the flow uses router1.
 2. **Logic above the plan.** 58,334 LUT4 positions and 68,259 flip-flops
    in the release run at `ad504d6` against the plan's 52,560 LUTs (11.0%
    above), of which about 2,834 are the synchronous resets mapped to logic
@@ -260,7 +260,7 @@ specification states them.
 27. **Release run and routed seeds in separate runs.** The release run at
     `ad504d6` stopped on every seed in the pattern toggle script, so the
     routed figures of that RTL come from `runs/pnr-14`, run afterwards on
-    the same netlist. The routed figures of main (`runs/pnr-17`) come from
+    the same netlist. The routed figures of main (`runs/pnr-18`) come from
     `make pnr-seeds`, not from a `make release` run. The toggle flops are
     now bound beside their samplers before placement, so the pre-route
     script keeps them in place.
