@@ -110,9 +110,60 @@ outward. Each lane's three multipliers take the nearest free sites of the
 multiplier row beside its RAMs. The two multipliers of each conditioning
 slice go to the die edge of its front end, in row 34 for front ends 0 and 2
 and row 58 for front ends 1 and 3, the rows nearest their pads. They are
-bound before the lanes, so the outer lanes do not take the edge sites. The
-other 20 block RAMs (memory, log output, event table, engine registers) are
-placed by nextpnr.
+bound before the lanes, so the outer lanes do not take the edge sites.
+
+The 17 memory-clock FIFO and buffer RAMs are bound to the free sites nearest
+a target each, the RAMs of one FIFO side by side, because the placer left
+one of them 40 to 90 tiles from its logic on every seed of ``runs/pnr-15``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAMs
+     - Target (x, y)
+   * - ``image_memory.side_a`` (prefetch and write-back)
+     - left edge, row 22
+   * - ``image_memory.side_b`` (prefetch and write-back)
+     - right edge, row 22
+   * - ``log_output.group_buffer`` (four)
+     - (95, 22)
+   * - ``image_memory.read_out``
+     - (42, 22)
+   * - ``image_memory.cine_fifo``
+     - (15, 22)
+   * - ``image_memory.pixel_fifo``
+     - (35, 46)
+   * - ``image_memory.cine_out_fifo``
+     - (82, 46)
+
+The other three block RAMs (the two event tables and the engine registers)
+are placed by nextpnr.
+
+Bound flops
+~~~~~~~~~~~
+
+A few flops are bound before placement because the placer put them where a
+single route missed its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Tiles
+     - Reason
+   * - each pattern toggle flop and its inverter, the falling-edge sampler and the first rising-edge stage of its ``pattern_phase``
+     - three neighbouring tiles of one row, (69 to 71, 27) for transmit and (71 to 73, 37) for the frontend
+     - the sampler to the first stage is a half-period path (``runs/pnr-14``)
+   * - the eight flops of each frontend side's oscillator table index
+     - (8, 44) for side 0, (118, 44) for side 1
+     - the route from the phase adder must end in the index, not in the lookup (``runs/pnr-16``)
+   * - the pulser clear's copy of the transmit reset (``reset_tree.copy[4]``)
+     - (64, 12)
+     - it drives the clear's reset logic under the top edge (``runs/pnr-16``)
+
+A tile takes flops of one clock and edge only, so the toggle flop, the
+sampler and the first stage each need a tile of their own. ``make pack``
+checks that every binding above was made.
 
 Sizing
 ------
