@@ -216,7 +216,6 @@ module engine_control #(
     logic [7:0]  row_limit_remainder;
 
     // credits against px_free
-    logic [9:0]  free_seen;
     logic [10:0] in_flight;
     logic [2:0]  written_wait;
     logic        can_header, can_row;
@@ -225,8 +224,6 @@ module engine_control #(
     logic        row_is_last;
 
     assign decide = slot == 3'd5;
-    assign can_header = {1'b0, free_seen} >= in_flight + 11'd1;
-    assign can_row = {1'b0, free_seen} >= in_flight + 11'd8;
     assign row_is_last = row_group == event_groups - 5'd1 && row == event_last_row;
     assign schedule_header = decide && state == DESCRIPTOR && can_header;
     assign schedule_row = decide && state == RUN && can_row && (row != '0 || transmit_ready);
@@ -663,17 +660,42 @@ module engine_control #(
     // credits: a word leaves the count three cycles after it is written
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            free_seen <= '0;
             in_flight <= '0;
             written_wait <= '0;
         end else begin
-            free_seen <= px_free;
             written_wait <= {written_wait[1:0], px_valid};
             in_flight <= in_flight
                          + (schedule_row ? 11'd8 : schedule_header ? 11'd1 : 11'd0)
                          - 11'(written_wait[2]);
         end
     end
+
+    // Compare the room one cycle ahead to keep both carry chains off
+    // schedule_row. Nothing is scheduled outside slot 5, so in the next
+    // cycle the credit count is in_flight less the word leaving now, and
+    // the flags of slot 5 equal a compare of that slot's own counts.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            can_header <= 1'b0;
+            can_row <= 1'b0;
+        end else begin
+            can_header <= {1'b0, px_free} >= in_flight + (written_wait[2] ? 11'd0 : 11'd1);
+            can_row <= {1'b0, px_free} >= in_flight + (written_wait[2] ? 11'd7 : 11'd8);
+        end
+    end
+
+`ifndef SYNTHESIS
+    // check the early flags against a compare of the slot's own counts
+    logic [9:0] free_check;
+
+    always @(posedge clk) begin
+        free_check <= px_free;
+        if (!rst && decide && (can_header != ({1'b0, free_check} >= in_flight + 11'd1)
+                               || can_row != ({1'b0, free_check} >= in_flight + 11'd8)))
+            $error("%m: credit_flags_match failed, early flags %0d %0d at %0d free and %0d in flight",
+                   can_header, can_row, free_check, in_flight);
+    end
+`endif
 
     // pixel FIFO words
     always_ff @(posedge clk or posedge rst) begin
