@@ -100,14 +100,14 @@ module memory_side #(
     logic [31:0] prefetch_staged, writeback_staged;
     logic        prefetch_staged_valid, writeback_staged_valid;
 
-    memory_fifo #(.WIDTH(32), .DEPTH_LOG2(6)) prefetch (
+    memory_fifo #(.WIDTH(32), .DEPTH_LOG2(6), .HEAD_IN_RAM(1'b1)) prefetch (
         .clk, .rst, .flush(flush_now),
         .push(push_now), .push_data(read_aligned),
         .pop(prefetch_pop), .head(prefetch_head), .head_valid(prefetch_valid),
         .staged(prefetch_staged), .staged_valid(prefetch_staged_valid), .count(prefetch_count)
     );
 
-    memory_fifo #(.WIDTH(32), .DEPTH_LOG2(6)) writeback (
+    memory_fifo #(.WIDTH(32), .DEPTH_LOG2(6), .HEAD_IN_RAM(1'b1)) writeback (
         .clk, .rst, .flush(flush_now),
         .push(writeback_push), .push_data(writeback_word),
         .pop(pull_now), .head(writeback_head), .head_valid(writeback_valid),
