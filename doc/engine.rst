@@ -88,6 +88,14 @@ as in flight from its decision until three cycles after its ``px_valid``. The
 memory side must therefore count a write in ``px_free`` no later than two
 cycles after it. ``px_free`` may otherwise lag the reads by any amount.
 
+Both compares are made a cycle ahead of the decision, from ``px_free`` and
+the count less the word that leaves in that cycle, and held in ``can_row``
+and ``can_header``. No row or descriptor is decided in that cycle, so the
+flags equal the compares of the decision cycle itself, and the schedule is
+the same as with the compare in slot 5. The carry chains then end in a flop
+and do not reach ``schedule_row``, which enables 83 flops. In simulation
+``credit_flags_match`` checks the flags against the compare of slot 5.
+
 Cine copy
 ~~~~~~~~~
 
