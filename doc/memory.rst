@@ -37,7 +37,7 @@ how the block implements them.
    * - ``sdram_pads.sv``
      - I/O registers and the clock output of one device
    * - ``memory_fifo.sv``
-     - single-clock FIFO with a registered head, used seven times
+     - single-clock FIFO with a registered head, used seven times, the four side FIFOs with the head in the output register of their block RAM
    * - ``memory_reset.sv``
      - reset copy of one part
 
@@ -573,7 +573,7 @@ side adds its pixels without the other.
      - adder stage, I and Q sums of its own pixels, zero padding words
    * - FIFOs feeding the datapath
      - pixel FIFO, stream queue, cine FIFO, cine staging FIFO
-     - prefetch half and write-back half, 64 x 32 bits, one block RAM each
+     - prefetch half and write-back half, 64 x 32 bits, one block RAM each, whose output register is the head
    * - Other
      - arbiter, image buffers, output reader, cine writer and reader, registers
      - its own reset copy
@@ -1317,6 +1317,47 @@ The split adds 410 flops, for the launch and capture registers of the streams
 and the alignment of the read data, and keeps the block RAM count. The whole
 design was not placed and routed with these changes, so their effect on the
 routed memory clock of ``runs/pnr-09`` (88.6 to 108.3 MHz) is not measured.
+
+Head of the side FIFOs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The prefetch and write-back FIFOs of each side keep their head in the output
+register of their block RAM. ``memory_fifo`` with ``HEAD_IN_RAM`` set
+instantiates a ``PDPW16KD`` with ``REGMODE`` ``OUTREG`` in place of the
+inferred RAM. The RAM read enable is the FIFO's fetch and the output
+register enable is its move, so every word reaches the head in the same cycle
+as before. The read latch of the RAM cannot be seen, so ``staged`` reads as
+zero in this mode, and the sides do not use it. The 4.1 to 4.3 ns
+clock-to-output of the array now ends inside the block. The side FIFOs still
+take one block RAM each, and the block has 128 flops fewer (3,005 in place of
+3,133 with the pad stand-in).
+
+.. list-table:: Memory clock of ``memory`` out of context, fabric pads, MHz
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``85f27cb``
+     - 168.04
+     - 162.95
+     - 165.40
+     - 165.76
+   * - ``2afc80e``
+     - 162.65
+     - 165.37
+     - 165.62
+     - 171.00
+
+No worst path ends in a side FIFO on ``2afc80e``. On seeds 1 to 3 the memory
+clock is limited by the read address of the cine FIFO. The path starts at
+``engine_reset_seen`` (seeds 1 and 2) or at a flop of the pop decode (seed 3)
+and runs through the header decode of the writer, its pop and the pointer
+select of ``async_fifo`` into the RAM address (five LUT4 and 4.6 ns of
+routing). The target of 167 MHz is therefore
+still missed on three seeds.
 
 What was checked
 ----------------
