@@ -68,20 +68,23 @@ in about 45 minutes. Four place-and-route runs of the whole design shared
 the machine (load average about 9 on 15 cores). All 96 runs finished, and
 none reached `OOC_TIMEOUT`. The whole engine took 216 to 1,114 s in
 router1 and the frontend 132 to 200 s in router2. Fmax is after routing,
-in MHz.
+in MHz. The rows of `engine`, `engine_control`, `memory` and
+`output_reader` were run again on the RTL of `2afc80e` and show those
+figures, which
+[Changes after `85f27cb`](#changes-after-85f27cb) sets beside the old ones.
 
 | Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| engine | `clk` | 120 | 122.38 | 117.19 | 125.77 | 120.44 | fail |
+| engine | `clk` | 120 | 106.03 | 124.16 | 132.38 | 116.52 | fail |
 | frontend | `fe_dclk_p[0]` | 120 | 223.31 | 195.54 | 273.45 | 236.69 | pass |
 | frontend | `fe_dclk_p[1]` | 120 | 244.68 | 276.40 | 233.81 | 269.54 | pass |
 | frontend | `fe_dclk_p[2]` | 120 | 208.59 | 255.10 | 267.52 | 201.53 | pass |
 | frontend | `fe_dclk_p[3]` | 120 | 238.95 | 257.14 | 297.27 | 237.42 | pass |
 | frontend | `cond_clk` | 160 | 109.61 | 106.44 | 113.53 | 83.98 | fail |
 | frontend | `engine_clk` | 120 | 114.53 | 106.04 | 99.95 | 95.37 | fail |
-| memory | `clk` | 167 | 168.04 | 162.95 | 165.40 | 165.76 | fail |
-| memory | `engine_clk` | 120 | 189.47 | 202.10 | 220.02 | 190.80 | pass |
-| memory | `bridge_clk` | 133.4 | 258.46 | 241.60 | 236.57 | 240.44 | pass |
+| memory | `clk` | 167 | 162.65 | 165.37 | 165.62 | 171.00 | fail |
+| memory | `engine_clk` | 120 | 172.03 | 175.59 | 165.10 | 172.56 | pass |
+| memory | `bridge_clk` | 133.4 | 266.24 | 238.10 | 219.25 | 246.61 | pass |
 | capture | `fe_dclk_p[0]` | 120 | 331.24 | 360.88 | 317.06 | 344.71 | pass |
 | capture | `fe_dclk_p[1]` | 120 | 308.64 | 312.89 | 333.00 | 305.06 | pass |
 | capture | `fe_dclk_p[2]` | 120 | 355.62 | 359.71 | 328.19 | 362.58 | pass |
@@ -94,12 +97,12 @@ in MHz.
 | lane | `clk` | 120 | 179.57 | 177.71 | 180.12 | 177.59 | pass |
 | adder_tree | `clk` | 120 | 235.96 | 228.15 | 230.31 | 217.06 | pass |
 | transmit_distance | `clk` | 120 | 194.17 | 195.01 | 196.66 | 187.76 | pass |
-| engine_control | `clk` | 120 | 132.26 | 138.72 | 138.87 | 147.28 | pass |
+| engine_control | `clk` | 120 | 168.18 | 163.96 | 164.45 | 159.57 | pass |
 | cine_copy | `clk` | 120 | 215.66 | 212.36 | 210.00 | 212.54 | pass |
 | accumulator | `clk` | 167 | 193.91 | 210.30 | 212.99 | 182.45 | pass |
 | sdram_controller | `clk` | 167 | 200.40 | 208.42 | 206.53 | 192.94 | pass |
 | memory_arbiter | `clk` | 167 | 206.74 | 213.95 | 208.12 | 218.63 | pass |
-| output_reader | `clk` | 167 | 192.53 | 197.08 | 196.35 | 189.79 | pass |
+| output_reader | `clk` | 167 | 196.08 | 197.24 | 195.12 | 193.54 | pass |
 | image_buffers | `clk` | 167 | 279.25 | 291.89 | 278.09 | 276.24 | pass |
 | cine_writer | `clk` | 167 | 198.06 | 188.79 | 201.13 | 200.52 | pass |
 | cine_reader | `clk` | 167 | 272.48 | 268.02 | 295.07 | 294.38 | pass |
@@ -127,13 +130,14 @@ make: *** [mk/ooc.mk:41: ooc] Error 1
 The frontend misses its conditioning clock on every seed by 46 to 76 MHz
 and its engine clock by 5 to 25 MHz. The line store misses the conditioning
 clock on seeds 1, 2 and 4, the memory block its memory clock on seeds 2, 3
-and 4 by 1.2 to 4.1 MHz, and the whole engine 120 MHz on seed 2 only.
-Every other unit meets every clock on all four seeds.
+and 4 by 1.2 to 4.1 MHz (seeds 1 to 3 by 1.4 to 4.4 MHz on `2afc80e`), and
+the whole engine 120 MHz on seed 2 only (seeds 1 and 4 on `2afc80e`). Every other unit meets every clock
+on all four seeds.
 
 The nine units whose RTL did not change after `47125b8` (conditioning slice,
 delay generator, adder tree, transmit distance, engine control, output
-reader, image buffers, cine writer and cine reader) repeat their figures of
-that commit to the hundredth, because nextpnr gives the same result for the
+reader, image buffers, cine writer and cine reader) repeated their figures
+of that commit to the hundredth on `85f27cb`, because nextpnr gives the same result for the
 same netlist and seed.
 
 | Unit | LUT4 | CCU2C | FF | Logic cells | Other |
@@ -161,8 +165,9 @@ The clocks that fail, against the runs of the RTL of `47125b8`:
 ## Worst paths of the failing clocks
 
 Each path below is the critical path that nextpnr reports for the clock on
-the seed named. The RTL was not changed for this record, so the fixes named
-are proposals.
+the seed named. The RTL was not changed for these runs, so the fixes named
+are proposals. Two of them were made afterwards, see
+[Changes after `85f27cb`](#changes-after-85f27cb).
 
 ### Engine
 
@@ -186,9 +191,7 @@ engine adds.
 
 A row is only decided in slot 5, and nothing is scheduled between slot 4 and
 slot 5. `can_row` and `can_header` can therefore be registered in slot 4,
-which leaves both carry chains ahead of a flop. A compare one cycle old is
-conservative, because the free space can only grow while nothing is
-scheduled.
+which leaves both carry chains ahead of a flop.
 
 ### Frontend
 
@@ -277,6 +280,117 @@ behind each flop. That costs about 1,600 flops and one cycle of write
 latency, which must be checked against the buffer check state of
 `doc/conditioning.rst`.
 
+## Changes after `85f27cb`
+
+Two of the proposals above were made, on the RTL of `2afc80e`, and the
+units that hold them were run again with the same flow and seeds.
+
+### Engine credit compare (`496f8cc`)
+
+The proposal to register a compare that is one cycle old does not hold as
+stated. The free space does not only grow between slots 4 and 5, because
+`px_free` falls one cycle after each `px_valid`, and the word leaves
+`in_flight` only three cycles after that. A stale compare would also decide
+some rows in a different frame, so the schedule would change.
+
+The compare is made in slot 4 instead from the counts that slot 5 will
+hold. In slot 5, `free_seen` is the `px_free` of slot 4, and `in_flight` is
+that of slot 4 less `written_wait[2]`, since nothing is scheduled in slot 4.
+`can_row` and `can_header` are therefore registered from `px_free` and
+`in_flight + (written_wait[2] ? 7 : 8)` (0 and 1 for the header), and
+`free_seen` is gone. The flags in slot 5 equal the old compares exactly,
+and `credit_flags_match` checks this in simulation. The path from `px_free`
+now passes an 11-bit compare before its flop, which only the whole design
+times.
+
+`make sim-ci SIM_JOBS=3` passed all 40 cases on `2afc80e` in 1,068 s, and
+`make lint` was clean. No case reported `credit_flags_match`. With
+`can_row` planted inverted in a copy, case `reduced` failed with the check
+16,850 times:
+
+```
+credit_flags_match failed, early flags 1 0 at 1023 free and 0 in flight
+summary: case reduced, 19 checks passed, 1 checks failed, 16850 errors reported
+```
+
+The stale compare of the proposal, planted the same way, passed `reduced`
+without the check firing, so that case never brings `px_free` to the limit.
+Whether any CI case does was not measured.
+
+### Head of the side FIFOs (`2afc80e`)
+
+`memory_fifo` takes `HEAD_IN_RAM`. The four side FIFOs set it and
+instantiate a PDPW16KD with `REGMODE` `OUTREG`, read enable on `fetch` and
+output register enable on `move`, so the output register is the head. Yosys
+reports the four side RAMs as PDPW16KD with `REGMODE` `OUTREG`, and the
+block has 9 DP16KD and 4 PDPW16KD (13 block RAMs, as before), 2,257 LUT4
+and 3,005 flops (3,133 before). The other three users of `memory_fifo` keep
+their inferred RAM under the same names. `cine_writer` and `accumulator`
+gave the same figures as before to the hundredth, and `output_reader`
+changed within 3 MHz because its mapping differs by two LUT4.
+
+### Figures
+
+| Unit and clock | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+| --- | --- | --- | --- | --- | --- | --- |
+| engine `clk` | `85f27cb` | 122.38 | 117.19 | 125.77 | 120.44 | fail |
+| engine `clk` | `2afc80e` | 106.03 | 124.16 | 132.38 | 116.52 | fail |
+| engine_control `clk` | `85f27cb` | 132.26 | 138.72 | 138.87 | 147.28 | pass |
+| engine_control `clk` | `2afc80e` | 168.18 | 163.96 | 164.45 | 159.57 | pass |
+| memory `clk` | `85f27cb` | 168.04 | 162.95 | 165.40 | 165.76 | fail |
+| memory `clk` | `2afc80e` | 162.65 | 165.37 | 165.62 | 171.00 | fail |
+| output_reader `clk` | `85f27cb` | 192.53 | 197.08 | 196.35 | 189.79 | pass |
+| output_reader `clk` | `2afc80e` | 196.08 | 197.24 | 195.12 | 193.54 | pass |
+
+On the whole engine the credit path is gone from the worst paths, but the
+unit still fails. Seeds 2 and 3 gain 7.0 and 6.6 MHz, while seeds 1 and 4
+fall to 106.03 and 116.52 MHz on paths that the change does not touch. On
+seed 4 the path runs from `row` through the `row_is_last` compare into the
+release and copy logic (2.33 ns logic, 6.26 ns routing), the path that now
+limits `engine_control` alone. The path of seed 1 runs from `pick` of
+`engine_control` through `pick_fields` and the size-load decode
+(`pick_index == 0 || !size_valid`) into the reset of `event_last_row`, with
+3.47 ns and 1.71 ns in two hops across the die. Router1 took 2,378 s on that
+seed (326 to 832 s on the others, 216 to 1,114 s before), so the placement
+came out more spread.
+
+```
+seed 1, clk, 106.03 MHz
+clk-to-q  0.40  0.40 Source control.pick_LUT4_Z_B_TRELLIS_FF_Q.Q
+setup     0.29  9.43 Source control.event_last_row_TRELLIS_FF_Q_9.LSR
+1.76 ns logic, 7.67 ns routing
+```
+
+Registering the size-load condition ahead of `event_begin`, and the
+`row_is_last` compare ahead of the row decision, would take these two paths
+apart. Neither was tried. The lowest engine seed is 16 MHz below that of
+`85f27cb`, so the credit change alone does not close the engine.
+
+The memory block still misses 167 MHz on seeds 1 to 3, by 1.4 to 4.4 MHz.
+No worst path ends in a side FIFO any more. On all three it is the cine FIFO
+read address, as on seed 2 of `85f27cb`:
+
+```
+seed 1, clk, 162.65 MHz
+clk-to-q  0.40  0.40 Source sync_cine_resets.stage1_TRELLIS_FF_DI_1.Q
+setup     0.17  6.15 Source cine_fifo.storage.0.0.ADB10
+1.47 ns logic, 4.68 ns routing
+```
+
+`engine_control` alone now ends in the `row` compare of `row_is_last` into
+the copy logic (2.20 ns logic, seed 4), with 159.57 MHz or more.
+
+### Not done
+
+The second head register of the cine FIFO was not made. With a head and a
+spare word in front of the writer, `cine_take` depends only on flops, but
+the FIFO is then read up to one word ahead of the writer. Its read pointer
+and the room behind `cine_ready` at the engine would move a word earlier,
+which changes the stalls of the cine copy, and a word held in the spare
+could outlast the reset of the FIFO until `engine_reset_seen` rises. A
+version that keeps the pointers of today needs a read-ahead inside
+`async_fifo`, which was not written. The whole design was not placed and routed with these changes.
+
 ## Failed runs
 
 The first synthesis of the memory unit stopped in elaboration:
@@ -337,7 +451,8 @@ removed. It reported all 17 faults and exited with 1.
   pad stand-in places its pad flops anywhere on the die.
 - The frontend is routed with router2 and every other unit with router1,
   the default.
-- None of the proposed fixes was made or tried.
+- The proposed fixes of the frontend, the line store and the cine FIFO
+  were not made or tried.
 
 ## Earlier changes
 
