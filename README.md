@@ -141,7 +141,12 @@ specification states them.
    (117.19 MHz). The worst paths are a multiplier output routed 5.0 to
    8.4 ns to its decimator, line-store RAM outputs and write enables routed
    across the die, a memory FIFO RAM read without its output register and
-   the engine's credit compare ahead of the row decision. Out of context
+   the engine's credit compare ahead of the row decision. On the RTL of
+   `2afc80e`, with the side FIFO heads in their RAM output registers and the
+   credit compare a cycle earlier, the memory block still misses on seeds
+   1 to 3 (162.65 to 165.62 MHz), limited by the cine FIFO read address,
+   and the whole engine on seeds 1 and 4 (106.03 and 116.52 MHz), limited
+   by the event size load and the last-row compare of `engine_control`. Out of context
    nothing is floorplanned, and the capture array and the SDRAM pads run as
    the fabric stand-ins of `flow/ooc/`.
 5. **Crossing rules and the reset copies.** Synchronizer flops carry a
