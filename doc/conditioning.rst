@@ -141,7 +141,7 @@ The samples are taken on the computed cycles whether or not
 ``sample_strobe`` is high there. A sample taken without the strobe is
 counted in ``WINDOW_STATUS`` and points to a slot change inside the window.
 Output ``m`` (0 to 1,023) is written to address ``m >> 1`` of the even
-(``m`` even) or odd bank of the event's buffer. The last write ends 12
+(``m`` even) or odd bank of the event's buffer. The last write ends 13
 cycles after ``T(3071)``, and the buffer enters the check state 17 cycles
 after ``T(3071)``.
 
@@ -169,10 +169,12 @@ apart within a window, which the window control guarantees.
    * - 3
      - shift by ``DC_SHIFT``, multiply ``-y`` by ``-COS`` and ``-SIN``
    * - 4
-     - new DC state, ``v`` weighted by 3, 2 or 1 for ``n mod 3`` of 0, 1 or 2
+     - new DC state, register the products ``v`` in the fabric
    * - 5
-     - decimator step, the output sum at ``n mod 3 = 2``
+     - ``v`` weighted by 3, 2 or 1 for ``n mod 3`` of 0, 1 or 2
    * - 6
+     - decimator step, the output sum at ``n mod 3 = 2``
+   * - 7
      - round to 18 bits, write zeros for a disabled channel
 
 Each side of the die has its own oscillator, which serves its four slices
@@ -196,7 +198,13 @@ the specification's ``(zq + 2^13) >>> 14`` exactly.
 Each slice instantiates two MULT18X18D, one per component, and uses their
 output registers as the stage 3 products. The multiply then ends inside the
 block, and nextpnr times the operands against the 2.6 ns setup of that
-register.
+register. The products are registered once more in the fabric at stage 4,
+because the route from a multiplier to the weighting adder took 5.0 to 8.4 ns
+of the 6.25 ns target out of context. The weighted term of stage 5 also
+stands in for ``v`` in the decimator step: at ``n mod 3 = 1`` the carried
+sample is the term shifted right by one, and at ``n mod 3 = 2`` the term is
+``v`` itself. The extra stage therefore adds no data register, only one more
+stage of the slice control.
 
 Line store
 ----------

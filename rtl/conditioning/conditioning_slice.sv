@@ -36,11 +36,11 @@ module conditioning_slice (
     // Every slice keeps its own control registers and oscillator copy. The
     // keep attribute stops Yosys from merging them across the slices, which
     // would route one register to all eight slices.
-    logic       valid_1, valid_2, valid_3, valid_4, valid_5;
-    logic       first_1, first_2, first_3, first_4;
-    logic [1:0] phase_1, phase_2, phase_3, phase_4, phase_5;
-    logic [1:0] channel_1, channel_2, channel_3, channel_4, channel_5;
-    logic [9:0] output_1, output_2, output_3, output_4, output_5;
+    logic       valid_1, valid_2, valid_3, valid_4, valid_5, valid_6;
+    logic       first_1, first_2, first_3, first_4, first_5;
+    logic [1:0] phase_1, phase_2, phase_3, phase_4, phase_5, phase_6;
+    logic [1:0] channel_1, channel_2, channel_3, channel_4, channel_5, channel_6;
+    logic [9:0] output_1, output_2, output_3, output_4, output_5, output_6;
 
     // delay the control with the data
     (* keep *) always_ff @(posedge clk or posedge rst) begin
@@ -50,12 +50,14 @@ module conditioning_slice (
             valid_3 <= 1'b0;
             valid_4 <= 1'b0;
             valid_5 <= 1'b0;
+            valid_6 <= 1'b0;
         end else begin
             valid_1 <= sample_valid;
             valid_2 <= valid_1;
             valid_3 <= valid_2;
             valid_4 <= valid_3;
             valid_5 <= valid_4;
+            valid_6 <= valid_5;
         end
     end
 
@@ -64,27 +66,31 @@ module conditioning_slice (
         first_2 <= first_1;
         first_3 <= first_2;
         first_4 <= first_3;
+        first_5 <= first_4;
         phase_1 <= sample_phase;
         phase_2 <= phase_1;
         phase_3 <= phase_2;
         phase_4 <= phase_3;
         phase_5 <= phase_4;
+        phase_6 <= phase_5;
         channel_1 <= channel;
         channel_2 <= channel_1;
         channel_3 <= channel_2;
         channel_4 <= channel_3;
         channel_5 <= channel_4;
+        channel_6 <= channel_5;
         output_1 <= sample_output;
         output_2 <= output_1;
         output_3 <= output_2;
         output_4 <= output_3;
         output_5 <= output_4;
+        output_6 <= output_5;
     end
 
     // Copy the window settings next to the slice. The registers follow the
     // settings every cycle and load the copies on config_load, one cycle
     // after the acceptance, so the copies hold what the acceptance took.
-    // Their first use is in the fourth cycle after the acceptance.
+    // The DC shift is first used in the fourth cycle after the acceptance.
     (* keep *) logic [3:0] enable_1, dc_shift_1;
     (* keep *) logic [3:0] channel_enable, dc_shift;
 
@@ -185,45 +191,53 @@ module conditioning_slice (
         assign product_3[part] = 29'(p);
     end
 
+    // Register the products in the fabric before the weighting. The route
+    // from a multiplier to the fabric then ends in a flop, and the adder
+    // that weighs by three starts from a flop placed beside it.
+    logic signed [28:0] product_4 [2];
+
+    always_ff @(posedge clk)
+        product_4 <= product_3;
+
     // decimate by three
-    logic signed [31:0] decimated_5 [2];
+    logic signed [31:0] decimated_6 [2];
 
     for (genvar part = 0; part < 2; part++) begin : decimator
-        logic signed [28:0] mixed_4;
-        logic signed [31:0] term_4;
+        logic signed [31:0] term_5;
         logic signed [31:0] sum_start, sum;
-        logic signed [31:0] pending_sum_0, pending_sum_5, pending_sum_6, pending_sum_7;
-        logic signed [28:0] carry_0, carry_5, carry_6, carry_7;
+        logic signed [31:0] pending_sum_0, pending_sum_6, pending_sum_7, pending_sum_8;
+        logic signed [28:0] carry_0, carry_6, carry_7, carry_8;
 
         // weigh v by 3, 2 or 1 ahead of the accumulation
         always_ff @(posedge clk) begin
-            mixed_4 <= product_3[part];
-            case (phase_3)
-                2'd0:    term_4 <= 32'(product_3[part]) + (32'(product_3[part]) <<< 1);
-                2'd1:    term_4 <= 32'(product_3[part]) <<< 1;
-                default: term_4 <= 32'(product_3[part]);
+            case (phase_4)
+                2'd0:    term_5 <= 32'(product_4[part]) + (32'(product_4[part]) <<< 1);
+                2'd1:    term_5 <= 32'(product_4[part]) <<< 1;
+                default: term_5 <= 32'(product_4[part]);
             endcase
         end
 
         // Output m sums v[3m-2..3m+2] with weights 1,2,3,2,1. The pending sum
-        // holds output m, and the carry holds v[3m+1] for output m+1.
-        assign sum_start = first_4 ? '0 : pending_sum_0;
-        assign sum = sum_start + term_4;
+        // holds output m, and the carry holds v[3m+1] for output m+1. The
+        // term has weight 2 at n mod 3 = 1 and weight 1 at n mod 3 = 2, so
+        // v is taken back from it there.
+        assign sum_start = first_5 ? '0 : pending_sum_0;
+        assign sum = sum_start + term_5;
 
         always_ff @(posedge clk) begin
-            decimated_5[part] <= sum;
-            if (phase_4 == 2'd2)
-                pending_sum_5 <= 32'(carry_0) + (32'(mixed_4) <<< 1);
+            decimated_6[part] <= sum;
+            if (phase_5 == 2'd2)
+                pending_sum_6 <= 32'(carry_0) + (term_5 <<< 1);
             else
-                pending_sum_5 <= sum;
-            carry_5 <= (phase_4 == 2'd1) ? mixed_4 : carry_0;
+                pending_sum_6 <= sum;
+            carry_6 <= (phase_5 == 2'd1) ? 29'(term_5 >>> 1) : carry_0;
 
-            pending_sum_6 <= pending_sum_5;
             pending_sum_7 <= pending_sum_6;
-            pending_sum_0 <= pending_sum_7;
-            carry_6 <= carry_5;
+            pending_sum_8 <= pending_sum_7;
+            pending_sum_0 <= pending_sum_8;
             carry_7 <= carry_6;
-            carry_0 <= carry_7;
+            carry_8 <= carry_7;
+            carry_0 <= carry_8;
         end
     end
 
@@ -232,16 +246,16 @@ module conditioning_slice (
         if (rst)
             write_valid <= 1'b0;
         else
-            write_valid <= valid_5 && phase_5 == 2'd2;
+            write_valid <= valid_6 && phase_6 == 2'd2;
     end
 
     always_ff @(posedge clk) begin
-        write_channel <= channel_5;
-        write_index <= output_5;
+        write_channel <= channel_6;
+        write_index <= output_6;
         write_data <= '0;
-        if (channel_enable[channel_5])
-            write_data <= {18'((decimated_5[0] + 32'sd8192) >>> 14),
-                           18'((32'sd8192 - decimated_5[1]) >>> 14)};
+        if (channel_enable[channel_6])
+            write_data <= {18'((decimated_6[0] + 32'sd8192) >>> 14),
+                           18'((32'sd8192 - decimated_6[1]) >>> 14)};
     end
 
 endmodule
