@@ -93,10 +93,10 @@ without the copy. All four are 0 after an engine reset.
 The line store registers the controls again once per group of eight channels
 and once per channel, and keeps every copy, so no net fans out across the die.
 The load and shift controls are registered once more, because the bank word
-passes a fabric register after its block RAMs before the output register. A
-command in the engine's register in cycle ``c`` acts on the output registers
-at the end of cycle ``c + 3``, and the engine sees the new head in cycle
-``c + 4``. This is ``HEAD_DELAY`` of ``cine_copy`` (4), which must change with
+passes the output register of its block RAM before the output register of the
+line store. A command in the engine's register in cycle ``c`` acts on the
+output registers at the end of cycle ``c + 3``, and the engine sees the new
+head in cycle ``c + 4``. This is ``HEAD_DELAY`` of ``cine_copy`` (4), which must change with
 any register added on this path. The address must reach the engine's register
 at least one cycle before the load command, because the bank word register
 follows the address by two cycles and the load control by one. ``ls_copy`` rises with the start of the copy,
@@ -107,7 +107,7 @@ Buffer choice
 ~~~~~~~~~~~~~
 
 Each channel has one block RAM per bank and buffer. The RAM of the buffer that
-is not addressed is held at 0 through its synchronous output reset, and the two
+is not addressed is held at 0 through its synchronous reset, and the two
 RAM outputs of a bank are ORed. The choice between a bank word and the word of
 the channel above then takes one LUT4 per bit, as the buffer multiplexer did
 before. A two-way multiplexer after the buffer multiplexer would take a second
@@ -139,8 +139,10 @@ reset is reported as a crossing from ``engine_clk`` to ``cond_clk`` and is not
 held to the engine period. Its source changes only between events, when the
 lane buffer changes, or when ``ls_copy`` changes a spare cycle ahead of the
 first load of a copy and after its last shift, so the value is settled at
-least one cycle before any read that uses it. The crossing script assigns the
-reset to the read clock and does not list it. The ``buffer_select_settled``
+least one cycle before any read that uses it and holds in the cycle after it,
+when the reset also acts on the RAM's output register. nextpnr connects the
+one reset of a ``PDPW16KD`` to both reset pins of the RAM. The crossing script
+assigns both to the read clock and does not list them. The ``buffer_select_settled``
 assertion of the line store checks the settled bit at every copy load, and
 ``lane_buffer_settled`` in ``engine.sv`` checks it at the lane read of every
 issued pixel.

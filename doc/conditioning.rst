@@ -213,17 +213,21 @@ Each channel has four 512 x 36 block RAMs: even and odd bank of buffer 0 and
 buffer 1. Writes come from the slice on ``cond_clk``, reads from the engine
 on ``engine_clk``. A read presents the address in cycle ``t``, the block RAM
 takes it at the end of ``t``, the RAM of the other buffer reads 0 through
-its output reset, and each RAM output is registered in the fabric at the
-end of ``t + 1``. The two registered outputs are ORed in cycle ``t + 2`` and
+its reset, and each RAM registers its word in its own output register
+(``REGMODE`` ``OUTREG`` of ``PDPW16KD``) at the end of ``t + 1``. The RAMs are
+instantiated in ``line_store_ram``, because Yosys does not infer the output
+register. The two registered outputs are ORed in cycle ``t + 2`` and
 the output register takes the word at the end of ``t + 2``, so ``ls_data``
 holds it during cycle ``t + 3``. The RAM contents are never reset and start at zero after
 configuration. During a cine copy the output registers load all 32 channels
 at once and then pass the words down to channel 0 (see :doc:`cine`).
 
-The path from the engine-clock buffer bit to the output reset of each block
-RAM is a timing exception. nextpnr times that reset against ``cond_clk``, so
-the path is not held to the engine period. It is safe because the bit has
-settled before every read whose word is used. Two simulation assertions check
+The path from the engine-clock buffer bit to the reset of each block RAM is a
+timing exception. nextpnr times that reset against ``cond_clk``, so the path
+is not held to the engine period. It is safe because the bit has settled
+before every read whose word is used. The reset clears the output register
+as well as the read latch, so the bit must also hold in the cycle after the
+read. Two simulation assertions check
 this in every testbench that contains their module, and each failure is
 reported with ``$error``, which fails the testbench.
 
@@ -235,7 +239,7 @@ reported with ``$error``, which fails the testbench.
      - Fails when the buffer bit changed
    * - ``buffer_select_settled`` (``line_store.sv``)
      - every copy load
-     - in the cycle before the block RAM read
+     - in the cycle before or the cycle after the block RAM read
    * - ``lane_buffer_settled`` (``engine.sv``)
      - the lane read of every issued pixel, on ``ls_addr_even`` and ``ls_addr_odd``
      - in either of the two cycles before the block RAM read
@@ -256,6 +260,15 @@ probe at lane 0, in a copy of the tree at commit ``16f33cc``, measured 718 to
 buffer change delayed by 717 cycles made the assertion fire 128 times in
 ``make unit-engine`` while every data check of the bench passed, and a delay
 of 716 cycles passed.
+
+A copy of the tree in which ``cine_copy`` inverted the buffer bit whenever
+the copy address moved to the next pair made ``buffer_select_settled`` fail
+at the copy loads in ``make unit-cine_copy``, with the bit changed in the
+cycle after the read.
+
+No assertion checks the cycle after a lane read. The engine changes the lane
+buffer only in an event setup, and a lane word zeroed by an early change
+would alter the image, which every top-level case compares with the model.
 
 Buffer states
 -------------

@@ -46,10 +46,8 @@ addresses, reads the line store, interpolates, rounds to 17 bits and rotates
 with three multipliers. The interpolation weights the odd bank word by
 ``fc``, or by ``8 - fc`` when ``n`` is odd, so the two bank words are never
 swapped. The line store word arrives three cycles after the address. Each
-of its block RAMs ends in a fabric register of its own, and the output
-register that follows drives the lane. The register gains only where the
-placer puts it beside its RAM, which nothing constrains yet (see
-``runs/ooc-resets.md``). The rotation table is read one cycle before the line store data
+of its block RAMs ends in its own output register, and the output register
+of the line store that follows drives the lane. The rotation table is read one cycle before the line store data
 arrive and uses the output register of its block RAM, followed by a fabric
 register in the lane. The adder tree sums the
 32 lanes and scales the sum to the per-event partial. The event's buffer is

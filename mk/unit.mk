@@ -25,7 +25,8 @@ UNIT_SOURCES_memory       := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) 
                              $(sort $(wildcard sim/ecp5/*.sv)) $(UNIT_MODELS) tb/models/sdram_model.sv
 UNIT_SOURCES_capture      := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/capture/*.sv)) \
                              $(sort $(wildcard sim/ecp5/*.sv)) $(UNIT_MODELS) tb/models/fe_model.sv
-UNIT_SOURCES_cine_copy    := rtl/common/reset_copy.sv rtl/conditioning/line_store.sv rtl/engine/cine_copy.sv
+UNIT_SOURCES_cine_copy    := rtl/common/reset_copy.sv rtl/conditioning/line_store.sv rtl/conditioning/line_store_ram.sv \
+                             rtl/engine/cine_copy.sv sim/ecp5/PDPW16KD.sv
 
 # vector configurations of each bench
 UNIT_CONFIGS_output       := reduced fullscale16 deep_offaxis

@@ -200,6 +200,7 @@ class Design:
                     (inputs if direction == "in" else outputs)[port] = "CLK"
         elif kind == "DP16KD":
             # A 36-bit port is the pseudo dual-port mode: every DI on the write clock, every DO on the read clock.
+            # nextpnr drives both RST pins of a PDPW16KD from its one read reset, so both belong to the read clock.
             wide = parameter_value(info["params"].get("DATA_WIDTH_A")) == 36
             for port, (direction, _) in ports.items():
                 match = DP16KD_SIDE.match(port)
@@ -208,7 +209,7 @@ class Design:
                 side = match.group("side") or match.group("side2") or match.group("side3")
                 if wide and port.startswith("DI"):
                     side = "A"
-                elif wide and port.startswith("DO"):
+                elif wide and (port.startswith("DO") or port.startswith("RST")):
                     side = "B"
                 if f"CLK{side}" in ports:
                     (inputs if direction == "in" else outputs)[port] = f"CLK{side}"

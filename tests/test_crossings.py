@@ -159,6 +159,36 @@ def test_unlisted_block_ram_fails(tmp_path):
     assert "ram (array" in result.stdout
 
 
+def wide_ram_dump(width):
+    # a RAM whose one read reset drives both RST pins, as nextpnr lowers a PDPW16KD
+    dump = routed_dump()
+    dump["cells"]["wide_ram"] = cell("DP16KD", {"CLKA": ["in", "fast_global"], "CLKB": ["in", "slow_global"],
+                                                "DIA0": ["in", "level"], "RSTA": ["in", "sample"],
+                                                "RSTB": ["in", "sample"], "DOB0": ["out", "wide_out"]},
+                                     {"DATA_WIDTH_A": width, "DATA_WIDTH_B": width})
+    dump["nets"]["fast_global"]["users"].append(["wide_ram", "CLKA", 100.0])
+    dump["nets"]["slow_global"]["users"].append(["wide_ram", "CLKB", 300.0])
+    dump["nets"]["level"]["users"].append(["wide_ram", "DIA0", 400.0])
+    dump["nets"]["sample"] = {"driver": ["sample_ff", "Q"], "users": [["wide_ram", "RSTA", 200.0],
+                                                                      ["wide_ram", "RSTB", 200.0]]}
+    dump["nets"]["wide_out"] = {"driver": ["wide_ram", "DOB0"], "users": []}
+    return dump
+
+
+def test_wide_ram_reset_on_read_clock(tmp_path):
+    rules = RULES + "wide block RAM,CLKOP$,CLKOS$,^wide_ram$,,,toggle handshake,0,0,array\n"
+    result = run_check(tmp_path, rules, dump=wide_ram_dump("00000000000000000000000000100100"))
+    print(result.stdout)
+    assert result.returncode == 0
+
+
+def test_narrow_ram_reset_a_on_write_clock(tmp_path):
+    rules = RULES + "wide block RAM,CLKOP$,CLKOS$,^wide_ram$,,,toggle handshake,0,0,array\n"
+    result = run_check(tmp_path, rules, dump=wide_ram_dump("00000000000000000000000000010010"))
+    assert result.returncode == 1
+    assert "covered by no rule" in result.stdout
+
+
 def test_bound_missed(tmp_path):
     result = run_check(tmp_path, RULES.replace("1.0,2.0,route", "0,1.0,route"))
     assert result.returncode == 1

@@ -91,7 +91,6 @@ module line_store (
         end
 
         logic [1:0][9:0]  read_address;
-        logic [1:0][1:0][35:0] bank_data;
         logic [1:0][1:0][35:0] bank_word;
         logic [1:0][35:0] selected;
 
@@ -101,14 +100,7 @@ module line_store (
 
         for (genvar bank = 0; bank < 2; bank++) begin : parity
             for (genvar buffer = 0; buffer < 2; buffer++) begin : half
-                logic [35:0] storage [512];
-                logic        write_enable;
-
-                // start from the zeros that configuration loads
-                initial begin
-                    for (int i = 0; i < 512; i++)
-                        storage[i] = '0;
-                end
+                logic write_enable;
 
                 // decode the write to this bank of this buffer
                 assign write_enable = write_valid[SLICE]
@@ -116,30 +108,25 @@ module line_store (
                     && write_index[SLICE][0] == 1'(bank)
                     && write_buffer[SLICE] == 1'(buffer);
 
-                always_ff @(posedge cond_clk) begin
-                    if (write_enable)
-                        storage[write_index[SLICE][9:1]] <= write_data[SLICE];
-                end
-
                 // The block RAM of the buffer not addressed reads 0 through its
-                // output reset, so the buffer choice is an OR and the choice
-                // between bank and chain fits the same LUT. nextpnr times the
-                // reset of a 36-bit block RAM against the write clock and shows
+                // reset, so the buffer choice is an OR and the choice between
+                // bank and chain fits the same LUT. The reset clears the output
+                // register as well as the read latch, so the buffer bit must
+                // hold from the cycle before a read to the cycle after it.
+                // nextpnr times the reset against the write clock and shows
                 // this path as a crossing to cond_clk. Its source changes only
-                // between events, or a spare cycle ahead of a copy's first load.
-                always_ff @(posedge engine_clk) begin
-                    if (read_address[bank][9] != 1'(buffer))
-                        bank_data[bank][buffer] <= '0;
-                    else
-                        bank_data[bank][buffer] <= storage[read_address[bank][8:0]];
-                end
-
-                // Register each RAM output, so the array's clock-to-output
-                // ends in a flop of its own and the OR stays in the LUT of the
-                // output register. The flop gains only where it is placed
-                // beside its RAM, which nothing constrains yet.
-                always_ff @(posedge engine_clk)
-                    bank_word[bank][buffer] <= bank_data[bank][buffer];
+                // between events, or in a spare cycle ahead of a copy's first
+                // load.
+                line_store_ram ram (
+                    .write_clock(cond_clk),
+                    .write_enable(write_enable),
+                    .write_address(write_index[SLICE][9:1]),
+                    .write_data(write_data[SLICE]),
+                    .read_clock(engine_clk),
+                    .read_reset(read_address[bank][9] != 1'(buffer)),
+                    .read_address(read_address[bank][8:0]),
+                    .read_data(bank_word[bank][buffer])
+                );
             end
 
             assign selected[bank] = bank_word[bank][0] | bank_word[bank][1];
@@ -164,20 +151,21 @@ module line_store (
 
 `ifndef SYNTHESIS
         // A copy load registers the bank word that the RAM read two edges
-        // earlier, under the reset that the buffer bit gave at that edge.
-        // That reset is not timed on engine_clk, so fail any load whose
-        // buffer bit changed in the cycle before the RAM read. Lane reads
-        // are left out, because the engine moves the lane buffer only in
-        // the event setup, when no lane word is used.
+        // earlier, under the reset that the buffer bit gave at that edge and
+        // at the output register edge after it. That reset is not timed on
+        // engine_clk, so fail any load whose buffer bit changed in the cycle
+        // before the RAM read or in the cycle after it. Lane reads are left
+        // out, because the line store cannot tell which lane words the engine
+        // uses.
         logic [2:0][1:0] bits_seen;
         logic [2:0]      bit_history;
 
         always @(posedge engine_clk) begin : buffer_check
             if (data_copy && data_take && bit_history == 3'b111)
                 for (int b = 0; b < 2; b++)
-                    if (bits_seen[1][b] != bits_seen[2][b])
-                        $error("%m: buffer_select_settled failed, copy load of bank %0d read with buffer bit %0d one cycle after it was %0d",
-                               b, bits_seen[1][b], bits_seen[2][b]);
+                    if (bits_seen[1][b] != bits_seen[2][b] || bits_seen[0][b] != bits_seen[1][b])
+                        $error("%m: buffer_select_settled failed, copy load of bank %0d read with buffer bit %0d, %0d a cycle before and %0d a cycle after",
+                               b, bits_seen[1][b], bits_seen[2][b], bits_seen[0][b]);
 
             bits_seen <= {bits_seen[1:0], {read_address[1][9], read_address[0][9]}};
             bit_history <= {bit_history[1:0], 1'b1};
