@@ -143,7 +143,11 @@ specification states them.
    across the die, a memory FIFO RAM read without its output register and
    the engine's credit compare ahead of the row decision. Out of context
    nothing is floorplanned, and the capture array and the SDRAM pads run as
-   the fabric stand-ins of `flow/ooc/`.
+   the fabric stand-ins of `flow/ooc/`. `d0e9ce4` registers the multiplier products in
+   the fabric and `37d6dbc` reads the line store through the RAM output
+   registers. The conditioning slice then meets 215.24 to 222.97 MHz, but
+   the frontend and the line store have no routed figure on these commits
+   yet (`runs/ooc-units.md`).
 5. **Crossing rules and the reset copies.** Synchronizer flops carry a
    `(* synchronizer *)` attribute that the routed dump keeps, the rules name
    them by that mark and their RTL name, a path through logic into a

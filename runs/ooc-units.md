@@ -158,6 +158,68 @@ The clocks that fail, against the runs of the RTL of `47125b8`:
 | line store `cond_clk` | 135.24 to 137.49 | 0 of 3 | 133.94 to 169.92 | 1 of 4 |
 | line store `engine_clk` | 120.74 to 125.06 | 2 of 3 | 125.88 to 145.65 | 4 of 4 |
 
+## Reruns on `d0e9ce4` and `37d6dbc`
+
+Two changes answer the frontend misses below. `d0e9ce4` registers the
+multiplier products in the fabric (`product_4`) ahead of the weighting, so
+the route from a MULT18X18D to the weighting adder ends in a flop. The
+weighting, the decimator step and the line-store writes move one cycle
+later. `37d6dbc` reads every line-store RAM through its own output register
+(`PDPW16KD`, `REGMODE` `OUTREG`, in `line_store_ram`) in place of the
+fabric register `bank_word`, with the same read latency. Yosys counts:
+
+| Unit | LUT4 | CCU2C | FF | Other |
+| --- | --- | --- | --- | --- |
+| conditioning slice, `85f27cb` | 467 | 151 | 1,012 | 2 MULT18X18D |
+| conditioning slice, `d0e9ce4` | 467 | 153 | 1,028 | 2 MULT18X18D |
+| frontend with the capture stand-in, `85f27cb` | 9,952 | 1,647 | 19,733 | 128 DP16KD, 16 MULT18X18D |
+| frontend with the capture stand-in, `37d6dbc` | 9,911 | 1,663 | 15,253 | 128 PDPW16KD, 16 MULT18X18D |
+| line store with registered ports, `85f27cb` | 3,160 | | 10,837 | 128 DP16KD |
+| line store with registered ports, `37d6dbc` | 3,160 | | 6,229 | 128 PDPW16KD |
+
+The whole design synthesizes to 63,830 flip-flops of 83,640 on `37d6dbc`,
+and `make pack` places all 160 lane block RAMs by the floorplan names.
+
+`make ooc OOC_UNITS=conditioning_slice` on `d0e9ce4`, three nextpnr runs at
+a time:
+
+| Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| conditioning_slice (`85f27cb`) | `clk` | 160 | 204.46 | 208.99 | 211.51 | 220.07 | pass |
+| conditioning_slice (`d0e9ce4`) | `clk` | 160 | 215.42 | 215.24 | 222.97 | 218.39 | pass |
+
+The frontend on `37d6dbc` did not finish. The machine was shared with four
+runs of the whole design, two engine runs and six simulations (load
+average 18 to 26 on 15 cores). After about 20 minutes, router2 was at its
+fourth iteration on seeds 1 to 3 with 20,573 to 21,532 wires overused,
+where the run of `85f27cb` had 7,606 at that iteration and finished in
+132 to 200 s. The runs were stopped, so there is no routed figure for the
+frontend on either change. The estimates after placement were lower than
+those of `85f27cb`:
+
+| Seed | `cond_clk`, `85f27cb` | `cond_clk`, `37d6dbc` | `engine_clk`, `85f27cb` | `engine_clk`, `37d6dbc` |
+| --- | --- | --- | --- | --- |
+| 1 | 119.09 | 95.19 | 121.49 | 104.19 |
+| 2 | 120.88 | 97.49 | 123.02 | 103.34 |
+| 3 | | 92.46 | | 109.66 |
+
+```
+Info:     iter=4 wires=417594 overused=21532 overuse=24000 archfail=NA
+```
+
+These estimates also fell short of the routed figures on `85f27cb` for the
+line store (96.85 MHz before routing, 137.31 MHz after), so they do not
+show whether either change gains in the frontend. The higher overuse does
+need an explanation before the frontend is rerun. It may come from the
+line-store output logic, which now sits between the RAM rows instead of
+beside its fabric word registers.
+
+The line store alone on `37d6dbc` (`make ooc OOC_UNITS=line_store
+OOC_JOBS=2`) had not finished router1 on seeds 1 and 2 after 17 minutes,
+with about 16,000 arcs left, and seeds 3 and 4 had not started. Its rows
+in the table above are still those of `85f27cb`. The write side, where the
+line store misses `cond_clk`, is not changed by `37d6dbc`.
+
 ## Worst paths of the failing clocks
 
 Each path below is the critical path that nextpnr reports for the clock on
