@@ -145,9 +145,11 @@ specification states them.
    nothing is floorplanned, and the capture array and the SDRAM pads run as
    the fabric stand-ins of `flow/ooc/`. `d0e9ce4` registers the multiplier products in
    the fabric and `37d6dbc` reads the line store through the RAM output
-   registers. The conditioning slice then meets 215.24 to 222.97 MHz, but
-   the frontend and the line store have no routed figure on these commits
-   yet (`runs/ooc-units.md`).
+   registers. The conditioning slice then meets 215.24 to 222.97 MHz, and the
+   line store alone meets `engine_clk` at 147.93 and 144.51 MHz on seeds 1
+   and 2 but still misses `cond_clk` there (145.50 and 147.95 MHz). The
+   frontend has no routed figure on these commits yet
+   (`runs/ooc-units.md`).
 5. **Crossing rules and the reset copies.** Synchronizer flops carry a
    `(* synchronizer *)` attribute that the routed dump keeps, the rules name
    them by that mark and their RTL name, a path through logic into a

@@ -215,10 +215,29 @@ line-store output logic, which now sits between the RAM rows instead of
 beside its fabric word registers.
 
 The line store alone on `37d6dbc` (`make ooc OOC_UNITS=line_store
-OOC_JOBS=2`) had not finished router1 on seeds 1 and 2 after 17 minutes,
-with about 16,000 arcs left, and seeds 3 and 4 had not started. Its rows
-in the table above are still those of `85f27cb`. The write side, where the
-line store misses `cond_clk`, is not changed by `37d6dbc`.
+OOC_JOBS=2`) finished seeds 1 and 2, after 1,929 and 1,524 s in router1
+against 400 s for `85f27cb`. Seeds 3 and 4 were stopped unfinished, so the
+unit has no table verdict. Its rows in the table above stay those of
+`85f27cb`.
+
+| Clock | Target | `85f27cb` seed 1 | `37d6dbc` seed 1 | `85f27cb` seed 2 | `37d6dbc` seed 2 |
+| --- | --- | --- | --- | --- | --- |
+| `engine_clk` | 120 | 125.88 | 147.93 | 145.65 | 144.51 |
+| `cond_clk` | 160 | 137.31 | 145.50 | 151.06 | 147.95 |
+
+On both seeds the engine clock no longer ends at a RAM output. It ends at a
+RAM read address, from a port flop of the stand-in or a group copy flop
+through the copy address select:
+
+```
+seed 1, engine_clk, 147.93 MHz
+clk-to-q  0.40  0.40 Source store.group[2].copy_held_..._TRELLIS_FF_Q.Q
+setup     0.17  6.76 Source store.channel[21].parity[0].half[1].ram.block.ADB5
+0.75 ns logic, 6.01 ns routing
+```
+
+The conditioning clock still misses on both seeds at a RAM write enable
+(`valid_held` to `ram.write_enable`), which `37d6dbc` does not change.
 
 ## Worst paths of the failing clocks
 
