@@ -141,7 +141,7 @@ The samples are taken on the computed cycles whether or not
 ``sample_strobe`` is high there. A sample taken without the strobe is
 counted in ``WINDOW_STATUS`` and points to a slot change inside the window.
 Output ``m`` (0 to 1,023) is written to address ``m >> 1`` of the even
-(``m`` even) or odd bank of the event's buffer. The last write ends 12
+(``m`` even) or odd bank of the event's buffer. The last write ends 13
 cycles after ``T(3071)``, and the buffer enters the check state 17 cycles
 after ``T(3071)``.
 
@@ -169,10 +169,12 @@ apart within a window, which the window control guarantees.
    * - 3
      - shift by ``DC_SHIFT``, multiply ``-y`` by ``-COS`` and ``-SIN``
    * - 4
-     - new DC state, ``v`` weighted by 3, 2 or 1 for ``n mod 3`` of 0, 1 or 2
+     - new DC state, register the products ``v`` in the fabric
    * - 5
-     - decimator step, the output sum at ``n mod 3 = 2``
+     - ``v`` weighted by 3, 2 or 1 for ``n mod 3`` of 0, 1 or 2
    * - 6
+     - decimator step, the output sum at ``n mod 3 = 2``
+   * - 7
      - round to 18 bits, write zeros for a disabled channel
 
 Each side of the die has its own oscillator, which serves its four slices
@@ -196,7 +198,13 @@ the specification's ``(zq + 2^13) >>> 14`` exactly.
 Each slice instantiates two MULT18X18D, one per component, and uses their
 output registers as the stage 3 products. The multiply then ends inside the
 block, and nextpnr times the operands against the 2.6 ns setup of that
-register.
+register. The products are registered once more in the fabric at stage 4,
+because the route from a multiplier to the weighting adder took 5.0 to 8.4 ns
+of the 6.25 ns target out of context. The weighted term of stage 5 also
+stands in for ``v`` in the decimator step: at ``n mod 3 = 1`` the carried
+sample is the term shifted right by one, and at ``n mod 3 = 2`` the term is
+``v`` itself. The extra stage therefore adds no data register, only one more
+stage of the slice control.
 
 Line store
 ----------
@@ -205,17 +213,21 @@ Each channel has four 512 x 36 block RAMs: even and odd bank of buffer 0 and
 buffer 1. Writes come from the slice on ``cond_clk``, reads from the engine
 on ``engine_clk``. A read presents the address in cycle ``t``, the block RAM
 takes it at the end of ``t``, the RAM of the other buffer reads 0 through
-its output reset, and each RAM output is registered in the fabric at the
-end of ``t + 1``. The two registered outputs are ORed in cycle ``t + 2`` and
+its reset, and each RAM registers its word in its own output register
+(``REGMODE`` ``OUTREG`` of ``PDPW16KD``) at the end of ``t + 1``. The RAMs are
+instantiated in ``line_store_ram``, because Yosys does not infer the output
+register. The two registered outputs are ORed in cycle ``t + 2`` and
 the output register takes the word at the end of ``t + 2``, so ``ls_data``
 holds it during cycle ``t + 3``. The RAM contents are never reset and start at zero after
 configuration. During a cine copy the output registers load all 32 channels
 at once and then pass the words down to channel 0 (see :doc:`cine`).
 
-The path from the engine-clock buffer bit to the output reset of each block
-RAM is a timing exception. nextpnr times that reset against ``cond_clk``, so
-the path is not held to the engine period. It is safe because the bit has
-settled before every read whose word is used. Two simulation assertions check
+The path from the engine-clock buffer bit to the reset of each block RAM is a
+timing exception. nextpnr times that reset against ``cond_clk``, so the path
+is not held to the engine period. It is safe because the bit has settled
+before every read whose word is used. The reset clears the output register
+as well as the read latch, so the bit must also hold in the cycle after the
+read. Two simulation assertions check
 this in every testbench that contains their module, and each failure is
 reported with ``$error``, which fails the testbench.
 
@@ -227,7 +239,7 @@ reported with ``$error``, which fails the testbench.
      - Fails when the buffer bit changed
    * - ``buffer_select_settled`` (``line_store.sv``)
      - every copy load
-     - in the cycle before the block RAM read
+     - in the cycle before or the cycle after the block RAM read
    * - ``lane_buffer_settled`` (``engine.sv``)
      - the lane read of every issued pixel, on ``ls_addr_even`` and ``ls_addr_odd``
      - in either of the two cycles before the block RAM read
@@ -248,6 +260,15 @@ probe at lane 0, in a copy of the tree at commit ``16f33cc``, measured 718 to
 buffer change delayed by 717 cycles made the assertion fire 128 times in
 ``make unit-engine`` while every data check of the bench passed, and a delay
 of 716 cycles passed.
+
+A copy of the tree in which ``cine_copy`` inverted the buffer bit whenever
+the copy address moved to the next pair made ``buffer_select_settled`` fail
+at the copy loads in ``make unit-cine_copy``, with the bit changed in the
+cycle after the read.
+
+No assertion checks the cycle after a lane read. The engine changes the lane
+buffer only in an event setup, and a lane word zeroed by an early change
+would alter the image, which every top-level case compares with the model.
 
 Buffer states
 -------------
