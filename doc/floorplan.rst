@@ -142,7 +142,7 @@ are placed by nextpnr.
 Bound flops
 ~~~~~~~~~~~
 
-A few flops are bound before placement because the placer put them where a
+A few flops and one LUT are bound before placement because the placer put them where a
 single route missed its clock.
 
 .. list-table::
@@ -157,9 +157,9 @@ single route missed its clock.
    * - the eight flops of each frontend side's oscillator table index
      - (8, 44) for side 0, (118, 44) for side 1
      - the route from the phase adder must end in the index, not in the lookup (``runs/pnr-16``)
-   * - the pulser clear's copy of the transmit reset (``reset_tree.copy[4]``)
+   * - the pulser clear's copy of the transmit reset (``reset_tree.copy[4]``) and the LUT that joins it with the safety force-off
      - (64, 12)
-     - it drives the clear's reset logic under the top edge (``runs/pnr-16``)
+     - they drive the clear's reset logic under the top edge (``runs/pnr-16``, ``runs/pnr-19``)
 
 A tile takes flops of one clock and edge only, so the toggle flop, the
 sampler and the first stage each need a tile of their own. ``make pack``

@@ -105,7 +105,11 @@ synchronizer. The fire and the pulser launch also wait for the locked count,
 so an event is never started at a count that the pattern edge has moved. The
 launch is taken at count 11 and the fire at count 15, so a pattern edge that
 moved between them would start the pulses of an event whose fire then waits
-for the next lock. PLL A makes both clocks, so the edge does not move while
+for the next lock. The launch is a register set at count 10 from the same
+terms, because the decision is placed mid-die and the timer under the top
+edge. ARMED and ``fire_real`` cannot change between counts 10 and 11, and the
+register also requires that no toggle is seen at count 10, so it equals the
+decision at count 11 on every edge. PLL A makes both clocks, so the edge does not move while
 the PLL stays locked.
 
 Because ``EVENT_PERIOD`` is a multiple of 16 and every fire is at count 0, an
@@ -509,7 +513,7 @@ each group of paths short.
      - Every flop takes its reset or clear from a copy that serves at most
        224 flops (see Reset tree).
 
-The structure relies on three properties that are checked in simulation by
+The structure relies on four properties that are checked in simulation by
 these assertions in ``transmit.sv``:
 
 - ``bus_held``: ``rb_addr`` and ``rb_wdata`` do not change in the cycle
@@ -517,7 +521,9 @@ these assertions in ``transmit.sv``:
 - ``pattern_prediction``: with ``pattern_locked``, ``at_11`` and ``at_15``
   are high exactly at counts 11 and 15,
 - ``event_period_kept``: two fires are at least ``EVENT_PERIOD`` cycles
-  apart.
+  apart,
+- ``launch_exact``: the registered launch equals ARMED, ``fire_real``,
+  ``at_11`` and ``pattern_locked`` taken together on every edge.
 
 The block alone was synthesized with Yosys (``read_slang``, ``synth_ecp5
 -nowidelut``) and placed and routed out of context with nextpnr-ecp5 0.11.1

@@ -263,7 +263,10 @@ print(f"floorplan: placed {samplers} pattern samplers with their toggle flops an
 # at its die edge, between the multiplier rows of its slices. The pulser
 # clear's copy of the transmit reset drives one LUT under the top edge,
 # but seed 3 placed it at the bottom of the die, so it is bound under the
-# pulser groups.
+# pulser groups. The LUT that joins it with the safety force-off went to
+# the middle of the die in runs/pnr-19, beside the safety block, and the
+# route from there to the clear copies missed the transmit clock, so the LUT
+# is bound in the tile of the copy.
 INDEX_TILES = {0: (LEFT + 6, 44), 1: (RIGHT - 6, 44)}
 INDEX_BITS = range(24, 32)
 PULSER_RESET_TILE = (64, 12)
@@ -303,7 +306,19 @@ if not ctx.isBelLocationValid(bel, False):
     fail(f"the pulser reset copy is not legal at site {bel}")
 pinned += 1
 
-print(f"floorplan: placed {pinned} oscillator index and pulser reset flops")
+clear_luts = []
+for user in pulser_reset[0].ports["Q"].net.users:
+    if user.cell.type == "TRELLIS_COMB":
+        clear_luts.append(user.cell)
+if len(clear_luts) != 1:
+    fail(f"the pulser reset copy drives {len(clear_luts)} logic cells, expected 1")
+bel = f"X{PULSER_RESET_TILE[0]}/Y{PULSER_RESET_TILE[1]}/SLICEB.K0"
+ctx.bindBel(bel, clear_luts[0], STRENGTH_USER)
+if not ctx.isBelLocationValid(bel, False):
+    fail(f"the pulser clear LUT is not legal at site {bel}")
+pinned += 1
+
+print(f"floorplan: placed {pinned} oscillator index and pulser reset cells")
 
 # match every logic cell
 unit_cells = {}

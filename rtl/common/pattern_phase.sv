@@ -7,7 +7,8 @@ module pattern_phase #(
     input  logic rst,
     input  logic pattern_toggle,
     output logic [$clog2(PERIOD)-1:0] count,
-    output logic locked
+    output logic locked,
+    output logic toggle_seen
 );
 
     // The toggle changes on a rising edge common to every PLL A output. It
@@ -18,7 +19,6 @@ module pattern_phase #(
     (* async_reg = "true" *) logic toggle_half;
     (* async_reg = "true" *) logic [2:0] stage;
     logic [1:0] settle;
-    logic toggle_seen;
 
     // The falling-edge flop takes no reset. A reset on it is timed from the
     // rising-edge reset copy in half a period, and its contents are ignored

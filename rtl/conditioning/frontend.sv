@@ -86,13 +86,16 @@ module frontend
     logic [3:0] pattern_count;
     logic       pattern_locked;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     pattern_phase #(.PERIOD(12)) pattern (
         .clk(cond_clk),
         .rst(window_rst),
         .pattern_toggle(pattern_toggle),
         .count(pattern_count),
-        .locked(pattern_locked)
+        .locked(pattern_locked),
+        .toggle_seen()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // synchronize the check pattern level
     logic pattern_on_seen;

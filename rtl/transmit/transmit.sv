@@ -85,13 +85,15 @@ module transmit #(
     // follow the 100 ns pattern
     logic [3:0] pattern_count;
     logic pattern_locked;
+    logic pattern_moved;
 
     pattern_phase #(.PERIOD(16)) phase (
         .clk(clk),
         .rst(sequencer_rst),
         .pattern_toggle(pattern_toggle),
         .count(pattern_count),
-        .locked(pattern_locked)
+        .locked(pattern_locked),
+        .toggle_seen(pattern_moved)
     );
 
     // synchronize the buffer flags
@@ -471,7 +473,23 @@ module transmit #(
     // The pulser pipeline is four cycles long with the group copies of the
     // timer, so the timer starts four cycles ahead and a delay of 0 fires on
     // the edge of the toggle.
-    assign launch = state == ARMED && fire_real && at_11 && pattern_locked;
+    logic launch_now;
+
+    assign launch_now = state == ARMED && fire_real && at_11 && pattern_locked;
+
+    // register the launch from count 10
+    // The decision lies mid-die and the timer under the top edge, so the
+    // launch is registered one edge early and crosses on a route of its own.
+    // At count 10 neither at_15 nor decide_event can be set, so ARMED and
+    // fire_real hold to count 11, and the lock holds unless a toggle lands
+    // at count 10. The register then equals launch_now on every edge, which
+    // launch_exact checks in simulation.
+    always_ff @(posedge clk or posedge sequencer_rst) begin
+        if (sequencer_rst)
+            launch <= 1'b0;
+        else
+            launch <= state == ARMED && fire_real && pattern_count == 4'd10 && pattern_locked && !pattern_moved;
+    end
 
     always_ff @(posedge clk or posedge sequencer_rst) begin
         if (sequencer_rst) begin
@@ -826,6 +844,10 @@ module transmit #(
             access_fields <= {rb_addr, rb_wdata};
             if (access_before && {rb_addr, rb_wdata} !== access_fields)
                 $error("%m: bus_held failed, rb_addr or rb_wdata changed in the cycle after rb_valid");
+
+            if (launch !== launch_now)
+                $error("%m: launch_exact failed, launch %b where the decision gives %b at pattern count %0d",
+                       launch, launch_now, pattern_count);
 
             if (pattern_locked === 1'b1 && (at_11 !== (pattern_count == 4'd11) || at_15 !== (pattern_count == 4'd15)))
                 $error("%m: pattern_prediction failed, at_11 %b and at_15 %b at pattern count %0d",
