@@ -2,8 +2,8 @@
 
 UNIT_DIR      := $(BUILD)/unit
 UNIT_VECTORS  := $(UNIT_DIR)/vectors
-UNIT_BENCHES  := output safety engine conditioning memory capture cine_copy
-UNIT_JOBS     ?= 15
+UNIT_BENCHES  := output safety engine conditioning memory capture cine_copy transmit
+UNIT_JOBS     ?= $(SIM_JOBS)
 UNIT_TIMEOUT  ?= 600
 
 UNIT_TABLES   := $(wildcard rtl/generated/*.sv)
@@ -27,6 +27,8 @@ UNIT_SOURCES_capture      := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) 
                              $(sort $(wildcard sim/ecp5/*.sv)) $(UNIT_MODELS) tb/models/fe_model.sv
 UNIT_SOURCES_cine_copy    := rtl/common/reset_copy.sv rtl/conditioning/line_store.sv rtl/conditioning/line_store_ram.sv \
                              rtl/engine/cine_copy.sv sim/ecp5/PDPW16KD.sv
+UNIT_SOURCES_transmit     := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/transmit/*.sv)) \
+                             $(sort $(wildcard sim/ecp5/*.sv))
 
 # vector configurations of each bench
 UNIT_CONFIGS_output       := reduced fullscale16 deep_offaxis
@@ -36,6 +38,7 @@ UNIT_CONFIGS_memory       := reduced fullscale16
 UNIT_CONFIGS_safety       :=
 UNIT_CONFIGS_capture      :=
 UNIT_CONFIGS_cine_copy    :=
+UNIT_CONFIGS_transmit     :=
 
 comma := ,
 empty :=
