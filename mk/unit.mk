@@ -112,5 +112,8 @@ unit-sources-%:
 	@echo $(UNIT_SOURCES_$*)
 
 # one planted bug per bench must fail its bench, outside CI
+# (UNIT_PLANTED=name limits it to some benches)
+UNIT_PLANTED ?=
+
 unit-planted: unit-vectors
-	$(PYTHON) tb/unit/plant_bugs.py --build $(BUILD)
+	$(PYTHON) tb/unit/plant_bugs.py --build $(BUILD) --jobs $(UNIT_JOBS) $(foreach b,$(UNIT_PLANTED),--bench $(b))

@@ -36,6 +36,10 @@ BUGS = [
      "next_own_delay[f] <= next_delay - 8'(distance[f]);",
      "next_own_delay[f] <= next_delay - 8'(distance[f]) - 8'd1;",
      "each front end's words taken one slot early"),
+    ("transmit", "rtl/transmit/transmit.sv",
+     "launch <= state == ARMED && fire_real && pattern_count == 4'd10 &&",
+     "launch <= state == ARMED && fire_real && pattern_count == 4'd9 &&",
+     "pulser launch registered from pattern count 9"),
 ]
 
 
@@ -87,17 +91,23 @@ def plant(bug, build, vectors):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="plant_bugs.py")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--bench", action="append", help="plant only the bug of this bench (repeatable)")
+    parser.add_argument("--jobs", type=int, default=0, help="benches run side by side (default all)")
     args = parser.parse_args(argv)
     vectors = os.path.join(args.build, "unit", "vectors")
-    print(f"planted: {len(BUGS)} bugs, one per bench, run in parallel")
-    with ThreadPoolExecutor(max_workers=len(BUGS)) as pool:
-        results = list(pool.map(lambda bug: plant(bug, args.build, vectors), BUGS))
+    bugs = [bug for bug in BUGS if not args.bench or bug[0] in args.bench]
+    if not bugs:
+        print(f"planted: no bug for {', '.join(args.bench)}")
+        return 1
+    print(f"planted: {len(bugs)} bugs, one per bench, run in parallel")
+    with ThreadPoolExecutor(max_workers=args.jobs or len(bugs)) as pool:
+        results = list(pool.map(lambda bug: plant(bug, args.build, vectors), bugs))
     caught = 0
     for bench, what, result in results:
         print(f"planted: {bench}: {what}: {result}")
         caught += not result.startswith("FAIL")
-    print(f"{caught} passed, {len(BUGS) - caught} failed")
-    return 0 if caught == len(BUGS) else 1
+    print(f"{caught} passed, {len(bugs) - caught} failed")
+    return 0 if caught == len(bugs) else 1
 
 
 if __name__ == "__main__":

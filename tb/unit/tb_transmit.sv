@@ -119,6 +119,7 @@ module tb_transmit;
     typedef struct {
         longint at;
         longint lead;
+        longint count;
         int     index;
         int     frame;
         bit     buffer;
@@ -180,6 +181,7 @@ module tb_transmit;
             start_last = event_start_toggle;
             fire.at = cycle;
             fire.lead = cycle - fields_changed;
+            fire.count = cycle - last_toggle;
             fire.index = event_index;
             fire.frame = event_frame;
             fire.buffer = event_buffer;
@@ -231,8 +233,8 @@ module tb_transmit;
             end
             if (pulse_mode != FREE && (even !== want_even || odd !== want_odd)) begin
                 if (pulse_errors < detail_limit)
-                    pulse_details.push_back($sformatf("cycle %0d channel %0d: controls %b%b, expected %b%b",
-                                                      cycle, ch, odd, even, want_odd, want_even));
+                    pulse_details.push_back($sformatf("cycle %0d channel %0d: controls %0d and %0d are %b and %b, expected %b and %b",
+                                                      cycle, ch, 2 * ch, 2 * ch + 1, even, odd, want_even, want_odd));
                 pulse_errors++;
             end
             if (even === 1'b1 && odd === 1'b1) begin
@@ -350,7 +352,8 @@ module tb_transmit;
     // passed since the previous fire.
     task automatic check_fire(fire_t fire, string what, bit follows_event);
         note($sformatf("%s: event %0d of frame %0d fired at cycle %0d", what, fire.index, fire.frame, fire.at));
-        check(fire.on_pattern_edge, $sformatf("%s: event start toggle changed on a pattern edge (count 0)", what));
+        check(fire.on_pattern_edge,
+              $sformatf("%s: event start toggle changed at pattern count %0d, expected 0", what, fire.count));
         if (follows_event)
             check(fire.at == pattern_edge_from(last_fire + EVENT_PERIOD),
                   $sformatf("%s: %0d cycles after the previous fire, on the first count 0 after EVENT_PERIOD %0d",
@@ -412,7 +415,7 @@ module tb_transmit;
         note($sformatf("%s: event %0d fired at cycle %0d, %0d cycles after the planned fire", what, fire.index, fire.at,
                        fire.at - planned));
         check(fire.on_pattern_edge,
-              $sformatf("%s: fire at cycle %0d is on a pattern edge, not at a count the edge has moved", what, fire.at));
+              $sformatf("%s: event start toggle changed at count %0d of the moved pattern, expected 0", what, fire.count));
         check_fields(fire, what);
         last_fire = fire.at;
 
