@@ -526,11 +526,11 @@ named below. Every bench is one Verilator 5 binary, built with ``--timing
    * - Command
      - Result
    * - ``make unit``
-     - writes the vectors of ``reduced``, ``deep_offaxis``, ``fullscale16`` and ``rot45`` into ``build/unit/vectors/``, then builds and runs all six benches in parallel
+     - writes the vectors of ``reduced``, ``deep_offaxis``, ``fullscale16`` and ``rot45`` into ``build/unit/vectors/``, then builds and runs every bench, ``SIM_JOBS`` at a time (``UNIT_JOBS`` overrides it)
    * - ``make unit-NAME``
      - one bench, with its log in ``build/unit/NAME.log``
    * - ``make unit-planted``
-     - one planted bug per bench, each of which must fail its bench (outside CI)
+     - one planted bug per bench, each of which must fail its bench (outside CI), or only those of ``UNIT_PLANTED=NAME``
 
 A bench prints every check as it completes, with the simulated time, the word
 ``pass`` or ``FAIL`` and the counts behind it, and lists the first mismatches
@@ -573,6 +573,10 @@ one line per bench and closes with ``N passed, M failed`` over the benches.
      - ``capture_array`` with four ``fe_model``
      - the ramp at four bit-clock phases
      - one sample on every channel, settling time, unwrapped slot delay
+   * - ``transmit``
+     - ``transmit``
+     - the pattern toggle with single edges moved, ``EVENT_PERIOD`` and ``TX_DELAY`` writes, a force-off and a transmit reset in mid-pulse, buffer flags from a frontend stand-in
+     - the event timing, pulser timing and resets of :doc:`transmit`
 
 Engine
 ~~~~~~
@@ -740,6 +744,45 @@ transitions are placed 1 ns inside four different slots, a spread of
 18.7 ns outside the budget, and exactly one front end must be flagged while
 the others still carry one sample.
 
+Transmit
+~~~~~~~~
+
+The bench runs ``transmit`` alone on its 160 MHz clock. The pattern toggle
+changes 100 ps after every 16th rising edge, as the PLL A flop does, and the
+pattern count of an edge is the number of edges since the latest toggle
+change. ``EVENT_PERIOD`` is 23,040 cycles (144 us) with ``RUN`` bit 0 alone.
+The delays of event 0 spread up to 4,095, those of event 1 are shuffled below
+64, and those of the other events lie between 0 and 6, so that the pulses of
+a launch end before any later launch can start.
+
+Every fire must change ``event_start_toggle`` at pattern count 0, on the
+first count 0 at which the period has passed, with the fields changed exactly
+16 cycles earlier, the index and frame in sequence and the other buffer than
+the previous fire. Every control is compared in every cycle with the pulse
+that starts ``TX_DELAY`` cycles after the fire, and the two controls of a
+channel must never be high together.
+
+In 31 events the edge after the decision is moved, late to each count from 0
+to 15 (at count 0 one edge is missing) and early to each count from 1 to 15.
+No event may fire at a count other than 0. An edge moved to count 10 or
+earlier comes before the launch, so no control may rise before the event
+fires at a count 0 of the moved pattern, and its pulses must then be exact.
+An edge moved early to count 11 or later comes after the launch, so every
+channel must start ``TX_DELAY`` cycles after the planned fire. The documents
+do not say whether a missing edge unlocks the count, so for a late edge at
+count 0 or 11 to 15 the bench accepts either start. Whether an event that
+was launched before the move launches again when it fires is also left open,
+and those later pulses are not compared.
+
+A force-off in mid-pulse of event 0, a force-off held over a whole event and
+a transmit reset in mid-pulse must clear every control within 10 ps, without
+a clock edge, and no control may rise again before the next fire, whose
+pulses must be exact. In the first cycle after the reset ``EVENT_PERIOD``
+must read 333,328, ``RUN`` and ``EVENT_COUNT`` must read 0 and the delay
+table its old contents, and the next event must be event 0 of frame 0, after
+a multiplexer latch. ``EVENT_COUNT`` must equal the fires seen and
+``EVENTS_DELAYED`` must stay 0.
+
 Results
 ~~~~~~~
 
@@ -774,10 +817,25 @@ Results
      - 62
      - 0.32 ms
      - 1.9 s
+   * - ``transmit``
+     - 259, of which 14 fail
+     - 5.80 ms
+     - 1.0 s
 
-All checks passed on the RTL as it stood when the benches were written.
-``make unit`` took about 140 s from a clean build folder on 15 cores, most of
-it in the Verilator builds. ``make unit-planted`` took about 125 s.
+All checks of the first six benches passed on the RTL as it stood when the
+benches were written. ``make unit`` took about 140 s from a clean build
+folder on 15 cores, most of it in the Verilator builds, and 224 s for the
+eight benches with ``SIM_JOBS=2``. ``make unit-planted`` took about 125 s.
+
+The transmit bench fails on the current RTL, because ``pattern_phase`` sees a
+moved edge three cycles after it (the falling-edge flop and two stages
+before ``toggle_seen``). An edge moved to count 9 or 10 therefore does not
+stop the launch at count 11. The pulses start at the planned fire, and again
+after the actual fire (701 to 739 control mismatches in each of the four
+events). An edge moved to count 13, 14 or 15 does not stop the fire, so
+``event_start_toggle`` changes at count 3, 2 or 1 of the moved pattern in
+six events, and ``event_start_phase`` fires for count 13. Edges moved to the
+other counts pass, and no other check fails.
 
 .. list-table:: Planted bugs of ``make unit-planted``
    :header-rows: 1
@@ -803,16 +861,25 @@ it in the Verilator builds. ``make unit-planted`` took about 125 s.
    * - ``capture``
      - ``capture_control.sv``, every front end taken one slot early
      - settling time after training (5.56 ns)
+   * - ``transmit``
+     - ``transmit.sv``, pulser launch registered from pattern count 9
+     - controls of event 0, one cycle early (96 mismatches), with ``launch_exact`` firing, 87 checks failed in all
 
 A missing vector folder, a line with a character that is not hexadecimal, a
 simulated-time limit of 100 us (``+limit_us`` of the output bench) and a
-``UNIT_TIMEOUT`` of 3 s each made a bench fail.
+``UNIT_TIMEOUT`` of 3 s each made a bench fail. In a copy of
+``pulser_outputs.sv`` whose output registers clear only on a clock edge, the
+clear checks of the force-off and the transmit reset failed.
 
 The benches do not check the capture units under a stopped bit clock, the
 conditioning path with capture data from the serial stream (the top-level
 testbench does), the engine with a register write during an event, the cine
 clients, the memory at the slow corner of the interface budget, or any
-behaviour at the gate level.
+behaviour at the gate level. The transmit bench does not run the alignment
+check, dry events, events held back for a buffer, a period below the
+earliest fire, a frame shorter than 16 events, the ``fe_reset_n`` time, a
+reset between the decision and the fire or the edge on which the output
+registers leave a force-off.
 
 Top-level testbench
 -------------------
