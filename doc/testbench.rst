@@ -818,7 +818,7 @@ Results
      - 0.32 ms
      - 1.9 s
    * - ``transmit``
-     - 259, of which 14 fail
+     - 260, of which 14 fail
      - 5.80 ms
      - 1.0 s
 

@@ -334,7 +334,8 @@ module tb_transmit;
 
     // Check the fields of a fire and step to the next event. The buffer
     // alternates because the stand-in frees every buffer long before the
-    // next decision.
+    // next decision. The previous buffer is undefined after a reset, so the
+    // first fire is not checked for it.
     function automatic void check_fields(fire_t fire, string what);
         bit index_ok = fire.index == next_index && fire.frame == next_frame
                        && fire.last == (next_index == EVENTS_PER_FRAME - 1);
@@ -411,6 +412,7 @@ module tb_transmit;
             open_watch();
         end
 
+        // The documents give no bound on the relock, so this is only a time-out.
         wait_fire(200 * PATTERN_CYCLES, what, fire);
         note($sformatf("%s: event %0d fired at cycle %0d, %0d cycles after the planned fire", what, fire.index, fire.at,
                        fire.at - planned));
@@ -646,6 +648,7 @@ module tb_transmit;
               $sformatf("every one of %0d fires on a pattern edge (%0d elsewhere)", fire_total, fires_off_pattern));
         check(overlaps_total == 0,
               $sformatf("both controls of a channel never high together in %0d cycles", cycles_checked));
+        check(fires.size() == 0, $sformatf("no fire left unchecked (%0d)", fires.size()));
         finish();
     end
 
