@@ -105,7 +105,11 @@ synchronizer. The fire and the pulser launch also wait for the locked count,
 so an event is never started at a count that the pattern edge has moved. The
 launch is taken at count 11 and the fire at count 15, so a pattern edge that
 moved between them would start the pulses of an event whose fire then waits
-for the next lock. The launch is a register set at count 10 from the same
+for the next lock. Note that ``pattern_phase`` sees an edge three cycles
+after it (the falling-edge sampler and two stages), so a move at count 9 or
+10 does not stop the launch, and a move at count 13 to 15 does not stop the
+fire, which then lands at count 1 to 3 of the moved pattern. The edge moves
+only when PLL A relocks, which also resets the transmit domain. The launch is a register set at count 10 from the same
 terms, because the decision is placed mid-die and the timer under the top
 edge. ARMED and ``fire_real`` cannot change between counts 10 and 11, and the
 register also requires that no toggle is seen at count 10, so it equals the

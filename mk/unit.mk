@@ -78,7 +78,7 @@ unit-build:
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%: $(UNIT_DIR)/%/obj/tb $$(call unit_inputs,$$*)
 	@echo "unit: running $*"
 	@( timeout $(UNIT_TIMEOUT) $(UNIT_DIR)/$*/obj/tb $(call unit_args,$*); echo $$? > $(UNIT_DIR)/$*.status ) \
-	    | tee $(UNIT_DIR)/$*.log | grep --line-buffered -E "FAIL|time-out|passed, |Error|error"
+	    | tee $(UNIT_DIR)/$*.log | grep --line-buffered -E "FAIL|MISS|time-out|passed, |Error|error"
 	@status=$$(cat $(UNIT_DIR)/$*.status); \
 	    if [ "$$status" != "0" ]; then echo "unit: $* failed with exit $$status, see $(UNIT_DIR)/$*.log"; exit 1; fi; \
 	    tail -n 1 $(UNIT_DIR)/$*.log | grep -qE "^[0-9]+ passed, 0 failed$$" \

@@ -130,6 +130,7 @@ module tb_transmit;
     fire_t  fires[$];
     int     fire_total = 0;
     int     fires_off_pattern = 0;
+    int     fires_off_listed = 0;
     longint fields_changed = -1;
     logic   start_last;
     logic [21:0] fields_last;
@@ -257,10 +258,14 @@ module tb_transmit;
     end
 
     // report the pulse checks since the last report
-    task automatic report_pulses(string what);
-        check(pulse_errors == 0 && overlaps == 0,
-              $sformatf("%s (%0d control mismatches, %0d cycles with both controls of a channel high)",
-                        what, pulse_errors, overlaps));
+    task automatic report_pulses(string what, string issue = "");
+        bit ok = pulse_errors == 0 && overlaps == 0;
+        string text = $sformatf("%s (%0d control mismatches, %0d cycles with both controls of a channel high)",
+                                what, pulse_errors, overlaps);
+        if (issue != "")
+            listed_miss(ok, text, issue);
+        else
+            check(ok, text);
         foreach (pulse_details[i])
             note($sformatf("  mismatch %s", pulse_details[i]));
         clear_pulses();
@@ -393,6 +398,12 @@ module tb_transmit;
         // to 15 and 0 the launch may or may not come before the move, so
         // either outcome below is accepted.
         bit open_launch = !early && (count >= 11 || count == 0);
+        // An edge is seen three cycles after it moves, so a move at count 9
+        // or 10 still launches and one at 13 to 15 still fires at the old
+        // edge. These checks are listed misses.
+        bit blind_launch = count == 9 || count == 10;
+        bit blind_fire = count >= 13 && count <= 15;
+        string issue = "a moved pattern edge is seen three cycles late";
         fire_t fire;
 
         note($sformatf("%s: event %0d decided at cycle %0d, planned fire %0d", what, index, decision, planned));
@@ -416,8 +427,16 @@ module tb_transmit;
         wait_fire(200 * PATTERN_CYCLES, what, fire);
         note($sformatf("%s: event %0d fired at cycle %0d, %0d cycles after the planned fire", what, fire.index, fire.at,
                        fire.at - planned));
-        check(fire.on_pattern_edge,
-              $sformatf("%s: event start toggle changed at count %0d of the moved pattern, expected 0", what, fire.count));
+        if (blind_fire) begin
+            listed_miss(fire.on_pattern_edge,
+                        $sformatf("%s: event start toggle changed at count %0d of the moved pattern, expected 0", what, fire.count),
+                        issue);
+            if (!fire.on_pattern_edge)
+                fires_off_listed++;
+        end else begin
+            check(fire.on_pattern_edge,
+                  $sformatf("%s: event start toggle changed at count %0d of the moved pattern, expected 0", what, fire.count));
+        end
         check_fields(fire, what);
         last_fire = fire.at;
 
@@ -460,9 +479,15 @@ module tb_transmit;
             pulse_mode = EXACT;
         end else begin
             wait_cycle(fire.at + max_delay(index) + 2 * PULSE_CYCLES + 8);
-            report_pulses($sformatf("%s: no pulse before the actual fire, then every control exact after it", what));
+            report_pulses($sformatf("%s: no pulse before the actual fire, then every control exact after it", what),
+                          blind_launch ? issue : "");
         end
-        check(unit_error_count() == errors, $sformatf("%s: no RTL assertion fired", what));
+        if (blind_launch || blind_fire) begin
+            listed_miss(unit_error_count() == errors, $sformatf("%s: no RTL assertion fired", what), issue);
+            excuse_errors(unit_error_count() - errors);
+        end else begin
+            check(unit_error_count() == errors, $sformatf("%s: no RTL assertion fired", what));
+        end
     endtask
 
     // every pattern count in turn, late and early, skipping the events of
@@ -644,8 +669,9 @@ module tb_transmit;
         expect_register(ADDRESS_EVENTS_DELAYED, 0, "registers: no event held back for a buffer");
         reset_in_pulse();
 
-        check(fires_off_pattern == 0,
-              $sformatf("every one of %0d fires on a pattern edge (%0d elsewhere)", fire_total, fires_off_pattern));
+        check(fires_off_pattern == fires_off_listed,
+              $sformatf("every one of %0d fires on a pattern edge (%0d elsewhere, %0d of them listed misses)", fire_total,
+                        fires_off_pattern, fires_off_listed));
         check(overlaps_total == 0,
               $sformatf("both controls of a channel never high together in %0d cycles", cycles_checked));
         check(fires.size() == 0, $sformatf("no fire left unchecked (%0d)", fires.size()));

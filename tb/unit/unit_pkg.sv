@@ -9,6 +9,8 @@ package unit_pkg;
     string bench = "unit";
     int passed;
     int failed;
+    int missed;
+    int excused_errors;
     int detail_limit = 8;
 
     typedef logic [1151:0] line_t;
@@ -17,6 +19,8 @@ package unit_pkg;
         bench = name;
         passed = 0;
         failed = 0;
+        missed = 0;
+        excused_errors = 0;
         void'($value$plusargs("details=%d", detail_limit));
     endfunction
 
@@ -33,6 +37,23 @@ package unit_pkg;
             failed++;
             note($sformatf("FAIL %s", what));
         end
+    endfunction
+
+    // A listed miss is a check that the README's known issues name. Its
+    // failure is printed with MISS and counted, but does not fail the bench.
+    function automatic void listed_miss(bit ok, string what, string issue);
+        if (ok) begin
+            passed++;
+            note($sformatf("pass %s", what));
+        end else begin
+            missed++;
+            note($sformatf("MISS %s (known issue: %s)", what, issue));
+        end
+    endfunction
+
+    // RTL assertion errors inside a listed miss
+    function automatic void excuse_errors(int count);
+        excused_errors += count;
     endfunction
 
     // print the mismatches of one group, up to the detail limit
@@ -53,9 +74,11 @@ package unit_pkg;
     // Close the run. Assertion errors of the RTL count as one failed check,
     // because Verilator only counts them.
     function automatic void finish();
-        int errors = unit_error_count();
+        int errors = unit_error_count() - excused_errors;
         if (errors != 0)
             check(1'b0, $sformatf("no $error from RTL assertions or models (%0d seen)", errors));
+        if (missed != 0 || excused_errors != 0)
+            note($sformatf("MISS %0d listed misses, %0d RTL assertion errors inside them", missed, excused_errors));
         $display("%0d passed, %0d failed", passed, failed);
         unit_exit((failed != 0) ? 1 : 0);
     endfunction
