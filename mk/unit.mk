@@ -2,8 +2,8 @@
 
 UNIT_DIR      := $(BUILD)/unit
 UNIT_VECTORS  := $(UNIT_DIR)/vectors
-UNIT_BENCHES  := output safety engine conditioning memory capture cine_copy
-UNIT_JOBS     ?= 15
+UNIT_BENCHES  := output safety engine conditioning memory capture cine_copy transmit
+UNIT_JOBS     ?= $(SIM_JOBS)
 UNIT_TIMEOUT  ?= 600
 
 UNIT_TABLES   := $(wildcard rtl/generated/*.sv)
@@ -27,6 +27,8 @@ UNIT_SOURCES_capture      := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) 
                              $(sort $(wildcard sim/ecp5/*.sv)) $(UNIT_MODELS) tb/models/fe_model.sv
 UNIT_SOURCES_cine_copy    := rtl/common/reset_copy.sv rtl/conditioning/line_store.sv rtl/conditioning/line_store_ram.sv \
                              rtl/engine/cine_copy.sv sim/ecp5/PDPW16KD.sv
+UNIT_SOURCES_transmit     := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/transmit/*.sv)) \
+                             $(sort $(wildcard sim/ecp5/*.sv))
 
 # vector configurations of each bench
 UNIT_CONFIGS_output       := reduced fullscale16 deep_offaxis
@@ -36,6 +38,7 @@ UNIT_CONFIGS_memory       := reduced fullscale16
 UNIT_CONFIGS_safety       :=
 UNIT_CONFIGS_capture      :=
 UNIT_CONFIGS_cine_copy    :=
+UNIT_CONFIGS_transmit     :=
 
 comma := ,
 empty :=
@@ -75,7 +78,7 @@ unit-build:
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%: $(UNIT_DIR)/%/obj/tb $$(call unit_inputs,$$*)
 	@echo "unit: running $*"
 	@( timeout $(UNIT_TIMEOUT) $(UNIT_DIR)/$*/obj/tb $(call unit_args,$*); echo $$? > $(UNIT_DIR)/$*.status ) \
-	    | tee $(UNIT_DIR)/$*.log | grep --line-buffered -E "FAIL|time-out|passed, |Error|error"
+	    | tee $(UNIT_DIR)/$*.log | grep --line-buffered -E "FAIL|MISS|time-out|passed, |Error|error"
 	@status=$$(cat $(UNIT_DIR)/$*.status); \
 	    if [ "$$status" != "0" ]; then echo "unit: $* failed with exit $$status, see $(UNIT_DIR)/$*.log"; exit 1; fi; \
 	    tail -n 1 $(UNIT_DIR)/$*.log | grep -qE "^[0-9]+ passed, 0 failed$$" \
@@ -109,5 +112,8 @@ unit-sources-%:
 	@echo $(UNIT_SOURCES_$*)
 
 # one planted bug per bench must fail its bench, outside CI
+# (UNIT_PLANTED=name limits it to some benches)
+UNIT_PLANTED ?=
+
 unit-planted: unit-vectors
-	$(PYTHON) tb/unit/plant_bugs.py --build $(BUILD)
+	$(PYTHON) tb/unit/plant_bugs.py --build $(BUILD) --jobs $(UNIT_JOBS) $(foreach b,$(UNIT_PLANTED),--bench $(b))
