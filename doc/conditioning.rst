@@ -141,7 +141,7 @@ The samples are taken on the computed cycles whether or not
 ``sample_strobe`` is high there. A sample taken without the strobe is
 counted in ``WINDOW_STATUS`` and points to a slot change inside the window.
 Output ``m`` (0 to 1,023) is written to address ``m >> 1`` of the even
-(``m`` even) or odd bank of the event's buffer. The last write ends 13
+(``m`` even) or odd bank of the event's buffer. The last write ends 14
 cycles after ``T(3071)``, and the buffer enters the check state 17 cycles
 after ``T(3071)``.
 
@@ -211,7 +211,24 @@ Line store
 
 Each channel has four 512 x 36 block RAMs: even and odd bank of buffer 0 and
 buffer 1. Writes come from the slice on ``cond_clk``, reads from the engine
-on ``engine_clk``. A read presents the address in cycle ``t``, the block RAM
+on ``engine_clk``. Each channel registers the write address and data of its
+slice, and one write enable per RAM decoded from the slice's valid, channel,
+index and buffer bits, so every write lands one cycle after the slice
+presents it. Each of these flops drives at most the four RAMs of its channel
+and can be placed beside them, while the slice output registers drive the
+registers of four channels. The registers take no reset. A write presented
+in the cycle before ``cond_rst`` rises therefore still lands, in the buffer
+that the reset abandons, and the next window into that buffer overwrites it.
+
+The assertion ``write_before_check`` in ``frontend.sv`` fails when a write
+enable of the line store is high for a buffer in the check state or owned by
+the engine. The last write lands three cycles before the check state
+begins, and the handover comes later still. In a copy of the tree with the
+drain of the window control (``DRAIN_CYCLES``) cut from 16 to 12 cycles,
+the assertion failed four times in ``make unit-conditioning``, and with 13
+cycles it did not fire.
+
+A read presents the address in cycle ``t``, the block RAM
 takes it at the end of ``t``, the RAM of the other buffer reads 0 through
 its reset, and each RAM registers its word in its own output register
 (``REGMODE`` ``OUTREG`` of ``PDPW16KD``) at the end of ``t + 1``. The RAMs are
@@ -547,6 +564,11 @@ store figure includes the cine copy path and exceeds its budget of 2,560.
      - 0
      - 16
 
+The table predates the channel write registers of the line store, which
+add 49 flip-flops a channel, 1,568 in all. Yosys counts 7,797 flip-flops
+for the line store with registered ports (``flow/ooc``) against 6,229
+without them, and the LUT4 count is unchanged.
+
 Yosys 0.69 maps every 512 x 36 RAM to a DP16KD in its 36-bit
 pseudo-dual-port mode (both data widths 36), not to the PDPW16KD primitive.
 The two are the same block in the device, but a netlist simulation needs a
@@ -576,8 +598,8 @@ each side runs exactly one cycle behind the window control. The words from
 the capture array pass one extra register on their way to the hold
 registers, so every side takes the same words as the window control decides,
 one cycle later. The line-store writes end one cycle later than they would
-without the copies, which is still well before the buffer enters the check
-state.
+without the copies and one more for the channel write registers, which is
+still before the buffer enters the check state.
 
 .. list-table::
    :header-rows: 1

@@ -56,8 +56,8 @@ RULES = [
     (r"^receive_frontend\.capture\.g_front_end\[(\d)\]\.", lambda match: front_end_side(int(match.group(1)))),
     (r"^receive_frontend\.hold\[(\d)\]\.", lambda match: front_end_side(int(match.group(1)))),
     (r"^receive_frontend\.slice\[(\d)\]\.", lambda match: front_end_side(int(match.group(1)) // 2)),
-    # The line store's fabric logic is its engine-clock read side, and its
-    # write decode is one LUT into the RAM, so both stay with the lane RAMs.
+    # The line store's fabric logic is its engine-clock read side and the
+    # write registers of each channel, so both stay with the lane RAMs.
     (r"^receive_frontend\.store\.", "engine"),
     # each SDRAM side with its pads and its own reset copy
     (r"^image_memory\.(?:reset_)?side_a\.", "memory A"),

@@ -859,4 +859,27 @@ module frontend
         .shift(ls_shift)
     );
 
+`ifndef SYNTHESIS
+    // Fail a line-store write that lands in a buffer already in the check
+    // state or owned by the engine. The write enables are registered in the
+    // line store, so they are taken from there and not from the slices.
+    logic [1:0][31:0] channel_written;
+    logic [1:0]       buffer_written;
+
+    for (genvar c = 0; c < 32; c++) begin : write_seen
+        for (genvar h = 0; h < 2; h++) begin : buffer_seen
+            assign channel_written[h][c] = store.channel[c].parity[0].half[h].write_enable
+                || store.channel[c].parity[1].half[h].write_enable;
+        end
+    end
+
+    assign buffer_written = {|channel_written[1], |channel_written[0]};
+
+    always @(posedge cond_clk)
+        for (int b = 0; b < 2; b++)
+            if (buffer_written[b] && (engine_owns[b] || (check_active && check_buffer == 1'(b))))
+                $error("%m: write_before_check failed, buffer %0d written with check %0d on %0d and engine owning %b",
+                       b, check_active, check_buffer, engine_owns);
+`endif
+
 endmodule

@@ -98,15 +98,28 @@ module line_store (
         assign read_address[0] = control.copy ? control.address : read_address_even[lane];
         assign read_address[1] = control.copy ? control.address : read_address_odd[lane];
 
+        // Register the write address and data once per channel, so each
+        // flop drives the four RAMs of one channel and not the sixteen of a
+        // slice. The write lands a cycle later, still before the check state.
+        logic [8:0]  write_address;
+        logic [35:0] write_word;
+
+        (* keep *)
+        always_ff @(posedge cond_clk) begin
+            write_address <= write_index[SLICE][9:1];
+            write_word <= write_data[SLICE];
+        end
+
         for (genvar bank = 0; bank < 2; bank++) begin : parity
             for (genvar buffer = 0; buffer < 2; buffer++) begin : half
                 logic write_enable;
 
                 // decode the write to this bank of this buffer
-                assign write_enable = write_valid[SLICE]
-                    && write_channel[SLICE] == 2'(lane % 4)
-                    && write_index[SLICE][0] == 1'(bank)
-                    && write_buffer[SLICE] == 1'(buffer);
+                always_ff @(posedge cond_clk)
+                    write_enable <= write_valid[SLICE]
+                        && write_channel[SLICE] == 2'(lane % 4)
+                        && write_index[SLICE][0] == 1'(bank)
+                        && write_buffer[SLICE] == 1'(buffer);
 
                 // The block RAM of the buffer not addressed reads 0 through its
                 // reset, so the buffer choice is an OR and the choice between
@@ -120,8 +133,8 @@ module line_store (
                 line_store_ram ram (
                     .write_clock(cond_clk),
                     .write_enable(write_enable),
-                    .write_address(write_index[SLICE][9:1]),
-                    .write_data(write_data[SLICE]),
+                    .write_address(write_address),
+                    .write_data(write_word),
                     .read_clock(engine_clk),
                     .read_reset(read_address[bank][9] != 1'(buffer)),
                     .read_address(read_address[bank][8:0]),
