@@ -112,6 +112,16 @@ slice go to the die edge of its front end, in row 34 for front ends 0 and 2
 and row 58 for front ends 1 and 3, the rows nearest their pads. They are
 bound before the lanes, so the outer lanes do not take the edge sites.
 
+The site choice of the lane RAMs and of the slice multipliers is in
+``scripts/floorplan_sites.py``, which the floorplan shares with the
+out-of-context runs. There ``flow/ooc/bind.py`` binds the line-store RAMs of
+the ``frontend`` and ``line_store`` units, and the slice multipliers of
+``frontend``, to the same sites as in the whole design (see
+``runs/ooc-units.md``). The rotation tables are not part of either unit, so
+the fifth site of each lane stays empty. Either script stops with an error
+when a lane has other RAMs than its four line-store RAMs (and its rotation
+table in the whole design), or when the multipliers of a slice are not two.
+
 The 17 memory-clock FIFO and buffer RAMs are bound to the free sites nearest
 a target each, the RAMs of one FIFO side by side, because the placer left
 one of them 40 to 90 tiles from its logic on every seed of ``runs/pnr-15``.
@@ -270,9 +280,9 @@ CCU2C that the packer adds at the start of a chain, which has no hierarchy in
 its name, with its chain.
 
 Note that the line store's fabric logic stays with the engine. Its write
-ports are fed from the output registers of the conditioning slices, which sit
-in the front-end strips, and the rest of it is the engine-clock read side of
-the lane RAMs. Each memory side holds its command copy, write data, read
+registers are fed from the output registers of the conditioning slices,
+which sit in the front-end strips, and each drives the RAMs of one channel.
+The rest of it is the engine-clock read side of the lane RAMs. Each memory side holds its command copy, write data, read
 capture, adder and FIFO pointers, about 500 logic cells. The ``g_dq`` flops
 of its pads are packed into the I/O cells and take no logic site.
 

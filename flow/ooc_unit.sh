@@ -41,6 +41,7 @@ added=""
 overrides=""
 placer=""
 router=""
+bind=""
 for field in $fields; do
     case $field in
         replace=*) replaced="$replaced ${field#replace=}" ;;
@@ -48,6 +49,7 @@ for field in $fields; do
         set=*)     overrides="$overrides -G ${field#set=}" ;;
         placer=*)  placer="--placer ${field#placer=}" ;;
         router=*)  router="--router ${field#router=}" ;;
+        bind=*)    bind=${field#bind=} ;;
         *=*)       clocks="$clocks $field" ;;
         *)         echo "ooc: $unit has an unknown field $field" >&2; exit 2 ;;
     esac
@@ -84,12 +86,13 @@ place_and_route() {
 
     # Every clock gets its own constraint from the pre-pack script. --freq
     # covers any clock the list misses, and the table then fails on it.
-    echo "ooc: nextpnr $unit seed $seed,$clocks"
+    echo "ooc: nextpnr $unit seed $seed,$clocks${bind:+, bound as $bind}"
     rm -f "$out/seed$seed.status" "$out/seed$seed.report.json"
     status=0
-    OOC_CLOCKS="$clocks" timeout "${OOC_TIMEOUT:-7200}" nice -n "${OOC_NICE:-10}" \
+    OOC_CLOCKS="$clocks" OOC_BIND="$bind" timeout "${OOC_TIMEOUT:-7200}" nice -n "${OOC_NICE:-10}" \
         nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context $placer $router \
         --freq "$first" --seed "$seed" --json "$out/$unit.json" --pre-pack flow/ooc/clocks.py \
+        ${bind:+--pre-place flow/ooc/bind.py} \
         --report "$out/seed$seed.report.json" -l "$out/seed$seed.log" \
         > "$out/seed$seed.out" 2>&1 || status=$?
     echo "$status" > "$out/seed$seed.status"

@@ -23,7 +23,7 @@ $(OOC_DIR)/$(1)/$(1).json: $(RTL_FILES) $(shell $(PYTHON) flow/ooc/table.py --li
     $(OOC_DIR)/$(1)/unit.txt
 	@OOC_LIST=$(OOC_LIST) BUILD=$(BUILD) flow/ooc_unit.sh --synth $(1)
 
-$(OOC_DIR)/$(1)/seed%.status: $(OOC_DIR)/$(1)/$(1).json flow/ooc/clocks.py
+$(OOC_DIR)/$(1)/seed%.status: $(OOC_DIR)/$(1)/$(1).json flow/ooc/clocks.py flow/ooc/bind.py scripts/floorplan_sites.py
 	@OOC_LIST=$(OOC_LIST) BUILD=$(BUILD) flow/ooc_unit.sh --seed $$* $(1)
 endef
 $(foreach unit,$(OOC_UNITS),$(eval $(call ooc_unit_rules,$(unit))))

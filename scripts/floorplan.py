@@ -5,6 +5,8 @@ import re
 import sys
 
 sys.path.insert(0, "scripts")
+from floorplan_sites import (LINE_STORE_KEYS, MULTIPLIER_ROW, RAMS_PER_LANE, ROTATION_KEY, bind_lane_rams,
+                             bind_multipliers, die_sites, lane_row, line_store_rams, multiplier_groups, slice_targets)
 from floorplan_units import (LOGIC_TYPES, PULSER_GROUPS, UNITS, FloorplanError, check_regions, grown, rectangle,
                              unit_of)
 
@@ -24,20 +26,10 @@ def fail(message):
 
 
 # sites of the die
-logic_bels = {}
-sites = {}
-multiplier_sites = []
-for bel in ctx.getBels():
-    bel_type = ctx.getBelType(bel)
-    location = ctx.getBelLocation(bel)
-    if bel_type in LOGIC_TYPES:
-        logic_bels.setdefault((location.x, location.y), []).append((bel_type, bel))
-    elif bel_type == "DP16KD":
-        sites.setdefault(location.y, []).append((location.x, location.z, bel))
-    elif bel_type == "MULT18X18D":
-        multiplier_sites.append((location.x, location.y, location.z, bel))
-for row in sites:
-    sites[row].sort()
+try:
+    logic_bels, sites, multiplier_sites = die_sites(ctx, LOGIC_TYPES)
+except FloorplanError as error:
+    fail(str(error))
 
 columns = sorted({x for x, _ in logic_bels})
 logic_rows = sorted({y for _, y in logic_bels})
@@ -46,51 +38,22 @@ TOP, BOTTOM = logic_rows[0], logic_rows[-1]
 
 # Block RAM and multiplier binding
 #
-# Each lane's four line-store RAMs and its rotation table are placed side by
-# side in one block RAM row, channels 0 to 15 (left front ends) in the left
-# half of the die and 16 to 31 in the right half, four lanes to a half row.
-RAM_ROWS = [22, 46, 70, 82]
-LANES_PER_HALF_ROW = 4
-RAMS_PER_LANE = 5
-
-line_store = re.compile(r"^receive_frontend\.store\.channel\[(\d+)\]\.parity\[(\d)\]\.half\[(\d)\]\.(?:ram|storage)\.")
+# The site choice is shared with the out-of-context runs of the frontend and
+# the line store, whose cells lack the receive_frontend prefix.
 rotation = re.compile(r"^beamformer_engine\.channel\[(\d+)\]\.datapath\.rotation\.")
 
-missing_rows = [row for row in RAM_ROWS if row not in sites]
-if missing_rows:
-    fail(f"no block RAM row at y = {missing_rows}")
-
 # collect the RAMs of each lane in a fixed order
-lane_cells = {}
+lane_cells = line_store_rams(ctx, "receive_frontend.")
 for name, cell in ctx.cells:
-    if cell.type not in ("DP16KD", "PDPW16KD"):
-        continue
-    match = line_store.match(name)
-    if match:
-        channel, parity, half = (int(group) for group in match.groups())
-        lane_cells.setdefault(channel, {})[(half, parity)] = name
-        continue
-    match = rotation.match(name)
-    if match:
-        lane_cells.setdefault(int(match.group(1)), {})[(9, 9)] = name
+    if cell.type in ("DP16KD", "PDPW16KD"):
+        match = rotation.match(name)
+        if match:
+            lane_cells.setdefault(int(match.group(1)), {})[ROTATION_KEY] = name
 
-placed = 0
-for channel in range(32):
-    cells = lane_cells.get(channel, {})
-    if len(cells) != RAMS_PER_LANE:
-        fail(f"lane {channel} has {len(cells)} block RAMs, expected {RAMS_PER_LANE}")
-    side = channel // 16
-    row = RAM_ROWS[(channel % 16) // LANES_PER_HALF_ROW]
-    slot = channel % LANES_PER_HALF_ROW
-    row_sites = sites[row]
-    half = len(row_sites) // 2
-    # fill the left half from its inner edge outward, so both halves meet the centre
-    half_sites = row_sites[:half][::-1] if side == 0 else row_sites[half:]
-    spacing = half // LANES_PER_HALF_ROW
-    chosen = half_sites[slot * spacing:slot * spacing + RAMS_PER_LANE]
-    for (_, _, bel), key in zip(chosen, sorted(cells)):
-        ctx.bindBel(bel, ctx.cells[cells[key]], STRENGTH_USER)
-        placed += 1
+try:
+    placed = bind_lane_rams(ctx, STRENGTH_USER, sites, lane_cells, LINE_STORE_KEYS + [ROTATION_KEY])
+except FloorplanError as error:
+    fail(str(error))
 
 print(f"floorplan: placed {placed} block RAMs of 32 lanes")
 
@@ -138,62 +101,23 @@ print(f"floorplan: placed {anchored} memory and output block RAMs")
 # multiplier row beside its RAMs. Each conditioning slice's two go to the
 # die edge of its front end, in the multiplier row nearest its pins, and are
 # bound first so the outer lanes do not take the edge sites.
-MULTIPLIER_ROW = {22: 10, 46: 34, 70: 58, 82: 58}
-SLICE_MULTIPLIER_ROW = {0: 34, 1: 58, 2: 34, 3: 58}
-
 lane_multiplier = re.compile(r"^beamformer_engine\.channel\[(\d+)\]\.")
 slice_multiplier = re.compile(r"^receive_frontend\.slice\[(\d+)\]\.")
 
 multiplier_sites = [site for site in multiplier_sites if ctx.checkBelAvail(site[3])]
-
-# group the multipliers of each lane and slice
-groups = {}
-for name, cell in ctx.cells:
-    if cell.type != "MULT18X18D":
-        continue
-    match = lane_multiplier.match(name)
-    if match:
-        groups.setdefault(("lane", int(match.group(1))), []).append(name)
-        continue
-    match = slice_multiplier.match(name)
-    if match:
-        groups.setdefault(("slice", int(match.group(1))), []).append(name)
+groups = multiplier_groups(ctx, [("lane", lane_multiplier), ("slice", slice_multiplier)])
 
 # set the target of each group
 targets = {}
 for channel in range(32):
     x = sum(ctx.getBelLocation(ctx.cells[name].bel).x for name in lane_cells[channel].values()) / RAMS_PER_LANE
-    row = RAM_ROWS[(channel % 16) // LANES_PER_HALF_ROW]
-    targets[("lane", channel)] = (x, MULTIPLIER_ROW[row], 3)
-for index in range(8):
-    front_end = index // 2
-    x = LEFT if front_end < 2 else RIGHT
-    targets[("slice", index)] = (x, SLICE_MULTIPLIER_ROW[front_end], 2)
+    targets[("lane", channel)] = (x, MULTIPLIER_ROW[lane_row(channel)], 3)
+targets.update(slice_targets(LEFT, RIGHT))
 
-missing = [key for key in targets if len(groups.get(key, [])) != targets[key][2]]
-if missing or len(groups) != len(targets):
-    fail(f"multiplier groups do not match the netlist: {missing or sorted(set(groups) - set(targets))}")
-
-# bind the nearest free sites of one row, slices first
-multipliers = 0
-for key in sorted(targets, key=lambda key: (key[0] != "slice", key)):
-    x, y, count = targets[key]
-    choices = []
-    for row in sorted({site[1] for site in multiplier_sites}):
-        nearest = sorted((site for site in multiplier_sites if site[1] == row),
-                         key=lambda site: (abs(site[0] - x), site[0], site[2]))[:count]
-        if len(nearest) == count:
-            cost = sum(abs(site[0] - x) + abs(row - y) for site in nearest)
-            choices.append((cost, row, nearest))
-    if not choices:
-        fail(f"no multiplier row has {count} free sites for {key}")
-    _, _, chosen = min(choices)
-    for name, site in zip(sorted(groups[key]), chosen):
-        multiplier_sites.remove(site)
-        ctx.bindBel(site[3], ctx.cells[name], STRENGTH_USER)
-        if not ctx.isBelLocationValid(site[3], False):
-            fail(f"{name} is not legal at site {site[:3]}")
-        multipliers += 1
+try:
+    multipliers = bind_multipliers(ctx, STRENGTH_USER, multiplier_sites, groups, targets)
+except FloorplanError as error:
+    fail(str(error))
 
 print(f"floorplan: placed {multipliers} multipliers of 32 lanes and 8 slices")
 

@@ -24,7 +24,7 @@ def read_list(path):
             clock, _, mhz = field.rpartition("=")
             if option in ("replace", "add"):
                 sources[fields[0]].append(f"flow/ooc/{module}.sv")
-            elif option not in ("set", "placer", "router"):
+            elif option not in ("set", "placer", "router", "bind"):
                 clocks[clock] = float(mhz)
         units[fields[0]] = clocks
     return units, sources
