@@ -811,3 +811,11 @@ and 14,628 flip-flops before the changes, and 9,174 LUT4, 1,615 CCU2C and
 14,310 flip-flops after them, with 128 DP16KD and 16 MULT18X18D in both. The
 products now sit in the multiplier output registers, which removes 464
 fabric flip-flops, and the per-slice take and hold copies add about 150.
+
+With the channel write registers of the line store, and with the line-store
+RAMs and slice multipliers bound to their sites of the whole design
+(``bind=frontend`` in ``flow/ooc/units.txt``), router1 routes every seed in
+about 75 s. ``engine_clk`` then reaches 222.9 MHz or more on seeds 1 to 4,
+and ``cond_clk`` 154.2 to 159.7 MHz, short of 160 MHz. The oscillator
+lookup, seven LUT4 from the registered index, limits three seeds and the
+capture control the fourth (``runs/ooc-units.md``).

@@ -360,6 +360,9 @@ a region without the site type that a unit needs, two nested regions that
 fit alone but not together, and the placement picture.
 ``tests/test_rule_names.py`` runs the name check on a small netlist, once
 clean and once with each of the faults above planted.
+``tests/test_floorplan_sites.py`` checks the lane sites from the centre of
+a row outward, the empty rotation slot of the out-of-context binding, and
+the errors for a lane with missing RAMs and for a row too short for a lane.
 
 Placement picture
 -----------------

@@ -2,7 +2,8 @@
 
 Every unit of the image is timed alone by `make ooc`, at a third above its
 own clock, on seeds 1 to 4. The list `flow/ooc/units.txt` names each unit,
-its top module, every clock net with its target and any stand-in. The
+its top module, every clock net with its target, any stand-in and, for the
+frontend and the line store, the binding of their block RAMs. The
 frontend, the capture array and the memory block hold primitives that
 nextpnr places only next to a constrained pin, so they run with the
 stand-ins of `flow/ooc/` in place of the modules that hold them.
@@ -20,8 +21,11 @@ Each unit is synthesized with `synth_ecp5 -nowidelut` after the
 `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context`. The
 pre-pack script `flow/ooc/clocks.py` constrains every clock of the list on
 its own (`ctx.addClock`), because `--freq` alone gives every clock the same
-target. The whole engine is placed with the static placer. Results go to
-`build/ooc/UNIT`, and the table to `build/ooc/table.md`.
+target. For a unit with a `bind` field, the pre-place script
+`flow/ooc/bind.py` binds its line-store RAMs, and for the frontend its slice
+multipliers, to their sites of the whole design. The whole engine is placed
+with the static placer. Results go to `build/ooc/UNIT`, and the table to
+`build/ooc/table.md`.
 
 A clock passes when it meets its target on every seed. The table fails when
 a clock misses its target on any seed, a run fails (a nextpnr error other
@@ -72,6 +76,8 @@ in MHz. The rows of `engine`, `engine_control`, `memory` and
 `output_reader` were run again on the RTL of `2afc80e` and show those
 figures, which
 [Changes after `85f27cb`](#changes-after-85f27cb) sets beside the old ones.
+The frontend, line store and slice on the RTL of `6957662` are in
+[Line-store writes and bound RAMs](#line-store-writes-and-bound-rams-8dc23ac-6957662).
 
 | Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -242,6 +248,143 @@ setup     0.17  6.76 Source store.channel[21].parity[0].half[1].ram.block.ADB5
 
 The conditioning clock still misses on both seeds at a RAM write enable
 (`valid_held` to `ram.write_enable`), which `37d6dbc` does not change.
+
+## Line-store writes and bound RAMs (`8dc23ac`, `6957662`)
+
+Before `8dc23ac`, the write enable, index and data of each slice went from
+one port flop (`valid_held`, `channel_held` in the line-store stand-in, the
+slice output register in the frontend) through one or two LUT4 to the 16
+RAMs of its four channels, spread across the die. `8dc23ac` registers the
+write address and data once per channel, and one decoded enable per RAM, on
+`cond_clk` (see `doc/conditioning.rst`, Line store). Each flop then drives
+the four RAMs of its channel at most. The writes land a cycle later, still
+three cycles before the buffer enters the check state, and the assertion
+`write_before_check` fails any write into a buffer in the check state or
+owned by the engine. It fired in `make unit-conditioning` on a copy with
+the window drain cut to 12 cycles and stayed quiet at 13. Yosys counts
+1,568 more flops for both units (frontend 9,924 LUT4, 1,663 CCU2C, 16,821
+FF; line store 3,160 LUT4, 7,797 FF).
+
+Out of context, nothing bound the block RAMs or the multipliers, while the
+whole design binds every line-store RAM into its lane's slots of the RAM
+rows and the slice multipliers to the die edges. `6957662` moves that site
+choice into `scripts/floorplan_sites.py`, which `scripts/floorplan.py` and
+the new pre-place script `flow/ooc/bind.py` share. The field `bind` of
+`flow/ooc/units.txt` selects it (`bind=frontend` for the RAMs and the slice
+multipliers, `bind=line_store` for the RAMs only). The rotation tables are
+not in either unit, so their slots stay empty. The pack step of `make pack`
+(nextpnr with `flow/pack_floorplan.py`) was run on the synthesized netlist
+of `f7d0f83` with the old and the new scripts, and both bound the same 326
+cells to the same sites and printed the same `floorplan:` lines. On the
+frontend netlist of `f7d0f83`, `bind.py` put the 128 RAMs and 16
+multipliers on exactly the sites of their cells in the whole design.
+`make pack` passes on `6957662`. On a netlist without RAMs, `bind.py` stops
+the run:
+
+```
+ooc: error: lane 0 has 0 block RAMs, expected 4
+ERROR: Error occurred while executing Python script flow/ooc/bind.py
+```
+
+`2bdde66` moves the frontend from router2 to router1, which also routes the
+whole design. On `f7d0f83`, router1 stalled on seeds 1 and 2 with 68,517
+and 67,871 of about 71,200 arcs left after 836 and 818 s of routing, each
+thousand iterations then taking over 180 s. Router2 on the same placement
+of seed 1 was still in its fifth iteration after about 2,300 s of run time
+(21,532 wires overused after the fourth). All three were stopped. With both
+changes, router2 routed every seed in 131 to 200 s (27 to 95 iterations)
+and router1 in 75 to 76 s. On the same placements router1 gave 23 to 49 MHz
+more on `cond_clk`, and the worst paths had 4.6 to 5.0 ns of routing
+against 6.0 to 7.4 ns with router2.
+
+| Unit | Clock | Target | RTL, router | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| frontend | `cond_clk` | 160 | `f7d0f83`, estimate | 95.19 | 97.49 | | | not routed |
+| frontend | `engine_clk` | 120 | `f7d0f83`, estimate | 104.19 | 103.34 | | | not routed |
+| frontend | `cond_clk` | 160 | `6957662`, router2 | 129.99 | 110.39 | 131.15 | 129.92 | fail |
+| frontend | `engine_clk` | 120 | `6957662`, router2 | 164.07 | 207.25 | 208.64 | 204.54 | pass |
+| frontend | `cond_clk` | 160 | `6957662`, router1 | 158.28 | 159.69 | 154.20 | 157.68 | fail |
+| frontend | `engine_clk` | 120 | `6957662`, router1 | 238.21 | 228.89 | 222.92 | 230.10 | pass |
+| line_store | `cond_clk` | 160 | `37d6dbc`, router1 | 145.50 | 147.95 | 153.00 | | fail |
+| line_store | `engine_clk` | 120 | `37d6dbc`, router1 | 147.93 | 144.51 | 153.30 | | |
+| line_store | `cond_clk` | 160 | `6957662`, router1 | 345.07 | 341.06 | 361.40 | 333.44 | pass |
+| line_store | `engine_clk` | 120 | `6957662`, router1 | 217.01 | 207.00 | 206.27 | 205.51 | pass |
+| conditioning_slice | `clk` | 160 | `d0e9ce4`, router1 | 215.42 | 215.24 | 222.97 | 218.39 | pass |
+| conditioning_slice | `clk` | 160 | `6957662`, router1 | 215.42 | 215.24 | 222.97 | 218.39 | pass |
+
+The frontend figures of `f7d0f83` are the estimates after placement, since
+no seed was routed. The four capture clocks of the frontend met 120 MHz on
+every seed and with either router (171.06 MHz or more). Seeds 3 and 4 of
+the line store on `37d6dbc` were run on `f7d0f83`, whose conditioning RTL is
+the same. Seed 3 took 1,283 s in router1, and seed 4 was stopped at the
+limit of 2,700 s with 10,510 arcs left. Router1 took 72 to 92 s on the line
+store of `6957662`. The slice netlist did not change, and its figures repeat
+those of `d0e9ce4`.
+
+`make ooc OOC_UNITS="frontend line_store conditioning_slice"` passes the
+line store and the slice, and the frontend with router1 fails on
+`cond_clk` alone, by 0.3 to 5.8 MHz:
+
+```
+ooc: FAILED frontend seed 3: cond_clk 154.20 misses 160 MHz
+ooc: 4 faults in 1 units
+```
+
+No worst path ends at a line-store write any more. In the line store the
+conditioning clock ends at an enable flop, from the stand-in's port flop
+through the decode (0.76 ns logic, 2.14 ns routing on seed 1), and the
+engine clock ends in the cine copy chain from channel 16 to channel 15,
+whose RAMs sit in different halves and rows of the die (3.91 ns in one
+hop). In the frontend the conditioning clock ends, on seeds 1, 2 and 4, in
+the oscillator table lookup, seven LUT4 from the registered index to
+`sin_inverted` or `cos_inverted`:
+
+```
+seed 2, cond_clk, 159.69 MHz
+clk-to-q  0.40  0.40 Source side[0].phase_TRELLIS_FF_DI_1.Q
+setup     0.00  6.26 Source side[0].sin_inverted_TRELLIS_FF_Q_6.DI
+1.66 ns logic, 4.61 ns routing
+```
+
+On seed 3 it runs inside `capture_control`, six LUT4 from the pattern count
+through the alignment check into the enable of a `retime.zero` flop
+(1.48 ns logic, 5.01 ns routing). With router2 the same two paths limited
+every seed, with 5.97 to 7.40 ns of routing.
+
+A two-stage lookup was tried in a copy of `6957662`: the four quadrants of
+each table from the low six index bits, registered, then the quadrant
+select. `make unit-conditioning` passed bit for bit, but Yosys still mapped
+each quadrant lookup to five to seven LUT4, and the index now fed four
+lookups (up to 3.39 ns on its first hop). With router2 the frontend reached
+116.51, 111.67, 120.89 and 118.33 MHz, worse on seeds 1, 3 and 4, with the
+quadrant lookup as the worst path on every seed. With router1 it reached
+138.05, 148.79, 143.84 and 147.65 MHz, 10 to 20 MHz below the single-stage
+lookup. The change was not kept.
+
+To separate the two changes, seed 1 of the frontend (router2) and of the
+line store was run on `6957662` from a copy of the list without `bind`,
+with a limit of 2,400 s. Neither finished. After router2's fourth iteration
+the frontend had 21,532 wires overused on `f7d0f83`, 8,042 on `6957662`
+without the binding and 3,996 with it. Without the binding the overuse then
+stayed between 2,317 and 2,726 wires from the 13th to the 25th iteration.
+Router1 on the line store had 14,895 arcs left after 2,239 s. The write
+registers therefore remove most of the congestion, and the bound RAMs let
+both routers finish.
+
+Not done or not checked:
+
+- The frontend misses 160 MHz on every seed. The oscillator lookup needs a
+  form that maps to fewer LUT levels, and the capture control paths were
+  not changed.
+- The whole design was not placed and routed with these changes. `make
+  pack` passes, and the floorplan now constrains 125,771 logic cells with
+  759 clusters split between units (542 before). The added split clusters
+  were not examined. The write enable flops, whose decode LUTs take slice
+  signals, are the likely ones.
+- Out of context, the oscillator index flops, the pattern samplers and the
+  unit regions of `scripts/floorplan.py` are not applied, only the block RAM
+  and multiplier sites.
+- Router1 on the frontend without the binding was not run on `6957662`.
 
 ## Worst paths of the failing clocks
 
@@ -521,19 +664,17 @@ removed. It reported all 17 faults and exited with 1.
 - Out of context, paths to and from the unit ports are not timed, and
   nextpnr reports the paths between clocks without constraining them. Hold
   is not reported.
-- Out of context, nothing binds the block RAMs or the multipliers, while
-  the whole design places the line-store RAMs, the rotation tables and
-  every multiplier with `scripts/floorplan.py`. The frontend, line-store and
-  engine figures can therefore be worse than in place.
+- Out of context, only the frontend and the line store bind their block
+  RAMs (and the frontend its slice multipliers) to the sites of the whole
+  design. The engine's RAMs and multipliers are left to the placer, so its
+  figures can be worse than in place.
 - The units are synthesized with their synchronous resets in the flops,
   while `make synth` maps them to logic, so the full design can have a LUT
   level more on some paths.
 - The capture stand-in does not time the edge clock or the IDDRX2F, and the
   pad stand-in places its pad flops anywhere on the die.
-- The frontend is routed with router2 and every other unit with router1,
-  the default.
-- The proposed fixes of the frontend, the line store and the cine FIFO
-  were not made or tried.
+- Every unit is routed with router1, the default.
+- The second head register of the cine FIFO was not made.
 
 ## Earlier changes
 
