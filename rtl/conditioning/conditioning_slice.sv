@@ -197,7 +197,8 @@ module conditioning_slice (
     logic signed [28:0] product_4 [2];
 
     always_ff @(posedge clk)
-        product_4 <= product_3;
+        for (int part = 0; part < 2; part++)
+            product_4[part] <= product_3[part];
 
     // decimate by three
     logic signed [31:0] decimated_6 [2];
