@@ -5,7 +5,8 @@
 
 module async_fifo #(
     parameter int WIDTH = 32,
-    parameter int DEPTH_LOG2 = 9
+    parameter int DEPTH_LOG2 = 9,
+    parameter bit OUTPUT_REGISTER = 1'b0
 ) (
     input  logic             wr_clk,
     input  logic             wr_rst,
@@ -161,7 +162,6 @@ module async_fifo #(
     assign rd_level = wr_ptr_at_rd - rd_ptr;
 
     assign pop = rd_en && !rd_empty;
-    assign rd_address = pop ? rd_ptr_plus[DEPTH_LOG2-1:0] : rd_ptr[DEPTH_LOG2-1:0];
 
     always_ff @(posedge rd_clk or posedge rd_in_reset) begin
         if (rd_in_reset) begin
@@ -192,7 +192,106 @@ module async_fifo #(
     end
 
     // show-ahead output, rd_data is the head word while not empty
-    always_ff @(posedge rd_clk)
-        rd_data <= storage[rd_address];
+    if (!OUTPUT_REGISTER) begin : read_head
+        assign rd_address = pop ? rd_ptr_plus[DEPTH_LOG2-1:0] : rd_ptr[DEPTH_LOG2-1:0];
+
+        always_ff @(posedge rd_clk)
+            rd_data <= storage[rd_address];
+    end
+
+    // With OUTPUT_REGISTER, rd_data is the word taken by the last pop, held
+    // in the output register of the block RAM from the cycle after the pop.
+    // The head waits in the read latch, which loads only on a pop or while
+    // empty, so rd_en reaches the enable pins and never the address. The
+    // array above then has no load in synthesis and is removed.
+    if (OUTPUT_REGISTER) begin : storage_ram
+        localparam int SLICES = (WIDTH + 35) / 36;
+
+        logic [SLICES*36-1:0] write_word;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [SLICES*36-1:0] read_word;
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic [8:0]           write_address, read_address;
+        logic                 read_enable;
+
+        initial begin
+            if (DEPTH_LOG2 != 9)
+                $fatal(1, "%m: an output register needs 512 words, not %0d", DEPTH);
+        end
+
+        assign write_word = (SLICES*36)'(wr_data);
+        assign write_address = 9'(wr_ptr[DEPTH_LOG2-1:0]);
+
+        // read the head while empty, the word after it on a pop
+        assign rd_address = rd_empty ? rd_ptr[DEPTH_LOG2-1:0] : rd_ptr_plus[DEPTH_LOG2-1:0];
+        assign read_address = 9'(rd_address);
+        assign read_enable = rd_en || rd_empty;
+
+        for (genvar s = 0; s < SLICES; s++) begin : slice
+            logic [35:0] data_in, data_out;
+
+            assign data_in = write_word[36*s +: 36];
+            assign read_word[36*s +: 36] = data_out;
+
+            PDPW16KD #(
+                .DATA_WIDTH_W(36),
+                .DATA_WIDTH_R(36),
+                .GSR("DISABLED"),
+                .REGMODE("OUTREG"),
+                .RESETMODE("SYNC")
+            ) ram (
+                .CLKW(wr_clk), .CEW(push),
+                .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
+                .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
+                .ADW8(write_address[8]), .ADW7(write_address[7]), .ADW6(write_address[6]),
+                .ADW5(write_address[5]), .ADW4(write_address[4]), .ADW3(write_address[3]),
+                .ADW2(write_address[2]), .ADW1(write_address[1]), .ADW0(write_address[0]),
+                .DI35(data_in[35]), .DI34(data_in[34]), .DI33(data_in[33]), .DI32(data_in[32]),
+                .DI31(data_in[31]), .DI30(data_in[30]), .DI29(data_in[29]), .DI28(data_in[28]),
+                .DI27(data_in[27]), .DI26(data_in[26]), .DI25(data_in[25]), .DI24(data_in[24]),
+                .DI23(data_in[23]), .DI22(data_in[22]), .DI21(data_in[21]), .DI20(data_in[20]),
+                .DI19(data_in[19]), .DI18(data_in[18]), .DI17(data_in[17]), .DI16(data_in[16]),
+                .DI15(data_in[15]), .DI14(data_in[14]), .DI13(data_in[13]), .DI12(data_in[12]),
+                .DI11(data_in[11]), .DI10(data_in[10]), .DI9(data_in[9]), .DI8(data_in[8]),
+                .DI7(data_in[7]), .DI6(data_in[6]), .DI5(data_in[5]), .DI4(data_in[4]),
+                .DI3(data_in[3]), .DI2(data_in[2]), .DI1(data_in[1]), .DI0(data_in[0]),
+                .CLKR(rd_clk), .CER(read_enable), .OCER(pop), .RST(1'b0),
+                .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0),
+                .ADR13(read_address[8]), .ADR12(read_address[7]), .ADR11(read_address[6]),
+                .ADR10(read_address[5]), .ADR9(read_address[4]), .ADR8(read_address[3]),
+                .ADR7(read_address[2]), .ADR6(read_address[1]), .ADR5(read_address[0]),
+                .ADR4(1'b0), .ADR3(1'b0), .ADR2(1'b0), .ADR1(1'b0), .ADR0(1'b0),
+                .DO35(data_out[35]), .DO34(data_out[34]), .DO33(data_out[33]), .DO32(data_out[32]),
+                .DO31(data_out[31]), .DO30(data_out[30]), .DO29(data_out[29]), .DO28(data_out[28]),
+                .DO27(data_out[27]), .DO26(data_out[26]), .DO25(data_out[25]), .DO24(data_out[24]),
+                .DO23(data_out[23]), .DO22(data_out[22]), .DO21(data_out[21]), .DO20(data_out[20]),
+                .DO19(data_out[19]), .DO18(data_out[18]), .DO17(data_out[17]), .DO16(data_out[16]),
+                .DO15(data_out[15]), .DO14(data_out[14]), .DO13(data_out[13]), .DO12(data_out[12]),
+                .DO11(data_out[11]), .DO10(data_out[10]), .DO9(data_out[9]), .DO8(data_out[8]),
+                .DO7(data_out[7]), .DO6(data_out[6]), .DO5(data_out[5]), .DO4(data_out[4]),
+                .DO3(data_out[3]), .DO2(data_out[2]), .DO1(data_out[1]), .DO0(data_out[0])
+            );
+        end
+
+        assign rd_data = read_word[WIDTH-1:0];
+
+`ifndef SYNTHESIS
+        // compare with the word at the read pointer on every pop
+        logic [WIDTH-1:0] reference_word;
+        logic             reference_valid = 1'b0;
+
+        always_ff @(posedge rd_clk) begin
+            if (pop) begin
+                reference_word <= storage[rd_ptr[DEPTH_LOG2-1:0]];
+                reference_valid <= 1'b1;
+            end
+        end
+
+        always @(posedge rd_clk)
+            if (reference_valid && rd_data !== reference_word)
+                $error("%m: taken_word_matches failed, %h against %h, read pointer %0d",
+                       rd_data, reference_word, rd_ptr);
+`endif
+    end
 
 endmodule

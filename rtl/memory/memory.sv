@@ -254,12 +254,14 @@ module memory #(
 
     logic                     cine_full, cine_empty, cine_take, cine_pop;
     logic [CINE_DEPTH_LOG2:0] cine_level_at_engine, cine_level;
-    logic [64:0]              cine_word;
+    logic [64:0]              cine_head;
 
-    async_fifo #(.WIDTH(65), .DEPTH_LOG2(CINE_DEPTH_LOG2)) cine_fifo (
+    // The output register of the RAM holds the head of the cine writer, and
+    // the late pop of the writer reaches only the enables of the RAM.
+    async_fifo #(.WIDTH(65), .DEPTH_LOG2(CINE_DEPTH_LOG2), .OUTPUT_REGISTER(1'b1)) cine_fifo (
         .wr_clk(engine_clk), .wr_rst(engine_rst), .wr_en(cine_valid), .wr_data(cine_data),
         .wr_full(cine_full), .wr_level(cine_level_at_engine),
-        .rd_clk(clk), .rd_rst(cine_write_rst), .rd_en(cine_take), .rd_data(cine_word),
+        .rd_clk(clk), .rd_rst(cine_write_rst), .rd_en(cine_take), .rd_data(cine_head),
         .rd_empty(cine_empty), .rd_level(cine_level)
     );
 
@@ -300,11 +302,10 @@ module memory #(
     logic       reader_active, reader_idle, reader_start;
     logic [9:0] reader_record;
 
-    // Hold the FIFO head in a register of its own. The block RAM output
-    // through the header decode was the slowest path of the memory clock.
-    // The register empties while the engine reset is seen, as the FIFO does.
+    // Hold the word for the writer in a register of its own, the output
+    // register of the RAM, so the header decode starts from a register. It
+    // empties while the engine reset is seen, as the FIFO does.
     logic        cine_head_valid, cine_head_pop;
-    logic [64:0] cine_head;
 
     // read enable without the empty flag, as for the pixel FIFO
     assign cine_take = !engine_reset_seen && (!cine_head_valid || cine_head_pop);
@@ -319,11 +320,6 @@ module memory #(
             cine_head_valid <= 1'b1;
         else if (cine_head_pop)
             cine_head_valid <= 1'b0;
-    end
-
-    always_ff @(posedge clk) begin
-        if (cine_pop)
-            cine_head <= cine_word;
     end
 
     cine_writer cine_write (

@@ -90,59 +90,68 @@ module memory_fifo #(
         // inside the block. The staged word is the internal read latch,
         // which cannot be seen, so staged reads as zero. The inferred array
         // above has no load here and is removed.
-        logic [35:0] write_word;
+        localparam int SLICES = (WIDTH + 35) / 36;
+
+        logic [SLICES*36-1:0] write_word;
         /* verilator lint_off UNUSEDSIGNAL */
-        logic [35:0] read_word;
+        logic [SLICES*36-1:0] read_word;
         /* verilator lint_on UNUSEDSIGNAL */
-        logic [8:0]  write_address, read_address;
+        logic [8:0]           write_address, read_address;
 
         initial begin
-            if (WIDTH > 36 || DEPTH_LOG2 > 9)
-                $fatal(1, "%m: %0d x %0d does not fit one PDPW16KD", DEPTH, WIDTH);
+            if (DEPTH_LOG2 > 9)
+                $fatal(1, "%m: %0d words do not fit a PDPW16KD", DEPTH);
         end
 
-        assign write_word = 36'(push_data);
+        assign write_word = (SLICES*36)'(push_data);
         assign write_address = 9'(write_pointer[DEPTH_LOG2-1:0]);
         assign read_address = 9'(read_pointer[DEPTH_LOG2-1:0]);
 
-        PDPW16KD #(
-            .DATA_WIDTH_W(36),
-            .DATA_WIDTH_R(36),
-            .GSR("DISABLED"),
-            .REGMODE("OUTREG"),
-            .RESETMODE("SYNC")
-        ) ram (
-            .CLKW(clk), .CEW(push),
-            .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
-            .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
-            .ADW8(write_address[8]), .ADW7(write_address[7]), .ADW6(write_address[6]),
-            .ADW5(write_address[5]), .ADW4(write_address[4]), .ADW3(write_address[3]),
-            .ADW2(write_address[2]), .ADW1(write_address[1]), .ADW0(write_address[0]),
-            .DI35(write_word[35]), .DI34(write_word[34]), .DI33(write_word[33]), .DI32(write_word[32]),
-            .DI31(write_word[31]), .DI30(write_word[30]), .DI29(write_word[29]), .DI28(write_word[28]),
-            .DI27(write_word[27]), .DI26(write_word[26]), .DI25(write_word[25]), .DI24(write_word[24]),
-            .DI23(write_word[23]), .DI22(write_word[22]), .DI21(write_word[21]), .DI20(write_word[20]),
-            .DI19(write_word[19]), .DI18(write_word[18]), .DI17(write_word[17]), .DI16(write_word[16]),
-            .DI15(write_word[15]), .DI14(write_word[14]), .DI13(write_word[13]), .DI12(write_word[12]),
-            .DI11(write_word[11]), .DI10(write_word[10]), .DI9(write_word[9]), .DI8(write_word[8]),
-            .DI7(write_word[7]), .DI6(write_word[6]), .DI5(write_word[5]), .DI4(write_word[4]),
-            .DI3(write_word[3]), .DI2(write_word[2]), .DI1(write_word[1]), .DI0(write_word[0]),
-            .CLKR(clk), .CER(fetch), .OCER(move), .RST(1'b0),
-            .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0),
-            .ADR13(read_address[8]), .ADR12(read_address[7]), .ADR11(read_address[6]),
-            .ADR10(read_address[5]), .ADR9(read_address[4]), .ADR8(read_address[3]),
-            .ADR7(read_address[2]), .ADR6(read_address[1]), .ADR5(read_address[0]),
-            .ADR4(1'b0), .ADR3(1'b0), .ADR2(1'b0), .ADR1(1'b0), .ADR0(1'b0),
-            .DO35(read_word[35]), .DO34(read_word[34]), .DO33(read_word[33]), .DO32(read_word[32]),
-            .DO31(read_word[31]), .DO30(read_word[30]), .DO29(read_word[29]), .DO28(read_word[28]),
-            .DO27(read_word[27]), .DO26(read_word[26]), .DO25(read_word[25]), .DO24(read_word[24]),
-            .DO23(read_word[23]), .DO22(read_word[22]), .DO21(read_word[21]), .DO20(read_word[20]),
-            .DO19(read_word[19]), .DO18(read_word[18]), .DO17(read_word[17]), .DO16(read_word[16]),
-            .DO15(read_word[15]), .DO14(read_word[14]), .DO13(read_word[13]), .DO12(read_word[12]),
-            .DO11(read_word[11]), .DO10(read_word[10]), .DO9(read_word[9]), .DO8(read_word[8]),
-            .DO7(read_word[7]), .DO6(read_word[6]), .DO5(read_word[5]), .DO4(read_word[4]),
-            .DO3(read_word[3]), .DO2(read_word[2]), .DO1(read_word[1]), .DO0(read_word[0])
-        );
+        for (genvar s = 0; s < SLICES; s++) begin : slice
+            logic [35:0] data_in, data_out;
+
+            assign data_in = write_word[36*s +: 36];
+            assign read_word[36*s +: 36] = data_out;
+
+            PDPW16KD #(
+                .DATA_WIDTH_W(36),
+                .DATA_WIDTH_R(36),
+                .GSR("DISABLED"),
+                .REGMODE("OUTREG"),
+                .RESETMODE("SYNC")
+            ) ram (
+                .CLKW(clk), .CEW(push),
+                .CSW2(1'b0), .CSW1(1'b0), .CSW0(1'b0),
+                .BE3(1'b1), .BE2(1'b1), .BE1(1'b1), .BE0(1'b1),
+                .ADW8(write_address[8]), .ADW7(write_address[7]), .ADW6(write_address[6]),
+                .ADW5(write_address[5]), .ADW4(write_address[4]), .ADW3(write_address[3]),
+                .ADW2(write_address[2]), .ADW1(write_address[1]), .ADW0(write_address[0]),
+                .DI35(data_in[35]), .DI34(data_in[34]), .DI33(data_in[33]), .DI32(data_in[32]),
+                .DI31(data_in[31]), .DI30(data_in[30]), .DI29(data_in[29]), .DI28(data_in[28]),
+                .DI27(data_in[27]), .DI26(data_in[26]), .DI25(data_in[25]), .DI24(data_in[24]),
+                .DI23(data_in[23]), .DI22(data_in[22]), .DI21(data_in[21]), .DI20(data_in[20]),
+                .DI19(data_in[19]), .DI18(data_in[18]), .DI17(data_in[17]), .DI16(data_in[16]),
+                .DI15(data_in[15]), .DI14(data_in[14]), .DI13(data_in[13]), .DI12(data_in[12]),
+                .DI11(data_in[11]), .DI10(data_in[10]), .DI9(data_in[9]), .DI8(data_in[8]),
+                .DI7(data_in[7]), .DI6(data_in[6]), .DI5(data_in[5]), .DI4(data_in[4]),
+                .DI3(data_in[3]), .DI2(data_in[2]), .DI1(data_in[1]), .DI0(data_in[0]),
+                .CLKR(clk), .CER(fetch), .OCER(move), .RST(1'b0),
+                .CSR2(1'b0), .CSR1(1'b0), .CSR0(1'b0),
+                .ADR13(read_address[8]), .ADR12(read_address[7]), .ADR11(read_address[6]),
+                .ADR10(read_address[5]), .ADR9(read_address[4]), .ADR8(read_address[3]),
+                .ADR7(read_address[2]), .ADR6(read_address[1]), .ADR5(read_address[0]),
+                .ADR4(1'b0), .ADR3(1'b0), .ADR2(1'b0), .ADR1(1'b0), .ADR0(1'b0),
+                .DO35(data_out[35]), .DO34(data_out[34]), .DO33(data_out[33]), .DO32(data_out[32]),
+                .DO31(data_out[31]), .DO30(data_out[30]), .DO29(data_out[29]), .DO28(data_out[28]),
+                .DO27(data_out[27]), .DO26(data_out[26]), .DO25(data_out[25]), .DO24(data_out[24]),
+                .DO23(data_out[23]), .DO22(data_out[22]), .DO21(data_out[21]), .DO20(data_out[20]),
+                .DO19(data_out[19]), .DO18(data_out[18]), .DO17(data_out[17]), .DO16(data_out[16]),
+                .DO15(data_out[15]), .DO14(data_out[14]), .DO13(data_out[13]), .DO12(data_out[12]),
+                .DO11(data_out[11]), .DO10(data_out[10]), .DO9(data_out[9]), .DO8(data_out[8]),
+                .DO7(data_out[7]), .DO6(data_out[6]), .DO5(data_out[5]), .DO4(data_out[4]),
+                .DO3(data_out[3]), .DO2(data_out[2]), .DO1(data_out[1]), .DO0(data_out[0])
+            );
+        end
 
         assign head = read_word[WIDTH-1:0];
         assign staged = '0;

@@ -56,7 +56,7 @@ module output_reader (
     logic        fifo_staged_valid;
     logic [6:0]  fifo_count;
 
-    memory_fifo #(.WIDTH(64), .DEPTH_LOG2(6)) words (
+    memory_fifo #(.WIDTH(64), .DEPTH_LOG2(6), .HEAD_IN_RAM(1'b1)) words (
         .clk, .rst, .flush(1'b0),
         .push(read_returned), .push_data(read_data),
         .pop(fifo_pop), .head(fifo_head), .head_valid(fifo_valid),
