@@ -409,6 +409,16 @@ its flop, because it must fall in the first cycle after a reset, as
 would otherwise lose the word. A user may pop only while ``rd_empty`` is
 low. The FIFO ignores a pop while empty and a push while full.
 
+The cine FIFO sets ``OUTPUT_REGISTER``, which places the array in
+``PDPW16KD`` blocks of 512 x 36 with ``REGMODE`` ``OUTREG``. The head then
+waits in the read latch of the RAM. The latch loads the read pointer while
+the FIFO is empty and the successor on a pop, and holds otherwise, so
+``rd_en`` drives only the read enable and never the address. The output
+register loads on a pop, and ``rd_data`` is the word of the last pop from
+the next cycle on, not the head. Pointers, flags and levels are the same as
+without the option. In simulation ``taken_word_matches`` compares
+``rd_data`` after every pop with the word at the read pointer.
+
 Either side's reset is held as a request until the other side has seen it
 through two flops and echoed it back, so a reset of one side empties both
 ends. The pointers, the synchronizers and the flags of a side are reset while

@@ -37,7 +37,7 @@ how the block implements them.
    * - ``sdram_pads.sv``
      - I/O registers and the clock output of one device
    * - ``memory_fifo.sv``
-     - single-clock FIFO with a registered head, used seven times, the four side FIFOs with the head in the output register of their block RAM
+     - single-clock FIFO with a registered head, used seven times, the four side FIFOs and the read-out FIFO with the head in the output register of their block RAM
    * - ``memory_reset.sv``
      - reset copy of one part
 
@@ -89,9 +89,13 @@ less the writes of this cycle and the last, and is high only while one more
 word fits. The engine may therefore write in every cycle in which it sees
 ``cine_ready`` high, and the FIFO never refuses a word.
 
-The cine writer reads the FIFO on the memory clock. A header word decides
-what happens to its record, as the table shows. A record that is not written
-is read and dropped with its 16,384 data words, without any SDRAM access.
+The cine writer reads the FIFO on the memory clock. The word it works on is
+held in the output register of the FIFO's block RAM, which loads on each
+pop, and the next word waits in the read latch of the RAM. The writer's pop
+therefore reaches only the read enables of the RAM and never its address.
+A header word decides what happens to its record, as the table shows. A
+record that is not written is read and dropped with its 16,384 data words,
+without any SDRAM access.
 
 .. list-table::
    :header-rows: 1
@@ -482,10 +486,10 @@ Sizes and bandwidth
      - a 64 x 32 half at each side, one block RAM each
    * - Read-out FIFO
      - 64 x 64 bits (8 bursts)
-     - 2 block RAMs
+     - 2 block RAMs, whose output registers hold the head
    * - Cine FIFO
      - 512 x 65 bits
-     - ``async_fifo``, 2 block RAMs
+     - ``async_fifo`` with ``OUTPUT_REGISTER``, 2 block RAMs, whose output registers hold the writer's word
    * - Cine staging FIFO
      - 16 x 64 bits (2 bursts)
      - distributed RAM
@@ -1358,6 +1362,47 @@ and runs through the header decode of the writer, its pop and the pointer
 select of ``async_fifo`` into the RAM address (five LUT4 and 4.6 ns of
 routing). The target of 167 MHz is therefore
 still missed on three seeds.
+
+Head of the cine and read-out FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cine FIFO keeps the word of the cine writer in the output register of
+its block RAM. With ``OUTPUT_REGISTER`` set, ``async_fifo`` holds the FIFO
+head in the read latch of the RAM, which loads only on a pop or while the
+FIFO is empty, and loads the output register on each pop (see
+:doc:`clocks`). The writer's decode and its pop therefore reach the read
+enables of the RAM and not its address, and the head register of the
+writer is gone. The writer sees every word in the same cycle as before, and
+the pointers and ``cine_ready`` move in the same cycles. The read-out FIFO
+sets ``HEAD_IN_RAM``, for which ``memory_fifo`` takes one ``PDPW16KD`` per
+36 bits of the word. The pixel FIFO keeps its inferred RAM and the register
+behind it, because its 1,024 words need the 18-bit ports of a ``DP16KD``,
+which the synthesis scripts cannot instantiate.
+
+.. list-table:: Memory clock of ``memory`` out of context after the change, fabric pads, MHz
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``f7d0f83``
+     - 162.65
+     - 165.37
+     - 165.62
+     - 171.00
+   * - ``259fe57``
+     - 173.07
+     - 177.94
+     - 167.98
+     - 176.68
+
+Every seed now meets 167 MHz. On seeds 1 to 3 the worst path is the
+block RAM output of the pixel FIFO into ``pixel_held`` (5.62 to 5.95 ns, of
+which 4.26 ns is the clock-to-output), and on seed 4 the arbiter pick into
+the controller address. The block keeps its 13 block RAMs and has 129 flops
+fewer. The whole design was not placed and routed with the change.
 
 What was checked
 ----------------

@@ -472,6 +472,135 @@ could outlast the reset of the FIFO until `engine_reset_seen` rises. A
 version that keeps the pointers of today needs a read-ahead inside
 `async_fifo`, which was not written. The whole design was not placed and routed with these changes.
 
+## Cine FIFO head in its block RAM (`259fe57`)
+
+On `f7d0f83` the memory clock missed 167 MHz on seeds 1 to 3, each time on
+a path into a read address pin of the cine FIFO RAM. The paths start at
+`engine_reset_seen` (seeds 1 and 2) or at a flop of the pop decode (seed 3)
+and pass the header decode of `cine_writer`, its `word_pop`, `cine_take`,
+the pop of `async_fifo` and the read address select. That is five LUT4 and
+4.6 ns of routing, of which 1.7 ns is the last hop to the RAM.
+
+```
+seed 1, clk, 162.65 MHz
+clk-to-q  0.40  0.40 Source sync_cine_resets.stage1_TRELLIS_FF_DI_1.Q
+routing   0.89  4.05 Net cine_pop (42,4) -> (37,5)
+routing   1.75  5.97 Net cine_fifo.rd_address[5] (37,5) -> (35,22)
+setup     0.17  6.15 Source cine_fifo.storage.0.0.ADB10
+1.47 ns logic, 4.68 ns routing
+```
+
+The address select needs the pop only because the RAM reads the head again
+in every cycle. The RAM can hold the head in its read latch instead. It
+then reads the read pointer while the FIFO is empty, the successor of the
+pointer on a pop, and holds otherwise through its read enable. The latch
+shows the same word in every cycle as before, and the pop reaches only the
+enable pin. Tried alone, with the inferred RAM and not committed, this
+brought seeds 1 to 3 to 169.15 MHz or more, but seed 4 fell to 166.89 MHz
+on the pixel FIFO RAM output into `pixel_held` (4.26 ns clock-to-output,
+1.73 ns routing). Seed 1 ended on the same kind of path, and seeds 2 and 3
+on the RAM output of the read-out FIFO into its head register.
+
+The change therefore also moves the register behind two of these RAMs into
+the RAM. `async_fifo` takes `OUTPUT_REGISTER`, which only the cine FIFO
+sets. The array is then one PDPW16KD with `REGMODE` `OUTREG` per 36 bits,
+its latch is held as above, and its output register, loaded on each pop,
+replaces the head register of the cine writer in `memory.sv`. The read-out
+FIFO of `output_reader` sets `HEAD_IN_RAM` of `memory_fifo`, which now
+takes one PDPW16KD per 36 bits. The writer and the output read see every
+word in the same cycle as before, and the pointers, flags, levels and
+`cine_ready` do not change. The other three `async_fifo` instances keep the
+inferred RAM and the same logic. In simulation, `taken_word_matches`
+compares the word of every pop with the word at the read pointer.
+
+The pixel FIFO keeps its inferred RAM. Its 1,024 words need the 18-bit
+ports of a DP16KD, and `read_slang` gets the cell declarations of
+`cells_bb.v`, which has no DP16KD. A first version that instantiated one
+stopped in elaboration:
+
+```
+rtl/common/async_fifo.sv:284:22: error: parameter 'DATA_WIDTH_A' does not exist in 'DP16KD' [-Wundefined-param-override]
+ERROR: Design elaboration failed; see full log for details
+```
+
+The memory block was run with `make ooc OOC_UNITS=memory OOC_JOBS=4`, and
+`output_reader` and `frame_output`, which hold the changed FIFOs, with
+`make ooc OOC_UNITS="output_reader frame_output"`. The rows of `f7d0f83`
+come from the same targets in an export of that commit.
+
+| Unit and clock | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+| --- | --- | --- | --- | --- | --- | --- |
+| memory `clk` | `f7d0f83` | 162.65 | 165.37 | 165.62 | 171.00 | fail |
+| memory `clk` | read enable only, not committed | 172.09 | 170.04 | 169.15 | 166.89 | fail |
+| memory `clk` | `259fe57` | 173.07 | 177.94 | 167.98 | 176.68 | pass |
+| memory `engine_clk` | `f7d0f83` | 172.03 | 175.59 | 165.10 | 172.56 | pass |
+| memory `engine_clk` | `259fe57` | 202.02 | 199.40 | 198.18 | 190.84 | pass |
+| memory `bridge_clk` | `f7d0f83` | 266.24 | 238.10 | 219.25 | 246.61 | pass |
+| memory `bridge_clk` | `259fe57` | 251.57 | 233.86 | 228.57 | 257.33 | pass |
+| output_reader `clk` | `f7d0f83` | 196.08 | 197.24 | 195.12 | 193.54 | pass |
+| output_reader `clk` | `259fe57` | 212.99 | 209.69 | 200.76 | 209.34 | pass |
+| frame_output `clk` | `f7d0f83` | 180.08 | 178.64 | 180.44 | 174.19 | pass |
+| frame_output `clk` | `259fe57` | 179.05 | 178.95 | 177.18 | 187.58 | pass |
+
+No worst path passes the cine FIFO any more. On seeds 1 to 3 the memory
+clock now ends in `pixel_held`, and seed 3 is 1 MHz above the target.
+Seed 4 ends in the arbiter pick into the controller address (six LUT4,
+4.18 ns of routing).
+
+```
+seed 3, clk, 167.98 MHz
+clk-to-q  4.26  4.26 Source pixel_fifo.storage.0.1.DOB14
+routing   1.69  5.95 Net pixel_word[32] (60,22) -> (60,4)
+setup     0.00  5.95 Source pixel_held_TRELLIS_FF_Q_32.M
+4.26 ns logic, 1.69 ns routing
+```
+
+The memory block now maps to 2,290 LUT4, 2,876 flops and 347 CCU2C (2,257,
+3,005 and 347 before), with 5 DP16KD and 8 PDPW16KD in place of 9 and 4,
+so it keeps 13 block RAMs. The 129 flops fewer are the two head registers.
+`output_reader` maps to 193 LUT4 and 189 flops (195 and 253). The logic of
+`frame_output` is unchanged, and its mapping differs by three LUT4.
+
+`make lint` was clean, `make unit SIM_JOBS=2` passed its 7 benches (the
+memory bench with 50 checks) and `make sim-ci SIM_JOBS=3` passed all 40
+cases in 1,350 s. No case reported `taken_word_matches`. With the read address held at the
+successor also while empty, in a copy outside the repository, the memory
+bench still passed, because it never records. The top-level case
+`cine_reset_engine` failed with the check firing 38,222 times:
+
+```
+%Error: async_fifo.sv:292: Assertion failed in tb_top.dut.image_memory.cine_fifo.storage_ram: tb_top.dut.image_memory.cine_fifo.storage_ram: taken_word_matches failed, 000010000fffbffff against 10000000000000000, read pointer 1
+summary: case cine_reset_engine, 92 checks passed, 2 checks failed, 38222 errors reported
+```
+
+The log of `cine_reset_engine` on `259fe57` equals that of `f7d0f83`
+line for line, with the same time on each of its 403 stamped lines, among
+them the cine copies, the register reads and the frame packets. Other cases
+were not compared this way.
+
+`make pack` passed. The whole design keeps 180 block RAMs,
+`scripts/check_rule_names.py` found both cine FIFO RAMs under the rule
+`cine FIFO RAM`, and the floorplan bound them and the read-out FIFO RAMs
+beside their logic as before (17 memory and output block RAMs).
+
+Not run or not checked:
+
+- The whole design was not placed and routed, so the cine FIFO output into
+  the cine head of `runs/pnr-18` (6.8 to 7.0 ns on seeds 1 and 3) is not
+  measured. The RAMs keep their floorplan anchors, whose patterns match
+  the new names.
+- The crossing check of a routed design was not run. The cine FIFO RAMs
+  are now named `cine_fifo.storage_ram.slice[s].ram`, which the rule
+  `cine_fifo\.storage` still matches.
+- nextpnr reports one worst path per clock, so the slack left on the read
+  enables of the cine FIFO RAM was not read.
+- The pixel FIFO RAM output into `pixel_held` is the next limit, 0.06 ns
+  inside the target on seed 3.
+- The other units of the list were not run again.
+- `make sim-icarus` stops in elaboration at
+  `rtl/conditioning/conditioning_slice.sv:200` (`product_3`), on `f7d0f83`
+  as well, so the four-state run was not made.
+
 ## Failed runs
 
 The first synthesis of the memory unit stopped in elaboration:
@@ -532,8 +661,8 @@ removed. It reported all 17 faults and exited with 1.
   pad stand-in places its pad flops anywhere on the die.
 - The frontend is routed with router2 and every other unit with router1,
   the default.
-- The proposed fixes of the frontend, the line store and the cine FIFO
-  were not made or tried.
+- The proposed fixes of the frontend and the line store were not made or
+  tried.
 
 ## Earlier changes
 
