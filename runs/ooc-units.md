@@ -573,10 +573,12 @@ bench still passed, because it never records. The top-level case
 summary: case cine_reset_engine, 92 checks passed, 2 checks failed, 38222 errors reported
 ```
 
-The log of `cine_reset_engine` on `259fe57` equals that of `f7d0f83`
-line for line, with the same time on each of its 403 stamped lines, among
-them the cine copies, the register reads and the frame packets. Other cases
-were not compared this way.
+The logs of five cases on `259fe57` equal those of `f7d0f83` line for
+line, with the same time on every stamped line, among them the cine copies,
+the register reads, the cine read-backs and the frame packets:
+`cine_reset_engine` (403 lines), `cine_reset_write` (409),
+`cine_host_stall` (538), `resets_memory` (233) and `host_stall` (348). The
+other cases were not compared this way.
 
 `make pack` passed. The whole design keeps 180 block RAMs,
 `scripts/check_rule_names.py` found both cine FIFO RAMs under the rule
