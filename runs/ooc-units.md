@@ -585,15 +585,39 @@ other cases were not compared this way.
 `cine FIFO RAM`, and the floorplan bound them and the read-out FIFO RAMs
 beside their logic as before (17 memory and output block RAMs).
 
+`make pnr SEED=1` then placed and routed the whole design once, with the
+flow of `runs/pnr-18`. Every clock met its target, no log line reports hold,
+and the routed timing, crossing, skew and packing steps passed
+(`pnr: seed 1, 0 of 5 post-route steps failed`). The rules `cine FIFO RAM`
+and `pixel FIFO RAM` matched their 2 and 3 block RAMs.
+
+| Clock | Target | `runs/pnr-18` seed 1 | `259fe57` seed 1 |
+| --- | --- | --- | --- |
+| conditioning | 120 | 146.0 | 143.00 |
+| transmit | 160 | 165.4 | 168.41 |
+| engine | 90 | 112.3 | 136.09 |
+| memory | 125 | 142.1 | 132.38 |
+| bridge | 100 | 146.1 | 129.23 |
+
+The cine FIFO output into `cine_head` of `runs/pnr-18` no longer exists.
+The memory clock is 9.7 MHz lower on this seed and now ends in the ring
+state of the cine writer, from `engine_reset_seen` through its decode
+(seven LUT4) into a flop of the state block of `cine_writer.sv`. That logic
+is unchanged, and it is spread from the cine FIFO RAMs at the left of the
+die to the registers in the middle:
+
+```
+seed 1, memory clock, 132.38 MHz
+clk-to-q  0.40  0.40 Source image_memory.sync_cine_resets.stage1_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+routing   1.50  1.90 Net image_memory.cine_fifo.pop_LUT4_Z_C[0] (23,20) -> (39,25)
+routing   1.86  4.44 Net image_memory.register_word_TRELLIS_FF_Q_9_DI_..._CCU2C_S1_ (39,25) -> (66,28)
+1.65 ns logic, 5.90 ns routing
+```
+
 Not run or not checked:
 
-- The whole design was not placed and routed, so the cine FIFO output into
-  the cine head of `runs/pnr-18` (6.8 to 7.0 ns on seeds 1 and 3) is not
-  measured. The RAMs keep their floorplan anchors, whose patterns match
-  the new names.
-- The crossing check of a routed design was not run. The cine FIFO RAMs
-  are now named `cine_fifo.storage_ram.slice[s].ram`, which the rule
-  `cine_fifo\.storage` still matches.
+- Only seed 1 of the whole design was run, so whether the lower memory
+  clock is the placement of this seed or follows from the change is open.
 - nextpnr reports one worst path per clock, so the slack left on the read
   enables of the cine FIFO RAM was not read.
 - The pixel FIFO RAM output into `pixel_held` is the next limit, 0.06 ns
