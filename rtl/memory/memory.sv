@@ -302,8 +302,7 @@ module memory #(
     logic       reader_active, reader_idle, reader_start;
     logic [9:0] reader_record;
 
-    // Hold the word for the writer in a register of its own, the output
-    // register of the RAM, so the header decode starts from a register. It
+    // The word for the writer is valid from the cycle after its pop. It
     // empties while the engine reset is seen, as the FIFO does.
     logic        cine_head_valid, cine_head_pop;
 
