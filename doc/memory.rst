@@ -1402,9 +1402,9 @@ Every seed now meets 167 MHz. On seeds 1 to 3 the worst path is the
 block RAM output of the pixel FIFO into ``pixel_held`` (5.62 to 5.95 ns, of
 which 4.26 ns is the clock-to-output), and on seed 4 the arbiter pick into
 the controller address. The block keeps its 13 block RAMs and has 129 flops
-fewer. On seed 1 of the whole design the memory clock met 125 MHz at
-132.38 MHz (``runs/ooc-units.md``), where the cine writer's ring state was
-the slowest path.
+fewer. On seeds 1 and 3 of the whole design the memory clock met 125 MHz
+at 132.38 and 146.24 MHz (``runs/ooc-units.md``), with no worst path in
+the cine FIFO.
 
 What was checked
 ----------------

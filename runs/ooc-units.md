@@ -585,19 +585,24 @@ other cases were not compared this way.
 `cine FIFO RAM`, and the floorplan bound them and the read-out FIFO RAMs
 beside their logic as before (17 memory and output block RAMs).
 
-`make pnr SEED=1` then placed and routed the whole design once, with the
-flow of `runs/pnr-18`. Every clock met its target, no log line reports hold,
-and the routed timing, crossing, skew and packing steps passed
-(`pnr: seed 1, 0 of 5 post-route steps failed`). The rules `cine FIFO RAM`
+`make pnr SEED=1` and `make pnr SEED=3` then placed and routed the whole
+design, one after the other, with the flow of `runs/pnr-18`. On both seeds
+every clock met its target, no log line reports hold, and the routed
+timing, crossing, skew and packing steps passed
+(`pnr: seed N, 0 of 5 post-route steps failed`). The rules `cine FIFO RAM`
 and `pixel FIFO RAM` matched their 2 and 3 block RAMs.
 
-| Clock | Target | `runs/pnr-18` seed 1 | `259fe57` seed 1 |
-| --- | --- | --- | --- |
-| conditioning | 120 | 146.0 | 143.00 |
-| transmit | 160 | 165.4 | 168.41 |
-| engine | 90 | 112.3 | 136.09 |
-| memory | 125 | 142.1 | 132.38 |
-| bridge | 100 | 146.1 | 129.23 |
+| Clock | Target | `runs/pnr-18` seed 1 | `259fe57` seed 1 | `runs/pnr-18` seed 3 | `259fe57` seed 3 |
+| --- | --- | --- | --- | --- | --- |
+| conditioning | 120 | 146.0 | 143.00 | 134.9 | 140.06 |
+| transmit | 160 | 165.4 | 168.41 | 172.3 | 165.43 |
+| engine | 90 | 112.3 | 136.09 | 118.7 | 131.49 |
+| memory | 125 | 142.1 | 132.38 | 147.0 | 146.24 |
+| bridge | 100 | 146.1 | 129.23 | 131.2 | 127.47 |
+
+On seed 3 the memory clock ends in the register crossing's write data into
+the distributed RAM of the last event per slot in `cine_writer` (2.28 ns in
+one hop), not in a cine FIFO path.
 
 The cine FIFO output into `cine_head` of `runs/pnr-18` no longer exists.
 The memory clock is 9.7 MHz lower on this seed and now ends in the ring
@@ -616,8 +621,8 @@ routing   1.86  4.44 Net image_memory.register_word_TRELLIS_FF_Q_9_DI_..._CCU2C_
 
 Not run or not checked:
 
-- Only seed 1 of the whole design was run, so whether the lower memory
-  clock is the placement of this seed or follows from the change is open.
+- Seeds 2 and 4 of the whole design were not run. Whether the lower memory
+  clock of seed 1 is its placement or follows from the change is open.
 - nextpnr reports one worst path per clock, so the slack left on the read
   enables of the cine FIFO RAM was not read.
 - The pixel FIFO RAM output into `pixel_held` is the next limit, 0.06 ns
