@@ -771,9 +771,10 @@ Not run or not checked:
 - The pixel FIFO RAM output into `pixel_held` is the next limit, 0.06 ns
   inside the target on seed 3.
 - The other units of the list were not run again.
-- `make sim-icarus` stops in elaboration at
+- `make sim-icarus` stopped in elaboration at
   `rtl/conditioning/conditioning_slice.sv:200` (`product_3`), on `f7d0f83`
-  as well, so the four-state run was not made.
+  as well, so the four-state run was not made on this change. `11fcb32`
+  assigns `product_4` element by element, after which it passes.
 
 ## Failed runs
 
