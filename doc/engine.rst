@@ -94,6 +94,44 @@ the same as with the compare in slot 5. The carry chains then end in a flop
 and do not reach ``schedule_row``, which enables 83 flops. In simulation
 ``credit_flags_match`` checks the flags against the compare of slot 5.
 
+Row and size flags
+~~~~~~~~~~~~~~~~~~
+
+The other compares of the row decision are registered in the same way, so
+that ``schedule_row`` and the state, row and copy logic behind it see only
+flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Registered every cycle from
+     - Used in slot 5 for
+   * - ``row_first``
+     - ``row == 0``
+     - waiting for ``transmit_ready``, ``transmit_take``, the column load
+   * - ``row_at_end``
+     - ``row == event_last_row``
+     - the end of a group
+   * - ``group_at_end``
+     - ``row_group == event_groups - 1``
+     - the end of the event, the next transmit starts
+
+The row counters change only in the cycle after ``PRIME`` or after a row
+decision, and the image size only during the setup. The flags therefore
+equal the compares of slot 5 whenever a row can be decided, and in
+simulation ``row_flags_match`` checks them in every slot 5 of ``RUN``.
+
+The image size is loaded in the cycle after ``event_begin`` (``size_load``)
+from ``size_groups`` and ``size_last_row``, which hold the clamped
+``IMG_COLS`` and ``IMG_ROWS`` of the previous cycle. The decode of the picked
+buffer index then ends in one flop instead of the enables and resets of the
+15 size flops. Nothing reads the size before ``PRIME``, and
+``size_load_match`` compares it from ``PRIME`` to ``DRAIN`` with a load in the
+``event_begin`` cycle. A reset in the cycle after ``event_begin`` skips the
+load, which is harmless because the first event after a reset loads the size
+whatever its index.
+
 Cine copy
 ~~~~~~~~~
 

@@ -221,13 +221,14 @@ module engine_control #(
     logic        can_header, can_row;
     logic        decide;
     logic        schedule_header, schedule_row;
+    logic        row_first, row_at_end, group_at_end;
     logic        row_is_last;
 
     assign decide = slot == 3'd5;
-    assign row_is_last = row_group == event_groups - 5'd1 && row == event_last_row;
+    assign row_is_last = group_at_end && row_at_end;
     assign schedule_header = decide && state == DESCRIPTOR && can_header;
-    assign schedule_row = decide && state == RUN && can_row && (row != '0 || transmit_ready);
-    assign transmit_take = schedule_row && row == '0;
+    assign schedule_row = decide && state == RUN && can_row && (!row_first || transmit_ready);
+    assign transmit_take = schedule_row && row_first;
 
     // token line to the adder tree output
     logic [TOKEN_DELAY-1:0] token_valid, token_header, token_last;
@@ -309,6 +310,9 @@ module engine_control #(
 
     logic [24:0] pick_fields;
     logic [3:0]  pick_index;
+    logic [4:0]  size_groups;
+    logic [9:0]  size_last_row;
+    logic        size_load;
 
     assign pick_fields = pick ? waiting_fields[1] : waiting_fields[0];
     assign pick_index = pick_fields[24:21];
@@ -322,9 +326,15 @@ module engine_control #(
             lane <= '0;
             multiply_count <= '0;
             size_valid <= 1'b0;
+            size_load <= 1'b0;
             transmit_start <= 1'b0;
         end else begin
             transmit_start <= 1'b0;
+
+            // Load the clamped size in the cycle after event_begin, so the
+            // pick decode ends in this flop and not in the enables and
+            // resets of the size registers. Nothing reads them before PRIME.
+            size_load <= event_begin && (pick_index == '0 || !size_valid);
 
             case (state)
                 IDLE: begin
@@ -444,13 +454,16 @@ module engine_control #(
             kappa <= phase_kappa;
             event_shift <= sum_shift;
 
-            // the image size changes only at event 0 of a frame
-            if (pick_index == '0 || !size_valid) begin
-                event_groups <= image_groups == '0 ? 5'd1
-                              : image_groups > 5'd24 ? 5'd24 : image_groups;
-                event_last_row <= image_rows == '0 ? 10'd0
-                                : image_rows > 10'd512 ? 10'd511 : image_rows - 10'd1;
-            end
+        end
+
+        // the image size changes only at event 0 of a frame
+        size_groups <= image_groups == '0 ? 5'd1
+                     : image_groups > 5'd24 ? 5'd24 : image_groups;
+        size_last_row <= image_rows == '0 ? 10'd0
+                       : image_rows > 10'd512 ? 10'd511 : image_rows - 10'd1;
+        if (size_load) begin
+            event_groups <= size_groups;
+            event_last_row <= size_last_row;
         end
 
         // virtual source from the table
@@ -519,6 +532,25 @@ module engine_control #(
 
     assign source_offset = {{8{event_x0[15]}}, event_x0} - {{8{source_x[15]}}, source_x};
 
+`ifndef SYNTHESIS
+    // check the late size load against a load in the event_begin cycle
+    logic [4:0] check_groups;
+    logic [9:0] check_last_row;
+
+    always @(posedge clk) begin
+        if (event_begin && (pick_index == '0 || !size_valid)) begin
+            check_groups <= image_groups == '0 ? 5'd1
+                          : image_groups > 5'd24 ? 5'd24 : image_groups;
+            check_last_row <= image_rows == '0 ? 10'd0
+                            : image_rows > 10'd512 ? 10'd511 : image_rows - 10'd1;
+        end
+        if (!rst && state inside {PRIME, DESCRIPTOR, RUN, DRAIN}
+            && (event_groups != check_groups || event_last_row != check_last_row))
+            $error("%m: size_load_match failed, size %0d groups and last row %0d against %0d and %0d",
+                   event_groups, event_last_row, check_groups, check_last_row);
+    end
+`endif
+
     // schedule rows and headers
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -543,9 +575,9 @@ module engine_control #(
                 next_more_groups <= 1'b0;
             end else if (schedule_row) begin
                 next_kind <= ROW;
-                next_first_row <= row == '0;
+                next_first_row <= row_first;
                 next_last <= row_is_last;
-                next_more_groups <= row_group != event_groups - 5'd1;
+                next_more_groups <= !group_at_end;
             end
 
             // move to the next frame after slot 7
@@ -577,7 +609,7 @@ module engine_control #(
 
     // step the row values after each scheduled row
     always_ff @(posedge clk) begin
-        if (state == PRIME || (schedule_row && row == event_last_row)) begin
+        if (state == PRIME || (schedule_row && row_at_end)) begin
             row <= '0;
             row_step <= 22'(dz_squared);
             row_source_step <= 24'(source_step_first);
@@ -599,6 +631,27 @@ module engine_control #(
             end
         end
     end
+
+    // Compare the row a cycle ahead, to keep the compares off schedule_row
+    // and the state, row and copy decisions behind it. The row changes only
+    // after PRIME or a decision and the size only during the setup, so the
+    // flags of slot 5 equal the compares of that slot.
+    always_ff @(posedge clk) begin
+        row_first <= row == '0;
+        row_at_end <= row == event_last_row;
+        group_at_end <= row_group == event_groups - 5'd1;
+    end
+
+`ifndef SYNTHESIS
+    // check the early row flags against the compares of the decision slot
+    always @(posedge clk) begin
+        if (!rst && decide && state == RUN
+            && (row_first != (row == '0) || row_at_end != (row == event_last_row)
+                || group_at_end != (row_group == event_groups - 5'd1)))
+            $error("%m: row_flags_match failed, early flags %0d %0d %0d at row %0d of group %0d",
+                   row_first, row_at_end, group_at_end, row, row_group);
+    end
+`endif
 
     // issue word of the next cycle
     logic [2:0] slot_next;
