@@ -49,7 +49,9 @@ swapped. The line store word arrives three cycles after the address. Each
 of its block RAMs ends in its own output register, and the output register
 of the line store that follows drives the lane. The rotation table is read one cycle before the line store data
 arrive and uses the output register of its block RAM, followed by a fabric
-register in the lane. The adder tree sums the
+register in the lane. The operands of the three multipliers are fabric
+registers, and each product is held in the output register of its
+MULT18X18D, so no fabric route follows a multiplier. The adder tree sums the
 32 lanes and scales the sum to the per-event partial. The event's buffer is
 released when its last pixel has reached the pixel FIFO, or after its cine
 copy (see :doc:`cine`).
@@ -531,7 +533,10 @@ requirements.
 The generators exceed their LUT budget by 24% and the lanes by 5% (see
 Known issues). The table was not measured again for the third line store
 cycle, which adds 13 flops to each lane (the longer share and rotation index
-delays) and 4 reset copies plus one per lane group to the engine. The distributed RAM of a generator holds the column offsets
+delays) and 4 reset copies plus one per lane group to the engine. Nor was
+it measured again after the products moved into the multiplier output
+registers, which removes 99 flops from each lane (41,900 to 38,732 flops for
+the whole engine in ``flow/ooc_unit.sh``, with 12,493 LUT4 and 11,548 CCU2C). The distributed RAM of a generator holds the column offsets
 (4 DPR16X4) and two copies of the multiples of ``KAPPA`` (8 DPR16X4), one for
 each read address.
 

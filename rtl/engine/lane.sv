@@ -120,14 +120,58 @@ module lane (
         .c(table_c), .dm(table_dm), .dp(table_dp)
     );
 
-    // three products, registered on both sides of the multipliers
+    // Register the three products in the multiplier output registers. A
+    // product flop in the fabric adds a route behind each multiplier, and
+    // the multipliers may sit far from their operands.
+    logic [2:0][17:0] multiplicand, multiplier;
+    logic [2:0][35:0] product;
     logic signed [35:0] k1, k2, k3;
 
-    always_ff @(posedge clk) begin
-        k1 <= table_c * sum_ab;
-        k2 <= table_dm * a_operand;
-        k3 <= table_dp * b_operand;
+    assign multiplicand = {table_dp, table_dm, table_c};
+    assign multiplier = {b_operand, a_operand, sum_ab};
+
+    for (genvar m = 0; m < 3; m++) begin : rotation_product
+        /* verilator lint_off PINMISSING */
+        MULT18X18D #(
+            .REG_OUTPUT_CLK("CLK0"),
+            .REG_OUTPUT_CE("CE0"),
+            .REG_OUTPUT_RST("RST0"),
+            .RESETMODE("SYNC"),
+            .GSR("DISABLED")
+        ) multiply (
+            .A17(multiplicand[m][17]), .A16(multiplicand[m][16]), .A15(multiplicand[m][15]),
+            .A14(multiplicand[m][14]), .A13(multiplicand[m][13]), .A12(multiplicand[m][12]),
+            .A11(multiplicand[m][11]), .A10(multiplicand[m][10]), .A9(multiplicand[m][9]),
+            .A8(multiplicand[m][8]), .A7(multiplicand[m][7]), .A6(multiplicand[m][6]),
+            .A5(multiplicand[m][5]), .A4(multiplicand[m][4]), .A3(multiplicand[m][3]),
+            .A2(multiplicand[m][2]), .A1(multiplicand[m][1]), .A0(multiplicand[m][0]),
+            .B17(multiplier[m][17]), .B16(multiplier[m][16]), .B15(multiplier[m][15]),
+            .B14(multiplier[m][14]), .B13(multiplier[m][13]), .B12(multiplier[m][12]),
+            .B11(multiplier[m][11]), .B10(multiplier[m][10]), .B9(multiplier[m][9]),
+            .B8(multiplier[m][8]), .B7(multiplier[m][7]), .B6(multiplier[m][6]), .B5(multiplier[m][5]),
+            .B4(multiplier[m][4]), .B3(multiplier[m][3]), .B2(multiplier[m][2]), .B1(multiplier[m][1]),
+            .B0(multiplier[m][0]),
+            .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0),
+            .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0), .C3(1'b0),
+            .C2(1'b0), .C1(1'b0), .C0(1'b0),
+            .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+            .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+            .P35(product[m][35]), .P34(product[m][34]), .P33(product[m][33]), .P32(product[m][32]),
+            .P31(product[m][31]), .P30(product[m][30]), .P29(product[m][29]), .P28(product[m][28]),
+            .P27(product[m][27]), .P26(product[m][26]), .P25(product[m][25]), .P24(product[m][24]),
+            .P23(product[m][23]), .P22(product[m][22]), .P21(product[m][21]), .P20(product[m][20]),
+            .P19(product[m][19]), .P18(product[m][18]), .P17(product[m][17]), .P16(product[m][16]),
+            .P15(product[m][15]), .P14(product[m][14]), .P13(product[m][13]), .P12(product[m][12]),
+            .P11(product[m][11]), .P10(product[m][10]), .P9(product[m][9]), .P8(product[m][8]),
+            .P7(product[m][7]), .P6(product[m][6]), .P5(product[m][5]), .P4(product[m][4]),
+            .P3(product[m][3]), .P2(product[m][2]), .P1(product[m][1]), .P0(product[m][0])
+        );
+        /* verilator lint_on PINMISSING */
     end
+
+    assign k1 = signed'(product[0]);
+    assign k2 = signed'(product[1]);
+    assign k3 = signed'(product[2]);
 
     // combine and drop 15 bits
     always_ff @(posedge clk) begin
