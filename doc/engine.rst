@@ -565,8 +565,9 @@ Known issues
   updates 38 CCU2C. The multiplexers could go into the carry chain of the next
   subtraction with hand-instantiated CCU2C cells, at about 90 more flops per
   ring. That is not done.
-* The engine uses 41,458 flip-flops, half of the device. The ring holds 8
-  columns of about 50 bits in every generator, plus the remainders in flight.
+* The engine uses 38,732 flip-flops out of context, almost half of the
+  device. The ring holds 8 columns of about 50 bits in every generator, plus
+  the remainders in flight.
 * The project synthesis still maps every synchronous reset to logic
   (``NO_SYNC_RESET_FLOPS`` in the ``Makefile``). The engine then takes
   14,635 LUT4 and 11,577 CCU2C (37,789 LUT4 sites), 2,231 sites more than in

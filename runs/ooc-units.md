@@ -444,8 +444,10 @@ setup     0.29  9.43 Source control.event_last_row_TRELLIS_FF_Q_9.LSR
 
 Registering the size-load condition ahead of `event_begin`, and the
 `row_is_last` compare ahead of the row decision, would take these two paths
-apart. Neither was tried. The lowest engine seed is 16 MHz below that of
-`85f27cb`, so the credit change alone does not close the engine.
+apart. Both were made later, see
+[Row flags, size load and lane products](#row-flags-size-load-and-lane-products).
+The lowest engine seed is 16 MHz below that of `85f27cb`, so the credit
+change alone does not close the engine.
 
 The memory block still misses 167 MHz on seeds 1 to 3, by 1.4 to 4.4 MHz.
 No worst path ends in a side FIFO any more. On all three it is the cine FIFO
@@ -471,6 +473,146 @@ which changes the stalls of the cine copy, and a word held in the spare
 could outlast the reset of the FIFO until `engine_reset_seen` rises. A
 version that keeps the pointers of today needs a read-ahead inside
 `async_fifo`, which was not written. The whole design was not placed and routed with these changes.
+
+## Row flags, size load and lane products
+
+Two more changes answer the engine paths above and the one that followed
+them. The row compares and the size load of `engine_control` are
+registered a cycle ahead (`5e616e0`), and the three rotation products of
+each lane are held in the output registers of their MULT18X18D (`d266207`).
+`5e616e0` was run by `make ooc OOC_UNITS=engine OOC_JOBS=4` and `make ooc
+OOC_UNITS=engine_control OOC_JOBS=3`, and `d266207` by `flow/ooc_unit.sh
+--seed` in a build folder of its own, with at most four of these nextpnr
+runs at a time. Up to 15 other nextpnr runs and CI simulations shared the
+machine (load average 16 to 54 on 15 cores).
+
+### Row flags and size load (`5e616e0`)
+
+`row_first`, `row_at_end` and `group_at_end` are registered every cycle from
+`row == 0`, `row == event_last_row` and `row_group == event_groups - 1`.
+The row counters change only in the cycle after `PRIME` or a decision, and
+the size only during the setup, so in slot 5 the flags equal the compares
+of that slot. The image size is loaded in the cycle after `event_begin`
+from `size_groups` and `size_last_row`, which hold the clamped size
+registers of the cycle before, so the decode of the picked index ends in
+the single flop `size_load`. Nothing reads the size before `PRIME`. Two
+simulation checks compare the new values with the old decodes,
+`row_flags_match` in every slot 5 of `RUN` and `size_load_match` from
+`PRIME` to `DRAIN`. `engine_control` grows from 601 LUT4 and 905 flops to
+606 LUT4 and 924 flops.
+
+`make lint`, `make unit SIM_JOBS=2` (7 benches) and `make sim-ci
+SIM_JOBS=3` (40 cases in 1,755 s) passed on `5e616e0`, and no log has a
+message of either check. Each check was seen to fire in a copy of the tree
+with one planted fault, on case `reduced`. With `group_at_end` compared
+against `event_groups` instead of `event_groups - 1`, 512 errors were
+reported, and with `size_last_row` set to `IMG_ROWS` instead of
+`IMG_ROWS - 1`, 4,316:
+
+```
+row_flags_match failed, early flags 1 0 0 at row 0 of group 1
+size_load_match failed, size 2 groups and last row 64 against 2 and 63
+```
+
+The limiting paths of seeds 1 and 4 are gone. Seeds 1, 3 and 4 now end in
+a lane multiplier and pass, but seed 2 falls to 110.55 MHz on the same kind
+of path, after 4,552 s in router1 (508 to 629 s on the others):
+
+```
+seed 2, clk, 110.55 MHz
+clk-to-q  0.40  0.40 Source channel[5].datapath.rotation.dp_TRELLIS_FF_Q.Q
+routing   3.85  4.25 Net channel[5].datapath.table_dm[0] (32,57) -> (114,58)
+logic     3.07  7.32 Source channel[5].datapath.rotation.dm_MULT18X18D_A9.P1
+routing   1.73  9.05 Net channel[5].datapath.rotation.dm_MULT18X18D_A9_P9[1] (114,58) -> (88,59)
+setup     0.00  9.05 Source channel[5].datapath.k2_TRELLIS_FF_Q_2.M
+3.46 ns logic, 5.59 ns routing
+
+ooc: FAILED engine seed 2: clk 110.55 misses 120 MHz
+ooc: 1 faults in 1 units
+```
+
+On all four seeds the path runs from an operand register of the lane (the
+rotation table output or `sum_ab`) into an unregistered multiplier and on
+to the fabric product flop `k1`, `k2` or `k3`. Out of context nothing binds
+the multipliers, and the one of seed 2 was placed 82 columns from its
+operand. Its product flop was placed a further 26 columns away. In the
+whole design `scripts/floorplan.py` puts the three multipliers of each lane
+beside its RAMs, so the first hop is shorter there.
+
+### Lane products (`d266207`)
+
+The products `k1`, `k2` and `k3` move from fabric flops into the output
+registers of the three MULT18X18D, instantiated in `lane` with
+`REG_OUTPUT_CLK` set to `CLK0`, as `conditioning_slice` does. The latency
+and every result are unchanged. The route behind each multiplier is gone,
+and so are 99 flops per lane.
+
+`make lint`, `make unit SIM_JOBS=2` and `make sim-ci SIM_JOBS=3` (40 cases
+in 1,506 s) passed on `d266207`, with no message of any simulation check.
+The lane alone (`make ooc OOC_UNITS=lane`) goes from 94 LUT4 and 536 flops
+to 91 LUT4 and 437 flops and now ends at the multiplier inputs, with the
+2.63 ns setup of the registered multiplier in place of the 3.07 ns through
+it and the route that followed:
+
+```
+seed 3, engine, clk, 151.65 MHz
+clk-to-q  0.40  0.40 Source channel[3].datapath.rotation.dp_TRELLIS_FF_Q.Q
+routing   3.56  3.96 Net channel[3].datapath.multiplicand[18] (43,59) -> (118,58)
+setup     2.63  6.59 Source channel[3].datapath.rotation_product[1].multiply.A0
+3.03 ns logic, 3.56 ns routing
+```
+
+On seed 4 of the engine (137.91 MHz) the worst path has left the lanes. It
+runs in the transmit generator from `radicand` through the `fits` compare
+of the square root and the kappa select into the `root_phase` adder
+(2.78 ns logic, 4.47 ns routing, 1.63 and 1.85 ns of it in two hops along
+column 111).
+
+### Figures
+
+| Unit and clock | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+| --- | --- | --- | --- | --- | --- | --- |
+| engine `clk` | `2afc80e` | 106.03 | 124.16 | 132.38 | 116.52 | fail |
+| engine `clk` | `5e616e0` | 131.91 | 110.55 | 132.61 | 131.93 | fail |
+| engine `clk` | `d266207` | not finished | not finished | 151.65 | 137.91 | no verdict |
+| engine_control `clk` | `2afc80e` | 168.18 | 163.96 | 164.45 | 159.57 | pass |
+| engine_control `clk` | `5e616e0` | 179.92 | 175.32 | 179.76 | 173.94 | pass |
+| lane `clk` | `85f27cb` | 179.57 | 177.71 | 180.12 | 177.59 | pass |
+| lane `clk` | `d266207` | 239.64 | 235.24 | 238.55 | 241.43 | pass |
+
+The target is 120 MHz. The lane RTL did not change from `85f27cb` to
+`5e616e0`, and `engine_control` is the same on `5e616e0` and `d266207`, so
+neither unit was run on the other commit. `engine_control` alone now ends
+on every seed in the aperture limit step, from `limit_remainder` or
+`row_limit_remainder` through two carry chains into `row_limit` (2.2 ns
+logic, 3.3 to 3.5 ns routing).
+
+| Unit | RTL | LUT4 | CCU2C | FF | Other |
+| --- | --- | --- | --- | --- | --- |
+| engine | `2afc80e` | 12,492 | 11,552 | 41,881 | 32 PDPW16KD, 1 DP16KD, 96 MULT18X18D, 423 DPR16X4 |
+| engine | `5e616e0` | 12,486 | 11,556 | 41,900 | the same |
+| engine | `d266207` | 12,493 | 11,548 | 38,732 | the same |
+
+### Not run or not checked
+
+- The whole design was not placed and routed with these changes, so the
+  engine figures in place are those of `runs/pnr-18`. `make pack`
+  on `d266207` passed, and the floorplan placed all 112 multipliers under
+  their new names (`rotation_product[m].multiply`). The whole design then
+  has 30,170 LUT4, 14,133 CCU2C and 60,561 flops.
+- Hold is not reported out of context. The multiplier output registers
+  change the hold paths into the lane combine, which only the whole design
+  times.
+- Only the planted faults named above were run. Whether any CI case brings
+  a reset into the cycle after `event_begin`, where the size load is
+  skipped, was not measured.
+- The transmit generator path of seed 4 was not changed.
+- Seeds 1 and 2 of the engine on `d266207` were still in router1 when this
+  record was written, seed 1 with 545 arcs left after 3,783 s and seed 2
+  with 113 left after 1,661 s. Their estimates after placement were 128.12
+  and 107.02 MHz (116.12 and 84.97 MHz on `5e616e0`, which routed to 131.91
+  and 110.55 MHz). The engine therefore has no table verdict on `d266207`,
+  and whether seed 2 meets 120 MHz is not known.
 
 ## Failed runs
 
