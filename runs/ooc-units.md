@@ -562,7 +562,11 @@ setup     2.63  6.59 Source channel[3].datapath.rotation_product[1].multiply.A0
 3.03 ns logic, 3.56 ns routing
 ```
 
-On seed 4 of the engine (137.91 MHz) the worst path has left the lanes. It
+Seed 2 now meets 138.29 MHz after 2,773 s in router1. Its worst path runs
+from the event table, a DP16KD read without its output register (4.26 ns
+clock to output), through the `lane_offset` subtraction of `engine_control`
+(5.34 ns logic, 1.89 ns routing). On seed 4 of the engine (137.91 MHz) the
+worst path has left the lanes as well. It
 runs in the transmit generator from `radicand` through the `fits` compare
 of the square root and the kappa select into the `root_phase` adder
 (2.78 ns logic, 4.47 ns routing, 1.63 and 1.85 ns of it in two hops along
@@ -574,7 +578,7 @@ column 111).
 | --- | --- | --- | --- | --- | --- | --- |
 | engine `clk` | `2afc80e` | 106.03 | 124.16 | 132.38 | 116.52 | fail |
 | engine `clk` | `5e616e0` | 131.91 | 110.55 | 132.61 | 131.93 | fail |
-| engine `clk` | `d266207` | not finished | not finished | 151.65 | 137.91 | no verdict |
+| engine `clk` | `d266207` | not finished | 138.29 | 151.65 | 137.91 | no verdict |
 | engine_control `clk` | `2afc80e` | 168.18 | 163.96 | 164.45 | 159.57 | pass |
 | engine_control `clk` | `5e616e0` | 179.92 | 175.32 | 179.76 | 173.94 | pass |
 | lane `clk` | `85f27cb` | 179.57 | 177.71 | 180.12 | 177.59 | pass |
@@ -606,13 +610,12 @@ logic, 3.3 to 3.5 ns routing).
 - Only the planted faults named above were run. Whether any CI case brings
   a reset into the cycle after `event_begin`, where the size load is
   skipped, was not measured.
-- The transmit generator path of seed 4 was not changed.
-- Seeds 1 and 2 of the engine on `d266207` were still in router1 when this
-  record was written, seed 1 with 545 arcs left after 3,783 s and seed 2
-  with 113 left after 1,661 s. Their estimates after placement were 128.12
-  and 107.02 MHz (116.12 and 84.97 MHz on `5e616e0`, which routed to 131.91
-  and 110.55 MHz). The engine therefore has no table verdict on `d266207`,
-  and whether seed 2 meets 120 MHz is not known.
+- The transmit generator path of seed 4 and the event table path of seed 2
+  were not changed.
+- Seed 1 of the engine on `d266207` was still in router1 when this record
+  was written, with 545 arcs left after 3,783 s. Its estimate after
+  placement was 128.12 MHz (116.12 MHz on `5e616e0`, which routed to
+  131.91 MHz). The engine therefore has no table verdict on `d266207`.
 
 ## Failed runs
 
