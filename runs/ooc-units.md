@@ -613,7 +613,7 @@ logic, 3.3 to 3.5 ns routing).
 - The transmit generator path of seed 4 and the event table path of seed 2
   were not changed.
 - Seed 1 of the engine on `d266207` was still in router1 when this record
-  was written, with 545 arcs left after 3,783 s. Its estimate after
+  was written, with 477 arcs left after 4,693 s. Its estimate after
   placement was 128.12 MHz (116.12 MHz on `5e616e0`, which routed to
   131.91 MHz). The engine therefore has no table verdict on `d266207`.
 
