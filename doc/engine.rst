@@ -49,7 +49,9 @@ swapped. The line store word arrives three cycles after the address. Each
 of its block RAMs ends in its own output register, and the output register
 of the line store that follows drives the lane. The rotation table is read one cycle before the line store data
 arrive and uses the output register of its block RAM, followed by a fabric
-register in the lane. The adder tree sums the
+register in the lane. The operands of the three multipliers are fabric
+registers, and each product is held in the output register of its
+MULT18X18D, so no fabric route follows a multiplier. The adder tree sums the
 32 lanes and scales the sum to the per-event partial. The event's buffer is
 released when its last pixel has reached the pixel FIFO, or after its cine
 copy (see :doc:`cine`).
@@ -93,6 +95,44 @@ flags equal the compares of the decision cycle itself, and the schedule is
 the same as with the compare in slot 5. The carry chains then end in a flop
 and do not reach ``schedule_row``, which enables 83 flops. In simulation
 ``credit_flags_match`` checks the flags against the compare of slot 5.
+
+Row and size flags
+~~~~~~~~~~~~~~~~~~
+
+The other compares of the row decision are registered in the same way, so
+that ``schedule_row`` and the state, row and copy logic behind it see only
+flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Registered every cycle from
+     - Used in slot 5 for
+   * - ``row_first``
+     - ``row == 0``
+     - waiting for ``transmit_ready``, ``transmit_take``, the column load
+   * - ``row_at_end``
+     - ``row == event_last_row``
+     - the end of a group
+   * - ``group_at_end``
+     - ``row_group == event_groups - 1``
+     - the end of the event, the next transmit starts
+
+The row counters change only in the cycle after ``PRIME`` or after a row
+decision, and the image size only during the setup. The flags therefore
+equal the compares of slot 5 whenever a row can be decided, and in
+simulation ``row_flags_match`` checks them in every slot 5 of ``RUN``.
+
+The image size is loaded in the cycle after ``event_begin`` (``size_load``)
+from ``size_groups`` and ``size_last_row``, which hold the clamped
+``IMG_COLS`` and ``IMG_ROWS`` of the previous cycle. The decode of the picked
+buffer index then ends in one flop instead of the enables and resets of the
+15 size flops. Nothing reads the size before ``PRIME``, and
+``size_load_match`` compares it from ``PRIME`` to ``DRAIN`` with a load in the
+``event_begin`` cycle. A reset in the cycle after ``event_begin`` skips the
+load, which is harmless because the first event after a reset loads the size
+whatever its index.
 
 Cine copy
 ~~~~~~~~~
@@ -493,7 +533,10 @@ requirements.
 The generators exceed their LUT budget by 24% and the lanes by 5% (see
 Known issues). The table was not measured again for the third line store
 cycle, which adds 13 flops to each lane (the longer share and rotation index
-delays) and 4 reset copies plus one per lane group to the engine. The distributed RAM of a generator holds the column offsets
+delays) and 4 reset copies plus one per lane group to the engine. Nor was
+it measured again after the products moved into the multiplier output
+registers, which removes 99 flops from each lane (41,900 to 38,732 flops for
+the whole engine in ``flow/ooc_unit.sh``, with 12,493 LUT4 and 11,548 CCU2C). The distributed RAM of a generator holds the column offsets
 (4 DPR16X4) and two copies of the multiples of ``KAPPA`` (8 DPR16X4), one for
 each read address.
 
@@ -522,8 +565,9 @@ Known issues
   updates 38 CCU2C. The multiplexers could go into the carry chain of the next
   subtraction with hand-instantiated CCU2C cells, at about 90 more flops per
   ring. That is not done.
-* The engine uses 41,458 flip-flops, half of the device. The ring holds 8
-  columns of about 50 bits in every generator, plus the remainders in flight.
+* The engine uses 38,732 flip-flops out of context, almost half of the
+  device. The ring holds 8 columns of about 50 bits in every generator, plus
+  the remainders in flight.
 * The project synthesis still maps every synchronous reset to logic
   (``NO_SYNC_RESET_FLOPS`` in the ``Makefile``). The engine then takes
   14,635 LUT4 and 11,577 CCU2C (37,789 LUT4 sites), 2,231 sites more than in
