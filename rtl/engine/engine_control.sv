@@ -544,7 +544,7 @@ module engine_control #(
             check_last_row <= image_rows == '0 ? 10'd0
                             : image_rows > 10'd512 ? 10'd511 : image_rows - 10'd1;
         end
-        if (!rst && state inside {PRIME, DESCRIPTOR, RUN, DRAIN}
+        if (!rst && (state == PRIME || state == DESCRIPTOR || state == RUN || state == DRAIN)
             && (event_groups != check_groups || event_last_row != check_last_row))
             $error("%m: size_load_match failed, size %0d groups and last row %0d against %0d and %0d",
                    event_groups, event_last_row, check_groups, check_last_row);
