@@ -36,7 +36,7 @@ test:
 # Every lane starts with the stages that its later ones build on, so that a
 # shared stage waits for its first run instead of building beside it.
 RELEASE_LANES := $(TEST_LANES) sim-build,sim-ci,coverage sim-build,sim-ci,sim-full synth,sim-ci,sim-netlist \
-    sim-icarus,model synth,pack,pnr-seeds
+    sim-icarus,model synth,pack,pnr-seeds ooc
 
 release:
 	@BUILD=$(BUILD) scripts/run_stages.sh $(RELEASE_LANES)

@@ -42,6 +42,7 @@ Icarus Verilog 13, GNU make and Python 3 with NumPy and pytest.
 | `make mutants` | planted faults of `tests/mutations.csv`, each must be caught |
 | `make pnr SEED=n` | place and route of one seed, then the timing and hold check, the crossing check, the skew report and `ecppack` |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
+| `make ooc` | every unit placed and routed alone at a third above its clock, seeds 1 to 4 (`runs/ooc-units.md`) |
 | `make model` | Murphi models of the accumulation protocol (needs the rumur package) |
 | `make sim-full` | full-size frames in Verilator with the cine loop recording |
 | `make sim-icarus` | four-state smoke run in Icarus |
