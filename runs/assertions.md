@@ -97,3 +97,33 @@ The full CI list was not run on the planted tree, and no fault was run
 in the unit benches. Faults were stopped at the first message of their
 assertion, so the checks of the case that would have failed later were
 not recorded.
+
+## Assertions of the out-of-context fixes
+
+The out-of-context fixes merged in `ebfe985` add six assertions of the
+same kind. Each was seen to fail on one fault planted in a scratch copy of
+the tree, outside the repository, without a plusarg, one copy per fault.
+
+| File | Label | Planted fault | Case | Fired |
+| --- | --- | --- | --- | --- |
+| `rtl/engine/engine_control.sv` | `credit_flags_match` | `can_row` inverted | `reduced` | yes, 16,850 errors |
+| `rtl/engine/engine_control.sv` | `row_flags_match` | `group_at_end` compared with `event_groups` instead of `event_groups - 1` | `reduced` | yes, 512 errors |
+| `rtl/engine/engine_control.sv` | `size_load_match` | `size_last_row` set to `IMG_ROWS` instead of `IMG_ROWS - 1` | `reduced` | yes, 4,316 errors |
+| `rtl/common/async_fifo.sv` | `taken_word_matches` | a wrong word taken by the cine FIFO output register | `cine_reset_engine` | yes, 38,222 errors |
+| `rtl/conditioning/frontend.sv` | `write_before_check` | window drain cut from 16 to 12 cycles | conditioning unit bench | yes, 4 errors (none at 13 cycles) |
+| `rtl/transmit/transmit.sv` | `launch_exact` | launch register set at pattern count 9 | `reduced`, transmit unit bench | yes in both |
+
+```
+credit_flags_match failed, early flags 1 0 at 1023 free and 0 in flight
+row_flags_match failed, early flags 1 0 0 at row 0 of group 1
+size_load_match failed, size 2 groups and last row 64 against 2 and 63
+taken_word_matches failed, 000010000fffbffff against 10000000000000000, read pointer 1
+launch_exact failed, launch 1 where the decision gives 0 at pattern count 10
+```
+
+A stale credit compare, planted the same way, passed `reduced` without
+`credit_flags_match` firing, because that case never brings the pixel FIFO
+to its limit. Whether any CI case does was not measured. The
+`!pattern_moved` term of the launch register matters only when a pattern
+edge moves at count 10, which no top-level case does. The transmit unit
+bench moves the edge at every count, and `launch_exact` stayed silent there.
