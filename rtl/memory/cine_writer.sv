@@ -172,6 +172,18 @@ module cine_writer (
                                                                 : DATA_BASE + {record, burst_counted[10:0]};
     end
 
+    // flag the header burst with the next burst index
+    // A header clears the index on the edge that would count a capture, so
+    // the flag follows the same order and equals the compare on every edge.
+    logic burst_at_header;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            burst_at_header <= 1'b0;
+        else
+            burst_at_header <= !(state == HUNT && header_act) && burst_counted == 12'(RECORD_BURSTS);
+    end
+
     // The request is registered and drops for the cycle after a capture,
     // as the arbiter expects of every client.
     always_ff @(posedge clk or posedge rst) begin
@@ -187,7 +199,7 @@ module cine_writer (
 
     // A header burst captured after an engine reset is still written, but its
     // frame was abandoned and is not held.
-    assign frame_held = (state == FINISH) && write_taken && (burst_index == 12'(RECORD_BURSTS)) && event_last
+    assign frame_held = (state == FINISH) && write_taken && burst_at_header && event_last
                         && recording;
 
     always_ff @(posedge clk) begin
@@ -302,7 +314,7 @@ module cine_writer (
                 end
 
                 FINISH: begin
-                    if (write_taken && burst_index == 12'(RECORD_BURSTS))
+                    if (write_taken && burst_at_header)
                         state <= HUNT;
                 end
 
@@ -418,6 +430,10 @@ module cine_writer (
         if (!rst && bursts_ready != '0 && write_burst != ((burst_index == 12'(RECORD_BURSTS)) ? HEADER_BASE + 21'(record)
                                                                                               : DATA_BASE + {record, burst_index[10:0]}))
             $error("%m: write_burst_settled failed, burst %0d of record %0d at %h", burst_index, record, write_burst);
+
+    always @(posedge clk)
+        if (!rst && burst_at_header !== (burst_index == 12'(RECORD_BURSTS)))
+            $error("%m: burst_flag_matches failed, flag %b at burst %0d", burst_at_header, burst_index);
 
     always @(posedge clk)
         if (!rst && state == HUNT && next_slot != ((slot + 6'd1 == ring_length) ? 6'd0 : slot + 6'd1))
