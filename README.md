@@ -312,3 +312,34 @@ specification states them.
     carries its frame fields through them. The 40 CI cases pass with it.
     Whether any case starts a frame while the skid still holds pixels of
     the previous one was not checked.
+37. **Moved pattern edge seen three cycles late.** `pattern_phase` sees a
+    toggle edge three transmit cycles after it (the falling-edge sampler and
+    two stages). An edge moved to pattern count 9 or 10 therefore does not
+    stop the pulser launch at count 11, and the pulses start at the planned
+    fire and again after the actual one. An edge moved to count 13, 14 or
+    15 does not stop the fire, which lands at count 3, 2 or 1 of the moved
+    pattern. The transmit unit bench reports these 12 checks as listed
+    misses (`MISS` lines, `doc/testbench.rst`), and `doc/transmit.rst`
+    states the window. The edge moves only when PLL A relocks, which also
+    resets the transmit domain.
+38. **Line-store write enables take no reset.** The write enable, address
+    and data of each line-store channel are registered a cycle before the
+    RAM, without a reset, so a write taken in the cycle a conditioning
+    reset asserts still lands one cycle into the reset, in the buffer that
+    the reset then starts over. The assertion `write_before_check` fails a
+    write into a buffer in the check state or owned by the engine.
+39. **`clock_reset` is not timed alone.** Out of context, router1 stops on
+    an assertion (`it->second.pip != PipId()`) and router2 cannot route the
+    output of the pattern DCCA, also with the buffer bound to the site that
+    the whole design gives it. Its logic (reset synchronizers and the soft
+    reset stretch, 42 LUT4 and 50 flip-flops) is timed only in the routed
+    design.
+40. **Memory unit bench and the cine FIFO.** The memory unit bench never
+    records cine data, so a fault planted in the cine FIFO output register
+    passes `make unit`. The top-level cine cases catch it
+    (`taken_word_matches`, `runs/assertions.md`).
+41. **Block RAM outputs still read without their register.** The pixel FIFO
+    of the memory block keeps its inferred RAM, whose output into
+    `pixel_held` is the limit of the memory block out of context. The
+    project's cell declarations for read_slang have no DP16KD with named
+    port widths, which an 18-bit output register would need.

@@ -100,8 +100,8 @@ not recorded.
 
 ## Assertions of the out-of-context fixes
 
-The out-of-context fixes merged in `ebfe985` add six assertions of the
-same kind. Each was seen to fail on one fault planted in a scratch copy of
+The out-of-context fixes merged in `ebfe985` and `a3b7f5a` add seven
+assertions of the same kind. Each was seen to fail on one fault planted in a scratch copy of
 the tree, outside the repository, without a plusarg, one copy per fault.
 
 | File | Label | Planted fault | Case | Fired |
@@ -112,6 +112,7 @@ the tree, outside the repository, without a plusarg, one copy per fault.
 | `rtl/common/async_fifo.sv` | `taken_word_matches` | a wrong word taken by the cine FIFO output register | `cine_reset_engine` | yes, 38,222 errors |
 | `rtl/conditioning/frontend.sv` | `write_before_check` | window drain cut from 16 to 12 cycles | conditioning unit bench | yes, 4 errors (none at 13 cycles) |
 | `rtl/transmit/transmit.sv` | `launch_exact` | launch register set at pattern count 9 | `reduced`, transmit unit bench | yes in both |
+| `rtl/memory/cine_writer.sv` | `burst_flag_matches` | header burst flag set one burst early (`a3b7f5a`) | `cine_wrap` | yes, 758.7 us |
 
 ```
 credit_flags_match failed, early flags 1 0 at 1023 free and 0 in flight
@@ -119,6 +120,7 @@ row_flags_match failed, early flags 1 0 0 at row 0 of group 1
 size_load_match failed, size 2 groups and last row 64 against 2 and 63
 taken_word_matches failed, 000010000fffbffff against 10000000000000000, read pointer 1
 launch_exact failed, launch 1 where the decision gives 0 at pattern count 10
+burst_flag_matches failed, flag 1 at burst 2047
 ```
 
 A stale credit compare, planted the same way, passed `reduced` without
