@@ -109,14 +109,17 @@ specification states them.
    the engine region, which takes the rest of the die, reached 90.3% of its
    flip-flop sites. Router2 diverges on this netlist (`runs/pnr-11`,
    `runs/pnr-12`), so the flow uses router1.
-2. **Logic above the plan.** 58,334 LUT4 positions and 68,259 flip-flops
-   in the release run at `ad504d6` against the plan's 52,560 LUTs (11.0%
+2. **Logic above the plan.** 58,328 LUT4 positions and 62,001 flip-flops
+   in `make synth` at `a3b7f5a` against the plan's 52,560 LUTs (11.0%
    above), of which about 2,834 are the synchronous resets mapped to logic
    for routability (counted at `80e8003`), and the flip-flops grew with the
-   reset copies, the registered line-store word and the frontend and
-   transmit copies. The delay generators and lanes
+   reset copies and the frontend and transmit copies. The line-store RAM
+   output registers and the lane products held in the multiplier output
+   registers remove about 7,800 of them and the per-channel line-store
+   write registers add about 1,400, so the design has 6,325 fewer than at
+   `3ddd4e2`. The delay generators and lanes
    take 37,703 LUT4 positions against 27,200 (synthesis of `374b315`, the
-   engine is unchanged since). Their restoring
+   generators are unchanged since). Their restoring
    multiplexers would have to move into hand-placed carry chains to come
    nearer (`doc/engine.rst`). Packed, the design fills 77% of the logic
    cells (63,994 `TRELLIS_COMB`). Disconnecting unused carry outputs saved
@@ -127,30 +130,21 @@ specification states them.
 3. **Block RAM above the plan.** 180 of 208 against 154: the rotation tables
    take one PDPW16KD per lane (two lanes cannot share one, since a lane
    reads 33 bits per pixel), and the cine FIFOs four.
-4. **Units out of context.** `make ooc` on the RTL of `85f27cb` met every
-   clock of 20 of the 24 units on seeds 1 to 4 (`runs/ooc-units.md`). The
-   frontend misses `cond_clk` on every seed (83.98 to 113.53 MHz against
-   160 MHz) and `engine_clk` (95.37 to 114.53 MHz against 120 MHz). The line
-   store alone misses `cond_clk` on seeds 1, 2 and 4 (133.94 to 151.06 MHz),
-   the memory block its memory clock on seeds 2, 3 and 4 (162.95 to
-   165.76 MHz against 167 MHz) and the whole engine 120 MHz on seed 2
-   (117.19 MHz). The worst paths are a multiplier output routed 5.0 to
-   8.4 ns to its decimator, line-store RAM outputs and write enables routed
-   across the die, a memory FIFO RAM read without its output register and
-   the engine's credit compare ahead of the row decision. On the RTL of
-   `2afc80e`, with the side FIFO heads in their RAM output registers and the
-   credit compare a cycle earlier, the memory block still misses on seeds
-   1 to 3 (162.65 to 165.62 MHz), limited by the cine FIFO read address,
-   and the whole engine on seeds 1 and 4 (106.03 and 116.52 MHz), limited
-   by the event size load and the last-row compare of `engine_control`. Out of context
-   nothing is floorplanned, and the capture array and the SDRAM pads run as
-   the fabric stand-ins of `flow/ooc/`. `d0e9ce4` registers the multiplier products in
-   the fabric and `37d6dbc` reads the line store through the RAM output
-   registers. The conditioning slice then meets 215.24 to 222.97 MHz, and the
-   line store alone meets `engine_clk` at 147.93 and 144.51 MHz on seeds 1
-   and 2 but still misses `cond_clk` there (145.50 and 147.95 MHz). The
-   frontend has no routed figure on these commits yet
-   (`runs/ooc-units.md`).
+4. **Units out of context.** `make ooc` on the RTL of `ebfe985`
+   (`runs/ooc-units.md`) meets every clock of 23 of the 24 units on
+   seeds 1 to 4, the memory block and the line store included. The
+   frontend misses its conditioning clock on seeds 1, 3 and 4 (141.08 to
+   159.39 MHz against 160 MHz, 161.50 on seed 2) at the oscillator table
+   lookup, six or seven LUT4 from the table index, which out of context is
+   not bound at the die edge as it is in the whole design. Three attempts
+   were made at this clock (the product register and the line-store RAM
+   output registers, the per-channel write registers with the RAMs bound
+   as in place, and the tables in block RAM). The last reached 156.49 to
+   165.37 MHz, seeds 2 and 4 then ending in `capture_control`, and was not
+   kept, because it moves the bound oscillator index and had no routed run
+   of the whole design. ENGINE_SEED1 The capture array and the SDRAM pads
+   run as the fabric stand-ins of `flow/ooc/`, and `clock_reset` is not
+   timed alone (known issue 39).
 5. **Crossing rules and the reset copies.** Synchronizer flops carry a
    `(* synchronizer *)` attribute that the routed dump keeps, the rules name
    them by that mark and their RTL name, a path through logic into a
@@ -245,8 +239,8 @@ specification states them.
     write (`CINE_STATUS` bit 2 rises two cycles later), and a cine header
     costs one cycle per record (`doc/memory.rst`).
 23. **Assertions of the path fixes.** Every registered decision of the path
-    fixes has a simulation assertion against its definition, and none fired
-    in the CI cases. The faults planted for each of them, in a scratch copy
+    fixes and of the out-of-context fixes has a simulation assertion
+    against its definition, and none fired in the CI cases. The faults planted for each of them, in a scratch copy
     outside the repository, and which fired are in `runs/assertions.md`.
 24. **Testbench rebuild.** `mk/sim.mk` now takes a digest of the testbench
     sources before each build and rebuilds when it differs, so an edit made
@@ -301,8 +295,10 @@ specification states them.
 34. **Floorplan gaps.** The 384 `hold_words` flops and the side copies
     (`receive_frontend.side[k]`) of the frontend match no unit rule and
     would be placed freely, and the memory-side regions sit
-    beside the SDRAM command pads, away from the DQ pads. Both matter only
-    with `UNIT_REGIONS=1`.
+    beside the SDRAM command pads, away from the DQ pads. With the
+    line-store write registers, 761 clusters of `make pack` are split
+    between units (542 before), which was not examined. All of this
+    matters only with `UNIT_REGIONS=1`.
 35. **Soft reset with a full queue.** `packet_receiver` raises the soft
     reset pulse even when a full write queue drops the write. The read
     throttle should keep the queue from filling; no case covers it, so this

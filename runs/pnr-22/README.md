@@ -41,7 +41,7 @@ pnr: seed 4, 0 of 5 post-route steps failed
 - Against `runs/pnr-18`, seed by seed, the engine gains 19.5 to 24.2 MHz
   with the row flags, size load and lane products, and transmit gains 23
   to 31 MHz on seeds 1, 3 and 4 with the registered launch (seed 2: 176.0
-  to 172.7 MHz). The memory clock loses 1 to 17 MHz on seeds 1 to 3.
+  to 172.7 MHz). The memory clock loses 5.9 to 16.8 MHz on seeds 1 to 3.
 
 ## Not checked
 
