@@ -60,9 +60,144 @@ The stand-ins keep the module names and ports, so the RTL above them is
 unchanged. When a port list of `capture_unit` or `sdram_pads` changes, the
 stand-in must follow it, or the unit stops in elaboration.
 
+## Results on the RTL of `ebfe985`
+
+`make ooc` ran all 24 units on the RTL of `ebfe985`, seeds 1 to 4, four
+nextpnr runs at a time, while four place-and-route runs of the whole
+design and the CI simulations shared the machine. Every unit but seed 1 of
+the whole engine finished within about 60 minutes. Every unit is routed
+with router1, and the frontend and the line store bind their block RAMs
+(and the frontend its slice multipliers) to the sites of the whole design
+(`bind=` in `flow/ooc/units.txt`). Fmax is after routing, in MHz. The
+memory and `cine_writer` rows are superseded by the runs on `a3b7f5a`
+below, the RTL of `runs/pnr-22`.
+
+| Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| engine | `clk` | 120 | unfinished | 138.29 | 151.65 | 137.91 | fail |
+| frontend | `fe_dclk_p[0]` | 120 | 308.64 | 357.78 | 300.03 | 299.85 | pass |
+| frontend | `fe_dclk_p[1]` | 120 | 289.60 | 314.96 | 332.67 | 287.44 | pass |
+| frontend | `fe_dclk_p[2]` | 120 | 313.68 | 307.41 | 285.55 | 297.71 | pass |
+| frontend | `fe_dclk_p[3]` | 120 | 280.66 | 290.53 | 299.13 | 282.41 | pass |
+| frontend | `cond_clk` | 160 | 159.39 | 161.50 | 150.35 | 141.08 | fail |
+| frontend | `engine_clk` | 120 | 227.53 | 224.01 | 206.14 | 247.28 | pass |
+| memory | `clk` | 167 | 173.07 | 177.94 | 167.98 | 176.68 | pass |
+| memory | `engine_clk` | 120 | 202.02 | 199.40 | 198.18 | 190.84 | pass |
+| memory | `bridge_clk` | 133.4 | 251.57 | 233.86 | 228.57 | 257.33 | pass |
+| capture | `fe_dclk_p[0]` | 120 | 331.24 | 360.88 | 317.06 | 344.71 | pass |
+| capture | `fe_dclk_p[1]` | 120 | 308.64 | 312.89 | 333.00 | 305.06 | pass |
+| capture | `fe_dclk_p[2]` | 120 | 355.62 | 359.71 | 328.19 | 362.58 | pass |
+| capture | `fe_dclk_p[3]` | 120 | 356.25 | 361.40 | 313.09 | 344.35 | pass |
+| capture | `cond_clk` | 160 | 168.41 | 174.86 | 169.41 | 164.23 | pass |
+| conditioning_slice | `clk` | 160 | 220.65 | 216.31 | 209.82 | 204.21 | pass |
+| line_store | `cond_clk` | 160 | 345.07 | 341.06 | 361.40 | 333.44 | pass |
+| line_store | `engine_clk` | 120 | 217.01 | 207.00 | 206.27 | 205.51 | pass |
+| delay_generator | `clk` | 120 | 201.37 | 223.66 | 219.54 | 208.99 | pass |
+| lane | `clk` | 120 | 239.64 | 235.24 | 238.55 | 241.43 | pass |
+| adder_tree | `clk` | 120 | 235.96 | 228.15 | 230.31 | 217.06 | pass |
+| transmit_distance | `clk` | 120 | 194.17 | 195.01 | 196.66 | 187.76 | pass |
+| engine_control | `clk` | 120 | 179.92 | 175.32 | 179.76 | 173.94 | pass |
+| cine_copy | `clk` | 120 | 215.66 | 212.36 | 210.00 | 212.54 | pass |
+| accumulator | `clk` | 167 | 193.91 | 210.30 | 212.99 | 182.45 | pass |
+| sdram_controller | `clk` | 167 | 200.40 | 208.42 | 206.53 | 192.94 | pass |
+| memory_arbiter | `clk` | 167 | 206.74 | 213.95 | 208.12 | 218.63 | pass |
+| output_reader | `clk` | 167 | 212.99 | 209.69 | 200.76 | 209.34 | pass |
+| image_buffers | `clk` | 167 | 279.25 | 291.89 | 278.09 | 276.24 | pass |
+| cine_writer | `clk` | 167 | 198.06 | 188.79 | 201.13 | 200.52 | pass |
+| cine_reader | `clk` | 167 | 272.48 | 268.02 | 295.07 | 294.38 | pass |
+| frame_output | `clk` | 167 | 179.05 | 178.95 | 177.18 | 187.58 | pass |
+| frame_output | `bridge_clk` | 133.4 | 200.56 | 215.47 | 216.92 | 212.36 | pass |
+| bridge | `clk` | 133.4 | 189.93 | 188.68 | 191.68 | 180.86 | pass |
+| transmit | `clk` | 213.4 | 258.33 | 275.03 | 277.47 | 244.62 | pass |
+| safety | `clk` | 3.72 | 242.01 | 256.94 | 253.81 | 273.30 | pass |
+| regbus_cdc | `m_clk` | 133.4 | 860.59 | 1035.20 | 862.07 | 876.42 | pass |
+| regbus_cdc | `s_clk` | 213.4 | 336.81 | 359.97 | 379.94 | 373.83 | pass |
+
+`make ooc` fails on this table with four faults:
+
+```
+ooc: FAILED engine seed 1: not run
+ooc: FAILED frontend seed 1: cond_clk 159.39 misses 160 MHz
+ooc: FAILED frontend seed 3: cond_clk 150.35 misses 160 MHz
+ooc: FAILED frontend seed 4: cond_clk 141.08 misses 160 MHz
+ooc: 4 faults in 24 units
+```
+
+Seed 1 of the whole engine was still in router1 when this record was
+written, at about 550 arcs after 4,300 s, the same netlist that took more
+than 4,690 s on seed 1 in the runs of `d266207` below without finishing. Its
+estimate after placement was 128.12 MHz, and seeds 2 to 4 meet 120 MHz with
+137.91 MHz or more, so the engine has no four-seed verdict.
+
+22 of the 24 units meet every clock on all four seeds. The frontend meets
+its four capture clocks and the engine clock, and misses `cond_clk` on
+seeds 1, 3 and 4 (141.08 to 159.39 MHz against 160 MHz). On seeds 1, 3 and 4
+the path runs from the registered oscillator index of one side through the
+table lookup, six or seven LUT4, to `cos_inverted` or `sin_inverted`
+(6.27 to 7.09 ns, 1.6 to 2.3 ns in the first hop). Out of context the index
+flops are placed freely, while the whole design binds them at the die edge
+beside the lookup (`doc/floorplan.rst`).
+
+### The frontend conditioning clock after three attempts
+
+Three changes were made against the frontend's `cond_clk`, each at the
+limiting path of the run before it:
+
+| Attempt | Change | `cond_clk`, seeds 1 to 4 |
+| --- | --- | --- |
+| before | `85f27cb` | 109.61, 106.44, 113.53, 83.98 |
+| 1 | multiplier products registered in the fabric (`d0e9ce4`), line store read through the RAM output registers (`37d6dbc`) | no routed figure, router2 at three times the overuse |
+| 2 | line-store writes registered once per channel (`8dc23ac`), RAMs and multipliers bound as in the whole design (`6957662`), router1 | 158.28, 159.69, 154.20, 157.68 |
+| 3 | oscillator tables in one PDPW16KD per side with the output register, in place of the LUT lookup | 165.37, 159.72, 163.24, 156.49 |
+
+The third attempt took the lookup off every worst path, and seeds 2 and 4
+then ended in `capture_control` (the pattern count through the alignment
+check into the clock enable of `flagged`, six LUT4, 6.39 ns) and between
+capture flops (five LUT4 and a carry chain, 6.26 ns). It was not kept. It
+adds two block RAMs, it moves the bound oscillator index of `runs/pnr-16`,
+and it had no routed run of the whole design in time. The figures of this
+table are of attempt 2 with the other changes of `ebfe985`. The frontend
+target stays open (README, known issue 4).
+
+### Memory block on `a3b7f5a`
+
+`a3b7f5a` registers the header burst compare of `cine_writer` for the
+routed design (`runs/pnr-21`). `make ooc OOC_UNITS="memory cine_writer"` on
+it, in a build folder of its own:
+
+| Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| memory | `clk` | 167 | 168.83 | 168.38 | 176.90 | 169.35 | pass |
+| memory | `engine_clk` | 120 | 188.93 | 203.46 | 211.55 | 191.72 | pass |
+| memory | `bridge_clk` | 133.4 | 269.76 | 253.10 | 240.33 | 281.37 | pass |
+| cine_writer | `clk` | 167 | 187.41 | 195.96 | 199.52 | 201.49 | pass |
+
+The memory clock keeps only 0.05 to 0.09 ns on seeds 1, 2 and 4. Their
+worst paths are the accumulator's staged starts (seed 1), the arbiter pick
+into the SDRAM controller's next address (seed 2) and the pixel FIFO RAM,
+read without its output register (4.26 ns), into `pixel_held` (seed 4).
+Seed 3 ends in the register read word.
+
+### `clock_reset`
+
+`clock_reset` was tried once with every clock of its PLLs, the bridge
+clock and the safety oscillator constrained. Router1 stopped on an
+assertion and router2 could not route the pattern DCCA, also with the DCCA
+bound to the site that the whole design gives it (X3/Y46/LDCC0):
+
+```
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: it->second.pip != PipId() (/.in/nextpnr/common/route/router1.cc:445)
+ERROR: Failed to route arc 0.0 of net 'pattern_global_clk', from X0/Y0/G_CLKO_LDCC1 to X20/Y14/CLK0_SLICE.
+```
+
+It stays out of the list, and its 42 LUT4 and 50 flip-flops are timed in
+the routed design only.
+
 ## Results on the RTL of `85f27cb`
 
-The runs below are of the RTL of `85f27cb` with the flow of `98f4d0e`. That
+The runs of this section and of the sections after it led to the RTL above.
+They are of the RTL of `85f27cb` with the flow of `98f4d0e`. That
 flow differs from the one of the earlier record (`eb0c9da`) in the SDRAM
 pads stand-in, which now has the ports of one memory side, and in an
 argument check of `flow/ooc_unit.sh` that `make ooc` does not reach.
@@ -961,9 +1096,10 @@ removed. It reported all 17 faults and exited with 1.
 
 ## Not run or not checked
 
-- `clock_reset` is not in the list. It holds the PLLs, the oscillator and
-  the pattern buffer, and its logic (reset synchronizers and the soft reset
-  stretch) is timed only in the routed design.
+- `clock_reset` is not in the list, because nextpnr could not route it out
+  of context (see `clock_reset` above). It holds the PLLs, the oscillator
+  and the pattern buffer, and its logic (reset synchronizers and the soft
+  reset stretch) is timed only in the routed design.
 - `sdram_pads` is timed only as its stand-in, and `pulser_outputs`,
   `transmit_spi` and the other submodules only inside the units that hold
   them.
@@ -972,8 +1108,9 @@ removed. It reported all 17 faults and exited with 1.
   is not reported.
 - Out of context, only the frontend and the line store bind their block
   RAMs (and the frontend its slice multipliers) to the sites of the whole
-  design. The engine's RAMs and multipliers are left to the placer, so its
-  figures can be worse than in place.
+  design. The engine's RAMs and multipliers, the oscillator index flops and
+  the pattern samplers are left to the placer, so those figures can differ
+  from the ones in place.
 - The units are synthesized with their synchronous resets in the flops,
   while `make synth` maps them to logic, so the full design can have a LUT
   level more on some paths.
