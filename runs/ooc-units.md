@@ -65,7 +65,7 @@ stand-in must follow it, or the unit stops in elaboration.
 `make ooc` ran all 24 units on the RTL of `ebfe985`, seeds 1 to 4, four
 nextpnr runs at a time, while four place-and-route runs of the whole
 design and the CI simulations shared the machine. Every unit but seed 1 of
-the whole engine finished within about 60 minutes. Every unit is routed
+the whole engine finished within about 65 minutes. Every unit is routed
 with router1, and the frontend and the line store bind their block RAMs
 (and the frontend its slice multipliers) to the sites of the whole design
 (`bind=` in `flow/ooc/units.txt`). Fmax is after routing, in MHz. The
