@@ -57,54 +57,64 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 The last release is 1.0, whose RTL is that of `ad504d6` and whose release
 run is `runs/release-1.0.md` (`make release` in a clean clone). Main has
-moved on since: the RTL of `3ddd4e2` registers the long routes that limited
-the routed seeds of the release RTL, and the floorplan binds the
-memory-clock FIFO RAMs, the pattern samplers, the oscillator table index
-and the pulser clear's reset copy. On it, all four seeds of `runs/pnr-18`
-meet every clock with every post-route check passed, so the routed timing
-target is met on the committed seed (1) and on all three others. The full-size runs
-of the release (`make sim-full`, `make coverage`, `make sim-netlist`,
-`make sim-icarus`, `make model`) were not repeated on this RTL, so their
-rows below still name `ad504d6`. The 40 CI cases pass on it. Figures below
-name the run and commit they come from. The unit regions of
-`doc/floorplan.rst` are computed and checked at packing, but are left out
-of place and route (`UNIT_REGIONS=0`), since no seed with them has finished
-placement (`runs/pnr-10`, `runs/pnr-13`).
+moved on since. The RTL of `a3b7f5a` registers the paths that limited the
+units out of context: the engine's credit compare, row flags and size load,
+the lane products in the multiplier output registers, the side, read-out
+and cine FIFO heads in their block RAM output registers, the slice
+products, the line store read through its RAM output registers and written
+through registers of each channel, the pulser launch and the cine writer's
+header burst flag. On it, all four seeds of `runs/pnr-22` meet every clock
+with every post-route check passed, so the routed timing target is met on
+the committed seed (1) and on all three others. `make ooc` on the RTL of
+`ebfe985` meets every clock of 22 of the 24 units on seeds 1 to 4. The
+frontend misses its conditioning clock and one engine seed did not finish
+(known issue 4). The full-size runs were made on the RTL of `ebfe985` and
+`ff0872e`, which differ from `a3b7f5a` only in the cine writer flag and a
+simulation check; their rows below name the commit. Figures below name the
+run and commit they come from. The unit regions of `doc/floorplan.rst` are
+computed and checked at packing, but are left out of place and route
+(`UNIT_REGIONS=0`), since no seed with them has finished placement
+(`runs/pnr-10`, `runs/pnr-13`).
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
-| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | synthesis in the release run at `ad504d6`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs (146 DP16KD, 34 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 11.1% | 30,181 LUT4 + 14,115 CCU2C = 58,411 LUT4 positions (70%), 68,326 flip-flops, `make synth` at `3ddd4e2` (58,334 and 68,259 in the release run at `ad504d6`) |
+| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | `make synth` at `a3b7f5a`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs (10 DP16KD, 170 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
+| Logic about 52,600 LUTs (plan) | exceeded by 11.0% | 30,068 LUT4 + 14,130 CCU2C = 58,328 LUT4 positions (70%), 62,001 flip-flops, `make synth` at `a3b7f5a` (58,334 and 68,259 in the release run at `ad504d6`) |
 | Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
-| Bit-exact against the model at every unit boundary | met in simulation | 7 of 7 unit benches and 40 of 40 top-level cases in the release run at `ad504d6` (`runs/release-1.0.md`); 7 of 7 unit benches and 40 of 40 cases in `.ci/run` at `3ddd4e2` |
+| Bit-exact against the model at every unit boundary | met in simulation | 8 of 8 unit benches (the transmit bench with 12 listed misses, known issue 37) and 40 of 40 top-level cases at `a3b7f5a` (`make unit`, `make sim-ci`); 7 of 7 unit benches and 40 of 40 cases in the release run at `ad504d6` (`runs/release-1.0.md`) |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, release run at `ad504d6` (`runs/sim-full.md`) |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, release run at `ad504d6` (`runs/sim-full.md`) |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in the release run (`runs/sim-full.md`) |
-| Units a third faster than their clocks out of context | not met | `make ooc` on the RTL of `85f27cb` (`runs/ooc-units.md`): 20 of 24 units meet every clock on seeds 1 to 4. The frontend (`cond_clk` 83.98 to 113.53 MHz against 160, `engine_clk` 95.37 to 114.53 against 120), the line store, the memory block and the whole engine miss (known issue 4) |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-18` (`3ddd4e2`, router1): all four seeds meet every clock with no hold violation (seed 1: conditioning 146.0, transmit 165.4, engine 112.3, memory 142.1, bridge 146.1 MHz, capture 171.0 or more; lowest over the seeds: conditioning 134.9, transmit 161.2, engine 112.3, memory 142.1, bridge 131.2) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-18`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
-| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-18` (seed 1: 1,796,682 bytes) |
-| Accumulation protocol model-checked | met | `make model` in the release run at `ad504d6`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
+| Units a third faster than their clocks out of context | not met | `make ooc` on the RTL of `ebfe985` (`runs/ooc-units.md`): 22 of 24 units meet every clock on seeds 1 to 4, the memory block again on `a3b7f5a` (168.38 MHz or more against 167). The frontend misses `cond_clk` on seeds 1, 3 and 4 (141.08 to 159.39 MHz against 160), and seed 1 of the whole engine did not finish routing (seeds 2 to 4: 137.91 MHz or more against 120) (known issue 4) |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-22` (`a3b7f5a`, router1): all four seeds meet every clock with no hold violation (seed 1: conditioning 137.5, transmit 194.8, engine 132.8, memory 127.9, bridge 138.1 MHz, capture 131.4 or more; lowest over the seeds: conditioning 130.4, transmit 172.7, engine 132.8, memory 125.7, bridge 137.2, capture 128.3) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-22`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
+| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-22` (seed 1: 1,762,636 bytes) |
+| Accumulation protocol model-checked | met | `make model` at `ff0872e`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in the release run at `ad504d6`: 5 of 5 caught |
 | CI near 20 minutes | met at `3ddd4e2` (1,078 s) | `.ci/run` in a clean clone with an empty HOME at `3ddd4e2`, beside four place-and-route seeds: all 10 stages passed, 40 of 40 cases, 5 of 5 planted faults caught. Testbench build 200 s, then the 40 cases in 872 s. Lint 7 s, pytest 48 s, pins 7 s, unit-bench build 46 s and run 16 s. Planted faults 816 s. Synthesis 356 s and pack 61 s. Alone at `f8436ed` it took 641 s |
-| Testbench line coverage 90% | met | 97.6% of 4,166 lines, unit benches and the 40 CI cases, release run at `ad504d6` (`runs/coverage.md`) |
-| Netlist smoke test | passes | `make sim-netlist` in the release run at `ad504d6`, on the netlist of the current flow: reduced case, 6 checks passed, 0 failed |
-| Four-state run shows no unknown control output after reset | met | `make sim-icarus` in the release run at `ad504d6`, 11 checks passed |
+| Testbench line coverage 90% | met | 97.7% of 4,226 lines, 8 unit benches and the 40 CI cases, `make coverage` at `ff0872e` (`runs/coverage.md`) |
+| Netlist smoke test | passes | `make sim-netlist` on the netlist of `ebfe985`: reduced case, 6 checks passed, 0 failed |
+| Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `ff0872e`, 11 checks passed |
 
 ## Known issues
 
 Each entry gives what is open and why. Targets are kept as the
 specification states them.
 
-1. **Routed timing margins.** Every seed of `runs/pnr-18` meets every
-   clock, but transmit keeps only 0.04 to 0.57 ns of its 6.25 ns period
-   (seed 4: 161.2 MHz, the sequencer's `fire_allowed` to the pulser timer
-   under the top edge). The other clocks keep 12% or more.
+1. **Routed timing margins.** Every seed of `runs/pnr-22` meets every
+   clock, but the memory clock keeps only 0.04 ns on seed 2 and 0.18 ns on
+   seed 1 (125.7 and 127.9 MHz), on the synchronized engine reset through
+   the cine writer's header decode into the register read word. Transmit,
+   which kept 0.04 ns in `runs/pnr-18`, now keeps 12.7 MHz or more with the
+   registered launch (`runs/pnr-20`), and every clock but memory keeps 7.9% or more.
+   In `runs/pnr-21` the same RTL without the cine writer's header burst
+   flag missed the memory clock on two seeds (101.6 and 124.0 MHz), so the
+   memory logic moves with every netlist change.
    The floorplan binds the pattern samplers, the oscillator table index,
-   the pulser reset copy and 17 memory-clock RAMs to tiles chosen from where
-   the placer put their logic in `runs/pnr-14` to `runs/pnr-16`, so a
-   netlist change can need new tiles. The region check of the floorplan now
+   the pulser reset copy and its force-off LUT, and 17 memory-clock RAMs to
+   tiles chosen from where the placer put their logic in `runs/pnr-14` to
+   `runs/pnr-19`, so a netlist change can need new tiles. The region check of the floorplan
    grows the other regions to 77% of their sites instead of 75%, because
    the engine region, which takes the rest of the die, reached 90.3% of its
    flip-flop sites. Router2 diverges on this netlist (`runs/pnr-11`,
@@ -142,7 +152,7 @@ specification states them.
    as in place, and the tables in block RAM). The last reached 156.49 to
    165.37 MHz, seeds 2 and 4 then ending in `capture_control`, and was not
    kept, because it moves the bound oscillator index and had no routed run
-   of the whole design. ENGINE_SEED1 The capture array and the SDRAM pads
+   of the whole design. Seed 1 of the whole engine was still in router1 after 4,300 s when the record was written, so the engine has no four-seed verdict (seeds 2 to 4: 137.91 MHz or more against 120 MHz). The capture array and the SDRAM pads
    run as the fabric stand-ins of `flow/ooc/`, and `clock_reset` is not
    timed alone (known issue 39).
 5. **Crossing rules and the reset copies.** Synchronizer flops carry a
@@ -266,8 +276,10 @@ specification states them.
 27. **Release run and routed seeds in separate runs.** The release run at
     `ad504d6` stopped on every seed in the pattern toggle script, so the
     routed figures of that RTL come from `runs/pnr-14`, run afterwards on
-    the same netlist. The routed figures of main (`runs/pnr-18`) come from
-    `make pnr-seeds`, not from a `make release` run. The toggle flops are
+    the same netlist. The routed figures of main (`runs/pnr-22`) come from
+    `make pnr-seeds`, and the out-of-context, full-size, coverage, netlist,
+    Icarus and Murphi figures from their own make targets run beside it,
+    not from a `make release` run. The toggle flops are
     now bound beside their samplers before placement, so the pre-route
     script keeps them in place.
 28. **Reset copy power-up value.** The power-up value of the reset copies
