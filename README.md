@@ -91,8 +91,8 @@ computed and checked at packing, but are left out of place and route
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-22`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
 | Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-22` (seed 1: 1,762,636 bytes) |
 | Accumulation protocol model-checked | met | `make model` at `ff0872e`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
-| Planted faults caught | met | `make mutants` in the release run at `ad504d6`: 5 of 5 caught |
-| CI near 20 minutes | met at `3ddd4e2` (1,078 s) | `.ci/run` in a clean clone with an empty HOME at `3ddd4e2`, beside four place-and-route seeds: all 10 stages passed, 40 of 40 cases, 5 of 5 planted faults caught. Testbench build 200 s, then the 40 cases in 872 s. Lint 7 s, pytest 48 s, pins 7 s, unit-bench build 46 s and run 16 s. Planted faults 816 s. Synthesis 356 s and pack 61 s. Alone at `f8436ed` it took 641 s |
+| Planted faults caught | met | `make mutants` in `.ci/run` at `77141ee`: 5 of 5 caught |
+| CI near 20 minutes | met at `77141ee` (780 s) | `.ci/run` in a clean clone with an empty HOME at `77141ee`, beside `make sim-full` and an out-of-context engine seed: all 10 stages passed, 40 of 40 cases, 8 of 8 unit benches, 5 of 5 planted faults caught. Testbench build 214 s, then the 40 cases in 562 s. Lint 14 s, pytest 56 s, pins 7 s, unit-bench build 46 s and run 15 s. Planted faults 510 s. Synthesis 234 s and pack 59 s |
 | Testbench line coverage 90% | met | 97.7% of 4,226 lines, 8 unit benches and the 40 CI cases, `make coverage` at `ff0872e` (`runs/coverage.md`) |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `ebfe985`: reduced case, 6 checks passed, 0 failed |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `ff0872e`, 11 checks passed |
@@ -224,8 +224,9 @@ specification states them.
     939 s at `9ee155b`,
     but 1,106 s at `6f8711c` and 1,229 s at `18c90ef` in clean clones while
     other jobs shared the machine, with load averages near 40
-    at times. No run was made on an idle machine. Synthesis runs on one core
-    for 660 to 820 s, and the testbench build takes 400 to 470 s, most of it
+    at times, and 780 s at `77141ee` beside one full-size simulation. No
+    run was made on an idle machine. Synthesis runs on one core for 234 to
+    820 s, and the testbench build takes 200 to 470 s, most of it
     in compiling the one C++ file that holds the coroutine of every case.
     The cases and the planted faults share the rest of the machine after
     that build. No case was cut and no planted fault dropped to meet the
