@@ -83,9 +83,9 @@ computed and checked at packing, but are left out of place and route
 | Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
 | Bit-exact against the model at every unit boundary | met in simulation | 8 of 8 unit benches (the transmit bench with 12 listed misses, known issue 37) and 40 of 40 top-level cases at `a3b7f5a` (`make unit`, `make sim-ci`); 7 of 7 unit benches and 40 of 40 cases in the release run at `ad504d6` (`runs/release-1.0.md`) |
-| 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, release run at `ad504d6` (`runs/sim-full.md`) |
-| Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, release run at `ad504d6` (`runs/sim-full.md`) |
-| Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in the release run (`runs/sim-full.md`) |
+| 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `make sim-full` on the RTL of `ebfe985` and in the release run at `ad504d6` (`runs/sim-full.md`) |
+| Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, `make sim-full` on the RTL of `ebfe985` (`runs/sim-full.md`) |
+| Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `make sim-full` on the RTL of `ebfe985` (`runs/sim-full.md`) |
 | Units a third faster than their clocks out of context | not met | `make ooc` on the RTL of `ebfe985` (`runs/ooc-units.md`): 22 of 24 units meet every clock on seeds 1 to 4, the memory block again on `a3b7f5a` (168.38 MHz or more against 167). The frontend misses `cond_clk` on seeds 1, 3 and 4 (141.08 to 159.39 MHz against 160), and seed 1 of the whole engine did not finish routing (seeds 2 to 4: 137.91 MHz or more against 120) (known issue 4) |
 | Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-22` (`a3b7f5a`, router1): all four seeds meet every clock with no hold violation (seed 1: conditioning 137.5, transmit 194.8, engine 132.8, memory 127.9, bridge 138.1 MHz, capture 131.4 or more; lowest over the seeds: conditioning 130.4, transmit 172.7, engine 132.8, memory 125.7, bridge 137.2, capture 128.3) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-22`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |

@@ -1,5 +1,26 @@
 # Full-size runs in Verilator
 
+## Run on the RTL of `ebfe985`
+
+`make sim-full` ran the same case on the RTL of `ebfe985`, with the
+line-store write registers, the FIFO heads in their RAM output registers,
+the engine control flags and the registered pulser launch, beside the CI
+simulations, `make coverage` and four place-and-route runs. It passed 506
+checks with no failure and no model error, simulated 110.6 ms and took
+about 6,400 s of wall time. Every figure of the table below equals the
+release run to the last digit shown, which is expected, because the
+changes keep the behaviour at the ports cycle for cycle.
+
+```
+[102526444.333 ns] tb: frame 2: memory busy 44.0 %, accumulation 365.7 MB/s (write 188.7, read 177.0), cine write 62.9 MB/s, output 11.8 MB/s, cine read 0.0 MB/s, total 440.5 MB/s
+[102526444.333 ns] check: pass case: frame 2: period 33.3328 ms, 33.3328 ms expected, 0 events held back, 48 records copied
+[110640493.079 ns] check: pass cine read: full-size record, last event: record 47, event 15 of frame 2, 32776 words, 0 mismatches
+[110640493.079 ns] summary: case full_cine, 506 checks passed, 0 checks failed, 0 errors reported
+```
+
+The cine writer's header burst flag of `a3b7f5a` came later and was run in
+the 40 CI cases only.
+
 ## Release run at `ad504d6`
 
 `make sim-full` ran the case `full_cine` in the release run
