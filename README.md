@@ -93,7 +93,7 @@ computed and checked at packing, but are left out of place and route
 | Accumulation protocol model-checked | met | `make model` at `ff0872e`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in `.ci/run` at `77141ee`: 5 of 5 caught |
 | CI near 20 minutes | met at `77141ee` (780 s) | `.ci/run` in a clean clone with an empty HOME at `77141ee`, beside `make sim-full` and an out-of-context engine seed: all 10 stages passed, 40 of 40 cases, 8 of 8 unit benches, 5 of 5 planted faults caught. Testbench build 214 s, then the 40 cases in 562 s. Lint 14 s, pytest 56 s, pins 7 s, unit-bench build 46 s and run 15 s. Planted faults 510 s. Synthesis 234 s and pack 59 s |
-| Testbench line coverage 90% | met | 97.7% of 4,226 lines, 8 unit benches and the 40 CI cases, `make coverage` at `ff0872e` (`runs/coverage.md`) |
+| Testbench line coverage 90% | met | 97.7% of 4,226 lines, 8 unit benches and the 40 CI cases, `make coverage` on the RTL of `a3b7f5a` (`runs/coverage.md`) |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `ebfe985`: reduced case, 6 checks passed, 0 failed |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `ff0872e`, 11 checks passed |
 

@@ -8,6 +8,23 @@ the data files with `verilator_coverage` and reports each file of
 counts as covered when `verilator_coverage --write-info` gives it a count
 above 0, which is the case when any line or branch point on it was reached.
 
+## Run on the RTL of `a3b7f5a`
+
+`make coverage SIM_JOBS=3` ran on the RTL of `a3b7f5a` beside other runs:
+the eight unit benches, the transmit bench among them, and the 40 cases of
+the CI list, 48 runs, every one passed. The benches that hold no cine
+writer were built from `ff0872e`, whose RTL they share.
+
+| Run | Runs | Lines | Covered | Percent |
+| --- | ---: | ---: | ---: | ---: |
+| unit benches and the CI list, `a3b7f5a` | 48 | 4,226 | 4,128 | 97.7 % |
+
+The files below 100 % are those of the release run, with the same counts
+except `engine_control.sv` (357 lines, 356 covered), `frontend.sv` (296,
+295), `cine_writer.sv` (188, 185) and `transmit.sv` (301, 298).
+`line_store_ram.sv` has no procedural code. The new lines of the out-of-context
+fixes are all covered.
+
 ## Release run at `ad504d6`
 
 `make coverage` ran in the release run (`runs/release-1.0.md`), from a clean
