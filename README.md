@@ -67,10 +67,10 @@ header burst flag. On it, all four seeds of `runs/pnr-22` meet every clock
 with every post-route check passed, so the routed timing target is met on
 the committed seed (1) and on all three others. `make ooc` on the RTL of
 `ebfe985` meets every clock of 22 of the 24 units on seeds 1 to 4. The
-frontend misses its conditioning clock and one engine seed did not finish
-(known issue 4). The full-size runs were made on the RTL of `ebfe985` and
-`ff0872e`, which differ from `a3b7f5a` only in the cine writer flag and a
-simulation check; their rows below name the commit. Figures below name the
+frontend misses its conditioning clock, and one engine seed timed out in
+the router (known issue 4). The full-size runs were made on the RTL of
+`ebfe985`, `ff0872e` and `a3b7f5a`, which differ only in the cine writer
+flag and a simulation check, and each row below names its commit. Figures below name the
 run and commit they come from. The unit regions of `doc/floorplan.rst` are
 computed and checked at packing, but are left out of place and route
 (`UNIT_REGIONS=0`), since no seed with them has finished placement
@@ -86,7 +86,7 @@ computed and checked at packing, but are left out of place and route
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `make sim-full` on the RTL of `ebfe985` and in the release run at `ad504d6` (`runs/sim-full.md`) |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, `make sim-full` on the RTL of `ebfe985` (`runs/sim-full.md`) |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `make sim-full` on the RTL of `ebfe985` (`runs/sim-full.md`) |
-| Units a third faster than their clocks out of context | not met | `make ooc` on the RTL of `ebfe985` (`runs/ooc-units.md`): 22 of 24 units meet every clock on seeds 1 to 4, the memory block again on `a3b7f5a` (168.38 MHz or more against 167). The frontend misses `cond_clk` on seeds 1, 3 and 4 (141.08 to 159.39 MHz against 160), and seed 1 of the whole engine did not finish routing (seeds 2 to 4: 137.91 MHz or more against 120) (known issue 4) |
+| Units a third faster than their clocks out of context | not met | `make ooc` on the RTL of `ebfe985` (`runs/ooc-units.md`): 22 of 24 units meet every clock on seeds 1 to 4, the memory block again on `a3b7f5a` (168.38 MHz or more against 167). The frontend misses `cond_clk` on seeds 1, 3 and 4 (141.08 to 159.39 MHz against 160), and seed 1 of the whole engine reached the 7,200 s time-out in router1 (seeds 2 to 4: 137.91 MHz or more against 120) (known issue 4) |
 | Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-22` (`a3b7f5a`, router1): all four seeds meet every clock with no hold violation (seed 1: conditioning 137.5, transmit 194.8, engine 132.8, memory 127.9, bridge 138.1 MHz, capture 131.4 or more; lowest over the seeds: conditioning 130.4, transmit 172.7, engine 132.8, memory 125.7, bridge 137.2, capture 128.3) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-22`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
 | Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-22` (seed 1: 1,762,636 bytes) |
@@ -152,7 +152,7 @@ specification states them.
    as in place, and the tables in block RAM). The last reached 156.49 to
    165.37 MHz, seeds 2 and 4 then ending in `capture_control`, and was not
    kept, because it moves the bound oscillator index and had no routed run
-   of the whole design. Seed 1 of the whole engine was still in router1 after 4,300 s when the record was written, so the engine has no four-seed verdict (seeds 2 to 4: 137.91 MHz or more against 120 MHz). The capture array and the SDRAM pads
+   of the whole design. Seed 1 of the whole engine reached `OOC_TIMEOUT` (7,200 s) with 137 arcs left in router1, so the engine has no figure on that seed (seeds 2 to 4: 137.91 MHz or more against 120 MHz). The capture array and the SDRAM pads
    run as the fabric stand-ins of `flow/ooc/`, and `clock_reset` is not
    timed alone (known issue 39).
 5. **Crossing rules and the reset copies.** Synchronizer flops carry a

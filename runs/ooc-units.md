@@ -74,7 +74,7 @@ below, the RTL of `runs/pnr-22`.
 
 | Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| engine | `clk` | 120 | unfinished | 138.29 | 151.65 | 137.91 | fail |
+| engine | `clk` | 120 | failed | 138.29 | 151.65 | 137.91 | fail |
 | frontend | `fe_dclk_p[0]` | 120 | 308.64 | 357.78 | 300.03 | 299.85 | pass |
 | frontend | `fe_dclk_p[1]` | 120 | 289.60 | 314.96 | 332.67 | 287.44 | pass |
 | frontend | `fe_dclk_p[2]` | 120 | 313.68 | 307.41 | 285.55 | 297.71 | pass |
@@ -116,18 +116,23 @@ below, the RTL of `runs/pnr-22`.
 `make ooc` fails on this table with four faults:
 
 ```
-ooc: FAILED engine seed 1: not run
+ooc: FAILED engine seed 1: no report (exit 124)
 ooc: FAILED frontend seed 1: cond_clk 159.39 misses 160 MHz
 ooc: FAILED frontend seed 3: cond_clk 150.35 misses 160 MHz
 ooc: FAILED frontend seed 4: cond_clk 141.08 misses 160 MHz
 ooc: 4 faults in 24 units
 ```
 
-Seed 1 of the whole engine was still in router1 when this record was
-written, at about 550 arcs after 4,300 s, the same netlist that took more
-than 4,690 s on seed 1 in the runs of `d266207` below without finishing. Its
-estimate after placement was 128.12 MHz, and seeds 2 to 4 meet 120 MHz with
-137.91 MHz or more, so the engine has no four-seed verdict.
+Seed 1 of the whole engine reached `OOC_TIMEOUT` (7,200 s) in router1
+with 137 arcs left after 5,950 s of routing, on the same netlist that had
+477 arcs left after 4,693 s in the runs of `d266207` below. Its estimate
+after placement was 128.12 MHz, and seeds 2 to 4 meet 120 MHz with
+137.91 MHz or more, so the engine has no figure on seed 1 and fails the
+table.
+
+```
+Info:     304000 |    94187     195781 |  431   532 |       137|     551.42    5950.47|
+```
 
 22 of the 24 units meet every clock on all four seeds. The frontend meets
 its four capture clocks and the engine clock, and misses `cond_clk` on
