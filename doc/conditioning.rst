@@ -181,15 +181,25 @@ Each side of the die has its own oscillator, which serves its four slices
 (see Timing). Both run the same sequence. The phase runs one sample ahead and
 steps by ``NCO_INC`` at every sample, and ``nco_cos`` and ``nco_sin`` of the
 package ``bf_tables`` give the table values. The lookup runs in every cycle
-and inverts the table values. In the cycle after a take it holds the values
-of the phase that the take saw, and adding one then gives ``-COS`` and
-``-SIN``. The phase steps on the window control's own ``take``, a cycle ahead
-of the side copy, and the top eight phase bits are registered as the table
-index, so the lookup starts from a flop on its own side of the die and the
-cycle count from take to table value is unchanged. The inversion and the
-asynchronous reset of the index register keep Yosys from absorbing either
-register into the lookup and placing it in a block RAM, which the budget does
-not give the conditioning. Each slice keeps
+and returns the inverted table values. In the cycle after a take it holds
+the values of the phase that the take saw, and adding one then gives
+``-COS`` and ``-SIN``. The phase steps on the window control's own ``take``,
+a cycle ahead of the side copy, so the lookup takes two cycles from phase to
+value and the cycle count from take to table value is unchanged.
+
+Each side's lookup is one PDPW16KD (``oscillator_table.sv``), read as 256
+words of 36 bits with ``REGMODE`` ``OUTREG``. Word ``a`` holds ``~nco_sin(a)``
+in bits 31:16 and ``~nco_cos(a)`` in bits 15:0, and its ``INITVAL``
+parameters are computed from the package functions at elaboration. The top
+eight phase bits go straight to the read address, so the RAM's address
+register takes the place of the table index and its output register that of
+the inverted values. Neither register has a reset. In reset the phase is
+held at 0, so the RAM reads word 0, and ``-COS`` and ``-SIN`` load only in
+the cycle after a take, which never follows reset directly. What is seen at
+the slices is therefore the same as with a reset index. The requirements
+give the conditioning no block RAM, so the two tables bring the device from
+180 to 182 of its 208 block RAMs. A table in LUTs took seven LUT4 levels and
+missed the conditioning clock out of context (see Timing). Each slice keeps
 its own copy of both values, one cycle later. The product ``(-y)(-COS)`` is
 ``vi``, and ``(-y)(-SIN)`` is ``-vq``, so the Q output is rounded as
 ``(2^13 - z') >>> 14`` from the sum ``z'`` of those products, which equals
@@ -622,9 +632,9 @@ still before the buffer enters the check state.
    * - ``NCO_INC``, ``DC_SHIFT``, ``CHANNEL_ENABLE`` (16 bits), window buffer
      - per side
      - the register values, every cycle
-   * - oscillator (step, phase, index, lookup and negated values)
+   * - oscillator (step, phase, table RAM and negated values)
      - per side
-     - ``take`` and the window state, the index a register per side
+     - ``take`` and the window state, the table address a RAM register per side
 
 Each side keeps its own oscillator, so the table lookup and its 32-bit phase
 adder are built twice and no oscillator output crosses the die. Every slice
@@ -817,5 +827,8 @@ RAMs and slice multipliers bound to their sites of the whole design
 (``bind=frontend`` in ``flow/ooc/units.txt``), router1 routes every seed in
 about 75 s. ``engine_clk`` then reaches 222.9 MHz or more on seeds 1 to 4,
 and ``cond_clk`` 154.2 to 159.7 MHz, short of 160 MHz. The oscillator
-lookup, seven LUT4 from the registered index, limits three seeds and the
-capture control the fourth (``runs/ooc-units.md``).
+lookup, seven LUT4 from the registered index, limited three seeds and the
+capture control the fourth (``runs/ooc-units.md``). With the tables in block
+RAM, ``cond_clk`` reaches 165.37, 159.72, 163.24 and 156.49 MHz on seeds 1
+to 4, and no worst path runs through the oscillator. Seeds 2 and 4 still
+miss 160 MHz, in the capture control and the capture retiming.

@@ -146,6 +146,14 @@ one of them 40 to 90 tiles from its logic on every seed of ``runs/pnr-15``.
    * - ``image_memory.cine_out_fifo``
      - (82, 46)
 
+Each frontend side's oscillator table RAM (``receive_frontend.side[k].lookup``)
+is then bound to the free site nearest its die edge in row 46, the RAM row
+between the multiplier rows of its slices. The lane RAMs and the memory RAMs
+are bound first, so the tables take none of their sites. The phase register
+drives the table's read address directly, and the placer put the index
+register that the address register replaces in the middle of the die on
+every seed of ``runs/pnr-16``.
+
 The other three block RAMs (the two event tables and the engine registers)
 are placed by nextpnr.
 
@@ -164,9 +172,6 @@ single route missed its clock.
    * - each pattern toggle flop and its inverter, the falling-edge sampler and the first rising-edge stage of its ``pattern_phase``
      - three neighbouring tiles of one row, (69 to 71, 27) for transmit and (71 to 73, 37) for the frontend
      - the sampler to the first stage is a half-period path (``runs/pnr-14``)
-   * - the eight flops of each frontend side's oscillator table index
-     - (8, 44) for side 0, (118, 44) for side 1
-     - the route from the phase adder must end in the index, not in the lookup (``runs/pnr-16``)
    * - the pulser clear's copy of the transmit reset (``reset_tree.copy[4]``) and the LUT that joins it with the safety force-off
      - (64, 12)
      - they drive the clear's reset logic under the top edge (``runs/pnr-16``, ``runs/pnr-19``)

@@ -79,23 +79,50 @@ unbound_rams = []
 for name, cell in ctx.cells:
     if cell.type in ("DP16KD", "PDPW16KD") and cell.bel is None:
         unbound_rams.append(name)
+
+
+def bind_nearest(name, target_x, target_y):
+    if not free_sites:
+        fail(f"no free block RAM site for {name}")
+    site = min(free_sites, key=lambda site: (abs(site[0] - target_x) + abs(site[1] - target_y), site[0], site[1]))
+    free_sites.remove(site)
+    ctx.bindBel(site[3], ctx.cells[name], STRENGTH_USER)
+    if not ctx.isBelLocationValid(site[3], False):
+        fail(f"{name} is not legal at site {site[:2]}")
+    print(f"floorplan: block RAM {name} at ({site[0]},{site[1]})")
+
+
 anchored = 0
 for pattern, (target_x, target_y) in RAM_ANCHORS:
     names = sorted(name for name in unbound_rams if re.match(pattern, name))
     if not names:
         fail(f"no block RAM matches {pattern}")
     for name in names:
-        if not free_sites:
-            fail(f"no free block RAM site for {name}")
-        site = min(free_sites, key=lambda site: (abs(site[0] - target_x) + abs(site[1] - target_y), site[0], site[1]))
-        free_sites.remove(site)
-        ctx.bindBel(site[3], ctx.cells[name], STRENGTH_USER)
-        if not ctx.isBelLocationValid(site[3], False):
-            fail(f"{name} is not legal at site {site[:2]}")
-        print(f"floorplan: block RAM {name} at ({site[0]},{site[1]})")
+        bind_nearest(name, target_x, target_y)
         anchored += 1
 
 print(f"floorplan: placed {anchored} memory and output block RAMs")
+
+# Oscillator tables
+#
+# The long route of each frontend side's oscillator must end in the address
+# register of its table RAM, not in logic behind it. The placer put the
+# registered index beside the phase adder in the middle of the die on every
+# seed of runs/pnr-16, so each side's table RAM is bound to the free site
+# nearest its die edge in row 46, between the multiplier rows of its slices.
+# The lane RAMs and the memory RAMs are bound before, so it takes none of
+# their sites.
+OSCILLATOR_TABLES = {0: (LEFT, 46), 1: (RIGHT, 46)}
+
+tables = 0
+for side, (target_x, target_y) in OSCILLATOR_TABLES.items():
+    names = [name for name in unbound_rams if name.startswith(f"receive_frontend.side[{side}].lookup.")]
+    if len(names) != 1:
+        fail(f"found {len(names)} oscillator table RAMs of frontend side {side}, expected 1")
+    bind_nearest(names[0], target_x, target_y)
+    tables += 1
+
+print(f"floorplan: placed {tables} oscillator table block RAMs")
 
 # Each lane's three multipliers go to the nearest free sites of the
 # multiplier row beside its RAMs. Each conditioning slice's two go to the
@@ -177,51 +204,22 @@ for instance, (x, y) in SAMPLER_TILES.items():
 
 print(f"floorplan: placed {samplers} pattern samplers with their toggle flops and first stages")
 
-# Oscillator index and pulser clear reset
+# Pulser clear reset
 #
-# The long route of each frontend side's oscillator must end in its
-# registered table index, not in the lookup behind it. The placer put the
-# index beside the phase adder in the middle of the die on every seed of
-# runs/pnr-16, and on seed 3 the route into the lookup missed the
-# conditioning clock. The index of each side is therefore bound to one tile
-# at its die edge, between the multiplier rows of its slices. The pulser
-# clear's copy of the transmit reset drives one LUT under the top edge,
-# but seed 3 placed it at the bottom of the die, so it is bound under the
-# pulser groups. The LUT that joins it with the safety force-off went to
+# The pulser clear's copy of the transmit reset drives one LUT under the top
+# edge, but seed 3 placed it at the bottom of the die, so it is bound under
+# the pulser groups. The LUT that joins it with the safety force-off went to
 # the middle of the die in runs/pnr-19, beside the safety block, and the
 # route from there to the clear copies missed the transmit clock, so the LUT
 # is bound in the tile of the copy.
-INDEX_TILES = {0: (LEFT + 6, 44), 1: (RIGHT - 6, 44)}
-INDEX_BITS = range(24, 32)
 PULSER_RESET_TILE = (64, 12)
 
-index_flops = {side: [] for side in INDEX_TILES}
 pulser_reset = []
 for name, cell in ctx.cells:
-    if cell.type != "TRELLIS_FF":
-        continue
-    if name.startswith("event_sequencer.reset_tree.copy[4]."):
+    if cell.type == "TRELLIS_FF" and name.startswith("event_sequencer.reset_tree.copy[4]."):
         pulser_reset.append(cell)
-        continue
-    data = single_net(cell, ("DI", "M"))
-    output = single_net(cell, ("Q",))
-    for side in INDEX_TILES:
-        phase_bits = [f"receive_frontend.side[{side}].phase[{bit}]" for bit in INDEX_BITS]
-        if data is not None and data.name in phase_bits and (output is None or output.name not in phase_bits):
-            index_flops[side].append(cell)
 
 pinned = 0
-for side, (x, y) in INDEX_TILES.items():
-    if len(index_flops[side]) != len(INDEX_BITS):
-        fail(f"found {len(index_flops[side])} index flops of frontend side {side}, expected {len(INDEX_BITS)}")
-    slots = [f"X{x}/Y{y}/SLICE{slice_name}.FF{flop}" for slice_name in "ABCD" for flop in (0, 1)]
-    for bel, cell in zip(slots, sorted(index_flops[side], key=lambda cell: cell.name)):
-        ctx.bindBel(bel, cell, STRENGTH_USER)
-        pinned += 1
-    for bel in slots:
-        if not ctx.isBelLocationValid(bel, False):
-            fail(f"index flop of frontend side {side} is not legal at site {bel}")
-
 if len(pulser_reset) != 1:
     fail(f"found {len(pulser_reset)} flops of the pulser reset copy, expected 1")
 bel = f"X{PULSER_RESET_TILE[0]}/Y{PULSER_RESET_TILE[1]}/SLICEA.FF0"
@@ -242,7 +240,7 @@ if not ctx.isBelLocationValid(bel, False):
     fail(f"the pulser clear LUT is not legal at site {bel}")
 pinned += 1
 
-print(f"floorplan: placed {pinned} oscillator index and pulser reset cells")
+print(f"floorplan: placed {pinned} pulser reset cells")
 
 # match every logic cell
 unit_cells = {}

@@ -661,12 +661,11 @@ module frontend
 
         // step the oscillator one sample ahead
         // The phase steps with the window control itself, a cycle ahead of
-        // the copied take, and its table index is registered on the way to
-        // this side of the die. The long route then ends in a flop instead
-        // of in the table lookup.
+        // the copied take, and its top bits are registered as the table
+        // address in a block RAM on this side of the die. The long route
+        // then ends in the RAM's address register instead of in the lookup.
         logic [31:0] increment;
         logic [31:0] phase;
-        logic [7:0]  index;
         logic        take_last;
 
         // The step is loaded in every idle cycle, which gives the value of
@@ -679,11 +678,9 @@ module frontend
         always_ff @(posedge cond_clk or posedge side_rst[k]) begin
             if (side_rst[k]) begin
                 phase <= '0;
-                index <= '0;
                 take_last <= 1'b0;
             end else begin
                 take_last <= take_copy;
-                index <= phase[31:24];
                 if (window_state == WINDOW_IDLE)
                     phase <= '0;
                 else if (take)
@@ -692,15 +689,20 @@ module frontend
         end
 
         // Look up the tables in every cycle and add one in the cycle after a
-        // take, when the lookup holds the phase of the take. The index keeps
-        // its reset and the inversion sits behind the lookup, so Yosys cannot
-        // absorb either register and builds the tables in LUTs.
+        // take, when the lookup holds the phase of the take. The RAM stores
+        // the inverted values behind its output register, so the lookup
+        // keeps its two cycles from phase to value.
         logic signed [15:0] cos_inverted;
         logic signed [15:0] sin_inverted;
 
+        oscillator_table lookup (
+            .clock(cond_clk),
+            .address(phase[31:24]),
+            .cos_inverted(cos_inverted),
+            .sin_inverted(sin_inverted)
+        );
+
         always_ff @(posedge cond_clk) begin
-            cos_inverted <= ~nco_cos(index);
-            sin_inverted <= ~nco_sin(index);
             if (take_last) begin
                 side_minus_cos[k] <= cos_inverted + 16'sd1;
                 side_minus_sin[k] <= sin_inverted + 16'sd1;
