@@ -139,22 +139,23 @@ module capture_control #(
     end
 
     // a jump of the pattern count moves every slot, so alignment restarts
-    logic [3:0] count_last;
+    // The expected count is registered, so the jump check is a plain compare
+    // and no adder sits between the pattern count and the flag enables.
+    logic [3:0] count_expected;
     logic count_started;
     logic count_jump;
 
     always_ff @(posedge clk or posedge choice_rst) begin
         if (choice_rst) begin
-            count_last <= '0;
+            count_expected <= 4'd1;
             count_started <= 1'b0;
         end else begin
-            count_last <= pattern_count;
+            count_expected <= (pattern_count == 4'd11) ? 4'd0 : pattern_count + 4'd1;
             count_started <= 1'b1;
         end
     end
 
-    assign count_jump = count_started &&
-                        pattern_count != ((count_last == 4'd11) ? 4'd0 : count_last + 4'd1);
+    assign count_jump = count_started && pattern_count != count_expected;
 
     // register writes
     logic [3:0] train_request;
@@ -301,6 +302,25 @@ module capture_control #(
     logic folded;
     logic [3:0][7:0] next_own_delay;
     logic [1:0] commit_slot;
+    logic [1:0] commit_slot_next;
+    logic commit_due;
+
+    // commit in the cycle of the later of the old and new slots
+    always_comb begin
+        commit_slot_next = commit_slot;
+        if (state == SELECT_OWN)
+            commit_slot_next = ($signed(next_delay) > $signed(delay) && best != '0) ? next_delay[1:0] : delay[1:0];
+    end
+
+    // Compare the commit slot with the next slot a cycle ahead. The slot
+    // steps by one modulo 4 unless the count jumps, and a jump overrides
+    // every register that takes commit_due in the same cycle.
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst)
+            commit_due <= 1'b0;
+        else
+            commit_due <= commit_slot_next == slot + 2'd1;
+    end
 
     always_ff @(posedge clk or posedge choice_rst) begin
         if (choice_rst) begin
@@ -359,14 +379,10 @@ module capture_control #(
                         next_delay <= base_delay;
                 end
 
-                // commit in the cycle of the later of the old and new slots
                 SELECT_OWN: begin
                     for (int f = 0; f < 4; f++)
                         next_own_delay[f] <= next_delay - 8'(distance[f]);
-                    if ($signed(next_delay) > $signed(delay) && best != '0)
-                        commit_slot <= next_delay[1:0];
-                    else
-                        commit_slot <= delay[1:0];
+                    commit_slot <= commit_slot_next;
                 end
 
                 default: ;
@@ -516,17 +532,21 @@ module capture_control #(
                                 own_slot[f] <= 2'(next_own_delay[f]);
                             end
                         end
+                        check_done <= after_check;
+                        interrupted <= 1'b0;
+                    end
 
+                    // The flags and the state take the early compare, which
+                    // keeps the pattern count off their enables.
+                    if (commit_due) begin
                         // A fold moves the new set by a whole sample, so the
                         // own delays kept outside it no longer match.
                         if (best != '0)
                             own_known <= folded ? best : (own_known | best);
                         member <= best;
                         flagged <= ~best;
-                        check_done <= after_check;
 
                         // after an interrupted interval, a new one starts from IDLE
-                        interrupted <= 1'b0;
                         if (interrupted || !pattern_on)
                             state <= IDLE;
                         else if (after_check && (pending & running) != '0)
@@ -681,6 +701,15 @@ module capture_control #(
             end
         end
     end
+
+    // check the early commit compare in simulation
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!choice_rst && count_started && !count_jump && commit_due !== (slot == commit_slot))
+            $error("%m: commit_due_matches failed, commit_due %b at slot %0d, commit slot %0d",
+                   commit_due, slot, commit_slot);
+    end
+`endif
 
     assign sample_strobe = (slot == delay[1:0]);
     assign slot_delay = delay[3:0];
