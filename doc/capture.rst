@@ -307,12 +307,13 @@ cycles), so no sample period has two strobes and none is skipped. The slot
 changes only at the end of a check or of training, which happen while
 ``pattern_on`` is high or within 30 cycles after it falls.
 
-The flags, the set and the state take the slot compare from a register
-(``commit_due``) set a cycle ahead from the next slot, which follows the
-current one modulo 4 unless ``pattern_count`` jumps. A jump clears those
-registers in the same cycle, so the result is that of the direct compare,
-which the delays still use. The simulation assertion ``commit_due_matches``
-checks the early compare in every cycle without a jump.
+The flags, the set and the state take the slot compare from two registers
+set a cycle ahead, one for each candidate slot, which compare it with the
+next slot. The next slot follows the current one modulo 4 unless
+``pattern_count`` jumps, and a jump clears those registers in the same
+cycle, so the result is that of the direct compare, which the delays still
+use. The simulation assertion ``commit_due_matches`` checks the early
+compare in every commit cycle without a jump.
 
 Training and checks
 -------------------

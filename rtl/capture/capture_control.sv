@@ -302,25 +302,26 @@ module capture_control #(
     logic folded;
     logic [3:0][7:0] next_own_delay;
     logic [1:0] commit_slot;
-    logic [1:0] commit_slot_next;
+    logic commit_later;
+    logic commit_due_new;
+    logic commit_due_old;
     logic commit_due;
 
-    // commit in the cycle of the later of the old and new slots
-    always_comb begin
-        commit_slot_next = commit_slot;
-        if (state == SELECT_OWN)
-            commit_slot_next = ($signed(next_delay) > $signed(delay) && best != '0) ? next_delay[1:0] : delay[1:0];
+    // Compare both commit candidates with the next slot a cycle ahead. The
+    // slot steps by one modulo 4 unless the count jumps, and a jump overrides
+    // every register that takes commit_due in the same cycle. next_delay and
+    // delay hold from SELECT_FOLD to the commit.
+    always_ff @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
+            commit_due_new <= 1'b0;
+            commit_due_old <= 1'b0;
+        end else begin
+            commit_due_new <= next_delay[1:0] == slot + 2'd1;
+            commit_due_old <= delay[1:0] == slot + 2'd1;
+        end
     end
 
-    // Compare the commit slot with the next slot a cycle ahead. The slot
-    // steps by one modulo 4 unless the count jumps, and a jump overrides
-    // every register that takes commit_due in the same cycle.
-    always_ff @(posedge clk or posedge choice_rst) begin
-        if (choice_rst)
-            commit_due <= 1'b0;
-        else
-            commit_due <= commit_slot_next == slot + 2'd1;
-    end
+    assign commit_due = commit_later ? commit_due_new : commit_due_old;
 
     always_ff @(posedge clk or posedge choice_rst) begin
         if (choice_rst) begin
@@ -335,6 +336,7 @@ module capture_control #(
             next_delay <= '0;
             folded <= 1'b0;
             next_own_delay <= '0;
+            commit_later <= 1'b0;
             commit_slot <= '0;
         end else begin
             case (state)
@@ -379,10 +381,15 @@ module capture_control #(
                         next_delay <= base_delay;
                 end
 
+                // commit in the cycle of the later of the old and new slots
                 SELECT_OWN: begin
                     for (int f = 0; f < 4; f++)
                         next_own_delay[f] <= next_delay - 8'(distance[f]);
-                    commit_slot <= commit_slot_next;
+                    commit_later <= $signed(next_delay) > $signed(delay) && best != '0;
+                    if ($signed(next_delay) > $signed(delay) && best != '0)
+                        commit_slot <= next_delay[1:0];
+                    else
+                        commit_slot <= delay[1:0];
                 end
 
                 default: ;
@@ -705,7 +712,7 @@ module capture_control #(
     // check the early commit compare in simulation
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!choice_rst && count_started && !count_jump && commit_due !== (slot == commit_slot))
+        if (!choice_rst && state == SELECT_COMMIT && count_started && !count_jump && commit_due !== (slot == commit_slot))
             $error("%m: commit_due_matches failed, commit_due %b at slot %0d, commit slot %0d",
                    commit_due, slot, commit_slot);
     end
