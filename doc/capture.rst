@@ -464,7 +464,11 @@ phases that it gives, and fail with any other slot.
 
 A jump of ``pattern_count`` that is not the next count moves every slot.
 The array then treats every front end as after a capture reset, except that
-the units are not held and the own delays are dropped.
+the units are not held and the own delays are dropped. The jump is known a
+cycle ahead, because the pattern phase loads 3 into the count on the edge
+after it sees a toggle, so the jump flag is a register set from that toggle
+when the count is not 2. The simulation assertion ``count_jump_matches``
+compares it with the count in every cycle.
 
 Clock crossings
 ---------------

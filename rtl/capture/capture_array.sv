@@ -10,6 +10,7 @@ module capture_array (
     input  logic         cond_rst,
     input  logic         capture_rst,
     input  logic [3:0]   pattern_count,
+    input  logic         pattern_toggle_seen,
     input  logic         pattern_on,
 
     input  logic         rb_valid,
@@ -90,6 +91,7 @@ module capture_array (
         .clk(cond_clk),
         .rst(cond_rst),
         .pattern_count(pattern_count),
+        .pattern_toggle_seen(pattern_toggle_seen),
         .pattern_on(pattern_on),
         .clock_running(fe_clock_running),
         .slot_seen(seen),

@@ -10,6 +10,7 @@ module capture_control #(
     input  logic            clk,
     input  logic            rst,
     input  logic [3:0]      pattern_count,
+    input  logic            pattern_toggle_seen,
     input  logic            pattern_on,
 
     // per front end
@@ -139,23 +140,17 @@ module capture_control #(
     end
 
     // a jump of the pattern count moves every slot, so alignment restarts
-    // The expected count is registered, so the jump check is a plain compare
-    // and no adder sits between the pattern count and the flag enables.
-    logic [3:0] count_expected;
-    logic count_started;
+    // A toggle seen by the pattern phase loads 3 into the count at the next
+    // edge, which is a jump unless the count is 2. The jump flag is
+    // registered from that toggle, so the flag enables start at a flop.
     logic count_jump;
 
     always_ff @(posedge clk or posedge choice_rst) begin
-        if (choice_rst) begin
-            count_expected <= 4'd1;
-            count_started <= 1'b0;
-        end else begin
-            count_expected <= (pattern_count == 4'd11) ? 4'd0 : pattern_count + 4'd1;
-            count_started <= 1'b1;
-        end
+        if (choice_rst)
+            count_jump <= 1'b0;
+        else
+            count_jump <= pattern_toggle_seen && pattern_count != 4'd2;
     end
-
-    assign count_jump = count_started && pattern_count != count_expected;
 
     // register writes
     logic [3:0] train_request;
@@ -295,6 +290,7 @@ module capture_control #(
     logic anchor_found;
     logic [1:0] anchor;
     logic [1:0] anchor_target;
+    logic [7:0] anchor_delay;
     logic [7:0] near_delay;
     logic [7:0] near_offset;
     logic [7:0] base_delay;
@@ -330,6 +326,7 @@ module capture_control #(
             anchor_found <= 1'b0;
             anchor <= '0;
             anchor_target <= '0;
+            anchor_delay <= '0;
             near_delay <= '0;
             near_offset <= '0;
             base_delay <= '0;
@@ -349,17 +346,19 @@ module capture_control #(
                     anchor_found <= (best & own_known) != '0;
                     anchor <= '0;
                     anchor_target <= latest(mask[0]) + 2'd1;
+                    anchor_delay <= own_delay[0];
                     for (int f = 3; f >= 0; f--) begin
                         if (best[f] && own_known[f]) begin
                             anchor <= 2'(f);
                             anchor_target <= latest(mask[f]) + 2'd1;
+                            anchor_delay <= own_delay[f];
                         end
                     end
                 end
 
                 SELECT_NEAR: begin
                     if (anchor_found) begin
-                        near_delay <= nearest(own_delay[anchor], anchor_target);
+                        near_delay <= nearest(anchor_delay, anchor_target);
                         near_offset <= 8'(distance[anchor]);
                     end else begin
                         near_delay <= delay_valid ? nearest(delay, chosen_latest + 2'd1)
@@ -709,10 +708,26 @@ module capture_control #(
         end
     end
 
-    // check the early commit compare in simulation
+    // check the early jump flag and commit compare in simulation
 `ifndef SYNTHESIS
+    logic [3:0] count_expected;
+    logic       count_started;
+
+    always @(posedge clk or posedge choice_rst) begin
+        if (choice_rst) begin
+            count_expected <= 4'd1;
+            count_started <= 1'b0;
+        end else begin
+            count_expected <= (pattern_count == 4'd11) ? 4'd0 : pattern_count + 4'd1;
+            count_started <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
-        if (!choice_rst && state == SELECT_COMMIT && count_started && !count_jump && commit_due !== (slot == commit_slot))
+        if (!choice_rst && count_jump !== (count_started && pattern_count != count_expected))
+            $error("%m: count_jump_matches failed, count_jump %b at pattern count %0d, expected %0d",
+                   count_jump, pattern_count, count_expected);
+        if (!choice_rst && state == SELECT_COMMIT && !count_jump && commit_due !== (slot == commit_slot))
             $error("%m: commit_due_matches failed, commit_due %b at slot %0d, commit slot %0d",
                    commit_due, slot, commit_slot);
     end

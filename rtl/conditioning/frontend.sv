@@ -85,17 +85,16 @@ module frontend
     // follow the 100 ns pattern
     logic [3:0] pattern_count;
     logic       pattern_locked;
+    logic       pattern_toggle_seen;
 
-    /* verilator lint_off PINCONNECTEMPTY */
     pattern_phase #(.PERIOD(12)) pattern (
         .clk(cond_clk),
         .rst(window_rst),
         .pattern_toggle(pattern_toggle),
         .count(pattern_count),
         .locked(pattern_locked),
-        .toggle_seen()
+        .toggle_seen(pattern_toggle_seen)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // synchronize the check pattern level
     logic pattern_on_seen;
@@ -182,6 +181,7 @@ module frontend
         .cond_rst(cond_rst),
         .capture_rst(capture_rst),
         .pattern_count(pattern_count),
+        .pattern_toggle_seen(pattern_toggle_seen),
         .pattern_on(pattern_on_seen),
         .rb_valid(rb_valid && capture_access),
         .rb_write(rb_write),

@@ -38,7 +38,7 @@ module tb_capture;
 
     capture_array dut (
         .fe_dclk_p, .fe_data_p,
-        .cond_clk, .cond_rst, .capture_rst, .pattern_count, .pattern_on,
+        .cond_clk, .cond_rst, .capture_rst, .pattern_count, .pattern_toggle_seen(1'b0), .pattern_on,
         .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_rdata,
         .sample_strobe, .sample_words, .slot_delay, .fe_aligned, .fe_flagged, .check_done,
         .fe_clock_running
