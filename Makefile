@@ -89,6 +89,7 @@ pack: synth
 	grep -q "^floorplan: placed 17 memory and output block RAMs" $(BUILD)/pack/floorplan.txt
 	grep -q "^floorplan: placed 2 pattern samplers" $(BUILD)/pack/floorplan.txt
 	grep -q "^floorplan: placed 2 oscillator table block RAMs" $(BUILD)/pack/floorplan.txt
+	grep -q "^floorplan: placed 2 event table block RAMs" $(BUILD)/pack/floorplan.txt
 	grep -q "^floorplan: placed 2 pulser reset cells" $(BUILD)/pack/floorplan.txt
 	grep -Eq "^floorplan: constrained [1-9][0-9]{4,} logic cells to 12 regions" $(BUILD)/pack/floorplan.txt
 	grep -q "^carry outputs: disconnected [1-9]" $(BUILD)/pack/floorplan.txt

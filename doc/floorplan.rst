@@ -154,8 +154,12 @@ drives the table's read address directly, and the placer put the index
 register that the address register replaces in the middle of the die on
 every seed of ``runs/pnr-16``.
 
-The other three block RAMs (the two event tables and the engine registers)
-are placed by nextpnr.
+The two event tables (``event_sequencer.table_ram``) are bound last, each to
+the free site nearest the middle of the top edge. Their output runs to the
+shadow registers of the pulser groups, and the top RAM row is full, so they
+take the middle of row 46. Left to the placer they went to rows 70 and 82,
+and on seed 3 of ``runs/pnr-23`` that route missed the transmit clock. The
+engine registers' block RAM is placed by nextpnr.
 
 Bound flops
 ~~~~~~~~~~~

@@ -124,6 +124,24 @@ for side, (target_x, target_y) in OSCILLATOR_TABLES.items():
 
 print(f"floorplan: placed {tables} oscillator table block RAMs")
 
+# Event tables
+#
+# The event table output runs to the shadow registers of the pulser groups
+# under the top edge. Left free, the tables went to the two bottom RAM rows,
+# and on seed 3 of runs/pnr-23 one at the bottom right corner missed the
+# transmit clock by 5.80 ns of route. The top row is full with the lanes and
+# the memory RAMs, so each table goes to the free site nearest the middle
+# of the top edge, after the oscillator tables.
+EVENT_TABLE_TARGET = ((LEFT + RIGHT) // 2, TOP)
+
+names = sorted(name for name in unbound_rams if name.startswith("event_sequencer.table_ram["))
+if len(names) != 2:
+    fail(f"found {len(names)} event table RAMs, expected 2")
+for name in names:
+    bind_nearest(name, *EVENT_TABLE_TARGET)
+
+print(f"floorplan: placed {len(names)} event table block RAMs")
+
 # Each lane's three multipliers go to the nearest free sites of the
 # multiplier row beside its RAMs. Each conditioning slice's two go to the
 # die edge of its front end, in the multiplier row nearest its pins, and are
