@@ -156,10 +156,11 @@ every seed of ``runs/pnr-16``.
 
 The two event tables (``event_sequencer.table_ram``) are bound last, each to
 the free site nearest the middle of the top edge. Their output runs to the
-shadow registers of the pulser groups, and the top RAM row is full, so they
-take the middle of row 46. Left to the placer they went to rows 70 and 82,
-and on seed 3 of ``runs/pnr-23`` that route missed the transmit clock. The
-engine registers' block RAM is placed by nextpnr.
+shadow registers of the pulser groups. The top RAM row is full and the
+free sites of row 46 lie far from the middle, so the tables take (49, 70)
+and (75, 70). Left to the placer they went anywhere in rows 70 and 82, and
+on seed 3 of ``runs/pnr-23`` the route from (102, 82) missed the transmit
+clock. The engine registers' block RAM is placed by nextpnr.
 
 Bound flops
 ~~~~~~~~~~~

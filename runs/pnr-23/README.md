@@ -48,8 +48,10 @@ floorplan left to the placer. The top RAM row is full with the lanes and
 the memory RAMs, and on every seed of this run and of `runs/pnr-22` the
 placer put both tables in rows 70 and 82, at the far side of the die from
 the pulser groups. Seed 3 took the bottom right corner. `e12cf60` binds
-both tables to the free sites nearest the middle of the top edge (row 46),
-and `make pack` checks for `floorplan: placed 2 event table block RAMs`.
+both tables to the free sites nearest the middle of the top edge, which
+are (49, 70) and (75, 70) because the free sites of row 46 lie near its
+ends, and `make pack` checks for `floorplan: placed 2 event table block
+RAMs`.
 
 The memory clock, which kept 0.04 ns on seed 2 of `runs/pnr-22`, keeps
 0.47 ns or more here. Its worst path is unchanged, the synchronized engine
