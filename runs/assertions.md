@@ -100,8 +100,8 @@ not recorded.
 
 ## Assertions of the out-of-context fixes
 
-The out-of-context fixes merged in `ebfe985` and `a3b7f5a` add seven
-assertions of the same kind. Each was seen to fail on one fault planted in a scratch copy of
+The out-of-context fixes merged in `ebfe985`, `a3b7f5a` and `e12cf60` add
+nine assertions of the same kind. Each was seen to fail on one fault planted in a scratch copy of
 the tree, outside the repository, without a plusarg, one copy per fault.
 
 | File | Label | Planted fault | Case | Fired |
@@ -113,6 +113,8 @@ the tree, outside the repository, without a plusarg, one copy per fault.
 | `rtl/conditioning/frontend.sv` | `write_before_check` | window drain cut from 16 to 12 cycles | conditioning unit bench | yes, 4 errors (none at 13 cycles) |
 | `rtl/transmit/transmit.sv` | `launch_exact` | launch register set at pattern count 9 | `reduced`, transmit unit bench | yes in both |
 | `rtl/memory/cine_writer.sv` | `burst_flag_matches` | header burst flag set one burst early (`a3b7f5a`) | `cine_wrap` | yes, 758.7 us |
+| `rtl/capture/capture_control.sv` | `commit_due_matches` | new-slot compare made with the slot two ahead (`bb23e33`) | `reduced` | yes, 390.4 us, 1 error |
+| `rtl/capture/capture_control.sv` | `count_jump_matches` | jump flag set on every toggle, also at count 2 (`e12cf60`) | `reduced` | yes, 2.4 us, 14,977 errors |
 
 ```
 credit_flags_match failed, early flags 1 0 at 1023 free and 0 in flight
@@ -121,6 +123,8 @@ size_load_match failed, size 2 groups and last row 64 against 2 and 63
 taken_word_matches failed, 000010000fffbffff against 10000000000000000, read pointer 1
 launch_exact failed, launch 1 where the decision gives 0 at pattern count 10
 burst_flag_matches failed, flag 1 at burst 2047
+commit_due_matches failed, commit_due 1 at slot 3, commit slot 0
+count_jump_matches failed, count_jump 1 at pattern count 3, expected 3
 ```
 
 A stale credit compare, planted the same way, passed `reduced` without

@@ -60,6 +60,73 @@ The stand-ins keep the module names and ports, so the RTL above them is
 unchanged. When a port list of `capture_unit` or `sdram_pads` changes, the
 stand-in must follow it, or the unit stops in elaboration.
 
+## Frontend, capture and engine after `a3b7f5a`
+
+The frontend's `cond_clk` met 160 MHz on every seed only after two more
+changes at the paths that the third attempt below had left, and the whole
+engine routed its seed 1 only with router2. Both were run with
+`make ooc OOC_UNITS="frontend capture"` or `flow/ooc_unit.sh --seed`, in a
+build folder of their own, four to eight nextpnr runs beside a full
+place-and-route round and the CI simulations.
+
+### Frontend and capture array
+
+| RTL | Change | Unit | `cond_clk`, seeds 1 to 4 | Result |
+| --- | --- | --- | --- | --- |
+| `e3bf26f` | oscillator tables in block RAM (attempt 3 below) | frontend | 165.37, 159.72, 163.24, 156.49 | fail |
+| `ed5081e` | expected pattern count registered, commit slot compared a cycle ahead | capture | 157.18, 156.64, 148.99, 157.51 | fail |
+| `bb23e33` | both commit candidates compared a cycle ahead | frontend | 157.13, 153.56, 162.28, 167.59 | fail |
+| `bb23e33` | | capture | 167.45, 169.92, 167.31, 163.27 | pass |
+| `e12cf60` | jump flag registered from the pattern toggle, anchor delay registered | frontend | 164.74, 163.05, 160.93, 171.26 | pass |
+| `e12cf60` | | capture | 182.62, 168.55, 172.24, 180.86 | pass |
+
+On `e12cf60` every other clock of both units passes on every seed: the
+capture clocks at 270.49 MHz or more against 120, and the frontend's
+`engine_clk` at 215.98 MHz or more against 120.
+
+The seeds of `e3bf26f` that missed ended in the clock enable of
+`capture_control`'s `flagged` outputs, through the jump check (an adder
+and a wrap mux behind the previous count) and the commit compare
+`slot == commit_slot`. `ed5081e` registered the expected count and a
+compare of the chosen commit slot with the next slot. That compare took the
+signed delay compare and its mux in front of it, and the capture array
+alone then missed on all four seeds (next_delay through two CCU2C into the
+early compare, 6.36 ns). `bb23e33` gives each candidate slot, the new
+delay and the old one, its own early compare, which passed the capture
+array. The frontend then missed on seed 1 from the pattern count through
+the jump compare into the flag enables (5 LUT4, 6.36 ns), and on seed 2
+from `own_delay` through the anchor select and the adder of `nearest` into
+`near_delay` (6.51 ns). `bb9d061` sets the jump flag from the pattern
+phase's `toggle_seen`, since the count loads 3 on the edge after a toggle,
+and takes the anchor's own delay in `SELECT_ANCHOR` beside its index.
+`e12cf60` changes only the floorplan of the whole design.
+
+Each of these changes keeps the results of the direct compares, and each
+has a simulation assertion seen to fail on a planted fault
+(`commit_due_matches`, `count_jump_matches`, `runs/assertions.md`). On
+`e12cf60` `make sim-ci` passed 40 of 40 cases and `make unit` 8 of 8
+benches.
+
+### Whole engine
+
+`flow/ooc/bind.py` binds the engine's 32 rotation tables to their lane
+sites of the whole design and its 96 lane multipliers beside them
+(`bind=engine`). The netlist is the one synthesized from the RTL of
+`ebfe985`, whose engine files differ from `e12cf60` only in a simulation
+check.
+
+| Router | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+| --- | --- | --- | --- | --- | --- |
+| router1, unbound (`ebfe985`, below) | time-out, 137 arcs left | 138.29 | 151.65 | 137.91 | fail |
+| router1, bound | time-out, 97 arcs left | 156.42 | 156.13 | 158.43 | fail |
+| router2, bound | 139.92 | ENGINE2 | ENGINE3 | ENGINE4 | RESULT |
+
+Router1 took 1,504, 239 and 343 s on seeds 2 to 4 and stopped at the
+7,200 s time-out on seed 1 both times, on the same placement that router2
+routed in 61 s. `flow/ooc/units.txt` therefore routes the engine with
+router2. Router2 diverged on the whole design (`runs/pnr-11`), so the
+whole design keeps router1.
+
 ## Results on the RTL of `ebfe985`
 
 `make ooc` ran all 24 units on the RTL of `ebfe985`, seeds 1 to 4, four
