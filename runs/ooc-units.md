@@ -119,13 +119,21 @@ check.
 | --- | --- | --- | --- | --- | --- |
 | router1, unbound (`ebfe985`, below) | time-out, 137 arcs left | 138.29 | 151.65 | 137.91 | fail |
 | router1, bound | time-out, 97 arcs left | 156.42 | 156.13 | 158.43 | fail |
-| router2, bound | 139.92 | ENGINE2 | ENGINE3 | ENGINE4 | RESULT |
+| router2, bound | 139.92 | 140.10 | 146.37 | 127.83 | pass |
 
 Router1 took 1,504, 239 and 343 s on seeds 2 to 4 and stopped at the
-7,200 s time-out on seed 1 both times, on the same placement that router2
-routed in 61 s. `flow/ooc/units.txt` therefore routes the engine with
-router2. Router2 diverged on the whole design (`runs/pnr-11`), so the
-whole design keeps router1.
+7,200 s time-out on seed 1 both times. Router2 routed each seed in 61 to
+69 s. `flow/ooc/table.py` on the router2 runs:
+
+```
+| engine | `clk` | 120 | 139.92 | 140.10 | 146.37 | 127.83 | pass |
+ooc: every clock met its target on seeds 1 2 3 4
+```
+
+`flow/ooc/units.txt` therefore routes the engine with router2. Router2
+diverged on the whole design (`runs/pnr-11`), so the whole design keeps
+router1. The router2 figures are lower than router1's, and seed 4 keeps 0.51 ns at
+120 MHz where router1 kept 1.93 ns or more.
 
 ## Results on the RTL of `ebfe985`
 
@@ -137,7 +145,8 @@ with router1, and the frontend and the line store bind their block RAMs
 (and the frontend its slice multipliers) to the sites of the whole design
 (`bind=` in `flow/ooc/units.txt`). Fmax is after routing, in MHz. The
 memory and `cine_writer` rows are superseded by the runs on `a3b7f5a`
-below, the RTL of `runs/pnr-22`.
+below, the RTL of `runs/pnr-22`, and the frontend, capture and engine rows
+by [Frontend, capture and engine after `a3b7f5a`](#frontend-capture-and-engine-after-a3b7f5a).
 
 | Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
 | --- | --- | --- | --- | --- | --- | --- | --- |
