@@ -755,7 +755,10 @@ Block RAMs count DP16KD and PDPW16KD.
 
 The line store keeps its 128 block RAMs. The rotation tables take one
 PDPW16KD per lane, because a table in LUTs would cost about 15,400 LUT4
-positions (see :doc:`engine`), and the cine FIFOs take four. The delay
+positions (see :doc:`engine`), and the cine FIFOs take four. Since that
+synthesis the frontend reads its two oscillator tables from block RAM, and
+``make synth`` at ``e12cf60`` counts 182 block RAMs (10 DP16KD and 172
+PDPW16KD), 88% of the device. The delay
 generators and the lanes together exceed their budgets by 8,191 positions,
 which :doc:`engine` lists as a known issue. Without the mapping of
 synchronous resets to logic the same RTL takes 54,424 positions, but it did

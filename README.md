@@ -63,14 +63,18 @@ the lane products in the multiplier output registers, the side, read-out
 and cine FIFO heads in their block RAM output registers, the slice
 products, the line store read through its RAM output registers and written
 through registers of each channel, the pulser launch and the cine writer's
-header burst flag. On it, all four seeds of `runs/pnr-22` meet every clock
-with every post-route check passed, so the routed timing target is met on
-the committed seed (1) and on all three others. `make ooc` on the RTL of
-`ebfe985` meets every clock of 22 of the 24 units on seeds 1 to 4. The
-frontend misses its conditioning clock, and one engine seed timed out in
-the router (known issue 4). The full-size runs were made on the RTL of
-`ebfe985`, `ff0872e` and `a3b7f5a`, which differ only in the cine writer
-flag and a simulation check, and each row below names its commit. Figures below name the
+header burst flag. The RTL of `e12cf60` reads the frontend's oscillator
+tables from block RAM and registers the capture control's jump flag, commit
+compares and anchor delay, and its floorplan binds the event tables. On it,
+all four seeds of `runs/pnr-24` meet every clock with every post-route check
+passed, so the routed timing target is met on the committed seed (1) and on
+all three others. Out of context, every unit of `flow/ooc/units.txt` now
+meets its clock on seeds 1 to 4 (`runs/ooc-units.md`), the frontend and
+capture array on `e12cf60`, the engine with router2, and the others on
+`ebfe985` and `a3b7f5a`, whose files are the same for synthesis.
+`clock_reset` is not timed alone (known issue 39). The full-size runs were
+made on the RTL of `ebfe985`, `ff0872e`, `a3b7f5a` and `e12cf60`, and each
+row below names its commit. Figures below name the
 run and commit they come from. The unit regions of `doc/floorplan.rst` are
 computed and checked at packing, but are left out of place and route
 (`UNIT_REGIONS=0`), since no seed with them has finished placement
@@ -78,56 +82,58 @@ computed and checked at packing, but are left out of place and route
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
-| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | `make synth` at `a3b7f5a`: 112 MULT18X18D, 32 IDDRX2F, 180 block RAMs (10 DP16KD, 170 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 11.0% | 30,068 LUT4 + 14,130 CCU2C = 58,328 LUT4 positions (70%), 62,001 flip-flops, `make synth` at `a3b7f5a` (58,334 and 68,259 in the release run at `ad504d6`) |
-| Block RAM 154 (plan) | exceeded | 180 of 208 (`doc/specification.rst`, Budgets) |
+| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | `make synth` at `e12cf60`: 112 MULT18X18D, 32 IDDRX2F, 182 block RAMs (10 DP16KD, 172 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
+| Logic about 52,600 LUTs (plan) | exceeded by 9.6% | 29,470 LUT4 + 14,126 CCU2C = 57,596 LUT4 positions (69%), 61,928 flip-flops, `make synth` at `e12cf60` (58,334 and 68,259 in the release run at `ad504d6`) |
+| Block RAM 154 (plan) | exceeded | 182 of 208 at `e12cf60` (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`) |
-| Bit-exact against the model at every unit boundary | met in simulation | 8 of 8 unit benches (the transmit bench with 12 listed misses, known issue 37) and 40 of 40 top-level cases at `a3b7f5a` (`make unit`, `make sim-ci`); 7 of 7 unit benches and 40 of 40 cases in the release run at `ad504d6` (`runs/release-1.0.md`) |
+| Bit-exact against the model at every unit boundary | met in simulation | 8 of 8 unit benches (the transmit bench with 12 listed misses, known issue 37) and 40 of 40 top-level cases at `e12cf60` (`make unit`, `make sim-ci`); 7 of 7 unit benches and 40 of 40 cases in the release run at `ad504d6` (`runs/release-1.0.md`) |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `make sim-full` on the RTL of `ebfe985` and in the release run at `ad504d6` (`runs/sim-full.md`) |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, `make sim-full` on the RTL of `ebfe985` (`runs/sim-full.md`) |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `make sim-full` on the RTL of `ebfe985` (`runs/sim-full.md`) |
-| Units a third faster than their clocks out of context | not met | `make ooc` on the RTL of `ebfe985` (`runs/ooc-units.md`): 22 of 24 units meet every clock on seeds 1 to 4, the memory block again on `a3b7f5a` (168.38 MHz or more against 167). The frontend misses `cond_clk` on seeds 1, 3 and 4 (141.08 to 159.39 MHz against 160), and seed 1 of the whole engine reached the 7,200 s time-out in router1 (seeds 2 to 4: 137.91 MHz or more against 120) (known issue 4) |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-22` (`a3b7f5a`, router1): all four seeds meet every clock with no hold violation (seed 1: conditioning 137.5, transmit 194.8, engine 132.8, memory 127.9, bridge 138.1 MHz, capture 131.4 or more; lowest over the seeds: conditioning 130.4, transmit 172.7, engine 132.8, memory 125.7, bridge 137.2, capture 128.3) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-22`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
-| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-22` (seed 1: 1,762,636 bytes) |
+| Units a third faster than their clocks out of context | met for the 24 units of the list | `runs/ooc-units.md`: every clock of every unit on seeds 1 to 4. Frontend `cond_clk` 160.93 MHz or more against 160 and capture array 168.55 or more on `e12cf60`, whole engine 127.83 or more against 120 with router2, memory block 168.38 or more against 167 on `a3b7f5a`, the other 20 units on `ebfe985`. `clock_reset` is not timed alone (known issue 39) |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-24` (`e12cf60`, router1): all four seeds meet every clock with no hold violation (seed 1: conditioning 156.8, transmit 179.6, engine 133.9, memory 142.3, bridge 143.5 MHz, capture 187.2 or more; lowest over the seeds: conditioning 152.8, transmit 179.6, engine 117.7, memory 129.8, bridge 132.6, capture 154.6) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-24`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
+| Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-24` (seed 1: 1,764,146 bytes) |
 | Accumulation protocol model-checked | met | `make model` at `ff0872e`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in `.ci/run` at `77141ee`: 5 of 5 caught |
 | CI near 20 minutes | met at `77141ee` (780 s) | `.ci/run` in a clean clone with an empty HOME at `77141ee`, beside `make sim-full` and an out-of-context engine seed: all 10 stages passed, 40 of 40 cases, 8 of 8 unit benches, 5 of 5 planted faults caught. Testbench build 214 s, then the 40 cases in 562 s. Lint 14 s, pytest 56 s, pins 7 s, unit-bench build 46 s and run 15 s. Planted faults 510 s. Synthesis 234 s and pack 59 s |
-| Testbench line coverage 90% | met | 97.7% of 4,226 lines, 8 unit benches and the 40 CI cases, `make coverage` on the RTL of `a3b7f5a` (`runs/coverage.md`) |
+| Testbench line coverage 90% | met | 97.7% of 4,226 lines, 8 unit benches and the 40 CI cases, `make coverage` on the RTL of `a3b7f5a` (`runs/coverage.md`); not rerun on `e12cf60`, whose frontend and capture control differ |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `ebfe985`: reduced case, 6 checks passed, 0 failed |
-| Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `ff0872e`, 11 checks passed |
+| Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `e12cf60`, 11 checks passed |
 
 ## Known issues
 
 Each entry gives what is open and why. Targets are kept as the
 specification states them.
 
-1. **Routed timing margins.** Every seed of `runs/pnr-22` meets every
-   clock, but the memory clock keeps only 0.04 ns on seed 2 and 0.18 ns on
-   seed 1 (125.7 and 127.9 MHz), on the synchronized engine reset through
-   the cine writer's header decode into the register read word. Transmit,
-   which kept 0.04 ns in `runs/pnr-18`, now keeps 12.7 MHz or more with the
-   registered launch (`runs/pnr-20`), and every clock but memory keeps 7.9% or more.
-   In `runs/pnr-21` the same RTL without the cine writer's header burst
-   flag missed the memory clock on two seeds (101.6 and 124.0 MHz), so the
-   memory logic moves with every netlist change.
-   The floorplan binds the pattern samplers, the oscillator table index,
-   the pulser reset copy and its force-off LUT, and 17 memory-clock RAMs to
-   tiles chosen from where the placer put their logic in `runs/pnr-14` to
-   `runs/pnr-19`, so a netlist change can need new tiles. The region check of the floorplan
+1. **Routed timing margins.** Every seed of `runs/pnr-24` meets every
+   clock, but the memory clock keeps only 0.29 ns on seed 4 (129.8 MHz),
+   on the synchronized engine reset through the cine writer's header decode
+   into the register read word, the path that kept 0.04 ns in
+   `runs/pnr-22`. In `runs/pnr-21` the RTL without the cine writer's header
+   burst flag missed the memory clock on two seeds (101.6 and 124.0 MHz),
+   and in `runs/pnr-23` an unbound event table missed transmit on one seed
+   (153.4 MHz), so the placement moves with every netlist change. Every
+   other clock keeps 12% or more on every seed of `runs/pnr-24`.
+   The floorplan binds the pattern samplers, the oscillator table RAMs,
+   the event tables, the pulser reset copy and its force-off LUT, and 17
+   memory-clock RAMs to sites chosen from where the placer put their logic
+   in `runs/pnr-14` to `runs/pnr-23`, so a netlist change can need new
+   sites. The region check of the floorplan
    grows the other regions to 77% of their sites instead of 75%, because
    the engine region, which takes the rest of the die, reached 90.3% of its
    flip-flop sites. Router2 diverges on this netlist (`runs/pnr-11`,
    `runs/pnr-12`), so the flow uses router1.
-2. **Logic above the plan.** 58,328 LUT4 positions and 62,001 flip-flops
-   in `make synth` at `a3b7f5a` against the plan's 52,560 LUTs (11.0%
+2. **Logic above the plan.** 57,596 LUT4 positions and 61,928 flip-flops
+   in `make synth` at `e12cf60` against the plan's 52,560 LUTs (9.6%
    above), of which about 2,834 are the synchronous resets mapped to logic
    for routability (counted at `80e8003`), and the flip-flops grew with the
    reset copies and the frontend and transmit copies. The line-store RAM
    output registers and the lane products held in the multiplier output
    registers remove about 7,800 of them and the per-channel line-store
    write registers add about 1,400, so the design has 6,325 fewer than at
-   `3ddd4e2`. The delay generators and lanes
+   `3ddd4e2`. The oscillator tables in block RAM and the capture control
+   changes of `e12cf60` remove 732 more. The delay generators and lanes
    take 37,703 LUT4 positions against 27,200 (synthesis of `374b315`, the
    generators are unchanged since). Their restoring
    multiplexers would have to move into hand-placed carry chains to come
@@ -137,24 +143,21 @@ specification states them.
    carry into each of about 1,590 chains. A carry mapping that starts each
    chain with a spare half of its own cell would save one cell on the 667
    chains of odd width, and was not written.
-3. **Block RAM above the plan.** 180 of 208 against 154: the rotation tables
+3. **Block RAM above the plan.** 182 of 208 against 154: the rotation tables
    take one PDPW16KD per lane (two lanes cannot share one, since a lane
-   reads 33 bits per pixel), and the cine FIFOs four.
-4. **Units out of context.** `make ooc` on the RTL of `ebfe985`
-   (`runs/ooc-units.md`) meets every clock of 23 of the 24 units on
-   seeds 1 to 4, the memory block and the line store included. The
-   frontend misses its conditioning clock on seeds 1, 3 and 4 (141.08 to
-   159.39 MHz against 160 MHz, 161.50 on seed 2) at the oscillator table
-   lookup, six or seven LUT4 from the table index, which out of context is
-   not bound at the die edge as it is in the whole design. Three attempts
-   were made at this clock (the product register and the line-store RAM
-   output registers, the per-channel write registers with the RAMs bound
-   as in place, and the tables in block RAM). The last reached 156.49 to
-   165.37 MHz, seeds 2 and 4 then ending in `capture_control`, and was not
-   kept, because it moves the bound oscillator index and had no routed run
-   of the whole design. Seed 1 of the whole engine reached `OOC_TIMEOUT` (7,200 s) with 137 arcs left in router1, so the engine has no figure on that seed (seeds 2 to 4: 137.91 MHz or more against 120 MHz). The capture array and the SDRAM pads
-   run as the fabric stand-ins of `flow/ooc/`, and `clock_reset` is not
-   timed alone (known issue 39).
+   reads 33 bits per pixel), the cine FIFOs four and the oscillator tables
+   two.
+4. **Units out of context.** Every unit of `flow/ooc/units.txt` meets
+   its clock on seeds 1 to 4 (`runs/ooc-units.md`), but with little
+   margin in three places. The frontend's `cond_clk` keeps 0.04 ns on seed
+   3 (160.93 MHz against 160), in the capture control's flag enables. The
+   memory block keeps 0.05 to 0.09 ns on three seeds. The whole engine is
+   routed with router2, because router1 reached the 7,200 s time-out on
+   seed 1 twice, while the whole design keeps router1. The figures come
+   from three commits (`ebfe985`, `a3b7f5a`, `e12cf60`), whose files are
+   the same for synthesis within each unit, not from one `make ooc` run.
+   The capture array and the SDRAM pads run as the fabric stand-ins of
+   `flow/ooc/`, and `clock_reset` is not timed alone (known issue 39).
 5. **Crossing rules and the reset copies.** Synchronizer flops carry a
    `(* synchronizer *)` attribute that the routed dump keeps, the rules name
    them by that mark and their RTL name, a path through logic into a
@@ -277,7 +280,7 @@ specification states them.
 27. **Release run and routed seeds in separate runs.** The release run at
     `ad504d6` stopped on every seed in the pattern toggle script, so the
     routed figures of that RTL come from `runs/pnr-14`, run afterwards on
-    the same netlist. The routed figures of main (`runs/pnr-22`) come from
+    the same netlist. The routed figures of main (`runs/pnr-24`) come from
     `make pnr-seeds`, and the out-of-context, full-size, coverage, netlist,
     Icarus and Murphi figures from their own make targets run beside it,
     not from a `make release` run. The toggle flops are
