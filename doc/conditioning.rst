@@ -831,4 +831,6 @@ lookup, seven LUT4 from the registered index, limited three seeds and the
 capture control the fourth (``runs/ooc-units.md``). With the tables in block
 RAM, ``cond_clk`` reaches 165.37, 159.72, 163.24 and 156.49 MHz on seeds 1
 to 4, and no worst path runs through the oscillator. Seeds 2 and 4 still
-miss 160 MHz, in the capture control and the capture retiming.
+missed 160 MHz in the capture control. With its jump flag, commit compares
+and anchor delay registered (see :doc:`capture`), ``cond_clk`` reaches
+164.74, 163.05, 160.93 and 171.26 MHz on seeds 1 to 4 at ``e12cf60``.
