@@ -68,10 +68,9 @@ tables from block RAM and registers the capture control's jump flag, commit
 compares and anchor delay, and its floorplan binds the event tables. On it,
 all four seeds of `runs/pnr-24` meet every clock with every post-route check
 passed, so the routed timing target is met on the committed seed (1) and on
-all three others. Out of context, every unit of `flow/ooc/units.txt` now
-meets its clock on seeds 1 to 4 (`runs/ooc-units.md`), the frontend and
-capture array on `e12cf60`, the engine with router2, and the others on
-`ebfe985` and `a3b7f5a`, whose files are the same for synthesis.
+all three others. Out of context, `make ooc` at `54a1006` meets every
+clock of every unit of `flow/ooc/units.txt` on seeds 1 to 4
+(`runs/ooc-units.md`), the whole engine routed with router2.
 `clock_reset` is not timed alone (known issue 39). The full-size runs were
 made on the RTL of `ebfe985`, `ff0872e`, `a3b7f5a` and `e12cf60`, and each
 row below names its commit. Figures below name the
@@ -90,7 +89,7 @@ computed and checked at packing, but are left out of place and route
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, `make sim-full` on the RTL of `ebfe985` and in the release run at `ad504d6` (`runs/sim-full.md`) |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy, `make sim-full` on the RTL of `ebfe985` (`runs/sim-full.md`) |
 | Cine loop: record, freeze, read while imaging, resume | met in simulation | nine cine cases in `make sim-ci`; two full-size reads in `make sim-full` on the RTL of `ebfe985` (`runs/sim-full.md`) |
-| Units a third faster than their clocks out of context | met for the 24 units of the list | `runs/ooc-units.md`: every clock of every unit on seeds 1 to 4. Frontend `cond_clk` 160.93 MHz or more against 160 and capture array 168.55 or more on `e12cf60`, whole engine 127.83 or more against 120 with router2, memory block 168.38 or more against 167 on `a3b7f5a`, the other 20 units on `ebfe985`. `clock_reset` is not timed alone (known issue 39) |
+| Units a third faster than their clocks out of context | met for the 24 units of the list | `make ooc` at `54a1006` (`runs/ooc-units.md`): every clock of every unit on seeds 1 to 4, in one run of 20 minutes. Frontend `cond_clk` 160.93 MHz or more against 160, capture array 168.55 or more, whole engine 127.83 or more against 120 with router2, memory block 168.38 or more against 167. `clock_reset` is not timed alone (known issue 39) |
 | Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | `runs/pnr-24` (`e12cf60`, router1): all four seeds meet every clock with no hold violation (seed 1: conditioning 156.8, transmit 179.6, engine 133.9, memory 142.3, bridge 143.5 MHz, capture 187.2 or more; lowest over the seeds: conditioning 152.8, transmit 179.6, engine 117.7, memory 129.8, bridge 132.6, capture 154.6) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | `runs/pnr-24`: 52 of 52 rules on all four seeds, pattern toggle 0.46 ns against 2.0 ns |
 | Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-24` (seed 1: 1,764,146 bytes) |
@@ -98,7 +97,7 @@ computed and checked at packing, but are left out of place and route
 | Planted faults caught | met | `make mutants` in `.ci/run` at `54a1006`: 5 of 5 caught |
 | CI near 20 minutes | met at `54a1006` (1,047 s) | `.ci/run` in a clean clone with an empty HOME at `54a1006`, beside `make ooc` (six nextpnr runs) and a `make sim-netlist` build: all 10 stages passed, 40 of 40 cases, 8 of 8 unit benches, 5 of 5 planted faults caught. Testbench build 214 s, then the 40 cases in 828 s. Lint 15 s, pytest 48 s, pins 8 s, unit-bench build 52 s and run 18 s. Planted faults 773 s. Synthesis 232 s and pack 69 s |
 | Testbench line coverage 90% | met | 97.7% of 4,226 lines, 8 unit benches and the 40 CI cases, `make coverage` on the RTL of `a3b7f5a` (`runs/coverage.md`); not rerun on `e12cf60`, whose frontend and capture control differ |
-| Netlist smoke test | passes | `make sim-netlist` on the netlist of `ebfe985`: reduced case, 6 checks passed, 0 failed |
+| Netlist smoke test | passes | `make sim-netlist` on the netlist of `e12cf60`: reduced case, 6 checks passed, 0 failed |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `e12cf60`, 11 checks passed |
 
 ## Known issues
@@ -153,9 +152,8 @@ specification states them.
    3 (160.93 MHz against 160), in the capture control's flag enables. The
    memory block keeps 0.05 to 0.09 ns on three seeds. The whole engine is
    routed with router2, because router1 reached the 7,200 s time-out on
-   seed 1 twice, while the whole design keeps router1. The figures come
-   from three commits (`ebfe985`, `a3b7f5a`, `e12cf60`), whose files are
-   the same for synthesis within each unit, not from one `make ooc` run.
+   seed 1 twice, while the whole design keeps router1. The figures are
+   from one `make ooc` run at `54a1006`.
    The capture array and the SDRAM pads run as the fabric stand-ins of
    `flow/ooc/`, and `clock_reset` is not timed alone (known issue 39).
 5. **Crossing rules and the reset copies.** Synchronizer flops carry a

@@ -60,6 +60,65 @@ The stand-ins keep the module names and ports, so the RTL above them is
 unchanged. When a port list of `capture_unit` or `sdram_pads` changes, the
 stand-in must follow it, or the unit stops in elaboration.
 
+## Results on `54a1006`
+
+`make ooc` ran all 24 units of `flow/ooc/units.txt` at `54a1006` (the RTL of
+`e12cf60`) from an empty build folder, seeds 1 to 4, six nextpnr runs at a
+time, beside a clean-clone `.ci/run` and a `make sim-netlist` build. It
+took 20 minutes, and every clock of every unit meets its target on every
+seed. Each figure equals the one of the same unit and seed in the runs
+below, which were made on the same netlists. Fmax is after routing, in MHz.
+
+| Unit | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Result |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| engine | `clk` | 120 | 139.92 | 140.10 | 146.37 | 127.83 | pass |
+| frontend | `fe_dclk_p[0]` | 120 | 274.57 | 291.29 | 323.10 | 270.49 | pass |
+| frontend | `fe_dclk_p[1]` | 120 | 312.89 | 318.88 | 312.40 | 321.85 | pass |
+| frontend | `fe_dclk_p[2]` | 120 | 295.86 | 326.80 | 295.42 | 320.31 | pass |
+| frontend | `fe_dclk_p[3]` | 120 | 302.94 | 272.78 | 318.88 | 296.38 | pass |
+| frontend | `cond_clk` | 160 | 164.74 | 163.05 | 160.93 | 171.26 | pass |
+| frontend | `engine_clk` | 120 | 240.21 | 224.52 | 221.78 | 215.98 | pass |
+| memory | `clk` | 167 | 168.83 | 168.38 | 176.90 | 169.35 | pass |
+| memory | `engine_clk` | 120 | 188.93 | 203.46 | 211.55 | 191.72 | pass |
+| memory | `bridge_clk` | 133.4 | 269.76 | 253.10 | 240.33 | 281.37 | pass |
+| capture | `fe_dclk_p[0]` | 120 | 301.48 | 321.34 | 368.19 | 351.86 | pass |
+| capture | `fe_dclk_p[1]` | 120 | 352.24 | 338.52 | 351.25 | 346.02 | pass |
+| capture | `fe_dclk_p[2]` | 120 | 320.51 | 334.34 | 352.73 | 345.78 | pass |
+| capture | `fe_dclk_p[3]` | 120 | 353.36 | 358.81 | 334.34 | 344.83 | pass |
+| capture | `cond_clk` | 160 | 182.62 | 168.55 | 172.24 | 180.86 | pass |
+| conditioning_slice | `clk` | 160 | 220.65 | 216.31 | 209.82 | 204.21 | pass |
+| line_store | `cond_clk` | 160 | 345.07 | 341.06 | 361.40 | 333.44 | pass |
+| line_store | `engine_clk` | 120 | 217.01 | 207.00 | 206.27 | 205.51 | pass |
+| delay_generator | `clk` | 120 | 201.37 | 223.66 | 219.54 | 208.99 | pass |
+| lane | `clk` | 120 | 239.64 | 235.24 | 238.55 | 241.43 | pass |
+| adder_tree | `clk` | 120 | 235.96 | 228.15 | 230.31 | 217.06 | pass |
+| transmit_distance | `clk` | 120 | 194.17 | 195.01 | 196.66 | 187.76 | pass |
+| engine_control | `clk` | 120 | 179.92 | 175.32 | 179.76 | 173.94 | pass |
+| cine_copy | `clk` | 120 | 215.66 | 212.36 | 210.00 | 212.54 | pass |
+| accumulator | `clk` | 167 | 193.91 | 210.30 | 212.99 | 182.45 | pass |
+| sdram_controller | `clk` | 167 | 200.40 | 208.42 | 206.53 | 192.94 | pass |
+| memory_arbiter | `clk` | 167 | 206.74 | 213.95 | 208.12 | 218.63 | pass |
+| output_reader | `clk` | 167 | 212.99 | 209.69 | 200.76 | 209.34 | pass |
+| image_buffers | `clk` | 167 | 279.25 | 291.89 | 278.09 | 276.24 | pass |
+| cine_writer | `clk` | 167 | 187.41 | 195.96 | 199.52 | 201.49 | pass |
+| cine_reader | `clk` | 167 | 272.48 | 268.02 | 295.07 | 294.38 | pass |
+| frame_output | `clk` | 167 | 179.05 | 178.95 | 177.18 | 187.58 | pass |
+| frame_output | `bridge_clk` | 133.4 | 200.56 | 215.47 | 216.92 | 212.36 | pass |
+| bridge | `clk` | 133.4 | 189.93 | 188.68 | 191.68 | 180.86 | pass |
+| transmit | `clk` | 213.4 | 258.33 | 275.03 | 277.47 | 244.62 | pass |
+| safety | `clk` | 3.72 | 242.01 | 256.94 | 253.81 | 273.30 | pass |
+| regbus_cdc | `m_clk` | 133.4 | 860.59 | 1035.20 | 862.07 | 876.42 | pass |
+| regbus_cdc | `s_clk` | 213.4 | 336.81 | 359.97 | 379.94 | 373.83 | pass |
+
+```
+ooc: every clock met its target on seeds 1 2 3 4
+```
+
+The lowest margins are the frontend's `cond_clk` on seed 3 (0.04 ns), the
+memory block's clock on seeds 1, 2 and 4 (0.05 to 0.09 ns) and the whole
+engine on seed 4 (0.51 ns, routed with router2). `clock_reset` is not in
+the list (see [`clock_reset`](#clock_reset)).
+
 ## Frontend, capture and engine after `a3b7f5a`
 
 The frontend's `cond_clk` met 160 MHz on every seed only after two more
