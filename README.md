@@ -95,7 +95,7 @@ computed and checked at packing, but are left out of place and route
 | Bitstream packs | met | `ecppack --compress` in `make pnr` on all four seeds of `runs/pnr-24` (seed 1: 1,764,146 bytes) |
 | Accumulation protocol model-checked | met | `make model` at `ff0872e`: 6 passed (`runs/murphi.md`); the cine clients need no model (`doc/protocol.rst`) |
 | Planted faults caught | met | `make mutants` in `.ci/run` at `54a1006`: 5 of 5 caught |
-| CI near 20 minutes | met at `54a1006` (1,047 s) | `.ci/run` in a clean clone with an empty HOME at `54a1006`, beside `make ooc` (six nextpnr runs) and a `make sim-netlist` build: all 10 stages passed, 40 of 40 cases, 8 of 8 unit benches, 5 of 5 planted faults caught. Testbench build 214 s, then the 40 cases in 828 s. Lint 15 s, pytest 48 s, pins 8 s, unit-bench build 52 s and run 18 s. Planted faults 773 s. Synthesis 232 s and pack 69 s |
+| CI near 20 minutes | met at `bfd7869` (871 s) | `.ci/run` in a clean clone with an empty HOME at `bfd7869` on an otherwise idle machine: all 10 stages passed, 40 of 40 cases, 8 of 8 unit benches, 5 of 5 planted faults caught. Testbench build 227 s, then the 40 cases in 639 s. Lint 14 s, pytest 60 s, pins 8 s, unit-bench build 58 s and run 17 s. Planted faults 568 s. Synthesis 247 s and pack 65 s. At `54a1006`, beside six out-of-context runs, it took 1,047 s |
 | Testbench line coverage 90% | met | 97.7% of 4,226 lines, 8 unit benches and the 40 CI cases, `make coverage` on the RTL of `a3b7f5a` (`runs/coverage.md`); not rerun on `e12cf60`, whose frontend and capture control differ |
 | Netlist smoke test | passes | `make sim-netlist` on the netlist of `e12cf60`: reduced case, 6 checks passed, 0 failed |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus` at `e12cf60`, 11 checks passed |
@@ -226,8 +226,8 @@ specification states them.
     but 1,106 s at `6f8711c` and 1,229 s at `18c90ef` in clean clones while
     other jobs shared the machine, with load averages near 40
     at times, 780 s at `77141ee` beside one full-size simulation and
-    1,047 s at `54a1006` beside six out-of-context runs. No
-    run was made on an idle machine. Synthesis runs on one core for 234 to
+    1,047 s at `54a1006` beside six out-of-context runs, and 871 s at
+    `bfd7869` with nothing else running. Synthesis runs on one core for 234 to
     820 s, and the testbench build takes 200 to 470 s, most of it
     in compiling the one C++ file that holds the coroutine of every case.
     The cases and the planted faults share the rest of the machine after
