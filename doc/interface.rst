@@ -431,13 +431,13 @@ their contents through a domain reset.
      - RW
      - engine
      - -3,895
-     - lateral position of column 0 in ``u``, signed 16 bits
+     - lateral position of column 0 in ``u``, or its grid index in curved mode, signed 16 bits
    * - 0x3003
      - ``IMG_DX``
      - RW
      - engine
      - 41
-     - column spacing in ``u``, 1 to 255
+     - column spacing in ``u``, or in grid steps in curved mode, 1 to 255
    * - 0x3004
      - ``IMG_DZ``
      - RW
@@ -462,12 +462,24 @@ their contents through a domain reset.
      - engine
      - 7
      - adder-tree output shift, 1 to 15, bits 3:0
+   * - 0x3008
+     - ``GEOM_MODE``
+     - RW
+     - engine
+     - 0
+     - bit 0 selects the curved geometry; any write passes over events until the next event 0
+   * - 0x3009
+     - ``GEOM_RHO``
+     - RW
+     - engine
+     - 10,390
+     - probe radius in ``u`` for the curved geometry, 1 to 16,383, bits 13:0
    * - 0x3400 + 64k
      - ``EVT_XV``
      - RW
      - engine
      - 0, not reset
-     - virtual source lateral position of event ``k``, signed 16 bits
+     - virtual source lateral position of event ``k``, or its grid index in curved mode, signed 16 bits
    * - 0x3401 + 64k
      - ``EVT_ZV``
      - RW
@@ -479,7 +491,13 @@ their contents through a domain reset.
      - RW
      - engine
      - 0, not reset
-     - element position on channel ``ch`` in event ``k``, signed 16 bits
+     - element position on channel ``ch`` in event ``k``, or its grid index in curved mode, signed 16 bits
+   * - 0x3800 + 4m + f
+     - ``GEOM_TABLE``
+     - W
+     - engine
+     - 0, not reset
+     - field ``f`` of the curved start entry ``m`` (0 to 511): 0 ``R0`` bits 14:0, 1 ``E0`` bits 15:0, 2 ``b`` bits 21:0, 3 ``w`` bits 15:0. A write of field 3 stores the entry with the fields 0 to 2 written last. Reads return 0.
    * - 0x4000
      - ``FRAME_COUNT``
      - R
@@ -563,6 +581,10 @@ pixel, buffer or bus, or states that their order is free.
      - They take effect in the order they were sent, and the second value stays. A read sent between them returns the first value.
    * - A write to a register and the event that latches it
      - The conditioning registers are taken at the acceptance of an event start, the engine registers at the start of an event (``IMG_COLS`` and ``IMG_ROWS`` at event 0) and ``EVENT_PERIOD`` at the next fire. A write in the cycle of the latch reaches the following event. ``EVENTS_PER_FRAME`` must be changed only while ``RUN`` is 0, because the sequencer compares it with the event index up to two cycles late, so a write just before a fire can end a frame at the old length.
+   * - A write to ``GEOM_MODE`` and the events of a frame
+     - Every event that the engine takes after the write is passed over until the next event 0, its buffer released without pixels or a cine copy, and the memory abandons the unfinished frame at that event 0. An event taken in the cycle of the write, or before it, is beamformed in the geometry latched at its frame's event 0. ``GEOM_MODE`` and ``GEOM_RHO`` are latched at event 0 and at the first event after an engine reset.
+   * - A write to ``GEOM_TABLE`` and a curved event
+     - The table is read for every group of eight columns while the event runs, so a write during a curved event can give that event a mix of old and new entries. Write the table only while ``RUN`` is 0 and the last event has left the engine, or while the geometry is linear.
    * - A write to the engine event table and the setup read of the same entry
      - The write holds the read off for one cycle. The event being set up or the next use of the entry sees the new value, and the order is free.
    * - A write to ``TX_DELAY`` or ``MUX_PATTERN`` and the sequencer read of the same table

@@ -188,6 +188,109 @@ Phase. ``ph = (S KAPPA) mod 2^16``. In hardware ``ph`` is carried in the
 recurrences by adding ``KAPPA << k`` for every accepted digit, so no
 multiplier is needed.
 
+Curved arrays
+~~~~~~~~~~~~~
+
+The engine also forms sector images for a convex probe, whose elements lie
+on an arc of radius ``RHO`` about a centre ``C``. Set ``GEOM_MODE`` bit 0 to
+select it. Angles are integers on one grid of step ``G`` radians, chosen by
+the host for the probe (a third of the element pitch, for example). In this
+mode the lateral registers and table entries hold grid indices instead of
+positions, and everything else keeps its linear meaning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Register
+     - Meaning in curved mode
+   * - ``x_c = X0 + c DX``
+     - ``IMG_X0``, ``IMG_DX``
+     - grid index of column ``c``; the column is the radial line from ``C`` at angle ``x_c G``
+   * - ``XE[k][ch]``
+     - event table
+     - grid index of the element on channel ``ch``
+   * - ``XV[k]``, ``ZV[k]``
+     - event table
+     - virtual source on the radial line of index ``XV``, ``ZV`` behind the face, so at ``RHO - ZV`` from ``C``; ``ZV <= RHO``
+   * - ``RHO``
+     - ``GEOM_RHO``
+     - probe radius, 1 to 16,383
+   * - ``R0[m]``, ``E0[m]``, ``b[m]``, ``w[m]``
+     - ``GEOM_TABLE``
+     - start values for the grid difference ``m``, 0 to 511
+
+Row ``r`` of a column lies at ``RHO + r DZ`` from ``C``, so row 0 lies on the
+arc and the depth step is radial. The host scan-converts the sector. For a
+lane and a column the grid difference is ``m = |x_c - XE|`` and the angle
+difference is ``d = m G``. The host fills the table once per probe and grid,
+with every value rounded half up::
+
+    D0[m] = round(4 RHO^2 sin^2(m G / 2))      squared chord, element to row 0
+    R0[m] = floor(sqrt(D0[m])),  E0[m] = D0[m] - R0[m]^2
+    b[m]  = round(512 RHO (1 - cos(m G)))     2 RHO (1 - cos d) in 1/256 u
+    w[m]  = round(65536 (1 - cos(m G)))
+
+``R0`` must stay below 32,768, ``b`` below 2^22 and ``w`` below 2^16, which
+holds for ``d`` up to 89 degrees at the largest radius. Every start value
+below is a function of ``m``, ``IMG_DZ``, ``PHASE_KAPPA`` and the event
+table, so the table does not change with the image or the depth step.
+
+Receive distance. The squared distance from the element to row ``r`` is
+``D0 + r^2 DZ^2 + r DZ 2 RHO (1 - cos d)``, so the linear recurrence holds
+with a constant step offset ``B`` per column::
+
+    R_0 = R0[m],  E_0 = E0[m],  B = (DZ (b[m] >> 4) + 8) >> 4
+    E' = E_r + A_r + B
+
+and ``delta``, ``R_{r+1}`` and ``E_{r+1}`` as in the linear case. In linear
+mode ``R_0 = m``, ``E_0 = 0`` and ``B = 0``, which is the linear recurrence.
+The offset belongs to the column's row step, so it is added once per row of
+the column and never on a cycle that issues no row.
+
+Transmit distance. With ``mv = |x_c - XV|`` and ``RHO_V = RHO - ZV``, the
+path from the virtual source to row ``r`` follows the same shared generator::
+
+    Dv_0 = ZV^2 + ((RHO_V b[mv] + 128) >> 8)
+    Bv   = (2 DZ RHO_V w[mv] + 32768) >> 16
+    Av_r = (2 (z_r + ZV) + DZ) DZ + Bv
+
+``V_0`` is the full integer square root of ``Dv_0`` and ``T_r = V_r - ZV`` as
+in the linear case. In linear mode ``Bv = 0`` and ``Dv_0`` is the linear one.
+
+Weight and phase. The rules of the linear case apply with ``R_0`` of the
+column in place of ``|x_c - XE|``. The receive aperture is
+``FN4 R_0 <= 2 z_r``, a limit on ``|d|`` that widens with the row, because the
+chord grows with the angle difference. A lane whose ``m`` or ``mv`` is above
+511 gets weight 0 for the column. The start phase is ``(R_0 KAPPA) mod 2^16``
+in both modes.
+
+Rounding. The table and the step offsets are rounded, so the integer
+distances differ from the exact geometry. The model computes both for the
+curved configurations and reports the largest difference of the total path
+``S`` in samples (see :doc:`model`). The six digits of a row hold a growth
+of at most 63. The exact distance grows by at most ``DZ`` per row, but the
+rounding can add one, so the model fails any configuration in which a row
+needs more than six digits, and the bit-exact cases cover ``DZ`` = 63.
+
+Changing the geometry. ``GEOM_MODE`` and ``GEOM_RHO`` are taken at event 0 of
+a frame, as the image size is, and at the first event after an engine reset.
+A write to ``GEOM_MODE`` makes the engine pass over every event until the next
+event 0. Their buffers are released without pixels or a cine copy, so the
+frame in progress is never finished and the memory abandons it at the next
+event 0 (see :doc:`protocol`). The next frame is wholly in the new
+geometry. This holds whether events are running or stopped, so you can clear
+``RUN``, change the geometry and set ``RUN`` again at any event index. The
+table is read while an event is beamformed and is not latched, so you must
+write it only while no curved event is running. ``IMG_DZ`` and the other
+image registers keep their linear timing (taken at every event), so a change
+of the depth step needs no new table.
+
+Start values. The engine forms the column starts of the next group of eight
+columns while the current group runs, 256 receive starts and 8 transmit
+starts. This takes about 600 cycles, so a group of fewer than about 80 rows
+waits for its starts. A full-size image does not.
+
 Lane arithmetic
 ---------------
 
