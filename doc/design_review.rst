@@ -27,6 +27,18 @@ resets, which brought the design to 855 control sets; it then placed
 without the reset mapping but did not route, so the flow keeps the mapping
 (``runs/pnr-03``).
 
+The curved-array geometry of release 2.0 changed the architecture again. Its
+plan was reviewed by one reviewer who had the requirements, the plan and the
+linear geometry of this specification, working a convex probe of 50 mm
+radius, 128 elements at 0.41 mm pitch, a 60 degree sector of 192 x 512 pixels
+and a depth step of 30 (findings 29 to 33). The changed specification was then
+reviewed before its RTL by a reviewer who had no part in it and had only the
+requirements and the changed specification (findings 34 to 41). That reviewer
+simulated every table index from 0 to 511 over 512 rows for radii of 40 to
+60 mm and every depth step, found no row needing more than six digits and an
+integer path within 1.23 ``u`` of the exact geometry, and found the pass-over
+at event 0 to hold with the accumulator and cine rules.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -176,3 +188,68 @@ without the reset mapping but did not route, so the flow keeps the mapping
      - moderate
      - The table now gives the enable. It passes two controller registers and one side register before the I/O register, so it drives the pins in cycles ``d + 5`` to ``d + 12``, with the data. The 13-cycle READ to WRITE spacing is counted at the pins and is unchanged.
      - DQ contention and timing checks of the SDRAM model in ``make unit`` and in ``reduced`` and ``cine_freeze_read`` of ``make sim-ci``
+   * - 29
+     - Staging the next eight curved starts inside each generator, with a per-column offset RAM and adder, adds about 90 LUT4 positions per generator, above a tenth of the logic. A shared table cannot serve 32 lanes that load in the same cycle, and a copy per lane needs 64 block RAMs against 26 free. The start phase was also left out of the start values.
+     - serious
+     - One shared start unit forms the starts of both geometries, phase included, and streams them into a staging RAM per generator that replaces the offset accumulator. The bar is taken over the generators and the start unit together.
+     - ``flow/module_logic.sh`` per module before and after, ``runs/delay-logic.md``
+   * - 30
+     - A per-column offset carried with the column state is added on every ring pass. With one empty row slot in seven at a 15 degree angle difference, row 511 comes out 49 path units (1.5 samples) long.
+     - serious
+     - The offset is added only on issued rows, in the receive and the transmit generators.
+     - ``curved_frame`` with memory stalls and empty row slots, bit-exact; engine unit bench with the curved configurations
+   * - 31
+     - The host stops at event 9, selects the curved geometry and restarts. Events 10 to 15 are curved and add onto a linear partial sum, and the mixed frame is sent and recorded unflagged.
+     - serious
+     - The geometry is latched at event 0, and a write to it makes the engine pass over events until the next event 0, so the frame in progress is abandoned.
+     - ``curved_restart``
+   * - 32
+     - A transmit start taken from the chord table misses the virtual source depth. At a 10 degree difference the transmit distance starts 824 path units off.
+     - serious
+     - The transmit generator keeps its own full square root per column start, with ``Dv_0`` formed from ``b`` and the source radius, and a step offset from ``w``.
+     - ``curved_sources``, bit-exact, and the model's check of the integer paths against the exact geometry
+   * - 33
+     - A table holding ``B`` ties it to ``IMG_DZ``. A depth change from 30 to 31 leaves row 511 up to 40 path units off at 30 degrees until the table is rewritten.
+     - moderate
+     - The table holds ``b`` and ``w``, and ``B`` and the start phase are formed with ``IMG_DZ`` and ``PHASE_KAPPA`` as each start is produced.
+     - ``curved_depth_change``
+   * - 34
+     - The weight rule for a grid difference above 511 was not limited to curved mode, where linear ``m`` is a distance in ``u``. With the linear defaults 167 of 192 columns lie more than 511 ``u`` from the virtual source and would go black.
+     - serious
+     - The rule applies in curved mode only, against ``GEOM_LAST``.
+     - every linear case of ``make sim-ci`` and the linear engine unit bench, unchanged and bit-exact (``full`` and ``reduced`` have lanes with ``m`` above 511)
+   * - 35
+     - Fields 0 to 2 of a table entry are held until field 3 stores them. An engine reset between field 2 and field 3 cleared them, so entry 100 of a 50 mm probe was stored as zero, 88.5 samples off at row 0 with full weight, and the table cannot be read back.
+     - serious
+     - The held fields and the table take no domain reset. The table stays write-only (known issue).
+     - ``curved_engine_reset``, which resets the engine between field 2 and field 3 of an entry
+   * - 36
+     - ``b`` below 2^22 holds only up to 60 degrees at the largest radius, and at 40 mm ``b`` and ``w`` overflow from index 456 and 460, with no rule for the entries above.
+     - moderate
+     - ``b`` has 23 bits, and ``GEOM_LAST`` gives the largest index written. A lane or column above it gets weight 0.
+     - model table range tests, ``curved_edges`` at index 380
+   * - 37
+     - Changing ``GEOM_RHO`` or the table without a ``GEOM_MODE`` write started no pass-over, so a frame stopped at event 8 and finished with a new table was 7.7 samples off. The time after which no event is in the engine was not stated.
+     - moderate
+     - A write to any ``GEOM`` register or table entry passes over events to the next event 0. The specification gives the order of writes and the 10 ms wait after clearing ``RUN``.
+     - ``curved_restart``
+   * - 38
+     - An engine reset between events 5 and 6 of a curved frame returned ``GEOM_MODE`` to 0, and events 6 to 15 were added in linear mode.
+     - moderate
+     - The ``GEOM`` registers take no domain reset, and after an engine reset in curved mode the engine passes over events until event 0.
+     - ``curved_engine_reset``
+   * - 39
+     - ``ZV`` above ``RHO`` made ``RHO - ZV`` wrap as an unsigned value, with no stated outcome.
+     - moderate
+     - Every lane of such an event gets weight 0.
+     - ``curved_sources`` (one event with ``ZV`` above ``RHO``) and the model tests
+   * - 40
+     - The change had no budget against the tenth of logic, and the curved state per lane is at least 14,336 bits.
+     - moderate
+     - The logic is measured per module before and after, and the budget is derived in :doc:`specification` (Logic, block RAM and multipliers).
+     - ``runs/delay-logic.md``
+   * - 41
+     - ``IMG_COLS`` and ``IMG_ROWS`` had no stated clamp, so 192 x 1,023 looked like it would overrun the image buffer.
+     - moderate
+     - The interface states the clamp that the engine already applies (0 taken as the smallest size, larger values as 192 columns and 512 rows).
+     - none, documentation

@@ -419,13 +419,13 @@ their contents through a domain reset.
      - RW
      - engine
      - 192
-     - columns NC, bits 7:3 kept, so a multiple of 8
+     - columns NC, bits 7:3 kept, so a multiple of 8; the engine takes 0 as 8 and more than 192 as 192
    * - 0x3001
      - ``IMG_ROWS``
      - RW
      - engine
      - 512
-     - rows NR, bits 9:0
+     - rows NR, bits 9:0; the engine takes 0 as 1 and more than 512 as 512
    * - 0x3002
      - ``IMG_X0``
      - RW
@@ -467,13 +467,19 @@ their contents through a domain reset.
      - RW
      - engine
      - 0
-     - bit 0 selects the curved geometry; any write passes over events until the next event 0
+     - bit 0 selects the curved geometry; not reset
    * - 0x3009
      - ``GEOM_RHO``
      - RW
      - engine
      - 10,390
-     - probe radius in ``u`` for the curved geometry, 1 to 16,383, bits 13:0
+     - probe radius in ``u`` for the curved geometry, 1 to 16,383, bits 13:0; not reset
+   * - 0x300A
+     - ``GEOM_LAST``
+     - RW
+     - engine
+     - 511
+     - largest grid difference of the curved table, bits 8:0; not reset
    * - 0x3400 + 64k
      - ``EVT_XV``
      - RW
@@ -497,7 +503,7 @@ their contents through a domain reset.
      - W
      - engine
      - 0, not reset
-     - field ``f`` of the curved start entry ``m`` (0 to 511): 0 ``R0`` bits 14:0, 1 ``E0`` bits 15:0, 2 ``b`` bits 21:0, 3 ``w`` bits 15:0. A write of field 3 stores the entry with the fields 0 to 2 written last. Reads return 0.
+     - field ``f`` of the curved start entry ``m`` (0 to 511): 0 ``R0`` bits 14:0, 1 ``E0`` bits 15:0, 2 ``b`` bits 22:0, 3 ``w`` bits 15:0. A write of field 3 stores the entry with the fields 0 to 2 written last, which no domain reset clears. Reads return 0.
    * - 0x4000
      - ``FRAME_COUNT``
      - R
@@ -581,8 +587,8 @@ pixel, buffer or bus, or states that their order is free.
      - They take effect in the order they were sent, and the second value stays. A read sent between them returns the first value.
    * - A write to a register and the event that latches it
      - The conditioning registers are taken at the acceptance of an event start, the engine registers at the start of an event (``IMG_COLS`` and ``IMG_ROWS`` at event 0) and ``EVENT_PERIOD`` at the next fire. A write in the cycle of the latch reaches the following event. ``EVENTS_PER_FRAME`` must be changed only while ``RUN`` is 0, because the sequencer compares it with the event index up to two cycles late, so a write just before a fire can end a frame at the old length.
-   * - A write to ``GEOM_MODE`` and the events of a frame
-     - Every event that the engine takes after the write is passed over until the next event 0, its buffer released without pixels or a cine copy, and the memory abandons the unfinished frame at that event 0. An event taken in the cycle of the write, or before it, is beamformed in the geometry latched at its frame's event 0. ``GEOM_MODE`` and ``GEOM_RHO`` are latched at event 0 and at the first event after an engine reset.
+   * - A write to any ``GEOM`` register or table entry and the events of a frame
+     - Every event that the engine takes after the write is passed over until the next event 0, its buffer released without pixels or a cine copy, and the memory abandons the unfinished frame at that event 0. A write to ``GEOM_RHO``, ``GEOM_LAST`` or ``GEOM_TABLE`` does the same. An event taken in the cycle of the write, or before it, is beamformed in the geometry latched at its frame's event 0. ``GEOM_MODE``, ``GEOM_RHO`` and ``GEOM_LAST`` are latched at event 0 and at the first event after an engine reset.
    * - A write to ``GEOM_TABLE`` and a curved event
      - The table is read for every group of eight columns while the event runs, so a write during a curved event can give that event a mix of old and new entries. Write the table only while ``RUN`` is 0 and the last event has left the engine, or while the geometry is linear.
    * - A write to the engine event table and the setup read of the same entry

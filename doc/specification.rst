@@ -216,9 +216,12 @@ positions, and everything else keeps its linear meaning.
    * - ``RHO``
      - ``GEOM_RHO``
      - probe radius, 1 to 16,383
+   * - ``ML``
+     - ``GEOM_LAST``
+     - largest grid difference in the table, 0 to 511
    * - ``R0[m]``, ``E0[m]``, ``b[m]``, ``w[m]``
      - ``GEOM_TABLE``
-     - start values for the grid difference ``m``, 0 to 511
+     - start values for the grid difference ``m``, 0 to ``ML``
 
 Row ``r`` of a column lies at ``RHO + r DZ`` from ``C``, so row 0 lies on the
 arc and the depth step is radial. The host scan-converts the sector. For a
@@ -231,8 +234,10 @@ with every value rounded half up::
     b[m]  = round(512 RHO (1 - cos(m G)))     2 RHO (1 - cos d) in 1/256 u
     w[m]  = round(65536 (1 - cos(m G)))
 
-``R0`` must stay below 32,768, ``b`` below 2^22 and ``w`` below 2^16, which
-holds for ``d`` up to 89 degrees at the largest radius. Every start value
+``R0`` must stay below 32,768, ``b`` below 2^23 and ``w`` below 2^16, which
+holds for ``d`` up to 89 degrees at the largest radius. Set ``ML`` to the
+largest ``m`` you have written, and no larger than the largest ``m`` for which
+these limits hold. Every start value
 below is a function of ``m``, ``IMG_DZ``, ``PHASE_KAPPA`` and the event
 table, so the table does not change with the image or the depth step.
 
@@ -261,8 +266,10 @@ in the linear case. In linear mode ``Bv = 0`` and ``Dv_0`` is the linear one.
 Weight and phase. The rules of the linear case apply with ``R_0`` of the
 column in place of ``|x_c - XE|``. The receive aperture is
 ``FN4 R_0 <= 2 z_r``, a limit on ``|d|`` that widens with the row, because the
-chord grows with the angle difference. A lane whose ``m`` or ``mv`` is above
-511 gets weight 0 for the column. The start phase is ``(R_0 KAPPA) mod 2^16``
+chord grows with the angle difference. In curved mode a lane whose ``m`` is above
+``ML`` gets weight 0 for the column, and so does every lane of a column whose
+``mv`` is above ``ML``. Every lane of an event whose ``ZV`` is above ``RHO``
+gets weight 0. Linear mode has none of these rules. The start phase is ``(R_0 KAPPA) mod 2^16``
 in both modes.
 
 Rounding. The table and the step offsets are rounded, so the integer
@@ -273,18 +280,27 @@ of at most 63. The exact distance grows by at most ``DZ`` per row, but the
 rounding can add one, so the model fails any configuration in which a row
 needs more than six digits, and the bit-exact cases cover ``DZ`` = 63.
 
-Changing the geometry. ``GEOM_MODE`` and ``GEOM_RHO`` are taken at event 0 of
-a frame, as the image size is, and at the first event after an engine reset.
-A write to ``GEOM_MODE`` makes the engine pass over every event until the next
-event 0. Their buffers are released without pixels or a cine copy, so the
-frame in progress is never finished and the memory abandons it at the next
-event 0 (see :doc:`protocol`). The next frame is wholly in the new
-geometry. This holds whether events are running or stopped, so you can clear
-``RUN``, change the geometry and set ``RUN`` again at any event index. The
-table is read while an event is beamformed and is not latched, so you must
-write it only while no curved event is running. ``IMG_DZ`` and the other
-image registers keep their linear timing (taken at every event), so a change
-of the depth step needs no new table.
+Changing the geometry. ``GEOM_MODE``, ``GEOM_RHO`` and ``GEOM_LAST`` are
+taken at event 0 of a frame, as the image size is, and at the first event
+after an engine reset. A write to any ``GEOM`` register or table entry makes
+the engine pass over every event until the next event 0. Their buffers are
+released without pixels or a cine copy, so the frame in progress is never
+finished and the memory abandons it at the next event 0 (see
+:doc:`protocol`). The next frame is wholly in the new geometry. The table is
+read while an event is beamformed and is not latched, and the event table
+and the other image registers are taken at every event, so change a geometry
+in this order. Clear ``RUN`` and wait 10 ms, which is longer than any event
+stays in the engine after its fire. Write the table, ``GEOM_LAST``,
+``GEOM_RHO``, the event table and the image registers, then ``GEOM_MODE``,
+and set ``RUN`` again. ``IMG_DZ`` is taken at every event and is not part of
+the table, so a change of the depth step between frames needs no new table.
+
+The ``GEOM`` registers and the table, including the fields 0 to 2 of an
+entry not yet stored, take no domain reset. After an engine reset in curved
+mode the engine passes over every event until the next event 0, so no frame
+mixes events from before and after the reset. The image registers do return
+to their reset values, so you must write them again before you set ``RUN``.
+In linear mode an engine reset acts as before.
 
 Start values. The engine forms the column starts of the next group of eight
 columns while the current group runs, 256 receive starts and 8 transmit
@@ -953,9 +969,9 @@ they are in reset.
      - No event fires until you set ``RUN``. The first event fires after its multiplexer pattern is latched and the pattern phase has locked. ``fe_reset_n`` stays low for 1 us after the reset, so the front ends are retrained at the next check.
    * - Engine (``SOFT_RESET`` bit 2, PLL B lock)
      - The event being beamformed is abandoned, and so is a cine copy in progress. The pixel FIFO and the cine FIFO are emptied from both sides, and the memory abandons the frame it was recording. The frontend frees every buffer it handed over, and frees and counts in ``EVENTS_LOST`` a buffer that reaches its handover during the reset.
-     - Abandoned at the next word unless the reset fell between two events (see :doc:`protocol`). Finished frames are kept and the output goes on.
+     - Abandoned at the next word unless the reset fell between two events (see :doc:`protocol`). In curved mode the engine passes over events until the next event 0, so the frame is abandoned in either case. Finished frames are kept and the output goes on.
      - Forced off.
-     - Reads the reset values (``IMG_COLS`` = 192), and the event table keeps its contents.
+     - Reads the reset values (``IMG_COLS`` = 192). The event table, the ``GEOM`` registers and the curved table keep their contents.
      - The first handover after the reset is taken, and that event latches the image size whatever its index. Its pixels enter the FIFO once ``px_free`` is non-zero.
    * - Memory (``SOFT_RESET`` bit 3, PLL C lock), also the output block
      - The pixel FIFO is emptied, and ``px_free`` reads 0 so the engine holds its pixels. The cine FIFO is emptied and ``cine_ready`` and ``cine_wanted`` are low, so a cine copy in progress waits. The SDRAM pins show COMMAND INHIBIT within two cycles, which can cut a burst. A frame packet that has started on the bridge is completed with zero words (see :doc:`output`). A cine data packet that has started is completed with zero words and followed by a status packet of reason 3 with the request's tag.
