@@ -566,6 +566,86 @@ burst length 8, CAS latency 3. A word address ``A`` maps to column
    * - 0xF40000 + 8 r
      - header of record ``r``: 32-bit header words ``2i`` and ``2i + 1`` in the low and high halves of word ``i`` (``i`` = 0 to 3), words 4 to 7 are 0
 
+Programming a convex probe
+--------------------------
+
+A convex probe uses the same registers as a linear one, with lateral values
+given as indices on an angle grid (see :doc:`specification`, Curved arrays).
+Choose the grid step ``G`` so that every element and every image column lies
+on it. A third of the element pitch is the usual choice, because it lets the
+columns fall between elements. For a probe of 50 mm radius and 128 elements
+at 0.41 mm pitch, ``G`` = 0.41 / 50 / 3 rad, element ``e`` is at index
+``3e - 190``, and a 192-column sector of about 60 degrees has
+``IMG_X0`` = -191 and ``IMG_DX`` = 2. The largest grid difference is then 382.
+
+Fill the table from the formulas of the specification for every ``m`` from 0
+to the largest grid difference you will use. For that probe
+(``RHO`` = 10,390 ``u``) the entries are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``m``
+     - Angle (degrees)
+     - ``R0``
+     - ``E0``
+     - ``b``
+     - ``w``
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 0.157
+     - 28
+     - 23
+     - 20
+     - 0
+   * - 100
+     - 15.66
+     - 2,831
+     - 572
+     - 197,485
+     - 2,433
+   * - 382
+     - 59.82
+     - 10,362
+     - 8,621
+     - 2,645,736
+     - 32,594
+
+The event table holds the grid index of each channel's element in
+``EVT_XE``, the grid index of the virtual source's radial line in ``EVT_XV``
+and its distance behind the face in ``EVT_ZV``, which must not exceed
+``RHO``. The fire delays in ``TX_DELAY`` are yours to compute, as for a linear
+probe, from the distance of each element to the virtual source less ``ZV``,
+in 6.25 ns steps. The multiplexer patterns do not change with the geometry.
+
+Write a new geometry in this order:
+
+1. Clear ``RUN`` bit 0 and wait 10 ms.
+2. Write the table, four words per entry with field 3 last.
+3. Write ``GEOM_LAST`` and ``GEOM_RHO``.
+4. Write the event table, ``TX_DELAY``, ``MUX_PATTERN`` and the image registers (``IMG_X0``, ``IMG_DX``, ``IMG_DZ``, ``APOD_FNUM`` and the others you use).
+5. Write ``GEOM_MODE`` = 1.
+6. Set ``RUN`` again.
+
+The engine passes over every event until the next event 0, so the first
+frame you receive is wholly curved. Its pixels are the sector in column and
+row order, column ``c`` on the radial line at angle ``x_c G`` and row ``r`` at
+``RHO + r DZ`` from the centre, and you scan-convert it for display. To return
+to a linear probe, follow the same order with the linear event table and
+image registers and write ``GEOM_MODE`` = 0. The table is kept, so a later
+change back to the same convex probe needs only steps 1 and 3 to 6. A change
+of ``IMG_DZ`` alone needs no new table.
+
+After an engine reset the ``GEOM`` registers and the table keep their
+contents, but the image registers return to their reset values. Clear
+``RUN``, write the image registers again and write ``GEOM_MODE`` before you
+set ``RUN``.
+
 Where requests meet
 -------------------
 
