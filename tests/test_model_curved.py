@@ -166,6 +166,10 @@ def test_lanes_beyond_the_table():
     assert not fields["weight"][outside[columns]].any()
     assert fields["weight"][~outside[columns]].any()
 
+    # Such a lane still reads the entry at the low 9 bits of m
+    _, receive, _ = delay.distances_by_row(img, event)
+    assert np.array_equal(receive[0], np.array(img["table"]["r0"])[spec["m"] & 511])
+
 
 def spec_starts_wrapped(config, event):
     img = config["image"]
