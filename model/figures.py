@@ -250,12 +250,14 @@ def record(linear, curved, checks, seconds, command):
             f"| `{item['name']}` | {item['weighted']:,} | {item['low']:.4f} to {item['high']:.4f} | "
             f"{item['largest_samples']:.4f} | {item['bound_samples']:.4f} | {item['receive_delta']} | "
             f"{item['transmit_delta']} | {'pass' if item['passed'] else 'fail'} |")
+    spans = [[item["lateral_mm"] / item["column_mm"] for item in items] for items in (found, curved_found)]
     lines += [
         "",
-        "The lateral main lobe spans only two or three columns in both images, "
-        "so the interpolated lateral widths can be off by a sizeable part of a "
-        "column. The figures have not been compared with a measured probe or "
-        "with the RTL image.",
+        f"The -6 dB lateral width covers {min(spans[0]):.1f} to {max(spans[0]):.1f} columns "
+        f"in the linear image and {min(spans[1]):.1f} to {max(spans[1]):.1f} in the curved "
+        "one, so the interpolated lateral widths can be off by a sizeable part "
+        "of a column. The figures have not been compared with a measured probe "
+        "or with the RTL image.",
         "",
     ]
     return "\n".join(lines)
