@@ -47,8 +47,9 @@ of the engine is in the path unit ``u`` = 4.8125 um of the specification.
 
 The other modules hold the tables (``tables``), the probe geometry
 (``geometry``), the configurations and register writes (``config``), the
-run of a whole configuration (``image``), the vector writer (``vectors``) and
-the figures (``figures``).
+run of a whole configuration (``image``), the vector writer (``vectors``),
+the figures (``figures``) and the check of the curved delays against exact
+geometry (``curved_check``).
 
 Running the model
 -----------------
@@ -67,21 +68,29 @@ Python 3 and NumPy, and the tests also need pytest, Verilator and Yosys.
      - 1 s
    * - ``python3 -m model.vectors --config full --out build/model/full``
      - vectors of the full image (26 MB)
-     - 40 s
+     - 22 s
+   * - ``python3 -m model.vectors --config full_curved --out build/model/full_curved``
+     - vectors of the full curved image
+     - 21 s
    * - ``python3 -m model.figures``
-     - ``runs/model-figures.md``
-     - 45 s
+     - ``runs/model-figures.md``, linear and curved figures and the curved check
+     - 55 s
+   * - ``python3 -m model.curved_check``
+     - largest path error of every curved configuration, exit status 1 on a failure
+     - 5 s
    * - ``python3 scripts/gen_tables.py``
      - ``rtl/generated/bf_tables.sv``
      - 1 s
    * - ``python3 -m pytest -q tests/test_model*.py``
      - model tests
-     - 50 s
+     - 30 s
 
 The times were measured on the development machine. The
 ``--config`` names are ``reduced``, ``full``, ``fullscale16``,
-``deep_offaxis`` and ``rot45``, described under Configurations below. Each
-case is seeded, so two runs write identical files.
+``deep_offaxis``, ``rot45``, ``curved_reduced``, ``curved_sources``,
+``curved_edges``, ``curved_short``, ``curved_long`` and ``full_curved``,
+described under Configurations below. Each case is seeded, so two runs write
+identical files.
 
 The generated table package ``bf_tables`` contains the functions
 ``nco_cos`` and ``nco_sin`` (16-bit signed), ``rot_c``, ``rot_dm`` and
@@ -211,6 +220,133 @@ rising with depth, and peaks of 250. Speckle therefore uses only the lower
 part of the 12-bit range, which is the cost of keeping strong targets
 unclipped.
 
+Curved probe
+------------
+
+A configuration is curved when its image holds ``"geometry": "curved"``. It
+then also holds ``"rho"`` (``GEOM_RHO``) and the start table, and the
+configuration holds a ``"probe"`` description. Linear images carry neither
+key and are read as linear, so their ``config.json`` and every other vector
+file are the same as before the curved geometry was added.
+
+The probe has 128 elements at a pitch of 0.41 mm on an arc of radius
+10,390 u (50.0 mm). The grid step is a third of the element pitch,
+``G = (0.41 / 50) / 3`` rad (0.1566 degrees), and element ``e`` lies at grid
+index ``3 e - 190``, so the elements run from -190 to +191. Cartesian
+positions have their origin at the apex of the arc (grid index 0), with
+``z`` into the body. The centre is then ``C = (0, -RHO)``, and a point at
+radius ``q`` from ``C`` and grid index ``i`` lies at
+``(q sin(i G), q cos(i G) - RHO)``.
+
+The event table uses the apertures of the linear probe. The element on
+channel ``ch`` has ``EVT_XE = 3 e - 190``. The virtual source lies on the
+radial line of ``XV = (3 a_k - 190 + 3 (a_k + 31) - 190) div 2 = 3 a_k - 144``,
+``ZV`` behind the face. ``TX_DELAY`` is
+``round((|source to element| - ZV) / 2)`` in floating point, with the
+source at ``RHO - ZV`` from ``C``.
+
+The acoustic input is the one of the linear probe with these positions.
+The transmit path of a scatterer is ``|source to scatterer| - ZV``, so the
+wave passes the face point on the source's line at time zero. Point targets
+are given by their depth below the face and their grid index, and speckle is
+placed in the Cartesian coordinates.
+
+Start table. ``geometry.start_table`` computes ``R0``, ``E0``, ``b`` and
+``w`` for ``m`` = 0 up to the largest entry that a configuration reads,
+rounding half up, and raises an error when an entry reaches the width of its
+field. The model takes ``1 - cos d`` as ``2 sin^2(d / 2)`` to keep the small
+angles exact. A lane whose ``m`` or ``mv`` is above 511 reads the entry at
+the low 9 bits and has weight 0. The recurrences of both forms raise
+``delay.DigitOverflow`` when a row needs a seventh digit, which happens when
+the remainder after the step is above ``2 R``.
+
+Register writes. A curved configuration writes the whole start table after
+``SUM_SHIFT``, as ``GEOM_TABLE`` fields 0, 1, 2 and 3 for each ``m`` from 0
+to the largest entry that any lane or source of any event reads, then
+``GEOM_RHO`` and ``GEOM_MODE`` = 1. The conditioning and transmit registers
+follow as in the linear case, and ``RUN`` is still last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Entries written
+     - ``GEOM_TABLE`` writes
+   * - ``curved_reduced``
+     - 0 to 72
+     - 292
+   * - ``curved_sources``
+     - 0 to 75
+     - 304
+   * - ``curved_edges``
+     - 0 to 382
+     - 1,532
+   * - ``curved_short``
+     - 0 to 66
+     - 268
+   * - ``curved_long``
+     - 0 to 199
+     - 800
+   * - ``full_curved``
+     - 0 to 382
+     - 1,532
+
+Depth step of the full curved image. ``IMG_X0`` = -191 and ``IMG_DX`` = 2
+put 192 columns on the odd grid indices from -191 to +191, which span the
+array. The largest ``n + 1`` of the aperture lanes of row 511, over all 16
+events and all columns, is given below. ``full_curved`` uses 28, the largest
+step at which every aperture lane stays inside the store. Row 511 then lies
+68.9 mm below the face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``IMG_DZ``
+     - Largest ``n + 1``
+   * - 27
+     - 975
+   * - 28
+     - 1,013
+   * - 29
+     - 1,050
+   * - 30
+     - 1,088
+
+Exact geometry. ``python3 -m model.curved_check`` computes, for every
+weighted lane and pixel of every curved configuration, the floating-point
+path from the source to the pixel and back to the element. It uses the same
+grid positions and compares that path with ``S``. It also reports the
+largest growth of ``R`` and ``V`` in one row. Each square carried by the
+recurrences differs from the exact square by the rounding of its start value
+and ``r`` times the rounding of its step offset. Both roots are at least
+``r DZ``, and the transmit square at least ``(r DZ + ZV)^2``, so the
+difference of the roots does not grow with the row. With ``D1`` and ``Dv1``
+the exact squares of ``m = mv = 1`` and ``RHO_V = RHO - ZV``, the rounding
+moves the receive root by at most::
+
+    eR = 0.5 / (sqrt(D1 - 0.5) + sqrt(D1)) + 31/1024 + 1 / (4 DZ)
+
+and the transmit root by at most::
+
+    eT = (0.5 + RHO_V/512) / (sqrt(Dv1 - 0.5 - RHO_V/512) + sqrt(Dv1))
+         + (0.5 + DZ RHO_V / 65536) / (2 DZ)
+
+Here ``31/1024`` comes from the truncation of ``b >> 4`` and the rounding
+of ``b`` and ``B``. The two floors add 0 to 2 u, so the check fails unless
+``-(eR + eT) < exact - S < 2 + eR + eT`` on every weighted lane. The bound
+is largest for a source on the face (``curved_sources`` event 0, 0.078
+sample), because ``Dv1`` is then only the square of a short chord. The
+largest error found is 0.0654 sample (2.093 u, in ``curved_sources``), and
+``runs/model-figures.md`` lists every configuration. A test shows that the
+check fails when one ``b`` entry is 1,000 too large.
+
+Figures. ``python3 -m model.figures`` measures the curved point targets on
+``full_curved`` with ``IMG_X0`` -96 and ``IMG_DX`` 1, which puts the targets
+on column 96. The main lobe is narrower than a column of ``full_curved``
+itself, so its own grid would give the column step instead of the width.
+Lateral widths are taken in angle and converted to millimetres at the
+target's radius.
+
 Vector files
 ------------
 
@@ -228,7 +364,7 @@ numbered ``k = 0`` upwards in firing order.
      - Line
    * - ``config.json``
      - one document
-     - every parameter of the case, with the event table, fire delays and multiplexer words
+     - every parameter of the case, with the event table, fire delays and multiplexer words, and for a curved case the probe, the start table and the element and source positions
    * - ``regs.txt``
      - one per write
      - ``AAAA DDDDDDDD``, register address and data
@@ -288,7 +424,9 @@ to configure one case: the engine event table (``EVT_XV``, ``EVT_ZV`` and the
 the conditioning (``NCO_INC``, ``DC_SHIFT``, ``WINDOW_DELAY``,
 ``CHANNEL_ENABLE``), the transmit registers (``EVENT_PERIOD``,
 ``EVENTS_PER_FRAME``, every ``TX_DELAY``, then every ``MUX_PATTERN``),
-``LOG_OFFSET``, ``OUTPUT_ENABLE`` = 1 and last ``RUN`` = 1. Note that
+``LOG_OFFSET``, ``OUTPUT_ENABLE`` = 1 and last ``RUN`` = 1. A curved case
+adds the start table, ``GEOM_RHO`` and ``GEOM_MODE`` after ``SUM_SHIFT`` (see
+Curved probe). Note that
 ``RUN`` bit 1 (the alignment check) is left clear, because the vectors hold
 no test-pattern words between windows. Signed values are written as 32-bit
 two's complement.
@@ -329,6 +467,36 @@ Configurations
      - 1 (aperture from 48)
      - a full-scale target whose echo has a baseband phase of 45 degrees on every channel
      - lane inputs with ``|a|`` and ``|b|`` both near 6,000, rotation ranges
+   * - ``curved_reduced``
+     - curved, 16 x 64, ``IMG_X0`` -16, ``IMG_DX`` 2
+     - 2 (apertures from 45 and 51)
+     - speckle at x = -2 to 2 mm and z = 2 to 9.5 mm, one 800 LSB target at grid index 0 (column 8), row 40
+     - curved testbench frame
+   * - ``curved_sources``
+     - curved, 16 x 64, ``IMG_X0`` -16, ``IMG_DX`` 2, ``IMG_DZ`` 63
+     - 4 (apertures from 48, 44, 52 and 48, ``ZV`` 0, 1,000, 2,078 and 5,000)
+     - 800 LSB targets at grid index 0, row 16 and grid index -7, row 48
+     - a source on the face, a growth of 63 in both recurrences
+   * - ``curved_edges``
+     - curved, 8 x 64, ``IMG_X0`` -191, ``IMG_DX`` 2, ``IMG_DZ`` 63, ``APOD_FNUM`` 0
+     - 1 (aperture from 96)
+     - a 1,500 LSB target at grid index -185, row 40
+     - ``m`` up to 382 and ``mv`` up to 335, every lane weighted
+   * - ``curved_short``
+     - curved, 8 x 1, ``IMG_X0`` -10, ``IMG_DX`` 3
+     - 2 (apertures from 45 and 51)
+     - a 1,500 LSB target 30 u below the face at grid index 0
+     - shortest image, 8 weighted lanes (``m`` = 0) per event
+   * - ``curved_long``
+     - curved, 8 x 512, ``IMG_X0`` -8, ``IMG_DX`` 2, ``IMG_DZ`` 31
+     - 1 (aperture from 96)
+     - a 1,000 LSB target at grid index 0, row 500, with the aperture at the edge of the sector
+     - longest column, 4,195 aperture lane reads past sample 1,023, all with weight 0
+   * - ``full_curved``
+     - curved, 192 x 512, ``IMG_X0`` -191, ``IMG_DX`` 2, ``IMG_DZ`` 28
+     - 16
+     - 1,000 LSB targets at grid index 0 on rows 148, 297 and 445 (20, 40 and 60 mm), speckle at x = 6 to 16 mm and z = 10 to 70 mm
+     - full-length curved runs
 
 Because the image always starts at the face, a small image is shallow. The
 full-scale case therefore uses the largest depth step and an F-number of
@@ -340,6 +508,16 @@ of the off-axis aperture pass the store. In ``rot45`` each channel's carrier
 phase is set so that its own echo is at 45 degrees in baseband. That input is
 not physical, and the rotated lanes do not add coherently, but it puts I and Q
 of every lane near their largest value for a full-scale echo.
+
+The columns of ``curved_edges`` lie at one edge of the sector and its
+aperture at the other, so ``m`` reaches the largest entry of a full-size
+image. The chord of those lanes (about 10,400 u) stays above ``2 z_r`` on
+every one of its 64 rows, even at ``APOD_FNUM`` 1, so the case uses
+``APOD_FNUM`` 0 to give them weight 1. The target pixels of ``full_curved``
+lie midway between columns 95 and 96, because its columns are on odd grid
+indices. ``curved_sources`` puts the source of event 0 on the face at grid
+index 0, which is column 8, and element 68 on column 15, so both paths grow
+by exactly 63 per row there.
 
 Error bounds
 ------------
@@ -356,6 +534,8 @@ floating-point reference.
      - equal to ``floor(sqrt(D_r))`` and ``floor(sqrt(Dv_r))`` for every lane, column and row of the full image and all 16 events
    * - Total delay ``S``
      - ``0 <= (T + R)/u - S < 2`` against the floating-point distance of the same integer positions
+   * - Total delay ``S``, curved
+     - within the bound of Curved probe, below 0.08 sample, for every weighted lane of the curved configurations
    * - DC high-pass output
      - ``0 <= y - y_float < 1 + 2^(K-12)``
    * - I and Q, for the same ``y`` and phase index
@@ -407,6 +587,20 @@ choice, the model makes the one below, and the RTL must make the same.
   last record reaches the memory. The memory holds it only once that
   record's header is written, so compare ``CINE_STATUS`` with the model away
   from the last record of a frame, or once the loop is frozen.
+* The specification gives weight 0 to a lane whose ``m`` or ``mv`` is above
+  511 but does not say which entry its recurrences start from, which shows
+  in the ``n``, ``fc`` and ``i`` of the delay file. The model reads the entry
+  at the low 9 bits. No configuration has such a lane.
+* The specification states that ``b`` stays below 2^22 for ``d`` up to 89
+  degrees at the largest radius. It does so only up to 60.0 degrees at
+  ``RHO`` = 16,383 and 77.8 degrees at 10,390, where ``b[497]`` is already
+  4,198,622. The model therefore computes and writes only the entries that a
+  configuration reads, up to 382 (59.8 degrees), and a test shows that the
+  full 512-entry table of the default probe raises the error.
+* The step offsets are added on the steps to issued rows only, so the
+  seventh-digit error is raised for those steps and not for the step after
+  the last row, which the scalar form computes but never issues.
 
-The model does not cover capture errors, channel flags, timing inside a unit
-or the frame packet headers.
+The model does not cover capture errors, channel flags, timing inside a unit,
+the frame packet headers or the events passed over after a ``GEOM_MODE``
+write.
