@@ -597,6 +597,8 @@ choice, the model makes the one below, and the RTL must make the same.
   4,198,622. The model therefore computes and writes only the entries that a
   configuration reads, up to 382 (59.8 degrees), and a test shows that the
   full 512-entry table of the default probe raises the error.
+* No entry of the curved start table of the default probe lies within
+  0.0015 of a rounding tie, so any rounding rule gives the same entries.
 * The step offsets are added on the steps to issued rows only, so the
   seventh-digit error is raised for those steps and not for the step after
   the last row, which the scalar form computes but never issues.

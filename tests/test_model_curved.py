@@ -54,16 +54,26 @@ def test_table_entries_by_hand():
 
 def test_table_formulas_and_fields():
     table = start_table(CURVED_RADIUS, GRID_STEP, 383)
+    margin = 1.0
     for m in range(383):
         d = m * GRID_STEP
+        half = math.sin(d / 2)
+        for exact in (4 * CURVED_RADIUS ** 2 * half * half, 1024 * CURVED_RADIUS * half * half,
+                      131072 * half * half):
+            if m:
+                margin = min(margin, abs(exact - math.floor(exact) - 0.5))
         square = math.floor(4 * CURVED_RADIUS ** 2 * math.sin(d / 2) ** 2 + 0.5)
         assert table["r0"][m] ** 2 + table["e0"][m] == square
         assert 0 <= table["e0"][m] <= 2 * table["r0"][m]
-        assert table["b"][m] == math.floor(512 * CURVED_RADIUS * (1 - math.cos(d)) + 0.5) or m < 8
-        assert table["w"][m] == math.floor(65536 * (1 - math.cos(d)) + 0.5) or m < 8
+        assert table["b"][m] == math.floor(512 * CURVED_RADIUS * (1 - math.cos(d)) + 0.5)
+        assert table["w"][m] == math.floor(65536 * (1 - math.cos(d)) + 0.5)
         assert table["r0"][m] < 1 << 15 and table["e0"][m] < 1 << 16
         assert table["b"][m] < 1 << 22 and table["w"][m] < 1 << 16
-    print(f"entry 382: R0 {table['r0'][382]}, b {table['b'][382]}, w {table['w'][382]}")
+    print(f"entry 382: R0 {table['r0'][382]}, b {table['b'][382]}, w {table['w'][382]}, "
+          f"nearest tie {margin:.4f}")
+
+    # No entry lies near a rounding tie, so any rounding library gives the same table
+    assert margin > 1e-3
 
 
 def test_table_range_checks():
