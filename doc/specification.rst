@@ -269,7 +269,10 @@ column in place of ``|x_c - XE|``. The receive aperture is
 chord grows with the angle difference. In curved mode a lane whose ``m`` is above
 ``ML`` gets weight 0 for the column, and so does every lane of a column whose
 ``mv`` is above ``ML``. Every lane of an event whose ``ZV`` is above ``RHO``
-gets weight 0. Linear mode has none of these rules. The start phase is ``(R_0 KAPPA) mod 2^16``
+gets weight 0. Linear mode has none of these rules. Their distances are still
+formed, and the testbench compares them. A lane reads entry ``m mod 512``, and
+the transmit start of such a column or event is formed with ``b`` and ``w``
+taken as 0, so ``Dv_0 = ZV^2`` and ``Bv = 0``. The start phase is ``(R_0 KAPPA) mod 2^16``
 in both modes.
 
 Rounding. The table and the step offsets are rounded, so the integer
