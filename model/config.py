@@ -143,11 +143,12 @@ def _curved_reduced():
 def _curved_sources():
     # ZV = 0 puts event 0's source on the face at grid index 0, which is column
     # 8, and element 68 lies on column 15. Both paths then grow by exactly 63
-    # per row, the most that six digits hold.
+    # per row, the most that six digits hold. The last event has its source
+    # beyond the centre, so every lane of it has weight 0.
     image = {"cols": 16, "rows": 64, "x0": -16, "dx": 2, "dz": 63}
     targets = [arc_target(16 * 63, 0, 800.0), arc_target(48 * 63, -7, 800.0)]
-    return _make_curved("curved_sources", image, aperture_starts=[48, 44, 52, 48],
-                        zv=[0, 1000, 2078, 5000], targets=targets,
+    return _make_curved("curved_sources", image, aperture_starts=[48, 44, 52, 48, 48],
+                        zv=[0, 1000, 2078, 5000, CURVED_RADIUS + 100], targets=targets,
                         transmit={"event_period": 48000})
 
 
@@ -209,18 +210,27 @@ def with_events(config):
     depths = config["zv"] if isinstance(config["zv"], list) else [config["zv"]] * len(starts)
     config["events"] = curved_event_table(starts, depths, config["probe"])
 
-    # Fill the table up to the largest entry the engine reads
+    # Fill the table up to the largest entry the engine reads, and set ML to it
     image.pop("table", None)
     largest = max(table_reads(image, event) for event in config["events"])
     image["table"] = start_table(image["rho"], config["probe"]["grid_step"], largest + 1)
+    image["last"] = largest
     return config
 
 
 def table_reads(image, event):
-    """Largest start entry that any lane or the source of one event reads."""
+    """Largest start entry that any lane or the source of one event reads.
+
+    A lane reads entry m & 511. A source reads entry mv only when mv is
+    below 512 and ZV is not above RHO, because the engine forms every other
+    transmit start without the table.
+    """
     x = [image["x0"] + image["dx"] * c for c in range(image["cols"])]
-    offsets = [abs(column - lane) for column in x for lane in event["xe"] + [event["xv"]]]
-    return max(offset & (TABLE_ENTRIES - 1) for offset in offsets)
+    reads = [abs(column - lane) & (TABLE_ENTRIES - 1) for column in x for lane in event["xe"]]
+    if event["zv"] <= image["rho"]:
+        reads += [abs(column - event["xv"]) for column in x
+                  if abs(column - event["xv"]) < TABLE_ENTRIES]
+    return max(reads)
 
 
 # Register writes in host order
@@ -250,12 +260,13 @@ def register_writes(config):
         (0x3007, image["sum_shift"]),
     ]
 
-    # Curved start table, then the radius and the mode
+    # Curved start table, then the last entry, the radius and the mode
     if is_curved(image):
         table = image["table"]
         for m in range(len(table["r0"])):
             for field, name in enumerate(("r0", "e0", "b", "w")):
                 writes.append((0x3800 + 4 * m + field, table[name][m]))
+        writes.append((0x300A, image["last"]))
         writes.append((0x3009, image["rho"]))
         writes.append((0x3008, 1))
 

@@ -71,10 +71,10 @@ def check(config):
         weight = delay.weights_by_row(image, path, offset, enable).astype(bool)
         error = exact_paths(image, event, probe) - path
         chosen = error[weight]
-        bound = rounding_bound(image, event, probe)
 
         # Record the error range and the largest row growth
         if chosen.size:
+            bound = rounding_bound(image, event, probe)
             found["low"] = min(found["low"], float(chosen.min()))
             found["high"] = max(found["high"], float(chosen.max()))
             found["weighted"] += int(chosen.size)

@@ -6,7 +6,7 @@ from model.geometry import CHANNELS, STORE_SAMPLES, TABLE_ENTRIES, column_positi
 
 DIGITS = 6
 ROOT_DIGITS = 18
-OUTSIDE_TABLE = -1
+EXCLUDED = -1
 
 
 class DigitOverflow(ValueError):
@@ -46,11 +46,18 @@ def table_arrays(image, largest):
     return {name: np.asarray(values, dtype=np.int64) for name, values in table.items()}
 
 
+def last_entry(image):
+    last = image["last"]
+    if not 0 <= last < TABLE_ENTRIES:
+        raise ValueError(f"GEOM_LAST {last} must lie between 0 and {TABLE_ENTRIES - 1}")
+    return last
+
+
 def column_starts(image, event):
     """Start values of every column: receive per (column, lane), transmit per column.
 
     The aperture offset is |x_c - XE| in linear mode and R0 in curved mode,
-    and OUTSIDE_TABLE for a lane whose m or mv is above 511.
+    and EXCLUDED for a lane that the curved rules give weight 0.
     """
     dz = image["dz"]
     xe = np.asarray(event["xe"], dtype=np.int64)
@@ -69,22 +76,27 @@ def column_starts(image, event):
             "step_v": np.zeros_like(offset_v),
         }
 
-    # Read the table at the low 9 bits of the difference
+    # Read the receive entry at the low 9 bits of m
     rho = image["rho"]
     rho_v = rho - zv
-    if not 0 <= zv <= rho:
-        raise ValueError(f"EVT_ZV {zv} must lie between 0 and GEOM_RHO {rho}")
+    last = last_entry(image)
     index = offset & (TABLE_ENTRIES - 1)
-    index_v = offset_v & (TABLE_ENTRIES - 1)
+
+    # Form a far transmit start (b = w = 0) past ML or beyond the centre
+    near_v = (offset_v <= last) & (zv <= rho)
+    index_v = np.where(near_v, offset_v, 0)
     table = table_arrays(image, int(max(index.max(), index_v.max())))
-    inside = (offset < TABLE_ENTRIES) & (offset_v < TABLE_ENTRIES)[:, None]
+    b_v = np.where(near_v, table["b"][index_v], 0)
+    w_v = np.where(near_v, table["w"][index_v], 0)
+
+    weighted = (offset <= last) & near_v[:, None]
     return {
         "radius": table["r0"][index],
         "remainder": table["e0"][index],
         "step": (dz * (table["b"][index] >> 4) + 8) >> 4,
-        "aperture": np.where(inside, table["r0"][index], OUTSIDE_TABLE),
-        "square_v": zv ** 2 + ((rho_v * table["b"][index_v] + 128) >> 8),
-        "step_v": (2 * dz * rho_v * table["w"][index_v] + 32768) >> 16,
+        "aperture": np.where(weighted, table["r0"][index], EXCLUDED),
+        "square_v": zv ** 2 + ((rho_v * b_v + 128) >> 8),
+        "step_v": (2 * dz * rho_v * w_v + 32768) >> 16,
     }
 
 
@@ -166,7 +178,7 @@ def delays_issue_order(image, event, enable=0xFFFFFFFF):
             aperture = int(starts["aperture"][column, lane])
             total = radius_v - zv + radius
             sample = total >> 5
-            active = (aperture != OUTSIDE_TABLE
+            active = (aperture != EXCLUDED
                       and fn4 * aperture <= 2 * z
                       and sample + 1 <= STORE_SAMPLES - 1
                       and total >= 0
@@ -271,15 +283,15 @@ def deepest_aperture_sample(image, events):
     deepest = 0
     for event in events:
         path, offset = paths_by_row(image, event)
-        inside = (offset != OUTSIDE_TABLE) & (image["fn4"] * offset <= 2 * image["dz"] * last)
-        deepest = max(deepest, int(((path[last] >> 5) + 1)[inside].max()))
+        inside = (offset != EXCLUDED) & (image["fn4"] * offset <= 2 * image["dz"] * last)
+        deepest = max(deepest, int(((path[last] >> 5) + 1)[inside].max(initial=0)))
     return deepest
 
 
 def weights_by_row(image, path, offset, enable=0xFFFFFFFF):
     depth = image["dz"] * np.arange(image["rows"], dtype=np.int64)[:, None, None]
     lanes = np.array([(enable >> lane) & 1 for lane in range(CHANNELS)], dtype=bool)
-    active = (offset[None, :, :] != OUTSIDE_TABLE) & (image["fn4"] * offset[None, :, :] <= 2 * depth)
+    active = (offset[None, :, :] != EXCLUDED) & (image["fn4"] * offset[None, :, :] <= 2 * depth)
     active &= (path >> 5) + 1 <= STORE_SAMPLES - 1
     active &= path >= 0
     active &= lanes[None, None, :]

@@ -77,10 +77,11 @@ GRID_PER_ELEMENT = 3
 GRID_STEP = CURVED_PITCH_MM / CURVED_RADIUS_MM / GRID_PER_ELEMENT
 FIRST_ELEMENT_INDEX = -190
 TABLE_ENTRIES = 512
+SOURCE_DEPTH_LIMIT = 1 << 15
 
 # Register widths of the start table
 R0_LIMIT = 1 << 15
-B_LIMIT = 1 << 22
+B_LIMIT = 1 << 23
 W_LIMIT = 1 << 16
 
 
@@ -137,8 +138,8 @@ def curved_event_entry(start, zv, probe):
     elements = channel_elements(start)
     xe = [element_index(e, probe) for e in elements]
     xv = (element_index(start, probe) + element_index(start + APERTURE - 1, probe)) // 2
-    if not 0 <= zv <= rho:
-        raise ValueError(f"virtual source depth {zv} must lie between 0 and RHO = {rho}")
+    if not 0 <= zv < SOURCE_DEPTH_LIMIT:
+        raise ValueError(f"virtual source depth {zv} must lie between 0 and {SOURCE_DEPTH_LIMIT - 1}")
     element_xz = [arc_point(rho, x, probe) for x in xe]
     source_xz = arc_point(rho - zv, xv, probe)
 
@@ -147,6 +148,11 @@ def curved_event_entry(start, zv, probe):
     for x, z in element_xz:
         path = math.hypot(x - source_xz[0], z - source_xz[1]) - zv
         tx_delay.append(round_half_up(path / 2))
+
+    # A source beyond the centre (ZV above RHO) is nearer to every element
+    # than ZV. Clamp its delays at 0, because TX_DELAY has no sign.
+    if zv > rho:
+        tx_delay = [max(delay, 0) for delay in tx_delay]
 
     mux = [0, 0, 0, 0]
     for e in elements:

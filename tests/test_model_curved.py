@@ -15,7 +15,7 @@ sys.path.insert(0, ROOT)
 
 from model import config as configs, curved_check, delay, frontend, image, vectors  # noqa: E402
 from model.geometry import (CURVED_RADIUS, GRID_STEP, PATH_UNIT, SOUND_SPEED,  # noqa: E402
-                            start_table)
+                            curved_event_table, start_table)
 
 CURVED = ["curved_reduced", "curved_sources", "curved_edges", "curved_short", "curved_long",
           "full_curved"]
@@ -27,20 +27,27 @@ def quiet(_):
 
 
 def spec_starts(config, event):
-    """m, D0, B, mv, Dv_0 and Bv written out from the specification's formulas."""
+    """m, D0, B, mv, Dv_0, Bv and the lanes of weight 0 written out from the specification."""
     img = config["image"]
     table = {name: np.array(values, dtype=np.int64) for name, values in img["table"].items()}
     x = img["x0"] + img["dx"] * np.arange(img["cols"], dtype=np.int64)
     m = np.abs(x[:, None] - np.array(event["xe"], dtype=np.int64)[None, :])
     mv = np.abs(x - event["xv"])
     dz, zv, rho_v = img["dz"], event["zv"], img["rho"] - event["zv"]
+    last = img["last"]
+
+    # A far transmit start takes b = w = 0
+    near_v = (mv <= last) & (zv <= img["rho"])
+    b_v = np.where(near_v, table["b"][np.where(near_v, mv, 0)], 0)
+    w_v = np.where(near_v, table["w"][np.where(near_v, mv, 0)], 0)
     return {
         "m": m,
-        "d0": table["r0"][m] ** 2 + table["e0"][m],
-        "b": (dz * (table["b"][m] >> 4) + 8) >> 4,
+        "d0": table["r0"][m & 511] ** 2 + table["e0"][m & 511],
+        "b": (dz * (table["b"][m & 511] >> 4) + 8) >> 4,
         "mv": mv,
-        "dv0": zv * zv + ((rho_v * table["b"][mv] + 128) >> 8),
-        "bv": (2 * dz * rho_v * table["w"][mv] + 32768) >> 16,
+        "dv0": zv * zv + ((rho_v * b_v + 128) >> 8),
+        "bv": (2 * dz * rho_v * w_v + 32768) >> 16,
+        "excluded": (m > last) | ~near_v[:, None],
     }
 
 
@@ -68,7 +75,7 @@ def test_table_formulas_and_fields():
         assert table["b"][m] == math.floor(512 * CURVED_RADIUS * (1 - math.cos(d)) + 0.5)
         assert table["w"][m] == math.floor(65536 * (1 - math.cos(d)) + 0.5)
         assert table["r0"][m] < 1 << 15 and table["e0"][m] < 1 << 16
-        assert table["b"][m] < 1 << 22 and table["w"][m] < 1 << 16
+        assert table["b"][m] < 1 << 23 and table["w"][m] < 1 << 16
     print(f"entry 382: R0 {table['r0'][382]}, b {table['b'][382]}, w {table['w'][382]}, "
           f"nearest tie {margin:.4f}")
 
@@ -77,16 +84,26 @@ def test_table_formulas_and_fields():
 
 
 def test_table_range_checks():
-    # b passes 2^22 at m = 497 on the default probe, below the 80 degrees of m = 511
-    start_table(CURVED_RADIUS, GRID_STEP, 497)
-    with pytest.raises(ValueError, match=r"b\[497\]"):
-        start_table(CURVED_RADIUS, GRID_STEP, 512)
+    # The default probe fills all 512 entries, m = 511 being 80.03 degrees
+    table = start_table(CURVED_RADIUS, GRID_STEP, 512)
+    assert (table["r0"][511], table["b"][511], table["w"][511]) == (13360, 4398389, 54186)
+    print(f"default probe, entry 511: b {table['b'][511]} of {1 << 23}")
 
-    # The largest radius passes 2^22 in b near 60 degrees
-    with pytest.raises(ValueError, match=r"b\["):
-        start_table(16383, math.radians(89) / 511, 512)
+    # The largest radius fits up to 89 degrees
+    table = start_table(16383, math.radians(89) / 511, 512)
+    assert max(table["b"]) == 8241704 and max(table["w"]) == 64392 and max(table["r0"]) == 22965
 
-    # R0 and w each on their own
+    # At 90 degrees w reaches 2^16 first, while b = 512 RHO stays below 2^23
+    with pytest.raises(ValueError, match=r"w\[511\] = 65536"):
+        start_table(16383, math.radians(90) / 511, 512)
+
+    # b on its own needs a radius above the 14 bits of GEOM_RHO
+    table = start_table(20000, math.radians(85) / 511, 479)
+    assert max(table["b"]) >= 1 << 22
+    with pytest.raises(ValueError, match=r"b\[479\] = 8405039"):
+        start_table(20000, math.radians(85) / 511, 512)
+
+    # R0 and w past their fields, and a table longer than 512
     with pytest.raises(ValueError, match=r"r0\["):
         start_table(20000, 0.005, 512)
     with pytest.raises(ValueError, match=r"w\["):
@@ -158,33 +175,118 @@ def test_weight_rules():
     assert np.array_equal(receive[0], r0)
 
 
+def issue_columns(img):
+    return np.array([c for c, _ in delay.pixels_in_issue_order(img["cols"], img["rows"])])
+
+
 def test_lanes_beyond_the_table():
-    # Move the columns so that some lanes see m above 511. A grid of half the
-    # step keeps every b of the 512 entries below 2^22.
+    # Move the columns so that some lanes and sources see m above 511
     config = configs.get("curved_reduced")
     img = config["image"]
-    img.update({"x0": 460, "fn4": 0})
-    config["probe"]["grid_step"] = GRID_STEP / 2
+    img.update({"x0": 500, "fn4": 0})
     configs.with_events(config)
-    assert len(img["table"]["r0"]) == 512
-    event = config["events"][0]
-    spec = spec_starts_wrapped(config, event)
-    fields = delay.delays(img, event)
-    columns = np.array([c for c, _ in delay.pixels_in_issue_order(img["cols"], img["rows"])])
-    outside = (spec["m"] > 511) | (spec["mv"] > 511)[:, None]
-    assert outside.any() and not outside.all()
-    assert not fields["weight"][outside[columns]].any()
-    assert fields["weight"][~outside[columns]].any()
+    assert len(img["table"]["r0"]) == 512 and img["last"] == 511
+    for k, event in enumerate(config["events"]):
+        spec = spec_starts(config, event)
+        fields = delay.delays(img, event)
+        excluded = spec["excluded"][issue_columns(img)]
+        assert spec["excluded"].any() and not spec["excluded"].all()
+        assert (spec["m"] > 511).any() and (spec["mv"] > 511).any()
+        assert not fields["weight"][excluded].any()
+        assert fields["weight"][~excluded].any()
 
-    # Such a lane still reads the entry at the low 9 bits of m
-    _, receive, _ = delay.distances_by_row(img, event)
-    assert np.array_equal(receive[0], np.array(img["table"]["r0"])[spec["m"] & 511])
+        # Such a lane still reads the entry at the low 9 bits of m
+        transmit, receive, _ = delay.distances_by_row(img, event)
+        assert np.array_equal(receive[0], np.array(img["table"]["r0"])[spec["m"] & 511])
+        far = spec["mv"] > 511
+        assert np.array_equal(transmit[:, far], np.outer(img["dz"] * np.arange(img["rows"]),
+                                                         np.ones(far.sum(), dtype=np.int64)))
+        print(f"event {k}: {int(spec['excluded'].sum())} of {spec['excluded'].size} lanes "
+              f"past entry 511, {int(far.sum())} far columns")
 
 
-def spec_starts_wrapped(config, event):
+def test_lanes_beyond_geom_last():
+    # Lower ML below the entries written, so that m and mv above it stay below 512
+    config = configs.get("curved_reduced")
     img = config["image"]
-    x = img["x0"] + img["dx"] * np.arange(img["cols"], dtype=np.int64)
-    return {"m": np.abs(x[:, None] - np.array(event["xe"])[None, :]), "mv": np.abs(x - event["xv"])}
+    assert img["last"] == 72
+    img.update({"last": 20, "fn4": 0})
+    for k, event in enumerate(config["events"]):
+        spec = spec_starts(config, event)
+        near_columns = spec["mv"] <= 20
+        lanes = (spec["m"] > 20) & near_columns[:, None]
+        assert near_columns.any() and not near_columns.all() and lanes.any()
+        assert spec["m"].max() <= 72 and spec["mv"].max() <= 72
+
+        # Weight 0 past ML, and the far transmit start on those columns
+        fields = delay.delays(img, event)
+        scalar = delay.delays_issue_order(img, event)
+        assert np.array_equal(scalar["weight"], fields["weight"])
+        excluded = spec["excluded"][issue_columns(img)]
+        assert not fields["weight"][excluded].any() and fields["weight"][~excluded].all()
+        transmit, receive, _ = delay.distances_by_row(img, event)
+        depth = img["dz"] * np.arange(img["rows"])
+        assert all(np.array_equal(transmit[:, c], depth) for c in np.flatnonzero(~near_columns))
+        assert np.array_equal(receive[0], np.array(img["table"]["r0"])[spec["m"]])
+        print(f"event {k}: ML 20 gives weight 0 to {int(spec['excluded'].sum())} of "
+              f"{spec['excluded'].size} lanes, {int((~near_columns).sum())} far columns")
+
+    # GEOM_LAST holds 9 bits
+    img["last"] = 512
+    with pytest.raises(ValueError, match="GEOM_LAST 512"):
+        delay.delays(img, config["events"][0])
+
+
+def test_source_beyond_the_centre():
+    config = configs.get("curved_sources")
+    img = config["image"]
+    event = config["events"][4]
+    assert event["zv"] == img["rho"] + 100 == 10490
+
+    # Every lane has weight 0, in both forms and with every channel enabled
+    fields = delay.delays(img, event)
+    scalar = delay.delays_issue_order(img, event)
+    assert not fields["weight"].any() and not scalar["weight"].any()
+    assert np.array_equal(scalar["path"], fields["path"])
+
+    # The transmit start is ZV^2 with Bv = 0, so T_r = r DZ
+    starts = delay.column_starts(img, event)
+    assert np.array_equal(starts["square_v"], np.full(img["cols"], 10490 ** 2))
+    assert not starts["step_v"].any()
+    transmit, receive, _ = delay.distances_by_row(img, event)
+    depth = img["dz"] * np.arange(img["rows"])
+    assert np.array_equal(transmit, np.repeat(depth[:, None], img["cols"], axis=1))
+    spec = spec_starts(config, event)
+    assert np.array_equal(receive[0], np.array(img["table"]["r0"])[spec["m"]])
+
+    # The source beyond the centre is nearer to every element than ZV
+    assert event["tx_delay"] == [0] * 32
+    rho_v = img["rho"] - event["zv"]
+    unclamped = [math.sqrt(event["zv"] ** 2 + 2 * rho_v * img["rho"]
+                           * (1 - math.cos((xe - event["xv"]) * GRID_STEP))) - event["zv"]
+                 for xe in event["xe"]]
+    assert max(unclamped) < 0
+
+    # The event adds nothing to the image
+    result = image.run(config, log=quiet)
+    assert not result["partial_i"][4].any() and not result["partial_q"][4].any()
+    assert result["partial_i"][0].any()
+    print(f"ZV {event['zv']}: weight 0 on {fields['weight'].size} lanes, fire delays 0, "
+          f"unclamped down to {min(unclamped):.1f} u")
+
+    # The deepest source gives fire delays below -0.5 step, which are clamped at 0
+    deepest = curved_event_table([48], [32767], config["probe"])[0]
+    rho_v = img["rho"] - 32767
+    rounded = [math.floor((math.sqrt(32767 ** 2 + 2 * rho_v * img["rho"]
+                                     * (1 - math.cos((xe - deepest["xv"]) * GRID_STEP))) - 32767) / 2
+                          + 0.5) for xe in deepest["xe"]]
+    assert min(rounded) < 0 and deepest["tx_delay"] == [max(0, value) for value in rounded]
+    print(f"ZV 32767: fire delays down to {min(rounded)} steps before the clamp")
+
+    # EVT_ZV holds 0 to 32,767
+    for zv in (-1, 32768):
+        with pytest.raises(ValueError, match="virtual source depth"):
+            curved_event_table([48], [zv], config["probe"])
 
 
 def test_six_digit_check():
@@ -264,15 +366,30 @@ def test_linear_starts_are_the_linear_recurrence():
     assert np.array_equal(starts["square_v"], (x - event["xv"]) ** 2 + event["zv"] ** 2)
 
 
+def test_linear_lanes_past_511_keep_weight():
+    # In linear mode m is a distance in u, so lanes and columns past 511 are still imaged
+    config = configs.get("reduced")
+    img = config["image"]
+    for k, event in enumerate(config["events"]):
+        x = img["x0"] + img["dx"] * np.arange(img["cols"])
+        m = np.abs(x[:, None] - np.array(event["xe"])[None, :])
+        mv = np.abs(x - event["xv"])
+        weight = delay.delays(img, event)["weight"]
+        far = (m > 511)[issue_columns(img)]
+        assert weight[far].any()
+        print(f"reduced event {k}: {int(weight[far].sum())} weighted lanes with m above 511, "
+              f"mv up to {int(mv.max())}")
+
+
 # Configurations and register writes
 
 def test_configurations_as_described():
     found = {name: configs.get(name) for name in CURVED}
     shapes = {name: (c["image"]["cols"], c["image"]["rows"], len(c["events"])) for name, c in found.items()}
-    assert shapes == {"curved_reduced": (16, 64, 2), "curved_sources": (16, 64, 4),
+    assert shapes == {"curved_reduced": (16, 64, 2), "curved_sources": (16, 64, 5),
                       "curved_edges": (8, 64, 1), "curved_short": (8, 1, 2),
                       "curved_long": (8, 512, 1), "full_curved": (192, 512, 16)}
-    assert [e["zv"] for e in found["curved_sources"]["events"]] == [0, 1000, 2078, 5000]
+    assert [e["zv"] for e in found["curved_sources"]["events"]] == [0, 1000, 2078, 5000, 10490]
     assert found["curved_edges"]["image"]["dz"] == 63 and found["curved_long"]["image"]["dz"] == 31
     full = found["full_curved"]["image"]
     assert (full["x0"], full["dx"], full["rho"]) == (-191, 2, 10390)
@@ -310,41 +427,45 @@ def test_curved_register_writes(name):
     assert len(addresses) == len(set(addresses))
     assert writes[-1] == (0x2002, 1)
 
-    # The table covers every entry that a lane or a source reads
+    # The table covers every entry that a lane or a near source reads
     largest = 0
     for event in config["events"]:
         spec = spec_starts(config, event)
-        largest = max(largest, int(spec["m"].max()), int(spec["mv"].max()))
+        largest = max(largest, int((spec["m"] & 511).max()))
+        if event["zv"] <= img["rho"]:
+            largest = max(largest, int(spec["mv"][spec["mv"] < 512].max()))
     table = [(a, d) for a, d in writes if 0x3800 <= a < 0x4000]
     assert [a for a, _ in table] == [0x3800 + n for n in range(4 * (largest + 1))]
     for m in range(largest + 1):
         fields = [d for _, d in table[4 * m:4 * m + 4]]
         assert fields == [img["table"][key][m] for key in ("r0", "e0", "b", "w")]
 
-    # Radius and mode after the table, the event table and the image registers
-    assert addresses.index(0x3009) > addresses.index(0x3800 + 4 * largest + 3)
+    # Last entry, radius and mode after the table, the event table and the image registers
+    assert img["last"] == largest and dict(writes)[0x300A] == largest
+    assert addresses.index(0x300A) > addresses.index(0x3800 + 4 * largest + 3)
+    assert addresses.index(0x3009) > addresses.index(0x300A)
     assert addresses.index(0x3008) > addresses.index(0x3009)
     assert addresses.index(0x3008) > max(addresses.index(a) for a in addresses if 0x3000 <= a <= 0x3007)
     assert addresses.index(0x3008) > max(addresses.index(a) for a in addresses if 0x3400 <= a < 0x3800)
     assert dict(writes)[0x3008] == 1 and dict(writes)[0x3009] == 10390
-    print(f"{name}: {len(table)} table writes for m = 0 to {largest}")
+    print(f"{name}: {len(table)} table writes for m = 0 to {largest}, GEOM_LAST {largest}")
 
 
 def test_linear_writes_have_no_geometry():
     for name in ("reduced", "full", "fullscale16", "deep_offaxis", "rot45"):
         addresses = [a for a, _ in configs.register_writes(configs.get(name))]
-        assert not [a for a in addresses if a in (0x3008, 0x3009) or 0x3800 <= a < 0x4000]
+        assert not [a for a in addresses if a in (0x3008, 0x3009, 0x300A) or 0x3800 <= a < 0x4000]
 
 
 def test_curved_fire_delays():
-    # |source to element|^2 = ZV^2 + 2 RHO_V RHO (1 - cos d) on the arc
+    # |source to element|^2 = ZV^2 + 2 RHO_V RHO (1 - cos d) on the arc, at least 0
     config = configs.get("curved_sources")
     for event in config["events"]:
         rho_v = CURVED_RADIUS - event["zv"]
         for xe, fire in zip(event["xe"], event["tx_delay"]):
             d = (xe - event["xv"]) * GRID_STEP
             path = math.sqrt(event["zv"] ** 2 + 2 * rho_v * CURVED_RADIUS * (1 - math.cos(d)))
-            assert fire == math.floor((path - event["zv"]) / 2 + 0.5)
+            assert fire == max(0, math.floor((path - event["zv"]) / 2 + 0.5))
     on_face = config["events"][0]
     assert on_face["zv"] == 0 and min(on_face["tx_delay"]) > 0
 
