@@ -224,9 +224,10 @@ Curved probe
 ------------
 
 A configuration is curved when its image holds ``"geometry": "curved"``. It
-then also holds ``"rho"`` (``GEOM_RHO``) and the start table, and the
-configuration holds a ``"probe"`` description. Linear images carry neither
-key and are read as linear, so their ``config.json`` and every other vector
+then also holds ``"rho"`` (``GEOM_RHO``), ``"last"`` (``GEOM_LAST``, written
+``ML`` below) and the start table, and the configuration holds a ``"probe"``
+description. Linear images carry none of these
+keys and are read as linear, so their ``config.json`` and every other vector
 file are the same as before the curved geometry was added.
 
 The probe has 128 elements at a pitch of 0.41 mm on an arc of radius
@@ -243,7 +244,11 @@ channel ``ch`` has ``EVT_XE = 3 e - 190``. The virtual source lies on the
 radial line of ``XV = (3 a_k - 190 + 3 (a_k + 31) - 190) div 2 = 3 a_k - 144``,
 ``ZV`` behind the face. ``TX_DELAY`` is
 ``round((|source to element| - ZV) / 2)`` in floating point, with the
-source at ``RHO - ZV`` from ``C``.
+source at ``RHO - ZV`` from ``C``. When ``ZV`` is above ``RHO`` the source
+lies beyond ``C`` and every element is nearer to it than ``ZV``, so the
+delays of that event are clamped at 0. At ``ZV = RHO + 100`` none of them
+rounds below 0, and at ``ZV`` = 32,767 they reach -29 steps before the
+clamp.
 
 The acoustic input is the one of the linear probe with these positions.
 The transmit path of a scatterer is ``|source to scatterer| - ZV``, so the
@@ -255,16 +260,33 @@ Start table. ``geometry.start_table`` computes ``R0``, ``E0``, ``b`` and
 ``w`` for ``m`` = 0 up to the largest entry that a configuration reads,
 rounding half up, and raises an error when an entry reaches the width of its
 field. The model takes ``1 - cos d`` as ``2 sin^2(d / 2)`` to keep the small
-angles exact. A lane whose ``m`` or ``mv`` is above 511 reads the entry at
-the low 9 bits and has weight 0. The recurrences of both forms raise
-``delay.DigitOverflow`` when a row needs a seventh digit, which happens when
-the remainder after the step is above ``2 R``.
+angles exact. The default probe fits all 512 entries, because ``m`` = 511 is
+80.03 degrees, where ``b`` is 4,398,389 against 2^23. For ``RHO`` from 1 to
+16,383 only ``w`` can reach its limit, at about 89.9996 degrees, because
+``b`` is at most ``512 RHO`` = 8,388,096 up to 90 degrees and ``R0`` at most
+``2 RHO`` < 32,768. The tests therefore exercise the ``b`` limit with a
+radius of 20,000, which ``GEOM_RHO`` cannot hold. The recurrences of both
+forms raise ``delay.DigitOverflow`` when a row needs a seventh digit, which
+happens when the remainder after the step is above ``2 R``.
+
+Lanes of weight 0. In curved mode a lane whose ``m`` is above ``ML`` gets
+weight 0, and so does every lane of a column whose ``mv`` is above ``ML``
+and every lane of an event whose ``ZV`` is above ``RHO``. No error is
+raised. A lane still starts its receive recurrence from entry ``m & 511``,
+so its ``n``, ``fc`` and ``i`` in the delay file come from that entry. The
+specification does not say how the transmit start of such a column or event
+is formed. The model's reading is that it is formed as the hardware forms a
+far transmit entry, with ``b = w = 0``, so ``Dv_0 = ZV^2`` and ``Bv = 0``,
+which makes ``T_r = r DZ``. Linear mode has none of these rules, and a test shows that
+linear lanes with ``m`` above 511 keep their weight.
 
 Register writes. A curved configuration writes the whole start table after
 ``SUM_SHIFT``, as ``GEOM_TABLE`` fields 0, 1, 2 and 3 for each ``m`` from 0
-to the largest entry that any lane or source of any event reads, then
-``GEOM_RHO`` and ``GEOM_MODE`` = 1. The conditioning and transmit registers
-follow as in the linear case, and ``RUN`` is still last.
+to the largest entry that the engine reads. A lane reads entry ``m & 511``,
+and a source reads entry ``mv`` only when ``mv`` is below 512 and ``ZV`` is
+not above ``RHO``. ``GEOM_LAST`` follows with the largest entry written,
+then ``GEOM_RHO`` and ``GEOM_MODE`` = 1. The conditioning and transmit
+registers follow as in the linear case, and ``RUN`` is still last.
 
 .. list-table::
    :header-rows: 1
@@ -272,24 +294,35 @@ follow as in the linear case, and ``RUN`` is still last.
    * - Configuration
      - Entries written
      - ``GEOM_TABLE`` writes
+     - ``GEOM_LAST``
    * - ``curved_reduced``
      - 0 to 72
      - 292
+     - 72
    * - ``curved_sources``
      - 0 to 75
      - 304
+     - 75
    * - ``curved_edges``
      - 0 to 382
      - 1,532
+     - 382
    * - ``curved_short``
      - 0 to 66
      - 268
+     - 66
    * - ``curved_long``
      - 0 to 199
      - 800
+     - 199
    * - ``full_curved``
      - 0 to 382
      - 1,532
+     - 382
+
+Every lane and source of these configurations lies within the table, so
+``ML`` excludes a lane only in the tests, which move the columns past entry
+511 or lower ``ML`` below the entries written.
 
 Depth step of the full curved image. ``IMG_X0`` = -191 and ``IMG_DX`` = 2
 put 192 columns on the odd grid indices from -191 to +191, which span the
@@ -337,8 +370,10 @@ of ``b`` and ``B``. The two floors add 0 to 2 u, so the check fails unless
 is largest for a source on the face (``curved_sources`` event 0, 0.078
 sample), because ``Dv1`` is then only the square of a short chord. The
 largest error found is 0.0654 sample (2.093 u, in ``curved_sources``), and
-``runs/model-figures.md`` lists every configuration. A test shows that the
-check fails when one ``b`` entry is 1,000 too large.
+``runs/model-figures.md`` lists every configuration. Lanes of weight 0 are
+not compared, so the check names each event without a weighted lane (event 4
+of ``curved_sources``) and fails a configuration that has none at all. A test
+shows that the check fails when one ``b`` entry is 1,000 too large.
 
 Figures. ``python3 -m model.figures`` measures the curved point targets on
 ``full_curved`` with ``IMG_X0`` -96 and ``IMG_DX`` 1, which puts the targets
@@ -425,8 +460,8 @@ the conditioning (``NCO_INC``, ``DC_SHIFT``, ``WINDOW_DELAY``,
 ``CHANNEL_ENABLE``), the transmit registers (``EVENT_PERIOD``,
 ``EVENTS_PER_FRAME``, every ``TX_DELAY``, then every ``MUX_PATTERN``),
 ``LOG_OFFSET``, ``OUTPUT_ENABLE`` = 1 and last ``RUN`` = 1. A curved case
-adds the start table, ``GEOM_RHO`` and ``GEOM_MODE`` after ``SUM_SHIFT`` (see
-Curved probe). Note that
+adds the start table, ``GEOM_LAST``, ``GEOM_RHO`` and ``GEOM_MODE`` after
+``SUM_SHIFT`` (see Curved probe). Note that
 ``RUN`` bit 1 (the alignment check) is left clear, because the vectors hold
 no test-pattern words between windows. Signed values are written as 32-bit
 two's complement.
@@ -474,9 +509,9 @@ Configurations
      - curved testbench frame
    * - ``curved_sources``
      - curved, 16 x 64, ``IMG_X0`` -16, ``IMG_DX`` 2, ``IMG_DZ`` 63
-     - 4 (apertures from 48, 44, 52 and 48, ``ZV`` 0, 1,000, 2,078 and 5,000)
+     - 5 (apertures from 48, 44, 52, 48 and 48, ``ZV`` 0, 1,000, 2,078, 5,000 and 10,490)
      - 800 LSB targets at grid index 0, row 16 and grid index -7, row 48
-     - a source on the face, a growth of 63 in both recurrences
+     - a source on the face, a growth of 63 in both recurrences, a source beyond the centre whose lanes all have weight 0
    * - ``curved_edges``
      - curved, 8 x 64, ``IMG_X0`` -191, ``IMG_DX`` 2, ``IMG_DZ`` 63, ``APOD_FNUM`` 0
      - 1 (aperture from 96)
@@ -517,7 +552,8 @@ every one of its 64 rows, even at ``APOD_FNUM`` 1, so the case uses
 lie midway between columns 95 and 96, because its columns are on odd grid
 indices. ``curved_sources`` puts the source of event 0 on the face at grid
 index 0, which is column 8, and element 68 on column 15, so both paths grow
-by exactly 63 per row there.
+by exactly 63 per row there. Its event 4 has ``ZV = RHO + 100``, so its
+partials are 0, and its transmit path grows by exactly ``DZ`` per row.
 
 Error bounds
 ------------
@@ -567,9 +603,9 @@ choice, the model makes the one below, and the RTL must make the same.
 * ``LT[31]`` = 16, so ``lg`` at ``m = 31`` equals ``lg`` at the next power of
   two. The output is monotonic but not strictly.
 * The weight rule ``S >= 0`` can never fail, because ``V_r >= z_r + ZV``.
-* The widths of ``IMG_X0``, ``IMG_DX``, ``EVT_XV``, ``EVT_ZV`` and
-  ``EVT_XE`` are not given. The model's full square root has 18 digits, so it
-  requires ``Dv_0 < 2^36``, and it rejects larger values.
+* The model's full square root has 18 digits, so it requires
+  ``Dv_0 < 2^36`` and rejects larger values. The register widths keep
+  ``Dv_0`` below 2^33 in linear mode and below 2^31 in curved mode.
 * The register map gives no defaults for ``IMG_X0``, ``IMG_DX``, ``IMG_DZ``,
   ``SUM_SHIFT`` and the event table. The values under Derived defaults are
   the model's.
@@ -587,16 +623,11 @@ choice, the model makes the one below, and the RTL must make the same.
   last record reaches the memory. The memory holds it only once that
   record's header is written, so compare ``CINE_STATUS`` with the model away
   from the last record of a frame, or once the loop is frozen.
-* The specification gives weight 0 to a lane whose ``m`` or ``mv`` is above
-  511 but does not say which entry its recurrences start from, which shows
-  in the ``n``, ``fc`` and ``i`` of the delay file. The model reads the entry
-  at the low 9 bits. No configuration has such a lane.
-* The specification states that ``b`` stays below 2^22 for ``d`` up to 89
-  degrees at the largest radius. It does so only up to 60.0 degrees at
-  ``RHO`` = 16,383 and 77.8 degrees at 10,390, where ``b[497]`` is already
-  4,198,622. The model therefore computes and writes only the entries that a
-  configuration reads, up to 382 (59.8 degrees), and a test shows that the
-  full 512-entry table of the default probe raises the error.
+* The specification gives weight 0 to a lane whose ``m`` is above ``ML``
+  but does not say which entry its receive recurrence starts from, which
+  shows in the ``n``, ``fc`` and ``i`` of the delay file. The model reads
+  entry ``m & 511`` (see Curved probe, Lanes of weight 0, for the transmit
+  start). No configuration has such a lane.
 * No entry of the curved start table of the default probe lies within
   0.0015 of a rounding tie, so any rounding rule gives the same entries.
 * The step offsets are added on the steps to issued rows only, so the
