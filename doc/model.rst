@@ -74,7 +74,7 @@ Python 3 and NumPy, and the tests also need pytest, Verilator and Yosys.
      - 21 s
    * - ``python3 -m model.figures``
      - ``runs/model-figures.md``, linear and curved figures and the curved check
-     - 55 s
+     - 48 s
    * - ``python3 -m model.curved_check``
      - largest path error of every curved configuration, exit status 1 on a failure
      - 5 s

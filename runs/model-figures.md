@@ -1,6 +1,6 @@
 # Model resolution and sidelobe figures
 
-The figures below come from `python3 -m model.figures`, run from the repository root at commit ab5564a, in 55 s.
+The figures below come from `python3 -m model.figures`, run from the repository root at commit c5202f8, in 48 s.
 
 ## Linear probe
 
@@ -48,5 +48,7 @@ The figures are measured as above, along the column through the peak and across 
 | `curved_short` | 16 | 0.0709 to 0.9119 | 0.0285 | 0.0663 | 0 | 0 | pass |
 | `curved_long` | 25,320 | -0.0102 to 2.0111 | 0.0628 | 0.0663 | 31 | 31 | pass |
 | `full_curved` | 19,988,674 | -0.0529 to 2.0721 | 0.0648 | 0.0664 | 28 | 28 | pass |
+
+The check has nothing to compare in event 4 of `curved_sources`, because every lane of it has weight 0.
 
 The -6 dB lateral width covers 1.5 to 2.0 columns in the linear image and 1.1 to 1.8 in the curved one, so the interpolated lateral widths can be off by a sizeable part of a column. The figures have not been compared with a measured probe or with the RTL image.
