@@ -227,7 +227,7 @@ at event 0 to hold with the accumulator and cine rules.
      - ``b`` below 2^22 holds only up to 60 degrees at the largest radius, and at 40 mm ``b`` and ``w`` overflow from index 456 and 460, with no rule for the entries above.
      - moderate
      - ``b`` has 23 bits, and ``GEOM_LAST`` gives the largest index written. A lane or column above it gets weight 0.
-     - model table range tests, ``curved_edges`` at index 380
+     - model table range tests, ``curved_edges`` at index 382
    * - 37
      - Changing ``GEOM_RHO`` or the table without a ``GEOM_MODE`` write started no pass-over, so a frame stopped at event 8 and finished with a new table was 7.7 samples off. The time after which no event is in the engine was not stated.
      - moderate
