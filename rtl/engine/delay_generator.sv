@@ -3,17 +3,21 @@
 module delay_generator (
     input  logic        clk,
 
-    // event constants and lane start, from the setup words
+    // kappa from the setup word
     input  logic        set_kappa,
-    input  logic        set_phase_step,
-    input  logic        set_offset,
-    input  logic        set_offset_phase,
-    input  logic        prime,
-    input  logic [31:0] setup_payload,
+    input  logic [15:0] setup_kappa,
 
-    // per pixel, aligned with the pixel at s0
+    // column starts of this lane from the start bus
+    input  logic        start_write,
+    input  logic        start_beat,
+    input  logic [3:0]  start_address,
+    input  logic [35:0] start_data,
+
+    // per pixel, one cycle ahead of the pixel at s0
+    input  logic        load,
+    input  logic        row,
+    input  logic [3:0]  address,
     input  logic [21:0] step,
-    input  logic        load_next,
     input  logic [15:0] aperture_limit,
 
     output logic [15:0] radius,
@@ -23,65 +27,57 @@ module delay_generator (
 );
 
     logic [15:0] kappa;
-    logic [15:0] column_step;
-    logic [15:0] phase_step;
 
     always_ff @(posedge clk) begin
-        if (set_kappa) begin
-            kappa <= setup_payload[15:0];
-            column_step <= setup_payload[31:16];
-        end
-        if (set_phase_step)
-            phase_step <= setup_payload[15:0];
+        if (set_kappa)
+            kappa <= setup_kappa;
     end
 
-    // x_c - XE and its phase for the next column to start
-    logic [23:0] offset;
-    logic [15:0] offset_phase;
-    logic [23:0] offset_negated;
-    logic [23:0] offset_magnitude;
-    logic [15:0] offset_phase_negated;
-
-    assign offset_negated = -offset;
-    assign offset_magnitude = offset[23] ? offset_negated : offset;
-    assign offset_phase_negated = -offset_phase;
-
-    // start values of the column that loads next
-    logic [15:0] start_radius;
-    logic [15:0] start_phase;
-    logic        start_distant;
-    logic        take;
-
-    assign take = load_next || prime;
+    // stage the starts at {half, column}, one RAM per beat
+    logic [35:0] start_high [16];
+    logic [33:0] start_low [16];
 
     always_ff @(posedge clk) begin
-        if (set_offset)
-            offset <= setup_payload[23:0];
-        else if (take)
-            offset <= offset + {{8{column_step[15]}}, column_step};
+        if (start_write && !start_beat)
+            start_high[start_address] <= start_data;
+        if (start_write && start_beat)
+            start_low[start_address] <= start_data[33:0];
+    end
 
-        if (set_offset_phase)
-            offset_phase <= setup_payload[15:0];
-        else if (take)
-            offset_phase <= offset_phase + phase_step;
+    // read the column of the pixel entering s0
+    logic [35:0] high;
+    logic [33:0] low;
+    logic        start_distant;
+    logic [15:0] start_radius;
+    logic [15:0] start_phase;
+    logic [15:0] start_remainder;
+    logic [20:0] step_offset;
 
-        if (take) begin
-            start_radius <= offset_magnitude[15:0];
-            start_phase <= offset[23] ? offset_phase_negated : offset_phase;
-            start_distant <= (offset_magnitude[23:15] != '0) || (&offset_magnitude[14:5]);
-        end
+    assign high = start_high[address];
+    assign low = start_low[address];
+    assign {start_distant, start_radius, start_phase} = high[35:3];
+    assign start_remainder = {high[2:0], low[33:21]};
+    assign step_offset = low[20:0];
+
+    // Add the offset into the row step before s0, and only on an issued
+    // row, so that an empty slot leaves the column unchanged.
+    logic [22:0] row_step;
+
+    always_ff @(posedge clk) begin
+        row_step <= row ? 23'(step) + 23'(step_offset) : '0;
+        in_aperture <= start_radius <= aperture_limit;
     end
 
     // R, E and phase per column
     distance_ring #(
         .RADIUS_BITS(16),
-        .STEP_BITS(22)
+        .STEP_BITS(23)
     ) ring (
         .clk,
-        .step,
-        .load_next,
+        .step(row_step),
+        .load_next(load),
         .start_radius,
-        .start_remainder(17'd0),
+        .start_remainder({1'b0, start_remainder}),
         .start_phase,
         .start_distant,
         .kappa,
@@ -89,20 +85,5 @@ module delay_generator (
         .phase,
         .distant
     );
-
-    // |x_c - XE| of the eight columns in distributed RAM, one entry per ring slot
-    logic [2:0]  slot;
-    logic [15:0] column_offset [8];
-
-    initial slot = '0;
-
-    always_ff @(posedge clk) begin
-        slot <= slot + 3'd1;
-        if (load_next)
-            column_offset[slot + 3'd1] <= start_radius;
-    end
-
-    // FN4 |x_c - XE| <= 2 z_r, with the limit floor(2 z_r / FN4) from the control
-    assign in_aperture = column_offset[slot] <= aperture_limit;
 
 endmodule

@@ -45,19 +45,17 @@ module engine (
     localparam int TREE_DELAY = 8;
     localparam int TOKEN_DELAY = BROADCAST_DELAY + LANE_DELAY + TREE_DELAY + 1;
 
-    localparam logic [2:0] SET_KAPPA = 3'd0;
-    localparam logic [2:0] SET_OFFSET = 3'd1;
-    localparam logic [2:0] SET_OFFSET_PHASE = 3'd2;
-    localparam logic [2:0] SET_PHASE_STEP = 3'd3;
-    localparam logic [2:0] SET_PRIME = 3'd4;
+    localparam logic SET_KAPPA = 1'b0;
+    localparam logic SET_BUFFER = 1'b1;
 
     // Copy the reset once per region. The lane groups take theirs with the
     // broadcast copies below.
-    logic registers_rst, control_rst, generator_rst, copy_rst;
+    logic registers_rst, control_rst, generator_rst, start_rst, copy_rst;
 
     reset_copy registers_reset (.clk, .rst_in(rst), .rst(registers_rst));
     reset_copy control_reset (.clk, .rst_in(rst), .rst(control_rst));
     reset_copy generator_reset (.clk, .rst_in(rst), .rst(generator_rst));
+    reset_copy start_reset (.clk, .rst_in(rst), .rst(start_rst));
     reset_copy copy_reset (.clk, .rst_in(rst), .rst(copy_rst));
 
     // registers
@@ -73,12 +71,21 @@ module engine (
     logic [9:0]  table_address;
     logic [15:0] table_data;
     logic        table_busy;
+    logic        geometry_mode;
+    logic [13:0] geometry_rho;
+    logic [8:0]  geometry_last;
+    logic        geometry_write;
+    logic        start_table_write;
+    logic [8:0]  start_table_address;
+    logic [69:0] start_table_data;
 
     engine_registers registers (
         .clk, .rst(registers_rst),
         .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_rdata,
         .image_groups, .image_rows, .image_x0, .image_dx, .image_dz,
         .aperture_fnum, .phase_kappa, .sum_shift,
+        .geometry_mode, .geometry_rho, .geometry_last, .geometry_write,
+        .start_table_write, .start_table_address, .start_table_data,
         .table_read, .table_address, .table_data, .table_busy
     );
 
@@ -89,14 +96,27 @@ module engine (
     logic [31:0] source_depth_squared;
     logic [15:0] kappa;
     logic [15:0] source_phase;
-    logic        transmit_start, transmit_next, transmit_take, transmit_ready;
-    logic        issue_load_next;
+    logic        curved;
+    logic [15:0] source_radius;
+    logic [21:0] curve_scale;
+    logic        transmit_ready;
+    logic [15:0] column_first;
+    logic [15:0] source_position;
+    logic [5:0]  depth_step;
+    logic [8:0]  difference_last;
+    logic        source_far;
+    logic        element_write;
+    logic [4:0]  element_lane;
+    logic [15:0] element_position;
+    logic        start_ready;
+    logic        group_start, group_next, group_take;
+    logic        issue_load_next, issue_load, issue_row, issue_half;
+    logic [2:0]  issue_column;
     logic [21:0] issue_step;
     logic [23:0] issue_source_step;
     logic [15:0] issue_limit;
     logic        setup_valid;
-    logic [2:0]  setup_kind;
-    logic [4:0]  setup_lane;
+    logic        setup_kind;
     logic [3:0]  event_shift;
     logic [11:0] partial_i, partial_q;
     logic        copy_start, copy_buffer, copy_last, copy_done;
@@ -111,13 +131,40 @@ module engine (
         .copy_done,
         .image_groups, .image_rows, .image_x0, .image_dx, .image_dz,
         .aperture_fnum, .phase_kappa, .sum_shift,
+        .geometry_mode, .geometry_rho, .geometry_last, .geometry_write,
         .table_read, .table_address, .table_data, .table_busy,
         .source_offset, .column_step, .source_depth, .source_depth_squared, .kappa, .source_phase,
-        .transmit_start, .transmit_next, .transmit_take, .transmit_ready,
-        .issue_load_next, .issue_step, .issue_source_step, .issue_limit,
-        .setup_valid, .setup_kind, .setup_lane,
+        .curved, .source_radius, .curve_scale, .transmit_ready,
+        .column_first, .source_position, .depth_step, .difference_last, .source_far,
+        .element_write, .element_lane, .element_position, .start_ready,
+        .group_start, .group_next, .group_take,
+        .issue_load_next, .issue_load, .issue_row, .issue_half, .issue_column,
+        .issue_step, .issue_source_step, .issue_limit,
+        .setup_valid, .setup_kind,
         .event_shift, .partial_i, .partial_q,
         .px_valid, .px_data, .px_free
+    );
+
+    // form the column starts of each group
+    logic        entry_valid;
+    logic [2:0]  entry_column;
+    logic [22:0] entry_b;
+    logic [15:0] entry_w;
+    logic        entry_far;
+    logic        bus_valid, bus_beat, bus_half;
+    logic [4:0]  bus_lane;
+    logic [2:0]  bus_column;
+    logic [35:0] bus_data;
+
+    start_unit starts (
+        .clk, .rst(start_rst),
+        .table_write(start_table_write), .table_address(start_table_address), .table_data(start_table_data),
+        .element_write, .element_lane, .element_position,
+        .curved, .geometry_last(difference_last), .source_far,
+        .column_first, .column_step, .source_position, .depth_step, .kappa,
+        .start(group_start), .next(group_next), .take(group_take), .ready(start_ready),
+        .entry_valid, .entry_column, .entry_b, .entry_w, .entry_far,
+        .bus_valid, .bus_beat, .bus_lane, .bus_half, .bus_column, .bus_data
     );
 
     // transmit distance, two cycles behind the issue word
@@ -128,90 +175,111 @@ module engine (
     transmit_distance transmit_generator (
         .clk, .rst(generator_rst),
         .source_offset, .column_step, .source_depth, .source_depth_squared, .kappa, .source_phase,
-        .start(transmit_start), .next(transmit_next), .take(transmit_take), .ready(transmit_ready),
-        .step(issue_source_step), .load_next(issue_load_next),
+        .curved, .source_radius, .curve_scale,
+        .start(group_start), .next(group_next), .take(group_take), .ready(transmit_ready),
+        .entry_valid, .entry_column, .entry_b, .entry_w, .entry_far,
+        .step(issue_source_step), .load_next(issue_load_next), .row(issue_row),
         .transmit, .transmit_distant, .transmit_phase
     );
 
-    // broadcast word: root, four groups of eight lanes, one copy per lane
+    // Broadcast word: root, four groups of eight lanes, one copy per lane.
+    // The ring fields leave the control one cycle after the issue word and
+    // reach a lane one cycle ahead of its pixel, for the staging RAM read.
+    // The transmit fields are two cycles behind the issue word at the root.
     typedef struct packed {
-        logic        load_next;
+        logic        load;
+        logic        row;
+        logic        half;
+        logic [2:0]  column;
         logic [21:0] step;
         logic [15:0] limit;
         logic        setup;
-        logic [2:0]  kind;
-        logic [4:0]  lane;
+        logic        kind;
         logic [15:0] transmit;
         logic        transmit_distant;
         logic [15:0] transmit_phase;
     } broadcast_t;
 
-    // the transmit outputs are the root copy, so the issue fields wait two cycles for them
-    logic [1:0][47:0] issue_wait;
-    broadcast_t       root;
+    logic [45:0] ring_root;
+    broadcast_t  root;
 
-    initial issue_wait = '0;
+    initial ring_root = '0;
 
     always_ff @(posedge clk)
-        issue_wait <= {issue_wait[0], {issue_load_next, issue_step, issue_limit,
-                                       setup_valid, setup_kind, setup_lane}};
+        ring_root <= {issue_load, issue_row, issue_half, issue_column, issue_step, issue_limit,
+                      setup_valid, setup_kind};
 
-    assign root = {issue_wait[1], transmit, transmit_distant, transmit_phase};
+    assign root = {ring_root, transmit, transmit_distant, transmit_phase};
+
+    // copy the start bus, decoding the lane at the group copy
+    typedef struct packed {
+        logic        beat;
+        logic [3:0]  address;
+        logic [35:0] data;
+    } start_word_t;
 
     // Keep every copy, or the identical flops are merged back into one.
     for (genvar g = 0; g < 4; g++) begin : fanout
-        broadcast_t copy;
-        logic       group_rst;
+        broadcast_t  copy;
+        logic [7:0]  start_write;
+        start_word_t start_word;
+        logic        group_rst;
 
-        initial copy = '0;
+        initial begin
+            copy = '0;
+            start_write = '0;
+        end
 
         reset_copy group_reset (.clk, .rst_in(rst), .rst(group_rst));
 
         (* keep *)
-        always_ff @(posedge clk)
+        always_ff @(posedge clk) begin
             copy <= root;
+            for (int i = 0; i < 8; i++)
+                start_write[i] <= bus_valid && bus_lane == 5'(8 * g + i);
+            start_word <= '{beat: bus_beat, address: {bus_half, bus_column}, data: bus_data};
+        end
     end
 
-    // Lanes. Setup words reach the rings as row steps too, which is harmless
-    // because every column is loaded at row 0 of its group before use.
+    // lanes
     logic [31:0][17:0] lane_i, lane_q;
 
     for (genvar c = 0; c < 32; c++) begin : channel
         broadcast_t  word;
-        logic [31:0] payload;
-        logic        mine;
+        logic        start_write;
+        start_word_t start_word;
         logic [15:0] radius, radius_phase;
         logic        radius_distant, in_aperture;
 
-        initial word = '0;
+        initial begin
+            word = '0;
+            start_write = 1'b0;
+        end
 
         (* keep *)
-        always_ff @(posedge clk)
+        always_ff @(posedge clk) begin
             word <= fanout[c / 8].copy;
-
-        assign payload = {word.limit[9:0], word.step};
-        assign mine = word.setup && word.lane == 5'(c);
+            start_write <= fanout[c / 8].start_write[c % 8];
+            start_word <= fanout[c / 8].start_word;
+        end
 
         delay_generator generator (
             .clk,
             .set_kappa(word.setup && word.kind == SET_KAPPA),
-            .set_phase_step(word.setup && word.kind == SET_PHASE_STEP),
-            .set_offset(mine && word.kind == SET_OFFSET),
-            .set_offset_phase(mine && word.kind == SET_OFFSET_PHASE),
-            .prime(word.setup && word.kind == SET_PRIME),
-            .setup_payload(payload),
-            .step(word.step),
-            .load_next(word.load_next),
-            .aperture_limit(word.limit),
+            .setup_kappa(word.step[15:0]),
+            .start_write, .start_beat(start_word.beat), .start_address(start_word.address),
+            .start_data(start_word.data),
+            .load(word.load), .row(word.row), .address({word.half, word.column}),
+            .step(word.step), .aperture_limit(word.limit),
             .radius, .phase(radius_phase), .distant(radius_distant), .in_aperture
         );
 
         lane datapath (
             .clk, .rst(fanout[c / 8].group_rst),
-            .set_buffer(word.setup && word.kind == SET_PHASE_STEP),
-            .set_flagged(mine && word.kind == SET_OFFSET),
-            .setup_buffer(payload[16]),
-            .setup_flagged(payload[24]),
+            .set_buffer(word.setup && word.kind == SET_BUFFER),
+            .set_flagged(word.setup && word.kind == SET_BUFFER),
+            .setup_buffer(word.step[0]),
+            .setup_flagged(word.step[1 + c / 8]),
             .radius, .radius_phase, .radius_distant, .in_aperture,
             .transmit(word.transmit), .transmit_phase(word.transmit_phase),
             .transmit_distant(word.transmit_distant),

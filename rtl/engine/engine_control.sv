@@ -38,6 +38,10 @@ module engine_control #(
     input  logic [7:0]  aperture_fnum,
     input  logic [15:0] phase_kappa,
     input  logic [3:0]  sum_shift,
+    input  logic        geometry_mode,
+    input  logic [13:0] geometry_rho,
+    input  logic [8:0]  geometry_last,
+    input  logic        geometry_write,
     output logic        table_read,
     output logic [9:0]  table_address,
     input  logic [15:0] table_data,
@@ -50,19 +54,38 @@ module engine_control #(
     output logic [31:0] source_depth_squared,
     output logic [15:0] kappa,
     output logic [15:0] source_phase,
-    output logic        transmit_start,
-    output logic        transmit_next,
-    output logic        transmit_take,
+    output logic        curved,
+    output logic [15:0] source_radius,
+    output logic [21:0] curve_scale,
     input  logic        transmit_ready,
+
+    // start unit
+    output logic [15:0] column_first,
+    output logic [15:0] source_position,
+    output logic [5:0]  depth_step,
+    output logic [8:0]  difference_last,
+    output logic        source_far,
+    output logic        element_write,
+    output logic [4:0]  element_lane,
+    output logic [15:0] element_position,
+    input  logic        start_ready,
+
+    // starts of a group, to the start unit and the transmit generator
+    output logic        group_start,
+    output logic        group_next,
+    output logic        group_take,
 
     // issue word, one per cycle
     output logic        issue_load_next,
+    output logic        issue_load,
+    output logic        issue_row,
+    output logic        issue_half,
+    output logic [2:0]  issue_column,
     output logic [21:0] issue_step,
     output logic [23:0] issue_source_step,
     output logic [15:0] issue_limit,
     output logic        setup_valid,
-    output logic [2:0]  setup_kind,
-    output logic [4:0]  setup_lane,
+    output logic        setup_kind,
 
     // scaled sums and the pixel FIFO
     output logic [3:0]  event_shift,
@@ -73,11 +96,8 @@ module engine_control #(
     input  logic [9:0]  px_free
 );
 
-    localparam logic [2:0] SET_KAPPA = 3'd0;
-    localparam logic [2:0] SET_OFFSET = 3'd1;
-    localparam logic [2:0] SET_OFFSET_PHASE = 3'd2;
-    localparam logic [2:0] SET_PHASE_STEP = 3'd3;
-    localparam logic [2:0] SET_PRIME = 3'd4;
+    localparam logic SET_KAPPA = 1'b0;
+    localparam logic SET_BUFFER = 1'b1;
 
     // Toggle followers. Neither is reset, so a reset of this domain alone
     // never shows the front end a release it did not send, and a fill
@@ -167,11 +187,24 @@ module engine_control #(
     logic [15:0] source_x;
     logic [11:0] dz_squared;
     logic [22:0] source_step_first;
-    logic [15:0] column_phase;
     logic [6:0]  limit_quotient;
     logic [7:0]  limit_remainder;
+    logic        event_curved;
+    logic [13:0] event_rho;
+    logic [8:0]  event_difference_last;
+    logic [16:0] radius_difference;
 
     assign column_step = event_dx;
+    assign column_first = event_x0;
+    assign source_position = source_x;
+    assign depth_step = event_dz;
+    assign curved = event_curved;
+    assign difference_last = event_difference_last;
+
+    // form RHO_V = RHO - ZV, and mark every column far when ZV is above RHO
+    assign radius_difference = {3'b000, event_rho} - {1'b0, source_depth};
+    assign source_radius = radius_difference[15:0];
+    assign source_far = event_curved && radius_difference[16];
 
     initial source_depth = '0;
 
@@ -183,17 +216,16 @@ module engine_control #(
 
     // setup and issue sequence
     typedef enum logic [3:0] {
-        IDLE, SOURCE, MULTIPLY_LOAD, MULTIPLY, MULTIPLY_STORE, DIVIDE_LOAD, DIVIDE,
-        EVENT_WORDS, LANE_READ, LANE_WAIT, LANE_WORDS, PRIME, DESCRIPTOR, RUN, DRAIN, COPY
+        IDLE, PASS, SOURCE, MULTIPLY_LOAD, MULTIPLY, MULTIPLY_STORE, DIVIDE_LOAD, DIVIDE,
+        EVENT_WORDS, LANE_READ, LANE_WAIT, PRIME, DESCRIPTOR, RUN, DRAIN, COPY
     } state_t;
 
-    localparam logic [2:0] LANE_JOB = 3'd5;
+    localparam logic [2:0] LAST_JOB = 3'd4;
 
     state_t      state;
     logic [2:0]  job;
     logic [1:0]  substep;
     logic [4:0]  lane;
-    logic [23:0] lane_offset;
 
     // frame schedule, eight cycles per frame, decided at slot 5
     typedef enum logic [1:0] {EMPTY, HEADER, ROW} frame_t;
@@ -203,6 +235,7 @@ module engine_control #(
     logic        frame_first_row, next_first_row;
     logic        frame_last, next_last;
     logic        frame_more_groups, next_more_groups;
+    logic        frame_half, next_half;
     logic [21:0] frame_step, next_step;
     logic [23:0] frame_source_step, next_source_step;
     logic [15:0] frame_limit, next_limit;
@@ -227,8 +260,8 @@ module engine_control #(
     assign decide = slot == 3'd5;
     assign row_is_last = group_at_end && row_at_end;
     assign schedule_header = decide && state == DESCRIPTOR && can_header;
-    assign schedule_row = decide && state == RUN && can_row && (!row_first || transmit_ready);
-    assign transmit_take = schedule_row && row_first;
+    assign schedule_row = decide && state == RUN && can_row && (!row_first || (transmit_ready && start_ready));
+    assign group_take = schedule_row && row_first;
 
     // token line to the adder tree output
     logic [TOKEN_DELAY-1:0] token_valid, token_header, token_last;
@@ -244,52 +277,22 @@ module engine_control #(
     );
 
     assign copy_start = state == DRAIN && event_end && wanted;
-    assign release_now = (event_end && !copy_start) || (state == COPY && copy_done);
+    assign release_now = (event_end && !copy_start) || (state == COPY && copy_done)
+                         || (state == PASS && multiply_count == '0);
     assign copy_buffer = event_buffer;
     assign copy_index = event_index;
     assign copy_frame = event_frame;
     assign copy_last = event_last;
     assign copy_flags = event_flags;
 
-    // setup word of this cycle
+    // send kappa, then the buffer and the front-end flags
     logic        send;
-    logic [2:0]  send_kind;
-    logic [4:0]  send_lane;
-    logic [37:0] send_payload;
+    logic        send_kind;
+    logic [21:0] send_payload;
 
-    always_comb begin
-        send = 1'b0;
-        send_kind = SET_KAPPA;
-        send_lane = lane;
-        send_payload = '0;
-        case (state)
-            EVENT_WORDS: begin
-                send = 1'b1;
-                if (substep == 2'd0) begin
-                    send_kind = SET_KAPPA;
-                    send_payload = {6'd0, event_dx, phase_kappa};
-                end else begin
-                    send_kind = SET_PHASE_STEP;
-                    send_payload = {21'd0, event_buffer, column_phase};
-                end
-            end
-            LANE_WORDS: begin
-                send = 1'b1;
-                if (substep == 2'd0) begin
-                    send_kind = SET_OFFSET;
-                    send_payload = {13'd0, event_flags[lane[4:3]], lane_offset};
-                end else begin
-                    send_kind = SET_OFFSET_PHASE;
-                    send_payload = {22'd0, product[15:0]};
-                end
-            end
-            PRIME: begin
-                send = 1'b1;
-                send_kind = SET_PRIME;
-            end
-            default: ;
-        endcase
-    end
+    assign send = state == EVENT_WORDS;
+    assign send_kind = substep == 2'd0 ? SET_KAPPA : SET_BUFFER;
+    assign send_payload = substep == 2'd0 ? 22'(kappa) : 22'({event_flags, event_buffer});
 
     // table reads
     always_comb begin
@@ -318,6 +321,30 @@ module engine_control #(
     assign pick_index = pick_fields[24:21];
     assign event_begin = state == IDLE && waiting != 2'b00 && !rst;
 
+    // Pass over every event after a geometry write, or after a reset in
+    // curved mode, until the next event 0, so that no frame mixes two
+    // geometries. An event taken in the cycle of the write is beamformed.
+    logic pending;
+    logic leaving_reset;
+    logic pass;
+    logic beamform;
+
+    assign pass = pending && pick_index != '0;
+    assign beamform = event_begin && !pass;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pending <= 1'b0;
+            leaving_reset <= 1'b1;
+        end else begin
+            leaving_reset <= 1'b0;
+            if (geometry_write || (leaving_reset && geometry_mode))
+                pending <= 1'b1;
+            else if (event_begin && pick_index == '0)
+                pending <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= IDLE;
@@ -327,23 +354,37 @@ module engine_control #(
             multiply_count <= '0;
             size_valid <= 1'b0;
             size_load <= 1'b0;
-            transmit_start <= 1'b0;
+            group_start <= 1'b0;
+            element_write <= 1'b0;
         end else begin
-            transmit_start <= 1'b0;
+            group_start <= 1'b0;
+            element_write <= state == LANE_READ && table_read;
 
-            // Load the clamped size in the cycle after event_begin, so the
-            // pick decode ends in this flop and not in the enables and
-            // resets of the size registers. Nothing reads them before PRIME.
-            size_load <= event_begin && (pick_index == '0 || !size_valid);
+            // Load the clamped size and the geometry in the cycle after
+            // event_begin, so the pick decode ends in this flop and not in
+            // the enables and resets of the size registers. Nothing reads
+            // them before PRIME.
+            size_load <= beamform && (pick_index == '0 || !size_valid);
 
             case (state)
                 IDLE: begin
                     substep <= '0;
                     job <= '0;
-                    if (event_begin) begin
+                    multiply_count <= 4'd15;
+                    if (beamform) begin
                         state <= SOURCE;
                         size_valid <= 1'b1;
+                    end else if (event_begin) begin
+                        state <= PASS;
                     end
+                end
+
+                // Hold a passed event for 16 cycles, so that the front end
+                // samples release_buffer before the next release changes it.
+                PASS: begin
+                    multiply_count <= multiply_count - 4'd1;
+                    if (multiply_count == '0)
+                        state <= IDLE;
                 end
 
                 SOURCE: begin
@@ -365,10 +406,7 @@ module engine_control #(
                 end
 
                 MULTIPLY_STORE: begin
-                    if (job == LANE_JOB) begin
-                        state <= LANE_WORDS;
-                        substep <= '0;
-                    end else if (job == 3'd4) begin
+                    if (job == LAST_JOB) begin
                         state <= DIVIDE_LOAD;
                     end else begin
                         job <= job + 3'd1;
@@ -390,27 +428,21 @@ module engine_control #(
                     if (substep == 2'd1) begin
                         state <= LANE_READ;
                         lane <= '0;
-                        job <= LANE_JOB;
-                        transmit_start <= 1'b1;
                     end
                 end
 
+                // copy the 32 XE of the event into the start unit
                 LANE_READ: begin
-                    if (!table_busy)
-                        state <= LANE_WAIT;
-                end
-
-                LANE_WAIT: state <= MULTIPLY_LOAD;
-
-                LANE_WORDS: begin
-                    substep <= substep + 2'd1;
-                    if (substep == 2'd1) begin
+                    if (!table_busy) begin
                         lane <= lane + 5'd1;
                         if (lane == 5'd31)
-                            state <= PRIME;
-                        else
-                            state <= LANE_READ;
+                            state <= LANE_WAIT;
                     end
+                end
+
+                LANE_WAIT: begin
+                    state <= PRIME;
+                    group_start <= 1'b1;
                 end
 
                 PRIME: state <= DESCRIPTOR;
@@ -443,7 +475,11 @@ module engine_control #(
     end
 
     // latch the event and its registers when it starts
+    logic [23:0] geometry_held;
+
     always_ff @(posedge clk) begin
+        element_lane <= lane;
+
         if (event_begin) begin
             {event_index, event_frame, event_last, event_flags} <= pick_fields;
             event_buffer <= pick;
@@ -461,9 +497,11 @@ module engine_control #(
                      : image_groups > 5'd24 ? 5'd24 : image_groups;
         size_last_row <= image_rows == '0 ? 10'd0
                        : image_rows > 10'd512 ? 10'd511 : image_rows - 10'd1;
+        geometry_held <= {geometry_mode, geometry_rho, geometry_last};
         if (size_load) begin
             event_groups <= size_groups;
             event_last_row <= size_last_row;
+            {event_curved, event_rho, event_difference_last} <= geometry_held;
         end
 
         // virtual source from the table
@@ -471,8 +509,6 @@ module engine_control #(
             source_x <= table_data;
         if (state == SOURCE && substep == 2'd2)
             source_depth <= table_data;
-        if (state == LANE_WAIT)
-            lane_offset <= {{8{event_x0[15]}}, event_x0} - {{8{table_data[15]}}, table_data};
 
         // one product, MSB of the second operand first
         if (state == MULTIPLY_LOAD) begin
@@ -494,13 +530,9 @@ module engine_control #(
                     multiply_a <= 18'(source_depth);
                     multiply_b <= kappa;
                 end
-                3'd4: begin
-                    multiply_a <= 18'(event_dx);
-                    multiply_b <= kappa;
-                end
                 default: begin
-                    multiply_a <= 18'(lane_offset[15:0]);
-                    multiply_b <= kappa;
+                    multiply_a <= 18'(event_dz);
+                    multiply_b <= source_radius;
                 end
             endcase
         end else if (state == MULTIPLY) begin
@@ -515,7 +547,7 @@ module engine_control #(
                 3'd1: source_step_first <= product[22:0];
                 3'd2: source_depth_squared <= product[31:0];
                 3'd3: source_phase <= product[15:0] - 16'd128;
-                3'd4: column_phase <= product[15:0];
+                3'd4: curve_scale <= {product[20:0], 1'b0};
                 default: ;
             endcase
         end
@@ -531,6 +563,7 @@ module engine_control #(
     end
 
     assign source_offset = {{8{event_x0[15]}}, event_x0} - {{8{source_x[15]}}, source_x};
+    assign element_position = table_data;
 
 `ifndef SYNTHESIS
     // check the late size load against a load in the event_begin cycle
@@ -563,10 +596,10 @@ module engine_control #(
             next_last <= 1'b0;
             frame_more_groups <= 1'b0;
             next_more_groups <= 1'b0;
-            transmit_next <= 1'b0;
+            group_next <= 1'b0;
         end else begin
             slot <= slot + 3'd1;
-            transmit_next <= 1'b0;
+            group_next <= 1'b0;
 
             if (schedule_header) begin
                 next_kind <= HEADER;
@@ -588,19 +621,21 @@ module engine_control #(
                 frame_more_groups <= next_more_groups;
                 next_kind <= EMPTY;
 
-                // the transmit starts are free once the first row has loaded them
-                transmit_next <= frame_kind == ROW && frame_first_row && frame_more_groups;
+                // the starts are free once the first row has loaded them
+                group_next <= frame_kind == ROW && frame_first_row && frame_more_groups;
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (schedule_row) begin
+            next_half <= row_group[0];
             next_step <= row_step;
             next_source_step <= row_source_step;
             next_limit <= row_limit;
         end
         if (slot == 3'd7) begin
+            frame_half <= next_half;
             frame_step <= next_step;
             frame_source_step <= next_source_step;
             frame_limit <= next_limit;
@@ -668,29 +703,40 @@ module engine_control #(
 
     assign first_row_next = slot_next == '0 ? next_first_row : frame_first_row;
 
+    // The issue word carries the load of the next pixel for the transmit
+    // generator, and the load, row, half and column of its own pixel for the
+    // delay generators, which read their staging RAM a cycle ahead.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             issue_load_next <= 1'b0;
+            issue_load <= 1'b0;
+            issue_row <= 1'b0;
+            issue_half <= 1'b0;
+            issue_column <= '0;
             issue_step <= '0;
             issue_source_step <= '0;
             issue_limit <= '0;
             setup_valid <= 1'b0;
             setup_kind <= '0;
-            setup_lane <= '0;
             token_valid <= '0;
             token_header <= '0;
             token_last <= '0;
         end else begin
             setup_valid <= send;
             setup_kind <= send_kind;
-            setup_lane <= send_lane;
+            issue_load <= issue_load_next;
+            issue_column <= slot_next;
+            issue_half <= slot_next == '0 ? next_half : frame_half;
 
             if (send) begin
                 issue_load_next <= 1'b0;
-                issue_step <= send_payload[21:0];
+                issue_row <= 1'b0;
+                issue_step <= send_payload;
                 issue_source_step <= '0;
-                issue_limit <= send_payload[37:22];
+                issue_limit <= '0;
             end else begin
+                issue_row <= kind_next == ROW;
+
                 // the pixel after the next one starts a column
                 if (slot_next == 3'd7)
                     issue_load_next <= next_kind == ROW && next_first_row;

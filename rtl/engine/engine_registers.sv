@@ -7,7 +7,7 @@ module engine_registers (
     input  logic        rb_valid,
     input  logic        rb_write,
     input  logic [15:0] rb_addr,
-    // Every register is at most 16 bits wide.
+    // No field is wider than 23 bits.
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0] rb_wdata,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -21,6 +21,15 @@ module engine_registers (
     output logic [7:0]  aperture_fnum,
     output logic [15:0] phase_kappa,
     output logic [3:0]  sum_shift,
+
+    // curved geometry, no domain reset
+    output logic        geometry_mode,
+    output logic [13:0] geometry_rho,
+    output logic [8:0]  geometry_last,
+    output logic        geometry_write,
+    output logic        start_table_write,
+    output logic [8:0]  start_table_address,
+    output logic [69:0] start_table_data,
 
     // event table read by the control, one cycle from address to data
     input  logic        table_read,
@@ -37,6 +46,9 @@ module engine_registers (
     localparam logic [15:0] APOD_FNUM = 16'h3005;
     localparam logic [15:0] PHASE_KAPPA = 16'h3006;
     localparam logic [15:0] SUM_SHIFT = 16'h3007;
+    localparam logic [15:0] GEOM_MODE = 16'h3008;
+    localparam logic [15:0] GEOM_RHO = 16'h3009;
+    localparam logic [15:0] GEOM_LAST = 16'h300A;
 
     // event table at 0x3400 + 64 k: XV at 0, ZV at 1, XE of channel ch at 32 + ch
     logic table_hit;
@@ -95,6 +107,52 @@ module engine_registers (
         end
     end
 
+    // Keep the geometry and the held table fields through a domain reset, so
+    // that a reset between field 2 and field 3 of an entry stores the entry
+    // as written. Writes are still refused while the domain is in reset.
+    logic        geometry_hit;
+    logic        start_table_hit;
+    logic        geometry_access;
+    logic [14:0] held_radius;
+    logic [15:0] held_remainder;
+    logic [22:0] held_chord;
+
+    initial begin
+        geometry_mode = 1'b0;
+        geometry_rho = 14'd10390;
+        geometry_last = 9'd511;
+    end
+
+    assign geometry_hit = rb_addr == GEOM_MODE || rb_addr == GEOM_RHO || rb_addr == GEOM_LAST;
+    assign start_table_hit = rb_addr[15:11] == 5'b0011_1;
+    assign geometry_access = !rst && rb_valid && rb_write;
+    assign geometry_write = geometry_access && (geometry_hit || start_table_hit);
+
+    always_ff @(posedge clk) begin
+        if (geometry_access) begin
+            case (rb_addr)
+                GEOM_MODE: geometry_mode <= rb_wdata[0];
+                GEOM_RHO: geometry_rho <= rb_wdata[13:0];
+                GEOM_LAST: geometry_last <= rb_wdata[8:0];
+                default: ;
+            endcase
+        end
+
+        if (geometry_access && start_table_hit) begin
+            case (rb_addr[1:0])
+                2'd0: held_radius <= rb_wdata[14:0];
+                2'd1: held_remainder <= rb_wdata[15:0];
+                2'd2: held_chord <= rb_wdata[22:0];
+                default: ;
+            endcase
+        end
+    end
+
+    // field 3 stores the entry with the fields held
+    assign start_table_write = geometry_access && start_table_hit && rb_addr[1:0] == 2'd3;
+    assign start_table_address = rb_addr[10:2];
+    assign start_table_data = {held_radius, held_remainder, held_chord, rb_wdata[15:0]};
+
     // read data, registered on the access and held until the next one
     logic [31:0] register_word;
     logic        from_table;
@@ -117,6 +175,9 @@ module engine_registers (
                 APOD_FNUM: register_word <= 32'(aperture_fnum);
                 PHASE_KAPPA: register_word <= 32'(phase_kappa);
                 SUM_SHIFT: register_word <= 32'(sum_shift);
+                GEOM_MODE: register_word <= 32'(geometry_mode);
+                GEOM_RHO: register_word <= 32'(geometry_rho);
+                GEOM_LAST: register_word <= 32'(geometry_last);
                 default: register_word <= '0;
             endcase
         end
