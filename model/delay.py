@@ -2,10 +2,15 @@
 
 import numpy as np
 
-from model.geometry import CHANNELS, STORE_SAMPLES, column_positions
+from model.geometry import CHANNELS, STORE_SAMPLES, TABLE_ENTRIES, column_positions
 
 DIGITS = 6
 ROOT_DIGITS = 18
+EXCLUDED = -1
+
+
+class DigitOverflow(ValueError):
+    pass
 
 
 def issue_index(column, row, rows):
@@ -25,6 +30,79 @@ def pixels_in_issue_order(cols, rows):
         for row in range(rows):
             for offset in range(8):
                 yield group * 8 + offset, row
+
+
+# Column starts
+
+def is_curved(image):
+    return image.get("geometry", "linear") == "curved"
+
+
+def table_arrays(image, largest):
+    table = image["table"]
+    if largest >= len(table["r0"]):
+        raise ValueError(f"a lane reads start entry {largest}, but the table holds "
+                         f"{len(table['r0'])} entries")
+    return {name: np.asarray(values, dtype=np.int64) for name, values in table.items()}
+
+
+def last_entry(image):
+    last = image["last"]
+    if not 0 <= last < TABLE_ENTRIES:
+        raise ValueError(f"GEOM_LAST {last} must lie between 0 and {TABLE_ENTRIES - 1}")
+    return last
+
+
+def column_starts(image, event):
+    """Start values of every column: receive per (column, lane), transmit per column.
+
+    The aperture offset is |x_c - XE| in linear mode and R0 in curved mode,
+    and EXCLUDED for a lane that the curved rules give weight 0.
+    """
+    dz = image["dz"]
+    xe = np.asarray(event["xe"], dtype=np.int64)
+    xv, zv = event["xv"], event["zv"]
+    x = column_positions(image)
+    offset = np.abs(x[:, None] - xe[None, :])
+    offset_v = np.abs(x - xv)
+
+    if not is_curved(image):
+        return {
+            "radius": offset.copy(),
+            "remainder": np.zeros_like(offset),
+            "step": np.zeros_like(offset),
+            "aperture": offset,
+            "square_v": offset_v ** 2 + zv ** 2,
+            "step_v": np.zeros_like(offset_v),
+        }
+
+    # Read the receive entry at the low 9 bits of m
+    rho = image["rho"]
+    rho_v = rho - zv
+    last = last_entry(image)
+    index = offset & (TABLE_ENTRIES - 1)
+
+    # Form a far transmit start (b = w = 0) past ML or beyond the centre
+    near_v = (offset_v <= last) & (zv <= rho)
+    index_v = np.where(near_v, offset_v, 0)
+    table = table_arrays(image, int(max(index.max(), index_v.max())))
+    b_v = np.where(near_v, table["b"][index_v], 0)
+    w_v = np.where(near_v, table["w"][index_v], 0)
+
+    weighted = (offset <= last) & near_v[:, None]
+    return {
+        "radius": table["r0"][index],
+        "remainder": table["e0"][index],
+        "step": (dz * (table["b"][index] >> 4) + 8) >> 4,
+        "aperture": np.where(weighted, table["r0"][index], EXCLUDED),
+        "square_v": zv ** 2 + ((rho_v * b_v + 128) >> 8),
+        "step_v": (2 * dz * rho_v * w_v + 32768) >> 16,
+    }
+
+
+def overflow_message(kind, column, lane, row):
+    where = f"column {column}" + ("" if lane is None else f" lane {lane}")
+    return f"{kind} distance of {where} grows by more than 63 after row {row}"
 
 
 # Scalar recurrences, step by step as the hardware does them
@@ -67,8 +145,8 @@ def lane_fields(path, kappa):
 def delays_issue_order(image, event, enable=0xFFFFFFFF):
     cols, rows, dz = image["cols"], image["rows"], image["dz"]
     kappa, fn4 = image["kappa"], image["fn4"]
-    xe, xv, zv = event["xe"], event["xv"], event["zv"]
-    x = [int(v) for v in column_positions(image)]
+    zv = event["zv"]
+    starts = column_starts(image, event)
     pixels = cols * rows
 
     path = np.zeros((pixels, CHANNELS), dtype=np.int64)
@@ -83,20 +161,25 @@ def delays_issue_order(image, event, enable=0xFFFFFFFF):
 
         # Start a column at the face
         if row == 0:
-            radius_v, remainder_v = isqrt_restoring((x[column] - xv) ** 2 + zv ** 2)
-            transmit[column] = [radius_v, remainder_v, (2 * zv + dz) * dz,
+            radius_v, remainder_v = isqrt_restoring(int(starts["square_v"][column]))
+            step_v = int(starts["step_v"][column])
+            transmit[column] = [radius_v, remainder_v, (2 * zv + dz) * dz + step_v,
                                 (radius_v * kappa) & 0xFFFF]
             receive[column] = []
             for lane in range(CHANNELS):
-                radius = abs(x[column] - xe[lane])
-                receive[column].append([radius, 0, dz * dz, (radius * kappa) & 0xFFFF])
+                radius = int(starts["radius"][column, lane])
+                remainder = int(starts["remainder"][column, lane])
+                step = dz * dz + int(starts["step"][column, lane])
+                receive[column].append([radius, remainder, step, (radius * kappa) & 0xFFFF])
 
         radius_v, remainder_v, step_v, phase_v = transmit[column]
         for lane in range(CHANNELS):
             radius, remainder, step, phase_r = receive[column][lane]
+            aperture = int(starts["aperture"][column, lane])
             total = radius_v - zv + radius
             sample = total >> 5
-            active = (fn4 * abs(x[column] - xe[lane]) <= 2 * z
+            active = (aperture != EXCLUDED
+                      and fn4 * aperture <= 2 * z
                       and sample + 1 <= STORE_SAMPLES - 1
                       and total >= 0
                       and (enable >> lane) & 1)
@@ -106,11 +189,15 @@ def delays_issue_order(image, event, enable=0xFFFFFFFF):
 
             # Close the receive recurrence for the next row
             radius, remainder, phase = digit_step(radius, remainder + step, kappa)
+            if remainder > 2 * radius and row + 1 < rows:
+                raise DigitOverflow(overflow_message("receive", column, lane, row))
             receive[column][lane] = [radius, remainder, step + 2 * dz * dz,
                                      (phase_r + phase) & 0xFFFF]
 
         # Close the transmit recurrence for the next row
         radius_v, remainder_v, phase = digit_step(radius_v, remainder_v + step_v, kappa)
+        if remainder_v > 2 * radius_v and row + 1 < rows:
+            raise DigitOverflow(overflow_message("transmit", column, None, row))
         transmit[column] = [radius_v, remainder_v, step_v + 2 * dz * dz,
                             (phase_v + phase) & 0xFFFF]
         index += 1
@@ -153,16 +240,14 @@ def digit_step_array(radius, remainder):
 
 
 def distances_by_row(image, event):
-    """Transmit paths (rows, cols), receive distances (rows, cols, lanes) and lateral offsets."""
+    """Transmit paths (rows, cols), receive distances (rows, cols, lanes) and aperture offsets."""
     rows, dz = image["rows"], image["dz"]
-    xe = np.asarray(event["xe"], dtype=np.int64)
-    xv, zv = event["xv"], event["zv"]
-    x = column_positions(image)
+    zv = event["zv"]
+    starts = column_starts(image, event)
 
-    offset = np.abs(x[:, None] - xe[None, :])
-    radius = offset.copy()
-    remainder = np.zeros_like(radius)
-    radius_v, remainder_v = isqrt_restoring_array((x - xv) ** 2 + zv ** 2)
+    radius = starts["radius"].copy()
+    remainder = starts["remainder"].copy()
+    radius_v, remainder_v = isqrt_restoring_array(starts["square_v"])
 
     transmit = np.empty((rows,) + radius_v.shape, dtype=np.int64)
     receive = np.empty((rows,) + radius.shape, dtype=np.int64)
@@ -171,11 +256,20 @@ def distances_by_row(image, event):
         receive[row] = radius
         if row + 1 == rows:
             break
-        step = (2 * row + 1) * dz * dz
-        step_v = (2 * (row * dz + zv) + dz) * dz
+        step = (2 * row + 1) * dz * dz + starts["step"]
+        step_v = (2 * (row * dz + zv) + dz) * dz + starts["step_v"]
         radius, remainder = digit_step_array(radius, remainder + step)
         radius_v, remainder_v = digit_step_array(radius_v, remainder_v + step_v)
-    return transmit, receive, offset
+
+        # A remainder above 2 R means a seventh digit was needed
+        grown = np.argwhere(remainder > 2 * radius)
+        if len(grown):
+            column, lane = (int(v) for v in grown[0])
+            raise DigitOverflow(overflow_message("receive", column, lane, row))
+        grown_v = np.flatnonzero(remainder_v > 2 * radius_v)
+        if len(grown_v):
+            raise DigitOverflow(overflow_message("transmit", int(grown_v[0]), None, row))
+    return transmit, receive, starts["aperture"]
 
 
 def paths_by_row(image, event):
@@ -189,15 +283,15 @@ def deepest_aperture_sample(image, events):
     deepest = 0
     for event in events:
         path, offset = paths_by_row(image, event)
-        inside = image["fn4"] * offset <= 2 * image["dz"] * last
-        deepest = max(deepest, int(((path[last] >> 5) + 1)[inside].max()))
+        inside = (offset != EXCLUDED) & (image["fn4"] * offset <= 2 * image["dz"] * last)
+        deepest = max(deepest, int(((path[last] >> 5) + 1)[inside].max(initial=0)))
     return deepest
 
 
 def weights_by_row(image, path, offset, enable=0xFFFFFFFF):
     depth = image["dz"] * np.arange(image["rows"], dtype=np.int64)[:, None, None]
     lanes = np.array([(enable >> lane) & 1 for lane in range(CHANNELS)], dtype=bool)
-    active = image["fn4"] * offset[None, :, :] <= 2 * depth
+    active = (offset[None, :, :] != EXCLUDED) & (image["fn4"] * offset[None, :, :] <= 2 * depth)
     active &= (path >> 5) + 1 <= STORE_SAMPLES - 1
     active &= path >= 0
     active &= lanes[None, None, :]
@@ -229,6 +323,8 @@ def isqrt_array(value):
 
 
 def distances_closed_form(image, event):
+    if is_curved(image):
+        return curved_closed_form(image, event)
     rows, dz = image["rows"], image["dz"]
     xe = np.asarray(event["xe"], dtype=np.int64)
     xv, zv = event["xv"], event["zv"]
@@ -236,6 +332,19 @@ def distances_closed_form(image, event):
     z = dz * np.arange(rows, dtype=np.int64)
     receive = isqrt_array((x[None, :, None] - xe[None, None, :]) ** 2 + z[:, None, None] ** 2)
     transmit = isqrt_array((x[None, :] - xv) ** 2 + (z[:, None] + zv) ** 2) - zv
+    return transmit, receive
+
+
+def curved_closed_form(image, event):
+    # D_r = D0 + r^2 DZ^2 + r B and Dv_r = Dv_0 + r^2 DZ^2 + 2 r ZV DZ + r Bv
+    rows, dz, zv = image["rows"], image["dz"], event["zv"]
+    starts = column_starts(image, event)
+    r = np.arange(rows, dtype=np.int64)
+    square = starts["radius"] ** 2 + starts["remainder"]
+    receive = isqrt_array(square[None, :, :] + (r * r * dz * dz)[:, None, None]
+                          + r[:, None, None] * starts["step"][None, :, :])
+    transmit = isqrt_array(starts["square_v"][None, :] + (r * r * dz * dz + 2 * r * zv * dz)[:, None]
+                           + r[:, None] * starts["step_v"][None, :]) - zv
     return transmit, receive
 
 

@@ -18,11 +18,23 @@ def pulse_sigma(centre, bandwidth):
 def echo_times(scatterers, event):
     """Arrival times (scatterers, channels) in seconds from the event's time zero."""
     x, z = scatterers["x"], scatterers["z"]
+    if "source_xz" in event:
+        return curved_echo_times(scatterers, event)
     xv = event["xv"] * PATH_UNIT
     zv = event["zv"] * PATH_UNIT
     xe = np.asarray(event["xe"], dtype=np.float64) * PATH_UNIT
     transmit = np.sqrt((x - xv) ** 2 + (z + zv) ** 2) - zv
     receive = np.sqrt((x[:, None] - xe[None, :]) ** 2 + z[:, None] ** 2)
+    return (transmit[:, None] + receive) / SOUND_SPEED
+
+
+def curved_echo_times(scatterers, event):
+    # The wave leaves the source at -ZV, so it passes the face on the source's line at t = 0
+    x, z = scatterers["x"], scatterers["z"]
+    source_x, source_z = (value * PATH_UNIT for value in event["source_xz"])
+    element = np.asarray(event["element_xz"], dtype=np.float64) * PATH_UNIT
+    transmit = np.hypot(x - source_x, z - source_z) - event["zv"] * PATH_UNIT
+    receive = np.hypot(x[:, None] - element[None, :, 0], z[:, None] - element[None, :, 1])
     return (transmit[:, None] + receive) / SOUND_SPEED
 
 
