@@ -207,15 +207,22 @@ module start_unit (
     logic [15:0] weight;
     logic        beyond_last;
     logic        beyond_store;
+    logic        magnitude_beyond_last;
+    logic        far_entry;
 
+    assign magnitude_beyond_last = magnitude[23:9] != '0 || magnitude[8:0] > geometry_last;
+    assign far_entry = magnitude_tag.transmit && curved && (source_far || magnitude_beyond_last);
+
+    // A far transmit entry carries b = w = 0, so that its column still has a
+    // defined distance (Dv_0 = ZV^2, Bv = 0) behind the zero weight.
     always_ff @(posedge clk) begin
         if (advance) begin
             table_tag <= magnitude_tag;
             radius_start <= curved ? {1'b0, table_word[69:55]} : magnitude[15:0];
             remainder_start <= curved ? table_word[54:39] : 16'd0;
-            chord <= table_word[38:16];
-            weight <= table_word[15:0];
-            beyond_last <= magnitude[23:9] != '0 || magnitude[8:0] > geometry_last;
+            chord <= far_entry ? 23'd0 : table_word[38:16];
+            weight <= far_entry ? 16'd0 : table_word[15:0];
+            beyond_last <= magnitude_beyond_last;
             beyond_store <= curved ? &table_word[69:60] : magnitude[23:15] != '0 || &magnitude[14:5];
         end
     end
