@@ -32,7 +32,8 @@ UNIT_SOURCES_transmit     := $(UNIT_TABLES) $(sort $(wildcard rtl/common/*.sv)) 
 
 # vector configurations of each bench
 UNIT_CONFIGS_output       := reduced fullscale16 deep_offaxis
-UNIT_CONFIGS_engine       := reduced deep_offaxis fullscale16 rot45
+UNIT_CONFIGS_engine       := reduced deep_offaxis fullscale16 rot45 curved_reduced curved_sources curved_edges curved_short \
+                             curved_long
 UNIT_CONFIGS_conditioning := reduced rot45
 UNIT_CONFIGS_memory       := reduced fullscale16
 UNIT_CONFIGS_safety       :=

@@ -273,7 +273,7 @@ module tb_engine;
             releases++;
             if (!owned[release_buffer])
                 release_unowned++;
-            else if (!last_seen[buffer_event[release_buffer]])
+            else if (buffer_event[release_buffer] >= 0 && !last_seen[buffer_event[release_buffer]])
                 release_early++;
             owned[release_buffer] = 1'b0;
         end
@@ -318,6 +318,10 @@ module tb_engine;
         rb_valid = 1'b0;
         value = rb_rdata;
         check(value == 32'd192, $sformatf("%s: IMG_COLS reads 192 in the first cycle after a reset (%0d)", name, value));
+        register_read(16'h3008, value);
+        check(value == 32'd0, $sformatf("%s: GEOM_MODE reads 0 after a reset (%0d)", name, value));
+        register_read(16'h3009, value);
+        check(value == 32'd10390, $sformatf("%s: GEOM_RHO reads 10,390 after a reset (%0d)", name, value));
         owned[0] = 1'b0;
         owned[1] = 1'b0;
         fifo_peak = 0;
@@ -346,6 +350,41 @@ module tb_engine;
 
         // hold the fields well past the three cycles the engine needs
         repeat (8) @(negedge clk);
+    endtask
+
+    // Hand a buffer over that the engine must release without a word. A
+    // buffer event of -1 keeps the release monitor from asking for a last pixel.
+    task automatic pass_over(event_t e, line_t samples[$]);
+        int waited = 0;
+        int words = 0;
+        while (owned[e.buffer]) begin
+            @(negedge clk);
+            if (++waited > 2000000)
+                abort($sformatf("%s: buffer %0d never released", e.name, e.buffer));
+        end
+        foreach (samples[m])
+            for (int c = 0; c < 32; c++)
+                store[e.buffer][m][c] = samples[m][36 * c +: 36];
+        @(negedge clk);
+        filled_buffer = 1'(e.buffer);
+        filled_index = 4'(e.index);
+        filled_frame = 16'(e.frame);
+        filled_last = e.last;
+        filled_flags = e.flags;
+        filled_toggle = !filled_toggle;
+        owned[e.buffer] = 1'b1;
+        buffer_event[e.buffer] = -1;
+
+        waited = 0;
+        while (owned[e.buffer] && waited < 100000) begin
+            @(negedge clk);
+            if (px_valid)
+                words++;
+            waited++;
+        end
+        check(!owned[e.buffer] && words == 0,
+              $sformatf("%s event %0d: passed over, released after %0d cycles with %0d pixel FIFO words", e.name, e.index,
+                        waited, words));
     endtask
 
     // wait for every expected pixel, then report the checks of each event
@@ -456,22 +495,37 @@ module tb_engine;
                 register_write(address[i], data[i]);
     endtask
 
+    // The start table (0x3800 to 0x3FFF) reads 0.
     task automatic read_back(string name, logic [15:0] address[$], logic [31:0] data[$]);
-        logic [31:0] value;
+        logic [31:0] value, expected;
         int wrong = 0;
         int count = 0;
+        int table_count = 0;
         detail_start();
         foreach (address[i])
             if (address[i][15:12] == 4'h3) begin
                 register_read(address[i], value);
                 count++;
-                if (value != data[i]) begin
+                expected = data[i];
+                if (address[i][15:11] == 5'b00111) begin
+                    expected = '0;
+                    table_count++;
+                end
+                if (value != expected) begin
                     wrong++;
-                    detail($sformatf("register %h reads %h, written %h", address[i], value, data[i]));
+                    detail($sformatf("register %h reads %h, %h expected", address[i], value, expected));
                 end
             end
-        check(wrong == 0, $sformatf("%s: %0d engine registers read back as written", name, count));
+        check(wrong == 0, $sformatf("%s: %0d engine registers read back as written, %0d start table entries as 0", name,
+                                    count - table_count, table_count));
     endtask
+
+    function automatic bit curved_config(string name);
+        logic [15:0] address [$];
+        logic [31:0] data [$];
+        load_regs({vector_root, "/", name, "/regs.txt"}, address, data);
+        return reg_value(address, data, 16'h3008, 32'd0) == 32'd1;
+    endfunction
 
     function automatic event_t make_event(string name, int index, int events_in_frame, logic [15:0] address[$],
                                           logic [31:0] data[$], bit probes);
@@ -496,8 +550,6 @@ module tb_engine;
         string dir = {vector_root, "/", name};
         logic [15:0] address [$];
         logic [31:0] data [$];
-        line_t samples [$];
-        line_t lines [$];
         int first = events.size();
         int count;
 
@@ -509,28 +561,93 @@ module tb_engine;
         drain_percent = drain;
         note($sformatf("%s: %0d events, pixel FIFO of %0d words drained at %0d%%", name, count, size, drain));
         detail_start();
-        for (int k = 0; k < count; k++) begin
-            event_t e = make_event(name, k, count, address, data, 1'b1);
-            logic [23:0] partials [$];
-            load_hex($sformatf("%s/partial_e%0d.hex", dir, k), 6, lines);
-            foreach (lines[i])
-                partials.push_back(lines[i][23:0]);
-            if (partials.size() != e.groups * 8 * (e.last_row + 1))
-                abort($sformatf("%s: partial_e%0d.hex has %0d lines", name, k, partials.size()));
-            load_hex($sformatf("%s/delay_e%0d.hex", dir, k), 192, lines);
-            expected_delay.push_back(lines);
-            load_hex($sformatf("%s/lane_e%0d.hex", dir, k), 288, lines);
-            expected_lane.push_back(lines);
-            expected_partial.push_back(partials);
-            load_hex($sformatf("%s/cond_e%0d.hex", dir, k), 288, samples);
-            if (samples.size() != 1024)
-                abort($sformatf("%s: cond_e%0d.hex has %0d lines", name, k, samples.size()));
-            events.push_back(e);
-            start_results();
-            hand_over(e, samples);
-        end
+        for (int k = 0; k < count; k++)
+            model_event(name, k, count, address, data);
         frame_number++;
         finish_events(first, name);
+    endtask
+
+    // expect one event of the model vectors, and hand its buffer over
+    task automatic model_event(string name, int k, int count, logic [15:0] address[$], logic [31:0] data[$]);
+        string dir = {vector_root, "/", name};
+        event_t e = make_event(name, k, count, address, data, 1'b1);
+        logic [23:0] partials [$];
+        line_t lines [$];
+        line_t samples [$];
+        load_hex($sformatf("%s/partial_e%0d.hex", dir, k), 6, lines);
+        foreach (lines[i])
+            partials.push_back(lines[i][23:0]);
+        if (partials.size() != e.groups * 8 * (e.last_row + 1))
+            abort($sformatf("%s: partial_e%0d.hex has %0d lines", name, k, partials.size()));
+        load_hex($sformatf("%s/delay_e%0d.hex", dir, k), 192, lines);
+        expected_delay.push_back(lines);
+        load_hex($sformatf("%s/lane_e%0d.hex", dir, k), 288, lines);
+        expected_lane.push_back(lines);
+        expected_partial.push_back(partials);
+        load_hex($sformatf("%s/cond_e%0d.hex", dir, k), 288, samples);
+        if (samples.size() != 1024)
+            abort($sformatf("%s: cond_e%0d.hex has %0d lines", name, k, samples.size()));
+        events.push_back(e);
+        start_results();
+        hand_over(e, samples);
+    endtask
+
+    // GEOM_MODE = 1, the start table and GEOM_RHO are written while linear
+    // event 0 is beamformed, which must stay linear. Event 1 of that frame
+    // must be passed over, and the next frame is curved.
+    task automatic geometry_change(string linear, string curved);
+        string name = {linear, " to ", curved};
+        logic [15:0] address [$], curved_address [$];
+        logic [31:0] data [$], curved_data [$];
+        line_t samples [$];
+        event_t e;
+        int first = events.size();
+        int count, waited, mode_pixel;
+
+        reset_engine(name);
+        write_registers({vector_root, "/", linear}, address, data);
+        load_regs({vector_root, "/", curved, "/regs.txt"}, curved_address, curved_data);
+        fifo_size = 24;
+        drain_percent = 40;
+        note($sformatf("%s: linear event 0, GEOM_MODE = 1 written in it, event 1 passed over, then a curved frame", name));
+        detail_start();
+        model_event(linear, 0, 2, address, data);
+
+        // write the curved mode and its start table during event 0
+        waited = 0;
+        while (!(current == first && pixel_count >= 100)) begin
+            @(negedge clk);
+            if (++waited > 1000000)
+                abort({name, ": linear event 0 never started"});
+        end
+        register_write(16'h3008, reg_value(curved_address, curved_data, 16'h3008, 32'd1));
+        mode_pixel = pixel_count;
+        foreach (curved_address[i])
+            if (curved_address[i][15:11] == 5'b00111 || curved_address[i] == 16'h3009)
+                register_write(curved_address[i], curved_data[i]);
+        finish_events(first, {name, ", linear event 0"});
+        check(mode_pixel < events[first].groups * 8 * (events[first].last_row + 1),
+              $sformatf("%s: GEOM_MODE written at pixel %0d of linear event 0", name, mode_pixel));
+
+        // event table and image registers with no event in the engine
+        foreach (curved_address[i])
+            if (curved_address[i][15:10] == 6'b001101 || (curved_address[i] >= 16'h3000 && curved_address[i] <= 16'h3007))
+                register_write(curved_address[i], curved_data[i]);
+
+        // event 1 of the linear frame
+        e = make_event({name, ", linear"}, 1, 2, address, data, 1'b0);
+        e.buffer = owned[0] ? 1 : 0;
+        load_hex({vector_root, "/", linear, "/cond_e1.hex"}, 288, samples);
+        pass_over(e, samples);
+        frame_number++;
+
+        // the curved frame
+        first = events.size();
+        count = int'(reg_value(curved_address, curved_data, 16'h2001, 32'd16));
+        for (int k = 0; k < count; k++)
+            model_event(curved, k, count, curved_address, curved_data);
+        frame_number++;
+        finish_events(first, {name, ", curved frame"});
     endtask
 
     // The testbench's own lane arithmetic must reproduce the model's lanes
@@ -735,6 +852,7 @@ module tb_engine;
     initial begin
         string list;
         string configs [$];
+        string curved = "";
 
         begin_bench("engine");
         void'($value$plusargs("lane_lag=%d", LANE_TO_PIXEL));
@@ -746,6 +864,10 @@ module tb_engine;
             list = "reduced";
         split_list(list, configs);
 
+        foreach (configs[i])
+            if (curved == "" && curved_config(configs[i]))
+                curved = configs[i];
+
         check_reference(configs[0], 0);
         // vary the pixel FIFO from no credit stall to frequent ones
         foreach (configs[i])
@@ -754,6 +876,15 @@ module tb_engine;
         extreme_samples(configs[0]);
         reset_inside_event(configs[0]);
         model_config(configs[configs.size() - 1], 24, 40);
+
+        // both geometries, the change between them and a flag in curved mode
+        check(curved != "", $sformatf("a curved configuration among %s", list));
+        if (curved != "" && !curved_config(configs[0])) begin
+            geometry_change(configs[0], curved);
+            flagged_event(curved);
+        end else begin
+            note("the geometry change needs a linear first configuration and a curved one, not run");
+        end
         note($sformatf("credit stalls: %0d cycles with the FIFO within 8 words of full", credit_stalls));
         finish();
     end
