@@ -29,9 +29,11 @@ VERILATOR_FLAGS := --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style 
 SIM_MAKEFLAGS := OPT_FAST=-O2 OPT_SLOW=-fno-exceptions
 VERILATOR_SIM := verilator --binary $(VERILATOR_FLAGS) $(foreach flag,$(SIM_MAKEFLAGS),-MAKEFLAGS $(flag))
 
-# vectors of each case, and of its variant with front ends disabled
+# vectors of each case, of its variant with front ends disabled, and of the
+# geometry it changes to
 sim_vectors = $(or $(SIM_VECTORS_$(1)),reduced)
 sim_variant = $(SIM_VARIANT_$(1))
+sim_next    = $(SIM_NEXT_$(1))
 
 SIM_VECTORS_event_offset           := offset
 SIM_VECTORS_fullscale16            := fullscale16
@@ -40,15 +42,27 @@ SIM_VECTORS_full                   := full
 SIM_VECTORS_full_cine              := full
 SIM_VECTORS_small_boundary         := small16
 SIM_VECTORS_small_padding          := small24
+SIM_VECTORS_curved_frame           := curved_reduced
+SIM_VECTORS_curved_sources         := curved_sources
+SIM_VECTORS_curved_depth_change    := curved_reduced
+SIM_VECTORS_curved_to_linear       := curved_reduced
+SIM_VECTORS_curved_engine_reset    := curved_reduced
+SIM_VECTORS_curved_cine            := curved_reduced
+SIM_VECTORS_full_curved_cine       := full_curved
 SIM_VARIANT_front_end_skew_outside := reduced_off8
 SIM_VARIANT_front_end_skew_late    := reduced_off8
 SIM_VARIANT_slot_wrap              := reduced_off8
 SIM_VARIANT_stopped_bit_clock      := reduced_off4
 SIM_VARIANT_slot_anchor            := reduced_offe
+SIM_NEXT_curved_restart            := curved_reduced
+SIM_NEXT_curved_depth_change       := curved_depth
+SIM_NEXT_curved_to_linear          := reduced
 
 # cases run by sim-ci, in parallel and longest first
 SIM_CI_CASES := cine_abandon cine_restart cine_wrap cine_resume cine_freeze_read cine_host_stall \
-                cine_reset_write cine_reset_engine fullscale16 regbus_reset_memory host_stall cine_reset_read registers \
+                cine_reset_write cine_reset_engine curved_cine curved_engine_reset curved_restart curved_to_linear \
+                curved_depth_change curved_sources curved_frame \
+                fullscale16 regbus_reset_memory host_stall cine_reset_read registers \
                 safety_heartbeat slot_limit slot_anchor slot_rule front_end_skew resets_capture slot_wrap resets_engine \
                 safety_clock resets_memory event_offset safety_reset abandon_reads resets_safety resets_bridge \
                 resets_conditioning regbus_reset_conditioning safety_lock stopped_bit_clock small_padding small_boundary lock_glitch \
@@ -56,10 +70,12 @@ SIM_CI_CASES := cine_abandon cine_restart cine_wrap cine_resume cine_freeze_read
                 front_end_skew_late pattern_relock queue_full_soft_reset
 
 sim_inputs = $(VECTOR_ROOT)/$(call sim_vectors,$(1))/regs.txt \
-             $(if $(call sim_variant,$(1)),$(VECTOR_ROOT)/$(call sim_variant,$(1))/regs.txt)
+             $(if $(call sim_variant,$(1)),$(VECTOR_ROOT)/$(call sim_variant,$(1))/regs.txt) \
+             $(if $(call sim_next,$(1)),$(VECTOR_ROOT)/$(call sim_next,$(1))/regs.txt)
 
 sim_plusargs = +case=$(1) +vectors=$(VECTOR_ROOT)/$(call sim_vectors,$(1)) \
                $(if $(call sim_variant,$(1)),+variant=$(VECTOR_ROOT)/$(call sim_variant,$(1))) \
+               $(if $(call sim_next,$(1)),+next_vectors=$(VECTOR_ROOT)/$(call sim_next,$(1))) \
                +verilator+error+limit+1000000 $(SIM_ARGS)
 
 .PHONY: sim-build sim-verilate sim sim-ci sim-ci-vectors sim-ci-first-failure sim-full sim-icarus sim-netlist \
@@ -155,9 +171,22 @@ sim-check-%: $(SIM_BINARY)
 	        echo "sim: case $* failed, $$(tail -n 1 $(SIM_LOGS)/$*.log)"; exit 1; }
 	@echo "sim: case $* passed"
 
-# three full-size frames recorded into the cine loop, then two cine reads, outside CI
-sim-full:
-	$(MAKE) sim CASE=full_cine
+# Three full-size frames recorded into the cine loop, then two cine reads, in
+# each geometry, outside CI. Both cases run side by side.
+SIM_FULL_CASES := full_cine full_curved_cine
+
+sim-full: $(SIM_BINARY) $(foreach c,$(SIM_FULL_CASES),$(call sim_inputs,$(c)))
+	@rm -f $(addprefix $(SIM_LOGS)/,$(addsuffix .status,$(SIM_FULL_CASES)))
+	@start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -k -j2 $(addprefix sim-case-,$(SIM_FULL_CASES)); \
+	    passed=0; failed=0; \
+	    for c in $(SIM_FULL_CASES); do \
+	        if [ "$$(cat $(SIM_LOGS)/$$c.status 2>/dev/null)" = "0" ]; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); echo "sim: FAILED $$c, see $(SIM_LOGS)/$$c.log"; fi; \
+	    done; \
+	    echo "sim: $(words $(SIM_FULL_CASES)) full-size cases in $$(( $$(date +%s) - start )) s"; \
+	    echo "$$passed passed, $$failed failed"; \
+	    test $$failed -eq 0
 
 # four-state smoke run in Icarus, outside CI
 ICARUS_DIR := $(SIM_DIR)/icarus

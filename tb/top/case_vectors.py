@@ -42,10 +42,24 @@ def small_image(name, cols, rows, events):
     return configs.with_events(config)
 
 
+def depth_step(name, base, dz):
+    # The same frame with another depth step. In curved mode the start table
+    # does not depend on the depth step, so only IMG_DZ differs in regs.txt.
+    if base not in configs.CONFIGS:
+        raise SystemExit(f"case_vectors: {name} needs the model configuration {base!r}")
+    config = configs.get(base)
+    if config["image"]["dz"] == dz:
+        raise SystemExit(f"case_vectors: {base} already has a depth step of {dz}")
+    config["name"] = name
+    config["image"] = dict(config["image"], dz=dz)
+    return config
+
+
 CUSTOM = {
     "offset": offset_case,
     "small16": lambda: small_image("small16", 8, 2, 3),
     "small24": lambda: small_image("small24", 8, 3, 3),
+    "curved_depth": lambda: depth_step("curved_depth", "curved_reduced", 20),
 }
 
 

@@ -44,6 +44,8 @@
         fail("vectors", "file", $sformatf("cannot open %s/frame.hex", variant_dir));
       variant_loaded = 1;
     end
+    if (next_dir != "")
+      load_next_vectors();
 
     check("vectors", config_events > 0 && tb_error_count() == 0,
           $sformatf("%s: %0d events, %0d per frame, %0d x %0d image, %0d register writes", vector_dir,
@@ -141,7 +143,8 @@
       end
       default: begin
         if (!configure_cine_case() && !configure_system_case() && !configure_capture_case()
-            && !configure_transmit_case() && !configure_fault_case() && !configure_regbus_case()) begin
+            && !configure_transmit_case() && !configure_fault_case() && !configure_regbus_case()
+            && !configure_curved_case()) begin
           check("case", 0, $sformatf("unknown case %s", case_name));
           finish_run();
         end
@@ -535,6 +538,8 @@
         if (!handled)
           run_regbus_case(handled);
         if (!handled)
+          run_curved_case(handled);
+        if (!handled)
           check("case", 0, $sformatf("case %s has no sequence", case_name));
       end
     endcase
@@ -653,6 +658,7 @@
       finish_run();
     end
     void'($value$plusargs("variant=%s", variant_dir));
+    void'($value$plusargs("next_vectors=%s", next_dir));
     note("tb", 0, $sformatf("case %s, vectors %s", case_name, vector_dir));
     configure_case();
     if ($value$plusargs("time_limit_us=%d", limit_value))

@@ -548,7 +548,7 @@
         disruptive = 1;
         time_limit_us = 6000.0;
       end
-      "full_cine": begin
+      "full_cine", "full_curved_cine": begin
         host.response_timeout_us = 5000.0;
         period_override = -1;
         frame_limit_us = 38000.0;
@@ -580,7 +580,7 @@
       "cine_reset_read": cine_reset_read();
       "cine_reset_engine": cine_reset_engine();
       "cine_resume": cine_resume();
-      "full_cine": full_cine();
+      "full_cine", "full_curved_cine": full_cine();
       "cine_abandon": cine_abandon();
       "cine_restart": cine_restart();
       default: handled = 1'b0;

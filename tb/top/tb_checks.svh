@@ -2,16 +2,22 @@
 
   // ------------------------------------------------------------------
   // expected results by set: 0 all front ends, 1 the variant's front ends
-  // disabled, 2 every front end flagged (zero image)
+  // disabled, 2 every front end flagged (zero image), 3 all front ends in
+  // the geometry that the case changes to
 
-  logic [31:0] partial_words [2][16][$];
-  logic [31:0] accum_words [2][$];
+  localparam int NEXT_SET = 3;
+
+  logic [31:0] partial_words [4][16][$];
+  logic [31:0] accum_words [4][$];
   bit          variant_loaded;
+  bit          next_loaded;
   int          image_columns;
   int          image_rows;
   int          image_pixels;
 
-  function automatic int expected_set(logic [3:0] flags);
+  function automatic int expected_set(logic [3:0] flags, bit next = 0);
+    if (next)
+      return flags == 4'h0 ? NEXT_SET : flags == 4'hf ? 2 : -1;
     if (flags == 4'h0)
       return 0;
     if (variant_loaded && flags == variant_mask)
@@ -28,9 +34,23 @@
     int         events;
     logic [3:0] flags [16];
     bit         complete [16];
+    bit         seen [16];
+    bit         next [16];
   } frame_record_t;
 
   frame_record_t frame_records [int];
+
+  // A case that changes the geometry fails every frame that lacks an event
+  // or mixes the two sets of vectors, and every frame it interrupted.
+  bit strict_frames;
+  int forbidden_frames [$];
+
+  function automatic bit frame_forbidden(int frame);
+    foreach (forbidden_frames[i])
+      if (forbidden_frames[i] == frame)
+        return 1;
+    return 0;
+  endfunction
 
   // front ends a case disturbed after the latest window, whose check may
   // fail, and front ends outside the capture budget, whose checks may fail
@@ -117,6 +137,7 @@
   function automatic void pixel_descriptor(logic [47:0] word);
     int found;
     logic [3:0] window_flags;
+    bit window_next;
     if (pixel_in_event) begin
       events_truncated++;
       if (disruptive)
@@ -134,10 +155,13 @@
     // A channel is zero when its front end was flagged in the window or
     // gets zero weight, so both sets of flags decide the expected partial.
     window_flags = 4'h0;
+    window_next = 0;
     foreach (fired[j])
-      if (fired[j].state == FILLED && fired[j].index == pixel_event && fired[j].frame == pixel_frame)
+      if (fired[j].state == FILLED && fired[j].index == pixel_event && fired[j].frame == pixel_frame) begin
         window_flags = fired[j].flags;
-    pixel_set = expected_set(pixel_flags | window_flags);
+        window_next = fired[j].next;
+      end
+    pixel_set = expected_set(pixel_flags | window_flags, window_next);
 
     // the descriptor repeats the handover and the image size
     found = -1;
@@ -163,10 +187,14 @@
       for (int k = 0; k < 16; k++) begin
         frame_records[pixel_frame].flags[k] = 4'h0;
         frame_records[pixel_frame].complete[k] = 0;
+        frame_records[pixel_frame].seen[k] = 0;
+        frame_records[pixel_frame].next[k] = 0;
       end
     end
     frame_records[pixel_frame].flags[pixel_event] = pixel_flags | window_flags;
     frame_records[pixel_frame].complete[pixel_event] = 0;
+    frame_records[pixel_frame].seen[pixel_event] = 1;
+    frame_records[pixel_frame].next[pixel_event] = window_next;
     note("pixels", 2, $sformatf("descriptor of event %0d frame %0d, flags %b", pixel_event, pixel_frame, pixel_flags));
   endfunction
 
@@ -219,6 +247,7 @@
     case (set)
       0: return "partial of all front ends";
       1: return $sformatf("partial without front ends %b", variant_mask);
+      NEXT_SET: return "partial of the next geometry";
       default: return "zero partial";
     endcase
   endfunction
@@ -239,7 +268,14 @@
     for (int k = 0; k < frame_events; k++)
       if (frame_records[frame].flags[k] != flags)
         return -1;
-    return expected_set(flags);
+    if (!next_loaded)
+      return expected_set(flags);
+
+    // every event beamformed, all from one set of vectors
+    for (int k = 0; k < frame_events; k++)
+      if (!frame_records[frame].seen[k] || frame_records[frame].next[k] != frame_records[frame].next[0])
+        return -1;
+    return expected_set(flags, frame_records[frame].next[0]);
   endfunction
 
 `ifndef TB_NETLIST
@@ -263,6 +299,11 @@
 
     // let the last bursts reach the pins
     #2us;
+    if (strict_frames && (set < 0 || frame_forbidden(frame))) begin
+      check("accumulated image", 0, $sformatf("frame %0d completed in buffer %0d, but it lacks events, mixes the geometries or was interrupted",
+                                              frame, buffer));
+      return;
+    end
     if (set < 0 || set == 2) begin
       note("memory", 1, $sformatf("frame %0d not compared, its events differ in flags", frame));
       return;
@@ -280,7 +321,7 @@
       end
     end
     accum_compared++;
-    source = set == 0 ? {vector_dir, "/accum.hex"} : {variant_dir, "/accum.hex"};
+    source = {set == 0 ? vector_dir : set == NEXT_SET ? next_dir : variant_dir, "/accum.hex"};
     check("accumulated image", mismatches == 0 && accum_words[set].size() == image_pixels,
           $sformatf("frame %0d in buffer %0d against %s: %0d pixels, %0d mismatches", frame, buffer,
                     source, image_pixels, mismatches),
@@ -311,6 +352,7 @@
 
   int frames_seen;
   int frames_compared;
+  int packet_set [$];
 
   initial begin : frame_packets
     int mismatches, set, number;
@@ -320,8 +362,11 @@
       while (host.frame_count() > frames_seen) begin
         number = int'(host.frame_number[frames_seen]) & 16'hffff;
         set = frame_set(number);
-        if (set == 0 || set == 1) begin
-          path = $sformatf("%s/frame.hex", set == 0 ? vector_dir : variant_dir);
+        packet_set.push_back(set);
+        if (strict_frames && frame_forbidden(number)) begin
+          check("frame packet", 0, $sformatf("frame %0d reached the host, but the case interrupted it", number));
+        end else if (set == 0 || set == 1 || set == NEXT_SET) begin
+          path = $sformatf("%s/frame.hex", set == 0 ? vector_dir : set == NEXT_SET ? next_dir : variant_dir);
           host.check_frame(frames_seen, path, mismatches);
           frames_compared++;
           check("frame packet", mismatches == 0 && host.frame_columns[frames_seen] == image_columns
@@ -329,6 +374,8 @@
                 $sformatf("frame %0d against %s: %0d x %0d, %0d mismatches", number, path,
                           host.frame_columns[frames_seen], host.frame_rows[frames_seen], mismatches),
                 image_pixels);
+        end else if (strict_frames && set < 0) begin
+          check("frame packet", 0, $sformatf("frame %0d reached the host, but it lacks events or mixes the geometries", number));
         end else begin
           note("host", 1, $sformatf("frame %0d not compared, its events differ in flags", number));
         end
@@ -351,12 +398,24 @@
     return value;
   endfunction
 
+  // The sequencer reads the tables of the next event right after the window
+  // of the previous one. After a case has rewritten them with the events
+  // stopped, the event already prepared still fires with the old tables.
+  logic [31:0] transmit_before [logic [15:0]];
+  int          transmit_before_event = -1;
+
+  function automatic logic [31:0] transmit_value(int i, logic [15:0] address);
+    if (i == transmit_before_event && transmit_before.exists(address))
+      return transmit_before[address];
+    return register_of(address, 32'h0);
+  endfunction
+
   function automatic void check_multiplexer(int i);
     logic [127:0] expected;
     int k;
     k = fired[i].index;
     for (int w = 0; w < 4; w++)
-      expected[32 * w +: 32] = register_of(16'(16'h2400 + 4 * k + w), 32'h0);
+      expected[32 * w +: 32] = transmit_value(i, 16'(16'h2400 + 4 * k + w));
     check("multiplexer", mux_latched === expected,
           $sformatf("event %0d frame %0d fires with %h, %h expected", k, fired[i].frame, mux_latched, expected), 128);
   endfunction
@@ -389,7 +448,7 @@
     #30us;
     mismatches = 0;
     for (int ch = 0; ch < 32; ch++) begin
-      steps = int'(register_of(16'(16'h2200 + 32 * k + ch), 32'h0) & 32'hfff);
+      steps = int'(transmit_value(i, 16'(16'h2200 + 32 * k + ch)) & 32'hfff);
       start = fired[i].fire_time + real'(steps) * TX_PERIOD;
       if (!near(pulse_rise[2 * ch], start) || !near(pulse_fall[2 * ch], start + 16.0 * TX_PERIOD)
           || !near(pulse_rise[2 * ch + 1], start + 16.0 * TX_PERIOD)

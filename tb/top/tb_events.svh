@@ -24,6 +24,7 @@
     int           mismatches;
     bit           armed;
     bit           held_back;
+    bit           next;
   } fired_event_t;
 
   fired_event_t fired [$];
@@ -39,6 +40,12 @@
   // expected conditioned words per event index, channel 31 leftmost
   logic [1151:0] cond_words [16][$];
   int            config_events;
+
+  // The same for the geometry a case changes to. Events decided after the
+  // change take these vectors.
+  logic [1151:0] cond_next [16][$];
+  int            next_events;
+  bit            use_next;
 
   // the fire of a held-back event comes later than the sequence needs
   longint        natural_interval;
@@ -100,6 +107,11 @@
 
   task automatic place_event(fired_event_t record);
     real first_edge;
+    int events_held;
+    string source;
+    record.next = use_next;
+    events_held = record.next ? next_events : config_events;
+    source = record.next ? next_dir : vector_dir;
     record.fire_sample = longint'($floor((record.fire_time - REF_START) / REF_PERIOD + 0.5));
     record.held_back = last_fire_time >= 0.0
         && record.fire_time - last_fire_time > real'(natural_interval + 16) * TX_PERIOD;
@@ -110,10 +122,10 @@
     first_edge = record.fire_time + real'(12 + 4 * record.delay + record.slot) * COND_PERIOD;
     record.first_sample = sample_for_edge(first_edge);
     record.last_sample = sample_for_edge(first_edge + 4.0 * 3071.0 * COND_PERIOD);
-    if (record.index < config_events)
-      load_front_ends($sformatf("%s/adc_e%0d.hex", vector_dir, record.index), record.first_sample);
+    if (record.index < events_held)
+      load_front_ends($sformatf("%s/adc_e%0d.hex", source, record.index), record.first_sample);
     else
-      fail("tb", "event index", $sformatf("event %0d fired, the vectors hold %0d", record.index, config_events));
+      fail("tb", "event index", $sformatf("event %0d fired, the vectors hold %0d", record.index, events_held));
     fired.push_back(record);
     note("event", 1, $sformatf("event %0d of frame %0d decided, buffer %0d, fire at sample %0d, first window sample %0d, slot %0d%s",
                                record.index, record.frame, record.buffer, record.fire_sample, record.first_sample,
@@ -300,8 +312,10 @@
       return;
     end
     k = fired[i].index;
-    if (fired[i].flags[channel / 8] || !fired[i].enable[channel] || k >= config_events)
+    if (fired[i].flags[channel / 8] || !fired[i].enable[channel] || k >= (fired[i].next ? next_events : config_events))
       expected = '0;
+    else if (fired[i].next)
+      expected = cond_next[k][index][36 * channel +: 36];
     else
       expected = cond_words[k][index][36 * channel +: 36];
     fired[i].writes++;

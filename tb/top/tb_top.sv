@@ -28,6 +28,7 @@ module tb_top;
   string case_name = "reduced";
   string vector_dir = "";
   string variant_dir = "";
+  string next_dir = "";
   real   time_limit_us = 4000.0;
 
   // case settings
@@ -190,5 +191,6 @@ module tb_top;
   `include "tb_cases_transmit.svh"
   `include "tb_cases_faults.svh"
   `include "tb_cases_regbus.svh"
+  `include "tb_cases_curved.svh"
 
 endmodule
