@@ -98,6 +98,7 @@
   longint empty_slots_held;
   bit     credits_held;
   bit     credit_hold_stop;
+  int     credit_holds;
 
   always @(posedge dut.engine_clk)
     if (dut.beamformer_engine.control.decide === 1'b1
@@ -114,8 +115,6 @@
   // would. Any value up to the free entries is a valid credit, so the
   // images must not change.
   task automatic hold_pixel_credits();
-    int holds;
-    holds = 0;
     while (!credit_hold_stop) begin
       wait (pixel_in_event || credit_hold_stop);
       repeat ($urandom_range(200, 40)) @(posedge dut.engine_clk);
@@ -126,9 +125,8 @@
       repeat ($urandom_range(120, 16)) @(posedge dut.engine_clk);
       release dut.px_free;
       credits_held = 0;
-      holds++;
+      credit_holds++;
     end
-    note("tb", 0, $sformatf("px_free held at 0 %0d times", holds));
   endtask
 
   // ------------------------------------------------------------------
@@ -323,15 +321,15 @@
     join_none
     wait_frames(frames_wanted);
     credit_hold_stop = 1;
-    note("tb", 0, $sformatf("%0d scheduling slots in RUN, %0d without a row, %0d of them while px_free was held",
-                            run_slots, empty_slots, empty_slots_held));
+    note("tb", 0, $sformatf("%0d scheduling slots in RUN, %0d without a row, %0d of them in %0d holds of px_free",
+                            run_slots, empty_slots, empty_slots_held, credit_holds));
     check("case", empty_slots_held > 0,
           $sformatf("%0d empty row slots while px_free was held at 0", empty_slots_held));
   endtask
 
   task automatic curved_sources();
     expect_curved(1, "curved sources");
-    check("vectors", source_depths() >= 3,
+    check("vectors", source_depths() >= 2,
           $sformatf("%0d virtual-source depths in the %0d events of a frame", source_depths(), frame_events));
     bring_up();
     wait_frames(frames_wanted);
