@@ -6,7 +6,8 @@ import sys
 
 # cells whose count is fixed by the architecture
 EXACT = {
-    "MULT18X18D": 112,
+    # 96 lane, 16 conditioning and 2 start-unit multipliers
+    "MULT18X18D": 114,
     "IDDRX2F": 32,
     "EHXPLLL": 3,
     "CLKDIVF": 4,

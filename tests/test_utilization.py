@@ -18,7 +18,7 @@ def test_sample_passes():
 
 
 def test_missing_multiplier_fails(tmp_path):
-    text = open(SAMPLE).read().replace("112   MULT18X18D", "111   MULT18X18D")
+    text = open(SAMPLE).read().replace("114   MULT18X18D", "113   MULT18X18D")
     bad = tmp_path / "stat.txt"
     bad.write_text(text)
     result = run_on(bad)
