@@ -526,7 +526,7 @@ named below. Every bench is one Verilator 5 binary, built with ``--timing
    * - Command
      - Result
    * - ``make unit``
-     - writes the vectors of ``reduced``, ``deep_offaxis``, ``fullscale16`` and ``rot45`` into ``build/unit/vectors/``, then builds and runs every bench, ``SIM_JOBS`` at a time (``UNIT_JOBS`` overrides it)
+     - writes the vectors of the configurations in ``UNIT_CONFIGS_<bench>`` of ``mk/unit.mk`` into ``build/unit/vectors/``, then builds and runs every bench, ``SIM_JOBS`` at a time (``UNIT_JOBS`` overrides it)
    * - ``make unit-NAME``
      - one bench, with its log in ``build/unit/NAME.log``
    * - ``make unit-planted``
@@ -551,7 +551,7 @@ one line per bench and closes with ``N passed, M failed`` over the benches.
      - Compared with
    * - ``engine``
      - ``engine``
-     - the 0x3xxx writes of ``regs.txt``, one hand-over per event, a line store that returns ``cond_e{k}.hex`` two cycles after the address, ``px_free`` from a pixel FIFO with random reads
+     - the 0x3xxx writes of ``regs.txt`` in both geometries, one hand-over per event, a line store that returns ``cond_e{k}.hex`` two cycles after the address, ``px_free`` from a pixel FIFO with random reads
      - ``partial_e{k}.hex`` and the descriptor fields on ``px_data``, ``delay_e{k}.hex`` and ``lane_e{k}.hex`` at the lanes
    * - ``conditioning``
      - ``frontend`` with the capture array bypassed
@@ -581,12 +581,15 @@ one line per bench and closes with ``N passed, M failed`` over the benches.
 Engine
 ~~~~~~
 
-The bench runs ``reduced``, ``deep_offaxis``, ``fullscale16`` and ``rot45``
-with pixel FIFOs of 1,023, 24, 100 and 24 words that are read in 100, 40, 70
+The bench runs the linear configurations ``reduced``, ``deep_offaxis``,
+``fullscale16`` and ``rot45`` and then the curved ones ``curved_reduced``,
+``curved_sources``, ``curved_edges``, ``curved_short`` and ``curved_long``.
+The pixel FIFOs hold 1,023, 24, 100 and 24 words in turn, read in 100, 40, 70
 and 40 % of the cycles, so the credits are exercised from no stall to a stall
-on most rows. The engine is reset before each configuration, and a read of
-``IMG_COLS`` in the first cycle after the reset must return 192. The
-registers are then written and read back.
+on most rows. The engine is reset before each configuration. A read of
+``IMG_COLS`` in the first cycle after the reset must return 192, and
+``GEOM_MODE`` and ``GEOM_RHO`` must then read 0 and 10,390. The registers are
+written and read back, and every ``GEOM_TABLE`` address must read 0.
 
 The lane values are probed in the lanes of ``engine``. The weight, ``fc`` and
 ``i`` are ``channel[c].datapath.weight``, ``fraction`` and ``index``, and
@@ -610,7 +613,19 @@ from the delay file of ``reduced`` event 0.
   for the largest differences in the interpolation, and random extremes. The geometry gives
   lanes of weight 1 at all four 45-degree indexes (32, 96, 160 and 224).
 * An engine reset at pixel 300 of an event. ``px_valid`` must stay low, no
-  word of the cut event may follow, and ``rot45`` is run again after it.
+  word of the cut event may follow, and the last configuration of the list
+  is run again after it.
+
+Two cases follow for the curved geometry. The first one changes the geometry
+(Specification, Curved arrays). Event 0 of ``reduced`` runs with a FIFO of 24
+words read in 40 % of the cycles, and ``GEOM_MODE`` = 1, the start table and
+``GEOM_RHO`` of ``curved_reduced`` are written from its pixel 100 on. Event 0
+must stay bit-exact with the linear vectors. With the engine idle the curved
+event table and image registers are written, and event 1 of the linear frame
+is handed over. The engine must release it without a single pixel FIFO word.
+The next frame, events 0 and 1 of ``curved_reduced``, must match its model
+files. The second case is the flagged front end above on event 0 of
+``curved_reduced``.
 
 Every release must name a buffer that the engine holds and come after the
 last pixel of its event.
@@ -917,7 +932,7 @@ Running
    * - ``make sim-ci``
      - runs the CI list below in parallel, 15 at a time and longest first, and ends with ``N passed, M failed`` over the cases
    * - ``make sim-full``
-     - three 192 x 512 frames of 16 events at the default period, recorded into the cine loop under host stalls, with the frame period and the memory traffic of each frame, then two records read (outside CI)
+     - ``full_cine`` and ``full_curved_cine`` side by side, each three 192 x 512 frames of 16 events at the default period, recorded into the cine loop under host stalls, with the frame period and the memory traffic of each frame, then two records read (outside CI)
    * - ``make sim-icarus``
      - the four-state smoke run (outside CI)
    * - ``make sim-netlist``
@@ -943,6 +958,8 @@ make targets do, so that Verilator does not stop at the first ``$error``.
      - the case and its vector directory (both required)
    * - ``+variant=DIR``
      - vectors of the same case with some front ends disabled, for the expected results of flagged front ends
+   * - ``+next_vectors=DIR``
+     - vectors of the geometry that a case changes to (``SIM_NEXT_<case>`` in ``mk/sim.mk``)
    * - ``+time_limit_us=T``
      - simulated time after which the case fails (each case has its own default)
    * - ``+phaseF=PS``, ``+driftF=PS_PER_US``, ``+drift_maxF=PS``
@@ -964,8 +981,8 @@ Note that the testbench is built with ``-Wno-fatal``, so an elaboration
 there. ``make lint`` and synthesis stop on it.
 
 ``case_vectors.py`` writes the vectors. It passes the model's configurations
-through, adds the testbench configurations ``offset``, ``small16`` and
-``small24``, and a suffix ``_offM`` writes a configuration with the channels
+through, adds the testbench configurations ``offset``, ``small16``,
+``small24`` and ``curved_depth`` (``curved_reduced`` with ``IMG_DZ`` = 20), and a suffix ``_offM`` writes a configuration with the channels
 of the front ends in the hexadecimal mask ``M`` disabled (``reduced_off8``).
 
 Board
@@ -1220,6 +1237,30 @@ Cases
    * - ``full_cine``
      - full
      - frames 0 to 2 recorded under host stalls in 20 % of the cycles, a freeze in the last record of frame 2, and two records read while frame 3 is imaged. Each frame period must be 16 x 333,328 cycles with no event held back, and the memory traffic of each client is reported for each frame and for the reads
+   * - ``full_curved_cine``
+     - full_curved
+     - the sequence and checks of ``full_cine`` on full-size curved frames
+   * - ``curved_frame``
+     - curved_reduced
+     - two curved frames under host stalls in 20 % of the cycles, with ``px_free`` held at 0 for 16 to 120 engine cycles after every 40 to 200 cycles of an event's pixels. The case fails unless scheduling slots of the engine stayed empty while ``px_free`` was held (see Curved geometry cases)
+   * - ``curved_sources``
+     - curved_sources
+     - two curved frames whose events have at least two virtual-source depths
+   * - ``curved_restart``
+     - reduced, then curved_reduced
+     - linear frames, ``RUN`` = 0 after the fire of event 0, the curved registers in the order of the specification (start table, event table, image registers, ``GEOM_RHO``, ``GEOM_MODE``) and ``RUN`` = 1. Event 1 of the stopped frame must be handed over without reaching the pixel FIFO, that frame must never reach the host, and the next frame packet must be curved
+   * - ``curved_depth_change``
+     - curved_reduced, then curved_depth
+     - curved frames, ``RUN`` = 0 after the last event of a frame, ``IMG_DZ`` = 20 alone and ``RUN`` = 1. The frame before the change must compare with the first vectors and the next one with the new depth step. The two sets of ``regs.txt`` must differ only in ``IMG_DZ``
+   * - ``curved_to_linear``
+     - curved_reduced, then reduced
+     - curved frames, ``RUN`` = 0 after the last event of a frame and ``GEOM_MODE`` = 0 while that event streams its pixels. That frame must finish curved and compare. The linear registers, event table and ``GEOM_MODE`` = 0 follow, and the next frame packet must be linear
+   * - ``curved_engine_reset``
+     - curved_reduced
+     - an engine reset inside a curved event and one between events 0 and 1 of a frame. After each the image registers, ``GEOM_MODE`` and ``GEOM_RHO`` must read their reset values and are written again, without the start table or the event table. Neither frame may reach the host, event 1 after the second reset must not reach the pixel FIFO, and the next frame must compare
+   * - ``curved_cine``
+     - curved_reduced
+     - a curved frame recorded and frozen, every record of it read and compared at the host and in the SDRAM models, and a read beyond its last event refused
    * - ``regbus_reset_conditioning``
      - reduced
      - ``FE_TRAIN`` = 0x2 with a conditioning reset at each edge around its take and one until the time-out, then a read and a write as the first access after a reset, a compared frame and every front end trained again (see Register access and domain resets)
@@ -1228,7 +1269,7 @@ Cases
      - ``CINE_CONTROL`` = 0x2 with a memory reset at each edge around its take while a frame is recorded and one until the time-out, then a read and a write as the first access after a reset, recording again into slot 0, a compared record and a compared frame
 
 The CI list is every case except ``resets`` (its parts run on their own),
-and the full-size cases ``full`` and ``full_cine``. A register access that waits through a reset reaches the
+and the full-size cases ``full``, ``full_cine`` and ``full_curved_cine``. A register access that waits through a reset reaches the
 domain's register logic on the fourth edge after its crossing leaves reset,
 which is cycle 6 counted from the fall of the domain's synchronized reset
 (see Register access and domain resets), because ``regbus_cdc`` passes the
@@ -1719,6 +1760,98 @@ testbench can reach and compare the results bit for bit.
      - ``resets_engine``, ``abandon_reads``
    * - Transmit restart that sends event 0 in the middle of a frame
      - ``resets_transmit``, ``separate_resets``
+
+Curved geometry cases
+~~~~~~~~~~~~~~~~~~~~~
+
+Three curved cases change the geometry while imaging, and they name the
+vectors they change to with ``+next_vectors``. These must have the image size,
+the events and the frame length of the first vectors, or the case ends at
+once. The case clears ``RUN`` and waits until the last fired event has left
+the engine and 180 us have passed since its fire. It then writes the new
+registers and sets ``RUN``. Every event decided after the change takes its
+window data from the new vectors and is compared with them, and a frame is
+compared with the vectors of its events.
+
+The sequencer prepares the next event right after the window of the previous
+one, also with ``RUN`` cleared (Transmit block, Alignment check and
+multiplexer). The first event after the change therefore fires with the old
+``TX_DELAY`` and ``MUX_PATTERN`` rows, and the ``pulser`` and ``multiplexer``
+checks expect them for that event only.
+
+Every curved case except ``curved_cine`` fails a frame packet or a completed
+image whose events did not all reach the pixel FIFO from one set of vectors,
+and any frame that the case stopped or cut. The other cases leave such a
+frame uncompared.
+
+``curved_frame`` counts the scheduling decisions of the engine control
+(``decide``, one in every 8 cycles) while ``control.state`` is ``RUN``, and
+those that schedule no row (``schedule_row`` low), through references into
+``dut.beamformer_engine.control``. Note that these references make every
+case depend on those three names. Host stalls do not hold ``px_free`` down,
+because the accumulator drops a frame rather than wait for the output, and
+the pixel FIFO of 1,024 words holds nearly a whole event of a 16 x 64 image.
+The case therefore forces ``px_free`` to 0 in bursts. A lower ``px_free`` is
+still a valid credit, so the images must not change. Only the decisions
+inside a hold count for the check, because a curved group of fewer than
+about 80 rows also waits for its start values.
+
+With these changes to the testbench, the 44 cases of the CI list that came
+before the curved cases all passed (``make sim-ci`` with ``SIM_JOBS=4``,
+1,583 s). The curved cases were built on the RTL before the curved geometry
+and run with linear vectors in place of the curved ones (``reduced``, and
+``reduced`` with ``IMG_DZ`` = 20 for the depth change). Each run failed its
+check that ``regs.txt`` selects the curved geometry, as it must. The table
+gives the other results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Passed
+     - Failed
+     - Other failures
+   * - ``curved_frame``
+     - 51
+     - 1
+     - none. 265 of the 273 decisions without a row (of 785) fell inside the 36 holds, and both frames compared
+   * - ``curved_sources``
+     - 50
+     - 2
+     - fewer than two virtual-source depths
+   * - ``curved_restart``
+     - 88
+     - 5
+     - event 1 of the stopped frame reached the pixel FIFO, and that frame was completed and sent, because the linear RTL has no pass-over
+   * - ``curved_depth_change``
+     - 74
+     - 1
+     - none, the frame after the change matched the vectors of the new depth step
+   * - ``curved_to_linear``
+     - 75
+     - 1
+     - none
+   * - ``curved_engine_reset``
+     - 128
+     - 6
+     - ``GEOM_RHO`` read 0 after both resets, and the frame of the reset between events was sent with event 1
+   * - ``curved_cine``
+     - 212
+     - 1
+     - none
+
+In a copy of the testbench without the force, ``curved_frame`` saw 512
+decisions in ``RUN`` under the host stalls and none without a row, and its
+check failed. With ``reduced`` as the vectors of both sets,
+``curved_depth_change`` failed its check that the two differ in ``IMG_DZ``.
+
+The engine unit bench was run in the same way, with a copy of ``reduced``
+whose ``regs.txt`` adds 16 start table writes, ``GEOM_RHO`` and ``GEOM_MODE``
+= 1. It passed 306 and failed 16 checks. ``GEOM_RHO`` read 0 after every
+reset, the geometry registers did not read back, and event 1 after the write
+of ``GEOM_MODE`` gave 1,025 pixel FIFO words instead of none. The stray words
+then failed the later checks for words outside an event. ``full_curved_cine``
+was not run, and no case has run against curved vectors or curved RTL.
 
 Four-state smoke run
 ~~~~~~~~~~~~~~~~~~~~
