@@ -60,7 +60,9 @@ lint:
 pytest:
 	$(PYTHON) -m pytest -q tests
 
-# synthesis of the whole design, redone only when the sources change
+# synthesis of the whole design, redone only when the sources change, and of
+# the delay generation modules alone for their logic against release 1.1
+DELAY_LOGIC_MODULES := delay_generator:32 start_unit:1 engine_control:1 engine_registers:1 transmit_distance:1
 SYNTH_JSON := $(BUILD)/synth/$(TOP).json
 
 # Synchronous resets are turned back into logic before the flops are mapped.
@@ -80,6 +82,9 @@ synth:
 	    synth_ecp5 -top $(TOP) -nowidelut -run map_ffs: -json $(SYNTH_JSON); \
 	    tee -o $(BUILD)/synth/stat.txt stat"
 	$(PYTHON) scripts/check_utilization.py $(BUILD)/synth/stat.txt
+	scripts/if_changed.sh $(BUILD)/synth/modules.sha256 $(BUILD)/synth/modules/modules.txt "$(RTL_FILES) flow/module_logic.sh" \
+	    flow/module_logic.sh $(BUILD)/synth/modules "$(RTL_FILES)" $(DELAY_LOGIC_MODULES)
+	$(PYTHON) scripts/check_delay_logic.py $(BUILD)/synth/modules/modules.txt tests/cases/delay_logic_release_1_1.txt
 
 # packing for the device
 pack: synth
