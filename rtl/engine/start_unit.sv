@@ -206,7 +206,7 @@ module start_unit (
     logic [22:0] chord;
     logic [15:0] weight;
     logic        beyond_last;
-    logic        beyond_store;
+    logic        beyond_linear;
     logic        magnitude_beyond_last;
     logic        far_entry;
 
@@ -223,7 +223,7 @@ module start_unit (
             chord <= far_entry ? 23'd0 : table_word[38:16];
             weight <= far_entry ? 16'd0 : table_word[15:0];
             beyond_last <= magnitude_beyond_last;
-            beyond_store <= curved ? &table_word[69:60] : magnitude[23:15] != '0 || &magnitude[14:5];
+            beyond_linear <= magnitude[23:15] != '0 || &magnitude[14:5];
         end
     end
 
@@ -254,7 +254,7 @@ module start_unit (
             chord_bit <= curved && chord[4];
             product_radius <= radius_start;
             product_remainder <= remainder_start;
-            distant <= beyond_store || (curved && beyond_last);
+            distant <= curved ? &radius_start[14:5] || beyond_last : beyond_linear;
         end
     end
 
