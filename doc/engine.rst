@@ -7,8 +7,10 @@ and then one word per pixel in issue order. It runs on the 90 MHz engine clock
 and computes exactly the arithmetic of :doc:`specification` (Engine geometry,
 Lane arithmetic), so its words equal those of the Python model bit for bit.
 
-The block contains a control unit, one transmit-distance generator, 32 delay
-generators, 32 lanes and one adder tree. Lane ``c`` serves channel ``c``.
+The block contains a control unit, a start unit, one transmit-distance
+generator, 32 delay generators, 32 lanes and one adder tree. Lane ``c``
+serves channel ``c``. Every unit serves both the linear and the curved
+geometry of the specification.
 
 Operation
 ---------
@@ -17,17 +19,23 @@ When the front end toggles ``filled_toggle``, the engine notes the buffer and
 its fields. It takes waiting buffers oldest first. At the start of an event it
 latches the registers, reads ``EVT_XV``, ``EVT_ZV`` and the 32 ``EVT_XE`` of
 the event index from the event table, and forms the event constants with a
-serial multiplier. Each lane then receives its own start values. This setup
-takes about 820 cycles (9 us).
+serial multiplier. The 32 ``EVT_XE`` are copied into the start unit, which
+then forms the column starts of the first group (see Start unit). The setup
+takes 141 cycles with the reset values of the registers, and up to about 260
+when ``2 DZ / FN4`` is large. The first row then waits 538 cycles for the
+starts of group 0, so an event begins its pixels about 680 cycles (7.6 us)
+after it is taken.
 
 Pixels are then issued in rows of 8, the columns of one group, in the pixel
 order of the specification. Each delay generator and the transmit generator
 keep the state of the group's 8 columns in an 8-stage ring. Stage 0 adds the
 row step ``A_r`` to the remainder, stages 1 to 6 resolve the six square-root
 digits, and stage 7 closes the row, so a column's state comes back to stage 0
-exactly when its next row is issued. A row that is not issued carries a step
-of 0, which leaves every column unchanged. Row 0 of a group loads the column
-start values instead of the ring state.
+exactly when its next row is issued. In a delay generator the row step
+already holds the column's step offset ``B``. A row that is not issued
+carries a step of 0, which leaves every column unchanged. Row 0 of a group
+loads the column start values from the staging RAM instead of the ring
+state.
 
 A row raises ``R`` by the six digits ``d``, so its phase rises by
 ``d KAPPA``. Each ring keeps the multiples 0 to 7 of ``KAPPA`` in distributed
@@ -35,11 +43,16 @@ RAM and rewrites them in a loop of 8 cycles. Stage 4 adds ``8 d[5:3] KAPPA``
 and stage 7 adds ``d[2:0] KAPPA``. The table is correct 16 cycles after
 ``KAPPA`` changes, which happens only at the start of an event setup.
 
-Every cycle the control sends one issue word (row step, aperture limit and
-the load of the next column start). The transmit generator adds its distance
-and phase, and the word reaches the lanes through one root copy, four group
-copies and one copy per lane. No signal crosses the die in one cycle, and the
-pixel pipeline never stalls once a row is issued.
+Every cycle the control sends one issue word. It carries the row step and
+the aperture limit, whether the cycle issues a row, the column and group
+half of its pixel, whether that pixel loads a column start, and the load of
+the next pixel for the transmit generator. The transmit generator adds its
+distance and phase, and the word reaches the lanes through one root copy,
+four group copies and one copy per lane. The delay generator fields pass one
+register less before the root than the transmit fields, so they reach a
+generator one cycle ahead of their pixel, which leaves a cycle for the
+staging RAM read. No signal crosses the die in one cycle, and the pixel
+pipeline never stalls once a row is issued.
 
 A lane adds the transmit and receive distances, forms the weight and the bank
 addresses, reads the line store, interpolates, rounds to 17 bits and rotates
@@ -72,11 +85,144 @@ copy (see :doc:`cine`).
    * - issue word to ``px_valid``
      - 24
 
-At full rate an event of ``NC x NR`` pixels takes the setup, one 8-cycle slot
-for the descriptor and ``NC x NR`` cycles. A full 192 x 512 image takes about
-99,200 cycles (1.10 ms). The transmit generator needs 304 cycles to form
-the starts of the next group, so a group shorter than 38 rows waits for them.
-The image is then correct but slower.
+At full rate an event of ``NC x NR`` pixels takes the setup, the starts of
+group 0, one 8-cycle slot for the descriptor and ``NC x NR`` cycles. A full
+192 x 512 image takes about 99,000 cycles (1.10 ms). The start unit needs
+538 cycles to form the starts of the next group and the transmit generator
+304 in linear mode, so a group shorter than 68 rows waits for its starts. The image is then
+correct but slower.
+
+Start unit
+~~~~~~~~~~
+
+The start unit forms the column starts of the next group of eight columns
+while the current group runs. It holds the curved start table (512 entries
+of ``{R0, E0, b, w}``, 70 bits, in two block RAMs) and the 32 ``EVT_XE`` of
+the event in distributed RAM. The control starts it with ``group_start`` at
+the end of the setup, and with ``group_next`` once the first row of a group
+has loaded its starts, the same points at which the transmit generator
+starts. For each group it first forms the eight transmit entries in column
+order and hands them to the transmit generator. It then forms the 256
+receive starts, the 32 lanes of column 0 first, and sends each over the
+start bus to the delay generator of its lane.
+
+Each start takes two cycles. The stages are the difference ``x_c - XV`` or
+``x_c - XE`` (24 bits), its magnitude ``m``, the table read at ``m mod 512``,
+the products and the bus word, and all of them move together on the second
+cycle of a start. Two MULT18X18D form ``(R_0 KAPPA) mod 2^16`` and
+``DZ b[22:5]``, from which ``B = (2 DZ b[22:5] + DZ b[4] + 8) >> 4``, the
+value of the specification.
+
+.. list-table:: Receive starts
+   :header-rows: 1
+
+   * - Field
+     - Linear
+     - Curved
+   * - ``R_0``
+     - ``m[15:0]``
+     - ``R0[m mod 512]``
+   * - ``E_0``
+     - 0
+     - ``E0[m mod 512]``
+   * - ``B``
+     - 0
+     - ``(DZ (b[m mod 512] >> 4) + 8) >> 4``
+   * - start phase
+     - ``(R_0 KAPPA) mod 2^16``
+     - ``(R_0 KAPPA) mod 2^16``
+   * - distant
+     - ``m >= 32736``
+     - ``R_0 >= 32736`` or ``m > GEOM_LAST``
+
+A transmit entry carries ``b`` and ``w`` of ``mv = |x_c - XV|`` and a far
+flag. In curved mode the flag is set when ``mv`` is above ``GEOM_LAST`` or
+``ZV`` is above ``RHO``, and a far entry carries ``b = w = 0``, so the
+distance behind the zero weight is that of ``Dv_0 = ZV^2`` and ``Bv = 0``.
+In linear mode the flag is 0 and the transmit generator does not use the
+entries. A lane or column beyond ``GEOM_LAST`` still reads entry
+``m mod 512``, so its distance is formed as the specification states.
+
+The start bus leaves the start unit from its output registers, passes one
+copy per group of eight lanes, where the lane number is decoded into eight
+write enables, and one copy per lane. Each start is sent as two beats in
+consecutive cycles.
+
+.. list-table:: Start bus
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``bus_valid``
+     - 1
+     - a beat in this cycle
+   * - ``bus_beat``
+     - 1
+     - 0 for the first beat, 1 for the second
+   * - ``bus_lane``
+     - 5
+     - lane of the start (decoded at the group copy)
+   * - ``bus_half``
+     - 1
+     - parity of the group
+   * - ``bus_column``
+     - 3
+     - column within the group
+   * - ``bus_data``
+     - 36
+     - beat 0 ``{distant, R_0[15:0], phase[15:0], E_0[15:13]}``, beat 1 ``{00, E_0[12:0], B[20:0]}``
+
+A delay generator writes beat 0 into one distributed RAM of 16 x 36 bits and
+beat 1 into another of 16 x 34 bits, both at ``{half, column}``. Because the
+half is the parity of the group, group ``g + 1`` is written into one half
+while group ``g`` reads the other. The generator reads both RAMs at the
+``{half, column}`` of the issue word, one cycle before the pixel enters s0.
+A load takes ``R_0``, ``E_0``, the start phase and the distant flag into
+the ring. An issued row adds ``B`` to the row step in a register in front of
+s0, so that s0 remains a two-input addition, and compares ``R_0`` with the
+aperture limit. A cycle that issues no row gives a step of 0 without ``B``.
+
+.. list-table:: Timing of a group's starts, in cycles after the ``group_start`` or ``group_next`` pulse
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - first transmit entry
+     - 8 or 9
+   * - eighth transmit entry
+     - 22 or 23
+   * - first beat of the first receive start on the bus
+     - 27 or 28
+   * - second beat of the last receive start on the bus, ``ready`` raised
+     - 538 or 539
+   * - last write into a staging RAM
+     - 540 or 541
+   * - earliest staging RAM read of the group (its first row)
+     - 544 or 545
+
+The earlier figure of each pair holds when the pulse falls on the first
+cycle of a start. The control decides the first row of a group only when
+both ``ready`` flags are high and clears them with ``group_take``. The first
+read of a group therefore comes at least three cycles after its last write.
+
+Geometry changes
+~~~~~~~~~~~~~~~~
+
+``GEOM_MODE``, ``GEOM_RHO`` and ``GEOM_LAST`` are latched with the image size,
+in the cycle after an event 0 is taken or after the first event after a
+reset (``size_load``), from copies registered in the cycle before. A write
+to any ``GEOM`` register or table entry sets a pending flag in the control,
+in the cycle of the write. An engine reset sets it too when ``GEOM_MODE`` is
+1 in the first cycle after the reset. While the flag is set, every event
+with an index other than 0 is passed over. The control takes its buffer,
+waits 16 cycles and releases it, without a descriptor, pixels or cine copy.
+An event 0 clears the flag and is beamformed. An event taken in the cycle of
+a write uses the flag from before the write, so it is beamformed, and the
+events after it are passed over.
+
+The 16 cycles keep two releases of passed events at least 17 cycles apart,
+so that the front end samples ``release_buffer`` before it changes.
 
 Credits
 ~~~~~~~
@@ -111,7 +257,7 @@ flops.
      - Used in slot 5 for
    * - ``row_first``
      - ``row == 0``
-     - waiting for ``transmit_ready``, ``transmit_take``, the column load
+     - waiting for ``transmit_ready`` and ``start_ready``, ``group_take``, the column load
    * - ``row_at_end``
      - ``row == event_last_row``
      - the end of a group
@@ -225,12 +371,14 @@ FIFO words).
 Registers
 ---------
 
-The registers take their reset values when the engine domain is reset. A
-write takes effect at the start of the next event, except ``IMG_COLS`` and
-``IMG_ROWS``, which take effect at the next event with index 0, or at the
-first event after a reset of the domain. The accumulator needs the image
-size to stay fixed over a frame. Reads return the stored bits, signed fields
-sign-extended to 32 bits.
+The registers take their reset values when the engine domain is reset,
+except the ``GEOM`` registers, which keep their values and take their
+initial values only at configuration. A write takes effect at the start of
+the next event, except ``IMG_COLS``, ``IMG_ROWS`` and the ``GEOM``
+registers, which take effect at the next event with index 0, or at the first
+event after a reset of the domain. The accumulator needs the image size to
+stay fixed over a frame. Reads return the stored bits, signed fields
+sign-extended to 32 bits. A write while the domain is in reset is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +428,21 @@ sign-extended to 32 bits.
      - 3:0
      - 7
      - 0 adds nothing and does not shift
+   * - 0x3008
+     - ``GEOM_MODE``
+     - 0
+     - 0 at configuration
+     - 1 selects the curved geometry; not reset
+   * - 0x3009
+     - ``GEOM_RHO``
+     - 13:0
+     - 10,390 at configuration
+     - not reset
+   * - 0x300A
+     - ``GEOM_LAST``
+     - 8:0
+     - 511 at configuration
+     - not reset
    * - 0x3400 + 64k
      - ``EVT_XV``
      - 15:0 signed
@@ -296,8 +459,17 @@ sign-extended to 32 bits.
      - 0 at configuration
      - event table, block RAM
 
-The other addresses of 0x3000 to 0x37FF read 0 and ignore writes. The event
-table is one DP16KD. Its contents are not reset, so a reset of the engine
+   * - 0x3800 + 4m + f
+     - ``GEOM_TABLE``
+     - field ``f``: 0 ``R0`` 14:0, 1 ``E0`` 15:0, 2 ``b`` 22:0, 3 ``w`` 15:0
+     - 0 at configuration
+     - write only, reads 0; fields 0 to 2 are held, and a write of field 3 stores entry ``m`` in the start table
+
+The other addresses of 0x3000 to 0x37FF read 0 and ignore writes. Every
+write to 0x3008 to 0x300A or 0x3800 to 0x3FFF starts a pass-over (see
+Geometry changes), whether or not it changes a value. The held fields and
+the start table take no domain reset, so a reset between field 2 and field 3
+of an entry still stores the entry as written. The event table is one DP16KD. Its contents are not reset, so a reset of the engine
 domain keeps the table. The control reads it only during an event setup, and
 a register write to the table holds the read off for that cycle. A write to
 an entry of the event being set up is seen by that event or by its next use,
@@ -320,17 +492,26 @@ store, and a distant column gets weight 0 for the rest of the group.
      - 24 bits signed, stepped by ``DX`` per column
      - holds every value of 16-bit positions over 192 columns
    * - ``R``
-     - 16 bits
+     - 16 bits, ``R_0`` below 32,768 in curved mode
      - ``T >= 0``, so ``R > 32735`` puts the path past sample 1,023; the column is marked distant when ``R`` reaches 32,768, before it can wrap
+   * - ``E_0``
+     - 16 bits
+     - ``E0 <= 2 R0 < 2^16``
+   * - ``B``
+     - 21 bits
+     - ``DZ (b >> 4) < 63 x 2^19``, so ``B < 2^21``
+   * - receive row step with ``B``
+     - 23 bits
+     - ``(2 x 511 + 1) 63^2 + 2^21 = 6,157,439 < 2^23``
    * - ``V``
      - 18 bits
      - ``|x_c - XV| >= 2^17`` marks the column distant, because then ``T >= 2^17 - 65,535``
    * - remainder before digit ``k``
-     - ``k + 18`` bits (lanes), ``k + 20`` bits (transmit), 23 and 25 bits before digit 5
+     - ``k + 18`` bits (lanes), ``k + 20`` bits (transmit), 24 bits (lanes) before digit 5
      - after the digits above ``k`` the remainder is below ``2^(k+1) (2 (R + d) + 2^(k+1))``
    * - aperture
-     - ``|x_c - XE| <= floor(2 z_r / FN4)``
-     - the same test as ``FN4 |x_c - XE| <= 2 z_r`` for integers; the control steps the limit by the quotient and remainder of ``2 DZ / FN4``
+     - ``R_0 <= floor(2 z_r / FN4)``, with ``R_0 = |x_c - XE|`` in linear mode
+     - the same test as ``FN4 R_0 <= 2 z_r`` for integers; the control steps the limit by the quotient and remainder of ``2 DZ / FN4``
    * - phase
      - 16 bits, ``R KAPPA`` per lane, ``(V - ZV) KAPPA + 128`` broadcast
      - the 128 of the index rounding rides on the transmit phase, so the lane takes bits 15:8 of the sum
@@ -372,17 +553,24 @@ engine is in reset is passed over. The toggle followers of ``filled_toggle``
 and ``release_toggle`` are not reset, so a reset of either side alone never
 shows the other a toggle that was not sent.
 
-The registers return to their reset values and the event table keeps its
-contents. The first event after the reset latches the image size whatever its
-index. An access in the first cycle after the reset sees the reset values (a
-read of ``IMG_COLS`` returns 192).
+The registers return to their reset values, and the event table, the
+``GEOM`` registers, the held table fields and the start table keep their
+contents. The first event after the reset latches the image size and the
+geometry whatever its index. In curved mode the engine then passes over
+every event until the next event 0, so no frame mixes events from before
+and after the reset. In linear mode a reset passes over nothing. An access
+in the first cycle after the reset sees the reset values (a read of
+``IMG_COLS`` returns 192).
 
 Flop resets
 ~~~~~~~~~~~
 
 Only control state takes the domain reset: the control and its credits, the
-registers, the states and column counters of the transmit generator, and the
-line store addresses. The rings, the interpolation, the rotation, the adder
+registers except the ``GEOM`` registers, the walk and stage flags of the
+start unit and its bus valid, the states and column counters of the
+transmit generator, and the line store addresses. The start bus copies and
+the staging RAMs have no reset, and a generator reads a half only after the
+group has been written into it. The rings, the interpolation, the rotation, the adder
 tree and the transmit distances have no reset. Their flops start from their
 power-up values, and every ring column is loaded before it is used.
 
@@ -401,6 +589,8 @@ of the engine leaves reset on the second engine edge after the synchronizer.
      - ``engine_control``, the credits and the issue sequence
    * - ``generator_reset``
      - the transmit generator
+   * - ``start_reset``
+     - the start unit
    * - ``copy_reset``
      - ``cine_copy``
    * - ``fanout[g].group_reset``
@@ -439,7 +629,7 @@ Clock crossings
      - sampled every cycle and used on the toggle edge, which is two cycles after the first sample of the new toggle; they must change no later than the toggle, with under one engine period of routed skew, and hold for three engine cycles after it
    * - ``release_toggle``, ``release_buffer``
      - engine to front end
-     - ``release_buffer`` is set one cycle before the toggle and held until the next release, at least one event later
+     - ``release_buffer`` is set one cycle before the toggle and held until the next release, at least one event later, or 17 cycles later after a passed event
    * - ``cine_wanted``
      - memory to engine
      - two ``sync_bits`` flops, sampled once per event when the last pixel reaches the pixel FIFO word register
@@ -449,7 +639,7 @@ Every path inside the block is an ordinary single-cycle path, the event
 constants and per-lane setup registers included. The buffer bit of
 ``ls_addr_even`` and ``ls_addr_odd`` does leave on a timing exception, into
 the block RAM output resets of the line store (see :doc:`conditioning`, Line
-store). The lane buffer changes only with the ``SET_PHASE_STEP`` word of an event
+store). The lane buffer changes only with the ``SET_BUFFER`` word of an event
 setup, and the simulation assertion ``lane_buffer_settled`` in ``engine.sv``
 checks the bit at the lane read of every issued pixel.
 
@@ -476,14 +666,23 @@ requirements.
      - Other
      - Budget
    * - delay generator, one
-     - 246
-     - 188
-     - 622
-     - 784
-     - 576
-     - 8
-     - 12 DPR16X4
+     - 176
+     - 163
+     - 502
+     - 736
+     - 493
+     - 5
+     - 26 DPR16X4
      - 500 LUTs
+   * - start unit
+     - 333
+     - 56
+     - 445
+     - 518
+     - 498
+     - 15
+     - 8 DPR16X4, 2 DP16KD, 2 MULT18X18D
+     - with the generators
    * - lane, one
      - 94
      - 136
@@ -503,13 +702,13 @@ requirements.
      -
      - 2,500 LUTs with the accumulator
    * - transmit generator
-     - 360
-     - 251
-     - 862
-     - 1,100
-     - 743
-     - 15
-     - 22 DPR16X4
+     - 484
+     - 268
+     - 1,020
+     - 1,358
+     - 765
+     - 23
+     - 38 DPR16X4
      -
    * - cine copy
      - 136
@@ -521,24 +720,35 @@ requirements.
      - 17 DPR16X4
      -
    * - whole engine
-     - 12,398
-     - 11,580
-     - 35,558
-     - 43,090
-     - 41,458
-     - 397
-     - 423 DPR16X4, 33 DP16KD, 96 MULT18X18D
+     - 10,563
+     - 10,812
+     - 32,187
+     - 42,191
+     - 38,135
+     - 337
+     - 895 DPR16X4, 3 DP16KD, 32 PDPW16KD, 98 MULT18X18D
      - 29,700 LUTs, 96 multipliers
 
-The generators exceed their LUT budget by 24% and the lanes by 5% (see
-Known issues). The table was not measured again for the third line store
-cycle, which adds 13 flops to each lane (the longer share and rotation index
-delays) and 4 reset copies plus one per lane group to the engine. Nor was
-it measured again after the products moved into the multiplier output
-registers, which removes 99 flops from each lane (41,900 to 38,732 flops for
-the whole engine in ``flow/ooc_unit.sh``, with 12,493 LUT4 and 11,548 CCU2C). The distributed RAM of a generator holds the column offsets
-(4 DPR16X4) and two copies of the multiples of ``KAPPA`` (8 DPR16X4), one for
-each read address.
+The rows of the delay generator, the start unit, the transmit generator and
+the whole engine are from ``flow/ooc_unit.sh`` of the curved-geometry RTL,
+which runs the same synthesis. The lane, adder tree and cine copy rows are
+older and were not measured again. The distributed RAM of a generator holds
+the staging RAM (18 DPR16X4) and two copies of the multiples of ``KAPPA``
+(8 DPR16X4), one for each read address. The start unit keeps its start
+table in two DP16KD and the 32 ``EVT_XE`` in 8 DPR16X4, and its two
+multipliers come on top of the 96 of the lanes. ``flow/module_logic.sh``
+gives the same delay generator and 332 LUT4 for the start unit.
+
+The curved geometry was allowed a tenth more logic in the delay generation.
+Counted as the 32 generators, the start unit, the engine control and the
+registers, with ``flow/module_logic.sh``, it takes 17,585 positions against
+21,020 before (32 x 502 + 444 + 863 + 214), and 22,625 against 23,324 when
+each DPR16X4 counts six positions. The offset and phase accumulators of
+every generator, with their negations, gave way to one staging RAM, one
+pre-addition and one registered compare. With the project synthesis, which
+maps synchronous resets to logic, a generator takes 214 LUT4 and 163 CCU2C
+(540 positions) against 275 and 190 (655) before, because the row step
+register in front of s0 clears through its reset.
 
 The cine copy row is from ``BUILD=build/h9 flow/ooc_unit.sh cine_copy 120
 "1"`` on ``cine_copy.sv`` of commit ``cf3bc52``, and its ``TRELLIS_COMB`` from
@@ -559,13 +769,17 @@ the block. With the event table, the engine uses 33 block RAMs.
 Known issues
 ------------
 
-* The delay generators take 19,900 LUT4 sites for 32 against 16,000, and the
-  lanes 11,700 against 11,200. In a generator the six remainder subtractions
-  take 55 CCU2C and their restoring multiplexers 97 LUT4, and the width
-  updates 38 CCU2C. The multiplexers could go into the carry chain of the next
-  subtraction with hand-instantiated CCU2C cells, at about 90 more flops per
-  ring. That is not done.
-* The engine uses 38,732 flip-flops out of context, almost half of the
+* The delay generators take 16,064 LUT4 sites for 32 against 16,000, and
+  16,508 with the start unit. The lanes take 11,700 against 11,200. In a
+  generator the six remainder subtractions take 55 CCU2C and their restoring
+  multiplexers 97 LUT4, and the width updates 38 CCU2C. The multiplexers
+  could go into the carry chain of the next subtraction with
+  hand-instantiated CCU2C cells, at about 90 more flops per ring. That is not
+  done.
+* ``GEOM_TABLE`` is write only, as the interface states, so a table entry
+  cannot be read back. A testbench that reads back every engine register it
+  wrote fails on the table addresses.
+* The engine uses 38,135 flip-flops out of context, almost half of the
   device. The ring holds 8 columns of about 50 bits in every generator, plus
   the remainders in flight.
 * The project synthesis still maps every synchronous reset to logic
