@@ -237,7 +237,7 @@ module engine (
             copy <= root;
             for (int i = 0; i < 8; i++)
                 start_write[i] <= bus_valid && bus_lane == 5'(8 * g + i);
-            start_word <= '{beat: bus_beat, address: {bus_half, bus_column}, data: bus_data};
+            start_word <= {bus_beat, bus_half, bus_column, bus_data};
         end
     end
 

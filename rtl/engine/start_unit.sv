@@ -188,9 +188,8 @@ module start_unit (
     // form x_c - XV or x_c - XE, then its magnitude
     always_ff @(posedge clk) begin
         if (advance) begin
-            difference_tag <= '{transmit: walk == TRANSMIT,
-                                last: walk == RECEIVE && lane == 5'd31 && column == 3'd7,
-                                lane: lane, column: column};
+            difference_tag <= {walk == TRANSMIT, walk == RECEIVE && lane == 5'd31 && column == 3'd7,
+                               lane, column};
             difference <= column_x - {{8{operand[15]}}, operand};
 
             magnitude_tag <= difference_tag;
