@@ -238,17 +238,23 @@ module start_unit (
     logic [15:0] product_radius;
     logic [15:0] product_remainder;
     logic [5:0]  chord_scale;
+    logic [15:0] phase_scale;
     logic        chord_bit;
     logic        distant;
 
-    assign chord_scale = curved ? depth_step : 6'd0;
+    // Copy the event constants next to the multipliers, so that no route
+    // from the control reaches a multiplier input in the same cycle.
+    always_ff @(posedge clk) begin
+        chord_scale <= curved ? depth_step : 6'd0;
+        phase_scale <= kappa;
+    end
 
     always_ff @(posedge clk) begin
         if (advance) begin
             product_last <= table_tag.last;
             product_lane <= table_tag.lane;
             product_column <= table_tag.column;
-            phase_product <= 16'(radius_start * kappa);
+            phase_product <= 16'(radius_start * phase_scale);
             chord_product <= 24'(chord_scale) * 24'(chord[22:5]);
             chord_bit <= curved && chord[4];
             product_radius <= radius_start;
@@ -261,7 +267,7 @@ module start_unit (
     logic [24:0] offset_sum;
     logic [20:0] step_offset;
 
-    assign offset_sum = {chord_product, 1'b0} + 25'(chord_bit ? depth_step : 6'd0) + 25'd8;
+    assign offset_sum = {chord_product, 1'b0} + 25'(chord_bit ? chord_scale : 6'd0) + 25'd8;
     assign step_offset = 21'(offset_sum >> 4);
 
     // send beat 0 {distant, R_0, phase, E_0[15:13]}, then beat 1 {E_0[12:0], B}
