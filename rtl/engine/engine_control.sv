@@ -201,8 +201,12 @@ module engine_control #(
     assign curved = event_curved;
     assign difference_last = event_difference_last;
 
-    // form RHO_V = RHO - ZV, and mark every column far when ZV is above RHO
-    assign radius_difference = {3'b000, event_rho} - {1'b0, source_depth};
+    // Form RHO_V = RHO - ZV in a register, and mark every column far when ZV
+    // is above RHO. Both feed the start unit and the transmit generator
+    // across the die, long after the setup has read ZV.
+    always_ff @(posedge clk)
+        radius_difference <= {3'b000, event_rho} - {1'b0, source_depth};
+
     assign source_radius = radius_difference[15:0];
     assign source_far = event_curved && radius_difference[16];
 
