@@ -188,9 +188,8 @@ module start_unit (
     // form x_c - XV or x_c - XE, then its magnitude
     always_ff @(posedge clk) begin
         if (advance) begin
-            difference_tag <= '{transmit: walk == TRANSMIT,
-                                last: walk == RECEIVE && lane == 5'd31 && column == 3'd7,
-                                lane: lane, column: column};
+            difference_tag <= {walk == TRANSMIT, walk == RECEIVE && lane == 5'd31 && column == 3'd7,
+                               lane, column};
             difference <= column_x - {{8{operand[15]}}, operand};
 
             magnitude_tag <= difference_tag;
@@ -206,7 +205,7 @@ module start_unit (
     logic [22:0] chord;
     logic [15:0] weight;
     logic        beyond_last;
-    logic        beyond_store;
+    logic        beyond_linear;
     logic        magnitude_beyond_last;
     logic        far_entry;
 
@@ -223,7 +222,7 @@ module start_unit (
             chord <= far_entry ? 23'd0 : table_word[38:16];
             weight <= far_entry ? 16'd0 : table_word[15:0];
             beyond_last <= magnitude_beyond_last;
-            beyond_store <= curved ? &table_word[69:60] : magnitude[23:15] != '0 || &magnitude[14:5];
+            beyond_linear <= magnitude[23:15] != '0 || &magnitude[14:5];
         end
     end
 
@@ -239,22 +238,28 @@ module start_unit (
     logic [15:0] product_radius;
     logic [15:0] product_remainder;
     logic [5:0]  chord_scale;
+    logic [15:0] phase_scale;
     logic        chord_bit;
     logic        distant;
 
-    assign chord_scale = curved ? depth_step : 6'd0;
+    // Copy the event constants next to the multipliers, so that no route
+    // from the control reaches a multiplier input in the same cycle.
+    always_ff @(posedge clk) begin
+        chord_scale <= curved ? depth_step : 6'd0;
+        phase_scale <= kappa;
+    end
 
     always_ff @(posedge clk) begin
         if (advance) begin
             product_last <= table_tag.last;
             product_lane <= table_tag.lane;
             product_column <= table_tag.column;
-            phase_product <= 16'(radius_start * kappa);
+            phase_product <= 16'(radius_start * phase_scale);
             chord_product <= 24'(chord_scale) * 24'(chord[22:5]);
             chord_bit <= curved && chord[4];
             product_radius <= radius_start;
             product_remainder <= remainder_start;
-            distant <= beyond_store || (curved && beyond_last);
+            distant <= curved ? &radius_start[14:5] || beyond_last : beyond_linear;
         end
     end
 
@@ -262,7 +267,7 @@ module start_unit (
     logic [24:0] offset_sum;
     logic [20:0] step_offset;
 
-    assign offset_sum = {chord_product, 1'b0} + 25'(chord_bit ? depth_step : 6'd0) + 25'd8;
+    assign offset_sum = {chord_product, 1'b0} + 25'(chord_bit ? chord_scale : 6'd0) + 25'd8;
     assign step_offset = 21'(offset_sum >> 4);
 
     // send beat 0 {distant, R_0, phase, E_0[15:13]}, then beat 1 {E_0[12:0], B}
