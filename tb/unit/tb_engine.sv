@@ -281,6 +281,11 @@ module tb_engine;
 
     // access the register bus
 
+    // last GEOM values written, which no reset changes
+    logic        written_mode = 1'b0;
+    logic [13:0] written_rho = 14'd10390;
+    logic [8:0]  written_last = 9'd511;
+
     task automatic register_write(logic [15:0] address, logic [31:0] data);
         @(negedge clk);
         rb_valid = 1'b1;
@@ -290,6 +295,12 @@ module tb_engine;
         @(negedge clk);
         rb_valid = 1'b0;
         rb_write = 1'b0;
+        case (address)
+            16'h3008: written_mode = data[0];
+            16'h3009: written_rho = data[13:0];
+            16'h300a: written_last = data[8:0];
+            default: ;
+        endcase
     endtask
 
     task automatic register_read(logic [15:0] address, output logic [31:0] data);
@@ -305,7 +316,7 @@ module tb_engine;
     // Reset, with a read of IMG_COLS in the first cycle after it. The
     // engine copies rst once more, so its flops leave reset one edge later.
     task automatic reset_engine(string name);
-        logic [31:0] value;
+        logic [31:0] value, mode, rho, last;
         @(negedge clk);
         rst = 1'b1;
         repeat (4) @(negedge clk);
@@ -318,10 +329,12 @@ module tb_engine;
         rb_valid = 1'b0;
         value = rb_rdata;
         check(value == 32'd192, $sformatf("%s: IMG_COLS reads 192 in the first cycle after a reset (%0d)", name, value));
-        register_read(16'h3008, value);
-        check(value == 32'd0, $sformatf("%s: GEOM_MODE reads 0 after a reset (%0d)", name, value));
-        register_read(16'h3009, value);
-        check(value == 32'd10390, $sformatf("%s: GEOM_RHO reads 10,390 after a reset (%0d)", name, value));
+        register_read(16'h3008, mode);
+        register_read(16'h3009, rho);
+        register_read(16'h300a, last);
+        check(mode == 32'(written_mode) && rho == 32'(written_rho) && last == 32'(written_last),
+              $sformatf("%s: GEOM_MODE, GEOM_RHO and GEOM_LAST read %0d, %0d and %0d after a reset, %0d, %0d and %0d written",
+                        name, mode, rho, last, written_mode, written_rho, written_last));
         owned[0] = 1'b0;
         owned[1] = 1'b0;
         fifo_peak = 0;
@@ -490,6 +503,12 @@ module tb_engine;
 
     task automatic write_registers(string dir, output logic [15:0] address[$], output logic [31:0] data[$]);
         load_regs({dir, "/regs.txt"}, address, data);
+
+        // A linear regs.txt has no GEOM writes, and a curved GEOM_MODE
+        // survives the reset, so clear it for a linear configuration.
+        if (written_mode && reg_value(address, data, 16'h3008, 32'd0) == 32'd0)
+            register_write(16'h3008, 32'd0);
+
         foreach (address[i])
             if (address[i][15:12] == 4'h3)
                 register_write(address[i], data[i]);
@@ -581,6 +600,20 @@ module tb_engine;
             abort($sformatf("%s: partial_e%0d.hex has %0d lines", name, k, partials.size()));
         load_hex($sformatf("%s/delay_e%0d.hex", dir, k), 192, lines);
         expected_delay.push_back(lines);
+
+        // name the events whose lanes the far-source rule must all weight 0
+        if (reg_value(address, data, 16'h3008, 32'd0) == 32'd1
+            && reg_value(address, data, 16'(16'h3401 + 64 * k), 32'd0) > reg_value(address, data, 16'h3009, 32'd10390)) begin
+            int weighted = 0;
+            foreach (lines[p])
+                for (int c = 0; c < 32; c++)
+                    if (lines[p][24 * c + 21])
+                        weighted++;
+            check(weighted == 0, $sformatf("%s event %0d: ZV %0d above GEOM_RHO %0d, %0d weighted lanes in delay_e%0d.hex", name,
+                                           k, reg_value(address, data, 16'(16'h3401 + 64 * k), 32'd0),
+                                           reg_value(address, data, 16'h3009, 32'd10390), weighted, k));
+        end
+
         load_hex($sformatf("%s/lane_e%0d.hex", dir, k), 288, lines);
         expected_lane.push_back(lines);
         expected_partial.push_back(partials);
@@ -592,9 +625,9 @@ module tb_engine;
         hand_over(e, samples);
     endtask
 
-    // GEOM_MODE = 1, the start table and GEOM_RHO are written while linear
-    // event 0 is beamformed, which must stay linear. Event 1 of that frame
-    // must be passed over, and the next frame is curved.
+    // GEOM_MODE = 1, the start table, GEOM_LAST and GEOM_RHO are written
+    // while linear event 0 is beamformed, which must stay linear. Event 1 of
+    // that frame must be passed over, and the next frame is curved.
     task automatic geometry_change(string linear, string curved);
         string name = {linear, " to ", curved};
         logic [15:0] address [$], curved_address [$];
@@ -623,7 +656,7 @@ module tb_engine;
         register_write(16'h3008, reg_value(curved_address, curved_data, 16'h3008, 32'd1));
         mode_pixel = pixel_count;
         foreach (curved_address[i])
-            if (curved_address[i][15:11] == 5'b00111 || curved_address[i] == 16'h3009)
+            if (curved_address[i][15:11] == 5'b00111 || curved_address[i] == 16'h3009 || curved_address[i] == 16'h300a)
                 register_write(curved_address[i], curved_data[i]);
         finish_events(first, {name, ", linear event 0"});
         check(mode_pixel < events[first].groups * 8 * (events[first].last_row + 1),
@@ -849,6 +882,192 @@ module tb_engine;
               $sformatf("%s: no word of the cut event after the reset", name));
     endtask
 
+    // GEOM values other than the reset values must also survive a reset.
+    // The first linear configuration after this writes GEOM_MODE = 0.
+    task automatic geometry_kept();
+        reset_engine("configuration");
+        register_write(16'h3008, 32'd1);
+        register_write(16'h3009, 32'd12345);
+        register_write(16'h300a, 32'd300);
+        reset_engine("GEOM registers away from their reset values");
+    endtask
+
+    // image registers alone, as the host writes them after a reset
+    task automatic write_image_registers(logic [15:0] address[$], logic [31:0] data[$]);
+        foreach (address[i])
+            if (address[i] >= 16'h3000 && address[i] <= 16'h3007)
+                register_write(address[i], data[i]);
+    endtask
+
+    // hand over event k of a configuration, which the engine must pass over
+    task automatic pass_over_event(string name, string why, int k, int count, logic [15:0] address[$],
+                                   logic [31:0] data[$]);
+        event_t e = make_event({name, why}, k, count, address, data, 1'b0);
+        line_t samples [$];
+        e.buffer = owned[0] ? 1 : 0;
+        load_hex($sformatf("%s/%s/cond_e%0d.hex", vector_root, name, k), 288, samples);
+        pass_over(e, samples);
+    endtask
+
+    // Write each GEOM register, then fields 0 to 3 of a table entry, with
+    // the value it already holds. Event 1 after each write must be passed
+    // over, and the frame after them must be bit-exact.
+    task automatic geometry_writes(string name);
+        string dir = {vector_root, "/", name};
+        string written [5] = '{"GEOM_MODE", "GEOM_RHO", "GEOM_LAST", "GEOM_TABLE field 0", "GEOM_TABLE entry"};
+        logic [15:0] address [$];
+        logic [31:0] data [$];
+        logic [15:0] entry;
+        int first, count;
+
+        reset_engine({name, " GEOM writes"});
+        write_registers(dir, address, data);
+        count = int'(reg_value(address, data, 16'h2001, 32'd16));
+        if (count < 2)
+            abort($sformatf("%s: the GEOM write case needs two events in a frame, not %0d", name, count));
+        entry = 16'h3804;
+        fifo_size = 100;
+        drain_percent = 70;
+        note($sformatf("%s: event 0, a write of the value held, event 1 passed over, for each GEOM register and entry 1",
+                       name));
+
+        foreach (written[w]) begin
+            first = events.size();
+            detail_start();
+            model_event(name, 0, count, address, data);
+            finish_events(first, $sformatf("%s before the %s write", name, written[w]));
+            case (w)
+                0: register_write(16'h3008, reg_value(address, data, 16'h3008, 32'd0));
+                1: register_write(16'h3009, reg_value(address, data, 16'h3009, 32'd10390));
+                2: register_write(16'h300a, reg_value(address, data, 16'h300a, 32'd511));
+                3: register_write(entry, reg_value(address, data, entry, 32'd0));
+                default:
+                    for (int f = 0; f < 4; f++)
+                        register_write(entry + 16'(f), reg_value(address, data, entry + 16'(f), 32'd0));
+            endcase
+            pass_over_event(name, {" after the ", written[w], " write"}, 1, count, address, data);
+            frame_number++;
+        end
+
+        first = events.size();
+        detail_start();
+        for (int k = 0; k < count; k++)
+            model_event(name, k, count, address, data);
+        frame_number++;
+        finish_events(first, {name, " after the GEOM writes"});
+    endtask
+
+    // Reset with the registers of the configuration in place, and write
+    // only the image registers again. In curved mode event 1 must then be
+    // passed over, and the frame after it shows the table, the event table
+    // and the GEOM registers kept. In linear mode event 1 is beamformed.
+    task automatic reset_first_event(string name);
+        string dir = {vector_root, "/", name};
+        logic [15:0] address [$];
+        logic [31:0] data [$];
+        bit curved = curved_config(name);
+        int first = events.size();
+        int count;
+
+        load_regs({dir, "/regs.txt"}, address, data);
+        count = int'(reg_value(address, data, 16'h2001, 32'd16));
+        if (count < 2)
+            abort($sformatf("%s: the reset case needs two events in a frame, not %0d", name, count));
+        reset_engine({name, " reset before event 1"});
+        write_image_registers(address, data);
+        fifo_size = 24;
+        drain_percent = 40;
+        if (curved)
+            note($sformatf("%s: engine reset, image registers written again, event 1 passed over, then a frame", name));
+        else
+            note($sformatf("%s: engine reset, image registers written again, event 1 beamformed, then a frame", name));
+
+        detail_start();
+        if (curved)
+            pass_over_event(name, " after a curved reset", 1, count, address, data);
+        else
+            model_event(name, 1, count, address, data);
+        frame_number++;
+        for (int k = 0; k < count; k++)
+            model_event(name, k, count, address, data);
+        frame_number++;
+        finish_events(first, {name, " after a reset"});
+    endtask
+
+    // count the weighted lanes of event 0 that read each start entry
+    int entry_uses [512];
+
+    function automatic void count_entry_uses(string name, logic [15:0] address[$], logic [31:0] data[$]);
+        line_t delays [$];
+        int rows = int'(reg_value(address, data, 16'h3001, 32'd512));
+        int x0 = int'(signed'(reg_value(address, data, 16'h3002, -32'sd3895)));
+        int dx = int'(signed'(reg_value(address, data, 16'h3003, 32'd41)));
+        int element [32];
+
+        for (int c = 0; c < 32; c++)
+            element[c] = int'(signed'(reg_value(address, data, 16'(16'h3420 + c), 32'd0)));
+        foreach (entry_uses[m])
+            entry_uses[m] = 0;
+        load_hex({vector_root, "/", name, "/delay_e0.hex"}, 192, delays);
+        foreach (delays[p]) begin
+            int column = (p / (8 * rows)) * 8 + p % 8;
+            for (int c = 0; c < 32; c++) begin
+                int difference = x0 + column * dx - element[c];
+                if (difference < 0)
+                    difference = -difference;
+                if (delays[p][24 * c + 21] && difference < 512)
+                    entry_uses[difference]++;
+            end
+        end
+    endfunction
+
+    // An engine reset between field 2 and field 3 of a table entry must
+    // store the entry as written (design review finding 35). The entry is
+    // first filled with wrong values, so a lost field 3 also fails the frame.
+    task automatic table_entry_reset(string name);
+        string dir = {vector_root, "/", name};
+        logic [15:0] address [$];
+        logic [31:0] data [$];
+        logic [15:0] base;
+        int first, count;
+        int entry = 0;
+
+        reset_engine({name, " table entry"});
+        write_registers(dir, address, data);
+        count = int'(reg_value(address, data, 16'h2001, 32'd16));
+
+        // choose the entry that most weighted lanes read
+        count_entry_uses(name, address, data);
+        for (int m = 1; m < 512; m++)
+            if (entry_uses[m] > (entry == 0 ? 0 : entry_uses[entry])
+                && reg_value(address, data, 16'(16'h3800 + 4 * m), 32'd0) != '0)
+                entry = m;
+        check(entry > 0 && entry_uses[entry] > 0,
+              $sformatf("%s: start entry %0d, with R0 %0d, is read by %0d weighted lanes of event 0", name, entry,
+                        reg_value(address, data, 16'(16'h3800 + 4 * entry), 32'd0), entry_uses[entry]));
+        base = 16'(16'h3800 + 4 * entry);
+
+        // store wrong values, then write fields 0 to 2 of the right ones
+        for (int f = 0; f < 4; f++)
+            register_write(base + 16'(f), reg_value(address, data, base + 16'(f), 32'd0) + 32'd97);
+        for (int f = 0; f < 3; f++)
+            register_write(base + 16'(f), reg_value(address, data, base + 16'(f), 32'd0));
+
+        reset_engine({name, " reset between fields 2 and 3"});
+        register_write(base + 16'd3, reg_value(address, data, base + 16'd3, 32'd0));
+        write_image_registers(address, data);
+        fifo_size = 1023;
+        drain_percent = 100;
+        note($sformatf("%s: engine reset between fields 2 and 3 of entry %0d, then a whole frame", name, entry));
+
+        first = events.size();
+        detail_start();
+        for (int k = 0; k < count; k++)
+            model_event(name, k, count, address, data);
+        frame_number++;
+        finish_events(first, {name, " after the entry written across a reset"});
+    endtask
+
     initial begin
         string list;
         string configs [$];
@@ -869,12 +1088,14 @@ module tb_engine;
                 curved = configs[i];
 
         check_reference(configs[0], 0);
+        geometry_kept();
         // vary the pixel FIFO from no credit stall to frequent ones
         foreach (configs[i])
             model_config(configs[i], (i % 4 == 0) ? 1023 : (i % 4 == 2) ? 100 : 24, (i % 4 == 0) ? 100 : (i % 4 == 2) ? 70 : 40);
         flagged_event(configs[0]);
         extreme_samples(configs[0]);
         reset_inside_event(configs[0]);
+        reset_first_event(configs[0]);
         model_config(configs[configs.size() - 1], 24, 40);
 
         // both geometries, the change between them and a flag in curved mode
@@ -882,6 +1103,9 @@ module tb_engine;
         if (curved != "" && !curved_config(configs[0])) begin
             geometry_change(configs[0], curved);
             flagged_event(curved);
+            geometry_writes(curved);
+            reset_first_event(curved);
+            table_entry_reset(curved);
         end else begin
             note("the geometry change needs a linear first configuration and a curved one, not run");
         end
