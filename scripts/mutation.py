@@ -120,7 +120,7 @@ def read_table():
 def write_table(rows):
     with open(TABLE, "w", newline="") as handle:
         handle.write("# Planted faults, drawn by scripts/mutation.py draw; rows are only added\n")
-        writer = csv.DictWriter(handle, fieldnames=FIELDS)
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
         writer.writeheader()
         for row in rows:
             writer.writerow(row)
