@@ -888,6 +888,20 @@ not route (``runs/pnr-03``).
 
 ``scripts/check_utilization.py`` passed on the statistics of the same run.
 
+The curved geometry may add less than a tenth to the delay generation logic,
+which is the 32 generators, the start unit with its table and start bus, and
+the engine control and registers that formed the linear starts. At release
+1.1 (``4232596``) that logic took 21,020 positions, or 23,324 when a
+TRELLIS_DPR16X4 is counted as the six LUT4 positions of its three slices, so
+the bar is 23,122 and 25,656. The curved state per lane is the staging RAM of
+16 entries of 70 bits, which holds the next group's starts beside the current
+group's step offsets and aperture values, in 18 distributed RAMs. It replaces
+the two offset accumulators of each generator and their negations, which took
+about 120 positions. ``make synth`` synthesizes each of these modules alone and
+fails when the sum reaches the bar (``runs/delay-logic.md``). The table takes
+two of the free block RAMs (184 of 208) and the start unit two of the free
+multipliers (114 of 156).
+
 .. list-table::
    :header-rows: 1
 
