@@ -63,9 +63,10 @@ def check(config):
     image, probe = config["image"], config["probe"]
     enable = config["conditioning"]["channel_enable"]
     found = {"name": config["name"], "low": math.inf, "high": -math.inf, "weighted": 0,
-             "receive_delta": 0, "transmit_delta": 0, "slack": 0.0, "passed": True}
+             "receive_delta": 0, "transmit_delta": 0, "slack": 0.0, "passed": True,
+             "unweighted": []}
 
-    for event in config["events"]:
+    for k, event in enumerate(config["events"]):
         transmit, receive, offset = delay.distances_by_row(image, event)
         path = transmit[:, :, None] + receive
         weight = delay.weights_by_row(image, path, offset, enable).astype(bool)
@@ -81,10 +82,14 @@ def check(config):
             outside = (chosen <= -bound) | (chosen >= 2 + bound)
             found["passed"] &= not outside.any()
             found["slack"] = max(found["slack"], bound)
+        else:
+            found["unweighted"].append(k)
         if image["rows"] > 1:
             found["receive_delta"] = max(found["receive_delta"], int(np.diff(receive, axis=0).max()))
             found["transmit_delta"] = max(found["transmit_delta"], int(np.diff(transmit, axis=0).max()))
 
+    # Fail a configuration that leaves nothing to compare
+    found["passed"] &= found["weighted"] > 0
     found["largest_samples"] = max(abs(found["low"]), abs(found["high"])) / 32
     found["bound_samples"] = (2 + found["slack"]) / 32
     return found
@@ -94,7 +99,10 @@ def summary(found):
     return (f"{found['name']}: exact - S from {found['low']:.4f} to {found['high']:.4f} u over "
             f"{found['weighted']} weighted lanes, largest {found['largest_samples']:.4f} sample "
             f"(bound {found['bound_samples']:.4f}), largest delta {found['receive_delta']} receive, "
-            f"{found['transmit_delta']} transmit: {'pass' if found['passed'] else 'FAIL'}")
+            f"{found['transmit_delta']} transmit"
+            + (", no weighted lane in event " + ", ".join(str(k) for k in found["unweighted"])
+               if found["unweighted"] else "")
+            + f": {'pass' if found['passed'] else 'FAIL'}")
 
 
 def curved_names():

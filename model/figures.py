@@ -250,6 +250,13 @@ def record(linear, curved, checks, seconds, command):
             f"| `{item['name']}` | {item['weighted']:,} | {item['low']:.4f} to {item['high']:.4f} | "
             f"{item['largest_samples']:.4f} | {item['bound_samples']:.4f} | {item['receive_delta']} | "
             f"{item['transmit_delta']} | {'pass' if item['passed'] else 'fail'} |")
+    unweighted = [f"event {k} of `{item['name']}`" for item in checks for k in item["unweighted"]]
+    if unweighted:
+        lines += [
+            "",
+            "The check has nothing to compare in " + ", ".join(unweighted) + ", because "
+            "every lane of it has weight 0.",
+        ]
     spans = [[item["lateral_mm"] / item["column_mm"] for item in items] for items in (found, curved_found)]
     lines += [
         "",

@@ -526,3 +526,14 @@ def test_numeric_check_fails_on_a_bad_table():
 
     # The same check passes on the table as written
     assert curved_check.check(config)["passed"]
+
+
+def test_numeric_check_without_weighted_lanes():
+    # The far event is named and left out, and a configuration of far events only fails
+    assert curved_check.check(configs.get("curved_sources"))["unweighted"] == [4]
+    config = configs.get("curved_sources")
+    config["zv"] = [config["image"]["rho"] + 100] * 5
+    configs.with_events(config)
+    found = curved_check.check(config)
+    print(curved_check.summary(found))
+    assert found["unweighted"] == [0, 1, 2, 3, 4] and not found["passed"]
