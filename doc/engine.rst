@@ -675,12 +675,12 @@ requirements.
      - 26 DPR16X4
      - 500 LUTs
    * - start unit
-     - 333
+     - 327
      - 56
-     - 445
-     - 518
-     - 498
-     - 15
+     - 439
+     - 513
+     - 520
+     - 16
      - 8 DPR16X4, 2 DP16KD, 2 MULT18X18D
      - with the generators
    * - lane, one
@@ -720,12 +720,12 @@ requirements.
      - 17 DPR16X4
      -
    * - whole engine
-     - 10,563
-     - 10,812
-     - 32,187
-     - 42,191
-     - 38,135
-     - 337
+     - 10,558
+     - 10,811
+     - 32,180
+     - 42,184
+     - 38,157
+     - 339
      - 895 DPR16X4, 3 DP16KD, 32 PDPW16KD, 98 MULT18X18D
      - 29,700 LUTs, 96 multipliers
 
@@ -737,18 +737,28 @@ the staging RAM (18 DPR16X4) and two copies of the multiples of ``KAPPA``
 (8 DPR16X4), one for each read address. The start unit keeps its start
 table in two DP16KD and the 32 ``EVT_XE`` in 8 DPR16X4, and its two
 multipliers come on top of the 96 of the lanes. ``flow/module_logic.sh``
-gives the same delay generator and 332 LUT4 for the start unit.
+gives the same figures for both.
 
 The curved geometry was allowed a tenth more logic in the delay generation.
 Counted as the 32 generators, the start unit, the engine control and the
-registers, with ``flow/module_logic.sh``, it takes 17,585 positions against
-21,020 before (32 x 502 + 444 + 863 + 214), and 22,625 against 23,324 when
+registers, with ``flow/module_logic.sh``, it takes 17,580 positions against
+21,020 before (32 x 502 + 439 + 863 + 214), and 22,620 against 23,324 when
 each DPR16X4 counts six positions. The offset and phase accumulators of
 every generator, with their negations, gave way to one staging RAM, one
 pre-addition and one registered compare. With the project synthesis, which
 maps synchronous resets to logic, a generator takes 214 LUT4 and 163 CCU2C
-(540 positions) against 275 and 190 (655) before, because the row step
-register in front of s0 clears through its reset.
+(540 positions) against 275 and 190 (655) before. Most of the difference
+from 502 is the row step register in front of s0, which clears through its
+reset on a cycle that issues no row.
+
+Placed and routed out of context at 120 MHz with ``flow/ooc_unit.sh``
+(static placer, router2, rotation tables and lane multipliers bound), the
+whole engine reached 134.95 MHz on seed 1 and 138.77 MHz on seed 2. The worst
+path of seed 1 runs from the control's reset copy through the event start
+decode into the event table read address, with 6.11 ns of its 7.41 ns in
+routing. Seeds 3 and 4 were not run. Alone, the start unit reached 150.94 to
+153.92 MHz on seeds 1 to 4 and the delay generator 214.78 and 224.01 MHz on
+seeds 1 and 2.
 
 The cine copy row is from ``BUILD=build/h9 flow/ooc_unit.sh cine_copy 120
 "1"`` on ``cine_copy.sv`` of commit ``cf3bc52``, and its ``TRELLIS_COMB`` from
@@ -770,7 +780,7 @@ Known issues
 ------------
 
 * The delay generators take 16,064 LUT4 sites for 32 against 16,000, and
-  16,508 with the start unit. The lanes take 11,700 against 11,200. In a
+  16,503 with the start unit. The lanes take 11,700 against 11,200. In a
   generator the six remainder subtractions take 55 CCU2C and their restoring
   multiplexers 97 LUT4, and the width updates 38 CCU2C. The multiplexers
   could go into the carry chain of the next subtraction with
@@ -779,7 +789,7 @@ Known issues
 * ``GEOM_TABLE`` is write only, as the interface states, so a table entry
   cannot be read back. A testbench that reads back every engine register it
   wrote fails on the table addresses.
-* The engine uses 38,135 flip-flops out of context, almost half of the
+* The engine uses 38,157 flip-flops out of context, almost half of the
   device. The ring holds 8 columns of about 50 bits in every generator, plus
   the remainders in flight.
 * The project synthesis still maps every synchronous reset to logic
