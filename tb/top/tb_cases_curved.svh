@@ -3,6 +3,8 @@
   localparam logic [15:0] IMG_DZ_ADDRESS    = 16'h3004;
   localparam logic [15:0] GEOM_MODE_ADDRESS = 16'h3008;
   localparam logic [15:0] GEOM_RHO_ADDRESS  = 16'h3009;
+  localparam logic [15:0] GEOM_LAST_ADDRESS = 16'h300a;
+  localparam logic [15:0] GEOM_TABLE_ADDRESS = 16'h3800;
 
   // ------------------------------------------------------------------
   // vectors of the geometry a case changes to
@@ -145,36 +147,34 @@
     note("tb", 1, $sformatf("%0d register writes sent to 0x%h..0x%h", sent, low, high));
   endtask
 
-  // Events decided from now on take the next vectors. The event that the
-  // sequencer has already prepared keeps the old transmit tables.
+  // Events decided from now on take the next vectors. The sequencer has
+  // stopped by now and prepares the next event again when RUN is set, so
+  // that event also takes the new transmit tables.
   task automatic change_to_next_vectors();
-    transmit_before.delete();
-    foreach (reg_address[i])
-      if (reg_address[i][15:12] == 4'h2)
-        transmit_before[reg_address[i]] = reg_value[i];
-    transmit_before_event = fired.size();
     reg_address = next_address;
     reg_value = next_value;
     use_next = 1;
     note("tb", 0, $sformatf("events from record %0d on are compared with %s", fired.size(), next_dir));
   endtask
 
-  // Change the geometry with RUN at 0: the start table while the geometry is
-  // still linear, then the event table, the image registers, GEOM_RHO and
-  // GEOM_MODE last.
+  // Change the geometry with RUN at 0, in the order of the user guide: the
+  // start table, GEOM_LAST and GEOM_RHO, the event table with the other
+  // registers, the image registers, and GEOM_MODE last.
   task automatic send_geometry_change();
+    post_range(GEOM_TABLE_ADDRESS, 16'h3fff);
+    post_range(GEOM_LAST_ADDRESS, GEOM_LAST_ADDRESS);
+    post_range(GEOM_RHO_ADDRESS, GEOM_RHO_ADDRESS);
+    post_range(16'h3400, 16'h37ff);
     post_range(16'h0000, 16'h2fff);
     post_range(16'h4000, 16'hffff);
-    post_range(16'h3800, 16'h3fff);
-    post_range(16'h3400, 16'h37ff);
     post_range(16'h3000, 16'h3007);
-    post_range(GEOM_RHO_ADDRESS, GEOM_RHO_ADDRESS);
     write_register(GEOM_MODE_ADDRESS, register_of(GEOM_MODE_ADDRESS, 32'h0));
     note("tb", 0, $sformatf("geometry changed, GEOM_MODE = %0d", register_of(GEOM_MODE_ADDRESS, 32'h0)));
   endtask
 
-  // After an engine reset the image registers, GEOM_RHO and GEOM_MODE read
-  // their reset values, and the start table and the event table are kept.
+  // After an engine reset the image registers read their reset values, and
+  // the GEOM registers keep what regs.txt wrote. Only the image registers
+  // are written again, so any pass-over that follows comes from the reset.
   task automatic engine_after_reset(string what);
     check_reset_access(2, what, IMG_COLS_ADDRESS, 32'd192);
     expect_register("IMG_ROWS after the engine reset", IMG_ROWS_ADDRESS, 32'hffff, 32'd512);
@@ -184,14 +184,34 @@
     expect_register("APOD_FNUM after the engine reset", 16'h3005, 32'hffff, 32'd6);
     expect_register("PHASE_KAPPA after the engine reset", 16'h3006, 32'hffff, 32'd1024);
     expect_register("SUM_SHIFT after the engine reset", 16'h3007, 32'hffff, 32'd7);
-    expect_register("GEOM_MODE after the engine reset", GEOM_MODE_ADDRESS, 32'hffff_ffff, 32'd0);
-    expect_register("GEOM_RHO after the engine reset", GEOM_RHO_ADDRESS, 32'hffff_ffff, 32'd10390);
+    expect_register("GEOM_MODE kept through the engine reset", GEOM_MODE_ADDRESS, 32'hffff_ffff,
+                    register_of(GEOM_MODE_ADDRESS, 32'd0));
+    expect_register("GEOM_RHO kept through the engine reset", GEOM_RHO_ADDRESS, 32'hffff_ffff,
+                    register_of(GEOM_RHO_ADDRESS, 32'd10390));
+    expect_register("GEOM_LAST kept through the engine reset", GEOM_LAST_ADDRESS, 32'hffff_ffff,
+                    register_of(GEOM_LAST_ADDRESS, 32'd511));
 
     post_range(16'h3000, 16'h3007);
-    post_range(GEOM_RHO_ADDRESS, GEOM_RHO_ADDRESS);
-    write_register(GEOM_MODE_ADDRESS, register_of(GEOM_MODE_ADDRESS, 32'h0));
-    note("tb", 0, "engine registers written again after the reset");
+    note("tb", 0, "image registers written again after the reset");
   endtask
+
+  // ------------------------------------------------------------------
+  // handovers and the end of the latest engine reset
+
+  real handover_time [int];
+  real engine_reset_end = -1.0;
+
+  always @(dut.filled_toggle)
+    if ($realtime > 0)
+      fork
+        begin
+          #1;
+          handover_time[int'(dut.filled_frame) * 16 + int'(dut.filled_index)] = $realtime;
+        end
+      join_none
+
+  always @(negedge dut.engine_rst)
+    engine_reset_end = $realtime;
 
   // ------------------------------------------------------------------
   // helpers of the cases
@@ -279,6 +299,57 @@
     return next_register(IMG_DZ_ADDRESS, 32'd30) != register_of(IMG_DZ_ADDRESS, 32'd30);
   endfunction
 
+  // An event handed over after the latest engine reset must never reach
+  // the pixel FIFO.
+  task automatic check_passed_over(int frame, int index, string what);
+    int key;
+    key = 16 * frame + index;
+    check("case", handover_time.exists(key) && handover_time[key] > engine_reset_end && frame_records.exists(frame)
+          && !frame_records[frame].seen[index],
+          $sformatf("%s: event %0d of frame %0d handed over %0.1f us after the reset ended, reached the pixel FIFO %0d",
+                    what, index, frame, handover_time.exists(key) ? (handover_time[key] - engine_reset_end) / 1.0e6 : -1.0,
+                    frame_records.exists(frame) ? frame_records[frame].seen[index] : 0));
+  endtask
+
+  // first event of the frame whose ZV lies above GEOM_RHO, or -1
+  function automatic int far_source_event();
+    for (int k = 0; k < frame_events; k++)
+      if (register_of(16'(16'h3401 + 64 * k), 32'h0) > register_of(GEOM_RHO_ADDRESS, 32'd10390))
+        return k;
+    return -1;
+  endfunction
+
+  // start entry read by the most weighted lanes of event 0
+  task automatic most_used_entry(output int entry, output int uses);
+    logic [1151:0] delays [$];
+    bit ok;
+    int count [512];
+    int element [32];
+    int x0, dx, column, difference;
+    read_wide({vector_dir, "/delay_e0.hex"}, delays, ok);
+    x0 = int'(signed'(register_of(16'h3002, -32'sd3895)));
+    dx = int'(signed'(register_of(16'h3003, 32'd41)));
+    for (int c = 0; c < 32; c++)
+      element[c] = int'(signed'(register_of(16'(16'h3420 + c), 32'h0)));
+    foreach (count[m])
+      count[m] = 0;
+    foreach (delays[p]) begin
+      column = (p / (8 * image_rows)) * 8 + p % 8;
+      for (int c = 0; c < 32; c++) begin
+        difference = x0 + column * dx - element[c];
+        if (difference < 0)
+          difference = -difference;
+        if (delays[p][24 * c + 21] && difference < 512)
+          count[difference]++;
+      end
+    end
+    entry = 0;
+    for (int m = 1; m < 512; m++)
+      if (count[m] > (entry == 0 ? 0 : count[entry]) && register_of(16'(GEOM_TABLE_ADDRESS + 4 * m), 32'h0) != '0)
+        entry = m;
+    uses = count[entry];
+  endtask
+
   function automatic int source_depths();
     logic [31:0] depths [$];
     bit known;
@@ -327,12 +398,33 @@
           $sformatf("%0d empty row slots while px_free was held at 0", empty_slots_held));
   endtask
 
+  // One event has ZV above RHO, so every lane of it has weight 0 and its
+  // pixels must all be zero.
   task automatic curved_sources();
+    int far, nonzero, frames_far;
     expect_curved(1, "curved sources");
     check("vectors", source_depths() >= 2,
           $sformatf("%0d virtual-source depths in the %0d events of a frame", source_depths(), frame_events));
+    far = far_source_event();
+    nonzero = 0;
+    if (far >= 0)
+      foreach (partial_words[0][far][p])
+        if (partial_words[0][far][p][23:0] != '0)
+          nonzero++;
+    check("vectors", far >= 0 && nonzero == 0 && partial_words[0][far].size() == image_pixels,
+          $sformatf("event %0d has ZV %0d above GEOM_RHO %0d, and %0d of its partials are not zero", far,
+                    far >= 0 ? register_of(16'(16'h3401 + 64 * far), 32'h0) : 0, register_of(GEOM_RHO_ADDRESS, 32'd10390),
+                    nonzero));
     bring_up();
     wait_frames(frames_wanted);
+
+    frames_far = 0;
+    if (far >= 0)
+      foreach (frame_records[f])
+        if (frame_records[f].complete[far])
+          frames_far++;
+    check("case", frames_far >= frames_wanted,
+          $sformatf("event %0d with ZV above GEOM_RHO gave zero pixels in %0d frames", far, frames_far));
   endtask
 
   // Linear imaging is stopped after event 0, the geometry changed to curved
@@ -413,23 +505,28 @@
     check_first_after(frame, NEXT_SET, "linear after curved");
   endtask
 
-  // Engine resets inside a curved event and between two events. Either
-  // frame must be lost, and the host writes the engine registers again.
+  // Engine resets in curved mode with RUN left set, inside event 0 and
+  // between events 0 and 1, where the host writes only the image registers
+  // again. Event 1 of either frame must be passed over. Then, with RUN
+  // cleared, a reset between fields 2 and 3 of a table entry that was first
+  // filled with wrong values (design review finding 35).
   task automatic curved_engine_reset();
-    int cut_frame, between_frame;
+    int cut_frame, between_frame, stopped_frame, entry, uses;
+    logic [15:0] base, status;
     expect_curved(1, "curved engine reset");
     bring_up();
     wait_frames(1);
 
-    // reset inside an event
-    wait_next_fire(0.0);
-    wait (pixel_in_event);
+    // reset inside event 0
+    wait_next_fire(0.0, 0);
+    wait (pixel_in_event && pixel_event == 0);
     #5us;
     cut_frame = pixel_frame;
     forbidden_frames.push_back(cut_frame);
-    soft_reset(5'b00100, $sformatf("the engine domain inside event %0d of frame %0d", pixel_event, cut_frame));
+    soft_reset(5'b00100, $sformatf("the engine domain inside event 0 of frame %0d", cut_frame));
     engine_after_reset("engine reset inside a curved event");
     wait_frames(1);
+    check_passed_over(cut_frame, 1, "engine reset inside event 0");
 
     // reset between events 0 and 1 of a frame
     do
@@ -443,10 +540,31 @@
     soft_reset(5'b00100, $sformatf("the engine domain between events 0 and 1 of frame %0d", between_frame));
     engine_after_reset("engine reset between curved events");
     wait_frames(1);
+    check_passed_over(between_frame, 1, "engine reset between events");
 
-    check("case", frame_records.exists(between_frame) && !frame_records[between_frame].seen[1],
-          $sformatf("event 1 of frame %0d, taken after GEOM_MODE was written, reached the pixel FIFO %0d", between_frame,
-                    frame_records[between_frame].seen[1]));
+    // reset between fields 2 and 3 of the entry that most lanes read
+    most_used_entry(entry, uses);
+    check("vectors", entry > 0 && uses > 0,
+          $sformatf("start entry %0d is read by %0d weighted lanes of event 0", entry, uses));
+    base = 16'(GEOM_TABLE_ADDRESS + 4 * entry);
+    stop_after_fire(frame_events - 1, stopped_frame);
+    wait_stopped(frame_events - 1, stopped_frame);
+    for (int f = 0; f < 4; f++)
+      write_register(base + 16'(f), register_of(base + 16'(f), 32'h0) + 32'd97);
+    for (int f = 0; f < 3; f++)
+      write_register(base + 16'(f), register_of(base + 16'(f), 32'h0));
+    soft_reset(5'b00100, $sformatf("the engine domain between fields 2 and 3 of start entry %0d", entry));
+    host.write_reg_status(base + 16'd3, register_of(base + 16'd3, 32'h0), status);
+    check("reset", status == 0 && reset_access_cycles[2] >= 0,
+          $sformatf("field 3 of entry %0d written as the first access, %0d cycles after the engine reset, status %0d",
+                    entry, reset_access_cycles[2], status));
+
+    // the order of the user guide after an engine reset
+    post_range(16'h3000, 16'h3007);
+    write_register(GEOM_MODE_ADDRESS, register_of(GEOM_MODE_ADDRESS, 32'h0));
+    start_imaging();
+    wait_frames(1);
+    check_first_after(stopped_frame, 0, "start entry written across an engine reset");
   endtask
 
   // one curved frame recorded, then every record of it read

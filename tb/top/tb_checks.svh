@@ -398,24 +398,12 @@
     return value;
   endfunction
 
-  // The sequencer reads the tables of the next event right after the window
-  // of the previous one. After a case has rewritten them with the events
-  // stopped, the event already prepared still fires with the old tables.
-  logic [31:0] transmit_before [logic [15:0]];
-  int          transmit_before_event = -1;
-
-  function automatic logic [31:0] transmit_value(int i, logic [15:0] address);
-    if (i == transmit_before_event && transmit_before.exists(address))
-      return transmit_before[address];
-    return register_of(address, 32'h0);
-  endfunction
-
   function automatic void check_multiplexer(int i);
     logic [127:0] expected;
     int k;
     k = fired[i].index;
     for (int w = 0; w < 4; w++)
-      expected[32 * w +: 32] = transmit_value(i, 16'(16'h2400 + 4 * k + w));
+      expected[32 * w +: 32] = register_of(16'(16'h2400 + 4 * k + w), 32'h0);
     check("multiplexer", mux_latched === expected,
           $sformatf("event %0d frame %0d fires with %h, %h expected", k, fired[i].frame, mux_latched, expected), 128);
   endfunction
@@ -448,7 +436,7 @@
     #30us;
     mismatches = 0;
     for (int ch = 0; ch < 32; ch++) begin
-      steps = int'(transmit_value(i, 16'(16'h2200 + 32 * k + ch)) & 32'hfff);
+      steps = int'(register_of(16'(16'h2200 + 32 * k + ch), 32'h0) & 32'hfff);
       start = fired[i].fire_time + real'(steps) * TX_PERIOD;
       if (!near(pulse_rise[2 * ch], start) || !near(pulse_fall[2 * ch], start + 16.0 * TX_PERIOD)
           || !near(pulse_rise[2 * ch + 1], start + 16.0 * TX_PERIOD)
