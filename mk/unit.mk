@@ -2,7 +2,7 @@
 
 UNIT_DIR      := $(BUILD)/unit
 UNIT_VECTORS  := $(UNIT_DIR)/vectors
-UNIT_BENCHES  := output safety engine conditioning memory capture cine_copy transmit
+UNIT_BENCHES  := output safety engine conditioning memory capture cine_copy transmit transmit_distance
 UNIT_JOBS     ?= $(SIM_JOBS)
 UNIT_TIMEOUT  ?= 600
 
