@@ -531,6 +531,8 @@ named below. Every bench is one Verilator 5 binary, built with ``--timing
      - one bench, with its log in ``build/unit/NAME.log``
    * - ``make unit-planted``
      - one planted bug per bench, each of which must fail its bench (outside CI), or only those of ``UNIT_PLANTED=NAME``
+   * - ``make transmit-distance-planted``
+     - seven planted bugs in copies of ``transmit_distance.sv``, each of which must fail the ``transmit_distance`` bench (outside CI)
 
 A bench prints every check as it completes, with the simulated time, the word
 ``pass`` or ``FAIL`` and the counts behind it, and lists the first mismatches
@@ -577,6 +579,10 @@ one line per bench and closes with ``N passed, M failed`` over the benches.
      - ``transmit``
      - the pattern toggle with single edges moved, ``EVENT_PERIOD`` and ``TX_DELAY`` writes, a force-off and a transmit reset in mid-pulse, buffer flags from a frontend stand-in
      - the event timing, pulser timing and resets of :doc:`transmit`
+   * - ``transmit_distance``
+     - ``transmit_distance`` with its ``distance_ring``
+     - issue words, ``take`` and ``next`` as the engine control sends them, empty frames between rows, curved entries after each pulse, resets inside an event
+     - the transmit distances of :doc:`specification` (Curved arrays, Transmit distance), formed by the bench
 
 Engine
 ~~~~~~
@@ -587,9 +593,20 @@ The bench runs the linear configurations ``reduced``, ``deep_offaxis``,
 The pixel FIFOs hold 1,023, 24, 100 and 24 words in turn, read in 100, 40, 70
 and 40 % of the cycles, so the credits are exercised from no stall to a stall
 on most rows. The engine is reset before each configuration. A read of
-``IMG_COLS`` in the first cycle after the reset must return 192, and
-``GEOM_MODE`` and ``GEOM_RHO`` must then read 0 and 10,390. The registers are
-written and read back, and every ``GEOM_TABLE`` address must read 0.
+``IMG_COLS`` in the first cycle after the reset must return 192.
+``GEOM_MODE``, ``GEOM_RHO`` and ``GEOM_LAST`` take no domain reset, so they
+must then read the values last written, or 0, 10,390 and 511 after
+configuration. Every curved configuration writes ``GEOM_RHO`` = 10,390, so
+the bench first writes 1, 12,345 and 300 and resets the engine once more,
+which shows each of the three keeping a value other than its reset value.
+The registers are written and read back, and every ``GEOM_TABLE`` address
+must read 0.
+
+A linear ``regs.txt`` has no ``GEOM`` writes, and a curved ``GEOM_MODE``
+survives the reset, so a linear configuration that follows a curved one
+starts with a write of ``GEOM_MODE`` = 0. Any ``GEOM`` write makes the engine
+pass over events until the next event 0, and every configuration starts with
+its event 0.
 
 The lane values are probed in the lanes of ``engine``. The weight, ``fc`` and
 ``i`` are ``channel[c].datapath.weight``, ``fraction`` and ``index``, and
@@ -616,16 +633,44 @@ from the delay file of ``reduced`` event 0.
   word of the cut event may follow, and the last configuration of the list
   is run again after it.
 
-Two cases follow for the curved geometry. The first one changes the geometry
-(Specification, Curved arrays). Event 0 of ``reduced`` runs with a FIFO of 24
-words read in 40 % of the cycles, and ``GEOM_MODE`` = 1, the start table and
-``GEOM_RHO`` of ``curved_reduced`` are written from its pixel 100 on. Event 0
-must stay bit-exact with the linear vectors. With the engine idle the curved
-event table and image registers are written, and event 1 of the linear frame
-is handed over. The engine must release it without a single pixel FIFO word.
-The next frame, events 0 and 1 of ``curved_reduced``, must match its model
-files. The second case is the flagged front end above on event 0 of
-``curved_reduced``.
+A second reset on ``reduced``, with its registers in place, is followed by a
+write of the image registers alone and a hand-over of event 1. A reset in
+linear mode takes the first hand-over whatever its index, so
+event 1 must be beamformed bit-exact before a whole frame follows.
+
+Five cases follow for the curved geometry, on the first curved configuration
+of the list (``curved_reduced``). A passed-over event must be released
+without a single pixel FIFO word.
+
+* The geometry change (Specification, Curved arrays). Event 0 of ``reduced``
+  runs with a FIFO of 24 words read in 40 % of the cycles, and ``GEOM_MODE``
+  = 1, the start table, ``GEOM_LAST`` and ``GEOM_RHO`` of ``curved_reduced``
+  are written from its pixel 100 on. Event 0 must stay bit-exact with the
+  linear vectors. With the engine idle the curved event table and image
+  registers are written, and event 1 of the linear frame must be passed
+  over. The next frame, events 0 and 1 of ``curved_reduced``, must match its
+  model files.
+* The flagged front end above, on event 0 of ``curved_reduced``.
+* A write of the value it already holds to ``GEOM_MODE``, ``GEOM_RHO``,
+  ``GEOM_LAST``, field 0 of start entry 1 and all four fields of that entry,
+  each after a beamformed event 0. Event 1 after each write must be passed
+  over, and a whole frame must then match the model files.
+* An engine reset, after which only the image registers are written again.
+  Event 1, handed over first, must be passed over, and the frame after it
+  must match, which also shows the start table, the event table and the
+  ``GEOM`` registers kept.
+* A reset between field 2 and field 3 of a start entry (:doc:`design_review`,
+  finding 35). The bench takes the entry that the most weighted lanes of
+  event 0 read (entry 3, 660 lanes), stores it with every field 97 too
+  large, writes fields 0 to 2 of the right values, resets the engine, and
+  writes field 3 and then the image registers. The next frame must match the
+  model files, so the entry must be stored from the fields held across the
+  reset.
+
+For every curved event whose ``ZV`` lies above ``GEOM_RHO`` (event 4 of
+``curved_sources``) the bench checks that ``delay_e{k}.hex`` has no weighted
+lane, so that the weight compare covers the rule that every lane of such an
+event has weight 0.
 
 Every release must name a buffer that the engine holds and come after the
 last pixel of its event.
@@ -798,6 +843,27 @@ table its old contents, and the next event must be event 0 of frame 0, after
 a multiplexer latch. ``EVENT_COUNT`` must equal the fires seen and
 ``EVENTS_DELAYED`` must stay 0.
 
+Transmit distance
+~~~~~~~~~~~~~~~~~
+
+The bench drives ``transmit_distance`` as the engine control does: a
+``start`` or ``next`` pulse per group of eight columns, the curved entries of
+its columns after the pulse, ``take`` and ``load_next`` on the issue words,
+and ``row`` with the depth step on issued rows only, with random empty frames
+between them. It forms every column start and every row with the formulas of
+the specification (Curved arrays, Transmit distance, and the linear rule), from
+its own table of ``b`` and ``w`` for each probe and grid, and compares
+``transmit``, ``transmit_distant`` and ``transmit_phase`` on every issued
+row. ``ready`` must rise once per group and never before the starts of its
+group are formed.
+
+The 15 events cover both geometries: linear columns near the source, far from
+it and beyond 2^17, curved tables up to ``mv`` = 511 at 45 to 89 degrees,
+far columns, ``ZV`` = 0 and ``ZV`` = ``RHO``, groups of one row, entries on
+the rounding edges of ``Dv_0`` and ``Bv``, and resets while the starts are
+formed and inside the rows, each followed by a clean event. Every row must
+stay within six digits. ``make transmit-distance`` runs the bench alone.
+
 Results
 ~~~~~~~
 
@@ -809,9 +875,9 @@ Results
      - Simulated
      - Run time
    * - ``engine``
-     - 228
-     - 0.64 ms
-     - 3 s
+     - 551
+     - 1.80 ms
+     - 3.3 s
    * - ``conditioning``
      - 27
      - 0.90 ms
@@ -836,11 +902,21 @@ Results
      - 259, of which 12 are listed misses
      - 5.80 ms
      - 1.0 s
+   * - ``transmit_distance``
+     - 41
+     - 0.25 ms
+     - 0.03 s
 
 All checks of the first six benches passed on the RTL as it stood when the
 benches were written. ``make unit`` took about 140 s from a clean build
 folder on 15 cores, most of it in the Verilator builds, and 224 s for the
 eight benches with ``SIM_JOBS=2``. ``make unit-planted`` took about 125 s.
+On the curved RTL, ``make unit`` with ``SIM_JOBS=4`` and ``UNIT_JOBS=1`` ran
+the nine benches in 209 s, seven of them built in that run, and every bench
+passed. The engine bench alone passed 369 and failed 41 checks before it
+followed the reviewed rules, because ``GEOM_MODE`` kept 1 through the reset
+after the curved configurations and the linear events after them were
+beamformed as curved ones.
 
 The transmit bench reports 12 listed misses on the current RTL, because
 ``pattern_phase`` sees a moved edge three cycles after it (the falling-edge
@@ -891,7 +967,7 @@ clear checks of the force-off and the transmit reset failed.
 
 The benches do not check the capture units under a stopped bit clock, the
 conditioning path with capture data from the serial stream (the top-level
-testbench does), the engine with a register write during an event, the cine
+testbench does), the engine with a register write during a curved event, the cine
 clients, the memory at the slow corner of the interface budget, or any
 behaviour at the gate level. The transmit bench does not run the alignment
 check, dry events, events held back for a buffer, a period below the
@@ -1245,19 +1321,19 @@ Cases
      - two curved frames under host stalls in 20 % of the cycles, with ``px_free`` held at 0 for 16 to 120 engine cycles after every 40 to 200 cycles of an event's pixels. The case fails unless scheduling slots of the engine stayed empty while ``px_free`` was held (see Curved geometry cases)
    * - ``curved_sources``
      - curved_sources
-     - two curved frames whose events have at least two virtual-source depths
+     - two curved frames of five events with at least two virtual-source depths. Event 4 has ``ZV`` above ``GEOM_RHO``, so its partial file must be zero and its pixels must be zero in both frames
    * - ``curved_restart``
      - reduced, then curved_reduced
-     - linear frames, ``RUN`` = 0 after the fire of event 0, the curved registers in the order of the specification (start table, event table, image registers, ``GEOM_RHO``, ``GEOM_MODE``) and ``RUN`` = 1. Event 1 of the stopped frame must be handed over without reaching the pixel FIFO, that frame must never reach the host, and the next frame packet must be curved
+     - linear frames, ``RUN`` = 0 after the fire of event 0, the curved registers in the order of the user guide (start table, ``GEOM_LAST`` and ``GEOM_RHO``, event table and transmit tables, image registers, ``GEOM_MODE``) and ``RUN`` = 1. Event 1 of the stopped frame must be handed over without reaching the pixel FIFO, that frame must never reach the host, and the next frame packet must be curved
    * - ``curved_depth_change``
      - curved_reduced, then curved_depth
      - curved frames, ``RUN`` = 0 after the last event of a frame, ``IMG_DZ`` = 20 alone and ``RUN`` = 1. The frame before the change must compare with the first vectors and the next one with the new depth step. The two sets of ``regs.txt`` must differ only in ``IMG_DZ``
    * - ``curved_to_linear``
      - curved_reduced, then reduced
-     - curved frames, ``RUN`` = 0 after the last event of a frame and ``GEOM_MODE`` = 0 while that event streams its pixels. That frame must finish curved and compare. The linear registers, event table and ``GEOM_MODE`` = 0 follow, and the next frame packet must be linear
+     - curved frames, ``RUN`` = 0 after the last event of a frame and ``GEOM_MODE`` = 0 while that event streams its pixels. That frame must finish curved and compare. The linear event table, transmit tables and image registers and ``GEOM_MODE`` = 0 follow in the order of the user guide, and the next frame packet must be linear
    * - ``curved_engine_reset``
      - curved_reduced
-     - an engine reset inside a curved event and one between events 0 and 1 of a frame. After each the image registers, ``GEOM_MODE`` and ``GEOM_RHO`` must read their reset values and are written again, without the start table or the event table. Neither frame may reach the host, event 1 after the second reset must not reach the pixel FIFO, and the next frame must compare
+     - engine resets inside event 0 and between events 0 and 1 of a frame with ``RUN`` set, then one between field 2 and field 3 of a start entry with ``RUN`` cleared (see Curved geometry cases). The image registers must read their reset values and the ``GEOM`` registers their written values. Event 1 after each of the first two resets must be passed over, neither frame may reach the host, and the frame after each reset must compare
    * - ``curved_cine``
      - curved_reduced
      - a curved frame recorded and frozen, every record of it read and compared at the host and in the SDRAM models, and a read beyond its last event refused
@@ -1768,16 +1844,29 @@ Three curved cases change the geometry while imaging, and they name the
 vectors they change to with ``+next_vectors``. These must have the image size,
 the events and the frame length of the first vectors, or the case ends at
 once. The case clears ``RUN`` and waits until the last fired event has left
-the engine and 180 us have passed since its fire. It then writes the new
-registers and sets ``RUN``. Every event decided after the change takes its
-window data from the new vectors and is compared with them, and a frame is
-compared with the vectors of its events.
+the engine and 180 us have passed since its fire. The testbench sees both,
+so it does not wait the 10 ms of the user guide (Interface, Programming a
+convex probe). It then writes the new registers in the order of the user
+guide and sets ``RUN``:
 
-The sequencer prepares the next event right after the window of the previous
-one, also with ``RUN`` cleared (Transmit block, Alignment check and
-multiplexer). The first event after the change therefore fires with the old
-``TX_DELAY`` and ``MUX_PATTERN`` rows, and the ``pulser`` and ``multiplexer``
-checks expect them for that event only.
+1. the start table, four words per entry with field 3 last,
+2. ``GEOM_LAST`` and ``GEOM_RHO``,
+3. the event table, ``TX_DELAY``, ``MUX_PATTERN`` and the other registers of
+   ``regs.txt`` except ``RUN``,
+4. the image registers (0x3000 to 0x3007),
+5. ``GEOM_MODE``.
+
+A linear ``regs.txt`` has no table, ``GEOM_LAST`` or ``GEOM_RHO`` writes, so
+a change to a linear probe sends steps 3 to 5 with ``GEOM_MODE`` = 0. Every
+event decided after the change takes its window data from the new vectors
+and is compared with them, and a frame is compared with the vectors of its
+events.
+
+With ``RUN`` cleared, the sequencer prepares the next event after the window
+of the last one and then stops. It prepares that event again when ``RUN`` is
+set (Transmit block, Registers), so the first event after the change fires
+with the new ``TX_DELAY`` and ``MUX_PATTERN`` rows, and the ``pulser`` and
+``multiplexer`` checks expect them.
 
 Every curved case except ``curved_cine`` fails a frame packet or a completed
 image whose events did not all reach the pixel FIFO from one set of vectors,
@@ -1796,13 +1885,37 @@ still a valid credit, so the images must not change. Only the decisions
 inside a hold count for the check, because a curved group of fewer than
 about 80 rows also waits for its start values.
 
-With these changes to the testbench, the 44 cases of the CI list that came
-before the curved cases all passed (``make sim-ci`` with ``SIM_JOBS=4``,
-1,583 s). The curved cases were built on the RTL before the curved geometry
-and run with linear vectors in place of the curved ones (``reduced``, and
-``reduced`` with ``IMG_DZ`` = 20 for the depth change). Each run failed its
-check that ``regs.txt`` selects the curved geometry, as it must. The table
-gives the other results.
+``curved_sources`` has five events. Event 4 places its virtual source above
+the arc (``ZV`` = 10,490 against ``GEOM_RHO`` = 10,390), so every lane of it
+has weight 0. Its partial file must be zero in every pixel, and the event must
+give zero pixels in both compared frames.
+
+``curved_engine_reset`` resets the engine three times. The first reset comes
+5 us into the pixels of event 0 and the second between events 0 and 1 of a
+frame, both with ``RUN`` set, as a lost PLL B lock would. After each, the
+image registers must read their reset values and ``GEOM_MODE``, ``GEOM_RHO``
+and ``GEOM_LAST`` the values of ``regs.txt``. The host writes only the image
+registers again, so a pass-over that follows comes from the reset alone.
+Event 1 of the frame must be handed over after the reset has ended and must
+never reach the pixel FIFO, the frame must never reach the host, and the next
+frame must compare. Note that ``curved_reduced`` writes ``GEOM_RHO`` =
+10,390, its value after configuration, so here only the ``GEOM_MODE`` and
+``GEOM_LAST`` checks tell a kept value from a reset one. The engine unit
+bench covers ``GEOM_RHO``.
+
+The third reset follows finding 35 of :doc:`design_review`. With ``RUN``
+cleared and the last event out of the engine, the start entry that the most
+weighted lanes of event 0 read (entry 3, 660 lanes, counted from
+``delay_e0.hex``) is stored with every field 97 too large. Fields 0 to 2 of
+its right values follow, then the engine reset, and field 3 is written as the
+first access after the reset. The image registers and ``GEOM_MODE`` are
+written as the user guide asks after an engine reset, and ``RUN`` is set.
+The first frame packet after the stop must compare with the vectors, which
+it can only if field 3 stored the entry from the fields held across the
+reset.
+
+The seven curved cases were run on the curved RTL with ``make sim-ci
+SIM_CI_CASES="..." SIM_JOBS=4``, 445 s after the build.
 
 .. list-table::
    :header-rows: 1
@@ -1810,48 +1923,99 @@ gives the other results.
    * - Case
      - Passed
      - Failed
-     - Other failures
+     - Observed
    * - ``curved_frame``
-     - 51
-     - 1
-     - none. 265 of the 273 decisions without a row (of 785) fell inside the 36 holds, and both frames compared
+     - 52
+     - 0
+     - 389 of the 578 decisions without a row (of 1,090) fell inside the 47 holds of ``px_free``, and both frames compared
    * - ``curved_sources``
-     - 50
-     - 2
-     - fewer than two virtual-source depths
+     - 102
+     - 0
+     - five virtual-source depths, and event 4 zero in both frames
    * - ``curved_restart``
-     - 88
-     - 5
-     - event 1 of the stopped frame reached the pixel FIFO, and that frame was completed and sent, because the linear RTL has no pass-over
+     - 90
+     - 0
+     - event 1 of the stopped frame 2 was passed over, and frame 3 was the first packet after frame 1, compared with ``curved_reduced``
    * - ``curved_depth_change``
-     - 74
-     - 1
-     - none, the frame after the change matched the vectors of the new depth step
-   * - ``curved_to_linear``
      - 75
-     - 1
-     - none
+     - 0
+     - the frame after the change matched the vectors of the new depth step
+   * - ``curved_to_linear``
+     - 76
+     - 0
+     - ``GEOM_MODE`` = 0 was answered at pixel 125 of the last curved event, frame 1 compared curved and frame 2 linear
    * - ``curved_engine_reset``
-     - 128
-     - 6
-     - ``GEOM_RHO`` read 0 after both resets, and the frame of the reset between events was sent with event 1
+     - 187
+     - 0
+     - the passed-over events were handed over 275.6 and 262.0 us after their resets, and field 3 reached the engine 6 cycles after its reset
    * - ``curved_cine``
      - 212
-     - 1
-     - none
+     - 0
+     - every record of the frame compared at the host and in the SDRAM models
 
-In a copy of the testbench without the force, ``curved_frame`` saw 512
-decisions in ``RUN`` under the host stalls and none without a row, and its
-check failed. With ``reduced`` as the vectors of both sets,
-``curved_depth_change`` failed its check that the two differ in ``IMG_DZ``.
+The first run of ``curved_restart`` and ``curved_to_linear`` with the new
+order of writes failed one ``pulser`` check each, while the checks still
+expected the old transmit tables for the first event after the change. Its
+pulses followed the new ``TX_DELAY`` (29 of 32 channels off the old rows),
+which is what the Transmit block document gives, and the checks were changed
+to expect it.
 
-The engine unit bench was run in the same way, with a copy of ``reduced``
-whose ``regs.txt`` adds 16 start table writes, ``GEOM_RHO`` and ``GEOM_MODE``
-= 1. It passed 306 and failed 16 checks. ``GEOM_RHO`` read 0 after every
-reset, the geometry registers did not read back, and event 1 after the write
-of ``GEOM_MODE`` gave 1,025 pixel FIFO words instead of none. The stray words
-then failed the later checks for words outside an event. ``full_curved_cine``
-was not run, and no case has run against curved vectors or curved RTL.
+Each new check was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - Failed checks
+   * - RTL copy whose held table fields are cleared by the engine reset, and whose engine does not pass over after a curved reset
+     - ``curved_engine_reset``
+     - both pass-over checks (event 1 reached the pixel FIFO), the frame packet and image of frame 5, and both events of frame 8 after the entry written across the reset (322 of 1,024 partials wrong in each), 8 checks and 95 frame errors
+   * - RTL copy whose ``GEOM`` registers take the domain reset
+     - ``curved_engine_reset``
+     - ``GEOM_MODE`` and ``GEOM_LAST`` kept through the reset (0 and 511 read), and every frame after the first reset, 27 checks and 832 errors
+   * - Testbench copy that holds PLL B unlocked for 15 us in place of the soft reset between fields 2 and 3
+     - ``curved_engine_reset``
+     - field 3 answered with status 1 after the bridge time-out, and frame 8, which read the entry of wrong values (398 and 404 of 1,024 partials wrong)
+   * - ``curved_reduced`` vectors with the start table written as 0
+     - ``curved_engine_reset``
+     - the choice of an entry for the reset between fields 2 and 3 (entry 0), and every frame
+   * - ``curved_sources`` vectors with one word of ``partial_e4.hex`` not zero
+     - ``curved_sources``
+     - the vector check of event 4, the pixel checks of event 4 in both frames and the zero-pixel check, 4 checks
+
+The engine unit bench was run on six copies of the RTL, each with one planted
+bug, in the way of ``make unit-planted``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bug in a copy of the source
+     - Result
+   * - ``engine_registers.sv``, ``GEOM`` registers reset by the domain reset
+     - 507 passed, 44 failed, first the reset check after 1, 12,345 and 300 were written (0, 10,390 and 511 read)
+   * - ``engine_registers.sv``, held table fields cleared by the domain reset
+     - 541 passed, 10 failed, all of them in the frame after the entry written across the reset (322 of 1,024 partials wrong in each event)
+   * - ``engine_registers.sv``, pass-over after a ``GEOM_MODE`` write only
+     - 541 passed, 10 failed, first event 1 after the ``GEOM_RHO`` write (1,025 pixel FIFO words), then the same after ``GEOM_LAST``, field 0 and the whole entry
+   * - ``engine_control.sv``, no pass-over after a curved reset
+     - 548 passed, 3 failed, first event 1 after the curved reset (1,025 words)
+   * - ``engine_control.sv``, pass-over after a linear reset too
+     - 341 passed, 1 failed, a time-out of ``reduced`` after the reset, whose event 1 never gave its pixels
+   * - ``engine_control.sv``, no pass-over at all
+     - 534 passed, 17 failed, among them every pass-over check (the geometry change, each of the five writes and the curved reset, 1,025 words each)
+
+A copy of ``curved_sources`` with one weighted lane in ``delay_e4.hex``
+failed the check of weighted lanes above ``GEOM_RHO`` and the weight compare
+of event 4 in every run of that configuration (12 checks). A copy of
+``curved_reduced`` with the start table written as 0 failed the choice of an
+entry for the reset between fields 2 and 3 (entry 0 with ``R0`` = 0).
+
+The whole CI list of 51 cases then passed on the same build (``make sim-ci``
+with ``SIM_JOBS=4``, 2,276 s), so the linear cases, which share the pulser and
+multiplexer checks changed here, are unaffected. ``full_curved_cine`` was
+not run, and the curved cases were not run on the
+netlist or with coverage.
 
 Four-state smoke run
 ~~~~~~~~~~~~~~~~~~~~
