@@ -794,6 +794,6 @@ Known issues
   the remainders in flight.
 * The project synthesis still maps every synchronous reset to logic
   (``NO_SYNC_RESET_FLOPS`` in the ``Makefile``). The engine then takes
-  14,635 LUT4 and 11,577 CCU2C (37,789 LUT4 sites), 2,231 sites more than in
-  the table above. Without that step the whole design placed on four seeds
+  13,002 LUT4 and 10,809 CCU2C (34,620 LUT4 sites), 2,440 sites more than in
+  the table above, against 37,789 sites at release 1.1. Without that step the whole design placed on four seeds
   but router1 stalled far from a legal routing (``runs/pnr-03``).
