@@ -210,13 +210,18 @@ Geometry changes
 ~~~~~~~~~~~~~~~~
 
 ``GEOM_MODE``, ``GEOM_RHO`` and ``GEOM_LAST`` are latched with the image size,
-in the cycle after an event 0 is taken or after the first event after a
-reset (``size_load``), from copies registered in the cycle before. A write
+two cycles after an event 0 is taken or after the first event after a reset
+(``size_load``), from copies registered in the cycle before. A write
 to any ``GEOM`` register or table entry sets a pending flag in the control,
 in the cycle of the write. An engine reset sets it too when ``GEOM_MODE`` is
 1 in the first cycle after the reset. While the flag is set, every event
-with an index other than 0 is passed over. The control takes its buffer,
-waits 16 cycles and releases it, without a descriptor, pixels or cine copy.
+with an index other than 0 is passed over. The decision is registered with
+the event's fields when the event is taken and acted on in the first cycle
+of ``SOURCE``, because the pick decode into the state and size enables was
+the worst path of the engine out of context (115.73 MHz on seed 4 of the
+release 2.0 run). A passed event then goes to ``PASS``. The control takes
+its buffer, waits 16 cycles and releases it, without a descriptor, pixels
+or cine copy.
 An event 0 clears the flag and is beamformed. An event taken in the cycle of
 a write uses the flag from before the write, so it is beamformed, and the
 events after it are passed over.

@@ -674,7 +674,7 @@ pixel, buffer or bus, or states that their order is free.
    * - A write to the engine event table and the setup read of the same entry
      - The write holds the read off for one cycle. The event being set up or the next use of the entry sees the new value, and the order is free.
    * - A write to ``TX_DELAY`` or ``MUX_PATTERN`` and the sequencer read of the same table
-     - They never collide, because the register access has the RAM port in its cycle. A write reaches an event only if it comes before the event is prepared, right after the alignment check of the previous event.
+     - They never collide, because the register access has the RAM port in its cycle. A write reaches an event only if it comes before the event is prepared, right after the alignment check of the previous event. When ``RUN`` is cleared, the sequencer stops after preparing the next event and prepares it again when ``RUN`` is set, so the first event after a restart fires with the tables written while ``RUN`` was 0.
    * - An accumulation read and the pending write of the same pixel
      - The accumulator takes the next event's descriptor only when the adder stage is empty, the padding is done and every write burst of the event has been issued. The controller executes commands in the order it accepts them, so every read of event ``k + 1`` returns the sum through event ``k``. Within one event the read of a burst always comes before its write (see :doc:`protocol`, Read-modify-write pipeline).
    * - An output read and the accumulation of one image buffer

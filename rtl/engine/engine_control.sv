@@ -328,13 +328,18 @@ module engine_control #(
     // Pass over every event after a geometry write, or after a reset in
     // curved mode, until the next event 0, so that no frame mixes two
     // geometries. An event taken in the cycle of the write is beamformed.
+    // The decision is registered with the event's fields and acted on in
+    // the first SOURCE cycle, because the pick decode into the state and
+    // size enables was the engine's worst path out of context.
     logic pending;
     logic leaving_reset;
     logic pass;
-    logic beamform;
+    logic taken;
 
-    assign pass = pending && pick_index != '0;
-    assign beamform = event_begin && !pass;
+    always_ff @(posedge clk) begin
+        if (event_begin)
+            pass <= pending && pick_index != '0;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -358,29 +363,30 @@ module engine_control #(
             multiply_count <= '0;
             size_valid <= 1'b0;
             size_load <= 1'b0;
+            taken <= 1'b0;
             group_start <= 1'b0;
             element_write <= 1'b0;
         end else begin
             group_start <= 1'b0;
             element_write <= state == LANE_READ && table_read;
 
-            // Load the clamped size and the geometry in the cycle after
-            // event_begin, so the pick decode ends in this flop and not in
-            // the enables and resets of the size registers. Nothing reads
-            // them before PRIME.
-            size_load <= beamform && (pick_index == '0 || !size_valid);
+            // Load the clamped size and the geometry two cycles after
+            // event_begin, from the registered pass decision and event
+            // index, so the pick decode ends in flops and not in the
+            // enables and resets of the size registers. Nothing reads them
+            // before PRIME.
+            taken <= event_begin;
+            size_load <= taken && !pass && (event_index == '0 || !size_valid);
+            if (taken && !pass)
+                size_valid <= 1'b1;
 
             case (state)
                 IDLE: begin
                     substep <= '0;
                     job <= '0;
                     multiply_count <= 4'd15;
-                    if (beamform) begin
+                    if (event_begin)
                         state <= SOURCE;
-                        size_valid <= 1'b1;
-                    end else if (event_begin) begin
-                        state <= PASS;
-                    end
                 end
 
                 // Hold a passed event for 16 cycles, so that the front end
@@ -392,7 +398,9 @@ module engine_control #(
                 end
 
                 SOURCE: begin
-                    if (substep == 2'd2)
+                    if (taken && pass)
+                        state <= PASS;
+                    else if (substep == 2'd2)
                         state <= MULTIPLY_LOAD;
                     else if (!table_busy)
                         substep <= substep + 2'd1;
@@ -575,7 +583,7 @@ module engine_control #(
     logic [9:0] check_last_row;
 
     always @(posedge clk) begin
-        if (event_begin && (pick_index == '0 || !size_valid)) begin
+        if (taken && !pass && (event_index == '0 || !size_valid)) begin
             check_groups <= image_groups == '0 ? 5'd1
                           : image_groups > 5'd24 ? 5'd24 : image_groups;
             check_last_row <= image_rows == '0 ? 10'd0
