@@ -60,6 +60,39 @@ The stand-ins keep the module names and ports, so the RTL above them is
 unchanged. When a port list of `capture_unit` or `sdram_pads` changes, the
 stand-in must follow it, or the unit stops in elaboration.
 
+## Engine with the curved geometry (`50512d6`, `76a5066`)
+
+The release 2.0 run (`runs/release-2.0.md`) timed the whole engine of
+`50512d6` at 120 MHz with router2 and the engine's bindings. Seeds 1 to 3
+passed (134.95, 138.77 and 136.91 MHz) and seed 4 missed at 115.73 MHz. Its
+worst path ran from the filled-buffer pick through the pass-over decision
+(`pending` and the event index of the picked buffer) into the state and the
+size enables of the control, 1.29 ns of logic and 7.35 ns of routing, with
+two long wires (3.00 ns and 2.37 ns) from the pick to the size logic and on
+to a state flop.
+
+    ERROR: Max frequency for clock 'clk': 115.73 MHz (FAIL at 120.00 MHz)
+
+`76a5066` registers the pass decision with the event's fields when the event
+is taken, and the control acts on it in the first cycle of `SOURCE`; the
+image size and geometry load one cycle later, still long before `PRIME`.
+`make ooc-runs OOC_UNITS=engine` on `76a5066`, beside the release run:
+
+| Seed | `50512d6` | `76a5066` |
+| --- | ---: | ---: |
+| 1 | 134.95 | 132.98 |
+| 2 | 138.77 | 135.57 |
+| 3 | 136.91 | 142.82 |
+| 4 | 115.73 | 125.91 |
+
+The worst path of seed 4 on `76a5066` starts at the control's aperture
+limit quotient (2.23 ns logic, 5.71 ns routing). The engine control alone
+on `76a5066` gives 176.65, 182.78, 183.52 and 185.77 MHz on seeds 1 to 4 and
+the start unit 153.92, 152.88, 150.94 and 151.63 MHz, both against 120. The
+other units of the list were not run again on `76a5066`, whose change is
+inside the engine control; their figures on `50512d6` are those of the
+release run.
+
 ## Results on `54a1006`
 
 `make ooc` ran all 24 units of `flow/ooc/units.txt` at `54a1006` (the RTL of
