@@ -11,7 +11,10 @@ The image aligns and conditions them to 10 MS/s complex baseband, stores one
 receive window per event, forms a 192 x 512 complex image of every transmit
 event by delay-and-sum in 32 lanes, adds 16 events into a frame in two x32
 SDR SDRAMs, and sends 8-bit log-compressed frames over a 32-bit USB FIFO
-bridge, which also carries the register bus.
+bridge, which also carries the register bus. From release 2.0 the engine
+also forms sector images for a convex probe, with the element and column
+angles on one grid and the start values of each column taken from a table
+that the host writes once per probe.
 
 ## Documents
 
@@ -21,7 +24,9 @@ budgets, resets) and `doc/interface.rst` (ports, bridge bus, packets,
 registers, SDRAM map). The pin and bank plan is `doc/pinout.rst` with the pin
 table `constraints/pins.csv`, the clock and reset plan is `doc/clocks.rst`,
 the floorplan is `doc/floorplan.rst` (applied by `scripts/floorplan.py`),
-and `doc/design_review.rst` keeps the review table.
+and `doc/design_review.rst` keeps the review table. To program a convex
+probe, read `doc/interface.rst` (Programming a convex probe) with the
+curved geometry of `doc/specification.rst` (Curved arrays).
 
 ## Building and testing
 
@@ -55,50 +60,57 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-The current release is 1.1. Its release run is `runs/release-1.1.md`:
-`make release` in a clean clone of `4232596` with an empty build folder and
-an empty `HOME`, which passed all 17 stages in 7,824 s. Every figure in the table below comes from that
-run unless its row names another. The release commit differs from the
-routed RTL of `runs/pnr-24` in these ways: a DELAYG in the I/O cell of
-every bridge input (110 taps) and every front-end data pair (18 taps), the
-cine writer's engine reset registered behind its synchronizer and its
-header compare made on the burst index, a done marker in the register
-crossing so that a write never acts twice after a reset of its domain, a
-soft reset write that meets a full request queue dropped and flagged in
-`STATUS` bit 3, and simulation checks of the capture restart slot, the
-line-store copy select and the frame of every output pixel. Release 1.0
-(`runs/release-1.0.md`, `ad504d6`) stays recorded as a release run whose
-routed stage failed.
+Release 2.0 adds the curved-array geometry (`doc/specification.rst`,
+Curved arrays) on the pins of release 1.1, and it is not released yet. Its
+release run (`runs/release-2.0.md`, `make release` in a clean clone of
+`50512d6` with an empty build folder and an empty `HOME`) failed one stage:
+`make ooc` timed the whole engine at 115.73 MHz on seed 4 against 120. The
+fix, a registered pass-over decision in the engine control (`76a5066`),
+brings that seed to 125.91 MHz and passed the engine unit bench, 14
+top-level cases and the engine, control and start unit out of context on
+seeds 1 to 4 (`runs/ooc-units.md`), but has had no release run. The current
+release is therefore still 1.1 (`runs/release-1.1.md`, `4232596`, all 17
+stages passed). Every figure below comes from the release 2.0 run unless its
+row names another.
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
-| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | 112 MULT18X18D, 32 IDDRX2F, 182 block RAMs (10 DP16KD, 172 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 10.0% | 29,510 LUT4 and 14,146 CCU2C, 57,802 LUT4 positions (LUT4 plus two per CCU2C), 61,986 flip-flops (known issue 2) |
-| Block RAM 154 (plan) | exceeded | 182 of 208 (`doc/specification.rst`, Budgets) |
+| Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | 114 MULT18X18D (112 and 2 in the start unit), 32 IDDRX2F, 184 block RAMs (12 DP16KD, 172 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
+| Logic about 52,600 LUTs (plan) | exceeded by 3.8% | 27,841 LUT4 and 13,358 CCU2C, 54,557 LUT4 positions (LUT4 plus two per CCU2C), 61,435 flip-flops (known issue 2) |
+| Curved geometry with under a tenth more delay generation logic | met | 17,577 LUT4 positions against 21,020 at release 1.1 (-16.4%), 22,617 against 23,324 with distributed RAM counted (-3.0%), checked in `make synth` (`runs/delay-logic.md`) |
+| Same pins as release 1.1 | met | `tests/test_pins_frozen.py` compares `constraints/pins.csv` and the LPF pin lines with digests of `4232596` |
+| Block RAM 154 (plan) | exceeded | 184 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`, 13 passed) |
-| Bit-exact against the model at every unit boundary | met in simulation | 8 of 8 unit benches (the transmit bench with 12 listed misses, known issue 18) and 44 of 44 top-level cases |
-| 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms, no event held back, 510 checks (`make sim-full`) |
-| Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy (`make sim-full`) |
-| Units a third faster than their clocks out of context | met for the 24 units of the list | every clock of every unit on seeds 1 to 4 (known issue 4) |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | all four seeds meet every clock with no hold violation; lowest over the seeds: conditioning 149.5, transmit 179.1, engine 132.1, memory 134.3, bridge 126.3, capture 168.0 MHz (known issue 1) |
+| Bit-exact against the model at every unit boundary | met in simulation | 9 of 9 unit benches (the engine bench in both geometries; the transmit bench with 12 listed misses, known issue 18) and 51 of 51 top-level cases, 7 of them curved |
+| Curved integer delays against the exact geometry | met in the model | largest error 0.0654 sample over the six curved configurations (`python3 -m model.curved_check`, `runs/model-figures.md`) |
+| 30 frames a second with the cine loop recording | release 1.1 figure | three full-size linear frames of 33.3328 ms, no event held back, 510 checks (`runs/release-1.1.md`); the linear and curved full-size runs of the release 2.0 run had not finished when this was written |
+| Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | release 1.1 figure | 365.7 + 62.9 + 11.8 = 440.5 MB/s, 44.0% busy (`runs/release-1.1.md`) |
+| Units a third faster than their clocks out of context | not met on `50512d6`, met on `76a5066` for the engine | 24 of 25 units on seeds 1 to 4; the engine 115.73 MHz on seed 4, 125.91 MHz or more on every seed after the fix (known issue 4) |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | all four seeds meet every clock with no hold violation; lowest over the seeds: conditioning 131.0, transmit 166.9, engine 93.3, memory 140.8, bridge 118.6, capture 132.2 MHz (known issue 1) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 52 of 52 rules on all four seeds |
 | Every external interface has a timing budget | met, on assumed figures | `doc/timing_budgets.rst`; bridge input margins 0.096 and 0.107 ns, front-end capture 0.438 and 0.423 ns, recomputed from the routed files of every seed (known issues 5 and 12) |
-| Bitstream packs | met | `ecppack --compress` on all four seeds (seed 1: 1,764,043 bytes) |
+| Bitstream packs | met | `ecppack --compress` on all four seeds (seed 1: 1,790,123 bytes) |
 | Accumulation protocol model-checked | met | `make model`: 6 passed (`runs/murphi.md`) |
-| Planted faults caught | met | `make mutants`: 5 of 5 caught |
-| Testbench line coverage 90% | met | 97.5% (`make coverage`) |
-| Netlist smoke test | passes | `make sim-netlist`: reduced case, 6 checks passed |
+| Planted faults caught | met | `make mutants`: 6 of 6 caught, one in the curved start unit |
+| Testbench line coverage 90% | release 1.1 figure | 97.5% at `4232596`; not finished in the release 2.0 run when this was written |
+| Netlist smoke test | release 1.1 figure | reduced case, 6 checks passed at `4232596`; not finished in the release 2.0 run when this was written |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus`, 11 checks passed |
-| CI near 20 minutes | not rerun on this commit | `.ci/run` took 871 s at `bfd7869` on an otherwise idle machine (known issue 21) |
+| CI near 20 minutes | see known issue 21 | `.ci/run` took 1,257 s at `7cf2adf` on this machine beside three other runs |
 
 ## Known issues
 
 Each entry gives what is open and why. Targets are kept as the
 specification states them. Unless an entry names another run, its figures
-are those of the release 1.1 run (`runs/release-1.1.md`, `4232596`).
+are those of the release 2.0 run (`runs/release-2.0.md`, `50512d6`), and
+entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
 
-1. **Routed timing margins.** Every seed of the release run meets every
-   clock. The lowest memory figure is 134.3 MHz (129.8 in `runs/pnr-24`, where the synchronized engine reset through the cine writer's header decode kept 0.29 ns; in `runs/pnr-25` that path kept 0.97 ns). Bridge keeps 26% and conditioning 25% above their clocks, against 33% and 27% in `runs/pnr-24`, which was not examined. The placement moves with every netlist change: in
+1. **Routed timing margins.** Every seed of the release 2.0 run meets every
+   clock. The engine keeps only 3.6% on seed 3 (93.3 MHz against 90, 132.1
+   MHz lowest at release 1.1): lane 29's staging RAM of the curved starts
+   was placed 35 to 48 tiles from its broadcast word register and its
+   step-offset adder, 8.1 ns of routing around one LUT. The placer does not
+   keep a generator's distributed RAM beside the rest of it, and no
+   constraint binds it. At release 1.1 every seed met every clock as well. The lowest memory figure is 134.3 MHz (129.8 in `runs/pnr-24`, where the synchronized engine reset through the cine writer's header decode kept 0.29 ns; in `runs/pnr-25` that path kept 0.97 ns). Bridge keeps 26% and conditioning 25% above their clocks, against 33% and 27% in `runs/pnr-24`, which was not examined. The placement moves with every netlist change: in
    `runs/pnr-23` an unbound event table missed transmit on one seed
    (153.4 MHz), and in `runs/pnr-25` conditioning and bridge lost 4 and 8
    MHz against `runs/pnr-24` with no change to their logic. The floorplan
@@ -108,8 +120,11 @@ are those of the release 1.1 run (`runs/release-1.1.md`, `4232596`).
    in `runs/pnr-14` to `runs/pnr-23`, so a netlist change can need new
    sites. Router2 diverges on this netlist (`runs/pnr-11`, `runs/pnr-12`),
    so the flow uses router1.
-2. **Logic above the plan.** 57,802 LUT4 positions (29,510 LUT4 and 14,146 CCU2C) and 61,986 flip-flops against the plan's 52,560 LUTs, counting
-   a CCU2C as two LUT4 positions. The figure of 57,596 that earlier README
+2. **Logic above the plan.** 54,557 LUT4 positions (27,841 LUT4 and 13,358 CCU2C) and 61,435 flip-flops against the plan's 52,560 LUTs, counting
+   a CCU2C as two LUT4 positions (57,802 at release 1.1; the staging RAMs
+   of the curved geometry took the place of the generators' offset
+   accumulators, and the design now has 988 distributed RAMs, which these
+   positions do not count). The figure of 57,596 that earlier README
    versions gave for `e12cf60` added the CCU2C count once too few; by the
    same count that netlist has 57,722. About 2,834 positions are the
    synchronous resets mapped to logic for routability (counted at
@@ -121,12 +136,17 @@ are those of the release 1.1 run (`runs/release-1.1.md`, `4232596`).
    still adds a CCU2C to feed the carry into each of about 1,590 chains. A
    carry mapping that starts each chain with a spare half of its own cell
    would save one cell on the 667 chains of odd width, and was not written.
-3. **Block RAM above the plan.** 182 of 208 against 154: the rotation tables
+3. **Block RAM above the plan.** 184 of 208 against 154, two of them the
+   curved start table: the rotation tables
    take one PDPW16KD per lane (two lanes cannot share one, since a lane
    reads 33 bits per pixel), the cine FIFOs four and the oscillator tables
    two.
-4. **Units out of context at the edge of their targets.** Every unit of
-   `flow/ooc/units.txt` meets its clock on seeds 1 to 4. The memory block keeps 0.006 ns on seed 2 (167.17 MHz against 167) and the frontend's `cond_clk` 0.04 ns on seed 3 (160.93 MHz against 160), in the capture control's flag enables. The memory
+4. **Units out of context at the edge of their targets.** In the release
+   2.0 run the whole engine missed 120 MHz on seed 4 (115.73 MHz) in the
+   pass-over decision of the curved geometry, and `76a5066` registers that
+   decision, which gives 125.91 MHz or more on every seed; the other units
+   of the list were not run again on `76a5066`. At release 1.1 every unit of
+   `flow/ooc/units.txt` met its clock on seeds 1 to 4. The memory block keeps 0.006 ns on seed 2 (167.17 MHz against 167) and the frontend's `cond_clk` 0.04 ns on seed 3 (160.93 MHz against 160), in the capture control's flag enables. The memory
    block passed only after three changes of the cine writer had each
    missed 167 MHz on one or two seeds on paths they did not touch
    (`runs/ooc-units.md`, Engine reset of the cine writer), so its figures
@@ -246,8 +266,8 @@ are those of the release 1.1 run (`runs/release-1.1.md`, `4232596`).
     modelled.
 19. **Netlist simulation time.** The netlist testbench build takes 25 to 87
     minutes, so `make sim-netlist` is part of `make release`, not CI.
-20. **Line coverage.** 97.5% of the RTL lines over the unit benches and the 44 CI cases. The lowest files are `distance_ring.sv` and `rotation_table.sv` (function bodies that get no count, `runs/coverage.md`). `make coverage` is not part of CI.
-21. **CI time depends on the load of the machine.** `.ci/run` took 871 s at `bfd7869` on an otherwise idle machine and 1,047 s at `54a1006` beside six out-of-context runs. `make sim-ci` now runs 44 cases (855 s at `6d9e2ff` beside eight out-of-context runs), and `.ci/run` was not run again on the release commit, whose release run passed every CI stage. Synthesis runs on
+20. **Line coverage.** 97.5% of the RTL lines over the unit benches and the 44 CI cases at release 1.1; the coverage of the curved RTL had not been measured when this was written. The lowest files are `distance_ring.sv` and `rotation_table.sv` (function bodies that get no count, `runs/coverage.md`). `make coverage` is not part of CI.
+21. **CI time depends on the load of the machine.** `.ci/run` took 871 s at `bfd7869` on an otherwise idle machine, and 1,257 s at `7cf2adf` on the machine of the release 2.0 run beside three other runs. `make sim-ci` now runs 51 cases, and planted fault 6 rebuilds the testbench in its copy (826 s beside the release run). Synthesis runs on
     one core, and the testbench build takes 200 to 470 s, most of it in
     compiling the one C++ file that holds the coroutine of every case. No
     case was cut and no planted fault dropped to meet the aim.
@@ -344,3 +364,35 @@ are those of the release 1.1 run (`runs/release-1.1.md`, `4232596`).
     pixel in the output skid, the testbench's own frame checks of
     `host_stall` passed and only its `FRAMES_DROPPED` check and the
     `pixel_frame_kept` assertion failed.
+39. **Curved table read-back.** `GEOM_TABLE` is write-only, so a host
+    cannot check what it wrote. The held fields 0 to 2 and the table take
+    no domain reset, so an engine reset between field 2 and field 3 stores
+    the entry correctly (`curved_engine_reset`), but a wrong write is not
+    visible until the image shows it. Lanes whose grid difference lies
+    between `GEOM_LAST` and 511 read entries the host may never have
+    written; their weight is 0, and no configuration has such a lane.
+40. **Curved host rules not enforced.** The table is read while an event
+    runs, so you must clear `RUN` and wait 10 ms before writing it
+    (`doc/interface.rst`, Programming a convex probe). No register shows
+    that the engine is idle. After an engine reset in curved mode the
+    engine passes over events until event 0, but the image registers
+    return to their reset values, and if `RUN` stays set an event 0 can
+    come before you have written them again (as in linear mode).
+41. **Curved test coverage.** `curved_frame` leaves row slots empty by
+    holding `px_free` at 0 in bursts, a testbench force, because no memory
+    stall of a 16 x 64 image reaches the engine (the accumulator drops
+    frames rather than wait for the host). `curved_edges` runs with
+    `APOD_FNUM` 0, because the chords at grid difference 382 exceed twice
+    the depth on all 64 rows at any larger F-number, so the aperture
+    compare at the largest differences is not exercised there. The model
+    does not model the events passed over after a `GEOM` write; the
+    testbench checks them itself.
+42. **Curved transmit step offset by load order.** The transmit generator
+    follows each column's step offset by the order in which a group loads
+    its eight columns, one per ring turn, as `load_column` already does.
+    A partial load would misplace it, which only a simulation check would
+    see.
+43. **Curved lateral figures are rough.** The curved main lobe is about
+    0.35 mm wide, narrower than a column of the full-size sector (0.38 to
+    0.60 mm), so the model measures it on a grid of one step per column
+    and the lobe still covers only 1.1 to 1.8 columns (`runs/model-figures.md`).
