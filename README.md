@@ -42,7 +42,7 @@ Icarus Verilog 13, GNU make and Python 3 with NumPy and pytest.
 | `make unit` | unit testbenches against the model's vectors |
 | `make sim-ci` | top-level testbench cases of the reduced configuration |
 | `make sim CASE=name` | one top-level case, its log in `build/sim/logs` |
-| `make synth` | whole-design synthesis and the full-width check |
+| `make synth` | whole-design synthesis, the full-width check, and the delay generation modules synthesized alone and checked against a tenth above release 1.1 (`runs/delay-logic.md`) |
 | `make pack` | nextpnr-ecp5 packing for LFE5U-85F CABGA756, with the floorplan applied |
 | `make mutants` | planted faults of `tests/mutations.csv`, each must be caught |
 | `make pnr SEED=n` | place and route of one seed, then the timing and hold check, the crossing check, the skew report, the I/O report with the input delays and interface budgets, and `ecppack` |
