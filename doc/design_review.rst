@@ -37,7 +37,10 @@ requirements and the changed specification (findings 34 to 41). That reviewer
 simulated every table index from 0 to 511 over 512 rows for radii of 40 to
 60 mm and every depth step, found no row needing more than six digits and an
 integer path within 1.23 ``u`` of the exact geometry, and found the pass-over
-at event 0 to hold with the accumulator and cine rules.
+at event 0 to hold with the accumulator and cine rules. The tests named in
+rows 29 to 41 ran and passed in the release 2.0 run at ``50512d6``
+(``make pytest``, ``make unit`` and ``make sim-ci``), and so did the logic
+check of ``make synth``.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +235,7 @@ at event 0 to hold with the accumulator and cine rules.
      - Changing ``GEOM_RHO`` or the table without a ``GEOM_MODE`` write started no pass-over, so a frame stopped at event 8 and finished with a new table was 7.7 samples off. The time after which no event is in the engine was not stated.
      - moderate
      - A write to any ``GEOM`` register or table entry passes over events to the next event 0. The specification gives the order of writes and the 10 ms wait after clearing ``RUN``.
-     - ``curved_restart``
+     - ``curved_restart``, and the engine unit bench, which writes each ``GEOM`` register and a table entry in turn
    * - 38
      - An engine reset between events 5 and 6 of a curved frame returned ``GEOM_MODE`` to 0, and events 6 to 15 were added in linear mode.
      - moderate
