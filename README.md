@@ -95,7 +95,7 @@ row names another.
 | Testbench line coverage 90% | release 1.1 figure | 97.5% at `4232596`; not finished in the release 2.0 run when this was written |
 | Netlist smoke test | release 1.1 figure | reduced case, 6 checks passed at `4232596`; not finished in the release 2.0 run when this was written |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus`, 11 checks passed |
-| CI near 20 minutes | see known issue 21 | `.ci/run` took 1,257 s at `7cf2adf` on this machine beside three other runs |
+| CI near 20 minutes | not met under load | `.ci/run` in a clean clone of `bac51db` with an empty `HOME` passed 10 of 10 stages in 2,403 s beside the release 2.0 run; 1,257 s at `7cf2adf` beside three other runs (known issue 21) |
 
 ## Known issues
 
@@ -267,7 +267,7 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
 19. **Netlist simulation time.** The netlist testbench build takes 25 to 87
     minutes, so `make sim-netlist` is part of `make release`, not CI.
 20. **Line coverage.** 97.5% of the RTL lines over the unit benches and the 44 CI cases at release 1.1; the coverage of the curved RTL had not been measured when this was written. The lowest files are `distance_ring.sv` and `rotation_table.sv` (function bodies that get no count, `runs/coverage.md`). `make coverage` is not part of CI.
-21. **CI time depends on the load of the machine.** `.ci/run` took 871 s at `bfd7869` on an otherwise idle machine, and 1,257 s at `7cf2adf` on the machine of the release 2.0 run beside three other runs. `make sim-ci` now runs 51 cases, and planted fault 6 rebuilds the testbench in its copy (826 s beside the release run). Synthesis runs on
+21. **CI time depends on the load of the machine.** `.ci/run` took 871 s at `bfd7869` on an otherwise idle machine, 1,257 s at `7cf2adf` beside three other runs, and 2,403 s at `bac51db` beside the release 2.0 run (sim-ci 1,970 s, mutants 1,511 s). It was not timed on an idle machine with the curved cases. `make sim-ci` now runs 51 cases, and planted fault 6 rebuilds the testbench in its copy (826 s beside the release run). Synthesis runs on
     one core, and the testbench build takes 200 to 470 s, most of it in
     compiling the one C++ file that holds the coroutine of every case. No
     case was cut and no planted fault dropped to meet the aim.
