@@ -8,8 +8,8 @@ of `RELEASE_LANES` on one 15-core machine, beside a few other runs, so each
 wall time includes the load of the others (load average near 60 for the
 first hour).
 
-The run did not pass every stage. `make ooc` failed on one clock of one
-unit: the whole engine out of context reached 115.73 MHz on seed 4 against
+The run passed 16 of 17 stages in 9,185 s of its longest lane and ended
+with `make release` failing. `make ooc` failed on one clock of one unit: the whole engine out of context reached 115.73 MHz on seed 4 against
 120 (134.95, 138.77 and 136.91 MHz on seeds 1 to 3). Every other unit and
 clock of the list passed on every seed. The cause was the pass-over decision
 of the curved geometry in the engine control's event-start logic, and the
@@ -33,15 +33,37 @@ own on a commit with the fix.
 | sim-icarus | pass | 95 s | 11 checks, no unknown control output |
 | pnr-seeds | pass | 4,127 s | all four seeds meet every clock, 0 of 6 post-route steps failed on each |
 | ooc | **fail** | 3,732 s | 24 of 25 units on seeds 1 to 4; engine seed 4 at 115.73 MHz against 120 |
-| sim-netlist | not finished when this record was written | | |
-| coverage | not finished when this record was written | | |
-| sim-full | not finished when this record was written | | linear `full_cine` and curved `full_curved_cine` side by side |
+| sim-netlist | pass | 2,113 s | reduced case on the netlist, 6 checks passed |
+| coverage | pass | 5,000 s | 97.5% of the RTL lines, at least 90% required |
+| sim-full | pass | 9,185 s | linear `full_cine` and curved `full_curved_cine` side by side, each three full-size frames of 33.3328 ms, no event held back, 510 checks, two cine reads |
 
 ```
 ooc: FAILED engine seed 4: clk 115.73 misses 120 MHz
 ooc: 1 faults in 25 units
-stage ooc: FAILED in 3732 s
+---- stage sim-full: pass in 9185 s
+---- stage ooc: fail in 3732 s
+stages: 16 passed, 1 failed
 ```
+
+## Full-size runs
+
+Both cases ran 52 events: three frames at 30 frames a second with the cine
+loop recording, then two host reads of the loop.
+
+| Figure (frame 2) | Linear `full_cine` | Curved `full_curved_cine` |
+| --- | ---: | ---: |
+| Frame period | 33.3328 ms | 33.3328 ms |
+| Events held back | 0 | 0 |
+| Accumulation | 365.7 MB/s | 365.7 MB/s |
+| Cine write | 62.9 MB/s | 62.9 MB/s |
+| Output | 11.9 MB/s | 12.1 MB/s |
+| Total, memory busy | 440.5 MB/s, 44.0% | 440.7 MB/s, 44.1% |
+| Frames compared bit-exact | 3 of 3 | 3 of 3 |
+| Checks | 510 passed | 510 passed |
+
+The curved case uses the `full_curved` configuration (192 x 512 sector,
+`IMG_DZ` 28, targets at 20, 40 and 60 mm and speckle), whose table of 383
+entries is written with the rest of its registers before `RUN`.
 
 ## Routed seeds
 
