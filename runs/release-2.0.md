@@ -8,7 +8,7 @@ of `RELEASE_LANES` on one 15-core machine, beside a few other runs, so each
 wall time includes the load of the others (load average near 60 for the
 first hour).
 
-The run passed 16 of 17 stages in 9,185 s of its longest lane and ended
+The run passed 16 of 17 stages, the longest of them sim-full in 9,185 s, and ended
 with `make release` failing. `make ooc` failed on one clock of one unit: the whole engine out of context reached 115.73 MHz on seed 4 against
 120 (134.95, 138.77 and 136.91 MHz on seeds 1 to 3). Every other unit and
 clock of the list passed on every seed. The cause was the pass-over decision
