@@ -1045,6 +1045,8 @@ transmit domain (see :doc:`clocks`, Reset tree). Counting that edge as edge
    * - ``k + 3``
      - ``rb_valid`` is high from this edge for a request first seen high at edge ``k``, for ``k`` of 2 or later.
 
-The acknowledge of an access that was run rises ``READ_CYCLES`` edges after
-the edge at which the register logic took it (1, and 2 in the transmit
-domain).
+In the transmit domain the access passes one more register before the
+sequencer, which takes it one edge later (edge 5 after a reset). The
+acknowledge of an access that was run rises one edge after the edge at
+which the register logic took it, and two edges after it in the transmit
+domain.

@@ -606,6 +606,12 @@ Both tables instantiate PDPW16KD with its output register on, because Yosys
 never sets that register on an inferred block RAM. A word leaves the RAM
 0.74 ns after the clock, two cycles after its address, and goes to the group
 copies of the delay word, the multiplexer shifter or the read data. A register read
-of a table therefore returns its word two cycles after ``rb_valid``, and the
-``regbus_cdc`` of this domain takes read data one cycle later than the other
-domains (parameter ``READ_CYCLES`` = 2).
+of a table therefore returns its word two cycles after ``rb_valid``.
+
+The access itself passes a register next to the sequencer (``access_stage``
+in ``beamformer_top``), because the crossing is placed toward the bridge and
+the sequencer decodes the address in several logic levels behind it. In
+the release 2.0 run that decode missed 160 MHz on one seed by 0.05 ns and
+was the worst transmit path on two more. The ``regbus_cdc`` of this domain
+therefore takes read data two cycles later than the other domains
+(parameter ``READ_CYCLES`` = 3).

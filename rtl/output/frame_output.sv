@@ -277,10 +277,32 @@ module frame_output #(
             fifo_room <= !fifo_full && (fifo_level <= (FIFO_DEPTH_LOG2 + 1)'(FIFO_DEPTH - 8));
     end
 
+    // Hold the last row of the half being read in a register of its own.
+    // The half's entry is written at its group start, long before the half
+    // is full, so the copy taken while idle is the entry for the whole read,
+    // and the distributed RAM read stays off the row compare.
+    logic [8:0] read_last_row;
+    logic at_last_row;
+
+    always_ff @(posedge clk) begin
+        if (read_state == READ_IDLE)
+            read_last_row <= half_last_row[read_half];
+    end
+
+    assign at_last_row = read_row == read_last_row;
+
+`ifndef SYNTHESIS
+    // check the held last row against the half's entry
+    always @(posedge clk) begin : last_row_check
+        if (!pixel_rst && read_state != READ_IDLE && read_last_row != half_last_row[read_half])
+            $error("%m: last_row_held failed, held row %0d against %0d of half %0d",
+                   read_last_row, half_last_row[read_half], read_half);
+    end
+`endif
+
     assign read_issue = (read_state == READ_BYTES) && fifo_room;
     assign read_address = {read_half, read_column, read_row};
-    assign release_half = read_issue && (read_column == 3'd7)
-                          && (read_row == half_last_row[read_half]);
+    assign release_half = read_issue && (read_column == 3'd7) && at_last_row;
 
     // build the header words of the first group
     logic [31:0] header_word;
@@ -288,7 +310,7 @@ module frame_output #(
     logic [31:0] flag_mask;
 
     assign header_columns = {8'd0, half_groups[read_half], 3'b000};
-    assign header_rows = 16'(half_last_row[read_half]) + 16'd1;
+    assign header_rows = 16'(read_last_row) + 16'd1;
     always_comb begin
         for (int f = 0; f < 4; f++)
             flag_mask[8*f +: 8] = {8{half_flags[read_half][f]}};
@@ -364,7 +386,7 @@ module frame_output #(
 
                 default: begin
                     if (read_issue) begin
-                        if (read_row != half_last_row[read_half]) begin
+                        if (!at_last_row) begin
                             read_row <= read_row + 1'b1;
                         end else begin
                             read_row <= '0;

@@ -125,8 +125,13 @@ module beamformer_top #(
             .clk(domain_clk[d]), .rst_in(domain_rst[d]), .rst(domain_side_rst)
         );
 
-        // the transmit tables answer from their RAM output registers, one cycle later
-        regbus_cdc #(.DOMAIN(DOMAIN_CODE[4*d +: 4]), .READ_CYCLES(d == 1 ? 2 : 1)) crossing (
+        logic        access_valid, access_write;
+        logic [15:0] access_addr;
+        logic [31:0] access_wdata;
+
+        // The transmit tables answer from their RAM output registers, one
+        // cycle later, and the transmit access passes one more register.
+        regbus_cdc #(.DOMAIN(DOMAIN_CODE[4*d +: 4]), .READ_CYCLES(d == 1 ? 3 : 1)) crossing (
             .m_clk(bridge_clk),
             .m_rst(bridge_side_rst),
             .m_req(m_req[d]),
@@ -137,12 +142,45 @@ module beamformer_top #(
             .m_rdata(m_rdata[d]),
             .s_clk(domain_clk[d]),
             .s_rst(domain_side_rst),
-            .rb_valid(rb_valid[d]),
-            .rb_write(rb_write[d]),
-            .rb_addr(rb_addr[d]),
-            .rb_wdata(rb_wdata[d]),
+            .rb_valid(access_valid),
+            .rb_write(access_write),
+            .rb_addr(access_addr),
+            .rb_wdata(access_wdata),
             .rb_rdata(rb_rdata[d])
         );
+
+        // Register the transmit access next to the sequencer. The crossing
+        // is pulled toward the bridge, and the sequencer decodes the address
+        // and write data in several logic levels behind it (runs/release-2.0.md).
+        if (d == 1) begin : access_stage
+            logic        staged_valid, staged_write;
+            logic [15:0] staged_addr;
+            logic [31:0] staged_wdata;
+
+            always_ff @(posedge domain_clk[d] or posedge domain_side_rst) begin
+                if (domain_side_rst) begin
+                    staged_valid <= 1'b0;
+                    staged_write <= 1'b0;
+                    staged_addr <= '0;
+                    staged_wdata <= '0;
+                end else begin
+                    staged_valid <= access_valid;
+                    staged_write <= access_write;
+                    staged_addr <= access_addr;
+                    staged_wdata <= access_wdata;
+                end
+            end
+
+            assign rb_valid[d] = staged_valid;
+            assign rb_write[d] = staged_write;
+            assign rb_addr[d] = staged_addr;
+            assign rb_wdata[d] = staged_wdata;
+        end else begin : access_direct
+            assign rb_valid[d] = access_valid;
+            assign rb_write[d] = access_write;
+            assign rb_addr[d] = access_addr;
+            assign rb_wdata[d] = access_wdata;
+        end
     end
 
     // the spare domain never answers, so its requests time out

@@ -424,3 +424,23 @@ loaded as the request leaves the queue) was not planted, because it needs
 a domain that leaves a long reset within two cycles of the time-out, which
 neither case places. A reset that asserts on the very edge of a take is not
 modelled, since the case asserts it 1 ns after the edge.
+
+## Held last row of the output reader
+
+The frame output reader compares its row with a registered copy of the
+half's last row (`read_last_row`), taken while the reader is idle, instead
+of reading the two-entry field RAM behind `read_half`. That RAM read set the
+worst memory-clock path on seeds 1 and 3 of the release 2.0 run at `fbcb0b9`
+(8.27 ns against 8.0 on seed 3). The assertion `last_row_held` fails when
+the copy differs from the entry of the half being read.
+
+The fault below was planted in a scratch copy of the tree outside the
+repository and run with `make unit-output`.
+
+| File | Planted fault | Bench result | Assertion that fired |
+| --- | --- | --- | --- |
+| `rtl/output/frame_output.sv` | the copy taken from the other half | output bench, time-out with 720 of 2,712 words, 4 passed, 2 failed | `last_row_held`, 9,488 errors from 11.9 us |
+
+```
+[11916000] %Error: frame_output.sv:298: Assertion failed in tb_output.dut.last_row_check: tb_output.dut.last_row_check: last_row_held failed, held row 31 against 63 of half 1
+```
