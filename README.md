@@ -48,7 +48,7 @@ Icarus Verilog 13, GNU make and Python 3 with NumPy and pytest.
 | `make pnr SEED=n` | place and route of one seed, then the timing and hold check, the crossing check, the skew report, the I/O report with the input delays and interface budgets, and `ecppack` |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make ooc` | every unit placed and routed alone at a third above its clock, seeds 1 to 4 (`runs/ooc-units.md`) |
-| `make model` | Murphi models of the accumulation protocol (needs the rumur package) |
+| `make model` | Murphi models of the accumulation protocol (needs the rumur package, which it installs with apt-get when run as root) |
 | `make sim-full` | full-size frames in Verilator with the cine loop recording |
 | `make sim-icarus` | four-state smoke run in Icarus |
 | `make sim-netlist` | reduced case on the synthesized netlist |
