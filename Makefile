@@ -113,7 +113,7 @@ pnr: synth
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SYNTH_JSON) --lpf $(LPF) --seed $(SEED) --placer $(PLACER) \
 	    --router $(ROUTER) $(ROUTER_FLAGS) --textcfg $(PNR_DIR)/$(TOP).config \
 	    --report $(PNR_DIR)/report.json --sdf $(PNR_DIR)/routed.sdf \
-	    --placed-svg $(PNR_DIR)/placement.svg --pre-pack scripts/carry_outputs.py --pre-place scripts/floorplan.py --pre-route scripts/pattern_toggle.py \
+	    --placed-svg $(PNR_DIR)/placement.svg --pre-pack scripts/carry_outputs.py --pre-place scripts/floorplan.py --pre-route scripts/pattern_toggle.py --pre-route scripts/bridge_clock_route.py \
 	    --post-route scripts/nextpnr_net_delays.py -l $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/floorplan.txt; \
 	    echo $$? > $(PNR_DIR)/nextpnr.status
 	cat $(PNR_DIR)/floorplan.txt

@@ -50,9 +50,16 @@ the next pixel for the transmit generator. The transmit generator adds its
 distance and phase, and the word reaches the lanes through one root copy,
 four group copies and one copy per lane. The delay generator fields pass one
 register less before the root than the transmit fields, so they reach a
-generator one cycle ahead of their pixel, which leaves a cycle for the
-staging RAM read. No signal crosses the die in one cycle, and the pixel
-pipeline never stalls once a row is issued.
+generator one cycle ahead of their pixel. The column address of the staging
+RAM read is copied into each lane straight from the root, one cycle before
+the lane's word, and the generator registers the RAM output, so the read
+takes a cycle of its own: the placer scatters a generator's staging RAMs,
+and a path from the word through a RAM into the ring and the aperture
+compare took two long routes (``runs/release-2.0.md``). The assertion
+``staging_read_early`` checks on every issued or loading pixel that the
+registered read equals the RAM at the word's own column. No signal crosses
+the die in one cycle, and the pixel pipeline never stalls once a row is
+issued.
 
 A lane adds the transmit and receive distances, forms the weight and the bank
 addresses, reads the line store, interpolates, rounds to 17 bits and rotates
@@ -199,12 +206,14 @@ aperture limit. A cycle that issues no row gives a step of 0 without ``B``.
    * - last write into a staging RAM
      - 540 or 541
    * - earliest staging RAM read of the group (its first row)
-     - 544 or 545
+     - 543 or 544
 
 The earlier figure of each pair holds when the pulse falls on the first
 cycle of a start. The control decides the first row of a group only when
 both ``ready`` flags are high and clears them with ``group_take``. The first
-read of a group therefore comes at least three cycles after its last write.
+read of a group therefore comes at least two cycles after its last write,
+the read being registered one cycle before the pixel's word reaches the
+generator.
 
 Geometry changes
 ~~~~~~~~~~~~~~~~

@@ -334,8 +334,13 @@ Bridge bus at 100 MHz
 ---------------------
 
 The bridge drives ``bridge_clk`` and samples and drives its bus on the rising
-edge. In the image, ``bridge_clk`` enters on E17, reaches its DCCA after
-0.574 ns (routed, every seed) and drives the global network without a PLL.
+edge. In the image, ``bridge_clk`` enters on E17 (PCLKT1_1) and reaches its
+DCCA at X67/Y0/TDCC1 through general routing, which router1 chose by
+congestion: 0.574 ns on most seeds and 0.946 ns on one, which moved the
+capture by 0.372 ns and failed the hold budget below. The pre-route script
+``scripts/bridge_clock_route.py`` therefore binds and locks the route of
+least delay, 0.574 ns, before router1 runs, and fails the run when no route
+within 0.600 ns exists. The clock drives the global network without a PLL.
 Every data bit, ``bridge_txe_n``, ``bridge_rxf_n`` and the three strobes sit
 in I/O registers on that clock. The bus enable is the exception. It comes from
 the flop ``bridge_data_oe`` through an inverting LUT, and its routed delay

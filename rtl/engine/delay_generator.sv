@@ -13,10 +13,12 @@ module delay_generator (
     input  logic [3:0]  start_address,
     input  logic [35:0] start_data,
 
-    // per pixel, one cycle ahead of the pixel at s0
+    // per pixel, one cycle ahead of the pixel at s0, and the column
+    // address one cycle earlier still for the registered staging RAM read
     input  logic        load,
     input  logic        row,
     input  logic [3:0]  address,
+    input  logic [3:0]  read_address,
     input  logic [21:0] step,
     input  logic [15:0] aperture_limit,
 
@@ -44,17 +46,25 @@ module delay_generator (
             start_low[start_address] <= start_data[33:0];
     end
 
-    // read the column of the pixel entering s0
+    // Read the column of the pixel entering s0 one cycle early into a
+    // register, so that no path runs from the broadcast word through a
+    // staging RAM into the ring, the step adder and the aperture compare.
+    // The placer scatters the staging RAMs of one generator, and that path
+    // took two long routes around the RAM (runs/release-2.0.md).
     logic [35:0] high;
     logic [33:0] low;
+
+    always_ff @(posedge clk) begin
+        high <= start_high[read_address];
+        low <= start_low[read_address];
+    end
+
     logic        start_distant;
     logic [15:0] start_radius;
     logic [15:0] start_phase;
     logic [15:0] start_remainder;
     logic [20:0] step_offset;
 
-    assign high = start_high[address];
-    assign low = start_low[address];
     assign {start_distant, start_radius, start_phase} = high[35:3];
     assign start_remainder = {high[2:0], low[33:21]};
     assign step_offset = low[20:0];
@@ -85,5 +95,14 @@ module delay_generator (
         .phase,
         .distant
     );
+
+`ifndef SYNTHESIS
+    // The early read gives the column of `address` as the RAM holds it now:
+    // no start write may land between the read and its use.
+    always @(posedge clk) begin : staging_read_check
+        if ((load || row) && (high !== start_high[address] || low !== start_low[address]))
+            $error("%m: staging_read_early failed, column %0d", address);
+    end
+`endif
 
 endmodule

@@ -246,6 +246,7 @@ module engine (
 
     for (genvar c = 0; c < 32; c++) begin : channel
         broadcast_t  word;
+        logic [3:0]  read_address;
         logic        start_write;
         start_word_t start_word;
         logic [15:0] radius, radius_phase;
@@ -253,12 +254,17 @@ module engine (
 
         initial begin
             word = '0;
+            read_address = '0;
             start_write = 1'b0;
         end
 
+        // The staging RAM read address is taken from the root one cycle
+        // before the word, a copy of each lane's own so that it sits by the
+        // RAMs it addresses.
         (* keep *)
         always_ff @(posedge clk) begin
             word <= fanout[c / 8].copy;
+            read_address <= {root.half, root.column};
             start_write <= fanout[c / 8].start_write[c % 8];
             start_word <= fanout[c / 8].start_word;
         end
@@ -269,7 +275,7 @@ module engine (
             .setup_kappa(word.step[15:0]),
             .start_write, .start_beat(start_word.beat), .start_address(start_word.address),
             .start_data(start_word.data),
-            .load(word.load), .row(word.row), .address({word.half, word.column}),
+            .load(word.load), .row(word.row), .address({word.half, word.column}), .read_address,
             .step(word.step), .aperture_limit(word.limit),
             .radius, .phase(radius_phase), .distant(radius_distant), .in_aperture
         );

@@ -444,3 +444,30 @@ repository and run with `make unit-output`.
 ```
 [11916000] %Error: frame_output.sv:298: Assertion failed in tb_output.dut.last_row_check: tb_output.dut.last_row_check: last_row_held failed, held row 31 against 63 of half 1
 ```
+
+## Early staging RAM read of the delay generators
+
+Each delay generator reads its staging RAM one cycle before the pixel's word
+arrives, at a column address that each lane copies from the root of the
+broadcast, and registers the result. Before, the word's own column bits
+addressed the RAM and its output ran on into the ring, the step adder and
+the aperture compare in the same cycle; on seed 4 of the release 2.0 run at
+`67adca3` that path took 11.66 ns against the 11.11 ns engine clock, 10.37 ns
+of it routing, with lane 27's RAM 41 tiles left of and 51 tiles above its
+word register and its load. The assertion `staging_read_early` fails when,
+on a pixel that issues a row or loads a column start, the registered read
+differs from the RAM at the word's own column.
+
+The fault below was planted in the work tree, run with `make unit-engine`
+and taken out again.
+
+| File | Planted fault | Bench result | Assertion that fired |
+| --- | --- | --- | --- |
+| `rtl/engine/engine.sv` | the read address copied from the group copy, one cycle late | engine bench failed, exit 1 | `staging_read_early`, in every lane from 11.57 us |
+
+```
+[11573148] %Error: delay_generator.sv:104: Assertion failed in tb_engine.dut.channel[0].generator.staging_read_check: tb_engine.dut.channel[0].generator.staging_read_check: staging_read_early failed, column 0
+```
+
+With the fault taken out, the engine bench passed 551 checks in both
+geometries and no assertion fired.
