@@ -38,7 +38,7 @@ simulated every table index from 0 to 511 over 512 rows for radii of 40 to
 60 mm and every depth step, found no row needing more than six digits and an
 integer path within 1.23 ``u`` of the exact geometry, and found the pass-over
 at event 0 to hold with the accumulator and cine rules. The tests named in
-rows 29 to 41 ran and passed in the release 2.0 run at ``50512d6``
+rows 29 to 41 ran and passed in the release 2.0 run at ``ff5f214``
 (``make pytest``, ``make unit`` and ``make sim-ci``), and so did the logic
 check of ``make synth``.
 

@@ -345,7 +345,7 @@ Every data bit, ``bridge_txe_n``, ``bridge_rxf_n`` and the three strobes sit
 in I/O registers on that clock. The bus enable is the exception. It comes from
 the flop ``bridge_data_oe`` through an inverting LUT, and its routed delay
 from the clock pad to the enable of each data pad, global tree excluded, is
-2.46 to 5.78 ns on the four seeds.
+2.46 to 5.78 ns on the four seeds of ``runs/pnr-09`` and has not been read since.
 
 .. list-table:: Bridge figures (assumed, no bridge data sheet is in the repository)
    :header-rows: 1

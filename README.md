@@ -61,67 +61,71 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 ## Status
 
 Release 2.0 adds the curved-array geometry (`doc/specification.rst`,
-Curved arrays) on the pins of release 1.1, and it is not released yet. Its
-release run (`runs/release-2.0.md`, `make release` in a clean clone of
-`50512d6` with an empty build folder and an empty `HOME`) passed 16 of 17
-stages and failed one: `make ooc` timed the whole engine at 115.73 MHz on
-seed 4 against 120. The
-fix, a registered pass-over decision in the engine control (`76a5066`),
-brings that seed to 125.91 MHz and passed the engine unit bench, 14
-top-level cases and the engine, control and start unit out of context on
-seeds 1 to 4 (`runs/ooc-units.md`), but has had no release run. The current
-release is therefore still 1.1 (`runs/release-1.1.md`, `4232596`, all 17
-stages passed). Every figure below comes from the release 2.0 run unless its
-row names another.
+Curved arrays) on the pins of release 1.1, and it is released: its release
+run (`runs/release-2.0.md`, `make release` in a clean clone of `ff5f214`
+with an empty build folder and an empty `HOME`, on a new machine) passed
+17 of 17 stages. Four earlier release runs of release 2.0 each failed one
+stage (`50512d6` ooc, `fbcb0b9` and `67adca3` pnr-seeds, `5fe0d8d` model on
+a machine without rumur), and their causes and fixes are recorded in the
+same file. Release 1.1 is `runs/release-1.1.md` (`4232596`). Every figure
+below comes from the release 2.0 run at `ff5f214` unless its row names
+another, and the commits after it change only documents.
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
 | Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | 114 MULT18X18D (112 and 2 in the start unit), 32 IDDRX2F, 184 block RAMs (12 DP16KD, 172 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 3.8% | 27,841 LUT4 and 13,358 CCU2C, 54,557 LUT4 positions (LUT4 plus two per CCU2C), 61,435 flip-flops (known issue 2) |
-| Curved geometry with under a tenth more delay generation logic | met | 17,577 LUT4 positions against 21,020 at release 1.1 (-16.4%), 22,617 against 23,324 with distributed RAM counted (-3.0%), checked in `make synth` (`runs/delay-logic.md`) |
+| Logic about 52,600 LUTs (plan) | exceeded by 4.0% | 27,933 LUT4 and 13,361 CCU2C, 54,655 LUT4 positions (LUT4 plus two per CCU2C), 63,736 flip-flops (known issue 2) |
+| Curved geometry with under a tenth more delay generation logic | met | 17,564 LUT4 positions against 21,020 at release 1.1 (-16.4%), 22,604 against 23,324 with distributed RAM counted (-3.1%), checked in `make synth` (`runs/delay-logic.md`) |
 | Same pins as release 1.1 | met | `tests/test_pins_frozen.py` compares `constraints/pins.csv` and the LPF pin lines with digests of `4232596` |
 | Block RAM 154 (plan) | exceeded | 184 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`, 13 passed) |
 | Bit-exact against the model at every unit boundary | met in simulation | 9 of 9 unit benches (the engine bench in both geometries; the transmit bench with 12 listed misses, known issue 18) and 51 of 51 top-level cases, 7 of them curved |
 | Curved integer delays against the exact geometry | met in the model | largest error 0.0654 sample over the six curved configurations (`python3 -m model.curved_check`, `runs/model-figures.md`) |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms each in linear and in curved geometry, no event held back, 510 checks each, bit-exact (`make sim-full`) |
-| Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | linear 365.7 + 62.9 + 11.9 = 440.5 MB/s, 44.0% busy; curved 365.7 + 62.9 + 12.1 = 440.7 MB/s, 44.1% busy (`make sim-full`) |
-| Units a third faster than their clocks out of context | not met on `50512d6`, met on `76a5066` for the engine | 24 of 25 units on seeds 1 to 4; the engine 115.73 MHz on seed 4, 125.91 MHz or more on every seed after the fix (known issue 4) |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | all four seeds meet every clock with no hold violation; lowest over the seeds: conditioning 131.0, transmit 166.9, engine 93.3, memory 140.8, bridge 118.6, capture 132.2 MHz (known issue 1) |
+| Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | linear 365.7 + 62.9 + 11.8 = 440.4 MB/s, 44.0% busy; curved 365.7 + 62.9 + 12.1 = 440.7 MB/s, 44.1% busy (`make sim-full`) |
+| Units a third faster than their clocks out of context | met | every clock of the 25 units of `flow/ooc/units.txt` on seeds 1 to 4; the whole engine 121.29 to 144.63 MHz against 120 (`make ooc`, known issue 4) |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | all four seeds meet every clock with no hold violation; lowest over the seeds: conditioning 143.4, transmit 161.8, engine 117.5, memory 137.9, bridge 138.1, capture 152.9 MHz (known issue 1) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 52 of 52 rules on all four seeds |
-| Every external interface has a timing budget | met, on assumed figures | `doc/timing_budgets.rst`; bridge input margins 0.096 and 0.107 ns, front-end capture 0.438 and 0.423 ns, recomputed from the routed files of every seed (known issues 5 and 12) |
-| Bitstream packs | met | `ecppack --compress` on all four seeds (seed 1: 1,790,123 bytes) |
+| Every external interface has a timing budget | met, on assumed figures | `doc/timing_budgets.rst`; bridge input margins 0.096 and 0.107 ns, front-end capture 0.438 and 0.423 ns, recomputed from the routed files of every seed, with the bridge clock's pad route locked at 574 ps (known issues 5, 12 and 44) |
+| Bitstream packs | met | `ecppack --compress` on all four seeds (seed 1: 1,782,768 bytes) |
 | Accumulation protocol model-checked | met | `make model`: 6 passed (`runs/murphi.md`) |
 | Planted faults caught | met | `make mutants`: 6 of 6 caught, one in the curved start unit |
 | Testbench line coverage 90% | met | 97.5% (`make coverage`) |
 | Netlist smoke test | passes | `make sim-netlist`: reduced case, 6 checks passed |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus`, 11 checks passed |
-| CI near 20 minutes | not met under load | `.ci/run` in a clean clone of `bac51db` with an empty `HOME` passed 10 of 10 stages in 2,403 s beside the release 2.0 run; 1,257 s at `7cf2adf` beside three other runs (known issue 21) |
+| CI near 20 minutes | not met | `.ci/run` in a clean clone of `ff5f214` with an empty `HOME` passed 10 of 10 stages in 1,435 s with only the last 2 minutes of the release run beside it, and in 3,228 s beside the release run (known issue 21) |
 
 ## Known issues
 
 Each entry gives what is open and why. Targets are kept as the
 specification states them. Unless an entry names another run, its figures
-are those of the release 2.0 run (`runs/release-2.0.md`, `50512d6`), and
+are those of the release 2.0 run (`runs/release-2.0.md`, `ff5f214`), and
 entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
 
 1. **Routed timing margins.** Every seed of the release 2.0 run meets every
-   clock. The engine keeps only 3.6% on seed 3 (93.3 MHz against 90, 132.1
-   MHz lowest at release 1.1): lane 29's staging RAM of the curved starts
-   was placed 35 to 48 tiles from its broadcast word register and its
-   step-offset adder, 8.1 ns of routing around one LUT. The placer does not
-   keep a generator's distributed RAM beside the rest of it, and no
-   constraint binds it. At release 1.1 every seed met every clock as well. The lowest memory figure is 134.3 MHz (129.8 in `runs/pnr-24`, where the synchronized engine reset through the cine writer's header decode kept 0.29 ns; in `runs/pnr-25` that path kept 0.97 ns). Bridge keeps 26% and conditioning 25% above their clocks, against 33% and 27% in `runs/pnr-24`, which was not examined. The placement moves with every netlist change: in
-   `runs/pnr-23` an unbound event table missed transmit on one seed
-   (153.4 MHz), and in `runs/pnr-25` conditioning and bridge lost 4 and 8
-   MHz against `runs/pnr-24` with no change to their logic. The floorplan
-   binds the pattern samplers, the oscillator table RAMs, the event
-   tables, the pulser reset copy and its force-off LUT, and 17
+   clock. Transmit keeps the least, 1.1% on seed 1 (161.84 MHz against
+   160.03) and 2.0% on seed 4: on seed 1 a flop of the sequencer's fire
+   decision was placed near the bottom of the die at (65,86), 4.33 ns of
+   routing from the pulser timers under the top edge, and the floorplan
+   does not bind it. In the five release runs of release 2.0 a different
+   path set the lowest figure each time, and three of them failed a seed:
+   the transmit register decode behind its crossing (158.81 MHz at
+   `fbcb0b9`), the output reader's last-row RAM read (memory 120.98 MHz at
+   `fbcb0b9`) and a scattered staging RAM between a lane's word register and
+   its aperture compare (engine 85.75 MHz at `67adca3`, 93.3 MHz at
+   `50512d6`). Each was given a register (`5fe0d8d`, `ff5f214`), and the
+   engine now keeps 31% and memory 10% on their lowest seeds. At release 1.1
+   every seed met every clock as well. The placement moves with every
+   netlist change: in `runs/pnr-23` an unbound event table missed transmit
+   on one seed (153.4 MHz), and in `runs/pnr-25` conditioning and bridge
+   lost 4 and 8 MHz against `runs/pnr-24` with no change to their logic.
+   The floorplan binds the pattern samplers, the oscillator table RAMs, the
+   event tables, the pulser reset copy and its force-off LUT, and 17
    memory-clock RAMs to sites chosen from where the placer put their logic
    in `runs/pnr-14` to `runs/pnr-23`, so a netlist change can need new
    sites. Router2 diverges on this netlist (`runs/pnr-11`, `runs/pnr-12`),
    so the flow uses router1.
-2. **Logic above the plan.** 54,557 LUT4 positions (27,841 LUT4 and 13,358 CCU2C) and 61,435 flip-flops against the plan's 52,560 LUTs, counting
+2. **Logic above the plan.** 54,655 LUT4 positions (27,933 LUT4 and 13,361 CCU2C) and 63,736 flip-flops against the plan's 52,560 LUTs, counting
    a CCU2C as two LUT4 positions (57,802 at release 1.1; the staging RAMs
    of the curved geometry took the place of the generators' offset
    accumulators, and the design now has 988 distributed RAMs, which these
@@ -129,10 +133,11 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
    versions gave for `e12cf60` added the CCU2C count once too few; by the
    same count that netlist has 57,722. About 2,834 positions are the
    synchronous resets mapped to logic for routability (counted at
-   `80e8003`), and the flip-flops grew with the reset copies and the
-   frontend and transmit copies. The delay generators and lanes take 37,703
-   LUT4 positions against 27,200 (synthesis of `374b315`, the generators are
-   unchanged since). Their restoring multiplexers would have to move into
+   `80e8003`), and the flip-flops grew with the reset copies, the
+   frontend and transmit copies and the registered staging RAM reads of the
+   32 generators (74 flip-flops a lane). The delay generators and lanes took
+   37,703 LUT4 positions against 27,200 in the synthesis of `374b315`,
+   before the curved geometry, and were not counted together again. Their restoring multiplexers would have to move into
    hand-placed carry chains to come nearer (`doc/engine.rst`). The packer
    still adds a CCU2C to feed the carry into each of about 1,590 chains. A
    carry mapping that starts each chain with a spare half of its own cell
@@ -143,11 +148,13 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
    reads 33 bits per pixel), the cine FIFOs four and the oscillator tables
    two.
 4. **Units out of context at the edge of their targets.** In the release
-   2.0 run the whole engine missed 120 MHz on seed 4 (115.73 MHz) in the
-   pass-over decision of the curved geometry, and `76a5066` registers that
-   decision, which gives 125.91 MHz or more on every seed; the other units
-   of the list were not run again on `76a5066`. At release 1.1 every unit of
-   `flow/ooc/units.txt` met its clock on seeds 1 to 4. The memory block keeps 0.006 ns on seed 2 (167.17 MHz against 167) and the frontend's `cond_clk` 0.04 ns on seed 3 (160.93 MHz against 160), in the capture control's flag enables. The memory
+   2.0 run every unit of `flow/ooc/units.txt` met its clock on seeds 1 to 4,
+   but the whole engine keeps only 1.1% on seed 2 (121.29 MHz against 120),
+   the memory block 0.006 ns on seed 2 (167.17 MHz against 167) and the
+   frontend's `cond_clk` 0.04 ns on seed 3 (160.93 MHz against 160), in the
+   capture control's flag enables. In the run at `50512d6` the whole engine
+   missed on seed 4 (115.73 MHz) in the pass-over decision of the curved
+   geometry, which `76a5066` registers. The memory
    block passed only after three changes of the cine writer had each
    missed 167 MHz on one or two seeds on paths they did not touch
    (`runs/ooc-units.md`, Engine reset of the cine writer), so its figures
@@ -268,7 +275,7 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
 19. **Netlist simulation time.** The netlist testbench build takes 25 to 87
     minutes, so `make sim-netlist` is part of `make release`, not CI.
 20. **Line coverage.** 97.5% of the RTL lines over the 9 unit benches and the 51 CI cases. The lowest files are `distance_ring.sv` and `rotation_table.sv` (function bodies that get no count, `runs/coverage.md`). `make coverage` is not part of CI.
-21. **CI time depends on the load of the machine.** `.ci/run` took 871 s at `bfd7869` on an otherwise idle machine, 1,257 s at `7cf2adf` beside three other runs, and 2,403 s at `bac51db` beside the release 2.0 run (sim-ci 1,970 s, mutants 1,511 s). It was not timed on an idle machine with the curved cases. `make sim-ci` now runs 51 cases, and planted fault 6 rebuilds the testbench in its copy (826 s beside the release run). Synthesis runs on
+21. **CI time depends on the load of the machine.** `.ci/run` took 1,435 s at `ff5f214` on a machine that was otherwise idle but for the last 2 minutes of the release run (sim-ci 1,109 s and mutants 818 s in lanes side by side), against the aim of about 20 minutes, and 3,228 s at the same commit beside the release run (sim-ci 2,860 s, mutants 2,537 s). It took 871 s at `bfd7869`, before the curved cases, on an idle machine. `make sim-ci` now runs 51 cases, and planted fault 6 rebuilds the testbench in its copy. Synthesis runs on
     one core, and the testbench build takes 200 to 470 s, most of it in
     compiling the one C++ file that holds the coroutine of every case. No
     case was cut and no planted fault dropped to meet the aim.
@@ -281,8 +288,10 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
 23. **Transmit write and fire timing.** Register and table writes take
     effect one cycle after the access, the sequencer skips one table read
     after any write, and an event fires only while the pattern is locked
-    (`doc/transmit.rst`). The register address decode is four LUT levels
-    from the crossing flops; three would need `READ_CYCLES` of 3.
+    (`doc/transmit.rst`). The transmit domain's access passes one more
+    register beside the sequencer, so its register reads take `READ_CYCLES`
+    of 3 and its writes act one transmit cycle later than before
+    `5fe0d8d`.
 24. **Memory paths still deep.** The registered cine write burst is a carry
     chain and four LUTs, the accumulator's word pop is four LUT levels and
     about six across `memory_fifo`, the arbiter pick into the controller
@@ -397,3 +406,16 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
     0.35 mm wide, narrower than a column of the full-size sector (0.38 to
     0.60 mm), so the model measures it on a grid of one step per column
     and the lobe still covers only 1.1 to 1.8 columns (`runs/model-figures.md`).
+44. **Bridge clock route bound by script.** The bridge clock reaches its
+    global buffer from its PCLK pad through general routing, and router1
+    took 946 ps instead of 574 on one seed at `67adca3`, which failed the
+    bridge input hold budget by 0.265 ns. `scripts/bridge_clock_route.py`
+    now locks the least-delay route before routing. It holds only while the
+    packer puts that buffer at X67/Y0/TDCC1: from TDCC0 no route is shorter
+    than 600 ps (928 ps in `tests/test_bridge_clock_route.py`), and the
+    script then fails the run. The budget itself keeps 0.096 ns of setup and
+    0.107 ns of hold margin on assumed figures (known issue 5).
+45. **Routed files of two failed release runs not kept.** The release runs
+    at `fbcb0b9` and `67adca3` failed pnr-seeds, and their routed files were
+    not kept, so `runs/release-2.0.md` gives their figures and paths from
+    the logs read at the time, with no placement picture.

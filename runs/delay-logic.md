@@ -78,3 +78,32 @@ and is outside the bar.
 In the whole design the synthesis holds 27,841 LUT4 and 13,358 CCU2C
 (54,557 positions, 57,802 at release 1.1), 61,435 flip-flops, 988
 distributed RAMs, 184 block RAMs and 114 multipliers.
+
+## At the release 2.0 run (ff5f214)
+
+The release run's `make synth` gave the figures below. The generator now
+registers its staging RAM read (70 flip-flops more in each). The engine
+control has 13 LUT4 fewer than at `d7a18a0`; it changed in between (the
+registered pass-over decision of `76a5066`), and the difference was not
+traced further. Flip-flops are outside the bar.
+
+| Module | Count | LUT4 | CCU2C | DPR16X4 | FF | Positions | With RAM |
+| --- | ---: | ---: | ---: | ---: | ---: | ---: | ---: |
+| delay_generator | 32 | 176 | 163 | 26 | 563 | 502 | 658 |
+| start_unit | 1 | 327 | 56 | 8 | 520 | 439 | 487 |
+| engine_control | 1 | 527 | 160 | 0 | 984 | 847 | 847 |
+| engine_registers | 1 | 214 | 0 | 0 | 239 | 214 | 214 |
+| transmit_distance | 1 | 484 | 268 | 38 | 765 | 1,020 | 1,248 |
+
+    delay logic: positions  17564 against 21020 at release 1.1 (-16.4%, limit 23122) ok
+    delay logic: with RAM   22604 against 23324 at release 1.1 (-3.1%, limit 25656) ok
+
+| Delay generation logic | Release 1.1 | Release 2.0 | Change |
+| --- | ---: | ---: | ---: |
+| LUT4 positions | 21,020 | 17,564 | -16.4% |
+| With distributed RAM at 6 positions | 23,324 | 22,604 | -3.1% |
+| Flip-flops | 19,517 | 19,759 | +1.2% |
+
+In the whole design the synthesis holds 27,933 LUT4 and 13,361 CCU2C
+(54,655 positions), 63,736 flip-flops, 988 distributed RAMs, 184 block RAMs
+and 114 multipliers.

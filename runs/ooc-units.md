@@ -60,6 +60,28 @@ The stand-ins keep the module names and ports, so the RTL above them is
 unchanged. When a port list of `capture_unit` or `sdram_pads` changes, the
 stand-in must follow it, or the unit stops in elaboration.
 
+## Release 2.0 run (`ff5f214`)
+
+`make ooc` in the release 2.0 run (`runs/release-2.0.md`) met every clock of
+the 25 units on seeds 1 to 4 in 2,700 s. The units of the engine clock:
+
+| Unit | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+| --- | ---: | ---: | ---: | ---: | ---: |
+| engine | 120 | 142.29 | 121.29 | 137.55 | 144.63 |
+| delay_generator | 120 | 223.61 | 223.96 | 224.67 | 221.98 |
+| lane | 120 | 239.64 | 235.24 | 238.55 | 241.43 |
+| adder_tree | 120 | 235.96 | 228.15 | 230.31 | 217.06 |
+| transmit_distance | 120 | 184.16 | 188.93 | 182.52 | 175.59 |
+| start_unit | 120 | 153.92 | 152.88 | 150.94 | 151.63 |
+| engine_control | 120 | 176.65 | 182.78 | 183.52 | 185.77 |
+| cine_copy | 120 | 215.66 | 212.36 | 210.00 | 212.54 |
+
+The delay generator alone, with its staging RAM read registered, rose from
+214.78 to 224.01 MHz at `50512d6` to 221.98 to 224.67 MHz. The whole engine
+keeps 1.1% on seed 2; its worst path there was not examined. The frontend
+(`cond_clk` 160.93 MHz on seed 3 against 160) and the memory block (167.17
+MHz on seed 2 against 167) give the same figures as at `50512d6`.
+
 ## Engine with the curved geometry (`50512d6`, `76a5066`)
 
 The release 2.0 run (`runs/release-2.0.md`) timed the whole engine of
