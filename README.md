@@ -107,12 +107,12 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
    160.03) and 2.0% on seed 4: on seed 1 a flop of the sequencer's fire
    decision was placed near the bottom of the die at (65,86), 4.33 ns of
    routing from the pulser timers under the top edge, and the floorplan
-   does not bind it. In the five release runs of release 2.0 a different
-   path set the lowest figure each time, and three of them failed a seed:
-   the transmit register decode behind its crossing (158.81 MHz at
-   `fbcb0b9`), the output reader's last-row RAM read (memory 120.98 MHz at
-   `fbcb0b9`) and a scattered staging RAM between a lane's word register and
-   its aperture compare (engine 85.75 MHz at `67adca3`, 93.3 MHz at
+   does not bind it. Two of the four routed release runs of release 2.0
+   failed a seed, each time on a path that had passed before: the transmit
+   register decode behind its crossing (158.81 MHz at `fbcb0b9`), the
+   output reader's last-row RAM read (memory 120.98 MHz at `fbcb0b9`) and a
+   scattered staging RAM between a lane's word register and its aperture
+   compare (engine 85.75 MHz at `67adca3`; 93.3 MHz, a pass, at
    `50512d6`). Each was given a register (`5fe0d8d`, `ff5f214`), and the
    engine now keeps 31% and memory 10% on their lowest seeds. At release 1.1
    every seed met every clock as well. The placement moves with every
