@@ -300,6 +300,69 @@ def test_missing_dump_fails(tmp_path):
     assert result.returncode == 2
 
 
+def filled_dump(toggle_ps, buffer_ps):
+    # Filled toggle into sync_filled, two of its fields into the engine sample
+    cells = {
+        "pll_a": cell("EHXPLLL", {"CLKOP": ["out", "cond_clk"]}),
+        "pll_b": cell("EHXPLLL", {"CLKOP": ["out", "engine_clk"]}),
+        "gbuf_cond": cell("DCCA", {"CLKI": ["in", "cond_clk"], "CLKO": ["out", "cond_global"]}),
+        "gbuf_engine": cell("DCCA", {"CLKI": ["in", "engine_clk"], "CLKO": ["out", "engine_global"]}),
+        "toggle_ff": cell("TRELLIS_FF", {"CLK": ["in", "cond_global"], "Q": ["out", "frontend.filled_toggle"]}),
+        "buffer_ff": cell("TRELLIS_FF", {"CLK": ["in", "cond_global"], "Q": ["out", "frontend.filled_buffer"]}),
+        "index_ff": cell("TRELLIS_FF", {"CLK": ["in", "cond_global"], "Q": ["out", "frontend.filled_index[0]"]}),
+        "stage1_ff": cell("TRELLIS_FF", {"CLK": ["in", "engine_global"], "M": ["in", "frontend.filled_toggle"],
+                                         "Q": ["out", "engine.control.sync_filled.stage1"]}, synchronizer=True),
+        "to_ff": cell("TRELLIS_FF", {"CLK": ["in", "engine_global"], "M": ["in", "frontend.filled_buffer"],
+                                     "Q": ["out", "engine.control.filled_fields[25]"]}),
+        "index_sample_ff": cell("TRELLIS_FF", {"CLK": ["in", "engine_global"], "M": ["in", "frontend.filled_index[0]"],
+                                               "Q": ["out", "engine.control.filled_fields[10]"]}),
+    }
+    nets = {
+        "cond_clk": {"driver": ["pll_a", "CLKOP"], "users": [["gbuf_cond", "CLKI", 150.0]]},
+        "engine_clk": {"driver": ["pll_b", "CLKOP"], "users": [["gbuf_engine", "CLKI", 150.0]]},
+        "cond_global": {"driver": ["gbuf_cond", "CLKO"], "users": [["toggle_ff", "CLK", 100.0],
+                                                                   ["buffer_ff", "CLK", 100.0],
+                                                                   ["index_ff", "CLK", 100.0]]},
+        "engine_global": {"driver": ["gbuf_engine", "CLKO"], "users": [["stage1_ff", "CLK", 300.0],
+                                                                       ["to_ff", "CLK", 300.0],
+                                                                       ["index_sample_ff", "CLK", 300.0]]},
+        "frontend.filled_toggle": {"driver": ["toggle_ff", "Q"], "users": [["stage1_ff", "M", toggle_ps]]},
+        "frontend.filled_buffer": {"driver": ["buffer_ff", "Q"], "users": [["to_ff", "M", buffer_ps]]},
+        "frontend.filled_index[0]": {"driver": ["index_ff", "Q"], "users": [["index_sample_ff", "M", 3000.0]]},
+    }
+    return {"format": "routed-design-1", "delay_unit": "ps", "cells": cells, "nets": nets, "aliases": {}}
+
+
+def project_rows(*names):
+    # Read the rows at test time so that the bounds checked are the project's own
+    with open(os.path.join(ROOT, "constraints", "crossings.csv")) as handle:
+        rows = [line for line in handle if line.split(",", 1)[0] in names]
+    assert len(rows) == len(names)
+    return "".join(rows)
+
+
+def rule_result(stdout, name):
+    return next(line for line in stdout.splitlines() if line.startswith(name + " ")).rsplit("  ", 1)[-1]
+
+
+def test_late_filled_field_fails(tmp_path):
+    # A toggle routed in 1 ns is caught at once, so a buffer field still in flight after 13 ns is queued old
+    rules = project_rows("filled toggle", "filled fields")
+    result = run_check(tmp_path, rules, dump=filled_dump(1000.0, 13000.0), sdf=False)
+    print(result.stdout)
+    assert rule_result(result.stdout, "filled toggle") == "pass"
+    assert rule_result(result.stdout, "filled fields") == "FAIL"
+    assert result.returncode == 1
+
+
+def test_filled_fields_within_lead_pass(tmp_path):
+    rules = project_rows("filled toggle", "filled fields")
+    result = run_check(tmp_path, rules, dump=filled_dump(10000.0, 10000.0), sdf=False)
+    print(result.stdout)
+    assert rule_result(result.stdout, "filled fields") == "pass"
+    assert result.returncode == 0
+
+
 def test_project_rules_read():
     result = subprocess.run([sys.executable, "-c", f"import sys; sys.path.insert(0, {os.path.join(ROOT, 'scripts')!r}); "
                              "import check_crossings; print(len(check_crossings.load_rules("

@@ -21,7 +21,8 @@ module regbus_cdc #(
     output logic        rb_write,
     output logic [15:0] rb_addr,
     output logic [31:0] rb_wdata,
-    input  logic [31:0] rb_rdata
+    input  logic [31:0] rb_rdata,
+    input  logic        rb_taken
 );
 
     // Four-phase handshake. The master holds m_req and the payload until it
@@ -82,17 +83,21 @@ module regbus_cdc #(
     end
 
     // Mark a write done on the edge at which the register logic takes it,
-    // and clear the mark when the request is seen to fall. The mark takes
-    // no reset, so a domain reset cannot make a write act twice. After a
-    // reset the fall is seen on the third edge at the earliest, once
-    // req_held has passed on the first stage's reset value. A fall seen on
-    // the edge of the take clears the mark, because that request is gone.
+    // which rb_taken gives, and clear the mark when the request is seen to
+    // fall. A domain that registers the access before it writes takes it
+    // some edges after rb_valid, and a reset in between clears the access
+    // untaken, so only the take may set the mark. The mark takes no reset,
+    // so a domain reset cannot make a write act twice. After a reset the
+    // fall is seen on the third edge at the earliest, once req_held has
+    // passed on the first stage's reset value. A fall seen on the edge of
+    // the take, or before it, leaves the mark clear, because that request
+    // is gone and nothing will answer it.
     initial write_done = 1'b0;
 
     always_ff @(posedge s_clk) begin
         if (req_held && !req_at_s)
             write_done <= 1'b0;
-        else if (rb_valid && rb_write)
+        else if (rb_taken && req_at_s)
             write_done <= 1'b1;
     end
 
@@ -172,7 +177,7 @@ module regbus_cdc #(
         request_count <= request_count + 1;
 
     always @(posedge s_clk) begin
-        if (rb_valid && rb_write) begin
+        if (rb_taken) begin
             if (write_seen && write_request == request_count)
                 $error("%m: write_once failed, request %0d took a second write at %0h", request_count, rb_addr);
             write_seen <= 1'b1;

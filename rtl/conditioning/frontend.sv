@@ -543,15 +543,22 @@ module frontend
 `endif
 
     // hand the buffer to the engine, or free it while the engine is in reset
+    // The toggle follows the fields by one cycle, so the engine's sample one
+    // engine period after it catches the toggle meets any field route under
+    // the toggle's own bound.
+    logic toggle_due = 1'b0;
+
     always_ff @(posedge cond_clk) begin
         if (handover_send) begin
-            filled_toggle <= !filled_toggle;
             filled_buffer <= check_buffer;
             filled_index <= check_index;
             filled_frame <= check_frame;
             filled_last <= check_last;
             filled_flags <= check_flags;
         end
+        toggle_due <= handover_send;
+        if (toggle_due)
+            filled_toggle <= !filled_toggle;
 
         if (engine_in_reset) begin
             engine_owns <= 2'b00;
@@ -562,6 +569,14 @@ module frontend
                 engine_owns[check_buffer] <= 1'b1;
         end
     end
+
+`ifndef SYNTHESIS
+    // check that the fields hold the check's values a cycle before the toggle
+    always @(posedge cond_clk)
+        if (toggle_due && {filled_buffer, filled_index, filled_frame, filled_last, filled_flags}
+                          !== {check_buffer, check_index, check_frame, check_last, check_flags})
+            $error("%m: filled_fields_lead failed, the fields differ from the check at the toggle");
+`endif
 
     // count lost events and show the buffer states
     logic [15:0] starts_ignored;

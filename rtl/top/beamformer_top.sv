@@ -107,6 +107,7 @@ module beamformer_top #(
     logic [4:0][15:0]  rb_addr;
     logic [4:0][31:0]  rb_wdata;
     logic [4:0][31:0]  rb_rdata;
+    logic [4:0]        rb_taken;
 
     logic [4:0] domain_clk;
     logic [4:0] domain_rst;
@@ -131,6 +132,8 @@ module beamformer_top #(
 
         // The transmit tables answer from their RAM output registers, one
         // cycle later, and the transmit access passes one more register.
+        // The sequencer writes two edges after rb_valid, so it reports its
+        // own take to the crossing.
         regbus_cdc #(.DOMAIN(DOMAIN_CODE[4*d +: 4]), .READ_CYCLES(d == 1 ? 3 : 1)) crossing (
             .m_clk(bridge_clk),
             .m_rst(bridge_side_rst),
@@ -146,7 +149,8 @@ module beamformer_top #(
             .rb_write(access_write),
             .rb_addr(access_addr),
             .rb_wdata(access_wdata),
-            .rb_rdata(rb_rdata[d])
+            .rb_rdata(rb_rdata[d]),
+            .rb_taken(rb_taken[d])
         );
 
         // Register the transmit access next to the sequencer. The crossing
@@ -180,6 +184,7 @@ module beamformer_top #(
             assign rb_write[d] = access_write;
             assign rb_addr[d] = access_addr;
             assign rb_wdata[d] = access_wdata;
+            assign rb_taken[d] = access_valid && access_write;
         end
     end
 
@@ -513,6 +518,7 @@ module beamformer_top #(
         .rb_addr(rb_addr[1]),
         .rb_wdata(rb_wdata[1]),
         .rb_rdata(rb_rdata[1]),
+        .rb_taken(rb_taken[1]),
         .event_start_toggle(event_start_toggle),
         .event_index(event_index),
         .event_frame(event_frame),

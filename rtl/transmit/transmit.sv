@@ -19,6 +19,7 @@ module transmit #(
     input  logic [15:0] rb_addr,
     input  logic [31:0] rb_wdata,
     output logic [31:0] rb_rdata,
+    output logic        rb_taken,
 
     // frontend boundary
     output logic        event_start_toggle,
@@ -136,6 +137,7 @@ module transmit #(
     logic       read_step;
 
     assign address_block = rb_addr[15:3] == ADDR_EVENT_PERIOD[15:3];
+    assign rb_taken = write_step;
 
     always_ff @(posedge clk or posedge register_rst) begin
         if (register_rst) begin
@@ -402,6 +404,7 @@ module transmit #(
     logic        event_held;
     logic [31:0] events_delayed;
     logic [31:0] event_count;
+    logic        restart_due;
 
     // predict the pattern count
     // at_11 and at_15 are registered from counts 10 and 14. A toggle that
@@ -524,6 +527,7 @@ module transmit #(
             pattern_on <= 1'b0;
             mux_le <= 1'b0;
             mux_clear <= 1'b1;
+            restart_due <= 1'b0;
         end else begin
             // Each wait counts down to -1 from its length less 2, so it ends
             // on the sign bit instead of a wide compare with zero.
@@ -590,11 +594,22 @@ module transmit #(
             end
             mux_fetch_staged <= mux_fetch_issued;
 
+            // remember a RUN clear from the start of the preparation
+            // RUN can be cleared and set again before the sequencer reaches
+            // READY, and the host cannot see when it does. The preparation
+            // may then hold table words read before writes made while RUN
+            // was 0, so READY stops on any clear since the preparation began
+            // and the event is prepared again. Entering PREPARE below clears
+            // the mark.
+            if (run == 2'b00)
+                restart_due <= 1'b1;
+
             case (state)
                 STOPPED: begin
                     if (run != 2'b00) begin
                         state <= PREPARE;
                         preparing <= 1'b1;
+                        restart_due <= 1'b0;
                     end
                 end
 
@@ -639,7 +654,7 @@ module transmit #(
                 end
 
                 READY: begin
-                    if (run_idle) begin
+                    if (restart_due) begin
                         state <= STOPPED;
                     end else if (decide_event) begin
                         state <= ARMED;
@@ -666,6 +681,7 @@ module transmit #(
                         end else begin
                             state <= PREPARE;
                             preparing <= 1'b1;
+                            restart_due <= 1'b0;
                         end
                     end
                 end
@@ -696,6 +712,7 @@ module transmit #(
                     end else if (!fe_busy) begin
                         state <= PREPARE;
                         preparing <= 1'b1;
+                        restart_due <= 1'b0;
                     end
                 end
 

@@ -35,6 +35,7 @@ module tb_transmit;
     logic [15:0] rb_addr = '0;
     logic [31:0] rb_wdata = '0;
     logic [31:0] rb_rdata;
+    logic        rb_taken;
     logic        event_start_toggle;
     logic [3:0]  event_index;
     logic [15:0] event_frame;
@@ -56,7 +57,7 @@ module tb_transmit;
 
     transmit dut (
         .clk, .rst, .pattern_toggle,
-        .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_rdata,
+        .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_rdata, .rb_taken,
         .event_start_toggle, .event_index, .event_frame, .event_buffer, .event_last,
         .buffer_free, .pattern_on,
         .pulser_force_off, .tx_alive_toggle,
