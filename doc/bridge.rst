@@ -342,14 +342,17 @@ between two requests to the same domain.
 
 A reset of the domain alone clears the crossing's synchronizer and
 acknowledge, but not its done marker. The marker is set on the edge at which
-the register logic takes a write, which is the edge at which ``rb_valid`` is
-high, and cleared when the crossing has seen the request fall. A request that
-is still high after the reset is answered without a second access when the
-marker is set, with read data 0, and is run again otherwise, which is always
-the case for a read. Busy includes the marker, and in reset busy shows the
-marker alone, so the master raises no new request to the domain before the
-domain has seen the cut one fall. The marker and busy take power-up values
-from initial blocks, as the reset copies do. The outcome for each phase of an
+the register logic takes a write, which the domain reports on ``rb_taken``,
+and cleared when the crossing has seen the request fall. In every domain but
+transmit that is the edge at which ``rb_valid`` is high. The transmit domain
+takes a write two edges later, and a reset in between leaves the marker
+clear, so the write is made again after the reset. A request that is still
+high after the reset is answered without a second access when the marker is
+set, with read data 0, and is run again otherwise, which is always the case
+for a read. Busy includes the marker, and in reset busy shows the marker
+alone, so the master raises no new request to the domain before the domain
+has seen the cut one fall. The marker and busy take power-up values from
+initial blocks, as the reset copies do. The outcome for each phase of an
 access is given in :doc:`interface` (Register access and a domain reset).
 
 Because a payload changes only on the edge that raises a request, a domain

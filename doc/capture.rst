@@ -224,7 +224,7 @@ front end of the new set has one, the new ``u`` is the value nearest to the
 previous ``u``, and a difference of exactly two goes upward. A transition that
 drifts across the end of a sample period therefore takes ``u`` past 3 or
 below 0, and the same ADC sample stays in the same labelled sample period.
-The first choice after a conditioning reset is in 0 to 3, so across that
+The first choice after a conditioning reset is in 1 to 4, so across that
 reset the labelling can move by whole samples. A delay that would leave -8
 to 7 is moved by 4 to stay in the port.
 
@@ -261,9 +261,9 @@ minus 1.2 ns in ``front_end_skew``) widens the window to 15.96 ns, still
 below the limit.
 
 The delay ``u`` follows the latest transition of the common set, which sits
-in the slot ``u - 1``. The first choice after a conditioning reset is 0 to 3.
+in the slot ``u - 1``. The first choice after a conditioning reset is 1 to 4.
 Every later latest transition lies less than 16.7 ns from that first one,
-which is at most two slots, so ``u`` stays in -2 to 5. The unwrapping
+which is at most two slots, so ``u`` stays in -1 to 6. The unwrapping
 follows it, because a front end that stays in the set moves by at most 6.56
 ns between two choices (divider phase 5.56 ns, drift between two checks 0.5
 ns and jitter 0.5 ns, assumed), less than one slot, so its slot changes by
@@ -273,7 +273,7 @@ phases and the other terms are bounded in total. The own delay of any front
 end that was in a set since the conditioning reset therefore places the new
 slot exactly, whether that front end stayed in the set or not.
 
-The four-bit port keeps the derived range with 6 slots below and 2 above, so ``slot_delay``, ``FE_SLOT`` and ``WINDOW_STATUS`` keep their
+The four-bit port keeps the derived range with 7 slots below and 1 above, so ``slot_delay``, ``FE_SLOT`` and ``WINDOW_STATUS`` keep their
 widths, and the move by 4 at the port limits happens only when a transition
 leaves the budget. After such a fold only the front ends of the new set keep
 their own delays. The top-level case ``slot_limit`` moves all four front
@@ -282,7 +282,7 @@ every window must keep its fire-to-sample offset.
 
 The previous ``u`` is used only for a set in which no front end has had an
 own delay since the conditioning reset or a jump of ``pattern_count``. The
-first choice after a conditioning reset is in 0 to 3 and needs no
+first choice after a conditioning reset is in 1 to 4 and needs no
 unwrapping. A jump moves every slot by the jump, so the own delays are
 dropped and the first choice after it is unwrapped next to the previous
 ``u``. A later choice meets such a set only when every front end that was in an earlier set
@@ -323,7 +323,10 @@ Training and checks
 -------------------
 
 All training and checking runs while ``pattern_on`` is high. Every rise of
-``pattern_on`` starts an interval, which runs these steps in order.
+``pattern_on`` starts an interval, and so does the end of a conditioning
+reset or a jump of ``pattern_count`` while ``pattern_on`` is high. That
+interval runs in the rest of the high time. An interval runs these steps in
+order.
 
 .. list-table::
    :header-rows: 1

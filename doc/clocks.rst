@@ -11,24 +11,27 @@ depends on none of the others.
 Clocks
 ------
 
-===============  ==================  ===========================  ===============================================
-Clock            Frequency           Source                       Used by
-===============  ==================  ===========================  ===============================================
-Reference        30 MHz              ``ref_clk`` (AD1)            PLLs A, B and C
-Bit clock f      180 MHz DDR         ``fe_dclk_p[f]``, ECLKSYNCB  IDDRX2F of front end f
-Capture f        90 MHz              CLKDIVF, bit clock / 2       word alignment and gearing of front end f
-Conditioning     120 MHz             PLL A CLKOP                  capture retiming, conditioning, line store
-                                                                  writes, capture unit registers
-Transmit         160 MHz             PLL A CLKOS                  event sequencer, pulser output registers, SPI
-Pattern          10 MHz              PLL A CLKOS2                 ``pattern_toggle`` registers, one per domain
-Engine           90 MHz              PLL B CLKOP                  delay generators, lanes, adder tree, line store
-                                                                  reads, cine copy
-Memory           125 MHz             PLL C CLKOP                  SDRAM controller, arbiter, accumulator,
-                                                                  cine DMA
-SDRAM clock      125 MHz, 172.5 deg  PLL C CLKOS                  ODDRX1F on ``sdram_a_clk`` and ``sdram_b_clk``
-Bridge           100 MHz             ``bridge_clk`` (E17)         FIFO bridge, packet layer, register master
-Safety           2.42 MHz nominal    OSCG, DIV 128                safety watchdog
-===============  ==================  ===========================  ===============================================
+===============  ==================  ================  ===========================  ===============================================
+Clock            Frequency           Tolerance         Source                       Used by
+===============  ==================  ================  ===========================  ===============================================
+Reference        30 MHz              50 ppm (assumed)  ``ref_clk`` (AD1)            PLLs A, B and C
+Bit clock f      180 MHz DDR         reference         ``fe_dclk_p[f]``, ECLKSYNCB  IDDRX2F of front end f
+Capture f        90 MHz              reference         CLKDIVF, bit clock / 2       word alignment and gearing of front end f
+Conditioning     120 MHz             reference         PLL A CLKOP                  capture retiming, conditioning, line store
+                                                                                    writes, capture unit registers
+Transmit         160 MHz             reference         PLL A CLKOS                  event sequencer, pulser output registers, SPI
+Pattern          10 MHz              reference         PLL A CLKOS2                 ``pattern_toggle`` registers, one per domain
+Engine           90 MHz              reference         PLL B CLKOP                  delay generators, lanes, adder tree, line store
+                                                                                    reads, cine copy
+Memory           125 MHz             reference         PLL C CLKOP                  SDRAM controller, arbiter, accumulator,
+                                                                                    cine DMA
+SDRAM clock      125 MHz, 172.5 deg  reference         PLL C CLKOS                  ODDRX1F on ``sdram_a_clk`` and ``sdram_b_clk``
+Bridge           100 MHz             50 ppm (assumed)  ``bridge_clk`` (E17)         FIFO bridge, packet layer, register master
+Safety           2.42 MHz nominal    15 % (assumed)    OSCG, DIV 128                safety watchdog
+===============  ==================  ================  ===========================  ===============================================
+
+Every tolerance is plus or minus, and a clock marked reference follows the
+reference.
 
 The LPF constrains only the three clock inputs (``ref_clk`` at 30 MHz, each
 ``fe_dclk_p`` at 180 MHz, ``bridge_clk`` at 100 MHz). nextpnr derives the PLL
@@ -157,60 +160,35 @@ SDRAM interface timing
 
 Commands, addresses and write data leave from I/O output registers on the
 memory clock, and read data is captured by I/O input registers on the same
-clock. The SDRAM clock pins are driven by ODDRX1F (D0 = 1, D1 = 0) from the
-phase-shifted CLKOS, and the phase is chosen so that one value suits writes
-and reads. All delays are measured from the PLL output edge.
+clock. The SDRAM clock pins are driven by ODDRX1F (D0 = 1, D1 = 0) from
+CLKOS, which lags CLKOP by a phase ``p`` chosen so that one value suits
+writes and reads. The controller registers read data on the fourth
+memory-clock edge after the edge that launches the READ command (CAS latency
+3 plus one cycle), 16 ns after the memory-clock edge whose SDRAM clock edge
+starts the word.
 
-=====================================================  ==============  =========
-Figure                                                  Value           Source
-=====================================================  ==============  =========
-Clock period                                            8.0 ns          design
-SDRAM access time from clock, CAS latency 3 (tAC)      5.4 ns max      assumed
-SDRAM output hold (tOH)                                 2.7 ns min      assumed
-SDRAM input setup (tIS)                                 1.5 ns          assumed
-SDRAM input hold (tIH)                                  0.8 ns          assumed
-Board flight time, each way                             0.4 to 0.8 ns   assumed
-ODDRX1F and output register clock to pad                3.0 to 4.5 ns   assumed
-Input register setup / hold at the pin                  1.0 / 1.5 ns    assumed
-=====================================================  ==============  =========
+The budget is derived in :doc:`timing_budgets` (SDRAM at 125 MHz). Its I/O
+register and buffer delays come from the device database. The SDRAM timing,
+the board flight (counted twice for a read, out on the clock and back on the
+data) and the 0.40 ns skew between the clock and data paths are assumed.
+Every ``p`` from 2.61 to 4.75 ns meets the setup and hold of writes and
+reads.
 
-The SDRAM figures are those of a 143 MHz-class 2.5 V SDR SDRAM, and the FPGA
-figures include the clock network. Both are to be replaced by the datasheet
-values of the chosen parts. CLKOS delays the SDRAM clock by a phase p, so
-SDRAM clock edge n follows memory-clock edge n by p plus the clock-to-pad
-and flight times. Taking the clock and command paths at opposite corners
-gives these windows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Requirement
-     - Bound on p
-     - Window
-   * - Write and command setup and hold
-     - tIS + 4.5 + 0.8 - 3.0 - 0.4 <= p <= 8.0 - tIH - (4.5 + 0.8 - 3.0 - 0.4)
-     - 3.4 to 5.3 ns
-   * - Read data started by SDRAM clock edge n, registered on memory-clock edge n + 2 (16 ns later)
-     - 16 + 1.5 - 8.0 - 3.0 - tOH - 0.4 <= p <= 16 - 1.0 - 4.5 - tAC - 0.8
-     - 3.4 to 4.3 ns
-
-The phase is set to 3.83 ns (172.5 degrees), which is 2 7/8 VCO periods, so
+The phase is set to 3.833 ns (172.5 degrees), which is 2 7/8 VCO periods, so
 CLKOS_CPHASE is 5 + 2 = 7 and CLKOS_FPHASE is 7.
 
-=====================  ======
-Margin at 3.83 ns
-=====================  ======
-Write setup            0.43 ns
-Write hold             1.47 ns
-Read setup             0.47 ns
-Read hold              0.43 ns
-=====================  ======
+=====================  ========
+Margin at 3.833 ns
+=====================  ========
+Write setup            1.224 ns
+Write hold             2.812 ns
+Read setup             0.915 ns
+Read hold              2.126 ns
+=====================  ========
 
-The controller must register read data on the fourth memory-clock edge after
-the edge that launches the READ command (CAS latency 3 plus one cycle). The
-read window is only 0.9 ns wide with these figures, so the budget must be
-recomputed when the parts are chosen. Only CLKOS_CPHASE and CLKOS_FPHASE
-change if the phase moves.
+If you move the phase, keep it inside the window and change only
+CLKOS_CPHASE and CLKOS_FPHASE. The window must be recomputed when the parts
+are chosen.
 
 Clock crossings
 ---------------
@@ -260,8 +238,8 @@ delay that the place-and-route checks must report. The bounds are kept in
      - under 6.25 ns
    * - Conditioning
      - Engine
-     - line store RAMs, and ``filled_toggle`` through a two-stage synchronizer with its fields held stable
-     - toggle under 11.1 ns, fields under 22 ns
+     - line store RAMs, and ``filled_toggle`` through a two-stage synchronizer, its fields launched one conditioning cycle before it and held until the next handover
+     - toggle under 11.1 ns, fields under 11.1 ns
    * - Engine
      - Conditioning
      - ``release_toggle``, two-stage synchronizer, and ``release_buffer``, set one cycle before the toggle and held until the next release
@@ -347,19 +325,30 @@ delay that the place-and-route checks must report. The bounds are kept in
      - ``pulser_force_off``, asynchronous clear of the pulser output registers and ``pulser_enable``, released on the third transmit edge through a two-stage synchronizer and one copy flop per pin group
      - under 20 ns
 
-The 1 ns lower bound of the pattern toggle guards the same-edge hold between
-two global clock trees of PLL A, which nextpnr does not check across clocks.
-Together with the upper bound it makes the pattern delay exact, so the
-synchronizer on ``pattern_toggle`` never resolves a metastable sample. The
-event start needs no lower bound, because its capture flops load only on the
-coinciding edge 25 ns after the launch. The 10 MHz clock drives a global
-buffer (DCCA), because with one load nextpnr otherwise routes it on fabric
-wires, where it arrived 8.1 ns after the other PLL A clocks in the first
-place-and-route run. The
-loss-of-lock latch forces the pulsers off without any clock. Its release
-reaches the pulser registers through a synchronizer on the transmit clock,
-so the registers leave the clear on a clock edge, and with a stopped
-transmit clock they stay cleared.
+The pattern toggle rule keeps every change ahead of the falling edge that
+samples it, so each domain takes the change on the first falling edge after
+the pattern start and its pattern count is exact. Its lower bound of 0.0 ns
+is not a hold requirement, because the sample lies half a period from both
+rising edges. The event start needs no lower bound either, because its
+capture flops load only on the coinciding edge 25 ns after the launch.
+
+The filled fields change one conditioning cycle (8.33 ns) before
+``filled_toggle``, and the engine queues the field sample of the edge one
+period (11.11 ns) after its first synchronizer stage catches the toggle.
+With a toggle route of 0 or more, a field is therefore taken correctly while
+its route stays under 8.33 + 11.11 ns less setup and the skew of the two
+clock trees, about 18 ns. The rules bound the toggle and the fields alike at
+0 to 11.1 ns, in the same way as ``release_buffer``, which leads
+``release_toggle`` by one engine cycle and has the bound of its toggle. The
+crossing check of every place-and-route run checks the routed figures.
+
+The 10 MHz clock drives a global buffer (DCCA), because with one load
+nextpnr otherwise routes it on fabric wires, where it arrived 8.1 ns after
+the other PLL A clocks in the first place-and-route run. The loss-of-lock
+latch forces the pulsers off without any clock. Its release reaches the
+pulser registers through a synchronizer on the transmit clock, so the
+registers leave the clear on a clock edge, and with a stopped transmit clock
+they stay cleared.
 
 The 64 pulser controls leave from I/O registers on the 160 MHz global clock,
 so their skew is the clock-tree skew across banks 0 and 1 plus the output

@@ -86,7 +86,7 @@ Ports
      - out
      - 1, 1, 4, 16, 1, 4
      - conditioning
-     - handover of a filled buffer, all bits change on one edge
+     - handover of a filled buffer, the fields change one cycle before the toggle
    * - ``release_toggle``, ``release_buffer``
      - in
      - 1, 1
@@ -119,7 +119,7 @@ with pattern count 0.
 
 With ``D`` the value of ``WINDOW_DELAY`` and ``u`` the slot delay
 (``slot_delay`` of the capture array, read as a signed value from -8 to 7,
-of which -2 to 5 occur within the capture budget)
+of which -1 to 6 occur within the capture budget)
 at the acceptance, window sample ``n`` (0 to 3,071) of every channel is the
 word that ``sample_words`` shows in cycle::
 
@@ -346,8 +346,10 @@ the first of these:
 the check state, or the buffer is handed over unchecked. At the handover
 ``filled_flags`` takes ``fe_flagged`` of that cycle, and ``filled_buffer``,
 ``filled_index``, ``filled_frame`` and ``filled_last`` take the event's
-captured fields. They change on the same edge as ``filled_toggle`` and keep
-their values until the next handover. If the engine is in reset at the
+captured fields. They change one cycle (8.33 ns) before ``filled_toggle``
+toggles and keep their values until the next handover. The simulation
+assertion ``filled_fields_lead`` checks at every toggle that the fields
+already hold the handed-over values. If the engine is in reset at the
 handover, the buffer is freed instead, no toggle is sent, and the event is
 counted in ``EVENTS_LOST`` bits 31:16.
 
@@ -428,8 +430,8 @@ Clock crossings
      - none
    * - ``filled_toggle`` and fields
      - conditioning, engine
-     - toggle and fields from one edge. The engine synchronizes the toggle and then takes the fields.
-     - skew between toggle and fields under one engine period (11.1 ns) minus setup
+     - fields launched one cycle before the toggle. The engine synchronizes the toggle and then takes the fields.
+     - toggle and fields each under 11.1 ns, while a field route under about 18 ns is still safe (see :doc:`clocks`, Clock crossings)
    * - ``release_toggle``, ``release_buffer``
      - engine, conditioning
      - two-flop synchronizer of the toggle, ``release_buffer`` taken when the change is seen

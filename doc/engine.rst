@@ -640,7 +640,7 @@ Clock crossings
      - two ``sync_bits`` flops, then an edge against an unreset follower
    * - ``filled_buffer``, ``filled_index``, ``filled_frame``, ``filled_last``, ``filled_flags``
      - front end to engine
-     - sampled every cycle and used on the toggle edge, which is two cycles after the first sample of the new toggle; they must change no later than the toggle, with under one engine period of routed skew, and hold for three engine cycles after it
+     - sampled every cycle, and the sample of the edge one period after the first synchronizer stage catches the toggle is queued on the toggle edge. The fields change one conditioning cycle before the toggle and hold until the next handover, and their route is bounded at 11.1 ns like the toggle (see :doc:`clocks`, Clock crossings).
    * - ``release_toggle``, ``release_buffer``
      - engine to front end
      - ``release_buffer`` is set one cycle before the toggle and held until the next release, at least one event later, or 17 cycles later after a passed event

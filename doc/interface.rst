@@ -437,7 +437,7 @@ their contents through a domain reset.
      - RW
      - engine
      - 41
-     - column spacing in ``u``, or in grid steps in curved mode, 1 to 255
+     - column spacing in ``u``, or in grid steps in curved mode, signed 16 bits. Values outside 1 to 255 may be written and are used as written.
    * - 0x3004
      - ``IMG_DZ``
      - RW
@@ -674,7 +674,7 @@ pixel, buffer or bus, or states that their order is free.
    * - A write to the engine event table and the setup read of the same entry
      - The write holds the read off for one cycle. The event being set up or the next use of the entry sees the new value, and the order is free.
    * - A write to ``TX_DELAY`` or ``MUX_PATTERN`` and the sequencer read of the same table
-     - They never collide, because the register access has the RAM port in its cycle. A write reaches an event only if it comes before the event is prepared, right after the alignment check of the previous event. When ``RUN`` is cleared, the sequencer stops after preparing the next event and prepares it again when ``RUN`` is set, so the first event after a restart fires with the tables written while ``RUN`` was 0.
+     - They never collide, because the register access has the RAM port in its cycle. An event reads its 32 delays and multiplexer word 3 when it is prepared, 158.6 to 158.9 us after the previous fire (128.0 to 128.2 us without ``RUN`` bit 1). Word ``w`` (2 to 0) is read as the first bit of word ``w + 1`` appears on ``mux_spi_mosi``, so word 2 is read as the shift starts and words 1 and 0 3.2 and 6.4 us later (see :doc:`transmit`, Alignment check and multiplexer). A write reaches an event only if it comes before the read of its word. The sequencer notes every cycle in which ``RUN`` is 0 from the start of a preparation on. If it reaches the ready state with such a cycle noted, it stops, and once ``RUN`` is set again it prepares the event again, reading the delays and the four words and shifting and latching the pattern once more. An event already decided when ``RUN`` is cleared still fires, within 100 ns. Apart from that, the first event after any clear of ``RUN`` fires with the tables as written while ``RUN`` was 0 and with the pattern latched from them. A clear during the receive window or the check comes before the preparation, whose reads take the new words anyway. A restart during a preparation costs one more preparation, about 13 us, before the first event.
    * - An accumulation read and the pending write of the same pixel
      - The accumulator takes the next event's descriptor only when the adder stage is empty, the padding is done and every write burst of the event has been issued. The controller executes commands in the order it accepts them, so every read of event ``k + 1`` returns the sum through event ``k``. Within one event the read of a burst always comes before its write (see :doc:`protocol`, Read-modify-write pipeline).
    * - An output read and the accumulation of one image buffer
@@ -713,8 +713,16 @@ Register access and a domain reset
 
 An access is taken on the domain clock edge at which the domain's register
 logic sees it, which is also the edge at which its crossing marks it as
-done. A reset of the bridge domain withdraws the request, which is then
-never answered.
+done. In the conditioning, engine, memory and safety domains that is the
+edge at which the crossing presents the access. In the transmit domain the
+access passes two registers after the crossing (a register beside the
+sequencer and the decoded access step), so the tables and control registers
+are written two edges after the crossing presents it, and the crossing marks
+the write done on that later edge. A transmit reset that falls between the
+two leaves the write untaken, and the crossing makes the access again after
+the reset, so the write takes effect once and is answered with status 0. A
+reset of the bridge domain withdraws the request, which is then never
+answered.
 
 .. list-table::
    :header-rows: 1
@@ -774,10 +782,12 @@ packet ends after word 3, so a host must accept a frame of 0 x 0 pixels. A
 reset of the bridge domain cuts a packet off, and the next packet starts with
 a header.
 
-``RUN`` = 2 makes check-only events at the same period. They have no event
-start, no pulses and no count, but the alignment check runs, so the front
-ends can be trained before imaging. After a reset of the conditioning or
-transmit domain the front ends are trained only while bit 1 is set.
+``RUN`` = 2 makes dry events at the same period. They have no event start,
+no pulses and no count, but the alignment check runs, and the sequencer
+then shifts and latches the multiplexer pattern of the next event. The front
+ends can therefore be trained before imaging. After a reset of the
+conditioning or transmit domain the front ends are trained only while bit 1
+is set.
 
 ``WINDOW_DELAY`` has an upper limit set by the event sequence, given in
 :doc:`specification` (Event timing).

@@ -577,7 +577,7 @@ transmit cycles after that edge.
 
 The frontend captures the start on the coinciding edge 25 ns after the fire
 and times the receive window from the fire edge. With ``D`` the value of
-``WINDOW_DELAY``, window sample ``n`` is the word of the sample period that
+``WINDOW_DELAY``, window sample ``n`` belongs to the sample period that
 begins::
 
     t(n) = (D + n + 3) x 33.33 ns after the fire edge
@@ -590,11 +590,39 @@ starts at the fire edge and ``u`` the slot delay. A testbench checks
 ``T(0) - F - u = 12 + 4 D`` in every event (see :doc:`conditioning`, Window
 timing).
 
+Window sample ``n`` of front end ``f`` is the word whose first bit reaches its
+pairs of ``fe_data_p`` at::
+
+    a(n) = t(n) + 8.33 ns x u_f - L
+
+Here ``u_f`` is the own delay of the front end (``FE_SLOT``), and the capture
+latency ``L`` is 54.2 to 68.1 ns. It is the sum of the 33.33 ns of the word,
+the time from its last bit to the marker, which is set by the divider phase
+(see :doc:`capture`, Restart slot), and 8.33 to 16.67 ns from the marker to
+the edge that loads the word, which is set by where the marker falls in its
+conditioning cycle. The range of ``L`` is shorter than a word, so ``u_f``
+selects exactly one word.
+
+When the common slot is first chosen after a conditioning reset, the first
+bit of sample ``n`` reaches the pins of the latest front end of the common set
+from ``(D + n + 1) x 33.33 + 9.7 ns`` to ``(D + n + 2) x 33.33 + 9.7 ns``
+after the fire edge. This range is set by the restart slot and holds whatever
+the phase of the front end. The other front ends of the set give their word
+of the same ADC sample. Within the capture budget, later choices keep the
+same words, so ``a(n)`` then moves only with the jitter and drift of the bit
+clocks.
+
+These figures take the delays of the simulation models. On the device, the
+clock insertion delays, the routed marker delay (see :doc:`capture`, Clock
+crossings) and the route of ``eclk_stop`` change ``L`` and move the range by
+an amount that is fixed for a routed design.
+
 Note that the model's acoustic input takes window sample ``n`` at
-``(D + n) / 30 MHz`` after the fire. The difference from the real sampling
-instant, three sample periods less the latency of the front end and the
-capture, is the same in every event. It moves the image in depth and does not
-affect coherence.
+``(D + n) / 30 MHz`` after the fire. The front end took the sample earlier
+than ``a(n)`` by its own latency from sampling to the first bit at the pins,
+which no document fixes, and after a conditioning reset ``a(n)`` is 43.1 to
+76.4 ns later than the model's instant. The difference is the same in every
+event. It moves the image in depth and does not affect coherence.
 
 The receive window is 3,072 ADC samples (102.4 us), which give 1,024
 baseband samples per channel. Sample 0 restarts the DC filter, the oscillator
@@ -977,7 +1005,7 @@ they are in reset.
      - Loses the abandoned event. The accumulator abandons the frame at the next descriptor, whose event index breaks a stream rule (see :doc:`protocol`).
      - Forced off. Events keep firing without pulses.
      - Reads the defaults, for example ``FE_STATUS`` = 0x0000_F0F0.
-     - ``buffer_free`` rises when the pattern phase has locked, at most 200 ns after the reset, and the next event start is accepted. The channels stay zero until every front end is trained in the next check interval, so ``RUN`` bit 1 must be set. The sample labelling can move by whole samples across this reset (see :doc:`capture`).
+     - ``buffer_free`` rises when the pattern phase has locked, at most 200 ns after the reset, and the next event start is accepted. The channels stay zero until every front end is trained in the next interval, which starts at the end of the reset if ``pattern_on`` is high then (see :doc:`capture`, Training and checks), so ``RUN`` bit 1 must be set. The sample labelling can move by whole samples across this reset (see :doc:`capture`).
    * - Transmit (``SOFT_RESET`` bit 1, PLL A lock)
      - An event already fired goes on through the frontend and the engine, and an event decided but not fired is dropped. A front-end SPI frame is cut short, ``pattern_on`` falls and ``mux_clr`` opens every switch.
      - Abandoned when the restarted sequence sends event 0, whose frame number starts again at 0.
@@ -1045,8 +1073,8 @@ transmit domain (see :doc:`clocks`, Reset tree). Counting that edge as edge
    * - ``k + 3``
      - ``rb_valid`` is high from this edge for a request first seen high at edge ``k``, for ``k`` of 2 or later.
 
-In the transmit domain the access passes one more register before the
-sequencer, which takes it one edge later (edge 5 after a reset). The
-acknowledge of an access that was run rises one edge after the edge at
-which the register logic took it, and two edges after it in the transmit
-domain.
+In the transmit domain the access passes a register beside the sequencer
+and the sequencer's decode step, so the sequencer takes it two edges later
+(edge 6 after a reset), and the crossing marks a write done on that edge.
+The acknowledge of an access that was run rises one edge after the edge at
+which the register logic took it.

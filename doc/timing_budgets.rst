@@ -320,11 +320,10 @@ setup) to 1.058 ns (write setup). That change is optional and has not been
 made. If you move the phase, keep it inside the window and change only
 CLKOS_CPHASE and CLKOS_FPHASE.
 
-The SDRAM interface table of :doc:`clocks` takes both I/O paths at opposite
-ends of one 3.0 to 4.5 ns range and counts the board flight of read data only
-once. Counted twice, its read setup margin at 3.833 ns is -0.33 ns. The device
-figures above replace that range, because the clock and the data leave
-through the same buffer type in the same bank.
+The read edges count the board flight twice, out on the SDRAM clock and back
+on the data. The clock and the data leave through the same buffer type in
+the same bank, so each edge takes their delays from the device table, at
+opposite ends of its range.
 
 The data bus changes direction only with the controller's turn-around cycles
 (``TURNAROUND`` in ``sdram_controller``), and the output enable leaves from a

@@ -34,6 +34,10 @@ Ports
      - in, in, in, in, out
      - 1, 1, 16, 32, 32
      - register bus of the transmit domain
+   * - ``rb_taken``
+     - out
+     - 1
+     - a write takes effect on the next edge, on which the crossing marks it as done
    * - ``event_start_toggle``, ``event_index``, ``event_frame``, ``event_buffer``, ``event_last``
      - out
      - 1, 4, 16, 1, 1
@@ -122,11 +126,24 @@ event, including events held back for a buffer.
 
 When ``RUN`` bit 0 is clear and bit 1 is set, the sequencer makes dry events
 at the same period. A dry event has no toggle, no pulses and no count, but it
-runs the alignment check, so the capture units get the ramp for training
-before imaging starts. Clearing both bits stops the sequencer once the
-sequence of the current event has finished. The next start continues with the
-next event of the same frame, and only a transmit reset starts again at
-event 0 of frame 0.
+runs the alignment check and then shifts and latches the multiplexer pattern
+of the next event. The check gives the capture units the ramp for training
+before imaging starts.
+
+The sequencer notes every cycle in which ``RUN`` is 0 from the start of a
+preparation (the delay reads) on. When it reaches the ready state with such
+a cycle noted, it stops, and once ``RUN`` is set again it prepares the event
+again. It reads the 32 delays and the four multiplexer words again and
+shifts and latches the pattern again. An event already decided when ``RUN``
+is cleared still fires, within 100 ns. Apart from that, the first event after
+any clear of ``RUN``, wherever the clear falls, fires with the tables as
+written while ``RUN`` was 0 and with the pattern latched from them. A clear
+during the receive window or the alignment check comes before the
+preparation, whose reads then take the new words anyway. A restart during a
+preparation costs one more preparation (the multiplexer shift and latch,
+about 13 us) before the first event. After a restart the sequence continues
+with the next event of the same frame, and only a transmit reset starts again
+at event 0 of frame 0.
 
 Moved pattern edge
 ~~~~~~~~~~~~~~~~~~
@@ -296,9 +313,15 @@ multiplexer bus are never active at the same time.
      - 130.5 to 156.1 us
    * - front-end frame 0x25 = 0x0000 (normal data) ends
      - 158.6 us
-   * - 32 delays and 4 multiplexer words of the next event are read
-     - about 40 cycles later
-   * - 128 multiplexer bits shifted, ``mux_spi_le`` high for 100 ns
+   * - 32 delays of the next event read, then multiplexer word 3
+     - 158.6 to 158.9 us
+   * - first bit of word 3 on ``mux_spi_mosi``, word 2 read
+     - 158.9 us
+   * - first bit of word 2 on ``mux_spi_mosi``, word 1 read
+     - 162.1 us
+   * - first bit of word 1 on ``mux_spi_mosi``, word 0 read
+     - 165.3 us
+   * - last of the 128 bits shifted, ``mux_spi_le`` high for 100 ns
      - ends at 171.9 us
    * - earliest next fire, 27,520 cycles
      - 172.0 us
@@ -374,9 +397,11 @@ Registers
 
 Every other address of the domain reads as 0 and ignores writes. The tables
 are block RAMs and keep their contents over a transmit reset. An event reads
-its table entries when it is prepared, right after the alignment check of the
-previous event (or at the start). A write reaches an event only if it comes
-before that point. A register read takes the read port in the cycle of
+its delays and multiplexer words at the times of the step table in
+Alignment check and multiplexer, all 30.6 us earlier without ``RUN`` bit 1,
+and reads them again when it is prepared again after a clear of ``RUN`` (see
+Event timing). A write reaches an event only if it comes before the read of
+its word. A register read takes the read port in the cycle of
 ``rb_valid``, and a register write writes the table in the cycle after it.
 The sequencer reads in neither cycle, so a host write never collides with a
 sequencer read.
@@ -614,4 +639,8 @@ the sequencer decodes the address in several logic levels behind it. In
 the release 2.0 run that decode missed 160 MHz on one seed by 0.05 ns and
 was the worst transmit path on two more. The ``regbus_cdc`` of this domain
 therefore takes read data two cycles later than the other domains
-(parameter ``READ_CYCLES`` = 3).
+(parameter ``READ_CYCLES`` = 3). A write takes effect two edges after the
+crossing presents it, so the crossing marks it as done from ``rb_taken`` on
+that edge. A transmit reset in between leaves the write untaken, and the
+crossing makes the access again after the reset (see :doc:`interface`,
+Register access and a domain reset).

@@ -202,7 +202,7 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
    `doc/capture.rst` derives that the two-slot step and the late front end
    after a reset cannot occur on this board. A front end more than 25 ns
    late looks one sample early and cannot be flagged. The slot delay stays
-   within -2 to 5 by derivation. `slot_rule` does not reach two slot groups
+   within -1 to 6 by derivation. `slot_rule` does not reach two slot groups
    two slots apart.
 10. **Capture restart slot.** `doc/capture.rst` (Restart slot) derives that
     every restart slot keeps the four front ends inside the budget's window,
@@ -216,10 +216,15 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
     than 100 ns after it, and the RTL does not wait for the lock. The
     routed `eclk_stop` delay, which moves the divider phase on the board,
     is neither timed nor bounded.
-11. **Absolute depth offset.** The window's first sample comes
-    (WINDOW_DELAY + 3) samples after the fire plus the front-end latency.
-    No document fixes the front-end latency, so the absolute depth of row 0
-    needs a calibration the image does not yet have.
+11. **Absolute depth offset.** The specification (Event timing) gives the
+    word at the pins that becomes window sample 0. With the delays of the
+    simulation models, its first bit arrives (WINDOW_DELAY + 1) samples plus
+    9.7 to 43.1 ns after the fire, once the common slot has been chosen after
+    a conditioning reset. The ADC took that sample earlier by the front-end
+    latency, which no document fixes because the part is not chosen, and the
+    routed delays of the capture move the figure by a fixed amount on the
+    device. The absolute depth of row 0 therefore needs a calibration the
+    image does not yet have.
 12. **Assumed interface figures.** The external parts are not chosen, so
     every budget of `doc/timing_budgets.rst` (front ends, SDRAM, bridge,
     SPI, pulsers, heartbeat) takes their figures as assumed and marks them
