@@ -471,3 +471,27 @@ and taken out again.
 
 With the fault taken out, the engine bench passed 551 checks in both
 geometries and no assertion fired.
+
+## Filled fields ahead of the toggle
+
+The conditioning loads `filled_buffer`, `filled_index`, `filled_frame`,
+`filled_last` and `filled_flags` on `handover_send` and toggles
+`filled_toggle` one cycle later, from `toggle_due`. Before, both changed on
+the same edge, and the field rule of 0 to 22.0 ns let a field arrive after
+the engine's sample one engine period behind a toggle routed in 1 ns. The
+assertion `filled_fields_lead` fails when, on the edge that toggles, the
+fields differ from the fields of the check being handed over.
+
+The fault below was planted in a worktree of `bf10656`, run with
+`make unit-conditioning` and taken out again.
+
+| File | Planted fault | Bench result | Assertion that fired |
+| --- | --- | --- | --- |
+| `rtl/conditioning/frontend.sv` | the fields loaded on `toggle_due`, with the toggle | conditioning bench failed, exit 1 (27 passed, 1 failed) | `filled_fields_lead`, at every handover from 110.5 us |
+
+```
+[110471337] %Error: frontend.sv:578: Assertion failed in tb_conditioning.dut: tb_conditioning.dut: filled_fields_lead failed, the fields differ from the check at the toggle
+```
+
+With the fault taken out, the conditioning bench passed 27 checks and no
+assertion fired, and `make sim-ci` at `bf10656` passed 53 of 53 cases.
