@@ -1235,6 +1235,9 @@ Cases
    * - ``pattern_relock``
      - reduced
      - PLL A relocks five times in mid-imaging with its 120 and 10 MHz outputs moved, so that the pattern edge lands on count 9, 10, 13, 14 or 15 of the transmit pattern (see Pattern relock case)
+   * - ``run_restart_mux``
+     - small16
+     - ``EVENT_PERIOD`` = 0 and ``RUN`` = 3. ``RUN`` is cleared in the receive window of event 1, in the alignment check after event 0 of the next frame and in the multiplexer shift of event 2, then eight ``TX_DELAY`` entries and one ``MUX_PATTERN`` word of the next event are written after its first multiplexer bit. ``RUN`` = 3 is sent 1.5 us after that bit, behind the writes, or in the third restart timed to land in the latch pulse. That event must fire with the new delays on all 32 channels (``check_fire_delays``), and the last latch before its fire must hold the new pattern
    * - ``slot_wrap``
      - reduced, reduced_off8
      - moves front end 3 two bit times later and retrains it, up to four times, until its own delay crosses a sample period. The offset must not change, and the next frame must compare
@@ -1343,6 +1346,9 @@ Cases
    * - ``regbus_reset_memory``
      - reduced
      - ``CINE_CONTROL`` = 0x2 with a memory reset at each edge around its take while a frame is recorded and one until the time-out, then a read and a write as the first access after a reset, recording again into slot 0, a compared record and a compared frame
+   * - ``regbus_reset_transmit``
+     - reduced
+     - with ``RUN`` = 0, 120 writes to random ``TX_DELAY`` and ``MUX_PATTERN`` entries, each followed on the bus by ``SOFT_RESET`` = 0x2 after the host holds ``bridge_rxf_n`` high for 0 to 4 cycles. A write answered with status 0 must read back its value, and one answered with status 1 its value or the old one. Then a transmit reset at each edge around a table write, each entry read back, one reset until the time-out, a read and a table write as the first access after a reset, and a compared frame
 
 The CI list is every case except ``resets`` (its parts run on their own),
 and the full-size cases ``full``, ``full_cine`` and ``full_curved_cine``. A register access that waits through a reset reaches the
@@ -1575,7 +1581,7 @@ the memory block never sent a frame right behind the one before.
 Register access and domain resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two ``regbus_reset_`` cases reset one domain alone while a register
+The ``regbus_reset_conditioning`` and ``regbus_reset_memory`` cases reset one domain alone while a register
 write with a side effect is in flight, and check the rule of the interface
 (Register access and a domain reset) that a write acts once and is never
 repeated. The write is ``FE_TRAIN`` = 0x2 (retrain front end 1) in the
@@ -1632,6 +1638,9 @@ other reset cases only require the access to arrive.
    * - ``regbus_reset_memory``
      - read of ``CINE_FRAMES`` after a write of 2, then a write of 5
      - 60 with status 0, then 5 on a read back
+   * - ``regbus_reset_transmit``
+     - read of ``EVENTS_PER_FRAME`` after a write of 1, then a write of a ``TX_DELAY`` entry, both in cycle 8 because the transmit crossing leaves reset one edge later and its access passes one more register
+     - 16 with status 0, then the written value on a read back
 
 At the end the conditioning case waits for a compared frame and reads
 ``FE_STATUS`` with every front end aligned, unflagged and not pending. The

@@ -42,6 +42,7 @@ SIM_VECTORS_full                   := full
 SIM_VECTORS_full_cine              := full
 SIM_VECTORS_small_boundary         := small16
 SIM_VECTORS_small_padding          := small24
+SIM_VECTORS_run_restart_mux        := small16
 SIM_VECTORS_curved_frame           := curved_reduced
 SIM_VECTORS_curved_sources         := curved_sources
 SIM_VECTORS_curved_depth_change    := curved_reduced
@@ -62,7 +63,7 @@ SIM_NEXT_curved_to_linear          := reduced
 SIM_CI_CASES := cine_abandon cine_restart cine_wrap cine_resume cine_freeze_read cine_host_stall \
                 cine_reset_write cine_reset_engine curved_cine curved_engine_reset curved_restart curved_to_linear \
                 curved_depth_change curved_sources curved_frame \
-                fullscale16 regbus_reset_memory host_stall cine_reset_read registers \
+                fullscale16 regbus_reset_memory regbus_reset_transmit run_restart_mux host_stall cine_reset_read registers \
                 safety_heartbeat slot_limit slot_anchor slot_rule front_end_skew resets_capture slot_wrap resets_engine \
                 safety_clock resets_memory event_offset safety_reset abandon_reads resets_safety resets_bridge \
                 resets_conditioning regbus_reset_conditioning safety_lock stopped_bit_clock small_padding small_boundary lock_glitch \
