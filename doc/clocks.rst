@@ -186,9 +186,7 @@ Read setup             0.915 ns
 Read hold              2.126 ns
 =====================  ========
 
-If you move the phase, keep it inside the window and change only
-CLKOS_CPHASE and CLKOS_FPHASE. The window must be recomputed when the parts
-are chosen.
+The window must be recomputed when the parts are chosen.
 
 Clock crossings
 ---------------

@@ -374,7 +374,8 @@ reach the pins together with the WRITE along the paths given in `Datapath
 per side`_. Read data are taken by the I/O input register
 ``READ_CAPTURE`` cycles after the READ reaches the pins and one cycle later by
 a fabric register. ``READ_CAPTURE`` is 4 (CAS latency plus one), which is what
-the SDRAM interface budget in :doc:`clocks` requires for the phase it sets.
+the SDRAM budget in :doc:`timing_budgets` (SDRAM at 125 MHz) requires for the
+phase of :doc:`clocks`.
 The command, chip select and output-enable I/O registers power up inactive.
 
 Decision timing. Each timer of the controller has a done flag beside it,

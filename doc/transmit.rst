@@ -500,7 +500,7 @@ Clock crossings
      - Method and bound
    * - ``event_start_toggle``
      - to conditioning
-     - launched on the edge where the count becomes 0 and captured only on the coinciding edge 25 ns later, so its routed delay must stay under 25 ns minus setup (the crossing bound is 1 to 20 ns)
+     - launched on the edge where the count becomes 0 and captured only on the coinciding edge 25 ns later, so its routed delay must stay under 25 ns minus setup (the crossing bound is 0 to 20 ns)
    * - ``event_index``, ``event_frame``, ``event_buffer``, ``event_last``
      - to conditioning
      - launched 100 ns before the toggle and held until the next decision, routed delay under 100 ns
