@@ -60,61 +60,67 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Release 2.0 adds the curved-array geometry (`doc/specification.rst`,
-Curved arrays) on the pins of release 1.1, and it is released: its release
-run (`runs/release-2.0.md`, `make release` in a clean clone of `ff5f214`
-with an empty build folder and an empty `HOME`, on a new machine) passed
-17 of 17 stages. Four earlier release runs of release 2.0 each failed one
-stage (`50512d6` ooc, `fbcb0b9` and `67adca3` pnr-seeds, `5fe0d8d` model on
-a machine without rumur), and their causes and fixes are recorded in the
-same file. Release 1.1 is `runs/release-1.1.md` (`4232596`). Every figure
-below comes from the release 2.0 run at `ff5f214` unless its row names
-another, and the commits after it change only documents.
+Release 2.0.1 is released: its release run (`runs/release-2.0.1.md`,
+`make release` in a clean clone of `a6066f2` with an empty build folder and
+an empty `HOME`) passed 17 of 17 stages. It keeps the pins, floorplan and
+flow of release 2.0 (`runs/release-2.0.md`, `ff5f214`) and mends three
+faults: the transmit sequencer prepares an event again after any clear of
+`RUN` seen since its preparation began, the register crossing marks a
+transmit write done on the edge at which the sequencer writes it, and the
+filled fields lead `filled_toggle` by one conditioning cycle under a field
+rule of 0 to 11.1 ns. The routed run that decided these changes is
+`runs/pnr-27` (`bf10656`), whose figures the release run repeats. Release
+1.1 is `runs/release-1.1.md` (`4232596`). Every figure below comes from the
+release 2.0.1 run at `a6066f2` unless its row names another, and the
+commits after it change only documents and records.
 
 | Requirement or target | State | Figure and source |
 | --- | --- | --- |
 | Full width: 36 LVDS pairs, 32 lanes, 128 line-store RAMs, 112 multipliers, two x32 SDRAMs | met | 114 MULT18X18D (112 and 2 in the start unit), 32 IDDRX2F, 184 block RAMs (12 DP16KD, 172 PDPW16KD), 3 EHXPLLL (`scripts/check_utilization.py`) |
-| Logic about 52,600 LUTs (plan) | exceeded by 4.0% | 27,933 LUT4 and 13,361 CCU2C, 54,655 LUT4 positions (LUT4 plus two per CCU2C), 63,736 flip-flops (known issue 2) |
+| Logic about 52,600 LUTs (plan) | exceeded by 3.9% | 27,876 LUT4 and 13,360 CCU2C, 54,596 LUT4 positions (LUT4 plus two per CCU2C), 63,738 flip-flops (known issue 2) |
 | Curved geometry with under a tenth more delay generation logic | met | 17,564 LUT4 positions against 21,020 at release 1.1 (-16.4%), 22,604 against 23,324 with distributed RAM counted (-3.1%), checked in `make synth` (`runs/delay-logic.md`) |
 | Same pins as release 1.1 | met | `tests/test_pins_frozen.py` compares `constraints/pins.csv` and the LPF pin lines with digests of `4232596` |
 | Block RAM 154 (plan) | exceeded | 184 of 208 (`doc/specification.rst`, Budgets) |
 | Every port has its pin and I/O standard | met | 268 ports on 304 of 352 user pins, checked against the Trellis database (`make pins`, 13 passed) |
-| Bit-exact against the model at every unit boundary | met in simulation | 9 of 9 unit benches (the engine bench in both geometries; the transmit bench with 12 listed misses, known issue 18) and 51 of 51 top-level cases, 7 of them curved |
+| Bit-exact against the model at every unit boundary | met in simulation | 9 of 9 unit benches (the engine bench in both geometries; the transmit bench with 12 listed misses, known issue 18) and 53 of 53 top-level cases, 7 of them curved |
 | Curved integer delays against the exact geometry | met in the model | largest error 0.0654 sample over the six curved configurations (`python3 -m model.curved_check`, `runs/model-figures.md`) |
 | 30 frames a second with the cine loop recording | met in simulation | three full-size frames of 33.3328 ms each in linear and in curved geometry, no event held back, 510 checks each, bit-exact (`make sim-full`) |
 | Memory traffic 377 + 63 + 12 = 452 of 700 MB/s | met in simulation | linear 365.7 + 62.9 + 11.8 = 440.4 MB/s, 44.0% busy; curved 365.7 + 62.9 + 12.1 = 440.7 MB/s, 44.1% busy (`make sim-full`) |
 | Units a third faster than their clocks out of context | met | every clock of the 25 units of `flow/ooc/units.txt` on seeds 1 to 4; the whole engine 121.29 to 144.63 MHz against 120 (`make ooc`, known issue 4) |
-| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | all four seeds meet every clock with no hold violation; lowest over the seeds: conditioning 143.4, transmit 161.8, engine 117.5, memory 137.9, bridge 138.1, capture 152.9 MHz (known issue 1) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 52 of 52 rules on all four seeds |
+| Every clock met in the routed full design, hold too, on the committed seed and one of three others | met | all four seeds meet every clock with no hold violation; lowest over the seeds: conditioning 143.2, transmit 171.1, engine 115.7, memory 140.7, bridge 140.0, capture 136.3 MHz (known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 52 of 52 rules on all four seeds; the filled fields 1.30 ns at most against 0 to 11.1 ns |
 | Every external interface has a timing budget | met, on assumed figures | `doc/timing_budgets.rst`; bridge input margins 0.096 and 0.107 ns, front-end capture 0.438 and 0.423 ns, recomputed from the routed files of every seed, with the bridge clock's pad route locked at 574 ps (known issues 5, 12 and 44) |
-| Bitstream packs | met | `ecppack --compress` on all four seeds (seed 1: 1,782,768 bytes) |
+| Bitstream packs | met | `ecppack --compress` on all four seeds (seed 1: 1,785,366 bytes) |
 | Accumulation protocol model-checked | met | `make model`: 6 passed (`runs/murphi.md`) |
 | Planted faults caught | met | `make mutants`: 6 of 6 caught, one in the curved start unit |
 | Testbench line coverage 90% | met | 97.5% (`make coverage`) |
 | Netlist smoke test | passes | `make sim-netlist`: reduced case, 6 checks passed |
 | Four-state run shows no unknown control output after reset | met | `make sim-icarus`, 11 checks passed |
-| CI near 20 minutes | not met | `.ci/run` in a clean clone of `ff5f214` with an empty `HOME` passed 10 of 10 stages in 1,435 s with only the last 2 minutes of the release run beside it, and in 3,228 s beside the release run (known issue 21) |
+| CI near 20 minutes | not met | `.ci/run` in a clean clone of `faf3580` with an empty `HOME` passed 10 of 10 stages in 1,852 s beside the two full-size cases of the release run (known issue 21) |
 
 ## Known issues
 
 Each entry gives what is open and why. Targets are kept as the
 specification states them. Unless an entry names another run, its figures
-are those of the release 2.0 run (`runs/release-2.0.md`, `ff5f214`), and
-entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
+are those of the release 2.0.1 run (`runs/release-2.0.1.md`, `a6066f2`), and
+entries that name release 2.0 or 1.1 refer to `runs/release-2.0.md`
+(`ff5f214`) and `runs/release-1.1.md` (`4232596`).
 
-1. **Routed timing margins.** Every seed of the release 2.0 run meets every
-   clock. Transmit keeps the least, 1.1% on seed 1 (161.84 MHz against
-   160.03) and 2.0% on seed 4: on seed 1 a flop of the sequencer's fire
+1. **Routed timing margins.** Every seed of the release 2.0.1 run meets
+   every clock. Transmit keeps 6.9% on its lowest seed (171.14 MHz against
+   160.03), memory 12.5% and conditioning 19.3%. At release 2.0 transmit
+   kept only 1.1% on seed 1 (161.84 MHz): a flop of the sequencer's fire
    decision was placed near the bottom of the die at (65,86), 4.33 ns of
-   routing from the pulser timers under the top edge, and the floorplan
-   does not bind it. Two of the four routed release runs of release 2.0
+   routing from the pulser timers under the top edge. The floorplan does
+   not bind it, and the worst paths of release 2.0.1 were not examined, so
+   the gain is not known to last. Two of the four routed release runs of release 2.0
    failed a seed, each time on a path that had passed before: the transmit
    register decode behind its crossing (158.81 MHz at `fbcb0b9`), the
    output reader's last-row RAM read (memory 120.98 MHz at `fbcb0b9`) and a
    scattered staging RAM between a lane's word register and its aperture
    compare (engine 85.75 MHz at `67adca3`; 93.3 MHz, a pass, at
    `50512d6`). Each was given a register (`5fe0d8d`, `ff5f214`), and the
-   engine now keeps 31% and memory 10% on their lowest seeds. At release 1.1
+   engine now keeps 28.5% on its lowest seed. At release 1.1
    every seed met every clock as well. The placement moves with every
    netlist change: in `runs/pnr-23` an unbound event table missed transmit
    on one seed (153.4 MHz), and in `runs/pnr-25` conditioning and bridge
@@ -125,7 +131,7 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
    in `runs/pnr-14` to `runs/pnr-23`, so a netlist change can need new
    sites. Router2 diverges on this netlist (`runs/pnr-11`, `runs/pnr-12`),
    so the flow uses router1.
-2. **Logic above the plan.** 54,655 LUT4 positions (27,933 LUT4 and 13,361 CCU2C) and 63,736 flip-flops against the plan's 52,560 LUTs, counting
+2. **Logic above the plan.** 54,596 LUT4 positions (27,876 LUT4 and 13,360 CCU2C) and 63,738 flip-flops against the plan's 52,560 LUTs, counting
    a CCU2C as two LUT4 positions (57,802 at release 1.1; the staging RAMs
    of the curved geometry took the place of the generators' offset
    accumulators, and the design now has 988 distributed RAMs, which these
@@ -148,11 +154,12 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
    reads 33 bits per pixel), the cine FIFOs four and the oscillator tables
    two.
 4. **Units out of context at the edge of their targets.** In the release
-   2.0 run every unit of `flow/ooc/units.txt` met its clock on seeds 1 to 4,
-   but the whole engine keeps only 1.1% on seed 2 (121.29 MHz against 120),
-   the memory block 0.006 ns on seed 2 (167.17 MHz against 167) and the
-   frontend's `cond_clk` 0.04 ns on seed 3 (160.93 MHz against 160), in the
-   capture control's flag enables. In the run at `50512d6` the whole engine
+   2.0.1 run every unit of `flow/ooc/units.txt` met its clock on seeds 1 to
+   4, but the whole engine keeps only 1.1% on seed 2 (121.29 MHz against
+   120) and the memory block 0.006 ns on seed 2 (167.17 MHz against 167).
+   The frontend's `cond_clk`, which kept 0.04 ns on seed 3 at release 2.0
+   (160.93 MHz against 160, in the capture control's flag enables), reached
+   165.37 MHz or more. In the run at `50512d6` the whole engine
    missed on seed 4 (115.73 MHz) in the pass-over decision of the curved
    geometry, which `76a5066` registers. The memory
    block passed only after three changes of the cine writer had each
@@ -236,10 +243,18 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
     (review finding 13).
 14. **Register accesses across a reset.** A write now acts exactly once or
     ends with status 1 (`doc/interface.rst`, Register access and a domain
-    reset), and the cases `regbus_reset_conditioning` and
-    `regbus_reset_memory` reset the domain at every edge around the take.
-    On `394a582` both failed with the write taken twice, and on the release
-    RTL both pass. A write answered with status 1 took effect once or not
+    reset), and the cases `regbus_reset_conditioning`,
+    `regbus_reset_memory` and `regbus_reset_transmit` reset the domain at
+    every edge around the take. On `394a582` the first two failed with the
+    write taken twice. On `5e006b3` the transmit case failed with 18 of 120
+    soft reset races and 4 reset positions answered with status 0 and never
+    written, because the crossing marked the write done two edges before the
+    sequencer wrote. All three pass at `a6066f2`. In this testbench the
+    transmit races failed only with 1 or 6 idle bridge cycles between the
+    table write and the soft reset, never with none, as the phase of the
+    bridge and transmit clocks fell, and the host model cannot make a bus
+    gap of 2 to 5 cycles, so the sweep over every edge is the part that
+    finds the fault every time. A write answered with status 1 took effect once or not
     at all, so the host must read the register back to know which. While a
     domain's done marker is set and its clock is stopped or its reset is
     long, every request to it times out. A domain that starts a late
@@ -250,7 +265,9 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
     double action of the old RTL cannot be seen at the pins, so the cases
     count takes at the register strobe. The first access after a reset
     reaches the register logic in cycle 6 from the fall of the domain's
-    synchronized reset, the first that the crossing can deliver.
+    synchronized reset, the first that the crossing can deliver, and in
+    cycle 8 in the transmit domain, whose crossing leaves reset one edge
+    later and whose access passes one more register.
 15. **Murphi models leave out** refresh, row and bank timing, a memory reset
     in the pipeline model and two upsets in one run. The cine clients are
     argued in `doc/protocol.rst`, not modelled.
@@ -279,8 +296,8 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
     modelled.
 19. **Netlist simulation time.** The netlist testbench build takes 25 to 87
     minutes, so `make sim-netlist` is part of `make release`, not CI.
-20. **Line coverage.** 97.5% of the RTL lines over the 9 unit benches and the 51 CI cases. The lowest files are `distance_ring.sv` and `rotation_table.sv` (function bodies that get no count, `runs/coverage.md`). `make coverage` is not part of CI.
-21. **CI time depends on the load of the machine.** `.ci/run` took 1,435 s at `ff5f214` on a machine that was otherwise idle but for the last 2 minutes of the release run (sim-ci 1,109 s and mutants 818 s in lanes side by side), against the aim of about 20 minutes, and 3,228 s at the same commit beside the release run (sim-ci 2,860 s, mutants 2,537 s). It took 871 s at `bfd7869`, before the curved cases, on an idle machine. `make sim-ci` now runs 51 cases, and planted fault 6 rebuilds the testbench in its copy. Synthesis runs on
+20. **Line coverage.** 97.5% of the RTL lines over the 9 unit benches and the 53 CI cases. The lowest files are `distance_ring.sv` and `rotation_table.sv` (function bodies that get no count, `runs/coverage.md`). `make coverage` is not part of CI.
+21. **CI time depends on the load of the machine.** `.ci/run` took 1,852 s at `faf3580` beside the two full-size cases of the release run (sim-ci 1,422 s and mutants 1,137 s in lanes side by side), against the aim of about 20 minutes. At `ff5f214` it took 1,435 s on a nearly idle machine and 3,228 s beside the whole release run, and at `bfd7869`, before the curved cases, 871 s on an idle machine. `make sim-ci` now runs 53 cases, and planted fault 6 rebuilds the testbench in its copy. Synthesis runs on
     one core, and the testbench build takes 200 to 470 s, most of it in
     compiling the one C++ file that holds the coroutine of every case. No
     case was cut and no planted fault dropped to meet the aim.
@@ -424,3 +441,17 @@ entries that name release 1.1 refer to `runs/release-1.1.md` (`4232596`).
     at `fbcb0b9` and `67adca3` failed pnr-seeds, and their routed files were
     not kept, so `runs/release-2.0.md` gives their figures and paths from
     the logs read at the time, with no placement picture.
+46. **Filled fields bounded by a fixed rule.** The crossing check bounds
+    each crossing by a fixed delay and cannot bound a field against its
+    toggle. The field rule of 0 to 11.1 ns is safe only because the
+    conditioning sends the fields a cycle ahead of `filled_toggle`, which
+    the assertion `filled_fields_lead` checks in simulation and nothing
+    checks in the netlist. Routed, the fields take 1.30 ns at most.
+47. **RUN restart case tied to internal names.** `run_restart_mux` times
+    its third restart, a set of `RUN` inside the 100 ns latch pulse, from
+    the transmit access seen on `rb_valid[1]` and `rb_addr[1]` of the top
+    level, and `regbus_reset_transmit` counts table writes on the
+    sequencer's `table_write`. A rename stops them building. A restarted
+    event that fires with old delays shows in the pulser monitor as a fire
+    skew error, not per channel, and the testbench's own pulser check
+    names the channels.
